@@ -1,0 +1,450 @@
+Link fence unit interface
+=========================
+
+The link fence unit (LFU) serves four ingress ports of the switch. Each port
+has its own partition, ``u_port0`` to ``u_port3``, which buffers that port's
+packet descriptors in 64 virtual output queues (VOQs) and hands them to the
+egress scheduler on request. The top watches the 32 link-up bits, fences the
+VOQs of a link that drops, merges the credits that the partitions return,
+counts purged packets and keeps a log of fence events. You reach its registers
+over APB.
+
+This page gives what you see at the block's ports and registers. Every number
+that a testbench needs is stated here once.
+
+Numbering
+---------
+
+The 32 egress ports are 8 destinations reached over 4 planes. Egress port
+``p`` is ``{destination[2:0], plane[1:0]}``, and link-up bit ``p`` belongs to
+egress port ``p``. A VOQ is an egress port and a traffic class,
+``voq = {p[4:0], tc}``, so VOQ 11 is egress port 5, class 1.
+
+The design parameter ``NUM_TC`` is the number of traffic classes per egress
+port (1 or 2). The delivered value is 2. With ``NUM_TC = 1`` every packet is
+taken as class 0, the class bit of a request is ignored, and the class 1
+credit field stays zero. The port widths don't change with ``NUM_TC``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk``
+     - Core clock, 850 MHz. Every port except the APB ports is synchronous
+       to it.
+   * - ``rst_n``
+     - Core reset, active low, asynchronous assertion. It is synchronized
+       inside the block, so the core leaves reset on the second rising edge
+       of ``clk`` after ``rst_n`` rises, and the logic behind the ports is
+       ready a few cycles later (``ingN_ready`` rises).
+   * - ``pclk``
+     - APB clock, 100 MHz, asynchronous to ``clk``.
+   * - ``presetn``
+     - APB reset, active low, asynchronous assertion, synchronized to
+       ``pclk`` inside the block.
+   * - ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - Scan shift. Hold ``scan_en`` low in functional mode.
+
+Ingress descriptor streams
+--------------------------
+
+Each ingress port ``N`` (0 to 3) has a valid/ready stream. A descriptor is
+transferred at a rising edge of ``clk`` where ``ingN_valid`` and
+``ingN_ready`` are both high. ``ingN_ready`` doesn't depend on
+``ingN_valid``, and a partition takes one descriptor every cycle.
+
+.. list-table:: Ingress word ``ingN_data[63:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 31:0
+     - ``descriptor``
+     - Returned unchanged by the dequeue.
+   * - 38:32
+     - ``length``
+     - Packet length in 64-byte units, 1 to 127. It is returned as credit
+       when the packet is dequeued or purged.
+   * - 39
+     - ``tc``
+     - Traffic class.
+   * - 42:40
+     - ``destination``
+     - Destination, 0 to 7.
+   * - 50:43
+     - ``flow_hash``
+     - Flow hash for the plane choice.
+   * - 63:51
+     - reserved
+     - Ignored.
+
+Plane choice
+~~~~~~~~~~~~
+
+The hashed plane is ``h = hash[1:0] ^ hash[3:2] ^ hash[5:4] ^ hash[7:6]``.
+The partition takes the first live plane of the packet's destination in the
+order ``h``, ``h+1``, ``h+2``, ``h+3`` (modulo 4). If no plane of the
+destination is live, the packet goes to plane ``h``, whose VOQ is frozen, and
+is purged like any other packet there. The live mask is the one that the top
+broadcasts, registered at the partition's input.
+
+Ready and the buffer pool
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has 512 buffer slots. A slot is taken when a descriptor is
+accepted and freed when the packet is dequeued or purged. ``ingN_ready`` is
+high while at least 8 slots are free beyond those already promised to
+accepted descriptors, so it falls before the pool runs out and an accepted
+descriptor always finds a slot. You may rely on ``ingN_ready`` being high
+whenever 16 or more slots are free and no core reset is in progress, and on
+it being low whenever fewer than 4 are free.
+
+``ingN_ready`` is low while the core is in reset. It is forced low as soon as
+``rst_n`` falls, before the next clock edge.
+
+Scheduler request and response
+-------------------------------
+
+Each port ``N`` has a request and a response bus. There is no back-pressure.
+A request is taken at every rising edge where ``schN_req_valid`` is high,
+and every request gets exactly one response, in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``schN_req_valid``
+     - 1
+     - A request this cycle.
+   * - ``schN_req_voq``
+     - 6
+     - The VOQ, ``{p, tc}``.
+   * - ``schN_rsp_valid``
+     - 1
+     - A response this cycle.
+   * - ``schN_rsp_data``
+     - 34
+     - ``{status[1:0], descriptor[31:0]}``.
+
+.. list-table:: Response status ``schN_rsp_data[33:32]``
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - ``DESC``
+     - The VOQ's head packet was removed, and ``descriptor`` holds it.
+   * - 1
+     - ``EMPTY``
+     - The VOQ held no visible packet. ``descriptor`` is zero.
+   * - 2
+     - ``FENCED``
+     - The VOQ is frozen. Nothing was removed, and ``descriptor`` is zero.
+   * - 3
+     - unused
+     - Never sent.
+
+Latency
+~~~~~~~
+
+A request taken at edge ``r`` is answered with ``schN_rsp_valid`` high in
+the cycle after edge ``r+3``, so the response is 3 cycles after the request.
+The bound is 7 cycles.
+
+A descriptor accepted at edge ``t`` is visible to a request taken at edge
+``t+2`` or later. An earlier request sees the VOQ without it. Requests to the
+same VOQ in consecutive cycles are served in order, each removing the next
+packet.
+
+Fenced requests
+~~~~~~~~~~~~~~~
+
+A request gets ``FENCED`` while its VOQ is frozen. The VOQ is frozen from the
+third edge after ``link_up[p]`` is first seen low (see the fence sequence)
+until the top unfreezes it and the purge walker has left the VOQ. While
+either holds, the outcome of each request is ``FENCED``. In the cycles
+around an unfreeze, when the walker finishes its current visit, the order
+between the walker's last purges and the first ``DESC`` responses is free,
+but each packet leaves exactly once, either by a ``DESC`` response or by a
+purge, and the VOQ keeps its order.
+
+The scheduler
+~~~~~~~~~~~~~
+
+The partition chooses the plane, and no port reports the choice. The
+scheduler must therefore track arrivals per destination and traffic class,
+not per plane. After a request returns ``EMPTY`` or ``FENCED``, it requests
+the same destination and class on the other planes, until one returns
+``DESC`` or all four have returned ``EMPTY`` or ``FENCED`` since the
+arrival became visible.
+
+Requests during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request taken while the core is in reset is dropped, and gets no response.
+Responses due for requests taken before the reset are lost with it.
+
+Credit-return streams
+---------------------
+
+Each port ``N`` returns the credits of its dequeued and purged packets on a
+valid/ready stream. A word is transferred at a rising edge where
+``crdN_valid`` and ``crdN_ready`` are both high. Once ``crdN_valid`` is high,
+it stays high and ``crdN_data`` stays unchanged until the transfer. Credits
+that arrive meanwhile are kept and sent in later words.
+
+.. list-table:: Credit word ``crdN_data[15:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 7:0
+     - ``units_tc0``
+     - Credits of class 0, in 64-byte units.
+   * - 15:8
+     - ``units_tc1``
+     - Credits of class 1, in 64-byte units.
+
+A word carries at most 255 units of each class, and the rest waits for the
+next word, so a packet's credits may be split between words. A packet's
+credits (its ``length``) are returned exactly once, whether it was dequeued
+or purged, and no later than 4 cycles after its response or purge when
+``crdN_ready`` stays high. The sum over all words equals the sum of the
+lengths of the packets dequeued and purged.
+
+Link-up bits
+------------
+
+``link_up[31:0]`` is synchronous to ``clk``. Bit ``p`` high means the egress
+link of port ``p`` is up. After a core reset every link starts in the up
+state, and a link whose bit is low is fenced in the first cycles.
+
+Fence sequence
+--------------
+
+Each link has one of four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Frozen
+     - Live
+     - Left when
+   * - up
+     - no
+     - yes
+     - ``link_up[p]`` is seen low: fenced.
+   * - fenced
+     - yes
+     - no
+     - every partition reports a complete walk of both VOQs of ``p``: down.
+   * - down
+     - yes
+     - no
+     - ``link_up[p]`` is seen high: hold-off.
+   * - hold-off
+     - yes
+     - no
+     - ``link_up[p]`` is seen low: down. The hold-off time passes with the
+       link up: up.
+
+``link_up`` is registered at the block's pin (edge ``f``). The sequencer
+moves to fenced at edge ``f+1`` and its freeze and live masks change there.
+Each partition registers the masks at edge ``f+2``, and a request taken at
+edge ``f+1`` or later gets ``FENCED``. The last response with a descriptor
+of that link therefore leaves 4 cycles after ``link_up[p]`` falls at the
+pin. The bound is 6 cycles.
+
+A walk is complete for a partition when every packet that it accepted for
+egress port ``p`` while ``p`` was live has been purged. Packets that reach
+the frozen VOQ later because their destination has no live plane don't hold
+the walk. Such packets, and any others left in the VOQ, are dequeued
+normally after the unfreeze.
+
+The hold-off time is the register ``HOLDOFF``, in core cycles. Its minimum
+is 1,024 cycles, which covers the purge of a full pool (under 600 cycles)
+and the pipeline, so that a link can't return before its walk is over.
+
+While a link is frozen the purge walker empties both of its VOQs one packet
+a cycle in each partition. Each purged packet returns its credits and posts
+one purge event to the purge counters.
+
+APB slave
+---------
+
+The slave follows the APB protocol with wait states (``apb_ready``) and
+error response (``apb_slverr``), 32-bit data and a 12-bit byte address.
+Address bits 1:0 are ignored. ``apb_ready`` is low while ``presetn`` is low.
+
+Every register lies in the core domain and is reached through a
+request/acknowledge crossing, so an access takes several ``pclk`` cycles.
+While the core is in reset, every access ends at once with ``apb_slverr``
+and ``apb_rdata`` zero. An access to an address not in the map, and a write
+to any register except ``HOLDOFF``, ends with ``apb_slverr`` and changes
+nothing.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4C465501
+     - Block identifier.
+   * - 0x004
+     - ``HOLDOFF``
+     - RW
+     - 4096
+     - Bits 19:0, hold-off time in core cycles. A write below 1,024 sets
+       1,024.
+   * - 0x008
+     - ``LINK_UP``
+     - RO
+     - 0
+     - ``link_up`` as registered at the pin.
+   * - 0x00C
+     - ``LIVE``
+     - RO
+     - all ones
+     - Live mask, bit ``p`` set in state up.
+   * - 0x010
+     - ``FROZEN``
+     - RO
+     - 0
+     - Freeze mask, bit ``p`` set in fenced, down and hold-off.
+   * - 0x014
+     - ``DOWN``
+     - RO
+     - 0
+     - Bit ``p`` set in state down.
+   * - 0x018
+     - ``HOLDING``
+     - RO
+     - 0
+     - Bit ``p`` set in state hold-off.
+   * - 0x01C
+     - ``LOG_STATUS``
+     - RO
+     - 0
+     - Bits 5:0, index of the next entry to be written. Bit 8, the log has
+       wrapped.
+   * - 0x100 + 4i
+     - ``LOG[i]``
+     - RO
+     - undefined
+     - Event log entry ``i``, 0 to 63.
+   * - 0x800 + 8c
+     - ``PCOUNT_LO[c]``
+     - RO
+     - 0
+     - Low half of purge counter ``c``, 0 to 255. Reading it latches the
+       high half.
+   * - 0x804 + 8c
+     - ``PCOUNT_HI[c]``
+     - RO
+     - 0
+     - High half of purge counter ``c``, as latched by the last read of any
+       ``PCOUNT_LO``.
+
+Event log
+~~~~~~~~~
+
+Every change of a link's state is an event. Events of one cycle (up to 32
+links at once) are held as pending bits per link and kind and written into
+the log one per cycle, lowest link first and, for one link, in the order of
+the kind codes. The log is circular, 64 entries deep, and an entry overwrites
+the oldest once the log has wrapped. An entry is written within 129 cycles of
+its event.
+
+.. list-table:: Log entry ``LOG[i][27:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 4:0
+     - ``link``
+     - Egress port ``p``.
+   * - 6:5
+     - ``kind``
+     - 0 fenced, 1 down, 2 hold-off, 3 up.
+   * - 27:7
+     - ``time``
+     - Low 21 bits of a free-running core cycle counter when the entry was
+       written.
+
+If one link changes state twice before the first event is written, the
+second event of the same kind is merged with the first.
+
+Purge counters
+~~~~~~~~~~~~~~
+
+Counter ``c = {N[1:0], voq[5:0]}`` counts the packets purged from VOQ ``voq``
+of port ``N``. It is 64 bits wide, cleared by a core reset and never
+wraps in practice. A read returns every purge counted up to a few cycles
+before the read. The low and high halves of one counter are read as a pair:
+read ``PCOUNT_LO[c]`` first.
+
+Resets of one domain alone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - Core (``rst_n``)
+     - Every VOQ is emptied, every slot is free, every link is up with
+       nothing frozen, pending credits and responses are lost, the event
+       log is emptied, purge counters read zero and ``HOLDOFF`` returns to
+       4096. ``ingN_ready`` is low at once. APB accesses end with
+       ``apb_slverr`` until the core is out of reset; an access that was
+       open when the reset came also ends with ``apb_slverr``.
+   * - APB (``presetn``)
+     - The APB slave returns to idle, and an open access is abandoned.
+       Core state is untouched, and no core register is written by an
+       access that the reset cut short. The first access after the reset
+       is served normally.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Enqueue and dequeue on one VOQ in one cycle
+     - Both take effect. A dequeue of an empty VOQ returns ``EMPTY`` even if
+       an enqueue to it is accepted in the same cycle.
+   * - Enqueue into a VOQ that a dequeue or the walker empties in the same
+       or the next cycle
+     - The enqueued packet becomes the head and is not lost or duplicated.
+   * - Dequeue and purge on one VOQ
+     - Never at once: a frozen VOQ answers ``FENCED``.
+   * - Dequeue and purge returns to the free pool in one cycle
+     - Both are taken.
+   * - Four purge events in one cycle (one per partition)
+     - All are counted.
+   * - APB read of a counter while purges of it are counted
+     - The read returns a count that includes every purge posted up to a
+       few cycles before, and no purge is lost.
+   * - Several links change state in one cycle
+     - All events are logged, one per cycle, in the stated order.
+   * - APB write of ``HOLDOFF`` during a hold-off
+     - The new time applies to hold-offs that start after the write.
