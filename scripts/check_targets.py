@@ -1,0 +1,740 @@
+#!/usr/bin/env python3
+# Floorplan and scan target checks
+
+import argparse
+import fnmatch
+import re
+import sys
+
+# Targets of the statement of work
+PORT_UTIL_PCT = 56.0
+CHANNEL_MAX_UM = 8.0
+OUTLINE_RATIO = 2.0
+OUTLINE_TOLERANCE = 0.005
+SLVT_MAX_PCT = 25.0
+TOP_LAYER = {"lfu_port": 6, "lfu_top": 7}
+FLUSH_UM = 0.1
+PIN_SIDES = {
+    "lfu_port": [("sch_*", "north"), ("*", "south")],
+    "lfu_top": [("ing*", "west"), ("crd*", "west"), ("sch*", "north"),
+                ("link_up*", "south"), ("apb_*", "south"), ("clk", "south"),
+                ("rst_n", "south"), ("pclk", "south"), ("presetn", "south"),
+                ("scan_*", "south")],
+}
+
+
+class InputError(Exception):
+    pass
+
+
+results = []
+
+
+def report(name, figure, ok):
+    results.append(ok)
+    print(f"{'PASS' if ok else 'FAIL'}  {name}: {figure}", flush=True)
+
+
+def bare(name):
+    return name.replace("\\", "")
+
+
+def layer_number(layer):
+    match = re.fullmatch(r"M(\d+)", layer)
+    if not match:
+        raise InputError(f"unknown routing layer {layer}")
+    return int(match.group(1))
+
+
+# LEF: sites, masters, pins
+
+def read_lef(paths):
+    sites, masters = {}, {}
+    for path in paths:
+        macro = pin = site = layer = None
+        properties = False
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "PROPERTYDEFINITIONS" or properties:
+                properties = key != "END"
+            elif key == "MACRO":
+                macro = {"name": words[1], "class": "", "size": None, "pins": {}}
+                masters[words[1]] = macro
+            elif key == "SITE" and macro is None and len(words) == 2:
+                site = words[1]
+            elif key == "SIZE" and macro is not None and pin is None:
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif key == "SIZE" and site is not None:
+                sites[site] = (float(words[1]), float(words[3]))
+            elif key == "CLASS" and macro is not None and pin is None:
+                macro["class"] = " ".join(words[1:])
+            elif key == "PIN" and macro is not None:
+                pin = {"direction": "INPUT", "use": "SIGNAL", "rects": []}
+                macro["pins"][words[1]] = pin
+            elif key == "DIRECTION" and pin is not None:
+                pin["direction"] = words[1]
+            elif key == "USE" and pin is not None:
+                pin["use"] = words[1]
+            elif key == "LAYER" and pin is not None:
+                layer = words[1]
+            elif key == "RECT" and pin is not None:
+                pin["rects"].append((layer, *map(float, words[1:5])))
+            elif key == "OBS":
+                pin = None
+            elif key == "END" and len(words) > 1:
+                if pin is not None and words[1] in macro["pins"]:
+                    pin = None
+                elif macro is not None and words[1] == macro["name"]:
+                    macro = None
+                elif words[1] == site:
+                    site = None
+    for name, macro in masters.items():
+        if macro["size"] is None:
+            raise InputError(f"LEF macro {name} has no SIZE")
+    return sites, masters
+
+
+# DEF: die, rows, components, pins, nets, blockages
+
+SECTIONS = ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS",
+            "PROPERTYDEFINITIONS", "SCANCHAINS", "REGIONS", "GROUPS",
+            "NONDEFAULTRULES", "FILLS", "STYLES", "PINPROPERTIES")
+WIRE_KEYS = ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW", "RECT", "POLYGON")
+
+
+def read_def(path, sites):
+    text = open(path).read()
+    tokens = []
+    for token in re.findall(r'"[^"]*"|\S+', text):
+        if token.endswith(";") and token != ";" and not token.endswith("\\;"):
+            tokens += [token[:-1], ";"]
+        else:
+            tokens.append(token)
+    design = {"units": None, "die": None, "rows": [], "components": {},
+              "pins": {}, "nets": {}, "wire_layers": set(), "blockages": [],
+              "sections": set()}
+
+    i = 0
+    while i < len(tokens):
+        key = tokens[i]
+        if key in SECTIONS:
+            if "scale" not in design:
+                raise InputError(f"DEF has {key} before UNITS")
+            design["sections"].add(key)
+            i = i + 1 if key == "PROPERTYDEFINITIONS" else tokens.index(";", i) + 1
+            body = []
+            while not (tokens[i] == "END" and tokens[i + 1] == key):
+                j = tokens.index(";", i)
+                body.append(tokens[i:j])
+                i = j + 1
+            i += 2
+            reader = SECTION_READERS.get(key)
+            if reader:
+                for statement in body:
+                    reader(design, statement)
+            continue
+        if key == "END":
+            break
+        j = tokens.index(";", i)
+        statement = tokens[i:j]
+        i = j + 1
+        if key == "DESIGN":
+            design["name"] = statement[1]
+        elif key == "UNITS":
+            design["units"] = float(statement[3])
+            design["scale"] = 1.0 / design["units"]
+        elif key == "DIEAREA":
+            points = numbers_in(statement)
+            xs, ys = points[0::2], points[1::2]
+            design["die"] = (min(xs), min(ys), max(xs), max(ys))
+        elif key == "ROW":
+            design["rows"].append(statement)
+
+    if not design["units"]:
+        raise InputError("DEF has no UNITS")
+    scale = design["scale"]
+    if design["die"] is None:
+        raise InputError("DEF has no DIEAREA")
+    design["die"] = tuple(v * scale for v in design["die"])
+    for section in ("COMPONENTS", "PINS", "NETS"):
+        if section not in design["sections"]:
+            raise InputError(f"DEF has no {section} section")
+    if not design["rows"]:
+        raise InputError("DEF has no ROW")
+    boxes = []
+    for row in design["rows"]:
+        site, x, y = row[2], float(row[3]) * scale, float(row[4]) * scale
+        if site not in sites:
+            raise InputError(f"row site {site} is in no LEF")
+        width, height = sites[site]
+        count_x = int(row[7]) if len(row) > 8 and row[6] == "DO" else 1
+        count_y = int(row[9]) if len(row) > 8 and row[6] == "DO" else 1
+        boxes.append((x, y, x + count_x * width, y + count_y * height))
+    design["core"] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                      max(b[2] for b in boxes), max(b[3] for b in boxes))
+    return design
+
+
+def numbers_in(statement):
+    return [float(t) for t in statement if re.fullmatch(r"-?\d+(\.\d+)?", t)]
+
+
+def after(statement, keys):
+    for index, token in enumerate(statement[:-1]):
+        if token in keys:
+            yield index, token
+
+
+def read_component(design, statement):
+    name, master = statement[1], statement[2]
+    component = {"master": master, "location": None, "orient": None, "halo": None}
+    for index, token in after(statement, ("PLACED", "FIXED", "COVER", "HALO")):
+        if token == "HALO":
+            values = statement[index + 1:index + 6]
+            if values[0] == "SOFT":
+                values = values[1:]
+            component["halo"] = tuple(float(v) * design["scale"] for v in values[:4])
+        elif statement[index - 1] == "+":
+            x, y = float(statement[index + 2]), float(statement[index + 3])
+            component["location"] = (x * design["scale"], y * design["scale"])
+            component["orient"] = statement[index + 5]
+    design["components"][name] = component
+
+
+def read_pin(design, statement):
+    pin = {"net": None, "direction": "INPUT", "use": "SIGNAL", "location": None,
+           "layers": [], "shape": None}
+    for index, token in after(statement, ("NET", "DIRECTION", "USE", "LAYER",
+                                          "PLACED", "FIXED", "COVER")):
+        if statement[index - 1] != "+":
+            continue
+        value = statement[index + 1]
+        if token == "NET":
+            pin["net"] = value
+        elif token == "DIRECTION":
+            pin["direction"] = value
+        elif token == "USE":
+            pin["use"] = value
+        elif token == "LAYER":
+            pin["layers"].append(value)
+            if pin["shape"] is None:
+                pin["shape"] = [float(v) * design["scale"] for v in numbers_in(statement[index:index + 12])[:4]]
+        elif pin["location"] is None:
+            x, y = float(statement[index + 2]), float(statement[index + 3])
+            pin["location"] = (x * design["scale"], y * design["scale"])
+            pin["orient"] = statement[index + 5]
+    if pin["location"] and pin["shape"]:
+        x0, y0, x1, y1 = pin["shape"]
+        corners = [turn(x, y, pin["orient"]) for x, y in ((x0, y0), (x1, y1))]
+        xs = [pin["location"][0] + x for x, _ in corners]
+        ys = [pin["location"][1] + y for _, y in corners]
+        pin["shape"] = (min(xs), min(ys), max(xs), max(ys))
+    elif pin["location"]:
+        pin["shape"] = pin["location"] * 2
+    design["pins"][statement[1]] = pin
+
+
+def turn(x, y, orient):
+    return {"N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x), "FN": (-x, y),
+            "FS": (x, -y), "FW": (y, x), "FE": (-y, -x)}[orient]
+
+
+def read_net(design, statement):
+    connections = []
+    i = 2
+    while i < len(statement) and statement[i] == "(":
+        close = statement.index(")", i)
+        inst, pin = statement[i + 1], statement[i + 2]
+        connections.append((None if inst == "PIN" else inst, pin))
+        i = close + 1
+    design["nets"][statement[1]] = connections
+    read_wires(design, statement[i:])
+
+
+def read_wires(design, statement):
+    for index, token in after(statement, WIRE_KEYS):
+        if token == "NEW" or statement[index - 1] == "+":
+            design["wire_layers"].add(statement[index + 1])
+
+
+def read_blockage(design, statement):
+    if statement[1] != "PLACEMENT" or "PARTIAL" in statement:
+        return
+    for index, _ in after(statement, ("RECT",)):
+        values = [float(v) * design["scale"] for v in numbers_in(statement[index:index + 9])]
+        x0, y0, x1, y1 = values[:4]
+        design["blockages"].append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+
+
+SECTION_READERS = {
+    "COMPONENTS": read_component,
+    "PINS": read_pin,
+    "NETS": read_net,
+    "SPECIALNETS": lambda design, statement: read_wires(design, statement),
+    "BLOCKAGES": read_blockage,
+}
+
+
+# Flow settings: plain make assignments
+
+def read_config(paths):
+    settings = {}
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*([:?+]?)=\s*(.*?)\s*(#.*)?$", line)
+            if not match:
+                continue
+            name, kind, value = match.group(1), match.group(2), match.group(3)
+            if kind == "?" and name in settings:
+                continue
+            settings[name] = f"{settings.get(name, '')} {value}".strip() if kind == "+" else value
+    return settings
+
+
+# Geometry
+
+def box(component, masters):
+    x, y = component["location"]
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def covered(target, rects):
+    # Round to well below a database unit, or sums of sizes leave false slivers
+    x0, y0, x1, y1 = target = [round(v, 6) for v in target]
+    rects = [[round(v, 6) for v in r] for r in rects]
+    if x1 - x0 <= 0 or y1 - y0 <= 0:
+        return True
+    xs = sorted({x0, x1} | {min(max(r[c], x0), x1) for r in rects for c in (0, 2)})
+    ys = sorted({y0, y1} | {min(max(r[c], y0), y1) for r in rects for c in (1, 3)})
+    for xa, xb in zip(xs, xs[1:]):
+        for ya, yb in zip(ys, ys[1:]):
+            xm, ym = (xa + xb) / 2, (ya + yb) / 2
+            if not any(r[0] <= xm <= r[2] and r[1] <= ym <= r[3] for r in rects):
+                return False
+    return True
+
+
+def pin_point(px, py, width, height, orient):
+    return {"N": (px, py), "S": (width - px, height - py), "FN": (width - px, py),
+            "FS": (px, height - py), "W": (height - py, px), "E": (py, width - px),
+            "FW": (py, px), "FE": (height - py, width - px)}[orient]
+
+
+def edge_of(shape, die):
+    distances = {"west": shape[0] - die[0], "east": die[2] - shape[2],
+                 "south": shape[1] - die[1], "north": die[3] - shape[3]}
+    side = min(distances, key=distances.get)
+    return side, distances[side]
+
+
+def perimeter_position(location, side, die):
+    x, y = location[0] - die[0], location[1] - die[1]
+    width, height = die[2] - die[0], die[3] - die[1]
+    return {"west": y, "north": height + x, "east": height + width + (height - y),
+            "south": 2 * height + width + (width - x)}[side]
+
+
+# Checks
+
+def check_utilization(design, masters, minimum):
+    cells = macros = 0.0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        width, height = master["size"]
+        if master["class"].startswith("BLOCK"):
+            macros += width * height
+        elif master["class"].startswith("CORE") and "SPACER" not in master["class"]:
+            cells += width * height
+    core = design["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    percent = 100.0 * (cells + macros) / core_area
+    figure = (f"{percent:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
+              f"core {core_area:.0f} um2)")
+    if minimum is None:
+        report("utilization", figure + ", no bar at this level", True)
+    else:
+        report("utilization", f"{figure}, bar {minimum:g}%", percent >= minimum)
+
+
+def check_keepouts(design, masters, settings):
+    halo = settings.get("MACRO_BLOCKAGE_HALO")
+    if not halo and settings.get("MACRO_PLACE_HALO"):
+        halo = max(settings["MACRO_PLACE_HALO"].split(), key=float)
+    if not halo:
+        report("keepouts", "flow settings give no MACRO_PLACE_HALO or MACRO_BLOCKAGE_HALO", False)
+        return
+    halo = float(halo)
+    core = design["core"]
+    macros = {name: box(c, masters) for name, c in design["components"].items()
+              if masters[c["master"]]["class"].startswith("BLOCK")}
+    guards = list(design["blockages"]) + list(macros.values())
+    for name, c in design["components"].items():
+        if name in macros and c["halo"]:
+            x0, y0, x1, y1 = macros[name]
+            left, bottom, right, top = c["halo"]
+            guards.append((x0 - left, y0 - bottom, x1 + right, y1 + top))
+    missing = []
+    for name, (x0, y0, x1, y1) in sorted(macros.items()):
+        ring = (max(x0 - halo, core[0]), max(y0 - halo, core[1]),
+                min(x1 + halo, core[2]), min(y1 + halo, core[3]))
+        if not covered(ring, guards):
+            missing.append(name)
+    figure = f"{len(macros)} macros, halo {halo:g} um from the flow settings"
+    if missing:
+        figure += ", no keep-out around " + ", ".join(missing[:5])
+    report("keepouts", figure, bool(macros) and not missing)
+
+
+def check_pin_sides(design, level, eco):
+    rules = list(PIN_SIDES[level])
+    if eco:
+        rules = [("sch*", "east") if rule[0] == "sch*" else rule for rule in rules]
+    die = design["die"]
+    wrong = []
+    count = 0
+    for name, pin in sorted(design["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        count += 1
+        want = next((side for pattern, side in rules if fnmatch.fnmatchcase(bare(name), pattern)), None)
+        if pin["location"] is None:
+            wrong.append(f"{bare(name)} unplaced")
+            continue
+        side, distance = edge_of(pin["shape"], die)
+        if want is None or side != want or distance > FLUSH_UM:
+            wrong.append(f"{bare(name)} on {side}" + (f" (wants {want})" if want else ""))
+    figure = f"{count} signal pins"
+    if wrong:
+        figure += f", {len(wrong)} misplaced: " + ", ".join(wrong[:6])
+    report("pin sides", figure, count > 0 and not wrong)
+
+
+def check_macros_port(design, masters):
+    core = design["core"]
+    east, west, wrong = [], [], []
+    for name, c in sorted(design["components"].items()):
+        if not masters[c["master"]]["class"].startswith("BLOCK"):
+            continue
+        x0, y0, x1, y1 = box(c, masters)
+        if c["master"] != "fakeregfile_128x64":
+            wrong.append(f"{name} is a {c['master']}")
+        elif abs(core[2] - x1) <= FLUSH_UM and c["orient"] == "N":
+            east.append(name)
+        elif abs(x0 - core[0]) <= FLUSH_UM and c["orient"] == "FN":
+            west.append(name)
+        else:
+            wrong.append(f"{name} {c['orient']} {x0 - core[0]:.2f} um from west, "
+                         f"{core[2] - x1:.2f} um from east")
+    figure = f"east R0 {len(east)}, west MY {len(west)}"
+    if wrong:
+        figure += ", wrong: " + "; ".join(wrong[:5])
+    report("macros", figure, len(east) == 3 and len(west) == 2 and not wrong)
+
+
+def partitions(design, masters):
+    found = [(name, c) for name, c in design["components"].items() if c["master"] == "lfu_port"]
+    return sorted(found, key=lambda item: box(item[1], masters)[0])
+
+
+def check_channels(design, masters):
+    parts = partitions(design, masters)
+    names = [bare(name) for name, _ in parts]
+    boxes = [box(c, masters) for _, c in parts]
+    gaps = [right[0] - left[2] for left, right in zip(boxes, boxes[1:])]
+    problems = []
+    if names != [f"u_port{n}" for n in range(4)]:
+        problems.append("west to east: " + " ".join(names))
+    if len({c["orient"] for _, c in parts}) > 1:
+        problems.append("orientations differ")
+    if len({b[1] for b in boxes}) > 1:
+        problems.append("not in one row")
+    figure = "channels " + ", ".join(f"{gap:.2f}" for gap in gaps) + f" um, bar {CHANNEL_MAX_UM:g}"
+    if problems:
+        figure += "; " + "; ".join(problems)
+    report("channels", figure, len(parts) == 4 and not problems
+           and all(0 <= gap <= CHANNEL_MAX_UM for gap in gaps))
+
+
+def check_outline(design):
+    x0, y0, x1, y1 = design["die"]
+    ratio = (x1 - x0) / (y1 - y0)
+    report("outline", f"{x1 - x0:.3f} x {y1 - y0:.3f} um, ratio {ratio:.4f}",
+           abs(ratio / OUTLINE_RATIO - 1) <= OUTLINE_TOLERANCE)
+
+
+def check_pin_order_top(design, masters):
+    pins = {bare(name): pin for name, pin in design["pins"].items()}
+    problems, worst = [], 0.0
+    for name, c in partitions(design, masters):
+        number = int(re.search(r"\d+$", name).group())
+        lef = masters["lfu_port"]
+        x0, y0, x1, _ = box(c, masters)
+        top_order, block_order = [], []
+        for pin_name, pin in sorted(pins.items()):
+            if not pin_name.startswith(f"sch{number}_") or pin["location"] is None:
+                continue
+            inner = "sch_" + pin_name[len(f"sch{number}_"):]
+            rects = lef["pins"].get(inner, {}).get("rects")
+            if not rects:
+                problems.append(f"{inner} not on the partition")
+                continue
+            _, rx0, ry0, rx1, ry1 = rects[0]
+            px, _ = pin_point((rx0 + rx1) / 2, (ry0 + ry1) / 2, *lef["size"], c["orient"])
+            x = pin["location"][0]
+            if not x0 <= x <= x1:
+                problems.append(f"{pin_name} not over {bare(name)}")
+            worst = max(worst, abs(x - (x0 + px)))
+            top_order.append((x, pin_name))
+            block_order.append((x0 + px, pin_name))
+        if not top_order:
+            problems.append(f"no sch{number}_ pins")
+        elif [p for _, p in sorted(top_order)] != [p for _, p in sorted(block_order)]:
+            problems.append(f"sch{number}_ order differs from {bare(name)}")
+    figure = f"largest offset from the partition's pin {worst:.2f} um"
+    if problems:
+        figure += "; " + "; ".join(problems[:5])
+    report("pin order", figure, not problems)
+
+
+def check_pin_order_eco(design, base):
+    def order(layout):
+        located = [(perimeter_position(p["location"], edge_of(p["shape"], layout["die"])[0],
+                                       layout["die"]), bare(name))
+                   for name, p in layout["pins"].items()
+                   if fnmatch.fnmatchcase(bare(name), "sch*") and p["location"]]
+        return [name for _, name in sorted(located)]
+    now, before = order(design), order(base)
+    moved = sum(1 for a, b in zip(now, before) if a != b) + abs(len(now) - len(before))
+    report("pin order", f"{len(now)} scheduler pins, {moved} out of the base order",
+           bool(now) and moved == 0)
+
+
+def check_layers(design, settings, level):
+    limit = TOP_LAYER[level]
+    problems = []
+    for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
+        if name not in settings:
+            problems.append(f"{name} not set")
+    if "MAX_ROUTING_LAYER" in settings and layer_number(settings["MAX_ROUTING_LAYER"]) > limit:
+        problems.append(f"MAX_ROUTING_LAYER {settings['MAX_ROUTING_LAYER']}")
+    used = {layer for layer in design["wire_layers"] if re.fullmatch(r"M\d+", layer)}
+    used |= {layer for p in design["pins"].values() for layer in p["layers"]}
+    high = sorted((layer for layer in used if layer_number(layer) > limit), key=layer_number)
+    if high:
+        problems.append("wires or pins on " + " ".join(high))
+    top = max(used, key=layer_number) if used else "none"
+    figure = (f"settings {settings.get('MIN_ROUTING_LAYER', '?')} to "
+              f"{settings.get('MAX_ROUTING_LAYER', '?')}, highest wire or pin {top}, bar M{limit}")
+    if problems:
+        figure += "; " + "; ".join(problems)
+    report("layers", figure, not problems)
+
+
+def check_slvt(design, masters):
+    cells = slvt = 0
+    for c in design["components"].values():
+        kind = masters[c["master"]]["class"]
+        if kind.startswith("CORE") and "SPACER" not in kind and "WELLTAP" not in kind:
+            cells += 1
+            slvt += c["master"].endswith("_SL")
+    percent = 100.0 * slvt / cells if cells else 100.0
+    report("slvt", f"{slvt} of {cells} cells, {percent:.2f}%, bar {SLVT_MAX_PCT:g}%",
+           cells > 0 and percent <= SLVT_MAX_PCT)
+
+
+# Scan chains traced through the nets
+
+class Netlist:
+    def __init__(self, design, masters):
+        self.design, self.masters = design, masters
+        self.pin_net = {}
+        for net, connections in design["nets"].items():
+            for connection in connections:
+                self.pin_net[connection] = net
+
+    def master(self, inst):
+        return self.masters[self.design["components"][inst]["master"]]
+
+    def signal_pins(self, inst, direction):
+        return [name for name, pin in self.master(inst)["pins"].items()
+                if pin["use"] not in ("POWER", "GROUND") and pin["direction"] == direction]
+
+    def is_scan_flop(self, inst):
+        return {"SI", "SE"} <= self.master(inst)["pins"].keys()
+
+    def is_partition(self, inst):
+        return self.design["components"][inst]["master"] == "lfu_port"
+
+    def through(self, inst, pin):
+        # Buffers, inverters and delay cells pass the chain and the clock
+        inputs, outputs = self.signal_pins(inst, "INPUT"), self.signal_pins(inst, "OUTPUT")
+        if len(inputs) == 1 and len(outputs) == 1 and pin == inputs[0]:
+            return self.pin_net.get((inst, outputs[0]))
+        return None
+
+    def scan_stops(self, net):
+        stops, seen, todo = [], set(), [net]
+        while todo:
+            net = todo.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.design["nets"][net]:
+                if inst is None:
+                    if bare(pin).startswith("scan_out"):
+                        stops.append((None, pin))
+                elif self.is_partition(inst):
+                    if bare(pin).startswith("scan_in"):
+                        stops.append((inst, pin))
+                elif pin == "SI" and self.is_scan_flop(inst):
+                    stops.append((inst, pin))
+                else:
+                    todo.append(self.through(inst, pin))
+        return stops
+
+    def clock_root(self, inst):
+        net = self.pin_net.get((inst, "CLK"))
+        for _ in range(200):
+            if net is None:
+                return "unconnected"
+            drivers = [(i, p) for i, p in self.design["nets"][net]
+                       if (i is None and self.design["pins"][p]["direction"] == "INPUT")
+                       or (i is not None and p in self.signal_pins(i, "OUTPUT"))]
+            if len(drivers) != 1:
+                return f"{len(drivers)} drivers"
+            driver, pin = drivers[0]
+            if driver is None:
+                return bare(pin)
+            inputs = self.signal_pins(driver, "INPUT")
+            if "CLK" in inputs and "GCLK" in self.master(driver)["pins"]:
+                net = self.pin_net.get((driver, "CLK"))
+            elif len(inputs) == 1:
+                net = self.pin_net.get((driver, inputs[0]))
+            else:
+                return self.design["components"][driver]["master"]
+        return "a loop"
+
+
+def check_chains(design, masters, level):
+    netlist = Netlist(design, masters)
+    flops = {name for name in design["components"] if netlist.is_scan_flop(name)}
+    ports = sorted((bare(name) for name in design["pins"] if bare(name).startswith("scan_in")),
+                   key=lambda name: int(re.search(r"\d+", name).group()))
+    wanted = 4 if level == "lfu_port" else 19
+    problems, lengths, seen, all_segments = [], [], {}, []
+    for port in ports:
+        bit = int(re.search(r"\d+", port).group())
+        net = netlist.pin_net.get((None, next(n for n in design["pins"] if bare(n) == port)))
+        chain, segments, end = [], [], None
+        for _ in range(len(flops) + 64):
+            stops = netlist.scan_stops(net)
+            if len(stops) != 1:
+                end = f"{'a break' if not stops else 'a fork'} after {bare(chain[-1]) if chain else port}"
+                break
+            inst, pin = stops[0]
+            if inst is None:
+                end = bare(pin)
+                break
+            if pin == "SI":
+                chain.append(inst)
+                out = "QN" if "QN" in netlist.master(inst)["pins"] else "Q"
+                net = netlist.pin_net.get((inst, out))
+            else:
+                segments.append(f"{bare(inst)}/{pin}")
+                net = netlist.pin_net.get((inst, pin.replace("scan_in", "scan_out")))
+        else:
+            end = "a loop"
+        all_segments += segments
+        for inst in chain:
+            seen[inst] = seen.get(inst, 0) + 1
+        lengths.append(len(chain))
+        if end != f"scan_out[{bit}]":
+            problems.append(f"{port} ends at {end}")
+        if level == "lfu_top":
+            clocks = {netlist.clock_root(inst) for inst in chain}
+            if bit < 16 and (len(segments) != 1 or chain):
+                problems.append(f"{port} holds {len(segments)} partition chains and {len(chain)} flops")
+            elif bit >= 16 and (segments or clocks != {"clk" if bit < 18 else "pclk"}):
+                problems.append(f"{port} clocks {' '.join(sorted(clocks))}, partitions {len(segments)}")
+        elif {netlist.clock_root(inst) for inst in chain} - {"clk"}:
+            problems.append(f"{port} has flops off clk")
+    off = len(flops - seen.keys())
+    twice = sum(1 for count in seen.values() if count > 1)
+    if len(ports) != wanted:
+        problems.append(f"{len(ports)} scan inputs, {wanted} wanted")
+    if level == "lfu_top" and len(set(all_segments)) != 16:
+        problems.append(f"{len(set(all_segments))} distinct partition chains, 16 wanted")
+    if off or twice:
+        problems.append(f"{off} scan flops on no chain, {twice} on several")
+    top_flops = sum(lengths[16:]) if level == "lfu_top" else sum(lengths)
+    figure = (f"{len(ports)} chains, {len(flops)} scan flops, lengths "
+              f"{min(lengths, default=0)} to {max(lengths, default=0)}")
+    if level == "lfu_top":
+        figure = (f"{len(ports)} chains, {len(flops)} scan flops, top chains "
+                  f"{', '.join(str(n) for n in lengths[16:])} ({top_flops} flops)")
+    if problems:
+        figure += "; " + "; ".join(problems[:6])
+    report("chains", figure, not problems and bool(flops))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan and scan targets.")
+    parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--config", nargs="+", required=True, help="the flow's config.mk")
+    parser.add_argument("--min-util", type=float, help="utilization bar in percent (partition: 56)")
+    parser.add_argument("--eco", metavar="BASE_DEF", help="ECO revision: scheduler pins east, in the base order")
+    args = parser.parse_args()
+
+    try:
+        sites, masters = read_lef(args.lef)
+        design = read_def(args.def_file, sites)
+        settings = read_config(args.config)
+        level = design.get("name")
+        if level not in TOP_LAYER:
+            raise InputError(f"design {level} is neither lfu_port nor lfu_top")
+        unknown = {c["master"] for c in design["components"].values()} - masters.keys()
+        if unknown:
+            raise InputError("masters in no LEF: " + " ".join(sorted(unknown)[:5]))
+        unplaced = [name for name, c in design["components"].items() if c["location"] is None]
+        if unplaced:
+            raise InputError(f"{len(unplaced)} components unplaced, {unplaced[0]} first")
+        base = read_def(args.eco, sites) if args.eco else None
+    except (OSError, InputError, ValueError, IndexError, KeyError) as error:
+        print(f"FAIL  input: {type(error).__name__}: {error}")
+        return 2
+
+    print(f"checking {level} in {args.def_file}", flush=True)
+    minimum = args.min_util if args.min_util is not None else (PORT_UTIL_PCT if level == "lfu_port" else None)
+    try:
+        check_utilization(design, masters, minimum)
+        check_keepouts(design, masters, settings)
+        check_pin_sides(design, level, base is not None)
+        if level == "lfu_port":
+            check_macros_port(design, masters)
+        else:
+            check_outline(design)
+            check_channels(design, masters)
+            if base:
+                check_pin_order_eco(design, base)
+            else:
+                check_pin_order_top(design, masters)
+        check_layers(design, settings, level)
+        check_slvt(design, masters)
+        check_chains(design, masters, level)
+    except (InputError, ValueError, IndexError, KeyError) as error:
+        report("input", f"{type(error).__name__}: {error}", False)
+
+    failed = results.count(False)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

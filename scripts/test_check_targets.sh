@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Target checks against small good and bad layouts
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cases=tests/cases/targets
+lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+port_lefs="$lef/asap7_tech_1x_201209.lef $lef/asap7sc7p5t_28_R_1x_220121a.lef
+           $lef/asap7sc7p5t_28_SL_1x_220121a.lef $lef/fakeregfile_128x64.lef"
+top_lefs="$lef/asap7_tech_1x_201209.lef $lef/asap7sc7p5t_28_R_1x_220121a.lef
+          $lef/fakeram_256x64.lef $lef/fakeram7_64x28.lef $cases/lfu_port.lef"
+passed=0
+failed=0
+
+# Run one layout; expect "pass" or the name of the one check that fails
+expect() {
+    local outcome=$1 layout=$2
+    shift 2
+    local level=${layout%%_*}
+    local lefs=$port_lefs
+    [ "$level" = top ] && lefs=$top_lefs
+    local log status
+    # shellcheck disable=SC2086
+    log=$(python3 scripts/check_targets.py "$cases/$layout" --lef $lefs \
+        --config "$cases/${level}_config.mk" "$@" 2>&1)
+    status=$?
+    local failures
+    failures=$(grep '^FAIL' <<<"$log" | sed 's/^FAIL  \([^:]*\):.*/\1/' | paste -sd, -)
+    if { [ "$outcome" = pass ] && [ $status -eq 0 ]; } ||
+       { [ "$outcome" != pass ] && [ $status -ne 0 ] && [ "$failures" = "$outcome" ]; }; then
+        passed=$((passed + 1))
+        echo "pass  $layout $*: ${failures:-no failure}"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $layout $*: exit $status, failed '${failures}', expected '$outcome'"
+        sed 's/^/      /' <<<"$log"
+    fi
+}
+
+echo "partition layouts"
+expect pass port_good.def
+expect utilization port_util.def
+expect macros port_orient.def
+expect "pin sides" port_pin.def
+expect keepouts port_keepout.def
+expect layers port_layer.def
+expect slvt port_slvt.def
+expect chains port_chain.def
+expect input port_nopins.def
+expect input port_missing.def
+expect utilization port_good.def --min-util 60
+
+echo "top layouts"
+expect pass top_good.def
+expect channels top_channel.def
+expect outline top_outline.def
+expect chains top_chain.def
+expect "pin order" top_order.def
+expect pass top_eco.def --eco "$cases/top_good.def"
+expect "pin sides,pin order" top_eco.def
+expect "pin sides" top_good.def --eco "$cases/top_good.def"
+expect "pin order" top_eco.def --eco "$cases/top_order.def"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
