@@ -1,0 +1,25 @@
+// Reset synchronizer
+
+module reset_sync (
+    input  clk,
+    input  reset_in_n,
+    output reset_out_n
+);
+
+    reg stage1;
+    reg stage2;
+
+    // Assert at once and release on the second edge
+    always @(posedge clk or negedge reset_in_n) begin
+        if (!reset_in_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    assign reset_out_n = stage2;
+
+endmodule
