@@ -1,0 +1,44 @@
+# Port partition layout settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+COMMON_DIR := $(PROJECT_DIR)/flow/common
+
+# Design
+export DESIGN_NAME = lfu_port
+export DESIGN_NICKNAME = lfu_port
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/lfu_port/func.sdc
+export SCAN_ENABLE_FREE = 1
+
+# Libraries: slow corner, LVT first for flops, taps and hold buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+# The platform bars the scan flops and clock gates, and its plain flop with a
+# Q output has no scan twin. This list replaces the platform's.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# Floorplan: 59.13 x 127.98 um die, core 0.54 um inside it
+export DIE_AREA = 0 0 59.13 127.98
+export CORE_AREA = 0.54 0.54 58.59 127.44
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/grid.tcl
+
+# Layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl

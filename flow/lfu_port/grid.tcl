@@ -1,0 +1,4 @@
+# After the power grid
+
+# Save the floorplan
+write_def $::env(RESULTS_DIR)/2_floorplan.def
