@@ -173,6 +173,7 @@ def read_def(path, sites):
         count_x = int(row[7]) if len(row) > 8 and row[6] == "DO" else 1
         count_y = int(row[9]) if len(row) > 8 and row[6] == "DO" else 1
         boxes.append((x, y, x + count_x * width, y + count_y * height))
+    design["row_boxes"] = boxes
     design["core"] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
                       max(b[2] for b in boxes), max(b[3] for b in boxes))
     return design
@@ -284,7 +285,7 @@ def read_config(paths):
     settings = {}
     for path in paths:
         for line in open(path):
-            match = re.match(r"\s*(?:export\s+)?(\w+)\s*([:?+]?)=\s*(.*?)\s*(#.*)?$", line)
+            match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*([:?+]?)=\s*(.*?)\s*(#.*)?$", line)
             if not match:
                 continue
             name, kind, value = match.group(1), match.group(2), match.group(3)
@@ -362,15 +363,22 @@ def check_utilization(design, masters, minimum):
         report("utilization", f"{figure}, bar {minimum:g}%", percent >= minimum)
 
 
+def overlap(a, b):
+    return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+
+
 def check_keepouts(design, masters, settings):
-    halo = settings.get("MACRO_BLOCKAGE_HALO")
-    if not halo and settings.get("MACRO_PLACE_HALO"):
-        halo = max(settings["MACRO_PLACE_HALO"].split(), key=float)
-    if not halo:
-        report("keepouts", "flow settings give no MACRO_PLACE_HALO or MACRO_BLOCKAGE_HALO", False)
+    # Rows cut around a macro, halos and placement blockages all keep cells out
+    sizes = {"x": [], "y": []}
+    for name in ("MACRO_PLACE_HALO", "MACRO_BLOCKAGE_HALO", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
+        values = [float(v) for v in settings.get(name, "").split()]
+        if values:
+            sizes["x"].append(values[0]) if not name.endswith("_Y") else None
+            sizes["y"].append(values[-1]) if not name.endswith("_X") else None
+    if not sizes["x"] or not sizes["y"]:
+        report("keepouts", "flow settings give no macro halo in x and y", False)
         return
-    halo = float(halo)
-    core = design["core"]
+    halo_x, halo_y = max(sizes["x"]), max(sizes["y"])
     macros = {name: box(c, masters) for name, c in design["components"].items()
               if masters[c["master"]]["class"].startswith("BLOCK")}
     guards = list(design["blockages"]) + list(macros.values())
@@ -381,13 +389,15 @@ def check_keepouts(design, masters, settings):
             guards.append((x0 - left, y0 - bottom, x1 + right, y1 + top))
     missing = []
     for name, (x0, y0, x1, y1) in sorted(macros.items()):
-        ring = (max(x0 - halo, core[0]), max(y0 - halo, core[1]),
-                min(x1 + halo, core[2]), min(y1 + halo, core[3]))
-        if not covered(ring, guards):
-            missing.append(name)
-    figure = f"{len(macros)} macros, halo {halo:g} um from the flow settings"
+        zone = overlap((x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y), design["core"])
+        pieces = [overlap(zone, row) for row in design["row_boxes"]]
+        pieces = [piece for piece in pieces if piece[2] > piece[0] and piece[3] > piece[1]]
+        near = [guard for guard in guards if overlap(zone, guard)[2] > overlap(zone, guard)[0]]
+        if not all(covered(piece, near) for piece in pieces):
+            missing.append(bare(name))
+    figure = f"{len(macros)} macros, halo {halo_x:g} x {halo_y:g} um from the flow settings"
     if missing:
-        figure += ", no keep-out around " + ", ".join(missing[:5])
+        figure += ", cells may be placed beside " + ", ".join(missing[:5])
     report("keepouts", figure, bool(macros) and not missing)
 
 
@@ -553,7 +563,7 @@ def check_slvt(design, masters):
 class Netlist:
     def __init__(self, design, masters):
         self.design, self.masters = design, masters
-        self.pin_net = {}
+        self.pin_net, self.roots = {}, {}
         for net, connections in design["nets"].items():
             for connection in connections:
                 self.pin_net[connection] = net
@@ -600,6 +610,11 @@ class Netlist:
 
     def clock_root(self, inst):
         net = self.pin_net.get((inst, "CLK"))
+        if net not in self.roots:
+            self.roots[net] = self.trace_clock(net)
+        return self.roots[net]
+
+    def trace_clock(self, net):
         for _ in range(200):
             if net is None:
                 return "unconnected"
@@ -660,6 +675,8 @@ def check_chains(design, masters, level):
             clocks = {netlist.clock_root(inst) for inst in chain}
             if bit < 16 and (len(segments) != 1 or chain):
                 problems.append(f"{port} holds {len(segments)} partition chains and {len(chain)} flops")
+            elif bit >= 16 and not chain:
+                problems.append(f"{port} holds no flops")
             elif bit >= 16 and (segments or clocks != {"clk" if bit < 18 else "pclk"}):
                 problems.append(f"{port} clocks {' '.join(sorted(clocks))}, partitions {len(segments)}")
         elif {netlist.clock_root(inst) for inst in chain} - {"clk"}:

@@ -5,6 +5,24 @@ DESIGN lfu_port ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 24624 101520 ) ;
 ROW ROW_0 asap7sc7p5t 0 0 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_20 asap7sc7p5t 0 5400 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_40 asap7sc7p5t 0 10800 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_60 asap7sc7p5t 0 16200 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_80 asap7sc7p5t 0 21600 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_100 asap7sc7p5t 0 27000 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_120 asap7sc7p5t 0 32400 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_140 asap7sc7p5t 0 37800 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_160 asap7sc7p5t 0 43200 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_180 asap7sc7p5t 0 48600 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_200 asap7sc7p5t 0 54000 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_220 asap7sc7p5t 0 59400 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_240 asap7sc7p5t 0 64800 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_260 asap7sc7p5t 0 70200 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_280 asap7sc7p5t 0 75600 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_300 asap7sc7p5t 0 81000 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_320 asap7sc7p5t 0 86400 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_340 asap7sc7p5t 0 91800 N DO 456 BY 1 STEP 54 0 ;
+ROW ROW_360 asap7sc7p5t 0 97200 N DO 456 BY 1 STEP 54 0 ;
 ROW ROW_375 asap7sc7p5t 0 101250 FS DO 456 BY 1 STEP 54 0 ;
 COMPONENTS 25 ;
     - u_link_dq fakeregfile_128x64 + FIXED ( 16264 67200 ) N ;

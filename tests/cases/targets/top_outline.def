@@ -5,7 +5,22 @@ DESIGN lfu_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 320000 170000 ) ;
 ROW ROW_0 asap7sc7p5t 0 0 N DO 5925 BY 1 STEP 54 0 ;
-ROW ROW_TOP asap7sc7p5t 0 169560 FS DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_40 asap7sc7p5t 0 10800 N DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_80 asap7sc7p5t 0 21600 N DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_120 asap7sc7p5t 0 32400 N DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_160 asap7sc7p5t 0 43200 N DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_200 asap7sc7p5t 0 54000 N DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_240 asap7sc7p5t 0 64800 N DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_280 asap7sc7p5t 0 75600 N DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_320 asap7sc7p5t 0 86400 N DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_360 asap7sc7p5t 0 97200 N DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_400 asap7sc7p5t 0 108000 N DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_440 asap7sc7p5t 0 118800 N DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_480 asap7sc7p5t 0 129600 N DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_520 asap7sc7p5t 0 140400 N DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_560 asap7sc7p5t 0 151200 N DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_600 asap7sc7p5t 0 162000 N DO 5925 BY 1 STEP 54 0 ;
+ROW ROW_628 asap7sc7p5t 0 169560 N DO 5925 BY 1 STEP 54 0 ;
 COMPONENTS 16 ;
     - u_port0 lfu_port + FIXED ( 6000 24000 ) N ;
     - u_port1 lfu_port + FIXED ( 78000 24000 ) N ;
