@@ -162,10 +162,15 @@ module four_state_tb;
             @(posedge pclk);
             if (apb_ready === 1'b1) begin
                 accesses++;
+                $display("four-state: APB %s 0x%h after %0d cycles, slverr %b, rdata 0x%h",
+                         write ? "write" : "read", address, wait_cycles + 1, apb_slverr, apb_rdata);
                 if (!write && $isunknown(apb_rdata)) begin
                     unknown_data++;
                 end
                 break;
+            end
+            if (wait_cycles == 63) begin
+                $display("four-state: APB %s 0x%h not answered", write ? "write" : "read", address);
             end
         end
         apb_sel <= 1'b0;
