@@ -274,7 +274,7 @@ SECTION_READERS = {
     "COMPONENTS": read_component,
     "PINS": read_pin,
     "NETS": read_net,
-    "SPECIALNETS": lambda design, statement: read_wires(design, statement),
+    "SPECIALNETS": read_wires,
     "BLOCKAGES": read_blockage,
 }
 
@@ -367,18 +367,24 @@ def overlap(a, b):
     return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
 
 
+def meets(a, b):
+    x0, y0, x1, y1 = overlap(a, b)
+    return x1 > x0 and y1 > y0
+
+
 def check_keepouts(design, masters, settings):
     # Rows cut around a macro, halos and placement blockages all keep cells out
-    sizes = {"x": [], "y": []}
+    halos_x, halos_y = [], []
     for name in ("MACRO_PLACE_HALO", "MACRO_BLOCKAGE_HALO", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
         values = [float(v) for v in settings.get(name, "").split()]
-        if values:
-            sizes["x"].append(values[0]) if not name.endswith("_Y") else None
-            sizes["y"].append(values[-1]) if not name.endswith("_X") else None
-    if not sizes["x"] or not sizes["y"]:
+        if values and not name.endswith("_Y"):
+            halos_x.append(values[0])
+        if values and not name.endswith("_X"):
+            halos_y.append(values[-1])
+    if not halos_x or not halos_y:
         report("keepouts", "flow settings give no macro halo in x and y", False)
         return
-    halo_x, halo_y = max(sizes["x"]), max(sizes["y"])
+    halo_x, halo_y = max(halos_x), max(halos_y)
     macros = {name: box(c, masters) for name, c in design["components"].items()
               if masters[c["master"]]["class"].startswith("BLOCK")}
     guards = list(design["blockages"]) + list(macros.values())
@@ -390,9 +396,8 @@ def check_keepouts(design, masters, settings):
     missing = []
     for name, (x0, y0, x1, y1) in sorted(macros.items()):
         zone = overlap((x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y), design["core"])
-        pieces = [overlap(zone, row) for row in design["row_boxes"]]
-        pieces = [piece for piece in pieces if piece[2] > piece[0] and piece[3] > piece[1]]
-        near = [guard for guard in guards if overlap(zone, guard)[2] > overlap(zone, guard)[0]]
+        pieces = [overlap(zone, row) for row in design["row_boxes"] if meets(zone, row)]
+        near = [guard for guard in guards if meets(zone, guard)]
         if not all(covered(piece, near) for piece in pieces):
             missing.append(bare(name))
     figure = f"{len(macros)} macros, halo {halo_x:g} x {halo_y:g} um from the flow settings"
