@@ -6,6 +6,7 @@ module event_log (
 
     input  [31:0] event_valid,
     input  [63:0] link_state,
+    input  [20:0] cycle_count,
 
     input         read_request,
     input  [5:0]  read_index,
@@ -17,7 +18,6 @@ module event_log (
 );
 
     reg  [127:0] pending;
-    reg  [20:0]  cycle_count;
     reg  [5:0]   next_entry;
     reg          full_once;
     reg          read_issued;
@@ -67,14 +67,6 @@ module event_log (
             pending <= candidates & ~lowest;
         end else begin
             pending <= candidates;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            cycle_count <= 21'd0;
-        end else begin
-            cycle_count <= cycle_count + 21'd1;
         end
     end
 

@@ -75,6 +75,7 @@ module lfu_top (
     wire [31:0]  link_up_seen;
     wire [63:0]  link_state;
     wire [31:0]  event_valid;
+    wire [20:0]  cycle_count;
     wire [19:0]  holdoff_cycles;
 
     wire [3:0]   dequeue_valid;
@@ -235,7 +236,8 @@ module lfu_top (
         .freeze         (freeze),
         .live           (live),
         .link_state     (link_state),
-        .event_valid    (event_valid)
+        .event_valid    (event_valid),
+        .cycle_count    (cycle_count)
     );
 
     credit_merge u_credit0 (
@@ -311,6 +313,7 @@ module lfu_top (
         .rst_n        (core_rst_n),
         .event_valid  (event_valid),
         .link_state   (link_state),
+        .cycle_count  (cycle_count),
         .read_request (log_read_request),
         .read_index   (log_read_index),
         .read_done    (log_read_done),

@@ -14,42 +14,45 @@ module purge_counters (
     output [63:0] read_value
 );
 
-    // Pending counts and written flags, 8 counters to a gated group
+    // Pending counts run free modulo 1024. The memory word keeps the total as
+    // of its last flush, and its low 10 bits equal the pending count then, so
+    // a flush adds the difference and never has to clear the count.
     wire [2559:0] pending;
     wire [255:0]  written;
     wire [31:0]   group_clock;
 
     // Registered purge events
-    reg  [3:0]   hit_valid;
-    reg  [23:0]  hit_voq;
+    reg  [3:0]    hit_valid;
+    reg  [23:0]   hit_voq;
+    wire [39:0]   hit_next;
 
     // Flush pipeline: issue, capture, data
-    reg          issue_slot;
-    reg  [7:0]   sweep_index;
-    reg          apb_waiting;
-    reg  [7:0]   apb_index;
-    reg          issue_valid;
-    reg          issue_apb;
-    reg  [7:0]   issue_index;
-    reg          capture_valid;
-    reg          capture_apb;
-    reg  [7:0]   capture_index;
-    reg  [9:0]   capture_count;
-    reg          capture_written;
-    reg          data_valid;
-    reg          data_apb;
-    reg  [7:0]   data_index;
-    reg  [9:0]   data_count;
-    reg          data_written;
-    reg  [63:0]  data_word;
-    reg          done;
+    reg           issue_slot;
+    reg  [7:0]    sweep_index;
+    reg           apb_waiting;
+    reg  [7:0]    apb_index;
+    reg           issue_valid;
+    reg           issue_apb;
+    reg  [7:0]    issue_index;
+    reg           capture_valid;
+    reg           capture_apb;
+    reg  [7:0]    capture_index;
+    reg  [9:0]    capture_count;
+    reg           capture_written;
+    reg           data_valid;
+    reg           data_apb;
+    reg  [7:0]    data_index;
+    reg  [9:0]    data_count;
+    reg           data_written;
+    reg  [63:0]   data_word;
+    reg           done;
 
     // Memory port registers
-    reg          ram_enable;
-    reg          ram_write;
-    reg  [7:0]   ram_address;
-    reg  [63:0]  ram_write_data;
-    wire [63:0]  ram_read_data;
+    reg           ram_enable;
+    reg           ram_write;
+    reg  [7:0]    ram_address;
+    reg  [63:0]   ram_write_data;
+    wire [63:0]   ram_read_data;
 
     // Register the events at the top
     always @(posedge clk) begin
@@ -64,17 +67,15 @@ module purge_counters (
         hit_voq <= event_voq;
     end
 
-    // Hold an APB read until a slot takes it
-    wire apb_blocked   = capture_valid & (capture_index == apb_index);
-    wire sweep_blocked = capture_valid & (capture_index == sweep_index);
-    wire take_apb      = issue_slot & apb_waiting & !apb_blocked;
-    wire take_sweep    = issue_slot & !take_apb & !sweep_blocked;
+    // Hold an APB read until the next issue slot
+    wire take_apb   = issue_slot & apb_waiting;
+    wire take_sweep = issue_slot & !apb_waiting;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             apb_waiting <= 1'b0;
         end else begin
-            apb_waiting <= read_request | (apb_waiting & !take_apb);
+            apb_waiting <= read_request | (apb_waiting & !issue_slot);
         end
     end
 
@@ -94,16 +95,18 @@ module purge_counters (
         end else begin
             issue_slot  <= !issue_slot;
             sweep_index <= sweep_index + {7'd0, take_sweep};
-            issue_valid <= take_apb | take_sweep;
+            issue_valid <= issue_slot;
             issue_apb   <= take_apb;
         end
     end
 
+    wire [7:0] issue_next = take_apb ? apb_index : sweep_index;
+
     always @(posedge clk) begin
-        issue_index <= take_apb ? apb_index : sweep_index;
+        issue_index <= issue_next;
     end
 
-    // Capture and clear the pending count while the memory reads
+    // Capture the pending count while the memory reads
     always @(posedge clk) begin
         if (!rst_n) begin
             capture_valid <= 1'b0;
@@ -136,9 +139,11 @@ module purge_counters (
         data_word    <= ram_read_data;
     end
 
-    // Add the pending count; a word never written counts from zero
-    wire [63:0] total = (data_word & {64{data_written}}) + {54'd0, data_count};
-    wire        dirty = data_valid & (data_count != 10'd0);
+    // Add what was counted since the last flush; a word never written is zero
+    wire [63:0] stored  = data_word & {64{data_written}};
+    wire        wrap    = (data_count < stored[9:0]);
+    wire [63:0] total   = {stored[63:10] + {53'd0, wrap}, data_count};
+    wire        changed = data_valid & (data_count != stored[9:0]);
 
     // Drive the memory: reads in issue slots, write-backs between them
     always @(posedge clk) begin
@@ -146,13 +151,13 @@ module purge_counters (
             ram_enable <= 1'b0;
             ram_write  <= 1'b0;
         end else begin
-            ram_enable <= take_apb | take_sweep | dirty;
+            ram_enable <= issue_slot | changed;
             ram_write  <= !issue_slot;
         end
     end
 
     always @(posedge clk) begin
-        ram_address <= issue_slot ? (take_apb ? apb_index : sweep_index) : data_index;
+        ram_address <= issue_slot ? issue_next : data_index;
     end
 
     always @(posedge clk) begin
@@ -178,7 +183,19 @@ module purge_counters (
         .read_data  (ram_read_data)
     );
 
-    // Gate each group's clock to the cycles that change it
+    // Count each partition's event with one incrementer
+    genvar n;
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : g_partition
+            wire [5:0] voq     = hit_voq[6*n+5:6*n];
+            wire [9:0] current = pending[640*n+10*voq+:10];
+
+            // Load zero into every count while in reset
+            assign hit_next[10*n+9:10*n] = (current + 10'd1) & {10{rst_n}};
+        end
+    endgenerate
+
+    // Gate each group of 8 counts to the cycles that change it
     genvar g;
     genvar k;
     generate
@@ -186,38 +203,37 @@ module purge_counters (
             localparam integer GROUP = g;
             wire [2:0] group_voq = hit_voq[(g/8)*6+5:(g/8)*6+3];
             wire       hit_here  = hit_valid[g/8] & (group_voq == GROUP[2:0]);
-            wire       take_here = issue_valid & (issue_index[7:3] == GROUP[4:0]);
-            wire       mark_here = dirty & (data_index[7:3] == GROUP[4:0]);
+            wire       mark_here = changed & (data_index[7:3] == GROUP[4:0]);
 
             clock_gate u_clock_gate (
                 .clk         (clk),
-                .enable      (!rst_n | hit_here | take_here | mark_here),
+                .enable      (!rst_n | hit_here | mark_here),
                 .test_enable (scan_en),
                 .gated_clk   (group_clock[g])
             );
 
             for (k = 8 * g; k < 8 * g + 8; k = k + 1) begin : g_counter
                 localparam integer INDEX = k;
-                wire [5:0] voq   = hit_voq[(k/64)*6+5:(k/64)*6];
-                wire       hit   = hit_valid[k/64] & (voq == INDEX[5:0]);
-                wire       take  = issue_valid & (issue_index == INDEX[7:0]);
-                wire       mark  = dirty & (data_index == INDEX[7:0]);
+                wire [5:0] voq  = hit_voq[(k/64)*6+5:(k/64)*6];
+                wire       load = !rst_n | (hit_valid[k/64] & (voq == INDEX[5:0]));
+                wire       mark = changed & (data_index == INDEX[7:0]);
                 reg  [9:0] count;
-                reg        stored;
+                reg        stored_once;
 
-                // Count one purge, after clearing what the flush took
+                always @(posedge group_clock[g]) begin
+                    count <= load ? hit_next[(k/64)*10+9:(k/64)*10] : count;
+                end
+
                 always @(posedge group_clock[g]) begin
                     if (!rst_n) begin
-                        count  <= 10'd0;
-                        stored <= 1'b0;
+                        stored_once <= 1'b0;
                     end else begin
-                        count  <= (count & {10{!take}}) + {9'd0, hit};
-                        stored <= stored | mark;
+                        stored_once <= stored_once | mark;
                     end
                 end
 
                 assign pending[10*k+9:10*k] = count;
-                assign written[k]           = stored;
+                assign written[k]           = stored_once;
             end
         end
     endgenerate
