@@ -1,0 +1,50 @@
+# Top layout settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Design
+export DESIGN_NAME = lfu_top
+export DESIGN_NICKNAME = lfu_top
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/lfu_top/func.sdc
+export SCAN_ENABLE_FREE = 1
+
+# Partition views from the partition's own flow
+PORT_VIEWS ?= $(PROJECT_DIR)/build/lfu_port/views
+export PORT_LEF ?= $(PORT_VIEWS)/lfu_port.lef
+export PORT_SLOW_LIB ?= $(PORT_VIEWS)/lfu_port_slow.lib
+
+# Libraries: slow corner, LVT first for flops, taps and clock buffers
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PORT_LEF) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PORT_SLOW_LIB) $(PLATFORM_LIB)/fakeram_256x64.lib $(PLATFORM_LIB)/fakeram7_64x28.lib
+
+# The platform bars the scan flops and clock gates, and its plain flops with a
+# Q output have no scan twin. This list replaces the platform's.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
+
+# Floorplan: twice as wide as tall, sized from the partition
+export DIE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl die $(PORT_LEF))
+export CORE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl core $(PORT_LEF))
+export FOOTPRINT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Power grid, then the pins clear of its straps
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export M7_STRAPS_TCL ?= $(PROJECT_DIR)/flow/common/m7_straps.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
+
+# Layers: M7 over the partitions, whose views block M1 to M6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.55
+export TNS_END_PERCENT = 100

@@ -1,0 +1,57 @@
+# Power grid
+
+source $::env(M7_STRAPS_TCL)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and the M5 and M6 mesh in the top's own areas
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Run M7 over each partition at the offsets that its own grid was built for,
+# so that its supply enters where its IR run took it
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lfu_port"} continue
+    set x [ord::dbu_to_microns [[$inst getBBox] xMin]]
+    lappend partitions [list [$inst getName] $x [ord::dbu_to_microns [[$inst getBBox] xMax]]]
+    dict for {net offsets} $m7_strap_offsets {
+        foreach offset $offsets {
+            add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -nets $net \
+                -offset [expr {$x + $offset - $m7_strap_width / 2.0 - $core_x}] -number_of_straps 1 -pitch 5.4
+        }
+    }
+}
+
+# Run M7 over the east column at the top's own pitch
+set east [tcl::mathfunc::max {*}[lmap partition $partitions { lindex $partition 2 }]]
+set pitch 10.8
+set straps [expr {int(($core_x1 - $east - 2.0) / $pitch)}]
+add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing 1.0 -pitch $pitch \
+    -offset [expr {$east + 2.0 - $core_x}] -number_of_straps $straps
+
+# Join the layers. M6 to M7 vias take a wider cut pitch for the V6 spacing rule.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# Join each partition's M6 supply pins to the M7 straps above them
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells lfu_port
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# Join the SRAMs' M4 supply pins to the M5 straps above them
+set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x28} -halo $halo
+add_pdn_connect -grid srams -layers {M4 M5}
