@@ -1,0 +1,49 @@
+# Top level: synthesis with gatesyn, layout with laypnr on OpenROAD-flow-scripts
+
+TOP_BUILD := build/top_flow
+TOP_SYNTH := $(TOP_BUILD)/synth
+TOP_WORK := $(TOP_BUILD)/orfs
+TOP_RESULTS := $(TOP_WORK)/results/asap7/lfu_top/base
+TOP_THREADS ?= 4
+TOP_PORT_VIEWS ?= build/lfu_port/views
+TOP_PORT_LIB ?= $(TOP_PORT_VIEWS)/lfu_port_slow.lib
+TOP_RTL := $(addprefix rtl/,lfu_top.v fence_sequencer.v credit_merge.v purge_counters.v event_log.v \
+	apb_regs.v ram_1p_256x64.v ram_1p_64x28.v sync_2ff.v reset_sync.v clock_gate.v)
+TOP_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 3_place
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/lfu_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_SYNTH)/lfu_top.v PORT_VIEWS=$(CURDIR)/$(TOP_PORT_VIEWS)
+
+.PHONY: top-synth top-place top-defs top-image top-early
+
+# Synthesize the top's own logic, with lfu_port as its Liberty view
+top-synth: $(TOP_SYNTH)/lfu_top.v
+$(TOP_SYNTH)/lfu_top.v: $(TOP_RTL) $(TOP_PORT_LIB) constraints/lfu_top/func.sdc tools/top_synth.tcl
+	mkdir -p $(TOP_SYNTH)
+	THREADS=$(TOP_THREADS) gatesyn tools/top_synth.tcl $(TOP_SYNTH) $(TOP_PORT_LIB) $(TOP_RTL) \
+		> $(TOP_SYNTH)/synth.log 2>&1 || (tail -30 $(TOP_SYNTH)/synth.log; exit 1)
+	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(TOP_SYNTH)/synth.log
+
+# Lay out the top through detailed placement, then write a DEF of each stage
+top-place: $(TOP_SYNTH)/lfu_top.v
+	$(TOP_ORFS) place
+	$(MAKE) --no-print-directory top-defs
+
+top-defs:
+	for stage in $(TOP_STAGES); do \
+		STAGE_ODB=$(TOP_RESULTS)/$$stage.odb STAGE_DEF=$(TOP_RESULTS)/$$stage.def \
+			laypnr -exit -no_init tools/top_def.tcl > $(TOP_RESULTS)/$$stage.def.log 2>&1 || exit 1; \
+	done
+	ls -l $(TOP_RESULTS)/*.def
+
+# Draw the placed top
+top-image:
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_PNG=doc/images/lfu_top_placed.png \
+		PORT_LEF=$(TOP_PORT_VIEWS)/lfu_port.lef openroad -exit -no_init flow/lfu_top/image.tcl
+
+# Check the placed top's constraints and taps
+top-early:
+	signoff run signoff/lfu_top.toml --early $(TOP_RESULTS)/3_place.def --out $(TOP_BUILD)/early

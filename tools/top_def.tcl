@@ -1,0 +1,3 @@
+# Write a stage's DEF with laypnr
+read_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
