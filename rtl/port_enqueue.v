@@ -134,14 +134,15 @@ module port_enqueue #(
             write_valid <= choice_valid;
         end
         write_live <= choice_live;
-        write_select <= {{(NUM_VOQ-1){1'b0}}, 1'b1} << choice_voq;
+        write_select <= choice_decode;
         write_slot <= allocate_slot;
         write_length <= choice_length;
         write_descriptor <= choice_descriptor;
     end
 
     // Enqueues toward a live plane that have not landed in the table
-    wire [NUM_VOQ-1:0] choice_hit = {{(NUM_VOQ-1){1'b0}}, choice_valid & choice_live} << choice_voq;
+    wire [NUM_VOQ-1:0] choice_decode = {{(NUM_VOQ-1){1'b0}}, 1'b1} << choice_voq;
+    wire [NUM_VOQ-1:0] choice_hit = {NUM_VOQ{choice_valid & choice_live}} & choice_decode;
 
     assign live_inflight = choice_hit | ({NUM_VOQ{write_valid & write_live}} & write_select);
 

@@ -45,7 +45,7 @@ module port_purge #(
     // Visit state
     reg [9:0]           walk_left;
     reg                 walk_clean;
-    reg [NUM_VOQ-1:0]   sweep;
+    reg [NUM_VOQ-1:1]   sweep;
     reg [NUM_VOQ-1:0]   walked;
 
     // Last step, whose link read is in flight
@@ -89,7 +89,7 @@ module port_purge #(
     // Pick the next VOQ, sweeping upward through the candidates of one round
     wire [NUM_VOQ-1:0] candidates = frozen_vector & ~empty_vector & ~walk_select;
     wire               sweep_any = |sweep;
-    wire [NUM_VOQ-1:0] source = sweep_any ? sweep : candidates;
+    wire [NUM_VOQ-1:0] source = sweep_any ? {sweep, 1'b0} : candidates;
     wire [NUM_VOQ-1:0] covered [0:6];
 
     assign covered[0] = source;
@@ -107,14 +107,14 @@ module port_purge #(
             walk_valid <= 1'b0;
             walk_continue <= 1'b0;
             walk_select <= {NUM_VOQ{1'b0}};
-            sweep <= {NUM_VOQ{1'b0}};
+            sweep <= {(NUM_VOQ-1){1'b0}};
         end else if (carry_on) begin
             walk_continue <= 1'b1;
         end else begin
             walk_valid <= |source;
             walk_continue <= 1'b0;
             walk_select <= pick;
-            sweep <= source & ~pick;
+            sweep <= source[NUM_VOQ-1:1] & ~pick[NUM_VOQ-1:1];
         end
         walk_left <= left_after;
         walk_clean <= clean_now;
