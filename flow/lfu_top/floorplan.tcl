@@ -26,3 +26,6 @@ set core_y1 [ord::dbu_to_microns [$core yMax]]
 set free_rows [block_placement [ord::dbu_to_microns [$core xMin]] [expr {$core_y1 - 8 * 0.27}] \
     [ord::dbu_to_microns [$core xMax]] $core_y1]
 $free_rows setSoft
+
+# Swap flops for scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]
