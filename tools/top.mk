@@ -8,7 +8,7 @@ TOP_THREADS ?= 4
 TOP_PORT_VIEWS ?= build/lfu_port/views
 TOP_PORT_LIB ?= $(TOP_PORT_VIEWS)/lfu_port_slow.lib
 TOP_RTL := $(addprefix rtl/,lfu_top.v fence_sequencer.v credit_merge.v purge_counters.v event_log.v \
-	apb_regs.v ram_1p_256x64.v ram_1p_64x28.v sync_2ff.v reset_sync.v clock_gate.v)
+	apb_regs.v core_regs.v ram_1p_256x64.v ram_1p_64x28.v sync_2ff.v reset_sync.v clock_gate.v)
 TOP_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 3_place
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -16,7 +16,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_SYNTH)/lfu_top.v PORT_VIEWS=$(CURDIR)/$(TOP_PORT_VIEWS)
 
-.PHONY: top-synth top-place top-defs top-image top-early
+.PHONY: top-synth top-place top-defs top-image top-early top-timing
 
 # Synthesize the top's own logic, with lfu_port as its Liberty view
 top-synth: $(TOP_SYNTH)/lfu_top.v
@@ -47,3 +47,10 @@ top-image:
 # Check the placed top's constraints and taps
 top-early:
 	signoff run signoff/lfu_top.toml --early $(TOP_RESULTS)/3_place.def --out $(TOP_BUILD)/early
+
+# Time the placed top at the slow corner in functional mode
+top-timing:
+	TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=constraints/lfu_top/func.sdc \
+		PORT_SLOW_LIB=$(TOP_PORT_LIB) laypnr -exit -no_init flow/lfu_top/timing.tcl \
+		> $(TOP_BUILD)/timing.rpt 2>&1 || (tail -20 $(TOP_BUILD)/timing.rpt; exit 1)
+	grep -E "^worst slack|^tns" $(TOP_BUILD)/timing.rpt
