@@ -32,14 +32,14 @@ First review
      - A removal at count 1 empties the VOQ and drops its head write. An
        enqueue in the same or the next cycle writes head, tail and head
        length itself.
-     - not built yet
+     - ``races``, and the pipeline model's rule ``COUNT1_EMPTY``
    * - DR-2
      - In the cycle after a freeze the walker reads a head that D1 removed
        one cycle earlier, before its new head is written. The packet is sent
        and purged, and its slot is freed twice.
      - Serious
      - The walker sees a freeze one cycle after D1.
-     - not built yet
+     - ``races``, and the pipeline model's rule ``WALKER_LATE``
    * - DR-3
      - An unfreeze lands while the walker's last head write is pending. D1
        sends the packet the walker has just freed, and the next packet is
@@ -47,7 +47,8 @@ First review
      - Serious
      - D1 treats the walker's VOQ as frozen, and a frozen bit clears only
        after the walker has left the VOQ and its head write has landed.
-     - not built yet
+     - ``all_links``, ``dead_destination``, and the pipeline model's rule
+       ``FROZEN_HOLD``
    * - DR-4
      - One link drop with full VOQs in four partitions gives four purge
        events a cycle, against one read-modify-write every two cycles in the
@@ -55,7 +56,7 @@ First review
      - Serious
      - A 10-bit pending count per counter in flops, flushed round robin. The
        specification shows it can't overflow.
-     - not built yet
+     - ``workload`` and ``races``
    * - DR-5
      - Near a full pool with an empty FIFO memory, a word of four returned
        slots has just been written when the next accepted descriptor needs a
@@ -64,7 +65,7 @@ First review
      - A full staging word goes straight to an eight-slot prefetch register
        while the memory holds no complete word. The ready threshold covers
        the read latency.
-     - not built yet
+     - ``pool``
    * - DR-6
      - All planes of a destination are down and one flow keeps sending to
        it. Walking its VOQ to zero never ends, and other frozen VOQs are
@@ -72,14 +73,14 @@ First review
      - Serious
      - A visit frees the count recorded when it began, and the walker moves
        on round robin.
-     - not built yet
+     - ``dead_destination``
    * - DR-7
      - The reset reaches the ready register a cycle late, so a descriptor is
        handed over as the logic behind the port resets.
      - Serious
      - Every ready output is forced low by its domain's asynchronous reset,
        and the partitions take the top's synchronizer output directly.
-     - not built yet
+     - ``core_reset``
    * - DR-8
      - The partition's budgets left no room for clock skew between the
        levels. At 85 ps of skew the responses miss the ECO's 590 ps, and the
@@ -87,7 +88,7 @@ First review
      - Serious
      - 30 ps of skew between the levels in every partition budget, held by
        the top's tree at both corners.
-     - not built yet
+     - Flat timing (not built yet)
    * - DR-9
      - The partition's IR run fed its M6 straps along their whole length. A
        3 mW macro 10 um from the nearest M7 strap drops about 1.4% along M6,
@@ -96,19 +97,20 @@ First review
      - M7 straps over the partitions at a fixed pitch and offset, with a
        pair over each macro column, and the partition's sources at those
        crossings.
-     - not built yet
+     - The partition's IR run with sources at the M7 crossings (not built
+       yet)
    * - DR-10
      - Several links change state in one cycle against one log write port,
        and events are lost.
      - Minor
      - Pending bits per link and kind, one write a cycle.
-     - not built yet
+     - ``all_links`` and ``registers``
    * - DR-11
      - A carry lands between the two APB reads of a 64-bit counter, and the
        halves are torn.
      - Minor
      - Reading the low half latches the high half.
-     - not built yet
+     - ``registers``
    * - DR-12
      - A core reset during an APB read completes it with zero data and no
        error. An APB reset alone during a long core access leaves the
@@ -117,26 +119,27 @@ First review
      - The read data register has no reset, core registers answer with an
        error while the core is in reset, and a new request waits for the
        synchronized acknowledge to be low.
-     - not built yet
+     - ``core_reset`` and ``apb_reset``
    * - DR-13
      - A packet steered before the freeze is appended after the walk, and
        the link is declared down with it still queued.
      - Minor
      - The walked report waits for enqueues in flight, and the hold-off has
        a minimum of 1,024 cycles.
-     - not built yet
+     - ``flaps`` and ``all_links``, with the reference model's check at
+       each down state
    * - DR-14
      - A registered ``scan_en`` would lag the tester by one cycle.
      - Minor
      - Clock, reset and scan ports are exempt from registering at the pin.
-     - not built yet
+     - Scan shift simulation
    * - DR-15
      - The plan counts placed cells and the first count is from synthesis.
        Hold buffers on the SRAM inputs alone are about 15% of a partition.
      - Minor
      - Both counts are reported, and the synthesized count plus the expected
        buffers is compared with the plan.
-     - not built yet
+     - The sizes table of the specification
 
 The fence bound, the credit word width, the free FIFO's capacity, the dequeue
 bypass and walker loops, the 2:1 outline and pin counts, the macro stacks and
@@ -165,14 +168,15 @@ by reading alone.
      - Serious
      - The walked report waits only for enqueues steered while the plane was
        live.
-     - not built yet
+     - ``dead_destination``
    * - 2
      - After the link recovers, the walker takes the VOQ again because its
        frozen bit is still set for the current visit. The VOQ stays frozen
        and good packets are purged.
      - Serious
      - A visit begins only while the VOQ's registered freeze bit is set.
-     - not built yet
+     - ``dead_destination``, and the pipeline model's rule
+       ``WALK_ON_MASK``
    * - 3
      - A dequeue at count 2 is followed by one at count 1 and an enqueue
        that writes the head directly. The first dequeue's head write lands
@@ -180,7 +184,7 @@ by reading alone.
      - Serious
      - An enqueue's direct head write overrides every older pending head
        write of that VOQ.
-     - not built yet
+     - ``races``, and the pipeline model's rule ``DIRECT_WINS``
    * - 4
      - The partition chooses the plane and no port reports it, so the
        scheduler can't know which VOQ received a steered packet.
@@ -188,14 +192,16 @@ by reading alone.
      - The scheduler tracks arrivals per destination and class, and tries
        the other planes after ``EMPTY`` or ``FENCED``, as the interface
        specification states.
-     - not built yet
+     - None in the unit. It is the scheduler's duty, stated in the
+       interface specification and the integration notes.
    * - 5
      - The purge counter memory is never initialized, so a counter reads
        garbage after power-up.
      - Serious
      - The first flush after a core reset writes instead of adding, and an
        unwritten word reads as its pending count.
-     - not built yet
+     - ``core_reset``, ``registers``, and gate-level simulation, which
+       starts from random memory contents
    * - 6
      - An APB reset alone resets the crossing's address and data while the
        core still sees the request, and a wrong value is written into a core
@@ -203,4 +209,4 @@ by reading alone.
      - Serious
      - The crossing's address, write data and direction registers have no
        reset and load only when a request is launched.
-     - not built yet
+     - ``apb_reset``

@@ -13,13 +13,13 @@ destination. Eight copies of the unit serve the switch.
 
 You will find the ports, the registers and every outcome that a testbench
 checks in the interface specification. This document describes how the unit
-is built, clocked, placed, powered, budgeted and verified. It is written in
-ASAP7 for 850 MHz at the slow corner.
+is built, clocked, placed, powered, budgeted and verified, in ASAP7 at
+850 MHz at the slow corner.
 
 Figures marked *estimate* rest on the plan or on a run that has not been
-made yet. They are collected in the table of first estimates under
-`Floorplan`_, and each derivation below names the row it uses, so you can
-update a figure in one place.
+made yet. They are collected in the table under `Sizes`_, and each
+derivation below names the figure it uses, so you can update a figure in one
+place.
 
 Levels
 ------
@@ -43,22 +43,20 @@ placed four times in the top.
    * - Top
      - ``lfu_top``
      - 1
-     - 14,000 of its own
+     - 14,000 of its own, and about 6,000 for the pending purge counts
      - ``fakeram_256x64``, ``fakeram7_64x28``
 
-The planned sizes count placed cells, with the 14,000 of the top before the
-pending purge counts are added (see `Purge counters`_). Synthesis gives a
-smaller count, since hold, clock and repair buffers come later. Compare the
-synthesized count plus the expected buffers with the plan, and report both.
-The inputs of the 128x64 macros alone need about 50 ps of hold each, which
-costs about 15% of a partition.
+The planned sizes count placed cells. Synthesis gives a smaller count, since
+scan, hold, clock and repair buffers come later, so both counts are reported
+and the synthesized count plus the expected buffers is compared with the
+plan. The inputs of the 128x64 macros alone need about 50 ps of hold each,
+which costs about 15% of a partition.
 
 The parameter ``NUM_TC`` sets the traffic classes per egress port, 1 or 2.
-It is the parameter that moves the size most, because every VOQ holds its own
-head, tail, count and head length in flops. The delivered value is 2, which
-gives 64 VOQs per partition and 256 purge counters. With ``NUM_TC = 1`` the
-class bit is ignored everywhere and half the VOQ state and counters are unused
-but the port widths stay the same.
+It moves the size most, because every VOQ keeps its own head, tail, count and
+head length in flops. The delivered value is 2, which gives 64 VOQs per
+partition and 256 purge counters. With ``NUM_TC = 1`` the class bit is
+ignored, a partition has 32 VOQs and the port widths stay the same.
 
 Partition
 ---------
@@ -75,7 +73,8 @@ cycle. Its buffer pool has 512 slots, each holding one packet descriptor.
      - Ingress register, plane choice, slot allocation, descriptor write and
        link append.
    * - ``port_voq_table``
-     - Head, tail, count, head length and frozen bit of each VOQ, in flops.
+     - Head, tail, count and head length of each VOQ in flops, and the
+       fenced test.
    * - ``port_dequeue``
      - Request register, table lookup, memory reads and response register.
    * - ``port_purge``
@@ -85,15 +84,15 @@ cycle. Its buffer pool has 512 slots, each holding one packet descriptor.
      - Free-slot FIFO with write staging and read prefetch, free count and
        ingress ready.
    * - ``port_credit``
-     - Credit events of dequeue and purge toward the top's merge.
+     - Credit and purge events toward the top, registered at the pins.
 
 Memories
 ~~~~~~~~
 
 Every memory is a ``fakeregfile_128x64`` behind the wrapper
-``ram_2p_128x64``. The macro has one read port and one masked write port,
-both clocked by ``clk``. The read is synchronous, so the data of an address
-registered at edge ``t`` can be used in the cycle that follows ``t``.
+``ram_2p_128x64``. The macro has one read port and one write port with a bit
+mask, both on ``clk``. A read address is registered at a clock edge and its
+data can be used in the cycle that follows.
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +105,8 @@ registered at edge ``t`` can be used in the cycle that follows ``t``.
    * - ``u_link_dq``
      - Next pointer and next length, dequeue copy
      - 4 lanes of 16 bits, lane ``slot[1:0]`` of word ``slot[8:2]``. A lane
-       holds the next slot (bits 8:0) and the length of that next packet
-       (bits 15:9).
+       holds the next slot in bits 15:7 and the length of that next packet
+       in bits 6:0.
      - Dequeue
      - Enqueue append
    * - ``u_link_pg``
@@ -127,214 +126,243 @@ registered at edge ``t`` can be used in the cycle that follows ``t``.
      - Enqueue
    * - ``u_free``
      - Free-slot FIFO, 512 entries
-     - 4 lanes of 16 bits, each a slot number in bits 8:0
+     - 4 lanes of 16 bits, each with a slot number in bits 8:0
      - Allocation
      - Slot returns
 
 A link entry holds the length of the packet it points to, so an append is one
-masked write at the old tail, and the length of a head packet is known without
-reading its descriptor. The length of each head packet is kept in flops
-beside the head. Lengths are in 64-byte units, 1 to 127.
+masked write at the old tail and the length of a new head is known without a
+descriptor read. The head length of each VOQ is kept in flops beside the
+head. Lengths are in 64-byte units, 1 to 127.
 
 The wrapper's model returns the old word when a word is read at the edge
 where it is written. The design relies on such a read only for lanes that the
 write does not touch, and takes a written lane from the write data.
 
-Enqueue
-~~~~~~~
+Pipelines
+~~~~~~~~~
 
-Stages are counted from the port register, which is stage 0, in all three
-pipelines.
+Stages are counted from the port register, which is stage 0. Stage ``k`` of
+an operation that enters at edge ``t`` is the register loaded at edge
+``t+k`` and the logic that follows it, so the work of a stage ends at edge
+``t+k+1``.
 
-.. list-table::
+.. list-table:: Enqueue
    :header-rows: 1
 
    * - Stage
+     - Register
      - Work
    * - E0
-     - ``ing_valid`` and ``ing_data`` are registered when ``ing_ready`` is
-       high.
+     - ``ing_valid``, ``ing_data`` and the ready value that the pins showed
+     - The descriptor is accepted when valid and ready were both high. The
+       plane is chosen from the registered live mask.
    * - E1
-     - The plane is chosen from the registered live mask and the VOQ index is
-       formed. A slot is taken from the free FIFO.
+     - VOQ, length, descriptor, and whether a plane of the destination was
+       live
+     - A slot is taken from the free FIFO.
    * - E2
-     - The VOQ's tail, count and, for an empty VOQ, head and head length are
-       written in the table. The descriptor is written to ``u_desc_lo`` or
-       ``u_desc_hi``, and the new slot and its length are appended at the old
-       tail in ``u_link_dq`` and ``u_link_pg``.
+     - VOQ, slot, length, descriptor
+     - The table takes the new tail and count, and also head and head length
+       when the enqueue writes the head itself. The descriptor is written to
+       ``u_desc_lo`` or ``u_desc_hi``. The new slot and its length are
+       appended at the old tail in ``u_link_dq`` and ``u_link_pg``, except
+       when the enqueue writes the head itself.
 
 The plane choice follows the interface specification. A packet whose
 destination has no live plane goes to its hashed plane, whose VOQ is frozen,
-and is purged there like any other packet. The table update at E2 becomes
-visible to a dequeue whose request is registered in the same cycle, which
-gives the interface specification's visibility of two cycles after
-acceptance.
+and is purged there like any other packet. The table is updated at edge
+``t+3``, where D1 of a request registered at ``t+2`` first reads it. That is
+the interface specification's visibility of two cycles.
 
-Dequeue
-~~~~~~~
-
-.. list-table::
+.. list-table:: Dequeue
    :header-rows: 1
 
    * - Stage
+     - Register
      - Work
    * - D0
-     - ``sch_req_valid`` and ``sch_req_voq`` are registered. A request during
-       a core reset is dropped.
+     - ``sch_req_valid``, ``sch_req_voq``
+     - None
    * - D1
-     - The VOQ is looked up and the outcome decided. ``FENCED`` if its frozen
-       bit is set or the walker is on it, ``EMPTY`` if its count is zero,
-       otherwise the head is removed. For a removal, the count falls by one,
-       the head slot is returned to the free FIFO, its credit event is raised,
-       and the descriptor and the dequeue link entry of the head slot are
-       read.
+     - The VOQ, decoded
+     - The VOQ is looked up and the outcome decided. ``FENCED`` if the VOQ
+       is fenced (see `Freeze visibility`_), ``EMPTY`` if its count is zero,
+       otherwise the head is removed. A removal lowers the count and reads
+       the descriptor and the dequeue link entry of the head slot.
    * - D2
+     - Status, slot, length
      - The read data arrive. The link entry gives the new head and head
-       length, which are written in the table at the end of the cycle.
+       length, which the table takes at the end of the cycle. The slot goes
+       back to the free FIFO and the credit event is raised.
    * - D3
-     - The response register takes the status and the descriptor lane of the
-       head slot.
+     - ``sch_rsp_valid``, ``sch_rsp_data``
+     - None
 
 A response leaves exactly 3 cycles after its request is registered, against
 the bound of 7. A second dequeue of the same VOQ in the next cycle is in D1
 while the first is in D2, before the new head has reached the table. It takes
 the new head and head length from the link memory's read data by a bypass,
-so consecutive dequeues of one VOQ run at one a cycle.
+so back-to-back dequeues of one VOQ run at one a cycle. D0 has no reset, and
+a request registered during a core reset is dropped at D1.
 
 Purge walker
 ~~~~~~~~~~~~
 
-The walker takes one frozen, non-empty VOQ at a time in round-robin order.
-When it takes a VOQ, it records the VOQ's count, and then frees exactly that
-many packets, one a cycle, by following the purge copy of the links. Each
-step returns the slot to the free FIFO, raises a purge credit event with the
-packet's class and length, and posts one purge event with the VOQ number on
-``pcnt_valid`` and ``pcnt_voq``. The walker writes the new head back to the
-table as the dequeue does, with the same bypass for its next step, and moves
-to the next such VOQ without a bubble.
+The walker has two stages of its own. Its select register holds the VOQ it
+is on, whether it is in the middle of a visit, and the packets left in the
+visit. In the cycle after it, one packet is removed from that VOQ and its
+purge link entry is read. The read register holds the step's slot, length and
+VOQ. In its cycle the link entry gives the new head, which the table takes at
+the end of the cycle, and the slot, the purge credit event and the purge
+counter event go out. A step that follows another on the same VOQ takes its
+head from the link memory's read data by the same bypass as the dequeue.
 
-A visit begins only while the VOQ's registered freeze bit from the top is
-set. Packets appended after a visit began wait for a later visit. A steady
-flow into a frozen VOQ therefore can't hold the walker, and once the top
-unfreezes a link the walker finishes its current visit and takes no new one.
+A visit begins only on a VOQ that is not empty and whose freeze bit, in the
+walker's copy of the mask, is set. Its first step records the VOQ's count,
+and the visit then removes exactly that many packets, one a cycle. Packets
+appended after a visit began wait for a later visit, so a steady flow into a
+frozen VOQ can't hold the walker. Once the top unfreezes a link, the walker
+finishes the visit it is in and starts no new one on that link.
 
-``fence_walked[p]`` rises when each VOQ of egress port ``p`` has had one
-complete visit that began after the freeze, or was empty, and no enqueue to
-it that was steered while ``p`` was live is still in flight. It falls when
-the freeze is removed. Enqueues that reach the frozen VOQ because the
-destination has no live plane do not hold the report, and the packets they
-leave are dequeued normally after the unfreeze.
+The walker takes its VOQs in sweeps. At the start of a sweep it takes the set
+of frozen, non-empty VOQs other than the one it is on, and visits them in
+rising order. When the set is used up, the next sweep begins. The next visit
+begins in the cycle after the last step of the previous one, without a
+bubble, unless the only candidate is the VOQ just visited.
+
+``fence_walked[p]`` reports that every VOQ of egress port ``p`` has been
+walked since the freeze. A VOQ counts as walked while its port is frozen in
+the walker's copy of the mask, no enqueue toward it that was steered while
+``p`` was live is in E1 or E2, and either it was empty or a visit that
+ran entirely while it was frozen, with no such enqueue in flight, has ended.
+Enqueues that reach the frozen VOQ because the destination has no live plane
+don't hold the report, and the packets they leave are dequeued normally after
+the unfreeze. The report clears when the freeze is removed.
 
 Free FIFO
 ~~~~~~~~~
 
-The FIFO takes up to two returns a cycle (one from the dequeue and one from
-the walker) and gives one slot a cycle to allocation. The memory is read and
-written a whole word of four slots at a time.
-
-Returns gather in a staging register and are written to ``u_free`` four at a
-time. Allocation takes slots from a prefetch register of eight slots, which
-is refilled four at a time from the memory. While the memory holds no
-complete word, a full staging word goes straight into the prefetch register,
-and allocation may take a slot from the staging register itself. A slot just
-returned is therefore never out of reach behind the memory's read latency.
-
 After a core reset the pool is handed out from a counter, slots 0 to 511,
 until every slot has been used once. The FIFO memory therefore needs no
-initialization pass, and its contents are used only after they have been
-written.
+initialization pass, and only words that have been written are read.
 
-``ing_ready`` is a register. In each cycle it folds the allocation and the
-two returns of that cycle into the free count and compares the result, less
-the slots promised to descriptors already accepted but not yet allocated,
-with a threshold of 8. The threshold covers the two accepted descriptors in
-E0 and E1 and the memory's read latency, so an accepted descriptor always
-finds a slot. The outcome seen at the port is stated in the interface
-specification.
+The FIFO takes up to two returns a cycle (one from the dequeue and one from
+the walker). Returns gather in a staging register of three slots. When the
+held and arriving slots reach four, they form a word and a fifth is kept. The
+word is written to ``u_free``, or goes straight to the prefetch register
+while the memory holds no word, no read is in flight and the prefetch
+register has room for four. A slot just returned is therefore never out of
+reach behind the memory's read latency.
+
+Allocation takes one slot a cycle from a prefetch register of eight slots in
+two halves. A half is refilled with a word from the memory when the memory
+holds a word and the half will be free by the time the data arrive.
+
+``ing_ready`` is a register. Its next value is true when the free count is at
+least 8 more than the slots that are promised but not yet counted: the
+descriptor accepted in E0, the allocation in E1, and one more that the
+present ready may accept. The free count itself takes the allocation and the
+two returns of each cycle. The margin of 8 covers the slots that are free but
+not yet in the prefetch register (up to three in staging and a word in a
+memory read), so an accepted descriptor always finds a slot. The outcome at
+the port is given in the interface specification.
+
+Credit and purge events
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each removal raises one event at the partition's pins, registered one cycle
+after its D2 or walker read stage. A dequeue raises ``crd_deq_valid`` with the
+class and length of the packet, in the cycle its response leaves. A walker
+step raises ``crd_pg_valid`` with the class and length and ``pcnt_valid`` with
+the VOQ. Between events the fields are held at zero.
 
 The count-1 rule
 ~~~~~~~~~~~~~~~~
 
 A VOQ's last packet is never followed through the link memory. When a dequeue
-or a walker step removes the packet at count 1, the VOQ becomes empty, and
-the removal's pending head write is dropped. An enqueue to that VOQ in the
-same or the next cycle writes head, tail and head length itself, and no link
-entry has to be read back. An enqueue's direct head write also overrides
-every older head write still pending for that VOQ.
+or a walker step removes the packet at count 1, the VOQ becomes empty, and no
+head write is made for that removal. An enqueue that reaches the VOQ in E2 in
+the same cycle, or later, finds it empty and writes head, tail and head
+length itself, without a link append. An enqueue's own head write also
+overrides every older head write still pending for that VOQ, from the
+dequeue or from the walker.
 
 Freeze visibility
 ~~~~~~~~~~~~~~~~~
 
-The freeze and live masks are registered at the partition's input. D1 sees
-the registered freeze first, and the walker sees it one cycle later. A
-removal that D1 decided before the freeze has therefore written its new head
-before the walker reads the head.
+The partition registers the top's freeze and live masks at its pins, and the
+walker uses a copy of the freeze mask one cycle later. D1 answers ``FENCED``
+for a VOQ whose port is frozen in either copy, or that the walker removed a
+packet from in the previous cycle.
 
-D1 treats the VOQ that the walker is on as frozen. A VOQ's frozen bit clears
-only when its registered freeze bit is clear, the walker is not on it and the
-walker's last head write to it has landed. Dequeue and purge therefore never
-work on one VOQ at the same time. Enqueue can meet either of them on one VOQ
-in the same cycle, and the count-1 rule covers that meeting.
+The walker's copy lags, so a removal that D1 decided in the last cycle
+before the freeze has written its new head before the walker reads it. At an
+unfreeze D1 stays fenced for one more cycle, and while the walker finishes a
+visit each of its steps keeps the VOQ fenced until its head write has landed.
+Dequeue and purge therefore never work on one VOQ at the same time, and the
+RTL asserts it. Enqueue can meet either of them on one VOQ in the same cycle,
+and the count-1 rule covers that meeting. A VOQ stays fenced after its
+unfreeze for at most one cycle for each packet left in the walker's visit,
+and one more.
 
 Hazards
 ~~~~~~~
 
-The hazards below were found by working cases through the pipelines. Each is
-handled by a rule above. The design review lists the tests that cover them.
+The hazards below were found by working cases through the pipelines, in the
+design review and in the pipeline model. Each is handled by a rule above, and
+the design review names the test that covers it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 16 42 42
 
    * - Hazard
      - Case
      - Handling
    * - Stale link at the last packet (DR-1)
      - A dequeue takes a VOQ's only packet while an enqueue appends to it, and
-       the head is taken from the old content of the link entry.
+       the new head comes from the old content of the link entry.
      - The count-1 rule.
    * - Head taken twice at a freeze (DR-2)
      - The walker reads a head that D1 removed in the cycle before the freeze,
        before its head write lands.
-     - The walker sees the freeze one cycle after D1.
+     - The walker's copy of the freeze mask lags D1's by one cycle.
    * - Head taken twice at an unfreeze (DR-3)
      - D1 sees the VOQ unfrozen while the walker's last head write is still
        pending, and sends a packet the walker has freed.
-     - D1 treats the walker's VOQ as frozen, and the frozen bit clears only
-       after the walker's last head write.
+     - The walker's last step keeps the VOQ fenced until its head write
+       lands.
    * - Returned slot out of reach (DR-5)
      - Near a full pool a returned word has just gone to the memory when the
        next accepted descriptor needs a slot.
-     - Staging goes straight to prefetch while the memory holds no complete
-       word, and the ready threshold covers the read latency.
+     - A full staging word goes straight to prefetch while the memory holds
+       none, and the ready margin covers the read latency.
    * - Walker held by steady traffic (DR-6)
      - A frozen VOQ gains a packet every cycle, so walking it to zero never
        ends.
-     - A visit frees the count recorded when it began.
+     - A visit removes the count recorded when it began.
    * - Ready high in the first reset cycle (DR-7)
      - The reset reaches the ready register one cycle late, and a descriptor
        is handed over as the logic behind the port resets.
-     - ``ing_ready`` is forced low by the asynchronously asserted reset.
+     - ``ing_ready`` is gated by ``rst_n`` at the pin.
    * - Late append after the walk (DR-13)
      - A packet steered before the freeze lands after the visit, and the link
        is declared down with it still queued.
      - The walked report waits for enqueues steered while the plane was live.
-   * - Walked never reported (second review, case 1)
+   * - Walked never reported
      - No plane of a destination is live and traffic keeps arriving, so an
        enqueue to the frozen VOQ is always in flight.
      - Only enqueues steered while the plane was live hold the report.
-   * - Walker keeps a recovered VOQ frozen (second review, case 2)
+   * - Walker keeps a recovered VOQ frozen
      - The walker takes the VOQ again after the top has unfrozen it, and
        purges good packets.
-     - A visit begins only while the registered freeze bit is set.
-   * - Older head write wins (second review, case 3)
+     - A visit begins only while the walker's copy of the freeze bit is set.
+   * - Older head write wins
      - A dequeue at count 2 is followed by one at count 1 and an enqueue. The
-       first dequeue's head write lands after the enqueue's direct write.
-     - The enqueue's direct head write overrides every older pending head
-       write of that VOQ.
-
-These races were model-checked before the RTL was written (see
-`Verification`_).
+       first dequeue's head write lands after the enqueue's own.
+     - The enqueue's head write overrides every older pending head write of
+       that VOQ.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -390,28 +418,26 @@ Top
    * - Unit
      - Function
    * - ``fence_sequencer``
-     - State and hold-off timer of each link, freeze and live masks, walked
-       collection and events.
+     - State and deadline of each link, freeze and live masks, walked
+       collection, events and the cycle counter.
    * - ``credit_merge``
-     - Merges each partition's dequeue and purge credits into its 16-bit
-       return stream.
+     - One per partition. Merges its dequeue and purge credits into the
+       16-bit return stream.
    * - ``purge_counters``
      - Per-VOQ counts of purged packets, pending in flops and flushed into
        the ``fakeram_256x64``.
    * - ``event_log``
      - Circular fence event log in the ``fakeram7_64x28``.
-   * - ``apb_regs``
+   * - ``apb_regs``, ``core_regs``
      - APB slave in the ``pclk`` domain, the crossing and the core-side
        register file.
 
 Fence sequencer
 ~~~~~~~~~~~~~~~
 
-Each link has a 2-bit state (up, fenced, down, hold-off) and a 20-bit hold-off
-timer. The states and their visible effect are given in the interface
-specification. ``link_up`` is registered at the pin, the sequencer's state
-and masks are registers, and the partitions register the masks again at
-their inputs.
+Each link has a 2-bit state whose codes equal the event kinds of the log:
+fenced 0, down 1, hold-off 2, up 3. The visible effect of each state is given
+in the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -424,83 +450,121 @@ their inputs.
      - The registered ``link_up[p]`` is low.
    * - fenced
      - down
-     - ``fence_walked[p]`` is high from all four partitions.
+     - The guard time has passed and ``fence_walked[p]`` is high from all
+       four partitions.
    * - down
      - hold-off
-     - The registered ``link_up[p]`` is high. The timer loads ``HOLDOFF``.
+     - The registered ``link_up[p]`` is high.
    * - hold-off
      - down
      - The registered ``link_up[p]`` is low.
    * - hold-off
      - up
-     - The timer reaches zero.
+     - The hold-off deadline is reached.
 
-Every transition is an event for the log. The fence bound follows from the
-three registers in the path. A request registered in the same cycle as the
-partition's freeze register is answered ``FENCED``, so the last response with
-a descriptor of a dropped link leaves 4 cycles after ``link_up`` falls at the
-pin, within the bound of 6.
+The sequencer keeps one free-running 21-bit cycle counter, which also gives
+the log's time field, and a 20-bit deadline for each link instead of a timer.
+Entering hold-off sets the deadline to the count plus ``HOLDOFF`` plus one,
+and the link returns to up when the low 20 bits of the count reach it.
+
+Entering fenced sets a guard deadline 6 cycles ahead. A link that returns to
+up leaves ``fence_walked`` high in the partitions for a few cycles, until they
+see the freeze removed, so a drop in that time must not end the new fence with
+the old report. The walked reports are trusted only after the guard.
+
+``link_up`` is registered at the pin at edge ``f``. The state and masks change
+at ``f+1``, and the partitions register the masks at ``f+2``. D1 of a request
+registered at ``f+1`` sees the freeze, so the last response with a descriptor
+of the link is the one to a request registered at ``f``. It leaves after edge
+``f+3``, 4 cycles after ``link_up`` falls at the pin, within the bound of 6.
 
 ``HOLDOFF`` has a minimum of 1,024 cycles. A full pool of 512 slots is purged
-in under 600 cycles, and the pipeline adds a few, so 1,024 covers the walk
-with a margin of about 400 cycles.
+in under 600 cycles and the pipeline adds a few, so 1,024 covers a walk with
+a margin of about 400 cycles.
 
 Credit merge
 ~~~~~~~~~~~~
 
 Each partition raises at most two credit events a cycle, one from the dequeue
 and one from the walker, each with a class and up to 127 units. The merge
-adds them into one accumulator per class. A word leaves with up to 255 units
-of each class, and the remainder stays in the accumulator. The word is held
-in the output register, unchanged, until ``crdN_ready`` takes it. The two
-events of one cycle add at most 254 units to a class, so a word can carry a
-whole cycle's credits. An accumulator holds at most the credits of a whole
-pool, 512 times 127 units, so 16 bits are enough.
+registers their sum for each class, at most 254 units, and adds it into a
+16-bit accumulator for the class. When the output register is empty or being
+taken, it loads a word with up to 255 units of each class, and the remainder
+stays in the accumulator. The word is held unchanged until ``crdN_ready``
+takes it. An accumulator holds at most the credits of a whole pool, 512 times
+127 units, which fits in 16 bits.
 
 Purge counters
 ~~~~~~~~~~~~~~
 
-Counter ``c = {N[1:0], voq[5:0]}`` is a 64-bit word of the single-port
+Counter ``c = {N[1:0], voq[5:0]}`` is word ``c`` of the single-port
 ``fakeram_256x64``. The memory can take one read-modify-write every two
-cycles, while the four partitions post up to four purge events a cycle. Each
-counter therefore keeps a 10-bit pending count in flops, and a round-robin
-flush adds the pending count into the memory word and subtracts the flushed
-amount from the pending count, so events that arrive during the flush are
-kept.
+cycles, while the four partitions post up to four purge events a cycle, so
+each counter keeps a 10-bit pending count in flops.
 
-The pending count can't overflow. One counter belongs to one partition, which
-posts at most one event a cycle, so a counter gains at most one count a cycle.
-A flush of every counter takes 256 read-modify-writes, or 512 cycles. An APB
-read takes one memory read, and the crossing completes at most one access in
-about 5 ``pclk`` cycles (more than 40 core cycles), so APB reads stretch the
-round by less than 1/20. Each counter is flushed at least every 540 cycles,
-well within the 1,023 that 10 bits hold.
+The pending count runs free, modulo 1,024, and is never cleared. The memory
+word holds the total as of its last flush, and its low 10 bits equal the
+pending count at that flush. A flush reads the word, takes the pending count
+at the same time, and writes back the word with the pending count as its low
+10 bits, carrying one into the upper bits when the count has wrapped below
+the stored low bits. Events that arrive during the flush stay in the
+pending count. A flush that reads a word before the previous write-back of
+that counter has landed computes the same total, so flushes need no
+interlock.
+
+Each partition's events go through one incrementer, since a partition posts
+at most one event a cycle. The counters are clock-gated in groups of 8.
+
+.. list-table:: Flush pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - Issue
+     - Every other cycle, a waiting APB read, otherwise the next counter in
+       the sweep, is read from the memory.
+   * - Capture
+     - The pending count and the written bit of that counter are taken.
+   * - Data
+     - The memory word arrives and the new total is formed.
+   * - Write-back
+     - In the cycle between two issues, the total is written if it changed.
+       An APB read returns the total.
+
+The pending count can't overflow, because a counter sees fewer than 1,024
+events between two flushes. One counter belongs to one partition, which posts
+at most one event a cycle, so a counter gains at most one a cycle. The sweep
+flushes every counter once in 256 issue slots, or 512 cycles. An APB access
+takes at least 5 ``pclk`` cycles, which is more than 42 core cycles, so APB
+reads take at most one slot in 21. Each counter is therefore flushed at least
+every 512 / (1 - 2/42), or about 540 cycles.
 
 The memory's content is undefined at power-up, and a core reset can't clear
-it. Each counter therefore has a written bit, cleared by the core reset. The
-first flush after the reset writes the pending count instead of adding it,
-and an unwritten counter reads as its pending count.
+it. Each counter therefore has a written bit, cleared by the core reset. A
+flush treats the word of a counter whose bit is clear as zero, so the first
+flush writes the pending count instead of adding to the old content, and an
+APB read of such a counter returns its pending count.
 
-An APB read of ``PCOUNT_LO[c]`` returns the memory word plus the pending
-count, and latches the high half of that sum for ``PCOUNT_HI``.
+An APB read of ``PCOUNT_LO[c]`` returns the low half of the total and latches
+the high half for ``PCOUNT_HI``.
 
 Event log
 ~~~~~~~~~
 
 The sequencer's events are held as pending bits, one for each link and kind,
-128 in all. The log writes one entry a cycle into the ``fakeram7_64x28``,
-lowest link first and, for one link, in the order of the kind codes. A write
-pointer of 6 bits and a wrapped bit form ``LOG_STATUS``. The time field is
-taken from a free-running 21-bit cycle counter. With 128 pending bits and one
-write a cycle, an entry is written within 129 cycles of its event.
+128 in all. Each cycle the log writes the lowest pending bit, together with
+any event arriving in that cycle, into the ``fakeram7_64x28``. An entry holds
+the link in bits 4:0, the kind in bits 6:5 and the time in bits 27:7. A
+6-bit write index and a wrapped bit give ``LOG_STATUS``. An APB read of the
+log takes the memory for one cycle, and the write waits.
 
 APB crossing
 ~~~~~~~~~~~~
 
 The APB slave runs on ``pclk``. It reaches the core registers, the counters
 and the log through a four-phase request and acknowledge handshake with
-two-flop synchronizers in both directions. The address, write data and
-direction are held stable while the request is open.
+two-flop synchronizers in both directions. The core's reset is also
+synchronized into ``pclk``.
 
 .. list-table::
    :header-rows: 1
@@ -512,31 +576,39 @@ direction are held stable while the request is open.
    * - Request
      - ``pclk``
      - ``presetn``
-     - Raised only while the synchronized acknowledge is low.
+     - Launched when an access starts, only while the core is out of reset
+       and the synchronized acknowledge is low.
    * - Address, write data, direction
      - ``pclk``
      - None
-     - Loaded only when a request is launched.
+     - Loaded only at a launch.
    * - Acknowledge
      - ``clk``
      - ``rst_n``
-     - Follows the synchronized request once the access is done.
-   * - Read data
+     - Raised when the access is done, lowered after the request falls.
+   * - Response data and error
      - ``clk``
      - None
-     - Qualified by the acknowledge alone.
-   * - Core in reset
+     - Loaded with the acknowledge, which alone qualifies them.
+   * - Read data
      - ``pclk``
      - ``presetn``
-     - The core reset synchronized into ``pclk``. Ends every access with
-       ``apb_slverr``.
+     - Loaded when the synchronized acknowledge arrives.
 
-The address, write data and direction have no reset because an APB reset
-alone can come while the core still sees an open request. Were they reset,
-the core could take a zero address or data, or a read turned into a write,
-and write a wrong value into a core register. The read data register has no
-reset for the mirror reason, since a core reset during a read must not
-complete it with zero data.
+The core side serves one access per handshake. A register read is answered in
+the cycle the request is seen. A read of the log or of a ``PCOUNT_LO`` waits
+for the memory. A ``HOLDOFF`` write below 1,024 writes 1,024, and a write
+anywhere else, or a read outside the map, is answered with an error and
+changes nothing.
+
+The address, write data and direction have no reset, because an APB reset
+alone can come while the core still sees an open request. Were they reset, the
+core could take a zero address or data, or a read turned into a write, and
+write a wrong value into a core register. After a core reset the core side
+starts in a state that answers a request still high, opened before the reset,
+with an error and doesn't perform it. The APB side ends an access with an
+error at once while the core is in reset, and abandons an open one when the
+core reset comes.
 
 Clocks, resets and modes
 ------------------------
@@ -559,15 +631,15 @@ Clocks, resets and modes
 
 Each domain has its own active-low reset, ``rst_n`` and ``presetn``. Each is
 synchronized in its own domain by ``reset_sync``, asserted at once and
-released on the clock. Every other flop resets synchronously from the
-synchronizer's output. ASAP7 has no scan flop with an asynchronous reset, so
-this keeps every functional flop scannable.
+released on the second clock edge. Every other flop resets synchronously.
+ASAP7 has no scan flop with an asynchronous reset, so this keeps every
+functional flop scannable.
 
 The top's core synchronizer drives the reset pins of all four partitions, so
-they leave reset in the same cycle. Each partition buffers the reset through
-its own register tree. Every ready output (``ingN_ready`` and ``apb_ready``)
-is forced low by its domain's asynchronously asserted reset, so it is low
-before the first edge at which the logic behind it resets.
+they leave reset in the same cycle. Each partition registers its reset once
+for each unit, a tree of seven flops. Every ready output (``ingN_ready`` and
+``apb_ready``) is gated by its domain's reset, so it falls as soon as the
+reset asserts, before the first edge at which the logic behind it resets.
 
 .. list-table::
    :header-rows: 1
@@ -575,17 +647,17 @@ before the first edge at which the logic behind it resets.
    * - Reset alone
      - Inside the unit
    * - Core
-     - Every VOQ, the free pool and the free counter, the sequencer, credit
-       accumulators, pending purge counts and written bits, the event log's
-       pointers and the core side of the crossing return to their reset
-       values. The APB side sees the core's reset through a synchronizer and
-       answers with ``apb_slverr``. The memories keep their contents, which
-       are unused until written again.
+     - The VOQ table, the pipelines, the free pool and its hand-out counter,
+       the sequencer, the credit accumulators, the pending purge counts and
+       written bits, the log's pending bits and index, and the core side of
+       the crossing return to their reset values. The memories keep their
+       contents, which are unused until written again. The APB side sees the
+       core's reset through its synchronizer and answers with an error.
    * - APB
      - The APB slave and its request return to idle. The address, write data
-       and direction registers keep their values. A request is launched again
-       only once the synchronized acknowledge is low, so the core completes
-       or drops the cut-short access on its own and writes nothing new.
+       and direction keep their values, and a new request waits for the
+       synchronized acknowledge to fall. The core completes the access it has
+       seen, with the values that were launched, or sees none.
 
 Modes
 ~~~~~
@@ -606,70 +678,91 @@ Modes
      - ``scan_en = 1``
      - ``clk`` and ``pclk`` at 10 ns
 
-Scan chains are built per clock domain. The partition has 4 chains on
-``clk``. The top has 2 chains of its own on ``clk`` and 1 on ``pclk``, and
-passes the 16 partition chains through, so it has ``scan_in[18:0]`` and
-``scan_out[18:0]``. Chain ``4N + k`` is chain ``k`` of ``u_portN``, chains 16
-and 17 are the top's ``clk`` chains and chain 18 is its ``pclk`` chain. No
-chain ends on the first stage of a synchronizer, and the flops of the reset
-synchronizers stay off the chains.
-
-Clock gates use the kit's ``ICGx1`` behind the wrapper ``clock_gate``, with
-its ``SE`` pin driven by ``scan_en``, so every gated flop shifts in scan mode.
-
-Floorplan
----------
-
-The floorplan follows the data flow. Ingress and credits enter from the west
-edge, the scheduler bus leaves at the north edge, and link-up, APB, clock,
-reset and scan come from the south edge. The four partitions stand in one
-row, ``u_port0`` at the west end, all in the same orientation.
-
-First estimates
-~~~~~~~~~~~~~~~
+Flops become scan flops after the floorplan, and the chains are stitched by
+location after the first global placement, with a buffer tree on
+``scan_en``. Chains are built per clock domain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+
+   * - Chains
+     - Clock
+     - Flops
+   * - ``4N`` to ``4N+3``
+     - ``clk``
+     - The four chains of ``u_portN``
+   * - 16, 17
+     - ``clk``
+     - The top's core flops, west half and east half
+   * - 18
+     - ``pclk``
+     - The APB slave
+
+No chain ends on the first stage of a synchronizer. Clock gates use the kit's
+``ICGx1`` behind the wrapper ``clock_gate``, with ``SE`` driven by
+``scan_en``, so every gated flop shifts. The partition has 32, one for the
+head, length and tail rows of each egress port, and the top has 32, one for
+each group of 8 purge counters.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
 
    * - Figure
      - Value
      - Source
-   * - Partition cells, placed
+   * - Partition cells, planned
      - 24,000
-     - Plan, *estimate*
-   * - Partition cell area, ``A_port``
-     - 3,300 um2
-     - Plan, *estimate*
-   * - Top cells, placed, with pending purge counts
+     - Plan
+   * - Partition cells, synthesized
+     - 16,220
+     - First synthesis, ``NUM_TC = 2``
+   * - Partition cell area, synthesized
+     - 2,288 um2
+     - First synthesis, without macros
+   * - Partition cell area after scan, tree and repair, ``A``
+     - 2,720 um2
+     - *Estimate*, synthesis plus 19%
+   * - Top's own cells, planned
      - 20,000
-     - Plan (14,000 and 6,000), *estimate*
-   * - Top cell area
-     - 2,750 um2
-     - Partition's area per cell, *estimate*
+     - Plan, 14,000 and 6,000 for the pending counts
+   * - Top's own cells, synthesized
+     - 20,155
+     - First synthesis
    * - Longest scheduler route in the ECO, ``R``
-     - 120 ps
-     - About 290 um of M4 and M6 with repeaters, *estimate*
+     - 170 ps
+     - *Estimate*, 320 um on M4 with repeaters at the slow corner (169 ps)
    * - South strip route to ``u_port3``, ``S``
-     - 120 ps
-     - About 290 um with repeaters, *estimate*
-   * - Chip M8 strap pitch per rail
-     - 20 um
-     - Assumed for the top's IR run, to be confirmed by the chip
+     - 165 ps
+     - *Estimate*, 305 um on M4 with repeaters at the slow corner (162 ps)
+
+With ``NUM_TC = 2`` the partition's synthesized count plus the expected
+buffers stays below the planned 24,000, and ``NUM_TC = 1`` would take it
+further away, so 2 is the value nearest the plan. The routes were timed with
+a chain of repeaters from a port driver to a flop at the far end, and the best
+repeater count was taken.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Ingress and credits enter at the west
+edge, the scheduler bus leaves at the north edge, and link-up, APB, clock,
+reset and scan come from the south edge. The four partitions stand in one
+row, ``u_port0`` at the west end, all in R0.
 
 Partition
 ~~~~~~~~~
 
 The five macros take 5 x 8.36 x 33.6 um = 1,405 um2. At 56% utilization,
-counted as cells and macros over the core, a partition needs
-(3,300 + 1,405) / 0.56 = 8,400 um2.
-
-Its aspect ratio comes from the top's 2:1 outline. With a partition ``w``
-wide and ``h`` tall, the die is 4w + 56 um wide and h + 32 um tall (see the
-top below), and twice as wide as tall when 2h + 64 = 4w + 56. With
-w x h = 8,400 um2 this gives h = 127.6 um and w = 65.8 um, which are rounded
-up to 128 um and 66 um (8,448 um2, or 55.7% utilization before the buffers
-that placement adds).
+counted as cells and macros over the core, the core needs
+(A + 1,405) / 0.56 = 7,366 um2. The height of 128 um comes from the plan's
+first estimate, which set the top's 2:1 outline, and takes the stack of three
+macros (100.8 um) with room for their halos. The core is 126.90 um tall
+(470 rows) and so 58.05 um wide, and the die adds 0.54 um on every side, for
+59.13 by 127.98 um.
 
 .. list-table::
    :header-rows: 1
@@ -677,34 +770,40 @@ that placement adds).
    * - Item
      - Placement
    * - East edge
-     - ``u_desc_lo``, ``u_desc_hi`` and ``u_free``, from north to south, flush
-       with the edge, R0 with their pins facing west. The stack is
-       3 x 33.6 = 100.8 um of the 128 um.
+     - ``u_desc_hi``, ``u_link_dq`` and ``u_link_pg``, from the north
+       corner down, flush with the core, R0 with their pins facing west.
    * - West edge
-     - ``u_link_dq`` and ``u_link_pg``, from north to south, flush with the
-       edge, MY with their pins facing east. The stack is 67.2 um.
+     - ``u_desc_lo`` in the north corner and ``u_free`` in the south corner,
+       flush with the core, MY with their pins facing east.
+   * - Macro halo
+     - 1.08 um on every side.
    * - Middle
-     - The VOQ table, 49.3 um wide between the macro columns, with the
-       dequeue and response registers toward the north and allocation toward
-       the south.
+     - The VOQ table and the pipelines, 39.2 um wide between the halos.
    * - North edge
-     - Scheduler pins, in port order, under the top's pins for the port.
+     - The 42 scheduler pins between the macro columns, the request in the
+       middle, on M5.
    * - South edge
-     - Every other pin.
+     - The other 198 signal pins from the west column to the east edge, in
+       the order of the top's logic below (ingress, live and freeze masks,
+       clock, reset and scan, walked reports, credit and purge events), on
+       M5.
 
-The descriptor memories stand toward the north, near the response register,
-and the free FIFO toward the south, near allocation. The partition routes on
-M1 to M6.
-
-The south edge carries 198 signal pins (66 ingress, 18 credit, 96 fence, 7
-purge and 11 clock, reset and scan), or one every 0.33 um, and the north edge
-42. Both fit on one layer's tracks.
+The descriptor memories stand in the two north corners, next to the response
+register, and the free FIFO in the south-west corner, next to allocation and
+the ingress pins. The partition routes on M1 to M6. The first placement,
+with scan flops, filled the core to 55.4%, and the tree and repair bring it to
+the 56% that the sign-off script checks.
 
 Top
 ~~~
 
-The die is 320 by 160 um, or 51,200 um2 (*estimate*, from the partition
-size).
+The die is sized from the partition's LEF. The partitions step by 63.504 um,
+the partition width rounded up with a channel of at least 4 um to the
+0.432 um grid that keeps their tracks and rows aligned, so the channels are
+4.374 um, within the 8 um limit. The height is the partition's 127.98 um plus
+a north channel of at least 8.64 um and a south strip of at least 24 um,
+rounded up to whole 2.16 um steps, which gives 162 um. The width is twice
+that, 324 um, and whatever the row leaves forms the east column.
 
 .. list-table::
    :header-rows: 1
@@ -712,44 +811,36 @@ size).
    * - Region
      - Size
      - Content
-   * - West margin
-     - 2 um
-     - Pin access
+   * - Core margin
+     - 2.16 um
+     - Between die and core on every side
    * - Partition row
-     - 4 x 66 + 3 x 8 = 288 um by 128 um
-     - ``u_port0`` to ``u_port3`` with channels of 8 um
-   * - East channel
-     - 8 um
-     - Between ``u_port3`` and the east column
-   * - East column
-     - 20 um by 128 um
-     - ``fakeram_256x64`` and the purge counter logic
-   * - East margin
-     - 2 um
-     - Pin access
+     - 3 x 63.504 + 59.13 = 249.64 um by 127.98 um
+     - ``u_port0`` to ``u_port3``, south edge at 23.76 um
+   * - Channels
+     - 4.374 um
+     - No cells, because their rows are too short for taps
    * - North channel
-     - 320 by 7 um
-     - Scheduler bus, port buffers and, in the ECO, its repeaters
+     - 10.26 um, with the core margin
+     - Scheduler bus and port buffers, top 8 rows kept free for the ECO
    * - South strip
-     - 320 by 25 um
-     - Most of the top's logic and the ``fakeram7_64x28``
+     - 23.76 um, with the core margin
+     - Sequencer, credit merge, event log, APB and the ``fakeram7_64x28``
+       under ``u_port2``
+   * - East column
+     - 72.20 um, with the core margin
+     - ``fakeram_256x64`` against the east edge, level with the partitions'
+       south edge, and the purge counter logic
 
-The width is 2 + 288 + 8 + 20 + 2 = 320 um, and the height 7 + 128 + 25 =
-160 um. The channels take the 8 um that the statement of work allows at
-most.
+The die is 52,488 um2 (*estimate*, from the partition's size). The east
+column is wider than the logic in it needs, because the partition was made
+narrower once synthesis came out below the plan while its height, which sets
+the die's height, was kept.
 
-The ``fakeram_256x64`` is 16.72 by 42 um and can't be turned, because its
-pins and supply straps are on M4, which runs horizontally. It stands in the
-east column at the height of the partition row, with the purge counter logic
-above and below it.
-
-The south strip holds the sequencer, credit merge, event log and APB logic,
-takes the ingress and credit buses from the west edge and link-up, APB,
-clock, reset and scan from the south edge. The ``fakeram7_64x28``
-(14.63 by 6 um) fits in its height. The top's own logic of about 2,750 um2
-(*estimate*) and its two macros of 790 um2 fill about a fifth of the top's
-17,400 um2 outside the partitions, which leaves room for the buffers that the
-long buses need.
+The ``fakeram_256x64`` is 16.72 by 42 um and can't be turned, because its pins
+and supply straps are on M4, which runs horizontally. Its pins face west
+toward the counter logic. The ``fakeram7_64x28`` (14.63 by 6 um) fits in the
+south strip.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -757,40 +848,45 @@ long buses need.
    * - Edge
      - Signals
      - Count
-     - Length
+     - Placement
    * - West
      - Ingress and credit return
      - 4 x (66 + 18) = 336
-     - 160 um
+     - Along the south strip, port 0 highest, on M4 and M6 clear of the
+       straps
    * - North
      - Scheduler bus
      - 4 x 42 = 168
-     - 320 um
+     - Straight above the partition pin each one serves
    * - South
      - Link-up, APB, clocks, resets and scan
      - 32 + 81 + 43 = 156
-     - 320 um
+     - Partition scan pins under their partitions, core clock, reset and
+       link-up in the middle, APB toward the east
 
 Over a partition the top has only M7, which runs vertically. The scheduler
 bus therefore crosses the north channel straight from each partition's north
 pins to the top's pins above them, and the top adds nothing on it but port
 buffers. In the ECO the bus runs east along the north channel. Its 168 wires
-need 168 horizontal tracks, and 7 um of M4 and M6 give 145 + 109 = 254, so
-the channel is two-thirds full and keeps free rows for the ECO's repeaters.
+need 168 horizontal tracks, and 10.26 um of M4 and M6 give 213 + 160 = 373,
+so the channel is less than half full. The top 8 rows (2.16 um) carry a soft
+placement blockage, which keeps them free of the base's cells and their taps
+in place for the ECO's repeaters.
 
 Power grid
 ----------
 
-The partition's grid is M1 and M2 rails with M5 and M6 straps, and its supply
-pins are its M6 straps. The top adds M5 and M6 in its own regions and M7
-straps across the whole die, joined to the partitions' M6 pins. The chip
-feeds the unit from M8 straps that cross the top's M7 straps.
+The partition's grid is M1 and M2 rails every 0.54 um, M5 straps and M6
+straps every 5.4 um, and its supply pins are its M6 straps. The macros' M4
+supply pins join the M5 straps above them.
 
-The M7 straps over each partition have the same pitch and offset relative to
-the partition's origin, so one set of crossings serves all four placements. A
-VDD and a VSS strap stand over each macro column. With the macro columns
-57.64 um apart, pairs every 57.64 / 4 = 14.41 um put one pair over each column
-and three between them (*estimate*, until the partition's width is fixed).
+The top has the same rails and M5 and M6 mesh in its own areas, and M7
+straps across the whole die. Over each partition the M7 straps stand at the
+same offsets from the partition's origin, so one set of crossings serves all
+four placements, and a VDD and a VSS strap stand over each macro column. The
+offsets are defined once, in the grid script that both levels read. The east
+column has M7 straps every 10.8 um. The chip feeds the unit from M8 straps
+that cross the top's M7 straps.
 
 Static IR drop is limited to 2% per rail. The drops of the levels add, so the
 limit is split.
@@ -809,29 +905,31 @@ limit is split.
    * - Top
      - 1.5%
      - The crossings of its M7 straps with the chip's M8 straps, modeled at
-       the pitch in the first estimates
-     - Its cells, the partitions as loads at their M6 pins, 4 mW for the
-       256x64 and 1 mW for the 64x28
+       a stated pitch per rail
+     - Its cells, the partitions at their M6 pins, 4 mW for the 256x64 and
+       1 mW for the 64x28
 
 Because the partition's sources are the real M7 crossings, its share includes
-the current that flows along its M6 straps to them, which the top's run can't
-see.
+the current that flows along its M6 straps to them, which the top's run
+can't see.
 
 Timing budgets
 --------------
 
 The top's port budgets are those of the statement of work, and the
 integration notes list them by edge. Each is the delay outside the unit.
-
-Setup uncertainty is 35 ps and hold uncertainty 8 ps. Hold is checked at the
-fast corner as well.
+Setup uncertainty is 35 ps and hold uncertainty 8 ps, hold is checked at the
+fast corner as well, and on-chip variation is 5% on cells and wires. Timing
+through the SRAMs rests on their typical-only views with a 10% derate, and is
+an *estimate*.
 
 The partition is frozen in the ECO, so its scheduler ports are budgeted for
 the ECO's east-edge route. A partition budget is the top's budget plus the
 top's route to the partition plus 30 ps. The 30 ps is the allowance for clock
 skew between the levels. The top's tree must clock each partition's registers
 (the clock pin's latency plus the partition's insertion delay) within 30 ps of
-the mean of the top's own registers at both corners.
+the mean of the top's own registers at both corners. Every budget counts from
+the mean clock arrival at the registers.
 
 .. list-table::
    :header-rows: 1
@@ -839,31 +937,39 @@ the mean of the top's own registers at both corners.
    * - Partition ports
      - Input
      - Output
-     - With the first estimates
    * - ``sch_*``
-     - 645 + R + 30 ps
-     - 590 + R + 30 ps
-     - 795 ps, 740 ps
-   * - ``ing_*`` and the other south ports
-     - 530 + S + 30 ps
-     - 470 + S + 30 ps
-     - 680 ps, 620 ps
+     - 645 + R + 30 = 845 ps
+     - 590 + R + 30 = 790 ps
+   * - ``ing_*``, ``fence_*``, ``crd_*``, ``pcnt_*``
+     - 530 + S + 30 = 725 ps
+     - 470 + S + 30 = 665 ps
+   * - ``rst_n``
+     - 300 ps
+     -
+   * - ``scan_*``
+     - 471 ps
+     - 471 ps
 
 ``R`` is the top's longest route from the east edge to ``u_port0``, and ``S``
-the south strip's route from the west edge to ``u_port3``. The base meets the
-scheduler budgets with room to spare, because its own budget is 175 ps looser
-on input and 120 ps on output and its route only crosses the north channel.
-In the ECO the route to ``u_port0`` must stay within ``R``, so the figure in
-the first estimates is a limit for the ECO as well.
+the south strip's route from the west edge to ``u_port3``. Every south port
+takes the ingress budget, since the top's own registers in the south strip
+are no farther away than the west edge. The reset comes from the top's
+synchronizer in the south strip, with about 60 ps from its clock to its
+output, the route ``S`` and the 30 ps, which 300 ps covers. Scan ports take
+40% of the period, as at the top.
+
+The base meets the scheduler budgets with room to spare, because its own
+budgets are 175 ps looser on input and 120 ps on output and its route only
+crosses the north channel. In the ECO the route to ``u_port0`` must stay
+within ``R``, so ``R`` is a limit for the ECO as well as an estimate.
 
 Every partition data port is registered at the pin, so the partition needs
-little of the period inside. An output of 740 ps leaves
-1,176 - 740 - 35 = 401 ps for clock-to-output and the wire to the pin.
+little of the period inside. An output budget of 790 ps leaves
+1,176 - 790 - 35 = 351 ps for clock-to-output and the wire to the pin.
 
 Flat timing, with each partition's netlist and parasitics in the top, checks
 the skew allowance and the budgets before the base is frozen, because the ECO
-can't touch the clock tree. Timing through the SRAMs rests on their
-typical-only views with a 10% derate, and is an *estimate*.
+can't touch the clock tree.
 
 Verification
 ------------
@@ -875,20 +981,64 @@ Two Murphi models came before the RTL, run by ``make model`` outside CI. The
 message model has one partition, two links, two VOQs and three slots. It
 checks that each slot has exactly one owner, that credits are returned
 exactly once, that a VOQ keeps its order, that nothing is dequeued toward a
-fenced link after the fence point, and that nothing deadlocks. The pipeline
-model follows the partition cycle by cycle, with its table, the link memory's
-read latency and the stated bypasses. Each counterexample became a testbench
-run.
+fenced link after the fence point, and that nothing deadlocks.
+
+The pipeline model follows the partition cycle by cycle with two VOQs and
+three slots, its table, the link memory's read latency, the E1 and E2
+registers, the D2 register, the walker and the stated bypasses. Each rule
+of the design is a constant that can be set false to replay the earlier rule
+and see its counterexample. It checks that every slot has exactly one owner,
+that every count matches its packets, that packets leave in order with their
+own credits, that no dequeue passes the fence point, that a VOQ thaws within
+its bound, and that the partition can always drain. Each counterexample
+became a testbench run.
 
 Testbench
 ~~~~~~~~~
 
 The self-checking testbench runs the whole top against a reference model
 written from the interface specification. The partition is tested where it
-stands, as ``dut.u_port0``. Runs are selected with ``+test=NAME``. The
-workload run measures the throughput and gives the activity for power.
+stands, as ``dut.u_port0``, and all four copies are checked. A run is
+selected with ``+test=NAME``.
 
-.. list-table:: Figures
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - Steady enqueue and dequeue on all four ports, the purge of four full
+       pools under traffic, and the fence time on four links. It prints the
+       figures and gives the activity for power.
+   * - ``flaps``
+     - Drops, returns while fenced, a drop during hold-off, a ``HOLDOFF``
+       write during a hold-off, and fast flaps while down.
+   * - ``all_links``
+     - All 32 links drop at once, return at once, and drop and return while
+       fenced.
+   * - ``dead_destination``
+     - Every plane of a destination drops under a steady flow, returns while
+       the flow goes on, and drops and returns one plane at a time.
+   * - ``pool``
+     - Empty and full pools, enqueue and dequeue of an empty VOQ in every
+       alignment, and returns near a full pool.
+   * - ``races``
+     - Last-packet and back-to-back dequeues meeting an enqueue in every
+       alignment, a freeze landing in a run of dequeues, four walkers with a
+       counter read, and enqueues meeting the walker.
+   * - ``core_reset``
+     - Core reset alone in mid-traffic, with an APB access open and in the
+       first cycle after it.
+   * - ``apb_reset``
+     - APB reset alone during a read and at each step of a write, and an
+       access in the first cycle after it.
+   * - ``registers``
+     - Every register, the write rules, the counters in 64-bit pairs and the
+       event log.
+   * - ``random``
+     - Random traffic, links, credit stalls and register reads.
+
+.. list-table:: Figures of the workload run
    :header-rows: 1
 
    * - Figure
@@ -927,11 +1077,16 @@ Checks
    * - Gate-level simulation
      - Every run on the synthesized and the final netlist
    * - Scan shift simulation
-     - A pattern shifted through every chain of both levels
+     - A pattern shifted through every chain of both levels, on the stitched
+       netlists
    * - Four-state simulation
-     - No control output is unknown after reset
+     - No control output is unknown after reset, with each APB access
+       printed with its answer
    * - Flat timing
      - Both levels together, with the 30 ps skew allowance and the budgets
+   * - Floorplan and scan targets
+     - Utilization, channels, outline, pin edges and order, macro
+       orientation, layers, SLVT share and chains, on the placed design
 
 ECO revision
 ------------
