@@ -3,12 +3,13 @@ Link fence unit integration notes
 
 The link fence unit is delivered as one hard block, ``lfu_top``, in ASAP7.
 It contains four placements of the hardened port partition ``lfu_port`` and
-routes on M1 to M7. You place it as a rectangle twice as wide as tall and
-feed it from your M8 straps. Its ports and registers are described in the
-interface specification, and its structure in the specification.
+routes on M1 to M7. The block is 324 by 162 um with the present partition
+(an *estimate* until the base is signed off). You feed it from your M8
+straps. Its ports and registers are described in the interface
+specification, and its structure in the specification.
 
 Two revisions are delivered. The base revision has the scheduler bus on the
-north edge. The ECO revision moves that bus to the east edge for the
+north edge. The ECO revision moves that bus to the east edge, for the chip
 floorplan in which the egress scheduler stands east of the block. Use the
 revision that matches your floorplan.
 
@@ -49,77 +50,73 @@ Clocks and resets
    * - ``pclk``
      - 100 MHz, asynchronous to ``clk``.
    * - ``rst_n``
-     - Active low. It may assert at any time, and is synchronized inside.
+     - Active low, asserted at any time. It is synchronized inside.
    * - ``presetn``
-     - Active low. It may assert at any time, and is synchronized inside.
+     - Active low, asserted at any time. It is synchronized inside.
 
-Each reset may be used alone, in the middle of traffic. What each does is
-stated in the interface specification. The block's clock tree balances the
-partitions' registers to its own, so you need to balance ``clk`` only at the
-block's pin.
+Each reset may be used alone, in the middle of traffic, and the interface
+specification states what each does. The block's clock tree balances the
+partitions' registers to its own, so you balance ``clk`` only to the block's
+pin.
 
 Pins and budgets
 ----------------
 
-Each budget is the part of the period that you may use outside the block.
+Each budget is the delay that you may use outside the block, counted from
+the block's mean clock arrival at its registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Base edge
-     - ECO edge
+     - Edge
      - Input
      - Output
    * - ``ingN_*``, ``crdN_*``
-     - West
-     - West
+     - West, lowest 21 um, port 0 highest
      - 530 ps
      - 470 ps
    * - ``schN_*``, base
-     - North
-     -
+     - North, above each partition
      - 470 ps
      - 470 ps
    * - ``schN_*``, ECO
-     -
-     - East, north end, same order
+     - East, north end, in the base's order
      - 645 ps
      - 590 ps
    * - ``link_up``
-     - South
-     - South
+     - South, middle
      - 410 ps
      -
    * - ``apb_*``
-     - South
-     - South
+     - South, east half
      - 4 ns against ``pclk``
      - 4 ns against ``pclk``
    * - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_*``
-     - South
      - South
      -
      -
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps. The budgets were timed
-with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output.
+with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. The
+response leaves 3 cycles after its request in both revisions.
 
 Power
 -----
 
 The block's supply pins are its M7 straps, which run north to south across
-the whole die. Connect them with M8 straps that cross them. The block's
-static IR drop, 1.5% of the supply at its level and 0.5% inside the
-partitions, was computed with sources at the M7 and M8 crossings, with M8
-straps every 20 um per rail. Your M8 pitch must be no wider.
+the whole die. Connect them with M8 straps that cross them. The block's own
+static IR drop is 1.5% of the supply at the top and 0.5% inside the
+partitions, computed with sources at the M7 and M8 crossings, so your M8
+pitch must be no wider than the one the block's IR run models.
 
 Scan
 ----
 
 The block has 19 chains, ``scan_in[18:0]`` to ``scan_out[18:0]``, enabled by
-``scan_en``. Chains 0 to 17 are on ``clk`` and chain 18 on ``pclk``. Shift
-both clocks at 100 MHz, and hold ``scan_en`` low in functional mode.
+``scan_en``. Chains 0 to 17 are on ``clk``, and chain 18 on ``pclk``. Shift
+both clocks at 100 MHz, and hold ``scan_en`` low in functional mode. A chain
+can invert its data, because the kit's scan flop has only an inverted output.
 
 The scheduler
 -------------
