@@ -20,7 +20,8 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Run M7 over each partition at the offsets that its own grid was built for,
-# so that its supply enters where its IR run took it
+# so that its supply enters where its IR run took it. An offset places the
+# strap's centre.
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "lfu_port"} continue
@@ -29,7 +30,7 @@ foreach inst [$block getInsts] {
     dict for {net offsets} $m7_strap_offsets {
         foreach offset $offsets {
             add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -nets $net \
-                -offset [expr {$x + $offset - $m7_strap_width / 2.0 - $core_x}] -number_of_straps 1 -pitch 5.4
+                -offset [expr {$x + $offset - $core_x}] -number_of_straps 1 -pitch 5.4
         }
     }
 }

@@ -74,7 +74,7 @@ foreach port [$block getBTerms] {
     if {$iterm eq ""} { error "$name reaches no partition pin" }
     lappend north [list $name [pin_center_x $iterm]]
 }
-puts "pins: [place_on_edge $north $die_y1 {M5 M3 M7} 0.096] scheduler pins on the north edge"
+puts "pins: [place_on_edge $north $die_y1 {M5 M7 M3} 0.096] scheduler pins on the north edge"
 
 # South edge: partition scan pins straight below their partition pins, the
 # core clock, reset and link-up bits in the middle, APB toward the east
@@ -105,7 +105,7 @@ foreach name $apb {
     lappend south [list $name $x]
     set x [expr {$x + 0.48}]
 }
-puts "pins: [place_on_edge $south 0.0 {M5 M3 M7} 0.192] pins on the south edge"
+puts "pins: [place_on_edge $south 0.0 {M5 M7 M3} 0.192] pins on the south edge"
 
 # West edge: ingress and credit buses of port 0 nearest the partitions,
 # down to port 3 at the bottom, on M4 and M6 clear of the straps
