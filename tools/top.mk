@@ -16,7 +16,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_SYNTH)/lfu_top.v PORT_VIEWS=$(CURDIR)/$(TOP_PORT_VIEWS)
 
-.PHONY: top-synth top-place top-defs top-image top-early top-timing
+.PHONY: top-synth top-place top-defs top-image top-early top-timing top-sources
 
 # Synthesize the top's own logic, with lfu_port as its Liberty view
 top-synth: $(TOP_SYNTH)/lfu_top.v
@@ -38,11 +38,17 @@ top-defs:
 	done
 	ls -l $(TOP_RESULTS)/*.def
 
-# Draw the placed top
+# Draw the placed top, fine enough to show cells, then shrink it
+TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
+	$(TOP_PORT_VIEWS)/lfu_port.lef
 top-image:
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_PNG=doc/images/lfu_top_placed.png \
-		PORT_LEF=$(TOP_PORT_VIEWS)/lfu_port.lef openroad -exit -no_init flow/lfu_top/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_DEF=$(TOP_RESULTS)/3_place.def \
+		IMAGE_PNG=$(TOP_BUILD)/placed_full.png IMAGE_WIDTH=2400 openroad -exit -no_init flow/common/placed_image.tcl
+	convert $(TOP_BUILD)/placed_full.png -resize 800x doc/images/lfu_top_placed.png
 
 # Check the placed top's constraints and taps
 top-early:
@@ -54,3 +60,8 @@ top-timing:
 		PORT_SLOW_LIB=$(TOP_PORT_LIB) laypnr -exit -no_init flow/lfu_top/timing.tcl \
 		> $(TOP_BUILD)/timing.rpt 2>&1 || (tail -20 $(TOP_BUILD)/timing.rpt; exit 1)
 	grep -E "^worst slack|^tns" $(TOP_BUILD)/timing.rpt
+
+# Write the IR sources of the placed top into its sign-off settings
+top-sources:
+	SOURCES_ODB=$(TOP_RESULTS)/3_place.odb SOURCES_TOML=signoff/lfu_top_impl.toml \
+		laypnr -exit -no_init flow/lfu_top/ir_sources.tcl 2>&1 | grep "^sources:"
