@@ -65,7 +65,8 @@ $(eval $(call port_stamp,$(PORT_STAMPS)/synth.sha,$(PORT_RTL) $(PORT_SDC) tools/
 
 $(PORT_NETLIST): $(PORT_STAMPS)/synth.sha
 	@mkdir -p $(@D)
-	$(PORT_SYNTH_ENV) $(GATESYN) tools/port_synth.tcl $(@D) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@echo "synthesis: $(PORT_NUM_TC) classes, $(PORT_VT)"
+	@$(PORT_SYNTH_ENV) $(GATESYN) tools/port_synth.tcl $(@D) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "^synthesis:" $(@D)/synth.log
 
 .PHONY: port-synth
@@ -83,9 +84,75 @@ $(PORT_PLACED): $(PORT_NETLIST) $(PORT_STAMPS)/place.sha
 	@mkdir -p $(PORT_RESULTS) $(@D)
 	cp $(PORT_NETLIST) $(PORT_RESULTS)/1_2_yosys.v
 	cp $(PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc
-	$(PORT_ORFS) do-1_synth do-floorplan do-place > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
+	@echo "layout: floorplan and placement, log in $(@D)/flow.log"
+	@$(PORT_ORFS) do-1_synth do-floorplan do-place > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
 	cp $(PORT_RESULTS)/3_place.odb $(PORT_PLACED_DB)
 	cp $(PORT_RESULTS)/3_5_place_dp.def $@
+	@grep -h "^tns max\|^wns max\|period_min" $(PORT_ORFS_WORK)/reports/asap7/lfu_port/base/3_detailed_place.rpt
 
 .PHONY: port-place
 port-place: $(PORT_PLACED)
+
+# Placed layout check in both modes
+PORT_CHECK_ENV = CHECK_LEFS="$(PORT_LEFS)" CHECK_LIBS="$(call port_libs,SS)" \
+  CHECK_DEF=$(PORT_PLACED) FLOW_HOME=$(FLOW_HOME)
+$(PORT_BUILD)/place/check.log: $(PORT_PLACED) $(PORT_SHIFT_SDC) flow/common/check_placed.tcl
+	@$(PORT_CHECK_ENV) CHECK_SDC=$(PORT_SDC) $(LAYPNR) -exit flow/common/check_placed.tcl > $@.func 2>&1 || { grep "^check:" $@.func; exit 1; }
+	@$(PORT_CHECK_ENV) CHECK_SDC=$(PORT_SHIFT_SDC) $(LAYPNR) -exit flow/common/check_placed.tcl > $@.shift 2>&1 || { grep "^check:" $@.shift; exit 1; }
+	@grep -h "^check:" $@.func $@.shift > $@
+
+.PHONY: port-check
+port-check: $(PORT_BUILD)/place/check.log
+	@cat $<
+
+# Picture of the placed partition
+PORT_IMAGE := doc/images/lfu_port_placed.png
+$(PORT_IMAGE): $(PORT_PLACED) flow/common/placed_image.tcl
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(PORT_LEFS)" IMAGE_DEF=$(PORT_PLACED) IMAGE_PNG=$@ IMAGE_WIDTH=600 \
+	  $(OPENROAD) -exit flow/common/placed_image.tcl > $(PORT_BUILD)/place/image.log 2>&1 || { tail -5 $(PORT_BUILD)/place/image.log; exit 1; }
+
+.PHONY: port-image
+port-image: $(PORT_IMAGE)
+
+# Abstract and timing views for the top, one corner a session, from
+# constraints without the port drivers and derates, which the top sets itself
+PORT_VIEW_ENV = VIEW_LEFS="$(PORT_LEFS)" VIEW_DEF=$(PORT_PLACED) VIEW_SDC=$(PORT_VIEWS)/views.sdc FLOW_HOME=$(FLOW_HOME)
+$(PORT_VIEWS)/lfu_port.lef: $(PORT_PLACED) flow/common/write_views.tcl
+	@mkdir -p $(@D)
+	@grep -v "^set_driving_cell\|^set_timing_derate" $(PORT_SDC) > $(PORT_VIEWS)/views.sdc
+	@$(PORT_VIEW_ENV) VIEW_LIBS="$(call port_libs,SS)" VIEW_LIB=$(PORT_VIEWS)/lfu_port_slow.lib VIEW_LEF=$@ \
+	  $(LAYPNR) -exit flow/common/write_views.tcl > $(PORT_VIEWS)/slow.log 2>&1 || { tail -5 $(PORT_VIEWS)/slow.log; exit 1; }
+	@$(PORT_VIEW_ENV) VIEW_LIBS="$(call port_libs,FF)" VIEW_LIB=$(PORT_VIEWS)/lfu_port_fast.lib \
+	  $(LAYPNR) -exit flow/common/write_views.tcl > $(PORT_VIEWS)/fast.log 2>&1 || { tail -5 $(PORT_VIEWS)/fast.log; exit 1; }
+	@grep -h "^views:" $(PORT_VIEWS)/slow.log $(PORT_VIEWS)/fast.log
+
+.PHONY: port-views
+port-views: $(PORT_VIEWS)/lfu_port.lef
+
+# Equivalence of the placed netlist to the RTL. The checker refuses paths
+# through links, so it runs in the build folder's real path.
+PORT_EQUIV := $(PORT_BUILD)/eqcheck
+$(PORT_EQUIV)/pass: $(PORT_PLACED) $(PORT_STAMPS)/synth.sha tools/port_eqcheck.yaml
+	rm -rf $(PORT_EQUIV)
+	@mkdir -p $(PORT_EQUIV)/in
+	@echo "equivalence: reference, placed netlist, proof"
+	@$(GATESYN) ref --top lfu_port -G NUM_TC=$(PORT_NUM_TC) $(foreach lib,$(call port_libs,SS),--lib $(lib)) \
+	  --remove-port scan_out -o $(PORT_EQUIV)/in/ref.v $(PORT_RTL) > $(PORT_EQUIV)/ref.log 2>&1 || { tail -5 $(PORT_EQUIV)/ref.log; exit 1; }
+	@echo "read_db $(abspath $(PORT_PLACED_DB)); write_verilog -remove_cells {TAPCELL*} $(abspath $(PORT_EQUIV))/placed.v" > $(PORT_EQUIV)/netlist.tcl
+	@$(LAYPNR) -exit $(PORT_EQUIV)/netlist.tcl > $(PORT_EQUIV)/netlist.log 2>&1
+	@sed -e 's/^\(\s*\)output \[3:0\] scan_out;/\1wire [3:0] scan_out;/' -e '/^module lfu_port/,/);/s/\bscan_out,\s*//' \
+	  $(PORT_EQUIV)/placed.v > $(PORT_EQUIV)/in/net.v
+	@cp -r $(PORT_BUILD)/synth/stages $(PORT_EQUIV)/in/stages
+	@cp tools/port_eqcheck.yaml $(PORT_EQUIV)/job.yaml
+	@cd $$(realpath $(PORT_EQUIV)) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@grep -h "Verdict" $(PORT_EQUIV)/run.log
+	@touch $@
+
+.PHONY: port-eqcheck
+port-eqcheck: $(PORT_EQUIV)/pass
+
+# Early sign-off on the placed DEF
+.PHONY: port-early
+port-early: $(PORT_PLACED)
+	$(SIGNOFF) run signoff/lfu_port.toml --early $(PORT_PLACED) --out build/port_flow/early
