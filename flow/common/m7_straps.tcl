@@ -1,0 +1,23 @@
+# M7 straps over a port partition
+#
+# The top lays these straps over each partition, and the partition's own
+# drop is taken with its sources where they cross its M6 supply pins.
+# Offsets are strap centres in um from the partition's origin, on M7 tracks.
+# One VDD and one VSS strap stand over each register file column, and three
+# pairs between them.
+
+set m7_strap_width 0.544
+set m7_strap_pitch 12.416
+set m7_strap_count 5
+set m7_strap_offset(VDD) 2.704
+set m7_strap_offset(VSS) 6.736
+
+# List the strap centres of one net
+proc m7_strap_centres {net} {
+    global m7_strap_pitch m7_strap_count m7_strap_offset
+    set centres {}
+    for {set i 0} {$i < $m7_strap_count} {incr i} {
+        lappend centres [format %.3f [expr {$m7_strap_offset($net) + $i * $m7_strap_pitch}]]
+    }
+    return $centres
+}
