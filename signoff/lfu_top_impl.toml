@@ -58,252 +58,426 @@ reason = "outside reset pins"
 # Supply sources, written by flow/lfu_top/ir_sources.tcl from the placed layout
 [power]
 sources.VDD = [
-    ["M7", 189.136, 27.000],
-    ["M7", 189.136, 48.600],
-    ["M7", 189.136, 70.200],
-    ["M7", 189.136, 91.800],
-    ["M7", 189.136, 113.400],
-    ["M7", 189.136, 135.000],
-    ["M7", 125.648, 27.000],
-    ["M7", 125.648, 48.600],
-    ["M7", 125.648, 70.200],
-    ["M7", 125.648, 91.800],
-    ["M7", 125.648, 113.400],
-    ["M7", 125.648, 135.000],
+    ["M7", 125.264, 27.000],
+    ["M7", 125.264, 48.600],
+    ["M7", 125.264, 70.200],
+    ["M7", 125.264, 91.800],
+    ["M7", 125.264, 113.400],
+    ["M7", 125.264, 135.000],
     ["M7", 62.096, 27.000],
     ["M7", 62.096, 48.600],
     ["M7", 62.096, 70.200],
     ["M7", 62.096, 91.800],
     ["M7", 62.096, 113.400],
     ["M7", 62.096, 135.000],
-    ["M7", 309.346, 5.400],
-    ["M7", 309.346, 27.000],
-    ["M7", 309.346, 48.600],
-    ["M7", 309.346, 70.200],
-    ["M7", 309.346, 91.800],
-    ["M7", 309.346, 113.400],
-    ["M7", 309.346, 135.000],
-    ["M7", 309.346, 156.600],
-    ["M7", 298.546, 5.400],
-    ["M7", 298.546, 27.000],
-    ["M7", 298.546, 48.600],
-    ["M7", 298.546, 70.200],
-    ["M7", 298.546, 91.800],
-    ["M7", 298.546, 113.400],
-    ["M7", 298.546, 135.000],
-    ["M7", 298.546, 156.600],
-    ["M7", 287.746, 5.400],
-    ["M7", 287.746, 27.000],
-    ["M7", 287.746, 48.600],
-    ["M7", 287.746, 70.200],
-    ["M7", 287.746, 91.800],
-    ["M7", 287.746, 113.400],
-    ["M7", 287.746, 135.000],
-    ["M7", 287.746, 156.600],
-    ["M7", 276.946, 5.400],
-    ["M7", 276.946, 27.000],
-    ["M7", 276.946, 48.600],
-    ["M7", 276.946, 70.200],
-    ["M7", 276.946, 91.800],
-    ["M7", 276.946, 113.400],
-    ["M7", 276.946, 135.000],
-    ["M7", 276.946, 156.600],
-    ["M7", 266.146, 5.400],
-    ["M7", 266.146, 27.000],
-    ["M7", 266.146, 48.600],
-    ["M7", 266.146, 70.200],
-    ["M7", 266.146, 91.800],
-    ["M7", 266.146, 113.400],
-    ["M7", 266.146, 135.000],
-    ["M7", 266.146, 156.600],
-    ["M7", 255.346, 5.400],
-    ["M7", 255.346, 27.000],
-    ["M7", 255.346, 48.600],
-    ["M7", 255.346, 70.200],
-    ["M7", 255.346, 91.800],
-    ["M7", 255.346, 113.400],
-    ["M7", 255.346, 135.000],
-    ["M7", 255.346, 156.600],
-    ["M7", 245.400, 5.400],
-    ["M7", 245.400, 27.000],
-    ["M7", 245.400, 48.600],
-    ["M7", 245.400, 70.200],
-    ["M7", 245.400, 91.800],
-    ["M7", 245.400, 113.400],
-    ["M7", 245.400, 135.000],
-    ["M7", 245.400, 156.600],
-    ["M7", 195.400, 5.400],
-    ["M7", 195.400, 27.000],
-    ["M7", 195.400, 48.600],
-    ["M7", 195.400, 70.200],
-    ["M7", 195.400, 91.800],
-    ["M7", 195.400, 113.400],
-    ["M7", 195.400, 135.000],
-    ["M7", 195.400, 156.600],
-    ["M7", 181.896, 5.400],
-    ["M7", 181.896, 27.000],
-    ["M7", 181.896, 48.600],
-    ["M7", 181.896, 70.200],
-    ["M7", 181.896, 91.800],
-    ["M7", 181.896, 113.400],
-    ["M7", 181.896, 135.000],
-    ["M7", 181.896, 156.600],
-    ["M7", 131.896, 5.400],
-    ["M7", 131.896, 27.000],
-    ["M7", 131.896, 48.600],
-    ["M7", 131.896, 70.200],
-    ["M7", 131.896, 91.800],
-    ["M7", 131.896, 113.400],
-    ["M7", 131.896, 135.000],
-    ["M7", 131.896, 156.600],
-    ["M7", 118.392, 5.400],
-    ["M7", 118.392, 27.000],
-    ["M7", 118.392, 48.600],
-    ["M7", 118.392, 70.200],
-    ["M7", 118.392, 91.800],
-    ["M7", 118.392, 113.400],
-    ["M7", 118.392, 135.000],
-    ["M7", 118.392, 156.600],
-    ["M7", 68.392, 5.400],
-    ["M7", 68.392, 27.000],
-    ["M7", 68.392, 48.600],
-    ["M7", 68.392, 70.200],
-    ["M7", 68.392, 91.800],
-    ["M7", 68.392, 113.400],
-    ["M7", 68.392, 135.000],
-    ["M7", 68.392, 156.600],
-    ["M7", 54.888, 5.400],
-    ["M7", 54.888, 27.000],
-    ["M7", 54.888, 48.600],
-    ["M7", 54.888, 70.200],
-    ["M7", 54.888, 91.800],
-    ["M7", 54.888, 113.400],
-    ["M7", 54.888, 135.000],
-    ["M7", 54.888, 156.600],
-    ["M7", 4.888, 5.400],
-    ["M7", 4.888, 27.000],
-    ["M7", 4.888, 48.600],
-    ["M7", 4.888, 70.200],
-    ["M7", 4.888, 91.800],
-    ["M7", 4.888, 113.400],
-    ["M7", 4.888, 135.000],
-    ["M7", 4.888, 156.600],
+    ["M7", 308.482, 5.400],
+    ["M7", 308.482, 27.000],
+    ["M7", 308.482, 48.600],
+    ["M7", 308.482, 70.200],
+    ["M7", 308.482, 91.800],
+    ["M7", 308.482, 113.400],
+    ["M7", 308.482, 135.000],
+    ["M7", 308.482, 156.600],
+    ["M7", 297.682, 5.400],
+    ["M7", 297.682, 27.000],
+    ["M7", 297.682, 48.600],
+    ["M7", 297.682, 70.200],
+    ["M7", 297.682, 91.800],
+    ["M7", 297.682, 113.400],
+    ["M7", 297.682, 135.000],
+    ["M7", 297.682, 156.600],
+    ["M7", 286.882, 5.400],
+    ["M7", 286.882, 27.000],
+    ["M7", 286.882, 48.600],
+    ["M7", 286.882, 70.200],
+    ["M7", 286.882, 91.800],
+    ["M7", 286.882, 113.400],
+    ["M7", 286.882, 135.000],
+    ["M7", 286.882, 156.600],
+    ["M7", 276.082, 5.400],
+    ["M7", 276.082, 27.000],
+    ["M7", 276.082, 48.600],
+    ["M7", 276.082, 70.200],
+    ["M7", 276.082, 91.800],
+    ["M7", 276.082, 113.400],
+    ["M7", 276.082, 135.000],
+    ["M7", 276.082, 156.600],
+    ["M7", 265.282, 5.400],
+    ["M7", 265.282, 27.000],
+    ["M7", 265.282, 48.600],
+    ["M7", 265.282, 70.200],
+    ["M7", 265.282, 91.800],
+    ["M7", 265.282, 113.400],
+    ["M7", 265.282, 135.000],
+    ["M7", 265.282, 156.600],
+    ["M7", 254.482, 5.400],
+    ["M7", 254.482, 27.000],
+    ["M7", 254.482, 48.600],
+    ["M7", 254.482, 70.200],
+    ["M7", 254.482, 91.800],
+    ["M7", 254.482, 113.400],
+    ["M7", 254.482, 135.000],
+    ["M7", 254.482, 156.600],
+    ["M7", 244.176, 5.400],
+    ["M7", 244.176, 27.000],
+    ["M7", 244.176, 48.600],
+    ["M7", 244.176, 70.200],
+    ["M7", 244.176, 91.800],
+    ["M7", 244.176, 113.400],
+    ["M7", 244.176, 135.000],
+    ["M7", 244.176, 156.600],
+    ["M7", 231.760, 5.400],
+    ["M7", 231.760, 27.000],
+    ["M7", 231.760, 48.600],
+    ["M7", 231.760, 70.200],
+    ["M7", 231.760, 91.800],
+    ["M7", 231.760, 113.400],
+    ["M7", 231.760, 135.000],
+    ["M7", 231.760, 156.600],
+    ["M7", 219.344, 5.400],
+    ["M7", 219.344, 27.000],
+    ["M7", 219.344, 48.600],
+    ["M7", 219.344, 70.200],
+    ["M7", 219.344, 91.800],
+    ["M7", 219.344, 113.400],
+    ["M7", 219.344, 135.000],
+    ["M7", 219.344, 156.600],
+    ["M7", 206.928, 5.400],
+    ["M7", 206.928, 27.000],
+    ["M7", 206.928, 48.600],
+    ["M7", 206.928, 70.200],
+    ["M7", 206.928, 91.800],
+    ["M7", 206.928, 113.400],
+    ["M7", 206.928, 135.000],
+    ["M7", 206.928, 156.600],
+    ["M7", 194.512, 5.400],
+    ["M7", 194.512, 27.000],
+    ["M7", 194.512, 48.600],
+    ["M7", 194.512, 70.200],
+    ["M7", 194.512, 91.800],
+    ["M7", 194.512, 113.400],
+    ["M7", 194.512, 135.000],
+    ["M7", 194.512, 156.600],
+    ["M7", 181.008, 5.400],
+    ["M7", 181.008, 27.000],
+    ["M7", 181.008, 48.600],
+    ["M7", 181.008, 70.200],
+    ["M7", 181.008, 91.800],
+    ["M7", 181.008, 113.400],
+    ["M7", 181.008, 135.000],
+    ["M7", 181.008, 156.600],
+    ["M7", 168.592, 5.400],
+    ["M7", 168.592, 27.000],
+    ["M7", 168.592, 48.600],
+    ["M7", 168.592, 70.200],
+    ["M7", 168.592, 91.800],
+    ["M7", 168.592, 113.400],
+    ["M7", 168.592, 135.000],
+    ["M7", 168.592, 156.600],
+    ["M7", 156.176, 5.400],
+    ["M7", 156.176, 27.000],
+    ["M7", 156.176, 48.600],
+    ["M7", 156.176, 70.200],
+    ["M7", 156.176, 91.800],
+    ["M7", 156.176, 113.400],
+    ["M7", 156.176, 135.000],
+    ["M7", 156.176, 156.600],
+    ["M7", 143.760, 5.400],
+    ["M7", 143.760, 27.000],
+    ["M7", 143.760, 48.600],
+    ["M7", 143.760, 70.200],
+    ["M7", 143.760, 91.800],
+    ["M7", 143.760, 113.400],
+    ["M7", 143.760, 135.000],
+    ["M7", 143.760, 156.600],
+    ["M7", 131.344, 5.400],
+    ["M7", 131.344, 27.000],
+    ["M7", 131.344, 48.600],
+    ["M7", 131.344, 70.200],
+    ["M7", 131.344, 91.800],
+    ["M7", 131.344, 113.400],
+    ["M7", 131.344, 135.000],
+    ["M7", 131.344, 156.600],
+    ["M7", 117.840, 5.400],
+    ["M7", 117.840, 27.000],
+    ["M7", 117.840, 48.600],
+    ["M7", 117.840, 70.200],
+    ["M7", 117.840, 91.800],
+    ["M7", 117.840, 113.400],
+    ["M7", 117.840, 135.000],
+    ["M7", 117.840, 156.600],
+    ["M7", 105.424, 5.400],
+    ["M7", 105.424, 27.000],
+    ["M7", 105.424, 48.600],
+    ["M7", 105.424, 70.200],
+    ["M7", 105.424, 91.800],
+    ["M7", 105.424, 113.400],
+    ["M7", 105.424, 135.000],
+    ["M7", 105.424, 156.600],
+    ["M7", 93.008, 5.400],
+    ["M7", 93.008, 27.000],
+    ["M7", 93.008, 48.600],
+    ["M7", 93.008, 70.200],
+    ["M7", 93.008, 91.800],
+    ["M7", 93.008, 113.400],
+    ["M7", 93.008, 135.000],
+    ["M7", 93.008, 156.600],
+    ["M7", 80.592, 5.400],
+    ["M7", 80.592, 27.000],
+    ["M7", 80.592, 48.600],
+    ["M7", 80.592, 70.200],
+    ["M7", 80.592, 91.800],
+    ["M7", 80.592, 113.400],
+    ["M7", 80.592, 135.000],
+    ["M7", 80.592, 156.600],
+    ["M7", 68.176, 5.400],
+    ["M7", 68.176, 27.000],
+    ["M7", 68.176, 48.600],
+    ["M7", 68.176, 70.200],
+    ["M7", 68.176, 91.800],
+    ["M7", 68.176, 113.400],
+    ["M7", 68.176, 135.000],
+    ["M7", 68.176, 156.600],
+    ["M7", 54.672, 5.400],
+    ["M7", 54.672, 27.000],
+    ["M7", 54.672, 48.600],
+    ["M7", 54.672, 70.200],
+    ["M7", 54.672, 91.800],
+    ["M7", 54.672, 113.400],
+    ["M7", 54.672, 135.000],
+    ["M7", 54.672, 156.600],
+    ["M7", 42.256, 5.400],
+    ["M7", 42.256, 27.000],
+    ["M7", 42.256, 48.600],
+    ["M7", 42.256, 70.200],
+    ["M7", 42.256, 91.800],
+    ["M7", 42.256, 113.400],
+    ["M7", 42.256, 135.000],
+    ["M7", 42.256, 156.600],
+    ["M7", 29.840, 5.400],
+    ["M7", 29.840, 27.000],
+    ["M7", 29.840, 48.600],
+    ["M7", 29.840, 70.200],
+    ["M7", 29.840, 91.800],
+    ["M7", 29.840, 113.400],
+    ["M7", 29.840, 135.000],
+    ["M7", 29.840, 156.600],
+    ["M7", 17.424, 5.400],
+    ["M7", 17.424, 27.000],
+    ["M7", 17.424, 48.600],
+    ["M7", 17.424, 70.200],
+    ["M7", 17.424, 91.800],
+    ["M7", 17.424, 113.400],
+    ["M7", 17.424, 135.000],
+    ["M7", 17.424, 156.600],
+    ["M7", 5.008, 5.400],
+    ["M7", 5.008, 27.000],
+    ["M7", 5.008, 48.600],
+    ["M7", 5.008, 70.200],
+    ["M7", 5.008, 91.800],
+    ["M7", 5.008, 113.400],
+    ["M7", 5.008, 135.000],
+    ["M7", 5.008, 156.600],
 ]
 sources.VSS = [
-    ["M7", 191.888, 37.800],
-    ["M7", 191.888, 59.400],
-    ["M7", 191.888, 81.000],
-    ["M7", 191.888, 102.600],
-    ["M7", 191.888, 124.200],
-    ["M7", 191.888, 145.800],
-    ["M7", 128.400, 37.800],
-    ["M7", 128.400, 59.400],
-    ["M7", 128.400, 81.000],
-    ["M7", 128.400, 102.600],
-    ["M7", 128.400, 124.200],
-    ["M7", 128.400, 145.800],
+    ["M7", 189.776, 37.800],
+    ["M7", 189.776, 59.400],
+    ["M7", 189.776, 81.000],
+    ["M7", 189.776, 102.600],
+    ["M7", 189.776, 124.200],
+    ["M7", 189.776, 145.800],
+    ["M7", 128.016, 37.800],
+    ["M7", 128.016, 59.400],
+    ["M7", 128.016, 81.000],
+    ["M7", 128.016, 102.600],
+    ["M7", 128.016, 124.200],
+    ["M7", 128.016, 145.800],
     ["M7", 64.848, 37.800],
     ["M7", 64.848, 59.400],
     ["M7", 64.848, 81.000],
     ["M7", 64.848, 102.600],
     ["M7", 64.848, 124.200],
     ["M7", 64.848, 145.800],
-    ["M7", 307.802, 16.200],
-    ["M7", 307.802, 37.800],
-    ["M7", 307.802, 59.400],
-    ["M7", 307.802, 81.000],
-    ["M7", 307.802, 102.600],
-    ["M7", 307.802, 124.200],
-    ["M7", 307.802, 145.800],
-    ["M7", 297.002, 16.200],
-    ["M7", 297.002, 37.800],
-    ["M7", 297.002, 59.400],
-    ["M7", 297.002, 81.000],
-    ["M7", 297.002, 102.600],
-    ["M7", 297.002, 124.200],
-    ["M7", 297.002, 145.800],
-    ["M7", 286.202, 16.200],
-    ["M7", 286.202, 37.800],
-    ["M7", 286.202, 59.400],
-    ["M7", 286.202, 81.000],
-    ["M7", 286.202, 102.600],
-    ["M7", 286.202, 124.200],
-    ["M7", 286.202, 145.800],
-    ["M7", 275.402, 16.200],
-    ["M7", 275.402, 37.800],
-    ["M7", 275.402, 59.400],
-    ["M7", 275.402, 81.000],
-    ["M7", 275.402, 102.600],
-    ["M7", 275.402, 124.200],
-    ["M7", 275.402, 145.800],
-    ["M7", 264.602, 16.200],
-    ["M7", 264.602, 37.800],
-    ["M7", 264.602, 59.400],
-    ["M7", 264.602, 81.000],
-    ["M7", 264.602, 102.600],
-    ["M7", 264.602, 124.200],
-    ["M7", 264.602, 145.800],
-    ["M7", 253.802, 16.200],
-    ["M7", 253.802, 37.800],
-    ["M7", 253.802, 59.400],
-    ["M7", 253.802, 81.000],
-    ["M7", 253.802, 102.600],
-    ["M7", 253.802, 124.200],
-    ["M7", 253.802, 145.800],
-    ["M7", 247.400, 16.200],
-    ["M7", 247.400, 37.800],
-    ["M7", 247.400, 59.400],
-    ["M7", 247.400, 81.000],
-    ["M7", 247.400, 102.600],
-    ["M7", 247.400, 124.200],
-    ["M7", 247.400, 145.800],
-    ["M7", 197.400, 16.200],
-    ["M7", 197.400, 37.800],
-    ["M7", 197.400, 59.400],
-    ["M7", 197.400, 81.000],
-    ["M7", 197.400, 102.600],
-    ["M7", 197.400, 124.200],
-    ["M7", 197.400, 145.800],
-    ["M7", 183.896, 16.200],
-    ["M7", 183.896, 37.800],
-    ["M7", 183.896, 59.400],
-    ["M7", 183.896, 81.000],
-    ["M7", 183.896, 102.600],
-    ["M7", 183.896, 124.200],
-    ["M7", 183.896, 145.800],
-    ["M7", 133.896, 16.200],
-    ["M7", 133.896, 37.800],
-    ["M7", 133.896, 59.400],
-    ["M7", 133.896, 81.000],
-    ["M7", 133.896, 102.600],
-    ["M7", 133.896, 124.200],
-    ["M7", 133.896, 145.800],
-    ["M7", 120.392, 16.200],
-    ["M7", 120.392, 37.800],
-    ["M7", 120.392, 59.400],
-    ["M7", 120.392, 81.000],
-    ["M7", 120.392, 102.600],
-    ["M7", 120.392, 124.200],
-    ["M7", 120.392, 145.800],
-    ["M7", 70.392, 16.200],
-    ["M7", 70.392, 37.800],
-    ["M7", 70.392, 59.400],
-    ["M7", 70.392, 81.000],
-    ["M7", 70.392, 102.600],
-    ["M7", 70.392, 124.200],
-    ["M7", 70.392, 145.800],
-    ["M7", 56.888, 16.200],
-    ["M7", 56.888, 37.800],
-    ["M7", 56.888, 59.400],
-    ["M7", 56.888, 81.000],
-    ["M7", 56.888, 102.600],
-    ["M7", 56.888, 124.200],
-    ["M7", 56.888, 145.800],
-    ["M7", 6.888, 16.200],
-    ["M7", 6.888, 37.800],
-    ["M7", 6.888, 59.400],
-    ["M7", 6.888, 81.000],
-    ["M7", 6.888, 102.600],
-    ["M7", 6.888, 124.200],
-    ["M7", 6.888, 145.800],
+    ["M7", 306.938, 16.200],
+    ["M7", 306.938, 37.800],
+    ["M7", 306.938, 59.400],
+    ["M7", 306.938, 81.000],
+    ["M7", 306.938, 102.600],
+    ["M7", 306.938, 124.200],
+    ["M7", 306.938, 145.800],
+    ["M7", 296.138, 16.200],
+    ["M7", 296.138, 37.800],
+    ["M7", 296.138, 59.400],
+    ["M7", 296.138, 81.000],
+    ["M7", 296.138, 102.600],
+    ["M7", 296.138, 124.200],
+    ["M7", 296.138, 145.800],
+    ["M7", 285.338, 16.200],
+    ["M7", 285.338, 37.800],
+    ["M7", 285.338, 59.400],
+    ["M7", 285.338, 81.000],
+    ["M7", 285.338, 102.600],
+    ["M7", 285.338, 124.200],
+    ["M7", 285.338, 145.800],
+    ["M7", 274.538, 16.200],
+    ["M7", 274.538, 37.800],
+    ["M7", 274.538, 59.400],
+    ["M7", 274.538, 81.000],
+    ["M7", 274.538, 102.600],
+    ["M7", 274.538, 124.200],
+    ["M7", 274.538, 145.800],
+    ["M7", 263.738, 16.200],
+    ["M7", 263.738, 37.800],
+    ["M7", 263.738, 59.400],
+    ["M7", 263.738, 81.000],
+    ["M7", 263.738, 102.600],
+    ["M7", 263.738, 124.200],
+    ["M7", 263.738, 145.800],
+    ["M7", 252.938, 16.200],
+    ["M7", 252.938, 37.800],
+    ["M7", 252.938, 59.400],
+    ["M7", 252.938, 81.000],
+    ["M7", 252.938, 102.600],
+    ["M7", 252.938, 124.200],
+    ["M7", 252.938, 145.800],
+    ["M7", 248.208, 16.200],
+    ["M7", 248.208, 37.800],
+    ["M7", 248.208, 59.400],
+    ["M7", 248.208, 81.000],
+    ["M7", 248.208, 102.600],
+    ["M7", 248.208, 124.200],
+    ["M7", 248.208, 145.800],
+    ["M7", 235.792, 16.200],
+    ["M7", 235.792, 37.800],
+    ["M7", 235.792, 59.400],
+    ["M7", 235.792, 81.000],
+    ["M7", 235.792, 102.600],
+    ["M7", 235.792, 124.200],
+    ["M7", 235.792, 145.800],
+    ["M7", 223.376, 16.200],
+    ["M7", 223.376, 37.800],
+    ["M7", 223.376, 59.400],
+    ["M7", 223.376, 81.000],
+    ["M7", 223.376, 102.600],
+    ["M7", 223.376, 124.200],
+    ["M7", 223.376, 145.800],
+    ["M7", 210.960, 16.200],
+    ["M7", 210.960, 37.800],
+    ["M7", 210.960, 59.400],
+    ["M7", 210.960, 81.000],
+    ["M7", 210.960, 102.600],
+    ["M7", 210.960, 124.200],
+    ["M7", 210.960, 145.800],
+    ["M7", 198.544, 16.200],
+    ["M7", 198.544, 37.800],
+    ["M7", 198.544, 59.400],
+    ["M7", 198.544, 81.000],
+    ["M7", 198.544, 102.600],
+    ["M7", 198.544, 124.200],
+    ["M7", 198.544, 145.800],
+    ["M7", 185.040, 16.200],
+    ["M7", 185.040, 37.800],
+    ["M7", 185.040, 59.400],
+    ["M7", 185.040, 81.000],
+    ["M7", 185.040, 102.600],
+    ["M7", 185.040, 124.200],
+    ["M7", 185.040, 145.800],
+    ["M7", 172.624, 16.200],
+    ["M7", 172.624, 37.800],
+    ["M7", 172.624, 59.400],
+    ["M7", 172.624, 81.000],
+    ["M7", 172.624, 102.600],
+    ["M7", 172.624, 124.200],
+    ["M7", 172.624, 145.800],
+    ["M7", 160.208, 16.200],
+    ["M7", 160.208, 37.800],
+    ["M7", 160.208, 59.400],
+    ["M7", 160.208, 81.000],
+    ["M7", 160.208, 102.600],
+    ["M7", 160.208, 124.200],
+    ["M7", 160.208, 145.800],
+    ["M7", 147.792, 16.200],
+    ["M7", 147.792, 37.800],
+    ["M7", 147.792, 59.400],
+    ["M7", 147.792, 81.000],
+    ["M7", 147.792, 102.600],
+    ["M7", 147.792, 124.200],
+    ["M7", 147.792, 145.800],
+    ["M7", 135.376, 16.200],
+    ["M7", 135.376, 37.800],
+    ["M7", 135.376, 59.400],
+    ["M7", 135.376, 81.000],
+    ["M7", 135.376, 102.600],
+    ["M7", 135.376, 124.200],
+    ["M7", 135.376, 145.800],
+    ["M7", 121.872, 16.200],
+    ["M7", 121.872, 37.800],
+    ["M7", 121.872, 59.400],
+    ["M7", 121.872, 81.000],
+    ["M7", 121.872, 102.600],
+    ["M7", 121.872, 124.200],
+    ["M7", 121.872, 145.800],
+    ["M7", 109.456, 16.200],
+    ["M7", 109.456, 37.800],
+    ["M7", 109.456, 59.400],
+    ["M7", 109.456, 81.000],
+    ["M7", 109.456, 102.600],
+    ["M7", 109.456, 124.200],
+    ["M7", 109.456, 145.800],
+    ["M7", 97.040, 16.200],
+    ["M7", 97.040, 37.800],
+    ["M7", 97.040, 59.400],
+    ["M7", 97.040, 81.000],
+    ["M7", 97.040, 102.600],
+    ["M7", 97.040, 124.200],
+    ["M7", 97.040, 145.800],
+    ["M7", 84.624, 16.200],
+    ["M7", 84.624, 37.800],
+    ["M7", 84.624, 59.400],
+    ["M7", 84.624, 81.000],
+    ["M7", 84.624, 102.600],
+    ["M7", 84.624, 124.200],
+    ["M7", 84.624, 145.800],
+    ["M7", 72.208, 16.200],
+    ["M7", 72.208, 37.800],
+    ["M7", 72.208, 59.400],
+    ["M7", 72.208, 81.000],
+    ["M7", 72.208, 102.600],
+    ["M7", 72.208, 124.200],
+    ["M7", 72.208, 145.800],
+    ["M7", 58.704, 16.200],
+    ["M7", 58.704, 37.800],
+    ["M7", 58.704, 59.400],
+    ["M7", 58.704, 81.000],
+    ["M7", 58.704, 102.600],
+    ["M7", 58.704, 124.200],
+    ["M7", 58.704, 145.800],
+    ["M7", 46.288, 16.200],
+    ["M7", 46.288, 37.800],
+    ["M7", 46.288, 59.400],
+    ["M7", 46.288, 81.000],
+    ["M7", 46.288, 102.600],
+    ["M7", 46.288, 124.200],
+    ["M7", 46.288, 145.800],
+    ["M7", 33.872, 16.200],
+    ["M7", 33.872, 37.800],
+    ["M7", 33.872, 59.400],
+    ["M7", 33.872, 81.000],
+    ["M7", 33.872, 102.600],
+    ["M7", 33.872, 124.200],
+    ["M7", 33.872, 145.800],
+    ["M7", 21.456, 16.200],
+    ["M7", 21.456, 37.800],
+    ["M7", 21.456, 59.400],
+    ["M7", 21.456, 81.000],
+    ["M7", 21.456, 102.600],
+    ["M7", 21.456, 124.200],
+    ["M7", 21.456, 145.800],
+    ["M7", 9.040, 16.200],
+    ["M7", 9.040, 37.800],
+    ["M7", 9.040, 59.400],
+    ["M7", 9.040, 81.000],
+    ["M7", 9.040, 102.600],
+    ["M7", 9.040, 124.200],
+    ["M7", 9.040, 145.800],
 ]

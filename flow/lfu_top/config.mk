@@ -37,7 +37,6 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # Power grid, then the pins clear of its straps
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export M7_STRAPS_TCL ?= $(PROJECT_DIR)/flow/common/m7_straps.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
 
 # Layers: M7 over the partitions, whose views block M1 to M6

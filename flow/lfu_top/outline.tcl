@@ -2,7 +2,7 @@
 
 # Set the top's sizes from the partition's width and height, in um
 proc top_outline {port_width port_height} {
-    set grid 0.432
+    set grid 0.192
     set rows 2.16
     set edge 2.16
     set north 8.64
@@ -10,10 +10,12 @@ proc top_outline {port_width port_height} {
     set east_min 40.0
     set channel_min 4.0
 
-    # Step partitions on the grid that keeps their tracks and rows aligned
+    # Step partitions on the grid that keeps their M5 pins and M7 straps on
+    # the top's tracks, and their rows on its rows
+    set port_x [expr {ceil($edge / $grid - 1e-6) * $grid}]
     set step [expr {ceil(($port_width + $channel_min) / $grid - 1e-6) * $grid}]
     set channel [expr {$step - $port_width}]
-    set row_width [expr {$edge + 3 * $step + $port_width}]
+    set row_width [expr {$port_x + 3 * $step + $port_width}]
 
     # Take the taller of the two outlines, twice as wide as tall
     set height [expr {max($port_height + $north + $south_min, ($row_width + $east_min) / 2.0)}]
@@ -23,7 +25,7 @@ proc top_outline {port_width port_height} {
     set north [expr {$height - $port_y - $port_height}]
 
     return [dict create width $width height $height edge $edge step $step channel $channel \
-        port_x $edge port_y $port_y north $north south $port_y east [expr {$width - $row_width}]]
+        port_x $port_x port_y $port_y north $north south $port_y east [expr {$width - $row_width}]]
 }
 
 # Read the partition's size from its LEF

@@ -1,6 +1,6 @@
 # Power grid
 
-source $::env(M7_STRAPS_TCL)
+source [file join [file dirname [info script]] ../common/m7_straps.tcl]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "lfu_port"} continue
     set x [ord::dbu_to_microns [[$inst getBBox] xMin]]
     lappend partitions [list [$inst getName] $x [ord::dbu_to_microns [[$inst getBBox] xMax]]]
-    dict for {net offsets} $m7_strap_offsets {
-        foreach offset $offsets {
+    foreach net {VDD VSS} {
+        foreach offset [m7_strap_centres $net] {
             add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -nets $net \
                 -offset [expr {$x + $offset - $core_x}] -number_of_straps 1 -pitch 5.4
         }
