@@ -688,17 +688,23 @@ location after the first global placement, with a buffer tree on
    * - Chains
      - Clock
      - Flops
+     - Length
    * - ``4N`` to ``4N+3``
      - ``clk``
-     - The four chains of ``u_portN``
+     - The four chains of ``u_portN``, one for each column of the partition
+     - 830
    * - 16, 17
      - ``clk``
      - The top's core flops, west half and east half
+     - 2,261 and 2,262
    * - 18
      - ``pclk``
      - The APB slave
+     - 69
 
-No chain ends on the first stage of a synchronizer. Clock gates use the kit's
+The lengths are those of the first placements. The first stages of the
+synchronizers stay plain flops off the chains, and so do the seven flops of
+each partition's reset tree, which take the synchronizer's output. Clock gates use the kit's
 ``ICGx1`` behind the wrapper ``clock_gate``, with ``SE`` driven by
 ``scan_en``, so every gated flop shifts. The partition has 32, one for the
 head, length and tail rows of each egress port, and the top has 32, one for
@@ -718,20 +724,24 @@ Sizes
      - 24,000
      - Plan
    * - Partition cells, synthesized
-     - 16,220
-     - First synthesis, ``NUM_TC = 2``
-   * - Partition cell area, synthesized
-     - 2,288 um2
-     - First synthesis, without macros
-   * - Partition cell area after scan, tree and repair, ``A``
-     - 2,720 um2
-     - *Estimate*, synthesis plus 19%
+     - 16,103 (3,327 registers), 2,284 um2
+     - Synthesis, ``NUM_TC = 2``
+   * - Partition cells, placed
+     - 17,413 and 1,178 taps, 2,669 um2
+     - Placement, before the clock tree
+   * - Partition cell area on the final layout, ``A``
+     - 2,755 um2
+     - *Estimate*, placement plus about 80 um2 of clock, hold and repair
+       buffers
    * - Top's own cells, planned
      - 20,000
      - Plan, 14,000 and 6,000 for the pending counts
    * - Top's own cells, synthesized
-     - 20,155
-     - First synthesis
+     - 20,155 (4,598 registers)
+     - Synthesis, partitions as black boxes
+   * - Top's own cells, placed
+     - 23,072, 3,424 um2
+     - Placement on a provisional partition view, *estimate*
    * - Longest scheduler route in the ECO, ``R``
      - 170 ps
      - *Estimate*, 320 um on M4 with repeaters at the slow corner (169 ps)
@@ -756,9 +766,11 @@ row, ``u_port0`` at the west end, all in R0.
 Partition
 ~~~~~~~~~
 
-The five macros take 5 x 8.36 x 33.6 um = 1,405 um2. At 56% utilization,
-counted as cells and macros over the core, the core needs
-(A + 1,405) / 0.56 = 7,366 um2. The height of 128 um comes from the plan's
+The five macros take 5 x 8.36 x 33.6 um = 1,405 um2. Utilization is counted
+as cells and macros over the core and must be at least 56% on the final
+layout. The core is sized for 56.5%, which leaves half a point for an
+estimate of ``A`` that comes out high, so it needs
+(A + 1,405) / 0.565 = 7,362 um2. The height of 128 um comes from the plan's
 first estimate, which set the top's 2:1 outline, and takes the stack of three
 macros (100.8 um) with room for their halos. The core is 126.90 um tall
 (470 rows) and so 58.05 um wide, and the die adds 0.54 um on every side, for
@@ -790,20 +802,23 @@ macros (100.8 um) with room for their halos. The core is 126.90 um tall
 
 The descriptor memories stand in the two north corners, next to the response
 register, and the free FIFO in the south-west corner, next to allocation and
-the ingress pins. The partition routes on M1 to M6. The first placement,
-with scan flops, filled the core to 55.4%, and the tree and repair bring it to
-the 56% that the sign-off script checks.
+the ingress pins. The partition routes on M1 to M6. The placement with scan
+flops fills the core to 55.3%, and the clock tree and repair are expected to
+bring it to about 56.4%. Should the 128x64 inputs need their full 50 ps of
+hold once the tree is built, the hold buffers would take about 250 um2 and
+the final layout would read about 60%.
 
 Top
 ~~~
 
-The die is sized from the partition's LEF. The partitions step by 63.504 um,
-the partition width rounded up with a channel of at least 4 um to the
-0.432 um grid that keeps their tracks and rows aligned, so the channels are
-4.374 um, within the 8 um limit. The height is the partition's 127.98 um plus
-a north channel of at least 8.64 um and a south strip of at least 24 um,
-rounded up to whole 2.16 um steps, which gives 162 um. The width is twice
-that, 324 um, and whatever the row leaves forms the east column.
+The die is sized from the partition's LEF. The partitions step by 63.168 um,
+the partition width plus a channel of at least 4 um rounded up to the
+0.192 um grid that keeps their M5 pins and the M7 straps over them on the
+top's tracks, so the channels are 4.038 um, within the 8 um limit. The height
+is the partition's 127.98 um plus a north channel of at least 8.64 um and a
+south strip of at least 24 um, rounded up to whole 2.16 um steps, which gives
+162 um. The width is twice that, 324 um, and whatever the row leaves forms
+the east column.
 
 .. list-table::
    :header-rows: 1
@@ -815,10 +830,10 @@ that, 324 um, and whatever the row leaves forms the east column.
      - 2.16 um
      - Between die and core on every side
    * - Partition row
-     - 3 x 63.504 + 59.13 = 249.64 um by 127.98 um
-     - ``u_port0`` to ``u_port3``, south edge at 23.76 um
+     - 3 x 63.168 + 59.13 = 248.63 um by 127.98 um
+     - ``u_port0`` to ``u_port3``, from 2.304 um, south edge at 23.76 um
    * - Channels
-     - 4.374 um
+     - 4.038 um
      - No cells, because their rows are too short for taps
    * - North channel
      - 10.26 um, with the core margin
@@ -828,7 +843,7 @@ that, 324 um, and whatever the row leaves forms the east column.
      - Sequencer, credit merge, event log, APB and the ``fakeram7_64x28``
        under ``u_port2``
    * - East column
-     - 72.20 um, with the core margin
+     - 73.06 um, with the core margin
      - ``fakeram_256x64`` against the east edge, level with the partitions'
        south edge, and the purge counter logic
 
@@ -852,8 +867,8 @@ south strip.
    * - West
      - Ingress and credit return
      - 4 x (66 + 18) = 336
-     - Along the south strip, port 0 highest, on M4 and M6 clear of the
-       straps
+     - Along the south strip, port 0 highest, in 354 slots on M4 and M6
+       clear of the straps
    * - North
      - Scheduler bus
      - 4 x 42 = 168
@@ -883,10 +898,27 @@ supply pins join the M5 straps above them.
 The top has the same rails and M5 and M6 mesh in its own areas, and M7
 straps across the whole die. Over each partition the M7 straps stand at the
 same offsets from the partition's origin, so one set of crossings serves all
-four placements, and a VDD and a VSS strap stand over each macro column. The
-offsets are defined once, in the grid script that both levels read. The east
-column has M7 straps every 10.8 um. The chip feeds the unit from M8 straps
-that cross the top's M7 straps.
+four placements. Both levels read the offsets from one strap plan.
+
+.. list-table:: M7 straps over a partition
+   :header-rows: 1
+
+   * - Net
+     - Centres from the partition's west edge
+   * - VDD
+     - 2.704 um, then every 12.416 um, 5 straps
+   * - VSS
+     - 6.736 um, then every 12.416 um, 5 straps
+
+The straps are 0.544 um wide. The first and last pair stand over the west
+and east macro columns (0.54 to 8.90 um and 50.23 to 58.59 um), and the
+pitch, 194 M7 tracks, puts three pairs between them. The east column has
+M7 straps every 10.8 um.
+
+The chip feeds the unit from horizontal M8 straps that cross the top's M7
+straps. The top's IR run models them 21.6 um apart for each rail, VDD from
+5.4 um and VSS from 16.2 um above the die's south edge, and takes every
+crossing with an M7 strap of the same rail as a source.
 
 Static IR drop is limited to 2% per rail. The drops of the levels add, so the
 limit is split.
@@ -904,8 +936,7 @@ limit is split.
      - Its cells and 3 mW for each 128x64
    * - Top
      - 1.5%
-     - The crossings of its M7 straps with the chip's M8 straps, modeled at
-       a stated pitch per rail
+     - The crossings of its M7 straps with the modeled M8 straps
      - Its cells, the partitions at their M6 pins, 4 mW for the 256x64 and
        1 mW for the 64x28
 
