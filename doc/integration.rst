@@ -105,10 +105,11 @@ Power
 -----
 
 The block's supply pins are its M7 straps, which run north to south across
-the whole die. Connect them with M8 straps that cross them. The block's own
-static IR drop is 1.5% of the supply at the top and 0.5% inside the
-partitions, computed with sources at the M7 and M8 crossings, so your M8
-pitch must be no wider than the one the block's IR run models.
+the whole die. Connect them with horizontal M8 straps that cross them. The
+block's own static IR drop is 1.5% of the supply at the top and 0.5% inside
+the partitions. It was computed with M8 straps 21.6 um apart for each rail
+(VDD from 5.4 um and VSS from 16.2 um above the south edge), so your M8
+straps of each rail must be no farther apart.
 
 Scan
 ----
