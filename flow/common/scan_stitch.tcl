@@ -24,6 +24,17 @@ proc scan_output_net {iterm name} {
     return $net
 }
 
+# Put a buffer between a scan port's net and the chain, next to the pin
+proc scan_port_buffer {port from to name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $to
+    set box [$port getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMax] + [ord::microns_to_dbu 1.0]}]
+    $buffer setPlacementStatus PLACED
+}
+
 set block [ord::get_db_block]
 set chains 4
 
@@ -60,14 +71,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order [concat $north $south]
     set start $end
 
-    # Feed the first flop from scan_in
+    # Feed the first flop from scan_in through a port buffer
     set port [$block findBTerm "scan_in\[$chain\]"]
-    set net [$port getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $port connect $net
+    set pin_net [$port getNet]
+    if {$pin_net eq "NULL"} {
+        set pin_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $port connect $pin_net
     }
-    set net [scan_logic_net $net]
+    set net [odb::dbNet_create $block scan_in_${chain}_buffered]
+    scan_port_buffer $port $pin_net $net scan_in_${chain}_buffer
 
     # Link each flop to the next
     foreach flop $order {
@@ -76,7 +88,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set net [scan_output_net [$inst findITerm QN] "[$inst getName]_scan"]
     }
 
-    # Drive scan_out from the last flop, in place of its tie cell
+    # Drive scan_out from the last flop through a port buffer, in place of
+    # its tie cell
     set port [$block findBTerm "scan_out\[$chain\]"]
     set out [$port getNet]
     set driver ""
@@ -91,7 +104,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         $buffer_in connect $net
     } else {
         $port disconnect
-        $port connect $net
+        set pin_net [odb::dbNet_create $block scan_out_${chain}_buffered]
+        $port connect $pin_net
+        scan_port_buffer $port $net $pin_net scan_out_${chain}_buffer
     }
     puts "scan: chain $chain, [llength $order] flops"
 }
