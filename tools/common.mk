@@ -116,9 +116,11 @@ $(PORT_IMAGE): $(PORT_PLACED) flow/common/placed_image.tcl
 port-image: $(PORT_IMAGE)
 
 # Abstract and timing views for the top, one corner a session, from
-# constraints without the port drivers and derates, which the top sets itself
-PORT_VIEW_ENV = VIEW_LEFS="$(PORT_LEFS)" VIEW_DEF=$(PORT_PLACED) VIEW_SDC=$(PORT_VIEWS)/views.sdc FLOW_HOME=$(FLOW_HOME)
-$(PORT_VIEWS)/lfu_port.lef: $(PORT_PLACED) flow/common/write_views.tcl
+# constraints without the port drivers and derates, which the top sets itself.
+# Scan enable is left free, so that the views time the chains for the top's
+# shift mode too.
+PORT_VIEW_ENV = SCAN_ENABLE_FREE=1 VIEW_LEFS="$(PORT_LEFS)" VIEW_DEF=$(PORT_PLACED) VIEW_SDC=$(PORT_VIEWS)/views.sdc FLOW_HOME=$(FLOW_HOME)
+$(PORT_VIEWS)/lfu_port.lef: $(PORT_PLACED) $(PORT_SDC) flow/common/write_views.tcl
 	@mkdir -p $(@D)
 	@grep -v "^set_driving_cell\|^set_timing_derate" $(PORT_SDC) > $(PORT_VIEWS)/views.sdc
 	@$(PORT_VIEW_ENV) VIEW_LIBS="$(call port_libs,SS)" VIEW_LIB=$(PORT_VIEWS)/lfu_port_slow.lib VIEW_LEF=$@ \
