@@ -16,7 +16,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_SYNTH)/lfu_top.v PORT_VIEWS=$(CURDIR)/$(TOP_PORT_VIEWS)
 
-.PHONY: top-synth top-place top-defs top-image top-early top-timing top-sources
+.PHONY: top-synth top-place top-defs top-image top-early top-timing top-sources top-check
 
 # Synthesize the top's own logic, with lfu_port as its Liberty view
 top-synth: $(TOP_SYNTH)/lfu_top.v
@@ -65,3 +65,15 @@ top-timing:
 top-sources:
 	SOURCES_ODB=$(TOP_RESULTS)/3_place.odb SOURCES_TOML=signoff/lfu_top_impl.toml \
 		laypnr -exit -no_init flow/lfu_top/ir_sources.tcl 2>&1 | grep "^sources:"
+
+# Check the placed top in both modes with the shared layout check
+TOP_CHECK_LIBS = $(foreach vt,LVT RVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+	$(TOP_PORT_LIB) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x28.lib
+top-check:
+	for mode in func shift; do \
+		CHECK_LEFS="$(TOP_IMAGE_LEFS)" CHECK_LIBS="$(TOP_CHECK_LIBS)" CHECK_DEF=$(TOP_RESULTS)/3_place.def \
+			CHECK_SDC=constraints/lfu_top/$$mode.sdc laypnr -exit flow/common/check_placed.tcl \
+			> $(TOP_BUILD)/check_$$mode.log 2>&1; status=$$?; grep "^check:" $(TOP_BUILD)/check_$$mode.log; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
