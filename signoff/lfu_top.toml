@@ -1,0 +1,16 @@
+# Link fence unit top
+include = "signoff/lfu_top.limits.toml"
+design = "designs/lfu_top.json"
+
+# Memory models for simulation
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.v"]
