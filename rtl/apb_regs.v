@@ -28,6 +28,7 @@ module apb_regs (
     reg         ready;
     reg         error;
     reg  [31:0] read_data;
+    reg         core_was_running;
 
     wire        acknowledge_seen;
     wire        core_running;
@@ -44,12 +45,18 @@ module apb_regs (
         .q   (core_running)
     );
 
-    // Launch only once the last handshake has closed
-    wire launch  = apb_sel & !ready & !request & core_running & !acknowledge_seen;
-    wire refuse  = apb_sel & !ready & !request & !core_running;
+    // Launch once the last handshake has closed
+    // The core-reset status lags a release by two edges, so a launch is not
+    // refused on it. A core that stays in reset for two samples ends the
+    // access with an error instead.
+    wire launch  = apb_sel & !ready & !request & !acknowledge_seen;
     wire answer  = request & acknowledge_seen;
-    wire abort   = request & !acknowledge_seen & !core_running;
+    wire abort   = request & !acknowledge_seen & !core_running & !core_was_running;
     wire finish  = ready & apb_sel & apb_enable;
+
+    always @(posedge pclk) begin
+        core_was_running <= core_running;
+    end
 
     always @(posedge pclk) begin
         if (!reset_n) begin
@@ -58,8 +65,8 @@ module apb_regs (
             error   <= 1'b0;
         end else begin
             request <= launch | (request & !answer & !abort);
-            ready   <= refuse | answer | abort | (ready & !finish);
-            error   <= refuse | abort | (answer & response_error) | (error & !finish);
+            ready   <= answer | abort | (ready & !finish);
+            error   <= abort | (answer & response_error) | (error & !finish);
         end
     end
 
@@ -78,7 +85,7 @@ module apb_regs (
             read_data <= 32'd0;
         end else if (answer) begin
             read_data <= response_data;
-        end else if (refuse | abort) begin
+        end else if (abort) begin
             read_data <= 32'd0;
         end
     end
