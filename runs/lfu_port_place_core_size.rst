@@ -43,8 +43,17 @@ at 470 rows (126.9 um). That gives a core 58.05 um wide and a die of
      - 56.4%
      - +87 ps
 
-The expected growth is an estimate. If the tree or hold repair adds much
-less than 80 um2, the final layout can still fall under 56% and the core
-must shrink again. Should the register file inputs need the full 50 ps of
-hold each once the tree is built, hold buffers would take about 250 um2 and
-the final layout would read about 60%.
+A trial clock tree on the second placement, with the flow's stock tree and
+repair at the slow and fast corners, bounds the growth from above. Its
+constraints were not read again after the tree, so the port delays stayed on
+the ideal clock and hold on the input ports is overstated:
+
+.. code-block:: text
+
+   [INFO CTS-0018]     Created 245 clock buffers.
+   [INFO RSZ-0046] Found 701 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1135 hold buffers.
+   Design area 4235 um^2 57% utilization.
+
+The final layout therefore lands between 56.4% and 57.5%, and the core
+stays as it is. The trial's database was not kept.
