@@ -55,6 +55,13 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside reset pins"
 
+# The port partition, hardened by its own flow
+[[macro]]
+name = "lfu_port"
+lef = "build/lfu_port/views/lfu_port.lef"
+gds = "build/lfu_port/orfs/results/asap7/lfu_port/base/6_final.gds"
+lib = { slow = "build/lfu_port/views/lfu_port_slow.lib", typical = "build/lfu_port/views/lfu_port_typical.lib", fast = "build/lfu_port/views/lfu_port_fast.lib" }
+
 # Supply sources, written by flow/lfu_top/ir_sources.tcl from the placed layout
 [power]
 sources.VDD = [
