@@ -1,8 +1,4 @@
 # Placed layout check
-#
-# Reads CHECK_LEFS, CHECK_LIBS, CHECK_DEF and CHECK_SDC, and fails on an SDC
-# query that matches nothing, an unconstrained endpoint, a macro that is
-# misplaced or overlaps, a placement fault or an unconnected supply pin.
 
 set failures 0
 

@@ -1,11 +1,9 @@
 # M7 straps over a port partition
-#
-# The top lays these straps over each partition, and the partition's own
-# drop is taken with its sources where they cross its M6 supply pins.
-# Offsets are strap centres in um from the partition's origin, on M7 tracks.
-# One VDD and one VSS strap stand over each register file column, and three
-# pairs between them.
 
+# Strap centres in um from the partition's origin, on M7 tracks. A VDD and a
+# VSS strap stand over each register file column and three pairs between
+# them. The partition's own drop takes its sources where they cross its M6
+# supply pins.
 set m7_strap_width 0.544
 set m7_strap_pitch 12.416
 set m7_strap_count 5

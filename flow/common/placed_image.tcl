@@ -1,8 +1,6 @@
 # Picture of a placed layout
-#
-# Reads the LEF files in IMAGE_LEFS and the DEF in IMAGE_DEF, and writes
-# IMAGE_PNG, IMAGE_WIDTH pixels wide.
 
+# Read the layout
 foreach lef $::env(IMAGE_LEFS) {
     read_lef $lef
 }

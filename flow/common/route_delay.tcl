@@ -1,10 +1,6 @@
 # Repeated route delay
-#
-# Times a straight route of ROUTE_UM microns on ROUTE_LAYER, split by
-# evenly spaced repeaters, from a port driven by the budget's driver to a
-# flop's data pin, at the slow corner. Prints the best repeater count.
-# Run: openroad -exit flow/common/route_delay.tcl (from the project root)
 
+# Take the route's length, layer and repeater
 set platform $::env(FLOW_HOME)/platforms/asap7
 set route_um [expr {[info exists ::env(ROUTE_UM)] ? $::env(ROUTE_UM) : 320}]
 set layer [expr {[info exists ::env(ROUTE_LAYER)] ? $::env(ROUTE_LAYER) : "M4"}]

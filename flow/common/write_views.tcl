@@ -1,10 +1,6 @@
 # Partition views for the top
-#
-# Reads VIEW_LEFS, the Liberty of one corner in VIEW_LIBS, the placed DEF in
-# VIEW_DEF and the constraints in VIEW_SDC. Writes the timing model of that
-# corner to VIEW_LIB, and the abstract to VIEW_LEF if it is set. One corner
-# a session, so that each model keeps its own corner's delays.
 
+# Read one corner, so that its model keeps that corner's own delays
 foreach lef $::env(VIEW_LEFS) {
     read_lef $lef
 }
