@@ -1,8 +1,6 @@
 # Port partition synthesis
-#
-# gatesyn tools/port_synth.tcl OUT_DIR, from the project root. The make
-# include passes the sources, libraries and settings in the environment.
 
+# Take the output folder; sources and settings come in the environment
 set out [lindex $argv 0]
 file mkdir $out
 puts "synthesis: lfu_port into $out"
