@@ -5,3 +5,5 @@ lfu_port_place_free_list_path,lfu_port,detailed placement,0,0,41,,,2669,d30c19f,
 lfu_top_floorplan_free_rows,lfu_top,floorplan,,,,,,,65d433f,stand-in netlist; soft north blockage after DPL-0033; partitions on the 0.192 um grid
 lfu_top_place_provisional,lfu_top,detailed placement,121,0,-4,,,3424,48accde,provisional partition view; 23072 placed cells; worst ing3_data to u_port3
 lfu_port_place_core_size,lfu_port,clock tree (trial),0,0,3,,,2831,adf892f,245 clock and 1135 hold buffers; 57.5% utilization bounds the final from above
+lfu_top_place_port_views,lfu_top,detailed placement,84,0,-4,,,3379,9f87638,partition's placed views; 22139 placed cells; worst purge counter flush sum
+lfu_top_cts_trial,lfu_top,clock tree trial,,,10,,,3596,9f87638,318 clock and 1617 hold buffers after reading the constraints again; 24053 cells
