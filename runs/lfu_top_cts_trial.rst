@@ -16,7 +16,7 @@ port missed hold by the tree's latency, and repair stopped at its limit:
    [INFO RSZ-0046] Found 5482 endpoints with hold violations.
    [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 5069 buffers
 
-The second trial skipped the step's own repair and, after the tree, set the
+The later trials skipped the step's own repair and, after the tree, set the
 tree as built, read the functional constraints again, so that port budgets
 count from the registers' mean arrival, and then repaired.
 
@@ -34,12 +34,17 @@ count from the registers' mean arrival, and then repaired.
      - Hold endpoints
      - Hold buffers
      - Cells after the tree (taps aside)
-   * - constraints from before the tree
+   * - provisional view, constraints from before the tree
      - 352
      - 5,482
      - 5,069 (limit)
-     - about 27,000
-   * - constraints read again
+     - 28,158
+   * - provisional view, constraints read again
+     - 352
+     - 703
+     - 1,917
+     - 24,947
+   * - partition's views, constraints read again
      - 318
      - 518
      - 1,617
