@@ -46,9 +46,9 @@ PORT_STAMPS := $(PORT_BUILD)/stamps
 
 # Rewrite a stamp only when the content of its inputs changes, so that make
 # redoes a stage for a new content and never for a new date alone.
-# $(1) stamp, $(2) files, $(3) settings
+# $(1) stamp, $(2) files, which are brought up to date first, $(3) settings
 define port_stamp
-$(1): port-force
+$(1): port-force $(2)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $$@ changed"; fi
@@ -77,9 +77,9 @@ PORT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(PORT_FLOW)/config.mk) WORK_HOME=$(PORT_ORFS_WORK) \
   FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PORT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(PORT_NETLIST))
-$(eval $(call port_stamp,$(PORT_STAMPS)/place.sha,$(PORT_SDC) $(PORT_FLOW_FILES) tools/common.mk,$(PORT_VT)))
+$(eval $(call port_stamp,$(PORT_STAMPS)/place.sha,$(PORT_NETLIST) $(PORT_SDC) $(PORT_FLOW_FILES) tools/common.mk,$(PORT_VT)))
 
-$(PORT_PLACED): $(PORT_NETLIST) $(PORT_STAMPS)/place.sha
+$(PORT_PLACED): $(PORT_STAMPS)/place.sha
 	rm -rf $(PORT_ORFS_WORK)
 	@mkdir -p $(PORT_RESULTS) $(@D)
 	cp $(PORT_NETLIST) $(PORT_RESULTS)/1_2_yosys.v
