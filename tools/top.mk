@@ -28,7 +28,9 @@ $(TOP_SYNTH)/lfu_top.v: $(TOP_RTL) $(TOP_PORT_LIB) constraints/lfu_top/func.sdc 
 
 # Lay out the top through detailed placement, then write a DEF of each stage
 top-place: $(TOP_SYNTH)/lfu_top.v
-	$(TOP_ORFS) place
+	rm -rf $(TOP_WORK)
+	$(TOP_ORFS) place > $(TOP_BUILD)/place.log 2>&1 || (tail -40 $(TOP_BUILD)/place.log; exit 1)
+	grep -hE "^(pins|scan):" $(TOP_BUILD)/place.log
 	$(MAKE) --no-print-directory top-defs
 
 top-defs:
@@ -50,9 +52,10 @@ top-image:
 		IMAGE_PNG=$(TOP_BUILD)/placed_full.png IMAGE_WIDTH=2400 openroad -exit -no_init flow/common/placed_image.tcl
 	convert $(TOP_BUILD)/placed_full.png -resize 800x doc/images/lfu_top_placed.png
 
-# Check the placed top's constraints and taps
+# Check the top's constraints and taps on its placement, or on its netlist
+TOP_EARLY_INPUT ?= $(TOP_RESULTS)/3_place.def
 top-early:
-	signoff run signoff/lfu_top.toml --early $(TOP_RESULTS)/3_place.def --out $(TOP_BUILD)/early
+	signoff run signoff/lfu_top.toml --early $(TOP_EARLY_INPUT) --out $(TOP_BUILD)/early
 
 # Time the placed top at the slow corner in functional mode
 top-timing:
