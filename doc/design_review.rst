@@ -47,8 +47,9 @@ First review
      - Serious
      - D1 treats the walker's VOQ as frozen, and a frozen bit clears only
        after the walker has left the VOQ and its head write has landed.
-     - ``all_links``, ``dead_destination``, and the pipeline model's rule
-       ``FROZEN_HOLD``
+     - ``all_links``, ``dead_destination``, the pipeline model's rule
+       ``FROZEN_HOLD`` and the message model's rule
+       ``WALKER_HOLDS_FREEZE``
    * - DR-4
      - One link drop with full VOQs in four partitions gives four purge
        events a cycle, against one read-modify-write every two cycles in the
@@ -73,7 +74,8 @@ First review
      - Serious
      - A visit frees the count recorded when it began, and the walker moves
        on round robin.
-     - ``dead_destination``
+     - ``dead_destination``, and the message model's rule
+       ``WALK_RECORDS_COUNT``
    * - DR-7
      - The reset reaches the ready register a cycle late, so a descriptor is
        handed over as the logic behind the port resets.
@@ -127,7 +129,8 @@ First review
      - The walked report waits for enqueues in flight, and the hold-off has
        a minimum of 1,024 cycles.
      - ``flaps`` and ``all_links``, with the reference model's check at
-       each down state
+       each down state, and the message model's rules
+       ``WALK_WAITS_ENQUEUE`` and ``WALK_AFTER_APPENDS``
    * - DR-14
      - A registered ``scan_en`` would lag the tester by one cycle.
      - Minor

@@ -576,8 +576,8 @@ synchronized into ``pclk``.
    * - Request
      - ``pclk``
      - ``presetn``
-     - Launched when an access starts, only while the core is out of reset
-       and the synchronized acknowledge is low.
+     - Launched when an access starts, once the synchronized acknowledge is
+       low.
    * - Address, write data, direction
      - ``pclk``
      - None
@@ -594,6 +594,10 @@ synchronized into ``pclk``.
      - ``pclk``
      - ``presetn``
      - Loaded when the synchronized acknowledge arrives.
+   * - Core running
+     - ``pclk``
+     - None
+     - The core reset through a two-flop synchronizer, and one more flop.
 
 The core side serves one access per handshake. A register read is answered in
 the cycle the request is seen. A read of the log or of a ``PCOUNT_LO`` waits
@@ -606,9 +610,12 @@ alone can come while the core still sees an open request. Were they reset, the
 core could take a zero address or data, or a read turned into a write, and
 write a wrong value into a core register. After a core reset the core side
 starts in a state that answers a request still high, opened before the reset,
-with an error and doesn't perform it. The APB side ends an access with an
-error at once while the core is in reset, and abandons an open one when the
-core reset comes.
+with an error and doesn't perform it. The APB side ends an open access with
+an error once two successive samples show the core in reset. It does not
+test the core's reset before a launch, because that status lags the core's
+release by two ``pclk`` edges and would refuse an access in the first cycle
+after the reset. A request launched while the core is in reset is either
+answered with an error by the core side or ended by the APB side.
 
 Clocks, resets and modes
 ------------------------
@@ -803,10 +810,10 @@ macros (100.8 um) with room for their halos. The core is 126.90 um tall
 The descriptor memories stand in the two north corners, next to the response
 register, and the free FIFO in the south-west corner, next to allocation and
 the ingress pins. The partition routes on M1 to M6. The placement with scan
-flops fills the core to 55.3%, and the clock tree and repair are expected to
-bring it to about 56.4%. Should the 128x64 inputs need their full 50 ps of
-hold once the tree is built, the hold buffers would take about 250 um2 and
-the final layout would read about 60%.
+flops fills the core to 55.3%. A trial clock tree with hold repair at both
+corners added 245 clock and 1,135 hold buffers and read 57.5%, which bounds
+the final layout from above, and the estimate of ``A`` bounds it from below
+at 56.4%.
 
 Top
 ~~~
@@ -1008,21 +1015,76 @@ Verification
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Two Murphi models came before the RTL, run by ``make model`` outside CI. The
-message model has one partition, two links, two VOQs and three slots. It
-checks that each slot has exactly one owner, that credits are returned
-exactly once, that a VOQ keeps its order, that nothing is dequeued toward a
-fenced link after the fence point, and that nothing deadlocks.
+Two Murphi models came before the RTL. ``make model`` runs them outside CI,
+each within five minutes. Every rule of the design that a review or a
+counterexample brought in is a switch at the head of its model, and
+``make model`` also flips each switch alone and requires the model to fail,
+so each earlier rule is seen to break.
+
+The message model has one partition, two links with one VOQ each, three
+slots and a sender with four credits. Links, the sequencer, the mask
+messages to the partition, enqueue, dequeue, the walker, the walked report
+and the credit merge are separate rules that interleave freely, and a
+message that a state does not expect is an error. It checks
+that each slot has exactly one owner, that the credits of every packet are
+returned exactly once, that a VOQ keeps its order, that nothing is dequeued
+after the fence point, that a link is down only after the packets accepted
+while it was live are purged, and that every link can return to up with all
+slots free.
+
+.. list-table:: Message model switches
+   :header-rows: 1
+
+   * - Switch
+     - Rule
+   * - ``WALK_RECORDS_COUNT``
+     - A visit removes the count recorded when it began.
+   * - ``WALK_WAITS_ENQUEUE``
+     - The walked report waits for an enqueue steered while the link was
+       live.
+   * - ``WALK_AFTER_APPENDS``
+     - Such an enqueue that lands after the freeze needs another visit.
+   * - ``WALKER_HOLDS_FREEZE``
+     - The frozen bit clears only once the walker is off the VOQ.
+   * - ``EMPTY_IS_WALKED``
+     - An empty VOQ counts as walked.
 
 The pipeline model follows the partition cycle by cycle with two VOQs and
-three slots, its table, the link memory's read latency, the E1 and E2
-registers, the D2 register, the walker and the stated bypasses. Each rule
-of the design is a constant that can be set false to replay the earlier rule
-and see its counterexample. It checks that every slot has exactly one owner,
-that every count matches its packets, that packets leave in order with their
-own credits, that no dequeue passes the fence point, that a VOQ thaws within
-its bound, and that the partition can always drain. Each counterexample
-became a testbench run.
+three slots: its table, the link memory's read latency, the E1 and E2
+registers, the D2 register, the walker and the stated bypasses. It checks
+that every slot has exactly one owner, that every count matches its packets,
+that packets leave in order with their own credits, that no dequeue passes
+the fence point, that a VOQ thaws within its bound, and that the partition
+can always drain.
+
+.. list-table:: Pipeline model switches
+   :header-rows: 1
+
+   * - Switch
+     - Rule
+   * - ``WALKER_LATE``
+     - The walker sees the freeze one cycle after D1.
+   * - ``COUNT1_EMPTY``
+     - The count-1 rule.
+   * - ``FROZEN_HOLD``
+     - D1 treats the walker's VOQ as frozen.
+   * - ``DIRECT_WINS``
+     - An enqueue's own head write overrides older pending head writes.
+   * - ``WALK_ON_MASK``
+     - A visit begins only while the walker's copy of the freeze bit is set.
+   * - ``WALK_NEEDS_FROZEN``
+     - A visit also needs the VOQ's frozen bit.
+   * - ``WALK_RETAKE_BYPASS``
+     - A visit that retakes the VOQ just walked takes its head by the bypass.
+
+The RTL begins a visit on the walker's copy of the freeze bit alone, where
+the model also asks for the frozen bit. It can therefore begin one visit in
+the cycle after D1 sees an unfreeze. That copy still fences D1 in that cycle,
+and the visit's own steps keep the VOQ fenced from then on. The two differ
+only in that the RTL can purge one more visit's packets and thaw the VOQ
+later, which the interface specification allows around an unfreeze.
+
+Each counterexample became a testbench run (see the design review).
 
 Testbench
 ~~~~~~~~~
