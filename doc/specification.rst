@@ -1129,7 +1129,8 @@ selected with ``+test=NAME``.
      - Every register, the write rules, the counters in 64-bit pairs and the
        event log.
    * - ``random``
-     - Random traffic, links, credit stalls and register reads.
+     - Random traffic, links, credit stalls and register reads, run with
+       ``+seed=1`` and ``+seed=2``.
 
 .. list-table:: Figures of the workload run
    :header-rows: 1
