@@ -96,7 +96,9 @@ port-place: $(PORT_PLACED)
 # Placed layout check in both modes
 PORT_CHECK_ENV = CHECK_LEFS="$(PORT_LEFS)" CHECK_LIBS="$(call port_libs,SS)" \
   CHECK_DEF=$(PORT_PLACED) FLOW_HOME=$(FLOW_HOME)
-$(PORT_BUILD)/place/check.log: $(PORT_PLACED) $(PORT_SHIFT_SDC) flow/common/check_placed.tcl
+$(eval $(call port_stamp,$(PORT_STAMPS)/check.sha,$(PORT_PLACED) $(PORT_SDC) $(PORT_SHIFT_SDC) flow/common/check_placed.tcl,))
+
+$(PORT_BUILD)/place/check.log: $(PORT_STAMPS)/check.sha
 	@$(PORT_CHECK_ENV) CHECK_SDC=$(PORT_SDC) $(LAYPNR) -exit flow/common/check_placed.tcl > $@.func 2>&1 || { grep "^check:" $@.func; exit 1; }
 	@$(PORT_CHECK_ENV) CHECK_SDC=$(PORT_SHIFT_SDC) $(LAYPNR) -exit flow/common/check_placed.tcl > $@.shift 2>&1 || { grep "^check:" $@.shift; exit 1; }
 	@grep -h "^check:" $@.func $@.shift > $@
@@ -107,7 +109,9 @@ port-check: $(PORT_BUILD)/place/check.log
 
 # Picture of the placed partition
 PORT_IMAGE := doc/images/lfu_port_placed.png
-$(PORT_IMAGE): $(PORT_PLACED) flow/common/placed_image.tcl
+$(eval $(call port_stamp,$(PORT_STAMPS)/image.sha,$(PORT_PLACED) flow/common/placed_image.tcl,))
+
+$(PORT_IMAGE): $(PORT_STAMPS)/image.sha
 	@mkdir -p $(@D)
 	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(PORT_LEFS)" IMAGE_DEF=$(PORT_PLACED) IMAGE_PNG=$@ IMAGE_WIDTH=600 \
 	  $(OPENROAD) -exit flow/common/placed_image.tcl > $(PORT_BUILD)/place/image.log 2>&1 || { tail -5 $(PORT_BUILD)/place/image.log; exit 1; }
@@ -120,7 +124,9 @@ port-image: $(PORT_IMAGE)
 # Scan enable is left free, so that the views time the chains for the top's
 # shift mode too.
 PORT_VIEW_ENV = SCAN_ENABLE_FREE=1 VIEW_LEFS="$(PORT_LEFS)" VIEW_DEF=$(PORT_PLACED) VIEW_SDC=$(PORT_VIEWS)/views.sdc FLOW_HOME=$(FLOW_HOME)
-$(PORT_VIEWS)/lfu_port.lef: $(PORT_PLACED) $(PORT_SDC) flow/common/write_views.tcl
+$(eval $(call port_stamp,$(PORT_STAMPS)/views.sha,$(PORT_PLACED) $(PORT_SDC) flow/common/write_views.tcl,))
+
+$(PORT_VIEWS)/lfu_port.lef: $(PORT_STAMPS)/views.sha
 	@mkdir -p $(@D)
 	@grep -v "^set_driving_cell\|^set_timing_derate" $(PORT_SDC) > $(PORT_VIEWS)/views.sdc
 	@$(PORT_VIEW_ENV) VIEW_LIBS="$(call port_libs,SS)" VIEW_LIB=$(PORT_VIEWS)/lfu_port_slow.lib VIEW_LEF=$@ \
@@ -135,7 +141,9 @@ port-views: $(PORT_VIEWS)/lfu_port.lef
 # Equivalence of the placed netlist to the RTL. The checker refuses paths
 # through links, so it runs in the build folder's real path.
 PORT_EQUIV := $(PORT_BUILD)/eqcheck
-$(PORT_EQUIV)/pass: $(PORT_PLACED) $(PORT_STAMPS)/synth.sha tools/port_eqcheck.yaml
+$(eval $(call port_stamp,$(PORT_STAMPS)/eqcheck.sha,$(PORT_PLACED) $(PORT_RTL) tools/port_eqcheck.yaml,))
+
+$(PORT_EQUIV)/pass: $(PORT_STAMPS)/eqcheck.sha
 	rm -rf $(PORT_EQUIV)
 	@mkdir -p $(PORT_EQUIV)/in
 	@echo "equivalence: reference, placed netlist, proof"
