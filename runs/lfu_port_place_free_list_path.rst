@@ -11,18 +11,18 @@ count, so it is left to the RTL:
    Startpoint: u_purge.pending_take$_DFF_P_
    Endpoint: u_free_list.stored_words[7]$_DFF_P_
      130.8  u_purge.pending_take$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
-     423.8  _19267_/Y (INVx2_ASAP7_75t_R)        fanout 27
-     497.0  _19268_/Y (INVx3_ASAP7_75t_R)        fanout 26
-     642.3  _26750_/CON (FAx1_ASAP7_75t_R)       first of seven full adders
-     974.3  _26765_/CON (FAx1_ASAP7_75t_R)
-    1064.8  u_free_list.stored_words[7]$_DFF_P_/D
-    1100.1  data required time
-      35.3  slack (MET)
+     420.9  _19267_/Y (INVx2_ASAP7_75t_R)        fanout 27
+     493.6  _19268_/Y (INVx3_ASAP7_75t_R)        fanout 26
+     638.7  _26750_/CON (FAx1_ASAP7_75t_R)       first of seven full adders
+     969.7  _26765_/CON (FAx1_ASAP7_75t_R)
+    1060.2  u_free_list.stored_words[7]$_DFF_P_/D
+    1100.2  data required time
+      40.0  slack (MET)
 
-The path has 17 cells and 1065 ps of arrival. Seven full adders in a ripple
-carry take 423 ps of it, and the two inverters that spread the purge's take
+The path has 17 cells and 1060 ps of arrival. Seven full adders in a ripple
+carry take 422 ps of it, and the two inverters that spread the purge's take
 signal to 53 loads take 145 ps. The next endpoints are the same count's
-bits 6 and 5 (+61 and +107 ps) and the walker's ``walk_left`` (+82 ps).
+bit 6 (+66 ps) and the walker's ``walk_left`` (+75 ps).
 After the clock tree the 5% derate on the clock paths takes some of this
 slack. A carry-lookahead form of the count, or a copy of the take register
 beside the count, would give the path room in the RTL.
@@ -35,15 +35,17 @@ beside the count, would give the path room in the RTL.
    * - Cells, synthesized
      - 16,103 (3,327 registers), 2284 um2 of cells
    * - Cells, placed
-     - 17,413 and 1,178 taps, 2669 um2
+     - 17,421 and 1,178 taps, 2669 um2
+   * - Cells after a trial tree and hold repair
+     - about 18,800 (245 clock and at most 1,135 hold buffers)
    * - Worst setup slack, slow corner
-     - +35 ps, TNS 0
+     - +40 ps, TNS 0
    * - Worst hold slack, slow corner
      - +41 ps
    * - Worst hold slack, fast corner
-     - -11 ps, TNS -37 ps, 6 register file inputs by 3 ps at most
+     - -3 ps, TNS -13 ps, 7 register file inputs by 3 ps at most
    * - SLVT share
-     - 16 of 17,413 cells
+     - 16 of 17,421 cells
    * - Utilization
      - 55.3%, about 56.4% expected on the final layout
 

@@ -1,7 +1,7 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 lfu_port_synth_reset_budget,lfu_port,synthesis,-22,,,,,3646,e42fe41,rst_n to ing_ready over the clock by estimate; rst_n budget 471 to 300 ps
 lfu_port_place_core_size,lfu_port,detailed placement,0,0,,,,2675,94e1ab4,die 63.18 um wide gave 51.8% placed; core cut to 58.05 um
-lfu_port_place_free_list_path,lfu_port,detailed placement,0,0,41,,,2669,d30c19f,worst +35 ps on the free list count adder; fast corner hold -11 ps before repair
+lfu_port_place_free_list_path,lfu_port,detailed placement,0,0,41,,,2669,8e6df23,worst +40 ps on the free list count adder; fast corner hold -3 ps before repair
 lfu_top_floorplan_free_rows,lfu_top,floorplan,,,,,,,65d433f,stand-in netlist; soft north blockage after DPL-0033; partitions on the 0.192 um grid
 lfu_top_place_provisional,lfu_top,detailed placement,121,0,-4,,,3424,48accde,provisional partition view; 23072 placed cells; worst ing3_data to u_port3
 lfu_port_place_core_size,lfu_port,clock tree (trial),0,0,3,,,2831,adf892f,245 clock and 1135 hold buffers; 57.5% utilization bounds the final from above
