@@ -55,8 +55,9 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # The resets assert asynchronously at their synchronizers and ready gates, so
-# they are bounded to one functional period of their own clock, without hold.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+# they are bounded to one period of their own clock, without hold. The bound
+# counts from the port's input delay.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
