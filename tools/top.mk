@@ -57,12 +57,14 @@ TOP_EARLY_INPUT ?= $(TOP_RESULTS)/3_place.def
 top-early:
 	signoff run signoff/lfu_top.toml --early $(TOP_EARLY_INPUT) --out $(TOP_BUILD)/early
 
-# Time the placed top at the slow corner in functional mode
+# Time the placed top at the slow corner in both modes
 top-timing:
-	TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=constraints/lfu_top/func.sdc \
-		PORT_SLOW_LIB=$(TOP_PORT_LIB) laypnr -exit -no_init flow/lfu_top/timing.tcl \
-		> $(TOP_BUILD)/timing.rpt 2>&1 || (tail -20 $(TOP_BUILD)/timing.rpt; exit 1)
-	grep -E "^worst slack|^tns" $(TOP_BUILD)/timing.rpt
+	for mode in func shift; do \
+		TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=constraints/lfu_top/$$mode.sdc \
+			PORT_SLOW_LIB=$(TOP_PORT_LIB) laypnr -exit -no_init flow/lfu_top/timing.tcl \
+			> $(TOP_BUILD)/timing_$$mode.rpt 2>&1 || (tail -20 $(TOP_BUILD)/timing_$$mode.rpt; exit 1); \
+		echo "$$mode:"; grep -E "^worst slack|^tns" $(TOP_BUILD)/timing_$$mode.rpt; \
+	done
 
 # Write the IR sources of the placed top into its sign-off settings
 top-sources:
