@@ -7,3 +7,4 @@ lfu_top_place_provisional,lfu_top,detailed placement,121,0,-4,,,3424,48accde,pro
 lfu_port_place_core_size,lfu_port,clock tree (trial),0,0,3,,,2831,adf892f,245 clock and 1135 hold buffers; 57.5% utilization bounds the final from above
 lfu_top_place_port_views,lfu_top,detailed placement,84,0,-4,,,3379,9f87638,partition's placed views; 22139 placed cells; worst purge counter flush sum
 lfu_top_cts_trial,lfu_top,clock tree trial,,,10,,,3596,9f87638,318 clock and 1617 hold buffers after reading the constraints again; 24053 cells
+lfu_top_shift_reset_bound,lfu_top,detailed placement,348,0,-4,,,3379,54e4f39,shift mode; rst_n bound to the shift period after missing 1176 ps by 2980 ps
