@@ -17,6 +17,16 @@ foreach clock {clk pclk} {
     foreach flop [dict get $flops $clock] { [[lindex $flop 0] findITerm SE] connect $enable }
 }
 
+# Put a buffer between a scan port's net and the chain, next to the pin
+proc scan_port_buffer {port from to name} {
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $to
+    set box [$port getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMax] + [ord::microns_to_dbu 1.0]}]
+    $buffer setPlacementStatus PLACED
+}
+
 # Order flops in a serpentine over columns 10 um wide, north in even columns
 # and south in odd ones
 proc serpentine {flops} {
@@ -44,14 +54,15 @@ set chains [list 16 [lrange $core_order 0 [expr {$half - 1}]] 17 [lrange $core_o
 dict for {chain order} $chains {
     if {![llength $order]} { error "scan: chain $chain is empty" }
 
-    # Feed the first flop from scan_in
+    # Feed the first flop from scan_in through a port buffer
     set port [$block findBTerm "scan_in\[$chain\]"]
-    set net [$port getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $port connect $net
+    set pin_net [$port getNet]
+    if {$pin_net eq "NULL"} {
+        set pin_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $port connect $pin_net
     }
-    set net [scan_logic_net $net]
+    set net [odb::dbNet_create $block scan_in_${chain}_buffered]
+    scan_port_buffer $port $pin_net $net scan_in_${chain}_buffer
 
     # Link each flop to the next
     foreach flop $order {
@@ -65,7 +76,8 @@ dict for {chain order} $chains {
         set net [$net getNet]
     }
 
-    # Drive scan_out from the last flop, in place of its tie
+    # Drive scan_out from the last flop through a port buffer, in place of
+    # its tie
     set out [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set driver ""
     foreach iterm [$out getITerms] {
@@ -78,7 +90,9 @@ dict for {chain order} $chains {
     } else {
         set port [$block findBTerm "scan_out\[$chain\]"]
         $port disconnect
-        $port connect $net
+        set pin_net [odb::dbNet_create $block scan_out_${chain}_buffered]
+        $port connect $pin_net
+        scan_port_buffer $port $net $pin_net scan_out_${chain}_buffer
     }
     puts "scan: chain $chain, [llength $order] flops"
 }
