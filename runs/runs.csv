@@ -8,3 +8,4 @@ lfu_port_place_core_size,lfu_port,clock tree (trial),0,0,3,,,2831,adf892f,245 cl
 lfu_top_place_port_views,lfu_top,detailed placement,84,0,-4,,,3379,9f87638,partition's placed views; 22139 placed cells; worst purge counter flush sum
 lfu_top_cts_trial,lfu_top,clock tree trial,,,10,,,3596,9f87638,318 clock and 1617 hold buffers after reading the constraints again; 24053 cells
 lfu_top_shift_reset_bound,lfu_top,detailed placement,348,0,-4,,,3379,54e4f39,shift mode; rst_n bound to the shift period after missing 1176 ps by 2980 ps
+lfu_port_grid_ir_estimate,lfu_port,detailed placement,0,0,,,,2669,eb0240e,estimated drop 0.85% to 0.33% with register file M5 straps and M6 at 2.7 um
