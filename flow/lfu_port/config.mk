@@ -2,7 +2,6 @@
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
-COMMON_DIR := $(PROJECT_DIR)/flow/common
 
 # Design
 export DESIGN_NAME = lfu_port
@@ -11,7 +10,7 @@ export PLATFORM = asap7
 export SDC_FILE = $(PROJECT_DIR)/constraints/lfu_port/func.sdc
 export SCAN_ENABLE_FREE = 1
 
-# Libraries: slow corner, LVT first for flops, taps and hold buffers
+# Libraries at the slow corner; LVT first, for taps, ties and hold buffers
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
@@ -21,7 +20,8 @@ export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x6
 # Q output has no scan twin. This list replaces the platform's.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-# Floorplan: 59.13 x 127.98 um die, core 0.54 um inside it
+# Floorplan: 59.13 x 127.98 um die, core 0.54 um inside it. The pins are
+# fixed by script with the floorplan, so the pin placer leaves them.
 export DIE_AREA = 0 0 59.13 127.98
 export CORE_AREA = 0.54 0.54 58.59 127.44
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
