@@ -3,6 +3,7 @@
 module apb_regs (
     input             pclk,
     input             reset_n,
+    input             presetn,
 
     input             apb_sel,
     input             apb_enable,
@@ -90,8 +91,8 @@ module apb_regs (
         end
     end
 
-    // Hold ready low from the moment the APB reset asserts
-    assign apb_ready  = ready & reset_n;
+    // Hold ready low by the reset pin itself, before any clock edge
+    assign apb_ready  = ready & presetn;
     assign apb_slverr = error;
     assign apb_rdata  = read_data;
 

@@ -352,6 +352,7 @@ module lfu_top (
     apb_regs u_apb_regs (
         .pclk            (pclk),
         .reset_n         (apb_rst_n),
+        .presetn         (presetn),
         .apb_sel         (apb_sel),
         .apb_enable      (apb_enable),
         .apb_write       (apb_write),
