@@ -219,7 +219,9 @@ next word, so a packet's credits may be split between words. A packet's
 credits (its ``length``) are returned exactly once, whether it was dequeued
 or purged, and no later than 4 cycles after its response or purge when
 ``crdN_ready`` stays high. The sum over all words equals the sum of the
-lengths of the packets dequeued and purged.
+lengths of the packets dequeued and purged. Each port holds up to 65,535
+units of each class while ``crdN_ready`` is low, so the sender upstream must
+never have more credits than that outstanding per class.
 
 Link-up bits
 ------------
@@ -265,7 +267,9 @@ edge ``f+1`` or later gets ``FENCED``. The last response with a descriptor
 of that link therefore leaves 4 cycles after ``link_up[p]`` falls at the
 pin. The bound is 6 cycles.
 
-A walk is complete for a partition when every packet that it accepted for
+A link stays fenced for at least 7 cycles, so that a walk report left
+over from an earlier fence can't end a new one. A walk is complete for a
+partition when every packet that it accepted for
 egress port ``p`` while ``p`` was live has been purged. Packets that reach
 the frozen VOQ later because their destination has no live plane don't hold
 the walk. Such packets, and any others left in the VOQ, are dequeued
@@ -288,8 +292,9 @@ Address bits 1:0 are ignored. ``apb_ready`` is low while ``presetn`` is low.
 
 Every register lies in the core domain and is reached through a
 request/acknowledge crossing, so an access takes several ``pclk`` cycles.
-While the core is in reset, every access ends at once with ``apb_slverr``
-and ``apb_rdata`` zero. An access to an address not in the map, and a write
+While the core is in reset, every access ends with ``apb_slverr`` and
+``apb_rdata`` zero within 4 ``pclk`` cycles. An access that starts 3 ``pclk``
+cycles or more after ``rst_n`` rises is served normally. An access to an address not in the map, and a write
 to any register except ``HOLDOFF``, ends with ``apb_slverr`` and changes
 nothing.
 
@@ -315,8 +320,9 @@ nothing.
    * - 0x008
      - ``LINK_UP``
      - RO
-     - 0
-     - ``link_up`` as registered at the pin.
+     - pin
+     - ``link_up`` as registered at the pin. The register samples the pin
+       during reset too.
    * - 0x00C
      - ``LIVE``
      - RO
@@ -369,7 +375,8 @@ links at once) are held as pending bits per link and kind and written into
 the log one per cycle, lowest link first and, for one link, in the order of
 the kind codes. The log is circular, 64 entries deep, and an entry overwrites
 the oldest once the log has wrapped. An entry is written within 129 cycles of
-its event.
+its event while no link changes state more often than once in 128 cycles.
+A link that toggles faster can hold back the events of higher links.
 
 .. list-table:: Log entry ``LOG[i][27:0]``
    :header-rows: 1
@@ -417,9 +424,9 @@ Resets of one domain alone
        open when the reset came also ends with ``apb_slverr``.
    * - APB (``presetn``)
      - The APB slave returns to idle, and an open access is abandoned.
-       Core state is untouched, and no core register is written by an
-       access that the reset cut short. The first access after the reset
-       is served normally.
+       Core state is untouched. A write that the reset cuts short either
+       takes effect with its own address and data or not at all. The
+       first access after the reset is served normally.
 
 Requests that meet
 ------------------
