@@ -26,3 +26,37 @@ function-port:
 
 clean:
 	rm -rf build/*
+
+# Hold the placed layouts to the floorplan and scan targets. Placement reads
+# about a point under the final layout, before the tree and hold buffers, so
+# its bar is 55% and the final layout's is the specification's 56%.
+TARGET_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef
+
+.PHONY: port-targets top-targets check-tests four-state
+
+port-targets: $(PORT_PLACED)
+	python3 scripts/check_targets.py $(PORT_PLACED) --lef $(TARGET_LEFS) \
+		--config flow/lfu_port/config.mk --min-util 55
+
+top-targets:
+	python3 scripts/check_targets.py $(TOP_RESULTS)/3_place.def \
+		--lef $(TARGET_LEFS) $(PORT_VIEWS)/lfu_port.lef --config flow/lfu_top/config.mk
+
+# Show the target check failing on each bad layout
+check-tests:
+	scripts/test_check_targets.sh
+
+# Four-state run of the top: no control output unknown after reset
+four-state:
+	scripts/four_state.sh
+
+# Check the top's constraints on its synthesized netlist
+.PHONY: top-early-synth
+top-early-synth:
+	$(MAKE) --no-print-directory port-views
+	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-early TOP_EARLY_INPUT=$(TOP_SYNTH)/lfu_top.v

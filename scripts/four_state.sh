@@ -28,6 +28,7 @@ elif [ $# -gt 0 ]; then
     printf '%s\n' "$@" >>"$list"
 elif [ -f designs/lfu_top.json ]; then
     python3 -c 'import json; print("\n".join(json.load(open("designs/lfu_top.json"))["files"]))' >>"$list"
+    ls macros/*.v >>"$list"
 else
     ls rtl/*.v macros/*.v >>"$list"
 fi
