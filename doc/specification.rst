@@ -644,9 +644,12 @@ functional flop scannable.
 
 The top's core synchronizer drives the reset pins of all four partitions, so
 they leave reset in the same cycle. Each partition registers its reset once
-for each unit, a tree of seven flops. Every ready output (``ingN_ready`` and
-``apb_ready``) is gated by its domain's reset, so it falls as soon as the
-reset asserts, before the first edge at which the logic behind it resets.
+for each unit, a tree of seven flops. Every ready output is gated by its
+domain's reset, so it falls as soon as the reset asserts, before the first
+edge at which the logic behind it resets. ``ingN_ready`` is gated by the
+partition's reset pin, which the core synchronizer's asynchronous clear
+drives low as soon as ``rst_n`` falls, and ``apb_ready`` by the ``presetn``
+pin itself.
 
 .. list-table::
    :header-rows: 1
@@ -898,9 +901,12 @@ in place for the ECO's repeaters.
 Power grid
 ----------
 
-The partition's grid is M1 and M2 rails every 0.54 um, M5 straps and M6
-straps every 5.4 um, and its supply pins are its M6 straps. The macros' M4
-supply pins join the M5 straps above them.
+The partition's grid is M1 and M2 rails every 0.54 um, M5 straps every
+5.4 um and M6 straps every 2.7 um, and its supply pins are its M6 straps.
+The macros have M5 straps of their own every 1.35 um, which take their M4
+supply pins up to M6. The register files draw most of the partition's
+current, and with the core's M5 straps alone some of them had a single VDD
+strap above them, so their current climbed to M6 through one column of vias.
 
 The top has the same rails and M5 and M6 mesh in its own areas, and M7
 straps across the whole die. Over each partition the M7 straps stand at the
@@ -949,7 +955,9 @@ limit is split.
 
 Because the partition's sources are the real M7 crossings, its share includes
 the current that flows along its M6 straps to them, which the top's run
-can't see.
+can't see. An estimate on the placed partition, at the typical corner with
+an activity of 0.2 on every net, gave 0.33% on VDD and 0.30% on VSS (0.85% and
+0.67% with the platform's straps alone).
 
 Timing budgets
 --------------
