@@ -350,15 +350,15 @@ the design review names the test that covers it.
      - A packet steered before the freeze lands after the visit, and the link
        is declared down with it still queued.
      - The walked report waits for enqueues steered while the plane was live.
-   * - Walked never reported
+   * - Walked never reported (second review, case 1)
      - No plane of a destination is live and traffic keeps arriving, so an
        enqueue to the frozen VOQ is always in flight.
      - Only enqueues steered while the plane was live hold the report.
-   * - Walker keeps a recovered VOQ frozen
+   * - Walker keeps a recovered VOQ frozen (second review, case 2)
      - The walker takes the VOQ again after the top has unfrozen it, and
        purges good packets.
      - A visit begins only while the walker's copy of the freeze bit is set.
-   * - Older head write wins
+   * - Older head write wins (second review, case 3)
      - A dequeue at count 2 is followed by one at count 1 and an enqueue. The
        first dequeue's head write lands after the enqueue's own.
      - The enqueue's head write overrides every older pending head write of
@@ -500,7 +500,7 @@ Purge counters
 Counter ``c = {N[1:0], voq[5:0]}`` is word ``c`` of the single-port
 ``fakeram_256x64``. The memory can take one read-modify-write every two
 cycles, while the four partitions post up to four purge events a cycle, so
-each counter keeps a 10-bit pending count in flops.
+each counter keeps a 10-bit pending count in flops (DR-4).
 
 The pending count runs free, modulo 1,024, and is never cleared. The memory
 word holds the total as of its last flush, and its low 10 bits equal the
@@ -540,7 +540,7 @@ reads take at most one slot in 21. Each counter is therefore flushed at least
 every 512 / (1 - 2/42), or about 540 cycles.
 
 The memory's content is undefined at power-up, and a core reset can't clear
-it. Each counter therefore has a written bit, cleared by the core reset. A
+it (second review, case 5). Each counter therefore has a written bit, cleared by the core reset. A
 flush treats the word of a counter whose bit is clear as zero, so the first
 flush writes the pending count instead of adding to the old content, and an
 APB read of such a counter returns its pending count.
@@ -605,8 +605,8 @@ for the memory. A ``HOLDOFF`` write below 1,024 writes 1,024, and a write
 anywhere else, or a read outside the map, is answered with an error and
 changes nothing.
 
-The address, write data and direction have no reset, because an APB reset
-alone can come while the core still sees an open request. Were they reset, the
+The address, write data and direction have no reset (second review, case 6),
+because an APB reset alone can come while the core still sees an open request. Were they reset, the
 core could take a zero address or data, or a read turned into a write, and
 write a wrong value into a core register. After a core reset the core side
 starts in a state that answers a request still high, opened before the reset,
