@@ -470,7 +470,8 @@ and the link returns to up when the low 20 bits of the count reach it.
 Entering fenced sets a guard deadline 6 cycles ahead. A link that returns to
 up leaves ``fence_walked`` high in the partitions for a few cycles, until they
 see the freeze removed, so a drop in that time must not end the new fence with
-the old report. The walked reports are trusted only after the guard.
+the old report. The walked reports are trusted only after the guard, so a
+link stays fenced for at least 7 cycles.
 
 ``link_up`` is registered at the pin at edge ``f``. The state and masks change
 at ``f+1``, and the partitions register the masks at ``f+2``. D1 of a request
@@ -539,11 +540,11 @@ takes at least 5 ``pclk`` cycles, which is more than 42 core cycles, so APB
 reads take at most one slot in 21. Each counter is therefore flushed at least
 every 512 / (1 - 2/42), or about 540 cycles.
 
-The memory's content is undefined at power-up, and a core reset can't clear
-it (second review, case 5). Each counter therefore has a written bit, cleared by the core reset. A
-flush treats the word of a counter whose bit is clear as zero, so the first
-flush writes the pending count instead of adding to the old content, and an
-APB read of such a counter returns its pending count.
+The memory's content is undefined at power-up, and a core reset can't clear it
+(second review, case 5). Each counter therefore has a written bit, cleared by
+the core reset. A flush treats the word of a counter whose bit is clear as
+zero, so the first flush writes the pending count instead of adding to the old
+content, and an APB read of such a counter returns its pending count.
 
 An APB read of ``PCOUNT_LO[c]`` returns the low half of the total and latches
 the high half for ``PCOUNT_HI``.
@@ -606,16 +607,16 @@ anywhere else, or a read outside the map, is answered with an error and
 changes nothing.
 
 The address, write data and direction have no reset (second review, case 6),
-because an APB reset alone can come while the core still sees an open request. Were they reset, the
-core could take a zero address or data, or a read turned into a write, and
-write a wrong value into a core register. After a core reset the core side
-starts in a state that answers a request still high, opened before the reset,
-with an error and doesn't perform it. The APB side ends an open access with
-an error once two successive samples show the core in reset. It does not
-test the core's reset before a launch, because that status lags the core's
-release by two ``pclk`` edges and would refuse an access in the first cycle
-after the reset. A request launched while the core is in reset is either
-answered with an error by the core side or ended by the APB side.
+because an APB reset alone can come while the core still sees an open request.
+Were they reset, the core could take a zero address or data, or a read turned
+into a write, and write a wrong value into a core register. After a core reset
+the core side starts in a state that answers a request still high, opened
+before the reset, with an error and doesn't perform it. The APB side ends an
+open access with an error once two successive samples show the core in reset.
+It does not test the core's reset before a launch, because that status lags
+the core's release by two ``pclk`` edges and would refuse an access in the
+first cycle after the reset. A request launched while the core is in reset is
+either answered with an error by the core side or ended by the APB side.
 
 Clocks, resets and modes
 ------------------------
