@@ -715,9 +715,10 @@ location after the first global placement, with a buffer tree on
 
 The lengths are those of the first placements. The first stages of the
 synchronizers stay plain flops off the chains, and so do the seven flops of
-each partition's reset tree, which take the synchronizer's output. Clock gates use the kit's
-``ICGx1`` behind the wrapper ``clock_gate``, with ``SE`` driven by
-``scan_en``, so every gated flop shifts. The partition has 32, one for the
+each partition's reset tree, which take the synchronizer's output.
+
+Clock gates use the kit's ``ICGx1`` behind the wrapper ``clock_gate``, with
+``SE`` driven by ``scan_en``, so every gated flop shifts. The partition has 32, one for the
 head, length and tail rows of each egress port, and the top has 32, one for
 each group of 8 purge counters.
 
