@@ -54,10 +54,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# The resets assert asynchronously at their synchronizers and ready gates, so
-# they are bounded to one period of their own clock, without hold. The bound
-# counts from the port's input delay.
+# The resets assert asynchronously at their synchronizers, so those paths
+# are bounded to one period of their own clock, without hold. The bound
+# counts from the port's input delay. presetn also forces apb_ready low
+# through a gate, a path that its port budgets time.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_pins u_apb_reset.stage*/RESETN]
+set_false_path -hold -from [get_ports presetn] -to [get_pins u_apb_reset.stage*/RESETN]
