@@ -521,21 +521,21 @@ at most one event a cycle. The counters are clock-gated in groups of 8.
 
    * - Stage
      - Work
-   * - Issue
-     - Every other cycle, a waiting APB read, otherwise the next counter in
-       the sweep, is read from the memory.
+   * - Read
+     - Every other cycle, the counter of a waiting APB read, otherwise the
+       next counter in the sweep, is read from the memory.
    * - Capture
      - The pending count and the written bit of that counter are taken.
    * - Data
      - The memory word arrives and the new total is formed.
    * - Write-back
-     - In the cycle between two issues, the total is written if it changed.
+     - In the cycle between two reads, the total is written if it changed.
        An APB read returns the total.
 
 The pending count can't overflow, because a counter sees fewer than 1,024
 events between two flushes. One counter belongs to one partition, which posts
 at most one event a cycle, so a counter gains at most one a cycle. The sweep
-flushes every counter once in 256 issue slots, or 512 cycles. An APB access
+flushes every counter once in 256 read slots, or 512 cycles. An APB access
 takes at least 5 ``pclk`` cycles, which is more than 42 core cycles, so APB
 reads take at most one slot in 21. Each counter is therefore flushed at least
 every 512 / (1 - 2/42), or about 540 cycles.
