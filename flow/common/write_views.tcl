@@ -1,24 +1,33 @@
 # Partition views for the top
 
 # Read one corner, so that its model keeps that corner's own delays
-foreach lef $::env(VIEW_LEFS) {
-    read_lef $lef
-}
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
-read_def $::env(VIEW_DEF)
+read_db $::env(VIEW_DB)
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $::env(VIEW_RCX)
+write_spef $::env(VIEW_SPEF)
+read_spef $::env(VIEW_SPEF)
+puts "views: wrote $::env(VIEW_SPEF)"
+
+# Time the ports from the built tree
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # Write the timing model without source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name lfu_port $::env(VIEW_LIB)
 puts "views: wrote $::env(VIEW_LIB)"
 
-# Write the abstract
+# Write the abstract and the netlist
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
     puts "views: wrote $::env(VIEW_LEF)"
+}
+if {[info exists ::env(VIEW_NETLIST)]} {
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(VIEW_NETLIST)
+    puts "views: wrote $::env(VIEW_NETLIST)"
 }

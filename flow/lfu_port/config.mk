@@ -15,6 +15,13 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Repair at the slow and fast corners. The register files have a typical
+# view only, which stands in both, with the constraints' 10% derate.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform bars the scan flops and clock gates, and its plain flop with a
 # Q output has no scan twin. This list replaces the platform's.
@@ -42,3 +49,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# Clock tree, with skew bounded. The port budgets follow the tree, so the
+# constraints are read again after it and timing is repaired then.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_sinks.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export LFU_PORT_SDC = $(SDC_FILE)
+
+# Repair margins in ps. The register file inputs need 50 ps of hold.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15

@@ -23,10 +23,18 @@ set top [ord::dbu_to_microns [$core yMax]]
 set width 8.36
 set height 33.6
 
+# Lift a y up to the M4 track grid. The register files' pins are on M4 and
+# lie on its tracks (0.012 um plus multiples of 0.048) only when the macro's
+# origin is on a multiple of 0.048, or the router finds no way into them.
+proc on_m4_tracks {y} {
+    set pitch 0.048
+    return [format %.3f [expr {ceil($y / $pitch - 1e-6) * $pitch}]]
+}
+
 # Stack three against the east edge from the north, pins facing west:
 # descriptors next to the response registers, then both link copies
 set x [expr {$right - $width}]
-set y [expr {$top - $height}]
+set y [on_m4_tracks [expr {$top - $height}]]
 foreach unit {u_desc_hi u_link_dq u_link_pg} {
     place_macro -macro_name [find_regfile $unit] -location [list $x $y] -orientation R0 -exact
     set y [expr {$y - $height}]
@@ -34,9 +42,17 @@ foreach unit {u_desc_hi u_link_dq u_link_pg} {
 
 # Put two against the west edge, mirrored so that their pins face east:
 # the other descriptor half in the north corner, the free FIFO in the south
-# corner next to the ingress pins
-place_macro -macro_name [find_regfile u_desc_lo] -location [list $left [expr {$top - $height}]] -orientation MY -exact
-place_macro -macro_name [find_regfile u_free] -location [list $left $bottom] -orientation MY -exact
+# corner next to the ingress pins. Their pins then lie where an M5 track
+# crosses them, which draws the router into vias on the pins that crowd the
+# ends of the register file's M4 supply straps, so the column moves east
+# until its pins meet the M5 tracks as the east column's do (26 nm here).
+set track 48
+set east_pin [expr {round($x * 1000) % $track}]
+set west_pin [expr {round(($left + $width) * 1000) - 24}]
+set shift [expr {(($east_pin - $west_pin) % $track + $track) % $track}]
+set west [format %.3f [expr {$left + $shift / 1000.0}]]
+place_macro -macro_name [find_regfile u_desc_lo] -location [list $west [expr {$top - $height}]] -orientation MY -exact
+place_macro -macro_name [find_regfile u_free] -location [list $west [on_m4_tracks $bottom]] -orientation MY -exact
 
 # Fix them and keep cells off their edges
 set halo [ord::microns_to_dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
