@@ -12,14 +12,17 @@ ASAP7_LIB := $(ASAP7_DIR)/lib/NLDM
 
 # Partition settings
 PORT_BUILD := build/lfu_port
-PORT_THREADS := 6
+PORT_THREADS := 8
 PORT_NUM_TC := 2
 PORT_VT := LVT RVT SLVT
 PORT_RTL = rtl/lfu_port.v $(sort $(wildcard rtl/port_*.v)) rtl/ram_2p_128x64.v rtl/clock_gate.v
 PORT_SDC := constraints/lfu_port/func.sdc
 PORT_SHIFT_SDC := constraints/lfu_port/shift.sdc
 PORT_FLOW := flow/lfu_port
-PORT_FLOW_FILES = $(sort $(wildcard $(PORT_FLOW)/*.mk $(PORT_FLOW)/*.tcl flow/common/scan_*.tcl))
+PORT_PLACE_FILES = $(PORT_FLOW)/config.mk $(addprefix $(PORT_FLOW)/,pins.tcl macros.tcl pdn.tcl floorplan.tcl grid.tcl \
+  global_place.tcl detail_place.tcl) $(sort $(wildcard flow/common/scan_*.tcl))
+PORT_CTS_FILES = $(PORT_FLOW)/config.mk $(PORT_FLOW)/cts_sinks.tcl $(PORT_FLOW)/cts.tcl
+PORT_ROUTE_FILES = $(PORT_FLOW)/config.mk
 PORT_REGFILE_LIB := $(ASAP7_LIB)/fakeregfile_128x64.lib
 PORT_REGFILE_LEF := $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
 PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -41,6 +44,12 @@ PORT_ORFS_WORK := $(abspath $(PORT_BUILD)/orfs)
 PORT_RESULTS := $(PORT_ORFS_WORK)/results/asap7/lfu_port/base
 PORT_PLACED := $(PORT_BUILD)/place/placed.def
 PORT_PLACED_DB := $(PORT_BUILD)/place/placed.odb
+PORT_CTS_DB := $(PORT_BUILD)/cts/cts.odb
+PORT_GRT_DB := $(PORT_BUILD)/route/grt.odb
+PORT_ROUTED_DB := $(PORT_BUILD)/route/routed.odb
+PORT_FINAL_DB := $(PORT_BUILD)/final/final.odb
+PORT_FINAL_DEF := $(PORT_RESULTS)/6_final.def
+PORT_GDS := $(PORT_RESULTS)/6_final.gds
 PORT_VIEWS := $(PORT_BUILD)/views
 PORT_STAMPS := $(PORT_BUILD)/stamps
 
@@ -77,7 +86,7 @@ PORT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(PORT_FLOW)/config.mk) WORK_HOME=$(PORT_ORFS_WORK) \
   FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PORT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(PORT_NETLIST))
-$(eval $(call port_stamp,$(PORT_STAMPS)/place.sha,$(PORT_NETLIST) $(PORT_SDC) $(PORT_FLOW_FILES) tools/common.mk,$(PORT_VT)))
+$(eval $(call port_stamp,$(PORT_STAMPS)/place.sha,$(PORT_NETLIST) $(PORT_SDC) $(PORT_PLACE_FILES),$(PORT_VT)))
 
 $(PORT_PLACED): $(PORT_STAMPS)/place.sha
 	rm -rf $(PORT_ORFS_WORK)
@@ -87,11 +96,86 @@ $(PORT_PLACED): $(PORT_STAMPS)/place.sha
 	@echo "layout: floorplan and placement, log in $(@D)/flow.log"
 	@$(PORT_ORFS) do-1_synth do-floorplan do-place > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
 	cp $(PORT_RESULTS)/3_place.odb $(PORT_PLACED_DB)
+	cp $(PORT_RESULTS)/3_place.sdc $(PORT_BUILD)/place/placed.sdc
 	cp $(PORT_RESULTS)/3_5_place_dp.def $@
 	@grep -h "^tns max\|^wns max\|period_min" $(PORT_ORFS_WORK)/reports/asap7/lfu_port/base/3_detailed_place.rpt
 
+$(PORT_PLACED_DB): $(PORT_PLACED)
+
 .PHONY: port-place
 port-place: $(PORT_PLACED)
+
+# Stages after placement. Each takes the saved database of the stage before
+# into the flow's results folder, runs, and saves its own, so that a stage
+# is redone only when its inputs change.
+# $(1) saved database in, $(2) its name in the results folder, without .odb
+port_restore = mkdir -p $(PORT_RESULTS) && cp $(1) $(PORT_RESULTS)/$(2).odb && cp $(basename $(1)).sdc $(PORT_RESULTS)/$(2).sdc
+# $(1) name in the results folder, $(2) saved database out
+port_save = mkdir -p $(dir $(2)) && cp $(PORT_RESULTS)/$(1).odb $(2) && cp $(PORT_RESULTS)/$(1).sdc $(basename $(2)).sdc
+
+# Clock tree, with the constraints read again and timing repaired after it
+$(eval $(call port_stamp,$(PORT_STAMPS)/cts.sha,$(PORT_PLACED_DB) $(PORT_SDC) $(PORT_CTS_FILES),))
+
+$(PORT_CTS_DB): $(PORT_STAMPS)/cts.sha
+	@$(call port_restore,$(PORT_PLACED_DB),3_place)
+	@mkdir -p $(@D)
+	@echo "layout: clock tree, log in $(@D)/flow.log"
+	@$(PORT_ORFS) do-cts > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
+	@$(call port_save,4_cts,$@)
+	@grep -h "^cts:\|CTS-0094\|RSZ-0032\|^worst slack" $(@D)/flow.log
+
+.PHONY: port-cts
+port-cts: $(PORT_CTS_DB)
+
+# Global route, judged before the detailed route: it must leave no
+# overflow, and setup may miss by a few ps at most, which the detailed
+# route usually gains back.
+PORT_GRT_WNS_FLOOR := -10
+$(eval $(call port_stamp,$(PORT_STAMPS)/grt.sha,$(PORT_CTS_DB) $(PORT_ROUTE_FILES),))
+
+$(PORT_GRT_DB): $(PORT_STAMPS)/grt.sha
+	@$(call port_restore,$(PORT_CTS_DB),4_cts)
+	@mkdir -p $(@D)
+	@echo "layout: global route, log in $(@D)/grt.log"
+	@$(PORT_ORFS) do-5_1_grt > $(@D)/grt.log 2>&1 || { tail -40 $(@D)/grt.log; exit 1; }
+	@tools/port_judge_grt.sh $(@D)/grt.log $(PORT_ORFS_WORK)/reports/asap7/lfu_port/base/5_global_route.rpt $(PORT_GRT_WNS_FLOOR)
+	@$(call port_save,5_1_grt,$@)
+
+.PHONY: port-grt
+port-grt: $(PORT_GRT_DB)
+
+# Detailed route and filler cells; a route with any violation fails
+PORT_DRC_REPORT := $(PORT_ORFS_WORK)/reports/asap7/lfu_port/base/5_route_drc.rpt
+$(eval $(call port_stamp,$(PORT_STAMPS)/route.sha,$(PORT_GRT_DB) $(PORT_ROUTE_FILES),))
+
+$(PORT_ROUTED_DB): $(PORT_STAMPS)/route.sha
+	@$(call port_restore,$(PORT_GRT_DB),5_1_grt)
+	@mkdir -p $(@D)
+	@echo "layout: detailed route, log in $(@D)/route.log"
+	@$(PORT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/route.log 2>&1 || { tail -40 $(@D)/route.log; exit 1; }
+	@grep -h "DRT-0199" $(@D)/route.log | tail -1
+	@test -f $(PORT_DRC_REPORT) && test ! -s $(PORT_DRC_REPORT) || { echo "route: violations left in $(PORT_DRC_REPORT)"; exit 1; }
+	@$(call port_save,5_route,$@)
+
+.PHONY: port-route
+port-route: $(PORT_ROUTED_DB)
+
+# Final report, DEF, netlist and the merged GDS
+$(eval $(call port_stamp,$(PORT_STAMPS)/final.sha,$(PORT_ROUTED_DB) $(PORT_ROUTE_FILES),))
+
+$(PORT_FINAL_DB): $(PORT_STAMPS)/final.sha
+	@$(call port_restore,$(PORT_ROUTED_DB),5_route)
+	@mkdir -p $(@D)
+	@echo "layout: final report and GDS, log in $(@D)/final.log"
+	@$(PORT_ORFS) do-finish do-gds > $(@D)/final.log 2>&1 || { tail -40 $(@D)/final.log; exit 1; }
+	@cp $(PORT_RESULTS)/6_final.odb $@
+	@cp $(PORT_RESULTS)/6_final.sdc $(basename $@).sdc
+	@ls -l $(PORT_FINAL_DEF) $(PORT_GDS)
+
+$(PORT_FINAL_DEF) $(PORT_GDS): $(PORT_FINAL_DB)
+
+.PHONY: port-gds port-final
+port-gds port-final: $(PORT_FINAL_DB)
 
 # Placed layout check in both modes
 PORT_CHECK_ENV = CHECK_LEFS="$(PORT_LEFS)" CHECK_LIBS="$(call port_libs,SS)" \
@@ -119,21 +203,30 @@ $(PORT_IMAGE): $(PORT_STAMPS)/image.sha
 .PHONY: port-image
 port-image: $(PORT_IMAGE)
 
-# Abstract and timing views for the top, one corner a session, from
-# constraints without the port drivers and derates, which the top sets itself.
-# Scan enable is left free, so that the views time the chains for the top's
-# shift mode too.
-PORT_VIEW_ENV = SCAN_ENABLE_FREE=1 VIEW_LEFS="$(PORT_LEFS)" VIEW_DEF=$(PORT_PLACED) VIEW_SDC=$(PORT_VIEWS)/views.sdc FLOW_HOME=$(FLOW_HOME)
-$(eval $(call port_stamp,$(PORT_STAMPS)/views.sha,$(PORT_PLACED) $(PORT_SDC) flow/common/write_views.tcl,))
+# Abstract, timing views, netlist and parasitics of the routed partition for
+# the top, one corner a session, from constraints without the port drivers
+# and derates, which the top sets itself. The driving cell would count into
+# every arc of the model. Scan enable is left free, so that the views time
+# the chains for the top's shift mode too.
+PORT_RCX := $(ASAP7_DIR)/rcx_patterns.rules
+PORT_VIEW_ENV = SCAN_ENABLE_FREE=1 VIEW_DB=$(PORT_FINAL_DB) VIEW_SDC=$(PORT_VIEWS)/views.sdc VIEW_RCX=$(PORT_RCX) FLOW_HOME=$(FLOW_HOME)
+$(eval $(call port_stamp,$(PORT_STAMPS)/views.sha,$(PORT_FINAL_DB) $(PORT_SDC) flow/common/write_views.tcl,))
+
+# $(1) corner, $(2) its Liberty suffix
+define port_view
+	@$(PORT_VIEW_ENV) VIEW_LIBS="$(call port_libs,$(2))" VIEW_LIB=$(PORT_VIEWS)/lfu_port_$(1).lib \
+	  VIEW_SPEF=$(PORT_VIEWS)/lfu_port_$(1).spef $(3) \
+	  $(LAYPNR) -exit flow/common/write_views.tcl > $(PORT_VIEWS)/$(1).log 2>&1 || { tail -5 $(PORT_VIEWS)/$(1).log; exit 1; }
+	@grep -h "^views:" $(PORT_VIEWS)/$(1).log
+endef
 
 $(PORT_VIEWS)/lfu_port.lef: $(PORT_STAMPS)/views.sha
 	@mkdir -p $(@D)
 	@grep -v "^set_driving_cell\|^set_timing_derate" $(PORT_SDC) > $(PORT_VIEWS)/views.sdc
-	@$(PORT_VIEW_ENV) VIEW_LIBS="$(call port_libs,SS)" VIEW_LIB=$(PORT_VIEWS)/lfu_port_slow.lib VIEW_LEF=$@ \
-	  $(LAYPNR) -exit flow/common/write_views.tcl > $(PORT_VIEWS)/slow.log 2>&1 || { tail -5 $(PORT_VIEWS)/slow.log; exit 1; }
-	@$(PORT_VIEW_ENV) VIEW_LIBS="$(call port_libs,FF)" VIEW_LIB=$(PORT_VIEWS)/lfu_port_fast.lib \
-	  $(LAYPNR) -exit flow/common/write_views.tcl > $(PORT_VIEWS)/fast.log 2>&1 || { tail -5 $(PORT_VIEWS)/fast.log; exit 1; }
-	@grep -h "^views:" $(PORT_VIEWS)/slow.log $(PORT_VIEWS)/fast.log
+	$(call port_view,slow,SS,VIEW_LEF=$@.new VIEW_NETLIST=$(PORT_VIEWS)/lfu_port.v)
+	$(call port_view,typical,TT,)
+	$(call port_view,fast,FF,)
+	@mv $@.new $@
 
 .PHONY: port-views
 port-views: $(PORT_VIEWS)/lfu_port.lef
@@ -161,6 +254,25 @@ $(PORT_EQUIV)/pass: $(PORT_STAMPS)/eqcheck.sha
 
 .PHONY: port-eqcheck
 port-eqcheck: $(PORT_EQUIV)/pass
+
+# Supply sources of the partition's drop run, where the top's M7 straps
+# cross its M6 supply pins
+PORT_SOURCES := signoff/lfu_port_sources.toml
+$(eval $(call port_stamp,$(PORT_STAMPS)/sources.sha,$(PORT_FINAL_DB) flow/lfu_port/ir_sources.tcl flow/common/m7_straps.tcl,))
+
+$(PORT_BUILD)/final/sources.log: $(PORT_STAMPS)/sources.sha
+	@SOURCES_ODB=$(PORT_FINAL_DB) SOURCES_TOML=$(PORT_SOURCES) $(LAYPNR) -exit flow/lfu_port/ir_sources.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	@grep -h "^sources:" $@.new
+	@mv $@.new $@
+
+.PHONY: port-sources
+port-sources: $(PORT_BUILD)/final/sources.log
+
+# Whole sign-off of the routed partition
+PORT_SIGNOFF_OUT := build/port_flow/signoff
+.PHONY: port-signoff
+port-signoff: $(PORT_FINAL_DB) $(PORT_NETLIST) $(PORT_BUILD)/final/sources.log
+	$(SIGNOFF) run signoff/lfu_port.toml -j $(PORT_THREADS) --out $(PORT_SIGNOFF_OUT)
 
 # Early sign-off on the placed DEF
 .PHONY: port-early
