@@ -16,7 +16,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_SYNTH)/lfu_top.v PORT_VIEWS=$(CURDIR)/$(TOP_PORT_VIEWS)
 
-.PHONY: top-synth top-place top-defs top-image top-early top-timing top-sources top-check
+.PHONY: top-synth top-place top-defs top-image top-early top-timing top-sources top-check top-eqcheck
 
 # Synthesize the top's own logic, with lfu_port as its Liberty view
 top-synth: $(TOP_SYNTH)/lfu_top.v
@@ -82,3 +82,22 @@ top-check:
 			> $(TOP_BUILD)/check_$$mode.log 2>&1; status=$$?; grep "^check:" $(TOP_BUILD)/check_$$mode.log; \
 		[ $$status -eq 0 ] || exit 1; \
 	done
+
+# Prove the placed top equal to its RTL, scan enable held low and the scan
+# outputs left out, in the build folder's real path
+TOP_EQUIV := $(TOP_BUILD)/eqcheck
+top-eqcheck:
+	rm -rf $(TOP_EQUIV)
+	mkdir -p $(TOP_EQUIV)/in
+	gatesyn ref --top lfu_top $(foreach lib,$(TOP_CHECK_LIBS),--lib $(lib)) --remove-port scan_out \
+		-o $(TOP_EQUIV)/in/ref.v $(TOP_RTL) > $(TOP_EQUIV)/ref.log 2>&1 || (tail -5 $(TOP_EQUIV)/ref.log; exit 1)
+	echo "read_db $(abspath $(TOP_RESULTS)/3_place.odb); write_verilog -remove_cells {TAPCELL*} $(abspath $(TOP_EQUIV))/placed.v" \
+		> $(TOP_EQUIV)/netlist.tcl
+	laypnr -exit $(TOP_EQUIV)/netlist.tcl > $(TOP_EQUIV)/netlist.log 2>&1
+	sed -e 's/^\(\s*\)output \[18:0\] scan_out;/\1wire [18:0] scan_out;/' -e '/^module lfu_top/,/);/s/\bscan_out,\s*//' \
+		$(TOP_EQUIV)/placed.v > $(TOP_EQUIV)/in/net.v
+	cp -r $(TOP_SYNTH)/stages $(TOP_EQUIV)/in/stages
+	cp $(TOP_PORT_LIB) $(TOP_EQUIV)/in/lfu_port.lib
+	cp tools/top_eqcheck.yaml $(TOP_EQUIV)/job.yaml
+	cd $$(realpath $(TOP_EQUIV)) && eqcheck --config job.yaml > run.log 2>&1 || (tail -20 run.log; exit 1)
+	grep -h "Verdict" $(TOP_EQUIV)/run.log
