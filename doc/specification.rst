@@ -1026,75 +1026,123 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 Two Murphi models came before the RTL. ``make model`` runs them outside CI,
-each within five minutes. Every rule of the design that a review or a
-counterexample brought in is a switch at the head of its model, and
-``make model`` also flips each switch alone and requires the model to fail,
-so each earlier rule is seen to break.
+in about 9 minutes, with each run stopped after five. Every rule that a
+review or a counterexample brought in is a switch at the head of its model,
+and ``make model`` also flips each switch alone and requires a
+counterexample, so each earlier rule is seen to fail. The models' own notes
+give every trace.
 
-The message model has one partition, two links with one VOQ each, three
-slots and a sender with four credits. Links, the sequencer, the mask
-messages to the partition, enqueue, dequeue, the walker, the walked report
-and the credit merge are separate rules that interleave freely, and a
-message that a state does not expect is an error. It checks
-that each slot has exactly one owner, that the credits of every packet are
-returned exactly once, that a VOQ keeps its order, that nothing is dequeued
-after the fence point, that a link is down only after the packets accepted
-while it was live are purged, and that every link can return to up with all
-slots free.
-
-.. list-table:: Message model switches
-   :header-rows: 1
-
-   * - Switch
-     - Rule
-   * - ``WALK_RECORDS_COUNT``
-     - A visit removes the count recorded when it began.
-   * - ``WALK_WAITS_ENQUEUE``
-     - The walked report waits for an enqueue steered while the link was
-       live.
-   * - ``WALK_AFTER_APPENDS``
-     - Such an enqueue that lands after the freeze needs another visit.
-   * - ``WALKER_HOLDS_FREEZE``
-     - The frozen bit clears only once the walker is off the VOQ.
-   * - ``EMPTY_IS_WALKED``
-     - An empty VOQ counts as walked.
+The message model has one partition, one destination reached over two
+links, one VOQ per link, three slots and a sender with four credits. Links,
+the sequencer, the mask messages to the partition, enqueue, dequeue, the
+walker, the walked report and the credit merge are separate rules that
+interleave freely, and a message that its receiver does not expect is an
+error. It checks slot ownership, credits returned exactly once, order, that
+no descriptor leaves after the fence point, that a link is down only when no
+packet steered to it while it was live is left, that a visit is bounded, and
+that every link can return to up with all slots free and all credits
+returned, also after traffic has stopped.
 
 The pipeline model follows the partition cycle by cycle with two VOQs and
-three slots: its table, the link memory's read latency, the E1 and E2
-registers, the D2 register, the walker and the stated bypasses. It checks
-that every slot has exactly one owner, that every count matches its packets,
-that packets leave in order with their own credits, that no dequeue passes
-the fence point, that a VOQ thaws within its bound, and that the partition
-can always drain.
+four slots: its table, the link memory with its read latency and old-data
+read, the E1, E2 and D2 registers, the walker's registers and its copy of the
+freeze mask. The freeze mask may change in any cycle. It checks slot
+ownership, credits, that no head comes from a stale link entry, order, the
+fence point, that dequeue and walker never meet on one VOQ, that a VOQ thaws
+within 5 cycles of its unfreeze, and that the partition can always drain.
+With three slots it could not show the walker held by a steady flow, because
+a freed slot takes four cycles to come back into the VOQ.
 
-.. list-table:: Pipeline model switches
+.. list-table:: Results
    :header-rows: 1
 
-   * - Switch
+   * - Run
+     - States
+     - Time
+     - Result
+   * - Message model
+     - 1,266,816
+     - 95 s
+     - No error
+   * - Pipeline model
+     - 73,976
+     - 61 s
+     - No error
+   * - Pipeline model with the RTL's fence rule
+     - 88,280
+     - 90 s
+     - No error
+
+.. list-table:: Switches
+   :header-rows: 1
+
+   * - Model
+     - Switch
      - Rule
-   * - ``WALKER_LATE``
+   * - Message
+     - ``WALK_RECORDS_COUNT``
+     - A visit removes the count recorded when it began.
+   * - Message
+     - ``WALK_WAITS_ENQUEUE``
+     - The walked report waits for an enqueue steered while the link was
+       live.
+   * - Message
+     - ``WALK_AFTER_APPENDS``
+     - Such an enqueue that lands after the freeze needs a visit begun after
+       it.
+   * - Message
+     - ``WALKER_HOLDS_FREEZE``
+     - The frozen bit clears only once the walker is off the VOQ.
+   * - Message
+     - ``EMPTY_IS_WALKED``
+     - An empty VOQ counts as walked.
+   * - Pipeline
+     - ``WALKER_LATE``
      - The walker sees the freeze one cycle after D1.
-   * - ``COUNT1_EMPTY``
+   * - Pipeline
+     - ``COUNT1_EMPTY``
      - The count-1 rule.
-   * - ``FROZEN_HOLD``
+   * - Pipeline
+     - ``FROZEN_HOLD``
      - D1 treats the walker's VOQ as frozen.
-   * - ``DIRECT_WINS``
+   * - Pipeline
+     - ``DIRECT_WINS``
      - An enqueue's own head write overrides older pending head writes.
-   * - ``WALK_ON_MASK``
+   * - Pipeline
+     - ``WALK_ON_MASK``
      - A visit begins only while the walker's copy of the freeze bit is set.
-   * - ``WALK_NEEDS_FROZEN``
+   * - Pipeline
+     - ``WALK_NEEDS_FROZEN``
      - A visit also needs the VOQ's frozen bit.
-   * - ``WALK_RETAKE_BYPASS``
-     - A visit that retakes the VOQ just walked takes its head by the bypass.
+   * - Pipeline
+     - ``WALK_RETAKE_BYPASS``
+     - A visit that retakes the VOQ just walked takes its head from the
+       walker's own link read.
 
-The RTL begins a visit on the walker's copy of the freeze bit alone, where
-the model also asks for the frozen bit. It can therefore begin one visit in
-the cycle after D1 sees an unfreeze. That copy still fences D1 in that cycle,
-and the visit's own steps keep the VOQ fenced from then on. The two differ
-only in that the RTL can purge one more visit's packets and thaw the VOQ
-later, which the interface specification allows around an unfreeze.
+Two more switches put in easy RTL slips (a frozen bit set one cycle late, a
+head write marked pending at count 1), so that the fence point and the thaw
+bound are also seen to fail.
 
-Each counterexample became a testbench run (see the design review).
+The models left these points of the plan open, and the design takes them as
+follows. A visit needs the walker's copy of the freeze bit, and either the
+frozen bit or the RTL's fence rule, which fences D1 on the walker's copy and
+on the walker's last step and begins a visit on the walker's copy alone. The
+model checks that rule with the switch ``FENCE_BY_WALKER``, and a VOQ then
+stays fenced for up to 5 cycles after its unfreeze, one more than with the
+model's own rule. The walked report waits for a visit begun after the last
+append of a packet steered while the link was live. An empty VOQ counts as
+walked. D2 offers the bypass only for a removal at count 2 or more. A slot
+returned in one cycle may be allocated in the next.
+
+The pipeline model folds E0, D0 and D3 into its inputs and outputs, leaves
+out the descriptor memories, which never meet a read in the same cycle, and
+keeps one link memory for both copies. Its free FIFO is a set of free slots
+from which a slot returned one cycle earlier may be taken, sooner than the
+real FIFO can, and staging, prefetch, the ready threshold, the credit merge,
+the purge counters and the walked report are left to the message model and
+the testbench. The message model has no timing, one enqueue in flight where
+the partition has two stages, one partition where the top waits for four,
+and one traffic class. Neither model has resets.
 
 Testbench
 ~~~~~~~~~
@@ -1102,7 +1150,10 @@ Testbench
 The self-checking testbench runs the whole top against a reference model
 written from the interface specification. The partition is tested where it
 stands, as ``dut.u_port0``, and all four copies are checked. A run is
-selected with ``+test=NAME``.
+selected with ``+test=NAME``. Each counterexample of the models is a directed
+test at the block's ports in one of the runs, sweeping the offset between its
+two events over several cycles, since the internal cycle of a collision
+depends on the registers at the pins.
 
 .. list-table:: Testbench runs
    :header-rows: 1
