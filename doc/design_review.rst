@@ -99,8 +99,8 @@ First review
      - M7 straps over the partitions at a fixed pitch and offset, with a
        pair over each macro column, and the partition's sources at those
        crossings.
-     - The partition's drop estimate with sources at the M7 crossings
-       (0.33%). The sign-off drop run of the partition is not built yet.
+     - The partition's sign-off drop run, with its sources at the M7
+       crossings, and its estimate of 0.33% on the placed partition
    * - DR-10
      - Several links change state in one cycle against one log write port,
        and events are lost.

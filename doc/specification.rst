@@ -637,6 +637,29 @@ Clocks, resets and modes
      - 10 ns (100 MHz), asynchronous to ``clk``
      - APB slave
 
+Clock trees
+~~~~~~~~~~~
+
+The partition's tree is built with a skew bound of 25 ps, routed on M4 and
+above. The register files' clock pins are taken off the clock net before the
+tree is built, because the tree builder would give them a tree of their own,
+clocked well ahead of the registers, and hold repair would then pad every
+register file input. After the tree each register file clock pin gets a leaf
+buffer of its own, fed from the level of the tree that clocks it nearest the
+registers' mean arrival. The constraints are then read again, so that the
+port budgets count from that mean through the built tree, and setup and hold
+are repaired at the slow and fast corners with margins of 10 and 15 ps.
+
+The top's tree clocks its own registers, its two SRAMs and the four
+partitions' clock pins. It must place each partition's registers (the pin's
+latency plus the partition's insertion delay) within 30 ps of the top's own
+register mean at both corners, and it is built on partition views written
+after the partition's own tree, since an earlier view loads each ``clk`` pin
+with every flop of the partition.
+
+Resets
+~~~~~~
+
 Each domain has its own active-low reset, ``rst_n`` and ``presetn``. Each is
 synchronized in its own domain by ``reset_sync``, asserted at once and
 released on the second clock edge. Every other flop resets synchronously.
