@@ -36,7 +36,7 @@ top-place: $(TOP_SYNTH)/lfu_top.v
 top-defs:
 	for stage in $(TOP_STAGES); do \
 		STAGE_ODB=$(TOP_RESULTS)/$$stage.odb STAGE_DEF=$(TOP_RESULTS)/$$stage.def \
-			laypnr -exit -no_init tools/top_def.tcl > $(TOP_RESULTS)/$$stage.def.log 2>&1 || exit 1; \
+			laypnr -threads $(TOP_THREADS) -exit -no_init tools/top_def.tcl > $(TOP_RESULTS)/$$stage.def.log 2>&1 || exit 1; \
 	done
 	ls -l $(TOP_RESULTS)/*.def
 
@@ -49,19 +49,19 @@ TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 top-image:
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_DEF=$(TOP_RESULTS)/3_place.def \
-		IMAGE_PNG=$(TOP_BUILD)/placed_full.png IMAGE_WIDTH=2400 openroad -exit -no_init flow/common/placed_image.tcl
+		IMAGE_PNG=$(TOP_BUILD)/placed_full.png IMAGE_WIDTH=2400 openroad -threads $(TOP_THREADS) -exit -no_init flow/common/placed_image.tcl
 	convert $(TOP_BUILD)/placed_full.png -resize 800x doc/images/lfu_top_placed.png
 
 # Check the top's constraints and taps on its placement, or on its netlist
 TOP_EARLY_INPUT ?= $(TOP_RESULTS)/3_place.def
 top-early:
-	signoff run signoff/lfu_top.toml --early $(TOP_EARLY_INPUT) --out $(TOP_BUILD)/early
+	signoff run signoff/lfu_top.toml -j $(TOP_THREADS) --early $(TOP_EARLY_INPUT) --out $(TOP_BUILD)/early
 
 # Time the placed top at the slow corner in both modes
 top-timing:
 	for mode in func shift; do \
 		TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=constraints/lfu_top/$$mode.sdc \
-			PORT_SLOW_LIB=$(TOP_PORT_LIB) laypnr -exit -no_init flow/lfu_top/timing.tcl \
+			PORT_SLOW_LIB=$(TOP_PORT_LIB) laypnr -threads $(TOP_THREADS) -exit -no_init flow/lfu_top/timing.tcl \
 			> $(TOP_BUILD)/timing_$$mode.rpt 2>&1 || (tail -20 $(TOP_BUILD)/timing_$$mode.rpt; exit 1); \
 		echo "$$mode:"; grep -E "^worst slack|^tns" $(TOP_BUILD)/timing_$$mode.rpt; \
 	done
@@ -69,7 +69,7 @@ top-timing:
 # Write the IR sources of the placed top into its sign-off settings
 top-sources:
 	SOURCES_ODB=$(TOP_RESULTS)/3_place.odb SOURCES_TOML=signoff/lfu_top_impl.toml \
-		laypnr -exit -no_init flow/lfu_top/ir_sources.tcl 2>&1 | grep "^sources:"
+		laypnr -threads $(TOP_THREADS) -exit -no_init flow/lfu_top/ir_sources.tcl 2>&1 | grep "^sources:"
 
 # Check the placed top in both modes with the shared layout check
 TOP_CHECK_LIBS = $(foreach vt,LVT RVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
@@ -78,7 +78,7 @@ TOP_CHECK_LIBS = $(foreach vt,LVT RVT,$(wildcard $(FLOW_HOME)/platforms/asap7/li
 top-check:
 	for mode in func shift; do \
 		CHECK_LEFS="$(TOP_IMAGE_LEFS)" CHECK_LIBS="$(TOP_CHECK_LIBS)" CHECK_DEF=$(TOP_RESULTS)/3_place.def \
-			CHECK_SDC=constraints/lfu_top/$$mode.sdc laypnr -exit flow/common/check_placed.tcl \
+			CHECK_SDC=constraints/lfu_top/$$mode.sdc laypnr -threads $(TOP_THREADS) -exit flow/common/check_placed.tcl \
 			> $(TOP_BUILD)/check_$$mode.log 2>&1; status=$$?; grep "^check:" $(TOP_BUILD)/check_$$mode.log; \
 		[ $$status -eq 0 ] || exit 1; \
 	done
@@ -89,11 +89,11 @@ TOP_EQUIV := $(TOP_BUILD)/eqcheck
 top-eqcheck:
 	rm -rf $(TOP_EQUIV)
 	mkdir -p $(TOP_EQUIV)/in
-	gatesyn ref --top lfu_top $(foreach lib,$(TOP_CHECK_LIBS),--lib $(lib)) --remove-port scan_out \
+	gatesyn ref --top lfu_top --threads $(TOP_THREADS) $(foreach lib,$(TOP_CHECK_LIBS),--lib $(lib)) --remove-port scan_out \
 		-o $(TOP_EQUIV)/in/ref.v $(TOP_RTL) > $(TOP_EQUIV)/ref.log 2>&1 || (tail -5 $(TOP_EQUIV)/ref.log; exit 1)
 	echo "read_db $(abspath $(TOP_RESULTS)/3_place.odb); write_verilog -remove_cells {TAPCELL*} $(abspath $(TOP_EQUIV))/placed.v" \
 		> $(TOP_EQUIV)/netlist.tcl
-	laypnr -exit $(TOP_EQUIV)/netlist.tcl > $(TOP_EQUIV)/netlist.log 2>&1
+	laypnr -threads $(TOP_THREADS) -exit $(TOP_EQUIV)/netlist.tcl > $(TOP_EQUIV)/netlist.log 2>&1
 	sed -e 's/^\(\s*\)output \[18:0\] scan_out;/\1wire [18:0] scan_out;/' -e '/^module lfu_top/,/);/s/\bscan_out,\s*//' \
 		$(TOP_EQUIV)/placed.v > $(TOP_EQUIV)/in/net.v
 	cp -r $(TOP_SYNTH)/stages $(TOP_EQUIV)/in/stages
