@@ -17,7 +17,7 @@ PORT_VIEWS ?= $(PROJECT_DIR)/build/lfu_port/views
 export PORT_LEF ?= $(PORT_VIEWS)/lfu_port.lef
 export PORT_SLOW_LIB ?= $(PORT_VIEWS)/lfu_port_slow.lib
 
-# Libraries: slow corner, LVT first for flops, taps and clock buffers
+# Libraries: slow corner, LVT first for taps, ties and the clock and hold buffers
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PORT_LEF) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram7_64x28.lef
