@@ -818,10 +818,10 @@ macros (100.8 um) with room for their halos. The core is 126.90 um tall
      - Placement
    * - East edge
      - ``u_desc_hi``, ``u_link_dq`` and ``u_link_pg``, from the north
-       corner down, flush with the core, R0 with their pins facing west.
+       corner down, against the core's edge, R0 with their pins facing west.
    * - West edge
      - ``u_desc_lo`` in the north corner and ``u_free`` in the south corner,
-       flush with the core, MY with their pins facing east.
+       against the core's edge, MY with their pins facing east.
    * - Macro halo
      - 1.08 um on every side.
    * - Middle
@@ -837,7 +837,12 @@ macros (100.8 um) with room for their halos. The core is 126.90 um tall
 
 The descriptor memories stand in the two north corners, next to the response
 register, and the free FIFO in the south-west corner, next to allocation and
-the ingress pins. The partition routes on M1 to M6. The placement with scan
+the ingress pins. A register file's pins are on M4 and meet the M4 tracks
+only when its origin lies on a multiple of 0.048 um, so each macro's y is
+rounded up to that grid (the south-west one stands at 0.576 um). The
+mirrored west column stands 26 nm east of the core's edge, so that an M5
+track no longer runs over its pins, which had drawn vias that crowd the ends
+of its M4 supply straps. Every macro stays within 0.1 um of the core's edge. The partition routes on M1 to M6. The placement with scan
 flops fills the core to 55.3%. A trial clock tree with hold repair at both
 corners added 245 clock and 1,135 hold buffers and read 57.5%, which bounds
 the final layout from above, and the estimate of ``A`` bounds it from below
