@@ -954,7 +954,7 @@ four placements. Both levels read the offsets from one strap plan.
      - 6.736 um, then every 12.416 um, 5 straps
 
 The straps are 0.544 um wide. The first and last pair stand over the west
-and east macro columns (0.54 to 8.90 um and 50.23 to 58.59 um), and the
+and east macro columns (0.57 to 8.93 um and 50.23 to 58.59 um), and the
 pitch, 194 M7 tracks, puts three pairs between them. The east column has
 M7 straps every 10.8 um.
 
