@@ -772,11 +772,14 @@ Sizes
      - 20,000
      - Plan, 14,000 and 6,000 for the pending counts
    * - Top's own cells, synthesized
-     - 20,155 (4,598 registers)
+     - 20,178 (4,599 registers)
      - Synthesis, partitions as black boxes
    * - Top's own cells, placed
-     - 23,072, 3,424 um2
-     - Placement on a provisional partition view, *estimate*
+     - 22,211, 3,381 um2
+     - Placement on the partition's placed views, *estimate*
+   * - Top's own cells after the tree and hold repair
+     - about 24,000
+     - Trial clock tree on the placed top, *estimate*
    * - Longest scheduler route in the ECO, ``R``
      - 170 ps
      - *Estimate*, 320 um on M4 with repeaters at the slow corner (169 ps)
