@@ -128,9 +128,10 @@ First review
      - Minor
      - The walked report waits for enqueues in flight, and the hold-off has
        a minimum of 1,024 cycles.
-     - ``flaps`` and ``all_links``, with the reference model's check at
-       each down state, and the message model's rules
-       ``WALK_WAITS_ENQUEUE`` and ``WALK_AFTER_APPENDS``
+     - ``dead_destination`` (late appends at a drop), ``flaps`` and
+       ``all_links``, with the reference model's check at each down state,
+       and the message model's rules ``WALK_WAITS_ENQUEUE`` and
+       ``WALK_AFTER_APPENDS``
    * - DR-14
      - A registered ``scan_en`` would lag the tester by one cycle.
      - Minor
@@ -213,3 +214,48 @@ by reading alone.
      - The crossing's address, write data and direction registers have no
        reset and load only when a request is launched.
      - ``apb_reset``
+
+Found by the protocol models
+----------------------------
+
+The models of the fixed plan found three more faults of the plan. Their
+traces are in the models' notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 7
+     - A VOQ is frozen and empty when a packet arrives, and the unfreeze
+       clears its frozen bit. In the next cycle D1 takes the packet while
+       the walker, whose copy of the mask lags, begins a visit and takes it
+       too.
+     - Serious
+     - D1 stays fenced while the walker's copy of the freeze bit is set and
+       for one cycle after each walker step, and a visit begins on the
+       walker's copy.
+     - ``dead_destination``, and the pipeline model's rule
+       ``FENCE_BY_WALKER``
+   * - 8
+     - The walker takes the VOQ it has just left again, in the cycle its
+       last head write is due, and reads the old head. That packet is freed
+       and credited twice.
+     - Serious
+     - A step on the VOQ of the previous step takes its head from the
+       walker's own link read, as the dequeue bypass does.
+     - ``dead_destination``, and the pipeline model's rule
+       ``WALK_RETAKE_BYPASS``
+   * - 9
+     - A packet steered to a link while it was live is appended after the
+       freeze, while a visit of smaller count is under way. The visit ends,
+       nothing is in flight, and the link goes down with the packet queued.
+     - Serious
+     - The walked report counts only a visit that ran with no such enqueue
+       in flight.
+     - ``dead_destination`` (late appends at a drop), and the message
+       model's rule ``WALK_AFTER_APPENDS``
