@@ -10,3 +10,4 @@ lfu_top_cts_trial,lfu_top,clock tree trial,,,10,,,3596,9f87638,318 clock and 161
 lfu_top_shift_reset_bound,lfu_top,detailed placement,348,0,-4,,,3379,54e4f39,shift mode; rst_n bound to the shift period after missing 1176 ps by 2980 ps
 lfu_port_grid_ir_estimate,lfu_port,detailed placement,0,0,,,,2669,eb0240e,estimated drop 0.85% to 0.33% with register file M5 straps and M6 at 2.7 um
 lfu_top_synth_presetn_bound,lfu_top,detailed placement,72,0,16,,,3381,75916fe,presetn bound ends at its synchronizer; 20178 synthesized and 22211 placed cells
+lfu_top_eqcheck_placed,lfu_top,detailed placement,72,0,16,,,3381,fe0d5ef,placed netlist equivalent to the RTL with scan_en low; a changed gate ends inconclusive (exit 2)
