@@ -56,3 +56,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow"
+
+# Reserved bits of the ingress word, which the partition ignores
+[[allow]]
+what = "unread_input"
+names = ["ing_data[51]", "ing_data[52]", "ing_data[53]", "ing_data[54]", "ing_data[55]", "ing_data[56]", "ing_data[57]",
+         "ing_data[58]", "ing_data[59]", "ing_data[60]", "ing_data[61]", "ing_data[62]", "ing_data[63]"]
+reason = "the interface reserves ingress bits 63 to 51 and the partition ignores them"
