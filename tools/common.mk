@@ -21,7 +21,7 @@ PORT_SHIFT_SDC := constraints/lfu_port/shift.sdc
 PORT_FLOW := flow/lfu_port
 PORT_PLACE_FILES = $(PORT_FLOW)/config.mk $(addprefix $(PORT_FLOW)/,pins.tcl macros.tcl pdn.tcl floorplan.tcl grid.tcl \
   global_place.tcl detail_place.tcl) $(sort $(wildcard flow/common/scan_*.tcl))
-PORT_CTS_FILES = $(PORT_FLOW)/config.mk $(PORT_FLOW)/cts_sinks.tcl $(PORT_FLOW)/cts.tcl
+PORT_CTS_FILES = $(PORT_FLOW)/config.mk $(PORT_FLOW)/cts.tcl
 PORT_ROUTE_FILES = $(PORT_FLOW)/config.mk
 PORT_REGFILE_LIB := $(ASAP7_LIB)/fakeregfile_128x64.lib
 PORT_REGFILE_LEF := $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
@@ -202,6 +202,18 @@ $(PORT_IMAGE): $(PORT_STAMPS)/image.sha
 
 .PHONY: port-image
 port-image: $(PORT_IMAGE)
+
+# Picture of the routed partition
+PORT_ROUTED_IMAGE := doc/images/lfu_port_routed.png
+$(eval $(call port_stamp,$(PORT_STAMPS)/routed_image.sha,$(PORT_FINAL_DB) flow/common/placed_image.tcl,))
+
+$(PORT_ROUTED_IMAGE): $(PORT_STAMPS)/routed_image.sha
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(PORT_LEFS)" IMAGE_DEF=$(PORT_FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=600 \
+	  $(OPENROAD) -exit flow/common/placed_image.tcl > $(PORT_BUILD)/final/image.log 2>&1 || { tail -5 $(PORT_BUILD)/final/image.log; exit 1; }
+
+.PHONY: port-routed-image
+port-routed-image: $(PORT_ROUTED_IMAGE)
 
 # Abstract, timing views, netlist and parasitics of the routed partition for
 # the top, one corner a session, from constraints without the port drivers
