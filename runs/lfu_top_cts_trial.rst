@@ -44,16 +44,33 @@ count from the registers' mean arrival, and then repaired.
      - 703
      - 1,917
      - 24,947
-   * - partition's views, constraints read again
+   * - partition's placed views, constraints read again
      - 318
      - 518
      - 1,617
      - 24,053
+   * - partition's routed views, constraints read again
+     - 272
+     - 228
+     - 281
+     - 22,779
 
-Two faults remain for the clock tree step. The partitions' views were
-written before the partition's own tree, so each ``clk`` pin loads the tree
-with all of its flops, and its slew reads 925 to 949 ps: the tree must be
-built on views written after the partition's tree. The flow also leaves
-``scan_en`` free, so repair chases setup from ``scan_en`` to the partitions'
-``scan_en`` pins and to the APB flops' scan enables (-166 ps), paths that
-case analysis holds constant in both sign-off modes.
+On the partition's placed views each ``clk`` pin loaded the tree with all
+of the partition's flops, its slew read 925 to 949 ps, and hold repair went
+after the skew that this made. The partition's routed views, which have its
+own tree behind the pin, gave a tree of 37.5 ps largest register slew, 281
+hold buffers, and setup met by 46 ps after repair at the slow corner:
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 100.5 - 343.0 ps, skew 242.5 ps, largest slew at a register 37.5 ps
+   [INFO RSZ-0046] Found 228 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 281 hold buffers.
+
+The skew that the tree builder reports counts the partitions' ``clk`` pins
+(about 90 ps) against the top's registers (up to 343 ps), not the partitions'
+own registers behind their trees, which the clock tree step must bring within
+30 ps of the top's register mean. The flow also leaves ``scan_en`` free, so
+repair chases setup from ``scan_en`` to the partitions' ``scan_en`` pins and
+the APB flops' scan enables (-166 ps on the placed views), paths that case
+analysis holds constant in both sign-off modes.

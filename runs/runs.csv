@@ -11,3 +11,5 @@ lfu_top_shift_reset_bound,lfu_top,detailed placement,348,0,-4,,,3379,54e4f39,shi
 lfu_port_grid_ir_estimate,lfu_port,detailed placement,0,0,,,,2669,eb0240e,estimated drop 0.85% to 0.33% with register file M5 straps and M6 at 2.7 um
 lfu_top_synth_presetn_bound,lfu_top,detailed placement,72,0,16,,,3381,75916fe,presetn bound ends at its synchronizer; 20178 synthesized and 22211 placed cells
 lfu_top_eqcheck_placed,lfu_top,detailed placement,72,0,16,,,3381,fe0d5ef,placed netlist equivalent to the RTL with scan_en low; a changed gate ends inconclusive (exit 2)
+lfu_top_cts_trial_routed_views,lfu_top,clock tree trial,46,0,10,,,3474,df88742,partition's routed views; 272 clock and 281 hold buffers; 22779 cells after the tree
+lfu_top_place_routed_views,lfu_top,detailed placement,104,0,21,,,3392,df88742,partition's routed views; 20221 synthesized and 22334 placed cells; early check passes
