@@ -1,5 +1,5 @@
 # Link fence unit top
-include = "signoff/lfu_top.limits.toml"
+include = ["signoff/lfu_top.limits.toml", "signoff/lfu_top_impl.toml"]
 design = "designs/lfu_top.json"
 
 # Memory models for simulation

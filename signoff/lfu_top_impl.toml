@@ -22,6 +22,12 @@ ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_out[16]", "scan_out[
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow"
 
+# Byte lanes below a word and the upper bits of HOLDOFF's write data
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "registers are word aligned, so address bits 1:0 are ignored, and HOLDOFF, the only writable register, holds 20 bits"
+
 # APB to core handshake
 [[crossing]]
 scheme = "synchroniser"
