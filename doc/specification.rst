@@ -640,15 +640,37 @@ Clocks, resets and modes
 Clock trees
 ~~~~~~~~~~~
 
-The partition's tree is built with a skew bound of 25 ps, routed on M4 and
-above. The register files' clock pins are taken off the clock net before the
-tree is built, because the tree builder would give them a tree of their own,
-clocked well ahead of the registers, and hold repair would then pad every
-register file input. After the tree each register file clock pin gets a leaf
-buffer of its own, fed from the level of the tree that clocks it nearest the
-registers' mean arrival. The constraints are then read again, so that the
-port budgets count from that mean through the built tree, and setup and hold
-are repaired at the slow and fast corners with margins of 10 and 15 ps.
+The partition's tree is built with a skew bound of 25 ps and its wires are
+estimated on M5. The register files read and write on ``clk``, and a tree of
+their own would clock them well ahead of the registers, so that every
+register file input would need hold buffers on top of its 50 ps of hold. The
+tree builder gives each register file clock pin a leaf buffer of its own
+under a branch that also clocks registers, and the step after the tree checks
+that every register file is clocked that way. It measured them within 3 ps
+before and 8 ps after the registers' mean. The constraints are then read
+again, so that the port budgets count from that mean through the built tree,
+and setup and hold are repaired at the slow and fast corners with margins of
+10 and 15 ps.
+
+.. list-table:: Partition clock
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Mean arrival at the registers
+     - 229 ps
+     - 124 ps
+   * - Latency at the registers, after the tree step
+     - 209 to 225 ps
+     -
+   * - Hold buffers in the final layout
+     - 752
+     -
+
+Of the hold buffers, 426 drive scan inputs of the next flop in a chain, 133
+drive register file inputs and 82 drive flops' data inputs, most of them from
+input ports.
 
 The top's tree clocks its own registers, its two SRAMs and the four
 partitions' clock pins. It must place each partition's registers (the pin's
@@ -778,8 +800,8 @@ Sizes
      - 22,211, 3,381 um2
      - Placement on the partition's placed views, *estimate*
    * - Top's own cells after the tree and hold repair
-     - about 24,000
-     - Trial clock tree on the placed top, *estimate*
+     - 22,779
+     - Trial clock tree on the partition's routed views, *estimate*
    * - Longest scheduler route in the ECO, ``R``
      - 170 ps
      - *Estimate*, 320 um on M4 with repeaters at the slow corner (169 ps)
