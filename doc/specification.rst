@@ -862,16 +862,18 @@ macros (100.8 um) with room for their halos. The core is 126.90 um tall
 
 The descriptor memories stand in the two north corners, next to the response
 register, and the free FIFO in the south-west corner, next to allocation and
-the ingress pins. A register file's pins are on M4 and meet the M4 tracks
-only when its origin lies on a multiple of 0.048 um, so each macro's y is
-rounded up to that grid (the south-west one stands at 0.576 um). The
-mirrored west column stands 26 nm east of the core's edge, so that an M5
-track no longer runs over its pins, which had drawn vias that crowd the ends
-of its M4 supply straps. Every macro stays within 0.1 um of the core's edge. The partition routes on M1 to M6. The placement with scan
-flops fills the core to 55.3%. A trial clock tree with hold repair at both
-corners added 245 clock and 1,135 hold buffers and read 57.5%, which bounds
-the final layout from above, and the estimate of ``A`` bounds it from below
-at 56.4%.
+the ingress pins. A register file's pins are on M4 and meet the M4 tracks only
+when its origin lies on a multiple of 0.048 um, so each macro's y is rounded
+up to that grid (the south-west one stands at 0.576 um). The mirrored west
+column stands 26 nm east of the core's edge, so that an M5 track no longer
+runs over its pins, which had drawn vias that crowd the ends of its M4 supply
+straps. Every macro stays within 0.1 um of the core's edge.
+
+The partition routes on M1 to M6. The placement with scan flops fills the
+core to 55.3%. A first trial tree, repaired against constraints that were not
+read again after it, added 245 clock and 1,135 hold buffers and read 57.5%,
+which bounds the final layout from above. The estimate of ``A`` bounds it
+from below at 56.4%.
 
 Top
 ~~~
