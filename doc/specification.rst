@@ -763,9 +763,9 @@ synchronizers stay plain flops off the chains, and so do the seven flops of
 each partition's reset tree, which take the synchronizer's output.
 
 Clock gates use the kit's ``ICGx1`` behind the wrapper ``clock_gate``, with
-``SE`` driven by ``scan_en``, so every gated flop shifts. The partition has 32, one for the
-head, length and tail rows of each egress port, and the top has 32, one for
-each group of 8 purge counters.
+``SE`` driven by ``scan_en``, so every gated flop shifts. The partition has
+32, one for the head, length and tail rows of each egress port, and the top
+has 32, one for each group of 8 purge counters.
 
 Sizes
 -----
