@@ -1031,7 +1031,10 @@ the ECO's east-edge route. A partition budget is the top's budget plus the
 top's route to the partition plus 30 ps. The 30 ps is the allowance for clock
 skew between the levels. The top's tree must clock each partition's registers
 (the clock pin's latency plus the partition's insertion delay) within 30 ps of
-the mean of the top's own registers at both corners. Every budget counts from
+the mean of the top's own registers at both corners. The partition's own
+mean insertion is 229 ps at the slow corner and 124 ps at the fast one, so
+the top's registers must reach their mean that much later than the
+partitions' clock pins, within 30 ps at each corner. Every budget counts from
 the mean clock arrival at the registers.
 
 .. list-table::
