@@ -1230,7 +1230,9 @@ depends on the registers at the pins.
        fenced.
    * - ``dead_destination``
      - Every plane of a destination drops under a steady flow, returns while
-       the flow goes on, and drops and returns one plane at a time.
+       the flow goes on, and drops and returns one plane at a time. A flow
+       to the only live plane of a destination meets its drop at four
+       offsets, for appends that land after the freeze.
    * - ``pool``
      - Empty and full pools, enqueue and dequeue of an empty VOQ in every
        alignment, and returns near a full pool.
@@ -1239,8 +1241,9 @@ depends on the registers at the pins.
        alignment, a freeze landing in a run of dequeues, four walkers with a
        counter read, and enqueues meeting the walker.
    * - ``core_reset``
-     - Core reset alone in mid-traffic, with an APB access open and in the
-       first cycle after it.
+     - Core reset alone in mid-traffic, with an APB access open, ending on a
+       ``HOLDOFF`` write, and with an access in the first cycle after it.
+       Every VOQ is purged after the reset and every counter read.
    * - ``apb_reset``
      - APB reset alone during a read and at each step of a write, and an
        access in the first cycle after it.
@@ -1288,7 +1291,11 @@ Checks
      - The runs catch 26 of 30 mutants drawn over all modules and 14 of 20
        more in control logic
    * - Gate-level simulation
-     - Every run on the synthesized and the final netlist
+     - Every run on the synthesized and the final netlist, from random start
+       states and memory contents
+   * - Equivalence
+     - The synthesized and placed netlists against the RTL, with
+       ``scan_en`` held low
    * - Scan shift simulation
      - A pattern shifted through every chain of both levels, on the stitched
        netlists
