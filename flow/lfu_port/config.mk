@@ -52,11 +52,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # Clock tree, with skew bounded. The port budgets follow the tree, so the
 # constraints are read again after it and timing is repaired then.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_wires.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export LFU_PORT_SDC = $(SDC_FILE)
 
-# Repair margins in ps. The register file inputs need 50 ps of hold.
+# Repair margins in ps, for what sign-off's extraction may take back
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
