@@ -21,7 +21,7 @@ PORT_SHIFT_SDC := constraints/lfu_port/shift.sdc
 PORT_FLOW := flow/lfu_port
 PORT_PLACE_FILES = $(PORT_FLOW)/config.mk $(addprefix $(PORT_FLOW)/,pins.tcl macros.tcl pdn.tcl floorplan.tcl grid.tcl \
   global_place.tcl detail_place.tcl) $(sort $(wildcard flow/common/scan_*.tcl))
-PORT_CTS_FILES = $(PORT_FLOW)/config.mk $(PORT_FLOW)/cts.tcl
+PORT_CTS_FILES = $(PORT_FLOW)/config.mk $(PORT_FLOW)/cts_wires.tcl $(PORT_FLOW)/cts.tcl
 PORT_ROUTE_FILES = $(PORT_FLOW)/config.mk
 PORT_REGFILE_LIB := $(ASAP7_LIB)/fakeregfile_128x64.lib
 PORT_REGFILE_LEF := $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
