@@ -13,3 +13,7 @@ lfu_top_synth_presetn_bound,lfu_top,detailed placement,72,0,16,,,3381,75916fe,pr
 lfu_top_eqcheck_placed,lfu_top,detailed placement,72,0,16,,,3381,fe0d5ef,placed netlist equivalent to the RTL with scan_en low; a changed gate ends inconclusive (exit 2)
 lfu_top_cts_trial_routed_views,lfu_top,clock tree trial,46,0,10,,,3474,df88742,partition's routed views; 272 clock and 281 hold buffers; 22779 cells after the tree
 lfu_top_place_routed_views,lfu_top,detailed placement,104,0,21,,,3392,df88742,partition's routed views; 20221 synthesized and 22334 placed cells; early check passes
+lfu_port_route_pin_access,lfu_port,detailed route,0,0,,0,0,2801,6b3073c,182 register file pins without access and then 718 M4 violations at the west column; 0 after moving both onto the track grid
+lfu_port_cts_register_files,lfu_port,clock tree,0,0,15,,,2718,094f14a,tree builder keeps register files within -3 to +8 ps of the registers' mean; 625 hold buffers against 827 with the pins moved by script
+lfu_port_signoff_routed,lfu_port,sign-off,0,0,11,0,0,2767,6b3073c,FAIL: 13 reserved ingress bits unread and no record; setup +53 ps; drop 0.36%
+lfu_port_signoff_routed,lfu_port,sign-off,0,0,6,0,0,2742,d41b6b0,SIGNOFF PASS; setup +50 ps at SS; hold +6 ps at FF; drop 0.42%; utilization 56.8%

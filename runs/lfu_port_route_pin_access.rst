@@ -1,0 +1,56 @@
+Port partition routing: register file pin access
+================================================
+
+The first global route of the partition stopped before it began, on the
+free FIFO's register file in the south-west corner:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_free.u_macro/rdata_out[0]
+   (fakeregfile_128x64). 182 pins have none ... 182 pins of blocks lie on
+   no track of their layer
+
+The register file's pins are on M4, whose tracks lie 0.012 um above every
+multiple of 0.048 um. A pin is 0.012 um above the macro's origin plus a
+multiple of 0.048 um, so its pins meet the tracks only where the origin is
+on a multiple of 0.048 um. The macros of the north corners and the east
+column were (93.84, 60.24 and 26.64 um), and the south-west one, flush with
+the core at 0.54 um, was not. It was lifted to 0.576 um.
+
+The detailed route then left 718 violations after 11 rounds, all on M4 at
+x = 8.80 to 8.93 um, which is the pin edge of the two mirrored register
+files of the west column:
+
+.. code-block:: text
+
+   Violations left: 396 Metal Spacing on M4, 159 Lef58SpacingEndOfLine on M4,
+   79 Corner Spacing on M4, 75 Lef58EolKeepOut on M4, ...
+   srcs: net:_03458_ net:VDD  bbox = (8.8520, 0.9360) - (8.8690, 0.9600) on Layer M4
+
+The register file's M4 supply straps end 0.024 um from its pins. In the
+east column no M5 track crosses a pin, and the router reaches each pin along
+M4 from outside. Mirrored at the west edge, the pins (8.876 to 8.900 um) had
+an M5 track over them at 8.892 um, and the router dropped vias onto them,
+whose M4 enclosures crowd the supply strap ends. The west column was moved
+26 nm east, so that its pins meet the M5 tracks as the east column's do.
+The macros stay within 0.1 um of the core's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement of the register files
+     - Global route
+     - Detailed route
+   * - as placed (west column at 0.54 um, south-west at y = 0.54 um)
+     - stops, 182 pins without access
+     - not run
+   * - south-west lifted to y = 0.576 um
+     - no overflow, setup +21 ps
+     - 718 violations after 11 rounds
+   * - west column also moved to x = 0.566 um
+     - no overflow, setup +18 ps
+     - 0 violations after 7 rounds
+
+Both rules live in the floorplan's macro script (``flow/lfu_port/macros.tcl``)
+and are derived from the track grid, so a change of the core's size keeps
+them.
