@@ -280,10 +280,16 @@ $(PORT_BUILD)/final/sources.log: $(PORT_STAMPS)/sources.sha
 .PHONY: port-sources
 port-sources: $(PORT_BUILD)/final/sources.log
 
+# Floorplan and scan targets on the final layout, at the final bar for
+# utilization
+.PHONY: port-final-targets
+port-final-targets: $(PORT_FINAL_DB)
+	python3 scripts/check_targets.py $(PORT_FINAL_DEF) --lef $(PORT_LEFS) --config $(PORT_FLOW)/config.mk --min-util 56
+
 # Whole sign-off of the routed partition
 PORT_SIGNOFF_OUT := build/port_flow/signoff
 .PHONY: port-signoff
-port-signoff: $(PORT_FINAL_DB) $(PORT_NETLIST) $(PORT_BUILD)/final/sources.log
+port-signoff: $(PORT_FINAL_DB) $(PORT_NETLIST) $(PORT_BUILD)/final/sources.log port-final-targets
 	$(SIGNOFF) run signoff/lfu_port.toml -j $(PORT_THREADS) --out $(PORT_SIGNOFF_OUT)
 
 # Early sign-off on the placed DEF
