@@ -1,5 +1,5 @@
 # Port partition
-include = ["signoff/lfu_port.limits.toml", "signoff/lfu_port_impl.toml"]
+include = ["signoff/lfu_port.limits.toml", "signoff/lfu_port_impl.toml", "signoff/lfu_port_sources.toml"]
 design = "designs/lfu_port.json"
 
 # Memory models for simulation, the top's two for the bench around the partition
