@@ -664,6 +664,9 @@ and setup and hold are repaired at the slow and fast corners with margins of
    * - Latency at the registers, after the tree step
      - 209 to 225 ps
      -
+   * - Skew at the registers, routed
+     - 19 ps
+     -
    * - Hold buffers in the final layout
      - 752
      -
@@ -788,8 +791,11 @@ Sizes
      - Placement, before the clock tree
    * - Partition cell area on the final layout, ``A``
      - 2,755 um2
-     - *Estimate*, placement plus about 80 um2 of clock, hold and repair
-       buffers
+     - *Estimate* used for the core, placement plus about 80 um2 of clock,
+       hold and repair buffers
+   * - Partition cell area, routed
+     - 2,742 um2, 56.8% utilization
+     - Routed partition at sign-off
    * - Top's own cells, planned
      - 20,000
      - Plan, 14,000 and 6,000 for the pending counts
@@ -870,10 +876,8 @@ runs over its pins, which had drawn vias that crowd the ends of its M4 supply
 straps. Every macro stays within 0.1 um of the core's edge.
 
 The partition routes on M1 to M6. The placement with scan flops fills the
-core to 55.3%. A first trial tree, repaired against constraints that were not
-read again after it, added 245 clock and 1,135 hold buffers and read 57.5%,
-which bounds the final layout from above. The estimate of ``A`` bounds it
-from below at 56.4%.
+core to 55.3%, and the routed partition reads 56.8%, within the 56.4% to
+57.5% that the estimate of ``A`` and a first trial tree had bounded.
 
 Top
 ~~~
@@ -1014,7 +1018,10 @@ Because the partition's sources are the real M7 crossings, its share includes
 the current that flows along its M6 straps to them, which the top's run
 can't see. An estimate on the placed partition, at the typical corner with
 an activity of 0.2 on every net, gave 0.33% on VDD and 0.30% on VSS (0.85% and
-0.67% with the platform's straps alone).
+0.67% with the platform's straps alone). The sign-off run on the routed
+partition, with the workload's activity (42.4 mW), gave 0.42% on the worst
+rail. The register files' power is the 3 mW set for each, so the figure is an
+*estimate*.
 
 Timing budgets
 --------------
