@@ -100,7 +100,7 @@ First review
        pair over each macro column, and the partition's sources at those
        crossings.
      - The partition's sign-off drop run, with its sources at the M7
-       crossings, and its estimate of 0.33% on the placed partition
+       crossings (0.42% on the routed partition)
    * - DR-10
      - Several links change state in one cycle against one log write port,
        and events are lost.
@@ -143,7 +143,8 @@ First review
      - Minor
      - Both counts are reported, and the synthesized count plus the expected
        buffers is compared with the plan.
-     - The sizes table of the specification
+     - The sizes table of the specification, from the synthesis,
+       placement and sign-off runs
 
 The fence bound, the credit word width, the free FIFO's capacity, the dequeue
 bypass and walker loops, the 2:1 outline and pin counts, the macro stacks and
