@@ -167,10 +167,12 @@ packet.
 Fenced requests
 ~~~~~~~~~~~~~~~
 
-A request gets ``FENCED`` while its VOQ is frozen. The VOQ is frozen from the
-third edge after ``link_up[p]`` is first seen low (see the fence sequence)
-until the top unfreezes it and the purge walker has left the VOQ. While
-either holds, the outcome of each request is ``FENCED``. In the cycles
+A request gets ``FENCED`` while its VOQ is frozen. If ``link_up[p]`` is
+first registered low at edge ``f``, every request to a VOQ of ``p`` taken at
+edge ``f+1`` or later gets ``FENCED`` (see the fence sequence), until the
+top unfreezes the link and the purge walker has left the VOQ. A VOQ stays
+fenced for at most 5 cycles after the unfreeze reaches the partition, plus
+the rest of a walker visit that was running then. In the cycles
 around an unfreeze, when the walker finishes its current visit, the order
 between the walker's last purges and the first ``DESC`` responses is free,
 but each packet leaves exactly once, either by a ``DESC`` response or by a
@@ -375,7 +377,8 @@ links at once) are held as pending bits per link and kind and written into
 the log one per cycle, lowest link first and, for one link, in the order of
 the kind codes. The log is circular, 64 entries deep, and an entry overwrites
 the oldest once the log has wrapped. An entry is written within 129 cycles of
-its event while no link changes state more often than once in 128 cycles.
+its event, plus one cycle for each APB read of the log in that time, while
+no link changes state more often than once in 128 cycles.
 A link that toggles faster can hold back the events of higher links.
 
 .. list-table:: Log entry ``LOG[i][27:0]``
