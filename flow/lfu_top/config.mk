@@ -9,19 +9,31 @@ PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 export DESIGN_NAME = lfu_top
 export DESIGN_NICKNAME = lfu_top
 export PLATFORM = asap7
-export SDC_FILE = $(PROJECT_DIR)/constraints/lfu_top/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/lfu_top/flow.sdc
+export LFU_TOP_CONSTRAINTS = $(PROJECT_DIR)/constraints/lfu_top
 export SCAN_ENABLE_FREE = 1
 
 # Partition views from the partition's own flow
 PORT_VIEWS ?= $(PROJECT_DIR)/build/lfu_port/views
 export PORT_LEF ?= $(PORT_VIEWS)/lfu_port.lef
 export PORT_SLOW_LIB ?= $(PORT_VIEWS)/lfu_port_slow.lib
+export PORT_FAST_LIB ?= $(PORT_VIEWS)/lfu_port_fast.lib
+export PORT_GDS ?= $(PROJECT_DIR)/build/lfu_port/orfs/results/asap7/lfu_port/base/6_final.gds
 
 # Libraries: slow corner, LVT first for taps, ties and the clock and hold buffers
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PORT_LEF) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram7_64x28.lef
 export ADDITIONAL_LIBS = $(PORT_SLOW_LIB) $(PLATFORM_LIB)/fakeram_256x64.lib $(PLATFORM_LIB)/fakeram7_64x28.lib
+export ADDITIONAL_GDS = $(PORT_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Repair at the slow and fast corners with each partition's own view. The
+# SRAMs have a typical view only, which stands in both.
+SRAM_LIBS = $(PLATFORM_LIB)/fakeram_256x64.lib $(PLATFORM_LIB)/fakeram7_64x28.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PORT_SLOW_LIB) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PORT_FAST_LIB) $(SRAM_LIBS)
 
 # The platform bars the scan flops and clock gates, and its plain flops with a
 # Q output have no scan twin. This list replaces the platform's.
@@ -43,8 +55,26 @@ export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
-# Placement
-export PLACE_DENSITY = 0.55
+# Placement, spread with padding. The south strip carries the west edge's
+# buses and the partitions' south pins over its logic, and its horizontal
+# layers overflowed at a density of 0.55 without padding.
+export PLACE_DENSITY = 0.35
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 4
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree. The partitions' views carry their own trees' insertion delay,
+# which the tree builder balances against the top's registers. The port
+# budgets follow the tree, so the constraints are read again after it and
+# timing is repaired then.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_wires.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export LFU_TOP_SDC = $(SDC_FILE)
+
+# Repair margins in ps, for what sign-off's extraction may take back
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15

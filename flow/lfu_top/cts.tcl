@@ -1,0 +1,234 @@
+# After the clock tree
+
+# Return the instance that drives a net, or an empty string
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Return the early and late arrival of a rising clock at a pin in one corner
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising clk arrival at $pin in corner $corner"
+    }
+    return [list $early $late]
+}
+
+# Return the mean of the clock tree delay inside a partition, midway between
+# the shortest and longest clock tree paths of its view at the smallest slew
+proc view_insertion {lib} {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    foreach type {min max} {
+        set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}]
+        if {![regexp $pattern $text -> value($type)]} {
+            error "cts: no ${type}_clock_tree_path in $lib"
+        }
+    }
+    return [expr {($value(min) + $value(max)) / 2.0}]
+}
+
+# Tell whether a clock net is driven from a port through buffers and
+# inverters alone
+proc buffered_from_port {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+
+set block [ord::get_db_block]
+
+# Mark every net of the tree between the clock port and a register, and the
+# leaf nets that clock registers directly
+set register_nets {}
+set leaf_nets {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    set net $leaf
+    while {$net ne "NULL" && ![dict exists $register_nets [$net getName]]} {
+        dict set register_nets [$net getName] 1
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {![dict exists $leaf_nets [$leaf getName]] && [buffered_from_port $leaf]} {
+        dict set leaf_nets [$leaf getName] [net_driver $leaf]
+    }
+}
+
+# Remove the buffers of a branch that drives nothing any more
+proc remove_dead_branch {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return
+        }
+        set next [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+# Read the constraints again, so that port budgets count from the mean
+# arrival at the registers through the built tree
+set ::clock_tree_built 1
+source $::env(LFU_TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Return how far a macro's registers lie from the top's register mean in
+# one corner, in ps. A partition's registers sit behind its pin by its own
+# tree's delay.
+proc level_offset {inst corner} {
+    global register_mean view_delay
+    lassign [clock_arrival [$inst getName]/clk $corner] early late
+    set inside [expr {[[$inst getMaster] getName] eq "lfu_port" ? $view_delay($corner) : 0.0}]
+    return [expr {($early + $late) / 2.0 + $inside - $register_mean($corner)}]
+}
+
+proc report_levels {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ne "lfu_port" && ![string match fakeram* $master]} {
+            continue
+        }
+        puts [format "cts: %-42s %+6.1f ps slow, %+6.1f ps fast from the register mean" \
+            [$inst getName]/clk [level_offset $inst slow] [level_offset $inst fast]]
+    }
+}
+
+proc worst_offset {inst} {
+    return [tcl::mathfunc::max [expr {abs([level_offset $inst slow])}] [expr {abs([level_offset $inst fast])}]]
+}
+
+foreach corner {slow fast} {
+    set ::register_mean($corner) [mean_clock_arrival clk $corner]
+    puts [format "cts: %s corner, register mean %.1f ps" $corner $::register_mean($corner)]
+}
+
+# Hang each SRAM clock pin on the register tree. The tree builder sometimes
+# gives an SRAM a branch of its own, whose shorter shared path costs hold
+# buffers on every SRAM input. Such a pin moves to the leaf, of the ten
+# nearest that the port reaches through buffers alone, whose slow arrival
+# lies nearest the register mean.
+set srams [lmap inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set inst
+}]
+foreach inst $srams {
+    set pin [$inst findITerm clk]
+    set leaf [net_driver [$pin getNet]]
+    if {$leaf eq ""} {
+        error "cts: [$inst getName]/clk has no driver"
+    }
+    set branch [[$leaf findITerm A] getNet]
+    if {[dict exists $register_nets [$branch getName]]} {
+        continue
+    }
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set near {}
+    dict for {name driver} $leaf_nets {
+        lassign [$driver getLocation] x y
+        lappend near [list $name $driver [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    }
+    set nearest ""
+    foreach candidate [lrange [lsort -integer -index 2 $near] 0 9] {
+        lassign $candidate name driver
+        lassign [clock_arrival [$driver getName]/Y slow] early late
+        set offset [expr {abs(($early + $late) / 2.0 - $::register_mean(slow))}]
+        if {$nearest eq "" || $offset < $best} {
+            set nearest $name
+            set best $offset
+        }
+    }
+    set old [$pin getNet]
+    puts "cts: [$inst getName]/clk moved from a branch without registers ([$branch getName]) to $nearest"
+    $pin disconnect
+    $pin connect [$block findNet $nearest]
+    remove_dead_branch $old
+}
+estimate_parasitics -placement
+
+# Report the SRAMs and partitions against the register mean
+set ::view_delay(slow) [view_insertion $::env(PORT_SLOW_LIB)]
+set ::view_delay(fast) [view_insertion $::env(PORT_FAST_LIB)]
+report_levels
+
+# Delay each partition's clock pin while its registers lie over 12 ps from
+# the top's register mean at either corner. The tree builder balances the
+# pin by its view's longest clock path, which leaves the partition's
+# registers about 30 ps early on average. Each step adds the buffer whose
+# delay lands nearest the mean, and is kept from later repairs.
+set delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lfu_port"} {
+        continue
+    }
+    set name [$inst getName]
+    for {set step 0} {$step < 3 && [worst_offset $inst] > 12.0 && [level_offset $inst slow] < 0.0} {incr step} {
+        set before [worst_offset $inst]
+        set box [[$inst findITerm clk] getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [expr {[ord::dbu_to_microns [$box yMin]] - 1.0}]
+        set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $name/clk] \
+            -location [list $x $y] -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+        set buffer [$block findInst [get_full_name $buffer]]
+        set best {}
+        foreach cell $delay_cells {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set score [worst_offset $inst]
+            if {![llength $best] || $score < [lindex $best 1]} {
+                set best [list $cell $score]
+            }
+        }
+        if {[lindex $best 1] >= $before} {
+            set pin [$inst findITerm clk]
+            set net [$pin getNet]
+            set source [[$buffer findITerm A] getNet]
+            $pin disconnect
+            $pin connect $source
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            estimate_parasitics -placement
+            break
+        }
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        estimate_parasitics -placement
+        set_dont_touch [get_cells [$buffer getName]]
+        puts [format "cts: %s clock delayed by %s, %+.1f ps slow, %+.1f ps fast" $name [lindex $best 0] \
+            [level_offset $inst slow] [level_offset $inst fast]]
+    }
+}
+
+# Repair setup and hold against the tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    set ::register_mean($corner) [mean_clock_arrival clk $corner]
+}
+report_levels
+report_worst_slack -max
+report_worst_slack -min
