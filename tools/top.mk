@@ -4,81 +4,269 @@ TOP_BUILD := build/top_flow
 TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_WORK := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/lfu_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/lfu_top/base
+TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_THREADS ?= 4
-TOP_PORT_VIEWS ?= build/lfu_port/views
-TOP_PORT_LIB ?= $(TOP_PORT_VIEWS)/lfu_port_slow.lib
+TOP_LAYPNR ?= /usr/local/bin/laypnr
 TOP_RTL := $(addprefix rtl/,lfu_top.v fence_sequencer.v credit_merge.v purge_counters.v event_log.v \
 	apb_regs.v core_regs.v ram_1p_256x64.v ram_1p_64x28.v sync_2ff.v reset_sync.v clock_gate.v)
-TOP_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 3_place
+TOP_SDC := constraints/lfu_top/func.sdc
+TOP_SHIFT_SDC := constraints/lfu_top/shift.sdc
+TOP_FLOW_SDC := constraints/lfu_top/flow.sdc
+TOP_FLOW := flow/lfu_top
+TOP_PLACE_FILES = $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,fastroute.tcl outline.tcl macros.tcl floorplan.tcl pdn.tcl pins.tcl \
+	scan_common.tcl scan_swap.tcl scan_stitch.tcl) flow/common/m7_straps.tcl flow/common/scan_enable_tree.tcl
+TOP_CTS_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_wires.tcl $(TOP_FLOW)/cts.tcl
+TOP_ROUTE_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/fastroute.tcl
+
+# The partition's views, netlist, parasitics and GDS, made by its own rules.
+# Give TOP_PORT_RULES empty to take them as they stand.
+TOP_PORT_VIEWS ?= build/lfu_port/views
+TOP_PORT_LEF := $(TOP_PORT_VIEWS)/lfu_port.lef
+TOP_PORT_LIB := $(TOP_PORT_VIEWS)/lfu_port_slow.lib
+TOP_PORT_FAST_LIB := $(TOP_PORT_VIEWS)/lfu_port_fast.lib
+TOP_PORT_NETLIST := $(TOP_PORT_VIEWS)/lfu_port.v
+TOP_PORT_GDS ?= build/lfu_port/orfs/results/asap7/lfu_port/base/6_final.gds
+TOP_PORT_FILES := $(TOP_PORT_LIB) $(TOP_PORT_FAST_LIB) $(TOP_PORT_NETLIST) \
+	$(TOP_PORT_VIEWS)/lfu_port_slow.spef $(TOP_PORT_VIEWS)/lfu_port_fast.spef
+TOP_PORT_RULES ?= $(TOP_PORT_LEF) $(PORT_FINAL_DB)
+ifneq ($(strip $(TOP_PORT_RULES)),)
+$(TOP_PORT_FILES) $(TOP_PORT_GDS): $(TOP_PORT_RULES)
+endif
+
+# Stage outputs
+TOP_NETLIST := $(TOP_SYNTH)/lfu_top.v
+TOP_PLACED_DB := $(TOP_BUILD)/place/placed.odb
+TOP_CTS_DB := $(TOP_BUILD)/cts/cts.odb
+TOP_GRT_DB := $(TOP_BUILD)/route/grt.odb
+TOP_ROUTED_DB := $(TOP_BUILD)/route/routed.odb
+TOP_FINAL_DB := $(TOP_BUILD)/final/lfu_top.odb
+TOP_FINAL = $(TOP_BUILD)/final/lfu_top
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/lfu_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
-	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
-	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_SYNTH)/lfu_top.v PORT_VIEWS=$(CURDIR)/$(TOP_PORT_VIEWS)
+	OPENROAD_EXE=$(TOP_LAYPNR) NUM_CORES=$(TOP_THREADS) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) \
+	PORT_GDS=$(abspath $(TOP_PORT_GDS))
 
-.PHONY: top-synth top-place top-defs top-image top-early top-timing top-sources top-check top-eqcheck
+# Rewrite a stamp only when the content of its inputs changes, so that make
+# redoes a stage for a new content and never for a new date alone.
+# $(1) stamp, $(2) files, which are brought up to date first, $(3) settings
+define top_stamp
+$(1): top-force $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $$@ changed"; fi
+endef
+
+.PHONY: top-force
+top-force:
+
+# Stages after placement take the saved database of the stage before into
+# the flow's results folder, run, and save their own with its DEF.
+# $(1) saved database in, $(2) its name in the results folder, without .odb
+top_restore = mkdir -p $(TOP_RESULTS) && cp $(1) $(TOP_RESULTS)/$(2).odb && cp $(basename $(1)).sdc $(TOP_RESULTS)/$(2).sdc
+# $(1) name in the results folder, $(2) saved database out
+top_save = mkdir -p $(dir $(2)) && cp $(TOP_RESULTS)/$(1).odb $(2) && cp $(TOP_RESULTS)/$(1).sdc $(basename $(2)).sdc && \
+	STAGE_ODB=$(2) STAGE_DEF=$(basename $(2)).def $(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init tools/top_def.tcl \
+	> $(basename $(2)).def.log 2>&1
+
+.PHONY: top-synth top-place top-cts top-grt top-route top-final top-flat top-sources top-signoff
+.PHONY: top-defs top-image top-routed-image top-early top-timing top-check top-eqcheck
 
 # Synthesize the top's own logic, with lfu_port as its Liberty view
-top-synth: $(TOP_SYNTH)/lfu_top.v
-$(TOP_SYNTH)/lfu_top.v: $(TOP_RTL) $(TOP_PORT_LIB) constraints/lfu_top/func.sdc tools/top_synth.tcl
+$(eval $(call top_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_PORT_LIB) $(TOP_SDC) tools/top_synth.tcl,$(TOP_THREADS)))
+
+$(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 	mkdir -p $(TOP_SYNTH)
 	THREADS=$(TOP_THREADS) gatesyn tools/top_synth.tcl $(TOP_SYNTH) $(TOP_PORT_LIB) $(TOP_RTL) \
 		> $(TOP_SYNTH)/synth.log 2>&1 || (tail -30 $(TOP_SYNTH)/synth.log; exit 1)
 	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(TOP_SYNTH)/synth.log
 
-# Lay out the top through detailed placement, then write a DEF of each stage
-top-place: $(TOP_SYNTH)/lfu_top.v
-	rm -rf $(TOP_WORK)
-	$(TOP_ORFS) place > $(TOP_BUILD)/place.log 2>&1 || (tail -40 $(TOP_BUILD)/place.log; exit 1)
-	grep -hE "^(pins|scan):" $(TOP_BUILD)/place.log
-	$(MAKE) --no-print-directory top-defs
+top-synth: $(TOP_NETLIST)
 
-top-defs:
+# Lay out the top through detailed placement, from an empty work folder
+$(eval $(call top_stamp,$(TOP_STAMPS)/place.sha,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_PLACE_FILES) \
+	$(TOP_PORT_LEF) $(TOP_PORT_LIB) $(TOP_PORT_FAST_LIB),))
+
+$(TOP_PLACED_DB): $(TOP_STAMPS)/place.sha
+	rm -rf $(TOP_WORK)
+	mkdir -p $(@D)
+	@echo "layout: floorplan and placement, log in $(@D)/flow.log"
+	$(TOP_ORFS) place > $(@D)/flow.log 2>&1 || (tail -40 $(@D)/flow.log; exit 1)
+	grep -hE "^(pins|scan):" $(@D)/flow.log
+	$(call top_save,3_place,$@)
+
+top-place: $(TOP_PLACED_DB)
+
+# Write a DEF of each placement stage
+TOP_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 3_place
+top-defs: $(TOP_PLACED_DB)
 	for stage in $(TOP_STAGES); do \
 		STAGE_ODB=$(TOP_RESULTS)/$$stage.odb STAGE_DEF=$(TOP_RESULTS)/$$stage.def \
-			laypnr -threads $(TOP_THREADS) -exit -no_init tools/top_def.tcl > $(TOP_RESULTS)/$$stage.def.log 2>&1 || exit 1; \
+			$(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init tools/top_def.tcl > $(TOP_RESULTS)/$$stage.def.log 2>&1 || exit 1; \
 	done
 	ls -l $(TOP_RESULTS)/*.def
 
-# Draw the placed top, fine enough to show cells, then shrink it
+# Clock tree at the slow and fast corners, the constraints read again after
+# it, and setup and hold repair
+$(eval $(call top_stamp,$(TOP_STAMPS)/cts.sha,$(TOP_PLACED_DB) $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_CTS_FILES),))
+
+$(TOP_CTS_DB): $(TOP_STAMPS)/cts.sha
+	$(call top_restore,$(TOP_PLACED_DB),3_place)
+	mkdir -p $(@D)
+	@echo "layout: clock tree, log in $(@D)/flow.log"
+	$(TOP_ORFS) do-cts > $(@D)/flow.log 2>&1 || (tail -40 $(@D)/flow.log; exit 1)
+	grep -hE "^cts:|CTS-0901|CTS-0018|RSZ-0032|^worst slack" $(@D)/flow.log
+	$(call top_save,4_cts,$@)
+
+top-cts: $(TOP_CTS_DB)
+
+# Global route, judged before the detailed route: no overflow, setup within
+# a few ps of met
+TOP_GRT_WNS_FLOOR := -10
+$(eval $(call top_stamp,$(TOP_STAMPS)/grt.sha,$(TOP_CTS_DB) $(TOP_ROUTE_FILES),))
+
+$(TOP_GRT_DB): $(TOP_STAMPS)/grt.sha
+	$(call top_restore,$(TOP_CTS_DB),4_cts)
+	mkdir -p $(@D)
+	@echo "layout: global route, log in $(@D)/grt.log"
+	$(TOP_ORFS) do-5_1_grt > $(@D)/grt.log 2>&1 || (tail -40 $(@D)/grt.log; exit 1)
+	tools/port_judge_grt.sh $(@D)/grt.log $(TOP_REPORTS)/5_global_route.rpt $(TOP_GRT_WNS_FLOOR)
+	$(call top_save,5_1_grt,$@)
+
+top-grt: $(TOP_GRT_DB)
+
+# Detailed route and filler cells; any router violation fails
+TOP_DRC_REPORT := $(TOP_REPORTS)/5_route_drc.rpt
+$(eval $(call top_stamp,$(TOP_STAMPS)/route.sha,$(TOP_GRT_DB) $(TOP_ROUTE_FILES),))
+
+$(TOP_ROUTED_DB): $(TOP_STAMPS)/route.sha
+	$(call top_restore,$(TOP_GRT_DB),5_1_grt)
+	mkdir -p $(@D)
+	@echo "layout: detailed route, log in $(@D)/route.log"
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/route.log 2>&1 || (tail -40 $(@D)/route.log; exit 1)
+	grep -h "DRT-0199" $(@D)/route.log | tail -1
+	test -f $(TOP_DRC_REPORT) && test ! -s $(TOP_DRC_REPORT) || (echo "route: violations left in $(TOP_DRC_REPORT)"; exit 1)
+	$(call top_save,5_route,$@)
+
+top-route: $(TOP_ROUTED_DB)
+
+# Final database, DEF, netlist, parasitics and the GDS merged with the
+# partition's
+$(eval $(call top_stamp,$(TOP_STAMPS)/final.sha,$(TOP_ROUTED_DB) $(TOP_ROUTE_FILES) $(TOP_PORT_GDS),))
+
+$(TOP_FINAL_DB): $(TOP_STAMPS)/final.sha
+	$(call top_restore,$(TOP_ROUTED_DB),5_route)
+	rm -f $(TOP_RESULTS)/6_*
+	mkdir -p $(@D)
+	@echo "layout: final report and GDS, log in $(@D)/final.log"
+	$(TOP_ORFS) do-finish do-gds > $(@D)/final.log 2>&1 || (tail -40 $(@D)/final.log; exit 1)
+	for kind in def v spef gds sdc; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL).$$kind || exit 1; done
+	cp $(TOP_RESULTS)/6_final.odb $@
+	ls -l $(TOP_FINAL).*
+
+top-final: $(TOP_FINAL_DB)
+
+# Flat timing across both levels, one mode and corner a session: setup,
+# hold and the partitions' register clock mean against the top's
+TOP_FLAT := $(TOP_BUILD)/flat
+TOP_FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+top_flat_libs = $(foreach vt,LVT RVT SLVT,$(wildcard $(TOP_FLAT_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
+	$(addprefix $(TOP_FLAT_LIB_DIR)/,fakeregfile_128x64.lib fakeram_256x64.lib fakeram7_64x28.lib)
+TOP_FLAT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_128x64.lef fakeram_256x64.lef fakeram7_64x28.lef)
+TOP_FLAT_RUNS := func.slow func.fast shift.slow shift.fast
+$(eval $(call top_stamp,$(TOP_STAMPS)/flat.sha,$(TOP_FINAL_DB) $(TOP_PORT_FILES) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+	scripts/flat_timing.tcl,))
+
+$(TOP_FLAT)/flat.log: $(TOP_STAMPS)/flat.sha
+	mkdir -p $(TOP_FLAT)
+	rm -f $@ $(TOP_FLAT)/*.rpt
+	for run in $(TOP_FLAT_RUNS); do \
+		mode=$${run%.*}; corner=$${run#*.}; \
+		libs="$(call top_flat_libs,SS)"; [ $$corner = slow ] || libs="$(call top_flat_libs,FF)"; \
+		FLAT_LIBS="$$libs" FLAT_LEFS="$(TOP_FLAT_LEFS)" \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/lfu_top/$$mode.sdc \
+		FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP_FINAL).spef \
+		FLAT_PORT_NETLIST=$(TOP_PORT_NETLIST) FLAT_PORT_SPEF=$(TOP_PORT_VIEWS)/lfu_port_$$corner.spef \
+		FLAT_REPORT=$(TOP_FLAT)/$$run.rpt \
+			$(TOP_LAYPNR) -threads 1 -exit -no_init scripts/flat_timing.tcl > $(TOP_FLAT)/$$run.log 2>&1 & \
+	done; wait
+	status=0; for run in $(TOP_FLAT_RUNS); do \
+		grep -h "^flat:" $(TOP_FLAT)/$$run.log || echo "flat: $$run printed no result"; \
+		tail -1 $(TOP_FLAT)/$$run.log | grep -q "^flat: PASS" || status=1; \
+	done; [ $$status -eq 0 ] || (echo "flat: FAIL"; exit 1)
+	grep -h "^flat:" $(TOP_FLAT)/*.log > $@
+
+top-flat: $(TOP_FLAT)/flat.log
+	cat $<
+
+# Write the IR sources of the final top, where its M7 straps cross the
+# chip's M8 straps
+TOP_SOURCES := signoff/lfu_top_sources.toml
+$(eval $(call top_stamp,$(TOP_STAMPS)/sources.sha,$(TOP_FINAL_DB) $(TOP_FLOW)/ir_sources.tcl,))
+
+$(TOP_BUILD)/final/sources.log: $(TOP_STAMPS)/sources.sha
+	SOURCES_ODB=$(TOP_FINAL_DB) SOURCES_TOML=$(TOP_SOURCES) $(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init \
+		$(TOP_FLOW)/ir_sources.tcl > $@.new 2>&1 || (tail -5 $@.new; exit 1)
+	grep -h "^sources:" $@.new
+	mv $@.new $@
+
+top-sources: $(TOP_BUILD)/final/sources.log
+
+# Whole sign-off of the routed top, after the partition's own run
+TOP_SIGNOFF_OUT := $(TOP_BUILD)/signoff
+TOP_SIGNOFF_THREADS ?= 6
+TOP_PORT_REPORT := build/port_flow/signoff/report.json
+ifneq ($(strip $(TOP_PORT_RULES)),)
+$(TOP_PORT_REPORT): $(PORT_FINAL_DB)
+	$(MAKE) --no-print-directory port-signoff
+endif
+top-signoff: $(TOP_FINAL_DB) $(TOP_NETLIST) $(TOP_BUILD)/final/sources.log $(TOP_FLAT)/flat.log $(TOP_PORT_REPORT)
+	signoff run signoff/lfu_top.toml -j $(TOP_SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)
+
+# Draw the placed and the routed top, fine enough to show cells, then shrink
 TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
-	$(TOP_PORT_VIEWS)/lfu_port.lef
-top-image:
+	$(TOP_PORT_LEF)
+top-image: $(TOP_PLACED_DB)
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_DEF=$(TOP_RESULTS)/3_place.def \
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_DEF=$(basename $(TOP_PLACED_DB)).def \
 		IMAGE_PNG=$(TOP_BUILD)/placed_full.png IMAGE_WIDTH=2400 openroad -threads $(TOP_THREADS) -exit -no_init flow/common/placed_image.tcl
 	convert $(TOP_BUILD)/placed_full.png -resize 800x doc/images/lfu_top_placed.png
 
+top-routed-image: $(TOP_FINAL_DB)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_DEF=$(TOP_FINAL).def \
+		IMAGE_PNG=$(TOP_BUILD)/routed_full.png IMAGE_WIDTH=2400 openroad -threads $(TOP_THREADS) -exit -no_init flow/common/placed_image.tcl
+	convert $(TOP_BUILD)/routed_full.png -resize 800x doc/images/lfu_top_routed.png
+
 # Check the top's constraints and taps on its placement, or on its netlist
-TOP_EARLY_INPUT ?= $(TOP_RESULTS)/3_place.def
+TOP_EARLY_INPUT ?= $(basename $(TOP_PLACED_DB)).def
 top-early:
 	signoff run signoff/lfu_top.toml -j $(TOP_THREADS) --early $(TOP_EARLY_INPUT) --out $(TOP_BUILD)/early
 
 # Time the placed top at the slow corner in both modes
-top-timing:
+top-timing: $(TOP_PLACED_DB)
 	for mode in func shift; do \
-		TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=constraints/lfu_top/$$mode.sdc \
-			PORT_SLOW_LIB=$(TOP_PORT_LIB) laypnr -threads $(TOP_THREADS) -exit -no_init flow/lfu_top/timing.tcl \
+		TIMING_ODB=$(TOP_PLACED_DB) TIMING_SDC=constraints/lfu_top/$$mode.sdc \
+			PORT_SLOW_LIB=$(TOP_PORT_LIB) $(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init flow/lfu_top/timing.tcl \
 			> $(TOP_BUILD)/timing_$$mode.rpt 2>&1 || (tail -20 $(TOP_BUILD)/timing_$$mode.rpt; exit 1); \
 		echo "$$mode:"; grep -E "^worst slack|^tns" $(TOP_BUILD)/timing_$$mode.rpt; \
 	done
-
-# Write the IR sources of the placed top into its sign-off settings
-top-sources:
-	SOURCES_ODB=$(TOP_RESULTS)/3_place.odb SOURCES_TOML=signoff/lfu_top_impl.toml \
-		laypnr -threads $(TOP_THREADS) -exit -no_init flow/lfu_top/ir_sources.tcl 2>&1 | grep "^sources:"
 
 # Check the placed top in both modes with the shared layout check
 TOP_CHECK_LIBS = $(foreach vt,LVT RVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
 	$(TOP_PORT_LIB) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x28.lib
-top-check:
+top-check: $(TOP_PLACED_DB)
 	for mode in func shift; do \
-		CHECK_LEFS="$(TOP_IMAGE_LEFS)" CHECK_LIBS="$(TOP_CHECK_LIBS)" CHECK_DEF=$(TOP_RESULTS)/3_place.def \
-			CHECK_SDC=constraints/lfu_top/$$mode.sdc laypnr -threads $(TOP_THREADS) -exit flow/common/check_placed.tcl \
+		CHECK_LEFS="$(TOP_IMAGE_LEFS)" CHECK_LIBS="$(TOP_CHECK_LIBS)" CHECK_DEF=$(basename $(TOP_PLACED_DB)).def \
+			CHECK_SDC=constraints/lfu_top/$$mode.sdc $(TOP_LAYPNR) -threads $(TOP_THREADS) -exit flow/common/check_placed.tcl \
 			> $(TOP_BUILD)/check_$$mode.log 2>&1; status=$$?; grep "^check:" $(TOP_BUILD)/check_$$mode.log; \
 		[ $$status -eq 0 ] || exit 1; \
 	done
@@ -86,14 +274,14 @@ top-check:
 # Prove the placed top equal to its RTL, scan enable held low and the scan
 # outputs left out, in the build folder's real path
 TOP_EQUIV := $(TOP_BUILD)/eqcheck
-top-eqcheck:
+top-eqcheck: $(TOP_PLACED_DB)
 	rm -rf $(TOP_EQUIV)
 	mkdir -p $(TOP_EQUIV)/in
 	gatesyn ref --top lfu_top --threads $(TOP_THREADS) $(foreach lib,$(TOP_CHECK_LIBS),--lib $(lib)) --remove-port scan_out \
 		-o $(TOP_EQUIV)/in/ref.v $(TOP_RTL) > $(TOP_EQUIV)/ref.log 2>&1 || (tail -5 $(TOP_EQUIV)/ref.log; exit 1)
-	echo "read_db $(abspath $(TOP_RESULTS)/3_place.odb); write_verilog -remove_cells {TAPCELL*} $(abspath $(TOP_EQUIV))/placed.v" \
+	echo "read_db $(abspath $(TOP_PLACED_DB)); write_verilog -remove_cells {TAPCELL*} $(abspath $(TOP_EQUIV))/placed.v" \
 		> $(TOP_EQUIV)/netlist.tcl
-	laypnr -threads $(TOP_THREADS) -exit $(TOP_EQUIV)/netlist.tcl > $(TOP_EQUIV)/netlist.log 2>&1
+	$(TOP_LAYPNR) -threads $(TOP_THREADS) -exit $(TOP_EQUIV)/netlist.tcl > $(TOP_EQUIV)/netlist.log 2>&1
 	sed -e 's/^\(\s*\)output \[18:0\] scan_out;/\1wire [18:0] scan_out;/' -e '/^module lfu_top/,/);/s/\bscan_out,\s*//' \
 		$(TOP_EQUIV)/placed.v > $(TOP_EQUIV)/in/net.v
 	cp -r $(TOP_SYNTH)/stages $(TOP_EQUIV)/in/stages
