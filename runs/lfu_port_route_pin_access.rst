@@ -54,3 +54,10 @@ The macros stay within 0.1 um of the core's edge.
 Both rules live in the floorplan's macro script (``flow/lfu_port/macros.tcl``)
 and are derived from the track grid, so a change of the core's size keeps
 them.
+
+The route stages hold themselves to this. The global route stage
+(``make port-grt``) stops on any overflow or a setup slack under -10 ps,
+and was seen to stop with a floor of 30 ps on this route (``grt: FAIL, setup
+slack 21.15 ps is below 30 ps``) and on empty reports. The detailed route
+stage stops on any violation in the router's report, which it did on the
+718 above.

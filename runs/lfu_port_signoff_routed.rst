@@ -79,9 +79,16 @@ logic. Two mutants survive, both in the walker's pick in
 ``empty[3]`` stuck at 0 in ``walk_empty``).
 
 Not judged or estimated: antennas (ASAP7 has no antenna rules), levels,
-goals and faults (none listed for the partition). DRC ran on 36 of the die's
-78 windows, and 16,785 markers in rules that stock blocks also break were
-not counted. Timing through the register files rests on their typical view
+goals and faults (none listed for the partition). DRC runs on 36 of the
+die's 78 windows a run. Two more runs of it alone, drawing other windows
+(``--only drc --seed 2`` and ``--seed 3``), passed too. Markers in the 12
+rules that stock blocks also break (16,485 to 16,785 a run) are not counted. Timing through the register files rests on their typical view
 with a 10% derate, and their power is the 3 mW set for each, so slack on
 those paths, power and the drop are estimates. The shift mode was timed but
 not searched for crossings.
+
+The partition's GDS carries its signal pins on the pin datatype (M5, 50/251).
+Every connected pin is also covered by its wire on the drawing datatype, but
+the 13 reserved ingress pins, which nothing inside reads, have no drawn metal
+under the pin shape. Whether the top's wires to them are traced to the
+partition is for the top's LVS to show.
