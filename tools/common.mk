@@ -122,7 +122,7 @@ $(PORT_CTS_DB): $(PORT_STAMPS)/cts.sha
 	@echo "layout: clock tree, log in $(@D)/flow.log"
 	@$(PORT_ORFS) do-cts > $(@D)/flow.log 2>&1 || { tail -40 $(@D)/flow.log; exit 1; }
 	@$(call port_save,4_cts,$@)
-	@grep -h "^cts:\|CTS-0094\|RSZ-0032\|^worst slack" $(@D)/flow.log
+	@grep -h "^cts:\|CTS-0901\|RSZ-0032\|^worst slack" $(@D)/flow.log
 
 .PHONY: port-cts
 port-cts: $(PORT_CTS_DB)
