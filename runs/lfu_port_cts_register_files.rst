@@ -22,8 +22,10 @@ of the register tree that also feeds register leaves:
 
    cts: u_free.u_macro/rclk on clkbuf_leaf_49_clk under clknet_4_0__f_clk, +4.8 ps from the registers' mean of 228.1 ps
    cts: u_link_pg.u_macro/rclk on clkbuf_leaf_116_clk under clknet_leaf_11_clk, -2.8 ps from the registers' mean of 228.1 ps
-   [INFO CTS-0901]  Latency 209.4 - 225.2 ps, skew 15.7 ps, largest slew at a register 45.0 ps, wire 7228 um
    [INFO RSZ-0032] Inserted 625 hold buffers.
+
+The tree has 276 buffers and its registers are clocked 209 to 225 ps after
+the clock port at the slow corner.
 
 The script was dropped. The step after the tree (``flow/lfu_port/cts.tcl``)
 now checks that each register file clock pin hangs under a branch that
