@@ -14,8 +14,7 @@ multiple of 0.048 um. A pin is 0.012 um above the macro's origin plus a
 multiple of 0.048 um, so its pins meet the tracks only where the origin is
 on a multiple of 0.048 um. The macros of the north corners and the east
 column were on such multiples (93.84, 60.24 and 26.64 um), and the
-south-west one, flush with
-the core at 0.54 um, was not. It was lifted to 0.576 um.
+south-west one, flush with the core at 0.54 um, was not. It was lifted to 0.576 um.
 
 The detailed route then left 718 violations after 11 rounds, all but nine
 on M4 at x = 8.80 to 8.93 um, which is the pin edge of the two mirrored
