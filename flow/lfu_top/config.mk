@@ -55,7 +55,6 @@ export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
-export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # Placement, spread with padding. The south strip carries the west edge's
 # buses and the partitions' south pins over its logic, and its horizontal

@@ -19,19 +19,54 @@ proc clock_arrival {pin corner} {
     return [list $early $late]
 }
 
-# Return the mean of the clock tree delay inside a partition, midway between
-# the shortest and longest clock tree paths of its view at the smallest slew
-proc view_insertion {lib} {
+# Read a partition view's shortest and longest clock tree paths, as tables
+# over the slew at its clock pin
+proc view_tables {lib} {
     set file [open $lib]
     set text [read $file]
     close $file
+    set tables {}
     foreach type {min max} {
-        set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}]
-        if {![regexp $pattern $text -> value($type)]} {
+        set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([0-9.,]+)}]
+        if {![regexp $pattern $text -> template values]} {
             error "cts: no ${type}_clock_tree_path in $lib"
         }
+        set pattern [string map [list NAME $template] {lu_table_template\(NAME\) \{[^\}]*index_1\("([0-9.,]+)}]
+        if {![regexp $pattern $text -> index]} {
+            error "cts: no index for $template in $lib"
+        }
+        dict set tables $type [list [split $index ,] [split $values ,]]
     }
-    return [expr {($value(min) + $value(max)) / 2.0}]
+    return $tables
+}
+
+# Return the mean of a partition's clock tree delay at a slew, midway
+# between its shortest and longest paths
+proc view_delay {tables slew} {
+    set sum 0.0
+    foreach type {min max} {
+        lassign [dict get $tables $type] index values
+        set at [expr {[llength $index] - 2}]
+        for {set i 0} {$i < [llength $index] - 2} {incr i} {
+            if {$slew < [lindex $index [expr {$i + 1}]]} {
+                set at $i
+                break
+            }
+        }
+        lassign [lrange $index $at [expr {$at + 1}]] x0 x1
+        lassign [lrange $values $at [expr {$at + 1}]] y0 y1
+        set sum [expr {$sum + $y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+    return [expr {$sum / 2.0}]
+}
+
+# Return the larger rising slew at a pin in one corner
+proc clock_slew {pin corner} {
+    with_output_to_variable text {report_slews -scenes $corner -digits 3 $pin}
+    if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> low high]} {
+        error "cts: no rising slew at $pin in corner $corner"
+    }
+    return $high
 }
 
 # Tell whether a clock net is driven from a port through buffers and
@@ -92,15 +127,24 @@ proc remove_dead_branch {net} {
 set ::clock_tree_built 1
 source $::env(LFU_TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# Estimate wires from the extraction rules from here on. The M5 values that
+# built the tree read the registers' mean 26 ps later than extraction at the
+# slow corner, and the partitions' pins 13 ps later.
+set_extraction_rules_file $::env(RCX_RULES)
 estimate_parasitics -placement
 
 # Return how far a macro's registers lie from the top's register mean in
 # one corner, in ps. A partition's registers sit behind its pin by its own
 # tree's delay.
 proc level_offset {inst corner} {
-    global register_mean view_delay
-    lassign [clock_arrival [$inst getName]/clk $corner] early late
-    set inside [expr {[[$inst getMaster] getName] eq "lfu_port" ? $view_delay($corner) : 0.0}]
+    global register_mean view_tables
+    set pin [$inst getName]/clk
+    lassign [clock_arrival $pin $corner] early late
+    set inside 0.0
+    if {[[$inst getMaster] getName] eq "lfu_port"} {
+        set inside [view_delay $view_tables($corner) [clock_slew $pin $corner]]
+    }
     return [expr {($early + $late) / 2.0 + $inside - $register_mean($corner)}]
 }
 
@@ -170,22 +214,23 @@ foreach inst $srams {
 estimate_parasitics -placement
 
 # Report the SRAMs and partitions against the register mean
-set ::view_delay(slow) [view_insertion $::env(PORT_SLOW_LIB)]
-set ::view_delay(fast) [view_insertion $::env(PORT_FAST_LIB)]
+set ::view_tables(slow) [view_tables $::env(PORT_SLOW_LIB)]
+set ::view_tables(fast) [view_tables $::env(PORT_FAST_LIB)]
 report_levels
 
-# Delay each partition's clock pin while its registers lie over 12 ps from
+# Delay each partition's clock pin while its registers lie over 10 ps from
 # the top's register mean at either corner. The tree builder balances the
-# pin by its view's longest clock path, which leaves the partition's
-# registers about 30 ps early on average. Each step adds the buffer whose
-# delay lands nearest the mean, and is kept from later repairs.
-set delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+# pin by its view's longest clock path, which can leave the partition's
+# registers up to 30 ps early on average. Each step adds the buffer whose
+# delay lands nearest the mean, and is kept from later repairs. Weak
+# buffers are left out because their slew at the pin adds delay inside.
+set delay_cells {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "lfu_port"} {
         continue
     }
     set name [$inst getName]
-    for {set step 0} {$step < 3 && [worst_offset $inst] > 12.0 && [level_offset $inst slow] < 0.0} {incr step} {
+    for {set step 0} {$step < 3 && [worst_offset $inst] > 10.0 && [level_offset $inst slow] < 0.0} {incr step} {
         set before [worst_offset $inst]
         set box [[$inst findITerm clk] getBBox]
         set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
