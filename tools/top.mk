@@ -14,10 +14,10 @@ TOP_SDC := constraints/lfu_top/func.sdc
 TOP_SHIFT_SDC := constraints/lfu_top/shift.sdc
 TOP_FLOW_SDC := constraints/lfu_top/flow.sdc
 TOP_FLOW := flow/lfu_top
-TOP_PLACE_FILES = $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,fastroute.tcl outline.tcl macros.tcl floorplan.tcl pdn.tcl pins.tcl \
+TOP_PLACE_FILES = $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,outline.tcl macros.tcl floorplan.tcl pdn.tcl pins.tcl \
 	scan_common.tcl scan_swap.tcl scan_stitch.tcl) flow/common/m7_straps.tcl flow/common/scan_enable_tree.tcl
 TOP_CTS_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_wires.tcl $(TOP_FLOW)/cts.tcl
-TOP_ROUTE_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/fastroute.tcl
+TOP_ROUTE_FILES = $(TOP_FLOW)/config.mk
 
 # The partition's views, netlist, parasitics and GDS, made by its own rules.
 # Give TOP_PORT_RULES empty to take them as they stand.
@@ -122,8 +122,8 @@ $(TOP_CTS_DB): $(TOP_STAMPS)/cts.sha
 
 top-cts: $(TOP_CTS_DB)
 
-# Global route, judged before the detailed route: no overflow, setup within
-# a few ps of met
+# Global route, judged before the detailed route: no edge short of a
+# physical track, setup within a few ps of met (tools/top_judge_grt.sh)
 TOP_GRT_WNS_FLOOR := -10
 $(eval $(call top_stamp,$(TOP_STAMPS)/grt.sha,$(TOP_CTS_DB) $(TOP_ROUTE_FILES),))
 
@@ -132,7 +132,7 @@ $(TOP_GRT_DB): $(TOP_STAMPS)/grt.sha
 	mkdir -p $(@D)
 	@echo "layout: global route, log in $(@D)/grt.log"
 	$(TOP_ORFS) do-5_1_grt > $(@D)/grt.log 2>&1 || (tail -40 $(@D)/grt.log; exit 1)
-	tools/port_judge_grt.sh $(@D)/grt.log $(TOP_REPORTS)/5_global_route.rpt $(TOP_GRT_WNS_FLOOR)
+	tools/top_judge_grt.sh $(@D)/grt.log $(TOP_REPORTS)/5_global_route.rpt $(TOP_GRT_WNS_FLOOR)
 	$(call top_save,5_1_grt,$@)
 
 top-grt: $(TOP_GRT_DB)
@@ -172,7 +172,9 @@ top-final: $(TOP_FINAL_DB)
 # hold and the partitions' register clock mean against the top's
 TOP_FLAT := $(TOP_BUILD)/flat
 TOP_FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-top_flat_libs = $(foreach vt,LVT RVT SLVT,$(wildcard $(TOP_FLAT_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
+top_flat_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(TOP_FLAT_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
 	$(addprefix $(TOP_FLAT_LIB_DIR)/,fakeregfile_128x64.lib fakeram_256x64.lib fakeram7_64x28.lib)
 TOP_FLAT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -198,7 +200,7 @@ $(TOP_FLAT)/flat.log: $(TOP_STAMPS)/flat.sha
 		grep -h "^flat:" $(TOP_FLAT)/$$run.log || echo "flat: $$run printed no result"; \
 		tail -1 $(TOP_FLAT)/$$run.log | grep -q "^flat: PASS" || status=1; \
 	done; [ $$status -eq 0 ] || (echo "flat: FAIL"; exit 1)
-	grep -h "^flat:" $(TOP_FLAT)/*.log > $@
+	grep -h "^flat:" $(foreach run,$(TOP_FLAT_RUNS),$(TOP_FLAT)/$(run).log) > $@
 
 top-flat: $(TOP_FLAT)/flat.log
 	cat $<
