@@ -67,8 +67,10 @@
   "model": "tb/lfu_model.sv",
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "flow/lfu_port/config.mk",
+    "sdc": [
+      "constraints/lfu_port/func.sdc"
+    ]
   },
   "goal": null,
   "lineage": {

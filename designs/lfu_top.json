@@ -72,6 +72,7 @@
     ]
   },
   "macros": [
+    "lfu_port",
     "fakeregfile_128x64",
     "fakeram_256x64",
     "fakeram7_64x28"
@@ -80,8 +81,10 @@
   "model": "tb/lfu_model.sv",
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "flow/lfu_top/config.mk",
+    "sdc": [
+      "constraints/lfu_top/flow.sdc"
+    ]
   },
   "goal": null,
   "lineage": {
