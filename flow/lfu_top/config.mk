@@ -56,11 +56,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Placement, spread with padding. The south strip carries the west edge's
-# buses and the partitions' south pins over its logic, and its horizontal
-# layers overflowed at a density of 0.55 without padding.
-export PLACE_DENSITY = 0.35
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 4
+# Placement
+export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
