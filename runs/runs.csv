@@ -17,3 +17,6 @@ lfu_port_route_pin_access,lfu_port,detailed route,0,0,,0,0,2801,6b3073c,182 regi
 lfu_port_cts_register_files,lfu_port,clock tree,0,0,15,,,2718,094f14a,tree builder keeps register files within -3 to +8 ps of the registers' mean; 625 hold buffers against 827 with the pins moved by script
 lfu_port_signoff_routed,lfu_port,sign-off,0,0,11,0,0,2767,6b3073c,FAIL: 13 reserved ingress bits unread and no record; setup +53 ps; drop 0.36%
 lfu_port_signoff_routed,lfu_port,sign-off,0,0,6,0,0,2742,d41b6b0,SIGNOFF PASS; setup +50 ps at SS; hold +6 ps at FF; drop 0.42%; utilization 56.8%
+lfu_top_route_flat,lfu_top,clock tree,176,0,15,,,,b03b3b2,593 hold buffers; partitions' pins delayed to the register mean; estimate at placement
+lfu_top_route_flat,lfu_top,global route,126,0,,470,,,9994721,470 edges over the adjusted capacity all with free tracks; density 0.35 and padding gave 3 but 29198 cells
+lfu_top_route_flat,lfu_top,detailed route,68,0,11,470,0,3828,9994721,flat timing: setup +68.1 ps slow and hold +10.9 ps fast; partition skew within 7.2 ps; 27052 cells
