@@ -20,3 +20,4 @@ lfu_port_signoff_routed,lfu_port,sign-off,0,0,6,0,0,2742,d41b6b0,SIGNOFF PASS; s
 lfu_top_route_flat,lfu_top,clock tree,176,0,15,,,,b03b3b2,593 hold buffers; partitions' pins delayed to the register mean; estimate at placement
 lfu_top_route_flat,lfu_top,global route,126,0,,470,,,9994721,470 edges over the adjusted capacity all with free tracks; density 0.35 and padding gave 3 but 29198 cells
 lfu_top_route_flat,lfu_top,detailed route,68,0,11,470,0,3828,9994721,flat timing: setup +68.1 ps slow and hold +10.9 ps fast; partition skew within 7.2 ps; 27052 cells
+lfu_port_signoff_routed,lfu_port,sign-off,0,0,6,0,0,2742,4f9f29d,SIGNOFF PASS with the record check; same layout rebuilt from the committed flow
