@@ -264,8 +264,8 @@ $(PORT_EQUIV)/pass: $(PORT_STAMPS)/eqcheck.sha
 	@grep -h "Verdict" $(PORT_EQUIV)/run.log
 	@touch $@
 
-.PHONY: port-eqcheck
-port-eqcheck: $(PORT_EQUIV)/pass
+.PHONY: port-equiv
+port-equiv: $(PORT_EQUIV)/pass
 
 # Supply sources of the partition's drop run, where the top's M7 straps
 # cross its M6 supply pins

@@ -72,7 +72,7 @@ top_save = mkdir -p $(dir $(2)) && cp $(TOP_RESULTS)/$(1).odb $(2) && cp $(TOP_R
 	> $(basename $(2)).def.log 2>&1
 
 .PHONY: top-synth top-place top-cts top-grt top-route top-final top-flat top-sources top-signoff
-.PHONY: top-defs top-image top-routed-image top-early top-timing top-check top-eqcheck
+.PHONY: top-defs top-image top-routed-image top-early top-timing top-check top-equiv
 
 # Synthesize the top's own logic, with lfu_port as its Liberty view
 $(eval $(call top_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_PORT_LIB) $(TOP_SDC) tools/top_synth.tcl,$(TOP_THREADS)))
@@ -276,7 +276,7 @@ top-check: $(TOP_PLACED_DB)
 # Prove the placed top equal to its RTL, scan enable held low and the scan
 # outputs left out, in the build folder's real path
 TOP_EQUIV := $(TOP_BUILD)/eqcheck
-top-eqcheck: $(TOP_PLACED_DB)
+top-equiv: $(TOP_PLACED_DB)
 	rm -rf $(TOP_EQUIV)
 	mkdir -p $(TOP_EQUIV)/in
 	gatesyn ref --top lfu_top --threads $(TOP_THREADS) $(foreach lib,$(TOP_CHECK_LIBS),--lib $(lib)) --remove-port scan_out \
