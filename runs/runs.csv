@@ -10,7 +10,7 @@ lfu_top_cts_trial,lfu_top,clock tree trial,,,10,,,3596,9f87638,318 clock and 161
 lfu_top_shift_reset_bound,lfu_top,detailed placement,348,0,-4,,,3379,54e4f39,shift mode; rst_n bound to the shift period after missing 1176 ps by 2980 ps
 lfu_port_grid_ir_estimate,lfu_port,detailed placement,0,0,,,,2669,eb0240e,estimated drop 0.85% to 0.33% with register file M5 straps and M6 at 2.7 um
 lfu_top_synth_presetn_bound,lfu_top,detailed placement,72,0,16,,,3381,75916fe,presetn bound ends at its synchronizer; 20178 synthesized and 22211 placed cells
-lfu_top_eqcheck_placed,lfu_top,detailed placement,72,0,16,,,3381,fe0d5ef,placed netlist equivalent to the RTL with scan_en low; a changed gate ends inconclusive (exit 2)
+lfu_top_equivalence_placed,lfu_top,detailed placement,72,0,16,,,3381,fe0d5ef,placed netlist equivalent to the RTL with scan_en low; a changed gate ends inconclusive (exit 2)
 lfu_top_cts_trial_routed_views,lfu_top,clock tree trial,46,0,10,,,3474,df88742,partition's routed views; 272 clock and 281 hold buffers; 22779 cells after the tree
 lfu_top_place_routed_views,lfu_top,detailed placement,104,0,21,,,3392,df88742,partition's routed views; 20221 synthesized and 22334 placed cells; early check passes
 lfu_port_route_pin_access,lfu_port,detailed route,0,0,,0,0,2801,6b3073c,182 register file pins without access and then 718 M4 violations at the west column; 0 after moving both onto the track grid
