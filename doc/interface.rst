@@ -91,7 +91,10 @@ The partition takes the first live plane of the packet's destination in the
 order ``h``, ``h+1``, ``h+2``, ``h+3`` (modulo 4). If no plane of the
 destination is live, the packet goes to plane ``h``, whose VOQ is frozen, and
 is purged like any other packet there. The live mask is the one that the top
-broadcasts, registered at the partition's input.
+broadcasts, registered at the partition's input. A descriptor accepted at
+edge ``t`` is steered by the mask that the partition registered at edge
+``t``, so a descriptor accepted at edge ``f+1`` or earlier (see the fence
+sequence) was steered while link ``p`` was still live.
 
 Ready and the buffer pool
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,8 +398,9 @@ A link that toggles faster can hold back the events of higher links.
      - 0 fenced, 1 down, 2 hold-off, 3 up.
    * - 27:7
      - ``time``
-     - Low 21 bits of a free-running core cycle counter when the entry was
-       written.
+     - Low 21 bits of a free-running core cycle counter at the edge where
+       the state changed. The counter is 0 at the first edge after the core
+       leaves reset.
 
 If one link changes state twice before the first event is written, the
 second event of the same kind is merged with the first.
