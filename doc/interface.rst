@@ -398,9 +398,10 @@ A link that toggles faster can hold back the events of higher links.
      - 0 fenced, 1 down, 2 hold-off, 3 up.
    * - 27:7
      - ``time``
-     - Low 21 bits of a free-running core cycle counter at the edge where
-       the state changed. The counter is 0 at the first edge after the core
-       leaves reset.
+     - Low 21 bits of a free-running core cycle counter when the entry is
+       chosen for writing, one cycle after the state change at the
+       earliest. The counter is 0 at the first edge after the core leaves
+       reset.
 
 If one link changes state twice before the first event is written, the
 second event of the same kind is merged with the first.
