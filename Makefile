@@ -17,12 +17,14 @@ ci:
 model:
 	$(MAKE) -C model
 
-# Run the testbench and its mutants under sign-off
+# Run the testbench, its coverage and its mutants under sign-off
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+
 function-top:
-	$(SIGNOFF) run signoff/lfu_top.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_top
+	$(SIGNOFF) run signoff/lfu_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/function_top
 
 function-port:
-	$(SIGNOFF) run signoff/lfu_port.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_port
+	$(SIGNOFF) run signoff/lfu_port.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/function_port
 
 clean:
 	rm -rf build/*

@@ -4,6 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
+
+# Give the mutant runs most of the machine, since steps run one at a time
+export THREADS=${THREADS:-12}
 passed=0
 failed=0
 failures=()
