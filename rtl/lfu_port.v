@@ -193,6 +193,7 @@ module lfu_port #(
     ) u_table (
         .clk                 (clk),
         .reset               (reset_table),
+        .rst_n               (rst_n),
         .scan_en             (scan_en),
         .freeze              (freeze_mask),
         .walk_freeze         (walk_freeze),
@@ -269,6 +270,7 @@ module lfu_port #(
     ) u_purge (
         .clk            (clk),
         .reset          (reset_purge),
+        .rst_n          (rst_n),
         .walk_valid     (walk_valid),
         .walk_continue  (walk_continue),
         .walk_select    (walk_select),
@@ -298,6 +300,7 @@ module lfu_port #(
     port_free_list u_free_list (
         .clk                  (clk),
         .reset                (reset_free_list),
+        .rst_n                (rst_n),
         .promise              (promise),
         .allocate             (allocate),
         .allocate_slot        (allocate_slot),

@@ -3,6 +3,7 @@
 module port_free_list (
     input  wire        clk,
     input  wire        reset,
+    input  wire        rst_n,
 
     input  wire        promise,
     input  wire        allocate,
@@ -186,8 +187,9 @@ module port_free_list (
     end
 
     // Check the pool accounting
+    // The reset register starts unknown, so the checks also wait for the pin
     always @(posedge clk) begin
-        if (!reset) begin
+        if (rst_n && !reset) begin
             assert (!allocate || handing || prefetch_count != 4'd0);
             assert (prefetch_count <= 4'd8);
             assert (free_count <= POOL);

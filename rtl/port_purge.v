@@ -5,6 +5,7 @@ module port_purge #(
 ) (
     input  wire                    clk,
     input  wire                    reset,
+    input  wire                    rst_n,
 
     output reg                     walk_valid,
     output reg                     walk_continue,
@@ -171,8 +172,9 @@ module port_purge #(
     end
 
     // Check that a visit never outruns its VOQ
+    // The reset register starts unknown, so the checks also wait for the pin
     always @(posedge clk) begin
-        if (!reset) begin
+        if (rst_n && !reset) begin
             assert (!(walk_valid && walk_continue && table_empty));
         end
     end

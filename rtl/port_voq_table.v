@@ -5,6 +5,7 @@ module port_voq_table #(
 ) (
     input  wire                    clk,
     input  wire                    reset,
+    input  wire                    rst_n,
     input  wire                    scan_en,
 
     input  wire [31:0]             freeze,
@@ -215,8 +216,9 @@ module port_voq_table #(
     end
 
     // Check the table invariants
+    // The reset register starts unknown, so the checks also wait for the pin
     always @(posedge clk) begin
-        if (!reset) begin
+        if (rst_n && !reset) begin
             assert ((dequeue_take & walk_take) == {NUM_VOQ{1'b0}});
             assert ((dequeue_head_hit & purge_head_hit) == {NUM_VOQ{1'b0}});
         end
