@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 -include tools/common.mk
 -include tools/top.mk
 
-.PHONY: ci model function-top function-port early-port early-top signoff clean
+.PHONY: ci model function-top function-port signoff clean
 
 # Run every landing check
 ci:
@@ -62,3 +62,28 @@ top-early-synth:
 	$(MAKE) --no-print-directory port-views
 	$(MAKE) --no-print-directory top-synth
 	$(MAKE) --no-print-directory top-early TOP_EARLY_INPUT=$(TOP_SYNTH)/lfu_top.v
+
+# Own checks on the final layouts, beside sign-off
+.PHONY: final-checks scan-shift-port scan-shift-top four-state-netlist top-final-targets
+
+scan-shift-port: $(PORT_FINAL_DB)
+	scripts/scan_shift.sh port $(PORT_VIEWS)/lfu_port.v
+
+scan-shift-top: $(TOP_FINAL_DB)
+	scripts/scan_shift.sh top $(TOP_FINAL).v $(PORT_VIEWS)/lfu_port.v
+
+four-state-netlist: $(TOP_FINAL_DB)
+	scripts/four_state.sh --netlist $(TOP_FINAL).v $(PORT_VIEWS)/lfu_port.v
+
+top-final-targets: $(TOP_FINAL_DB)
+	python3 scripts/check_targets.py $(TOP_FINAL).def --lef $(TARGET_LEFS) $(PORT_VIEWS)/lfu_port.lef \
+		--config flow/lfu_top/config.mk
+
+final-checks: check-tests four-state four-state-netlist scan-shift-port scan-shift-top port-final-targets top-final-targets top-flat
+
+# Rebuild every level to GDS, sign it off, then run the own checks. The
+# partition's sign-off runs first and alone, since the top's reads its report.
+signoff:
+	$(MAKE) --no-print-directory port-signoff
+	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory -k final-checks
