@@ -821,6 +821,34 @@ further away, so 2 is the value nearest the plan. The routes were timed with
 a chain of repeaters from a port driver to a flop at the far end, and the best
 repeater count was taken.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``43ff817``. From then on a change to ``rtl/``
+needs a reason from a sign-off report, a review finding or a failing test,
+named in its commit message.
+
+The outline that 56% partition utilization gives is fixed with the freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Area
+   * - Partition
+     - 59.13 x 127.98 um
+     - 7,568 um2, 56.8% utilization on the routed layout
+   * - Top
+     - 324.00 x 162.00 um, twice as wide as tall
+     - 52,488 um2, channels of 4.04 um between the partitions
+
+The top's height is the partition's height plus the north channel and the
+south strip, and its width follows from the 2:1 outline. The east column
+that the width leaves is wider than the purge counters and their memory need.
+A partition of the same area that is shorter and wider would give a die
+about 8% smaller, at the cost of a new partition floorplan.
+
 Floorplan
 ---------
 
