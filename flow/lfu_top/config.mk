@@ -44,6 +44,7 @@ export DIE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl die $(PORT_LEF))
 export CORE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl core $(PORT_LEF))
 export FOOTPRINT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/free_rows.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 
@@ -70,6 +71,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export LFU_TOP_SDC = $(SDC_FILE)
+
+# Global route, with the wire estimates and budgets of the clock tree stage
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt.tcl
 
 # Repair margins in ps, for what sign-off's extraction may take back
 export SETUP_SLACK_MARGIN = 10

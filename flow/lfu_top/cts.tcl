@@ -218,7 +218,7 @@ set ::view_tables(slow) [view_tables $::env(PORT_SLOW_LIB)]
 set ::view_tables(fast) [view_tables $::env(PORT_FAST_LIB)]
 report_levels
 
-# Delay each partition's clock pin while its registers lie over 10 ps from
+# Delay each partition's clock pin while its registers lie over 5 ps from
 # the top's register mean at either corner. The tree builder balances the
 # pin by its view's longest clock path, which can leave the partition's
 # registers up to 30 ps early on average. Each step adds the buffer whose
@@ -230,7 +230,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    for {set step 0} {$step < 3 && [worst_offset $inst] > 10.0 && [level_offset $inst slow] < 0.0} {incr step} {
+    for {set step 0} {$step < 3 && [worst_offset $inst] > 5.0 && [level_offset $inst slow] < 0.0} {incr step} {
         set before [worst_offset $inst]
         set box [[$inst findITerm clk] getBBox]
         set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]

@@ -1,12 +1,8 @@
 # Supply sources for the IR drop run
-#
-# The chip feeds the block from horizontal M8 straps, modeled 21.6 um apart
-# for each rail, VDD from 5.4 um and VSS from 16.2 um above the die's south
-# edge. Each crossing of such a strap with an M7 strap of the same rail is a
-# source.
 
-set pitch 21.6
-set first {VDD 5.4 VSS 16.2}
+# Each crossing of a chip M8 strap with an M7 strap of the same rail is a
+# source.
+source [file join [file dirname [info script]] straps.tcl]
 read_db $::env(SOURCES_ODB)
 set block [ord::get_db_block]
 set die_y1 [ord::dbu_to_microns [[$block getDieArea] yMax]]
@@ -21,7 +17,7 @@ foreach net {VDD VSS} {
             set x [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2.0}]
             set y0 [ord::dbu_to_microns [$box yMin]]
             set y1 [ord::dbu_to_microns [$box yMax]]
-            for {set y [dict get $first $net]} {$y < $die_y1} {set y [expr {$y + $pitch}]} {
+            for {set y $m8_strap_first($net)} {$y < $die_y1} {set y [expr {$y + $m8_strap_pitch}]} {
                 if {$y >= $y0 && $y <= $y1} { lappend points [format {["M7", %.3f, %.3f]} $x $y] }
             }
         }

@@ -43,10 +43,21 @@ set counts [dict get $rams fakeram_256x64]
 set x [expr {[ord::dbu_to_microns [$core xMax]] - [ord::dbu_to_microns [[$counts getMaster] getWidth]]}]
 place_macro -macro_name [$counts getName] -location [list $x [dict get $sizes port_y]] -orientation R0
 
-# Put the event log SRAM on the south edge under u_port2, pins facing west
+# Put the event log SRAM in the south strip at the west end of the east
+# column, centred under the column's first two pairs of M7 straps and midway
+# between the chip's first VDD and VSS M8 straps, so that each rail reaches it
+# through two straps and short M7 runs. Pins face west.
+source [file join [file dirname [info script]] straps.tcl]
 set log [dict get $rams fakeram7_64x28]
-set x [expr {[dict get $sizes port_x] + 2 * [dict get $sizes step] + 0.5 * [dict get $sizes step]}]
-place_macro -macro_name [$log getName] -location [list $x [ord::dbu_to_microns [$core yMin]]] -orientation R0
+set log_master [$log getMaster]
+set east [expr {[dict get $sizes port_x] + 3 * [dict get $sizes step] + [ord::dbu_to_microns [$port_master getWidth]]}]
+set centre_x [expr {$east + $east_strap_gap + ($east_strap_pitch + $east_strap_pair) / 2.0}]
+set centre_y [expr {($m8_strap_first(VDD) + $m8_strap_first(VSS)) / 2.0}]
+set row [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set x [expr {$centre_x - [ord::dbu_to_microns [$log_master getWidth]] / 2.0}]
+set y [expr {$core_y + round(($centre_y - [ord::dbu_to_microns [$log_master getHeight]] / 2.0 - $core_y) / $row) * $row}]
+place_macro -macro_name [$log getName] -location [list $x $y] -orientation R0
 
 # Fix every macro and report where it stands
 foreach inst [concat [dict values $ports] [dict values $rams]] {

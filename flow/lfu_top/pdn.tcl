@@ -1,6 +1,7 @@
 # Power grid
 
 source [file join [file dirname [info script]] ../common/m7_straps.tcl]
+source [file join [file dirname [info script]] straps.tcl]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
@@ -37,10 +38,9 @@ foreach inst [$block getInsts] {
 
 # Run M7 over the east column at the top's own pitch
 set east [tcl::mathfunc::max {*}[lmap partition $partitions { lindex $partition 2 }]]
-set pitch 10.8
-set straps [expr {int(($core_x1 - $east - 2.0) / $pitch)}]
-add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing 1.0 -pitch $pitch \
-    -offset [expr {$east + 2.0 - $core_x}] -number_of_straps $straps
+set straps [expr {int(($core_x1 - $east - $east_strap_gap) / $east_strap_pitch)}]
+add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing [expr {$east_strap_pair - $m7_strap_width}] \
+    -pitch $east_strap_pitch -offset [expr {$east + $east_strap_gap - $core_x}] -number_of_straps $straps
 
 # Join the layers. M6 to M7 vias take a wider cut pitch for the V6 spacing rule.
 add_pdn_connect -grid top -layers {M1 M2}
@@ -52,7 +52,14 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells lfu_port
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# Join the SRAMs' M4 supply pins to the M5 straps above them
-set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x28} -halo $halo
+# Tie each SRAM's M4 supply pins to wide M5 straps of its own, and those to
+# dense M6 straps close above, which meet the M7 straps over it. The core's
+# 5.4 um mesh left two M5 straps of a net over the event log SRAM. The grid
+# takes no halo, so that the core's straps reach the rails of the rows beside
+# the SRAM.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x28} -halo {0 0 0 0}
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.08 0.08}

@@ -1,0 +1,27 @@
+# Before global route
+
+# Estimate wires from the extraction rules, as after the clock tree. With the
+# platform's values the top's long clock branches read about 25 ps later
+# against the partitions' clock pins than extraction gives, so the response
+# outputs, whose hold budget counts from the top's register mean, looked
+# short of hold and took up to three hold buffers each.
+set_extraction_rules_file -flow $::env(RCX_RULES)
+estimate_parasitics -placement
+
+# Read the constraints again, so that the budgets count from the register
+# nearest the mean on the repaired tree
+set ::clock_tree_built 1
+source [file join $::env(LFU_TOP_CONSTRAINTS) flow.sdc]
+set_propagated_clock [all_clocks]
+
+# Read the constraints again right before the repair after global route, so
+# that the budgets count from the register nearest the mean under the global
+# route's wires. The register chosen on the placement's estimates can lie
+# 20 ps or more from it there. The flow calls this procedure for that repair.
+rename ::repair_timing_helper ::repair_timing_after_route
+proc ::repair_timing_helper {args} {
+    set ::clock_tree_built 1
+    source [file join $::env(LFU_TOP_CONSTRAINTS) flow.sdc]
+    set_propagated_clock [all_clocks]
+    ::repair_timing_after_route {*}$args
+}

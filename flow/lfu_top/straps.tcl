@@ -1,0 +1,14 @@
+# Top strap plan
+
+# The east column's M7 straps start this far east of the last partition, a
+# VSS and a VDD strap 1.544 um apart, and repeat at this pitch
+set east_strap_gap 2.0
+set east_strap_pitch 10.8
+set east_strap_pair 1.544
+
+# The chip feeds the block from horizontal M8 straps, modeled 21.6 um apart
+# for each rail, VDD from 5.4 um and VSS from 16.2 um above the die's south
+# edge
+set m8_strap_pitch 21.6
+set m8_strap_first(VDD) 5.4
+set m8_strap_first(VSS) 16.2
