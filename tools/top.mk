@@ -14,9 +14,10 @@ TOP_SDC := constraints/lfu_top/func.sdc
 TOP_SHIFT_SDC := constraints/lfu_top/shift.sdc
 TOP_FLOW_SDC := constraints/lfu_top/flow.sdc
 TOP_FLOW := flow/lfu_top
-TOP_PLACE_FILES = $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,outline.tcl macros.tcl floorplan.tcl pdn.tcl pins.tcl \
+TOP_PLACE_FILES = $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,outline.tcl straps.tcl macros.tcl floorplan.tcl free_rows.tcl pdn.tcl pins.tcl \
 	scan_common.tcl scan_swap.tcl scan_stitch.tcl) flow/common/m7_straps.tcl flow/common/scan_enable_tree.tcl
 TOP_CTS_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_wires.tcl $(TOP_FLOW)/cts.tcl
+TOP_GRT_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/grt.tcl constraints/lfu_top/flow.sdc
 TOP_ROUTE_FILES = $(TOP_FLOW)/config.mk
 
 # The partition's views, netlist, parasitics and GDS, made by its own rules.
@@ -125,7 +126,7 @@ top-cts: $(TOP_CTS_DB)
 # Global route, judged before the detailed route: no edge short of a
 # physical track, setup within a few ps of met (tools/top_judge_grt.sh)
 TOP_GRT_WNS_FLOOR := -10
-$(eval $(call top_stamp,$(TOP_STAMPS)/grt.sha,$(TOP_CTS_DB) $(TOP_ROUTE_FILES),))
+$(eval $(call top_stamp,$(TOP_STAMPS)/grt.sha,$(TOP_CTS_DB) $(TOP_GRT_FILES) $(TOP_SDC),))
 
 $(TOP_GRT_DB): $(TOP_STAMPS)/grt.sha
 	$(call top_restore,$(TOP_CTS_DB),4_cts)
@@ -208,7 +209,7 @@ top-flat: $(TOP_FLAT)/flat.log
 # Write the IR sources of the final top, where its M7 straps cross the
 # chip's M8 straps
 TOP_SOURCES := signoff/lfu_top_sources.toml
-$(eval $(call top_stamp,$(TOP_STAMPS)/sources.sha,$(TOP_FINAL_DB) $(TOP_FLOW)/ir_sources.tcl,))
+$(eval $(call top_stamp,$(TOP_STAMPS)/sources.sha,$(TOP_FINAL_DB) $(TOP_FLOW)/ir_sources.tcl $(TOP_FLOW)/straps.tcl,))
 
 $(TOP_BUILD)/final/sources.log: $(TOP_STAMPS)/sources.sha
 	SOURCES_ODB=$(TOP_FINAL_DB) SOURCES_TOML=$(TOP_SOURCES) $(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init \
