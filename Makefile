@@ -44,8 +44,8 @@ port-targets: $(PORT_PLACED)
 	python3 scripts/check_targets.py $(PORT_PLACED) --lef $(TARGET_LEFS) \
 		--config flow/lfu_port/config.mk --min-util 55
 
-top-targets:
-	python3 scripts/check_targets.py $(TOP_RESULTS)/3_place.def \
+top-targets: $(TOP_PLACED_DB)
+	python3 scripts/check_targets.py $(basename $(TOP_PLACED_DB)).def \
 		--lef $(TARGET_LEFS) $(PORT_VIEWS)/lfu_port.lef --config flow/lfu_top/config.mk
 
 # Show the target check failing on each bad layout
