@@ -1262,12 +1262,16 @@ depends on the registers at the pins.
        write during a hold-off, and fast flaps while down.
    * - ``all_links``
      - All 32 links drop at once, return at once, and drop and return while
-       fenced.
+       fenced. While all are down, one counter of each group of eight is
+       driven past 1,023 purges in bursts clear of its group's flushes, and
+       random flows then run through every VOQ of the dead destinations.
    * - ``dead_destination``
      - Every plane of a destination drops under a steady flow, returns while
        the flow goes on, and drops and returns one plane at a time. A flow
        to the only live plane of a destination meets its drop at four
-       offsets, for appends that land after the freeze.
+       offsets, for appends that land after the freeze, including one
+       behind a walker busy with a long visit on another link. Packets
+       arrive at 19 offsets around the end of a hold-off.
    * - ``pool``
      - Empty and full pools, enqueue and dequeue of an empty VOQ in every
        alignment, and returns near a full pool.
@@ -1278,7 +1282,9 @@ depends on the registers at the pins.
    * - ``core_reset``
      - Core reset alone in mid-traffic, with an APB access open, ending on a
        ``HOLDOFF`` write, and with an access in the first cycle after it.
-       Every VOQ is purged after the reset and every counter read.
+       Every VOQ holds two purged packets before the reset, so that every
+       counter word is stale, and every VOQ is purged after the reset and
+       every counter read.
    * - ``apb_reset``
      - APB reset alone during a read and at each step of a write, and an
        access in the first cycle after it.
