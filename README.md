@@ -41,7 +41,7 @@ with a 10% derate, so it is an estimate, as are power and IR drop.
 | Static IR drop | 0.5% / 1.5% | 0.42% | **3.42%** (VSS at the 64x28) |
 | Router and DRC violations | 0 | 0, 0 | 0, 0 |
 | Placed cells | 24,000 / 14,000 + 6,000 | 18,307 | 27,052 |
-| Mutants caught | 85% all, 70% control | 96.7%, 95% | **83.3%**, passed |
+| Mutants caught | 85% all, 70% control | 100%, 95% | 93.3%, 90% |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
 
 ## Closed and open
@@ -55,7 +55,6 @@ the hierarchy, and the partition's sign-off.
 Open, each listed with its figure in `signoff/pending` or `tb/pending`:
 
 - the top's static IR drop at its two SRAMs;
-- the top's mutant score, 25 of 30 against 26;
 - the top's gate-level runs and its levels and record checks, which need a
   new whole run after the last RTL and testbench commits;
 - the interface ECO that moves the scheduler bus to the east edge, which is
