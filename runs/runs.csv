@@ -21,3 +21,8 @@ lfu_top_route_flat,lfu_top,clock tree,176,0,15,,,,b03b3b2,593 hold buffers; part
 lfu_top_route_flat,lfu_top,global route,126,0,,470,,,9994721,470 edges over the adjusted capacity all with free tracks; density 0.35 and padding gave 3 but 29198 cells
 lfu_top_route_flat,lfu_top,detailed route,68,0,11,470,0,3828,9994721,flat timing: setup +68.1 ps slow and hold +10.9 ps fast; partition skew within 7.2 ps; 27052 cells
 lfu_port_signoff_routed,lfu_port,sign-off,0,0,6,0,0,2742,4f9f29d,SIGNOFF PASS with the record check; same layout rebuilt from the committed flow
+lfu_top_signoff_ir_free_rows,lfu_top,sign-off,143,0,12,470,0,3828,9994721,FAIL: drop 2.26% VDD and 3.42% VSS at the 64x28; gate simulation first-edge asserts; 367 hold buffers in the free north rows
+lfu_top_signoff_ir_free_rows,lfu_top,clock tree,82,0,15,,,,23d2421,SRAM grids of dense M5 and M6; 64x28 under the east column's M7 straps; 412 hold buffers
+lfu_top_signoff_ir_free_rows,lfu_top,global route,114,0,,46,,,23d2421,extraction rules and constraints read again before repair; 378 hold buffers; none in the free rows
+lfu_top_signoff_ir_free_rows,lfu_top,detailed route,68,0,9,46,0,3791,23d2421,flat timing: setup +68.1 ps slow and hold +8.8 ps fast; partitions -24.0 to -1.5 ps from the register mean
+lfu_top_signoff_ir_free_rows,lfu_top,sign-off,123,0,12,46,0,3791,23d2421,SIGNOFF PASS with --record; drop 1.23% VDD and 1.24% VSS; 26661 placed cells; free rows empty
