@@ -939,8 +939,8 @@ the east column.
      - Scheduler bus and port buffers, top 8 rows kept free for the ECO
    * - South strip
      - 23.76 um, with the core margin
-     - Sequencer, credit merge, event log, APB and the ``fakeram7_64x28``
-       under ``u_port2``
+     - Sequencer, credit merge, event log and APB, and the
+       ``fakeram7_64x28`` at the west end of the east column
    * - East column
      - 73.06 um, with the core margin
      - ``fakeram_256x64`` against the east edge, level with the partitions'
@@ -953,8 +953,13 @@ the die's height, was kept.
 
 The ``fakeram_256x64`` is 16.72 by 42 um and can't be turned, because its pins
 and supply straps are on M4, which runs horizontally. Its pins face west
-toward the counter logic. The ``fakeram7_64x28`` (14.63 by 6 um) fits in the
-south strip.
+toward the counter logic. The ``fakeram7_64x28`` (14.63 by 6 um) stands in
+the south strip at the west end of the east column, where the M7 pitch is
+the top's own. There two VDD and VSS strap pairs cross it, midway between
+the first VDD and VSS M8 straps, so each rail reaches it over short runs.
+Under a partition the M7 pitch is fixed by the strap plan, and the same
+memory placed there read 1.85% of drop on one rail by the project's
+estimate.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -983,9 +988,11 @@ bus therefore crosses the north channel straight from each partition's north
 pins to the top's pins above them, and the top adds nothing on it but port
 buffers. In the ECO the bus runs east along the north channel. Its 168 wires
 need 168 horizontal tracks, and 10.26 um of M4 and M6 give 213 + 160 = 373,
-so the channel is less than half full. The top 8 rows (2.16 um) carry a soft
-placement blockage, which keeps them free of the base's cells and their taps
-in place for the ECO's repeaters.
+so the channel is less than half full. The top 8 rows (2.16 um) are kept
+free for the ECO's repeaters by hard placement blockages between their taps,
+which stay in place. Timing repair ignored the soft blockage that stood
+there first. The ECO removes these blockages before it places its
+repeaters.
 
 Power grid
 ----------
@@ -998,7 +1005,11 @@ current, and with the core's M5 straps alone some of them had a single VDD
 strap above them, so their current climbed to M6 through one column of vias.
 
 The top has the same rails and M5 and M6 mesh in its own areas, and M7
-straps across the whole die. Over each partition the M7 straps stand at the
+straps across the whole die. Each SRAM of the top has a grid of its own,
+M5 straps 0.216 um wide and M6 straps 0.288 um wide, both every 1.35 um,
+joined to the M7 straps that cross it, because its M4 supply pins reached
+the top's 0.12 um M5 straps alone and read 3.4% of drop. Over each
+partition the M7 straps stand at the
 same offsets from the partition's origin, so one set of crossings serves all
 four placements. Both levels read the offsets from one strap plan.
 
@@ -1049,7 +1060,8 @@ an activity of 0.2 on every net, gave 0.33% on VDD and 0.30% on VSS (0.85% and
 0.67% with the platform's straps alone). The sign-off run on the routed
 partition, with the workload's activity (42.4 mW), gave 0.42% on the worst
 rail. The register files' power is the 3 mW set for each, so the figure is an
-*estimate*.
+*estimate*. The top's sign-off run gave 1.23% on VDD and 1.24% on VSS, worst
+at the 64x28, an *estimate* for the same reason.
 
 Timing budgets
 --------------
