@@ -11,24 +11,27 @@ partition (`lfu_port`) and 22 SRAMs.
 
 ![Routed top, four partitions in a row](doc/images/lfu_top_routed.png)
 
-**The design is not signed off.** The partition passes sign-off
-(`SIGNOFF PASS`). The top is routed and its timing passes, flat across both
-levels too, but its sign-off fails on the items listed in `signoff/pending`
-and `tb/pending`. The RTL is frozen at `43ff817`.
+Both levels of the base revision pass sign-off (`SIGNOFF PASS` for
+`lfu_port` and for `lfu_top`), and the project's own checks on the final
+layouts pass: flat timing across the hierarchy, the scan shift through all
+19 chains, the four-state run on the netlists and the floorplan targets.
+The RTL is frozen at `43ff817`. The interface ECO revision, which moves the
+scheduler bus to the east edge, is not built yet, so the delivery as a whole
+is not signed off.
 
 ## Targets and results
 
-Figures come from the sign-off runs recorded in `runs/` (partition: run
-`lfu_port_signoff_routed`, on the RTL of `43ff817`; top: run
-`lfu_top_route_flat`, layout of `9994721`), and from the testbench's
-workload run. Timing through the SRAMs rests on their typical-only views
+Figures come from the whole sign-off runs recorded in `runs/` (partition:
+`lfu_port_signoff_routed`, rerun on the frozen RTL of `43ff817`; top:
+`lfu_top_signoff_ir_free_rows`, layout of `5fa0f1b`), from the top's flat
+timing run of the same layout, and from the testbench's workload run. Timing through the SRAMs rests on their typical-only views
 with a 10% derate, so it is an estimate, as are power and IR drop.
 
 | Target | Specification | Partition | Top |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 1.176 ns | >= 0 | +50 ps | +143 ps; flat across levels +68 ps |
-| Hold at FF | >= 0 | +6.5 ps | +12 ps; flat +10.9 ps |
-| Skew of partition registers to the top's mean | <= 30 ps | | 7.2 ps (flat timing) |
+| Setup at SS 0.63 V 100 C, 1.176 ns | >= 0 | +50 ps | +123 ps; flat across levels +68 ps |
+| Hold at FF | >= 0 | +6.5 ps | +12.5 ps; flat +8.8 ps |
+| Skew of partition registers to the top's mean | <= 30 ps | | 24.0 ps (`u_port2`, flat timing) |
 | Enqueue and dequeue rate | 1 per cycle each | 1.000, 1.000 | |
 | Request to response | <= 7 cycles | 3 | |
 | Link down to last dequeue | <= 6 cycles | 4 | |
@@ -38,11 +41,11 @@ with a 10% derate, so it is an estimate, as are power and IR drop.
 | Channels between partitions | <= 8 um | | 4.04 um |
 | Routing layers | M6 / M7 | M6 | M7 |
 | SLVT share | <= 25% | 0.26% | 0% |
-| Static IR drop | 0.5% / 1.5% | 0.42% | **3.42%** (VSS at the 64x28) |
+| Static IR drop | 0.5% / 1.5% | 0.42% | 1.24% |
 | Router and DRC violations | 0 | 0, 0 | 0, 0 |
-| Placed cells | 24,000 / 14,000 + 6,000 | 18,307 | 27,052 |
+| Placed cells | 24,000 / 14,000 + 6,000 | 18,307 | 26,661 |
 | Mutants caught | 85% all, 70% control | 100%, 95% | 93.3%, 90% |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.6% |
 
 ## Closed and open
 
@@ -50,15 +53,19 @@ Closed: the specification and interface specification, the two protocol
 models, the RTL (frozen), the reference model and testbench, constraints of
 both modes, scan chains with their shift simulation, both clock trees,
 routing and GDS of both levels, the partition's views, flat timing across
-the hierarchy, and the partition's sign-off.
+the hierarchy, and the whole sign-off of both levels. No item is pending.
 
-Open, each listed with its figure in `signoff/pending` or `tb/pending`:
+Open:
 
-- the top's static IR drop at its two SRAMs;
-- the top's gate-level runs and its levels and record checks, which need a
-  new whole run after the last RTL and testbench commits;
-- the interface ECO that moves the scheduler bus to the east edge, which is
-  not started.
+- the interface ECO revision (`lfu_top_eco`), which is not started;
+- the hand-off views of the top (LEF, Liberty) in `make`, of which only the
+  partition's are written;
+- `u_port2`'s registers are clocked 24 ps before the top's register mean,
+  inside the 30 ps bound but with little room, and the ECO can't touch the
+  tree;
+- the east column is wider than its logic needs; a shorter, wider partition
+  would give a die about 8% smaller (see the specification's RTL freeze
+  section).
 
 ## Using it
 
