@@ -7,6 +7,9 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/lfu_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/lfu_top/base
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_THREADS ?= 4
+# Synthesis runs at a thread count of its own, so that its netlist and stamp
+# don't follow the layout's thread count
+TOP_SYNTH_THREADS := 8
 TOP_LAYPNR ?= /usr/local/bin/laypnr
 TOP_RTL := $(addprefix rtl/,lfu_top.v fence_sequencer.v credit_merge.v purge_counters.v event_log.v \
 	apb_regs.v core_regs.v ram_1p_256x64.v ram_1p_64x28.v sync_2ff.v reset_sync.v clock_gate.v)
@@ -76,11 +79,11 @@ top_save = mkdir -p $(dir $(2)) && cp $(TOP_RESULTS)/$(1).odb $(2) && cp $(TOP_R
 .PHONY: top-defs top-image top-routed-image top-early top-timing top-check top-equiv
 
 # Synthesize the top's own logic, with lfu_port as its Liberty view
-$(eval $(call top_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_PORT_LIB) $(TOP_SDC) tools/top_synth.tcl,$(TOP_THREADS)))
+$(eval $(call top_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_PORT_LIB) $(TOP_SDC) tools/top_synth.tcl,$(TOP_SYNTH_THREADS)))
 
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 	mkdir -p $(TOP_SYNTH)
-	THREADS=$(TOP_THREADS) gatesyn tools/top_synth.tcl $(TOP_SYNTH) $(TOP_PORT_LIB) $(TOP_RTL) \
+	THREADS=$(TOP_SYNTH_THREADS) gatesyn tools/top_synth.tcl $(TOP_SYNTH) $(TOP_PORT_LIB) $(TOP_RTL) \
 		> $(TOP_SYNTH)/synth.log 2>&1 || (tail -30 $(TOP_SYNTH)/synth.log; exit 1)
 	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(TOP_SYNTH)/synth.log
 
