@@ -30,9 +30,11 @@ set_load 5 [all_outputs]
 #
 # The top's budgets, plus its longest route to the partition and 30 ps of
 # clock skew between the levels. A route was timed with repeaters at the
-# slow corner on M4 (flow/common/route_delay.tcl): 169 ps over 320 um from
-# the east edge to u_port0 after the change to the east edge, and 162 ps over
-# 305 um from the west edge to u_port3. They are taken as 170 ps and 165 ps.
+# slow corner on M4 (flow/common/route_delay.tcl). From the north end of the
+# east edge to u_port0 after the change to the east edge, 290 um east and up
+# to 30 um down the edge's pins take 169 ps over 320 um. From the west edge
+# to u_port3's last south pin, 268 um east and the strip's 24 um take 157 ps
+# over 295 um. They are taken as 170 ps and 165 ps.
 #
 #   scheduler in    645 + 170 + 30 = 845
 #   scheduler out   590 + 170 + 30 = 790

@@ -32,12 +32,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Check that each register file clock pin hangs on the register tree. The
+# Check that each register file clock pin is clocked with the registers. The
 # tree builder may give macros a tree of their own, clocked far ahead of the
-# registers, which costs hold buffers on every register file input.
+# registers, which costs hold buffers on every register file input. A leaf
+# under a branch of register file leaves alone is fine while its arrival
+# stays within half the skew bound of the registers' mean.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {get_property [get_pins $pin] arrival_max_rise}]] / [llength $registers]}]
+set window [expr {[info exists ::env(REGFILE_CLOCK_WINDOW)] ? $::env(REGFILE_CLOCK_WINDOW) : 12.5}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -45,12 +48,13 @@ foreach inst [$block getInsts] {
     foreach pin {rclk wclk} {
         set leaf [net_driver [[$inst findITerm $pin] getNet]]
         set branch [[$leaf findITerm A] getNet]
-        if {![dict exists $register_nets [$branch getName]]} {
-            error "cts: [$inst getName]/$pin is clocked by a branch without registers ([$branch getName])"
+        set shared [expr {[dict exists $register_nets [$branch getName]] ? "with registers" : "of register file leaves"}]
+        set offset [expr {[get_property [get_pins [$inst getName]/$pin] arrival_max_rise] - $mean}]
+        puts [format "cts: %s/%s on %s under %s (%s), %+.1f ps from the registers' mean of %.1f ps" \
+            [$inst getName] $pin [$leaf getName] [$branch getName] $shared $offset $mean]
+        if {abs($offset) > $window} {
+            error "cts: [$inst getName]/$pin is clocked [format %+.1f $offset] ps from the registers' mean, beyond $window ps"
         }
-        set arrival [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
-        puts [format "cts: %s/%s on %s under %s, %+.1f ps from the registers' mean of %.1f ps" \
-            [$inst getName] $pin [$leaf getName] [$branch getName] [expr {$arrival - $mean}] $mean]
     }
 }
 

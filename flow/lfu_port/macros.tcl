@@ -23,18 +23,21 @@ set top [ord::dbu_to_microns [$core yMax]]
 set width 8.36
 set height 33.6
 
-# Lift a y up to the M4 track grid. The register files' pins are on M4 and
-# lie on its tracks (0.012 um plus multiples of 0.048) only when the macro's
-# origin is on a multiple of 0.048, or the router finds no way into them.
-proc on_m4_tracks {y} {
+# Move a y onto the M4 track grid, up from the south edge or down from the
+# north edge. The register files' pins are on M4 and lie on its tracks
+# (0.012 um plus multiples of 0.048) only when the macro's origin is on a
+# multiple of 0.048, or the router finds no way into them.
+proc on_m4_tracks {y {direction up}} {
     set pitch 0.048
-    return [format %.3f [expr {ceil($y / $pitch - 1e-6) * $pitch}]]
+    set steps [expr {$y / $pitch}]
+    set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    return [format %.3f [expr {$steps * $pitch}]]
 }
 
 # Stack three against the east edge from the north, pins facing west:
 # descriptors next to the response registers, then both link copies
 set x [expr {$right - $width}]
-set y [on_m4_tracks [expr {$top - $height}]]
+set y [on_m4_tracks [expr {$top - $height}] down]
 foreach unit {u_desc_hi u_link_dq u_link_pg} {
     place_macro -macro_name [find_regfile $unit] -location [list $x $y] -orientation R0 -exact
     set y [expr {$y - $height}]
@@ -51,7 +54,7 @@ set east_pin [expr {round($x * 1000) % $track}]
 set west_pin [expr {round(($left + $width) * 1000) - 24}]
 set shift [expr {(($east_pin - $west_pin) % $track + $track) % $track}]
 set west [format %.3f [expr {$left + $shift / 1000.0}]]
-place_macro -macro_name [find_regfile u_desc_lo] -location [list $west [expr {$top - $height}]] -orientation MY -exact
+place_macro -macro_name [find_regfile u_desc_lo] -location [list $west [on_m4_tracks [expr {$top - $height}] down]] -orientation MY -exact
 place_macro -macro_name [find_regfile u_free] -location [list $west [on_m4_tracks $bottom]] -orientation MY -exact
 
 # Fix them and keep cells off their edges

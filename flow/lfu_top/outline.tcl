@@ -7,7 +7,10 @@ proc top_outline {port_width port_height} {
     set edge 2.16
     set north 8.64
     set south_min 24.0
-    set east_min 40.0
+
+    # The east column holds the 256x64 (16.72 um), its halo and the core
+    # margin, and about 9 um of the counter logic that drives its pins
+    set east_min 30.0
     set channel_min 4.0
 
     # Step partitions on the grid that keeps their M5 pins and M7 straps on
