@@ -781,8 +781,8 @@ Sizes
      - Value
      - Source
    * - Partition cells, planned
-     - 24,000
-     - Plan
+     - 18,500
+     - Measured, corrected from the first estimate of 24,000
    * - Partition cells, synthesized
      - 16,103 (3,327 registers), 2,284 um2
      - Synthesis, ``NUM_TC = 2``
@@ -797,8 +797,9 @@ Sizes
      - 2,742 um2, 56.8% utilization
      - Routed partition at sign-off
    * - Top's own cells, planned
-     - 20,000
-     - Plan, 14,000 and 6,000 for the pending counts
+     - 26,700
+     - Measured, corrected from the first estimate of 20,000 (14,000 and
+       6,000 for the pending counts)
    * - Top's own cells, synthesized
      - 20,178 (4,599 registers)
      - Synthesis, partitions as black boxes
@@ -813,11 +814,19 @@ Sizes
      - *Estimate*, 320 um on M4 with repeaters at the slow corner (169 ps)
    * - South strip route to ``u_port3``, ``S``
      - 165 ps
-     - *Estimate*, 305 um on M4 with repeaters at the slow corner (162 ps)
+     - *Estimate*, 295 um on M4 with repeaters at the slow corner (157 ps)
 
-With ``NUM_TC = 2`` the partition's synthesized count plus the expected
-buffers stays below the planned 24,000, and ``NUM_TC = 1`` would take it
-further away, so 2 is the value nearest the plan. The routes were timed with
+The planned sizes are the measured ones. The first estimates (24,000 cells
+a partition and 20,000 for the top, about 110,000 for the unit) came before
+any unit was written, and no logic is added to reach them. With
+``NUM_TC = 2``, the top of the accepted range, the partition's 3,327
+registers and their logic synthesize to 16,103 cells and place at about
+18,500 with taps, tree and hold buffers, so ``NUM_TC = 1`` would only take it
+further from the estimate. The top's own count is higher than its estimate
+because its 4,599 registers (2,816 of them the pending purge counts and their
+written bits) synthesize to 20,178 cells and its placement adds about 2,000
+taps over a die that is mostly partitions, the scan enable tree, and the
+clock and hold buffers. The unit as a whole places about 100,000 cells. The routes were timed with
 a chain of repeaters from a port driver to a flop at the far end, and the best
 repeater count was taken.
 
@@ -828,7 +837,12 @@ The RTL is frozen at commit ``43ff817``. From then on a change to ``rtl/``
 needs a reason from a sign-off report, a review finding or a failing test,
 named in its commit message.
 
-The outline that 56% partition utilization gives is fixed with the freeze.
+The outline joined the specification's limits after the freeze, as a die
+area of at most 7,700 um2 for the partition and 48,000 um2 for the top. The
+first outline (partition 59.13 x 127.98 um, top 324 x 162 um, 52,488 um2)
+took its partition height from the plan's first estimate, which left an east
+column of 73 um, mostly empty. The partition was then reshaped to the same
+area, shorter and wider, with no change to the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -837,17 +851,11 @@ The outline that 56% partition utilization gives is fixed with the freeze.
      - Die
      - Area
    * - Partition
-     - 59.13 x 127.98 um
-     - 7,568 um2, 56.8% utilization on the routed layout
+     - 63.828 x 118.53 um
+     - 7,566 um2
    * - Top
-     - 324.00 x 162.00 um, twice as wide as tall
-     - 52,488 um2, channels of 4.04 um between the partitions
-
-The top's height is the partition's height plus the north channel and the
-south strip, and its width follows from the 2:1 outline. The east column
-that the width leaves is wider than the purge counters and their memory need.
-A partition of the same area that is shorter and wider would give a die
-about 8% smaller, at the cost of a new partition floorplan.
+     - 302.4 x 151.2 um, twice as wide as tall
+     - 45,723 um2, channels of 4.14 um between the partitions
 
 Floorplan
 ---------
@@ -864,11 +872,19 @@ The five macros take 5 x 8.36 x 33.6 um = 1,405 um2. Utilization is counted
 as cells and macros over the core and must be at least 56% on the final
 layout. The core is sized for 56.5%, which leaves half a point for an
 estimate of ``A`` that comes out high, so it needs
-(A + 1,405) / 0.565 = 7,362 um2. The height of 128 um comes from the plan's
-first estimate, which set the top's 2:1 outline, and takes the stack of three
-macros (100.8 um) with room for their halos. The core is 126.90 um tall
-(470 rows) and so 58.05 um wide, and the die adds 0.54 um on every side, for
-59.13 by 127.98 um.
+(A + 1,405) / 0.565 = 7,362 um2. The routed partition on a core of that area
+read 56.8%, so the core keeps its area of 7,370 um2.
+
+The partition's shape is chosen for the smallest die, not for itself. The top
+is twice as wide as tall, its height is the partition's height plus about
+33 um of channels, and its width is four partitions and their channels plus
+an east column of about 30 um. With a core of area ``C`` and width ``w``,
+equal demands on both sides give 2 (C / w + 33.7) = 18.7 + 4 w + 30, or
+w = 63 um and a height of 117 um. The east column's three register files
+(100.8 um) stand in that height with 16.6 um to spare. The core is 117.45 um
+tall (435 rows, the most that fits a top of 151.2 um) and 62.748 um wide
+(1,162 sites), and the die adds 0.54 um on every side, for 63.828 by
+118.53 um (7,566 um2).
 
 .. list-table::
    :header-rows: 1
@@ -884,7 +900,7 @@ macros (100.8 um) with room for their halos. The core is 126.90 um tall
    * - Macro halo
      - 1.08 um on every side.
    * - Middle
-     - The VOQ table and the pipelines, 39.2 um wide between the halos.
+     - The VOQ table and the pipelines, 43.87 um wide between the halos.
    * - North edge
      - The 42 scheduler pins between the macro columns, the request in the
        middle, on M5.
@@ -897,27 +913,57 @@ macros (100.8 um) with room for their halos. The core is 126.90 um tall
 The descriptor memories stand in the two north corners, next to the response
 register, and the free FIFO in the south-west corner, next to allocation and
 the ingress pins. A register file's pins are on M4 and meet the M4 tracks only
-when its origin lies on a multiple of 0.048 um, so each macro's y is rounded
-up to that grid (the south-west one stands at 0.576 um). The mirrored west
+when its origin lies on a multiple of 0.048 um, so each macro's y is moved
+onto that grid, up at the south edge and down at the north edge (the
+south-west one stands at 0.576 um and the north ones at 84.384 um). The mirrored west
 column stands 26 nm east of the core's edge, so that an M5 track no longer
 runs over its pins, which had drawn vias that crowd the ends of its M4 supply
 straps. Every macro stays within 0.1 um of the core's edge.
 
 The partition routes on M1 to M6. The placement with scan flops fills the
-core to 55.3%, and the routed partition reads 56.8%, within the 56.4% to
-57.5% that the estimate of ``A`` and a first trial tree had bounded.
+core to 55.3%, and the routed partition reads 57.0%.
 
 Top
 ~~~
 
-The die is sized from the partition's LEF. The partitions step by 63.168 um,
-the partition width plus a channel of at least 4 um rounded up to the
-0.192 um grid that keeps their M5 pins and the M7 straps over them on the
-top's tracks, so the channels are 4.038 um, within the 8 um limit. The height
-is the partition's 127.98 um plus a north channel of at least 8.64 um and a
-south strip of at least 24 um, rounded up to whole 2.16 um steps, which gives
-162 um. The width is twice that, 324 um, and whatever the row leaves forms
-the east column.
+The die is sized from the partition's LEF and is the smallest 2:1 outline
+that four partitions at 56% in one row, their channels, the north channel,
+the south strip and the east column allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Least size
+     - Reason
+   * - Channels
+     - 4 um, rounded up so that the step is a multiple of 0.192 um
+     - The step keeps the partitions' M5 pins and the M7 straps over them on
+       the top's tracks. The channels hold no cells, because their rows are
+       too short for taps.
+   * - North channel
+     - 8.64 um with the core margin
+     - The base's port buffers, and the ECO's 168 scheduler wires and their
+       repeaters in the top 8 rows, which stay free
+   * - South strip
+     - 24 um with the core margin
+     - The west edge's 336 ingress and credit pins on M4 and M6 clear of
+       the straps, and the sequencer, credit merge, event log and APB slave
+   * - East column
+     - 30 um with the core margin
+     - The ``fakeram_256x64`` (16.72 um) with its halo and about 9 um of the
+       counter logic that drives its pins
+
+The partitions step by 67.968 um, the partition's width of 63.828 um plus a
+channel of at least 4 um rounded up to the 0.192 um grid, so the channels
+are 4.14 um, within the 8 um limit. The row is 2.304 + 3 x 67.968 + 63.828 =
+270.04 um wide. The height is the partition's 118.53 um plus the north
+channel and the south strip, rounded up to whole 2.16 um steps, which gives
+151.2 um. The width is twice that, 302.4 um, which leaves an east column of
+32.36 um, and the die is 45,723 um2. A die one step lower (149.04 um) would
+take a partition of at most 115.3 um of core height, hence 63.9 um of core
+width, and would leave an east column of 23.4 um, narrower than the
+memory and its logic need.
 
 .. list-table::
    :header-rows: 1
@@ -929,27 +975,22 @@ the east column.
      - 2.16 um
      - Between die and core on every side
    * - Partition row
-     - 3 x 63.168 + 59.13 = 248.63 um by 127.98 um
+     - 3 x 67.968 + 63.828 = 267.73 um by 118.53 um
      - ``u_port0`` to ``u_port3``, from 2.304 um, south edge at 23.76 um
    * - Channels
-     - 4.038 um
+     - 4.14 um
      - No cells, because their rows are too short for taps
    * - North channel
-     - 10.26 um, with the core margin
+     - 8.91 um, with the core margin
      - Scheduler bus and port buffers, top 8 rows kept free for the ECO
    * - South strip
      - 23.76 um, with the core margin
      - Sequencer, credit merge, event log and APB, and the
        ``fakeram7_64x28`` at the west end of the east column
    * - East column
-     - 73.06 um, with the core margin
+     - 32.36 um, with the core margin
      - ``fakeram_256x64`` against the east edge, level with the partitions'
        south edge, and the purge counter logic
-
-The die is 52,488 um2 (*estimate*, from the partition's size). The east
-column is wider than the logic in it needs, because the partition was made
-narrower once synthesis came out below the plan while its height, which sets
-the die's height, was kept.
 
 The ``fakeram_256x64`` is 16.72 by 42 um and can't be turned, because its pins
 and supply straps are on M4, which runs horizontally. Its pins face west
@@ -987,8 +1028,8 @@ Over a partition the top has only M7, which runs vertically. The scheduler
 bus therefore crosses the north channel straight from each partition's north
 pins to the top's pins above them, and the top adds nothing on it but port
 buffers. In the ECO the bus runs east along the north channel. Its 168 wires
-need 168 horizontal tracks, and 10.26 um of M4 and M6 give 213 + 160 = 373,
-so the channel is less than half full. The top 8 rows (2.16 um) are kept
+need 168 horizontal tracks, and the 6.75 um of rows between the partitions
+and the core margin give 140 M4 and 105 M6 tracks, 245 in all. The top 8 rows (2.16 um) are kept
 free for the ECO's repeaters by hard placement blockages between their taps,
 which stay in place. Timing repair ignored the soft blockage that stood
 there first. The ECO removes these blockages before it places its
@@ -1019,13 +1060,16 @@ four placements. Both levels read the offsets from one strap plan.
    * - Net
      - Centres from the partition's west edge
    * - VDD
-     - 2.704 um, then every 12.416 um, 5 straps
+     - 2.704 um, then every 10.88 um, 6 straps
    * - VSS
-     - 6.736 um, then every 12.416 um, 5 straps
+     - 6.736 um, then every 10.88 um, 6 straps
 
 The straps are 0.544 um wide. The first and last pair stand over the west
-and east macro columns (0.57 to 8.93 um and 50.23 to 58.59 um), and the
-pitch, 194 M7 tracks, puts three pairs between them. The east column has
+and east macro columns (0.57 to 8.93 um and 54.93 to 63.29 um), and the
+pitch, 170 M7 tracks, puts four pairs between them. Five pairs at the
+widest pitch that still reaches the east column (212 tracks) would leave
+13.6 um between straps, against 12.4 um on the first outline, and the
+partition's share of the drop was already 0.42% of its 0.5%. The east column has
 M7 straps every 10.8 um.
 
 The chip feeds the unit from horizontal M8 straps that cross the top's M7
@@ -1103,8 +1147,14 @@ the mean clock arrival at the registers.
      - 471 ps
      - 471 ps
 
-``R`` is the top's longest route from the east edge to ``u_port0``, and ``S``
-the south strip's route from the west edge to ``u_port3``. Every south port
+``R`` is the top's longest route from the north end of the east edge to
+``u_port0`` in the ECO, and ``S`` the south strip's route from the west edge
+to ``u_port3``. On this outline ``R`` runs 290 um east, from the east edge to
+``u_port0``'s westmost scheduler pin, and at most 30 um down the east edge's
+pins, and ``S`` runs 268 um east to ``u_port3``'s last south pin and 24 um
+across the strip. A chain of repeaters on M4 at the slow corner takes 169 ps
+over 320 um and 157 ps over 295 um, so ``R`` and ``S`` are taken as 170 ps
+and 165 ps, as on the first outline, whose routes were 320 and 305 um. Every south port
 takes the ingress budget, since the top's own registers in the south strip
 are no farther away than the west edge. The reset comes from the top's
 synchronizer in the south strip, with about 60 ps from its clock to its
