@@ -18,12 +18,12 @@ gds = "build/lfu_port/orfs/results/asap7/lfu_port/base/6_final.gds"
 [[timing.port]]
 name = ["sch_req*"]
 modes = ["func"]
-input_ns = [0.0, 0.845]
+input_ns = [0.0, 0.850]
 
 [[timing.port]]
 name = ["sch_rsp*"]
 modes = ["func"]
-output_ns = [0.0, 0.790]
+output_ns = [0.0, 0.795]
 
 [[timing.port]]
 name = ["ing_valid", "ing_data*", "fence_freeze*", "fence_live*"]

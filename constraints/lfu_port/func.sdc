@@ -31,13 +31,14 @@ set_load 5 [all_outputs]
 # The top's budgets, plus its longest route to the partition and 30 ps of
 # clock skew between the levels. A route was timed with repeaters at the
 # slow corner on M4 (flow/common/route_delay.tcl). From the north end of the
-# east edge to u_port0 after the change to the east edge, 290 um east and up
-# to 30 um down the edge's pins take 169 ps over 320 um. From the west edge
-# to u_port3's last south pin, 268 um east and the strip's 24 um take 157 ps
-# over 295 um. They are taken as 170 ps and 165 ps.
+# east edge to u_port0 after the change to the east edge, 286 um east, up to
+# 30 um down the edge's pins and 7 um up from the partition's pin to the
+# channel's top track take 171 ps over 323 um. From the west edge to
+# u_port3's last south pin, 267 um east and the strip's 24 um take 156 ps
+# over 291 um. They are taken as 175 ps and 165 ps.
 #
-#   scheduler in    645 + 170 + 30 = 845
-#   scheduler out   590 + 170 + 30 = 790
+#   scheduler in    645 + 175 + 30 = 850
+#   scheduler out   590 + 175 + 30 = 795
 #   south in        530 + 165 + 30 = 725
 #   south out       470 + 165 + 30 = 665
 #
@@ -48,9 +49,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scheduler request and response
-set_input_delay {*}$outside -max 845 [get_ports {sch_req_valid sch_req_voq[*]}]
+set_input_delay {*}$outside -max 850 [get_ports {sch_req_valid sch_req_voq[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {sch_req_valid sch_req_voq[*]}]
-set_output_delay {*}$outside -max 790 [get_ports {sch_rsp_valid sch_rsp_data[*]}]
+set_output_delay {*}$outside -max 795 [get_ports {sch_rsp_valid sch_rsp_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {sch_rsp_valid sch_rsp_data[*]}]
 
 # Ingress and fence masks

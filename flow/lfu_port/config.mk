@@ -27,10 +27,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Q output has no scan twin. This list replaces the platform's.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-# Floorplan: 63.828 x 118.53 um die, core 0.54 um inside it. The pins are
+# Floorplan: 64.962 x 116.37 um die, core 0.54 um inside it. The pins are
 # fixed by script with the floorplan, so the pin placer leaves them.
-export DIE_AREA = 0 0 63.828 118.53
-export CORE_AREA = 0.54 0.54 63.288 117.99
+export DIE_AREA = 0 0 64.962 116.37
+export CORE_AREA = 0.54 0.54 64.422 115.83
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1.08 1.08

@@ -35,8 +35,11 @@ proc on_m4_tracks {y {direction up}} {
 }
 
 # Stack three against the east edge from the north, pins facing west:
-# descriptors next to the response registers, then both link copies
-set x [expr {$right - $width}]
+# descriptors next to the response registers, then both link copies. The
+# column steps west from the core's edge, by less than one M5 pitch, until
+# its pins lie 22 nm past an M5 pitch (10 nm clear of the track), where the
+# router reaches them without crowding the memory's M4 supply straps.
+set x [expr {floor(($right - $width - 0.022) / 0.048 + 1e-6) * 0.048 + 0.022}]
 set y [on_m4_tracks [expr {$top - $height}] down]
 foreach unit {u_desc_hi u_link_dq u_link_pg} {
     place_macro -macro_name [find_regfile $unit] -location [list $x $y] -orientation R0 -exact

@@ -4,6 +4,7 @@
 proc top_outline {port_width port_height} {
     set grid 0.192
     set rows 2.16
+    set site_height 0.27
     set edge 2.16
     set north 8.64
     set south_min 24.0
@@ -11,7 +12,10 @@ proc top_outline {port_width port_height} {
     # The east column holds the 256x64 (16.72 um), its halo and the core
     # margin, and about 9 um of the counter logic that drives its pins
     set east_min 30.0
-    set channel_min 4.0
+
+    # A channel holds no cells and no wires, because every partition pin is
+    # on a north or south edge, so it is the least gap that the step allows
+    set channel_min 1.8
 
     # Step partitions on the grid that keeps their M5 pins and M7 straps on
     # the top's tracks, and their rows on its rows
@@ -24,7 +28,7 @@ proc top_outline {port_width port_height} {
     set height [expr {max($port_height + $north + $south_min, ($row_width + $east_min) / 2.0)}]
     set height [expr {ceil($height / $rows - 1e-6) * $rows}]
     set width [expr {2 * $height}]
-    set port_y [expr {floor(($height - $north - $port_height) / $rows + 1e-6) * $rows}]
+    set port_y [expr {floor(($height - $north - $port_height) / $site_height + 1e-6) * $site_height}]
     set north [expr {$height - $port_y - $port_height}]
 
     return [dict create width $width height $height edge $edge step $step channel $channel \
