@@ -18,12 +18,12 @@ gds = "build/lfu_port/orfs/results/asap7/lfu_port/base/6_final.gds"
 [[timing.port]]
 name = ["sch_req*"]
 modes = ["func"]
-input_ns = [0.0, 0.850]
+input_ns = [0.0, 0.895]
 
 [[timing.port]]
 name = ["sch_rsp*"]
 modes = ["func"]
-output_ns = [0.0, 0.795]
+output_ns = [0.0, 0.840]
 
 [[timing.port]]
 name = ["ing_valid", "ing_data*", "fence_freeze*", "fence_live*"]

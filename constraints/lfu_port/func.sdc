@@ -28,17 +28,18 @@ set_load 5 [all_outputs]
 
 # Port budgets
 #
-# The top's budgets, plus its longest route to the partition and 30 ps of
-# clock skew between the levels. A route was timed with repeaters at the
-# slow corner on M4 (flow/common/route_delay.tcl). From the north end of the
-# east edge to u_port0 after the change to the east edge, 286 um east, up to
-# 30 um down the edge's pins and 7 um up from the partition's pin to the
-# channel's top track take 171 ps over 323 um. From the west edge to
-# u_port3's last south pin, 267 um east and the strip's 24 um take 156 ps
-# over 291 um. They are taken as 175 ps and 165 ps.
+# The top's budgets, plus the top's share of the longest path to the
+# partition and 30 ps of clock skew between the levels. In the ECO the
+# longest is u_port0's westmost response: about 300 um from the partition's
+# pin to the north end of the east edge, 163 ps with a repeater at the slow
+# corner on M4 (flow/common/route_delay.tcl), and the base's port and hold
+# buffers ahead of it, about 217 ps in all by the ECO revision's plan. R is
+# taken as 220 ps. The south strip's route from the west edge to u_port3's
+# last south pin, 267 um east and the strip's 24 um, takes 156 ps over
+# 291 um, taken as S = 165 ps.
 #
-#   scheduler in    645 + 175 + 30 = 850
-#   scheduler out   590 + 175 + 30 = 795
+#   scheduler in    645 + 220 + 30 = 895
+#   scheduler out   590 + 220 + 30 = 840
 #   south in        530 + 165 + 30 = 725
 #   south out       470 + 165 + 30 = 665
 #
@@ -49,9 +50,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scheduler request and response
-set_input_delay {*}$outside -max 850 [get_ports {sch_req_valid sch_req_voq[*]}]
+set_input_delay {*}$outside -max 895 [get_ports {sch_req_valid sch_req_voq[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {sch_req_valid sch_req_voq[*]}]
-set_output_delay {*}$outside -max 795 [get_ports {sch_rsp_valid sch_rsp_data[*]}]
+set_output_delay {*}$outside -max 840 [get_ports {sch_rsp_valid sch_rsp_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {sch_rsp_valid sch_rsp_data[*]}]
 
 # Ingress and fence masks
