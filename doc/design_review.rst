@@ -260,3 +260,77 @@ traces are in the models' notes.
        in flight.
      - ``dead_destination`` (late appends at a drop), and the message
        model's rule ``WALK_AFTER_APPENDS``
+
+Review of the reshaped outline
+------------------------------
+
+The partition was reshaped after the RTL freeze to bring the die within the
+specification's area goals. The statement of work and the specification's
+sections on clock trees, sizes, floorplan, power grid, timing budgets and
+the ECO revision were read by a reviewer who had no part in them, for an
+outline of 302.4 by 151.2 um with 4 um channels. Its findings were fixed
+before the whole flow ran on the final outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - ``R`` was timed over 320 um of bare route (169.1 ps). With the climb
+       from ``u_port0``'s pin to the channel's top track and its westmost
+       pin the route is about 327 um, 172.5 ps on M4, over the 170 ps that
+       the frozen partition's budgets assume.
+     - Minor
+     - ``R`` is the top's share of the longest ECO path, route and the
+       base's port and hold buffers, taken as 220 ps. The partition's
+       scheduler budgets are 895 ps in and 840 ps out.
+     - The partition's sign-off at those budgets, and the ECO's flat timing
+   * - 11
+     - The plan's 4 um least channel had no reason. No pin faces a channel,
+       and 1.854 um channels give a 298.08 by 149.04 um die (44,426 um2),
+       2.8% smaller, with an east column of 30.37 um.
+     - Minor
+     - The channels are the least gap that the 0.192 um step allows above
+       1.8 um, and the outline is 298.08 by 149.04 um.
+     - The top's floorplan target check (outline, channels)
+   * - 12
+     - The partitions stood at 23.76 um, so the south strip was 0.24 um
+       short of its stated least size of 24 um.
+     - Minor
+     - The partitions stand on the row boundary at 24.03 um, and the north
+       channel is exactly its least 8.64 um.
+     - The top's floorplan target check
+   * - 13
+     - The routed partition's cells (2,742 um2) and macros over its core
+       give 56.26%, not the 56.8% stated, and the headroom over 56% is
+       19 um2, not about 60.
+     - Minor
+     - The figures are taken from the final layout's target check, and the
+       specification states the cell area below which 56% is lost.
+     - The partition's final target check
+   * - 14
+     - The partition's mean register arrival (229 ps) exceeded the stated
+       range of latencies (209 to 225 ps), since the two came from
+       different stages.
+     - Minor
+     - Each clock figure names its stage, and the range and mean come from
+       the same one.
+     - The specification's clock tree table
+   * - 15
+     - 111 of the 752 hold buffers were not accounted for, and the widest
+       five-pair M7 pitch was given as 212 tracks where 219 fits.
+     - Minor
+     - Both figures are corrected.
+     - None needed
+
+The reviewer also checked without a fault the partition's rows, sites and
+macro stack, the top's row, step and height, the pin counts of every edge,
+the north channel's tracks against the ECO's 168 wires and its repeaters,
+the east column against the 256x64, the budget sums, the reset and scan
+budgets, ``S``, the M7 strap plan over both macro columns and the IR split.
+

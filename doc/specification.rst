@@ -809,12 +809,13 @@ Sizes
    * - Top's own cells after the tree and hold repair
      - 22,779
      - Trial clock tree on the partition's routed views, *estimate*
-   * - Longest scheduler route in the ECO, ``R``
-     - 170 ps
-     - *Estimate*, 320 um on M4 with repeaters at the slow corner (169 ps)
+   * - Top's share of the longest scheduler path in the ECO, ``R``
+     - 220 ps
+     - *Estimate*, about 300 um on M4 with a repeater (163 ps) and the
+       base's port and hold buffers, at the slow corner
    * - South strip route to ``u_port3``, ``S``
      - 165 ps
-     - *Estimate*, 295 um on M4 with repeaters at the slow corner (157 ps)
+     - *Estimate*, 291 um on M4 with repeaters at the slow corner (156 ps)
 
 The planned sizes are the measured ones. The first estimates (24,000 cells
 a partition and 20,000 for the top, about 110,000 for the unit) came before
@@ -851,11 +852,11 @@ area, shorter and wider, with no change to the RTL.
      - Die
      - Area
    * - Partition
-     - 63.828 x 118.53 um
-     - 7,566 um2
+     - 64.962 x 116.37 um
+     - 7,560 um2
    * - Top
-     - 302.4 x 151.2 um, twice as wide as tall
-     - 45,723 um2, channels of 4.14 um between the partitions
+     - 298.08 x 149.04 um, twice as wide as tall
+     - 44,426 um2, channels of 1.854 um between the partitions
 
 Floorplan
 ---------
@@ -876,15 +877,17 @@ estimate of ``A`` that comes out high, so it needs
 read 56.8%, so the core keeps its area of 7,370 um2.
 
 The partition's shape is chosen for the smallest die, not for itself. The top
-is twice as wide as tall, its height is the partition's height plus about
-33 um of channels, and its width is four partitions and their channels plus
-an east column of about 30 um. With a core of area ``C`` and width ``w``,
-equal demands on both sides give 2 (C / w + 33.7) = 18.7 + 4 w + 30, or
-w = 63 um and a height of 117 um. The east column's three register files
-(100.8 um) stand in that height with 16.6 um to spare. The core is 117.45 um
-tall (435 rows, the most that fits a top of 151.2 um) and 62.748 um wide
-(1,162 sites), and the die adds 0.54 um on every side, for 63.828 by
-118.53 um (7,566 um2).
+is twice as wide as tall, its height is the partition's height plus the north
+channel and the south strip (33.75 um with the partition's margins), and its
+width is four partitions and their channels plus an east column of at least
+30 um. With a core of area ``C`` = 7,365 um2 and width ``w``, and channels of
+about 1.9 um, equal demands on both sides give
+2 (C / w + 33.75) = 12.3 + 4 w + 30, or w = 63.7 um and a height of 115.6 um.
+The top's height then rounds up to 149.04 um, which takes a partition core of
+at most 115.29 um (427 rows), and the core is 63.882 um wide (1,183 sites).
+The east column's three register files (100.8 um) stand in that height with
+14.5 um to spare. The die adds 0.54 um on every side, for 64.962 by
+116.37 um (7,560 um2).
 
 .. list-table::
    :header-rows: 1
@@ -900,7 +903,7 @@ tall (435 rows, the most that fits a top of 151.2 um) and 62.748 um wide
    * - Macro halo
      - 1.08 um on every side.
    * - Middle
-     - The VOQ table and the pipelines, 43.87 um wide between the halos.
+     - The VOQ table and the pipelines, 45.00 um wide between the halos.
    * - North edge
      - The 42 scheduler pins between the macro columns, the request in the
        middle, on M5.
@@ -915,7 +918,11 @@ register, and the free FIFO in the south-west corner, next to allocation and
 the ingress pins. A register file's pins are on M4 and meet the M4 tracks only
 when its origin lies on a multiple of 0.048 um, so each macro's y is moved
 onto that grid, up at the south edge and down at the north edge (the
-south-west one stands at 0.576 um and the north ones at 84.384 um). The mirrored west
+south-west one stands at 0.576 um and the north ones at 82.224 um). The east
+column also steps 24 nm west of the core's edge, so that its pins lie 10 nm
+clear of an M5 track, and the west column is shifted to match. With the pins
+under an M5 track the router left 876 violations on M4 along the west
+column. The mirrored west
 column stands 26 nm east of the core's edge, so that an M5 track no longer
 runs over its pins, which had drawn vias that crowd the ends of its M4 supply
 straps. Every macro stays within 0.1 um of the core's edge.
@@ -937,10 +944,10 @@ the south strip and the east column allow.
      - Least size
      - Reason
    * - Channels
-     - 4 um, rounded up so that the step is a multiple of 0.192 um
-     - The step keeps the partitions' M5 pins and the M7 straps over them on
-       the top's tracks. The channels hold no cells, because their rows are
-       too short for taps.
+     - 1.8 um, rounded up so that the step is a multiple of 0.192 um
+     - Every partition pin is on a north or south edge, so no wire crosses
+       a channel and no cell stands in one. The step keeps the partitions'
+       M5 pins and the M7 straps over them on the top's tracks.
    * - North channel
      - 8.64 um with the core margin
      - The base's port buffers, and the ECO's 168 scheduler wires and their
@@ -954,16 +961,19 @@ the south strip and the east column allow.
      - The ``fakeram_256x64`` (16.72 um) with its halo and about 9 um of the
        counter logic that drives its pins
 
-The partitions step by 67.968 um, the partition's width of 63.828 um plus a
-channel of at least 4 um rounded up to the 0.192 um grid, so the channels
-are 4.14 um, within the 8 um limit. The row is 2.304 + 3 x 67.968 + 63.828 =
-270.04 um wide. The height is the partition's 118.53 um plus the north
+The partitions step by 66.816 um, the partition's width of 64.962 um plus a
+channel of at least 1.8 um rounded up to the 0.192 um grid, so the channels
+are 1.854 um, within the 8 um limit. The row is 2.304 + 3 x 66.816 + 64.962 =
+267.71 um wide. The height is the partition's 116.37 um plus the north
 channel and the south strip, rounded up to whole 2.16 um steps, which gives
-151.2 um. The width is twice that, 302.4 um, which leaves an east column of
-32.36 um, and the die is 45,723 um2. A die one step lower (149.04 um) would
-take a partition of at most 115.3 um of core height, hence 63.9 um of core
-width, and would leave an east column of 23.4 um, narrower than the
-memory and its logic need.
+149.04 um. The partitions stand on a row boundary at 24.03 um, so the south
+strip is 24.03 um and the north channel 8.64 um. The width is twice the
+height, 298.08 um, which leaves an east column of 30.37 um, and the die is
+44,426 um2. A die one step lower (146.88 um) would take a partition core of
+at most 113.13 um, hence 65.1 um wide, and would leave an east column of
+23.5 um, narrower than the memory and its logic need. With the first
+outline's 4 um channels the same partition area gives 302.4 by 151.2 um
+(45,723 um2).
 
 .. list-table::
    :header-rows: 1
@@ -975,20 +985,20 @@ memory and its logic need.
      - 2.16 um
      - Between die and core on every side
    * - Partition row
-     - 3 x 67.968 + 63.828 = 267.73 um by 118.53 um
-     - ``u_port0`` to ``u_port3``, from 2.304 um, south edge at 23.76 um
+     - 3 x 66.816 + 64.962 = 265.41 um by 116.37 um
+     - ``u_port0`` to ``u_port3``, from 2.304 um, south edge at 24.03 um
    * - Channels
-     - 4.14 um
-     - No cells, because their rows are too short for taps
+     - 1.854 um
+     - No cells and no wires
    * - North channel
-     - 8.91 um, with the core margin
+     - 8.64 um, with the core margin
      - Scheduler bus and port buffers, top 8 rows kept free for the ECO
    * - South strip
-     - 23.76 um, with the core margin
+     - 24.03 um, with the core margin
      - Sequencer, credit merge, event log and APB, and the
        ``fakeram7_64x28`` at the west end of the east column
    * - East column
-     - 32.36 um, with the core margin
+     - 30.37 um, with the core margin
      - ``fakeram_256x64`` against the east edge, level with the partitions'
        south edge, and the purge counter logic
 
@@ -1028,8 +1038,8 @@ Over a partition the top has only M7, which runs vertically. The scheduler
 bus therefore crosses the north channel straight from each partition's north
 pins to the top's pins above them, and the top adds nothing on it but port
 buffers. In the ECO the bus runs east along the north channel. Its 168 wires
-need 168 horizontal tracks, and the 6.75 um of rows between the partitions
-and the core margin give 140 M4 and 105 M6 tracks, 245 in all. The top 8 rows (2.16 um) are kept
+need 168 horizontal tracks, and the 6.48 um of rows between the partitions
+and the core margin give 135 M4 and 101 M6 tracks, 236 in all. The top 8 rows (2.16 um) are kept
 free for the ECO's repeaters by hard placement blockages between their taps,
 which stay in place. Timing repair ignored the soft blockage that stood
 there first. The ECO removes these blockages before it places its
@@ -1065,10 +1075,10 @@ four placements. Both levels read the offsets from one strap plan.
      - 6.736 um, then every 10.88 um, 6 straps
 
 The straps are 0.544 um wide. The first and last pair stand over the west
-and east macro columns (0.57 to 8.93 um and 54.93 to 63.29 um), and the
+and east macro columns (0.57 to 8.93 um and 56.04 to 64.40 um), and the
 pitch, 170 M7 tracks, puts four pairs between them. Five pairs at the
-widest pitch that still reaches the east column (212 tracks) would leave
-13.6 um between straps, against 12.4 um on the first outline, and the
+widest pitch that still reaches the east column (219 tracks) would leave
+14.0 um between straps, against 12.4 um on the first outline, and the
 partition's share of the drop was already 0.42% of its 0.5%. The east column has
 M7 straps every 10.8 um.
 
@@ -1135,8 +1145,8 @@ the mean clock arrival at the registers.
      - Input
      - Output
    * - ``sch_*``
-     - 645 + R + 30 = 845 ps
-     - 590 + R + 30 = 790 ps
+     - 645 + R + 30 = 895 ps
+     - 590 + R + 30 = 840 ps
    * - ``ing_*``, ``fence_*``, ``crd_*``, ``pcnt_*``
      - 530 + S + 30 = 725 ps
      - 470 + S + 30 = 665 ps
@@ -1147,14 +1157,15 @@ the mean clock arrival at the registers.
      - 471 ps
      - 471 ps
 
-``R`` is the top's longest route from the north end of the east edge to
-``u_port0`` in the ECO, and ``S`` the south strip's route from the west edge
-to ``u_port3``. On this outline ``R`` runs 290 um east, from the east edge to
-``u_port0``'s westmost scheduler pin, and at most 30 um down the east edge's
-pins, and ``S`` runs 268 um east to ``u_port3``'s last south pin and 24 um
-across the strip. A chain of repeaters on M4 at the slow corner takes 169 ps
-over 320 um and 157 ps over 295 um, so ``R`` and ``S`` are taken as 170 ps
-and 165 ps, as on the first outline, whose routes were 320 and 305 um. Every south port
+``R`` is the top's share of the longest scheduler path in the ECO, from
+``u_port0``'s westmost response pin to the north end of the east edge, and
+``S`` the south strip's route from the west edge to ``u_port3``. ``R`` holds
+the route of about 300 um (163 ps with a repeater beside its driver, on M4
+at the slow corner) and the base's port and hold buffers ahead of it, about
+217 ps in all as the ECO revision section derives, and is taken as 220 ps.
+``S`` runs 267 um east to ``u_port3``'s last south pin and 24 um across the
+strip, 156 ps over 291 um with repeaters, and is taken as 165 ps. The first
+outline's ``R`` of 170 ps timed the bare route alone. Every south port
 takes the ingress budget, since the top's own registers in the south strip
 are no farther away than the west edge. The reset comes from the top's
 synchronizer in the south strip, with about 60 ps from its clock to its
@@ -1167,8 +1178,10 @@ crosses the north channel. In the ECO the route to ``u_port0`` must stay
 within ``R``, so ``R`` is a limit for the ECO as well as an estimate.
 
 Every partition data port is registered at the pin, so the partition needs
-little of the period inside. An output budget of 790 ps leaves
-1,176 - 790 - 35 = 351 ps for clock-to-output and the wire to the pin.
+little of the period inside. An output budget of 840 ps leaves
+1,176 - 840 - 35 = 301 ps for clock-to-output and the wire to the pin, and
+an input budget of 895 ps leaves 246 ps from the pin to the register's
+setup.
 
 Flat timing, with each partition's netlist and parasitics in the top, checks
 the skew allowance and the budgets before the base is frozen, because the ECO
