@@ -1,4 +1,4 @@
-# Partition views for the top
+# Views of a routed level
 
 # Read one corner, so that its model keeps that corner's own delays
 foreach lib $::env(VIEW_LIBS) {
@@ -17,9 +17,10 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Write the timing model without source latency
+# Write the timing model without source latency, named after the design
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name lfu_port $::env(VIEW_LIB)
+set cell [[ord::get_db_block] getName]
+write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name $cell $::env(VIEW_LIB)
 puts "views: wrote $::env(VIEW_LIB)"
 
 # Write the abstract and the netlist
