@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 
 -include tools/common.mk
 -include tools/top.mk
+-include tools/views.mk
 
 .PHONY: ci model function-top function-port signoff clean
 
