@@ -3,39 +3,113 @@ Link fence unit integration notes
 
 The link fence unit is delivered as one hard block, ``lfu_top``, in ASAP7.
 It contains four placements of the hardened port partition ``lfu_port`` and
-routes on M1 to M7. The block is 324 by 162 um with the present partition
-(an *estimate* until the base is signed off). You feed it from your M8
-straps. Its ports and registers are described in the interface
-specification, and its structure in the specification.
+routes on M1 to M7. You feed it from your M8 straps. Its ports and registers
+are described in the interface specification, and its structure in the
+specification.
 
 Two revisions are delivered. The base revision has the scheduler bus on the
 north edge. The ECO revision moves that bus to the east edge, for the chip
 floorplan in which the egress scheduler stands east of the block. Use the
-revision that matches your floorplan.
+revision that matches your floorplan. Both have the same cell name,
+``lfu_top``, so either one fits the same instance.
 
 Views
 -----
 
+``make handoff`` writes the views of each level from its final routed
+database into ``build/handoff/LEVEL/``, where ``LEVEL`` is ``lfu_port``,
+``lfu_top`` (the base revision) or ``lfu_top_eco`` (the ECO revision). Every
+file is named after its level.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - Full layout, partitions and macros merged
-   * - LEF
-     - Abstract with pins, obstructions on M1 to M7 and the M7 supply pins
-   * - Liberty
-     - Timing model at the slow (SS, 0.63 V, 100 C) and fast (FF) corners
-   * - Netlist
-     - Final Verilog netlist of the top and the partition
-   * - SPEF
-     - Parasitics at each corner, the top's and the partition's
-   * - SDC
-     - One file for each mode, ``func`` and ``shift``
+   * - ``LEVEL.gds``
+     - Full layout. The top's contains the four partitions. The kit's SRAMs
+       (``fakeregfile_128x64``, ``fakeram_256x64`` and ``fakeram7_64x28``)
+       are abstract models with no layout, so their cells in the GDS are
+       empty.
+   * - ``LEVEL.lef``
+     - Abstract: size, signal pins, supply pins and obstructions over the
+       whole block on every layer the block uses. The top's supply pins are
+       its M7 straps, which run north to south across the die, and it blocks
+       M1 to M7. The partition's supply pins are its M6 straps, and it
+       blocks M1 to M6.
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - Timing model at the slow corner (SS, 0.63 V, 100 C) and at the fast
+       corner (FF), described below.
+   * - ``LEVEL.v``
+     - Netlist of the level without filler, tap and decap cells. The top's
+       netlist instantiates ``lfu_port`` four times, and the partition's
+       netlist is in its own folder.
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - Parasitics of the routed wires, extracted with the kit's rules. The
+       kit has one set of rules, so both files describe the same wires. The
+       top's files cover its own nets. For timing across the hierarchy, read
+       the partition's file under each instance (``read_spef -path
+       u_port0``, and so on).
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of the functional and the scan shift mode, described
+       below.
 
-Timing through the SRAMs rests on their typical-only views with a 10%
-derate, so the Liberty arcs that reach them are estimates.
+Two kinds of figure in these views rest on assumptions and are estimates.
+The SRAMs have typical-only timing views, which every mode's constraints
+derate by 10% either way, so the timing of paths through an SRAM is an
+estimate when you time the netlist. No port path of either level passes
+through an SRAM, so the arcs of the timing models don't rest on those views.
+The views carry no power data. The block's IR drop was computed with an
+assumed power for each macro (see Power below), so its drop figures are
+estimates as well.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written in a session of its own corner, from the
+routed layout with its clock tree and extracted wires. The functional
+constraints are used without their port drivers and without their on-chip
+variation derates, because a driving cell would count into every arc and the
+derates are yours to apply to the block as to any hard macro. Scan enable is
+left free, so the model holds the arcs of both modes, and you choose the
+mode with your own case analysis on ``scan_en``. The clock insertion delay
+to the registers is given as clock tree path arcs of ``clk`` and ``pclk``.
+
+The top's model times ``presetn`` as an input of ``pclk`` with setup and
+hold. In the constraints its path to the APB reset synchronizer is bounded
+by one ``pclk`` period with no hold check, an exception that a timing model
+can't carry, so the model is tighter than the block needs. ``presetn`` may
+be asserted at any time.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC is written by the timer from the routed layout, after the
+clock tree, from the constraints that sign-off reads. It stands alone. It
+sources nothing and needs no helper, and every clock in it is propagated.
+The timer writes no comments, so the reasons for its exceptions stand in the
+original constraints in ``constraints/LEVEL/``.
+
+Every port budget counts from the mean clock arrival at the block's
+registers. The SDC gives that reference as one register's clock pin
+(``-reference_pin``) chosen nearest the mean. A plain number can't serve,
+because the mean arrival is not the same at the two corners, and a number
+would be right at one of them only. The clock is set at the slow corner and
+hold is checked at the fast corner as well, so the late (``-max``) port
+delays count from the register nearest the mean at the slow corner, and the
+early (``-min``) ones from the register nearest the mean at the fast corner,
+each picked as sign-off picks it.
+
+Time the netlist and its parasitics with the SDC at one corner a session.
+``make handoff`` checks every SDC that way, without the sign-off
+installation. Setup at the slow corner and hold at the fast corner read the
+same slacks at every endpoint as the original constraints read the same way,
+within 0.5 ps.
+Hold at the slow corner and setup at the fast corner count from the other
+corner's register, so port paths there read apart from sign-off's.
+``make handoff-tests`` shows the check failing on constraints that
+source the sign-off helper, drop the reference registers, move one budget,
+lose the case analysis or lose the input delays.
 
 Clocks and resets
 -----------------
@@ -59,57 +133,120 @@ specification states what each does. The block's clock tree balances the
 partitions' registers to its own, so you balance ``clk`` only to the block's
 pin.
 
-Pins and budgets
-----------------
+Pins
+----
+
+In both revisions the west edge carries the ingress and credit streams, and
+the south edge the link-up bits, APB, clocks, resets and scan. The
+scheduler bus is on the north edge in the base revision and at the north end
+of the east edge in the ECO revision. Every other pin is the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+   * - West
+     - From north to south, port 0 to port 3, each as ``ingN_valid``,
+       ``ingN_data[0]`` to ``[63]``, ``ingN_ready``, ``crdN_valid``,
+       ``crdN_data[0]`` to ``[15]``, ``crdN_ready``. They stand below the
+       partitions, on M4 and M6.
+   * - North, base
+     - From west to east, ``sch0`` to ``sch3``, each as ``schN_rsp_data[0]``
+       to ``[16]``, ``schN_rsp_valid``, ``schN_req_valid``,
+       ``schN_req_voq[0]`` to ``[5]``, ``schN_rsp_data[17]`` to ``[33]``.
+       Each pin stands straight above the partition pin that it serves.
+   * - East, ECO
+     - The same 168 pins in the same order, continued round the north-east
+       corner. ``sch0_rsp_data[0]`` is the northernmost and
+       ``sch3_rsp_data[33]`` the southernmost.
+   * - South
+     - From west to east, the partitions' scan pins under their partitions
+       (``scan_in[4N]`` to ``[4N+3]``, then ``scan_out[4N]`` to ``[4N+3]``
+       under ``u_portN``). Near the middle ``scan_en``, ``scan_in[16]``,
+       ``scan_out[16]``, ``scan_in[17]``, ``scan_out[17]``, ``rst_n``,
+       ``clk`` and ``link_up[0]`` to ``[31]``. Toward the east ``pclk``,
+       ``presetn``, ``scan_in[18]``, ``scan_out[18]``, ``apb_sel``,
+       ``apb_enable``, ``apb_write``, ``apb_ready``, ``apb_slverr``,
+       ``apb_addr[0]`` to ``[11]``, then ``apb_wdata[n]`` and
+       ``apb_rdata[n]`` for n from 0 to 31.
+
+The north and south pins are on M5, or on M3 or M7 where a supply strap
+stands in the way. The LEF gives every pin's layer and place.
+
+Budgets
+-------
 
 Each budget is the delay that you may use outside the block, counted from
-the block's mean clock arrival at its registers.
+the block's mean clock arrival at its registers. The two revisions differ
+only in the scheduler bus.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Edge
      - Input
      - Output
    * - ``ingN_*``, ``crdN_*``
-     - West, lowest 21 um, port 0 highest
      - 530 ps
      - 470 ps
-   * - ``schN_*``, base
-     - North, above each partition
+   * - ``schN_*``, base revision
      - 470 ps
      - 470 ps
-   * - ``schN_*``, ECO
-     - East, north end, in the base's order
+   * - ``schN_*``, ECO revision
      - 645 ps
      - 590 ps
    * - ``link_up``
-     - South, middle
      - 410 ps
      -
    * - ``apb_*``
-     - South, east half
      - 4 ns against ``pclk``
      - 4 ns against ``pclk``
-   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_*``
-     - South
-     -
-     -
+   * - ``rst_n``, ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
+     - 471 ps
+     - 471 ps
+   * - ``presetn``, ``scan_in[18]``, ``scan_out[18]``
+     - 4 ns against ``pclk``
+     - 4 ns against ``pclk``
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps. The budgets were timed
-with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. The
-response leaves 3 cycles after its request in both revisions.
+with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. In
+scan shift every port has 40% of the 10 ns period. The response leaves 3
+cycles after its request in both revisions.
 
 Power
 -----
 
-The block's supply pins are its M7 straps, which run north to south across
-the whole die. Connect them with horizontal M8 straps that cross them. The
-block's own static IR drop is 1.5% of the supply at the top and 0.5% inside
-the partitions. It was computed with M8 straps 21.6 um apart for each rail
-(VDD from 5.4 um and VSS from 16.2 um above the south edge), so your M8
-straps of each rail must be no farther apart.
+The block's supply pins are its M7 straps. Connect them with horizontal M8
+straps that cross them. The block's drop was computed with M8 straps
+21.6 um apart for each rail, VDD from 5.4 um and VSS from 16.2 um above the
+south edge, taking every crossing with an M7 strap of the same rail as a
+source. Your M8 straps of each rail must be no farther apart.
+
+The statement of work limits static IR drop to 2% of the supply on each
+rail, counted from those crossings. The drops of the two levels add, so the
+limit is shared out between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the drop
+     - Counted from
+     - Loads
+   * - Partition
+     - 0.5%
+     - The crossings of its M6 straps with the top's M7 straps
+     - Its cells and 3 mW for each ``fakeregfile_128x64``
+   * - Top
+     - 1.5%
+     - The crossings of its M7 straps with the M8 straps above
+     - Its cells, the partitions at their M6 pins, 4 mW for the
+       ``fakeram_256x64`` and 1 mW for the ``fakeram7_64x28``
+
+The macro powers are assumed values, not characterized ones, so every drop
+figure of the block is an estimate. The drop in your own M8 and above comes
+on top of the block's 2%.
 
 Scan
 ----
@@ -132,6 +269,9 @@ ECO revision
 
 The ECO revision differs from the base only in the scheduler bus. Its pins
 stand at the north end of the east edge in the same order, its budgets are
-input 645 ps and output 590 ps, and its latency is unchanged. The partitions,
-every other pin and the clock tree are the base's, so the LEF differs in the
-scheduler pins alone and the Liberty in their arcs.
+input 645 ps and output 590 ps, and its latency is unchanged. The
+partitions, every other pin and the clock tree are the base's. Its views
+are in ``build/handoff/lfu_top_eco/``, and they differ from the base's in the
+scheduler pins of the LEF, in those pins' arcs in the timing models and in
+their budgets in the constraints. The partition's views serve both
+revisions.
