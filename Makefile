@@ -4,6 +4,11 @@ SHELL := /bin/bash
 THREADS ?= 4
 SIGNOFF ?= signoff
 
+# Build every level and revision to its hand-off views
+.DEFAULT_GOAL := all
+.PHONY: all
+all: handoff
+
 -include tools/common.mk
 -include tools/top.mk
 -include tools/views.mk
