@@ -126,8 +126,9 @@ $(TOP_CTS_DB): $(TOP_STAMPS)/cts.sha
 
 top-cts: $(TOP_CTS_DB)
 
-# Global route, judged before the detailed route: no edge short of a
-# physical track, setup within a few ps of met (tools/top_judge_grt.sh)
+# Global route, judged before the detailed route: the router's overflow on
+# its last route, each edge listed in judge.log, none short of a physical
+# track, and setup within a few ps of met (tools/top_judge_grt.sh)
 TOP_GRT_WNS_FLOOR := -10
 $(eval $(call top_stamp,$(TOP_STAMPS)/grt.sha,$(TOP_CTS_DB) $(TOP_GRT_FILES) $(TOP_SDC),))
 
@@ -136,7 +137,9 @@ $(TOP_GRT_DB): $(TOP_STAMPS)/grt.sha
 	mkdir -p $(@D)
 	@echo "layout: global route, log in $(@D)/grt.log"
 	$(TOP_ORFS) do-5_1_grt > $(@D)/grt.log 2>&1 || (tail -40 $(@D)/grt.log; exit 1)
-	tools/top_judge_grt.sh $(@D)/grt.log $(TOP_REPORTS)/5_global_route.rpt $(TOP_GRT_WNS_FLOOR)
+	tools/top_judge_grt.sh $(@D)/grt.log $(TOP_REPORTS)/5_global_route.rpt $(TOP_GRT_WNS_FLOOR) \
+		$(TOP_REPORTS)/congestion_post_recover_power.rpt > $(@D)/judge.log || (cat $(@D)/judge.log; exit 1)
+	grep -v " edge (" $(@D)/judge.log
 	$(call top_save,5_1_grt,$@)
 
 top-grt: $(TOP_GRT_DB)

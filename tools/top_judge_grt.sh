@@ -1,28 +1,37 @@
 #!/usr/bin/env bash
 # Global route verdict for the top
-# Usage: top_judge_grt.sh GRT_LOG GRT_REPORT WNS_FLOOR_PS
+# Usage: top_judge_grt.sh GRT_LOG GRT_REPORT WNS_FLOOR_PS CONGESTION_REPORT
 #
-# The router's overflow counts against the capacity left after the layer
-# adjustment, which keeps a quarter of every layer's tracks back. An edge
-# over that capacity passes only where laypnr reports free tracks left on
-# it (GRT-9010); an edge without a free track fails.
+# The overflow is the router's own, from its last congestion report, which
+# is the route that the detailed router starts from: edges over the capacity
+# left after the layer adjustment, which keeps a quarter of every layer's
+# tracks back. Every such edge is listed. The route passes with overflow
+# only where laypnr's last GRT-9010 note says that all of them keep free
+# physical tracks; an edge without one fails.
 set -euo pipefail
 log=$1
 report=$2
 floor=$3
+congestion=$4
 
-# Read the first route's congestion, its free-track note, and the slack
-overflow=$(awk '/Final congestion report/ {final = 1} final && $1 == "Total" {print $NF; exit}' "$log")
-note=$(grep -m1 "GRT-9010" "$log" || true)
-tightest=$(grep -m1 "GRT-9011" "$log" | sed 's/.*GRT-9011\] //' || true)
-slack=$(awk '/^worst slack max/ {value = $4} END {print value}' "$report")
-holds=$(awk '/^hold violation count/ {value = $4} END {print value}' "$report")
-if [ -z "$overflow" ] || [ -z "$slack" ] || [ -z "$holds" ]; then
-    echo "grt: FAIL, no congestion or slack figure in $log or $report"
+# Read the last route's congestion and free-track note, and the slack
+if [ ! -f "$congestion" ]; then
+    echo "grt: FAIL, no congestion report $congestion"
     exit 1
 fi
-echo "grt: overflow $overflow over the adjusted capacity, worst setup slack $slack ps, $holds hold violations"
-[ -z "$tightest" ] || echo "grt: $tightest"
+overflow=$(awk '/comment:/ {split($2, c, ":"); split($3, u, ":"); if (u[2] > c[2]) n++} END {print n + 0}' "$congestion")
+note=$(grep "GRT-9010" "$log" | tail -1 || true)
+slack=$(awk '/^worst slack max/ {value = $4} END {print value}' "$report")
+holds=$(awk '/^hold violation count/ {value = $4} END {print value}' "$report")
+if [ -z "$slack" ] || [ -z "$holds" ]; then
+    echo "grt: FAIL, no slack figure in $report"
+    exit 1
+fi
+echo "grt: overflow on $overflow gcell edges in the router's last report, worst setup slack $slack ps, $holds hold violations"
+
+# List each overflowing edge with its capacity and usage
+awk '/^violation type/ {kind = tolower($3)} /comment:/ {split($2, c, ":"); split($3, u, ":")}
+    /bbox/ && u[2] > c[2] {printf "grt: %s edge %s %s %s %s, capacity %d, usage %d\n", kind, $3, $4, $6, $7, c[2], u[2]}' "$congestion"
 
 # Start the detailed route only where every edge keeps a free track
 if [ "$overflow" != 0 ]; then
@@ -30,7 +39,7 @@ if [ "$overflow" != 0 ]; then
         echo "grt: FAIL, $overflow overflowing edges, some without a free track: ${note:-no GRT-9010 note}"
         exit 1
     fi
-    echo "grt: every overflowing edge keeps a free track"
+    echo "grt: ${note#*\] }"
 fi
 if awk -v slack="$slack" -v floor="$floor" 'BEGIN {exit !(slack < floor)}'; then
     echo "grt: FAIL, setup slack $slack ps is below $floor ps"
