@@ -26,3 +26,7 @@ lfu_top_signoff_ir_free_rows,lfu_top,clock tree,82,0,15,,,,23d2421,SRAM grids of
 lfu_top_signoff_ir_free_rows,lfu_top,global route,114,0,,46,,,23d2421,extraction rules and constraints read again before repair; 378 hold buffers; none in the free rows
 lfu_top_signoff_ir_free_rows,lfu_top,detailed route,68,0,9,46,0,3791,23d2421,flat timing: setup +68.1 ps slow and hold +8.8 ps fast; partitions -24.0 to -1.5 ps from the register mean
 lfu_top_signoff_ir_free_rows,lfu_top,sign-off,123,0,12,46,0,3791,23d2421,SIGNOFF PASS with --record; drop 1.23% VDD and 1.24% VSS; 26661 placed cells; free rows empty
+lfu_top_floorplan_outline,lfu_port,detailed route,0,0,,0,0,2807,5bd0bb3,64.96 x 116.37 um die; 57.19% utilization; 849 hold buffers; west column 876 M4 violations before its pins left the M5 tracks
+lfu_top_floorplan_outline,lfu_top,detailed route,,,,112,112,,d64d06a,302.4 x 151.2 um die; 112 V6 cut spacing on VSS where an east column strap stood on the 256x64's edge; overflow 38 edges
+lfu_top_floorplan_outline,lfu_top,global route,,,,29,,,d64d06a,placement density 0.50 trial on the first shape; 29 edges; not taken
+lfu_top_floorplan_outline,lfu_top,detailed route,74,0,13,54,0,3930,e1f7c77,298.08 x 149.04 um die; flat timing setup +74.5 ps and hold +12.9 ps; partitions -6.0 to +1.8 ps from the register mean
