@@ -17,6 +17,19 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# Check that the clock ports have no driver in these constraints, which
+# give their pins a slew. The model's clock paths must start at the pin,
+# since the top times it with its own driver and tree.
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        set slew [get_property $port slew_max_rise]
+        if {$slew != 0.0} {
+            error "views: [get_full_name $port] has a slew of $slew ps in $::env(VIEW_SDC): write the views from constraints without its driving cell"
+        }
+        puts "views: [get_full_name $port] undriven"
+    }
+}
+
 # Write the timing model without source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name lfu_port $::env(VIEW_LIB)
