@@ -159,6 +159,18 @@ foreach group [concat top $partitions] {
 lassign [dict get $sums top] total count
 set top_mean [expr {$total / $count}]
 puts [format "flat: top registers %d, clock mean %.1f ps" $count $top_mean]
+
+# Report the mean over both levels, from which this session's port budgets
+# count. Sign-off of the top counts them from the top's own registers.
+set all_total 0.0
+set all_count 0
+dict for {group figures} $sums {
+    lassign $figures total count
+    set all_total [expr {$all_total + $total}]
+    incr all_count $count
+}
+puts [format "flat: all registers %d, clock mean %.1f ps, %+.1f ps from the top's, for the port budgets" \
+    $all_count [expr {$all_total / $all_count}] [expr {$all_total / $all_count - $top_mean}]]
 foreach path $partitions {
     lassign [dict get $sums $path] total count
     set mean [expr {$total / $count}]
