@@ -266,8 +266,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair setup and hold against the tree
-repair_timing_helper
+# Repair setup and hold against the tree. Hold is repaired only at ends
+# under the margin, since the repair otherwise pads ends that meet it too.
+repair_timing_helper -hold_missed_only
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

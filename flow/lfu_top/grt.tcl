@@ -18,10 +18,14 @@ set_propagated_clock [all_clocks]
 # that the budgets count from the register nearest the mean under the global
 # route's wires. The register chosen on the placement's estimates can lie
 # 20 ps or more from it there. The flow calls this procedure for that repair.
+#
+# Hold is repaired only at ends under the margin. Otherwise the repair also
+# pads ends that meet it: the scheduler response outputs, at 25 to 52 ps
+# before the repair, took 157 buffers and came out at 45 to 56 ps.
 rename ::repair_timing_helper ::repair_timing_after_route
 proc ::repair_timing_helper {args} {
     set ::clock_tree_built 1
     source [file join $::env(LFU_TOP_CONSTRAINTS) flow.sdc]
     set_propagated_clock [all_clocks]
-    ::repair_timing_after_route {*}$args
+    ::repair_timing_after_route {*}$args -hold_missed_only
 }
