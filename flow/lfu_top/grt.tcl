@@ -14,10 +14,17 @@ set ::clock_tree_built 1
 source [file join $::env(LFU_TOP_CONSTRAINTS) flow.sdc]
 set_propagated_clock [all_clocks]
 
+source [file join [file dirname [info script]] clock_levels.tcl]
+
 # Read the constraints again right before the repair after global route, so
 # that the budgets count from the register nearest the mean under the global
 # route's wires. The register chosen on the placement's estimates can lie
 # 20 ps or more from it there. The flow calls this procedure for that repair.
+#
+# The partitions are balanced again first, on this route, which the detailed
+# route follows. Balanced on the clock tree stage's trial route alone, they
+# came out up to 13 ps from there in flat timing, since the clock's routes
+# change as the later steps add cells.
 #
 # Hold is repaired only at ends under the margin. Otherwise the repair also
 # pads ends that meet it: the scheduler response outputs, at 25 to 52 ps
@@ -27,5 +34,17 @@ proc ::repair_timing_helper {args} {
     set ::clock_tree_built 1
     source [file join $::env(LFU_TOP_CONSTRAINTS) flow.sdc]
     set_propagated_clock [all_clocks]
+
+    start_levels grt 1
+    report_levels
+    balance_partitions
+
+    set held [hold_tree]
     ::repair_timing_after_route {*}$args -hold_missed_only
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    release_tree $held
+    measure_register_mean
+    report_levels
 }
