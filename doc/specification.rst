@@ -1070,16 +1070,16 @@ four placements. Both levels read the offsets from one strap plan.
    * - Net
      - Centres from the partition's west edge
    * - VDD
-     - 2.704 um, then every 10.88 um, 6 straps
+     - 2.704 um, then every 9.088 um, 7 straps
    * - VSS
-     - 6.736 um, then every 10.88 um, 6 straps
+     - 6.736 um, then every 9.088 um, 7 straps
 
 The straps are 0.544 um wide. The first and last pair stand over the west
 and east macro columns (0.57 to 8.93 um and 56.04 to 64.40 um), and the
-pitch, 170 M7 tracks, puts four pairs between them. Five pairs at the
-widest pitch that still reaches the east column (219 tracks) would leave
-14.0 um between straps, against 12.4 um on the first outline, and the
-partition's share of the drop was already 0.42% of its 0.5%. The east column has
+pitch, 142 M7 tracks, puts five pairs between them. With six pairs at
+10.88 um the routed partition's drop on VSS was 0.53%, over its 0.5% share,
+at a cell 3.5 um west of the east column's halo and midway between two VSS
+straps. The first outline's five pairs stood 12.4 um apart. The east column has
 M7 straps every 10.8 um.
 
 The chip feeds the unit from horizontal M8 straps that cross the top's M7
