@@ -334,3 +334,69 @@ the north channel's tracks against the ECO's 168 wires and its repeaters,
 the east column against the 256x64, the budget sums, the reset and scan
 budgets, ``S``, the M7 strap plan over both macro columns and the IR split.
 
+Review of the signed-off base
+-----------------------------
+
+The base revision that first passed sign-off, on the first outline, was read
+again as built. Each finding below was fixed or answered before the base was
+built on its final outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The clock tree stage measured ``u_port2`` 6.2 ps early and added no
+       delay buffer. Flat timing put it 24.0 ps early at the slow corner
+       and 22.3 ps at the fast one, against the 30 ps bound, with a tree
+       that the ECO can't change. The stage read the clock wires from the
+       placement's estimate, which made the top's register mean 14 ps
+       early, and ``u_port2``'s leaf buffer stands 7 um from the root.
+     - Serious
+     - The clock tree stage balances the partitions on a trial global
+       route, the global route stage balances them again on its own route,
+       and both repairs hold the tree in place. The stage reads within
+       about 5 ps of flat timing. The view writer fails on a clock port
+       that has a driving cell.
+     - ``make top-flat``, run ``lfu_top_cts_skew_levels``
+   * - R2
+     - The top's repair put one or two hold buffers on the scheduler
+       response outputs (157 in all), which met hold by 25 to 52 ps without
+       them, and each spends the ECO's 590 ps output budget.
+     - Minor
+     - Both of the top's repairs fix hold only at ends under the 15 ps
+       margin. The partition's buffers serve its own ends, whose slack is
+       the same in flat timing, and stay.
+     - Flat timing and sign-off's slack check, run ``lfu_top_hold_padding``
+   * - R4
+     - The planned sizes (24,000 cells a partition, 20,000 for the top,
+       about 110,000 in all) were first estimates that the design came
+       nowhere near, in either direction.
+     - Minor
+     - The specification's Sizes table and the README give the measured
+       sizes as the planned ones, with the reason. No logic was added.
+     - The specification's Sizes section
+   * - R5
+     - The top's global route gate judged edges without a physical track,
+       and read the first route's overflow, not that of the last
+       incremental route, which the detailed router starts from.
+     - Minor
+     - The gate reports the router's overflow on its last route and lists
+       every overflowing edge with its capacity and usage. On the final
+       outline a few edges of the south strip remain, each with free
+       tracks, and the detailed route ends with no violation.
+     - ``make top-grt`` (``judge.log``), run ``lfu_top_floorplan_outline``
+   * - R6
+     - The top's synthesis stamp held the layout's thread count, so a make
+       call with another count resynthesized the top and everything below,
+       and two such calls raced on the same files.
+     - Minor
+     - Synthesis runs at a fixed thread count of its own, which the stamp
+       holds.
+     - None needed
+

@@ -1054,6 +1054,10 @@ The macros have M5 straps of their own every 1.35 um, which take their M4
 supply pins up to M6. The register files draw most of the partition's
 current, and with the core's M5 straps alone some of them had a single VDD
 strap above them, so their current climbed to M6 through one column of vias.
+The core's 5.4 um pitch also puts a pair on the east column's halo, where
+it is dropped, so an extra pair stands 0.3 um west of that halo. Without it
+6.5 um of rows beside the column fed their current along the M2 rails, and
+the routed partition read 0.54% of drop on VSS there, over its share.
 
 The top has the same rails and M5 and M6 mesh in its own areas, and M7
 straps across the whole die. Each SRAM of the top has a grid of its own,
@@ -1070,16 +1074,14 @@ four placements. Both levels read the offsets from one strap plan.
    * - Net
      - Centres from the partition's west edge
    * - VDD
-     - 2.704 um, then every 9.088 um, 7 straps
+     - 2.704 um, then every 10.88 um, 6 straps
    * - VSS
-     - 6.736 um, then every 9.088 um, 7 straps
+     - 6.736 um, then every 10.88 um, 6 straps
 
 The straps are 0.544 um wide. The first and last pair stand over the west
 and east macro columns (0.57 to 8.93 um and 56.04 to 64.40 um), and the
-pitch, 142 M7 tracks, puts five pairs between them. With six pairs at
-10.88 um the routed partition's drop on VSS was 0.53%, over its 0.5% share,
-at a cell 3.5 um west of the east column's halo and midway between two VSS
-straps. The first outline's five pairs stood 12.4 um apart. The east column has
+pitch, 170 M7 tracks, puts four pairs between them. The first outline's
+five pairs stood 12.4 um apart. The east column has
 M7 straps every 10.8 um.
 
 The chip feeds the unit from horizontal M8 straps that cross the top's M7

@@ -14,6 +14,26 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+
+# Strap the rows beside the east register file column. The 5.4 um pitch puts
+# a pair on that column's halo, where it is dropped, and leaves 6.5 um of
+# rows whose current runs along the M2 rails to the next pair. The
+# routed partition read 0.54% of drop on VSS there.
+set block [ord::get_db_block]
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set core_mid [expr {($core_x + [ord::dbu_to_microns [[$block getCoreArea] xMax]]) / 2.0}]
+set east_column {}
+foreach inst [$block getInsts] {
+    set x [ord::dbu_to_microns [[$inst getBBox] xMin]]
+    if {[[$inst getMaster] isBlock] && $x > $core_mid} {
+        lappend east_column $x
+    }
+}
+set halo_edge [expr {[tcl::mathfunc::min {*}$east_column] - 1.08}]
+set vss_x [expr {$halo_edge - 0.3 - 0.312 - $core_x}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -nets {VSS VDD} -offset $vss_x -pitch 5.4 \
+    -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
