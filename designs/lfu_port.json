@@ -57,7 +57,8 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=thaw"
     ]
   },
   "macros": [
