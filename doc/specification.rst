@@ -1260,6 +1260,15 @@ test at the block's ports in one of the runs, sweeping the offset between its
 two events over several cycles, since the internal cycle of a collision
 depends on the registers at the pins.
 
+The model follows the fence sequence cycle by cycle. A link enters hold-off
+at the edge after ``link_up`` is registered high and returns to up exactly
+``HOLDOFF`` cycles later, so the bench knows each up edge and drives pins and
+requests at chosen edges around it. Only the walk is bracketed, between the
+guard time of 7 cycles and 800 cycles, until a register read shows the link
+down. A request taken at the edge where a link returns to up must still get
+``FENCED``, because the walker's copy of the mask lags one cycle (see
+`Freeze visibility`_).
+
 .. list-table:: Testbench runs
    :header-rows: 1
 
@@ -1306,6 +1315,15 @@ depends on the registers at the pins.
    * - ``random``
      - Random traffic, links, credit stalls and register reads, run with
        ``+seed=1`` and ``+seed=2``.
+   * - ``thaw``
+     - Every link returns in turn, and each port requests a VOQ of the link
+       at the edges around its up edge, both classes over two rounds. Every
+       link drops again in one of the rounds, 0 to 7 cycles after its up
+       edge, and the log must show each fence lasting the guard time. A
+       walker sweep holds VOQs that are emptied once their links are up and
+       frozen again before the walker reaches them. A walker visit runs
+       through an unfreeze while packets arrive behind it, and those packets
+       must leave by requests.
 
 .. list-table:: Figures of the workload run
    :header-rows: 1
@@ -1329,6 +1347,24 @@ depends on the registers at the pins.
    * - ``purge_cycles``
      - Cycles to purge a full pool of 512 slots while traffic goes on
      - at most 599
+
+Two mutants that sign-off has drawn change no output under any input at the
+stated clocks, so no run can catch them:
+
+- ``walk_valid`` stuck at 1 where the VOQ table gates the walker's select
+  with it. The walker loads its valid bit with whether any VOQ is a
+  candidate, and its select register with the lowest candidate, at the same
+  edge. It holds both through a visit, and a reset clears both. The valid
+  bit is therefore set exactly when the select register holds a VOQ, and the
+  gate changes nothing.
+- ``request_seen`` inverted where the core-side register file clears its
+  abandoned flag while idle. The flag is set when the request falls during a
+  log or counter read, which only an APB reset causes, and the mutant
+  differs only if the request is high again in the first idle cycle after
+  that read. The APB reset holds the request register low from the first
+  ``pclk`` edge that it reaches until two edges later at least, 20 ns or 17
+  core cycles, while such a read keeps the core side busy for at most 7
+  cycles. That idle cycle therefore always sees the request low.
 
 Checks
 ~~~~~~
