@@ -373,6 +373,19 @@ built on its final outline.
        margin. The partition's buffers serve its own ends, whose slack is
        the same in flat timing, and stay.
      - Flat timing and sign-off's slack check, run ``lfu_top_hold_padding``
+   * - R3
+     - Five mutants survived the runs: the partition's ``walk_count`` bit 4
+       stuck at 1 and ``empty[3]`` stuck at 0 in ``walk_empty``, and the
+       top's walk freeze in the fenced term, fence guard stuck at 1,
+       ``request_seen`` inverted in the abandoned flag and ``walk_valid``
+       stuck at 1 in ``walk_take``. The reference model knew the end of a
+       hold-off only to 7 cycles.
+     - Minor
+     - The model times the hold-off exactly, and a new run drives requests
+       and drops at every link's up edge and walker visits across an
+       unfreeze. It kills the first four. The last two change no output,
+       and the test plan gives the argument for each.
+     - ``thaw``, and the mutant checks of both levels
    * - R4
      - The planned sizes (24,000 cells a partition, 20,000 for the top,
        about 110,000 in all) were first estimates that the design came
