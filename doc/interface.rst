@@ -284,6 +284,12 @@ The hold-off time is the register ``HOLDOFF``, in core cycles. Its minimum
 is 1,024 cycles, which covers the purge of a full pool (under 600 cycles)
 and the pipeline, so that a link can't return before its walk is over.
 
+A down link whose ``link_up[p]`` is first registered high at edge ``a``
+enters hold-off at edge ``a+1`` and returns to up at edge ``a+1+HOLDOFF``,
+unless a low is registered before then. A request taken at the edge where
+the link returns to up still gets ``FENCED``, because the walker's copy of
+the mask changes one cycle later.
+
 While a link is frozen the purge walker empties both of its VOQs one packet
 a cycle in each partition. Each purged packet returns its credits and posts
 one purge event to the purge counters.
