@@ -656,24 +656,22 @@ and setup and hold are repaired at the slow and fast corners with margins of
    :header-rows: 1
 
    * - Figure
-     - Slow corner
-     - Fast corner
-   * - Mean arrival at the registers
-     - 229 ps
-     - 124 ps
-   * - Latency at the registers, after the tree step
-     - 209 to 225 ps
-     -
-   * - Skew at the registers, routed
-     - 19 ps
-     -
-   * - Hold buffers in the final layout
-     - 752
-     -
+     - Stage
+     - Value
+   * - Latency at the registers, and skew
+     - Clock tree, the tree builder's estimate
+     - 234.7 to 245.0 ps, 10.3 ps
+   * - Register file clock pins against the registers' mean (250.9 ps)
+     - After the tree, the timer on the placement's wires
+     - -3.4 to +1.1 ps
+   * - Hold buffers
+     - Clock tree and global route repairs
+     - 749 and 145, 894 in all
 
-Of the hold buffers, 426 drive scan inputs of the next flop in a chain, 133
-drive register file inputs and 82 drive flops' data inputs, most of them from
-input ports.
+Most hold buffers drive the scan input of the next flop in a chain, whose
+data leaves the previous flop with no logic between, and the rest drive
+register file inputs and flops' data inputs from the input ports, whose
+minimum input delay is 0.
 
 The top's tree clocks its own registers, its two SRAMs and the four
 partitions' clock pins. It must place each partition's registers (the pin's
@@ -681,6 +679,40 @@ latency plus the partition's insertion delay) within 30 ps of the top's own
 register mean at both corners, and it is built on partition views written
 after the partition's own tree, since an earlier view loads each ``clk`` pin
 with every flop of the partition.
+
+The placement's wire estimate reads the routed clock too fast, by about
+14 ps on the top's register mean at the slow corner, so a partition pin
+whose leaf buffer stands beside the root buffer seems balanced when it is
+not. The clock tree stage therefore measures each partition on a trial
+global route and adds a delay buffer ahead of a pin more than 5 ps early,
+where that gains at least 3 ps. The global route stage measures again on its
+own route and resizes or adds these buffers before its repair. Both repairs
+hold the tree in place and repair hold only at ends under the 15 ps margin,
+since padding ends that already meet it put 157 buffers on the scheduler
+response outputs. On the final layout the global route stage reads each
+partition 2.7 to 7.6 ps later than flat timing does.
+
+.. list-table:: Partitions against the top's register mean, flat timing
+   :header-rows: 1
+
+   * - Partition
+     - Slow corner
+     - Fast corner
+   * - ``u_port0``
+     - -9.6 ps
+     - -2.0 ps
+   * - ``u_port1``
+     - -12.0 ps
+     - -9.9 ps
+   * - ``u_port2``
+     - -10.4 ps
+     - -8.1 ps
+   * - ``u_port3``
+     - -11.5 ps
+     - -3.6 ps
+
+The top's final layout has 430 hold buffers (368 after the tree and 62
+after global route), none of them on the scheduler response outputs.
 
 Resets
 ~~~~~~
@@ -1135,10 +1167,11 @@ top's route to the partition plus 30 ps. The 30 ps is the allowance for clock
 skew between the levels. The top's tree must clock each partition's registers
 (the clock pin's latency plus the partition's insertion delay) within 30 ps of
 the mean of the top's own registers at both corners. The partition's own
-mean insertion is 229 ps at the slow corner and 124 ps at the fast one, so
-the top's registers must reach their mean that much later than the
-partitions' clock pins, within 30 ps at each corner. Every budget counts from
-the mean clock arrival at the registers.
+insertion delay, which its timing views carry (about 190 to 245 ps at the
+slow corner and 100 to 135 ps at the fast one, with the pin's slew), must
+therefore be matched by the top's registers reaching their mean that much
+later than the partitions' clock pins, within 30 ps at each corner. Every
+budget counts from the mean clock arrival at the registers.
 
 .. list-table::
    :header-rows: 1
