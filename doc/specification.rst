@@ -1365,14 +1365,296 @@ ECO revision
 ------------
 
 A chip floorplan revision moves the egress scheduler east of the unit. The
-ECO revision moves every scheduler pin to the north end of the east edge, in
-the same order, and the bus then runs east along the north channel. Its
-budgets are input 645 ps and output 590 ps, and the latency is unchanged.
+ECO revision moves every scheduler pin (``sch0`` to ``sch3``, request and
+response, 168 pins) to the north end of the east edge, in the same order,
+and the bus then runs east along the north channel to them. Its budgets are
+input 645 ps and output 590 ps. The request still enters D0 of its partition
+and the response still leaves D3, and the top adds only buffers between
+them and the pins, so no register is added and a response still leaves 3
+cycles after its request is registered.
 
-The partitions' databases, every other pin and the clock tree stay frozen.
-No clock buffer or clock gate is added, moved or resized, no flop is added or
-moved, and at most 1,500 top cells are added, resized or moved. The ECO is a
-script on the base top's routed database. It is proved equivalent to the
-frozen netlist, its disturbed cells are counted, and its clock tree is shown
-identical to the base. Its sign-off configuration has the same limits with
-its own port budgets and a table of what is frozen.
+The ECO is a script on the base top's routed database. The partitions, every
+other pin and the clock tree stay as the base has them, and the ECO adds
+cells only in the 8 free rows of the north channel. The figures below are
+derived for the outline of 302.4 by 151.2 um, with partitions of about 63.6
+by 118.5 um stepping by about 67.8 um from x = 2.304 um, the north channel of
+10.26 um and an east column of about 31 um. The scripts were tried on the
+present 324 by 162 um base, whose north channel and free rows are the same.
+
+Pins
+~~~~
+
+The base's north edge carries only the scheduler pins, ordered west to east.
+The ECO continues that order around the north-east corner, so the
+westernmost pin of ``u_port0`` becomes the northernmost pin of the east edge
+and the easternmost pin of ``u_port3`` the southernmost. The bus then stays
+planar: ``u_port0``'s wires take the highest tracks of the channel and each
+partition's wires pass under those of the partitions west of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ECO revision
+   * - Edge
+     - East, x = 302.4 um
+   * - Layer
+     - M4, horizontal, the layer of the base's west edge pins
+   * - Pitch
+     - 0.096 um, every second M4 track, as on the base's north edge
+   * - Span
+     - 167 x 0.096 = 16.03 um, from the first M4 track below the core's
+       north edge (149.04 um) down to about 133.0 um
+   * - Order, north to south
+     - The base's north edge order, west to east
+
+The top's grid has no M4 straps, and the 256x64's M4 pins lie at its west
+side more than 60 um further south, so every M4 track of the span is free.
+The upper 8 um of the span face the north channel and the lower 8 um the
+east column, where the lowest wires turn south over about 8 um.
+
+Route
+~~~~~
+
+Over a partition the top has only M7, so the bus runs in the north channel.
+Its wires rise from the partition pins and the port buffers above them to a
+horizontal track, run east and end at the east edge. The horizontal layers
+there are M4 and M6 (M2 serves the cells' pins and rails). A script on the
+present base's routed database counted the tracks across the 10.26 um
+channel that no full-width supply strap covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks in the channel
+     - Clear of straps
+   * - M4
+     - 0.048 um
+     - 214
+     - 214
+   * - M6
+     - 0.064 um
+     - 160
+     - 136, four 0.288 um straps take the rest
+   * - Both
+     -
+     -
+     - 350, of which the bus needs 168 (48%)
+
+The longest routes belong to ``u_port0``. Its scheduler pins lie 10.4 to
+48.7 um east of the partition's west edge, so its westernmost response runs
+about 290 um east and 8 um up and down, about 300 um in all, and its
+westernmost request about 280 um. The router may use M4 and M6. Delays
+below are taken on M4, whose resistance per um is 1.7 times M6's, so a wire
+that the router puts on M6 is faster than estimated.
+
+Repeaters
+~~~~~~~~~
+
+``flow/common/route_delay.tcl`` times a route driven by the budget's
+``BUFx4_ASAP7_75t_R`` into a flop, with the repeaters spaced evenly, at the
+slow corner with the platform's wire values. With ``BUFx12f_ASAP7_75t_L`` on
+M4 it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - No repeater
+     - 1 repeater
+     - 2 repeaters
+   * - 100 um
+     - 48.9 ps
+     - 61.2 ps
+     - 74.9 ps
+   * - 150 um
+     - 78.9 ps
+     - 83.1 ps
+     - 92.8 ps
+   * - 200 um
+     - 114.9 ps
+     - 106.6 ps
+     - 113.2 ps
+   * - 250 um
+     - 157.2 ps
+     - 133.5 ps
+     - 135.2 ps
+   * - 300 um
+     - 206.3 ps
+     - 163.2 ps
+     - 159.1 ps
+
+A repeater pays only on a segment longer than about 150 um, so each route
+is cut into equal segments of at most 150 um. The best count at 300 um (2)
+is 4 ps faster than this rule's 1, for twice the cells. The same route on M6
+took 130.6 ps with one repeater. ``BUFx6f``, ``BUFx8``, ``BUFx16f`` and
+``BUFx24`` were 7 to 21 ps slower at 300 um on M4.
+
+A request is driven by the chip's own driver at the pin, which the budget
+models as a ``BUFx4``. A response is driven by the base's port buffer, a
+``BUFx2``, and in the base by a hold buffer after it, which are weaker than
+that. Every response route therefore gets one repeater beside its driver,
+in the free row above it, and then repeaters at most 150 um apart. With the
+present partition's pin offsets on the new outline this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Routes
+     - Requests
+     - Responses
+     - Repeaters
+   * - ``u_port0``
+     - about 260 to 300 um
+     - 7
+     - 35 + 35
+     - 77
+   * - ``u_port1``
+     - about 190 to 230 um
+     - 7
+     - 35 + 35
+     - 77
+   * - ``u_port2``
+     - about 125 to 160 um
+     - 0
+     - 35 + 13
+     - 48
+   * - ``u_port3``
+     - about 55 to 95 um
+     - 0
+     - 35
+     - 35
+   * - All
+     -
+     - 14
+     - 223
+     - 237
+
+The response column gives the repeaters beside the drivers plus those
+along the route. The repeaters stand in the 8 free rows at the top of the
+north channel (146.88 to 149.04 um), which hold 8 x 298.08 = 2,385 um of
+row. The 237 repeaters take 230 um of it, 10%. The densest stretch is the
+20 um where ``u_port0``'s mid-route repeaters stand, about 22% full.
+The base closes these rows with hard placement blockages between their taps.
+The ECO removes those blockages first, keeps the taps, places each repeater
+at its point on the route, and legalizes with every other cell locked, so
+that only the repeaters move.
+
+Budgets
+~~~~~~~
+
+The ECO's own constraints (``constraints/lfu_top_eco/func.sdc`` and
+``shift.sdc``) are the base's with the scheduler budgets changed. The shift
+mode keeps 40% of its period on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Base
+     - ECO
+   * - ``sch*_req_valid``, ``sch*_req_voq``
+     - input 470 ps
+     - input 645 ps
+   * - ``sch*_rsp_valid``, ``sch*_rsp_data``
+     - output 470 ps
+     - output 590 ps
+
+The top's share of a scheduler path is everything between the pin and the
+partition's pin. Path reports of the base's final layout, timed flat across
+the levels as ``scripts/flat_timing.tcl`` does, gave 33 ps at the slow
+corner for a request's port buffer, and 29 ps for a response's port buffer
+and 43 ps for its hold buffer into the pin's 5 fF. The estimates of the
+top's share in the ECO at the slow corner are then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Route
+     - Buffers of the base
+     - Top's share
+   * - Longest request, ``u_port0``
+     - about 280 um with 1 repeater, 154 ps (between the 250 and 300 um
+       rows)
+     - port buffer 33 ps
+     - about 187 ps
+   * - Longest response, ``u_port0``
+     - about 300 um with 1 repeater, 163 ps (the ``BUFx4`` of the run
+       stands for the stronger repeater beside the driver)
+     - port buffer 29 ps, hold buffer about 25 ps into the repeater
+     - about 217 ps
+
+The partition's scheduler budgets are 645 + R + 30 and 590 + R + 30, where
+``R`` is the top's share on the longest route and 30 ps the skew allowed
+between the levels. The top's share must therefore stay within ``R``. The
+present ``R`` of 170 ps was timed on the bare route and leaves out the port
+and hold buffers, so it does not cover the ECO's route. With ``R`` = 220 ps,
+which covers the response with 3 ps to spare, the partition's budgets become
+895 ps in and 840 ps out. That leaves the partition 1,176 - 35 - 895 =
+246 ps from its request pin to the register, and 301 ps from its clock to
+its response pin. The base's partition uses 124 ps and 164 ps for them in
+flat timing, so it fits without change. In the same flat timing the
+scheduler paths had 439 ps of setup slack on the requests and 390 ps on the
+responses against the base's 470 ps budgets. The ECO's budgets take 175 ps
+and 120 ps of that, and its longer route about 187 - 33 = 154 ps and
+217 - 72 = 145 ps, which leaves at least about 110 ps and 125 ps.
+
+Hold
+~~~~
+
+The ECO adds only buffers and wire between the pins and the partitions, so
+every scheduler path becomes longer at the fast corner too, and its hold
+slack can only grow. In the base's flat timing at the fast corner the worst
+request reached its D0 register with 15.1 ps of hold slack and the worst
+response its pin with 48.3 ps. The budgets' minimum delays stay 0, so the
+partition's own hold at its pins is unchanged. No other path passes through
+a repeater.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Partitions
+     - Their databases, views and GDS are the base's, and the ECO reads
+       them unchanged.
+   * - Clock tree
+     - No clock buffer or clock gate is added, moved or resized, and no
+       clock net is rerouted.
+   * - Flops
+     - None is added or moved.
+   * - Other pins
+     - Every pin but the scheduler's keeps its layer, place and shape.
+   * - Cells
+     - At most 1,500 top cells are added, resized or moved.
+   * - Outline and grid
+     - Die, core, rows, taps and supply straps are the base's.
+
+The plan adds 237 repeaters and resizes and moves none, 16% of the bound.
+Fill cells that close the free rows after the repeaters are placed are
+not counted, as they are not counted among the placed cells. The cells
+that a run adds, resizes and moves are counted from its layout, and its
+clock tree is compared with the base's, cell by cell with places and
+sinks.
+
+How it is built and checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO reads the base top's routed database, removes the free rows'
+blockages, moves the scheduler pins, inserts and places the repeaters,
+reroutes the touched nets by an incremental global route and a detailed
+route, fills, and writes the final database, DEF, netlist, parasitics at
+both corners and the GDS merged with the partition's. Its netlist is proved
+equivalent to the base's by the equivalence check and by sign-off's own
+checks. Its sign-off configuration has the same limits as the base, its own
+modes and constraints, and a table of what is frozen. Flat timing across
+the levels in both modes at both corners, the scan shift through all 19
+chains and the four-state run are repeated on its netlist, and the real
+route to ``u_port0`` is timed against ``R``.
