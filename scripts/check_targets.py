@@ -14,6 +14,13 @@ OUTLINE_TOLERANCE = 0.005
 SLVT_MAX_PCT = 25.0
 TOP_LAYER = {"lfu_port": 6, "lfu_top": 7}
 FLUSH_UM = 0.1
+
+# Targets of the ECO revision
+ECO_BUDGET_PS = {"INPUT": 645.0, "OUTPUT": 590.0}
+ECO_CELL_LIMIT = 1500
+LEVEL_SKEW_PS = 30.0
+CLOCK_PORTS = ("clk", "pclk")
+PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 PIN_SIDES = {
     "lfu_port": [("sch_*", "north"), ("*", "south")],
     "lfu_top": [("ing*", "west"), ("crd*", "west"), ("sch*", "north"),
@@ -530,6 +537,154 @@ def check_pin_order_eco(design, base):
            bool(now) and moved == 0)
 
 
+def check_other_pins(design, base):
+    def held(layout):
+        return {bare(name): (pin["layers"], pin["location"], pin.get("orient"), pin["shape"])
+                for name, pin in layout["pins"].items() if not fnmatch.fnmatchcase(bare(name), "sch*")}
+    now, before = held(design), held(base)
+    changed = sorted(name for name in before.keys() | now.keys() if now.get(name) != before.get(name))
+    figure = f"{len(now)} pins besides the scheduler's, {len(changed)} differ from the base"
+    if changed:
+        figure += ": " + ", ".join(changed[:6])
+    report("other pins", figure, bool(now) and not changed)
+
+
+def physical(masters, master):
+    return masters[master]["class"].startswith(PHYSICAL_CLASSES)
+
+
+def check_disturbed(design, base, masters):
+    def logic(layout):
+        return {name: c for name, c in layout["components"].items() if not physical(masters, c["master"])}
+    now, before = logic(design), logic(base)
+    added = [name for name in now if name not in before]
+    removed = [name for name in before if name not in now]
+    resized = [name for name in now if name in before and now[name]["master"] != before[name]["master"]]
+    moved = [name for name in now if name in before and
+             (now[name]["location"], now[name]["orient"]) != (before[name]["location"], before[name]["orient"])]
+    total = len(added) + len(resized) + len(moved)
+    figure = (f"{len(added)} added, {len(resized)} resized, {len(moved)} moved, {total} in all, "
+              f"bar {ECO_CELL_LIMIT}; {len(removed)} removed")
+    if removed:
+        figure += ": " + ", ".join(bare(name) for name in removed[:5])
+    report("disturbed cells", figure, total <= ECO_CELL_LIMIT and not removed)
+
+
+def clock_tree(design, masters):
+    # Follow each clock from its port through buffers, inverters and clock
+    # gates; every other cell pin that it reaches is a sink
+    netlist = Netlist(design, masters)
+    cells, sinks, seen = {}, {}, set()
+    todo = [(netlist.pin_net.get((None, port)), port) for port in CLOCK_PORTS
+            if (None, port) in netlist.pin_net]
+    while todo:
+        net, driver = todo.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in design["nets"][net]:
+            if inst is None or pin in netlist.signal_pins(inst, "OUTPUT"):
+                continue
+            c = design["components"][inst]
+            place = (c["master"], c["location"], c["orient"], driver)
+            master_pins = netlist.master(inst)["pins"]
+            outputs = netlist.signal_pins(inst, "OUTPUT")
+            if "GCLK" in master_pins and pin == "CLK":
+                out = "GCLK"
+            elif len(netlist.signal_pins(inst, "INPUT")) == 1 and len(outputs) == 1:
+                out = outputs[0]
+            else:
+                sinks[(inst, pin)] = place
+                continue
+            cells[inst] = place
+            todo.append((netlist.pin_net.get((inst, out)), inst))
+    return cells, sinks
+
+
+def check_clock_tree(design, base, masters):
+    cells, sinks = clock_tree(design, masters)
+    base_cells, base_sinks = clock_tree(base, masters)
+    cell_changes = sorted(bare(name) for name in cells.keys() | base_cells.keys()
+                          if cells.get(name) != base_cells.get(name))
+    sink_changes = sorted(f"{bare(inst)}/{pin}" for inst, pin in sinks.keys() | base_sinks.keys()
+                          if sinks.get((inst, pin)) != base_sinks.get((inst, pin)))
+    flops = sum(1 for inst, _ in sinks if netlist_is_core(design, masters, inst))
+    figure = (f"{len(cells)} buffers, inverters and gates, {len(sinks)} sinks ({flops} in cells), "
+              f"{len(cell_changes)} cells and {len(sink_changes)} sinks differ from the base")
+    if cell_changes or sink_changes:
+        figure += ": " + ", ".join((cell_changes + sink_changes)[:6])
+    report("clock tree", figure, bool(base_cells) and bool(sinks) and not cell_changes and not sink_changes)
+
+
+def netlist_is_core(design, masters, inst):
+    return masters[design["components"][inst]["master"]]["class"].startswith("CORE")
+
+
+# Port budgets as the timer wrote them
+
+def read_port_delays(path):
+    delays = {}
+    pattern = re.compile(r"^set_(input|output)_delay\s+(-?[\d.]+)\s+(.*?)\[get_ports \{([^}]*)\}\]\s*$")
+    for line in open(path):
+        match = pattern.match(line.strip())
+        if not match:
+            continue
+        kind, value, options, names = match.group(1), float(match.group(2)), match.group(3), match.group(4)
+        sides = [side for side in ("max", "min") if f"-{side}" in options.split()] or ["max", "min"]
+        for name in names.split():
+            for side in sides:
+                delays.setdefault((kind, name), {}).setdefault(side, []).append(value)
+    return delays
+
+
+def check_budgets(design, path):
+    delays = read_port_delays(path)
+    problems, count = [], 0
+    for name, pin in sorted(design["pins"].items()):
+        name = bare(name)
+        if not fnmatch.fnmatchcase(name, "sch*"):
+            continue
+        count += 1
+        kind = "input" if pin["direction"] == "INPUT" else "output"
+        budget = ECO_BUDGET_PS[pin["direction"]]
+        given = delays.get((kind, name), {})
+        if not given.get("max") or min(given["max"]) < budget or not given.get("min") or max(given["min"]) > 0:
+            problems.append(f"{name} {kind} {given or 'none'}")
+    figure = (f"{count} scheduler ports, input {ECO_BUDGET_PS['INPUT']:g} ps and output "
+              f"{ECO_BUDGET_PS['OUTPUT']:g} ps wanted")
+    if problems:
+        figure += f", {len(problems)} short: " + "; ".join(problems[:4])
+    report("budgets", figure, count > 0 and not problems)
+
+
+def check_route(bus_path, port_sdc):
+    # The partition's budgets hold the route R: 645 + R + 30 in, 590 + R + 30 out
+    budgets = {}
+    for line in open(port_sdc):
+        match = re.match(r"\s*set_(input|output)_delay\s.*-max\s+([\d.]+)\s+\[get_ports \{sch_(req|rsp)_", line)
+        if match:
+            budgets[match.group(1)] = float(match.group(2))
+    if set(budgets) != {"input", "output"}:
+        raise InputError(f"no scheduler budgets in {port_sdc}")
+    limit = {"request": budgets["input"] - ECO_BUDGET_PS["INPUT"] - LEVEL_SKEW_PS,
+             "response": budgets["output"] - ECO_BUDGET_PS["OUTPUT"] - LEVEL_SKEW_PS}
+    worst = {}
+    for line in open(bus_path):
+        match = re.match(r"bus: [^,]+, (u_port\d) (request|response) ([\d.]+) ps at (\S+)", line)
+        if match:
+            key = (match.group(1), match.group(2))
+            worst[key] = max(worst.get(key, 0.0), float(match.group(3)))
+    if {part for part, _ in worst} != {f"u_port{n}" for n in range(4)} or len(worst) != 8:
+        raise InputError(f"{bus_path} does not give both directions of four partitions")
+    over = [f"{part} {kind} {delay:.1f} ps" for (part, kind), delay in sorted(worst.items()) if delay > limit[kind]]
+    figure = (f"u_port0 request {worst[('u_port0', 'request')]:.1f} ps and response "
+              f"{worst[('u_port0', 'response')]:.1f} ps, R {limit['request']:g} and {limit['response']:g} ps "
+              f"from the partition's budgets")
+    if over:
+        figure += "; over R: " + ", ".join(over)
+    report("route", figure, not over)
+
+
 def check_layers(design, settings, level):
     limit = TOP_LAYER[level]
     problems = []
@@ -711,7 +866,11 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--config", nargs="+", required=True, help="the flow's config.mk")
     parser.add_argument("--min-util", type=float, help="utilization bar in percent (partition: 56)")
-    parser.add_argument("--eco", metavar="BASE_DEF", help="ECO revision: scheduler pins east, in the base order")
+    parser.add_argument("--eco", metavar="BASE_DEF", help="ECO revision: scheduler pins east, in the base order, "
+                        "the other pins, the clock tree and all but 1,500 cells as in the base")
+    parser.add_argument("--budgets", metavar="SDC", help="ECO revision: the timer's constraints, for the scheduler budgets")
+    parser.add_argument("--bus", nargs=2, metavar=("REPORT", "PORT_SDC"),
+                        help="ECO revision: the bus delay report, against the route R in the partition's budgets")
     args = parser.parse_args()
 
     try:
@@ -728,6 +887,9 @@ def main():
         if unplaced:
             raise InputError(f"{len(unplaced)} components unplaced, {unplaced[0]} first")
         base = read_def(args.eco, sites) if args.eco else None
+        for path in [args.budgets] + (args.bus or []):
+            if path:
+                open(path).close()
     except (OSError, InputError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  input: {type(error).__name__}: {error}")
         return 2
@@ -745,12 +907,19 @@ def main():
             check_channels(design, masters)
             if base:
                 check_pin_order_eco(design, base)
+                check_other_pins(design, base)
+                check_disturbed(design, base, masters)
+                check_clock_tree(design, base, masters)
             else:
                 check_pin_order_top(design, masters)
+            if args.budgets:
+                check_budgets(design, args.budgets)
+            if args.bus:
+                check_route(*args.bus)
         check_layers(design, settings, level)
         check_slvt(design, masters)
         check_chains(design, masters, level)
-    except (InputError, ValueError, IndexError, KeyError) as error:
+    except (OSError, InputError, ValueError, IndexError, KeyError) as error:
         report("input", f"{type(error).__name__}: {error}", False)
 
     failed = results.count(False)

@@ -61,5 +61,33 @@ expect "pin sides,pin order" top_eco.def
 expect "pin sides" top_good.def --eco "$cases/top_good.def"
 expect "pin order" top_eco.def --eco "$cases/top_order.def"
 
+echo "ECO layouts against the base"
+eco=(--eco "$cases/top_good.def" --budgets "$cases/top_eco_func.sdc" --bus "$cases/eco_bus.txt" "$cases/port_func.sdc")
+expect pass top_eco.def "${eco[@]}"
+expect pass top_eco_repeater.def "${eco[@]}"
+expect "clock tree" top_eco_clock.def "${eco[@]}"
+expect "clock tree" top_eco_flop.def "${eco[@]}"
+expect "other pins" top_eco_pin.def "${eco[@]}"
+expect "disturbed cells" top_eco_removed.def "${eco[@]}"
+expect budgets top_eco.def --eco "$cases/top_good.def" --budgets "$cases/top_eco_budget.sdc"
+expect route top_eco.def --eco "$cases/top_good.def" --bus "$cases/eco_bus_slow.txt" "$cases/port_func.sdc"
+expect input top_eco.def --eco "$cases/top_good.def" --bus "$cases/top_eco_func.sdc" "$cases/port_func.sdc"
+
+# Add 1,501 buffers in the free rows, one more than the ECO may disturb
+crowd=$(mktemp -d)
+python3 - "$cases/top_eco.def" "$crowd/top_eco_crowd.def" <<'PYTHON'
+import sys
+text = open(sys.argv[1]).read()
+cells = "".join(f"    - crowd{n} BUFx2_ASAP7_75t_R + PLACED ( {2000 + 270 * (n % 1100)} {159300 - 270 * (n // 1100)} ) N ;\n"
+                for n in range(1501))
+open(sys.argv[2], "w").write(text.replace("END COMPONENTS", cells + "END COMPONENTS"))
+PYTHON
+cases_saved=$cases
+cp "$cases"/top_config.mk "$crowd"/
+cases=$crowd
+expect "disturbed cells" top_eco_crowd.def --eco "$cases_saved/top_good.def"
+cases=$cases_saved
+rm -rf "$crowd"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
