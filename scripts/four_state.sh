@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/dft/four_state
+out=${DFT_OUT:-build/dft/four_state}
 mkdir -p "$out"
 list=$out/files.f
 mode=rtl

@@ -12,7 +12,7 @@ case "$level" in
         exit 2
         ;;
 esac
-out=build/dft/scan_shift_$level
+out=${DFT_OUT:-build/dft/scan_shift_$level}
 mkdir -p "$out"
 list=$out/files.f
 
