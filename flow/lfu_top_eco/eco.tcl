@@ -166,7 +166,7 @@ foreach item $pins {
     # request's port buffer to the last one, and the port keeps its net
     if {[llength $places]} {
         $iterm disconnect
-        set previous [odb::dbNet_create $block "eco_${name}_0"]
+        set previous [odb::dbNet_create $block "eco_${name}_net0"]
         $iterm connect $previous
         lappend rerouted $previous
         set count 0
@@ -179,7 +179,7 @@ foreach item $pins {
             if {$count == [llength $places]} {
                 set next $net
             } else {
-                set next [odb::dbNet_create $block "eco_${name}_$count"]
+                set next [odb::dbNet_create $block "eco_${name}_net$count"]
                 lappend rerouted $next
             }
             if {$output} {
