@@ -1,0 +1,32 @@
+# Link fence unit top, interface ECO revision: the scheduler bus on the east edge
+include = ["signoff/lfu_top.limits.toml", "signoff/lfu_top_eco_impl.toml"]
+design = "designs/lfu_top.json"
+
+# Memory models for simulation
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.v"]
+
+# East edge: the ECO's scheduler budgets, tighter than the base's
+[[timing.port]]
+name = ["sch*"]
+modes = ["func"]
+input_ns = [0.0, 0.645]
+output_ns = [0.0, 0.590]
+
+# What the ECO must not change, against the base top's routed layout. The
+# repeaters are added cells, which neither logic nor placement counts as a
+# change, so only the scheduler pins are excepted.
+[frozen]
+start = "build/top_flow/route/routed.def"
+keep = ["ports", "logic", "clock_tree", "placement", "outline", "pins", "pin_order"]
+except = ["sch*"]
+reason = "sch* are the 168 scheduler pins, which the ECO moves from the north edge to the north end of the east edge in the same order; every other pin keeps its shape, edge and order"
