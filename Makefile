@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 
 -include tools/common.mk
 -include tools/top.mk
+-include tools/eco.mk
 
 .PHONY: ci model function-top function-port signoff clean
 
@@ -79,11 +80,13 @@ top-final-targets: $(TOP_FINAL_DB)
 	python3 scripts/check_targets.py $(TOP_FINAL).def --lef $(TARGET_LEFS) $(PORT_VIEWS)/lfu_port.lef \
 		--config flow/lfu_top/config.mk
 
-final-checks: check-tests four-state four-state-netlist scan-shift-port scan-shift-top port-final-targets top-final-targets top-flat
+final-checks: check-tests four-state four-state-netlist scan-shift-port scan-shift-top port-final-targets top-final-targets top-flat \
+	eco-targets eco-flat eco-bus-flat eco-equiv eco-scan-shift eco-four-state
 
 # Rebuild every level to GDS, sign it off, then run the own checks. The
 # partition's sign-off runs first and alone, since the top's reads its report.
 signoff:
 	$(MAKE) --no-print-directory port-signoff
 	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory -k final-checks
