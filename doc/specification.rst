@@ -1446,9 +1446,12 @@ channel that no full-width supply strap covers.
 The longest routes belong to ``u_port0``. Its scheduler pins lie 10.4 to
 48.7 um east of the partition's west edge, so its westernmost response runs
 about 290 um east and 8 um up and down, about 300 um in all, and its
-westernmost request about 280 um. The router may use M4 and M6. Delays
-below are taken on M4, whose resistance per um is 1.7 times M6's, so a wire
-that the router puts on M6 is faster than estimated.
+westernmost request about 280 um. The router may use M4 and M6. During the
+ECO's global route the channel's M2 keeps a tenth of its capacity, because
+the router otherwise put most of the bus on M2 among the cells' pins, at
+2.3 times M4's resistance per um. Delays below are taken on M4, whose
+resistance per um is 1.7 times M6's, so a wire that the router puts on M6
+is faster than estimated.
 
 Repeaters
 ~~~~~~~~~
@@ -1567,8 +1570,9 @@ The top's share of a scheduler path is everything between the pin and the
 partition's pin. Path reports of the base's final layout, timed flat across
 the levels as ``scripts/flat_timing.tcl`` does, gave 33 ps at the slow
 corner for a request's port buffer, and 29 ps for a response's port buffer
-and 43 ps for its hold buffer into the pin's 5 fF. The estimates of the
-top's share in the ECO at the slow corner are then:
+and 43 ps for its hold buffer into the pin's 5 fF. Into the repeater beside
+it the hold buffer took 34 ps in the trial below. The estimates of the top's
+share in the ECO at the slow corner are then:
 
 .. list-table::
    :header-rows: 1
@@ -1585,23 +1589,30 @@ top's share in the ECO at the slow corner are then:
    * - Longest response, ``u_port0``
      - about 300 um with 1 repeater, 163 ps (the ``BUFx4`` of the run
        stands for the stronger repeater beside the driver)
-     - port buffer 29 ps, hold buffer about 25 ps into the repeater
-     - about 217 ps
+     - port buffer 29 ps, hold buffer 34 ps into the repeater
+     - about 226 ps
 
 The partition's scheduler budgets are 645 + R + 30 and 590 + R + 30, where
 ``R`` is the top's share on the longest route and 30 ps the skew allowed
 between the levels. The top's share must therefore stay within ``R``. The
 present ``R`` of 170 ps was timed on the bare route and leaves out the port
-and hold buffers, so it does not cover the ECO's route. With ``R`` = 220 ps,
-which covers the response with 3 ps to spare, the partition's budgets become
-895 ps in and 840 ps out. That leaves the partition 1,176 - 35 - 895 =
-246 ps from its request pin to the register, and 301 ps from its clock to
+and hold buffers, so it does not cover the ECO's route. With ``R`` = 230 ps,
+which covers the response with 4 ps to spare, the partition's budgets become
+905 ps in and 850 ps out. That leaves the partition 1,176 - 35 - 905 =
+236 ps from its request pin to the register, and 291 ps from its clock to
 its response pin. The base's partition uses 124 ps and 164 ps for them in
 flat timing, so it fits without change. In the same flat timing the
 scheduler paths had 439 ps of setup slack on the requests and 390 ps on the
 responses against the base's 470 ps budgets. The ECO's budgets take 175 ps
 and 120 ps of that, and its longer route about 187 - 33 = 154 ps and
-217 - 72 = 145 ps, which leaves at least about 110 ps and 125 ps.
+226 - 72 = 154 ps, which leaves at least about 110 ps and 115 ps.
+
+The trial on the present base, whose routes are about 20 um longer,
+measured the top's share after extraction at 168.0 ps on the longest
+request and 212.4 ps on the longest response, and flat setup slack of
+144.4 ps and 156.6 ps on the scheduler paths (run record
+``lfu_top_eco_present_base``). The route_delay runs use the platform's wire
+values, which read these routes slower than extraction does.
 
 Hold
 ~~~~
@@ -1610,7 +1621,8 @@ The ECO adds only buffers and wire between the pins and the partitions, so
 every scheduler path becomes longer at the fast corner too, and its hold
 slack can only grow. In the base's flat timing at the fast corner the worst
 request reached its D0 register with 15.1 ps of hold slack and the worst
-response its pin with 48.3 ps. The budgets' minimum delays stay 0, so the
+response its pin with 48.3 ps. The trial raised them to 46.7 ps and
+74.7 ps. The budgets' minimum delays stay 0, so the
 partition's own hold at its pins is unchanged. No other path passes through
 a repeater.
 
@@ -1638,6 +1650,8 @@ What stays frozen
      - Die, core, rows, taps and supply straps are the base's.
 
 The plan adds 237 repeaters and resizes and moves none, 16% of the bound.
+On the present base, whose routes are longer, the trial added 279 and
+resized, moved and removed none.
 Fill cells that close the free rows after the repeaters are placed are
 not counted, as they are not counted among the placed cells. The cells
 that a run adds, resizes and moves are counted from its layout, and its
