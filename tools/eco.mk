@@ -44,8 +44,8 @@ $(1): top-force $(filter-out $(ECO_BASE_FILES),$(2)) $(if $(filter $(ECO_BASE_FI
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $$@ changed"; fi
 endef
 
-.PHONY: eco-grt eco-route eco-final eco-bus eco-flat eco-equiv eco-targets eco-clock-tree eco-scan-shift
-.PHONY: eco-four-state eco-signoff eco-bus-flat
+.PHONY: eco-grt eco-route eco-final eco-bus eco-flat eco-bus-flat eco-equiv eco-targets eco-scan-shift
+.PHONY: eco-four-state eco-signoff
 
 # Free the north rows, move the scheduler pins east, place the repeaters and
 # route the touched nets globally
