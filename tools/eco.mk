@@ -196,7 +196,9 @@ eco-scan-shift: $(ECO_FINAL_DB)
 eco-four-state: $(ECO_FINAL_DB)
 	DFT_OUT=$(ECO_BUILD)/dft/four_state scripts/four_state.sh --netlist $(ECO_FINAL).v $(TOP_PORT_NETLIST)
 
-# Whole sign-off of the ECO revision, after the partition's own run
+# Whole sign-off of the ECO revision, after the partition's own run. The
+# ECO keeps the base's grid, so the base's IR sources serve it.
 ECO_SIGNOFF_OUT := $(ECO_BUILD)/signoff
-eco-signoff: $(ECO_FINAL_DB) $(ECO_FLAT)/flat.log $(ECO_EQUIV)/run.log $(if $(ECO_BASE_RULES),$(TOP_PORT_REPORT) $(TOP_NETLIST))
+eco-signoff: $(ECO_FINAL_DB) $(ECO_FLAT)/flat.log $(ECO_EQUIV)/run.log \
+	$(if $(ECO_BASE_RULES),$(TOP_PORT_REPORT) $(TOP_NETLIST) $(TOP_BUILD)/final/sources.log)
 	$(SIGNOFF) run signoff/lfu_top_eco.toml -j $(TOP_SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT)
