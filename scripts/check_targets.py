@@ -259,6 +259,9 @@ def read_net(design, statement):
         connections.append((None if inst == "PIN" else inst, pin))
         i = close + 1
     design["nets"][statement[1]] = connections
+    wiring = [index for index, token in after(statement[i:], ("ROUTED", "FIXED", "COVER", "NOSHIELD"))
+              if statement[i + index - 1] == "+"]
+    design.setdefault("routes", {})[statement[1]] = tuple(statement[i + wiring[0]:]) if wiring else ()
     read_wires(design, statement[i:])
 
 
@@ -598,22 +601,26 @@ def clock_tree(design, masters):
                 continue
             cells[inst] = place
             todo.append((netlist.pin_net.get((inst, out)), inst))
-    return cells, sinks
+    return cells, sinks, seen
 
 
 def check_clock_tree(design, base, masters):
-    cells, sinks = clock_tree(design, masters)
-    base_cells, base_sinks = clock_tree(base, masters)
+    cells, sinks, nets = clock_tree(design, masters)
+    base_cells, base_sinks, base_nets = clock_tree(base, masters)
+    routes, base_routes = design.get("routes", {}), base.get("routes", {})
+    wire_changes = sorted(bare(net) for net in nets | base_nets if routes.get(net) != base_routes.get(net))
     cell_changes = sorted(bare(name) for name in cells.keys() | base_cells.keys()
                           if cells.get(name) != base_cells.get(name))
     sink_changes = sorted(f"{bare(inst)}/{pin}" for inst, pin in sinks.keys() | base_sinks.keys()
                           if sinks.get((inst, pin)) != base_sinks.get((inst, pin)))
     flops = sum(1 for inst, _ in sinks if netlist_is_core(design, masters, inst))
     figure = (f"{len(cells)} buffers, inverters and gates, {len(sinks)} sinks ({flops} in cells), "
-              f"{len(cell_changes)} cells and {len(sink_changes)} sinks differ from the base")
-    if cell_changes or sink_changes:
-        figure += ": " + ", ".join((cell_changes + sink_changes)[:6])
-    report("clock tree", figure, bool(base_cells) and bool(sinks) and not cell_changes and not sink_changes)
+              f"{len(nets)} nets, {len(cell_changes)} cells, {len(sink_changes)} sinks and "
+              f"{len(wire_changes)} nets' wiring differ from the base")
+    if cell_changes or sink_changes or wire_changes:
+        figure += ": " + ", ".join((cell_changes + sink_changes + wire_changes)[:6])
+    report("clock tree", figure, bool(base_cells) and bool(sinks) and not cell_changes and not sink_changes
+           and not wire_changes)
 
 
 def netlist_is_core(design, masters, inst):
