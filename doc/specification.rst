@@ -1509,11 +1509,11 @@ cycles after its request is registered.
 
 The ECO is a script on the base top's routed database. The partitions, every
 other pin and the clock tree stay as the base has them, and the ECO adds
-cells only in the 8 free rows of the north channel. The figures below are
-derived for the outline of 302.4 by 151.2 um, with partitions of about 63.6
-by 118.5 um stepping by about 67.8 um from x = 2.304 um, the north channel of
-10.26 um and an east column of about 31 um. The scripts were tried on the
-present 324 by 162 um base, whose north channel and free rows are the same.
+cells only in the 8 free rows at the top of the north channel. The figures
+below are those of the final outline (298.08 by 149.04 um), where the rows
+of the north channel run from the partitions' north edge at 140.40 um to the
+core's at 146.88 um, and the free rows from 144.72 um up. Every band is found
+by query in the database, not from these numbers.
 
 Pins
 ~~~~
@@ -1531,21 +1531,21 @@ partition's wires pass under those of the partitions west of it.
    * - Item
      - ECO revision
    * - Edge
-     - East, x = 302.4 um
+     - East, x = 298.08 um
    * - Layer
      - M4, horizontal, the layer of the base's west edge pins
    * - Pitch
      - 0.096 um, every second M4 track, as on the base's north edge
    * - Span
      - 167 x 0.096 = 16.03 um, from the first M4 track below the core's
-       north edge (149.04 um) down to about 133.0 um
+       north edge, 146.844 um, down to 130.812 um
    * - Order, north to south
      - The base's north edge order, west to east
 
-The top's grid has no M4 straps, and the 256x64's M4 pins lie at its west
-side more than 60 um further south, so every M4 track of the span is free.
-The upper 8 um of the span face the north channel and the lower 8 um the
-east column, where the lowest wires turn south over about 8 um.
+The top's grid has no M4 straps, and the 256x64's M4 pins lie more than
+60 um further south, so every M4 track of the span is free. 68 pins face the
+north channel and 100 the east column, where the lowest wires turn south
+over about 10 um.
 
 Route
 ~~~~~
@@ -1553,47 +1553,24 @@ Route
 Over a partition the top has only M7, so the bus runs in the north channel.
 Its wires rise from the partition pins and the port buffers above them to a
 horizontal track, run east and end at the east edge. The horizontal layers
-there are M4 and M6 (M2 serves the cells' pins and rails). A script on the
-present base's routed database counted the tracks across the 10.26 um
-channel that no full-width supply strap covers.
+there are M4 and M6 (M2 serves the cells' pins and rails). The ECO's script
+counts the tracks across the channel's rows that no supply strap covers:
+180 on M4 and 123 of 135 on M6, 303 in all, of which the bus needs 168
+(55%). The core margin above the rows adds more. During the ECO's global
+route the channel's M2 keeps a tenth of its capacity, because the router
+otherwise put most of the bus on M2 among the cells' pins, at 2.3 times
+M4's resistance per um.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Pitch
-     - Tracks in the channel
-     - Clear of straps
-   * - M4
-     - 0.048 um
-     - 214
-     - 214
-   * - M6
-     - 0.064 um
-     - 160
-     - 136, four 0.288 um straps take the rest
-   * - Both
-     -
-     -
-     - 350, of which the bus needs 168 (48%)
-
-The longest routes belong to ``u_port0``. Its scheduler pins lie 10.4 to
-48.7 um east of the partition's west edge, so its westernmost response runs
-about 290 um east and 8 um up and down, about 300 um in all, and its
-westernmost request about 280 um. The router may use M4 and M6. During the
-ECO's global route the channel's M2 keeps a tenth of its capacity, because
-the router otherwise put most of the bus on M2 among the cells' pins, at
-2.3 times M4's resistance per um. Delays below are taken on M4, whose
-resistance per um is 1.7 times M6's, so a wire that the router puts on M6
-is faster than estimated.
+The longest routes belong to ``u_port0``. Its westernmost response runs
+about 285 um east and up to 16 um up and down, about 300 um in all, and its
+westernmost request about 280 um.
 
 Repeaters
 ~~~~~~~~~
 
-``flow/common/route_delay.tcl`` times a route driven by the budget's
-``BUFx4_ASAP7_75t_R`` into a flop, with the repeaters spaced evenly, at the
-slow corner with the platform's wire values. With ``BUFx12f_ASAP7_75t_L`` on
-M4 it gave:
+``flow/common/route_delay.tcl`` times a route driven by a ``BUFx4`` into a
+flop, with the repeaters spaced evenly, at the slow corner with the
+platform's wire values. With ``BUFx12f_ASAP7_75t_L`` on M4 it gave:
 
 .. list-table::
    :header-rows: 1
@@ -1624,61 +1601,16 @@ M4 it gave:
      - 159.1 ps
 
 A repeater pays only on a segment longer than about 150 um, so each route
-is cut into equal segments of at most 150 um. The best count at 300 um (2)
-is 4 ps faster than this rule's 1, for twice the cells. The same route on M6
-took 130.6 ps with one repeater. ``BUFx6f``, ``BUFx8``, ``BUFx16f`` and
-``BUFx24`` were 7 to 21 ps slower at 300 um on M4.
-
-A request is driven by the chip's own driver at the pin, which the budget
-models as a ``BUFx4``. A response is driven by the base's port buffer, a
-``BUFx2``, and in the base by a hold buffer after it, which are weaker than
-that. Every response route therefore gets one repeater beside its driver,
-in the free row above it, and then repeaters at most 150 um apart. With the
-present partition's pin offsets on the new outline this gives:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Partition
-     - Routes
-     - Requests
-     - Responses
-     - Repeaters
-   * - ``u_port0``
-     - about 260 to 300 um
-     - 7
-     - 35 + 35
-     - 77
-   * - ``u_port1``
-     - about 190 to 230 um
-     - 7
-     - 35 + 35
-     - 77
-   * - ``u_port2``
-     - about 125 to 160 um
-     - 0
-     - 35 + 13
-     - 48
-   * - ``u_port3``
-     - about 55 to 95 um
-     - 0
-     - 35
-     - 35
-   * - All
-     -
-     - 14
-     - 223
-     - 237
-
-The response column gives the repeaters beside the drivers plus those
-along the route. The repeaters stand in the 8 free rows at the top of the
-north channel (146.88 to 149.04 um), which hold 8 x 298.08 = 2,385 um of
-row. The 237 repeaters take 230 um of it, 10%. The densest stretch is the
-20 um where ``u_port0``'s mid-route repeaters stand, about 22% full.
-The base closes these rows with hard placement blockages between their taps.
-The ECO removes those blockages first, keeps the taps, places each repeater
-at its point on the route, and legalizes with every other cell locked, so
-that only the repeaters move.
+is cut into equal segments of at most 150 um. ``BUFx6f``, ``BUFx8``,
+``BUFx16f`` and ``BUFx24`` were 7 to 21 ps slower at 300 um on M4. A
+request is driven by the chip's own driver. A response is driven by the
+base's port buffer, a ``BUFx2``, so every response route also gets a
+repeater beside its driver, in the free row above it. The run on the final
+base placed 231 repeaters on the 168 routes, each at its point on the route,
+and legalized them with every other cell locked, so that only the
+repeaters moved. They take about 10% of the free rows' 2,350 um, and the
+densest 20 um (where ``u_port0``'s mid-route repeaters meet ``u_port2``'s
+driver-side ones) is about 36% full.
 
 Budgets
 ~~~~~~~
@@ -1701,62 +1633,50 @@ mode keeps 40% of its period on every port.
      - output 590 ps
 
 The top's share of a scheduler path is everything between the pin and the
-partition's pin. Path reports of the base's final layout, timed flat across
-the levels as ``scripts/flat_timing.tcl`` does, gave 33 ps at the slow
-corner for a request's port buffer, and 29 ps for a response's port buffer
-and 43 ps for its hold buffer into the pin's 5 fF. Into the repeater beside
-it the hold buffer took 34 ps in the trial below. The estimates of the top's
-share in the ECO at the slow corner are then:
+partition's pin. The partition's scheduler budgets are 645 + R + 30 and
+590 + R + 30 with ``R`` = 220 ps, so the top's share must stay within
+220 ps. Before the route was built it was estimated, for the longest
+response, as the port buffer (29 ps into its load), the repeater beside it
+and the route of about 300 um (163 ps with one repeater), with 5% late
+derate about 200 ps. A hold buffer after the port buffer, as the base had
+on every response before its hold repair was limited to ends under its
+margin, would add about 35 ps and take the share over ``R``. The final base
+has none there.
+
+The ECO on the final base measures the top's share on its extracted
+parasitics at the slow corner (``make eco-bus``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
-     - Route
-     - Buffers of the base
-     - Top's share
-   * - Longest request, ``u_port0``
-     - about 280 um with 1 repeater, 154 ps (between the 250 and 300 um
-       rows)
-     - port buffer 33 ps
-     - about 187 ps
-   * - Longest response, ``u_port0``
-     - about 300 um with 1 repeater, 163 ps (the ``BUFx4`` of the run
-       stands for the stronger repeater beside the driver)
-     - port buffer 29 ps, hold buffer 34 ps into the repeater
-     - about 226 ps
+   * - Partition
+     - Longest request
+     - Longest response
+   * - ``u_port0``
+     - 151.2 ps
+     - 171.7 ps
+   * - ``u_port1``
+     - 124.8 ps
+     - 150.7 ps
+   * - ``u_port2``
+     - 97.3 ps
+     - 122.7 ps
+   * - ``u_port3``
+     - 75.0 ps
+     - 86.0 ps
 
-The partition's scheduler budgets are 645 + R + 30 and 590 + R + 30, where
-``R`` is the top's share on the longest route and 30 ps the skew allowed
-between the levels. The top's share must therefore stay within ``R``. The
-present ``R`` of 170 ps was timed on the bare route and leaves out the port
-and hold buffers, so it does not cover the ECO's route. With ``R`` = 230 ps,
-which covers the response with 4 ps to spare, the partition's budgets become
-905 ps in and 850 ps out. That leaves the partition 1,176 - 35 - 905 =
-236 ps from its request pin to the register, and 291 ps from its clock to
-its response pin. The base's partition uses 124 ps and 164 ps for them in
-flat timing, so it fits without change. In the same flat timing the
-scheduler paths had 439 ps of setup slack on the requests and 390 ps on the
-responses against the base's 470 ps budgets. The ECO's budgets take 175 ps
-and 120 ps of that, and its longer route about 187 - 33 = 154 ps and
-226 - 72 = 154 ps, which leaves at least about 110 ps and 115 ps.
-
-The trial on the present base, whose routes are about 20 um longer,
-measured the top's share after extraction at 168.0 ps on the longest
-request and 212.4 ps on the longest response, and flat setup slack of
-144.4 ps and 156.6 ps on the scheduler paths (run record
-``lfu_top_eco_present_base``). The route_delay runs use the platform's wire
-values, which read these routes slower than extraction does.
+The longest is 48 ps within ``R``. In flat timing with the ECO's budgets
+the scheduler paths keep 136.1 ps of setup slack on the requests and
+192.3 ps on the responses at the slow corner.
 
 Hold
 ~~~~
 
 The ECO adds only buffers and wire between the pins and the partitions, so
 every scheduler path becomes longer at the fast corner too, and its hold
-slack can only grow. In the base's flat timing at the fast corner the worst
-request reached its D0 register with 15.1 ps of hold slack and the worst
-response its pin with 48.3 ps. The trial raised them to 46.7 ps and
-74.7 ps. The budgets' minimum delays stay 0, so the
+slack can only grow. In flat timing of the ECO at the fast corner the worst
+request reaches its D0 register with 40.6 ps of hold slack and the worst
+response its pin with 57.1 ps. The budgets' minimum delays stay 0, so the
 partition's own hold at its pins is unchanged. No other path passes through
 a repeater.
 
@@ -1783,21 +1703,19 @@ What stays frozen
    * - Outline and grid
      - Die, core, rows, taps and supply straps are the base's.
 
-The plan adds 237 repeaters and resizes and moves none, 16% of the bound.
-On the present base, whose routes are longer, the trial added 279 and
-resized, moved and removed none.
-Fill cells that close the free rows after the repeaters are placed are
-not counted, as they are not counted among the placed cells. The cells
-that a run adds, resizes and moves are counted from its layout, and its
-clock tree is compared with the base's, cell by cell with places and
-sinks.
+The run on the final base added 231 repeaters and resized, moved and
+removed none, 15% of the bound. Fill cells that close the free rows after
+the repeaters are placed are physical cells with no connection, and the
+target check counts only cells of the netlist, as the placed cell count
+does. The clock tree is compared with the base's cell by cell, with places
+and sinks, and the wiring of each of its 389 nets: none differs.
 
 How it is built and checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO reads the base top's routed database, removes the free rows'
 blockages, moves the scheduler pins, inserts and places the repeaters,
-reroutes the touched nets by an incremental global route and a detailed
+reroutes the 399 touched nets by an incremental global route and a detailed
 route, fills, and writes the final database, DEF, netlist, parasitics at
 both corners and the GDS merged with the partition's. Its netlist is proved
 equivalent to the base's by the equivalence check and by sign-off's own
