@@ -121,17 +121,12 @@ Equivalence
 
 ``make eco-equiv`` proves the ECO's final netlist equal to the base's final
 netlist, register by register from the first frame, with the partitions and
-SRAMs as boxes and ``scan_en`` free:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
-   register by register, assuming boxes, compared at their pins alone: 6
-
-With one repeater of ``sch0_rsp_data[0]`` turned into an inverter the same
-job ends ``NOT-EQUIVALENT (exit 1)`` at that output. Sign-off's own equiv
-and rtl checks prove the netlist equal to the synthesized netlist and to the
-RTL, with 4,599 of 4,599 registers.
+SRAMs as boxes and ``scan_en`` free. The equivalence check passed, its
+certificate checked, with six boxes compared at their pins. With one
+repeater of ``sch0_rsp_data[0]`` turned into an inverter, the same job
+failed at that output. Sign-off's own equiv and rtl checks prove the
+netlist equal to the synthesized netlist and to the RTL, with 4,599 of
+4,599 registers.
 
 Timing
 ------
