@@ -30,3 +30,11 @@ lfu_top_floorplan_outline,lfu_port,detailed route,0,0,,0,0,2807,5bd0bb3,64.96 x 
 lfu_top_floorplan_outline,lfu_top,detailed route,,,,112,112,,d64d06a,302.4 x 151.2 um die; 112 V6 cut spacing on VSS where an east column strap stood on the 256x64's edge; overflow 38 edges
 lfu_top_floorplan_outline,lfu_top,global route,,,,29,,,d64d06a,placement density 0.50 trial on the first shape; 29 edges; not taken
 lfu_top_floorplan_outline,lfu_top,detailed route,74,0,13,54,0,3930,e1f7c77,298.08 x 149.04 um die; flat timing setup +74.5 ps and hold +12.9 ps; partitions -6.0 to +1.8 ps from the register mean
+lfu_top_cts_skew_levels,lfu_top,clock tree,87,0,15,,,,6a055e1,first outline; partitions balanced on a trial global route; delay buffers on u_port1 and u_port2; 412 hold buffers
+lfu_top_cts_skew_levels,lfu_top,global route,114,0,,61,,,6a055e1,first outline; balanced again on the stage's route; 75 hold buffers
+lfu_top_cts_skew_levels,lfu_top,detailed route,68,0,11,61,0,3759,6a055e1,first outline; flat timing: partitions -10.4 to +6.5 ps from the register mean; stage within 3.3 ps of flat
+lfu_top_hold_padding,lfu_top,sign-off,125,0,13,61,0,3759,6a055e1,first outline; --only timing: setup +124.5 ps and hold +12.7 ps; 487 hold buffers against 790; none on the response outputs against 157
+lfu_top_eco_present_base,lfu_top_eco,detailed route,116,0,41,,0,,6bed5ed,first outline's base; 279 repeaters; u_port0 request 168.0 ps and response 212.4 ps; responses over R of 170 ps
+lfu_top_eco_present_base,lfu_top_eco,sign-off,123,0,12,,0,3865,6bed5ed,first outline's base; timing, logic, layout, drc, lvs and gatesim groups pass; 279 added, 0 resized, 0 moved
+lfu_port_signoff_outline,lfu_port,sign-off,52,0,9,0,0,2772,2580adc,SIGNOFF PASS on 64.96 x 116.37 um; drop 0.43% VDD and 0.33% VSS after the strap beside the east column; 0.54% VSS before
+lfu_top_eco_final_base,lfu_top_eco,detailed route,86,0,7,,0,3957,f18153e,final base; 231 repeaters; u_port0 request 151.2 ps and response 171.5 ps against R of 220 ps; clock nets' wiring unchanged
