@@ -413,3 +413,78 @@ built on its final outline.
        holds.
      - None needed
 
+Review of the ECO plan
+----------------------
+
+The specification's ECO revision section, written before the ECO was built
+on the final base, was read with the statement of work by a reviewer who had
+no part in it, against the final outline. A trial of the ECO's scripts on
+the first outline's base had already shown the first case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The top's share of the longest response, the base's port buffer,
+       its hold buffer, a repeater and about 292 um of route, came to
+       215.5 ps, 226.3 ps with the 5% late derate, over the frozen
+       partition's ``R`` of 220 ps. The trial on the first outline measured
+       212.4 ps against the ``R`` of 170 ps it had then.
+     - Serious
+     - The base keeps no hold buffer on the responses, which met hold
+       without one (R2). On the final base the longest response's share is
+       171.5 ps and the longest request's 151.2 ps.
+     - The ECO's target check (``route``), ``make eco-bus``
+   * - 17
+     - The response hold buffers were not needed: with the ECO's route the
+       response's minimum delay at the fast corner grows from 32.6 to about
+       140 ps.
+     - Minor
+     - As for case 16.
+     - Flat timing of the ECO (hold +57.1 ps on the responses)
+   * - 18
+     - The plan's pin span, free rows and row length were those of an older
+       outline, and on the final one its free rows would have been the core
+       margin, with no rows.
+     - Minor
+     - The scripts find every band by query, and the section gives the
+       final base's figures.
+     - The ECO's run on the final base
+   * - 19
+     - The plan counted 350 clear tracks, ignoring the M6 straps of the
+       final channel, so the bus would fill 76% of it, not 48%.
+     - Minor
+     - The script counts the clear tracks on the final base: 180 on M4 and
+       123 on M6, 55% used by the bus.
+     - ``build/top_eco/grt/grt.log``
+   * - 20
+     - The densest stretch of repeaters was about 36% full, not 22%.
+     - Minor
+     - The figure is corrected. Only the repeaters move in legalization.
+     - The ECO's target check (``disturbed cells``)
+   * - 21
+     - Filling the free rows after the repeaters adds about 2,200 fill
+       cells, which the 1,500-cell bound does not exempt.
+     - Minor
+     - The ECO leaves the free rows' gaps unfilled, as the base leaves the
+       whole rows, so the 231 repeaters are the only cells it adds.
+     - The ECO's target check and sign-off's frozen check
+   * - 22
+     - The clock tree comparison covered cells, places and sinks, and an
+       incremental detailed route could still reroute a clock net.
+     - Minor
+     - The target check compares the wiring of every clock tree net with
+       the base's, and a rerouted clock net fails it.
+     - ``make check-tests`` (``top_eco_clockwire``), ``make eco-targets``
+
+The reviewer also checked without a fault the pins' count, layer, pitch and
+order, the request's share, the budgets' sums, the repeater count, request
+hold at the fast corner, the latency, and that the frozen items can't be
+broken while every other cell is locked.
+
