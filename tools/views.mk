@@ -88,11 +88,11 @@ $(6)/$(1).gds: $(6)/stamps/gds.sha
 	@cp $(4) $$@
 	@echo "handoff: wrote $$@"
 
-$(eval $(call handoff_stamp,$(6)/stamps/views.sha,$(3) $(5)/func.sdc flow/common/write_views.tcl $(7) $(8),))
+$(eval $(call handoff_stamp,$(6)/stamps/views.sha,$(3) $(5)/func.sdc flow/common/write_views.tcl flow/common/flatten_sdc.tcl $(7) $(8),))
 
 $(6)/$(1).lef: $(6)/stamps/views.sha
 	@mkdir -p $(6)/work
-	@grep -v "^set_driving_cell\|^set_timing_derate" $(5)/func.sdc > $(6)/work/views.sdc
+	@$(TCLSH) flow/common/flatten_sdc.tcl $(5)/func.sdc | grep -v "^set_driving_cell\|^set_timing_derate" > $(6)/work/views.sdc
 	@echo "handoff: $(1) views, logs in $(6)/work"
 	@$(call handoff_session,SCAN_ENABLE_FREE=1 VIEW_DB=$(3) VIEW_SDC=$(6)/work/views.sdc VIEW_RCX=$(HANDOFF_RCX) \
 	  VIEW_LIBS="$(7)" VIEW_LIB=$(6)/$(1)_slow.lib VIEW_SPEF=$(6)/$(1)_slow.spef VIEW_LEF=$$@.new \
@@ -120,8 +120,8 @@ $(eval $(call handoff_level,lfu_top,lfu_top,$(TOP_FINAL_DB),$(TOP_FINAL).gds,con
 
 HANDOFF_ECO_FINAL ?= build/top_eco/final/lfu_top
 ifneq ($(wildcard constraints/lfu_top_eco/func.sdc),)
-$(eval $(call handoff_level,lfu_top_eco,lfu_top,$(HANDOFF_ECO_FINAL).odb,$(HANDOFF_ECO_FINAL).gds,constraints/lfu_top_eco,\
-  $(HANDOFF)/lfu_top_eco,$(call handoff_top_libs,SS,slow),$(call handoff_top_libs,FF,fast)))
+$(eval $(call handoff_level,lfu_top_eco,lfu_top,$(HANDOFF_ECO_FINAL).odb,$(HANDOFF_ECO_FINAL).gds,constraints/lfu_top_eco,$(HANDOFF)/lfu_top_eco,\
+  $(call handoff_top_libs,SS,slow),$(call handoff_top_libs,FF,fast)))
 endif
 
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
