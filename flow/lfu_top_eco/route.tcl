@@ -19,8 +19,17 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1 \
     -or_seed 1 -bottom_routing_layer M2 -top_routing_layer M7
 
-# Leave the free rows' gaps unfilled, as the base left the whole rows, so
-# that the repeaters are the only cells the ECO adds, fill included
+# Fill the free rows' gaps with the base's fill cells, which carry the
+# repeaters' n-wells to the rows' taps. Left empty, 144 repeaters' wells
+# reached no tap. Fill cells are physical only and are counted apart from
+# the cells the ECO adds to the netlist.
+set fill {}
+foreach vt {L R} {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement -prefix ECO_FILLER_ $fill
 global_connect
 check_placement -verbose
 
