@@ -472,9 +472,11 @@ the first outline's base had already shown the first case.
      - Filling the free rows after the repeaters adds about 2,200 fill
        cells, which the 1,500-cell bound does not exempt.
      - Minor
-     - The ECO leaves the free rows' gaps unfilled, as the base leaves the
-       whole rows, so the 231 repeaters are the only cells it adds.
-     - The ECO's target check and sign-off's frozen check
+     - Fill can't be left out, because the repeaters' n-wells reach the
+       rows' taps only through it (sign-off's well check failed on 144 of
+       them without). The 231 repeaters are the only netlist cells the ECO
+       adds, and its 2,191 fill cells are reported apart.
+     - The ECO's target check, sign-off's frozen and lvs checks
    * - 22
      - The clock tree comparison covered cells, places and sinks, and an
        incremental detailed route could still reroute a clock net.

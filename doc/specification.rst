@@ -1704,10 +1704,12 @@ What stays frozen
      - Die, core, rows, taps and supply straps are the base's.
 
 The run on the final base added 231 repeaters and resized, moved and
-removed none, 15% of the bound. Fill cells that close the free rows after
-the repeaters are placed are physical cells with no connection, and the
-target check counts only cells of the netlist, as the placed cell count
-does. The clock tree is compared with the base's cell by cell, with places
+removed none, 15% of the bound. The free rows' gaps are then filled with the
+base's fill cells (2,191 of them), because a repeater's n-well reaches the
+row's taps only through its neighbours: with the gaps left empty, sign-off
+found 144 repeaters whose wells reached no tap. Fill cells have no
+connection and are not in the netlist, so the target check counts only the
+netlist's cells, as the placed cell count does, and gives the fill apart. The clock tree is compared with the base's cell by cell, with places
 and sinks, and the wiring of each of its 389 nets: none differs.
 
 How it is built and checked
