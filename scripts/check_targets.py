@@ -566,8 +566,11 @@ def check_disturbed(design, base, masters):
     moved = [name for name in now if name in before and
              (now[name]["location"], now[name]["orient"]) != (before[name]["location"], before[name]["orient"])]
     total = len(added) + len(resized) + len(moved)
+    fill_now = {name for name, c in design["components"].items() if physical(masters, c["master"])}
+    fill_before = {name for name, c in base["components"].items() if physical(masters, c["master"])}
     figure = (f"{len(added)} added, {len(resized)} resized, {len(moved)} moved, {total} in all, "
-              f"bar {ECO_CELL_LIMIT}; {len(removed)} removed")
+              f"bar {ECO_CELL_LIMIT}; {len(removed)} removed; physical cells apart: "
+              f"{len(fill_now - fill_before)} added, {len(fill_before - fill_now)} removed")
     if removed:
         figure += ": " + ", ".join(bare(name) for name in removed[:5])
     report("disturbed cells", figure, total <= ECO_CELL_LIMIT and not removed)
