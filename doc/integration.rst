@@ -2,8 +2,8 @@ Link fence unit integration notes
 =================================
 
 The link fence unit is delivered as one hard block, ``lfu_top``, in ASAP7.
-It contains four placements of the hardened port partition ``lfu_port`` and
-routes on M1 to M7. You feed it from your M8 straps. Its ports and registers
+It is 298.08 by 149.04 um, contains four placements of the hardened port
+partition ``lfu_port`` (64.962 by 116.37 um each) and routes on M1 to M7. You feed it from your M8 straps. Its ports and registers
 are described in the interface specification, and its structure in the
 specification.
 
@@ -106,7 +106,9 @@ installation. Setup at the slow corner and hold at the fast corner read the
 same slacks at every endpoint as the original constraints read the same way,
 within 0.5 ps.
 Hold at the slow corner and setup at the fast corner count from the other
-corner's register, so port paths there read apart from sign-off's.
+corner's register, so port paths there read apart from sign-off's, by up to
+34.5 ps of hold at the slow corner and 17.5 ps of setup at the fast one on
+the base top.
 ``make handoff-tests`` shows the check failing on constraints that
 source the sign-off helper, drop the reference registers, move one budget,
 lose the case analysis or lose the input delays.
