@@ -21,16 +21,16 @@ lfu_top,bench_enqueue_rate,1
 lfu_top,bench_fence_cycles,4
 lfu_top,bench_purge_cycles,514
 lfu_top,bench_response_cycles,3
-lfu_top,cell_area_um2,3791.35
-lfu_top,core_area_um2,50407.1
-lfu_top,die_area_um2,52488
+lfu_top,cell_area_um2,3843.17
+lfu_top,core_area_um2,42512.9
+lfu_top,die_area_um2,44425.8
 lfu_top,excepted_endpoints,444
 lfu_top,exceptions,18
-lfu_top,hold_slack_ns,0.012459
+lfu_top,hold_slack_ns,0.010622
 lfu_top,max_delays_ns,11.176
 lfu_top,period_ns,1.176
-lfu_top,power_mw,183.478
-lfu_top,setup_slack_ns,0.123273
-lfu_top,synth_cells,20988
+lfu_top,power_mw,184.755
+lfu_top,setup_slack_ns,0.112122
+lfu_top,synth_cells,20152
 lfu_top,timed_endpoints,20224
-lfu_top,wire_length_um,244910
+lfu_top,wire_length_um,259201
