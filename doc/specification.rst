@@ -816,31 +816,28 @@ Sizes
      - 18,500
      - Measured, corrected from the first estimate of 24,000
    * - Partition cells, synthesized
-     - 16,103 (3,327 registers), 2,284 um2
+     - 16,079 (3,327 registers)
      - Synthesis, ``NUM_TC = 2``
    * - Partition cells, placed
-     - 17,413 and 1,178 taps, 2,669 um2
-     - Placement, before the clock tree
+     - 18,543, 2,771 um2, 57.2% utilization
+     - Final layout, at sign-off
    * - Partition cell area on the final layout, ``A``
      - 2,755 um2
      - *Estimate* used for the core, placement plus about 80 um2 of clock,
        hold and repair buffers
-   * - Partition cell area, routed
-     - 2,742 um2, 56.8% utilization
-     - Routed partition at sign-off
    * - Top's own cells, planned
-     - 26,700
+     - 27,200
      - Measured, corrected from the first estimate of 20,000 (14,000 and
        6,000 for the pending counts)
    * - Top's own cells, synthesized
-     - 20,178 (4,599 registers)
+     - 20,152 (4,599 registers)
      - Synthesis, partitions as black boxes
    * - Top's own cells, placed
-     - 22,211, 3,381 um2
-     - Placement on the partition's placed views, *estimate*
-   * - Top's own cells after the tree and hold repair
-     - 22,779
-     - Trial clock tree on the partition's routed views, *estimate*
+     - 27,187, 3,843 um2
+     - Final layout of the base, at sign-off
+   * - Unit, placed
+     - 101,359
+     - The top's own cells and four partitions
    * - Top's share of the longest scheduler path in the ECO, ``R``
      - 220 ps
      - *Estimate*, about 300 um on M4 with a repeater (163 ps) and the
@@ -853,15 +850,16 @@ The planned sizes are the measured ones. The first estimates (24,000 cells
 a partition and 20,000 for the top, about 110,000 for the unit) came before
 any unit was written, and no logic is added to reach them. With
 ``NUM_TC = 2``, the top of the accepted range, the partition's 3,327
-registers and their logic synthesize to 16,103 cells and place at about
-18,500 with taps, tree and hold buffers, so ``NUM_TC = 1`` would only take it
+registers and their logic synthesize to 16,079 cells and place at 18,543
+with the tree, hold and repair buffers, so ``NUM_TC = 1`` would only take it
 further from the estimate. The top's own count is higher than its estimate
 because its 4,599 registers (2,816 of them the pending purge counts and their
-written bits) synthesize to 20,178 cells and its placement adds about 2,000
-taps over a die that is mostly partitions, the scan enable tree, and the
-clock and hold buffers. The unit as a whole places about 100,000 cells. The routes were timed with
-a chain of repeaters from a port driver to a flop at the far end, and the best
-repeater count was taken.
+written bits) synthesize to 20,152 cells, and the pending counts, spread
+along the south strip, take about 4,000 buffers on their long nets, besides
+the scan enable tree and the clock and hold buffers. The unit as a whole
+places 101,359 cells. The routes were timed with a chain of repeaters from a
+port driver to a flop at the far end, and the best repeater count was
+taken.
 
 RTL freeze
 ----------
