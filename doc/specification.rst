@@ -854,9 +854,9 @@ registers and their logic synthesize to 16,079 cells and place at 18,543
 with the tree, hold and repair buffers, so ``NUM_TC = 1`` would only take it
 further from the estimate. The top's own count is higher than its estimate
 because its 4,599 registers (2,816 of them the pending purge counts and their
-written bits) synthesize to 20,152 cells, and the pending counts, spread
-along the south strip, take about 4,000 buffers on their long nets, besides
-the scan enable tree and the clock and hold buffers. The unit as a whole
+written bits) synthesize to 20,152 cells, and repair puts about 4,000
+buffers on the long nets of the south strip, along which the pending counts
+are spread, besides the scan enable tree and the clock and hold buffers. The unit as a whole
 places 101,359 cells. The routes were timed with a chain of repeaters from a
 port driver to a flop at the far end, and the best repeater count was
 taken.
