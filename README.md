@@ -7,86 +7,138 @@ scheduler. When an egress link drops, the unit freezes the queues bound to
 it, purges their packets, returns their credits upstream and steers new
 traffic over the surviving planes of the destination. It is built in ASAP7
 at 850 MHz as a top (`lfu_top`) with four placements of one hardened
-partition (`lfu_port`) and 22 SRAMs.
+partition (`lfu_port`) and 22 SRAMs, in two revisions: the base, with the
+scheduler bus on the north edge, and the interface ECO (`lfu_top_eco`),
+which moves that bus to the east edge.
 
 ![Routed top, four partitions in a row](doc/images/lfu_top_routed.png)
 
-Both levels of the base revision pass sign-off (`SIGNOFF PASS` for
-`lfu_port` and for `lfu_top`), and the project's own checks on the final
-layouts pass: flat timing across the hierarchy, the scan shift through all
-19 chains, the four-state run on the netlists and the floorplan targets.
-The RTL is frozen at `43ff817`. The interface ECO revision, which moves the
-scheduler bus to the east edge, is not built yet, so the delivery as a whole
-is not signed off.
+All three levels pass sign-off: `signoff` gives SIGNOFF PASS for
+`lfu_port`, `lfu_top` and `lfu_top_eco` in whole runs with `--record`, and
+the project's own checks on the final layouts of both revisions pass (flat
+timing across the hierarchy in both modes at both corners, the scan shift
+through all 19 chains, the four-state runs and the target checks). The partition's release run (`signoff run --release`)
+passes with every recorded figure compared; the top's and the ECO's release
+runs are under way at this commit.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs recorded in `runs/` (partition:
-`lfu_port_signoff_routed`, rerun on the frozen RTL of `43ff817`; top:
-`lfu_top_signoff_ir_free_rows`, layout of `5fa0f1b`), from the top's flat
-timing run of the same layout, and from the testbench's workload run. Timing through the SRAMs rests on their typical-only views
-with a 10% derate, so it is an estimate, as are power and IR drop.
+The figures come from the whole sign-off runs of each level (`signoff run
+--record`, kept in `runs/signoff.csv` and `signoff/reports/`), from the
+project's own checks on the same layouts (flat timing, target checks), and
+from the testbench's workload run. The partition's layout is that of
+`2580adc` and its runs were made on `2049a93`; the base top's layout is that
+of `2580adc` and its run was made on `22472ef`; the ECO's layout is that of
+`340c1d7`, run on `340c1d7`. Timing through the SRAMs rests on their
+typical-only views with a 10% derate, and power and IR drop on the macro
+powers of the statement of work, so all three are estimates.
 
-| Target | Specification | Partition | Top |
-|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 1.176 ns | >= 0 | +50 ps | +123 ps; flat across levels +68 ps |
-| Hold at FF | >= 0 | +6.5 ps | +12.5 ps; flat +8.8 ps |
-| Skew of partition registers to the top's mean | <= 30 ps | | 24.0 ps (`u_port2`, flat timing) |
-| Enqueue and dequeue rate | 1 per cycle each | 1.000, 1.000 | |
-| Request to response | <= 7 cycles | 3 | |
-| Link down to last dequeue | <= 6 cycles | 4 | |
-| Purge of a full pool | < 600 cycles | 514 | |
-| Utilization | 56% | 56.75% | |
-| Outline | 2:1 | 59.13 x 127.98 um | 324 x 162 um |
-| Channels between partitions | <= 8 um | | 4.04 um |
-| Routing layers | M6 / M7 | M6 | M7 |
-| SLVT share | <= 25% | 0.26% | 0% |
-| Static IR drop | 0.5% / 1.5% | 0.42% | 1.24% |
-| Router and DRC violations | 0 | 0, 0 | 0, 0 |
-| Placed cells | 24,000 / 14,000 + 6,000 | 18,307 | 26,661 |
-| Mutants caught | 85% all, 70% control | 100%, 95% | 93.3%, 90% |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.6% |
+| Target | Specification | Partition | Top, base | Top, ECO |
+|---|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 1.176 ns | >= 0 | +51.7 ps | +112.1 ps; flat across levels +86.2 ps | +112.1 ps; flat +86.2 ps |
+| Hold at FF | >= 0 | +8.7 ps | +10.6 ps; flat +7.4 ps | +10.6 ps; flat +7.4 ps |
+| Scheduler budgets, in and out | 470 ps (base), 645 and 590 ps (ECO) | 895 and 840 ps, with R = 220 ps | met | met; top's share 151.2 and 171.7 ps against R |
+| Partition registers to the top's register mean | <= 30 ps | | 12.0 ps (`u_port1`, SS, flat) | unchanged tree |
+| Enqueue and dequeue rate | 1 per cycle each | 1.000, 1.000 | | |
+| Request to response | <= 7 cycles | 3 | | |
+| Link down to last dequeue | <= 6 cycles | 4 | | |
+| Purge of a full pool | < 600 cycles | 514 | | |
+| Utilization | 56% | 57.2% | | |
+| Outline | 2:1 | 64.962 x 116.37 um | 298.08 x 149.04 um, 2.000 | same |
+| Die area | <= 7,700 / 48,000 um2 | 7,560 um2 | 44,426 um2 | 44,426 um2 |
+| Channels between partitions | <= 8 um | | 1.854 um | same |
+| Routing layers | M6 / M7 | M6 | M7 | M7 |
+| SLVT share | <= 25% | 0.17% | 0% | 0% |
+| Static IR drop, worst rail | 0.5% / 1.5% | 0.43% | 1.34% | 1.34% |
+| Router and DRC violations | 0 | 0, 0 | 0, 0 | 0, 0 |
+| ECO cells added, resized, moved | <= 1,500 | | | 231, 0, 0 |
+| Placed cells | measured, see the specification's Sizes | 18,543 | 27,187 | 27,418 (231 added) |
+| Mutants caught | 85% all, 70% control | 100%, 100% | 93.3%, 100% | 93.3%, 100% |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.6% | 100%, 99.6% |
+
+## The interface ECO
+
+The ECO is a script on the base top's routed database (`make eco-final`).
+It opens the 8 free rows of the north channel, moves the 168 scheduler pins
+to the north end of the east edge in the base's order, places 231
+`BUFx12f` repeaters in the free rows with every other cell locked, and
+reroutes the 399 touched nets. Its own checks, on the layout of `340c1d7`:
+
+| Check | Result |
+|---|---|
+| Equivalence to the base's final netlist | proved, register by register (`make eco-equiv`) |
+| Disturbed cells, bound 1,500 | 231 added, 0 resized, 0 moved, 0 removed, by the target check and by sign-off's frozen check (399 nets rerouted); 2,191 fill cells added apart |
+| Clock tree against the base | 387 buffers, inverters and gates, 4,605 sinks and the wiring of all 389 clock nets unchanged |
+| Pins | 168 scheduler pins on the east edge in the base's order; the other 494 pins unchanged |
+| Top's share of the longest scheduler path, against `R` = 220 ps | request 151.2 ps, response 171.7 ps |
+| Scheduler paths in flat timing, ECO budgets (645 ps in, 590 ps out) | setup +136.1 ps and +192.3 ps at SS, hold +40.6 ps and +57.1 ps at FF |
 
 ## Closed and open
 
 Closed: the specification and interface specification, the two protocol
-models, the RTL (frozen), the reference model and testbench, constraints of
-both modes, scan chains with their shift simulation, both clock trees,
-routing and GDS of both levels, the partition's views, flat timing across
-the hierarchy, and the whole sign-off of both levels. No item is pending.
+models, the RTL (frozen at `43ff817`), the reference model and testbench,
+constraints of both modes for both revisions, scan chains with their shift
+simulation, the clock trees, routing and GDS of every level, the reshaped
+outline within the die area goals, the interface ECO with its proofs, the
+hand-off views of every level, flat timing across the hierarchy, and the
+whole sign-off of every level. No item is pending in `signoff/pending` or
+`tb/pending`.
 
-Open:
+Open, or met with a weakness that is written down:
 
-- the interface ECO revision (`lfu_top_eco`), which is not started;
-- the hand-off views of the top (LEF, Liberty) in `make`, of which only the
-  partition's are written;
-- `u_port2`'s registers are clocked 24 ps before the top's register mean,
-  inside the 30 ps bound but with little room, and the ECO can't touch the
-  tree;
-- the east column is wider than its logic needs; a shorter, wider partition
-  would give a die about 8% smaller (see the specification's RTL freeze
-  section).
+- `make signoff` from a clean clone is under way at this commit. Its
+  partition sign-off gave the same figures as the recorded run.
+- The top's global route leaves 28 gcell edges over the capacity that the
+  layer adjustment leaves (30 by the router's note), each with free tracks,
+  in the south strip, where the pending purge counts spread. The detailed
+  route then has no violation. A lower placement density reduced but did
+  not clear them.
+- The clock stage's measure of each partition against the top's register
+  mean reads 2.7 to 7.6 ps later than flat timing on the final layout,
+  against the review's aim of about 5 ps. Every partition is within 12.0 ps
+  of the mean in flat timing, against the bound of 30 ps.
+- The partition carries 894 hold buffers, most of them on the scan inputs
+  of chained flops, which its own sign-off needs. The top's repair no
+  longer pads ends that meet the margin (430 hold buffers, none on the
+  scheduler outputs).
+- Two mutants of the top change no output, and the test plan gives the
+  argument for each. One branch of the top (`rtl/core_regs.v`, a read cut
+  short by an APB reset) is not covered.
+- The ECO adds 2,191 fill cells in the free rows beside its 231 repeaters,
+  which the repeaters' wells need to reach the rows' taps. They are
+  physical cells outside the netlist and are counted apart from the bound.
+- Flat timing reports 172 drivers without parasitics, none of them with
+  loads.
+- Timing through the SRAMs, power and IR drop rest on typical-only SRAM
+  views and the statement of work's macro powers, so they are estimates.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
+| `make` | every level and revision to its hand-off views in `build/handoff/` |
 | `make ci` | the landing checks: testbench, coverage and mutants of both levels under sign-off, the partition's flow through placement with its layout check, target check, equivalence proof and early sign-off, the top's early sign-off on its netlist, the target check's own tests and the four-state run |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off of both levels, then the project's own checks on the final layouts |
+| `make signoff` | every level from a clean checkout to GDS, the ECO included, the sign-off of `lfu_port`, `lfu_top` and `lfu_top_eco`, then the project's own checks on the final layouts of both revisions |
+| `make handoff` | the hand-off views of every level and revision: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at both corners and the SDC of each mode, each SDC read back alone and checked against the original constraints |
+| `make eco-final` | the interface ECO on the base top's routed database, to GDS |
+| `make final-checks` | the project's own checks on the final layouts of both revisions |
 | `make model` | the protocol models (needs Debian's `rumur`; outside CI) |
 
 `make ci` is the test command that CI runs. The project needs the installed
 sign-off command `signoff`, which judges each level from its configuration
-in `signoff/`; only its `SIGNOFF PASS` counts as signed off. The synthesis,
-layout, simulation and equivalence tools, and which step each runs, are
-described in `tools/README.rst`. Make `build/` a link to a folder outside
-the checkout (for example under `/var/cache`) before a long run.
+in `signoff/`; only its `SIGNOFF PASS` counts as signed off. The hand-off
+views land in `build/handoff/lfu_port/`, `build/handoff/lfu_top/` and
+`build/handoff/lfu_top_eco/`, each file named after its level (for example
+`lfu_top_slow.lib`), and `doc/integration.rst` says what each holds. The
+synthesis, layout, simulation and equivalence tools, and which step each
+runs, are described in `tools/README.rst`. Make `build/` a link to a folder
+outside the checkout (for example under `/var/cache`) before a long run.
 
 ## Documents
 
-- `doc/specification.rst`: the design, floorplan, clocking, power and budgets
+- `doc/specification.rst`: the design, floorplan, clocking, power, budgets and the ECO revision
 - `doc/interface.rst`: ports, registers and outcomes, for verification
 - `doc/design_review.rst`: review findings and the tests that cover them
-- `doc/integration.rst`: notes for chip integration
+- `doc/integration.rst`: the hand-off views and notes for chip integration
 - `model/README.rst`: the protocol models and their counterexamples
 - `runs/`: the table of runs and a record of each run that decided something
