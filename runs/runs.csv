@@ -40,3 +40,4 @@ lfu_port_signoff_outline,lfu_port,sign-off,52,0,9,0,0,2772,2580adc,SIGNOFF PASS 
 lfu_top_eco_final_base,lfu_top_eco,detailed route,86,0,7,,0,3957,f18153e,final base; 231 repeaters; u_port0 request 151.2 ps and response 171.5 ps against R of 220 ps; clock nets' wiring unchanged
 lfu_top_signoff_outline,lfu_port,sign-off,52,0,9,0,0,2771,2049a93,SIGNOFF PASS with --record; then --release PASS on 22472ef; drop 0.43% VDD and 0.33% VSS
 lfu_top_signoff_outline,lfu_top,sign-off,112,0,11,28,0,3843,22472ef,SIGNOFF PASS with --record on 298.08 x 149.04 um; drop 1.26% VDD and 1.34% VSS; 27187 placed cells; 430 hold buffers
+lfu_top_eco_final_base,lfu_top_eco,sign-off,112,0,11,,0,3904,340c1d7,SIGNOFF PASS with --record; 231 added 0 resized 0 moved; 399 nets rerouted; 2191 fill cells apart; clock tree and its wiring unchanged
