@@ -439,7 +439,7 @@ the first outline's base had already shown the first case.
      - Serious
      - The base keeps no hold buffer on the responses, which met hold
        without one (R2). On the final base the longest response's share is
-       171.5 ps and the longest request's 151.2 ps.
+       171.7 ps and the longest request's 151.2 ps.
      - The ECO's target check (``route``), ``make eco-bus``
    * - 17
      - The response hold buffers were not needed: with the ECO's route the
