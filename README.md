@@ -17,9 +17,10 @@ All three levels pass sign-off: `signoff` gives SIGNOFF PASS for
 `lfu_port`, `lfu_top` and `lfu_top_eco` in whole runs with `--record`, and
 the project's own checks on the final layouts of both revisions pass (flat
 timing across the hierarchy in both modes at both corners, the scan shift
-through all 19 chains, the four-state runs and the target checks). The partition's release run (`signoff run --release`)
-passes with every recorded figure compared; the top's and the ECO's release
-runs are under way at this commit.
+through all 19 chains, the four-state runs and the target checks). The release runs (`signoff run --release`, every recorded
+figure compared) give SIGNOFF PASS at every level, and their verdict lines
+are kept in `signoff/reports/`. This is release 1.0 (tag `release-1.0`),
+whose figures come from the layouts named below.
 
 ## Targets and results
 
@@ -86,8 +87,14 @@ whole sign-off of every level. No item is pending in `signoff/pending` or
 
 Open, or met with a weakness that is written down:
 
-- `make signoff` from a clean clone is under way at this commit. Its
-  partition sign-off gave the same figures as the recorded run.
+- `make signoff` was run once from a clean clone of `bb0cab2`. It rebuilt
+  every level to GDS and gave SIGNOFF PASS for `lfu_port` and `lfu_top`
+  with the recorded figures. `lfu_top_eco` passed 29 checks with the same
+  figures as its recorded run and failed the record check alone, because
+  that commit came before the ECO's row of `runs/signoff.csv` (committed in
+  `32e9d8d`), so make stopped there. The own checks (`make final-checks`)
+  then passed on the clone's layouts. The whole command has not been run
+  again since.
 - The top's global route leaves 28 gcell edges over the capacity that the
   layer adjustment leaves (30 by the router's note), each with free tracks,
   in the south strip, where the pending purge counts spread. The detailed
