@@ -32,7 +32,10 @@ from the testbench's workload run. The partition's layout is that of
 of `2580adc` and its run was made on `22472ef`; the ECO's layout is that of
 `340c1d7`, run on `340c1d7`. Timing through the SRAMs rests on their
 typical-only views with a 10% derate, and power and IR drop on the macro
-powers of the statement of work, so all three are estimates.
+powers of the statement of work, so all three are estimates. The SLVT
+shares are those of the target checks on the final layouts (`make
+final-checks` on a clean clone of `6565ccb`), which count the top's own
+cells apart from the partitions'.
 
 | Target | Specification | Partition | Top, base | Top, ECO |
 |---|---|---|---|---|
@@ -49,7 +52,7 @@ powers of the statement of work, so all three are estimates.
 | Die area | <= 7,700 / 48,000 um2 | 7,560 um2 | 44,426 um2 | 44,426 um2 |
 | Channels between partitions | <= 8 um | | 1.854 um | same |
 | Routing layers | M6 / M7 | M6 | M7 | M7 |
-| SLVT share | <= 25% | 0.17% | 0% | 0% |
+| SLVT share | <= 25% | 0.52% (97 of 18,543) | 0% of its own cells | 0% of its own cells |
 | Static IR drop, worst rail | 0.5% / 1.5% | 0.43% | 1.34% | 1.34% |
 | Router and DRC violations | 0 | 0, 0 | 0, 0 | 0, 0 |
 | ECO cells added, resized, moved | <= 1,500 | | | 231, 0, 0 |
@@ -100,10 +103,12 @@ Open, or met with a weakness that is written down:
   in the south strip, where the pending purge counts spread. The detailed
   route then has no violation. A lower placement density reduced but did
   not clear them.
-- The clock stage's measure of each partition against the top's register
-  mean reads 2.7 to 7.6 ps later than flat timing on the final layout,
-  against the review's aim of about 5 ps. Every partition is within 12.0 ps
-  of the mean in flat timing, against the bound of 30 ps.
+- The global route stage's last measure of each partition against the
+  top's register mean reads 2.7 to 7.6 ps later than flat timing on the
+  final layout at the slow corner, and from 1.0 ps earlier to 3.6 ps later
+  at the fast corner, against the review's aim of about 5 ps. Every
+  partition is within 12.0 ps of the mean in flat timing, against the bound
+  of 30 ps.
 - The partition carries 894 hold buffers, most of them on the scan inputs
   of chained flops, which its own sign-off needs. The top's repair no
   longer pads ends that meet the margin (430 hold buffers, none on the
