@@ -19,8 +19,8 @@ the project's own checks on the final layouts of both revisions pass (flat
 timing across the hierarchy in both modes at both corners, the scan shift
 through all 19 chains, the four-state runs and the target checks). The release runs (`signoff run --release`, every recorded
 figure compared) give SIGNOFF PASS at every level, and their verdict lines
-are kept in `signoff/reports/`. This is release 1.0 (tag `release-1.0`),
-whose figures come from the layouts named below.
+are kept in `signoff/reports/`. The figures below are those of release 1.0,
+commit `6565ccb` (see Releases).
 
 ## Targets and results
 
@@ -90,14 +90,6 @@ whole sign-off of every level. No item is pending in `signoff/pending` or
 
 Open, or met with a weakness that is written down:
 
-- `make signoff` was run once from a clean clone of `bb0cab2`. It rebuilt
-  every level to GDS and gave SIGNOFF PASS for `lfu_port` and `lfu_top`
-  with the recorded figures. `lfu_top_eco` passed 29 checks with the same
-  figures as its recorded run and failed the record check alone, because
-  that commit came before the ECO's row of `runs/signoff.csv` (committed in
-  `32e9d8d`), so make stopped there. The own checks (`make final-checks`)
-  then passed on the clone's layouts. The whole command has not been run
-  again since.
 - The top's global route leaves 28 gcell edges over the capacity that the
   layer adjustment leaves (30 by the router's note), each with free tracks,
   in the south strip, where the pending purge counts spread. The detailed
@@ -145,6 +137,25 @@ views land in `build/handoff/lfu_port/`, `build/handoff/lfu_top/` and
 synthesis, layout, simulation and equivalence tools, and which step each
 runs, are described in `tools/README.rst`. Make `build/` a link to a folder
 outside the checkout (for example under `/var/cache`) before a long run.
+
+## Releases
+
+A release is named by its commit, since the repository holds no tags. To
+rebuild one, clone the repository, check out the commit, link `build/` to a
+folder outside the checkout and run `make signoff`, which rebuilds every
+level to GDS, signs off all three and runs the own checks. `make` then
+writes the hand-off views from the same layouts. For release 1.0:
+
+```
+git checkout 6565ccb
+mkdir -p /var/cache/lfu-1.0 && ln -s /var/cache/lfu-1.0 build
+make signoff
+make
+```
+
+| Release | Commit | `make signoff` from a clean clone, with the Makefile's defaults |
+|---|---|---|
+| 1.0 | `6565ccb` | exit 0 after 95 minutes, SIGNOFF PASS for `lfu_port`, `lfu_top` and `lfu_top_eco` (29, 30 and 31 checks), every own check of `make final-checks` passing, and the figures of the tables above |
 
 ## Documents
 
