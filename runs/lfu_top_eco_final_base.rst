@@ -84,3 +84,7 @@ hold buffer on them. The scan shift through all 19 chains and the four-state
 run passed on the ECO's netlist. Setup and hold in sign-off equal the
 base's (+112.1 and +10.6 ps), since the worst paths don't touch the bus, and
 the drop is the base's (1.26% and 1.34%).
+
+This layout is the ECO revision of release 1.0, commit ``6565ccb``. The
+clean-clone rebuild of that commit (``lfu_top_signoff_outline``) gave the
+same ECO checks and bus timing, and SIGNOFF PASS with 31 checks.

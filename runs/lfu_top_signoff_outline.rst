@@ -87,3 +87,21 @@ The partition carries more hold buffers than on the first outline. Most of
 them drive the scan input of the next flop, and a chain stitched on the
 wider, shorter partition has more short hops. The top's count fell because
 its repairs no longer pad ends that meet the margin.
+
+Release 1.0
+-----------
+
+These layouts and runs are those of release 1.0, commit ``6565ccb``.
+``make signoff`` from a clean clone of that commit, with the Makefile's
+defaults, rebuilt every level to GDS and exited 0 after 95 minutes. It gave
+SIGNOFF PASS for ``lfu_port`` (29 checks), ``lfu_top`` (30) and
+``lfu_top_eco`` (31), and every own check of ``make final-checks`` passed.
+Its sign-off figures, flat timing, ECO checks and bus timing equal the
+recorded ones. Its partition target check gives the SLVT share as 97 of
+18,543 cells (0.52%), where the README had 0.17% with no run behind it. The
+line below is from the same check run again with the Makefile's arguments
+on the release's final partition layout:
+
+.. code-block:: text
+
+   PASS  slvt: 97 of 18543 cells, 0.52%, bar 25%

@@ -38,6 +38,9 @@ lfu_top_eco_present_base,lfu_top_eco,detailed route,116,0,41,,0,,6bed5ed,first o
 lfu_top_eco_present_base,lfu_top_eco,sign-off,123,0,12,,0,3865,6bed5ed,first outline's base; timing, logic, layout, drc, lvs and gatesim groups pass; 279 added, 0 resized, 0 moved
 lfu_port_signoff_outline,lfu_port,sign-off,52,0,9,0,0,2772,2580adc,SIGNOFF PASS on 64.96 x 116.37 um; drop 0.43% VDD and 0.33% VSS after the strap beside the east column; 0.54% VSS before
 lfu_top_eco_final_base,lfu_top_eco,detailed route,86,0,7,,0,3957,f18153e,final base; 231 repeaters; u_port0 request 151.2 ps and response 171.5 ps against R of 220 ps; clock nets' wiring unchanged
-lfu_top_signoff_outline,lfu_port,sign-off,52,0,9,0,0,2771,2049a93,SIGNOFF PASS with --record; then --release PASS on 22472ef; drop 0.43% VDD and 0.33% VSS
-lfu_top_signoff_outline,lfu_top,sign-off,112,0,11,28,0,3843,22472ef,SIGNOFF PASS with --record on 298.08 x 149.04 um; drop 1.26% VDD and 1.34% VSS; 27187 placed cells; 430 hold buffers
-lfu_top_eco_final_base,lfu_top_eco,sign-off,112,0,11,,0,3904,340c1d7,SIGNOFF PASS with --record; 231 added 0 resized 0 moved; 399 nets rerouted; 2191 fill cells apart; clock tree and its wiring unchanged
+lfu_top_signoff_outline,lfu_port,sign-off,52,0,9,0,0,2771,2049a93,SIGNOFF PASS with --record; then --release PASS on 22472ef; drop 0.43% VDD and 0.33% VSS; release 1.0 is 6565ccb
+lfu_top_signoff_outline,lfu_top,sign-off,112,0,11,28,0,3843,22472ef,SIGNOFF PASS with --record on 298.08 x 149.04 um; drop 1.26% VDD and 1.34% VSS; 27187 placed cells; 430 hold buffers; release 1.0 is 6565ccb
+lfu_top_eco_final_base,lfu_top_eco,sign-off,112,0,11,,0,3904,340c1d7,SIGNOFF PASS with --record; 231 added 0 resized 0 moved; 399 nets rerouted; 2191 fill cells apart; clock tree and its wiring unchanged; release 1.0 is 6565ccb
+lfu_top_signoff_outline,lfu_port,sign-off,52,0,9,,0,,6565ccb,release 1.0 rebuilt by make signoff from a clean clone; SIGNOFF PASS with 29 checks; SLVT 97 of 18543 cells (0.52%)
+lfu_top_signoff_outline,lfu_top,sign-off,112,0,11,,0,,6565ccb,release 1.0 rebuilt by make signoff from a clean clone; SIGNOFF PASS with 30 checks; flat timing as recorded
+lfu_top_eco_final_base,lfu_top_eco,sign-off,112,0,11,,0,,6565ccb,release 1.0 rebuilt by make signoff from a clean clone; SIGNOFF PASS with 31 checks; 95 minutes for all three levels and the own checks
