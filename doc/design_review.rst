@@ -490,3 +490,86 @@ order, the request's share, the budgets' sums, the repeater count, request
 hold at the fast corner, the latency, and that the frozen items can't be
 broken while every other cell is locked.
 
+
+Review of release 1.0
+---------------------
+
+A review of release 1.0, commit ``6565ccb``, found the three cases below in
+its README and run records. Each was answered on the release's own layouts,
+and no design file changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The README named the release by a tag, ``release-1.0``, which the
+       repository does not hold, so you could not check the release out by
+       that name.
+     - Minor
+     - Each release is named by its commit in the README and the run
+       records. The README says how release 1.0 is rebuilt: check out
+       ``6565ccb``, link ``build/``, then ``make signoff`` and ``make``.
+     - The clean-clone rebuild of V3
+   * - V2
+     - The README gave the partition's SLVT share as 0.17%. The target check
+       on the final partition layout gives 97 of 18,543 cells, 0.52%. The
+       figure entered the README when it was rewritten for both revisions
+       (``303895e``), and no run record gives it.
+     - Minor
+     - The README gives 0.52%, within the 25% bar, from the target check.
+       Every other figure of the README was checked against its run, as
+       listed below, and one more was corrected.
+     - ``make port-final-targets`` on the final layout of ``6565ccb``, run
+       ``lfu_top_signoff_outline``
+   * - V3
+     - The README's open item said that ``make signoff`` had run whole only
+       from a clean clone of ``bb0cab2``, where the ECO's record check
+       failed, and not since. For release 1.0 that was stale.
+     - Minor
+     - ``make signoff`` from a clean clone of ``6565ccb``, with the
+       Makefile's defaults, exited 0 after 95 minutes. It gave SIGNOFF PASS
+       for ``lfu_port``, ``lfu_top`` and ``lfu_top_eco`` (29, 30 and 31
+       checks), and every own check of ``make final-checks`` passed. Its
+       sign-off figures, flat timing, ECO checks and bus timing equal the
+       README's, the SLVT share of V2 aside. The open item is removed, and
+       the README keeps the run's wall time under Releases.
+     - That run, recorded in ``lfu_top_signoff_outline``
+
+For V2 the README's figures were compared with their sources as follows.
+The sign-off figures were read from each level's recorded report and
+``runs/signoff.csv``. The scripts of ``make final-checks`` that give the
+other figures were run again from ``6565ccb``, with the Makefile's
+arguments, on the release's final layouts:
+
+- Setup and hold, workload figures, utilization, outline, die area, IR drop,
+  router and DRC counts, placed cells, the ECO's cell counts, mutants and
+  coverage match the recorded sign-off runs of all three levels.
+- Flat timing of both revisions in both modes at both corners was run
+  again. It repeated the recorded lines exactly: setup +86.2 ps, hold
+  +7.4 ps, ``u_port1`` 12.0 ps from the register mean, 172 drivers without
+  parasitics, and the ECO's scheduler paths at +136.1, +192.3, +40.6 and
+  +57.1 ps.
+- The target checks of all three levels were run again. They gave the
+  outline (298.08 by 149.04 um, ratio 2.000), the channels, the layers, the
+  19 chains, the SLVT shares, and the ECO's pins (168 in the base's order,
+  494 others unchanged), disturbed cells (231 added, 2,191 fill cells
+  apart) and clock tree (387 cells, 4,605 sinks, 389 nets unchanged).
+- The ECO's bus report was run again and gave the top's share of 151.2 and
+  171.7 ps.
+- The hold buffers (894 and 430), the global route's 28 edges and the
+  uncovered branch match the flow's and the coverage check's output on the
+  same layouts.
+
+The open item on the clock balance named the clock tree stage, but its 2.7
+to 7.6 ps is the global route stage's last measure against flat timing, and
+at the slow corner alone. At the fast corner the stage reads from 1.0 ps
+earlier to 3.6 ps later than flat timing. The README now says so. Sign-off,
+the scan shift, the four-state runs and the equivalence proof were not run
+again here, and their results are those of the recorded runs and the
+clean-clone rebuild.
