@@ -18,7 +18,8 @@ TOP_SHIFT_SDC := constraints/lfu_top/shift.sdc
 TOP_FLOW_SDC := constraints/lfu_top/flow.sdc
 TOP_FLOW := flow/lfu_top
 TOP_PLACE_FILES = $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,outline.tcl straps.tcl macros.tcl floorplan.tcl free_rows.tcl pdn.tcl pins.tcl \
-	scan_common.tcl scan_swap.tcl scan_stitch.tcl) flow/common/m7_straps.tcl flow/common/scan_enable_tree.tcl
+	scan_common.tcl scan_swap.tcl scan_stitch.tcl) flow/common/m7_straps.tcl flow/common/scan_enable_tree.tcl \
+	tools/top_router.tcl
 TOP_CTS_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_wires.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_levels.tcl
 TOP_GRT_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/clock_levels.tcl constraints/lfu_top/flow.sdc
 TOP_ROUTE_FILES = $(TOP_FLOW)/config.mk
@@ -51,6 +52,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/lfu_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
 	OPENROAD_EXE=$(TOP_LAYPNR) NUM_CORES=$(TOP_THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) \
+	ROUTER_SETTINGS=$(CURDIR)/tools/top_router.tcl \
 	PORT_GDS=$(abspath $(TOP_PORT_GDS))
 
 # Rewrite a stamp only when the content of its inputs changes, so that make
@@ -76,7 +78,7 @@ top_save = mkdir -p $(dir $(2)) && cp $(TOP_RESULTS)/$(1).odb $(2) && cp $(TOP_R
 	> $(basename $(2)).def.log 2>&1
 
 .PHONY: top-synth top-place top-cts top-grt top-route top-final top-flat top-sources top-signoff
-.PHONY: top-defs top-image top-routed-image top-early top-timing top-check top-equiv
+.PHONY: top-defs top-image top-routed-image top-early top-timing top-check top-equiv top-classes
 
 # Synthesize the top's own logic, with lfu_port as its Liberty view
 $(eval $(call top_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_PORT_LIB) $(TOP_SDC) tools/top_synth.tcl,$(TOP_SYNTH_THREADS)))
@@ -211,6 +213,19 @@ $(TOP_FLAT)/flat.log: $(TOP_STAMPS)/flat.sha
 
 top-flat: $(TOP_FLAT)/flat.log
 	cat $<
+
+# Added cells by kind and the load, slew and repair buffers by class of
+# route against the repeaters that the routes need, on the final top
+TOP_CLASSES := $(TOP_BUILD)/final/buffer_classes.txt
+$(eval $(call top_stamp,$(TOP_STAMPS)/classes.sha,$(TOP_FINAL_DB) $(TOP_PORT_LIB) flow/lfu_top/buffer_classes.tcl,))
+
+$(TOP_CLASSES): $(TOP_STAMPS)/classes.sha
+	CLASS_DB=$(TOP_FINAL_DB) CLASS_OUT=$@ CLASS_TREES=1 \
+	CLASS_LIBS="$(filter-out %SLVT_SS_nldm_211120.lib.gz %SLVT_SS_nldm_220122.lib.gz %SLVT_SS_nldm_220123.lib %fakeregfile_128x64.lib,$(call top_flat_libs,SS)) $(TOP_PORT_LIB)" \
+		$(TOP_LAYPNR) -threads 1 -exit -no_init flow/lfu_top/buffer_classes.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
+	grep -E "^(kind|class)" $@
+
+top-classes: $(TOP_CLASSES)
 
 # Write the IR sources of the final top, where its M7 straps cross the
 # chip's M8 straps

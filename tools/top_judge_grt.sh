@@ -33,6 +33,12 @@ echo "grt: overflow on $overflow gcell edges in the router's last report, worst 
 awk '/^violation type/ {kind = tolower($3)} /comment:/ {split($2, c, ":"); split($3, u, ":")}
     /bbox/ && u[2] > c[2] {printf "grt: %s edge %s %s %s %s, capacity %d, usage %d\n", kind, $3, $4, $6, $7, c[2], u[2]}' "$congestion"
 
+# The last route's overflow in the project's own words, for the target check
+if ! python3 "$(dirname "$0")/grt_last_route.py" "$log"; then
+    echo "grt: FAIL, the last route's overflow can't be read from $log"
+    exit 1
+fi
+
 # Start the detailed route only where every edge keeps a free track
 if [ "$overflow" != 0 ]; then
     if ! echo "$note" | grep -q "all have free tracks"; then
