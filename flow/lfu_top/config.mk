@@ -57,8 +57,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Placement
-export PLACE_DENSITY = 0.55
+# Placement. The strip's crowded gcells take fewer routes at a density of
+# 0.45 than at 0.55. The repairs of timing-driven placement are made at
+# overflows of 0.3 and 0.18, with the cells still far from their places, so
+# none is kept: the base kept 1,488 buffers from them.
+export PLACE_DENSITY = 0.45
+export GPL_KEEP_OVERFLOW = 0
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
