@@ -84,7 +84,8 @@ four-state-netlist: $(TOP_FINAL_DB)
 
 top-final-targets: $(TOP_FINAL_DB)
 	python3 scripts/check_targets.py $(TOP_FINAL).def --lef $(TARGET_LEFS) $(PORT_VIEWS)/lfu_port.lef \
-		--config flow/lfu_top/config.mk
+		--config flow/lfu_top/config.mk --grt-verdict $(TOP_BUILD)/route/judge.log \
+		--buffer-classes $(TOP_BUILD)/final/buffer_classes.txt
 
 final-checks: check-tests four-state four-state-netlist scan-shift-port scan-shift-top port-final-targets top-final-targets top-flat \
 	eco-targets eco-flat eco-bus-flat eco-equiv eco-scan-shift eco-four-state

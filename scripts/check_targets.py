@@ -29,6 +29,15 @@ PIN_SIDES = {
                 ("scan_*", "south")],
 }
 
+# Targets of release 1.1 for the top's final layout. The specification's
+# Sizes section derives the floor of the top's load, slew and timing repair
+# buffers from the base's routes, and the final layout may hold 1.2 times as
+# many.
+TOP_REPAIR_FLOOR = 141
+TOP_REPAIR_MARGIN = 1.2
+REPAIR_KINDS = ("load_slew", "repair")
+BUFFER_KINDS = ("port", "load_slew", "repair", "hold", "clock", "scan_enable", "rebuilt")
+
 
 class InputError(Exception):
     pass
@@ -870,6 +879,78 @@ def check_chains(design, masters, level):
     report("chains", figure, not problems and bool(flops))
 
 
+# Global route verdict: overflow of the last route, which detailed routing
+# starts from, as the route judge writes it
+
+LAST_ROUTE = re.compile(r"grt: last route: (\d+) gcell edges over the adjusted capacity by (\d+) tracks( \(.*\))?$")
+
+
+def check_global_route(path):
+    try:
+        lines = [line.rstrip("\n") for line in open(path)]
+    except (OSError, UnicodeDecodeError) as error:
+        report("global route", f"{type(error).__name__}: {error}", False)
+        return
+    found = [line for line in lines if line.startswith("grt: last route:")]
+    if len(found) != 1:
+        report("global route", f"{len(found)} last-route lines in {path}, expected 1", False)
+        return
+    match = LAST_ROUTE.match(found[0])
+    if not match:
+        report("global route", f"can't be read: {found[0]}", False)
+        return
+    edges, tracks = int(match.group(1)), int(match.group(2))
+    report("global route", f"{edges} gcell edges over the adjusted capacity by {tracks} tracks on the last route, bar 0",
+           edges == 0 and tracks == 0)
+
+
+# Added cells by kind and repair buffers by class of net
+
+def read_buffer_classes(path):
+    kinds, classes = {}, {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        # Lines of single nets and of overflowing edges are extras
+        if not words or words[0].startswith("#") or words[0] in ("net", "edge", "edges"):
+            continue
+        try:
+            if words[0] == "kind" and len(words) == 3 and words[1] in BUFFER_KINDS and words[1] not in kinds:
+                kinds[words[1]] = int(words[2])
+                continue
+            keys = ["nets", "buffered", "load_slew", "repair", "floor", "hold", "port", "hpwl", "longest", "routed"]
+            if words[0] == "class" and len(words) == 22 and words[2::2] == keys and words[1] not in classes:
+                values = dict(zip(keys, words[3::2]))
+                classes[words[1]] = {key: float(value) if key in ("hpwl", "longest", "routed") else int(value)
+                                     for key, value in values.items()}
+                continue
+        except ValueError:
+            pass
+        raise InputError(f"line {number} can't be read: {line.strip()}")
+    missing = [kind for kind in REPAIR_KINDS if kind not in kinds]
+    if missing:
+        raise InputError(f"no kind line for {' and '.join(missing)}")
+    if not classes:
+        raise InputError("no class lines")
+    return kinds, classes
+
+
+def check_repair_buffers(path):
+    try:
+        kinds, classes = read_buffer_classes(path)
+    except (OSError, InputError, UnicodeDecodeError) as error:
+        report("repair buffers", f"{type(error).__name__}: {error}", False)
+        return
+    total = sum(kinds[kind] for kind in REPAIR_KINDS)
+    bar = TOP_REPAIR_FLOOR * TOP_REPAIR_MARGIN
+    by_class = sorted(((c["load_slew"] + c["repair"], name) for name, c in classes.items()), reverse=True)
+    report("repair buffers", f"load_slew {kinds['load_slew']} + repair {kinds['repair']} = {total}, "
+           f"floor {TOP_REPAIR_FLOOR}, bar {bar:g}; classes hold {sum(n for n, _ in by_class)}",
+           total <= round(bar, 6))
+    for count, name in by_class:
+        c = classes[name]
+        print(f"      {name}: load_slew {c['load_slew']} + repair {c['repair']} = {count}, nets {c['nets']}", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan and scan targets.")
     parser.add_argument("def_file", metavar="DEF")
@@ -881,6 +962,9 @@ def main():
     parser.add_argument("--budgets", metavar="SDC", help="ECO revision: the timer's constraints, for the scheduler budgets")
     parser.add_argument("--bus", nargs=2, metavar=("REPORT", "PORT_SDC"),
                         help="ECO revision: the bus delay report, against the route R in the partition's budgets")
+    parser.add_argument("--grt-verdict", metavar="LOG", help="global route verdict: no overflow on the last route")
+    parser.add_argument("--buffer-classes", metavar="REPORT",
+                        help="added cells by kind: load, slew and timing repair buffers within the bar")
     args = parser.parse_args()
 
     try:
@@ -931,6 +1015,11 @@ def main():
         check_chains(design, masters, level)
     except (OSError, InputError, ValueError, IndexError, KeyError) as error:
         report("input", f"{type(error).__name__}: {error}", False)
+
+    if args.grt_verdict:
+        check_global_route(args.grt_verdict)
+    if args.buffer_classes:
+        check_repair_buffers(args.buffer_classes)
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

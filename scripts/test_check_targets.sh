@@ -11,8 +11,10 @@ top_lefs="$lef/asap7_tech_1x_201209.lef $lef/asap7sc7p5t_28_R_1x_220121a.lef
           $lef/fakeram_256x64.lef $lef/fakeram7_64x28.lef $cases/lfu_port.lef"
 passed=0
 failed=0
+reason=
 
-# Run one layout; expect "pass" or the name of the one check that fails
+# Run one layout; expect "pass" or the name of the one check that fails,
+# and where reason is set, a failure that says it
 expect() {
     local outcome=$1 layout=$2
     shift 2
@@ -27,12 +29,13 @@ expect() {
     local failures
     failures=$(grep '^FAIL' <<<"$log" | sed 's/^FAIL  \([^:]*\):.*/\1/' | paste -sd, -)
     if { [ "$outcome" = pass ] && [ $status -eq 0 ]; } ||
-       { [ "$outcome" != pass ] && [ $status -ne 0 ] && [ "$failures" = "$outcome" ]; }; then
+       { [ "$outcome" != pass ] && [ $status -ne 0 ] && [ "$failures" = "$outcome" ] &&
+         { [ -z "$reason" ] || grep -q "^FAIL  .*$reason" <<<"$log"; }; }; then
         passed=$((passed + 1))
         echo "pass  $layout $*: ${failures:-no failure}"
     else
         failed=$((failed + 1))
-        echo "FAIL  $layout $*: exit $status, failed '${failures}', expected '$outcome'"
+        echo "FAIL  $layout $*: exit $status, failed '${failures}', expected '$outcome'${reason:+ saying '$reason'}"
         sed 's/^/      /' <<<"$log"
     fi
 }
@@ -89,6 +92,77 @@ cases=$crowd
 expect "disturbed cells" top_eco_crowd.def --eco "$cases_saved/top_good.def"
 cases=$cases_saved
 rm -rf "$crowd"
+
+echo "global route verdict of the final top"
+expect pass top_good.def --grt-verdict "$cases/judge_clean.txt"
+reason="30 gcell edges over the adjusted capacity by 30 tracks"
+expect "global route" top_good.def --grt-verdict "$cases/judge_overflow.txt"
+reason="0 last-route lines"
+expect "global route" top_good.def --grt-verdict "$cases/judge_none.txt"
+reason="2 last-route lines"
+expect "global route" top_good.def --grt-verdict "$cases/judge_twice.txt"
+reason="can't be read"
+expect "global route" top_good.def --grt-verdict "$cases/judge_garbled.txt"
+reason="No such file"
+expect "global route" top_good.def --grt-verdict "$cases/judge_missing.txt"
+reason=
+
+# The route judge's reader of the router's log, on excerpts kept with the tools
+echo "last route of a global route log"
+read_route() {
+    local outcome=$1 excerpt=$2 text=$3 log status
+    log=$(python3 tools/grt_last_route.py "tools/grt_cases/$excerpt" 2>&1)
+    status=$?
+    if { [ "$outcome" = pass ] && [ $status -eq 0 ]; } || { [ "$outcome" = fail ] && [ $status -ne 0 ]; } &&
+       grep -q "$text" <<<"$log"; then
+        passed=$((passed + 1))
+        echo "pass  $excerpt: $log"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $excerpt: exit $status, expected $outcome saying '$text': $log"
+    fi
+}
+read_route pass grt_clean.txt "0 gcell edges over the adjusted capacity by 0 tracks"
+read_route pass grt_overflow.txt "30 gcell edges over the adjusted capacity by 30 tracks"
+read_route fail grt_reroute.txt "no figure after its reroute"
+read_route fail grt_garbled.txt "line 17 can't be read"
+read_route fail grt_cut.txt "before the stage saves its database"
+read_route fail grt_first.txt "no incremental global route"
+read_route fail grt_missing.txt "No such file"
+
+echo "repair buffers of the final top"
+expect pass top_good.def --buffer-classes "$cases/classes_good.txt"
+reason="no kind line for repair"
+expect "repair buffers" top_good.def --buffer-classes "$cases/classes_nokind.txt"
+reason="line 14 can't be read"
+expect "repair buffers" top_good.def --buffer-classes "$cases/classes_garbled.txt"
+reason="No such file"
+expect "repair buffers" top_good.def --buffer-classes "$cases/classes_missing.txt"
+reason=
+expect "global route,repair buffers" top_good.def --grt-verdict "$cases/judge_overflow.txt" \
+    --buffer-classes "$cases/classes_garbled.txt"
+
+# Put exactly the bar of load, slew and timing repair buffers, then one more
+bar=$(mktemp -d)
+limit=$(python3 - "$cases/classes_good.txt" "$bar" <<'PYTHON'
+import math
+import sys
+sys.dont_write_bytecode = True
+sys.path.insert(0, "scripts")
+import check_targets
+limit = math.floor(round(check_targets.TOP_REPAIR_FLOOR * check_targets.TOP_REPAIR_MARGIN, 6))
+text = open(sys.argv[1]).read()
+assert "kind load_slew         3" in text
+for name, count in (("classes_at_bar.txt", limit), ("classes_over_bar.txt", limit + 1)):
+    open(f"{sys.argv[2]}/{name}", "w").write(text.replace("kind load_slew         3", f"kind load_slew {count - 2:9d}"))
+print(limit)
+PYTHON
+)
+expect pass top_good.def --buffer-classes "$bar/classes_at_bar.txt"
+reason="= $((limit + 1)), floor"
+expect "repair buffers" top_good.def --buffer-classes "$bar/classes_over_bar.txt"
+reason=
+rm -rf "$bar"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
