@@ -33,11 +33,19 @@ echo "grt: overflow on $overflow gcell edges in the router's last report, worst 
 awk '/^violation type/ {kind = tolower($3)} /comment:/ {split($2, c, ":"); split($3, u, ":")}
     /bbox/ && u[2] > c[2] {printf "grt: %s edge %s %s %s %s, capacity %d, usage %d\n", kind, $3, $4, $6, $7, c[2], u[2]}' "$congestion"
 
-# The last route's overflow in the project's own words, for the target check
-if ! python3 "$(dirname "$0")/grt_last_route.py" "$log"; then
+# The last route's overflow in the project's own words, for the target check.
+# A route that ends without overflow prints no note, so a zero is taken only
+# where the last congestion report lists no edge either.
+if ! last=$(python3 "$(dirname "$0")/grt_last_route.py" "$log"); then
+    echo "$last"
     echo "grt: FAIL, the last route's overflow can't be read from $log"
     exit 1
 fi
+if [[ "$last" == "grt: last route: 0 gcell edges"* ]] && [ "$overflow" != 0 ]; then
+    echo "grt: FAIL, the log's last route shows no overflow but its congestion report lists $overflow edges"
+    exit 1
+fi
+echo "$last"
 
 # Start the detailed route only where every edge keeps a free track
 if [ "$overflow" != 0 ]; then
