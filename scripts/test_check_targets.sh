@@ -130,6 +130,25 @@ read_route fail grt_cut.txt "before the stage saves its database"
 read_route fail grt_first.txt "no incremental global route"
 read_route fail grt_missing.txt "No such file"
 
+# The route judge takes a silent log for no overflow only where the last
+# congestion report lists no edge either
+judge() {
+    local outcome=$1 congestion=$2 text=$3 log status
+    log=$(tools/top_judge_grt.sh tools/grt_cases/grt_clean.txt tools/grt_cases/global_route_report.txt -10 \
+        "tools/grt_cases/$congestion" 2>&1)
+    status=$?
+    if { [ "$outcome" = pass ] && [ $status -eq 0 ]; } || { [ "$outcome" = fail ] && [ $status -ne 0 ]; } &&
+       grep -q "$text" <<<"$log"; then
+        passed=$((passed + 1))
+        echo "pass  judge with $congestion: $(tail -1 <<<"$log")"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  judge with $congestion: exit $status, expected $outcome saying '$text': $log"
+    fi
+}
+judge pass congestion_none.rpt "last route: 0 gcell edges"
+judge fail congestion_one_edge.rpt "congestion report lists 1 edges"
+
 echo "repair buffers of the final top"
 expect pass top_good.def --buffer-classes "$cases/classes_good.txt"
 reason="no kind line for repair"
