@@ -26,7 +26,11 @@ proc reach {driver length} {
     set file [open $work/$name.v w]
     puts $file "module $name (input clk, input d, output q);"
     puts $file "  wire n;"
-    puts $file "  $driver r (.A(d), .Y(n));"
+    if {[string match *DFF* $driver] || [string match SDF* $driver]} {
+        puts $file "  $driver r (.CLK(clk), .D(d), [expr {[string match SDF* $driver] ? {.SE(1'b0), .SI(1'b0), } : {}}].QN(n));"
+    } else {
+        puts $file "  $driver r (.A(d), .Y(n));"
+    }
     puts $file "  DFFHQNx1_ASAP7_75t_R sink (.CLK(clk), .D(n), .QN(q));"
     puts $file "endmodule"
     close $file

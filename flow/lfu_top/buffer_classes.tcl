@@ -27,11 +27,13 @@ proc kind_of {name} {
     return ""
 }
 
-# Buffers that a net is traced through
+# Buffers that a net is traced through, with the inverters that timing
+# repair puts in pairs
 proc is_buffer {inst} {
     set kind [kind_of [$inst getName]]
     if {$kind ni {port load_slew repair hold}} { return 0 }
-    return [expr {[llength [$inst getITerms]] > 0 && [string match {BUF*} [[$inst getMaster] getName]]}]
+    set master [[$inst getMaster] getName]
+    return [expr {[string match {BUF*} $master] || ($kind eq "repair" && [string match {INV*} $master])}]
 }
 
 proc signal_iterms {inst dir} {
