@@ -25,7 +25,11 @@ proc load_slew {driver sinks} {
     set file [open $work/$name.v w]
     puts $file "module $name (input clk, input d, output \[[expr {$sinks - 1}]:0\] q);"
     puts $file "  wire n;"
-    puts $file "  $driver r (.A(d), .Y(n));"
+    if {[string match *DFF* $driver] || [string match SDF* $driver]} {
+        puts $file "  $driver r (.CLK(clk), .D(d), [expr {[string match SDF* $driver] ? {.SE(1'b0), .SI(1'b0), } : {}}].QN(n));"
+    } else {
+        puts $file "  $driver r (.A(d), .Y(n));"
+    }
     for {set i 0} {$i < $sinks} {incr i} {
         puts $file "  DFFHQNx1_ASAP7_75t_R s$i (.CLK(clk), .D(n), .QN(q\[$i\]));"
     }

@@ -241,10 +241,16 @@ foreach inst [$block getInsts] {
     dict set roots [$net getName] $net
 }
 
-# Repeaters that each route needs at the slow corner, from its length and its
-# load: the longest M4 wire (225 um) and the largest load (84 fF) that a
-# BUFx4f drives within the 320 ps slew limit, from the route and load reach
-# runs. The driver counts as the first stage. Needs Liberty.
+# Repeaters that each route needs at the slow corner, from its length, its
+# pins' load and its driver. Each driver reaches a length of M4 and a load
+# of flop inputs within the 320 ps slew limit (the route and load reach
+# runs): a flop of the netlist once upsized, as SDFHx2, 150 um or 33.6 fF, a
+# gate once upsized about as far as a BUFx2, 175 um or 33.6 fF, a BUFx3 or a
+# partition's output 200 um or 50.4 fF, a BUFx4 or larger and a port's
+# driving cell 225 um or 84 fF. A route whose length and load, as shares of
+# its driver's reach, add to no more than 1 needs no repeater. Else it needs
+# the BUFx4f stages that the same shares of a BUFx4f's reach come to, less
+# the driver's own, and at least one. Needs Liberty.
 set floor_enabled [info exists ::env(CLASS_LIBS)]
 if {$floor_enabled} {
     foreach lib $::env(CLASS_LIBS) { read_liberty $lib }
@@ -262,11 +268,24 @@ proc pin_capacitance {iterm} {
     }
     return $pin_cap($key)
 }
-proc needed_repeaters {length load} {
+proc driver_reach {driver} {
+    if {[lindex $driver 0] ne "iterm"} { return {225.0 84.0} }
+    set inst [[lindex $driver 1] getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+        return [expr {$master eq "lfu_port" ? {200.0 50.4} : {175.0 33.6}}]
+    }
+    if {[regexp {^(SDF|DFF)} $master]} { return {150.0 33.6} }
+    if {[regexp {^BUFx3_} $master]} { return {200.0 50.4} }
+    if {[regexp {^BUFx([4-9]|1[0-9]|2[0-9])} $master]} { return {225.0 84.0} }
+    return {175.0 33.6}
+}
+
+proc needed_repeaters {length load driver} {
     global reach_um reach_ff
-    set by_length [expr {int(ceil($length / $reach_um)) - 1}]
-    set by_load [expr {int(ceil($load / $reach_ff)) - 1}]
-    return [expr {max(0, $by_length, $by_load)}]
+    lassign [driver_reach $driver] driver_um driver_ff
+    if {$length / $driver_um + $load / $driver_ff <= 1.0} { return 0 }
+    return [expr {max(1, int(ceil($length / $reach_um + $load / $reach_ff)) - 1)}]
 }
 
 # With the floor, every route counts, buffered or not; clock nets aside
@@ -393,7 +412,7 @@ dict for {root_name root} $roots {
             set reach [expr {max($reach, abs([lindex $point 0] - $x0) + abs([lindex $point 1] - $y0))}]
         }
         set wire [expr {$routed > 0 ? $routed : $hpwl}]
-        set floor [needed_repeaters $reach [expr {$load + $wire_ff_um * $wire}]]
+        set floor [needed_repeaters $reach $load $driver]
     }
     dict set classes $class floor [expr {([dict exists $classes $class floor] ? [dict get $classes $class floor] : 0) + $floor}]
     if {$total > 0} {
