@@ -33,7 +33,7 @@ PIN_SIDES = {
 # Sizes section derives the floor of the top's load, slew and timing repair
 # buffers from the base's routes, and the final layout may hold 1.2 times as
 # many.
-TOP_REPAIR_FLOOR = 141
+TOP_REPAIR_FLOOR = 375
 TOP_REPAIR_MARGIN = 1.2
 REPAIR_KINDS = ("load_slew", "repair")
 BUFFER_KINDS = ("port", "load_slew", "repair", "hold", "clock", "scan_enable", "rebuilt")
