@@ -21,34 +21,34 @@ lfu_top,bench_enqueue_rate,1
 lfu_top,bench_fence_cycles,4
 lfu_top,bench_purge_cycles,514
 lfu_top,bench_response_cycles,3
-lfu_top,cell_area_um2,3843.17
+lfu_top,cell_area_um2,3490.99
 lfu_top,core_area_um2,42512.9
 lfu_top,die_area_um2,44425.8
 lfu_top,excepted_endpoints,444
 lfu_top,exceptions,18
-lfu_top,hold_slack_ns,0.010622
+lfu_top,hold_slack_ns,0.008359
 lfu_top,max_delays_ns,11.176
 lfu_top,period_ns,1.176
-lfu_top,power_mw,184.755
-lfu_top,setup_slack_ns,0.112122
+lfu_top,power_mw,184.34
+lfu_top,setup_slack_ns,0.122593
 lfu_top,synth_cells,20152
 lfu_top,timed_endpoints,20224
-lfu_top,wire_length_um,259201
+lfu_top,wire_length_um,268228
 lfu_top_eco,bench_dequeue_rate,1
 lfu_top_eco,bench_enqueue_rate,1
 lfu_top_eco,bench_fence_cycles,4
 lfu_top_eco,bench_purge_cycles,514
 lfu_top_eco,bench_response_cycles,3
-lfu_top_eco,cell_area_um2,3903.8
+lfu_top_eco,cell_area_um2,3551.88
 lfu_top_eco,core_area_um2,42512.9
 lfu_top_eco,die_area_um2,44425.8
 lfu_top_eco,excepted_endpoints,444
 lfu_top_eco,exceptions,18
-lfu_top_eco,hold_slack_ns,0.010622
+lfu_top_eco,hold_slack_ns,0.008357
 lfu_top_eco,max_delays_ns,11.176
 lfu_top_eco,period_ns,1.176
-lfu_top_eco,power_mw,184.856
-lfu_top_eco,setup_slack_ns,0.112121
+lfu_top_eco,power_mw,184.448
+lfu_top_eco,setup_slack_ns,0.122593
 lfu_top_eco,synth_cells,20152
 lfu_top_eco,timed_endpoints,20224
-lfu_top_eco,wire_length_um,287705
+lfu_top_eco,wire_length_um,296657
