@@ -573,3 +573,148 @@ earlier to 3.6 ps later than flat timing. The README now says so. Sign-off,
 the scan shift, the four-state runs and the equivalence proof were not run
 again here, and their results are those of the recorded runs and the
 clean-clone rebuild.
+
+Review of the release 1.1 placement
+-----------------------------------
+
+The change of release 1.1 (the top's noise cures off, no early placement
+repairs kept, a placement density of 0.45, and the floor of the repair
+buffers) was read with the statement of work, in the specification's Sizes
+and Floorplan sections, before the top's sign-off, by a reviewer who had no
+part in it. The reviewer timed and measured the trial and final layouts of
+1.1 and the base of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The base of 1.1 fails both new targets of the target check, the
+       overflow of the last global route (46 edges) and the repair buffers
+       against 1.2 times the floor, and no document listed the misses.
+     - Serious
+     - The README, the specification and the run record list both misses
+       with their figures. The target check keeps failing on them, so
+       ``make final-checks`` and ``make signoff`` exit with an error on
+       this check alone, as the README says.
+     - ``make top-final-targets``
+   * - W2
+     - The floor (141) took every driver at a ``BUFx4f``'s strength. An
+       ``SDFHx1`` reaches 100 um and a ``BUFx2`` 175 um, 546 of the 678
+       buffered routes of 1.1 had a floor of 0, and length and load were
+       counted apart.
+     - Serious
+     - The floor is counted from each route's own driver once sized up,
+       with length and load as shares of its reach, and comes to 375 on
+       the base of 1.0 (bar 450). On 1.1's routes it gives 306, and repair
+       put 605 buffers on the routes it gives repeaters and 432 on 389
+       routes that a once-upsized driver reaches.
+     - ``make top-classes``, run ``lfu_top_route_added_cells``
+   * - W3
+     - The strip's track counts were wrong (M6's pitch is 0.064 um): the
+       strip holds 567 M2, 456 M4 and 342 M6 tracks, 317 on M6 clear of
+       its straps, so M6 is about 86% full at its busiest point, not full.
+     - Medium
+     - The specification and both run records give the database's track
+       counts, and the busiest points from ``scripts/strip_tracks.py``.
+     - ``flow/lfu_top/route_guides.tcl`` and ``scripts/strip_tracks.py``
+   * - W4
+     - The claim that the M5 straps' via stacks cost 63 edges (17 left
+       without them, 80 with) came from an uncommitted run on a trial at
+       another density.
+     - Medium
+     - The figures are taken out. The alignment stands, checked on 1.1:
+       every horizontal overflowing edge has an M5 strap in its gcell or
+       the next one east.
+     - Run ``lfu_top_place_repair_buffers``
+   * - W5
+     - The table of placement trials named no run, left out the trials
+       with fewer edges (13 and 14), and mixed two counts of the overflow.
+     - Medium
+     - The run record gives every trial with its command and the router's
+       own count, and says why the trials with the fewest edges were not
+       taken: their regions were chosen with votes of nets of any fanout
+       and cost 700 to 850 more buffers.
+     - Run ``lfu_top_place_repair_buffers``
+   * - W6
+     - The Floorplan tables put the sequencer in the strip and the counter
+       logic in the east column. On 1.1 the four banks stand in the strip,
+       those of ``u_port2`` and ``u_port3`` in each other's places, and the
+       sequencer in the east column.
+     - Minor
+     - The tables give the units where the placer put them, and the new
+       subsection gives each unit's place on the final layout.
+     - ``flow/lfu_top/unit_places.tcl``
+   * - W7
+     - The masks and walked reports run up to 291 um with one to four
+       buffers, not 270 um with one, and the purge events reach their banks
+       within 93 um, not 70.
+     - Minor
+     - Corrected in the specification.
+     - ``make top-classes`` (route lines)
+   * - W8
+     - The strip's and east column's areas counted the space under the
+       macro halos: their rows hold 5,521 and 2,647 um2, filled 44.4% and
+       38.9% on 1.1.
+     - Minor
+     - Corrected in the specification from the review's count.
+     - The review's count of rows and cells on 1.1
+   * - W9
+     - The run record gave the placement repair's violations of a trial
+       (399 and 22), not of 1.1 (440 and 44), and said that repair buffers
+       stand only where a limit or a path needs them, though repair also
+       buffers nets that it judges too close to their limits.
+     - Minor
+     - Corrected in the run record.
+     - The placement log of 1.1
+   * - W10
+     - The ECO section counted the north channel's tracks to the die's edge
+       and said that the margin adds more. The rows alone hold about 224,
+       of which the bus takes 75%.
+     - Minor
+     - Corrected in the specification. The ECO's detailed route on 1.1 has
+       no violation.
+     - ``make eco-final`` on 1.1
+   * - W11
+     - Timed on the top with the partitions' views at the fast corner, the
+       link-up inputs kept only 4.8 ps of hold, against 10.8 ps in flat
+       timing.
+     - Minor
+     - Sign-off's own timing of 1.1 is the judge: its hold at the fast
+       corner is given in the README, and flat timing keeps 10.8 ps. The
+       capture, events, masks and walked reports kept 146 ps of setup or
+       more and 15 ps of hold or more in the same timing.
+     - Sign-off of ``lfu_top``, ``make top-flat``
+   * - W12
+     - The Sizes table, the README and the Power grid section gave 1.0's
+       figures, and the added cells were summed as 7,035 where the kinds
+       add to 7,039.
+     - Minor
+     - Every figure of 1.1 comes from its own sign-off and runs; the added
+       cells are given by kind.
+     - Sign-off of ``lfu_top`` with ``--record``
+   * - W13
+     - The reader of the router's last route took a log without an
+       overflow note for zero overflow.
+     - Minor
+     - The route judge takes that zero only where the last route's
+       congestion report lists no edge either, and fails otherwise.
+     - ``scripts/test_check_targets.sh`` (a silent log with a one-edge
+       report)
+
+The reviewer also checked that the testbench, the runs, the RTL, the
+constraints and the limits are those of release 1.0, that the lock check
+passes, that the target check's tests show each new check failing, that
+flat timing of 1.1 passes in both modes at both corners, that the ECO on
+1.1 keeps the clock tree and meets ``R`` (154.9 and 166.4 ps), and that
+sign-off's drop on 1.1 stays within 1.5% near the ``fakeram_256x64``. DRC
+and LVS of 1.1 and the ECO's sign-off were not checked in the review.
+
+The second review's finding R5, no overflow on the route that the detailed
+router starts from, stays open: release 1.1's last global route leaves 46
+edges, each with free tracks.

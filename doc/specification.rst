@@ -689,30 +689,32 @@ where that gains at least 3 ps. The global route stage measures again on its
 own route and resizes or adds these buffers before its repair. Both repairs
 hold the tree in place and repair hold only at ends under the 15 ps margin,
 since padding ends that already meet it put 157 buffers on the scheduler
-response outputs. On the final layout the global route stage reads each
-partition 2.7 to 7.6 ps later than flat timing does.
+response outputs. On the final layout of release 1.1 the global route stage
+reads each partition 2.5 to 5.2 ps later than flat timing does at the slow
+corner, and within 2.1 ps at the fast corner.
 
-.. list-table:: Partitions against the top's register mean, flat timing
+.. list-table:: Partitions against the top's register mean, flat timing of release 1.1 (release 1.0)
    :header-rows: 1
 
    * - Partition
      - Slow corner
      - Fast corner
    * - ``u_port0``
-     - -9.6 ps
-     - -2.0 ps
+     - +14.0 ps (-9.6 ps)
+     - +10.2 ps (-2.0 ps)
    * - ``u_port1``
-     - -12.0 ps
-     - -9.9 ps
+     - +6.7 ps (-12.0 ps)
+     - +5.3 ps (-9.9 ps)
    * - ``u_port2``
-     - -10.4 ps
-     - -8.1 ps
+     - +3.5 ps (-10.4 ps)
+     - -0.1 ps (-8.1 ps)
    * - ``u_port3``
-     - -11.5 ps
-     - -3.6 ps
+     - -7.2 ps (-11.5 ps)
+     - -0.5 ps (-3.6 ps)
 
-The top's final layout has 430 hold buffers (368 after the tree and 62
-after global route), none of them on the scheduler response outputs.
+The top's final layout of release 1.1 has 373 hold buffers (318 after the
+tree and 55 after global route), none of them on the scheduler response
+outputs (430 in release 1.0).
 
 Resets
 ~~~~~~
@@ -826,17 +828,18 @@ Sizes
      - *Estimate* used for the core, placement plus about 80 um2 of clock,
        hold and repair buffers
    * - Top's own cells, planned
-     - 27,200
+     - 22,600
      - Measured, corrected from the first estimate of 20,000 (14,000 and
-       6,000 for the pending counts)
+       6,000 for the pending counts), within the aim of 24,000
    * - Top's own cells, synthesized
      - 20,152 (4,599 registers)
      - Synthesis, partitions as black boxes
    * - Top's own cells, placed
-     - 27,187, 3,843 um2
-     - Final layout of the base, at sign-off
+     - 22,615, 3,491 um2
+     - Final layout of the base of release 1.1, at sign-off (27,187 and
+       3,843 um2 in release 1.0)
    * - Unit, placed
-     - 101,359
+     - 96,787
      - The top's own cells and four partitions
    * - Top's share of the longest scheduler path in the ECO, ``R``
      - 220 ps
@@ -852,14 +855,74 @@ any unit was written, and no logic is added to reach them. With
 ``NUM_TC = 2``, the top of the accepted range, the partition's 3,327
 registers and their logic synthesize to 16,079 cells and place at 18,543
 with the tree, hold and repair buffers, so ``NUM_TC = 1`` would only take it
-further from the estimate. The top's own count is higher than its estimate
-because its 4,599 registers (2,816 of them the pending purge counts and their
-written bits) synthesize to 20,152 cells, and repair puts about 4,000
-buffers on the long nets of the south strip, along which the pending counts
-are spread, besides the scan enable tree and the clock and hold buffers. The unit as a whole
-places 101,359 cells. The routes were timed with a chain of repeaters from a
-port driver to a flop at the far end, and the best repeater count was
-taken.
+further from the estimate. The top's 4,599 registers (2,816 of them the
+pending purge counts and their written bits) synthesize to 20,152 cells.
+The routes were timed with a chain of repeaters from a port driver to a flop
+at the far end, and the best repeater count was taken.
+
+Top's added cells
+~~~~~~~~~~~~~~~~~
+
+In the base of release 1.0 the layout added to the top's synthesized
+20,152 cells 4,039 load and slew buffers, 1,452 timing repair buffers, 644
+port buffers, 430 hold buffers, 355 clock cells and 119 scan enable
+buffers, and timing repair rebuilt 53 gates. Two steps placed the repair
+buffers without a limit asking for them. The design repair after global route put 4,001 buffers on 3,800
+nets, all of which met every slew, capacitance and fanout limit before it:
+these were the router's noise cures, which buffer nets against crosstalk.
+Neither the specification nor sign-off asks for them, and sign-off does not
+time crosstalk. Timing-driven global placement kept 1,488 buffers that it
+had inserted at overflows of 0.3 and 0.18, while the cells were still far
+from their places. The top now turns the noise cures off and keeps none of
+the placement's repairs, so repair buffers stand where a limit, a near miss
+of one or a path needs them.
+
+The floor is the count of repeaters that the top's routes need at the slow
+corner. Each driver reaches a length of M4 and a load of flop inputs within
+the 320 ps slew limit, and the netlist's drivers are mostly flops and gates
+of the smallest size, which repair may size up. Once upsized, a flop
+(``SDFHx2``) reaches 150 um or 33.6 fF, a gate about as far as a ``BUFx2``
+(175 um or 33.6 fF), a ``BUFx3`` or a partition's output 200 um or 50.4 fF,
+and a ``BUFx4``, a port's driving cell and the ``BUFx4f`` repeater 225 um or
+84 fF. The delay-optimal chain of ``S`` and ``R``, with ``BUFx12f``
+repeaters, first gains from a repeater between 150 and 225 um. A route whose length ``L`` and pin load ``C``, as
+shares of its driver's reach, add to no more than 1 needs no repeater.
+Else it needs ``max(1, ceil(L / 225 + C / 84) - 1)``, the ``BUFx4f`` stages
+beyond the driver's own. Summed over the base's routes this gives 375: 106
+on the sequencer's and credit merges' routes, 70 on the ingress and credit
+routes, 152 on high-fanout selects, decodes and increments, 38 on scan
+enable leaves and 9 on the counters' and capture's other routes. The target
+for the load, slew and repair buffers is at most 1.2 times the floor.
+
+A first derivation took every driver at a repeater's strength and gave 141.
+The review of the release 1.1 placement (case W2) found that no layout
+could come near it, since an ``SDFHx1`` reaches only 100 um, and the floor
+was derived again as above. On release 1.1's own routes the rule gives
+306; repair put 605 buffers on the 293 routes to which it gives repeaters,
+and 432 on 389 routes that a once-upsized driver reaches, 134 of them over
+100 um long. Release 1.1 carries 1,039 such buffers, above the bar of 450,
+and the README lists the miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Reach on M4 within the slew limit, slow corner
+     - ``SDFHx1`` 100 um, ``SDFHx2`` 150 um, ``BUFx2`` 175 um, ``BUFx3``
+       200 um, ``BUFx4`` and ``BUFx4f`` 225 um
+     - ``flow/common/route_reach.tcl``
+   * - Load reach, flop inputs next to the driver, slow corner
+     - ``SDFHx1`` 16.8 fF, ``SDFHx2`` and ``BUFx2`` 33.6 fF, ``BUFx3``
+       50.4 fF, ``BUFx4`` and ``BUFx4f`` 84 fF
+     - ``flow/common/load_reach.tcl``
+   * - Floor of the top's load, slew and repair buffers
+     - 375
+     - The base's routes, ``flow/lfu_top/buffer_classes.tcl``
+   * - Bar for them
+     - 450
+     - 1.2 times the floor
 
 RTL freeze
 ----------
@@ -1025,12 +1088,14 @@ outline's 4 um channels the same partition area gives 302.4 by 151.2 um
      - Scheduler bus and port buffers, top 8 rows kept free for the ECO
    * - South strip
      - 24.03 um, with the core margin
-     - Sequencer, credit merge, event log and APB, and the
-       ``fakeram7_64x28`` at the west end of the east column
+     - The purge counters' four banks and the flush's capture logic, the
+       credit merges, and the ``fakeram7_64x28`` at the west end of the
+       east column
    * - East column
      - 30.37 um, with the core margin
      - ``fakeram_256x64`` against the east edge, level with the partitions'
-       south edge, and the purge counter logic
+       south edge, the flush pipeline, the fence sequencer, the event log
+       and the APB slave
 
 The ``fakeram_256x64`` is 16.72 by 42 um and can't be turned, because its pins
 and supply straps are on M4, which runs horizontally. Its pins face west
@@ -1074,6 +1139,84 @@ free for the ECO's repeaters by hard placement blockages between their taps,
 which stay in place. Timing repair ignored the soft blockage that stood
 there first. The ECO removes these blockages before it places its
 repeaters.
+
+Placement of the top's logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's logic is left to the placer, at a target density of 0.45, in the
+south strip and the east column. The north channel's rows hold only the
+168 scheduler port buffers. The table
+gives where each unit stands on the final layout of release 1.1
+(``flow/lfu_top/unit_places.tcl``), as the 10th to 90th percentile of its
+cells' x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, area
+     - Place
+   * - Bank of ``u_port0`` (64 pending counts, written bits, incrementer)
+     - 2,670 cells, 442 um2
+     - Strip, x 40 to 84 um, under ``u_port0`` and ``u_port1``
+   * - Bank of ``u_port1``
+     - 2,663 cells, 440 um2
+     - Strip, x 92 to 135 um, under ``u_port1``
+   * - Bank of ``u_port2``
+     - 2,672 cells, 441 um2
+     - Strip, x 214 to 258 um, under ``u_port3``
+   * - Bank of ``u_port3``
+     - 2,660 cells, 441 um2
+     - Strip, x 162 to 206 um, under ``u_port2``
+   * - Flush pipeline and capture registers
+     - 237 registers, 89 um2, and 1,843 cells of capture logic, 237 um2
+     - Registers in the east column by the memory; capture logic along the strip, x 68 to 281 um, beside the banks it reads
+   * - Fence sequencer
+     - 3,741 cells, 444 um2
+     - East column, y 39 to 131 um
+   * - Event log, APB slave and core registers
+     - 1,673 cells, 254 um2
+     - East column and the strip's east end, x 266 to 288 um
+   * - Credit merges
+     - 1,483 cells, 216 um2
+     - Strip's west end, x 6 to 27 um (registers)
+
+The strip's rows (5,521 um2, ending 1.08 um below the partitions) hold
+2,449 um2 of cells (44.4%), and the east column's rows beside the memories
+(2,647 um2) hold 1,030 um2 (38.9%), as counted in the review of the
+release 1.1 placement (case W8). Every route between the units is a
+single-cycle path of 1,176 ps at the slow corner. The longest are the fence
+sequencer's masks and walked reports between the east column and the four
+partitions (up to 291 um, with one to four buffers), the ingress and credit
+routes between the west edge and ``u_port3`` (up to 250 um), the flush's
+capture of the banks' counts into the registers by the ``fakeram_256x64``
+(up to 218 um through the capture logic), and the partitions' purge events,
+which reach their banks within 93 um. None is near its cycle: the top's
+worst setup slack at sign-off is +122.6 ps, and the review's timing of
+these paths (case W11) found 146 ps or more.
+
+The strip's 21.87 um hold 567 M2, 456 M4 and 342 M6 tracks (317 on M6
+clear of its straps), and the router keeps a quarter of each layer back,
+which leaves about 342 on M4 and 238 on M6. On the final global route, the
+routes that run across a point of the strip number 273 on M4 at the median
+point and 351 at the busiest, and 176 and 205 on M6
+(``flow/lfu_top/route_guides.tcl`` and ``scripts/strip_tracks.py``). M4 is
+therefore at the router's adjusted capacity at the busiest points, and the
+last route leaves 46 gcell edges one track over it, each with free tracks.
+Every horizontal one of them has an M5 strap in its gcell or the next gcell
+east, where the via stacks from the straps down to the M2 rails take M3 and
+M4 tracks every 5.4 um. The detailed route has no violation.
+
+Regions that hold a unit's cells were tried in global placement, with
+every combinational cell given the unit of most of the cells it drives or
+reads. The router's regions keep every other cell out of their boxes, so
+each layout also moved the units that had no region, onto longer routes.
+The region that cleared the most edges (the banks of ``u_port0`` and
+``u_port1`` above the ``fakeram_256x64``, at a density of 0.40 to 0.45)
+left 13 to 27 edges and cost 1,700 to 2,160 load, slew and repair buffers,
+against 46 edges and 1,039 buffers without it. The top is placed without
+regions, and the run record ``lfu_top_place_repair_buffers`` gives every
+trial.
 
 Power grid
 ----------
@@ -1146,8 +1289,9 @@ an activity of 0.2 on every net, gave 0.33% on VDD and 0.30% on VSS (0.85% and
 0.67% with the platform's straps alone). The sign-off run on the routed
 partition, with the workload's activity (42.4 mW), gave 0.42% on the worst
 rail. The register files' power is the 3 mW set for each, so the figure is an
-*estimate*. The top's sign-off run gave 1.23% on VDD and 1.24% on VSS, worst
-at the 64x28, an *estimate* for the same reason.
+*estimate*. The top's sign-off run of release 1.1 gave 1.26% on VDD and 1.34% on VSS, worst at the
+64x28, an *estimate* for the same reason (1.26% and 1.34% on release 1.0's
+base).
 
 Timing budgets
 --------------
@@ -1552,9 +1696,12 @@ Over a partition the top has only M7, so the bus runs in the north channel.
 Its wires rise from the partition pins and the port buffers above them to a
 horizontal track, run east and end at the east edge. The horizontal layers
 there are M4 and M6 (M2 serves the cells' pins and rails). The ECO's script
-counts the tracks across the channel's rows that no supply strap covers:
-180 on M4 and 123 of 135 on M6, 303 in all, of which the bus needs 168
-(55%). The core margin above the rows adds more. During the ECO's global
+counts the tracks from the partitions' north edge to the die's edge that
+no supply strap covers: 180 on M4 and 123 of 135 on M6, 303 in all, of
+which the bus needs 168 (55%). The rows alone hold about 135 on M4 and 89
+clear on M6, 224 in all, so the bus takes 75% of them, which the router's
+quarter held back leaves exactly. The ECO's detailed route on both bases
+ended with no violation. During the ECO's global
 route the channel's M2 keeps a tenth of its capacity, because the router
 otherwise put most of the bus on M2 among the cells' pins, at 2.3 times
 M4's resistance per um.
@@ -1603,8 +1750,9 @@ is cut into equal segments of at most 150 um. ``BUFx6f``, ``BUFx8``,
 ``BUFx16f`` and ``BUFx24`` were 7 to 21 ps slower at 300 um on M4. A
 request is driven by the chip's own driver. A response is driven by the
 base's port buffer, a ``BUFx2``, so every response route also gets a
-repeater beside its driver, in the free row above it. The run on the final
-base placed 231 repeaters on the 168 routes, each at its point on the route,
+repeater beside its driver, in the free row above it. The run on the base
+of release 1.1 placed 232 repeaters on the 168 routes (231 on release 1.0's
+base), each at its point on the route,
 and legalized them with every other cell locked, so that only the
 repeaters moved. They take about 10% of the free rows' 2,350 um, and the
 densest 20 um (where ``u_port0``'s mid-route repeaters meet ``u_port2``'s
@@ -1641,8 +1789,8 @@ on every response before its hold repair was limited to ends under its
 margin, would add about 35 ps and take the share over ``R``. The final base
 has none there.
 
-The ECO on the final base measures the top's share on its extracted
-parasitics at the slow corner (``make eco-bus``):
+The ECO on the base of release 1.1 measures the top's share on its
+extracted parasitics at the slow corner (``make eco-bus``):
 
 .. list-table::
    :header-rows: 1
@@ -1651,21 +1799,22 @@ parasitics at the slow corner (``make eco-bus``):
      - Longest request
      - Longest response
    * - ``u_port0``
-     - 151.2 ps
-     - 171.7 ps
+     - 154.9 ps
+     - 166.4 ps
    * - ``u_port1``
-     - 124.8 ps
-     - 150.7 ps
+     - 125.0 ps
+     - 151.4 ps
    * - ``u_port2``
-     - 97.3 ps
-     - 122.7 ps
+     - 102.9 ps
+     - 136.4 ps
    * - ``u_port3``
-     - 75.0 ps
-     - 86.0 ps
+     - 83.6 ps
+     - 90.2 ps
 
-The longest is 48 ps within ``R``. In flat timing with the ECO's budgets
-the scheduler paths keep 136.1 ps of setup slack on the requests and
-192.3 ps on the responses at the slow corner.
+The longest is 54 ps within ``R`` (on release 1.0's base the longest were
+151.2 and 171.7 ps). In flat timing with the ECO's budgets the scheduler
+paths keep 141.1 ps of setup slack on the requests and 198.0 ps on the
+responses at the slow corner.
 
 Hold
 ~~~~
@@ -1673,8 +1822,8 @@ Hold
 The ECO adds only buffers and wire between the pins and the partitions, so
 every scheduler path becomes longer at the fast corner too, and its hold
 slack can only grow. In flat timing of the ECO at the fast corner the worst
-request reaches its D0 register with 40.6 ps of hold slack and the worst
-response its pin with 57.1 ps. The budgets' minimum delays stay 0, so the
+request reaches its D0 register with 47.2 ps of hold slack and the worst
+response its pin with 50.8 ps. The budgets' minimum delays stay 0, so the
 partition's own hold at its pins is unchanged. No other path passes through
 a repeater.
 
@@ -1701,21 +1850,21 @@ What stays frozen
    * - Outline and grid
      - Die, core, rows, taps and supply straps are the base's.
 
-The run on the final base added 231 repeaters and resized, moved and
-removed none, 15% of the bound. The free rows' gaps are then filled with the
-base's fill cells (2,191 of them), because a repeater's n-well reaches the
+The run on the base of release 1.1 added 232 repeaters and resized, moved
+and removed none, 15% of the bound. The free rows' gaps are then filled with
+the base's fill cells (2,194 of them), because a repeater's n-well reaches the
 row's taps only through its neighbours: with the gaps left empty, sign-off
 found 144 repeaters whose wells reached no tap. Fill cells have no
 connection and are not in the netlist, so the target check counts only the
 netlist's cells, as the placed cell count does, and gives the fill apart. The clock tree is compared with the base's cell by cell, with places
-and sinks, and the wiring of each of its 389 nets: none differs.
+and sinks, and the wiring of each of its 314 nets: none differs.
 
 How it is built and checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO reads the base top's routed database, removes the free rows'
 blockages, moves the scheduler pins, inserts and places the repeaters,
-reroutes the 399 touched nets by an incremental global route and a detailed
+reroutes the 400 touched nets by an incremental global route and a detailed
 route, fills, and writes the final database, DEF, netlist, parasitics at
 both corners and the GDS merged with the partition's. Its netlist is proved
 equivalent to the base's by the equivalence check and by sign-off's own

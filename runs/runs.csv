@@ -35,7 +35,7 @@ lfu_top_cts_skew_levels,lfu_top,global route,114,0,,61,,,6a055e1,first outline; 
 lfu_top_cts_skew_levels,lfu_top,detailed route,68,0,11,61,0,3759,6a055e1,first outline; flat timing: partitions -10.4 to +6.5 ps from the register mean; stage within 3.3 ps of flat
 lfu_top_hold_padding,lfu_top,sign-off,125,0,13,61,0,3759,6a055e1,first outline; --only timing: setup +124.5 ps and hold +12.7 ps; 487 hold buffers against 790; none on the response outputs against 157
 lfu_top_eco_present_base,lfu_top_eco,detailed route,116,0,41,,0,,6bed5ed,first outline's base; 279 repeaters; u_port0 request 168.0 ps and response 212.4 ps; responses over R of 170 ps
-lfu_top_eco_present_base,lfu_top_eco,sign-off,123,0,12,,0,3865,6bed5ed,first outline's base; timing, logic, layout, drc, lvs and gatesim groups pass; 279 added, 0 resized, 0 moved
+lfu_top_eco_present_base,lfu_top_eco,sign-off,123,0,12,,0,3865,6bed5ed,first outline's base; timing and logic and layout and drc and lvs and gatesim groups pass; 279 added and 0 resized and 0 moved
 lfu_port_signoff_outline,lfu_port,sign-off,52,0,9,0,0,2772,2580adc,SIGNOFF PASS on 64.96 x 116.37 um; drop 0.43% VDD and 0.33% VSS after the strap beside the east column; 0.54% VSS before
 lfu_top_eco_final_base,lfu_top_eco,detailed route,86,0,7,,0,3957,f18153e,final base; 231 repeaters; u_port0 request 151.2 ps and response 171.5 ps against R of 220 ps; clock nets' wiring unchanged
 lfu_top_signoff_outline,lfu_port,sign-off,52,0,9,0,0,2771,2049a93,SIGNOFF PASS with --record; then --release PASS on 22472ef; drop 0.43% VDD and 0.33% VSS; release 1.0 is 6565ccb
@@ -44,3 +44,8 @@ lfu_top_eco_final_base,lfu_top_eco,sign-off,112,0,11,,0,3904,340c1d7,SIGNOFF PAS
 lfu_top_signoff_outline,lfu_port,sign-off,52,0,9,,0,,6565ccb,release 1.0 rebuilt by make signoff from a clean clone; SIGNOFF PASS with 29 checks; SLVT 97 of 18543 cells (0.52%)
 lfu_top_signoff_outline,lfu_top,sign-off,112,0,11,,0,,6565ccb,release 1.0 rebuilt by make signoff from a clean clone; SIGNOFF PASS with 30 checks; flat timing as recorded
 lfu_top_eco_final_base,lfu_top_eco,sign-off,112,0,11,,0,,6565ccb,release 1.0 rebuilt by make signoff from a clean clone; SIGNOFF PASS with 31 checks; 95 minutes for all three levels and the own checks
+lfu_top_route_added_cells,lfu_top,analysis,,,,30,,3843,6565ccb,release 1.0 base: 4039 load and slew and 1452 repair buffers on 2403 of 21211 routes; floor 375 (first count 141)
+lfu_top_place_repair_buffers,lfu_top,global route,98,0,,46,,,5b4bd3e,density 0.45 without noise cures or the placement's early repairs; 1039 load and slew and repair buffers; trials at 0.40 to 0.55 with and without regions
+lfu_top_place_repair_buffers,lfu_port,sign-off,52,0,9,,0,2771,6f375e5,release 1.1 record run of the unchanged partition; SIGNOFF PASS with 28 checks
+lfu_top_place_repair_buffers,lfu_top,sign-off,123,0,8,46,0,3491,6f375e5,release 1.1 base; SIGNOFF PASS with 29 checks; 22615 cells; drop 1.26% and 1.34%
+lfu_top_place_repair_buffers,lfu_top_eco,sign-off,123,0,8,,0,3552,6f375e5,ECO on the release 1.1 base; SIGNOFF PASS with 30 checks; 232 repeaters and 0 resized or moved
