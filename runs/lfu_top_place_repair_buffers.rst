@@ -123,6 +123,24 @@ from ``make top-classes``, and the sign-off figures from
    * - Load, slew and repair buffers against the bar of 450 (floor 375)
      - 5,491
      - 1,039 (missed)
+   * - On sequencer and credit merge routes (and their high-fanout selects)
+     - 1,424 (262)
+     - 334 (87)
+   * - On ingress and credit routes
+     - 815
+     - 168
+   * - On flush capture routes (and selects)
+     - 646 (541)
+     - 136 (160)
+   * - On counter reads and writes (and decodes and increments)
+     - 573 (334)
+     - 19 (116)
+   * - On scan enable and scan shift routes
+     - 447 and 301
+     - 4 and 2
+   * - On registers, log, APB, events and others
+     - 148
+     - 13
    * - Hold buffers
      - 430
      - 373
@@ -153,6 +171,12 @@ from ``make top-classes``, and the sign-off figures from
    * - Setup, slow corner (sign-off; flat)
      - +112.1 ps; +86.2 ps
      - +122.6 ps; +86.2 ps
+   * - Setup, fast corner (sign-off; flat)
+     - +345.2 ps; not kept
+     - +370.1 ps; +360.6 ps
+   * - Hold, slow corner (sign-off; flat)
+     - +37.1 ps; not kept
+     - +13.4 ps; +16.8 ps
    * - Hold, fast corner (sign-off; flat)
      - +10.6 ps; +7.4 ps
      - +8.4 ps; +10.8 ps

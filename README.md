@@ -141,6 +141,10 @@ Open, or met with a weakness that is written down:
   of chained flops, which its own sign-off needs. The top's repair pads
   only ends under the margin (373 hold buffers, none on the scheduler
   outputs).
+- Release 1.1's top keeps less hold margin at sign-off than 1.0's: +8.4 ps
+  at the fast corner (1.0: +10.6 ps) and +13.4 ps at the slow one (1.0:
+  +37.1 ps). Flat timing across both levels reads +10.8 ps at the fast
+  corner (1.0: +7.4 ps).
 - The top's noise cures are off: no repair buffers against crosstalk, which
   neither the specification nor sign-off asks for, and which no tool here
   times.
