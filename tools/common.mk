@@ -7,6 +7,7 @@ EQCHECK ?= eqcheck
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB := $(ASAP7_DIR)/lib/NLDM
 
