@@ -82,7 +82,7 @@ scan-shift-top: $(TOP_FINAL_DB)
 four-state-netlist: $(TOP_FINAL_DB)
 	scripts/four_state.sh --netlist $(TOP_FINAL).v $(PORT_VIEWS)/lfu_port.v
 
-top-final-targets: $(TOP_FINAL_DB)
+top-final-targets: $(TOP_FINAL_DB) $(TOP_CLASSES)
 	python3 scripts/check_targets.py $(TOP_FINAL).def --lef $(TARGET_LEFS) $(PORT_VIEWS)/lfu_port.lef \
 		--config flow/lfu_top/config.mk --grt-verdict $(TOP_BUILD)/route/judge.log \
 		--buffer-classes $(TOP_BUILD)/final/buffer_classes.txt
