@@ -205,3 +205,16 @@ listed in the README, and the target check fails on both. The detailed
 route of 1.1 has no violation. Most of the buffers above the floor stand on
 routes that a once-upsized driver would reach, where repair buffered rather
 than sized.
+
+Clean-clone rebuild
+-------------------
+
+``make signoff`` from a clean clone of ``a0ca88c``, with the Makefile's
+defaults and other runs sharing the machine, took 104 minutes. It rebuilt
+every level to GDS with the same figures (46 edges on the last global route,
+796 load and slew and 243 repair buffers, 22,615 cells) and gave SIGNOFF
+PASS for all three levels, each compared with ``runs/signoff.csv``. Its own
+checks passed but for the top's target check, which also failed on a
+missing class report, since ``top-final-targets`` did not yet ask for it.
+With that rule fixed (``e406139``), the check on the clone failed on the two
+listed misses alone.

@@ -17,8 +17,9 @@ All three levels pass sign-off: `signoff` gives SIGNOFF PASS for
 `lfu_port`, `lfu_top` and `lfu_top_eco` in whole runs with `--record` and
 in release runs (`signoff run --release`, every recorded figure compared),
 whose verdict lines are kept in `signoff/reports/`. The figures below are
-those of release 1.1, whose commit is named under Releases, beside release
-1.0, commit `6565ccb`. Release 1.1 changes only the top's placement and repair
+those of release 1.1, commit `a0ca88c`, beside release 1.0, commit
+`6565ccb` (see Releases). Later commits add the release runs' verdict
+lines, documents and two fixes to make rules, and change no layout. Release 1.1 changes only the top's placement and repair
 settings: the partitions, the outline, the pins, the RTL and the constraints
 are those of 1.0. The project's own checks on the final layouts of both
 revisions pass, but for the two new targets of release 1.1, which are
@@ -30,8 +31,8 @@ The figures come from the whole sign-off runs of each level (`signoff run
 --record`, kept in `runs/signoff.csv` and `signoff/reports/`), from the
 project's own checks on the same layouts (flat timing, target checks), and
 from the testbench's workload run. Release 1.1's layouts are those that
-`make` builds from its commit; the partition's layout is release 1.0's,
-unchanged.
+`make` builds from `a0ca88c`, and a clean clone rebuilt them with the same
+figures; the partition's layout is release 1.0's, unchanged.
 Release 1.0's figures are those of its own runs on `6565ccb`. Timing
 through the SRAMs rests on their typical-only views with a 10% derate, and
 power and IR drop on the macro powers of the statement of work, so all
@@ -187,7 +188,9 @@ A release is named by its commit, since the repository holds no tags. To
 rebuild one, clone the repository, check out the commit, link `build/` to a
 folder outside the checkout and run `make signoff`, which rebuilds every
 level to GDS, signs off all three and runs the own checks. `make` then
-writes the hand-off views from the same layouts. For release 1.0:
+writes the hand-off views from the same layouts. Release 1.1's `make
+signoff` ends with an error on its two listed target misses after every
+other check has passed. For release 1.0:
 
 ```
 git checkout 6565ccb
@@ -199,6 +202,7 @@ make
 | Release | Commit | `make signoff` from a clean clone, with the Makefile's defaults |
 |---|---|---|
 | 1.0 | `6565ccb` | exit 0 after 95 minutes, SIGNOFF PASS for `lfu_port`, `lfu_top` and `lfu_top_eco` (29, 30 and 31 checks), every own check of `make final-checks` passing, and the figures of the tables above |
+| 1.1 | `a0ca88c` | exit 2 after 104 minutes, with other runs sharing the machine: SIGNOFF PASS for `lfu_port`, `lfu_top` and `lfu_top_eco` (28, 29 and 30 checks, the lock check not applicable outside the project's workspace) with the recorded figures, and every own check passing but the top's target check. That check failed on the last global route's 46 edges and, since the commit did not yet write the class report before it (fixed in `e406139`), on the missing report. Run again on the clone after that fix, it failed on the two listed misses alone (46 edges, 1,039 buffers against 450). |
 
 ## Documents
 
