@@ -281,8 +281,9 @@ the walk. Such packets, and any others left in the VOQ, are dequeued
 normally after the unfreeze.
 
 The hold-off time is the register ``HOLDOFF``, in core cycles. Its minimum
-is 1,024 cycles, which covers the purge of a full pool (under 600 cycles)
-and the pipeline, so that a link can't return before its walk is over.
+is the floor of the revision (see `Revisions`_), 1,024 or 2,048 cycles.
+Either covers the purge of a full pool (under 600 cycles) and the pipeline,
+so that a link can't return before its walk is over.
 
 A down link whose ``link_up[p]`` is first registered high at edge ``a``
 enters hold-off at edge ``a+1`` and returns to up at edge ``a+1+HOLDOFF``,
@@ -320,14 +321,14 @@ nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C465501
-     - Block identifier.
+     - 0x4C465501 or 0x4C465502
+     - Block identifier of the revision (see `Revisions`_).
    * - 0x004
      - ``HOLDOFF``
      - RW
      - 4096
-     - Bits 19:0, hold-off time in core cycles. A write below 1,024 sets
-       1,024.
+     - Bits 19:0, hold-off time in core cycles. A write below the floor
+       sets the floor (see `HOLDOFF writes`_).
    * - 0x008
      - ``LINK_UP``
      - RO
@@ -377,6 +378,76 @@ nothing.
      - 0
      - High half of purge counter ``c``, as latched by the last read of any
        ``PCOUNT_LO``.
+
+Revisions
+~~~~~~~~~
+
+The block has two revisions, which differ only in the ``HOLDOFF`` floor and
+in ``ID``. The changed revision is made in metal on both layouts of the
+block, with the scheduler pins on the north edge and on the east edge. Every
+other port and register behaves the same in both. The low byte of ``ID``
+counts the block's metal revisions, so a read of ``ID`` tells you which
+revision you have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Changed revision
+   * - ``ID``
+     - 0x4C465501
+     - 0x4C465502
+   * - ``HOLDOFF`` floor
+     - 1,024
+     - 2,048
+   * - ``HOLDOFF`` after a write below the floor
+     - 1,024
+     - 2,048
+   * - ``HOLDOFF`` after a core reset
+     - 4,096
+     - 4,096
+
+HOLDOFF writes
+~~~~~~~~~~~~~~
+
+A write of ``HOLDOFF`` takes bits 19:0 of ``apb_wdata`` and ignores bits
+31:20. If bits 19:0 are below the floor of the revision, the register is set
+to the floor, and otherwise to bits 19:0. A read returns the register in bits
+19:0, with bits 31:20 zero. The largest value is therefore 1,048,575
+(0xFFFFF), and a write of 0x00100000 sets the floor, because its bits 19:0
+are zero.
+
+.. list-table:: ``HOLDOFF`` after a write
+   :header-rows: 1
+
+   * - Written
+     - Base
+     - Changed revision
+   * - 0
+     - 1,024
+     - 2,048
+   * - 1,023
+     - 1,024
+     - 2,048
+   * - 1,024
+     - 1,024
+     - 2,048
+   * - 2,047
+     - 2,047
+     - 2,048
+   * - 2,048
+     - 2,048
+     - 2,048
+   * - 2,049
+     - 2,049
+     - 2,049
+   * - 1,048,575 (0xFFFFF)
+     - 1,048,575
+     - 1,048,575
+   * - 0x00100000
+     - 1,024
+     - 2,048
 
 Event log
 ~~~~~~~~~

@@ -479,9 +479,12 @@ registered at ``f+1`` sees the freeze, so the last response with a descriptor
 of the link is the one to a request registered at ``f``. It leaves after edge
 ``f+3``, 4 cycles after ``link_up`` falls at the pin, within the bound of 6.
 
-``HOLDOFF`` has a minimum of 1,024 cycles. A full pool of 512 slots is purged
-in under 600 cycles and the pipeline adds a few, so 1,024 covers a walk with
-a margin of about 400 cycles.
+``HOLDOFF`` has a floor of 1,024 cycles in the base and 2,048 in the changed
+revision (see `Late change`_). A full pool of 512 slots is purged in under 600
+cycles and the pipeline adds a few, so the base's floor covers a walk with a
+margin of about 400 cycles, and the changed revision's with about 1,400. The
+walk itself needs no more than the base's floor, so the higher floor only
+widens the margin. The sequencer is the same in both revisions.
 
 Credit merge
 ~~~~~~~~~~~~
@@ -602,8 +605,8 @@ synchronized into ``pclk``.
 
 The core side serves one access per handshake. A register read is answered in
 the cycle the request is seen. A read of the log or of a ``PCOUNT_LO`` waits
-for the memory. A ``HOLDOFF`` write below 1,024 writes 1,024, and a write
-anywhere else, or a read outside the map, is answered with an error and
+for the memory. A ``HOLDOFF`` write whose bits 19:0 are below the floor
+writes the floor, and a write anywhere else, or a read outside the map, is answered with an error and
 changes nothing.
 
 The address, write data and direction have no reset (second review, case 6),
@@ -1873,3 +1876,87 @@ modes and constraints, and a table of what is frozen. Flat timing across
 the levels in both modes at both corners, the scan shift through all 19
 chains and the four-state run are repeated on its netlist, and the real
 route to ``u_port0`` is timed against ``R``.
+
+Late change
+-----------
+
+The late change raises the floor of ``HOLDOFF`` from 1,024 to 2,048 cycles
+and makes ``ID`` read 0x4C465502, whose low byte counts the block's metal
+revisions. Both are constants of ``core_regs``, the floor's compare and value
+in ``holdoff_new`` and ``BLOCK_ID``, and nothing else at a port or register
+changes. The partitions are not touched. The change is made in metal on the
+final layouts of both revisions, so the same RTL serves the base and the
+interface revision.
+
+The frozen design's RTL and bench stay as they are. The RTL change is
+``eco/core_regs.patch`` and the bench's is ``eco/testbench.patch``, and make
+applies them to copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``fix-rtl``
+     - ``build/top_fix/rtl/``, every RTL file of the top, with
+       ``core_regs.v`` patched
+   * - ``fix-tb``
+     - ``build/top_fix/tb/``, the bench and the model, patched
+   * - ``fix-synth``
+     - ``build/top_fix/synth/lfu_top.v``, the patched RTL synthesized with
+       the base's script and settings
+   * - ``fix-design``
+     - ``build/top_fix/lfu_top.json``, the design description with the
+       patched files and the bench run ``holdoff_floor``, written by
+       ``scripts/patched_design.py``
+   * - ``fix-points-synth``
+     - Compare points of the base's synthesized netlist against the patched
+       one
+   * - ``fix-points``, ``fix-points-eco``
+     - Compare points of each revision's final netlist against the same
+       revision with the change
+
+A missing patch, or one that does not apply exactly, fails its rule.
+
+Compare points
+~~~~~~~~~~~~~~
+
+The equivalence check pairs the registers of a changed netlist and its start
+by name and lists every compare point, the next state of a register or an
+output, at which the two differ. That list must equal ``eco/changed_points.txt``, which holds the 14
+points that the change can alter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Reason
+   * - ``u_core_regs.holdoff_cycles[11:0]``
+     - A write whose bits 19:11 are clear loads 2,048, where the base loaded
+       1,024 or kept bits 10:0.
+   * - ``u_core_regs.response_data[1:0]``
+     - A read of ``ID`` returns 0x4C465502 instead of 0x4C465501, which
+       differ in bits 1:0 alone.
+
+``holdoff_cycles[19:12]`` is zero after such a write in both revisions, and
+every other register reads ``holdoff_cycles`` itself, so its logic is
+unchanged.
+
+On release 1.1, the patched RTL synthesized to 20,203 cells against the
+base's 20,158, with the same 4,599 registers (``make fix-synth``), and the
+unchanged RTL synthesized again in the same tree gave the base's netlist byte
+for byte. Between the two synthesized netlists the check found exactly the
+14 listed points, none undecided (``make fix-points-synth``). The base's final
+netlist against itself gave no point (``make fix-points-same``), and a list
+without ``response_data[1]`` was refused (``make fix-points-bad``). The
+final netlists of the changed revisions have not been compared yet.
+
+Sign-off
+~~~~~~~~
+
+``signoff/lfu_top_fix.toml`` signs off the change on the base and
+``signoff/lfu_top_eco_fix.toml`` on the interface revision. Each includes the
+top's limits, reads the generated design description and the patched
+synthesis, and freezes ports, pins, pin order, outline, clock tree, placement
+and base layers against the final DEF of the revision that it starts from.
+The interface revision's configuration also has its east-edge budgets.
