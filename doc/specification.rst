@@ -606,8 +606,8 @@ synchronized into ``pclk``.
 The core side serves one access per handshake. A register read is answered in
 the cycle the request is seen. A read of the log or of a ``PCOUNT_LO`` waits
 for the memory. A ``HOLDOFF`` write whose bits 19:0 are below the floor
-writes the floor, and a write anywhere else, or a read outside the map, is answered with an error and
-changes nothing.
+writes the floor, and a write anywhere else, or a read outside the map, is
+answered with an error and changes nothing.
 
 The address, write data and direction have no reset (second review, case 6),
 because an APB reset alone can come while the core still sees an open request.
