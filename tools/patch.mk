@@ -82,7 +82,7 @@ $(eval $(call top_stamp,$(FIX_STAMPS)/design.sha,designs/lfu_top.json scripts/pa
 
 $(FIX_DESIGN): $(FIX_STAMPS)/design.sha
 	python3 scripts/patched_design.py designs/lfu_top.json $@ --copies $(FIX_RTL) $(FIX_TB) --model $(FIX_TB_DIR)/lfu_model.sv \
-		--plusarg="$(FIX_PLUSARG)"
+		$(addprefix --plusarg=,$(FIX_PLUSARG))
 
 fix-design: $(FIX_DESIGN)
 
