@@ -12,7 +12,9 @@ FIX_TB_FILES := tb/lfu_model.sv tb/lfu_tb.sv
 FIX_TB := $(addprefix $(FIX_BUILD)/,$(FIX_TB_FILES))
 FIX_RTL_PATCH := eco/core_regs.patch
 FIX_TB_PATCH := eco/testbench.patch
-FIX_PLUSARG := +test=holdoff_floor
+# No run is added: the bench holds twelve runs at most, so the floor's checks
+# run inside the existing registers run
+FIX_PLUSARG :=
 
 .PHONY: fix-rtl fix-tb fix-synth fix-design fix-points fix-points-synth fix-points-eco fix-points-same fix-points-bad
 
