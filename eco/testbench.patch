@@ -156,6 +156,15 @@
        fork
          apb_access(1, ADDR_HOLDOFF, new_value, data, slverr, done);
          begin
+@@ -1519,7 +1519,7 @@
+     bit [11:0] read_only[11] = '{ADDR_ID, ADDR_LINK_UP, ADDR_LIVE, ADDR_FROZEN, ADDR_DOWN, ADDR_HOLDING,
+                                  ADDR_LOG_STATUS, 12'h100, 12'h800, 12'h804, 12'hffc};
+     bit [11:0] unmapped[5] = '{12'h020, 12'h0fc, 12'h200, 12'h400, 12'h7fc};
+-    watchdog_cycles = 40000;
++    watchdog_cycles = 50000;
+     progress("identifier and hold-off");
+     apb_read(ADDR_ID, data);
+     if (data != ID_VALUE)
 @@ -1546,8 +1546,8 @@
      if (data != ID_VALUE)
        model.fail($sformatf("ID reads %08h after writes", data));
@@ -167,7 +176,17 @@
      progress("link masks");
      tick();
      check_masks();
-@@ -1600,7 +1600,7 @@
+@@ -1594,13 +1594,17 @@
+     link_up = '1;
+     wait_live('1);
+     final_checks(1, 32);
++
++    // Run the floor checks here too, because the bench is limited to twelve runs
++    floor_checks();
++    final_checks(1);
+   endtask
+ 
+   // Random traffic, links, credit stalls and register reads
    task automatic test_random();
      longint stop;
      watchdog_cycles = 60000;
@@ -176,7 +195,7 @@
      for (int n = 0; n < PORTS; n++) begin
        traffic(n, 1, 8'hff, -1, -1, $urandom_range(100, 40));
        schedule(n, $urandom_range(1) ? SCHED_BUSY : SCHED_RANDOM, '1, $urandom_range(100, 50), $urandom_range(1));
-@@ -1826,7 +1826,7 @@
+@@ -1826,7 +1830,7 @@
  
    task automatic test_thaw();
      watchdog_cycles = 40000;
@@ -185,7 +204,7 @@
      tick();
      link_up = '0;
      wait_down('1);
-@@ -1841,6 +1841,104 @@
+@@ -1841,6 +1845,110 @@
      final_checks(1);
    endtask
  
@@ -254,18 +273,11 @@
 +    end
 +  endtask
 +
-+  task automatic test_holdoff_floor();
-+    bit [31:0] data;
++  // Writes around the floor, then hold-offs of the floor written as the
++  // floor and below it
++  task automatic floor_checks();
 +    bit [31:0] floor_writes[10] = '{0, 1023, 1024, 2047, 2048, 2049, 32'h000fffff, 32'hffffffff, 32'h00100000,
 +                                    32'hfff007ff};
-+    watchdog_cycles = 40000;
-+    progress("identifier and hold-off after reset");
-+    apb_read(ADDR_ID, data);
-+    if (data != ID_VALUE)
-+      model.fail($sformatf("ID reads %08h", data));
-+    apb_read(ADDR_HOLDOFF, data);
-+    if (data != HOLDOFF_RESET)
-+      model.fail($sformatf("HOLDOFF reads %0d after reset", data));
 +    progress("writes around the floor");
 +    foreach (floor_writes[i]) begin
 +      write_holdoff(floor_writes[i]);
@@ -284,13 +296,26 @@
 +    floor_hold(1023);
 +    link_up = '1;
 +    wait_live('1);
++  endtask
++
++  task automatic test_holdoff_floor();
++    bit [31:0] data;
++    watchdog_cycles = 40000;
++    progress("identifier and hold-off after reset");
++    apb_read(ADDR_ID, data);
++    if (data != ID_VALUE)
++      model.fail($sformatf("ID reads %08h", data));
++    apb_read(ADDR_HOLDOFF, data);
++    if (data != HOLDOFF_RESET)
++      model.fail($sformatf("HOLDOFF reads %0d after reset", data));
++    floor_checks();
 +    final_checks(1);
 +  endtask
 +
    task automatic run_test(string name);
      case (name)
        "workload": test_workload();
-@@ -1854,6 +1952,7 @@
+@@ -1854,6 +1962,7 @@
        "registers": test_registers();
        "random": test_random();
        "thaw": test_thaw();
