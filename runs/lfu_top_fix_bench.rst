@@ -2,27 +2,41 @@ Late change: bench on the base and the changed RTL
 ==================================================
 
 The bench patch ``eco/testbench.patch`` was applied with ``patch -p1`` to
-copies of ``rtl/``, ``tb/`` and ``macros/`` in the build folder. The bench
-then ran on each copy through ``signoff run CONFIG --only design,bench``, with
-a temporary configuration and design description that name the copies and add
-``+test=holdoff_floor`` to the twelve runs of ``designs/lfu_top.json``.
+copies of ``rtl/`` and ``tb/`` in the build folder. One copy kept the base
+RTL, and the other also took ``eco/core_regs.patch`` of commit 9347506. The
+bench then ran on each copy through
+``signoff run CONFIG --only lock,design,bench --out FOLDER``, with a
+temporary configuration and a design description that name the copies. The
+description keeps the twelve runs of ``designs/lfu_top.json`` exactly as they
+are. The floor checks run inside ``registers`` because the bench is limited
+to twelve runs.
 
 .. list-table::
    :header-rows: 1
 
    * - RTL of the copy
+     - Output folder
+     - Design check
      - Runs passed
      - Runs failed
    * - Base, ``rtl/`` unchanged
-     - 9 of 13
-     - ``holdoff_floor``, ``registers``, ``core_reset``, ``apb_reset``
-   * - Changed, ``eco/core_regs.patch`` of commit 9347506
-     - 13 of 13
+     - ``build/so3_bench_base``
+     - pass, 14 of 14
+     - 9 of 12
+     - ``registers``, ``core_reset``, ``apb_reset``
+   * - Changed, ``eco/core_regs.patch``
+     - ``build/so3_bench_fix``
+     - pass, 14 of 14
+     - 12 of 12
      - none
-   * - Changed by a local edit of the same two lines, made before the RTL
-       patch existed and not kept
-     - 13 of 13
-     - none
+
+The lock check found no lock file for this checkout and reported N/A.
+
+The patched bench still accepts ``+test=holdoff_floor``, which reads the
+identifier and the reset value of ``HOLDOFF`` and then runs the floor checks
+alone. It is not in the design description. It was run once by hand on the
+bench binary of each output folder: it passed on the changed RTL and failed
+on the base with the same floor and identifier errors as ``registers``.
 
 Failures on the base RTL
 ------------------------
@@ -32,18 +46,6 @@ nothing else. These are all the errors that its runs printed:
 
 .. code-block:: text
 
-   holdoff_floor
-   ERROR cycle 122: ID reads 4c465501
-   ERROR cycle 275: HOLDOFF reads 1024 after a write of 0
-   ERROR cycle 377: HOLDOFF reads 1024 after a write of 1023
-   ERROR cycle 479: HOLDOFF reads 1024 after a write of 1024
-   ERROR cycle 581: HOLDOFF reads 2047 after a write of 2047
-   ERROR cycle 1091: HOLDOFF reads 1024 after a write of 1048576
-   ERROR cycle 1193: HOLDOFF reads 2047 after a write of 4293920767
-   ERROR cycle 4323: HOLDOFF reads 1024 after a write of 1023
-   ERROR cycle 7104: port 0: link 29 returned at edge 6371 or before, 2044 cycles after its link-up edge, expected 2049
-   (the same for ports 1, 2 and 3)
-
    registers
    ERROR cycle 122: ID reads 4c465501
    ERROR cycle 173: ID at 003 reads 4c465501
@@ -52,6 +54,15 @@ nothing else. These are all the errors that its runs printed:
    ERROR cycle 734: HOLDOFF reads 1025 after a write of 1025
    ERROR cycle 836: HOLDOFF reads 1024 after a write of 1024
    ERROR cycle 1959: ID reads 4c465501 after writes
+   ERROR cycle 16151: HOLDOFF reads 1024 after a write of 0
+   ERROR cycle 16253: HOLDOFF reads 1024 after a write of 1023
+   ERROR cycle 16355: HOLDOFF reads 1024 after a write of 1024
+   ERROR cycle 16457: HOLDOFF reads 2047 after a write of 2047
+   ERROR cycle 16967: HOLDOFF reads 1024 after a write of 1048576
+   ERROR cycle 17069: HOLDOFF reads 2047 after a write of 4293920767
+   ERROR cycle 20198: HOLDOFF reads 1024 after a write of 1023
+   ERROR cycle 22979: port 0: link 29 returned at edge 22246 or before, 2044 cycles after its link-up edge, expected 2049
+   (the same for ports 1, 2 and 3)
 
    core_reset
    ERROR cycle 42894: first APB read after the core reset: 4c465501 slverr 0
@@ -60,40 +71,43 @@ nothing else. These are all the errors that its runs printed:
    ERROR cycle 470: first APB read after the APB reset: 4c465501 slverr 0
 
 The base reads 0x4C465501 at every identifier check. Its floor is 1,024, so
-writes of 0, 1,023, 1,024, 100 and 0x00100000 leave 1,024, and writes of
+writes of 0, 100, 1,023, 1,024 and 0x00100000 leave 1,024, and writes of
 1,025, 2,047 and 0xFFF007FF leave their own low 20 bits, where the changed
-rule leaves 2,048. The second timed hold-off is written as 1,023, so the base
-holds link 29 for 1,024 cycles and every probe descriptor has already gone to
-the returned plane. The first timed hold-off is written as 2,048 and passes
-on the base too. ``registers`` fails on the floor as well as on the
-identifier, because its write list (unchanged) holds four values below the
-new floor. ``core_reset`` and ``apb_reset`` fail on the identifier alone, and
-the other eight runs pass.
+rule leaves 2,048. The errors up to cycle 1959 come from the existing steps
+of ``registers``, whose write list is unchanged and holds four values below
+the new floor. The later ones come from the floor checks. Their second timed
+hold-off is written as 1,023, so the base holds link 29 for 1,024 cycles and
+every probe descriptor has already gone to the returned plane. The first
+timed hold-off is written as 2,048 and passes on the base too.
+``core_reset`` and ``apb_reset`` fail on the identifier alone, and the other
+nine runs pass.
 
 Timing the return
 -----------------
 
-The run ``holdoff_floor`` writes 0, 1,023, 1,024, 2,047, 2,048, 2,049,
-0x000FFFFF, 0xFFFFFFFF, 0x00100000 and 0xFFF007FF, and reads each back. The
+The floor checks write 0, 1,023, 1,024, 2,047, 2,048, 2,049, 0x000FFFFF,
+0xFFFFFFFF, 0x00100000 and 0xFFF007FF to ``HOLDOFF``, and read each back. The
 bench takes bits 31:20 of a write as ignored and reading zero, as
 ``registers`` already did, because the interface gives the field as bits
 19:0 alone.
 
-It then holds link 29 off twice, with ``HOLDOFF`` written as 2,048 and as
+They then hold link 29 off twice, with ``HOLDOFF`` written as 2,048 and as
 1,023. Planes 0, 2 and 3 of destination 7 stay down, and each port sends one
 descriptor an edge to plane 0 of destination 7, from four edges before the
 expected return to four after. A descriptor goes to plane 1 only from the
 edge after the return, when the partition has registered link 29 live.
 Otherwise it goes to its hashed plane 0. Requests to VOQ 58 then take out
 those that went to plane 1, and the first of them dates the return exactly.
-On the changed RTL both hold-offs gave:
+In ``registers`` the floor checks start after its own final checks, from a
+drained unit with every link live, and are followed by a second final drain
+and check. On the changed RTL both hold-offs gave:
 
 .. code-block:: text
 
-   [1346] holdoff_floor: HOLDOFF written 2048, link 29 up at edge 1350, return expected at edge 3399
-   [4127] holdoff_floor: port 0: link 29 returned at edge 3399, 2049 cycles after its link-up edge
-   [4323] holdoff_floor: HOLDOFF written 1023, link 29 up at edge 4327, return expected at edge 6376
-   [7104] holdoff_floor: port 0: link 29 returned at edge 6376, 2049 cycles after its link-up edge
+   [19246] registers: HOLDOFF written 2048, link 29 up at edge 19250, return expected at edge 21299
+   [22027] registers: port 0: link 29 returned at edge 21299, 2049 cycles after its link-up edge
+   [22222] registers: HOLDOFF written 1023, link 29 up at edge 22226, return expected at edge 24275
+   [25003] registers: port 0: link 29 returned at edge 24275, 2049 cycles after its link-up edge
 
 Ports 1 to 3 gave the same edges. The link-up edge is the one that registers
 ``link_up[29]`` high, so the return comes 2,048 cycles after the hold-off
@@ -113,6 +127,8 @@ rule now lives in the model, and the bench's write check takes it from there.
 
 The doubled hold-offs make the runs longer. ``dead_destination`` reached its
 watchdog of 40,000 cycles, so the watchdog was raised to 70,000.
+``registers`` now ends at cycle 33,855, close to its watchdog of 40,000, so
+that watchdog was raised to 50,000.
 
 .. list-table:: Core cycles per run
    :header-rows: 1
@@ -120,6 +136,9 @@ watchdog of 40,000 cycles, so the watchdog was raised to 70,000.
    * - Run
      - Base bench, base RTL
      - Patched bench, changed RTL
+   * - ``registers``
+     - 16,049
+     - 33,855
    * - ``dead_destination``
      - 35,581
      - 53,183
@@ -129,26 +148,21 @@ watchdog of 40,000 cycles, so the watchdog was raised to 70,000.
    * - ``thaw``
      - 21,865
      - 29,025
-   * - ``holdoff_floor``
-     -
-     - 12,537
-   * - all runs, simulation time
+   * - all twelve runs
+     - 269,797
+     - 320,163
+   * - all twelve runs, simulator CPU time
      - 14.7 s
-     - 16.6 s
+     - 13.0 s
 
-What failed or was not run
---------------------------
+The base column comes from ``signoff/lfu_top.toml`` run with
+``--only design,bench`` into ``build/so_base``, and the patched column from
+``build/so3_bench_fix``. The machine was
+shared with other jobs, so the times vary from run to run. The wall times of
+the twelve runs of ``build/so3_bench_fix`` add up to 19.8 s.
 
-The design check failed on every copy, because sign-off allows twelve bench
-runs and the description held thirteen:
-
-.. code-block:: text
-
-   FAIL  design       13 of 14 items passed, 8 s
-           fail bench/runs: 13 runs (at most 12)
-
-A configuration that lists ``holdoff_floor`` beside the twelve runs will fail
-the same way until the runs fit in twelve entries. This is not resolved here.
+What was not run
+----------------
 
 Only the RTL simulation was run. Gate-level simulation, coverage, mutants and
 the four-state run were not run on the patched bench.
