@@ -1218,6 +1218,145 @@ against 46 edges and 1,039 buffers without it. The top is placed without
 regions, and the run record ``lfu_top_place_repair_buffers`` gives every
 trial.
 
+Spare cells
+~~~~~~~~~~~
+
+The top carries spare gates, so that a late change of its logic can be made
+in the metal layers alone. They are 144 gates in 9 clusters, each cluster
+with its own ``TIEHIx1`` and ``TIELOx1``, 162 cells in all. They are created
+after global placement (``flow/lfu_top/spares.tcl``) and legalized with the
+other cells. Every input is tied to its own cluster's tie cells, every
+output is left unconnected, and the gates, the ties and the tie nets are
+dont_touch, so that repair neither sizes, buffers nor removes them. A spare
+instance is named ``spare_c07_NAND2x1_0`` (cluster, cell, index), its ties
+``spare_c07_tiehi`` and ``spare_c07_tielo`` and their nets
+``spare_c07_high`` and ``spare_c07_low``. Counts of the top's own and added
+cells leave every ``spare_`` instance out and give the spares apart.
+
+The mix follows the top's own logic on the final netlist of release 1.1,
+which has 15,519 combinational cells besides its flops, clock gates and ties,
+with the clock tree, repair, port and scan enable buffers left out. The
+gates are of the smallest size that the flow may use and of RVT, as the top's
+logic is. Each kind of gate that a change of decode, compare or constant
+logic needs is present at least once, so the small shares come out larger
+than in the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Share of the top's logic
+     - Cells of a cluster
+     - Inputs tied
+   * - Inverter
+     - 33.5% (5,205)
+     - ``INVx1`` x 3, ``INVx2``
+     - low
+   * - AND-OR and OR-AND
+     - 48.4% (7,518, most of them ``AO32x1`` and ``OA332x1``)
+     - ``AO32x1`` x 2, ``AO21x1``, ``OA211x2``, ``OA332x1``
+     - high
+   * - AND
+     - 9.6% (1,483)
+     - ``AND2x2``, ``AND3x1``
+     - low
+   * - OR
+     - 4.1% (637)
+     - ``OR2x2``, ``OR3x1``
+     - high
+   * - NAND and NOR
+     - 2.2% (342)
+     - ``NAND2x1`` low, ``NOR2x1`` high
+     - as given
+   * - Exclusive OR
+     - 0.4% (67)
+     - ``XOR2x2``
+     - low
+   * - Ties
+     -
+     - ``TIEHIx1``, ``TIELOx1``
+     -
+
+All inputs of a gate are tied to one level, the one at which the kit's
+Liberty gives the lower leakage at the slow corner. A cluster then leaks
+17.5 nW, against 21.9 nW with every input low. A cluster is 1.56 um2, about
+5.8 um of cells, and is laid out on three adjacent rows.
+
+Spare flops are left out of this release. A flop needs a clock. Hung on the
+clock net before the tree is built, it becomes a sink of the tree, and the
+tree builder stops on a dont_touch flop. Left unclocked, it could later be
+used only by joining it to a clock net, which the frozen clock tree of every
+metal-only change of this block forbids. The late changes that this block
+expects are in decode, compare and constant logic, which the gates cover.
+
+The pitch of the clusters follows from how far a spare can stand from the
+logic it joins at the slow corner. An x1 gate pays about 1.2 ps per um of
+M2 that it drives and 1.0 ps per um of M3. An ``INVx1`` into a flop arrives
+at 45.7 ps over 25 um and 80.9 ps over 50 um of M2, and at 40.1 and 68.5 ps
+on M3, about 14 ps of it the gates (``flow/common/route_reach.tcl`` with
+``REACH_LAYER`` set to M2 and M3 and ``REACH_DRIVERS`` to ``INVx1``). A
+spare joins a path by two such wires, from the driver to the spare and from
+the spare to the load, and adds its own delay, about 20 ps for an
+``AO32x1`` at a light load (*estimate*). The top's worst setup path has
+122.6 ps at sign-off and the flow repairs to a margin of 10 ps, so a spare
+may cost 112 ps. With both wires of length ``d`` on M2,
+2 (1.22 d + 0.0026 d^2) + 20 <= 112 gives ``d`` <= 35.4 um, where the
+slew is about 110 ps against the limit of 320 ps. The reach is therefore
+35 um. A change of one gate on the worst path meets timing with its spare
+35 um away, and a change of two gates in series on that path needs its
+spares within about half of it.
+
+The clusters stand on the middle of the top's two standard-cell areas, so
+that every cell of the top's logic has a cluster within 35 um. The north
+channel holds only the scheduler bus's port buffers and, in its top 8 rows,
+the interface ECO's repeaters, and the channels between partitions hold no
+cells, so neither gets spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Rows
+     - Clusters
+     - Farthest cell
+   * - South strip
+     - 293.76 um wide, 20.79 um high (y 2.16 to 22.95 um)
+     - 6 on the middle row, 48.96 um apart, the first 24.48 um from the
+       west end of the core. The pitch is at most 2 (35 - 20.79 / 2) =
+       49.2 um. The last one's place falls on the ``fakeram7_64x28``, so it
+       stands in the nearest free rows.
+     - 24.5 + 10.4 = 34.9 um
+   * - East column
+     - 26.03 um wide (x 269.89 to 295.92 um), beside the partitions' 116.37 um
+     - 3 on the middle line, 38.79 um apart. The pitch is at most
+       2 (35 - 26.03 / 2) = 44 um. The southern one stands in the rows
+       west of the ``fakeram_256x64``, the nearest free rows to the line.
+     - 13.0 + 19.4 = 32.4 um
+
+The clusters are numbered ``c00`` to ``c05`` from west to east along the
+strip and ``c06`` to ``c08`` from south to north in the column.
+``flow/lfu_top/spares.tcl`` finds these rows from the core, the partitions
+and the memories, and derives the counts and places from the reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cost
+     - Value
+   * - Cells
+     - 162 (144 gates, 18 ties), 0.7% of the top's own 22,615
+   * - Area
+     - 14.0 um2, 0.4% of the top's 3,491 um2 of cells
+   * - Utilization of the rows
+     - South strip 44.4% to 44.5% (9.4 um2 on 5,521 um2), east column
+       38.9% to 39.1% (4.7 um2 on 2,647 um2)
+   * - Leakage and IR drop
+     - 158 nW at the slow corner, against 184 mW of the top, so the drop is
+       unchanged
+   * - Routing tracks
+     - Two tie nets a cluster, on M1 to M3 within the cluster's three rows.
+       The outputs are not routed, so the strip's M4 and M6 lose no track.
+
 Power grid
 ----------
 
