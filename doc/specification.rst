@@ -1222,8 +1222,8 @@ Spare cells
 ~~~~~~~~~~~
 
 The top carries spare gates, so that a late change of its logic can be made
-in the metal layers alone. They are 144 gates in 9 clusters, each cluster
-with its own ``TIEHIx1`` and ``TIELOx1``, 162 cells in all. They are created
+in the metal layers alone. They are 160 gates in 10 clusters, each cluster
+with its own ``TIEHIx1`` and ``TIELOx1``, 180 cells in all. They are created
 after global placement (``flow/lfu_top/spares.tcl``) and legalized with the
 other cells. Every input is tied to its own cluster's tie cells, every
 output is left unconnected, and the gates, the ties and the tie nets are
@@ -1266,8 +1266,8 @@ than in the logic.
      - high
    * - NAND and NOR
      - 2.2% (342)
-     - ``NAND2x1`` low, ``NOR2x1`` high
-     - as given
+     - ``NAND2x1``, ``NOR2x1``
+     - low, high
    * - Exclusive OR
      - 0.4% (67)
      - ``XOR2x2``
@@ -1318,25 +1318,31 @@ cells, so neither gets spares.
    * - Area
      - Rows
      - Clusters
-     - Farthest cell
+     - Farthest point of the rows
    * - South strip
      - 293.76 um wide, 20.79 um high (y 2.16 to 22.95 um)
-     - 6 on the middle row, 48.96 um apart, the first 24.48 um from the
-       west end of the core. The pitch is at most 2 (35 - 20.79 / 2) =
-       49.2 um. The last one's place falls on the ``fakeram7_64x28``, so it
-       stands in the nearest free rows.
-     - 24.5 + 10.4 = 34.9 um
+     - 7 on the middle row, 41.97 um apart, the first 20.98 um from the
+       west end of the core. The last one stands on the rows above the
+       ``fakeram7_64x28``.
+     - 34.2 um
    * - East column
-     - 26.03 um wide (x 269.89 to 295.92 um), beside the partitions' 116.37 um
-     - 3 on the middle line, 38.79 um apart. The pitch is at most
-       2 (35 - 26.03 / 2) = 44 um. The southern one stands in the rows
-       west of the ``fakeram_256x64``, the nearest free rows to the line.
-     - 13.0 + 19.4 = 32.4 um
+     - 26.03 um wide (x 269.89 to 295.92 um), 118.53 um high (y 22.95 to
+       141.48 um)
+     - 3 on the middle line, 39.51 um apart. The southern one stands in
+       the rows west of the ``fakeram_256x64``.
+     - 32.8 um
 
-The clusters are numbered ``c00`` to ``c05`` from west to east along the
-strip and ``c06`` to ``c08`` from south to north in the column.
-``flow/lfu_top/spares.tcl`` finds these rows from the core, the partitions
-and the memories, and derives the counts and places from the reach.
+Along the strip the pitch can be at most 2 (35 - 20.79 / 2) = 49.2 um,
+which 6 clusters (48.96 um) would meet. The last of them, however, falls on
+the ``fakeram7_64x28`` and moves to the rows above it, which leaves the
+strip's south-east corner 37.7 um away, so the strip takes 7. In the column
+the pitch can be at most 2 (35 - 26.03 / 2) = 44 um, and 3 clusters meet it
+after the southern one has moved 7 um west, off the ``fakeram_256x64``.
+``flow/lfu_top/spares.tcl`` finds the rows of both areas from the core and
+the partitions, moves each cluster to the nearest free rows, and adds a
+cluster to an area while any of its rows lies farther than the reach. The
+clusters are numbered ``c00`` to ``c06`` from west to east along the strip
+and ``c07`` to ``c09`` from south to north in the column.
 
 .. list-table::
    :header-rows: 1
@@ -1344,14 +1350,14 @@ and the memories, and derives the counts and places from the reach.
    * - Cost
      - Value
    * - Cells
-     - 162 (144 gates, 18 ties), 0.7% of the top's own 22,615
+     - 180 (160 gates, 20 ties), 0.8% of the top's own 22,615
    * - Area
-     - 14.0 um2, 0.4% of the top's 3,491 um2 of cells
+     - 15.6 um2, 0.4% of the top's 3,491 um2 of cells
    * - Utilization of the rows
-     - South strip 44.4% to 44.5% (9.4 um2 on 5,521 um2), east column
+     - South strip 44.4% to 44.6% (10.9 um2 on 5,521 um2), east column
        38.9% to 39.1% (4.7 um2 on 2,647 um2)
    * - Leakage and IR drop
-     - 158 nW at the slow corner, against 184 mW of the top, so the drop is
+     - 175 nW at the slow corner, against 184 mW of the top, so the drop is
        unchanged
    * - Routing tracks
      - Two tie nets a cluster, on M1 to M3 within the cluster's three rows.
