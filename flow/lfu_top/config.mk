@@ -64,7 +64,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.45
 export GPL_KEEP_OVERFLOW = 0
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # Clock tree. The partitions' views carry their own trees' insertion delay,
 # which the tree builder balances against the top's registers. The port
