@@ -21,6 +21,7 @@ proc kind_of {name} {
         {^clkbuf_|^clkload|^cts_}                 clock
         {^scan_en_(trunk|leaf)_}                  scan_enable
         {^scan_(in|out)_[0-9]+_buffer$}           port
+        {^spare_}                                 spare
     } {
         if {[regexp $pattern $name]} { return $kind }
     }
@@ -298,7 +299,7 @@ if {$floor_enabled} {
             if {[lindex $driver 1] in {clk pclk}} { continue }
         } else {
             set inst [[lindex $driver 1] getInst]
-            if {[is_buffer $inst] || [kind_of [$inst getName]] eq "clock" || [string match ICG* [[$inst getMaster] getName]]} { continue }
+            if {[is_buffer $inst] || [kind_of [$inst getName]] in {clock spare} || [string match ICG* [[$inst getMaster] getName]]} { continue }
         }
         dict set roots [$net getName] $net
     }
@@ -308,6 +309,8 @@ puts $out "# Added cells by kind (names given by the flow)"
 foreach kind {port load_slew repair hold clock scan_enable rebuilt} {
     puts $out [format "kind %-12s %6d" $kind [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]]
 }
+puts $out [format "# spare cells (named spare_, gates and ties), apart from the kinds above: %d" \
+    [expr {[dict exists $kinds spare] ? [dict get $kinds spare] : 0}]]
 
 # Walk each buffered net to its sinks
 set classes [dict create]
