@@ -64,7 +64,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.45
 export GPL_KEEP_OVERFLOW = 0
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Spare cells go into free sites after detailed placement, so that no placed
+# cell moves. Legalized with the other cells after global placement, they
+# shifted enough flops that the tree builder made 389 clock buffers where it
+# had made 277.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 
 # Clock tree. The partitions' views carry their own trees' insertion delay,
 # which the tree builder balances against the top's registers. The port

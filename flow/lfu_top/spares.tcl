@@ -1,7 +1,6 @@
 # Spare cells of the top
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set core [$block getCoreArea]
 
 # Cells of a cluster and the level that each one's inputs are tied to, the
@@ -23,7 +22,6 @@ set spare_cells {
 }
 set reach [ord::microns_to_dbu 35.0]
 set units [$block getDefUnits]
-set block_rows 3
 
 # Find the partition row
 set port_x1 0
@@ -127,30 +125,68 @@ proc farthest_point {rows centres} {
     return $farthest
 }
 
+# Free stretches of each row segment between the placed cells, as row
+# segments of their own
+proc free_segments {rows} {
+    set height [expr {[lindex $rows 0 5] - [lindex $rows 0 0]}]
+    set taken [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} {
+            dict lappend taken $y [list [$box xMin] [$box xMax]]
+        }
+    }
+    set free {}
+    foreach segment $rows {
+        lassign $segment y x0 x1 orient site top
+        set x $x0
+        set spans [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+        foreach span $spans {
+            lassign $span span_x0 span_x1
+            if {$span_x1 <= $x0 || $span_x0 >= $x1} continue
+            if {$span_x0 > $x} { lappend free [list $y $x $span_x0 $orient $site $top] }
+            set x [expr {max($x, $span_x1)}]
+        }
+        if {$x < $x1} { lappend free [list $y $x $x1 $orient $site $top] }
+    }
+    return $free
+}
+
 # Find the free spot of a block of adjacent rows nearest to a point: its
 # distance from the point, the lowest row's y, x on the site grid and the
 # row height
 proc block_spot {rows x y width count} {
+    set by_row [dict create]
+    foreach segment $rows {
+        dict lappend by_row [lindex $segment 0] [lrange $segment 1 2]
+    }
     set best ""
     foreach segment $rows {
         lassign $segment row_y sx0 sx1 orient site top
         set height [expr {$top - $row_y}]
-        if {$sx1 - $sx0 < $width} continue
-        set left [expr {$sx0 + round(($x - $width / 2.0 - $sx0) / double($site)) * $site}]
-        set left [expr {max($sx0, min($left, $sx0 + (($sx1 - $sx0 - $width) / $site) * $site))}]
-        set fits 1
+        set spans [list [list $sx0 $sx1]]
         for {set above 1} {$above < $count} {incr above} {
-            set found 0
-            foreach other $rows {
-                lassign $other oy ox0 ox1
-                if {$oy == $row_y + $above * $height && $ox0 <= $left && $ox1 >= $left + $width} { set found 1 }
+            set upper [expr {[dict exists $by_row [expr {$row_y + $above * $height}]] ? [dict get $by_row [expr {$row_y + $above * $height}]] : {}}]
+            set common {}
+            foreach span $spans {
+                foreach other $upper {
+                    set low [expr {max([lindex $span 0], [lindex $other 0])}]
+                    set high [expr {min([lindex $span 1], [lindex $other 1])}]
+                    if {$high - $low >= $width} { lappend common [list $low $high] }
+                }
             }
-            if {!$found} { set fits 0 }
+            set spans $common
         }
-        if {!$fits} continue
-        set cost [expr {abs($left + $width / 2.0 - $x) + abs($row_y + $count * $height / 2.0 - $y)}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $row_y $left $height]
+        foreach span $spans {
+            lassign $span low high
+            if {$high - $low < $width} continue
+            set left [expr {$low + round(($x - $width / 2.0 - $low) / double($site)) * $site}]
+            set left [expr {max($low, min($left, $low + (($high - $low - $width) / $site) * $site))}]
+            set cost [expr {abs($left + $width / 2.0 - $x) + abs($row_y + $count * $height / 2.0 - $y)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $row_y $left $height]
+            }
         }
     }
     if {$best eq ""} {
@@ -167,7 +203,7 @@ proc find_master {name} {
     return $master
 }
 
-# Split the cells of a cluster over the rows of its block, widest first
+# List the cells of a cluster, widest first
 set members {}
 foreach {name count level} $spare_cells {
     for {set index 0} {$index < $count} {incr index} {
@@ -176,19 +212,40 @@ foreach {name count level} $spare_cells {
 }
 lappend members [list TIEHIx1 tiehi tie [[find_master TIEHIx1] getWidth]] [list TIELOx1 tielo tie [[find_master TIELOx1] getWidth]]
 set members [lsort -integer -decreasing -index 3 $members]
-set row_widths [lrepeat $block_rows 0]
-set row_members [lrepeat $block_rows {}]
-foreach member $members {
-    set row 0
-    for {set index 1} {$index < $block_rows} {incr index} {
-        if {[lindex $row_widths $index] < [lindex $row_widths $row]} { set row $index }
+
+# Split the cells of a cluster over a given number of rows: the block's
+# width and each row's cells
+proc block_shape {members count} {
+    set widths [lrepeat $count 0]
+    set rows [lrepeat $count {}]
+    foreach member $members {
+        set row 0
+        for {set index 1} {$index < $count} {incr index} {
+            if {[lindex $widths $index] < [lindex $widths $row]} { set row $index }
+        }
+        lset widths $row [expr {[lindex $widths $row] + [lindex $member 3]}]
+        set list [lindex $rows $row]
+        lappend list $member
+        lset rows $row $list
     }
-    lset row_widths $row [expr {[lindex $row_widths $row] + [lindex $member 3]}]
-    set list [lindex $row_members $row]
-    lappend list $member
-    lset row_members $row $list
+    return [list [tcl::mathfunc::max {*}$widths] $rows]
 }
-set block_width [tcl::mathfunc::max {*}$row_widths]
+
+# Take the block of one to four rows that fits nearest to a point
+proc cluster_spot {free members x y} {
+    set best ""
+    for {set count 1} {$count <= 4} {incr count} {
+        lassign [block_shape $members $count] width rows
+        if {[catch {block_spot $free $x $y $width $count} spot]} continue
+        if {$best eq "" || [lindex $spot 0] < [lindex $best 0]} {
+            set best [concat $spot [list $width $rows]]
+        }
+    }
+    if {$best eq ""} {
+        error "spares: no free rows near [format {%.0f %.0f} $x $y] (database units)"
+    }
+    return $best
+}
 
 # Find the fewest clusters for each area whose blocks, moved to the free
 # rows nearest their places, leave no row farther than the reach. The
@@ -203,25 +260,26 @@ foreach {area along rows} [list strip x $strip_rows column y $column_rows] {
         error "spares: the $area is wider than twice the reach"
     }
     set count [expr {int(ceil($length / (2.0 * ($reach - $across))))}]
+    set free [free_segments $rows]
     while {1} {
         lassign [cluster_places $extent $along $count] pitch places
         set spots {}
         set centres {}
         foreach place $places {
             lassign $place x y
-            set spot [block_spot $rows $x $y $block_width $block_rows]
-            lassign $spot cost row_y left height
+            set spot [cluster_spot $free $members $x $y]
+            lassign $spot cost row_y left height width rows_of_cells
             lappend spots $spot
-            lappend centres [list [expr {$left + $block_width / 2.0}] [expr {$row_y + $block_rows * $height / 2.0}]]
+            lappend centres [list [expr {$left + $width / 2.0}] [expr {$row_y + [llength $rows_of_cells] * $height / 2.0}]]
         }
         set farthest [farthest_point $rows $centres]
         if {$farthest <= $reach} break
-        puts [format "spares: %s with %d clusters leaves a row %.2f um from a cluster" $area $count [expr {$farthest / $units}]]
+        puts [format "spares: %s with %d clusters leaves a point of its rows %.2f um from the nearest" $area $count [expr {$farthest / $units}]]
         incr count
     }
-    puts [format "spares: %s %d clusters %.2f um apart, farthest row %.2f um from a cluster, reach %.1f um" \
+    puts [format "spares: %s %d clusters %.2f um apart, farthest point %.2f um from the nearest, reach %.1f um" \
         $area $count [expr {$pitch / $units}] [expr {$farthest / $units}] [expr {$reach / double($units)}]]
-    foreach spot $spots { lappend clusters $area $rows $spot }
+    foreach spot $spots { lappend clusters $area $free $spot }
 }
 
 # Create each cluster: its ties and tie nets, its gates with every input
@@ -233,7 +291,8 @@ set total_area 0.0
 foreach {area rows spot} $clusters {
     set cluster [format c%02d $number]
     incr number
-    lassign $spot cost row_y left height
+    lassign $spot cost row_y left height block_width row_members
+    set block_rows [llength $row_members]
 
     set nets [dict create]
     foreach level {high low} {
