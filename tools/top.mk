@@ -18,7 +18,7 @@ TOP_SHIFT_SDC := constraints/lfu_top/shift.sdc
 TOP_FLOW_SDC := constraints/lfu_top/flow.sdc
 TOP_FLOW := flow/lfu_top
 TOP_PLACE_FILES = $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,outline.tcl straps.tcl macros.tcl floorplan.tcl free_rows.tcl pdn.tcl pins.tcl \
-	scan_common.tcl scan_swap.tcl scan_stitch.tcl global_place.tcl spares.tcl) flow/common/m7_straps.tcl flow/common/scan_enable_tree.tcl \
+	scan_common.tcl scan_swap.tcl scan_stitch.tcl spares.tcl) flow/common/m7_straps.tcl flow/common/scan_enable_tree.tcl \
 	tools/top_router.tcl
 TOP_CTS_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_wires.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_levels.tcl
 TOP_GRT_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/clock_levels.tcl constraints/lfu_top/flow.sdc
