@@ -1222,10 +1222,11 @@ Spare cells
 ~~~~~~~~~~~
 
 The top carries spare gates, so that a late change of its logic can be made
-in the metal layers alone. They are 160 gates in 10 clusters, each cluster
-with its own ``TIEHIx1`` and ``TIELOx1``, 180 cells in all. They are created
-after global placement (``flow/lfu_top/spares.tcl``) and legalized with the
-other cells. Every input is tied to its own cluster's tie cells, every
+in the metal layers alone. They are 176 gates in 11 clusters, each cluster
+with its own ``TIEHIx1`` and ``TIELOx1``, 198 cells in all. They are added
+after detailed placement (``flow/lfu_top/spares.tcl``), each cluster in
+free sites, so that no placed cell moves. Every input is tied to its own
+cluster's tie cells, every
 output is left unconnected, and the gates, the ties and the tie nets are
 dont_touch, so that repair neither sizes, buffers nor removes them. A spare
 instance is named ``spare_c07_NAND2x1_0`` (cluster, cell, index), its ties
@@ -1280,7 +1281,8 @@ than in the logic.
 All inputs of a gate are tied to one level, the one at which the kit's
 Liberty gives the lower leakage at the slow corner. A cluster then leaks
 17.5 nW, against 21.9 nW with every input low. A cluster is 1.56 um2, about
-5.8 um of cells, and is laid out on three adjacent rows.
+5.8 um of cells, and stands on one to four adjacent rows, whichever fits in
+free sites nearest its place.
 
 Spare flops are left out of this release. A flop needs a clock. Hung on the
 clock net before the tree is built, it becomes a sink of the tree, and the
@@ -1297,14 +1299,21 @@ on M3, about 14 ps of it the gates (``flow/common/route_reach.tcl`` with
 ``REACH_LAYER`` set to M2 and M3 and ``REACH_DRIVERS`` to ``INVx1``). A
 spare joins a path by two such wires, from the driver to the spare and from
 the spare to the load, and adds its own delay, about 20 ps for an
-``AO32x1`` at a light load (*estimate*). The top's worst setup path has
-122.6 ps at sign-off and the flow repairs to a margin of 10 ps, so a spare
-may cost 112 ps. With both wires of length ``d`` on M2,
-2 (1.22 d + 0.0026 d^2) + 20 <= 112 gives ``d`` <= 35.4 um, where the
-slew is about 110 ps against the limit of 320 ps. The reach is therefore
-35 um. A change of one gate on the worst path meets timing with its spare
-35 um away, and a change of two gates in series on that path needs its
-spares within about half of it.
+``AO32x1`` at a light load (*estimate*). On the base with spares, the top's
+register endpoints have at least 85 ps of setup slack at the slow corner,
+1% of them (53 of 5,313) less than 132 ps and half of them more than 263 ps
+(``flow/lfu_top/endpoint_slack.tcl`` on the final layout and its
+parasitics). Less the repair margin of 10 ps, a spare on a path of 132 ps
+may cost 122 ps. With both wires of length ``d`` on M2,
+2 (1.22 d + 0.0026 d^2) + 20 <= 122 gives ``d`` <= 38.8 um, where the slew
+is about 120 ps against the limit of 320 ps. The reach is 35 um, which
+leaves room for the slack to move between layouts. Sign-off's worst setup
+slack was 122.6 ps on release 1.1, and 80.7 and 88.9 ps on the two trials
+of the run record ``lfu_top_place_spares``.
+A change of one gate on 99% of the endpoints therefore meets timing with its
+spare 35 um away. At the worst endpoint's 85 ps the same sum allows 21 um,
+and a change of two gates in series needs its spares within about half the
+reach.
 
 The clusters stand on the middle of the top's two standard-cell areas, so
 that every cell of the top's logic has a cluster within 35 um. The north
@@ -1321,28 +1330,38 @@ cells, so neither gets spares.
      - Farthest point of the rows
    * - South strip
      - 293.76 um wide, 20.79 um high (y 2.16 to 22.95 um)
-     - 7 on the middle row, 41.97 um apart, the first 20.98 um from the
-       west end of the core. The last one stands on the rows above the
-       ``fakeram7_64x28``.
-     - 34.2 um
+     - 8 about the middle row, 36.72 um apart, the first 18.36 um from the
+       west end of the core
+     - 33.5 um
    * - East column
      - 26.03 um wide (x 269.89 to 295.92 um), 118.53 um high (y 22.95 to
        141.48 um)
-     - 3 on the middle line, 39.51 um apart. The southern one stands in
+     - 3 about the middle line, 39.51 um apart. The southern one stands in
        the rows west of the ``fakeram_256x64``.
-     - 32.8 um
+     - 32.6 um
 
 Along the strip the pitch can be at most 2 (35 - 20.79 / 2) = 49.2 um,
-which 6 clusters (48.96 um) would meet. The last of them, however, falls on
-the ``fakeram7_64x28`` and moves to the rows above it, which leaves the
-strip's south-east corner 37.7 um away, so the strip takes 7. In the column
-the pitch can be at most 2 (35 - 26.03 / 2) = 44 um, and 3 clusters meet it
-after the southern one has moved 7 um west, off the ``fakeram_256x64``.
-``flow/lfu_top/spares.tcl`` finds the rows of both areas from the core and
-the partitions, moves each cluster to the nearest free rows, and adds a
-cluster to an area while any of its rows lies farther than the reach. The
-clusters are numbered ``c00`` to ``c06`` from west to east along the strip
-and ``c07`` to ``c09`` from south to north in the column.
+which 6 clusters (48.96 um) would meet on the middle row. In free sites,
+however, a cluster stands up to 11 um from its place, and the last one moves
+off the ``fakeram7_64x28``, so 6 clusters leave a point of the strip 42.6 um
+from the nearest and 7 leave one 37.9 um away. The strip therefore takes 8.
+In the column the pitch can be at most 2 (35 - 26.03 / 2) = 44 um, and 3
+clusters meet it. ``flow/lfu_top/spares.tcl`` finds the rows of both areas
+from the core and the partitions, puts each cluster in the free sites
+nearest its place, and adds a cluster to an area while any point of its rows
+lies farther than the reach. The clusters are numbered ``c00`` to ``c07``
+from west to east along the strip and ``c08`` to ``c10`` from south to north
+in the column.
+
+The clusters were first added after global placement and legalized with the
+other cells. That moved enough flops for the clock tree builder to make 389
+buffers where it had made 277, and the repair that followed left 1,043
+load, slew and repair buffers, over the bar of 1,039, with setup at 80.7 ps
+at sign-off's slow corner. The same placement without the spares gave the
+same larger tree, so the tree follows the moved flops and not the spares.
+Added in free sites after detailed placement, the spares leave every other
+cell where it was, and the tree is again the base's 277 buffers. The run
+record ``lfu_top_place_spares`` gives both trials.
 
 .. list-table::
    :header-rows: 1
@@ -1350,17 +1369,17 @@ and ``c07`` to ``c09`` from south to north in the column.
    * - Cost
      - Value
    * - Cells
-     - 180 (160 gates, 20 ties), 0.8% of the top's own 22,615
+     - 198 (176 gates, 22 ties), 0.9% of the top's own 22,615
    * - Area
-     - 15.6 um2, 0.4% of the top's 3,491 um2 of cells
+     - 17.2 um2, 0.5% of the top's 3,491 um2 of cells
    * - Utilization of the rows
-     - South strip 44.4% to 44.6% (10.9 um2 on 5,521 um2), east column
+     - South strip 44.4% to 44.6% (12.5 um2 on 5,521 um2), east column
        38.9% to 39.1% (4.7 um2 on 2,647 um2)
    * - Leakage and IR drop
-     - 175 nW at the slow corner, against 184 mW of the top, so the drop is
+     - 193 nW at the slow corner, against 184 mW of the top, so the drop is
        unchanged
    * - Routing tracks
-     - Two tie nets a cluster, on M1 to M3 within the cluster's three rows.
+     - Two tie nets a cluster, on M1 to M3 within the cluster's rows.
        The outputs are not routed, so the strip's M4 and M6 lose no track.
 
 Power grid
