@@ -50,3 +50,5 @@ lfu_top_place_repair_buffers,lfu_port,sign-off,52,0,9,,0,2771,6f375e5,release 1.
 lfu_top_place_repair_buffers,lfu_top,sign-off,123,0,8,46,0,3491,6f375e5,release 1.1 base; SIGNOFF PASS with 29 checks; 22615 cells; drop 1.26% and 1.34%
 lfu_top_place_repair_buffers,lfu_top_eco,sign-off,123,0,8,,0,3552,6f375e5,ECO on the release 1.1 base; SIGNOFF PASS with 30 checks; 232 repeaters and 0 resized or moved
 lfu_top_place_repair_buffers,lfu_top,sign-off,123,0,8,46,0,3491,a0ca88c,release 1.1 rebuilt by make signoff from a clean clone in 104 minutes; SIGNOFF PASS for all three levels with the recorded figures; exit 2 on the two listed target misses
+lfu_top_place_spares,lfu_top,final,81,0,11,33,0,,e61b76e,spares legalized after global placement; tree of 389 clock buffers; 1043 load and slew and repair buffers over the bar of 1039; sign-off slack and electrical and structure only
+lfu_top_place_spares,lfu_top,final,89,0,9,39,0,3504,f3d1978,198 spares in free sites after detailed placement; tree of 277 as on release 1.1; 965 load and slew and repair buffers; sign-off slack and electrical and structure and placement only; ECO unchanged
