@@ -1226,13 +1226,15 @@ in the metal layers alone. They are 176 gates in 11 clusters, each cluster
 with its own ``TIEHIx1`` and ``TIELOx1``, 198 cells in all. They are added
 after detailed placement (``flow/lfu_top/spares.tcl``), each cluster in
 free sites, so that no placed cell moves. Every input is tied to its own
-cluster's tie cells, every
-output is left unconnected, and the gates, the ties and the tie nets are
-dont_touch, so that repair neither sizes, buffers nor removes them. A spare
+cluster's tie cells, every output is left unconnected, and the gates, the
+ties and the tie nets are dont_touch, so that repair neither sizes, buffers
+nor removes them. A spare
 instance is named ``spare_c07_NAND2x1_0`` (cluster, cell, index), its ties
 ``spare_c07_tiehi`` and ``spare_c07_tielo`` and their nets
-``spare_c07_high`` and ``spare_c07_low``. Counts of the top's own and added
-cells leave every ``spare_`` instance out and give the spares apart.
+``spare_c07_high`` and ``spare_c07_low``. The report of the top's added
+cells by class (``flow/lfu_top/buffer_classes.tcl``) counts the ``spare_``
+instances apart from the added cells and leaves their tie nets out of the
+repeater floor.
 
 The mix follows the top's own logic on the final netlist of release 1.1,
 which has 15,519 combinational cells besides its flops, clock gates and ties,
@@ -1358,7 +1360,7 @@ other cells. That moved enough flops for the clock tree builder to make 389
 buffers where it had made 277, and the repair that followed left 1,043
 load, slew and repair buffers, over the bar of 1,039, with setup at 80.7 ps
 at sign-off's slow corner. The same placement without the spares gave the
-same larger tree, so the tree follows the moved flops and not the spares.
+same larger tree, so the tree follows the moved cells and not the spares.
 Added in free sites after detailed placement, the spares leave every other
 cell where it was, and the tree is again the base's 277 buffers. The run
 record ``lfu_top_place_spares`` gives both trials.
