@@ -10,13 +10,14 @@ set spare_cells {
     INVx2 1 low
     NAND2x1 1 low
     NOR2x1 1 high
-    AND2x2 1 low
+    AND2x2 2 low
     AND3x1 1 low
     OR2x2 1 high
     OR3x1 1 high
-    XOR2x2 1 low
+    XOR2x1 1 low
     AO21x1 1 high
     AO32x1 2 high
+    AO332x1 1 high
     OA211x2 1 high
     OA332x1 1 high
 }
