@@ -1221,6 +1221,172 @@ against 46 edges and 1,039 buffers without it. The top is placed without
 regions, and the run record ``lfu_top_place_repair_buffers`` gives every
 trial.
 
+Spare cells
+~~~~~~~~~~~
+
+The top carries spare gates, so that a late change of its logic can be made
+in the metal layers alone. They are 176 gates in 11 clusters, each cluster
+with its own ``TIEHIx1`` and ``TIELOx1``, 198 cells in all. They are added
+after detailed placement (``flow/lfu_top/spares.tcl``), each cluster in
+free sites, so that no placed cell moves. Every input is tied to its own
+cluster's tie cells, every output is left unconnected, and the gates, the
+ties and the tie nets are dont_touch, so that repair neither sizes, buffers
+nor removes them. A spare
+instance is named ``spare_c07_NAND2x1_0`` (cluster, cell, index), its ties
+``spare_c07_tiehi`` and ``spare_c07_tielo`` and their nets
+``spare_c07_high`` and ``spare_c07_low``. The report of the top's added
+cells by class (``flow/lfu_top/buffer_classes.tcl``) counts the ``spare_``
+instances apart from the added cells and leaves their tie nets out of the
+repeater floor.
+
+The mix follows the top's own logic on the final netlist of release 1.1,
+which has 15,519 combinational cells besides its flops, clock gates and ties,
+with the clock tree, repair, port and scan enable buffers left out. The
+gates are of the smallest size that the flow may use and of RVT, as the top's
+logic is. Each kind of gate that a change of decode, compare or constant
+logic needs is present at least once, so the small shares come out larger
+than in the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Share of the top's logic
+     - Cells of a cluster
+     - Inputs tied
+   * - Inverter
+     - 33.5% (5,205)
+     - ``INVx1`` x 3, ``INVx2``
+     - low
+   * - AND-OR and OR-AND
+     - 48.4% (7,518, most of them ``AO32x1`` and ``OA332x1``)
+     - ``AO32x1`` x 2, ``AO21x1``, ``OA211x2``, ``OA332x1``
+     - high
+   * - AND
+     - 9.6% (1,483)
+     - ``AND2x2``, ``AND3x1``
+     - low
+   * - OR
+     - 4.1% (637)
+     - ``OR2x2``, ``OR3x1``
+     - high
+   * - NAND and NOR
+     - 2.2% (342)
+     - ``NAND2x1``, ``NOR2x1``
+     - low, high
+   * - Exclusive OR
+     - 0.4% (67)
+     - ``XOR2x2``
+     - low
+   * - Ties
+     -
+     - ``TIEHIx1``, ``TIELOx1``
+     -
+
+All inputs of a gate are tied to one level, the one at which the kit's
+Liberty gives the lower leakage at the slow corner. A cluster then leaks
+17.5 nW, against 21.9 nW with every input low. A cluster is 1.56 um2, about
+5.8 um of cells, and stands on one to four adjacent rows, whichever fits in
+free sites nearest its place.
+
+Spare flops are left out of this release. A flop needs a clock. Hung on the
+clock net before the tree is built, it becomes a sink of the tree, and the
+tree builder stops on a dont_touch flop. Left unclocked, it could later be
+used only by joining it to a clock net, which the frozen clock tree of every
+metal-only change of this block forbids. The late changes that this block
+expects are in decode, compare and constant logic, which the gates cover.
+
+The pitch of the clusters follows from how far a spare can stand from the
+logic it joins at the slow corner. An x1 gate pays about 1.2 ps per um of
+M2 that it drives and 1.0 ps per um of M3. An ``INVx1`` into a flop arrives
+at 45.7 ps over 25 um and 80.9 ps over 50 um of M2, and at 40.1 and 68.5 ps
+on M3, about 14 ps of it the gates (``flow/common/route_reach.tcl`` with
+``REACH_LAYER`` set to M2 and M3 and ``REACH_DRIVERS`` to ``INVx1``). A
+spare joins a path by two such wires, from the driver to the spare and from
+the spare to the load, and adds its own delay, about 20 ps for an
+``AO32x1`` at a light load (*estimate*). On the base with spares, the top's
+register endpoints have at least 85 ps of setup slack at the slow corner,
+1% of them (53 of 5,313) less than 132 ps and half of them more than 263 ps
+(``flow/lfu_top/endpoint_slack.tcl`` on the final layout and its
+parasitics). Less the repair margin of 10 ps, a spare on a path of 132 ps
+may cost 122 ps. With both wires of length ``d`` on M2,
+2 (1.22 d + 0.0026 d^2) + 20 <= 122 gives ``d`` <= 38.8 um, where the slew
+is about 120 ps against the limit of 320 ps. The reach is 35 um, which
+leaves room for the slack to move between layouts. Sign-off's worst setup
+slack was 122.6 ps on release 1.1, and 80.7 and 88.9 ps on the two trials
+of the run record ``lfu_top_place_spares``.
+A change of one gate on 99% of the endpoints therefore meets timing with its
+spare 35 um away. At the worst endpoint's 85 ps the same sum allows 21 um,
+and a change of two gates in series needs its spares within about half the
+reach.
+
+The clusters stand on the middle of the top's two standard-cell areas, so
+that every cell of the top's logic has a cluster within 35 um. The north
+channel holds only the scheduler bus's port buffers and, in its top 8 rows,
+the interface ECO's repeaters, and the channels between partitions hold no
+cells, so neither gets spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Rows
+     - Clusters
+     - Farthest point of the rows
+   * - South strip
+     - 293.76 um wide, 20.79 um high (y 2.16 to 22.95 um)
+     - 8 about the middle row, 36.72 um apart, the first 18.36 um from the
+       west end of the core
+     - 33.5 um
+   * - East column
+     - 26.03 um wide (x 269.89 to 295.92 um), 118.53 um high (y 22.95 to
+       141.48 um)
+     - 3 about the middle line, 39.51 um apart. The southern one stands in
+       the rows west of the ``fakeram_256x64``.
+     - 32.6 um
+
+Along the strip the pitch can be at most 2 (35 - 20.79 / 2) = 49.2 um,
+which 6 clusters (48.96 um) would meet on the middle row. In free sites,
+however, a cluster stands up to 11 um from its place, and the last one moves
+off the ``fakeram7_64x28``, so 6 clusters leave a point of the strip 42.6 um
+from the nearest and 7 leave one 37.9 um away. The strip therefore takes 8.
+In the column the pitch can be at most 2 (35 - 26.03 / 2) = 44 um, and 3
+clusters meet it. ``flow/lfu_top/spares.tcl`` finds the rows of both areas
+from the core and the partitions, puts each cluster in the free sites
+nearest its place, and adds a cluster to an area while any point of its rows
+lies farther than the reach. The clusters are numbered ``c00`` to ``c07``
+from west to east along the strip and ``c08`` to ``c10`` from south to north
+in the column.
+
+The clusters were first added after global placement and legalized with the
+other cells. That moved enough flops for the clock tree builder to make 389
+buffers where it had made 277, and the repair that followed left 1,043
+load, slew and repair buffers, over the bar of 1,039, with setup at 80.7 ps
+at sign-off's slow corner. The same placement without the spares gave the
+same larger tree, so the tree follows the moved cells and not the spares.
+Added in free sites after detailed placement, the spares leave every other
+cell where it was, and the tree is again the base's 277 buffers. The run
+record ``lfu_top_place_spares`` gives both trials.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cost
+     - Value
+   * - Cells
+     - 198 (176 gates, 22 ties), 0.9% of the top's own 22,615
+   * - Area
+     - 17.2 um2, 0.5% of the top's 3,491 um2 of cells
+   * - Utilization of the rows
+     - South strip 44.4% to 44.6% (12.5 um2 on 5,521 um2), east column
+       38.9% to 39.1% (4.7 um2 on 2,647 um2)
+   * - Leakage and IR drop
+     - 193 nW at the slow corner, against 184 mW of the top, so the drop is
+       unchanged
+   * - Routing tracks
+     - Two tie nets a cluster, on M1 to M3 within the cluster's rows.
+       The outputs are not routed, so the strip's M4 and M6 lose no track.
+
 Power grid
 ----------
 

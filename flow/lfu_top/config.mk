@@ -66,6 +66,12 @@ export GPL_KEEP_OVERFLOW = 0
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Spare cells go into free sites after detailed placement, so that no placed
+# cell moves. Legalized with the other cells after global placement, they
+# shifted enough flops that the tree builder made 389 clock buffers where it
+# had made 277.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+
 # Clock tree. The partitions' views carry their own trees' insertion delay,
 # which the tree builder balances against the top's registers. The port
 # budgets follow the tree, so the constraints are read again after it and
