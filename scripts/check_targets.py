@@ -38,17 +38,57 @@ TOP_REPAIR_MARGIN = 1.2
 REPAIR_KINDS = ("load_slew", "repair")
 BUFFER_KINDS = ("port", "load_slew", "repair", "hold", "clock", "scan_enable", "rebuilt")
 
+# Bars of release 1.2 for the new base: release 1.1's figures, which the new
+# base must not exceed while the targets above stay listed misses
+OVERFLOW_BAR_1_2 = 46
+REPAIR_BAR_1_2 = 1039
+
+# Spare gates and their tie cells of the new base, counted apart from the
+# top's own cells
+SPARE_PREFIX = "spare_"
+
+# Listed misses, keyed targets.LEVEL.CHECK with the check's spaces as
+# underscores
+PENDING = "signoff/pending"
+
 
 class InputError(Exception):
     pass
 
 
 results = []
+pending = {}
+level_name = "unknown"
 
 
-def report(name, figure, ok):
-    results.append(ok)
-    print(f"{'PASS' if ok else 'FAIL'}  {name}: {figure}", flush=True)
+def report(name, figure, ok, measured=True):
+    # A measured miss that signoff/pending lists is open. A check that could
+    # not measure fails whether listed or not.
+    key = pending_key(name)
+    outcome = "PASS" if ok else "OPEN" if measured and key in pending else "FAIL"
+    results.append((name, outcome))
+    listed = f"; listed as {key}" if outcome == "OPEN" else ""
+    print(f"{outcome}  {name}: {figure}{listed}", flush=True)
+
+
+def pending_key(name):
+    return f"targets.{level_name}.{name.replace(' ', '_')}"
+
+
+def read_pending(path):
+    rows = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) < 2:
+            raise InputError(f"{path} line {number} has no reason: {line.strip()}")
+        rows[words[0]] = words[1].strip()
+    return rows
+
+
+def is_spare(name):
+    return bare(name).startswith(SPARE_PREFIX)
 
 
 def bare(name):
@@ -363,18 +403,22 @@ def perimeter_position(location, side, die):
 # Checks
 
 def check_utilization(design, masters, minimum):
-    cells = macros = 0.0
-    for component in design["components"].values():
+    cells = spares = macros = 0.0
+    for name, component in design["components"].items():
         master = masters[component["master"]]
         width, height = master["size"]
         if master["class"].startswith("BLOCK"):
             macros += width * height
         elif master["class"].startswith("CORE") and "SPACER" not in master["class"]:
-            cells += width * height
+            if is_spare(name):
+                spares += width * height
+            else:
+                cells += width * height
     core = design["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    percent = 100.0 * (cells + macros) / core_area
-    figure = (f"{percent:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
+    percent = 100.0 * (cells + spares + macros) / core_area
+    spare_area = f"spare cells {spares:.0f} um2, " if spares else ""
+    figure = (f"{percent:.2f}% (cells {cells:.0f} um2, {spare_area}macros {macros:.0f} um2, "
               f"core {core_area:.0f} um2)")
     if minimum is None:
         report("utilization", figure + ", no bar at this level", True)
@@ -567,7 +611,8 @@ def physical(masters, master):
 
 def check_disturbed(design, base, masters):
     def logic(layout):
-        return {name: c for name, c in layout["components"].items() if not physical(masters, c["master"])}
+        return {name: c for name, c in layout["components"].items()
+                if not physical(masters, c["master"]) and not is_spare(name)}
     now, before = logic(design), logic(base)
     added = [name for name in now if name not in before]
     removed = [name for name in before if name not in now]
@@ -580,6 +625,11 @@ def check_disturbed(design, base, masters):
     figure = (f"{len(added)} added, {len(resized)} resized, {len(moved)} moved, {total} in all, "
               f"bar {ECO_CELL_LIMIT}; {len(removed)} removed; physical cells apart: "
               f"{len(fill_now - fill_before)} added, {len(fill_before - fill_now)} removed")
+    spares_now = {name for name in design["components"] if is_spare(name)}
+    spares_before = {name for name in base["components"] if is_spare(name)}
+    if spares_now or spares_before:
+        figure += (f"; spare cells apart: {len(spares_now)}, {len(spares_now - spares_before)} added, "
+                   f"{len(spares_before - spares_now)} removed")
     if removed:
         figure += ": " + ", ".join(bare(name) for name in removed[:5])
     report("disturbed cells", figure, total <= ECO_CELL_LIMIT and not removed)
@@ -727,9 +777,9 @@ def check_layers(design, settings, level):
 
 def check_slvt(design, masters):
     cells = slvt = 0
-    for c in design["components"].values():
+    for name, c in design["components"].items():
         kind = masters[c["master"]]["class"]
-        if kind.startswith("CORE") and "SPACER" not in kind and "WELLTAP" not in kind:
+        if kind.startswith("CORE") and "SPACER" not in kind and "WELLTAP" not in kind and not is_spare(name):
             cells += 1
             slvt += c["master"].endswith("_SL")
     percent = 100.0 * slvt / cells if cells else 100.0
@@ -889,19 +939,21 @@ def check_global_route(path):
     try:
         lines = [line.rstrip("\n") for line in open(path)]
     except (OSError, UnicodeDecodeError) as error:
-        report("global route", f"{type(error).__name__}: {error}", False)
+        report("global route", f"{type(error).__name__}: {error}", False, measured=False)
         return
     found = [line for line in lines if line.startswith("grt: last route:")]
     if len(found) != 1:
-        report("global route", f"{len(found)} last-route lines in {path}, expected 1", False)
+        report("global route", f"{len(found)} last-route lines in {path}, expected 1", False, measured=False)
         return
     match = LAST_ROUTE.match(found[0])
     if not match:
-        report("global route", f"can't be read: {found[0]}", False)
+        report("global route", f"can't be read: {found[0]}", False, measured=False)
         return
     edges, tracks = int(match.group(1)), int(match.group(2))
     report("global route", f"{edges} gcell edges over the adjusted capacity by {tracks} tracks on the last route, bar 0",
            edges == 0 and tracks == 0)
+    report("global route 1.2", f"{edges} gcell edges on the last route, bar {OVERFLOW_BAR_1_2} of release 1.2",
+           edges <= OVERFLOW_BAR_1_2)
 
 
 # Added cells by kind and repair buffers by class of net
@@ -934,18 +986,23 @@ def read_buffer_classes(path):
     return kinds, classes
 
 
-def check_repair_buffers(path):
+def check_repair_buffers(path, spares):
     try:
         kinds, classes = read_buffer_classes(path)
     except (OSError, InputError, UnicodeDecodeError) as error:
-        report("repair buffers", f"{type(error).__name__}: {error}", False)
+        report("repair buffers", f"{type(error).__name__}: {error}", False, measured=False)
         return
     total = sum(kinds[kind] for kind in REPAIR_KINDS)
     bar = TOP_REPAIR_FLOOR * TOP_REPAIR_MARGIN
     by_class = sorted(((c["load_slew"] + c["repair"], name) for name, c in classes.items()), reverse=True)
+    apart = f"; {spares} spare cells apart" if spares else ""
     report("repair buffers", f"load_slew {kinds['load_slew']} + repair {kinds['repair']} = {total}, "
-           f"floor {TOP_REPAIR_FLOOR}, bar {bar:g}; classes hold {sum(n for n, _ in by_class)}",
+           f"floor {TOP_REPAIR_FLOOR}, bar {bar:g}; classes hold {sum(n for n, _ in by_class)}{apart}",
            total <= round(bar, 6))
+    report("repair buffers 1.2", f"{total} load, slew and repair buffers, bar {REPAIR_BAR_1_2} of release 1.2",
+           total <= REPAIR_BAR_1_2)
+    added = ", ".join(f"{kind} {kinds[kind]}" for kind in BUFFER_KINDS if kind in kinds)
+    print(f"      added cells by kind: {added}{apart}", flush=True)
     for count, name in by_class:
         c = classes[name]
         print(f"      {name}: load_slew {c['load_slew']} + repair {c['repair']} = {count}, nets {c['nets']}", flush=True)
@@ -965,7 +1022,10 @@ def main():
     parser.add_argument("--grt-verdict", metavar="LOG", help="global route verdict: no overflow on the last route")
     parser.add_argument("--buffer-classes", metavar="REPORT",
                         help="added cells by kind: load, slew and timing repair buffers within the bar")
+    parser.add_argument("--pending", metavar="FILE", default=PENDING,
+                        help=f"listed misses, keyed targets.LEVEL.CHECK (default {PENDING})")
     args = parser.parse_args()
+    global level_name
 
     try:
         sites, masters = read_lef(args.lef)
@@ -974,6 +1034,7 @@ def main():
         level = design.get("name")
         if level not in TOP_LAYER:
             raise InputError(f"design {level} is neither lfu_port nor lfu_top")
+        pending.update(read_pending(args.pending))
         unknown = {c["master"] for c in design["components"].values()} - masters.keys()
         if unknown:
             raise InputError("masters in no LEF: " + " ".join(sorted(unknown)[:5]))
@@ -988,7 +1049,11 @@ def main():
         print(f"FAIL  input: {type(error).__name__}: {error}")
         return 2
 
+    level_name = level
     print(f"checking {level} in {args.def_file}", flush=True)
+    spares = sorted(name for name in design["components"] if is_spare(name))
+    ties = sum(1 for name in spares if design["components"][name]["master"].startswith("TIE"))
+    print(f"spare cells: {len(spares)} ({len(spares) - ties} gates, {ties} tie cells), counted apart", flush=True)
     minimum = args.min_util if args.min_util is not None else (PORT_UTIL_PCT if level == "lfu_port" else None)
     try:
         check_utilization(design, masters, minimum)
@@ -1014,15 +1079,21 @@ def main():
         check_slvt(design, masters)
         check_chains(design, masters, level)
     except (OSError, InputError, ValueError, IndexError, KeyError) as error:
-        report("input", f"{type(error).__name__}: {error}", False)
+        report("input", f"{type(error).__name__}: {error}", False, measured=False)
 
     if args.grt_verdict:
         check_global_route(args.grt_verdict)
     if args.buffer_classes:
-        check_repair_buffers(args.buffer_classes)
+        check_repair_buffers(args.buffer_classes, len(spares))
 
-    failed = results.count(False)
-    print(f"{len(results) - failed} passed, {failed} failed")
+    # Name a listed row whose check passed here, since it may have to go
+    for name, outcome in results:
+        if outcome == "PASS" and pending_key(name) in pending:
+            print(f"note: {pending_key(name)} is listed in {args.pending}, but {name} passed here", flush=True)
+
+    outcomes = [outcome for _, outcome in results]
+    failed = outcomes.count("FAIL")
+    print(f"{outcomes.count('PASS')} passed, {failed} failed, {outcomes.count('OPEN')} open as listed in {args.pending}")
     return 1 if failed else 0
 
 

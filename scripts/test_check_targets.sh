@@ -8,13 +8,16 @@ lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 port_lefs="$lef/asap7_tech_1x_201209.lef $lef/asap7sc7p5t_28_R_1x_220121a.lef
            $lef/asap7sc7p5t_28_SL_1x_220121a.lef $lef/fakeregfile_128x64.lef"
 top_lefs="$lef/asap7_tech_1x_201209.lef $lef/asap7sc7p5t_28_R_1x_220121a.lef
-          $lef/fakeram_256x64.lef $lef/fakeram7_64x28.lef $cases/lfu_port.lef"
+          $lef/asap7sc7p5t_28_SL_1x_220121a.lef $lef/fakeram_256x64.lef $lef/fakeram7_64x28.lef $cases/lfu_port.lef"
 passed=0
 failed=0
 reason=
+shows=
+pending=tests/cases/targets/pending_none.txt
 
-# Run one layout; expect "pass" or the name of the one check that fails,
-# and where reason is set, a failure that says it
+# Run one layout; expect "pass" or the names of the checks that fail, where
+# reason is set a failure that says it, and where shows is set a line that
+# matches it. The misses listed in the pending file are open.
 expect() {
     local outcome=$1 layout=$2
     shift 2
@@ -24,18 +27,19 @@ expect() {
     local log status
     # shellcheck disable=SC2086
     log=$(python3 scripts/check_targets.py "$cases/$layout" --lef $lefs \
-        --config "$cases/${level}_config.mk" "$@" 2>&1)
+        --config "$cases/${level}_config.mk" --pending "$pending" "$@" 2>&1)
     status=$?
     local failures
     failures=$(grep '^FAIL' <<<"$log" | sed 's/^FAIL  \([^:]*\):.*/\1/' | paste -sd, -)
     if { [ "$outcome" = pass ] && [ $status -eq 0 ]; } ||
        { [ "$outcome" != pass ] && [ $status -ne 0 ] && [ "$failures" = "$outcome" ] &&
-         { [ -z "$reason" ] || grep -q "^FAIL  .*$reason" <<<"$log"; }; }; then
+         { [ -z "$reason" ] || grep -q "^FAIL  .*$reason" <<<"$log"; }; } &&
+       { [ -z "$shows" ] || grep -q "$shows" <<<"$log"; }; then
         passed=$((passed + 1))
         echo "pass  $layout $*: ${failures:-no failure}"
     else
         failed=$((failed + 1))
-        echo "FAIL  $layout $*: exit $status, failed '${failures}', expected '$outcome'${reason:+ saying '$reason'}"
+        echo "FAIL  $layout $*: exit $status, failed '${failures}', expected '$outcome'${reason:+ saying '$reason'}${shows:+ showing '$shows'}"
         sed 's/^/      /' <<<"$log"
     fi
 }
@@ -181,7 +185,84 @@ expect pass top_good.def --buffer-classes "$bar/classes_at_bar.txt"
 reason="= $((limit + 1)), floor"
 expect "repair buffers" top_good.def --buffer-classes "$bar/classes_over_bar.txt"
 reason=
+
+echo "listed misses of the final top"
+pending=$cases/pending_listed.txt
+shows="^OPEN  global route: 30 gcell edges.*listed as targets.lfu_top.global_route"
+expect pass top_good.def --grt-verdict "$cases/judge_overflow.txt"
+shows="^OPEN  repair buffers: .* = 451, floor"
+expect pass top_good.def --buffer-classes "$bar/classes_over_bar.txt"
+shows="^note: targets.lfu_top.global_route is listed"
+expect pass top_good.def --grt-verdict "$cases/judge_clean.txt"
+shows=
+reason="can't be read"
+expect "global route" top_good.def --grt-verdict "$cases/judge_garbled.txt"
+reason="No such file"
+expect "repair buffers" top_good.def --buffer-classes "$cases/classes_missing.txt"
+reason=
+pending=$cases/pending_buffers.txt
+expect "global route" top_good.def --grt-verdict "$cases/judge_overflow.txt" --buffer-classes "$bar/classes_over_bar.txt"
+pending=$cases/pending_noreason.txt
+expect input top_good.def --grt-verdict "$cases/judge_clean.txt"
+pending=$cases/pending_missing.txt
+expect input top_good.def
+pending=$cases/pending_none.txt
+
+# Put release 1.1's overflow and buffers, the bars of release 1.2, then one
+# more of each
+sed 's/30 gcell edges over the adjusted capacity by 30 tracks/46 gcell edges over the adjusted capacity by 46 tracks/' \
+    "$cases/judge_overflow.txt" > "$bar/judge_at_bar.txt"
+sed 's/30 gcell edges over the adjusted capacity by 30 tracks/47 gcell edges over the adjusted capacity by 47 tracks/' \
+    "$cases/judge_overflow.txt" > "$bar/judge_over_bar.txt"
+sed 's/kind load_slew         3/kind load_slew      1037/' "$cases/classes_good.txt" > "$bar/classes_at_1_2.txt"
+sed 's/kind load_slew         3/kind load_slew      1038/' "$cases/classes_good.txt" > "$bar/classes_over_1_2.txt"
+
+echo "bars of release 1.2"
+pending=$cases/pending_listed.txt
+expect pass top_good.def --grt-verdict "$bar/judge_at_bar.txt" --buffer-classes "$bar/classes_at_1_2.txt"
+reason="47 gcell edges on the last route, bar 46"
+expect "global route 1.2" top_good.def --grt-verdict "$bar/judge_over_bar.txt"
+reason="1040 load, slew and repair buffers, bar 1039"
+expect "repair buffers 1.2" top_good.def --buffer-classes "$bar/classes_over_1_2.txt"
+pending=$cases/pending_none.txt
+reason=
+expect "global route,global route 1.2,repair buffers,repair buffers 1.2" top_good.def \
+    --grt-verdict "$bar/judge_over_bar.txt" --buffer-classes "$bar/classes_over_1_2.txt"
 rm -rf "$bar"
+
+# Add six SLVT spare gates and their two tie cells to the top: counted
+# apart, they leave the top's own cells alone, and counted with them, they
+# would put its SLVT share over 25%
+spares=$(mktemp -d)
+python3 - "$cases/top_good.def" "$spares" <<'PYTHON'
+import sys
+text = open(sys.argv[1]).read()
+def cells(prefix):
+    gates = "".join(f"    - {prefix}c01_NAND2xp5_{n} NAND2xp5_ASAP7_75t_SL + PLACED ( {2000 + 540 * n} 159300 ) N ;\n"
+                    for n in range(6))
+    ties = (f"    - {prefix}c01_tiehi TIEHIx1_ASAP7_75t_R + PLACED ( 6000 159300 ) N ;\n"
+            f"    - {prefix}c01_tielo TIELOx1_ASAP7_75t_R + PLACED ( 6540 159300 ) N ;\n")
+    return gates + ties
+for name, prefix in (("top_spares.def", "spare_"), ("top_unspared.def", "extra_")):
+    open(f"{sys.argv[2]}/{name}", "w").write(text.replace("END COMPONENTS", cells(prefix) + "END COMPONENTS"))
+PYTHON
+cp "$cases"/top_config.mk "$spares"/
+
+echo "spare cells of the new base"
+cases_saved=$cases
+cases=$spares
+shows="^spare cells: 8 (6 gates, 2 tie cells), counted apart"
+expect pass top_spares.def
+shows="^PASS  slvt: 0 of 10 cells"
+expect pass top_spares.def
+shows="repair buffers: .* = 5, floor 375, bar 450; classes hold 5; 8 spare cells apart"
+expect pass top_spares.def --buffer-classes "$cases_saved/classes_good.txt"
+shows=
+reason="6 of 18 cells"
+expect slvt top_unspared.def
+reason=
+cases=$cases_saved
+rm -rf "$spares"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
