@@ -92,8 +92,17 @@ final-checks: check-tests four-state four-state-netlist scan-shift-port scan-shi
 
 # Rebuild every level to GDS, sign it off, then run the own checks. The
 # partition's sign-off runs first and alone, since the top's reads its report.
+# The open items are listed last, whether the own checks passed or not.
 signoff:
 	$(MAKE) --no-print-directory port-signoff
 	$(MAKE) --no-print-directory top-signoff
 	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory -k final-checks
+	$(MAKE) --no-print-directory -k final-checks; status=$$?; \
+		$(MAKE) --no-print-directory open-items || status=1; exit $$status
+
+# List the misses in signoff/pending and each level's sign-off verdict
+SIGNOFF_REPORTS += $(PORT_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_OUT)/report.json
+
+.PHONY: open-items
+open-items:
+	python3 scripts/open_items.py $(SIGNOFF_REPORTS)
