@@ -577,7 +577,7 @@ clean-clone rebuild.
 Review of the release 1.1 placement
 -----------------------------------
 
-The change of release 1.1 (the top's noise cures off, no early placement
+The change of release 1.1 (the top's crosstalk repair off, no early placement
 repairs kept, a placement density of 0.45, and the floor of the repair
 buffers) was read with the statement of work, in the specification's Sizes
 and Floorplan sections, before the top's sign-off, by a reviewer who had no

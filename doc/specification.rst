@@ -869,11 +869,12 @@ port buffers, 430 hold buffers, 355 clock cells and 119 scan enable
 buffers, and timing repair rebuilt 53 gates. Two steps placed the repair
 buffers without a limit asking for them. The design repair after global route put 4,001 buffers on 3,800
 nets, all of which met every slew, capacitance and fanout limit before it:
-these were the router's noise cures, which buffer nets against crosstalk.
+these came from the router's crosstalk repair, which buffers nets against
+crosstalk.
 Neither the specification nor sign-off asks for them, and sign-off does not
 time crosstalk. Timing-driven global placement kept 1,488 buffers that it
 had inserted at overflows of 0.3 and 0.18, while the cells were still far
-from their places. The top now turns the noise cures off and keeps none of
+from their places. The top now turns the crosstalk repair off and keeps none of
 the placement's repairs, so repair buffers stand where a limit, a near miss
 of one or a path needs them.
 

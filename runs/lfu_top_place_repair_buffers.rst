@@ -14,8 +14,8 @@ Cause and fix
 -------------
 
 The design repair after global route buffered 3,800 nets that met every
-limit: the router's noise cures, which guard nets against crosstalk. Turned
-off (``tools/top_router.tcl``), the same repair on the same route inserted
+limit, placed by the router's crosstalk repair, which guards nets against
+crosstalk. Turned off (``tools/top_router.tcl``), the same repair on the same route inserted
 10 buffers. Timing-driven global placement kept 1,488 buffers from its
 repairs at overflows of 0.3 and 0.18; with ``GPL_KEEP_OVERFLOW = 0`` it keeps
 none, and the design repair after placement buffers the violations of the

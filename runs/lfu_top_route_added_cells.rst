@@ -55,10 +55,11 @@ whose edges it wanted sharper.
 Timed on the same global route just before that repair, the design had no
 slew, capacitance or fanout violation (``report_check_types -violators``
 printed nothing), and a count-register output that drew a buffer had an
-88 ps slew against the 320 ps limit. The buffers are the router's noise
-cures, which buffer nets against crosstalk from their neighbours. No limit
+88 ps slew against the 320 ps limit. The buffers come from the router's
+crosstalk repair, which buffers nets against crosstalk from their neighbours. No limit
 of the specification asks for them and sign-off does not time crosstalk.
-With the cures turned off the same repair inserted 10 buffers.
+With the crosstalk repair turned off, the same design repair inserted 10
+buffers.
 
 Routes by class
 ---------------

@@ -45,7 +45,7 @@ lfu_top_signoff_outline,lfu_port,sign-off,52,0,9,,0,,6565ccb,release 1.0 rebuilt
 lfu_top_signoff_outline,lfu_top,sign-off,112,0,11,,0,,6565ccb,release 1.0 rebuilt by make signoff from a clean clone; SIGNOFF PASS with 30 checks; flat timing as recorded
 lfu_top_eco_final_base,lfu_top_eco,sign-off,112,0,11,,0,,6565ccb,release 1.0 rebuilt by make signoff from a clean clone; SIGNOFF PASS with 31 checks; 95 minutes for all three levels and the own checks
 lfu_top_route_added_cells,lfu_top,analysis,,,,30,,3843,6565ccb,release 1.0 base: 4039 load and slew and 1452 repair buffers on 2403 of 21211 routes; floor 375 (first count 141)
-lfu_top_place_repair_buffers,lfu_top,global route,98,0,,46,,,5b4bd3e,density 0.45 without noise cures or the placement's early repairs; 1039 load and slew and repair buffers; trials at 0.40 to 0.55 with and without regions
+lfu_top_place_repair_buffers,lfu_top,global route,98,0,,46,,,5b4bd3e,density 0.45 without crosstalk repair or the placement's early repairs; 1039 load and slew and repair buffers; trials at 0.40 to 0.55 with and without regions
 lfu_top_place_repair_buffers,lfu_port,sign-off,52,0,9,,0,2771,6f375e5,release 1.1 record run of the unchanged partition; SIGNOFF PASS with 28 checks
 lfu_top_place_repair_buffers,lfu_top,sign-off,123,0,8,46,0,3491,6f375e5,release 1.1 base; SIGNOFF PASS with 29 checks; 22615 cells; drop 1.26% and 1.34%
 lfu_top_place_repair_buffers,lfu_top_eco,sign-off,123,0,8,,0,3552,6f375e5,ECO on the release 1.1 base; SIGNOFF PASS with 30 checks; 232 repeaters and 0 resized or moved

@@ -69,11 +69,11 @@ final layouts, which count the top's own cells apart from the partitions'.
 
 Release 1.0's top placed 7,035 more cells than synthesis gave it, among
 them 4,039 load and slew and 1,452 timing repair buffers. Most of these were
-placed without a limit asking for them: the router's noise cures buffered
-3,800 nets after global route that met every slew, capacitance and fanout
+placed without a limit asking for them: the router's crosstalk repair
+buffered 3,800 nets after global route that met every slew, capacitance and fanout
 limit, and timing-driven placement kept 1,488 buffers that it had inserted
 while the cells were still far from their places. Release 1.1 turns the
-noise cures off, keeps none of the placement's early repairs and places the
+crosstalk repair off, keeps none of the placement's early repairs and places the
 top at a density of 0.45, which left the fewest overflowing edges of the
 layouts tried. The load, slew and repair buffers fall from 5,491 to 1,039
 and the top's own cells from 27,187 to 22,615, below the aim of
@@ -146,8 +146,8 @@ Open, or met with a weakness that is written down:
   at the fast corner (1.0: +10.6 ps) and +13.4 ps at the slow one (1.0:
   +37.1 ps). Flat timing across both levels reads +10.8 ps at the fast
   corner (1.0: +7.4 ps).
-- The top's noise cures are off: no repair buffers against crosstalk, which
-  neither the specification nor sign-off asks for, and which no tool here
+- The top's crosstalk repair is off, so no buffers stand against crosstalk,
+  which neither the specification nor sign-off asks for, and which no tool here
   times.
 - Two mutants of the top change no output, and the test plan gives the
   argument for each. One branch of the top (`rtl/core_regs.v`, a read cut
