@@ -30,7 +30,7 @@ $free_rows setSoft
 # Swap flops for scan flops
 source [file join [file dirname [info script]] scan_swap.tcl]
 
-# Turn off the router's noise cures, which buffer nets against crosstalk.
+# Turn off the router's crosstalk repair, which buffers nets against crosstalk.
 # Neither the specification nor sign-off asks for them, and after global
 # route they put 4,001 buffers on nets of the base that met every limit.
 source $::env(ROUTER_SETTINGS)
