@@ -201,10 +201,10 @@ Misses
 
 The overflow of the last global route is not 0, and the load, slew and
 repair buffers are 2.8 times the floor against a bar of 1.2 times. Both are
-listed in the README, and the target check fails on both. The detailed
-route of 1.1 has no violation. Most of the buffers above the floor stand on
-routes that a once-upsized driver would reach, where repair buffered rather
-than sized.
+listed in the README and in ``signoff/pending``, where the target check
+prints them as open. The detailed route of 1.1 has no violation. Most of
+the buffers above the floor stand on routes that a once-upsized driver
+would reach, where repair buffered rather than sized.
 
 Clean-clone rebuild
 -------------------

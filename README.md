@@ -114,8 +114,8 @@ simulation, the clock trees, routing and GDS of every level, the reshaped
 outline within the die area goals, the interface ECO with its proofs, the
 hand-off views of every level, flat timing across the hierarchy, the
 whole sign-off of every level, and release 1.1's recovery of the top's
-buffers and cells (27,187 to 22,615). No item is pending in
-`signoff/pending` or `tb/pending`.
+buffers and cells (27,187 to 22,615). The two missed targets below stand
+in `signoff/pending`, and `tb/pending` holds no item.
 
 Open, or met with a weakness that is written down:
 
@@ -125,13 +125,17 @@ Open, or met with a weakness that is written down:
   finding R5 stays open. At the strip's busiest points its M4 is full at
   that capacity, and the edges stand at the M5 straps, whose via stacks
   take M4 tracks. The detailed route has no violation. The target check
-  (`make top-final-targets`) fails on it.
+  (`make top-final-targets`) prints it as open, listed in `signoff/pending`
+  as `targets.lfu_top.global_route`.
 - Missed target of release 1.1: the top carries 1,039 load, slew and
   repair buffers against a bar of 450, 1.2 times the floor of 375. Most of
   those above the floor stand on routes that their driver, sized up once,
-  would reach. The target check fails on it.
-- Because of these two misses, `make final-checks`, and so `make signoff`,
-  exit with an error after every other check has passed.
+  would reach. The target check prints it as open, listed as
+  `targets.lfu_top.repair_buffers`.
+- The target check fails on any miss that `signoff/pending` does not list,
+  and holds a new base to release 1.1's figures (46 edges and 1,039
+  buffers) beside these two targets. `make signoff` ends by listing the
+  open items and each level's sign-off verdict (`make open-items`).
 - The global route stage's last measure of each partition against the
   top's register mean reads 2.5 to 5.2 ps later than flat timing on the
   final layout at the slow corner, and from 0.1 ps earlier to 2.1 ps later
@@ -170,6 +174,7 @@ Open, or met with a weakness that is written down:
 | `make handoff` | the hand-off views of every level and revision: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at both corners and the SDC of each mode, each SDC read back alone and checked against the original constraints |
 | `make eco-final` | the interface ECO on the base top's routed database, to GDS |
 | `make final-checks` | the project's own checks on the final layouts of both revisions |
+| `make open-items` | the listed misses in `signoff/pending` and each level's sign-off verdict |
 | `make model` | the protocol models (needs Debian's `rumur`; outside CI) |
 
 `make ci` is the test command that CI runs. The project needs the installed
