@@ -264,5 +264,27 @@ reason=
 cases=$cases_saved
 rm -rf "$spares"
 
+# The open items after sign-off: listed misses and each level's verdict
+echo "open items"
+open_items() {
+    local outcome=$1 text=$2 log status
+    shift 2
+    log=$(python3 scripts/open_items.py "$@" 2>&1)
+    status=$?
+    if { [ "$outcome" = pass ] && [ $status -eq 0 ]; } || { [ "$outcome" = fail ] && [ $status -ne 0 ]; } &&
+       grep -q "$text" <<<"$log"; then
+        passed=$((passed + 1))
+        echo "pass  open items $*: $(tail -1 <<<"$log")"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  open items $*: exit $status, expected $outcome saying '$text': $log"
+    fi
+}
+open_items pass "open:   targets.lfu_top.global_route: the top's last global route overflows" \
+    --pending "$cases/pending_listed.txt" "$cases/report_pass.json"
+open_items pass "sign-off of lfu_top: SIGNOFF PASS" --pending "$cases/pending_listed.txt" "$cases/report_pass.json"
+open_items fail "no verdict in $cases/report_missing.json" --pending "$cases/pending_none.txt" "$cases/report_missing.json"
+open_items fail "has no reason" --pending "$cases/pending_noreason.txt" "$cases/report_pass.json"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
