@@ -115,7 +115,7 @@ outline within the die area goals, the interface ECO with its proofs, the
 hand-off views of every level, flat timing across the hierarchy, the
 whole sign-off of every level, and release 1.1's recovery of the top's
 buffers and cells (27,187 to 22,615). The two missed targets below stand
-in `signoff/pending`, and `tb/pending` holds no item.
+in `signoff/pending`, the project's one list of open items.
 
 Open, or met with a weakness that is written down:
 
