@@ -718,3 +718,102 @@ and LVS of 1.1 and the ECO's sign-off were not checked in the review.
 The second review's finding R5, no overflow on the route that the detailed
 router starts from, stays open: release 1.1's last global route leaves 46
 edges, each with free tracks.
+
+Review of release 1.1
+---------------------
+
+A review of release 1.1, commit ``a0ca88c``, found the four cases below in
+its open items, its documents and the ECO's sign-off configuration. Each
+was answered on the release's own layouts, and no layout changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Release 1.1 misses two of its own targets (46 overflowing gcell
+       edges on the last global route against none, and 1,039 load, slew
+       and repair buffers against 450), and neither stood in
+       ``signoff/pending``, where the statement of work's verification
+       rules put every miss of an own check with its figure.
+     - Medium
+     - Both misses are listed in ``signoff/pending`` under the keys
+       ``targets.lfu_top.global_route`` and
+       ``targets.lfu_top.repair_buffers``, each with its best figure, cause
+       and the attempts made. Neither target is relaxed. The target check
+       prints a listed miss as open, and fails on any miss that is not
+       listed and on any check that cannot measure. ``make signoff`` ends
+       with the open items and each level's sign-off verdict. The empty
+       ``tb/pending`` is removed, because sign-off refuses to run beside
+       two lists.
+     - ``scripts/test_check_targets.sh`` (a listed miss open, an unlisted
+       one failing, a listed check that cannot read its input failing),
+       ``make top-final-targets`` on 1.1 (11 passed, 2 open)
+   * - X2
+     - The README, the specification, the design review, two run records,
+       the table of runs and the top's floorplan script called the router's
+       buffering against crosstalk by the tool's own name for it.
+     - Minor
+     - Outside ``tools/`` it is now called the crosstalk repair. The
+       floorplan script's commands are unchanged.
+     - A search of the repository outside ``tools/``
+   * - X3
+     - The ECO's configuration lists the scheduler budgets of 645 and
+       590 ps after the locked ``sch*`` entry of 470 ps, and sign-off binds
+       the first entry that matches. A copy of the ECO's functional SDC
+       with 600 ps on the scheduler inputs passed sign-off's sdc check
+       (``input_delay/func holds at 3 corners``), so sign-off holds the
+       ECO's SDC to 470 ps alone.
+     - Medium
+     - The ECO's own target check holds the budgets: on the same 600 ps
+       constraints it failed with 28 scheduler inputs short of 645 ps. The
+       configuration's comment says so. Sign-off does what its help
+       says, and its sdc check fails on nothing in the real design, so no
+       row is listed for it in ``signoff/pending``.
+     - ``make eco-targets``, and the copies' runs below
+   * - X4
+     - Release 1.1's top keeps +13.4 ps of hold at the slow corner in
+       sign-off, where 1.0 kept +37.1 ps, and no record said which paths
+       lost it.
+     - Minor
+     - The link-up inputs now bind at both corners (``link_up[26]``, +13.4
+       and +8.4 ps). Their routes lost the 40 load and slew buffers that
+       1.0 placed on them, and 5 of them keep a hold buffer against 23 on
+       1.0, while their capture clocks are unchanged. The new base's hold is judged against
+       these paths.
+     - Run ``lfu_top_hold_margin_1_1``
+
+For X3 the ECO's functional constraints and configuration were copied into
+the build folder, uncommitted, with the copy's scheduler inputs set to
+600 ps and, in a second copy, to 460 ps. Each copy was run alone through
+sign-off's sdc check (``signoff run COPY --only sdc`` with an output folder
+of its own) on release 1.1's final ECO layout:
+
+.. code-block:: text
+
+   600 ps  PASS  sdc          21 of 21 items passed, 471 s
+   460 ps  FAIL  sdc          20 of 21 items passed, 481 s
+           fail input_delay/func: sch0_req_valid, sch0_req_voq[0], sch0_req_voq[1] and 25 more:
+           [0, 0.46] ns against the mean clock arrival at SS (min at most 0, max at least 0.47)
+
+The bar that the 460 ps copy misses is 0.47 ns, the locked entry's. The ECO
+target check was run on the same layout with the constraints of the 600 ps
+copy as the layout tool writes them (``write_sdc`` after reading the copy),
+and on the ECO's own final SDC:
+
+.. code-block:: text
+
+   600 ps  FAIL  budgets: 168 scheduler ports, input 645 ps and output 590 ps wanted, 28 short:
+                 sch0_req_valid input {'min': [0.0], 'max': [600.0]}; ...
+           13 passed, 1 failed, 0 open as listed in signoff/pending
+   final   14 passed, 0 failed, 0 open as listed in signoff/pending
+
+Sign-off's help says that the first matching entry binds, and the
+configuration includes the locked limits first, so this is not a fault of
+the command. The ECO's
+budgets are the project's own targets, held by its own check.
