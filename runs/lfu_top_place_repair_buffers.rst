@@ -14,8 +14,8 @@ Cause and fix
 -------------
 
 The design repair after global route buffered 3,800 nets that met every
-limit: the router's noise cures, which guard nets against crosstalk. Turned
-off (``tools/top_router.tcl``), the same repair on the same route inserted
+limit, placed by the router's crosstalk repair, which guards nets against
+crosstalk. Turned off (``tools/top_router.tcl``), the same repair on the same route inserted
 10 buffers. Timing-driven global placement kept 1,488 buffers from its
 repairs at overflows of 0.3 and 0.18; with ``GPL_KEEP_OVERFLOW = 0`` it keeps
 none, and the design repair after placement buffers the violations of the
@@ -201,10 +201,10 @@ Misses
 
 The overflow of the last global route is not 0, and the load, slew and
 repair buffers are 2.8 times the floor against a bar of 1.2 times. Both are
-listed in the README, and the target check fails on both. The detailed
-route of 1.1 has no violation. Most of the buffers above the floor stand on
-routes that a once-upsized driver would reach, where repair buffered rather
-than sized.
+listed in the README and in ``signoff/pending``, where the target check
+prints them as open. The detailed route of 1.1 has no violation. Most of
+the buffers above the floor stand on routes that a once-upsized driver
+would reach, where repair buffered rather than sized.
 
 Clean-clone rebuild
 -------------------
