@@ -227,6 +227,25 @@ $(TOP_CLASSES): $(TOP_STAMPS)/classes.sha
 
 top-classes: $(TOP_CLASSES)
 
+# Spare cells on a final top, by default the one of this build: register
+# endpoint slack with each unit's reach, the free M4 and M6 tracks at each
+# cluster and the cell area of the rows
+TOP_SPARES_FINAL ?= $(TOP_FINAL)
+TOP_SPARES := $(TOP_BUILD)/spares
+.PHONY: top-spares
+top-spares:
+	mkdir -p $(TOP_SPARES)
+	SLACK_ODB=$(TOP_SPARES_FINAL).odb SLACK_SPEF=$(TOP_SPARES_FINAL).spef SLACK_SDC=$(TOP_SDC) PORT_SLOW_LIB=$(TOP_PORT_LIB) \
+		$(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init $(TOP_FLOW)/endpoint_slack.tcl \
+		> $(TOP_SPARES)/endpoint_slack.log 2>&1 || (tail -5 $(TOP_SPARES)/endpoint_slack.log; exit 1)
+	grep "^slack:" $(TOP_SPARES)/endpoint_slack.log
+	TRACKS_ODB=$(TOP_SPARES_FINAL).odb $(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init $(TOP_FLOW)/spare_tracks.tcl \
+		> $(TOP_SPARES)/spare_tracks.log 2>&1 || (tail -5 $(TOP_SPARES)/spare_tracks.log; exit 1)
+	grep "^spares:" $(TOP_SPARES)/spare_tracks.log
+	ROW_USE_ODB=$(TOP_SPARES_FINAL).odb $(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init $(TOP_FLOW)/row_use.tcl \
+		> $(TOP_SPARES)/row_use.log 2>&1 || (tail -5 $(TOP_SPARES)/row_use.log; exit 1)
+	grep "^row use:" $(TOP_SPARES)/row_use.log
+
 # Write the IR sources of the final top, where its M7 straps cross the
 # chip's M8 straps
 TOP_SOURCES := signoff/lfu_top_sources.toml
