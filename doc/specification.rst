@@ -1226,27 +1226,28 @@ Spare cells
 ~~~~~~~~~~~
 
 The top carries spare gates, so that a late change of its logic can be made
-in the metal layers alone. They are 176 gates in 11 clusters, each cluster
-with its own ``TIEHIx1`` and ``TIELOx1``, 198 cells in all. They are added
+in the metal layers alone. They are 198 gates in 11 clusters, each cluster
+with its own ``TIEHIx1`` and ``TIELOx1``, 220 cells in all. They are added
 after detailed placement (``flow/lfu_top/spares.tcl``), each cluster in
 free sites, so that no placed cell moves. Every input is tied to its own
 cluster's tie cells, every output is left unconnected, and the gates, the
 ties and the tie nets are dont_touch, so that repair neither sizes, buffers
-nor removes them. A spare
-instance is named ``spare_c07_NAND2x1_0`` (cluster, cell, index), its ties
-``spare_c07_tiehi`` and ``spare_c07_tielo`` and their nets
-``spare_c07_high`` and ``spare_c07_low``. The report of the top's added
-cells by class (``flow/lfu_top/buffer_classes.tcl``) counts the ``spare_``
-instances apart from the added cells and leaves their tie nets out of the
-repeater floor.
+nor removes them. A spare instance is named ``spare_c07_NAND2x1_0``
+(cluster, cell, index), its ties ``spare_c07_tiehi`` and
+``spare_c07_tielo`` and their nets ``spare_c07_high`` and
+``spare_c07_low``. The report of the top's added cells by class
+(``flow/lfu_top/buffer_classes.tcl``) counts the ``spare_`` instances apart
+from the added cells and leaves their tie nets out of the repeater floor.
 
 The mix follows the top's own logic on the final netlist of release 1.1,
 which has 15,519 combinational cells besides its flops, clock gates and ties,
 with the clock tree, repair, port and scan enable buffers left out. The
-gates are of the smallest size that the flow may use and of RVT, as the top's
-logic is. Each kind of gate that a change of decode, compare or constant
-logic needs is present at least once, so the small shares come out larger
-than in the logic.
+gates are RVT, as the top's logic is, and of the smallest size of each
+function that the flow may use, with one ``INVx2`` for a heavier load. Each
+kind of gate that a change of decode, compare or constant logic needs is
+present at least once, so the small shares come out larger than in the
+logic. The second ``AND2x2`` is there for changes that are repeated across
+the links.
 
 .. list-table::
    :header-rows: 1
@@ -1260,12 +1261,13 @@ than in the logic.
      - ``INVx1`` x 3, ``INVx2``
      - low
    * - AND-OR and OR-AND
-     - 48.4% (7,518, most of them ``AO32x1`` and ``OA332x1``)
-     - ``AO32x1`` x 2, ``AO21x1``, ``OA211x2``, ``OA332x1``
+     - 48.4% (7,518, of them 3,571 ``AO32x1``, 1,683 ``OA332x1`` and 718
+       ``AO332x1``)
+     - ``AO32x1`` x 2, ``AO332x1``, ``AO21x1``, ``OA211x2``, ``OA332x1``
      - high
    * - AND
      - 9.6% (1,483)
-     - ``AND2x2``, ``AND3x1``
+     - ``AND2x2`` x 2, ``AND3x1``
      - low
    * - OR
      - 4.1% (637)
@@ -1277,7 +1279,7 @@ than in the logic.
      - low, high
    * - Exclusive OR
      - 0.4% (67)
-     - ``XOR2x2``
+     - ``XOR2x1``
      - low
    * - Ties
      -
@@ -1285,17 +1287,27 @@ than in the logic.
      -
 
 All inputs of a gate are tied to one level, the one at which the kit's
-Liberty gives the lower leakage at the slow corner. A cluster then leaks
-17.5 nW, against 21.9 nW with every input low. A cluster is 1.56 um2, about
-5.8 um of cells, and stands on one to four adjacent rows, whichever fits in
-free sites nearest its place.
+Liberty gives the lower leakage at the slow corner. A cluster of 18 gates
+then leaks 20.5 nW, against 25.2 nW with every input low (the
+``AO332x1`` alone 1,060 pW with its inputs high and 1,374 pW with them low).
+A cluster ties 55 inputs, 40 high and 15 low, is 1.82 um2, and stands on
+one to four adjacent rows, whichever fits in free sites nearest its place.
 
 Spare flops are left out of this release. A flop needs a clock. Hung on the
 clock net before the tree is built, it becomes a sink of the tree, and the
 tree builder stops on a dont_touch flop. Left unclocked, it could later be
-used only by joining it to a clock net, which the frozen clock tree of every
-metal-only change of this block forbids. The late changes that this block
-expects are in decode, compare and constant logic, which the gates cover.
+used only by joining its clock pin to a leaf net of the tree. The statement
+of work freezes the clock tree for the interface ECO, and the sign-off
+configurations of this release's metal-only changes freeze it too (their
+frozen tables keep the clock tree's cells, places and sinks), so a spare
+flop joined to a clock net would change the tree's sinks and fail that
+check. A new sink also loads its leaf net and moves the skew of every flop
+on it, which would then have to be signed off again. The late changes that
+this block expects are in decode, compare and constant logic, which the
+gates cover.
+
+Reach of a spare
+^^^^^^^^^^^^^^^^
 
 The pitch of the clusters follows from how far a spare can stand from the
 logic it joins at the slow corner. An x1 gate pays about 1.2 ps per um of
@@ -1305,21 +1317,74 @@ on M3, about 14 ps of it the gates (``flow/common/route_reach.tcl`` with
 ``REACH_LAYER`` set to M2 and M3 and ``REACH_DRIVERS`` to ``INVx1``). A
 spare joins a path by two such wires, from the driver to the spare and from
 the spare to the load, and adds its own delay, about 20 ps for an
-``AO32x1`` at a light load (*estimate*). On the base with spares, the top's
-register endpoints have at least 85 ps of setup slack at the slow corner,
-1% of them (53 of 5,313) less than 132 ps and half of them more than 263 ps
-(``flow/lfu_top/endpoint_slack.tcl`` on the final layout and its
-parasitics). Less the repair margin of 10 ps, a spare on a path of 132 ps
-may cost 122 ps. With both wires of length ``d`` on M2,
-2 (1.22 d + 0.0026 d^2) + 20 <= 122 gives ``d`` <= 38.8 um, where the slew
-is about 120 ps against the limit of 320 ps. The reach is 35 um, which
-leaves room for the slack to move between layouts. Sign-off's worst setup
-slack was 122.6 ps on release 1.1, and 80.7 and 88.9 ps on the two trials
-of the run record ``lfu_top_place_spares``.
-A change of one gate on 99% of the endpoints therefore meets timing with its
-spare 35 um away. At the worst endpoint's 85 ps the same sum allows 21 um,
-and a change of two gates in series needs its spares within about half the
-reach.
+``AO32x1`` at a light load (*estimate*). With both wires of length ``d`` on
+M2, ``w(d) = 1.22 d + 0.0026 d^2`` ps. Sign-off times every late delay 5%
+slower, and 10 ps is kept for repair, so a spare at ``d`` fits on a path of
+setup slack ``s`` when
+
+.. code-block:: text
+
+   1.05 (2 w(d) + 20) <= s - 10
+
+The slack is that of the new base with spares at the slow corner, from
+``flow/lfu_top/endpoint_slack.tcl`` on its final layout and parasitics
+(``make top-spares``, run record ``lfu_top_place_spares``). Its 5,309
+register endpoints have at least 91.6 ps, 1% of them 124.0 ps or less and
+half of them more than 269.5 ps. At 124.0 ps the sum allows 33.9 um, where
+the slew stays under 120 ps against the limit of 320 ps. The clusters are
+pitched for a reach of 35 um, so the reach at the 1% slack is 1.1 um short
+of it, and the units whose worst endpoint has less slack allow less.
+
+.. list-table:: Reach at each unit's worst register endpoint
+   :header-rows: 1
+
+   * - Unit
+     - Worst slack
+     - Reach
+     - Nearest cluster to that endpoint
+   * - Fence sequencer (``holdoff_end[19]``)
+     - 91.6 ps
+     - 22.6 um
+     - ``c09``, 9.3 um
+   * - Purge counters
+     - 104.7 ps
+     - 27.2 um
+     - ``c02``, 7.9 um
+   * - Credit merges (``u_credit0`` to ``u_credit3``)
+     - 105.5 to 121.4 ps
+     - 27.5 to 33.0 um
+     - ``c00``, 9.6 to 17.6 um
+   * - The top's own registers
+     - 114.1 ps
+     - 30.5 um
+     - ``c01``, 15.1 um
+   * - Event log
+     - 124.0 ps
+     - 33.9 um
+     - ``c09``, 28.1 um
+   * - Core registers
+     - 204.8 ps
+     - 60.1 um
+     - ``c07``, 12.0 um
+
+The same script compares every register endpoint with its nearest cluster.
+None of the 5,309 lies farther from it than its own slack allows, with the
+flop's place standing in for both ends of the change, so the clusters cover
+every endpoint and no re-pitch is needed. Coverage is thinnest in the
+fence sequencer, the purge counters and the credit merges, where the reach
+at the worst endpoint is 22.6 to 27.9 um against the strip's and column's
+farthest points of 33.9 and 34.8 um. A one-gate change at such an endpoint
+must take its spare from the nearest cluster. Where that cluster's gate of
+the kind is already used and the next cluster is out of reach, the change
+needs a nearer cluster, which only an all-layer change can add. A change of two gates in series needs its
+spares within about half the reach, 11.3 um at the fence sequencer's worst
+endpoint. Sign-off's worst setup slack was 122.6 ps on release 1.1, and 80.7
+and 88.9 ps on the two trials of the run record ``lfu_top_place_spares``.
+The new base reads 91.4 ps in the flow's final report, and has no sign-off
+run of its own yet.
+
+Placement of the clusters
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The clusters stand on the middle of the top's two standard-cell areas, so
 that every cell of the top's logic has a cluster within 35 um. The north
@@ -1338,19 +1403,19 @@ cells, so neither gets spares.
      - 293.76 um wide, 20.79 um high (y 2.16 to 22.95 um)
      - 8 about the middle row, 36.72 um apart, the first 18.36 um from the
        west end of the core
-     - 33.5 um
+     - 33.9 um
    * - East column
      - 26.03 um wide (x 269.89 to 295.92 um), 118.53 um high (y 22.95 to
        141.48 um)
      - 3 about the middle line, 39.51 um apart. The southern one stands in
        the rows west of the ``fakeram_256x64``.
-     - 32.6 um
+     - 34.8 um
 
 Along the strip the pitch can be at most 2 (35 - 20.79 / 2) = 49.2 um,
 which 6 clusters (48.96 um) would meet on the middle row. In free sites,
-however, a cluster stands up to 11 um from its place, and the last one moves
-off the ``fakeram7_64x28``, so 6 clusters leave a point of the strip 42.6 um
-from the nearest and 7 leave one 37.9 um away. The strip therefore takes 8.
+however, a cluster stands up to 14 um from its place, and the last one moves
+off the ``fakeram7_64x28``, so 6 clusters leave a point of the strip 42.8 um
+from the nearest and 7 leave one 37.3 um away. The strip therefore takes 8.
 In the column the pitch can be at most 2 (35 - 26.03 / 2) = 44 um, and 3
 clusters meet it. ``flow/lfu_top/spares.tcl`` finds the rows of both areas
 from the core and the partitions, puts each cluster in the free sites
@@ -1366,8 +1431,82 @@ load, slew and repair buffers, over the bar of 1,039, with setup at 80.7 ps
 at sign-off's slow corner. The same placement without the spares gave the
 same larger tree, so the tree follows the moved cells and not the spares.
 Added in free sites after detailed placement, the spares leave every other
-cell where it was, and the tree is again the base's 277 buffers. The run
-record ``lfu_top_place_spares`` gives both trials.
+cell where it was, and on the second trial the tree was again the base's
+277 buffers. On the new base with the present mix the tree builder made 378
+from the same placement of the other cells, and the cause is not yet known.
+The run record ``lfu_top_place_spares`` gives every build.
+
+Changes that the clusters serve
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The late change of this release (the HOLDOFF floor and the identifier)
+takes four gates, a ``NOR2x1``, an ``OR2x2``, a ``NAND2x1`` and an
+``AND2x2``, and moves one pin. On the new base the four gates it drives
+(into HOLDOFF bits 10 and 11 and response bits 0 and 1 of the core
+registers) lie at most 23.8 um from ``c07``, which serves the change, and at
+most 24.3 um from ``c08``, which holds the same gates. Those paths have
+204.8 ps or more, a reach of 60.1 um, so a second change of the same kind
+there finds its gates in ``c08``, and ``c06`` (54.5 um) is the third.
+
+A change in the fence sequencer's per-link logic is repeated for each of
+the 32 links, so it comes 32 gates at a time. A cluster can make 11
+two-input ANDs: two ``AND2x2``, the ``AND3x1``, ``AO21x1``, both
+``AO32x1``, ``AO332x1``, ``OA211x2`` and ``OA332x1`` with spare inputs
+tied, a ``NAND2x1`` with an inverter and a ``NOR2x1`` with two. The 64
+``link_state`` flops (x 270.8 to 285.3 um, y 18.0 to 93.6 um) have
+``c07`` (11 of them), ``c08`` (32), ``c09`` (38) and ``c10`` (4) within
+35 um. Matched flop by flop, these clusters give one AND to 37 links, or to
+34 once the late change has taken three of ``c07``'s, so the column's
+clusters serve a change of one gate on every link. Their paths have at
+least 280.6 ps, so timing does not limit it. A change of more than one gate
+repeated over all 32 links is an all-layer change.
+
+Tracks for a change
+^^^^^^^^^^^^^^^^^^^
+
+A spare's own routes within its cluster's reach run on M2 and M3, as the
+reach assumes. Longer horizontal routes run on M4 or M6.
+``flow/lfu_top/spare_tracks.tcl`` counts, on the routed top, the M4 and
+M6 tracks in each cluster's reach window (35 um each way, clipped to the
+core) that no wire, strap, via or blocking macro uses from the cluster to
+the window's west edge, to its east edge, and across. It fails on a layout
+without spares or without routing.
+
+.. list-table:: Free tracks over the whole 35 um on the new base
+   :header-rows: 1
+
+   * - Cluster
+     - M4 west, east
+     - M6 west, east
+   * - ``c00``
+     - 61, 9
+     - 114, 38
+   * - ``c01`` to ``c06``
+     - 2 to 9, 0 to 9
+     - 24 to 37, 27 to 35
+   * - ``c07``
+     - 1, 193
+     - 46, 430
+   * - ``c08``
+     - 0, 40
+     - 20, 297
+   * - ``c09``
+     - 0, 418
+     - 0, 746
+   * - ``c10``
+     - 107, 327
+     - 93, 661
+
+In the strip M4 has 9 free tracks or fewer over a whole 35 um run on either
+side of ``c01`` to ``c06``, and M6 has 24 or more, so a change's longer
+horizontal routes take M6. The delay of the via stacks to M6 is not in the
+reach and must be timed with the change. West of the column clusters lie
+the partitions and the ``fakeram_256x64``, which is why ``c08`` and ``c09``
+have few or no tracks that way. On the new base's last global route, 30
+gcell edges are over the adjusted capacity by 30 tracks in all, each with
+free tracks. Those listed are horizontal, at x 55.9 to 57.0, 77.5 to 78.1,
+120.8 to 121.4, 126.5 to 127.1 and 191.0 to 191.5 um. No cluster stands on one. ``c01``, ``c02``, ``c03`` and ``c05``
+have one within 16 um, which a route on M4 from them toward it must cross.
 
 .. list-table::
    :header-rows: 1
@@ -1375,18 +1514,20 @@ record ``lfu_top_place_spares`` gives both trials.
    * - Cost
      - Value
    * - Cells
-     - 198 (176 gates, 22 ties), 0.9% of the top's own 22,615
+     - 220 (198 gates, 22 ties), 1.0% of release 1.1's 22,615 cells of the
+       top's own
    * - Area
-     - 17.2 um2, 0.5% of the top's 3,491 um2 of cells
-   * - Utilization of the rows
-     - South strip 44.4% to 44.6% (12.5 um2 on 5,521 um2), east column
-       38.9% to 39.1% (4.7 um2 on 2,647 um2)
+     - 20.1 um2, 0.6% of release 1.1's 3,491 um2 of cells
+   * - Utilization of the rows, as ``spares.tcl`` splits them
+     - South strip 43.5% to 43.8% (14.6 um2 on 5,948 um2), east column
+       42.6% to 42.9% (5.5 um2 on 2,248 um2), ``flow/lfu_top/row_use.tcl``
+       on the new base
    * - Leakage and IR drop
-     - 193 nW at the slow corner, against 184 mW of the top, so the drop is
-       unchanged
+     - 226 nW at the slow corner, against 184 mW in release 1.1's sign-off
+       power figure, so the drop is unchanged
    * - Routing tracks
-     - Two tie nets a cluster, on M1 to M3 within the cluster's rows.
-       The outputs are not routed, so the strip's M4 and M6 lose no track.
+     - Two tie nets a cluster, on M1 to M3 within the cluster's rows. The
+       outputs are not routed.
 
 Power grid
 ----------
