@@ -817,3 +817,86 @@ Sign-off's help says that the first matching entry binds, and the
 configuration includes the locked limits first, so this is not a fault of
 the command. The ECO's
 budgets are the project's own targets, held by its own check.
+
+Review of the spare cells of release 1.2
+----------------------------------------
+
+An independent review of the spare cell plan, made on the trial layout with
+spares and on release 1.1, found the six cases below. The mix was changed
+after it (an ``AO332x1`` and a second ``AND2x2`` in each cluster, and
+``XOR2x1`` for ``XOR2x2``), and each case is answered on the new base built
+with that mix. The review ran no timing with added wires, and neither did
+the answers, so the reach rests on the plan's wire figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The reach of 35 um came from release 1.1's slack and left out the
+       5% late derate. On the trial's worst path of 67.8 ps (flow's
+       report) the plan's sum allows 15 um, and even on 1.1's 122.6 ps the
+       derate halves the 10 ps margin.
+     - High
+     - The sum is now 1.05 (2 w(d) + 20) <= s - 10, with the slack of the
+       new base's own endpoints. At the 1% slack of 124.0 ps it allows
+       33.9 um, and at each unit's worst endpoint 22.6 um (fence
+       sequencer) to 60.1 um (core registers). No endpoint lies farther
+       from its nearest cluster than its own slack allows, so the pitch
+       stays. The plan says where the reach is short and what a change
+       there needs.
+     - ``make top-spares`` on the new base (``endpoint_slack.tcl``),
+       run ``lfu_top_place_spares``
+   * - S2
+     - A per-link change in the fence sequencer comes 32 gates at a time,
+       and the column's clusters could make about 27 ANDs within reach of
+       the ``link_state`` flops after the late change.
+     - Medium
+     - A cluster now makes 11 ANDs. Matched flop by flop, ``c07`` to
+       ``c10`` give one AND to 37 links within 35 um, 34 after the late
+       change. The plan states that one gate on every link is served and
+       that a larger change repeated over the 32 links is an all-layer
+       change.
+     - The count on the new base in the specification, section on spare
+       cells
+   * - S3
+     - The plan counted the strip's M4 and M6 only before any change, gave
+       no tracks for a change's own routes, and one trial cluster sat on an
+       overflowing gcell edge.
+     - Medium
+     - A change routes on M2 and M3 within reach and on M4 or M6 beyond.
+       ``flow/lfu_top/spare_tracks.tcl`` counts the free tracks at each
+       cluster on the routed top. In the strip M4 has 9 or fewer over a
+       35 um run and M6 24 or more, so longer routes take M6. No cluster
+       of the new base stands on an overflowing edge.
+     - ``make top-spares``, which failed on release 1.1 (no spares) and on
+       an unrouted placement
+   * - S4
+     - The late change fitted in one cluster only, with no second one in
+       reach of its registers.
+     - Low
+     - On the new base the change takes four gates of ``c07`` (at most
+       23.8 um from its loads), and ``c08`` holds the same gates at most
+       24.3 um away, within the 60.1 um that those paths allow.
+     - Query of the new base's layout, in the specification
+   * - S5
+     - The mix left out ``AO332x1``, the top's third most common AND-OR
+       gate, and took ``XOR2x2`` as the smallest exclusive OR.
+     - Low
+     - Answered by the new mix.
+     - The class report's spare count (220)
+   * - S6
+     - The reason given for no spare flops, a frozen clock tree in every
+       metal-only change, was wider than the statement of work, which
+       freezes the tree for the interface ECO only.
+     - Low
+     - The plan now says that the ECO's tree is frozen by the statement of
+       work and this release's metal-only changes by their own sign-off
+       configurations, whose frozen tables keep the tree's sinks, and that
+       a new sink would also need its skew signed off again.
+     - None, no layout changed
