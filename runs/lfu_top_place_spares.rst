@@ -45,35 +45,44 @@ than the base did.
      - Release 1.1
      - Spares after global placement
      - Spares after detailed placement
+     - New base, 18 gates a cluster
    * - Spare clusters and cells (gates and ties)
      -
      - 10, 180 (160 and 20)
      - 11, 198 (176 and 22)
+     - 11, 220 (198 and 22)
    * - Spare cells in the final database, dont_touch, outputs unconnected
      -
      - 180, 180, 180
      - 198, 198, 198
+     - 220, 220, 220
    * - Clock tree buffers
      - 277
      - 389
      - 277
+     - 378
    * - Load and slew, timing repair buffers
      - 796 and 243, 1,039
      - 807 and 236, 1,043
      - 808 and 157, 965
+     - 853 and 0, 853, and 74 cells rebuilt by repair
    * - Hold and port buffers
      - 373 and 641
      - 354 and 637
      - 365 and 642
+     - 473 and 644
    * - Last global route, edges over the adjusted capacity
      - 46
      - 33
      - 39 (by 40 tracks)
+     - 30 (by 30 tracks)
    * - Setup at global route, flow's estimate
      - 97.97 ps
      - 41.09 ps
      - 68.77 ps
+     - 76.07 ps
    * - Detailed route violations
+     - 0
      - 0
      - 0
      - 0
@@ -81,6 +90,12 @@ than the base did.
      - +122.6 ps, +8.4 ps
      - +80.7 ps, +11.5 ps
      - +88.9 ps, +9.3 ps
+     - not run
+   * - Setup and hold in the flow's final report
+     -
+     -
+     -
+     - +91.4 ps, +11.6 ps
 
 On the second trial's final layout and parasitics,
 ``flow/lfu_top/endpoint_slack.tcl`` times 5,313 register endpoints at the
@@ -110,3 +125,55 @@ routed again, and every spare cell in the same place with its outputs
 unconnected. Not run on either trial: the whole sign-off, flat timing, the
 IR drop and the target check, which does not yet count the spare cells
 apart.
+
+New base with the present mix
+-----------------------------
+
+After the review of the spare cells each cluster was given an ``AO332x1``
+and a second ``AND2x2``, and ``XOR2x1`` took the place of ``XOR2x2``, so a
+cluster is 18 gates and 2 ties. The new base was built from the committed
+scripts with this mix through the final layout and the class report, with 4
+threads. Its placement log places the same 11 clusters as the second trial,
+each 1.82 um2:
+
+.. code-block:: text
+
+   spares: strip 8 clusters 36.72 um apart, farthest point 33.86 um from the nearest, reach 35.0 um
+   spares: column 3 clusters 39.51 um apart, farthest point 34.83 um from the nearest, reach 35.0 um
+   spares: 11 clusters, 220 cells, 198 gates and 22 ties, 20.05 um2
+
+Before the spares were added, the other cells were placed exactly as on
+the second trial (the same displacement of 3,543.3 um and the same wire
+length after detailed placement), yet the clock tree builder made 367 and 11 buffers where it had
+made 266 and 11. Repair then needed no timing repair buffer, and 473 hold
+buffers against 365. The cause of the larger tree was not found in this
+build and is still open. The figures in the last column come from the
+class report (``final/buffer_classes.txt``), the judge of the last global
+route (``route/judge.log``) and the flow's final report (``6_finish.rpt``),
+which is the flow's own timing and not sign-off.
+
+``make top-spares`` on this base times 5,309 register endpoints and counts
+the free tracks at each cluster:
+
+.. code-block:: text
+
+   slack:   1.0% of endpoints at or below 124.0 ps
+   slack:  50.0% of endpoints at or below 269.5 ps
+   slack: unit u_fence_sequencer       945 endpoints, worst   91.6 ps at u_fence_sequencer.holdoff_end[19]$_SDFF_PP0_/D, reach 22.6 um, c09 at 9.3 um
+   slack: 0 of 5309 endpoints (0.00%) lie beyond their reach from the nearest of 11 clusters
+   spares: c05 at 207.50 10.39, window x 172.50 to 242.50, y 2.16 to 45.40 um, M4 901 tracks, 3 free west, 2 east, 2 across, M6 676 tracks, 35 free west, 35 east, 24 across
+   row use: strip rows 5948.2 um2, cells 2602.5 um2 (43.75%), of which spares 14.58 um2, 43.51% without them
+
+The track count failed as it should on release 1.1's final layout, which
+has no spares, and on the second trial's placement, which has no routing
+(the folders cut from the paths):
+
+.. code-block:: text
+
+   Error: spare_tracks.tcl, 29 spares: no spare cell in .../final/lfu_top.odb
+   Error: spare_tracks.tcl, 99 spares: no routed wire on M4 in .../place/placed.odb
+
+Not run on the new base: any sign-off check, flat timing, the IR drop, the
+target check and the ECO. The reach rests on the wire figures of the
+specification, and no change was timed with its added wires.
+

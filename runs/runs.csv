@@ -53,3 +53,4 @@ lfu_top_place_repair_buffers,lfu_top,sign-off,123,0,8,46,0,3491,a0ca88c,release 
 lfu_top_place_spares,lfu_top,final,81,0,11,33,0,,e61b76e,spares legalized after global placement; tree of 389 clock buffers; 1043 load and slew and repair buffers over the bar of 1039; sign-off slack and electrical and structure only
 lfu_top_place_spares,lfu_top,final,89,0,9,39,0,3504,f3d1978,198 spares in free sites after detailed placement; tree of 277 as on release 1.1; 965 load and slew and repair buffers; sign-off slack and electrical and structure and placement only; ECO unchanged
 lfu_top_hold_margin_1_1,lfu_top,final,,,13,,,,a0ca88c,hold at the slow corner of release 1.1 against 37 ps on 1.0 (6565ccb); the link-up inputs lost their 40 load and slew buffers; timed on the final layouts of both
+lfu_top_place_spares,lfu_top,final,91,0,12,30,0,,def53c3,220 spares of 18 gates a cluster; setup and hold from the flow final report and no sign-off; tree of 378 clock buffers with its cause open; 853 load and slew buffers and no timing repair buffer
