@@ -170,8 +170,8 @@ has no spares, and on the second trial's placement, which has no routing
 
 .. code-block:: text
 
-   Error: spare_tracks.tcl, 29 spares: no spare cell in .../final/lfu_top.odb
-   Error: spare_tracks.tcl, 99 spares: no routed wire on M4 in .../place/placed.odb
+   spares: no spare cell in .../final/lfu_top.odb
+   spares: no routed wire on M4 in .../place/placed.odb
 
 Not run on the new base: any sign-off check, flat timing, the IR drop, the
 target check and the ECO. The reach rests on the wire figures of the
