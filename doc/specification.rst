@@ -1317,8 +1317,8 @@ on M3, about 14 ps of it the gates (``flow/common/route_reach.tcl`` with
 ``REACH_LAYER`` set to M2 and M3 and ``REACH_DRIVERS`` to ``INVx1``). A
 spare joins a path by two such wires, from the driver to the spare and from
 the spare to the load, and adds its own delay, about 20 ps for an
-``AO32x1`` at a light load (*estimate*). With both wires of length ``d`` on
-M2, ``w(d) = 1.22 d + 0.0026 d^2`` ps. Sign-off times every late delay 5%
+``AO32x1`` at a light load (*estimate*). A wire of length ``d`` on M2
+costs ``w(d) = 1.22 d + 0.0026 d^2`` ps. Sign-off times every late delay 5%
 slower, and 10 ps is kept for repair, so a spare at ``d`` fits on a path of
 setup slack ``s`` when
 
