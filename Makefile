@@ -12,6 +12,7 @@ all: handoff
 -include tools/common.mk
 -include tools/top.mk
 -include tools/eco.mk
+-include tools/fix.mk
 -include tools/views.mk
 
 .PHONY: ci model function-top function-port signoff clean
