@@ -219,8 +219,7 @@ set zero_pin [lindex $zero_gate 0]
 set zero_gate [$zero_pin getInst]
 set zero_net [[$zero_gate findITerm Y] getNet]
 
-# Find the floor's select, zero or no write, and its complement, the load
-# enable of bits 9 to 0
+# Find the floor's select, zero or no write
 set zero_loads [net_loads $zero_net]
 if {[llength $zero_loads] != 1} {
     error "fix: the zero test has [llength $zero_loads] loads"
@@ -228,14 +227,6 @@ if {[llength $zero_loads] != 1} {
 set select_gate [expect [[lindex $zero_loads 0] getInst] AO21]
 set select_net [[$select_gate findITerm Y] getNet]
 set no_write_net [[$select_gate findITerm B] getNet]
-set load_net {}
-foreach iterm [net_loads $select_net] {
-    set inst [$iterm getInst]
-    if {[cell_function $inst] eq "INV"} { lappend load_net [[$inst findITerm Y] getNet] }
-}
-if {[llength $load_net] != 1} {
-    error "fix: the floor's select has [llength $load_net] inverters"
-}
 
 # Find the next-state gates of HOLDOFF bits 10 and 11
 set bit10_gate [expect [driver_cell [register_net u_core_regs.holdoff_cycles\[10\] D]] OA331]
@@ -304,8 +295,9 @@ move_pin [lindex $bit10_select 0] $no_write_net
 foreach iterm $bit10_data { move_pin $iterm $net }
 
 # Bit 11: loaded with data or zero on a write
-set net [take_spare NAND2 [list $data11 [lindex $load_net 0]] [middle [list $bit11_gate $select_gate]] fix_holdoff_11]
-move_pin [lindex $bit11_data 0] $net
+set bit11_data [lindex $bit11_data 0]
+set net [take_spare OR2 [list [$bit11_data getNet] $select_net] [middle [list $bit11_gate $select_gate]] fix_holdoff_11]
+move_pin $bit11_data $net
 
 # Response bit 0: low when the ID is read
 set net [take_spare NAND2 [list $phase_net $id_select] [middle [list $bit0_gate]] fix_response_0]
