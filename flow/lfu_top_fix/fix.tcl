@@ -241,6 +241,7 @@ if {[llength $bit10_select] != 1 || [llength $bit10_data] != 2 || [llength $bit1
 # Find the block ID's select, low when the ID is read: the OR4 of the read
 # decode that takes request_address[0] and [1]
 set id_select {}
+array set address_true {0 {} 1 {}}
 foreach name {0 1} {
     set net [register_net u_apb_regs.request_address\[$name\] QN]
     foreach iterm [net_loads $net] {
