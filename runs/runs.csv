@@ -50,3 +50,5 @@ lfu_top_place_repair_buffers,lfu_port,sign-off,52,0,9,,0,2771,6f375e5,release 1.
 lfu_top_place_repair_buffers,lfu_top,sign-off,123,0,8,46,0,3491,6f375e5,release 1.1 base; SIGNOFF PASS with 29 checks; 22615 cells; drop 1.26% and 1.34%
 lfu_top_place_repair_buffers,lfu_top_eco,sign-off,123,0,8,,0,3552,6f375e5,ECO on the release 1.1 base; SIGNOFF PASS with 30 checks; 232 repeaters and 0 resized or moved
 lfu_top_place_repair_buffers,lfu_top,sign-off,123,0,8,46,0,3491,a0ca88c,release 1.1 rebuilt by make signoff from a clean clone in 104 minutes; SIGNOFF PASS for all three levels with the recorded figures; exit 2 on the two listed target misses
+lfu_top_fix_trial,lfu_top_fix,final,68.3,0,8.0,,0,,ca1f9d8,HOLDOFF floor and ID on 4 spare gates of a trial top with spares; 18 nets rerouted and 0 cells changed; equivalent to the changed RTL's synthesis; frozen and equiv alone
+lfu_top_fix_trial,lfu_top_eco_fix,final,68.3,0,8.0,,0,,ca1f9d8,the same change on the interface ECO of that trial; 18 nets rerouted and 0 cells changed; frozen and equiv alone
