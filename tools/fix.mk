@@ -28,12 +28,13 @@ fix_libs = $(call top_flat_libs,$(1)) $(TOP_PORT_VIEWS)/lfu_port_$(2).lib
 
 # Rules of one revision
 # $(1) rule prefix, $(2) build folder, $(3) start's final files without
-# suffix, $(4) constraints folder, $(5) flow variant
+# suffix, $(4) constraints folder, $(5) flow variant, $(6) sign-off
+# configuration
 define fix_revision
 $(1)_ROUTED_DB := $(2)/route/routed.odb
 $(1)_FINAL_DB := $(2)/final/lfu_top.odb
 
-.PHONY: $(1)-route $(1)-final $(1)-flat $(1)-timing $(1)-equiv $(1)-scan-shift $(1)-four-state
+.PHONY: $(1)-route $(1)-final $(1)-flat $(1)-timing $(1)-equiv $(1)-scan-shift $(1)-four-state $(1)-signoff
 
 # Reconnect the spares, route the touched nets and fail on any router
 # violation or moved cell
@@ -156,8 +157,14 @@ $(1)-scan-shift: $(2)/final/lfu_top.odb
 
 $(1)-four-state: $(2)/final/lfu_top.odb
 	DFT_OUT=$(2)/dft/four_state scripts/four_state.sh --netlist $(2)/final/lfu_top.v $(TOP_PORT_NETLIST)
+
+# Whole sign-off of the revision, after the partition's own run. The change
+# keeps the start's grid, so the base's IR sources serve it.
+$(1)-signoff: $(2)/final/lfu_top.odb $(2)/flat/flat.log $(2)/eqcheck/run.log $(FIX_SYNTH) \
+	$(if $(FIX_START_RULES),$(TOP_PORT_REPORT) $(TOP_BUILD)/final/sources.log)
+	$(SIGNOFF) run $(6) -j $(TOP_SIGNOFF_THREADS) --out $(2)/signoff
 endef
 
 # The base revision and the interface revision
-$(eval $(call fix_revision,fix,build/top_fix,$(TOP_FINAL),constraints/lfu_top,fix))
-$(eval $(call fix_revision,eco-fix,build/top_eco_fix,$(ECO_FINAL),constraints/lfu_top_eco,eco_fix))
+$(eval $(call fix_revision,fix,build/top_fix,$(TOP_FINAL),constraints/lfu_top,fix,signoff/lfu_top_fix.toml))
+$(eval $(call fix_revision,eco-fix,build/top_eco_fix,$(ECO_FINAL),constraints/lfu_top_eco,eco_fix,signoff/lfu_top_eco_fix.toml))
