@@ -6,18 +6,19 @@ FIX_LAYPNR ?= /usr/local/bin/laypnr
 FIX_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FIX_SYNTH := build/top_fix/synth/lfu_top.v
 
-# The starts, taken from their own rules. Give FIX_START_RULES empty to
-# take the final tops as they stand without running those rules.
-FIX_START_RULES ?= $(TOP_FINAL_DB) $(ECO_FINAL_DB)
+# The starts, each taken from its own revision's rules. Give
+# FIX_START_RULES empty to take the final tops as they stand without running
+# those rules.
+FIX_START_RULES ?= yes
 
 # Rewrite a stamp only when the content of its inputs changes. The starts'
-# files are hashed like the others, and only FIX_START_RULES brings them up
-# to date first.
+# files are hashed like the others, and only FIX_START_RULES brings their
+# databases up to date first.
 # $(1) stamp, $(2) files
 FIX_START_FILES = $(TOP_FINAL).odb $(TOP_FINAL).sdc $(TOP_FINAL).spef $(TOP_FINAL).v \
 	$(ECO_FINAL).odb $(ECO_FINAL).sdc $(ECO_FINAL).spef $(ECO_FINAL).v
 define fix_stamp
-$(1): top-force $(filter-out $(FIX_START_FILES),$(2)) $(if $(filter $(FIX_START_FILES),$(2)),$(FIX_START_RULES))
+$(1): top-force $(filter-out $(FIX_START_FILES),$(2)) $(if $(FIX_START_RULES),$(filter %.odb,$(filter $(FIX_START_FILES),$(2))))
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $$@ changed"; fi
