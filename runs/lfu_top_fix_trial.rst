@@ -99,6 +99,9 @@ passed on both revisions:
    PASS  frozen       7 of 7 items passed
    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 18
 
+On the base revision, sign-off's placement, routing, lvs, electrical and
+slack checks passed too, with setup at 81.2 ps and hold at 11.5 ps.
+
 The script's own checks were seen to fail: on release 1.1's top, which has
 no spares (``fix: no free spare NOR2``), on its own output, whose zero test
 no longer takes request_data[10], and with one spare moved by a test copy of
@@ -158,9 +161,12 @@ gives the worst path into the 22 changed registers:
      - 47.5 ps (``response_data[0]``)
      - 47.5 ps (``response_data[0]``)
 
-Through the new nets the worst setup was 328.9 ps and the worst hold
-124.6 ps. Scan shift through all 19 chains and the four-state run passed on
-both fixed netlists.
+The worst setup path after the change starts at ``request_address[9]``, an
+APB register, and runs through the ID read's select (an OR4 that now drives
+11 inputs, two more than before), the AND2 and the read terms, under the
+crossing's bound of one core period. Through the new nets the worst setup was
+328.9 ps and the worst hold 124.6 ps. Scan shift through all 19 chains and
+the four-state run passed on both fixed netlists.
 
 A second run of the script, after an edit of one of its messages, wrote the
 same routed database byte for byte. ``make handoff-lfu_top_fix`` and
@@ -170,7 +176,8 @@ of their constraints passed in both modes at both corners.
 Not run
 -------
 
-The whole sign-off was not run. The changed RTL's synthesis was made in the build folder from a
+The whole sign-off was not run, and on the interface revision only frozen
+and equiv were. The changed RTL's synthesis was made in the build folder from a
 copy of ``rtl/core_regs.v`` edited by hand, and the trial top is not the
 release base, so every figure here is to be taken again on the release
 base.
