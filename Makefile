@@ -13,6 +13,7 @@ all: handoff
 -include tools/top.mk
 -include tools/eco.mk
 -include tools/patch.mk
+-include tools/fix.mk
 -include tools/views.mk
 
 .PHONY: ci model function-top function-port signoff clean
