@@ -4,7 +4,6 @@ FIX_FLOW := flow/lfu_top_fix
 FIX_THREADS ?= 4
 FIX_LAYPNR ?= /usr/local/bin/laypnr
 FIX_PLATFORM := $(FLOW_HOME)/platforms/asap7
-FIX_SYNTH := build/top_fix/synth/lfu_top.v
 
 # The starts, each taken from its own revision's rules. Give
 # FIX_START_RULES empty to take the final tops as they stand without running
@@ -62,7 +61,7 @@ $(1)-route: $(2)/route/routed.odb
 $(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/lfu_top/config.mk WORK_HOME=$(CURDIR)/$(2)/orfs FLOW_VARIANT=$(5) \
 	OPENROAD_EXE=$(FIX_LAYPNR) NUM_CORES=$(FIX_THREADS) \
-	SYNTH_NETLIST_FILES=$(CURDIR)/$(FIX_SYNTH) PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(FIX_NETLIST) PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) \
 	PORT_GDS=$(abspath $(TOP_PORT_GDS))
 $(1)_RESULTS := $(2)/orfs/results/asap7/lfu_top/$(5)
 $(eval $(call fix_stamp,$(2)/stamps/final.sha,$(2)/route/routed.odb $(TOP_PORT_GDS) flow/lfu_top/config.mk))
@@ -134,12 +133,12 @@ $(1)-timing: $(2)/timing/timing.log
 # Prove the fixed netlist equal to the changed RTL's synthesis, register by
 # register, scan enable held low and the scan outputs left out, in the build
 # folder's real path
-$(eval $(call fix_stamp,$(2)/stamps/equiv.sha,$(2)/final/lfu_top.odb $(FIX_SYNTH) $(TOP_PORT_LIB) tools/fix_eqcheck.yaml))
+$(eval $(call fix_stamp,$(2)/stamps/equiv.sha,$(2)/final/lfu_top.odb $(FIX_NETLIST) $(TOP_PORT_LIB) tools/fix_eqcheck.yaml))
 
 $(2)/eqcheck/run.log: $(2)/stamps/equiv.sha
 	rm -rf $(2)/eqcheck
 	mkdir -p $(2)/eqcheck/in
-	for design in synth:$(FIX_SYNTH) fixed:$(2)/final/lfu_top.v; do \
+	for design in synth:$(FIX_NETLIST) fixed:$(2)/final/lfu_top.v; do \
 		sed -e 's/^\(\s*\)output \[18:0\] scan_out;/\1wire [18:0] scan_out;/' -e '/^module lfu_top/,/);/s/\bscan_out,\s*//' \
 			$$$${design#*:} > $(2)/eqcheck/in/$$$${design%%:*}.v; \
 	done
@@ -161,7 +160,7 @@ $(1)-four-state: $(2)/final/lfu_top.odb
 
 # Whole sign-off of the revision, after the partition's own run. The change
 # keeps the start's grid, so the base's IR sources serve it.
-$(1)-signoff: $(2)/final/lfu_top.odb $(2)/flat/flat.log $(2)/eqcheck/run.log $(FIX_SYNTH) \
+$(1)-signoff: $(2)/final/lfu_top.odb $(2)/flat/flat.log $(2)/eqcheck/run.log $(FIX_NETLIST) $(FIX_DESIGN) \
 	$(if $(FIX_START_RULES),$(TOP_PORT_REPORT) $(TOP_BUILD)/final/sources.log)
 	$(SIGNOFF) run $(6) -j $(TOP_SIGNOFF_THREADS) --out $(2)/signoff
 endef
