@@ -89,8 +89,23 @@ top-final-targets: $(TOP_FINAL_DB) $(TOP_CLASSES)
 		--config flow/lfu_top/config.mk --grt-verdict $(TOP_BUILD)/route/judge.log \
 		--buffer-classes $(TOP_BUILD)/final/buffer_classes.txt
 
+# Hold each metal-only change's final layout to the floorplan and scan
+# targets, and the interface revision's to its pins, disturbed cells and
+# scheduler budgets as well. The change adds no cell, so the base's global
+# route and buffer counts stand for both.
+.PHONY: fix-targets eco-fix-targets
+fix-targets: build/top_fix/final/lfu_top.odb
+	python3 scripts/check_targets.py build/top_fix/final/lfu_top.def --lef $(TARGET_LEFS) $(PORT_VIEWS)/lfu_port.lef \
+		--config flow/lfu_top/config.mk
+
+eco-fix-targets: build/top_eco_fix/final/lfu_top.odb
+	python3 scripts/check_targets.py build/top_eco_fix/final/lfu_top.def --lef $(TARGET_LEFS) $(PORT_VIEWS)/lfu_port.lef \
+		--config flow/lfu_top/config.mk --eco $(ECO_BASE_DEF) --budgets build/top_eco_fix/final/lfu_top.sdc
+
 final-checks: check-tests four-state four-state-netlist scan-shift-port scan-shift-top port-final-targets top-final-targets top-flat \
-	eco-targets eco-flat eco-bus-flat eco-equiv eco-scan-shift eco-four-state
+	eco-targets eco-flat eco-bus-flat eco-equiv eco-scan-shift eco-four-state \
+	fix-targets fix-flat fix-equiv fix-points fix-timing fix-scan-shift fix-four-state \
+	eco-fix-targets eco-fix-flat eco-fix-equiv fix-points-eco eco-fix-timing eco-fix-scan-shift eco-fix-four-state
 
 # Rebuild every level to GDS, sign it off, then run the own checks. The
 # partition's sign-off runs first and alone, since the top's reads its report.
@@ -99,11 +114,14 @@ signoff:
 	$(MAKE) --no-print-directory port-signoff
 	$(MAKE) --no-print-directory top-signoff
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory fix-signoff
+	$(MAKE) --no-print-directory eco-fix-signoff
 	$(MAKE) --no-print-directory -k final-checks; status=$$?; \
 		$(MAKE) --no-print-directory open-items || status=1; exit $$status
 
 # List the misses in signoff/pending and each level's sign-off verdict
-SIGNOFF_REPORTS += $(PORT_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_OUT)/report.json
+SIGNOFF_REPORTS += $(PORT_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_OUT)/report.json \
+	build/top_fix/signoff/report.json build/top_eco_fix/signoff/report.json
 
 .PHONY: open-items
 open-items:
