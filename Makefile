@@ -35,6 +35,11 @@ function-top:
 function-port:
 	$(SIGNOFF) run signoff/lfu_port.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/function_port
 
+# Run the changed revision's bench on its patched copies
+.PHONY: function-fix
+function-fix: fix-design
+	$(SIGNOFF) run signoff/lfu_top_fix.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_fix
+
 clean:
 	rm -rf build/*
 
