@@ -2215,8 +2215,9 @@ applies them to copies.
        the base's script and settings
    * - ``fix-design``
      - ``build/top_fix/lfu_top.json``, the design description with the
-       patched files and the bench run ``holdoff_floor``, written by
-       ``scripts/patched_design.py``
+       patched files and the base's twelve bench runs, written by
+       ``scripts/patched_design.py``. The floor's checks run inside the
+       ``registers`` run, since the bench holds twelve runs at most.
    * - ``fix-points-synth``
      - Compare points of the base's synthesized netlist against the patched
        one
@@ -2256,8 +2257,64 @@ unchanged RTL synthesized again in the same tree gave the base's netlist byte
 for byte. Between the two synthesized netlists the check found exactly the
 14 listed points, none undecided (``make fix-points-synth``). The base's final
 netlist against itself gave no point (``make fix-points-same``), and a list
-without ``response_data[1]`` was refused (``make fix-points-bad``). The
-final netlists of the changed revisions have not been compared yet.
+without ``response_data[1]`` was refused (``make fix-points-bad``). On
+release 1.2, each changed revision's final netlist against its start's
+differs at exactly the same 14 points (``make fix-points`` and ``make
+fix-points-eco``).
+
+Metal-only implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/lfu_top_fix/fix.tcl`` makes the change on a revision's final routed
+database. It finds the logic by the registers' names and by pin
+connectivity, takes the nearest free spares of the kinds it needs, moves cell
+pins between nets, destroys the wires of the touched nets alone and routes
+them by an incremental global route and a detailed route. It fails if any
+cell is added, removed, moved or resized, fill included, and it prints the
+spares used, the nets rerouted and the layers whose wires changed against
+the start.
+
+The request data reaches the core registers from flops with inverted
+outputs, so the floor's zero test over bits 19 to 10 is a tree of AND gates
+on the inverted bits. Bits 9 to 0 of ``HOLDOFF`` follow the zero test and
+need no other edit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Change
+     - Spare
+   * - Zero test
+     - The AND gate's input from ``request_data[10]`` moves to the net of its
+       ``request_data[11]`` input, so that the test covers bits 19 to 11.
+     - none
+   * - ``holdoff_cycles[10]``
+     - The next-state gate loads the data bit gated by the floor's select
+       on a write, and holds the bit otherwise.
+     - ``NOR2x1``
+   * - ``holdoff_cycles[11]``
+     - The next-state gate's data input takes the data bit or the floor's
+       select.
+     - ``OR2x2``
+   * - ``response_data[0]``
+     - The inverted read value takes the ID's read select, so that bit 0
+       reads low for ``ID``.
+     - ``NAND2x1``
+   * - ``response_data[1]``
+     - One inverted read term takes the ID's read select, so that bit 1
+       reads high for ``ID``.
+     - ``AND2x2``
+
+On release 1.2 the change takes ``spare_c07_NOR2x1_0``, ``spare_c07_OR2x2_0``
+and ``spare_c07_NAND2x1_0`` from the cluster beside the core registers and
+``spare_c08_AND2x2_0`` from the next cluster north, and no tie cell. It
+moves 7 pins of the logic's cells and the 8 inputs of the spares off their
+tie nets, and reroutes 17 nets: 10 of the logic, 4 new ones and 3
+tie nets of the spares whose inputs it frees, with wires on M2 to M7 and
+their vias, and no net that it did not touch. The base and the interface
+revision get the same edits. The run record ``lfu_top_fix_release`` gives
+the timing before and after.
 
 Sign-off
 ~~~~~~~~
