@@ -114,13 +114,13 @@ final-checks: check-tests four-state four-state-netlist scan-shift-port scan-shi
 
 # Rebuild every level to GDS, sign it off, then run the own checks. The
 # partition's sign-off runs first and alone, since the top's reads its report.
-# The open items are listed last, whether the own checks passed or not.
+# The four top revisions then build and sign off side by side, each start
+# before the revisions made from it. The open items are listed last, whether
+# the own checks passed or not.
+SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) --no-print-directory port-signoff
-	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory fix-signoff
-	$(MAKE) --no-print-directory eco-fix-signoff
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) top-signoff eco-signoff fix-signoff eco-fix-signoff
 	$(MAKE) --no-print-directory -k final-checks; status=$$?; \
 		$(MAKE) --no-print-directory open-items || status=1; exit $$status
 
