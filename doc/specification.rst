@@ -1600,9 +1600,10 @@ an activity of 0.2 on every net, gave 0.33% on VDD and 0.30% on VSS (0.85% and
 0.67% with the platform's straps alone). The sign-off run on the routed
 partition, with the workload's activity (42.4 mW), gave 0.42% on the worst
 rail. The register files' power is the 3 mW set for each, so the figure is an
-*estimate*. The top's sign-off run of release 1.1 gave 1.26% on VDD and 1.34% on VSS, worst at the
-64x28, an *estimate* for the same reason (1.26% and 1.34% on release 1.0's
-base).
+*estimate*. The top's sign-off runs of releases 1.1 and 1.2 gave 1.26% on
+VDD and 1.34% on VSS, worst at the 64x28, an *estimate* for the same reason
+(1.26% and 1.34% on release 1.0's base). The spare cells leak 226 nW and
+change neither figure.
 
 Timing budgets
 --------------
@@ -2061,9 +2062,9 @@ is cut into equal segments of at most 150 um. ``BUFx6f``, ``BUFx8``,
 ``BUFx16f`` and ``BUFx24`` were 7 to 21 ps slower at 300 um on M4. A
 request is driven by the chip's own driver. A response is driven by the
 base's port buffer, a ``BUFx2``, so every response route also gets a
-repeater beside its driver, in the free row above it. The run on the base
-of release 1.1 placed 232 repeaters on the 168 routes (231 on release 1.0's
-base), each at its point on the route,
+repeater beside its driver, in the free row above it. The runs on the bases
+of releases 1.1 and 1.2 placed 232 repeaters on the 168 routes (231 on
+release 1.0's base), each at its point on the route,
 and legalized them with every other cell locked, so that only the
 repeaters moved. They take about 10% of the free rows' 2,350 um, and the
 densest 20 um (where ``u_port0``'s mid-route repeaters meet ``u_port2``'s
@@ -2100,8 +2101,9 @@ on every response before its hold repair was limited to ends under its
 margin, would add about 35 ps and take the share over ``R``. The final base
 has none there.
 
-The ECO on the base of release 1.1 measures the top's share on its
-extracted parasitics at the slow corner (``make eco-bus``):
+The ECO on the base of release 1.2 measures the top's share on its
+extracted parasitics at the slow corner (``make eco-bus``), with release
+1.1's figures in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -2110,22 +2112,22 @@ extracted parasitics at the slow corner (``make eco-bus``):
      - Longest request
      - Longest response
    * - ``u_port0``
-     - 154.9 ps
-     - 166.4 ps
+     - 159.6 ps (154.9)
+     - 169.0 ps (166.4)
    * - ``u_port1``
-     - 125.0 ps
-     - 151.4 ps
+     - 128.1 ps (125.0)
+     - 161.1 ps (151.4)
    * - ``u_port2``
-     - 102.9 ps
-     - 136.4 ps
+     - 109.5 ps (102.9)
+     - 129.4 ps (136.4)
    * - ``u_port3``
-     - 83.6 ps
-     - 90.2 ps
+     - 80.8 ps (83.6)
+     - 90.9 ps (90.2)
 
-The longest is 54 ps within ``R`` (on release 1.0's base the longest were
+The longest is 51 ps within ``R`` (on release 1.0's base the longest were
 151.2 and 171.7 ps). In flat timing with the ECO's budgets the scheduler
-paths keep 141.1 ps of setup slack on the requests and 198.0 ps on the
-responses at the slow corner.
+paths keep 134.6 ps of setup slack on the requests and 201.8 ps on the
+responses at the slow corner on release 1.2 (141.1 and 198.0 ps on 1.1).
 
 Hold
 ~~~~
@@ -2161,14 +2163,16 @@ What stays frozen
    * - Outline and grid
      - Die, core, rows, taps and supply straps are the base's.
 
-The run on the base of release 1.1 added 232 repeaters and resized, moved
-and removed none, 15% of the bound. The free rows' gaps are then filled with
+The run on the base of release 1.2 added 232 repeaters and resized, moved
+and removed none, 15% of the bound, as on release 1.1, and left the 220
+spare cells as they were. The free rows' gaps are then filled with
 the base's fill cells (2,194 of them), because a repeater's n-well reaches the
 row's taps only through its neighbours: with the gaps left empty, sign-off
 found 144 repeaters whose wells reached no tap. Fill cells have no
 connection and are not in the netlist, so the target check counts only the
 netlist's cells, as the placed cell count does, and gives the fill apart. The clock tree is compared with the base's cell by cell, with places
-and sinks, and the wiring of each of its 314 nets: none differs.
+and sinks, and the wiring of each of its 416 nets (314 on release 1.1):
+none differs.
 
 How it is built and checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
