@@ -818,6 +818,20 @@ configuration includes the locked limits first, so this is not a fault of
 the command. The ECO's
 budgets are the project's own targets, held by its own check.
 
+The changed interface revision (``signoff/lfu_top_eco_fix.toml``) has the
+same entries in the same order, and was tried the same way on release
+1.2's layouts. A copy of its configuration whose functional SDC sets 600 ps
+on the scheduler inputs passed sign-off's sdc check, and the revision's own
+target check (``make eco-fix-targets``) failed on its final SDC with the
+inputs set to 600 ps:
+
+.. code-block:: text
+
+   600 ps  PASS  sdc          21 of 21 items passed, 332 s
+   600 ps  FAIL  budgets: 168 scheduler ports, input 645 ps and output 590 ps wanted, 28 short:
+                 sch0_req_valid input {'min': [0.0], 'max': [600.0]}; ...
+           12 passed, 1 failed, 0 open as listed in signoff/pending
+
 Review of the spare cells of release 1.2
 ----------------------------------------
 

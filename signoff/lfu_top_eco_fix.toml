@@ -15,7 +15,11 @@ model = ["macros/fakeram_256x64.v"]
 name = "fakeram7_64x28"
 model = ["macros/fakeram7_64x28.v"]
 
-# East edge: the ECO's scheduler budgets, tighter than the base's
+# East edge: the ECO's scheduler budgets, tighter than the base's. Sign-off
+# binds the first entry that matches a port, which is the locked sch* entry
+# of 470 ps, so its sdc check passes an SDC with 600 ps on these inputs. The
+# target check of this revision (make eco-fix-targets) holds the SDC to 645
+# and 590 ps and fails below them.
 [[timing.port]]
 name = ["sch*"]
 modes = ["func"]
