@@ -21,34 +21,70 @@ lfu_top,bench_enqueue_rate,1
 lfu_top,bench_fence_cycles,4
 lfu_top,bench_purge_cycles,514
 lfu_top,bench_response_cycles,3
-lfu_top,cell_area_um2,3490.99
+lfu_top,cell_area_um2,3530.1
 lfu_top,core_area_um2,42512.9
 lfu_top,die_area_um2,44425.8
 lfu_top,excepted_endpoints,444
 lfu_top,exceptions,18
-lfu_top,hold_slack_ns,0.008359
+lfu_top,hold_slack_ns,0.008796
 lfu_top,max_delays_ns,11.176
 lfu_top,period_ns,1.176
-lfu_top,power_mw,184.34
-lfu_top,setup_slack_ns,0.122593
+lfu_top,power_mw,184.418
+lfu_top,setup_slack_ns,0.101369
 lfu_top,synth_cells,20152
 lfu_top,timed_endpoints,20224
-lfu_top,wire_length_um,268228
+lfu_top,wire_length_um,270197
 lfu_top_eco,bench_dequeue_rate,1
 lfu_top_eco,bench_enqueue_rate,1
 lfu_top_eco,bench_fence_cycles,4
 lfu_top_eco,bench_purge_cycles,514
 lfu_top_eco,bench_response_cycles,3
-lfu_top_eco,cell_area_um2,3551.88
+lfu_top_eco,cell_area_um2,3590.98
 lfu_top_eco,core_area_um2,42512.9
 lfu_top_eco,die_area_um2,44425.8
 lfu_top_eco,excepted_endpoints,444
 lfu_top_eco,exceptions,18
-lfu_top_eco,hold_slack_ns,0.008357
+lfu_top_eco,hold_slack_ns,0.009093
 lfu_top_eco,max_delays_ns,11.176
 lfu_top_eco,period_ns,1.176
-lfu_top_eco,power_mw,184.448
-lfu_top_eco,setup_slack_ns,0.122593
+lfu_top_eco,power_mw,184.527
+lfu_top_eco,setup_slack_ns,0.101364
 lfu_top_eco,synth_cells,20152
 lfu_top_eco,timed_endpoints,20224
-lfu_top_eco,wire_length_um,296657
+lfu_top_eco,wire_length_um,298623
+lfu_top_eco_fix,bench_dequeue_rate,1
+lfu_top_eco_fix,bench_enqueue_rate,1
+lfu_top_eco_fix,bench_fence_cycles,4
+lfu_top_eco_fix,bench_purge_cycles,514
+lfu_top_eco_fix,bench_response_cycles,3
+lfu_top_eco_fix,cell_area_um2,3590.98
+lfu_top_eco_fix,core_area_um2,42512.9
+lfu_top_eco_fix,die_area_um2,44425.8
+lfu_top_eco_fix,excepted_endpoints,444
+lfu_top_eco_fix,exceptions,18
+lfu_top_eco_fix,hold_slack_ns,0.008405
+lfu_top_eco_fix,max_delays_ns,11.176
+lfu_top_eco_fix,period_ns,1.176
+lfu_top_eco_fix,power_mw,184.52
+lfu_top_eco_fix,setup_slack_ns,0.101364
+lfu_top_eco_fix,synth_cells,20197
+lfu_top_eco_fix,timed_endpoints,20224
+lfu_top_eco_fix,wire_length_um,298756
+lfu_top_fix,bench_dequeue_rate,1
+lfu_top_fix,bench_enqueue_rate,1
+lfu_top_fix,bench_fence_cycles,4
+lfu_top_fix,bench_purge_cycles,514
+lfu_top_fix,bench_response_cycles,3
+lfu_top_fix,cell_area_um2,3530.1
+lfu_top_fix,core_area_um2,42512.9
+lfu_top_fix,die_area_um2,44425.8
+lfu_top_fix,excepted_endpoints,444
+lfu_top_fix,exceptions,18
+lfu_top_fix,hold_slack_ns,0.007471
+lfu_top_fix,max_delays_ns,11.176
+lfu_top_fix,period_ns,1.176
+lfu_top_fix,power_mw,184.414
+lfu_top_fix,setup_slack_ns,0.101369
+lfu_top_fix,synth_cells,20197
+lfu_top_fix,timed_endpoints,20224
+lfu_top_fix,wire_length_um,270330
