@@ -1433,7 +1433,10 @@ same larger tree, so the tree follows the moved cells and not the spares.
 Added in free sites after detailed placement, the spares leave every other
 cell where it was, and on the second trial the tree was again the base's
 277 buffers. On the new base with the present mix the tree builder made 378
-from the same placement of the other cells, and the cause is not yet known.
+from the same placement of the other cells. Its leaves met their slew aim of
+37.5 ps at the registers there (37.6 ps), where on the trial they had ended
+at 45.1 ps, which points to the room that the spares leave near the
+registers. No run isolated the cause.
 The run record ``lfu_top_place_spares`` gives every build.
 
 Changes that the clusters serve

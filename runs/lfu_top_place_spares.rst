@@ -146,8 +146,22 @@ Before the spares were added, the other cells were placed exactly as on
 the second trial (the same displacement of 3,543.3 um and the same wire
 length after detailed placement), yet the clock tree builder made 367 and 11 buffers where it had
 made 266 and 11. Repair then needed no timing repair buffer, and 473 hold
-buffers against 365. The cause of the larger tree was not found in this
-build and is still open. The figures in the last column come from the
+buffers against 365. The tree builder's log gives a likely cause, though
+no run isolated it. Its leaves aim at a slew of 37.5 ps at the registers
+where the rows have room for their buffers. On the second trial the leaves
+ended at 45.1 ps with 266 buffers, and on this base at 37.6 ps with 367,
+so the two spare mixes, which fill different free sites, left the builder
+different room near the registers:
+
+.. code-block:: text
+
+   second trial  CTS-0018  Created 266 clock buffers.
+                 CTS-0901  Latency 120.9 - 348.3 ps, skew 227.4 ps, largest slew at a register 45.1 ps, wire 9718 um
+   new base      CTS-0018  Created 367 clock buffers.
+                 CTS-0901  Latency 131.8 - 361.6 ps, skew 229.7 ps, largest slew at a register 37.6 ps, wire 9939 um
+
+Sign-off of this base gave setup +101.4 ps at SS and hold +8.8 ps at FF
+(whole run with ``--record``), against the flow's +91.4 and +11.6 ps below. The figures in the last column come from the
 class report (``final/buffer_classes.txt``), the judge of the last global
 route (``route/judge.log``) and the flow's final report (``6_finish.rpt``),
 which is the flow's own timing and not sign-off.

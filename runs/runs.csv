@@ -56,3 +56,6 @@ lfu_top_hold_margin_1_1,lfu_top,final,,,13,,,,a0ca88c,hold at the slow corner of
 lfu_top_place_spares,lfu_top,final,91,0,12,30,0,,def53c3,220 spares of 18 gates a cluster; setup and hold from the flow final report and no sign-off; tree of 378 clock buffers with its cause open; 853 load and slew buffers and no timing repair buffer
 lfu_top_fix_trial,lfu_top_fix,final,68.3,0,8.0,,0,,ca1f9d8,HOLDOFF floor and ID on 4 spare gates of a trial top with spares; 18 nets rerouted and 0 cells changed; equivalent to the changed RTL's synthesis; frozen and equiv alone
 lfu_top_fix_trial,lfu_top_eco_fix,final,68.3,0,8.0,,0,,ca1f9d8,the same change on the interface ECO of that trial; 18 nets rerouted and 0 cells changed; frozen and equiv alone
+lfu_top_signoff_1_2,lfu_top,signoff,101.4,0,8.8,30,0,3530,eda0aaa,new base with 220 spare cells; whole sign-off with --record; hold 17.2 ps at SS
+lfu_top_fix_release,lfu_top_fix,signoff,101.4,0,7.5,,0,3530,eda0aaa,late change on 4 spares of the new base; 17 nets rerouted and 0 cells changed; frozen and equiv pass; whole sign-off with --record
+lfu_top_fix_release,lfu_top_eco_fix,signoff,101.4,0,8.4,,0,3591,eda0aaa,the same change on the interface ECO of the new base; 17 nets rerouted and 0 cells changed; whole sign-off with --record
