@@ -24,7 +24,7 @@ All five configurations pass sign-off: `signoff` gives SIGNOFF PASS for
 `lfu_port`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix` and `lfu_top_eco_fix`
 in whole runs with `--record` and in release runs (`signoff run
 --release`), whose verdict lines are kept in `signoff/reports/`. The
-figures below are those of release 1.2, commit RELEASE12, beside release
+figures below are those of release 1.2, commit `eda0aaa`, beside release
 1.1, commit `a0ca88c` (see Releases). The project's own checks on every
 final layout pass, but for the two targets of release 1.1 that stay missed
 and are listed in `signoff/pending` (see Closed and open).
@@ -103,14 +103,14 @@ both revisions:
 | Cell pins moved | 7 of the logic, and the 8 inputs of the spares | the same |
 | Nets rerouted | 17 (10 of the logic, 4 new, 3 spare tie nets); no other net | the same |
 | Layers whose wires changed | M2 to M7 and their vias; no M1 or base layer | the same |
-| Frozen against the start's final layout | ports, pins, pin order, outline, clock tree, placement and base layers: FIXFROZEN | ECOFIXFROZEN |
+| Frozen against the start's final layout | ports, pins, pin order, outline, clock tree, placement and base layers: 0 changes each; 0 cells added, removed, resized or moved, fill included; 17 nets rerouted | the same, against the interface revision's final layout |
 | Equivalence to the changed RTL's synthesis | proved, by sign-off and `make fix-equiv` | proved, by sign-off and `make eco-fix-equiv` |
 | Compare points that differ from the start | exactly the 14 listed in `eco/changed_points.txt`: `holdoff_cycles[11:0]`, `response_data[1:0]` | the same 14 |
-| Setup at SS, before and after | FIXSETUPSS | ECOFIXSETUPSS |
-| Hold at FF, before and after | FIXHOLDFF | ECOFIXHOLDFF |
-| Setup at FF and hold at SS, before and after | FIXOTHER | ECOFIXOTHER |
+| Setup at SS, before and after | +101.4 ps, +101.4 ps | +101.4 ps, +101.4 ps |
+| Hold at FF, before and after | +8.8 ps, +7.5 ps (on `link_up[10]`, a path that the change does not touch) | +9.1 ps, +8.4 ps |
+| Setup at FF and hold at SS, before and after | +344.1 ps, +342.8 ps; +17.2 ps, +17.1 ps | +294.6 ps, +293.9 ps; +17.2 ps, +17.1 ps |
 | Worst path through the changed logic, setup at SS | 328.3 ps, the ID's read select through the spare `AND2x2` into `response_data[1]` | 328.3 ps, the same |
-| Static IR drop, VDD and VSS | FIXIR | ECOFIXIR |
+| Static IR drop, VDD and VSS | 1.26% and 1.34%, unchanged | 1.26% and 1.34%, unchanged |
 
 The patched bench keeps the base's twelve runs: the floor's checks (writes
 of 0, 1,023, 1,024, 2,047, 2,048, 2,049 and the largest value, and a link
