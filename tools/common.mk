@@ -83,7 +83,7 @@ $(PORT_NETLIST): $(PORT_STAMPS)/synth.sha
 port-synth: $(PORT_NETLIST)
 
 # Floorplan and placement on OpenROAD-flow-scripts
-PORT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+PORT_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(PORT_FLOW)/config.mk) WORK_HOME=$(PORT_ORFS_WORK) \
   FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PORT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(PORT_NETLIST))

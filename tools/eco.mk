@@ -84,7 +84,7 @@ eco-route: $(ECO_ROUTED_DB)
 # Final report, DEF, netlist, parasitics and the GDS merged with the
 # partition's, by the flow's own final stages. The rules of extraction are
 # the same at both corners, so one SPEF serves both.
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/lfu_top/config.mk WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=eco \
 	OPENROAD_EXE=$(ECO_LAYPNR) NUM_CORES=$(ECO_THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) \

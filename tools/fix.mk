@@ -58,7 +58,7 @@ $(1)-route: $(2)/route/routed.odb
 # Final report, DEF, netlist, parasitics and the GDS merged with the
 # partition's, by the flow's own final stages from the routed database in
 # place of the fill stage's, which would add fill
-$(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(1)_ORFS = $$(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/lfu_top/config.mk WORK_HOME=$(CURDIR)/$(2)/orfs FLOW_VARIANT=$(5) \
 	OPENROAD_EXE=$(FIX_LAYPNR) NUM_CORES=$(FIX_THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(FIX_NETLIST) PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) \

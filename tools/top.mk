@@ -48,7 +48,9 @@ TOP_ROUTED_DB := $(TOP_BUILD)/route/routed.odb
 TOP_FINAL_DB := $(TOP_BUILD)/final/lfu_top.odb
 TOP_FINAL = $(TOP_BUILD)/final/lfu_top
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own makefile runs one job at a time: under make signoff's
+# parallel jobs its floorplan rules race and stop.
+TOP_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/lfu_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
 	OPENROAD_EXE=$(TOP_LAYPNR) NUM_CORES=$(TOP_THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) \
