@@ -24,8 +24,10 @@ All five configurations pass sign-off: `signoff` gives SIGNOFF PASS for
 `lfu_port`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix` and `lfu_top_eco_fix`
 in whole runs with `--record` and in release runs (`signoff run
 --release`), whose verdict lines are kept in `signoff/reports/`. The
-figures below are those of release 1.2, commit `eda0aaa`, beside release
-1.1, commit `a0ca88c` (see Releases). The project's own checks on every
+figures below are those of release 1.2, commit `effcefa`, beside release
+1.1, commit `a0ca88c` (see Releases). The layouts of release 1.2 were first
+built and recorded at `eda0aaa`, and a clean clone of `effcefa` rebuilt
+them with the same recorded figures. The project's own checks on every
 final layout pass, but for the two targets of release 1.1 that stay missed
 and are listed in `signoff/pending` (see Closed and open).
 
@@ -257,6 +259,7 @@ make
 |---|---|---|
 | 1.0 | `6565ccb` | exit 0 after 95 minutes, SIGNOFF PASS for `lfu_port`, `lfu_top` and `lfu_top_eco` (29, 30 and 31 checks), every own check of `make final-checks` passing, and the figures of the tables above |
 | 1.1 | `a0ca88c` | exit 2 after 104 minutes, with other runs sharing the machine: SIGNOFF PASS for `lfu_port`, `lfu_top` and `lfu_top_eco` (28, 29 and 30 checks, the lock check not applicable outside the project's workspace) with the recorded figures, and every own check passing but the top's target check. That check failed on the last global route's 46 edges and, since the commit did not yet write the class report before it (fixed in `e406139`), on the missing report. Run again on the clone after that fix, it failed on the two listed misses alone (46 edges, 1,039 buffers against 450). |
+| 1.2 | `effcefa` | exit 0 after 45 minutes, with the four top revisions side by side: SIGNOFF PASS for `lfu_port`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix` and `lfu_top_eco_fix` (28, 29, 30, 30 and 30 checks, the lock check not applicable outside the project's workspace), every own check of `make final-checks` passing, and the two listed misses printed as open with the figures of the tables above (30 edges, 853 buffers). The whole runs with `--record` on that build wrote the figures of `runs/signoff.csv` unchanged. At `eda0aaa` the same command stopped in the top's floorplan: the layout flow's own makefile ran under make's parallel jobs and its rules raced; `effcefa` runs it one job at a time and changes no layout. |
 
 ## Documents
 
