@@ -59,3 +59,8 @@ lfu_top_fix_trial,lfu_top_eco_fix,final,68.3,0,8.0,,0,,ca1f9d8,the same change o
 lfu_top_signoff_1_2,lfu_top,signoff,101.4,0,8.8,30,0,3530,eda0aaa,new base with 220 spare cells; whole sign-off with --record; hold 17.2 ps at SS
 lfu_top_fix_release,lfu_top_fix,signoff,101.4,0,7.5,,0,3530,eda0aaa,late change on 4 spares of the new base; 17 nets rerouted and 0 cells changed; frozen and equiv pass; whole sign-off with --record
 lfu_top_fix_release,lfu_top_eco_fix,signoff,101.4,0,8.4,,0,3591,eda0aaa,the same change on the interface ECO of the new base; 17 nets rerouted and 0 cells changed; whole sign-off with --record
+release_1_2_clean,lfu_port,signoff,51.7,0,8.7,,0,2771,effcefa,make signoff from a clean clone in 45 minutes; whole sign-off with --record wrote the recorded figures unchanged
+release_1_2_clean,lfu_top,signoff,101.4,0,8.8,30,0,3530,effcefa,make signoff from a clean clone; the new base rebuilt with the recorded figures; whole sign-off with --record
+release_1_2_clean,lfu_top_eco,signoff,101.4,0,9.1,,0,3591,effcefa,make signoff from a clean clone; the ECO on the rebuilt base with the recorded figures; whole sign-off with --record
+release_1_2_clean,lfu_top_fix,signoff,101.4,0,7.5,,0,3530,effcefa,make signoff from a clean clone; the same 4 spares and 17 nets; whole sign-off with --record
+release_1_2_clean,lfu_top_eco_fix,signoff,101.4,0,8.4,,0,3591,effcefa,make signoff from a clean clone; the same 4 spares and 17 nets; whole sign-off with --record
