@@ -147,3 +147,42 @@ one-period bound of 1,176 ps:
 
 Not run: a timing run of the changed layouts with crosstalk, which no tool
 here gives.
+
+Clean rebuild
+-------------
+
+``make signoff`` from a clean clone of ``effcefa`` (which runs the layout
+flow's own makefile one job at a time, and otherwise builds as
+``eda0aaa``) rebuilt the partition, the new base, the ECO and both changed
+revisions in 45 minutes, and the change stage printed the same edits, nets
+and layers as above on both revisions. Whole runs with ``--record`` on that
+build wrote the figures of ``runs/signoff.csv`` unchanged, and release runs
+(``signoff run --release``) compared them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``--record`` run
+     - ``--release`` run
+   * - ``lfu_port``
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 29 checks
+   * - ``lfu_top``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+   * - ``lfu_top_eco``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 31 checks
+   * - ``lfu_top_fix``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 31 checks
+   * - ``lfu_top_eco_fix``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 31 checks
+
+The ``--record`` runs ran in the clone, where the lock check has nothing
+to compare and is not applicable, and the record check only writes; the
+release runs ran in the project's workspace, where the lock check passed,
+and compared every recorded figure. Their verdict lines stand in
+``signoff/reports/``.

@@ -23,7 +23,8 @@ on the base and `lfu_top_eco_fix` on the interface revision.
 All five configurations pass sign-off: `signoff` gives SIGNOFF PASS for
 `lfu_port`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix` and `lfu_top_eco_fix`
 in whole runs with `--record` and in release runs (`signoff run
---release`), whose verdict lines are kept in `signoff/reports/`. The
+--release`), whose verdict lines are kept in `signoff/reports/` (release
+1.1's stand there at its commit). The
 figures below are those of release 1.2, commit `effcefa`, beside release
 1.1, commit `a0ca88c` (see Releases). The layouts of release 1.2 were first
 built and recorded at `eda0aaa`, and a clean clone of `effcefa` rebuilt
