@@ -186,3 +186,7 @@ to compare and is not applicable, and the record check only writes; the
 release runs ran in the project's workspace, where the lock check passed,
 and compared every recorded figure. Their verdict lines stand in
 ``signoff/reports/``.
+
+``make handoff`` on the same build then wrote the hand-off views of all
+five levels, and each mode's constraints, read back alone, passed their
+check against the original at both corners (20 checks) in 3 minutes.
