@@ -99,8 +99,10 @@ passed on both revisions:
    PASS  frozen       7 of 7 items passed
    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 18
 
-On the base revision, sign-off's placement, routing, lvs, electrical and
-slack checks passed too, with setup at 81.2 ps and hold at 11.5 ps.
+On the base revision, sign-off's placement, routing, lvs, electrical, slack
+and drc checks passed too, with setup at 81.2 ps and hold at 11.5 ps. The
+drc check ran its deck on 90 of the die's 450 windows, and whether these
+hold the changed wires was not looked at.
 
 The script's own checks were seen to fail: on release 1.1's top, which has
 no spares (``fix: no free spare NOR2``), on its own output, whose zero test
