@@ -166,25 +166,26 @@ build wrote the figures of ``runs/signoff.csv`` unchanged, and release runs
      - ``--record`` run
      - ``--release`` run
    * - ``lfu_port``
-     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
    * - ``lfu_top``
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks
    * - ``lfu_top_eco``
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 31 checks
    * - ``lfu_top_fix``
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 31 checks
    * - ``lfu_top_eco_fix``
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 31 checks
 
-The ``--record`` runs ran in the clone, where the lock check has nothing
-to compare and is not applicable, and the record check only writes; the
-release runs ran in the project's workspace, where the lock check passed,
-and compared every recorded figure. Their verdict lines stand in
+Both kinds ran in the project's workspace on the clone's build, where the
+lock check passed. A ``--record`` run's record check only writes, and the
+release runs compared every recorded figure. Whole ``--record`` runs in the
+clone itself, where the lock check is not applicable, had written the same
+figures before. Their verdict lines stand in
 ``signoff/reports/``.
 
 ``make handoff`` on the same build then wrote the hand-off views of all
