@@ -20,10 +20,13 @@ PORT_RTL = rtl/lfu_port.v $(sort $(wildcard rtl/port_*.v)) rtl/ram_2p_128x64.v r
 PORT_SDC := constraints/lfu_port/func.sdc
 PORT_SHIFT_SDC := constraints/lfu_port/shift.sdc
 PORT_FLOW := flow/lfu_port
-PORT_PLACE_FILES = $(PORT_FLOW)/config.mk $(addprefix $(PORT_FLOW)/,pins.tcl macros.tcl pdn.tcl floorplan.tcl grid.tcl \
+PORT_CONFIG := $(PORT_FLOW)/config.mk
+PORT_CONFIG_FILES := $(PORT_CONFIG)
+PORT_SIGNOFF_CONFIG := signoff/lfu_port.toml
+PORT_PLACE_FILES = $(PORT_CONFIG_FILES) $(addprefix $(PORT_FLOW)/,pins.tcl macros.tcl pdn.tcl floorplan.tcl grid.tcl \
   global_place.tcl detail_place.tcl) $(sort $(wildcard flow/common/scan_*.tcl))
-PORT_CTS_FILES = $(PORT_FLOW)/config.mk $(PORT_FLOW)/cts_wires.tcl $(PORT_FLOW)/cts.tcl
-PORT_ROUTE_FILES = $(PORT_FLOW)/config.mk
+PORT_CTS_FILES = $(PORT_CONFIG_FILES) $(PORT_FLOW)/cts_wires.tcl $(PORT_FLOW)/cts.tcl
+PORT_ROUTE_FILES = $(PORT_CONFIG_FILES)
 PORT_REGFILE_LIB := $(ASAP7_LIB)/fakeregfile_128x64.lib
 PORT_REGFILE_LEF := $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
 PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -84,7 +87,7 @@ port-synth: $(PORT_NETLIST)
 
 # Floorplan and placement on OpenROAD-flow-scripts
 PORT_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath $(PORT_FLOW)/config.mk) WORK_HOME=$(PORT_ORFS_WORK) \
+  DESIGN_CONFIG=$(abspath $(PORT_CONFIG)) WORK_HOME=$(PORT_ORFS_WORK) \
   FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PORT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(PORT_NETLIST))
 $(eval $(call port_stamp,$(PORT_STAMPS)/place.sha,$(PORT_NETLIST) $(PORT_SDC) $(PORT_PLACE_FILES),$(PORT_VT)))
@@ -285,15 +288,15 @@ port-sources: $(PORT_BUILD)/final/sources.log
 # utilization
 .PHONY: port-final-targets
 port-final-targets: $(PORT_FINAL_DB)
-	python3 scripts/check_targets.py $(PORT_FINAL_DEF) --lef $(PORT_LEFS) --config $(PORT_FLOW)/config.mk --min-util 56
+	python3 scripts/check_targets.py $(PORT_FINAL_DEF) --lef $(PORT_LEFS) --config $(PORT_CONFIG_FILES) --min-util 56
 
 # Whole sign-off of the routed partition
 PORT_SIGNOFF_OUT := build/port_flow/signoff
 .PHONY: port-signoff
 port-signoff: $(PORT_FINAL_DB) $(PORT_NETLIST) $(PORT_BUILD)/final/sources.log port-final-targets
-	$(SIGNOFF) run signoff/lfu_port.toml -j $(PORT_THREADS) --out $(PORT_SIGNOFF_OUT)
+	$(SIGNOFF) run $(PORT_SIGNOFF_CONFIG) -j $(PORT_THREADS) --out $(PORT_SIGNOFF_OUT)
 
 # Early sign-off on the placed DEF
 .PHONY: port-early
 port-early: $(PORT_PLACED)
-	$(SIGNOFF) run signoff/lfu_port.toml --early $(PORT_PLACED) --out build/port_flow/early
+	$(SIGNOFF) run $(PORT_SIGNOFF_CONFIG) --early $(PORT_PLACED) --out build/port_flow/early

@@ -17,12 +17,16 @@ TOP_SDC := constraints/lfu_top/func.sdc
 TOP_SHIFT_SDC := constraints/lfu_top/shift.sdc
 TOP_FLOW_SDC := constraints/lfu_top/flow.sdc
 TOP_FLOW := flow/lfu_top
-TOP_PLACE_FILES = $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,outline.tcl straps.tcl macros.tcl floorplan.tcl free_rows.tcl pdn.tcl pins.tcl \
+TOP_CONFIG := $(TOP_FLOW)/config.mk
+TOP_CONFIG_FILES := $(TOP_CONFIG)
+TOP_CONSTRAINTS := constraints/lfu_top
+TOP_SIGNOFF_CONFIG := signoff/lfu_top.toml
+TOP_PLACE_FILES = $(TOP_CONFIG_FILES) $(addprefix $(TOP_FLOW)/,outline.tcl straps.tcl macros.tcl floorplan.tcl free_rows.tcl pdn.tcl pins.tcl \
 	scan_common.tcl scan_swap.tcl scan_stitch.tcl spares.tcl) flow/common/m7_straps.tcl flow/common/scan_enable_tree.tcl \
 	tools/top_router.tcl
-TOP_CTS_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_wires.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_levels.tcl
-TOP_GRT_FILES = $(TOP_FLOW)/config.mk $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/clock_levels.tcl constraints/lfu_top/flow.sdc
-TOP_ROUTE_FILES = $(TOP_FLOW)/config.mk
+TOP_CTS_FILES = $(TOP_CONFIG_FILES) $(TOP_FLOW)/cts_wires.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_levels.tcl
+TOP_GRT_FILES = $(TOP_CONFIG_FILES) $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/clock_levels.tcl $(TOP_FLOW_SDC)
+TOP_ROUTE_FILES = $(TOP_CONFIG_FILES)
 
 # The partition's views, netlist, parasitics and GDS, made by its own rules.
 # Give TOP_PORT_RULES empty to take them as they stand.
@@ -51,7 +55,7 @@ TOP_FINAL = $(TOP_BUILD)/final/lfu_top
 # The flow's own makefile runs one job at a time: under make signoff's
 # parallel jobs its floorplan rules race and stop.
 TOP_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/lfu_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
 	OPENROAD_EXE=$(TOP_LAYPNR) NUM_CORES=$(TOP_THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) \
 	ROUTER_SETTINGS=$(CURDIR)/tools/top_router.tcl \
@@ -87,7 +91,7 @@ $(eval $(call top_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_PORT_LIB) $(TOP
 
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 	mkdir -p $(TOP_SYNTH)
-	THREADS=$(TOP_SYNTH_THREADS) gatesyn tools/top_synth.tcl $(TOP_SYNTH) $(TOP_PORT_LIB) $(TOP_RTL) \
+	THREADS=$(TOP_SYNTH_THREADS) TOP_SDC=$(TOP_SDC) gatesyn tools/top_synth.tcl $(TOP_SYNTH) $(TOP_PORT_LIB) $(TOP_RTL) \
 		> $(TOP_SYNTH)/synth.log 2>&1 || (tail -30 $(TOP_SYNTH)/synth.log; exit 1)
 	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(TOP_SYNTH)/synth.log
 
@@ -201,7 +205,7 @@ $(TOP_FLAT)/flat.log: $(TOP_STAMPS)/flat.sha
 		mode=$${run%.*}; corner=$${run#*.}; \
 		libs="$(call top_flat_libs,SS)"; [ $$corner = slow ] || libs="$(call top_flat_libs,FF)"; \
 		FLAT_LIBS="$$libs" FLAT_LEFS="$(TOP_FLAT_LEFS)" \
-		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/lfu_top/$$mode.sdc \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(TOP_CONSTRAINTS)/$$mode.sdc \
 		FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP_FINAL).spef \
 		FLAT_PORT_NETLIST=$(TOP_PORT_NETLIST) FLAT_PORT_SPEF=$(TOP_PORT_VIEWS)/lfu_port_$$corner.spef \
 		FLAT_REPORT=$(TOP_FLAT)/$$run.rpt \
@@ -270,7 +274,7 @@ $(TOP_PORT_REPORT): $(PORT_FINAL_DB)
 	$(MAKE) --no-print-directory port-signoff
 endif
 top-signoff: $(TOP_FINAL_DB) $(TOP_NETLIST) $(TOP_BUILD)/final/sources.log $(TOP_FLAT)/flat.log $(TOP_PORT_REPORT)
-	signoff run signoff/lfu_top.toml -j $(TOP_SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)
+	signoff run $(TOP_SIGNOFF_CONFIG) -j $(TOP_SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)
 
 # Draw the placed and the routed top, fine enough to show cells, then shrink
 TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -293,12 +297,12 @@ top-routed-image: $(TOP_FINAL_DB)
 # Check the top's constraints and taps on its placement, or on its netlist
 TOP_EARLY_INPUT ?= $(basename $(TOP_PLACED_DB)).def
 top-early:
-	signoff run signoff/lfu_top.toml -j $(TOP_THREADS) --early $(TOP_EARLY_INPUT) --out $(TOP_BUILD)/early
+	signoff run $(TOP_SIGNOFF_CONFIG) -j $(TOP_THREADS) --early $(TOP_EARLY_INPUT) --out $(TOP_BUILD)/early
 
 # Time the placed top at the slow corner in both modes
 top-timing: $(TOP_PLACED_DB)
 	for mode in func shift; do \
-		TIMING_ODB=$(TOP_PLACED_DB) TIMING_SDC=constraints/lfu_top/$$mode.sdc \
+		TIMING_ODB=$(TOP_PLACED_DB) TIMING_SDC=$(TOP_CONSTRAINTS)/$$mode.sdc \
 			PORT_SLOW_LIB=$(TOP_PORT_LIB) $(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init flow/lfu_top/timing.tcl \
 			> $(TOP_BUILD)/timing_$$mode.rpt 2>&1 || (tail -20 $(TOP_BUILD)/timing_$$mode.rpt; exit 1); \
 		echo "$$mode:"; grep -E "^worst slack|^tns" $(TOP_BUILD)/timing_$$mode.rpt; \
@@ -311,7 +315,7 @@ TOP_CHECK_LIBS = $(foreach vt,LVT RVT,$(wildcard $(FLOW_HOME)/platforms/asap7/li
 top-check: $(TOP_PLACED_DB)
 	for mode in func shift; do \
 		CHECK_LEFS="$(TOP_IMAGE_LEFS)" CHECK_LIBS="$(TOP_CHECK_LIBS)" CHECK_DEF=$(basename $(TOP_PLACED_DB)).def \
-			CHECK_SDC=constraints/lfu_top/$$mode.sdc $(TOP_LAYPNR) -threads $(TOP_THREADS) -exit flow/common/check_placed.tcl \
+			CHECK_SDC=$(TOP_CONSTRAINTS)/$$mode.sdc $(TOP_LAYPNR) -threads $(TOP_THREADS) -exit flow/common/check_placed.tcl \
 			> $(TOP_BUILD)/check_$$mode.log 2>&1; status=$$?; grep "^check:" $(TOP_BUILD)/check_$$mode.log; \
 		[ $$status -eq 0 ] || exit 1; \
 	done

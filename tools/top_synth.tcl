@@ -32,7 +32,7 @@ set_keep_registers
 
 # Read the design, with lfu_port and the SRAMs as library cells
 read_rtl -top lfu_top {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/lfu_top/func.sdc
+read_sdc -read_dir /opt/signoff $::env(TOP_SDC)
 
 # Build and report
 synthesize -stages $out_dir/stages

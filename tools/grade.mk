@@ -1,0 +1,26 @@
+# 1 GHz speed grade: the partition and top rules of tools/common.mk and
+# tools/top.mk, run again on the grade's constraints, settings and folders
+
+GRADE_PORT_BUILD := build/lfu_port_1ghz
+GRADE_TOP_BUILD := build/top_1ghz_flow
+GRADE_PORT_VARS := PORT_BUILD=$(GRADE_PORT_BUILD) \
+	PORT_SDC=constraints/lfu_port_1ghz/func.sdc PORT_SHIFT_SDC=constraints/lfu_port_1ghz/shift.sdc \
+	PORT_CONFIG=flow/lfu_port_1ghz/config.mk "PORT_CONFIG_FILES=flow/lfu_port/config.mk flow/lfu_port_1ghz/config.mk" \
+	PORT_SIGNOFF_CONFIG=signoff/lfu_port_1ghz.toml PORT_SIGNOFF_OUT=build/port_1ghz_flow/signoff \
+	PORT_SOURCES=signoff/lfu_port_1ghz_sources.toml
+GRADE_TOP_VARS := $(GRADE_PORT_VARS) TOP_BUILD=$(GRADE_TOP_BUILD) \
+	TOP_SDC=constraints/lfu_top_1ghz/func.sdc TOP_SHIFT_SDC=constraints/lfu_top_1ghz/shift.sdc \
+	TOP_FLOW_SDC=constraints/lfu_top_1ghz/flow.sdc TOP_CONSTRAINTS=constraints/lfu_top_1ghz \
+	TOP_CONFIG=flow/lfu_top_1ghz/config.mk "TOP_CONFIG_FILES=flow/lfu_top/config.mk flow/lfu_top_1ghz/config.mk" \
+	TOP_PORT_VIEWS=$(GRADE_PORT_BUILD)/views TOP_PORT_GDS=$(GRADE_PORT_BUILD)/orfs/results/asap7/lfu_port/base/6_final.gds \
+	TOP_PORT_REPORT=build/port_1ghz_flow/signoff/report.json \
+	TOP_SIGNOFF_CONFIG=signoff/lfu_top_1ghz.toml TOP_SOURCES=signoff/lfu_top_1ghz_sources.toml
+
+# Any partition or top rule of the grade, such as port-1ghz-final or
+# top-1ghz-signoff
+.PHONY: port-1ghz-% top-1ghz-%
+port-1ghz-%:
+	$(MAKE) --no-print-directory $(GRADE_PORT_VARS) port-$*
+
+top-1ghz-%:
+	$(MAKE) --no-print-directory $(GRADE_TOP_VARS) top-$*
