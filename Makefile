@@ -15,6 +15,7 @@ all: handoff
 -include tools/patch.mk
 -include tools/fix.mk
 -include tools/views.mk
+-include tools/grade.mk
 
 .PHONY: ci model function-top function-port signoff clean
 

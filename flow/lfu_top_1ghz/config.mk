@@ -1,0 +1,7 @@
+# Top layout settings, 1 GHz grade
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../lfu_top/config.mk
+
+# Constraints of the grade
+export SDC_FILE = $(PROJECT_DIR)/constraints/lfu_top_1ghz/flow.sdc
+export LFU_TOP_CONSTRAINTS = $(PROJECT_DIR)/constraints/lfu_top_1ghz
