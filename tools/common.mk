@@ -288,7 +288,7 @@ port-sources: $(PORT_BUILD)/final/sources.log
 # utilization
 .PHONY: port-final-targets
 port-final-targets: $(PORT_FINAL_DB)
-	python3 scripts/check_targets.py $(PORT_FINAL_DEF) --lef $(PORT_LEFS) --config $(PORT_CONFIG_FILES) --min-util 56
+	python3 scripts/check_targets.py $(PORT_FINAL_DEF) --lef $(PORT_LEFS) --config $(PORT_CONFIG_FILES) --min-util 56 $(PORT_TARGET_ARGS)
 
 # Whole sign-off of the routed partition
 PORT_SIGNOFF_OUT := build/port_flow/signoff
