@@ -36,6 +36,13 @@ function-top:
 function-port:
 	$(SIGNOFF) run signoff/lfu_port.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/function_port
 
+# Run the lock, design and bench checks of the 1 GHz grade's two levels,
+# which share the frozen RTL and bench
+.PHONY: function-grade
+function-grade:
+	$(SIGNOFF) run signoff/lfu_port_1ghz.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_port_1ghz
+	$(SIGNOFF) run signoff/lfu_top_1ghz.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_top_1ghz
+
 # Run the changed revision's bench on its patched copies
 .PHONY: function-fix
 function-fix: fix-design
@@ -92,8 +99,8 @@ four-state-netlist: $(TOP_FINAL_DB)
 
 top-final-targets: $(TOP_FINAL_DB) $(TOP_CLASSES)
 	python3 scripts/check_targets.py $(TOP_FINAL).def --lef $(TARGET_LEFS) $(PORT_VIEWS)/lfu_port.lef \
-		--config flow/lfu_top/config.mk --grt-verdict $(TOP_BUILD)/route/judge.log \
-		--buffer-classes $(TOP_BUILD)/final/buffer_classes.txt
+		--config $(TOP_CONFIG_FILES) --grt-verdict $(TOP_BUILD)/route/judge.log \
+		--buffer-classes $(TOP_BUILD)/final/buffer_classes.txt $(TOP_TARGET_ARGS)
 
 # Hold each metal-only change's final layout to the floorplan and scan
 # targets, and the interface revision's to its pins, disturbed cells and
@@ -113,21 +120,29 @@ final-checks: check-tests four-state four-state-netlist scan-shift-port scan-shi
 	fix-targets fix-flat fix-equiv fix-points fix-timing fix-scan-shift fix-four-state \
 	eco-fix-targets eco-fix-flat eco-fix-equiv fix-points-eco eco-fix-timing eco-fix-scan-shift eco-fix-four-state
 
-# Rebuild every level to GDS, sign it off, then run the own checks. The
-# partition's sign-off runs first and alone, since the top's reads its report.
-# The four top revisions then build and sign off side by side, each start
-# before the revisions made from it. The open items are listed last, whether
-# the own checks passed or not.
+# Own checks on the final layouts of the 1 GHz grade
+.PHONY: grade-final-checks
+grade-final-checks:
+	$(MAKE) --no-print-directory -k $(GRADE_TOP_VARS) port-final-targets top-final-targets top-flat \
+		scan-shift-port scan-shift-top four-state-netlist
+
+# Rebuild every level of both grades to GDS, sign it off, then run the own
+# checks. The partitions' sign-off runs first and alone, since the tops' read
+# their reports. The five top configurations then build and sign off side by
+# side, each start before the revisions made from it. The open items are
+# listed last, whether the own checks passed or not.
 SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) --no-print-directory port-signoff
-	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) top-signoff eco-signoff fix-signoff eco-fix-signoff
-	$(MAKE) --no-print-directory -k final-checks; status=$$?; \
+	$(MAKE) --no-print-directory port-1ghz-signoff
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) top-signoff eco-signoff fix-signoff eco-fix-signoff top-1ghz-signoff
+	$(MAKE) --no-print-directory -k final-checks grade-final-checks; status=$$?; \
 		$(MAKE) --no-print-directory open-items || status=1; exit $$status
 
 # List the misses in signoff/pending and each level's sign-off verdict
 SIGNOFF_REPORTS += $(PORT_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_OUT)/report.json \
-	build/top_fix/signoff/report.json build/top_eco_fix/signoff/report.json
+	build/top_fix/signoff/report.json build/top_eco_fix/signoff/report.json \
+	build/port_1ghz_flow/signoff/report.json build/top_1ghz_flow/signoff/report.json
 
 .PHONY: open-items
 open-items:

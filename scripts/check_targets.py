@@ -935,7 +935,7 @@ def check_chains(design, masters, level):
 LAST_ROUTE = re.compile(r"grt: last route: (\d+) gcell edges over the adjusted capacity by (\d+) tracks( \(.*\))?$")
 
 
-def check_global_route(path):
+def check_global_route(path, aim):
     try:
         lines = [line.rstrip("\n") for line in open(path)]
     except (OSError, UnicodeDecodeError) as error:
@@ -952,8 +952,8 @@ def check_global_route(path):
     edges, tracks = int(match.group(1)), int(match.group(2))
     report("global route", f"{edges} gcell edges over the adjusted capacity by {tracks} tracks on the last route, bar 0",
            edges == 0 and tracks == 0)
-    report("global route 1.2", f"{edges} gcell edges on the last route, bar {OVERFLOW_BAR_1_2} of release 1.2",
-           edges <= OVERFLOW_BAR_1_2)
+    report("global route 1.2", f"{edges} gcell edges on the last route, bar {aim} of release 1.2",
+           edges <= aim)
 
 
 # Added cells by kind and repair buffers by class of net
@@ -986,21 +986,26 @@ def read_buffer_classes(path):
     return kinds, classes
 
 
-def check_repair_buffers(path, spares):
+def check_repair_buffers(path, spares, floor, aim):
     try:
         kinds, classes = read_buffer_classes(path)
     except (OSError, InputError, UnicodeDecodeError) as error:
         report("repair buffers", f"{type(error).__name__}: {error}", False, measured=False)
         return
     total = sum(kinds[kind] for kind in REPAIR_KINDS)
-    bar = TOP_REPAIR_FLOOR * TOP_REPAIR_MARGIN
+    derived = ""
+    if floor == "classes":
+        floor = sum(c["floor"] for c in classes.values())
+        derived = " on these routes"
+    bar = floor * TOP_REPAIR_MARGIN
     by_class = sorted(((c["load_slew"] + c["repair"], name) for name, c in classes.items()), reverse=True)
     apart = f"; {spares} spare cells apart" if spares else ""
     report("repair buffers", f"load_slew {kinds['load_slew']} + repair {kinds['repair']} = {total}, "
-           f"floor {TOP_REPAIR_FLOOR}, bar {bar:g}; classes hold {sum(n for n, _ in by_class)}{apart}",
+           f"floor {floor}{derived}, bar {bar:g}; classes hold {sum(n for n, _ in by_class)}{apart}",
            total <= round(bar, 6))
-    report("repair buffers 1.2", f"{total} load, slew and repair buffers, bar {REPAIR_BAR_1_2} of release 1.2",
-           total <= REPAIR_BAR_1_2)
+    if aim is not None:
+        report("repair buffers 1.2", f"{total} load, slew and repair buffers, bar {aim} of release 1.2",
+               total <= aim)
     added = ", ".join(f"{kind} {kinds[kind]}" for kind in BUFFER_KINDS if kind in kinds)
     print(f"      added cells by kind: {added}{apart}", flush=True)
     for count, name in by_class:
@@ -1022,6 +1027,14 @@ def main():
     parser.add_argument("--grt-verdict", metavar="LOG", help="global route verdict: no overflow on the last route")
     parser.add_argument("--buffer-classes", metavar="REPORT",
                         help="added cells by kind: load, slew and timing repair buffers within the bar")
+    parser.add_argument("--level", help="the level's name in the listed misses (default: the DEF's design)")
+    parser.add_argument("--overflow-aim", type=int, default=OVERFLOW_BAR_1_2,
+                        help=f"edges that the last global route may overflow (default {OVERFLOW_BAR_1_2})")
+    parser.add_argument("--repair-floor", default=str(TOP_REPAIR_FLOOR),
+                        help=f"floor of the load, slew and repair buffers, or 'classes' for the sum of the "
+                        f"classes' floors on the layout's own routes (default {TOP_REPAIR_FLOOR})")
+    parser.add_argument("--repair-aim", default=str(REPAIR_BAR_1_2),
+                        help=f"bar of release 1.2 for those buffers, or 'none' (default {REPAIR_BAR_1_2})")
     parser.add_argument("--pending", metavar="FILE", default=PENDING,
                         help=f"listed misses, keyed targets.LEVEL.CHECK (default {PENDING})")
     args = parser.parse_args()
@@ -1049,7 +1062,7 @@ def main():
         print(f"FAIL  input: {type(error).__name__}: {error}")
         return 2
 
-    level_name = level
+    level_name = args.level or level
     print(f"checking {level} in {args.def_file}", flush=True)
     spares = sorted(name for name in design["components"] if is_spare(name))
     ties = sum(1 for name in spares if design["components"][name]["master"].startswith("TIE"))
@@ -1082,9 +1095,11 @@ def main():
         report("input", f"{type(error).__name__}: {error}", False, measured=False)
 
     if args.grt_verdict:
-        check_global_route(args.grt_verdict)
+        check_global_route(args.grt_verdict, args.overflow_aim)
     if args.buffer_classes:
-        check_repair_buffers(args.buffer_classes, len(spares))
+        floor = "classes" if args.repair_floor == "classes" else int(args.repair_floor)
+        aim = None if args.repair_aim == "none" else int(args.repair_aim)
+        check_repair_buffers(args.buffer_classes, len(spares), floor, aim)
 
     # Name a listed row whose check passed here, since it may have to go
     for name, outcome in results:

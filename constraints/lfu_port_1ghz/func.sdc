@@ -42,7 +42,9 @@ set_load 5 [all_outputs]
 #
 # Reset comes from the top's synchronizer in the south strip: 60 ps from its
 # clock to its output, the 165 ps route and the 30 ps of skew, taken as
-# 300 ps. Scan takes 40% of the period, like the top's other ports.
+# 260 ps. It also reaches ing_ready through one gate, and that path must
+# fit in what the two budgets leave of the period (1000 - 35 - 260 - 595).
+# Scan takes 40% of the period, like the top's other ports.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -62,7 +64,7 @@ set_output_delay {*}$outside -max 595 $south_out
 set_output_delay {*}$outside -min 0 $south_out
 
 # Reset
-set_input_delay {*}$outside -max 300 [get_ports rst_n]
+set_input_delay {*}$outside -max 260 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan

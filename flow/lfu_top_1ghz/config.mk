@@ -5,3 +5,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../lfu_top/config.mk
 # Constraints of the grade
 export SDC_FILE = $(PROJECT_DIR)/constraints/lfu_top_1ghz/flow.sdc
 export LFU_TOP_CONSTRAINTS = $(PROJECT_DIR)/constraints/lfu_top_1ghz
+
+# Libraries: SLVT joins for repair at the grade's period. LVT stays first, so
+# taps, ties and the clock and hold buffers are as at 850 MHz.
+export ASAP7_USE_VT = LVT RVT SLVT
