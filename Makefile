@@ -16,6 +16,7 @@ all: handoff
 -include tools/fix.mk
 -include tools/views.mk
 -include tools/grade.mk
+-include tools/grade_plan.mk
 
 .PHONY: ci model function-top function-port signoff clean
 
