@@ -2332,3 +2332,443 @@ top's limits, reads the generated design description and the patched
 synthesis, and freezes ports, pins, pin order, outline, clock tree, placement
 and base layers against the final DEF of the revision that it starts from.
 The interface revision's configuration also has its east-edge budgets.
+
+Speed grade
+-----------
+
+The 1 GHz grade implements the frozen RTL of the base revision again, with
+the scheduler bus on the north edge, as ``lfu_port_1ghz`` and
+``lfu_top_1ghz``. It keeps the outline, pins and pin order of the 850 MHz
+base and the same function and cycle behaviour at every port, so the chip's
+floorplan takes either grade.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The locked limits of the grade change only what follows from the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 850 MHz
+     - 1 GHz grade
+     - Derivation
+   * - ``clk`` period at SS 0.63 V 100 C, hold also at FF
+     - 1.176 ns
+     - 1.000 ns
+     - The grade
+   * - Setup and hold uncertainty
+     - 35 ps and 8 ps
+     - 35 ps and 8 ps
+     - Kept in ps, since jitter and the tree's variation don't shrink with
+       the period
+   * - ``pclk``, and both clocks in scan shift
+     - 10 ns
+     - 10 ns
+     - Unchanged
+   * - West edge, input and output
+     - 530 ps and 470 ps
+     - 451 ps and 400 ps
+     - Same share of the period
+   * - North edge, scheduler bus, input and output
+     - 470 ps each
+     - 400 ps each
+     - Same share of the period
+   * - South edge, ``link_up`` input
+     - 410 ps
+     - 349 ps
+     - Same share of the period
+   * - APB, each way
+     - 4 ns
+     - 4 ns
+     - Unchanged, on ``pclk``
+   * - Reset and scan ports on ``clk`` in the functional mode
+     - 471 ps
+     - 400 ps
+     - 40% of the period
+   * - Macro power, 128x64, 256x64 and 64x28
+     - 3, 4 and 1 mW
+     - 3.53, 4.71 and 1.18 mW
+     - Scaled with the clock
+   * - Static IR drop per rail, partition and top
+     - 0.5% and 1.5%
+     - 0.5% and 1.5%
+     - Unchanged, 2% in all
+
+A budget of the grade is the 850 MHz budget times 1.000/1.176, rounded to
+the ps: 530 ps becomes 450.7 ps, 470 ps becomes 399.7 ps and 410 ps becomes
+348.6 ps. A macro's power is taken as proportional to its clock, so each
+850 MHz figure is multiplied by 1.176 and rounded up to the next 0.01 mW
+(3.528, 4.704 and 1.176 mW). Everything else is as at 850 MHz: the outline
+and pins, 56% utilization in each partition, channels of 8 um at most, M6
+for the partition and M7 for the top, at most 25% SLVT cells, the cell
+ceilings, the die area goals, the workload's goals and the locked
+testbench.
+
+The partition's budgets follow the rule of `Timing budgets`_, with the top's
+budgets of the grade. The grade has only the base revision, so the
+scheduler route ``R`` is the base's: a port buffer, under 20 um of wire
+across the north channel and the partition pin, taken as 100 ps. The south
+strip's route ``S`` stays 165 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Input
+     - Output
+   * - ``sch_*``
+     - 400 + R + 30 = 530 ps
+     - 400 + R + 30 = 530 ps
+   * - ``ing_*``, ``fence_*``, ``crd_*``, ``pcnt_*``
+     - 451 + S + 30 = 646 ps
+     - 400 + S + 30 = 595 ps
+   * - ``rst_n``
+     - 300 ps
+     -
+   * - ``scan_*``
+     - 400 ps
+     - 400 ps
+
+The reset budget stays 300 ps, which covers the synchronizer's 60 ps, ``S``
+and the 30 ps as before. Note that ``rst_n`` to ``ing_ready`` is a path
+through the partition's reset gate, so its two budgets and the setup
+uncertainty leave it 1,000 - 300 - 595 - 35 = 70 ps inside the partition,
+against 1,176 - 300 - 665 - 35 = 176 ps at 850 MHz.
+
+Timing of the 850 MHz layouts at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's final partition and base top were timed with the grade's
+constraints before any new layout (``make grade-plan``, run
+``grade_1ghz_plan``). The partition was timed alone with its own netlist and
+parasitics, the top alone with the partition's Liberty views, and both
+levels flat with each partition's netlist and parasitics, in both modes,
+with setup at the slow corner and hold at the fast corner, one mode and
+corner a session. ``scripts/grade_paths.py`` sorts every failing endpoint by
+the unit of its endpoint and by class. Paths through the SRAMs rest on their
+typical-only views with a 10% derate, so their figures are *estimates*.
+
+These are the project's own timing sessions, not sign-off. With the
+850 MHz constraints the same sessions read +42.6 ps of setup on the
+partition and +91.6 ps on the top, against sign-off's +51.7 ps and
++101.4 ps, and +8.9 ps and +11.6 ps of hold, against +8.7 ps and +8.8 ps.
+You should therefore read the setup figures below as about 10 ps
+pessimistic and the top's hold as about 3 ps optimistic.
+
+.. list-table:: Worst slack at 1.000 ns
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup, SS
+     - Failing endpoints
+     - Total negative slack
+     - Setup, FF
+     - Hold, FF
+   * - Partition, func
+     - -89.8 ps
+     - 130
+     - -2,973.5 ps
+     - +2.3 ps
+     - +8.9 ps
+   * - Partition, shift
+     - +1,831.6 ps
+     - 0
+     - 0
+     - +1,897.3 ps
+     - +8.9 ps
+   * - Top, func
+     - -84.4 ps
+     - 481
+     - -10,504.1 ps
+     - +233.6 ps
+     - +11.6 ps
+   * - Top, shift
+     - +28.8 ps
+     - 0
+     - 0
+     - +525.4 ps
+     - +11.6 ps
+   * - Flat, func
+     - -89.8 ps
+     - 997
+     - -22,135.6 ps
+     - +218.7 ps
+     - +11.6 ps
+   * - Flat, shift
+     - +28.8 ps
+     - 0
+     - 0
+     - +525.4 ps
+     - +11.6 ps
+
+No hold check fails. Hold does not depend on the period and the hold
+budgets are unchanged, so the worst hold paths are those of the 850 MHz
+grade: the ingress port register (``ing_data[24]``, +8.9 ps) in the
+partition, and the 64x28's write data (+11.6 ps, against its 50 ps hold)
+at the top. The shift mode's worst setup path at the top is the
+APB-to-core crossing, whose bound of one core period is 1,000 ps in both
+modes (``u_apb_regs.request_address[9]`` to
+``u_core_regs.response_data[21]``, +28.8 ps). The partitions' register
+clock means lie -6.0 to +7.5 ps from the top's at the slow corner and -4.3
+to +10.8 ps at the fast corner, within the 30 ps allowance.
+
+A failing endpoint takes the first class that its worst path matches, in
+the order of the table below. A path is through an SRAM when it starts at a
+macro's output or ends at a macro's input. The scheduler, fence and credit
+classes take paths that start or end at their ports or pins, the fence
+class also those that end in the sequencer or start or end at the
+partition's mask registers, and the credit class those that start or end in
+a credit unit. The enqueue ready class takes paths that start or end in the
+free list, or end at ``ing_ready``. The walker class takes paths that start
+or end in ``u_purge``.
+
+.. list-table:: Failing setup endpoints at SS in the functional mode, count, share and worst slack
+   :header-rows: 1
+
+   * - Class
+     - Partition alone
+     - Top alone
+     - Flat
+   * - Through an SRAM
+     - 24, 18.5%, -57.2 ps
+     - 0
+     - 96, 9.6%, -57.2 ps
+   * - Scheduler bus
+     - 0
+     - 0
+     - 0
+   * - Fence path
+     - 0
+     - 10, 2.1%, -84.4 ps
+     - 10, 1.0%, -84.4 ps
+   * - Credit merge
+     - 0
+     - 26, 5.4%, -69.2 ps
+     - 26, 2.6%, -69.2 ps
+   * - Enqueue ready and free count
+     - 6, 4.6%, -89.8 ps
+     - 1, 0.2%, -2.1 ps
+     - 21, 2.1%, -89.8 ps
+   * - Purge walker
+     - 60, 46.2%, -53.9 ps
+     - 0
+     - 240, 24.1%, -53.9 ps
+   * - Top's own registers
+     - 0
+     - 444, 92.3%, -71.3 ps
+     - 444, 44.5%, -71.3 ps
+   * - Other partition logic
+     - 40, 30.8%, -72.6 ps
+     - 0
+     - 160, 16.0%, -72.6 ps
+   * - All
+     - 130
+     - 481
+     - 997
+
+Flat timing gives the sum of the two levels alone, less the partition's
+``rst_n`` to ``ing_ready`` budget path, which becomes a real path: each
+partition has the same 129 failing endpoints, and the top the same 481. Two
+of the flat endpoints cross the partition boundary, one in the credit
+class and one in the enqueue ready class.
+
+.. list-table:: Failing setup endpoints by unit, levels alone
+   :header-rows: 1
+
+   * - Unit
+     - Endpoints
+     - Worst slack
+     - Total negative slack
+   * - ``u_purge`` (walker)
+     - 60
+     - -53.9 ps
+     - -1,146.8 ps
+   * - ``u_table`` (VOQ table)
+     - 40
+     - -72.6 ps
+     - -976.0 ps
+   * - ``u_link_pg``, ``u_link_dq`` (link memories)
+     - 23, 1
+     - -56.8 ps, -57.2 ps
+     - -568.3 ps
+   * - ``u_free_list``
+     - 5
+     - -89.8 ps
+     - -219.0 ps
+   * - ``ing_ready`` port
+     - 1
+     - -63.4 ps
+     - -63.4 ps
+   * - ``u_purge_counters``
+     - 435
+     - -71.3 ps
+     - -8,743.5 ps
+   * - ``u_credit0`` to ``u_credit3``
+     - 6, 5, 8, 7
+     - -50.2 to -69.2 ps
+     - -1,032.6 ps
+   * - ``u_fence_sequencer``
+     - 10
+     - -84.4 ps
+     - -439.7 ps
+   * - ``u_event_log``
+     - 9
+     - -52.0 ps
+     - -286.3 ps
+   * - ``ing3_ready`` port
+     - 1
+     - -2.1 ps
+     - -2.1 ps
+
+The partition's rows come from the partition alone and the others from the
+top alone. The worst paths below start at registers clocked about 240 ps
+(partition) or 365 to 385 ps (top) after the clock's source at the slow
+corner, and lose 8 to 36 ps to the derate on the clock paths between launch
+and capture.
+
+.. list-table:: Worst path of each failing class
+   :header-rows: 1
+
+   * - Class
+     - Start, end
+     - Slack
+     - What the path does
+   * - Enqueue ready and free count
+     - ``u_enqueue.choice_valid`` to ``u_free_list.stored_words[7]``
+     - -89.8 ps
+     - The allocation's pop decides the free FIFO's read, which moves the
+       count of stored words. 16 stages, six full adders in a ripple carry
+       take 330 ps.
+   * - Fence path
+     - ``u_fence_sequencer.cycle_count[0]`` to ``holdoff_end[19]``
+     - -84.4 ps
+     - The hold-off end, the cycle count plus the hold-off, in 26 stages,
+       13 of them full adders.
+   * - Other partition logic
+     - ``u_enqueue.write_valid`` to ``u_table.count[60][9]``
+     - -72.6 ps
+     - E2's count update of a VOQ with the same cycle's removals, 15
+       stages.
+   * - Top's own registers
+     - ``u_purge_counters.hit_voq[8]`` to a pending count's bit 9
+     - -71.3 ps
+     - The event's VOQ decode and the 10-bit increment of 256 pending
+       counts, 15 stages.
+   * - Credit merge
+     - ``u_credit3.arriving_tc1[0]`` to ``pending_tc1[14]``
+     - -69.2 ps
+     - The 16-bit accumulation of credits while ``ready`` is low, seven
+       full adders in a ripple carry.
+   * - Through an SRAM
+     - ``u_purge.walk_valid`` to ``u_link_dq`` write enable
+     - -57.2 ps
+     - Under the count-1 rule, a walker step that empties a VOQ has the
+       same cycle's enqueue write the head itself and drop its link write.
+       12 stages.
+   * - Purge walker
+     - ``u_purge.walk_select[2]`` to ``u_purge.sweep[59]``
+     - -53.9 ps
+     - The round-robin pick of the next frozen, non-empty VOQ over 64
+       candidates, 23 stages of wide AND and OR gates.
+   * - Enqueue ready, at the ports
+     - ``rst_n`` to ``ing_ready``, partition alone
+     - -63.4 ps
+     - The reset gate on the ready output: 93 ps of input buffer, AND gate
+       and output buffer against the 70 ps that the budgets leave. Flat,
+       from the top's reset synchronizer to ``ing3_ready``, it misses by
+       9.9 ps.
+
+Across the partition boundary, the flat run times the worst path of every
+port and partition pin group. The scheduler bus passes by +317.6 ps or more
+in both directions and ``link_up`` by +378.1 ps, and the masks into the
+partitions by +175.4 ps or more. What fails or comes close runs along the
+south strip between the west edge, where the credit merges stand, and
+``u_port3``, the partition farthest from it.
+
+.. list-table:: Flat paths across the boundary, worst first
+   :header-rows: 1
+
+   * - Group
+     - Worst slack
+     - Path
+   * - ``u_port3`` credit events (``crd_deq_tc``, ``crd_deq_valid``,
+       ``crd_pg_tc``)
+     - -27.9, -10.5, -5.6 ps
+     - ``u_port3/u_credit`` to ``u_credit3.arriving_tc0[6]``
+   * - ``ing3_ready``
+     - -9.9 ps
+     - The top's reset synchronizer through ``u_port3``'s reset gate
+   * - ``crd0_ready``
+     - -1.5 ps
+     - West edge input to ``u_credit0``'s pending credits
+   * - ``ing3_data``, ``ing3_valid``
+     - +12.7, +52.3 ps
+     - West edge to ``u_port3``'s ingress register
+   * - ``crd3_ready``, ``crd2_ready``
+     - +22.1, +30.7 ps
+     - West edge input to the pending credits
+   * - ``ing2_ready``
+     - +32.9 ps
+     - Reset synchronizer through ``u_port2``'s reset gate
+   * - ``u_port0`` ``fence_walked``
+     - +36.7 ps
+     - Walked report to the sequencer's freeze mask
+
+The SRAMs' own timing does not improve, so the table below gives the worst
+read path (from the macro's output) and write path (to its inputs) of each
+macro in the partition alone and the top alone, passing or not, with the
+period each needs as laid out. A read path spends 239.8 ps in the macro
+(218 ps with the 10% derate) and a write path ends at the macro's 50 ps
+setup.
+
+.. list-table:: SRAM paths at SS, *estimate*
+   :header-rows: 1
+
+   * - Macro
+     - Read slack, period needed
+     - Write slack, period needed
+     - Worst write path
+   * - ``u_link_dq``
+     - +116.9 ps, 883 ps
+     - -57.2 ps, 1,057 ps
+     - ``u_purge.walk_valid`` to ``wen_in``
+   * - ``u_link_pg``
+     - +123.5 ps, 877 ps
+     - -56.8 ps, 1,057 ps
+     - ``u_purge.walk_valid`` to ``wen_in``
+   * - ``u_desc_hi``
+     - +470.2 ps, 530 ps
+     - +7.0 ps, 993 ps
+     - ``u_dequeue.lookup_select[54]`` to ``ren_in``
+   * - ``u_desc_lo``
+     - +432.7 ps, 567 ps
+     - +42.6 ps, 957 ps
+     - ``u_dequeue.read_slot[0]`` to ``raddr_in[4]``
+   * - ``u_free``
+     - +560.6 ps, 439 ps
+     - +296.7 ps, 703 ps
+     - ``u_free_list.staging_count[1]`` to ``wdata_in[33]``
+   * - ``u_event_log`` 64x28
+     - +475.2 ps, 525 ps
+     - +622.6 ps, 377 ps
+     - ``u_event_log.ram_write_data[12]`` to ``wd_in[12]``
+   * - ``u_purge_counters`` 256x64
+     - +659.6 ps, 340 ps
+     - +602.5 ps, 398 ps
+     - ``u_purge_counters.ram_write_data[16]`` to ``wd_in[16]``
+
+The SRAM paths that limit the grade are the inputs of the two link
+memories, 24 endpoints in each partition. Their write enable comes from the
+walker through the count-1 test (-57.2 and -56.8 ps, 847 ps of logic and
+wire in 12 stages), the purge copy's read address from the walker's select
+(-39.0 ps), and its write mask from the enqueue's select (-15.2 ps). The
+macro's part of these paths is its 50 ps setup, so the whole miss must come
+out of the logic. The descriptor memories' read enable and address from D1
+pass by 7.0 and 42.6 ps and need 993 and 957 ps. On the output side the
+link memories' reads into the VOQ table's head registers pass at 1.000 ns
+by 117 and 124 ps. They need 883 and 877 ps as laid out, of which 240 ps is
+the macro, so they bound the next grade near 1.13 GHz unless the head
+update after the read is shortened. Every other SRAM path needs 703 ps or
+less.

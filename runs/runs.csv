@@ -64,3 +64,6 @@ release_1_2_clean,lfu_top,signoff,101.4,0,8.8,30,0,3530,effcefa,make signoff fro
 release_1_2_clean,lfu_top_eco,signoff,101.4,0,9.1,,0,3591,effcefa,make signoff from a clean clone; the ECO on the rebuilt base with the recorded figures; whole sign-off with --record
 release_1_2_clean,lfu_top_fix,signoff,101.4,0,7.5,,0,3530,effcefa,make signoff from a clean clone; the same 4 spares and 17 nets; whole sign-off with --record
 release_1_2_clean,lfu_top_eco_fix,signoff,101.4,0,8.4,,0,3591,effcefa,make signoff from a clean clone; the same 4 spares and 17 nets; whole sign-off with --record
+grade_1ghz_plan,lfu_port,timing at 1.000 ns,-89.8,-2973.5,8.9,,,,1a6e582,release 1.2's final partition alone at the 1 GHz constraints; 130 failing endpoints
+grade_1ghz_plan,lfu_top,timing at 1.000 ns,-84.4,-10504.1,11.6,,,,1a6e582,release 1.2's final base top alone with the partition's views at the 1 GHz constraints; 481 failing endpoints
+grade_1ghz_plan,lfu_top,flat timing at 1.000 ns,-89.8,-22135.6,11.6,,,,1a6e582,release 1.2's layouts flat at the 1 GHz constraints; 997 failing endpoints; partitions -6.0 to +10.8 ps from the top's clock mean
