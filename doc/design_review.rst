@@ -858,8 +858,8 @@ the answers, so the reach rests on the plan's wire figures.
        derate halves the 10 ps margin.
      - High
      - The sum is now 1.05 (2 w(d) + 20) <= s - 10, with the slack of the
-       new base's own endpoints. At the 1% slack of 124.0 ps it allows
-       33.9 um, and at each unit's worst endpoint 22.6 um (fence
+       new base's own endpoints. At the 1% slack of 120.4 ps it allows
+       32.6 um, and at each unit's worst endpoint 22.6 um (fence
        sequencer) to 60.1 um (core registers). No endpoint lies farther
        from its nearest cluster than its own slack allows, so the pitch
        stays. The plan says where the reach is short and what a change

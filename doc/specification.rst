@@ -1327,12 +1327,12 @@ setup slack ``s`` when
    1.05 (2 w(d) + 20) <= s - 10
 
 The slack is that of the new base with spares at the slow corner, from
-``flow/lfu_top/endpoint_slack.tcl`` on its final layout and parasitics
-(``make top-spares``, run record ``lfu_top_place_spares``). Its 5,309
-register endpoints have at least 91.6 ps, 1% of them 124.0 ps or less and
-half of them more than 269.5 ps. At 124.0 ps the sum allows 33.9 um, where
+``flow/common/endpoint_slack.tcl`` on its final layout and parasitics
+(``make top-spares``, run record ``lfu_top_place_spares``). Its 4,597
+register endpoints have at least 91.6 ps, 1% of them 120.4 ps or less and
+half of them more than 266.6 ps. At 120.4 ps the sum allows 32.6 um, where
 the slew stays under 120 ps against the limit of 320 ps. The clusters are
-pitched for a reach of 35 um, so the reach at the 1% slack is 1.1 um short
+pitched for a reach of 35 um, so the reach at the 1% slack is 2.4 um short
 of it, and the units whose worst endpoint has less slack allow less.
 
 .. list-table:: Reach at each unit's worst register endpoint
@@ -1368,7 +1368,7 @@ of it, and the units whose worst endpoint has less slack allow less.
      - ``c07``, 12.0 um
 
 The same script compares every register endpoint with its nearest cluster.
-None of the 5,309 lies farther from it than its own slack allows, with the
+None of the 4,597 lies farther from it than its own slack allows, with the
 flop's place standing in for both ends of the change, so the clusters cover
 every endpoint and no re-pitch is needed. Coverage is thinnest in the
 fence sequencer, the purge counters and the credit merges, where the reach

@@ -191,3 +191,26 @@ Not run on the new base: any sign-off check, flat timing, the IR drop, the
 target check and the ECO. The reach rests on the wire figures of the
 specification, and no change was timed with its added wires.
 
+
+Endpoint count on flops alone
+-----------------------------
+
+The slack script took every pin named ``D`` for a flop's data pin, so its
+counts above also hold the fourth inputs of ``AND4x1``, ``AND5x1``,
+``OR4x1`` and ``OR5x1`` gates, with the slack of the worst path through
+them. It now skips any pin whose cell is not sequential. Run by hand with
+the commands of ``make top-spares`` on a copy of the new base's final
+layout and parasitics, as ``make signoff`` rebuilt them from release 1.2,
+it times 4,597 flops, and 712 gate inputs drop out:
+
+.. code-block:: text
+
+   slack: 4597 register endpoints
+   slack:   1.0% of endpoints at or below 120.4 ps
+   slack:  50.0% of endpoints at or below 266.6 ps
+   slack: 0 of 4597 endpoints (0.00%) lie beyond their reach from the nearest of 11 clusters
+
+The worst endpoint of every unit is a flop and keeps its slack, reach and
+nearest cluster. The reach at the 1% slack falls from 33.9 to 32.6 um,
+against the clusters' pitch for 35 um, and no endpoint lies beyond its own
+reach.

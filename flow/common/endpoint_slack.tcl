@@ -1,13 +1,12 @@
-# Register endpoint slack of the top, slow corner
+# Register endpoint slack, slow corner
 
-# Read the layout with its parasitics
+# Read the layout with its parasitics. SLACK_LIBS names the views of the
+# macros and partitions.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
     foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] { read_liberty $lib }
 }
-read_liberty $::env(PORT_SLOW_LIB)
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram7_64x28.lib
+foreach lib $::env(SLACK_LIBS) { read_liberty $lib }
 read_db $::env(SLACK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SLACK_SDC)
@@ -20,11 +19,18 @@ set slacks {}
 set worst [dict create]
 set endpoints {}
 set counts [dict create]
+set block [ord::get_db_block]
 foreach pin [get_pins -hierarchical */D] {
+    set name [get_full_name $pin]
+    set inst [$block findInst [string range $name 0 end-2]]
+    if {$inst eq "NULL"} {
+        error "slack: no instance for $name"
+    }
+    # Skip gates whose fourth input is named D, such as AND4x1
+    if {![[$inst getMaster] isSequential]} continue
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack >= 1e20} continue
     lappend slacks $slack
-    set name [get_full_name $pin]
     lappend endpoints $slack $name
     if {![regexp {^\\?([^./]+)\.} $name -> unit]} { set unit top }
     if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
@@ -51,7 +57,6 @@ foreach bound {100 150 200 300} {
 }
 
 # Find the spare clusters' centres, where the layout has spares
-set block [ord::get_db_block]
 set boxes [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(c[0-9]+)_} [$inst getName] -> cluster]} continue
