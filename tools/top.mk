@@ -241,8 +241,9 @@ TOP_SPARES := $(TOP_BUILD)/spares
 .PHONY: top-spares
 top-spares:
 	mkdir -p $(TOP_SPARES)
-	SLACK_ODB=$(TOP_SPARES_FINAL).odb SLACK_SPEF=$(TOP_SPARES_FINAL).spef SLACK_SDC=$(TOP_SDC) PORT_SLOW_LIB=$(TOP_PORT_LIB) \
-		$(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init $(TOP_FLOW)/endpoint_slack.tcl \
+	SLACK_ODB=$(TOP_SPARES_FINAL).odb SLACK_SPEF=$(TOP_SPARES_FINAL).spef SLACK_SDC=$(TOP_SDC) \
+		SLACK_LIBS="$(TOP_PORT_LIB) $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_64x28.lib" \
+		$(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init flow/common/endpoint_slack.tcl \
 		> $(TOP_SPARES)/endpoint_slack.log 2>&1 || (tail -5 $(TOP_SPARES)/endpoint_slack.log; exit 1)
 	grep "^slack:" $(TOP_SPARES)/endpoint_slack.log
 	TRACKS_ODB=$(TOP_SPARES_FINAL).odb $(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init $(TOP_FLOW)/spare_tracks.tcl \
