@@ -9,3 +9,8 @@ export LFU_TOP_CONSTRAINTS = $(PROJECT_DIR)/constraints/lfu_top_1ghz
 # Libraries: SLVT joins for repair at the grade's period. LVT stays first, so
 # taps, ties and the clock and hold buffers are as at 850 MHz.
 export ASAP7_USE_VT = LVT RVT SLVT
+
+# Spare cells, with the reach of the grade's 1% register endpoint slack aim
+# of 70 ps
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lfu_top_1ghz/spares.tcl
+export SPARE_REACH_UM = 15.0
