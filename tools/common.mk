@@ -24,7 +24,7 @@ PORT_CONFIG := $(PORT_FLOW)/config.mk
 PORT_CONFIG_FILES := $(PORT_CONFIG)
 PORT_SIGNOFF_CONFIG := signoff/lfu_port.toml
 PORT_PLACE_FILES = $(PORT_CONFIG_FILES) $(addprefix $(PORT_FLOW)/,pins.tcl macros.tcl pdn.tcl floorplan.tcl grid.tcl \
-  global_place.tcl detail_place.tcl) $(sort $(wildcard flow/common/scan_*.tcl))
+  global_place.tcl detail_place.tcl) $(sort $(wildcard flow/common/scan_*.tcl)) $(PORT_PLACE_MORE)
 PORT_CTS_FILES = $(PORT_CONFIG_FILES) $(PORT_FLOW)/cts_wires.tcl $(PORT_FLOW)/cts.tcl
 PORT_ROUTE_FILES = $(PORT_CONFIG_FILES)
 PORT_REGFILE_LIB := $(ASAP7_LIB)/fakeregfile_128x64.lib
@@ -180,6 +180,21 @@ $(PORT_FINAL_DEF) $(PORT_GDS): $(PORT_FINAL_DB)
 
 .PHONY: port-gds port-final
 port-gds port-final: $(PORT_FINAL_DB)
+
+# Spare cells on the final partition: register endpoint slack with each
+# unit's reach and each endpoint's nearest cluster, and the functions of the
+# logic cells that the spares' mix follows
+PORT_SPARES := $(PORT_BUILD)/spares
+.PHONY: port-spares
+port-spares:
+	@mkdir -p $(PORT_SPARES)
+	@SLACK_ODB=$(PORT_FINAL_DB) SLACK_SPEF=$(PORT_RESULTS)/6_final.spef SLACK_SDC=$(PORT_SDC) SLACK_LIBS=$(PORT_REGFILE_LIB) \
+	  $(LAYPNR) -threads $(PORT_THREADS) -exit -no_init flow/common/endpoint_slack.tcl \
+	  > $(PORT_SPARES)/endpoint_slack.log 2>&1 || { tail -5 $(PORT_SPARES)/endpoint_slack.log; exit 1; }
+	@grep "^slack:" $(PORT_SPARES)/endpoint_slack.log
+	@MIX_ODB=$(PORT_FINAL_DB) $(LAYPNR) -threads 1 -exit -no_init flow/common/logic_mix.tcl \
+	  > $(PORT_SPARES)/logic_mix.log 2>&1 || { tail -5 $(PORT_SPARES)/logic_mix.log; exit 1; }
+	@grep "^mix:" $(PORT_SPARES)/logic_mix.log
 
 # Placed layout check in both modes
 PORT_CHECK_ENV = CHECK_LEFS="$(PORT_LEFS)" CHECK_LIBS="$(call port_libs,SS)" \

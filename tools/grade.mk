@@ -7,7 +7,8 @@ GRADE_PORT_VARS := PORT_BUILD=$(GRADE_PORT_BUILD) \
 	PORT_SDC=constraints/lfu_port_1ghz/func.sdc PORT_SHIFT_SDC=constraints/lfu_port_1ghz/shift.sdc \
 	PORT_CONFIG=flow/lfu_port_1ghz/config.mk "PORT_CONFIG_FILES=flow/lfu_port/config.mk flow/lfu_port_1ghz/config.mk" \
 	PORT_SIGNOFF_CONFIG=signoff/lfu_port_1ghz.toml PORT_SIGNOFF_OUT=build/port_1ghz_flow/signoff \
-	PORT_SOURCES=signoff/lfu_port_1ghz_sources.toml PORT_TARGET_ARGS="--level lfu_port_1ghz"
+	PORT_SOURCES=signoff/lfu_port_1ghz_sources.toml PORT_TARGET_ARGS="--level lfu_port_1ghz" \
+	"PORT_PLACE_MORE=flow/lfu_port_1ghz/detail_place.tcl flow/lfu_port_1ghz/spares.tcl flow/common/spare_cells.tcl"
 GRADE_TOP_VARS := $(GRADE_PORT_VARS) TOP_BUILD=$(GRADE_TOP_BUILD) \
 	TOP_SDC=constraints/lfu_top_1ghz/func.sdc TOP_SHIFT_SDC=constraints/lfu_top_1ghz/shift.sdc \
 	TOP_FLOW_SDC=constraints/lfu_top_1ghz/flow.sdc TOP_CONSTRAINTS=constraints/lfu_top_1ghz \
@@ -15,7 +16,8 @@ GRADE_TOP_VARS := $(GRADE_PORT_VARS) TOP_BUILD=$(GRADE_TOP_BUILD) \
 	TOP_PORT_VIEWS=$(GRADE_PORT_BUILD)/views TOP_PORT_GDS=$(GRADE_PORT_BUILD)/orfs/results/asap7/lfu_port/base/6_final.gds \
 	TOP_PORT_REPORT=build/port_1ghz_flow/signoff/report.json \
 	TOP_SIGNOFF_CONFIG=signoff/lfu_top_1ghz.toml TOP_SOURCES=signoff/lfu_top_1ghz_sources.toml \
-	"TOP_TARGET_ARGS=--level lfu_top_1ghz --overflow-aim 30 --repair-floor classes --repair-aim none"
+	"TOP_TARGET_ARGS=--level lfu_top_1ghz --overflow-aim 30 --repair-floor classes --repair-aim none" \
+	"TOP_PLACE_MORE=flow/lfu_top_1ghz/spares.tcl flow/common/spare_cells.tcl" TOP_SPARE_REACH=15.0
 
 # Any partition or top rule of the grade, such as port-1ghz-final or
 # top-1ghz-signoff

@@ -23,7 +23,7 @@ TOP_CONSTRAINTS := constraints/lfu_top
 TOP_SIGNOFF_CONFIG := signoff/lfu_top.toml
 TOP_PLACE_FILES = $(TOP_CONFIG_FILES) $(addprefix $(TOP_FLOW)/,outline.tcl straps.tcl macros.tcl floorplan.tcl free_rows.tcl pdn.tcl pins.tcl \
 	scan_common.tcl scan_swap.tcl scan_stitch.tcl spares.tcl) flow/common/m7_straps.tcl flow/common/scan_enable_tree.tcl \
-	tools/top_router.tcl
+	tools/top_router.tcl $(TOP_PLACE_MORE)
 TOP_CTS_FILES = $(TOP_CONFIG_FILES) $(TOP_FLOW)/cts_wires.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_levels.tcl
 TOP_GRT_FILES = $(TOP_CONFIG_FILES) $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/clock_levels.tcl $(TOP_FLOW_SDC)
 TOP_ROUTE_FILES = $(TOP_CONFIG_FILES)
@@ -238,6 +238,7 @@ top-classes: $(TOP_CLASSES)
 # cluster and the cell area of the rows
 TOP_SPARES_FINAL ?= $(TOP_FINAL)
 TOP_SPARES := $(TOP_BUILD)/spares
+TOP_SPARE_REACH ?= 35.0
 .PHONY: top-spares
 top-spares:
 	mkdir -p $(TOP_SPARES)
@@ -246,7 +247,7 @@ top-spares:
 		$(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init flow/common/endpoint_slack.tcl \
 		> $(TOP_SPARES)/endpoint_slack.log 2>&1 || (tail -5 $(TOP_SPARES)/endpoint_slack.log; exit 1)
 	grep "^slack:" $(TOP_SPARES)/endpoint_slack.log
-	TRACKS_ODB=$(TOP_SPARES_FINAL).odb $(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init $(TOP_FLOW)/spare_tracks.tcl \
+	TRACKS_ODB=$(TOP_SPARES_FINAL).odb TRACKS_REACH=$(TOP_SPARE_REACH) $(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init $(TOP_FLOW)/spare_tracks.tcl \
 		> $(TOP_SPARES)/spare_tracks.log 2>&1 || (tail -5 $(TOP_SPARES)/spare_tracks.log; exit 1)
 	grep "^spares:" $(TOP_SPARES)/spare_tracks.log
 	ROW_USE_ODB=$(TOP_SPARES_FINAL).odb $(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init $(TOP_FLOW)/row_use.tcl \
