@@ -3,7 +3,8 @@
 # A row segment is a list: y x0 x1 orient site_width top. Free rows are a
 # dict from each row's y to its free segments, in x order, without the y.
 # A cluster's spot is a list: its distance from its place, its centre x and
-# y, and its cells, each a list: cell index level width x y orient.
+# y, its cells, each a list: cell index level width x y orient, and whether
+# it stands as a block or spread.
 
 # Extent of a set of row segments: x0 y0 x1 y1
 proc rows_extent {rows} {
@@ -274,7 +275,7 @@ proc block_shape {members count} {
 }
 
 # Centre of a set of cells and its distance from a point, as a spot
-proc cells_spot {cells x y} {
+proc cells_spot {cells x y kind} {
     set xs {}
     set ys {}
     foreach cell $cells {
@@ -284,7 +285,7 @@ proc cells_spot {cells x y} {
     }
     set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
     set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-    return [list [expr {abs($cx - $x) + abs($cy - $y)}] $cx $cy [lmap cell $cells {lrange $cell 0 6}]]
+    return [list [expr {abs($cx - $x) + abs($cy - $y)}] $cx $cy [lmap cell $cells {lrange $cell 0 6}] $kind]
 }
 
 # Place a cluster near a point: as a block of one to four rows in the free
@@ -314,7 +315,7 @@ proc cluster_spot {free members x y limit} {
                 set cell_x [expr {$cell_x + $width}]
             }
         }
-        return [cells_spot $cells $x $y]
+        return [cells_spot $cells $x $y block]
     }
 
     foreach member $members {
@@ -332,7 +333,7 @@ proc cluster_spot {free members x y limit} {
         lappend cells $cell
         set free [take_cells $free [list $cell]]
     }
-    return [cells_spot $cells $x $y]
+    return [cells_spot $cells $x $y spread]
 }
 
 # Put clusters in the free rows nearest their places, then add one nearest
@@ -475,13 +476,13 @@ proc add_clusters {clusters} {
         set cluster [format c%02d $number]
         incr number
         lassign [add_cluster $cluster $spot] gates tied rows cell_area
-        lassign $spot cost cx cy
+        lassign $spot cost cx cy cells kind
         set total_cells [expr {$total_cells + $gates + 2}]
         set total_gates [expr {$total_gates + $gates}]
         set total_area [expr {$total_area + $cell_area}]
-        puts [format "spares: %s %-6s at %7.2f %7.2f, %.2f um from its place, %d rows, %d gates, 2 ties, %d inputs tied, %.2f um2" \
+        puts [format "spares: %s %-6s at %7.2f %7.2f, %.2f um from its place, %s %d rows, %d gates, 2 ties, %d inputs tied, %.2f um2" \
             $cluster $area [expr {$cx / $units}] [expr {$cy / $units}] [expr {$cost / $units}] \
-            $rows $gates $tied [expr {$cell_area / double($units) / $units}]]
+            [expr {$kind eq "block" ? "a block of" : "spread over"}] $rows $gates $tied [expr {$cell_area / double($units) / $units}]]
     }
     global_connect
     puts [format "spares: %d clusters, %d cells, %d gates and %d ties, %.2f um2" $number $total_cells $total_gates \
