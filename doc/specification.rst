@@ -2772,3 +2772,309 @@ by 117 and 124 ps. They need 883 and 877 ps as laid out, of which 240 ps is
 the macro, so they bound the next grade near 1.13 GHz unless the head
 update after the read is shortened. Every other SRAM path needs 703 ps or
 less.
+
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels of the 1 GHz grade carry spare gates, so that a late change of
+their logic can be made in the metal layers alone. The partition gets its
+own with this rebuild, and the top's clusters are pitched again for
+1.000 ns. They are built as the release 1.2 top's are. Each cluster has its
+own ``TIEHIx1`` and ``TIELOx1``, every input is tied to one of them, every
+output is left unconnected, and the gates, ties and tie nets are
+dont_touch. The spares are added after detailed placement in free sites,
+so no placed cell moves. Their names follow the top's
+(``spare_c04_FAx1_0``, ``spare_c04_tiehi``, ``spare_c04_high``), and the
+target check counts them apart.
+
+``flow/lfu_port_1ghz/detail_place.tcl`` adds the partition's spares
+(``flow/lfu_port_1ghz/spares.tcl``) before it writes the placement's DEF,
+so ``3_5_place_dp.def`` and every later view hold them.
+``flow/lfu_top_1ghz/spares.tcl`` adds the top's. Both take their reach from
+``SPARE_REACH_UM`` in their level's ``config.mk`` and share the procedures
+of ``flow/common/spare_cells.tcl``. Release 1.2's top keeps
+``flow/lfu_top/spares.tcl`` as it is, so its netlist and placement do not
+change.
+
+Reach at 1.000 ns
+^^^^^^^^^^^^^^^^^
+
+The sum of the section "Reach of a spare" holds at 1.000 ns as it stands:
+
+.. code-block:: text
+
+   1.05 (2 w(d) + 20) <= s - 10,   w(d) = 1.22 d + 0.0026 d^2 ps
+
+The wire term and the gate's 20 ps are delays at the slow corner, which the
+period does not change, and the 5% late derate and the 10 ps kept for
+repair are the same at both grades. Only the slack ``s`` moves with the
+period. Each level is pitched, as release 1.2's top was, for the reach at
+the 1% register endpoint slack, from ``flow/common/endpoint_slack.tcl`` at
+the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Slack basis
+     - 1% register endpoint slack
+     - Reach at it
+     - Pitched for
+   * - Partition
+     - The grade's first partition layout, built without spares by
+       ``make port-1ghz-final``, with its functional constraints and the
+       flow's parasitics: 3,327 flops, the worst at 73.5 ps and half above
+       298.0 ps
+     - 99.1 ps
+     - 25.2 um
+     - 25 um
+   * - Top
+     - An aim, since no top of the grade is laid out yet
+     - 70 ps
+     - 14.8 um
+     - 15 um (70.7 ps)
+
+The top's aim comes from the partition's rebuild. Release 1.2's partition
+has its 1% at 149.7 ps at 1.176 ns, and the grade's first layout at 99.1 ps,
+so the rebuild lost 50.6 ps of the 176 ps by which the period shrank.
+Release 1.2's top has 120.4 ps at 1.176 ns, and the same loss leaves
+69.8 ps. Timed at 1.000 ns with the grade's constraints and release 1.2's
+partition views, before any repair of the grade, that top has 1% of its
+4,597 register endpoints at -51.3 ps or less, 10% at -2.5 ps or less and
+half above 93.3 ps, which the grade's synthesis and repair must lift.
+The aim must be checked on the grade's final top (``make top-1ghz-spares``).
+A higher 1% slack allows a wider pitch.
+
+.. list-table:: Reach at each slack aim
+   :header-rows: 1
+
+   * - 1% slack
+     - 60 ps
+     - 70 ps
+     - 80 ps
+     - 90 ps
+     - 99.1 ps
+     - 120.4 ps
+   * - Reach
+     - 11.1 um
+     - 14.8 um
+     - 18.4 um
+     - 22.0 um
+     - 25.2 um
+     - 32.6 um
+
+Cluster layout at the grade's reach
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At the grade's reach, one line of clusters no longer serves every area, so
+the script lays out each area in one to four lines of clusters along its
+long side, straight or staggered by half a pitch. Each layout starts at the
+fewest clusters a line that meet the reach at their exact places and is
+tried with up to three more. The clusters go to the free sites nearest
+their places, and a cluster is added at the point farthest from any while
+that point lies beyond the reach. The layout with the fewest clusters in
+all is kept. The script fails if the free sites nearest to a point lie
+beyond the reach.
+
+A cluster stands as a block of one to four adjacent rows where such a block
+lies within a quarter of the reach of its place. Detailed placement spreads
+the partition's cells evenly, so that 54% of its row length is free but in
+gaps of a few sites. A cluster there takes, cell by cell from the widest,
+the free gap nearest to its place. On release 1.2's top placement the
+strip's rows under ``u_port3`` have no free block of four rows within
+23.6 um of some points, which cells placed one by one cover.
+
+Spares of the partition
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The partition's spares stand in the rows between the register files: the
+column x 10.04 to 54.92 um over the whole height, with the rows between the
+two west files (x 0.54 to 10.04 um, y 35.37 to 80.73 um) and below the east
+column (x 54.92 to 64.42 um, y 0.54 to 13.77 um). The script finds them as
+the core's row segments clear of the macros.
+
+The mix follows the partition's own logic on the grade's first final
+layout (``make port-spares``, ``flow/common/logic_mix.tcl``). It has 12,676
+logic cells besides its flops, clock gates and ties, with 1,743 repair, 226
+port, 220 clock tree and 71 scan enable buffers left out. Of them 92% are
+RVT, and the spares are RVT of the smallest size that the flow may use, with
+one ``INVx2``. Beside the top's kinds, the partition's cluster has a
+``FAx1`` for its counters, an ``AND4x1`` for its VOQ decoding and an
+``XNOR2x1`` for its compares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Share of the partition's logic
+     - Cells of a cluster
+     - Inputs tied
+   * - AND-OR and OR-AND
+     - 44.7% (5,670, of them 2,942 ``AO32``, 1,196 ``OA332`` and 883
+       ``AO332``)
+     - ``AO32x1`` x 2, ``AO332x1``, ``AO21x1``, ``OA211x2``, ``OA332x1``
+     - high
+   * - Inverter
+     - 30.8% (3,908)
+     - ``INVx1`` x 3, ``INVx2``
+     - low
+   * - AND
+     - 13.3% (1,692, of them 713 ``AND2``, 418 ``AND4`` and 353 ``AND3``)
+     - ``AND2x2`` x 2, ``AND3x1``, ``AND4x1``
+     - low
+   * - Full adder
+     - 4.3% (541)
+     - ``FAx1``
+     - low
+   * - OR
+     - 3.5% (449)
+     - ``OR2x2``, ``OR3x1``
+     - high
+   * - NAND and NOR
+     - 2.2% (280)
+     - ``NAND2x1``, ``NOR2x1``
+     - low, high
+   * - Exclusive OR
+     - 0.6% (75, of them 39 ``XNOR2``)
+     - ``XNOR2x1``
+     - low
+   * - AND-OR-invert
+     - 0.5% (60)
+     - none, an AND-OR with an inverter serves
+     -
+   * - Ties
+     -
+     - ``TIEHIx1``, ``TIELOx1``
+     -
+
+Each gate's inputs are tied to the level of the lower leakage at the slow
+corner, as the kit's Liberty gives it (``FAx1`` 1,856 pW low against
+3,841 pW high, ``AND4x1`` 1,048 against 4,298, ``XNOR2x1`` 1,929 against
+2,835). A cluster of 20 gates ties 62 inputs, 40 high and 22 low, and leaks
+22.5 nW, against 27.2 nW with every input low. It is 2.13 um2, and its
+``TIEHIx1`` drives 19.5 fF of pin capacitance against its limit of
+46.1 fF.
+
+On a copy of the grade's first detailed placement, the hook placed 13
+clusters: 12 in three lines at x 11.2, 32.5 and 53.8 um, 28.82 um apart,
+and one added at 43.3, 29.4 um. Seven stand as blocks of one to four rows,
+and six spread over 8 to 11 rows (2.2 to 3.0 um). The farthest point of
+the rows is 24.98 um from its nearest cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cost
+     - Value
+   * - Cells
+     - 286 (260 gates, 26 ties), 1.5% of the 19,568 cells of the grade's
+       first final layout
+   * - Area
+     - 27.7 um2, 1.0% of that layout's 2,782 um2 of cells, and 0.38
+       points of utilization on the 7,365 um2 core (56.85% without them),
+       counted apart
+   * - Leakage
+     - 293 nW at the slow corner
+   * - Routing tracks
+     - Two tie nets a cluster, within the cluster's rows. The outputs are
+       not routed.
+
+The endpoint script compares every flop of the first final layout with the
+nearest of these clusters. One of the 3,327 lies beyond its reach
+(``u_table.count[61][9]``, 89.8 ps, reach 21.9 um, ``c07`` at 22.1 um).
+
+.. list-table:: Reach at each unit's worst register endpoint
+   :header-rows: 1
+
+   * - Unit
+     - Worst slack
+     - Reach
+     - Nearest cluster to that endpoint
+   * - VOQ table (``count[40][9]``)
+     - 73.5 ps
+     - 16.0 um
+     - ``c01``, 8.3 um
+   * - Purge walker
+     - 78.4 ps
+     - 17.8 um
+     - ``c06``, 17.5 um
+   * - The partition's own registers (masks)
+     - 111.5 ps
+     - 29.6 um
+     - ``c04``, 5.6 um
+   * - Enqueue
+     - 123.6 ps
+     - 33.7 um
+     - ``c03``, 11.3 um
+   * - Dequeue
+     - 136.1 ps
+     - 37.9 um
+     - ``c06``, 2.7 um
+   * - Free list
+     - 181.6 ps
+     - 52.8 um
+     - ``c00``, 8.0 um
+   * - Credit events
+     - 572.0 ps
+     - 158.0 um
+     - ``c08``, 13.3 um
+
+The clusters serve changes of decode, compare and constant logic, as the
+top's do: the enqueue-ready threshold of the free list, the plane choice
+and VOQ index of enqueue, the dequeue decision and the walker's conditions,
+and a carry in a count with the full adder. The VOQ counts have the least
+slack, so a change there must take its spare from the nearest cluster, and
+two gates in series need their spares within about half the reach. A change
+repeated for each of the 64 VOQs comes 64 gates at a time. The per-VOQ
+flops of the table and the walker have 318 ps or more, which puts every
+cluster within reach, and a cluster makes 13 two-input ANDs (the top's 11,
+the ``AND4x1``, and the ``FAx1``'s inverted carry with the fourth
+inverter), so the 13 clusters serve a change of up to two gates on every
+VOQ. Spare flops are left out for the reasons given for the top.
+
+Spares of the top
+^^^^^^^^^^^^^^^^^
+
+The top keeps release 1.2's cluster of 18 gates and two ties and its two
+areas, the south strip and the east column, and is pitched for 15 um. On
+release 1.2's top placement with its spares taken out, which stands in for
+the grade's own, the hook gives these counts.
+
+.. list-table:: Clusters on release 1.2's top placement
+   :header-rows: 1
+
+   * - Reach
+     - South strip
+     - East column
+     - Clusters, cells, area
+   * - 35 um
+     - 7 in one line, 1 added
+     - 3 in one line
+     - 11, 220, 20.1 um2
+   * - 25 um
+     - 12 in one line, 1 added
+     - 6 in one line
+     - 19, 380, 34.6 um2
+   * - 22 um
+     - 14 in one line, 4 added
+     - 8 in one line, 1 added
+     - 27, 540, 49.2 um2
+   * - 18.4 um
+     - 19 in one line, 4 added
+     - 11 in one line, 2 added
+     - 36, 720, 65.6 um2
+   * - 15 um
+     - 34 in two lines 17.28 um apart, 1 added
+     - 14 in two lines 16.93 um apart, 2 added
+     - 51, 1,020, 93.0 um2
+
+At 15 um one line along the strip would need a pitch of
+2 (15 - 20.79 / 2) = 9.2 um, and two lines, each 5.2 um from an edge of the
+strip, take 17.28 um. The 1,020 cells are 4.5% of release 1.2's 22,636 cells
+of the top's own, counted apart, and leave the top within its ceiling of
+28,000 cells. Of the 51 clusters 22 stand as blocks and 29 spread, and
+every one stands within 4 um of its place but two, which spread around the
+``fakeram_256x64`` 13.7 um from places on the memory.
+``make top-1ghz-spares`` counts the free M4 and M6 tracks over 15 um from
+each cluster. The clusters serve the changes named in the section "Changes
+that the clusters serve", each within the shorter reach.
