@@ -67,3 +67,4 @@ release_1_2_clean,lfu_top_eco_fix,signoff,101.4,0,8.4,,0,3591,effcefa,make signo
 grade_1ghz_plan,lfu_port,timing at 1.000 ns,-89.8,-2973.5,8.9,,,,1a6e582,release 1.2's final partition alone at the 1 GHz constraints; 130 failing endpoints
 grade_1ghz_plan,lfu_top,timing at 1.000 ns,-84.4,-10504.1,11.6,,,,1a6e582,release 1.2's final base top alone with the partition's views at the 1 GHz constraints; 481 failing endpoints
 grade_1ghz_plan,lfu_top,flat timing at 1.000 ns,-89.8,-22135.6,11.6,,,,1a6e582,release 1.2's layouts flat at the 1 GHz constraints; 997 failing endpoints; partitions -6.0 to +10.8 ps from the top's clock mean
+lfu_port_1ghz_spares,lfu_port_1ghz,detailed placement,,,,,,,29366da,spare hook on a copy of the grade's first detailed placement: 13 clusters and 286 cells at a reach of 25 um; 0 cells moved; 1 of 3327 endpoints beyond its reach; top's hook on release 1.2's placement: 51 clusters at 15 um
