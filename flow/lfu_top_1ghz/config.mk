@@ -10,7 +10,7 @@ export LFU_TOP_CONSTRAINTS = $(PROJECT_DIR)/constraints/lfu_top_1ghz
 # taps, ties and the clock and hold buffers are as at 850 MHz.
 export ASAP7_USE_VT = LVT RVT SLVT
 
-# Spare cells, with the reach of the grade's 1% register endpoint slack aim
-# of 70 ps
+# Spare cells, with the reach at the 1% register endpoint slack of the
+# grade's first top, 123.0 ps
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lfu_top_1ghz/spares.tcl
-export SPARE_REACH_UM = 15.0
+export SPARE_REACH_UM = 33.0
