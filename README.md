@@ -182,10 +182,14 @@ Open, or met with a weakness that is written down:
   `make signoff` ends by listing the open items and each level's sign-off
   verdict (`make open-items`).
 - The new base's clock tree has 367 buffers on `clk` where release 1.1's
-  had 266, with the same sinks. The tree builder sizes its leaves by the
-  free room in the rows, and the spare clusters take some of it: the new
-  tree meets the leaves' slew aim of 37.5 ps at the registers (37.6 ps),
-  where 1.1's reached 45.1 ps. Hold buffers rose from 373 to 473.
+  had 266, with the same sinks. The spare cells cause it. One clock tree
+  run of the new base's placement with the spares removed made 266 buffers,
+  with a largest slew at a register of 45.1 ps against the new tree's
+  37.6 ps (run record `lfu_top_cts_spares`). With the spares the leaves
+  meet their slew aim of 37.5 ps with fewer sinks each, all over the
+  strip and column. Spares that only took free room from the leaves would
+  do the opposite, so what the tree builder follows in them is not
+  isolated. Hold buffers rose from 373 to 473.
 - The spares' reach rests on the base's endpoint slack: 1% of the top's
   register endpoints allow less than the 35 um pitch, and the fence
   sequencer's worst endpoint allows 22.6 um, so a change there needs a
