@@ -5,6 +5,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 OPENROAD ?= openroad
+STA ?= sta
 SIGNOFF ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -295,6 +296,27 @@ PORT_SIGNOFF_OUT := build/port_flow/signoff
 .PHONY: port-signoff
 port-signoff: $(PORT_FINAL_DB) $(PORT_NETLIST) $(PORT_BUILD)/final/sources.log port-final-targets
 	$(SIGNOFF) run $(PORT_SIGNOFF_CONFIG) -j $(PORT_THREADS) --out $(PORT_SIGNOFF_OUT)
+
+# Five worst setup paths at the slow corner and hold paths at the fast
+# corner of the final partition, timed by OpenSTA on the parasitics of its
+# last whole sign-off run. Nothing is built first, so run it after that
+# run; a missing file fails it.
+PORT_PATHS ?= $(PORT_BUILD)/paths
+PORT_PATHS_PARASITICS ?= $(PORT_SIGNOFF_OUT)/parasitics
+
+# $(1) check, $(2) corner, $(3) Liberty and parasitics suffix
+define port_paths
+	@PATHS_CHECK=$(1) PATHS_CORNER=$(2) PATHS_TOP=lfu_port PATHS_NETLIST=$(PORT_VIEWS)/lfu_port.v \
+	  PATHS_LIBS="$(call port_libs,$(3))" PATHS_SDC=$(PORT_SDC) PATHS_SPEF=$(PORT_PATHS_PARASITICS)/$(3).spef \
+	  PATHS_REPORT=$(PORT_PATHS)/$(1).rpt $(STA) -no_splash -exit scripts/worst_paths.tcl > $(PORT_PATHS)/$(1).log 2>&1; \
+	  status=$$?; grep -h "^paths:" $(PORT_PATHS)/$(1).log; exit $$status
+endef
+
+.PHONY: port-worst-paths
+port-worst-paths:
+	@mkdir -p $(PORT_PATHS)
+	$(call port_paths,setup,slow,SS)
+	$(call port_paths,hold,fast,FF)
 
 # Early sign-off on the placed DEF
 .PHONY: port-early

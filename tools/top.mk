@@ -252,6 +252,27 @@ top-spares:
 		> $(TOP_SPARES)/row_use.log 2>&1 || (tail -5 $(TOP_SPARES)/row_use.log; exit 1)
 	grep "^row use:" $(TOP_SPARES)/row_use.log
 
+# Five worst setup paths at the slow corner and hold paths at the fast
+# corner of the final top, with the partitions as their timing views, timed
+# by OpenSTA on the parasitics of the top's last whole sign-off run. Nothing
+# is built first, so run it after that run; a missing file fails it.
+TOP_PATHS ?= $(TOP_BUILD)/paths
+TOP_PATHS_PARASITICS ?= $(TOP_SIGNOFF_OUT)/parasitics
+
+# $(1) check, $(2) corner, $(3) Liberty and parasitics suffix, $(4) partition view
+define top_paths
+	@PATHS_CHECK=$(1) PATHS_CORNER=$(2) PATHS_TOP=lfu_top PATHS_NETLIST=$(TOP_FINAL).v \
+	  PATHS_LIBS="$(call top_flat_libs,$(3)) $(4)" PATHS_SDC=$(TOP_SDC) PATHS_SPEF=$(TOP_PATHS_PARASITICS)/$(3).spef \
+	  PATHS_REPORT=$(TOP_PATHS)/$(1).rpt $(STA) -no_splash -exit scripts/worst_paths.tcl > $(TOP_PATHS)/$(1).log 2>&1; \
+	  status=$$?; grep -h "^paths:" $(TOP_PATHS)/$(1).log; exit $$status
+endef
+
+.PHONY: top-worst-paths
+top-worst-paths:
+	@mkdir -p $(TOP_PATHS)
+	$(call top_paths,setup,slow,SS,$(TOP_PORT_LIB))
+	$(call top_paths,hold,fast,FF,$(TOP_PORT_FAST_LIB))
+
 # Write the IR sources of the final top, where its M7 straps cross the
 # chip's M8 straps
 TOP_SOURCES := signoff/lfu_top_sources.toml
