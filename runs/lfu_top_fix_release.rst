@@ -106,7 +106,9 @@ The start's figures are those of its own sign-off run (``lfu_top`` and
 The worst paths keep their start and end points in every column. The
 worst hold, ``link_up[10]`` to ``u_fence_sequencer.link_up_seen[10]``, is
 not on a net that the change touched, and lost 1.3 ps on the base and
-0.7 ps on the interface revision. The cause was not traced.
+0.7 ps on the interface revision. The path did not change. Its input
+budget counts from another register (see Hold on the link-up inputs
+below).
 
 The changed registers alone, timed by ``make fix-timing`` on the top with
 the partitions as their views (setup at SS, hold at FF):
@@ -144,6 +146,99 @@ one-period bound of 1,176 ps:
                            814.4   data arrival time
                           1142.7   data required time
                            328.3   slack (MET)
+
+Hold on the link-up inputs
+--------------------------
+
+The port budgets count from the register whose clock arrival, midway
+between early and late, lies nearest the mean of all the top's registers
+(``at_mean_arrival`` in the constraints). The link-up inputs have a
+minimum input delay of 0 ps, so their hold slack at FF starts at that
+register's early arrival. The path's lines in sign-off's hold reports of
+the base and the changed base (``timing/func/FF/hold.rpt`` of both runs,
+on the rebuild of release 1.2) differ in that register and its clock
+branch, and elsewhere only in the load of three capture clock nets, by
+0.01 fF at most, which moves no delay at 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path at FF
+     - Base
+     - Base changed
+   * - Reference register of the port budgets
+     - ``u_purge_counters.g_group[20].g_counter[163].count[3]``
+     - ``u_purge_counters.g_group[2].g_counter[16].count[3]``
+   * - Its early clock arrival, the input's launch
+     - 178.5 ps
+     - 177.2 ps
+   * - ``link_up[10]`` pin, wire to ``input308`` (14.30 fF load)
+     - 18.8 ps
+     - 18.8 ps
+   * - ``input308`` (``BUFx2``), net ``net308`` (2.91 fF load)
+     - 25.4 ps
+     - 25.4 ps
+   * - Wire to ``link_up_seen[10]/D``
+     - 0.9 ps
+     - 0.9 ps
+   * - Capture clock at ``link_up_seen[10]/CLK``, late
+     - 202.8 ps
+     - 202.8 ps
+   * - Uncertainty and hold time
+     - 8.0 and 4.2 ps
+     - 8.0 and 4.2 ps
+   * - Hold slack
+     - +8.8 ps
+     - +7.5 ps
+
+Sign-off's extraction (``parasitics/FF.spef`` of both runs) gives the two
+data nets exactly the same parasitics before and after. ``link_up[10]`` has
+13.862 fF (6.230 fF to ground, 7.631 fF coupled, most of it to
+``link_up[11]``) and 2,635 ohm, and ``net308`` has 2.372 fF and 509 ohm.
+Of the capture clock's nets, three gained a little capacitance next to the
+change's new nets, with no change of resistance or delay at 0.1 ps:
+
+.. code-block:: text
+
+   clknet_5_1_0_clk     7.3955 -> 7.3993 fF   now coupled to fix_response_0
+   clknet_6_5__f_clk    9.2283 -> 9.2387 fF   now coupled to fix_response_1
+   clknet_leaf_51_clk   3.4334 -> 3.4376 fF   now coupled to fix_holdoff_10
+
+The change rerouted 17 nets, and 1,205 other nets changed in capacitance
+alone. 20 of those are clock or gated clock nets that run next to a
+rerouted net, the largest ``clknet_leaf_46_clk`` (+0.194 fF) and
+``clknet_6_4__f_clk`` (+0.156 fF, of which 0.115 fF to ``fix_response_0``).
+They move the arrival of the registers below them by hundredths of a ps,
+and the mean at FF by +0.0032 ps. Timed as sign-off times it (its
+parasitics and libraries, partitions and SRAMs left out of the mean), the
+registers nearest the mean lie within a few thousandths of a ps of it, while
+their early arrivals spread over 1.6 ps:
+
+.. code-block:: text
+
+   base     mean 192.2230 ps
+            g_group[20].g_counter[163].count[3]  0.0001 ps off  early 178.52 ps   chosen
+            g_group[2].g_counter[21].count[1]    0.0003 ps off  early 177.22 ps
+            g_group[2].g_counter[16].count[3]    0.0029 ps off  early 177.21 ps
+   changed  mean 192.2262 ps
+            g_group[2].g_counter[16].count[3]    0.0003 ps off  early 177.21 ps   chosen
+            g_group[0].g_counter[7].count[2]     0.0011 ps off  early 178.14 ps
+
+So the change moved no part of the path. The coupling of its new wires to
+clock nets nearby shifted the register mean by 0.003 ps, which handed the
+reference to a register clocked 1.3 ps earlier at FF. Every input budget
+counts from it, and over sign-off's hold checks at FF the 479 paths from
+input ports lost 1.23 ps on average (1.51 ps at most), the 265 paths to
+output ports gained 1.14 ps, and register paths outside the change kept
+their slack. On the interface revision the reference moved from
+``u_fence_sequencer.holdoff_step[1]`` to
+``u_purge_counters.g_group[0].g_counter[7].count[2]``, 0.68 ps earlier,
+and the input ports lost 0.63 ps on average (9.1 to 8.4 ps on
+``link_up[10]``).
+
+A shift of about a picosecond in every port's hold between two layouts
+can therefore come from the reference register alone, so compare that
+register first.
 
 Not run: a timing run of the changed layouts with crosstalk, which no tool
 here gives.
