@@ -1679,6 +1679,42 @@ Flat timing, with each partition's netlist and parasitics in the top, checks
 the skew allowance and the budgets before the base is frozen, because the ECO
 can't touch the clock tree.
 
+Worst paths
+~~~~~~~~~~~
+
+On release 1.2's signed-off layouts the partition's slack is set by its port
+budgets and the top's by the fence sequencer's hold-off arithmetic, as the
+table shows. ``make port-worst-paths`` and ``make top-worst-paths`` list the
+five worst paths of each kind with their units and limits, and the run
+record ``worst_paths`` gives them for release 1.2. Paths through the SRAMs
+are *estimates*, since the SRAMs have typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and check
+     - Worst path
+     - Slack
+     - What limits it
+   * - Partition, setup at SS
+     - ``sch_req_voq`` to ``u_dequeue.request_voq``
+     - +51.7 ps
+     - the 895 ps input budget, and three hold buffers on each input
+   * - Partition, hold at FF
+     - ``ing_data`` to ``u_enqueue.port_data``, ``fence_freeze`` to
+       ``freeze_mask``
+     - +8.7 ps
+     - the 0 ps minimum input delay against the bare input route
+   * - Top, setup at SS
+     - ``u_fence_sequencer.cycle_count`` to ``holdoff_end`` and to itself
+     - +101.4 ps
+     - logic depth, a 20-bit add of 26 cells
+   * - Top, hold at FF
+     - ``link_up`` to ``u_fence_sequencer.link_up_seen``, then the SRAMs'
+       data and address inputs
+     - +8.8 ps
+     - the 0 ps minimum input delay, then the SRAMs' 50 ps hold time
+
 Verification
 ------------
 
