@@ -914,3 +914,68 @@ the answers, so the reach rests on the plan's wire figures.
        configurations, whose frozen tables keep the tree's sinks, and that
        a new sink would also need its skew signed off again.
      - None, no layout changed
+
+Review of release 1.2
+---------------------
+
+A review of release 1.2, commit ``effcefa``, found the four cases below in
+its documents, run records and sign-off excerpts. Each was answered on the
+release's own layouts, rebuilt unchanged, and no layout changed. The 1 GHz
+grade meets Y1 and Y3 again on its own layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The README gave as a fact that the new base's clock tree grew from
+       266 to 367 buffers because the tree builder sizes its leaves by the
+       free room in the rows and the spare clusters take some of it, while
+       the commit and the run record called this likely and not isolated.
+     - Minor
+     - One clock tree run of the new base's placement with its 220 spare
+       cells removed made 266 buffers with a largest slew at a register of
+       45.1 ps, against 367 and 37.6 ps with them, so the spares cause the
+       larger tree. With the spares the leaves drive fewer sinks all over
+       the strip and column, the opposite of spares that only take room,
+       so the README now gives the cause and leaves the builder's mechanism
+       open.
+     - Run ``lfu_top_cts_spares``
+   * - Y2
+     - After the metal-only change, hold at FF on ``lfu_top_fix`` went from
+       +8.8 to +7.5 ps on ``link_up[10]``, a path that the change does not
+       touch, and the cause was not traced.
+     - Minor
+     - The path's cells, nets and parasitics are unchanged. The port
+       budgets count from the register nearest the clock mean, and the new
+       wires' coupling to nearby clock nets moved the mean at FF by
+       0.003 ps, to a register clocked 1.3 ps earlier. Every input port's
+       hold at FF moved with it (1.23 ps on average over 479 paths), and
+       no layout change is needed.
+     - Run ``lfu_top_fix_release``, section on the link-up inputs
+   * - Y3
+     - No run record or README table gave the signed-off worst paths of
+       either level, only their slack.
+     - Minor
+     - ``scripts/worst_paths.tcl`` lists the five worst setup paths at SS
+       and hold paths at FF of a final layout with start, end, arrival,
+       slack, unit and limit, from the constraints, libraries, netlist and
+       parasitics that it is given (``make port-worst-paths`` and ``make
+       top-worst-paths``, and the 1 GHz grade's rules through its
+       variables). The 850 MHz tables stand in the run record and a short
+       one in the specification.
+     - Run ``worst_paths``, which also shows the script failing on a
+       missing parasitics file
+   * - Y4
+     - The committed sign-off excerpts in ``signoff/reports/`` kept the
+       tool's log line with the clean clone's absolute scratch folder.
+     - Minor
+     - The log folders and the one file path in the excerpts are given from
+       the build link, and each header says so. No figure or verdict
+       changed.
+     - A search of ``signoff/reports/`` for absolute paths
