@@ -121,7 +121,7 @@ move the tree the other way. The second trial's spares (198 cells of an
 older mix, in other free sites) left the 266-buffer tree, so the builder
 reacts to the present mix or its sites and not to spare cells as such. The
 only other difference in the stage's log before the tree is built is a
-timer warning on the fast library's ``XOR2x1`` arc (STA-1122), which the
+timer warning on the fast library's ``XOR2x1`` arc, which the
 spare ``XOR2x1`` cells bring. Which of these the builder follows is not
 isolated.
 

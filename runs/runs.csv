@@ -65,3 +65,5 @@ release_1_2_clean,lfu_top_eco,signoff,101.4,0,9.1,,0,3591,effcefa,make signoff f
 release_1_2_clean,lfu_top_fix,signoff,101.4,0,7.5,,0,3530,effcefa,make signoff from a clean clone; the same 4 spares and 17 nets; whole sign-off with --record
 release_1_2_clean,lfu_top_eco_fix,signoff,101.4,0,8.4,,0,3591,effcefa,make signoff from a clean clone; the same 4 spares and 17 nets; whole sign-off with --record
 lfu_top_cts_spares,lfu_top,clock tree,44.1,0,15.0,,,3403,cc6380a,new base placement with its 220 spare cells removed; 266 clock buffers on clk against 367 and leaf slew 45.1 against 37.6 ps; 243 setup and 318 hold buffers against 0 and 376; flow estimate
+worst_paths,lfu_port,signoff,51.7,0,8.7,,,,cc6380a,five worst setup paths at SS and hold at FF on the parasitics of sign-off: all port paths (scheduler request inputs, ingress and fence mask inputs)
+worst_paths,lfu_top,signoff,101.4,0,9.0,,,,cc6380a,five worst setup at SS (fence sequencer hold-off add, credit ready input) and hold at FF (link_up, SRAM inputs, scan hops); hold 0.2 ps above sign-off by the reference register
