@@ -1435,9 +1435,13 @@ cell where it was, and on the second trial the tree was again the base's
 277 buffers. On the new base with the present mix the tree builder made 378
 from the same placement of the other cells. Its leaves met their slew aim of
 37.5 ps at the registers there (37.6 ps), where on the trial they had ended
-at 45.1 ps, which points to the room that the spares leave near the
-registers. No run isolated the cause.
-The run record ``lfu_top_place_spares`` gives every build.
+at 45.1 ps. The tree built on the new base's placement with its spares
+removed had 277 buffers and ended at 45.1 ps again, so the present mix's
+spares cause the larger tree. With them the leaves drive fewer sinks all
+over the strip and column, which room taken from the leaves would not
+explain, and what the builder follows in the spares is not isolated.
+The run records ``lfu_top_place_spares`` and ``lfu_top_cts_spares`` give
+every build.
 
 Changes that the clusters serve
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

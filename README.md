@@ -110,7 +110,7 @@ both revisions:
 | Equivalence to the changed RTL's synthesis | proved, by sign-off and `make fix-equiv` | proved, by sign-off and `make eco-fix-equiv` |
 | Compare points that differ from the start | exactly the 14 listed in `eco/changed_points.txt`: `holdoff_cycles[11:0]`, `response_data[1:0]` | the same 14 |
 | Setup at SS, before and after | +101.4 ps, +101.4 ps | +101.4 ps, +101.4 ps |
-| Hold at FF, before and after | +8.8 ps, +7.5 ps (on `link_up[10]`, a path that the change does not touch) | +9.1 ps, +8.4 ps |
+| Hold at FF, before and after | +8.8 ps, +7.5 ps (on `link_up[10]`, a path that the change does not touch; its input budget counts from another reference register after the change, see run record `lfu_top_fix_release`) | +9.1 ps, +8.4 ps |
 | Setup at FF and hold at SS, before and after | +344.1 ps, +342.8 ps; +17.2 ps, +17.1 ps | +294.6 ps, +293.9 ps; +17.2 ps, +17.1 ps |
 | Worst path through the changed logic, setup at SS | 328.3 ps, the ID's read select through the spare `AND2x2` into `response_data[1]` | 328.3 ps, the same |
 | Static IR drop, VDD and VSS | 1.26% and 1.34%, unchanged | 1.26% and 1.34%, unchanged |
