@@ -188,7 +188,7 @@ foreach end $ends {
     set output_delay [report_figure $text {output external delay}]
     set library_time [report_figure $text "library $check time"]
     set skew [expr {$capture_latency - $launch_latency}]
-    set buffers [expr {$hold_buffers ? ", $hold_buffers hold buffers" : ""}]
+    set buffers [expr {$hold_buffers ? ", $hold_buffers hold buffer[expr {$hold_buffers > 1 ? "s" : ""}]" : ""}]
     if {$start_kind eq "port"} {
         set limit [format "input budget %.0f ps%s" $launch $buffers]
     } elseif {$end_kind eq "port"} {
