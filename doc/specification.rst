@@ -1435,9 +1435,13 @@ cell where it was, and on the second trial the tree was again the base's
 277 buffers. On the new base with the present mix the tree builder made 378
 from the same placement of the other cells. Its leaves met their slew aim of
 37.5 ps at the registers there (37.6 ps), where on the trial they had ended
-at 45.1 ps, which points to the room that the spares leave near the
-registers. No run isolated the cause.
-The run record ``lfu_top_place_spares`` gives every build.
+at 45.1 ps. The tree built on the new base's placement with its spares
+removed had 277 buffers and ended at 45.1 ps again, so the present mix's
+spares cause the larger tree. With them the leaves drive fewer sinks all
+over the strip and column, which room taken from the leaves would not
+explain, and what the builder follows in the spares is not isolated.
+The run records ``lfu_top_place_spares`` and ``lfu_top_cts_spares`` give
+every build.
 
 Changes that the clusters serve
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1678,6 +1682,42 @@ setup.
 Flat timing, with each partition's netlist and parasitics in the top, checks
 the skew allowance and the budgets before the base is frozen, because the ECO
 can't touch the clock tree.
+
+Worst paths
+~~~~~~~~~~~
+
+On release 1.2's signed-off layouts the partition's slack is set by its port
+budgets and the top's by the fence sequencer's hold-off arithmetic, as the
+table shows. ``make port-worst-paths`` and ``make top-worst-paths`` list the
+five worst paths of each kind with their units and limits, and the run
+record ``worst_paths`` gives them for release 1.2. Paths through the SRAMs
+are *estimates*, since the SRAMs have typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and check
+     - Worst path
+     - Slack
+     - What limits it
+   * - Partition, setup at SS
+     - ``sch_req_voq`` to ``u_dequeue.request_voq``
+     - +51.7 ps
+     - the 895 ps input budget, and three hold buffers on each input
+   * - Partition, hold at FF
+     - ``ing_data`` to ``u_enqueue.port_data``, ``fence_freeze`` to
+       ``freeze_mask``
+     - +8.7 ps
+     - the 0 ps minimum input delay against the bare input route
+   * - Top, setup at SS
+     - ``u_fence_sequencer.cycle_count`` to ``holdoff_end`` and to itself
+     - +101.4 ps
+     - logic depth, a 20-bit add of 26 cells
+   * - Top, hold at FF
+     - ``link_up`` to ``u_fence_sequencer.link_up_seen``, then the SRAMs'
+       data and address inputs
+     - +8.8 ps
+     - the 0 ps minimum input delay, then the SRAMs' 50 ps hold time
 
 Verification
 ------------

@@ -68,3 +68,6 @@ grade_1ghz_plan,lfu_port,timing at 1.000 ns,-89.8,-2973.5,8.9,,,,1a6e582,release
 grade_1ghz_plan,lfu_top,timing at 1.000 ns,-84.4,-10504.1,11.6,,,,1a6e582,release 1.2's final base top alone with the partition's views at the 1 GHz constraints; 481 failing endpoints
 grade_1ghz_plan,lfu_top,flat timing at 1.000 ns,-89.8,-22135.6,11.6,,,,1a6e582,release 1.2's layouts flat at the 1 GHz constraints; 997 failing endpoints; partitions -6.0 to +10.8 ps from the top's clock mean
 lfu_port_1ghz_spares,lfu_port_1ghz,detailed placement,,,,,,,29366da,spare hook on a copy of the grade's first detailed placement: 13 clusters and 286 cells at a reach of 25 um; 0 cells moved; 1 of 3327 endpoints beyond its reach; top's hook on release 1.2's placement: 51 clusters at 15 um
+lfu_top_cts_spares,lfu_top,clock tree,44.1,0,15.0,,,3403,cc6380a,new base placement with its 220 spare cells removed; 266 clock buffers on clk against 367 and leaf slew 45.1 against 37.6 ps; 243 setup and 318 hold buffers against 0 and 376; flow estimate
+worst_paths,lfu_port,signoff,51.7,0,8.7,,,,cc6380a,five worst setup paths at SS and hold at FF on the parasitics of sign-off: all port paths (scheduler request inputs, ingress and fence mask inputs)
+worst_paths,lfu_top,signoff,101.4,0,9.0,,,,cc6380a,five worst setup at SS (fence sequencer hold-off add, credit ready input) and hold at FF (link_up, SRAM inputs, scan hops); hold 0.2 ps above sign-off by the reference register

@@ -110,7 +110,7 @@ both revisions:
 | Equivalence to the changed RTL's synthesis | proved, by sign-off and `make fix-equiv` | proved, by sign-off and `make eco-fix-equiv` |
 | Compare points that differ from the start | exactly the 14 listed in `eco/changed_points.txt`: `holdoff_cycles[11:0]`, `response_data[1:0]` | the same 14 |
 | Setup at SS, before and after | +101.4 ps, +101.4 ps | +101.4 ps, +101.4 ps |
-| Hold at FF, before and after | +8.8 ps, +7.5 ps (on `link_up[10]`, a path that the change does not touch) | +9.1 ps, +8.4 ps |
+| Hold at FF, before and after | +8.8 ps, +7.5 ps (on `link_up[10]`, a path that the change does not touch; its input budget counts from another reference register after the change, see run record `lfu_top_fix_release`) | +9.1 ps, +8.4 ps |
 | Setup at FF and hold at SS, before and after | +344.1 ps, +342.8 ps; +17.2 ps, +17.1 ps | +294.6 ps, +293.9 ps; +17.2 ps, +17.1 ps |
 | Worst path through the changed logic, setup at SS | 328.3 ps, the ID's read select through the spare `AND2x2` into `response_data[1]` | 328.3 ps, the same |
 | Static IR drop, VDD and VSS | 1.26% and 1.34%, unchanged | 1.26% and 1.34%, unchanged |
@@ -182,10 +182,14 @@ Open, or met with a weakness that is written down:
   `make signoff` ends by listing the open items and each level's sign-off
   verdict (`make open-items`).
 - The new base's clock tree has 367 buffers on `clk` where release 1.1's
-  had 266, with the same sinks. The tree builder sizes its leaves by the
-  free room in the rows, and the spare clusters take some of it: the new
-  tree meets the leaves' slew aim of 37.5 ps at the registers (37.6 ps),
-  where 1.1's reached 45.1 ps. Hold buffers rose from 373 to 473.
+  had 266, with the same sinks. The spare cells cause it. One clock tree
+  run of the new base's placement with the spares removed made 266 buffers,
+  with a largest slew at a register of 45.1 ps against the new tree's
+  37.6 ps (run record `lfu_top_cts_spares`). With the spares the leaves
+  meet their slew aim of 37.5 ps with fewer sinks each, all over the
+  strip and column. Spares that only took free room from the leaves would
+  do the opposite, so what the tree builder follows in them is not
+  isolated. Hold buffers rose from 373 to 473.
 - The spares' reach rests on the base's endpoint slack: 1% of the top's
   register endpoints allow less than the 35 um pitch, and the fence
   sequencer's worst endpoint allows 22.6 um, so a change there needs a
