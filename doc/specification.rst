@@ -2465,17 +2465,19 @@ strip's route ``S`` stays 165 ps.
      - 451 + S + 30 = 646 ps
      - 400 + S + 30 = 595 ps
    * - ``rst_n``
-     - 300 ps
+     - 260 ps
      -
    * - ``scan_*``
      - 400 ps
      - 400 ps
 
-The reset budget stays 300 ps, which covers the synchronizer's 60 ps, ``S``
-and the 30 ps as before. Note that ``rst_n`` to ``ing_ready`` is a path
-through the partition's reset gate, so its two budgets and the setup
-uncertainty leave it 1,000 - 300 - 595 - 35 = 70 ps inside the partition,
-against 1,176 - 300 - 665 - 35 = 176 ps at 850 MHz.
+The reset budget is 260 ps, which covers the synchronizer's 60 ps, ``S``
+and the 30 ps. Note that ``rst_n`` to ``ing_ready`` is a path through the
+partition's reset gate, so its two budgets and the setup uncertainty leave
+it 1,000 - 260 - 595 - 35 = 110 ps inside the partition. The 850 MHz
+budget of 300 ps would leave 70 ps, against 176 ps at 850 MHz, and the
+grade's first partition missed it by 26.8 ps at global route. The timing
+of the 850 MHz layouts below was run with 300 ps.
 
 Timing of the 850 MHz layouts at 1.000 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2812,6 +2814,90 @@ by 117 and 124 ps. They need 883 and 877 ps as laid out, of which 240 ps is
 the macro, so they bound the next grade near 1.13 GHz unless the head
 update after the read is shortened. Every other SRAM path needs 703 ps or
 less.
+
+Plan of the grade
+~~~~~~~~~~~~~~~~~
+
+Every failing class of the 850 MHz layouts at 1.000 ns is logic that
+synthesis and repair had mapped for 1.176 ns: ripple-carry adders (the free
+count, the hold-off end, the credit accumulation, the pending counts) and
+wide select and decode trees (the walker's round robin, the VOQ count
+update, the count-1 test ahead of the link memories). None of them is a
+wire that the floorplan makes long, and no SRAM's own delay is more than a
+quarter of its path. The grade therefore keeps the floorplan, the RTL and
+the flow, and changes what the period sets: synthesis and repair at
+1.000 ns, the threshold voltages that repair may use, the partition's port
+budgets, the M7 straps that the scaled power needs and the spares' pitch.
+The table gives each decision, and the grade's layouts show its outcome
+(runs ``lfu_port_1ghz_first`` and ``lfu_top_1ghz_first``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subject
+     - Decision
+     - Why
+   * - Threshold voltage, partition
+     - LVT, RVT and SLVT, as at 850 MHz. Synthesis and repair at
+       1.000 ns choose the mix.
+     - The first layout met with 2.25% SLVT cells and 5.54% LVT (850 MHz:
+       0.52% and 1.53%), far under the 25% ceiling.
+   * - Threshold voltage, top
+     - SLVT joins LVT and RVT in the layout flow's libraries. Synthesis
+       keeps RVT and LVT.
+     - The top's failing classes need 70 to 85 ps. Repair with SLVT met
+       them with 5.61% SLVT cells and 8.6% LVT (850 MHz: none and 2.3%).
+   * - Hold at FF with faster cells
+     - LVT stays the first flavour, so the tree's, tie and hold buffers
+       are as at 850 MHz. Hold repair runs at FF with the partition's own
+       fast view, with the same 15 ps margin at both levels.
+     - An SLVT cell is faster at FF too, so the shortest scan and APB
+       paths lose hold. The hold budgets do not change with the period,
+       and the hold repair sees each cell at FF.
+   * - Sizing, restructuring and the RTL
+     - No RTL change. Synthesis maps each unit again at 1.000 ns, and
+       repair sizes after the tree and after global route.
+     - At 1.000 ns synthesis builds the adders and select trees with
+       faster structures. The partition met at global route with
+       +14.0 ps and the top with +94.7 ps in the flow's timing.
+   * - The partition's reset budget
+     - 260 ps in place of 300 ps.
+     - ``rst_n`` reaches ``ing_ready`` through one gate, and 300 ps left
+       that path 70 ps, which it missed by 26.8 ps at global route. 260 ps
+       still covers the synchronizer's 60 ps, ``S`` and the 30 ps.
+   * - Floorplan
+     - The same outline, pins, macro places, channels, north channel and
+       south strip.
+     - The failing paths along the strip (``u_port3``'s credit events to
+       ``u_credit3``, -27.9 ps) met in flat timing after the top's
+       synthesis and repair at 1.000 ns, so no unit or macro must move.
+   * - Clock tree
+     - The partition's tree keeps its 25 ps skew bound. The top keeps its
+       balancing of each partition's registers to the top's register
+       mean, aimed at 15 ps and bounded at 30 ps.
+     - Skew and latency do not scale with the period. The partition's
+       latency, about 200 ps at SS, is a fifth of the period, and its
+       skew of 20 ps leaves the 35 ps uncertainty for jitter.
+   * - Power grid
+     - Over each partition the top's M7 straps stand every 5.44 um in
+       place of 10.88 um, 12 on VDD and 11 on VSS.
+     - With the scaled macro powers and the workload at 1 GHz, the
+       first partition read 0.499% on VDD and the first top 1.56% on VSS
+       at ``u_port0``, over its 1.5%. The denser straps double the
+       partition's sources and shorten the top's M7 path.
+   * - Spares
+     - Both levels, pitched for the reach at their 1% register endpoint
+       slack at 1.000 ns, as the section "Spare cells of the grade" derives.
+     - The partition is laid out again, so its spares come with it.
+
+The SRAMs' timing does not improve. The paths that limit the grade are the
+inputs of the two link memories, whose write enable, read address and
+write mask come from the walker and the enqueue through the count-1 test,
+and the descriptor memories' read enable from D1. Each ends at the macro's
+50 ps setup, so the miss of the 850 MHz layout comes out of the logic. The
+link memories' reads into the VOQ table's head registers need 883 ps, of
+which 240 ps is the derated macro, and they bound the next grade (see
+Sign-off of the grade).
 
 Spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
