@@ -11,6 +11,6 @@ export LFU_TOP_CONSTRAINTS = $(PROJECT_DIR)/constraints/lfu_top_1ghz
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # Spare cells, with the reach at the 1% register endpoint slack of the
-# grade's first top, 123.0 ps
+# grade's top with clusters pitched for 33 um, 97.8 ps
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lfu_top_1ghz/spares.tcl
-export SPARE_REACH_UM = 33.0
+export SPARE_REACH_UM = 24.5
