@@ -18,7 +18,7 @@ GRADE_TOP_VARS := $(GRADE_PORT_VARS) TOP_BUILD=$(GRADE_TOP_BUILD) \
 	TOP_PORT_REPORT=build/port_1ghz_flow/signoff/report.json \
 	TOP_SIGNOFF_CONFIG=signoff/lfu_top_1ghz.toml TOP_SOURCES=signoff/lfu_top_1ghz_sources.toml \
 	"TOP_TARGET_ARGS=--level lfu_top_1ghz --overflow-aim 30 --repair-floor classes --repair-aim none" \
-	"TOP_PLACE_MORE=flow/lfu_top_1ghz/spares.tcl flow/common/spare_cells.tcl" TOP_SPARE_REACH=24.5
+	"TOP_PLACE_MORE=flow/lfu_top_1ghz/spares.tcl flow/common/spare_cells.tcl" TOP_SPARE_REACH=24.5 TOP_IMAGE_NAME=lfu_top_1ghz
 
 # Any partition or top rule of the grade, such as port-1ghz-final or
 # top-1ghz-signoff

@@ -300,9 +300,11 @@ top-signoff: $(TOP_FINAL_DB) $(TOP_NETLIST) $(TOP_BUILD)/final/sources.log $(TOP
 	signoff run $(TOP_SIGNOFF_CONFIG) -j $(TOP_SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)
 
 # Draw the placed and the routed top, fine enough to show cells, then shrink
+TOP_IMAGE_NAME := lfu_top
 TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
 	$(TOP_PORT_LEF)
 top-image: $(TOP_PLACED_DB)
@@ -315,7 +317,7 @@ top-routed-image: $(TOP_FINAL_DB)
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_DEF=$(TOP_FINAL).def \
 		IMAGE_PNG=$(TOP_BUILD)/routed_full.png IMAGE_WIDTH=2400 openroad -threads $(TOP_THREADS) -exit -no_init flow/common/placed_image.tcl
-	convert $(TOP_BUILD)/routed_full.png -resize 800x doc/images/lfu_top_routed.png
+	convert $(TOP_BUILD)/routed_full.png -resize 800x doc/images/$(TOP_IMAGE_NAME)_routed.png
 
 # Check the top's constraints and taps on its placement, or on its netlist
 TOP_EARLY_INPUT ?= $(basename $(TOP_PLACED_DB)).def
