@@ -52,8 +52,9 @@ $(eval $(call handoff_level,lfu_port_1ghz,lfu_port,$(GRADE_PORT_BUILD)/final/fin
   $(GRADE_PORT_BUILD)/orfs/results/asap7/lfu_port/base/6_final.gds,constraints/lfu_port_1ghz,$(HANDOFF)/lfu_port_1ghz,\
   $(call port_libs,SS),$(call port_libs,FF)))
 
-$(eval $(call handoff_level,lfu_top_1ghz,lfu_top,$(GRADE_TOP_BUILD)/final/lfu_top.odb,$(GRADE_TOP_BUILD)/final/lfu_top.gds,\
-  constraints/lfu_top_1ghz,$(HANDOFF)/lfu_top_1ghz,$(call grade_top_libs,SS,slow),$(call grade_top_libs,FF,fast)))
+$(eval $(call handoff_level,lfu_top_1ghz,lfu_top,$(GRADE_TOP_BUILD)/final/lfu_top.odb,\
+  $(GRADE_TOP_BUILD)/final/lfu_top.gds,constraints/lfu_top_1ghz,$(HANDOFF)/lfu_top_1ghz,\
+  $(call grade_top_libs,SS,slow),$(call grade_top_libs,FF,fast)))
 
 handoff: handoff-lfu_port_1ghz handoff-lfu_top_1ghz
 
