@@ -71,3 +71,4 @@ lfu_port_1ghz_spares,lfu_port_1ghz,detailed placement,,,,,,,29366da,spare hook o
 lfu_top_cts_spares,lfu_top,clock tree,44.1,0,15.0,,,3403,cc6380a,new base placement with its 220 spare cells removed; 266 clock buffers on clk against 367 and leaf slew 45.1 against 37.6 ps; 243 setup and 318 hold buffers against 0 and 376; flow estimate
 worst_paths,lfu_port,signoff,51.7,0,8.7,,,,cc6380a,five worst setup paths at SS and hold at FF on the parasitics of sign-off: all port paths (scheduler request inputs, ingress and fence mask inputs)
 worst_paths,lfu_top,signoff,101.4,0,9.0,,,,cc6380a,five worst setup at SS (fence sequencer hold-off add, credit ready input) and hold at FF (link_up, SRAM inputs, scan hops); hold 0.2 ps above sign-off by the reference register
+lfu_top_1ghz_cts_spares,lfu_top_1ghz,clock tree,46.5,0,15.0,,,3382,9491947,grade placement with its 260 spare cells removed; 384 clock buffers on clk against 362 and leaf slew 37.5 against 37.8 ps; 0 setup and 337 hold buffers against 0 and 350; the tree follows how many spares stand (switching between 220 and 200) and not their sites or kinds; flow estimate
