@@ -16,6 +16,23 @@ lfu_port,setup_slack_ns,0.051718
 lfu_port,synth_cells,16079
 lfu_port,timed_endpoints,14808
 lfu_port,wire_length_um,123096
+lfu_port_1ghz,bench_dequeue_rate,1
+lfu_port_1ghz,bench_enqueue_rate,1
+lfu_port_1ghz,bench_fence_cycles,4
+lfu_port_1ghz,bench_purge_cycles,514
+lfu_port_1ghz,bench_response_cycles,3
+lfu_port_1ghz,cell_area_um2,2781.92
+lfu_port_1ghz,core_area_um2,7364.96
+lfu_port_1ghz,die_area_um2,7559.63
+lfu_port_1ghz,excepted_endpoints,0
+lfu_port_1ghz,exceptions,2
+lfu_port_1ghz,hold_slack_ns,0.01093
+lfu_port_1ghz,period_ns,1
+lfu_port_1ghz,power_mw,49.9607
+lfu_port_1ghz,setup_slack_ns,0.050831
+lfu_port_1ghz,synth_cells,16068
+lfu_port_1ghz,timed_endpoints,14808
+lfu_port_1ghz,wire_length_um,123837
 lfu_top,bench_dequeue_rate,1
 lfu_top,bench_enqueue_rate,1
 lfu_top,bench_fence_cycles,4
