@@ -290,7 +290,7 @@ port-equiv: $(PORT_EQUIV)/pass
 # Supply sources of the partition's drop run, where the top's M7 straps
 # cross its M6 supply pins
 PORT_SOURCES := signoff/lfu_port_sources.toml
-$(eval $(call port_stamp,$(PORT_STAMPS)/sources.sha,$(PORT_FINAL_DB) flow/lfu_port/ir_sources.tcl flow/common/m7_straps.tcl,$(M7_STRAP_PITCH) $(M7_STRAP_COUNT)))
+$(eval $(call port_stamp,$(PORT_STAMPS)/sources.sha,$(PORT_FINAL_DB) flow/lfu_port/ir_sources.tcl flow/common/m7_straps.tcl,$(M7_STRAP_PLAN)))
 
 $(PORT_BUILD)/final/sources.log: $(PORT_STAMPS)/sources.sha
 	@SOURCES_ODB=$(PORT_FINAL_DB) SOURCES_TOML=$(PORT_SOURCES) $(LAYPNR) -exit flow/lfu_port/ir_sources.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }

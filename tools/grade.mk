@@ -8,7 +8,7 @@ GRADE_PORT_VARS := PORT_BUILD=$(GRADE_PORT_BUILD) \
 	PORT_CONFIG=flow/lfu_port_1ghz/config.mk "PORT_CONFIG_FILES=flow/lfu_port/config.mk flow/lfu_port_1ghz/config.mk" \
 	PORT_SIGNOFF_CONFIG=signoff/lfu_port_1ghz.toml PORT_SIGNOFF_OUT=build/port_1ghz_flow/signoff \
 	PORT_SOURCES=signoff/lfu_port_1ghz_sources.toml PORT_TARGET_ARGS="--level lfu_port_1ghz" \
-	M7_STRAP_PITCH=5.44 M7_STRAP_COUNT=12 \
+	M7_STRAP_PLAN=dense \
 	"PORT_PLACE_MORE=flow/lfu_port_1ghz/detail_place.tcl flow/lfu_port_1ghz/spares.tcl flow/common/spare_cells.tcl"
 GRADE_TOP_VARS := $(GRADE_PORT_VARS) TOP_BUILD=$(GRADE_TOP_BUILD) \
 	TOP_SDC=constraints/lfu_top_1ghz/func.sdc TOP_SHIFT_SDC=constraints/lfu_top_1ghz/shift.sdc \

@@ -99,7 +99,7 @@ top-synth: $(TOP_NETLIST)
 
 # Lay out the top through detailed placement, from an empty work folder
 $(eval $(call top_stamp,$(TOP_STAMPS)/place.sha,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_PLACE_FILES) \
-	$(TOP_PORT_LEF) $(TOP_PORT_LIB) $(TOP_PORT_FAST_LIB),$(M7_STRAP_PITCH) $(M7_STRAP_COUNT)))
+	$(TOP_PORT_LEF) $(TOP_PORT_LIB) $(TOP_PORT_FAST_LIB),$(M7_STRAP_PLAN)))
 
 $(TOP_PLACED_DB): $(TOP_STAMPS)/place.sha
 	rm -rf $(TOP_WORK)
