@@ -228,6 +228,26 @@ pending=$cases/pending_none.txt
 reason=
 expect "global route,global route 1.2,repair buffers,repair buffers 1.2" top_good.def \
     --grt-verdict "$bar/judge_over_bar.txt" --buffer-classes "$bar/classes_over_1_2.txt"
+# Hold a layout of another grade to its own bars: the aim of release 1.2's
+# edges, a floor from the classes' own routes, no release 1.2 buffer bar,
+# and listed misses under the grade's level name
+echo "bars of another grade"
+sed 's/floor     0 hold    3/floor     5 hold    3/' "$cases/classes_good.txt" > "$bar/classes_floor5.txt"
+pending=$cases/pending_listed.txt
+reason="30 gcell edges on the last route, bar 29"
+expect "global route,global route 1.2" top_good.def --grt-verdict "$cases/judge_overflow.txt" --level lfu_top_1ghz \
+    --overflow-aim 29
+pending=$cases/pending_none.txt
+reason="floor 0 on these routes, bar 0"
+expect "repair buffers" top_good.def --buffer-classes "$cases/classes_good.txt" --repair-floor classes --repair-aim none
+reason=
+shows="floor 5 on these routes, bar 6"
+expect pass top_good.def --buffer-classes "$bar/classes_floor5.txt" --repair-floor classes --repair-aim none
+pending=$cases/pending_listed.txt
+shows="^OPEN  global route: 30 gcell edges.*listed as targets.lfu_top.global_route"
+expect pass top_good.def --grt-verdict "$cases/judge_overflow.txt" --overflow-aim 30
+shows=
+pending=$cases/pending_none.txt
 rm -rf "$bar"
 
 # Add six SLVT spare gates and their two tie cells to the top: counted
