@@ -983,3 +983,170 @@ grade meets Y1 and Y3 again on its own layouts.
        the build link, and each header says so. No figure or verdict
        changed.
      - A search of ``signoff/reports/`` for absolute paths
+
+Review of the 1 GHz grade's plan
+--------------------------------
+
+An independent review of the speed grade's plan, the specification's
+section Speed grade, worked six cases through it on the grade's final
+partition and top: the enqueue-ready decision, a scheduler request and its
+response, link-down to the last dequeue, hold at FF with the faster cells,
+the drop with the scaled macro powers, and a spare's reach. Each case was
+timed or measured on the layouts (run ``grade_1ghz_review``). Every case
+holds at 1.000 ns with the cycles of the base. The ten cases below are
+faults of the plan's figures and reasons, a pin change that no check would
+have caught, and margins that the plan did not give. Where the fix is a
+correction of the specification it is made. The rest is left to the team,
+as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The enqueue-ready decision closes (free count +130.2 ps, stored
+       words +149.0 ps, ready +447.5 ps), but not for the plan's reason
+       that synthesis builds the adders with faster structures. Both
+       counts are still ripple carries of ``FAx1`` (eight after the
+       walker's return, five after the pop decode) and meet with SLVT and
+       LVT cells. The hold-off add was the one rebuilt as a carry skip.
+     - Low
+     - The plan's sizing row gives what synthesis built and the slacks.
+       The cycle behaviour is unchanged: the RTL is the frozen one, the
+       netlist passed sign-off's equivalence check, and the bench at 1 ns
+       gives one enqueue and one dequeue a cycle and 514 purge cycles.
+     - Run ``grade_1ghz_review``, case 1, and the partition's sign-off
+       run
+   * - G2
+     - The scheduler path holds: the top takes 35 ps in and 48 ps out
+       against ``R`` = 100 ps, and flat timing passes by 312.2 ps on the
+       request and 292.7 ps on the response, 3 cycles apart. The plan did
+       not say that a partition budgeted with the base's ``R`` can't take
+       the interface ECO: scaled to 1 GHz, the ECO's request budget of
+       548 + 220 + 30 = 798 ps exceeds the 766 ps that the partition's
+       request inputs allow.
+     - Low
+     - The specification says that the grade's partition serves the base
+       alone, and that an ECO at 1 GHz needs a new partition layout.
+     - Run ``grade_1ghz_review``, case 2
+   * - G3
+     - Link-down reaches the last dequeue in 4 cycles, and the fence path
+       passes by 119.8 ps or more (hold-off end +158.0 ps). The plan
+       promised the same cycle behaviour but did not say what that does
+       to times: ``HOLDOFF`` and the log's time field count core cycles,
+       so a hold-off set for a time needs 1.176 times the cycles, the
+       floor of 1,024 cycles is 1.02 us against 1.20 us, and the time
+       field wraps after 2.10 ms against 2.47 ms.
+     - Low
+     - The specification states it. The integration notes' section on
+       the grades must say it too, and are left to the team.
+     - The fence sequencer's RTL (21-bit counter, 20-bit deadlines) and
+       run ``grade_1ghz_review``, case 3
+   * - G4
+     - The plan gave the shortest scan and APB paths as the ones that lose
+       hold to SLVT cells. On the final layouts none of them has one: the
+       shortest scan hops join two RVT flops (+13.9 ps in the partition,
+       +9.1 ps at the top) and the APB inputs pass by 20.8 ps. SLVT cells
+       stand on the partition's reset gate (+21.0 ps) and on the event
+       log's write data flops into the 64x28's 50 ps hold (+11.5 ps).
+     - Low
+     - The plan's hold row names the paths and their slacks. Hold passes
+       at FF in both modes at both levels (+10.9 and +7.6 ps).
+     - Sign-off's timing of both levels, and run ``grade_1ghz_review``,
+       case 4
+   * - G5
+     - The reset budget's arithmetic did not add up: 300 ps left the reset
+       gate 70 ps and the gate needs about 60 ps, yet the first partition
+       missed by 26.8 ps. The flow's timer derates the clock arrival of
+       the budgets' reference register late at the input and early at the
+       output, which costs this path 39 ps at SS and 20 ps of hold at FF.
+       Sign-off and OpenSTA do not, and read +50.8 and +21.0 ps where the
+       flow reads +11.4 and +1.2 ps.
+     - Low
+     - The specification gives both timers' figures and the cause. The
+       260 ps budget stays, since it still covers the route.
+     - Run ``grade_1ghz_review``, case 4
+   * - G6
+     - A top built with every added M7 strap at the half pitch put six of
+       the base's M7 pins at the die's edges on M3, up to 37 nm off their
+       places (three scheduler pins of ``u_port2``, ``apb_addr[6]``,
+       ``link_up[16]`` and ``link_up[27]``), which breaks the drop-in
+       promise. No check compares the grade's pins with release 1.2's:
+       the target check compares them with the partition's pins and
+       sides only.
+     - Medium
+     - The final top stands its added VSS straps off the half pitch, and
+       all 662 pins have release 1.2's layer and place. The plan's power
+       grid row gives the offsets. A check of every top pin's layer and
+       place against release 1.2's top in the grade's target check is
+       left to the team.
+     - The DEF comparison in run ``grade_1ghz_review``, case 5: six pins
+       differ on the earlier top and none on the final one
+   * - G7
+     - The plan's strap change holds where it was aimed: the top reads
+       0.987% on VDD and 0.763% on VSS at the partitions (1.56% before),
+       and the levels add to 1.28% and 1.15%. The top's worst point moved
+       to the 64x28, at 1.463% and 1.474%, 0.026 points (0.18 mV) under
+       the top's share of 1.5%, which the plan did not mention.
+     - Medium
+     - The plan's power grid row gives the final figures at both levels.
+       More margin at the 64x28, from its own grid or straps, is a layout
+       change left to the team.
+     - ``signoff run --only ir`` on the final top, and the partition's
+       sign-off run
+   * - G8
+     - A spare's reach: the sum holds at 1.000 ns, since only the slack
+       moves with the period, but the slack basis did not. The top's 1%
+       moved from 123.0 to 97.8, 68.2 and 96.3 ps over four layouts, the
+       last two differing in their M7 straps alone, and at 68.2 ps 36
+       endpoints lay beyond reach. On the final layouts the worst endpoint
+       of each level has no cluster within its reach:
+       ``u_table.count[5][9]`` (62.2 ps, 11.9 um, ``c05`` at 14.6 um) and
+       ``u_credit2.pending_tc1[14]`` (47.2 ps, 6.2 um, ``c01`` at 9.3 um).
+       The specification named a first-layout endpoint for the partition
+       and gave its per-VOQ flops 318 ps or more, where the counts have
+       62.2 ps.
+     - Medium
+     - The partition's coverage is given from its final layout, with the
+       changes that need all layers. The top's section must give the
+       pitch that was built and the final layout's coverage, and is left
+       to the team. Since the basis moves by tens of ps from one layout to
+       the next, ``port-1ghz-spares`` and ``top-1ghz-spares`` belong in
+       the grade's final checks, also left to the team.
+     - ``flow/common/endpoint_slack.tcl`` on both final layouts, run
+       ``grade_1ghz_review``, case 6
+   * - G9
+     - The plan kept the south strip's route ``S`` at 165 ps. The grade's
+       top takes up to 222 ps from the west edge to ``u_port3``'s ingress
+       pins and 198 ps from the reset synchronizer to ``u_port0``, and
+       release 1.2's up to 296 ps. Flat timing covers it, because each
+       input is registered next to its partition pin (+92.9 and +134.9 ps).
+     - Low
+     - The specification gives the measured routes and what covers them.
+       A larger ``S`` at the partition's next layout is left to the team.
+     - Run ``grade_1ghz_review``, strip routes
+   * - G10
+     - The plan said that the link memories' reads (883 ps) bound the next
+       grade, and cited runs ``lfu_port_1ghz_first`` and
+       ``lfu_top_1ghz_first`` and a section Sign-off of the grade, none of
+       which exist. On the final partition every SRAM path passes by
+       112.5 ps or more, and the next grade is bound first by logic: the
+       credit merges' accumulation (+47.2 ps) and the VOQ count update
+       (+62.2 ps).
+     - Low
+     - The specification gives the final SRAM paths, the limiting logic
+       and the partition's run record. The top's layouts have no run
+       record yet, which is left to the team.
+     - Run ``grade_1ghz_review``, and sign-off's timing of both levels
+
+The review ran no typical corner, DRC, LVS or testbench of its own. The
+bench figures are those of the partition's sign-off run, and the top's
+sign-off figures come from its timing and drop checks, which had passed
+while its whole run was still going. Flat figures rest on the flow's
+parasitics and every SRAM path on the macros' typical views, so they are
+estimates.

@@ -2449,8 +2449,23 @@ testbench.
 The partition's budgets follow the rule of `Timing budgets`_, with the top's
 budgets of the grade. The grade has only the base revision, so the
 scheduler route ``R`` is the base's: a port buffer, under 20 um of wire
-across the north channel and the partition pin, taken as 100 ps. The south
-strip's route ``S`` stays 165 ps.
+across the north channel and the partition pin, taken as 100 ps. On the
+grade's final top a request takes 35 ps from its pin to the partition's
+input buffer, and a response 48 ps from the partition's output buffer to
+its pin. The south strip's route ``S`` stays 165 ps in the budgets, but the
+grade's top takes up to 222 ps from the west edge to ``u_port3``'s ingress
+pins and 198 ps from the reset synchronizer's output to ``u_port0``
+(release 1.2's top took up to 296 ps to ``u_port3``). Every such input is
+registered next to its partition pin, so flat timing covers the excess:
+the ingress paths into ``u_port3`` pass by 92.9 ps or more and the reset
+paths through the gates on ``ingN_ready`` by 134.9 ps or more.
+
+Because ``R`` is the base's, the grade's partition serves the base
+revision alone. An interface ECO at 1 GHz, with the late change's budgets
+scaled as above (548 ps in and 502 ps out) and the ECO's ``R`` of 220 ps,
+would ask for 798 ps on the request inputs. The grade's request inputs
+pass by 236.1 ps at their budget of 530 ps, so they allow at most 766 ps,
+and such a revision needs a new partition layout.
 
 .. list-table::
    :header-rows: 1
@@ -2471,13 +2486,29 @@ strip's route ``S`` stays 165 ps.
      - 400 ps
      - 400 ps
 
-The reset budget is 260 ps, which covers the synchronizer's 60 ps, ``S``
-and the 30 ps. Note that ``rst_n`` to ``ing_ready`` is a path through the
+The reset budget is 260 ps, which covers the synchronizer's 60 ps, ``S`` and
+the 30 ps. Note that ``rst_n`` to ``ing_ready`` is a path through the
 partition's reset gate, so its two budgets and the setup uncertainty leave
-it 1,000 - 260 - 595 - 35 = 110 ps inside the partition. The 850 MHz
-budget of 300 ps would leave 70 ps, against 176 ps at 850 MHz, and the
-grade's first partition missed it by 26.8 ps at global route. The timing
-of the 850 MHz layouts below was run with 300 ps.
+it 1,000 - 260 - 595 - 35 = 110 ps inside the partition, and the 850 MHz
+budget of 300 ps would leave 70 ps, against 176 ps at 850 MHz. Sign-off and
+OpenSTA time the path this way. The layout flow's timer leaves less, because
+it derates the clock arrival of the budgets' reference register late at the
+input and early at the output, with no common path to give back. On the
+final partition that costs 39 ps at SS (245.4 against 206.2 ps) and 20 ps of
+hold at FF. The flow therefore saw 31 ps at 300 ps, which the first
+partition's gate of three SLVT cells (about 60 ps) missed by 26.8 ps at
+global route, and 71 ps at 260 ps. On the final partition the path passes
+setup by 50.8 ps and hold at FF by 21.0 ps in sign-off, where the flow's
+timer reads 11.4 and 1.2 ps. The timing of the 850 MHz layouts below was run
+with 300 ps.
+
+The grade keeps every cycle count of the base, so what is counted in core
+cycles takes 15% less time. ``HOLDOFF`` is in core cycles, so a hold-off
+set for a time needs 1.176 times the cycles of the 850 MHz grade, and the
+floor of 1,024 cycles is 1.02 us against 1.20 us. The walk that the floor
+covers is counted in cycles too, so the floor still covers it. The event
+log's time field, the 21-bit cycle counter, wraps every 2.10 ms against
+2.47 ms.
 
 Timing of the 850 MHz layouts at 1.000 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2829,7 +2860,8 @@ the flow, and changes what the period sets: synthesis and repair at
 1.000 ns, the threshold voltages that repair may use, the partition's port
 budgets, the M7 straps that the scaled power needs and the spares' pitch.
 The table gives each decision, and the grade's layouts show its outcome
-(runs ``lfu_port_1ghz_first`` and ``lfu_top_1ghz_first``).
+(run record ``lfu_port_1ghz_layout`` for the partition; the top's layouts
+have no run record yet).
 
 .. list-table::
    :header-rows: 1
@@ -2851,20 +2883,28 @@ The table gives each decision, and the grade's layouts show its outcome
      - LVT stays the first flavour, so the tree's, tie and hold buffers
        are as at 850 MHz. Hold repair runs at FF with the partition's own
        fast view, with the same 15 ps margin at both levels.
-     - An SLVT cell is faster at FF too, so the shortest scan and APB
-       paths lose hold. The hold budgets do not change with the period,
-       and the hold repair sees each cell at FF.
+     - The hold budgets do not change with the period, and the hold
+       repair sees each cell at FF. On the final layouts no SLVT cell
+       stands on the shortest scan or APB paths. The shortest scan hops
+       join two RVT flops with little or no cell between (+13.9 ps in the
+       partition, +9.1 ps at the top), and the APB inputs pass by
+       20.8 ps. SLVT cells reach hold paths in the partition's reset gate
+       (+21.0 ps) and in the event log's write data flops ahead of the
+       64x28's 50 ps hold (+11.5 ps).
    * - Sizing, restructuring and the RTL
      - No RTL change. Synthesis maps each unit again at 1.000 ns, and
        repair sizes after the tree and after global route.
-     - At 1.000 ns synthesis builds the adders and select trees with
-       faster structures. The partition met at global route with
-       +14.0 ps and the top with +94.7 ps in the flow's timing.
+     - At 1.000 ns synthesis built the hold-off add as a carry skip, and
+       kept the free list's counts as ripple carries of full adders, which
+       meet with faster cells (free count +130.2 ps, stored words
+       +149.0 ps). The partition met at global route with +14.0 ps and
+       the top with +94.7 ps in the flow's timing.
    * - The partition's reset budget
      - 260 ps in place of 300 ps.
      - ``rst_n`` reaches ``ing_ready`` through one gate, and 300 ps left
-       that path 70 ps, which it missed by 26.8 ps at global route. 260 ps
-       still covers the synchronizer's 60 ps, ``S`` and the 30 ps.
+       that path 70 ps, 31 ps in the flow's timer, which it missed by
+       26.8 ps at global route. 260 ps still covers the synchronizer's
+       60 ps, ``S`` and the 30 ps.
    * - Floorplan
      - The same outline, pins, macro places, channels, north channel and
        south strip.
@@ -2879,25 +2919,37 @@ The table gives each decision, and the grade's layouts show its outcome
        latency, about 200 ps at SS, is a fifth of the period, and its
        skew of 20 ps leaves the 35 ps uncertainty for jitter.
    * - Power grid
-     - Over each partition the top's M7 straps stand every 5.44 um in
-       place of 10.88 um, 12 on VDD and 11 on VSS.
+     - Over each partition the top's M7 straps stand about every 5.44 um
+       in place of 10.88 um, 12 on VDD and 11 on VSS. The added VSS straps
+       stand off the half pitch (11.536, 22.224, 32.848, 45.392 and
+       55.056 um from the partition's west edge), clear of the base's M7
+       pins at the die's edges, and the partition's sources follow them.
      - With the scaled macro powers and the workload at 1 GHz, the
        first partition read 0.499% on VDD and the first top 1.56% on VSS
        at ``u_port0``, over its 1.5%. The denser straps double the
-       partition's sources and shorten the top's M7 path.
+       partition's sources and shorten the top's M7 path. On the final
+       layouts the partition reads 0.288% on VDD and 0.386% on VSS, and
+       the top 0.987% and 0.763% at the partitions, so the levels add to
+       1.28% and 1.15%. The top's worst point is now the 64x28, at 1.463%
+       and 1.474%, 0.026 points under the top's share.
    * - Spares
      - Both levels, pitched for the reach at their 1% register endpoint
        slack at 1.000 ns, as the section "Spare cells of the grade" derives.
      - The partition is laid out again, so its spares come with it.
 
-The SRAMs' timing does not improve. The paths that limit the grade are the
-inputs of the two link memories, whose write enable, read address and
-write mask come from the walker and the enqueue through the count-1 test,
-and the descriptor memories' read enable from D1. Each ends at the macro's
-50 ps setup, so the miss of the 850 MHz layout comes out of the logic. The
-link memories' reads into the VOQ table's head registers need 883 ps, of
-which 240 ps is the derated macro, and they bound the next grade (see
-Sign-off of the grade).
+The SRAMs' timing does not improve. On the 850 MHz layout the paths that
+limited the grade were the inputs of the two link memories, whose write
+enable, read address and write mask come from the walker and the enqueue
+through the count-1 test, and the descriptor memories' read enable from
+D1. Each ends at the macro's 50 ps setup, so the miss came out of the
+logic. On the grade's final partition, timed by OpenSTA with sign-off's
+parasitics, every SRAM path passes by 112.5 ps or more. The link memories'
+write enables, now from D1's ``lookup_valid``, need 888 ps, and their reads
+into the VOQ table's head registers 823 ps, of which 240 ps is the derated
+macro. The next grade is bound first by logic: the credit merges'
+accumulation at the top (``u_credit2.pending_tc1[14]``, +47.2 ps in
+sign-off, 953 ps) and the VOQ count update in the partition (+62.2 ps,
+938 ps), ahead of the link memories' write enables near 1.13 GHz.
 
 Spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3105,45 +3157,51 @@ the rows is 24.98 um from its nearest cluster.
      - Two tie nets a cluster, within the cluster's rows. The outputs are
        not routed.
 
-The endpoint script compares every flop of the first final layout with the
-nearest of these clusters. One of the 3,327 lies beyond its reach
-(``u_table.count[61][9]``, 89.8 ps, reach 21.9 um, ``c07`` at 22.1 um).
+The endpoint script compares every flop of the final layout with the
+nearest of these clusters, with the flow's parasitics (``make
+port-1ghz-spares``). The 1% lies at 114.0 ps (reach 30.4 um), above the
+99.1 ps that set the pitch, and two of the 3,327 flops lie beyond their
+reach, both counts of VOQ 5 (``u_table.count[5][9]``, 53.0 ps, reach
+8.4 um, ``c05`` at 14.6 um, and ``count[5][8]``, 68.9 ps, reach 14.4 um,
+``c01`` at 14.7 um). Sign-off's parasitics give ``count[5][9]`` 62.2 ps,
+a reach of 11.9 um, so it stays beyond. A change there needs a spare next
+to the flop, which no cluster offers, and is an all-layer change.
 
-.. list-table:: Reach at each unit's worst register endpoint
+.. list-table:: Reach at each unit's worst register endpoint, final layout
    :header-rows: 1
 
    * - Unit
      - Worst slack
      - Reach
      - Nearest cluster to that endpoint
-   * - VOQ table (``count[40][9]``)
-     - 73.5 ps
-     - 16.0 um
-     - ``c01``, 8.3 um
-   * - Purge walker
-     - 78.4 ps
-     - 17.8 um
-     - ``c06``, 17.5 um
-   * - The partition's own registers (masks)
-     - 111.5 ps
-     - 29.6 um
-     - ``c04``, 5.6 um
-   * - Enqueue
-     - 123.6 ps
-     - 33.7 um
-     - ``c03``, 11.3 um
-   * - Dequeue
-     - 136.1 ps
-     - 37.9 um
-     - ``c06``, 2.7 um
-   * - Free list
-     - 181.6 ps
-     - 52.8 um
-     - ``c00``, 8.0 um
+   * - VOQ table (``count[5][9]``)
+     - 53.0 ps
+     - 8.4 um
+     - ``c05``, 14.6 um
+   * - Purge walker (``walk_left[9]``)
+     - 108.3 ps
+     - 28.4 um
+     - ``c06``, 11.8 um
+   * - Dequeue (``read_chain``)
+     - 114.0 ps
+     - 30.4 um
+     - ``c06``, 2.8 um
+   * - The partition's own registers (``freeze_mask[29]``)
+     - 117.8 ps
+     - 31.7 um
+     - ``c05``, 4.0 um
+   * - Free list (``free_count[8]``)
+     - 124.4 ps
+     - 34.0 um
+     - ``c04``, 12.1 um
+   * - Enqueue (``port_data[21]``)
+     - 127.2 ps
+     - 34.9 um
+     - ``c03``, 14.0 um
    * - Credit events
-     - 572.0 ps
-     - 158.0 um
-     - ``c08``, 13.3 um
+     - 565.0 ps
+     - 156.3 um
+     - ``c08``, 14.3 um
 
 The clusters serve changes of decode, compare and constant logic, as the
 top's do: the enqueue-ready threshold of the free list, the plane choice
@@ -3151,12 +3209,18 @@ and VOQ index of enqueue, the dequeue decision and the walker's conditions,
 and a carry in a count with the full adder. The VOQ counts have the least
 slack, so a change there must take its spare from the nearest cluster, and
 two gates in series need their spares within about half the reach. A change
-repeated for each of the 64 VOQs comes 64 gates at a time. The per-VOQ
-flops of the table and the walker have 318 ps or more, which puts every
-cluster within reach, and a cluster makes 13 two-input ANDs (the top's 11,
-the ``AND4x1``, and the ``FAx1``'s inverted carry with the fourth
-inverter), so the 13 clusters serve a change of up to two gates on every
-VOQ. Spare flops are left out for the reasons given for the top.
+repeated for each of the 64 VOQs comes 64 gates at a time. With sign-off's
+parasitics the per-VOQ flops have these worst slacks: the counts 62.2 ps
+(reach 11.9 um), the heads 126.7 ps and the walker's sweep and select
+125.3 ps (about 34 um), and the table's single, tail, empty and last-walk
+bits 322.2 ps or more, which puts every cluster within their reach. A
+cluster makes 13 two-input ANDs (the top's 11, the ``AND4x1``, and the
+``FAx1``'s inverted carry with the fourth inverter), so the 13 clusters
+serve a change of up to two gates on every VOQ in the logic of those bits.
+A repeated change of the heads or the walker's select takes its gates from
+the clusters within about 34 um of each VOQ's flops, and a change repeated
+over the counts is an all-layer change. Spare flops are left out for the
+reasons given for the top.
 
 Spares of the top
 ^^^^^^^^^^^^^^^^^

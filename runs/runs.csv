@@ -72,3 +72,5 @@ lfu_top_cts_spares,lfu_top,clock tree,44.1,0,15.0,,,3403,cc6380a,new base placem
 worst_paths,lfu_port,signoff,51.7,0,8.7,,,,cc6380a,five worst setup paths at SS and hold at FF on the parasitics of sign-off: all port paths (scheduler request inputs, ingress and fence mask inputs)
 worst_paths,lfu_top,signoff,101.4,0,9.0,,,,cc6380a,five worst setup at SS (fence sequencer hold-off add, credit ready input) and hold at FF (link_up, SRAM inputs, scan hops); hold 0.2 ps above sign-off by the reference register
 lfu_top_1ghz_cts_spares,lfu_top_1ghz,clock tree,46.5,0,15.0,,,3382,9491947,grade placement with its 260 spare cells removed; 384 clock buffers on clk against 362 and leaf slew 37.5 against 37.8 ps; 0 setup and 337 hold buffers against 0 and 350; the tree follows how many spares stand (switching between 220 and 200) and not their sites or kinds; flow estimate
+grade_1ghz_review,lfu_port_1ghz,review timing,50.8,0,10.9,,,,52a92b5,final partition alone in OpenSTA on sign-off's parasitics; free count +130.2 ps; reset gate +50.8 ps setup and +21.0 ps hold (flow's timer +11.4 and +1.2 ps); 2 of 3327 flops beyond a spare's reach
+grade_1ghz_review,lfu_top_1ghz,review flat timing,38.4,0,12.1,,,,52a92b5,final top flat on the flow's parasitics; scheduler route 35 ps in and 48 ps out; strip route to u_port3 up to 222 ps; drop 1.463% VDD and 1.474% VSS at the 64x28 (signoff --only ir); 6 pins off release 1.2 on the earlier top and none on the final
