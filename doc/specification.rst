@@ -2955,21 +2955,22 @@ the slow corner.
      - 25.2 um
      - 25 um
    * - Top
-     - An aim, since no top of the grade is laid out yet
-     - 70 ps
-     - 14.8 um
-     - 15 um (70.7 ps)
+     - The grade's top with clusters pitched for 33 um, the reach at the
+       1% slack of its first layout (123.0 ps), with its functional
+       constraints and parasitics: 4,597 flops
+     - 97.8 ps
+     - 24.7 um
+     - 24.5 um
 
-The top's aim comes from the partition's rebuild. Release 1.2's partition
-has its 1% at 149.7 ps at 1.176 ns, and the grade's first layout at 99.1 ps,
-so the rebuild lost 50.6 ps of the 176 ps by which the period shrank.
-Release 1.2's top has 120.4 ps at 1.176 ns, and the same loss leaves
-69.8 ps. Timed at 1.000 ns with the grade's constraints and release 1.2's
-partition views, before any repair of the grade, that top has 1% of its
-4,597 register endpoints at -51.3 ps or less, 10% at -2.5 ps or less and
-half above 93.3 ps, which the grade's synthesis and repair must lift.
-The aim must be checked on the grade's final top (``make top-1ghz-spares``).
-A higher 1% slack allows a wider pitch.
+The top's pitch took three layouts. The first, with release 1.2's
+pitch of 35 um, read 123.0 ps at its 1%, and the second, pitched for
+33 um, read 97.8 ps, since the top's endpoint slack moves by tens of ps
+from one layout to the next. The third, pitched for 24.5 um, read 68.2 ps,
+and the final layout, which differs from it in its M7 straps alone, reads
+96.3 ps (24.2 um), so the pitch of 24.5 um stands. An aim taken before any
+top of the grade, 70 ps from the partition's loss of 50.6 ps at its 1%
+applied to release 1.2's top, would have pitched the clusters for 15 um
+(51 clusters).
 
 .. list-table:: Reach at each slack aim
    :header-rows: 1
@@ -3162,45 +3163,32 @@ Spares of the top
 ^^^^^^^^^^^^^^^^^
 
 The top keeps release 1.2's cluster of 18 gates and two ties and its two
-areas, the south strip and the east column, and is pitched for 15 um. On
-release 1.2's top placement with its spares taken out, which stands in for
-the grade's own, the hook gives these counts.
+areas, the south strip and the east column, and is pitched for 24.5 um
+(``SPARE_REACH_UM`` in ``flow/lfu_top_1ghz/config.mk``). On the final
+layout the hook placed 21 clusters: 14 in one line along the strip,
+20.98 um apart, and 7 in one line up the column, 16.93 um apart. The
+farthest point of the strip's rows lies 23.52 um from its nearest cluster
+and of the column's 24.43 um. Along the strip the pitch can be at most
+2 (24.5 - 20.79 / 2) = 28.2 um on the middle row, and the clusters' moves
+to free sites take the rest.
 
-.. list-table:: Clusters on release 1.2's top placement
+.. list-table::
    :header-rows: 1
 
-   * - Reach
-     - South strip
-     - East column
-     - Clusters, cells, area
-   * - 35 um
-     - 7 in one line, 1 added
-     - 3 in one line
-     - 11, 220, 20.1 um2
-   * - 25 um
-     - 12 in one line, 1 added
-     - 6 in one line
-     - 19, 380, 34.6 um2
-   * - 22 um
-     - 14 in one line, 4 added
-     - 8 in one line, 1 added
-     - 27, 540, 49.2 um2
-   * - 18.4 um
-     - 19 in one line, 4 added
-     - 11 in one line, 2 added
-     - 36, 720, 65.6 um2
-   * - 15 um
-     - 34 in two lines 17.28 um apart, 1 added
-     - 14 in two lines 16.93 um apart, 2 added
-     - 51, 1,020, 93.0 um2
+   * - Cost
+     - Value
+   * - Cells
+     - 420 (378 gates, 42 ties), counted apart from the top's 22,500 own
+       cells
+   * - Area
+     - 38.3 um2, 1.1% of the top's cell area
+   * - Leakage
+     - 0.43 uW at the slow corner, 21 clusters of 20.5 nW
 
-At 15 um one line along the strip would need a pitch of
-2 (15 - 20.79 / 2) = 9.2 um, and two lines, each 5.2 um from an edge of the
-strip, take 17.28 um. The 1,020 cells are 4.5% of release 1.2's 22,636 cells
-of the top's own, counted apart, and leave the top within its ceiling of
-28,000 cells. Of the 51 clusters 22 stand as blocks and 29 spread, and
-every one stands within 4 um of its place but two, which spread around the
-``fakeram_256x64`` 13.7 um from places on the memory.
-``make top-1ghz-spares`` counts the free M4 and M6 tracks over 15 um from
-each cluster. The clusters serve the changes named in the section "Changes
-that the clusters serve", each within the shorter reach.
+On the final layout ``make top-1ghz-spares`` compares every register
+endpoint with its nearest cluster. Its 1% lies at 96.3 ps, and 3 of the
+4,597 endpoints lie beyond the reach that their own slack allows, all in
+the credit merges, whose worst endpoint (``u_credit2.pending_tc1[14]``,
+38.4 ps) allows 2.9 um. A change there must use a cluster next to the
+flop or be made in all layers. The clusters serve the changes named in the
+section "Changes that the clusters serve", each within the shorter reach.
