@@ -168,3 +168,37 @@ buffers.
 Not run: the stages after the tree on the databases without spares, any
 sign-off check on them, and the same partial copies of release 1.2's base,
 whose tree grew with its spares where the grade's does not.
+
+Final layout
+------------
+
+The grade's final layout differs from the placements above in its M7
+straps, whose extra VSS straps stand off the half pitch to keep the base's
+pins, and carries 21 clusters (420 spare cells). Its tree stage built a
+smaller tree, 259 buffers on ``clk``. The same stage on a copy of its
+placement, run with the same settings and 4 threads, built it again, and
+on the copy with the 420 spare cells and 42 tie nets removed built the
+same tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage, final placement
+     - With the spares
+     - Spares removed
+   * - Buffers on ``clk`` and on ``pclk``
+     - 259 and 6
+     - 259 and 6
+   * - Latency, skew, largest slew at a register
+     - 114.9 to 333.8 ps, 218.9 ps, 45.5 ps
+     - the same
+   * - Wire of the ``clk`` tree
+     - 9,712 um
+     - 9,715 um
+   * - Hold buffers, worst setup after repair (flow's estimate)
+     - 400, +33.0 ps
+     - 393, +41.7 ps
+
+So on the final layout too the spares do not grow the grade's tree. Which
+of two trees the builder makes on a placement is not explained by these
+runs.

@@ -72,3 +72,4 @@ lfu_top_cts_spares,lfu_top,clock tree,44.1,0,15.0,,,3403,cc6380a,new base placem
 worst_paths,lfu_port,signoff,51.7,0,8.7,,,,cc6380a,five worst setup paths at SS and hold at FF on the parasitics of sign-off: all port paths (scheduler request inputs, ingress and fence mask inputs)
 worst_paths,lfu_top,signoff,101.4,0,9.0,,,,cc6380a,five worst setup at SS (fence sequencer hold-off add, credit ready input) and hold at FF (link_up, SRAM inputs, scan hops); hold 0.2 ps above sign-off by the reference register
 lfu_top_1ghz_cts_spares,lfu_top_1ghz,clock tree,46.5,0,15.0,,,3382,9491947,grade placement with its 260 spare cells removed; 384 clock buffers on clk against 362 and leaf slew 37.5 against 37.8 ps; 0 setup and 337 hold buffers against 0 and 350; the tree follows how many spares stand (switching between 220 and 200) and not their sites or kinds; flow estimate
+lfu_top_1ghz_cts_spares_final,lfu_top_1ghz,clock tree,33.0,0,15.1,,,,54e5220,final placement with its 420 spare cells and without them: 259 clock buffers on clk both; hold buffers 400 and 393; flow estimate
