@@ -944,11 +944,11 @@ grade meets Y1 and Y3 again on its own layouts.
        larger tree. With the spares the leaves drive fewer sinks all over
        the strip and column, the opposite of spares that only take room,
        so the README now gives the cause and leaves the builder's mechanism
-       open. On the 1 GHz top's placement the stage made 384 buffers
-       without its 260 spare cells against 362 with them, so the grade's
-       spares do not grow its tree. The builder makes one of two trees
-       there, chosen by how many spares stand (it switches between 220 and
-       200 of them) and not by their sites or kinds.
+       open. On the 1 GHz top's earlier placement the stage made 384
+       buffers without its 260 spare cells against 362 with them, and on
+       its final placement 259 with and without its 420 spare cells, so
+       the grade's spares do not grow its tree. Which tree the builder
+       makes on a placement is not explained by these runs.
      - Runs ``lfu_top_cts_spares`` and ``lfu_top_1ghz_cts_spares``
    * - Y2
      - After the metal-only change, hold at FF on ``lfu_top_fix`` went from
