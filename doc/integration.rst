@@ -13,13 +13,71 @@ floorplan in which the egress scheduler stands east of the block. Use the
 revision that matches your floorplan. Both have the same cell name,
 ``lfu_top``, so either one fits the same instance.
 
+Speed grades
+------------
+
+The base revision is also delivered as a 1 GHz grade, ``lfu_top_1ghz``
+with four placements of ``lfu_port_1ghz``, for a clock of 1.000 ns at
+SS 0.63 V 100 C. It implements the same RTL, so every port behaves the
+same at every cycle, and its cells keep their names (``lfu_top`` and
+``lfu_port``), so either grade fits the same instance. The ECO revision and
+the metal-only changes are built at 850 MHz only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - 850 MHz base
+     - 1 GHz grade
+   * - LEF footprint and signal pins
+     - 298.08 by 149.04 um, 660 signal pins
+     - The same size, and every signal pin on the same layer and at the
+       same place
+   * - LEF supply pins
+     - M7 straps, 30 shapes on VDD and 29 on VSS
+     - M7 straps, 54 on VDD and 49 on VSS. Over each partition a strap of
+       each rail stands between the base's straps, for the grade's macro
+       power. The base's straps are all there, so your M8 straps land on
+       either grade.
+   * - Partition LEF
+     - 64.962 by 116.37 um, 242 pins
+     - The same, pin for pin
+   * - Port budgets of ``clk``, in and out
+     - West edge 530 and 470 ps, scheduler bus 470 ps each way,
+       ``link_up`` 410 ps
+     - West edge 451 and 400 ps, scheduler bus 400 ps each way,
+       ``link_up`` 349 ps. APB stays 4 ns each way on ``pclk``
+   * - Liberty, SS: the model's minimum period of ``clk``
+     - 1,020 ps
+     - 919 ps
+   * - Liberty, SS: clock to output, with the insertion delay
+     - 458 to 1,307 ps
+     - 429 to 1,001 ps
+   * - Liberty, SS: setup and hold of the inputs on ``clk``
+     - up to 572 ps and 340 ps
+     - up to 574 ps and 299 ps
+   * - Liberty, FF: clock to output
+     - 242 to 814 ps
+     - 223 to 540 ps
+   * - Power at the workload, sign-off's figure
+     - see the README
+     - see the README; the macro powers are the 850 MHz figures times
+       1.176
+
+Each arc's figures come from the grade's own layout, with its own clock
+tree, so the two grades' models differ in every arc and you should time the
+chip with the views of the grade that you place. The constraints of each
+grade (``LEVEL_func.sdc``) carry their own period and budgets.
+
 Views
 -----
 
 ``make handoff`` writes the views of each level from its final routed
 database into ``build/handoff/LEVEL/``, where ``LEVEL`` is ``lfu_port``,
-``lfu_top`` (the base revision) or ``lfu_top_eco`` (the ECO revision). Every
-file is named after its level.
+``lfu_top`` (the base revision), ``lfu_top_eco`` (the ECO revision),
+``lfu_top_fix`` and ``lfu_top_eco_fix`` (their metal-only changes), or
+``lfu_port_1ghz`` and ``lfu_top_1ghz`` (the 1 GHz grade). Every file is
+named after its level.
 
 .. list-table::
    :header-rows: 1
