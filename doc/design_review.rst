@@ -1104,7 +1104,9 @@ as the table says.
        moves with the period, but the slack basis did not. The top's 1%
        moved from 123.0 to 97.8, 68.2 and 96.3 ps over four layouts, the
        last two differing in their M7 straps alone, and at 68.2 ps 36
-       endpoints lay beyond reach. On the final layouts the worst endpoint
+       endpoints lay beyond reach. The final top's 1% allows 24.2 um,
+       0.2 um short of the column's farthest point (24.43 um). On the
+       final layouts the worst endpoint
        of each level has no cluster within its reach:
        ``u_table.count[5][9]`` (62.2 ps, 11.9 um, ``c05`` at 14.6 um) and
        ``u_credit2.pending_tc1[14]`` (47.2 ps, 6.2 um, ``c01`` at 9.3 um).
@@ -1113,11 +1115,11 @@ as the table says.
        62.2 ps.
      - Medium
      - The partition's coverage is given from its final layout, with the
-       changes that need all layers. The top's section must give the
-       pitch that was built and the final layout's coverage, and is left
-       to the team. Since the basis moves by tens of ps from one layout to
-       the next, ``port-1ghz-spares`` and ``top-1ghz-spares`` belong in
-       the grade's final checks, also left to the team.
+       changes that need all layers, as the top's section now gives its
+       own. Since the basis moves by tens of ps from one layout to the
+       next, ``port-1ghz-spares`` and ``top-1ghz-spares`` belong in the
+       grade's final checks, so that every rebuild reports its coverage.
+       That is left to the team.
      - ``flow/common/endpoint_slack.tcl`` on both final layouts, run
        ``grade_1ghz_review``, case 6
    * - G9
