@@ -1077,14 +1077,16 @@ as the table says.
        places (three scheduler pins of ``u_port2``, ``apb_addr[6]``,
        ``link_up[16]`` and ``link_up[27]``), which breaks the drop-in
        promise. No check compares the grade's pins with release 1.2's:
-       the target check compares them with the partition's pins and
-       sides only.
+       the target check holds them to the partition's pins within
+       0.03 um, to their edges and to the top layer, which all passed on
+       that top.
      - Medium
      - The final top stands its added VSS straps off the half pitch, and
        all 662 pins have release 1.2's layer and place. The plan's power
-       grid row gives the offsets. A check of every top pin's layer and
-       place against release 1.2's top in the grade's target check is
-       left to the team.
+       grid row gives the offsets. The target check already holds the
+       ECO's pins, but the scheduler bus, to the base's layers and places.
+       The same comparison of every pin with release 1.2's final top, in
+       the grade's target check, is left to the team.
      - The DEF comparison in run ``grade_1ghz_review``, case 5: six pins
        differ on the earlier top and none on the final one
    * - G7
