@@ -1077,9 +1077,9 @@ as the table says.
        places (three scheduler pins of ``u_port2``, ``apb_addr[6]``,
        ``link_up[16]`` and ``link_up[27]``), which breaks the drop-in
        promise. No check compares the grade's pins with release 1.2's:
-       the target check holds them to the partition's pins within
-       0.03 um, to their edges and to the top layer, which all passed on
-       that top.
+       the target check holds the scheduler pins over their partition in
+       its order, every pin to its edge and the wires to M7, and all of
+       these passed on that top.
      - Medium
      - The final top stands its added VSS straps off the half pitch, and
        all 662 pins have release 1.2's layer and place. The plan's power
