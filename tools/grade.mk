@@ -7,7 +7,7 @@ GRADE_PORT_VARS := PORT_BUILD=$(GRADE_PORT_BUILD) \
 	PORT_SDC=constraints/lfu_port_1ghz/func.sdc PORT_SHIFT_SDC=constraints/lfu_port_1ghz/shift.sdc \
 	PORT_CONFIG=flow/lfu_port_1ghz/config.mk "PORT_CONFIG_FILES=flow/lfu_port/config.mk flow/lfu_port_1ghz/config.mk" \
 	PORT_SIGNOFF_CONFIG=signoff/lfu_port_1ghz.toml PORT_SIGNOFF_OUT=build/port_1ghz_flow/signoff \
-	PORT_SOURCES=signoff/lfu_port_1ghz_sources.toml PORT_TARGET_ARGS="--level lfu_port_1ghz" \
+	PORT_SOURCES=signoff/lfu_port_1ghz_sources.toml "PORT_TARGET_ARGS=--level lfu_port_1ghz --same-pins build/lfu_port/orfs/results/asap7/lfu_port/base/6_final.def" \
 	M7_STRAP_PLAN=dense \
 	"PORT_PLACE_MORE=flow/lfu_port_1ghz/detail_place.tcl flow/lfu_port_1ghz/spares.tcl flow/common/spare_cells.tcl"
 GRADE_TOP_VARS := $(GRADE_PORT_VARS) TOP_BUILD=$(GRADE_TOP_BUILD) \
@@ -17,7 +17,8 @@ GRADE_TOP_VARS := $(GRADE_PORT_VARS) TOP_BUILD=$(GRADE_TOP_BUILD) \
 	TOP_PORT_VIEWS=$(GRADE_PORT_BUILD)/views TOP_PORT_GDS=$(GRADE_PORT_BUILD)/orfs/results/asap7/lfu_port/base/6_final.gds \
 	TOP_PORT_REPORT=build/port_1ghz_flow/signoff/report.json \
 	TOP_SIGNOFF_CONFIG=signoff/lfu_top_1ghz.toml TOP_SOURCES=signoff/lfu_top_1ghz_sources.toml \
-	"TOP_TARGET_ARGS=--level lfu_top_1ghz --overflow-aim 30 --repair-floor classes --repair-aim none" \
+	"TOP_TARGET_ARGS=--level lfu_top_1ghz --overflow-aim 30 --repair-floor classes --repair-aim none \
+	--same-pins build/top_flow/final/lfu_top.def" \
 	"TOP_PLACE_MORE=flow/lfu_top_1ghz/spares.tcl flow/common/spare_cells.tcl" TOP_SPARE_REACH=24.5 TOP_IMAGE_NAME=lfu_top_1ghz
 
 # Any partition or top rule of the grade, such as port-1ghz-final or
