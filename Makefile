@@ -121,11 +121,12 @@ final-checks: check-tests four-state four-state-netlist scan-shift-port scan-shi
 	fix-targets fix-flat fix-equiv fix-points fix-timing fix-scan-shift fix-four-state \
 	eco-fix-targets eco-fix-flat eco-fix-equiv fix-points-eco eco-fix-timing eco-fix-scan-shift eco-fix-four-state
 
-# Own checks on the final layouts of the 1 GHz grade
+# Own checks on the final layouts of the 1 GHz grade, with its pins held to
+# the 850 MHz base's and the spares' reach reported
 .PHONY: grade-final-checks
 grade-final-checks:
 	$(MAKE) --no-print-directory -k $(GRADE_TOP_VARS) port-final-targets top-final-targets top-flat \
-		scan-shift-port scan-shift-top four-state-netlist
+		scan-shift-port scan-shift-top four-state-netlist port-spares top-spares
 
 # Rebuild every level of both grades to GDS, sign it off, then run the own
 # checks. The partitions' sign-off runs first and alone, since the tops' read

@@ -605,6 +605,18 @@ def check_other_pins(design, base):
     report("other pins", figure, bool(now) and not changed)
 
 
+def check_same_pins(design, base):
+    def signal(layout):
+        return {bare(name): (pin["layers"], pin["location"], pin.get("orient"), pin["shape"])
+                for name, pin in layout["pins"].items() if bare(name) not in ("VDD", "VSS")}
+    now, before = signal(design), signal(base)
+    changed = sorted(name for name in before.keys() | now.keys() if now.get(name) != before.get(name))
+    figure = f"{len(now)} signal pins, {len(changed)} differ from the other grade's in name, layer, place or shape"
+    if changed:
+        figure += ": " + ", ".join(changed[:6])
+    report("same pins", figure, bool(now) and not changed)
+
+
 def physical(masters, master):
     return masters[master]["class"].startswith(PHYSICAL_CLASSES)
 
@@ -1024,6 +1036,8 @@ def main():
     parser.add_argument("--budgets", metavar="SDC", help="ECO revision: the timer's constraints, for the scheduler budgets")
     parser.add_argument("--bus", nargs=2, metavar=("REPORT", "PORT_SDC"),
                         help="ECO revision: the bus delay report, against the route R in the partition's budgets")
+    parser.add_argument("--same-pins", metavar="OTHER_DEF",
+                        help="another grade of the same level: every signal pin as in its layout")
     parser.add_argument("--grt-verdict", metavar="LOG", help="global route verdict: no overflow on the last route")
     parser.add_argument("--buffer-classes", metavar="REPORT",
                         help="added cells by kind: load, slew and timing repair buffers within the bar")
@@ -1055,6 +1069,7 @@ def main():
         if unplaced:
             raise InputError(f"{len(unplaced)} components unplaced, {unplaced[0]} first")
         base = read_def(args.eco, sites) if args.eco else None
+        other = read_def(args.same_pins, sites) if args.same_pins else None
         for path in [args.budgets] + (args.bus or []):
             if path:
                 open(path).close()
@@ -1088,6 +1103,8 @@ def main():
                 check_budgets(design, args.budgets)
             if args.bus:
                 check_route(*args.bus)
+        if other:
+            check_same_pins(design, other)
         check_layers(design, settings, level)
         check_slvt(design, masters)
         check_chains(design, masters, level)

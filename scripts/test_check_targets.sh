@@ -248,6 +248,16 @@ shows="^OPEN  global route: 30 gcell edges.*listed as targets.lfu_top.global_rou
 expect pass top_good.def --grt-verdict "$cases/judge_overflow.txt" --overflow-aim 30
 shows=
 pending=$cases/pending_none.txt
+
+# Hold a grade's pins to another grade's, then move one pin by one site
+echo "pins of another grade"
+expect pass top_good.def --same-pins "$cases/top_good.def"
+sed '0,/PLACED ( 26000 160000/s//PLACED ( 26192 160000/' "$cases/top_good.def" > "$bar/top_moved_pin.def"
+reason="1 differ from the other grade's.*sch0_req_valid"
+expect "same pins" top_good.def --same-pins "$bar/top_moved_pin.def"
+reason="No such file"
+expect input top_good.def --same-pins "$bar/missing.def"
+reason=
 rm -rf "$bar"
 
 # Add six SLVT spare gates and their two tie cells to the top: counted
