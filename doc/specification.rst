@@ -2860,8 +2860,7 @@ the flow, and changes what the period sets: synthesis and repair at
 1.000 ns, the threshold voltages that repair may use, the partition's port
 budgets, the M7 straps that the scaled power needs and the spares' pitch.
 The table gives each decision, and the grade's layouts show its outcome
-(run record ``lfu_port_1ghz_layout`` for the partition; the top's layouts
-have no run record yet).
+(run records ``lfu_port_1ghz_layout`` and ``lfu_top_1ghz_layout``).
 
 .. list-table::
    :header-rows: 1
