@@ -75,10 +75,10 @@ lfu_top_1ghz_cts_spares,lfu_top_1ghz,clock tree,46.5,0,15.0,,,3382,9491947,grade
 lfu_top_1ghz_cts_spares_final,lfu_top_1ghz,clock tree,33.0,0,15.1,,,,54e5220,final placement with its 420 spare cells and without them: 259 clock buffers on clk both; hold buffers 400 and 393; flow estimate
 grade_1ghz_review,lfu_port_1ghz,review timing,50.8,0,10.9,,,,52a92b5,final partition alone in OpenSTA on sign-off's parasitics; free count +130.2 ps; reset gate +50.8 ps setup and +21.0 ps hold (flow's timer +11.4 and +1.2 ps); 2 of 3327 flops beyond a spare's reach
 grade_1ghz_review,lfu_top_1ghz,review flat timing,38.4,0,12.1,,,,52a92b5,final top flat on the flow's parasitics; scheduler route 35 ps in and 48 ps out; strip route to u_port3 up to 222 ps; drop 1.463% VDD and 1.474% VSS at the 64x28 (signoff --only ir); 6 pins off release 1.2 on the earlier top and none on the final
-lfu_port_1ghz_layout,lfu_port_1ghz,global route,-26.8,-26.8,,0,,,1e1c788,first layout; rst_n to ing_ready over budget (300 + 595 ps); stopped at the route judge
+lfu_port_1ghz_layout,lfu_port_1ghz,global route,-26.8,-26.8,,0,,,cc6380a,first layout; rst_n to ing_ready over budget (300 + 595 ps); stopped at the route judge
 lfu_port_1ghz_layout,lfu_port_1ghz,signoff,51.3,0,7.6,0,0,2748,7088148,second layout with rst_n at 260 ps; whole sign-off outside the workspace passed all but record; drop 0.499% VDD
 lfu_port_1ghz_layout,lfu_port_1ghz,signoff,50.8,0,10.9,0,0,2782,9c106d7,final layout with 286 spare cells; whole sign-off with --record; drop 0.29% and 0.39% with the denser M7 straps
 lfu_top_1ghz_layout,lfu_top_1ghz,signoff,,,,19,0,3544,7088148,first top; straps at 10.88 um; drop 1.56% on VSS at u_port0 failed ir; flat +73.5 and +6.9 ps
-lfu_top_1ghz_layout,lfu_top_1ghz,detailed route,52.5,0,15.0,1,0,3528,3fe4018,second top; straps at half pitch; spares pitched for 33 um; flat +53.0 and +11.2 ps
-lfu_top_1ghz_layout,lfu_top_1ghz,detailed route,31.8,0,15.0,4,0,3522,74dc786,third top; spares pitched for 24.5 um (20 clusters); six signal pins moved to M3 by the new VSS straps
+lfu_top_1ghz_layout,lfu_top_1ghz,detailed route,52.5,0,15.0,1,0,3528,19e5876,second top; straps at half pitch; spares pitched for 33 um; flat +53.0 and +11.2 ps
+lfu_top_1ghz_layout,lfu_top_1ghz,detailed route,31.8,0,15.0,4,0,3522,cbb3b23,third top; spares pitched for 24.5 um (20 clusters); six signal pins moved to M3 by the new VSS straps
 lfu_top_1ghz_layout,lfu_top_1ghz,detailed route,39.6,0,15.1,18,0,,aeac3e2,final top; VSS straps off the half pitch keep all 660 signal pins; 21 clusters; flat +38.4 and +12.1 ps
