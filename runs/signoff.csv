@@ -51,6 +51,24 @@ lfu_top,setup_slack_ns,0.101369
 lfu_top,synth_cells,20152
 lfu_top,timed_endpoints,20224
 lfu_top,wire_length_um,270197
+lfu_top_1ghz,bench_dequeue_rate,1
+lfu_top_1ghz,bench_enqueue_rate,1
+lfu_top_1ghz,bench_fence_cycles,4
+lfu_top_1ghz,bench_purge_cycles,514
+lfu_top_1ghz,bench_response_cycles,3
+lfu_top_1ghz,cell_area_um2,3510.65
+lfu_top_1ghz,core_area_um2,42512.9
+lfu_top_1ghz,die_area_um2,44425.8
+lfu_top_1ghz,excepted_endpoints,444
+lfu_top_1ghz,exceptions,18
+lfu_top_1ghz,hold_slack_ns,0.007568
+lfu_top_1ghz,max_delays_ns,11
+lfu_top_1ghz,period_ns,1
+lfu_top_1ghz,power_mw,216.203
+lfu_top_1ghz,setup_slack_ns,0.047164
+lfu_top_1ghz,synth_cells,20185
+lfu_top_1ghz,timed_endpoints,20224
+lfu_top_1ghz,wire_length_um,270579
 lfu_top_eco,bench_dequeue_rate,1
 lfu_top_eco,bench_enqueue_rate,1
 lfu_top_eco,bench_fence_cycles,4
