@@ -82,3 +82,5 @@ lfu_top_1ghz_layout,lfu_top_1ghz,signoff,,,,19,0,3544,7088148,first top; straps 
 lfu_top_1ghz_layout,lfu_top_1ghz,detailed route,52.5,0,15.0,1,0,3528,19e5876,second top; straps at half pitch; spares pitched for 33 um; flat +53.0 and +11.2 ps
 lfu_top_1ghz_layout,lfu_top_1ghz,detailed route,31.8,0,15.0,4,0,3522,cbb3b23,third top; spares pitched for 24.5 um (20 clusters); six signal pins moved to M3 by the new VSS straps
 lfu_top_1ghz_layout,lfu_top_1ghz,detailed route,39.6,0,15.1,18,0,,aeac3e2,final top; VSS straps off the half pitch keep all 660 signal pins; 21 clusters; flat +38.4 and +12.1 ps
+worst_paths_1ghz,lfu_port_1ghz,signoff,50.8,0,11.2,,,,b307d6a,five worst setup at SS (reset gate, VOQ count updates) and hold at FF (ingress inputs) on sign-off's parasitics
+worst_paths_1ghz,lfu_top_1ghz,signoff,47.2,0,7.5,,,,b307d6a,five worst setup at SS (credit merges' accumulation, crd0_ready) and hold at FF (link_up[26], purge counter scan hops); hold 0.1 ps under sign-off

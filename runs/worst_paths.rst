@@ -267,3 +267,199 @@ Not run: the paths inside the partitions seen from the top (flat timing
 reports them, ``make top-flat``), the shift mode, the other corners, and
 the interface ECO and the changed revisions. The 1 GHz grade's layouts did
 not exist yet.
+
+1 GHz grade
+-----------
+
+Both rules ran on the grade's final layouts at ``b307d6a``, on the
+parasitics of their whole sign-off runs with ``--record``. The worst setup
+paths of the partition are no longer its port paths: after the reset gate
+(``rst_n`` to ``ing_ready``, at the 260 ps budget) come the VOQ count
+updates of ``u_table``. The top's are the credit merges' 16-bit
+accumulations, 19 to 22 cells deep. Every worst hold path of both levels
+is a port input at its zero budget or a scan hop against the clock skew,
+as at 850 MHz.
+
+.. list-table:: Partition of the 1 GHz grade, setup at ss
+   :header-rows: 1
+
+   * - #
+     - Start
+     - End
+     - Arrival
+     - Slack
+     - Unit
+     - Limit
+   * - 1
+     - ``rst_n``
+     - ``ing_ready``
+     - 559.3 ps
+     - +50.8 ps
+     - ``lfu_port``
+     - input budget 260 ps
+   * - 2
+     - ``u_enqueue.write_select[5]$_DFF_P_/QN``
+     - ``u_table.count[5][9]$_SDFFE_PP0P_/D``
+     - 1,101.1 ps
+     - +62.2 ps
+     - ``u_table``
+     - logic depth 13 cells, 749.1 ps
+   * - 3
+     - ``u_enqueue.write_select[5]$_DFF_P_/QN``
+     - ``u_table.count[5][8]$_SDFFE_PP0P_/D``
+     - 1,072.5 ps
+     - +78.1 ps
+     - ``u_table``
+     - logic depth 13 cells, 718.2 ps
+   * - 4
+     - ``u_enqueue.write_select[30]$_DFF_P_/QN``
+     - ``u_table.count[30][9]$_SDFFE_PP0P_/D``
+     - 1,095.7 ps
+     - +79.2 ps
+     - ``u_table``
+     - logic depth 14 cells, 697.0 ps
+   * - 5
+     - ``u_enqueue.write_valid$_DFF_P_/QN``
+     - ``u_table.count[35][9]$_SDFFE_PP0P_/D``
+     - 1,087.2 ps
+     - +81.6 ps
+     - ``u_table``
+     - logic depth 15 cells, 777.8 ps
+
+.. list-table:: Partition of the 1 GHz grade, hold at ff
+   :header-rows: 1
+
+   * - #
+     - Start
+     - End
+     - Arrival
+     - Slack
+     - Unit
+     - Limit
+   * - 1
+     - ``ing_data[17]``
+     - ``u_enqueue.port_data[17]$_DFF_P_/D``
+     - 157.8 ps
+     - +11.2 ps
+     - ``u_enqueue``
+     - input budget 0 ps, 2 hold buffers
+   * - 2
+     - ``ing_data[13]``
+     - ``u_enqueue.port_data[13]$_DFF_P_/D``
+     - 157.6 ps
+     - +11.4 ps
+     - ``u_enqueue``
+     - input budget 0 ps, 2 hold buffers
+   * - 3
+     - ``ing_data[7]``
+     - ``u_enqueue.port_data[7]$_DFF_P_/D``
+     - 158.1 ps
+     - +11.6 ps
+     - ``u_enqueue``
+     - input budget 0 ps, 2 hold buffers
+   * - 4
+     - ``ing_data[6]``
+     - ``u_enqueue.port_data[6]$_DFF_P_/D``
+     - 156.8 ps
+     - +12.0 ps
+     - ``u_enqueue``
+     - input budget 0 ps, 2 hold buffers
+   * - 5
+     - ``ing_data[11]``
+     - ``u_enqueue.port_data[11]$_DFF_P_/D``
+     - 157.5 ps
+     - +12.2 ps
+     - ``u_enqueue``
+     - input budget 0 ps, 2 hold buffers
+
+.. list-table:: Top of the 1 GHz grade, setup at ss
+   :header-rows: 1
+
+   * - #
+     - Start
+     - End
+     - Arrival
+     - Slack
+     - Unit
+     - Limit
+   * - 1
+     - ``u_credit2.pending_tc1[0]$_SDFF_PP0_/QN``
+     - ``u_credit2.pending_tc1[14]$_SDFF_PP0_/D``
+     - 1,223.6 ps
+     - +47.2 ps
+     - ``u_credit2``
+     - logic depth 21 cells, 759.3 ps
+   * - 2
+     - ``u_credit2.pending_tc1[0]$_SDFF_PP0_/QN``
+     - ``u_credit2.pending_tc1[15]$_SDFF_PP0_/D``
+     - 1,231.2 ps
+     - +55.8 ps
+     - ``u_credit2``
+     - logic depth 20 cells, 767.0 ps
+   * - 3
+     - ``crd0_ready``
+     - ``u_credit0.pending_tc0[9]$_SDFF_PP0_/D``
+     - 1,154.3 ps
+     - +75.6 ps
+     - ``u_credit0``
+     - input budget 451 ps, 1 hold buffer
+   * - 4
+     - ``u_credit1.pending_tc1[0]$_SDFF_PP0_/QN``
+     - ``u_credit1.pending_tc1[15]$_SDFF_PP0_/D``
+     - 1,199.4 ps
+     - +78.7 ps
+     - ``u_credit1``
+     - logic depth 22 cells, 744.1 ps
+   * - 5
+     - ``u_credit2.pending_tc1[0]$_SDFF_PP0_/QN``
+     - ``u_credit2.pending_tc1[13]$_SDFF_PP0_/D``
+     - 1,195.5 ps
+     - +80.2 ps
+     - ``u_credit2``
+     - logic depth 19 cells, 731.4 ps
+
+.. list-table:: Top of the 1 GHz grade, hold at ff
+   :header-rows: 1
+
+   * - #
+     - Start
+     - End
+     - Arrival
+     - Slack
+     - Unit
+     - Limit
+   * - 1
+     - ``link_up[26]``
+     - ``u_fence_sequencer.link_up_seen[26]$_DFF_P_/D``
+     - 205.3 ps
+     - +7.5 ps
+     - ``u_fence_sequencer``
+     - input budget 0 ps
+   * - 2
+     - ``u_purge_counters.capture_index[6]$_DFF_P_/QN``
+     - ``u_purge_counters.g_group[24].g_counter[192].stored_once$_SDFF_PP0_/SI``
+     - 212.1 ps
+     - +9.1 ps
+     - ``u_purge_counters``
+     - scan hop, short path against clock skew 32.2 ps
+   * - 3
+     - ``u_purge_counters.g_group[23].g_counter[186].count[9]$_SDFFE_PP0P_/QN``
+     - ``u_purge_counters.g_group[20].g_counter[164].count[3]$_SDFFE_PP0P_/SI``
+     - 208.4 ps
+     - +9.4 ps
+     - ``u_purge_counters``
+     - scan hop, short path against clock skew 31.6 ps
+   * - 4
+     - ``u_purge_counters.g_group[23].g_counter[186].count[8]$_SDFFE_PP0P_/QN``
+     - ``u_purge_counters.g_group[20].g_counter[164].count[2]$_SDFFE_PP0P_/SI``
+     - 209.1 ps
+     - +10.5 ps
+     - ``u_purge_counters``
+     - scan hop, short path against clock skew 31.3 ps
+   * - 5
+     - ``u_purge_counters.g_group[7].g_counter[56].count[1]$_SDFFE_PP0P_/QN``
+     - ``u_purge_counters.hit_voq[3]$_DFF_P_/SI``
+     - 204.6 ps
+     - +10.7 ps
+     - ``u_purge_counters``
+     - scan hop, short path against clock skew 34.9 ps

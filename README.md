@@ -9,7 +9,9 @@ traffic over the surviving planes of the destination. It is built in ASAP7
 at 850 MHz as a top (`lfu_top`) with four placements of one hardened
 partition (`lfu_port`) and 22 SRAMs, in two revisions: the base, with the
 scheduler bus on the north edge, and the interface ECO (`lfu_top_eco`),
-which moves that bus to the east edge.
+which moves that bus to the east edge. Release 1.3 adds a 1 GHz speed
+grade of the base (`lfu_top_1ghz` with four placements of `lfu_port_1ghz`),
+a drop-in part with the same function, cycles, outline and pins.
 
 ![Routed top of release 1.2, four partitions in a row](doc/images/lfu_top_routed.png)
 
@@ -20,17 +22,84 @@ floor raised from 1,024 to 2,048 cycles, `ID` read as 0x4C465502) is then
 made in metal alone on the final layouts of both revisions: `lfu_top_fix`
 on the base and `lfu_top_eco_fix` on the interface revision.
 
-All five configurations pass sign-off: `signoff` gives SIGNOFF PASS for
-`lfu_port`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix` and `lfu_top_eco_fix`
-in whole runs with `--record` and in release runs (`signoff run
---release`), whose verdict lines are kept in `signoff/reports/` (release
-1.1's stand there at its commit). The
-figures below are those of release 1.2, commit `effcefa`, beside release
-1.1, commit `a0ca88c` (see Releases). The layouts of release 1.2 were first
-built and recorded at `eda0aaa`, and a clean clone of `effcefa` rebuilt
-them with the same recorded figures. The project's own checks on every
-final layout pass, but for the two targets of release 1.1 that stay missed
-and are listed in `signoff/pending` (see Closed and open).
+Release 1.3 builds both levels of the base again at 1.000 ns, from the
+same frozen RTL, as a new implementation with spare cells at both levels
+(see The 1 GHz grade). The interface ECO and the late change in metal are
+not built at this grade.
+
+All seven configurations pass sign-off: `signoff` gives SIGNOFF PASS for
+`lfu_port`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix`,
+`lfu_port_1ghz` and `lfu_top_1ghz`. The grade's two levels passed whole
+runs with `--record` and release runs (`signoff run --release`) at
+`54e5220` and `b307d6a`, whose verdict lines are kept in `signoff/reports/`
+with release 1.2's. The five 850 MHz configurations were rebuilt from
+committed files in this release's workspace and passed with their recorded
+figures, unchanged (see Releases). The 850 MHz figures below are those of
+release 1.2, commit `effcefa`, beside release 1.1, commit `a0ca88c`. The
+project's own checks on every final layout pass, but for the targets that
+stay missed and are listed in `signoff/pending` (see Closed and open).
+
+## The 1 GHz grade
+
+![Routed top of the 1 GHz grade](doc/images/lfu_top_1ghz_routed.png)
+
+The grade implements the frozen RTL with no change, at 1.000 ns at
+SS 0.63 V 100 C, with the port budgets of the locked limits (west edge 451
+and 400 ps, scheduler bus 400 ps, `link_up` 349 ps) and the macro powers
+scaled with the clock. Release 1.2's layouts timed at 1.000 ns missed by
+89.8 ps on 997 endpoints flat, all in logic mapped for 1.176 ns. Synthesis
+and repair at 1.000 ns with SLVT cells allowed at both levels closed them
+on the same floorplan. The partition's reset budget became 260 ps, since
+the reset reaches `ing_ready` through one gate, and the top's M7 straps
+over each partition stand twice as dense for the scaled power. The
+specification's Speed grade section gives the plan, its decisions and the
+independent review of it (cases G1 to G10 in `doc/design_review.rst`), and
+the run records `lfu_port_1ghz_layout` and `lfu_top_1ghz_layout` give each
+layout.
+
+The figures come from the whole sign-off runs with `--record` of each level
+(`signoff/reports/`), the target checks, flat timing (`make top-flat` and
+`make top-1ghz-flat`) and the layout logs. The 850 MHz partition is release
+1.0's and the 850 MHz top is release 1.2's base. SRAM timing and the power
+and drop figures rest on typical-only SRAM views and assumed macro powers,
+so they are estimates.
+
+| Figure | Partition 850 MHz | Partition 1 GHz | Top 850 MHz | Top 1 GHz |
+|---|---|---|---|---|
+| Period | 1.176 ns | 1.000 ns | 1.176 ns | 1.000 ns |
+| Setup at SS | +51.7 ps | +50.8 ps | +101.4 ps; flat +86.2 ps | +47.2 ps; flat +38.4 ps |
+| Hold at FF | +8.7 ps | +10.9 ps | +8.8 ps; flat +11.6 ps | +7.6 ps; flat +12.1 ps |
+| Setup at FF | +127.4 ps | +76.3 ps | +344.1 ps | +283.1 ps; flat +258.4 ps |
+| Hold at SS | +30.9 ps | +30.0 ps | +17.2 ps | +9.8 ps; flat +20.5 ps |
+| Partition registers to the top's register mean, flat | | | within 10.8 ps | within 8.2 ps (`u_port0`, FF) |
+| LVT, RVT and SLVT share of the level's own cells | 1.5%, 97.9%, 0.5% | 5.4%, 92.1%, 2.5% | 2.3%, 97.7%, 0% | 8.2%, 87.0%, 4.8% |
+| Cells placed, spares apart | 18,543 | 18,439 and 286 spares | 22,636 and 220 spares | 22,500 and 420 spares |
+| Cell area, spares included | 2,771 um2 | 2,782 um2 | 3,530 um2 | 3,511 um2 |
+| Utilization of the partition, spares apart | 57.2% | 56.9% | | |
+| Power at the workload, of it leakage | 42.6 mW, 0.651 mW | 50.0 mW, 0.657 mW | 184.4 mW, 0.262 mW | 216.2 mW, 0.283 mW |
+| Static IR drop, VDD and VSS | 0.43% worst | 0.29%, 0.39% | 1.26%, 1.34% | 1.46%, 1.47% |
+| Clock tree buffers on `clk` | 323 | 276 | 367 | 259 |
+| Clock skew and latency at SS, sign-off | 15.1 ps, 221.4 ps | 9.5 ps, 222.1 ps | 24.6 ps, 354.1 ps | 27.2 ps, 314.9 ps |
+| Hold buffers | 894 | 883 | 473 | 449 |
+| Load, slew and repair buffers | 945 by name | 864 by name | 853, against 450 | 830, against 386 (floor 322 on its own routes) |
+| Last global route, gcell edges over | 0 | 0 | 30 | 18 (aim 30) |
+| Router and DRC violations | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Wire length | 123.1 mm | 123.8 mm | 270.2 mm | 270.6 mm |
+| Spares | none | 13 clusters of 20 gates, pitched for 25 um | 11 clusters of 18 gates, 35 um | 21 clusters of 18 gates, 24.5 um |
+| Signal pins | 240 | the same, checked pin by pin | 660 | the same, checked pin by pin |
+
+The partition's repair buffers are counted by their names (`rebuffer`,
+`split`, `wire` and the like), since the class report covers the top
+alone. The grade's global route aim is release 1.2's 30 edges, and the
+floor of its repair buffers is derived again on its own routes by the rule
+of the specification's Sizes section, which rests on the slew limit and
+does not change with the period. Both targets of none and of 1.2 times the
+floor stay missed, as at 850 MHz, and are listed in `signoff/pending`.
+
+At the next grade above 1 GHz the logic limits first: the credit merges'
+16-bit accumulation at the top (`u_credit2.pending_tc1[14]`, +47.2 ps at
+sign-off) and the VOQ count update in the partition (+62.2 ps). Every SRAM
+path passes by 112.5 ps or more.
 
 ## Targets and results
 
