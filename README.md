@@ -228,9 +228,12 @@ constraints of both modes for both revisions, scan chains with their shift
 simulation, the clock trees, routing and GDS of every level, the interface
 ECO with its proofs, the spare cells of the top, the late change in metal
 on both revisions with its proofs, the hand-off views of every level, flat
-timing across the hierarchy, and the whole sign-off of every level. The two
-missed targets below stand in `signoff/pending`, the project's one list of
-open items.
+timing across the hierarchy, and the whole sign-off of every level. Release
+1.3 closes the 1 GHz grade of the base: its plan and review, both levels
+laid out again with their spares, flat timing, scan shift, the four-state
+run and the target checks on its final layouts, its hand-off views, and
+the whole sign-off of both levels. The missed targets below stand in
+`signoff/pending`, the project's one list of open items.
 
 Open, or met with a weakness that is written down:
 
@@ -247,6 +250,34 @@ Open, or met with a weakness that is written down:
   floor of 375. Most of those above the floor stand on routes that their
   driver, sized up once, would reach. Listed as
   `targets.lfu_top.repair_buffers`; release 1.1's 1,039 is met.
+- Missed targets of the 1 GHz top, carried from 850 MHz and open: its
+  last global route leaves 18 gcell edges over the adjusted capacity
+  against none (release 1.2's 30 met), and it carries 830 load, slew and
+  repair buffers against 386, 1.2 times the floor of 322 on its own routes
+  (release 1.2's base carries 853). Listed as
+  `targets.lfu_top_1ghz.global_route` and `.repair_buffers`. The grade's
+  four top layouts read 1 to 19 edges with no change aimed at them.
+- The 1 GHz top's drop is 1.47% on VSS and 1.46% on VDD against 1.5%, worst
+  at the 64x28 SRAM, whose 1.18 mW the straps over the partitions don't
+  serve (review case G7). It passes with 0.03 points to spare.
+- The grade's spares' reach rests on endpoint slack that moved between 68
+  and 123 ps at the 1% point over the top's four layouts. On the final
+  layouts 3 of the top's 4,597 register endpoints and 2 of the partition's
+  3,327 lie beyond the reach that their own slack allows (credit merges
+  and VOQ counts), so a change there needs a cluster next to the flop or
+  all layers (case G8).
+- The grade's partition budgets take the south strip's route as
+  `S` = 165 ps, and the final top measures 222 ps to `u_port3`'s ingress
+  pins. Flat timing passes (+92.9 ps), since each input is registered next
+  to its partition pin, and a larger `S` is for the partition's next layout
+  (case G9). An interface ECO at 1 GHz would need 798 ps on the request
+  inputs, where this partition allows 766 ps (case G2).
+- The 1 GHz grade's tree has 259 buffers on `clk` with its spares and
+  without them (run record `lfu_top_1ghz_cts_spares`), so its spares don't
+  grow it. Why the builder makes one tree or another on a placement is not
+  explained.
+- The worst-path lists are timed by OpenSTA rather than laypnr, which put
+  a path first that sign-off times 8.4 ps better (`tools/README.rst`).
 - The target check fails on any miss that `signoff/pending` does not list.
   `make signoff` ends by listing the open items and each level's sign-off
   verdict (`make open-items`).
@@ -290,14 +321,18 @@ Open, or met with a weakness that is written down:
 | Command | What it does |
 |---|---|
 | `make` | every level and revision to its hand-off views in `build/handoff/` |
-| `make ci` | the landing checks: testbench, coverage and mutants of both levels under sign-off, the changed revision's patched bench, the partition's flow through placement with its layout check, target check, equivalence proof and early sign-off, the top's early sign-off on its netlist, the target check's own tests and the four-state run |
-| `make signoff` | every level from a clean checkout to GDS, the ECO and both metal-only changes included, the sign-off of `lfu_port`, then of `lfu_top`, `lfu_top_eco`, `lfu_top_fix` and `lfu_top_eco_fix` side by side, then the project's own checks on the final layouts of all four top revisions and the list of open items |
+| `make ci` | the landing checks: testbench, coverage and mutants of both levels under sign-off, the changed revision's patched bench, the lock, design and bench checks of the 1 GHz grade's levels, the partition's flow through placement with its layout check, target check, equivalence proof and early sign-off, the top's early sign-off on its netlist, the target check's own tests and the four-state run |
+| `make signoff` | every level of both grades from a clean checkout to GDS, the ECO and both metal-only changes included, the sign-off of `lfu_port` and `lfu_port_1ghz`, then of `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix` and `lfu_top_1ghz` side by side, then the project's own checks on the final layouts of all five top configurations and the list of open items |
 | `make handoff` | the hand-off views of every level and revision: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at both corners and the SDC of each mode, each SDC read back alone and checked against the original constraints |
 | `make eco-final` | the interface ECO on the base top's routed database, to GDS |
 | `make fix-final`, `make eco-fix-final` | the late change in metal on the base's and on the interface revision's final database, to GDS |
 | `make fix-points`, `make fix-points-eco` | the compare points at which each changed netlist differs from its start, held to `eco/changed_points.txt` |
 | `make top-spares` | the spare clusters' reach, endpoint slack by unit and free tracks by cluster on the final top |
-| `make final-checks` | the project's own checks on the final layouts of all four top revisions |
+| `make final-checks` | the project's own checks on the final layouts of all four 850 MHz top revisions |
+| `make grade-final-checks` | the same checks on the 1 GHz grade's final layouts, its signal pins held to the 850 MHz base's, and the reach of its spares at both levels |
+| `make port-1ghz-RULE`, `make top-1ghz-RULE` | any rule of the partition or the top (`port-final`, `top-flat`, `top-signoff` and the rest) on the 1 GHz grade's constraints, settings and folders |
+| `make grade-plan` | release 1.2's layouts timed at the grade's constraints, alone and flat, with the failing endpoints by unit and class |
+| `make port-worst-paths`, `make top-worst-paths` | the five worst setup paths at SS and hold paths at FF of a final layout, with unit and limit, after its sign-off run (`port-1ghz-` and `top-1ghz-` for the grade) |
 | `make open-items` | the listed misses in `signoff/pending` and each level's sign-off verdict |
 | `make model` | the protocol models (needs Debian's `rumur`; outside CI) |
 
@@ -305,7 +340,8 @@ Open, or met with a weakness that is written down:
 sign-off command `signoff`, which judges each level from its configuration
 in `signoff/`; only its `SIGNOFF PASS` counts as signed off. The hand-off
 views land in `build/handoff/LEVEL/` for `lfu_port`, `lfu_top`,
-`lfu_top_eco`, `lfu_top_fix` and `lfu_top_eco_fix`, each file named after its level (for example
+`lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix`, `lfu_port_1ghz` and
+`lfu_top_1ghz`, each file named after its level (for example
 `lfu_top_slow.lib`), and `doc/integration.rst` says what each holds. The
 synthesis, layout, simulation and equivalence tools, and which step each
 runs, are described in `tools/README.rst`. Make `build/` a link to a folder
