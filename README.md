@@ -30,9 +30,9 @@ not built at this grade.
 All seven configurations pass sign-off: `signoff` gives SIGNOFF PASS for
 `lfu_port`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix`,
 `lfu_port_1ghz` and `lfu_top_1ghz`. The grade's two levels passed whole
-runs with `--record` and release runs (`signoff run --release`) at
-`54e5220` and `b307d6a`, whose verdict lines are kept in `signoff/reports/`
-with release 1.2's. The five 850 MHz configurations were rebuilt from
+runs with `--record` and release runs (`signoff run --release`) in the
+project's workspace, whose verdict lines are kept in `signoff/reports/`
+with release 1.2's, each excerpt naming the commit that it ran at. The five 850 MHz configurations were rebuilt from
 committed files in this release's workspace and passed with their recorded
 figures, unchanged (see Releases). The 850 MHz figures below are those of
 release 1.2, commit `effcefa`, beside release 1.1, commit `a0ca88c`. The
