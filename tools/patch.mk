@@ -73,7 +73,7 @@ $(eval $(call top_stamp,$(FIX_STAMPS)/synth.sha,$(FIX_RTL) $(TOP_PORT_LIB) $(TOP
 $(FIX_NETLIST): $(FIX_STAMPS)/synth.sha
 	mkdir -p $(FIX_SYNTH)
 	@echo "synthesis: patched top from $(FIX_RTL_DIR), log in $(FIX_SYNTH)/synth.log"
-	THREADS=$(TOP_SYNTH_THREADS) $(GATESYN) tools/top_synth.tcl $(FIX_SYNTH) $(TOP_PORT_LIB) $(FIX_RTL) \
+	THREADS=$(TOP_SYNTH_THREADS) TOP_SDC=$(TOP_SDC) $(GATESYN) tools/top_synth.tcl $(FIX_SYNTH) $(TOP_PORT_LIB) $(FIX_RTL) \
 		> $(FIX_SYNTH)/synth.log 2>&1 || (tail -30 $(FIX_SYNTH)/synth.log; exit 1)
 	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(FIX_SYNTH)/synth.log
 
