@@ -2871,13 +2871,15 @@ The table gives each decision, and the grade's layouts show its outcome
    * - Threshold voltage, partition
      - LVT, RVT and SLVT, as at 850 MHz. Synthesis and repair at
        1.000 ns choose the mix.
-     - The first layout met with 2.25% SLVT cells and 5.54% LVT (850 MHz:
-       0.52% and 1.53%), far under the 25% ceiling.
+     - The first layout met with 2.25% SLVT cells and 5.54% LVT, and the
+       final one has 2.49% and 5.40% (850 MHz: 0.52% and 1.53%), far under
+       the 25% ceiling.
    * - Threshold voltage, top
      - SLVT joins LVT and RVT in the layout flow's libraries. Synthesis
        keeps RVT and LVT.
      - The top's failing classes need 70 to 85 ps. Repair with SLVT met
-       them with 5.61% SLVT cells and 8.6% LVT (850 MHz: none and 2.3%).
+       them with 5.61% SLVT cells and 8.6% LVT on the first layout, and
+       4.76% and 8.22% on the final one (850 MHz: none and 2.3%).
    * - Hold at FF with faster cells
      - LVT stays the first flavour, so the tree's, tie and hold buffers
        are as at 850 MHz. Hold repair runs at FF with the partition's own
