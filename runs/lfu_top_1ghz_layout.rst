@@ -122,3 +122,19 @@ its whole run with ``--record`` (``signoff/reports/lfu_top_1ghz.txt``).
 
 Not run: sign-off on the second and third runs, and a fifth layout aimed at
 the overflow.
+
+Clean rebuild
+-------------
+
+A clean clone of release 1.3 (``cc92d57``) ran ``make signoff`` with the
+Makefile's defaults and exited 0 after 4,843 s. It built the grade's
+partition and top again with the same results (18 edges on the last global
+route, +39.6 ps of setup there, no router violation), and their sign-off
+runs passed with the figures of the runs with ``--record``: setup +50.8 and
++47.2 ps at SS, hold +10.9 and +7.6 ps at FF, drop 0.39% and 1.47%. The
+grade's own checks (``make grade-final-checks``) passed, with the two misses
+of ``signoff/pending`` printed as open. A first clone, of ``a2c63cd``,
+stopped at the 850 MHz late change's synthesis, whose rule did not pass
+the constraints that the synthesis script had come to read from
+``TOP_SDC``; ``cc92d57`` mends the rule, and the late change's netlist
+synthesized again in the workspace is the same file as before.

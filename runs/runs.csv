@@ -84,3 +84,10 @@ lfu_top_1ghz_layout,lfu_top_1ghz,detailed route,31.8,0,15.0,4,0,3522,cbb3b23,thi
 lfu_top_1ghz_layout,lfu_top_1ghz,detailed route,39.6,0,15.1,18,0,,aeac3e2,final top; VSS straps off the half pitch keep all 660 signal pins; 21 clusters; flat +38.4 and +12.1 ps
 worst_paths_1ghz,lfu_port_1ghz,signoff,50.8,0,11.2,,,,b307d6a,five worst setup at SS (reset gate, VOQ count updates) and hold at FF (ingress inputs) on sign-off's parasitics
 worst_paths_1ghz,lfu_top_1ghz,signoff,47.2,0,7.5,,,,b307d6a,five worst setup at SS (credit merges' accumulation, crd0_ready) and hold at FF (link_up[26], purge counter scan hops); hold 0.1 ps under sign-off
+release_1_3_clean,lfu_port,signoff,51.7,0,8.7,0,0,2771,cc92d57,make signoff from a clean clone of release 1.3 in 4843 s; SIGNOFF PASS with the recorded figures; own checks passed
+release_1_3_clean,lfu_port_1ghz,signoff,50.8,0,10.9,0,0,2782,cc92d57,make signoff from a clean clone of release 1.3 in 4843 s; SIGNOFF PASS with the recorded figures; own checks passed
+release_1_3_clean,lfu_top,signoff,101.4,0,8.8,30,0,3530,cc92d57,make signoff from a clean clone of release 1.3 in 4843 s; SIGNOFF PASS with the recorded figures; own checks passed
+release_1_3_clean,lfu_top_eco,signoff,101.4,0,9.1,,0,3591,cc92d57,make signoff from a clean clone of release 1.3 in 4843 s; SIGNOFF PASS with the recorded figures; own checks passed
+release_1_3_clean,lfu_top_fix,signoff,101.4,0,7.5,,0,3530,cc92d57,make signoff from a clean clone of release 1.3 in 4843 s; SIGNOFF PASS with the recorded figures; own checks passed
+release_1_3_clean,lfu_top_eco_fix,signoff,101.4,0,8.4,,0,3591,cc92d57,make signoff from a clean clone of release 1.3 in 4843 s; SIGNOFF PASS with the recorded figures; own checks passed
+release_1_3_clean,lfu_top_1ghz,signoff,47.2,0,7.6,18,0,3511,cc92d57,make signoff from a clean clone of release 1.3 in 4843 s; SIGNOFF PASS with the recorded figures; own checks passed

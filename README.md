@@ -32,9 +32,11 @@ All seven configurations pass sign-off: `signoff` gives SIGNOFF PASS for
 `lfu_port_1ghz` and `lfu_top_1ghz`. The grade's two levels passed whole
 runs with `--record` and release runs (`signoff run --release`) in the
 project's workspace, whose verdict lines are kept in `signoff/reports/`
-with release 1.2's, each excerpt naming the commit that it ran at. The five 850 MHz configurations were rebuilt from
-committed files in this release's workspace and passed with their recorded
-figures, unchanged (see Releases). The 850 MHz figures below are those of
+with release 1.2's, each excerpt naming the commit that it ran at. Release
+1.3 is commit `cc92d57`: a clean clone of it built all seven configurations
+with `make signoff`, gave SIGNOFF PASS for each with the recorded figures
+(those of the 850 MHz configurations unchanged) and passed every own check
+(see Releases). The 850 MHz figures below are those of
 release 1.2, commit `effcefa`, beside release 1.1, commit `a0ca88c`. The
 project's own checks on every final layout pass, but for the targets that
 stay missed and are listed in `signoff/pending` (see Closed and open).
@@ -370,6 +372,7 @@ make
 | 1.0 | `6565ccb` | exit 0 after 95 minutes, SIGNOFF PASS for `lfu_port`, `lfu_top` and `lfu_top_eco` (29, 30 and 31 checks), every own check of `make final-checks` passing, and the figures of the tables above |
 | 1.1 | `a0ca88c` | exit 2 after 104 minutes, with other runs sharing the machine: SIGNOFF PASS for `lfu_port`, `lfu_top` and `lfu_top_eco` (28, 29 and 30 checks, the lock check not applicable outside the project's workspace) with the recorded figures, and every own check passing but the top's target check. That check failed on the last global route's 46 edges and, since the commit did not yet write the class report before it (fixed in `e406139`), on the missing report. Run again on the clone after that fix, it failed on the two listed misses alone (46 edges, 1,039 buffers against 450). |
 | 1.2 | `effcefa` | exit 0 after 45 minutes, with the four top revisions side by side: SIGNOFF PASS for `lfu_port`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix` and `lfu_top_eco_fix` (28, 29, 30, 30 and 30 checks, the lock check not applicable outside the project's workspace), every own check of `make final-checks` passing, and the two listed misses printed as open with the figures of the tables above (30 edges, 853 buffers). The whole runs with `--record` on that build wrote the figures of `runs/signoff.csv` unchanged. At `eda0aaa` the same command stopped in the top's floorplan: the layout flow's own makefile ran under make's parallel jobs and its rules raced; `effcefa` runs it one job at a time and changes no layout. |
+| 1.3 | `cc92d57` | exit 0 after 81 minutes (4,843 s), with the five top configurations four at a time: SIGNOFF PASS for `lfu_port`, `lfu_port_1ghz`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix` and `lfu_top_1ghz` (28, 28, 29, 30, 30, 30 and 29 checks, the lock check not applicable outside the project's workspace), their slacks at each corner, cells, cell area, power, drop and wire length equal to those of the workspace's runs with `--record`, every own check of `make final-checks` and `make grade-final-checks` passing, and the four listed misses printed as open (30 and 18 edges, 853 and 830 buffers). An earlier clone, of `a2c63cd`, stopped at the late change's synthesis, which did not yet pass the top's constraints to the synthesis script; `cc92d57` mends it and changes no layout. |
 
 ## Documents
 
