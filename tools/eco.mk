@@ -1,13 +1,23 @@
 # Interface ECO: a scripted stage on the base top's routed database, with laypnr
 
-ECO_BUILD := build/top_eco
+ECO_BUILD ?= build/top_eco
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_FLOW := flow/lfu_top_eco
-ECO_SDC := constraints/lfu_top_eco/func.sdc
-ECO_SHIFT_SDC := constraints/lfu_top_eco/shift.sdc
+ECO_CONSTRAINTS ?= constraints/lfu_top_eco
+ECO_SDC = $(ECO_CONSTRAINTS)/func.sdc
+ECO_SHIFT_SDC = $(ECO_CONSTRAINTS)/shift.sdc
 ECO_THREADS ?= 4
 ECO_LAYPNR ?= /usr/local/bin/laypnr
 ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# The revision's settings, sign-off configuration, thresholds and extra
+# target checks, which the 1 GHz grade gives its own
+ECO_CONFIG ?= $(TOP_CONFIG)
+ECO_SIGNOFF_CONFIG ?= signoff/lfu_top_eco.toml
+ECO_PORT_SDC ?= constraints/lfu_port/func.sdc
+ECO_VTS ?= LVT RVT
+ECO_BUDGET_ARGS ?=
+ECO_TARGET_ARGS ?=
 
 # The base, taken from the top's own rules. Give ECO_BASE_RULES empty to
 # take the base's files as they stand without running those rules.
@@ -26,7 +36,7 @@ ECO_WORK := $(ECO_BUILD)/orfs
 ECO_RESULTS := $(ECO_WORK)/results/asap7/lfu_top/eco
 
 # Slow corner Liberty of the cells the top uses, the partition and the SRAMs
-ECO_LIBS = $(foreach vt,LVT RVT,$(addprefix $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+ECO_LIBS = $(foreach vt,$(ECO_VTS),$(addprefix $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
 	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
 	$(TOP_PORT_LIB) $(ECO_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(ECO_PLATFORM)/lib/NLDM/fakeram7_64x28.lib
@@ -49,7 +59,7 @@ endef
 
 # Free the north rows, move the scheduler pins east, place the repeaters and
 # route the touched nets globally
-ECO_GRT_FILES = $(ECO_BASE_DB) $(ECO_FLOW)/eco.tcl $(ECO_FLOW)/bus_delay.tcl $(ECO_SDC) constraints/lfu_top/func.sdc $(ECO_LIBS)
+ECO_GRT_FILES = $(ECO_BASE_DB) $(ECO_FLOW)/eco.tcl $(ECO_FLOW)/bus_delay.tcl $(ECO_SDC) $(TOP_SDC) $(ECO_LIBS)
 $(eval $(call eco_stamp,$(ECO_STAMPS)/grt.sha,$(ECO_GRT_FILES)))
 
 $(ECO_GRT_DB): $(ECO_STAMPS)/grt.sha
@@ -63,7 +73,7 @@ $(ECO_GRT_DB): $(ECO_STAMPS)/grt.sha
 eco-grt: $(ECO_GRT_DB)
 
 # Route in detail and fill; any router violation fails
-ECO_ROUTE_FILES = $(ECO_GRT_DB) $(ECO_FLOW)/route.tcl $(ECO_FLOW)/bus_delay.tcl $(ECO_SDC) constraints/lfu_top/func.sdc
+ECO_ROUTE_FILES = $(ECO_GRT_DB) $(ECO_FLOW)/route.tcl $(ECO_FLOW)/bus_delay.tcl $(ECO_SDC) $(TOP_SDC)
 $(eval $(call eco_stamp,$(ECO_STAMPS)/route.sha,$(ECO_ROUTE_FILES)))
 
 $(ECO_ROUTED_DB): $(ECO_STAMPS)/route.sha
@@ -85,11 +95,11 @@ eco-route: $(ECO_ROUTED_DB)
 # partition's, by the flow's own final stages. The rules of extraction are
 # the same at both corners, so one SPEF serves both.
 ECO_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/lfu_top/config.mk WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=eco \
+	DESIGN_CONFIG=$(CURDIR)/$(ECO_CONFIG) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=eco \
 	OPENROAD_EXE=$(ECO_LAYPNR) NUM_CORES=$(ECO_THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) \
 	PORT_GDS=$(abspath $(TOP_PORT_GDS))
-$(eval $(call eco_stamp,$(ECO_STAMPS)/final.sha,$(ECO_ROUTED_DB) $(TOP_PORT_GDS) flow/lfu_top/config.mk))
+$(eval $(call eco_stamp,$(ECO_STAMPS)/final.sha,$(ECO_ROUTED_DB) $(TOP_PORT_GDS) $(TOP_CONFIG_FILES)))
 
 $(ECO_FINAL_DB): $(ECO_STAMPS)/final.sha
 	rm -rf $(ECO_WORK)
@@ -122,14 +132,14 @@ eco-bus: $(ECO_BUILD)/final/bus.log
 # scheduler budgets and the route against the partition's R
 eco-targets: $(ECO_FINAL_DB) $(ECO_BUILD)/final/bus.log $(if $(ECO_BASE_RULES),$(TOP_ROUTED_DB))
 	python3 scripts/check_targets.py $(ECO_FINAL).def --lef $(TARGET_LEFS) $(TOP_PORT_LEF) \
-		--config flow/lfu_top/config.mk --eco $(ECO_BASE_DEF) --budgets $(ECO_FINAL).sdc \
-		--bus $(ECO_BUILD)/final/bus.log constraints/lfu_port/func.sdc
+		--config $(TOP_CONFIG_FILES) --eco $(ECO_BASE_DEF) --budgets $(ECO_FINAL).sdc \
+		--bus $(ECO_BUILD)/final/bus.log $(ECO_PORT_SDC) $(ECO_BUDGET_ARGS) $(ECO_TARGET_ARGS)
 
 # Flat timing across both levels with the ECO's constraints, one mode and
 # corner a session
 ECO_FLAT := $(ECO_BUILD)/flat
 $(eval $(call eco_stamp,$(ECO_STAMPS)/flat.sha,$(ECO_FINAL_DB) $(TOP_PORT_FILES) $(ECO_SDC) $(ECO_SHIFT_SDC) \
-	constraints/lfu_top/func.sdc constraints/lfu_top/shift.sdc scripts/flat_timing.tcl))
+	$(TOP_SDC) $(TOP_SHIFT_SDC) scripts/flat_timing.tcl))
 
 $(ECO_FLAT)/flat.log: $(ECO_STAMPS)/flat.sha
 	mkdir -p $(ECO_FLAT)
@@ -138,7 +148,7 @@ $(ECO_FLAT)/flat.log: $(ECO_STAMPS)/flat.sha
 		mode=$${run%.*}; corner=$${run#*.}; \
 		libs="$(call top_flat_libs,SS)"; [ $$corner = slow ] || libs="$(call top_flat_libs,FF)"; \
 		FLAT_LIBS="$$libs" FLAT_LEFS="$(TOP_FLAT_LEFS)" \
-		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/lfu_top_eco/$$mode.sdc \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(ECO_CONSTRAINTS)/$$mode.sdc \
 		FLAT_TOP_NETLIST=$(ECO_FINAL).v FLAT_TOP_SPEF=$(ECO_FINAL).spef \
 		FLAT_PORT_NETLIST=$(TOP_PORT_NETLIST) FLAT_PORT_SPEF=$(TOP_PORT_VIEWS)/lfu_port_$$corner.spef \
 		FLAT_REPORT=$(ECO_FLAT)/$$run.rpt \
@@ -201,4 +211,33 @@ eco-four-state: $(ECO_FINAL_DB)
 ECO_SIGNOFF_OUT := $(ECO_BUILD)/signoff
 eco-signoff: $(ECO_FINAL_DB) $(ECO_FLAT)/flat.log $(ECO_EQUIV)/run.log \
 	$(if $(ECO_BASE_RULES),$(TOP_PORT_REPORT) $(TOP_NETLIST) $(TOP_BUILD)/final/sources.log)
-	$(SIGNOFF) run signoff/lfu_top_eco.toml -j $(TOP_SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(TOP_SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT)
+
+# Slack of every scheduler port, the top alone with the partitions' views
+# and both levels flat, setup and hold at both corners, with each
+# partition's worst request and response
+ECO_BUS_PATHS := $(ECO_BUILD)/bus_paths
+ECO_BUS_RUNS := alone.slow alone.fast flat.slow flat.fast
+$(eval $(call eco_stamp,$(ECO_STAMPS)/bus_paths.sha,$(ECO_FINAL_DB) $(TOP_PORT_FILES) $(ECO_SDC) $(TOP_SDC) \
+	$(ECO_FLOW)/bus_paths.tcl))
+
+$(ECO_BUS_PATHS)/bus.log: $(ECO_STAMPS)/bus_paths.sha
+	mkdir -p $(ECO_BUS_PATHS)
+	for run in $(ECO_BUS_RUNS); do \
+		view=$${run%.*}; corner=$${run#*.}; kit=SS; [ $$corner = slow ] || kit=FF; \
+		libs="$(call top_flat_libs,SS)"; [ $$kit = SS ] || libs="$(call top_flat_libs,FF)"; \
+		lefs="$(TOP_FLAT_LEFS)"; \
+		[ $$view = flat ] || { libs="$$libs $(TOP_PORT_VIEWS)/lfu_port_$$corner.lib"; lefs="$$lefs $(TOP_PORT_LEF)"; }; \
+		BUS_VIEW=$$view BUS_CORNER=$$corner BUS_LIBS="$$libs" BUS_LEFS="$$lefs" BUS_SDC=$(ECO_SDC) \
+		BUS_TOP_NETLIST=$(ECO_FINAL).v BUS_TOP_SPEF=$(ECO_FINAL).spef \
+		BUS_PORT_NETLIST=$(TOP_PORT_NETLIST) BUS_PORT_SPEF=$(TOP_PORT_VIEWS)/lfu_port_$$corner.spef \
+		BUS_TABLE=$(ECO_BUS_PATHS)/$$run.csv \
+			$(ECO_LAYPNR) -threads 1 -exit -no_init $(ECO_FLOW)/bus_paths.tcl > $(ECO_BUS_PATHS)/$$run.log 2>&1 & \
+	done; wait
+	grep -h "^bus:" $(foreach run,$(ECO_BUS_RUNS),$(ECO_BUS_PATHS)/$(run).log) > $@.new
+	[ $$(wc -l < $@.new) -eq 64 ] || (tail -5 $(ECO_BUS_PATHS)/*.log; exit 1)
+	mv $@.new $@
+
+.PHONY: eco-bus-paths
+eco-bus-paths: $(ECO_BUS_PATHS)/bus.log
+	cat $<

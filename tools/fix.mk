@@ -1,6 +1,7 @@
 # Metal-only change of release 1.2 on both revisions' final tops, with laypnr
 
 FIX_FLOW := flow/lfu_top_fix
+FIX_SCRIPT ?= $(FIX_FLOW)/fix.tcl
 FIX_THREADS ?= 4
 FIX_LAYPNR ?= /usr/local/bin/laypnr
 FIX_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -38,13 +39,13 @@ $(1)_FINAL_DB := $(2)/final/lfu_top.odb
 
 # Reconnect the spares, route the touched nets and fail on any router
 # violation or moved cell
-$(eval $(call fix_stamp,$(2)/stamps/route.sha,$(3).odb $(3).sdc $(FIX_FLOW)/fix.tcl))
+$(eval $(call fix_stamp,$(2)/stamps/route.sha,$(3).odb $(3).sdc $(FIX_SCRIPT)))
 
 $(2)/route/routed.odb: $(2)/stamps/route.sha
 	mkdir -p $$(@D)
 	@echo "fix: spares and route, log in $$(@D)/fix.log"
 	@FIX_START_ODB=$(3).odb FIX_OUT_ODB=$$@ FIX_DRC_REPORT=$$(@D)/drc.rpt \
-		$(FIX_LAYPNR) -threads $(FIX_THREADS) -exit -no_init $(FIX_FLOW)/fix.tcl > $$(@D)/fix.log 2>&1 \
+		$(FIX_LAYPNR) -threads $(FIX_THREADS) -exit -no_init $(FIX_SCRIPT) > $$(@D)/fix.log 2>&1 \
 		|| (tail -30 $$(@D)/fix.log; exit 1)
 	grep -h "^fix:" $$(@D)/fix.log
 	grep -h "DRT-0199" $$(@D)/fix.log | tail -1
@@ -59,12 +60,12 @@ $(1)-route: $(2)/route/routed.odb
 # partition's, by the flow's own final stages from the routed database in
 # place of the fill stage's, which would add fill
 $(1)_ORFS = $$(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/lfu_top/config.mk WORK_HOME=$(CURDIR)/$(2)/orfs FLOW_VARIANT=$(5) \
+	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(2)/orfs FLOW_VARIANT=$(5) \
 	OPENROAD_EXE=$(FIX_LAYPNR) NUM_CORES=$(FIX_THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(FIX_NETLIST) PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) \
 	PORT_GDS=$(abspath $(TOP_PORT_GDS))
 $(1)_RESULTS := $(2)/orfs/results/asap7/lfu_top/$(5)
-$(eval $(call fix_stamp,$(2)/stamps/final.sha,$(2)/route/routed.odb $(TOP_PORT_GDS) flow/lfu_top/config.mk))
+$(eval $(call fix_stamp,$(2)/stamps/final.sha,$(2)/route/routed.odb $(TOP_PORT_GDS) $(TOP_CONFIG_FILES)))
 
 $(2)/final/lfu_top.odb: $(2)/stamps/final.sha
 	rm -rf $(2)/orfs
@@ -82,7 +83,7 @@ $(1)-final: $(2)/final/lfu_top.odb
 
 # Flat timing across both levels, one mode and corner a session
 $(eval $(call fix_stamp,$(2)/stamps/flat.sha,$(2)/final/lfu_top.odb $(TOP_PORT_FILES) $(4)/func.sdc $(4)/shift.sdc \
-	constraints/lfu_top/func.sdc constraints/lfu_top/shift.sdc scripts/flat_timing.tcl))
+	$(TOP_SDC) $(TOP_SHIFT_SDC) scripts/flat_timing.tcl))
 
 $(2)/flat/flat.log: $(2)/stamps/flat.sha
 	mkdir -p $(2)/flat
@@ -165,6 +166,11 @@ $(1)-signoff: $(2)/final/lfu_top.odb $(2)/flat/flat.log $(2)/eqcheck/run.log $(F
 	$(SIGNOFF) run $(6) -j $(TOP_SIGNOFF_THREADS) --out $(2)/signoff
 endef
 
-# The base revision and the interface revision
-$(eval $(call fix_revision,fix,build/top_fix,$(TOP_FINAL),constraints/lfu_top,fix,signoff/lfu_top_fix.toml))
-$(eval $(call fix_revision,eco-fix,build/top_eco_fix,$(ECO_FINAL),constraints/lfu_top_eco,eco_fix,signoff/lfu_top_eco_fix.toml))
+# The base revision and the interface revision, in folders and sign-off
+# configurations that the 1 GHz grade gives its own
+FIX_OUT ?= $(FIX_BUILD)
+ECO_FIX_OUT ?= build/top_eco_fix
+FIX_SIGNOFF_CONFIG ?= signoff/lfu_top_fix.toml
+ECO_FIX_SIGNOFF_CONFIG ?= signoff/lfu_top_eco_fix.toml
+$(eval $(call fix_revision,fix,$(FIX_OUT),$(TOP_FINAL),$(TOP_CONSTRAINTS),fix,$(FIX_SIGNOFF_CONFIG)))
+$(eval $(call fix_revision,eco-fix,$(ECO_FIX_OUT),$(ECO_FINAL),$(ECO_CONSTRAINTS),eco_fix,$(ECO_FIX_SIGNOFF_CONFIG)))

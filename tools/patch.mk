@@ -1,6 +1,7 @@
 # Late change: patched copies of the top's RTL and bench, their synthesis with gatesyn and the compare points with eqcheck
 
-FIX_BUILD := build/top_fix
+FIX_BUILD ?= build/top_fix
+FIX_BASE_DESIGN ?= designs/lfu_top.json
 FIX_STAMPS := $(FIX_BUILD)/stamps
 FIX_RTL_DIR := $(FIX_BUILD)/rtl
 FIX_TB_DIR := $(FIX_BUILD)/tb
@@ -80,10 +81,10 @@ $(FIX_NETLIST): $(FIX_STAMPS)/synth.sha
 fix-synth: $(FIX_NETLIST)
 
 # Write the changed revision's design description
-$(eval $(call top_stamp,$(FIX_STAMPS)/design.sha,designs/lfu_top.json scripts/patched_design.py $(FIX_RTL) $(FIX_TB),$(FIX_PLUSARG)))
+$(eval $(call top_stamp,$(FIX_STAMPS)/design.sha,$(FIX_BASE_DESIGN) scripts/patched_design.py $(FIX_RTL) $(FIX_TB),$(FIX_PLUSARG)))
 
 $(FIX_DESIGN): $(FIX_STAMPS)/design.sha
-	python3 scripts/patched_design.py designs/lfu_top.json $@ --copies $(FIX_RTL) $(FIX_TB) --model $(FIX_TB_DIR)/lfu_model.sv \
+	python3 scripts/patched_design.py $(FIX_BASE_DESIGN) $@ --copies $(FIX_RTL) $(FIX_TB) --model $(FIX_TB_DIR)/lfu_model.sv \
 		$(addprefix --plusarg=,$(FIX_PLUSARG))
 
 fix-design: $(FIX_DESIGN)
@@ -116,8 +117,8 @@ fix-points-synth: $(TOP_NETLIST) $(FIX_NETLIST)
 
 # Interface revision against the same change on it
 fix-points-eco:
-	$(MAKE) --no-print-directory fix-points POINTS_START=$(ECO_FINAL).v POINTS_CHANGED=build/top_eco_fix/final/lfu_top.v \
-		POINTS_OUT=build/top_eco_fix/points/final
+	$(MAKE) --no-print-directory fix-points POINTS_START=$(ECO_FINAL).v POINTS_CHANGED=$(ECO_FIX_OUT)/final/lfu_top.v \
+		POINTS_OUT=$(ECO_FIX_OUT)/points/final
 
 # A netlist against itself must list no point
 fix-points-same:
