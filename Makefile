@@ -108,13 +108,16 @@ top-final-targets: $(TOP_FINAL_DB) $(TOP_CLASSES)
 # scheduler budgets as well. The change adds no cell, so the base's global
 # route and buffer counts stand for both.
 .PHONY: fix-targets eco-fix-targets
-fix-targets: build/top_fix/final/lfu_top.odb
-	python3 scripts/check_targets.py build/top_fix/final/lfu_top.def --lef $(TARGET_LEFS) $(PORT_VIEWS)/lfu_port.lef \
-		--config flow/lfu_top/config.mk
+FIX_TARGET_ARGS ?=
+ECO_FIX_TARGET_ARGS ?=
+fix-targets: $(FIX_OUT)/final/lfu_top.odb
+	python3 scripts/check_targets.py $(FIX_OUT)/final/lfu_top.def --lef $(TARGET_LEFS) $(TOP_PORT_LEF) \
+		--config $(TOP_CONFIG_FILES) $(FIX_TARGET_ARGS)
 
-eco-fix-targets: build/top_eco_fix/final/lfu_top.odb
-	python3 scripts/check_targets.py build/top_eco_fix/final/lfu_top.def --lef $(TARGET_LEFS) $(PORT_VIEWS)/lfu_port.lef \
-		--config flow/lfu_top/config.mk --eco $(ECO_BASE_DEF) --budgets build/top_eco_fix/final/lfu_top.sdc
+eco-fix-targets: $(ECO_FIX_OUT)/final/lfu_top.odb
+	python3 scripts/check_targets.py $(ECO_FIX_OUT)/final/lfu_top.def --lef $(TARGET_LEFS) $(TOP_PORT_LEF) \
+		--config $(TOP_CONFIG_FILES) --eco $(ECO_BASE_DEF) --budgets $(ECO_FIX_OUT)/final/lfu_top.sdc \
+		$(ECO_BUDGET_ARGS) $(ECO_FIX_TARGET_ARGS)
 
 final-checks: check-tests four-state four-state-netlist scan-shift-port scan-shift-top port-final-targets top-final-targets top-flat \
 	eco-targets eco-flat eco-bus-flat eco-equiv eco-scan-shift eco-four-state \
@@ -127,24 +130,39 @@ final-checks: check-tests four-state four-state-netlist scan-shift-port scan-shi
 grade-final-checks:
 	$(MAKE) --no-print-directory -k $(GRADE_TOP_VARS) port-final-targets top-final-targets top-flat \
 		scan-shift-port scan-shift-top four-state-netlist port-spares top-spares
+	$(MAKE) --no-print-directory -k grade-revision-checks
+
+# Own checks on the grade's interface revision and late change, the frozen
+# partition timed against the ECO's budgets among them
+GRADE_REVISION_CHECKS = eco-targets eco-flat eco-bus-flat eco-equiv eco-scan-shift eco-four-state \
+	fix-targets fix-flat fix-equiv fix-points fix-timing fix-scan-shift fix-four-state \
+	eco-fix-targets eco-fix-flat eco-fix-equiv fix-points-eco eco-fix-timing eco-fix-scan-shift eco-fix-four-state
+.PHONY: grade-revision-checks
+grade-revision-checks: grade-eco-port-slack
+	$(MAKE) --no-print-directory -k $(GRADE_TOP_VARS) $(GRADE_ECO_VARS) $(GRADE_FIX_VARS) $(GRADE_REVISION_CHECKS)
 
 # Rebuild every level of both grades to GDS, sign it off, then run the own
 # checks. The partitions' sign-off runs first and alone, since the tops' read
-# their reports. The five top configurations then build and sign off side by
-# side, each start before the revisions made from it. The open items are
-# listed last, whether the own checks passed or not.
+# their reports. The five top configurations of release 1.3 then build and
+# sign off side by side, each start before the revisions made from it, and
+# the grade's three revisions follow in one make of their own, so that no two
+# makes bring the grade's top up to date at once. The open items are listed
+# last, whether the own checks passed or not.
 SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) --no-print-directory port-signoff
 	$(MAKE) --no-print-directory port-1ghz-signoff
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) top-signoff eco-signoff fix-signoff eco-fix-signoff top-1ghz-signoff
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(GRADE_TOP_VARS) $(GRADE_ECO_VARS) $(GRADE_FIX_VARS) \
+		eco-signoff fix-signoff eco-fix-signoff
 	$(MAKE) --no-print-directory -k final-checks grade-final-checks; status=$$?; \
 		$(MAKE) --no-print-directory open-items || status=1; exit $$status
 
 # List the misses in signoff/pending and each level's sign-off verdict
 SIGNOFF_REPORTS += $(PORT_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_OUT)/report.json \
 	build/top_fix/signoff/report.json build/top_eco_fix/signoff/report.json \
-	build/port_1ghz_flow/signoff/report.json build/top_1ghz_flow/signoff/report.json
+	build/port_1ghz_flow/signoff/report.json build/top_1ghz_flow/signoff/report.json \
+	build/top_1ghz_eco/signoff/report.json build/top_1ghz_fix/signoff/report.json build/top_1ghz_eco_fix/signoff/report.json
 
 .PHONY: open-items
 open-items:

@@ -739,7 +739,7 @@ def check_budgets(design, path):
 
 
 def check_route(bus_path, port_sdc):
-    # The partition's budgets hold the route R: 645 + R + 30 in, 590 + R + 30 out
+    # The partition's budgets hold the route R: the ECO's budgets + R + 30 ps
     budgets = {}
     for line in open(port_sdc):
         match = re.match(r"\s*set_(input|output)_delay\s.*-max\s+([\d.]+)\s+\[get_ports \{sch_(req|rsp)_", line)
@@ -1034,6 +1034,9 @@ def main():
     parser.add_argument("--eco", metavar="BASE_DEF", help="ECO revision: scheduler pins east, in the base order, "
                         "the other pins, the clock tree and all but 1,500 cells as in the base")
     parser.add_argument("--budgets", metavar="SDC", help="ECO revision: the timer's constraints, for the scheduler budgets")
+    parser.add_argument("--eco-budgets", nargs=2, type=float, metavar=("IN_PS", "OUT_PS"),
+                        help=f"ECO revision: the scheduler budgets wanted (default {ECO_BUDGET_PS['INPUT']:g} "
+                        f"and {ECO_BUDGET_PS['OUTPUT']:g} ps)")
     parser.add_argument("--bus", nargs=2, metavar=("REPORT", "PORT_SDC"),
                         help="ECO revision: the bus delay report, against the route R in the partition's budgets")
     parser.add_argument("--same-pins", metavar="OTHER_DEF",
@@ -1078,6 +1081,8 @@ def main():
         return 2
 
     level_name = args.level or level
+    if args.eco_budgets:
+        ECO_BUDGET_PS["INPUT"], ECO_BUDGET_PS["OUTPUT"] = args.eco_budgets
     print(f"checking {level} in {args.def_file}", flush=True)
     spares = sorted(name for name in design["components"] if is_spare(name))
     ties = sum(1 for name in spares if design["components"][name]["master"].startswith("TIE"))

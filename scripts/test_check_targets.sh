@@ -78,6 +78,8 @@ expect "clock tree" top_eco_clockwire.def "${eco[@]}"
 expect "other pins" top_eco_pin.def "${eco[@]}"
 expect "disturbed cells" top_eco_removed.def "${eco[@]}"
 expect budgets top_eco.def --eco "$cases/top_good.def" --budgets "$cases/top_eco_budget.sdc"
+expect budgets top_eco.def --eco "$cases/top_good.def" --budgets "$cases/top_eco_func.sdc" --eco-budgets 700 590
+expect pass top_eco.def --eco "$cases/top_good.def" --budgets "$cases/top_eco_func.sdc" --eco-budgets 549 502
 expect route top_eco.def --eco "$cases/top_good.def" --bus "$cases/eco_bus_slow.txt" "$cases/port_func.sdc"
 expect input top_eco.def --eco "$cases/top_good.def" --bus "$cases/top_eco_func.sdc" "$cases/port_func.sdc"
 
