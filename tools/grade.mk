@@ -122,3 +122,9 @@ handoff: handoff-lfu_port_1ghz handoff-lfu_top_1ghz handoff-lfu_top_1ghz_eco han
 	handoff-lfu_top_1ghz_eco_fix
 
 endif
+
+# Any goals of the grade's revisions in one make, such as
+# make grade-run GRADE_GOALS="-j 2 fix-signoff eco-fix-signoff"
+.PHONY: grade-run
+grade-run:
+	$(MAKE) --no-print-directory $(GRADE_TOP_VARS) $(GRADE_ECO_VARS) $(GRADE_FIX_VARS) $(GRADE_GOALS)
