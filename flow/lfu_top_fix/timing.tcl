@@ -30,18 +30,39 @@ if {[llength $endpoints] != 22} {
     exit 1
 }
 
+# Return the worst of the paths that a search gives, one per path group,
+# or an empty list
+proc worst_path {paths} {
+    set worst {}
+    foreach path $paths {
+        if {$worst eq {} || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    return $worst
+}
+
 # Report the whole design and the changed registers
 set whole [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-set path [lindex [find_timing_paths -path_delay $side -to $endpoints -group_path_count 1] 0]
+set path [worst_path [find_timing_paths -path_delay $side -to $endpoints -group_path_count 1]]
+if {$path eq {}} {
+    puts "timing: FAIL, no $check path to the changed registers"
+    exit 1
+}
 set changed [get_property $path slack]
 puts [format "timing: %s %s %s, worst %.1f ps, changed registers %.1f ps to %s" $label $corner $check \
     $whole $changed [get_full_name [get_property $path endpoint]]]
 
-# Report the worst path through each fix net, where there are any
+# Report the worst path through each fix net, where there are any. A net
+# whose every path is a crossing has no hold check.
 set fix_nets [get_nets -quiet fix_*]
 foreach net $fix_nets {
-    set path [lindex [find_timing_paths -path_delay $side -through $net -group_path_count 1] 0]
-    puts [format "timing: %s %s %s, through %s %.1f ps" $label $corner $check [get_full_name $net] \
-        [get_property $path slack]]
+    set path [worst_path [find_timing_paths -path_delay $side -through $net -group_path_count 1]]
+    if {$path eq {}} {
+        puts [format "timing: %s %s %s, through %s no timed path" $label $corner $check [get_full_name $net]]
+        continue
+    }
+    puts [format "timing: %s %s %s, through %s %.1f ps from %s" $label $corner $check [get_full_name $net] \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]]]
 }
 report_checks -path_delay $side -to $endpoints -fields {slew cap input_pins fanout} -digits 1 -format full_clock_expanded
