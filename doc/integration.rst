@@ -20,8 +20,12 @@ The base revision is also delivered as a 1 GHz grade, ``lfu_top_1ghz``
 with four placements of ``lfu_port_1ghz``, for a clock of 1.000 ns at
 SS 0.63 V 100 C. It implements the same RTL, so every port behaves the
 same at every cycle, and its cells keep their names (``lfu_top`` and
-``lfu_port``), so either grade fits the same instance. The ECO revision and
-the metal-only changes are built at 850 MHz only.
+``lfu_port``), so either grade fits the same instance. The grade has the
+same revisions as 850 MHz: the ECO revision ``lfu_top_1ghz_eco``, whose
+scheduler pins have exactly the layers and places of ``lfu_top_eco``, and
+the late change on each of them (``lfu_top_1ghz_fix`` and
+``lfu_top_1ghz_eco_fix``). Both grades' ECO revisions use the same
+partition layout as their base.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +72,48 @@ Each arc's figures come from the grade's own layout, with its own clock
 tree, so the two grades' models differ in every arc and you should time the
 chip with the views of the grade that you place. The constraints of each
 grade (``LEVEL_func.sdc``) carry their own period and budgets.
+
+Register values by configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``HOLDOFF`` and the event log's time field count core cycles, so their
+times differ by grade. The late change raises the ``HOLDOFF`` floor and
+the ``ID`` in both grades and both revisions alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Clock
+     - ``ID``
+     - ``HOLDOFF`` floor
+     - ``HOLDOFF`` after a core reset
+   * - ``lfu_top``, ``lfu_top_eco``
+     - 1.176 ns
+     - 0x4C465501
+     - 1,024 cycles, 1.20 us
+     - 4,096 cycles, 4.82 us
+   * - ``lfu_top_fix``, ``lfu_top_eco_fix``
+     - 1.176 ns
+     - 0x4C465502
+     - 2,048 cycles, 2.41 us
+     - 4,096 cycles, 4.82 us
+   * - ``lfu_top_1ghz``, ``lfu_top_1ghz_eco``
+     - 1.000 ns
+     - 0x4C465501
+     - 1,024 cycles, 1.02 us
+     - 4,096 cycles, 4.10 us
+   * - ``lfu_top_1ghz_fix``, ``lfu_top_1ghz_eco_fix``
+     - 1.000 ns
+     - 0x4C465502
+     - 2,048 cycles, 2.05 us
+     - 4,096 cycles, 4.10 us
+
+The largest ``HOLDOFF``, 2^20 - 1 cycles, is 1.23 ms at 850 MHz and
+1.05 ms at 1 GHz. The log's time field is the 21-bit cycle counter, so it
+wraps every 2^21 cycles: every 2.47 ms at 850 MHz and every 2.10 ms at
+1 GHz. Software that turns these values into time must know the grade, and
+the ``ID`` does not tell it.
 
 Views
 -----
@@ -256,6 +302,12 @@ only in the scheduler bus.
    * - ``schN_*``, ECO revision
      - 645 ps
      - 590 ps
+   * - ``schN_*``, 1 GHz base revision
+     - 400 ps
+     - 400 ps
+   * - ``schN_*``, 1 GHz ECO revision
+     - 549 ps
+     - 502 ps
    * - ``link_up``
      - 410 ps
      -
@@ -268,6 +320,10 @@ only in the scheduler bus.
    * - ``presetn``, ``scan_in[18]``, ``scan_out[18]``
      - 4 ns against ``pclk``
      - 4 ns against ``pclk``
+
+The table gives the 850 MHz budgets. The 1 GHz grade keeps each budget's
+share of the period (see `Speed grades`_), and its scheduler rows are given
+above.
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps. The budgets were timed
 with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. In
@@ -335,3 +391,61 @@ are in ``build/handoff/lfu_top_eco/``, and they differ from the base's in the
 scheduler pins of the LEF, in those pins' arcs in the timing models and in
 their budgets in the constraints. The partition's views serve both
 revisions.
+
+The 1 GHz grade's ECO revision, ``lfu_top_1ghz_eco``, moves the same pins
+to the same layers and places, and its budgets are input 549 ps and
+output 502 ps, the 850 MHz revision's share of the period. Its views are in
+``build/handoff/lfu_top_1ghz_eco/``, and those of the late change on each
+grade's revisions in ``build/handoff/lfu_top_fix/``,
+``lfu_top_eco_fix/``, ``lfu_top_1ghz_fix/`` and ``lfu_top_1ghz_eco_fix/``.
+
+Partition budgets of the 1 GHz grade
+------------------------------------
+
+If you time a 1 GHz partition alone from its own views and constraints
+(``lfu_port_1ghz_func.sdc``), note that some of its input budgets are
+smaller than what the top's routes take. Those budgets were set before the
+grade's top was laid out, and the partition was not laid out again. Every
+such input is registered next to its partition pin, so the flat timing of
+the top with the partitions' netlists covers the excess, and the top's
+figures below are what you should rely on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition inputs
+     - Budget in the partition's constraints
+     - Top's route, as the budget takes it
+     - Top's measured route
+     - Slack in flat timing at SS
+   * - ``ing_*``, ``fence_*`` into ``u_port3``
+     - 646 ps
+     - ``S`` = 165 ps
+     - up to 222 ps
+     - 92.9 ps or more
+   * - ``rst_n`` into ``u_port0``
+     - 260 ps
+     - 60 ps of synchronizer and ``S`` = 165 ps
+     - 198 ps from the synchronizer's output
+     - 134.9 ps or more through the gates on ``ingN_ready``
+   * - ``sch_req_*``, base revision
+     - 530 ps
+     - ``R`` = 100 ps
+     - 35 ps to the partition's input buffer
+     - see the base top's sign-off
+   * - ``sch_req_*``, ECO revision
+     - 530 ps (754 ps in ``constraints/lfu_port_1ghz_eco``)
+     - ``R`` = 175 ps
+     - up to 166.1 ps
+     - 54.8 ps or more
+   * - ``sch_rsp_*``, ECO revision (outputs)
+     - 530 ps (707 ps in ``constraints/lfu_port_1ghz_eco``)
+     - ``R`` = 175 ps
+     - up to 167.9 ps
+     - 110.1 ps or more
+
+The ECO revision's partition constraints (``constraints/lfu_port_1ghz_eco``)
+give the scheduler budgets that the ECO's top needs, and the frozen
+partition passes them alone by 6.7 ps (requests) and 37.5 ps (responses)
+at SS (``make grade-eco-port-slack``). Use them when you time the partition
+alone for the ECO revision.

@@ -2460,12 +2460,20 @@ registered next to its partition pin, so flat timing covers the excess:
 the ingress paths into ``u_port3`` pass by 92.9 ps or more and the reset
 paths through the gates on ``ingN_ready`` by 134.9 ps or more.
 
-Because ``R`` is the base's, the grade's partition serves the base
-revision alone. An interface ECO at 1 GHz, with the late change's budgets
-scaled as above (548 ps in and 502 ps out) and the ECO's ``R`` of 220 ps,
-would ask for 798 ps on the request inputs. The grade's request inputs
-pass by 236.1 ps at their budget of 530 ps, so they allow at most 766 ps,
-and such a revision needs a new partition layout.
+The grade's partition was laid out with the base's ``R``, and the grade's
+interface ECO (``lfu_top_1ghz_eco``) keeps that layout. Its budgets keep
+the 850 MHz revision's share of the period, 549 ps in and 502 ps out, and
+on the grade's final top its routes take 166.1 ps from the east edge to
+``u_port0``'s request pins and 167.9 ps from its response pins to the edge
+(run ``grade_1ghz_eco_plan``). A request then needs 549 + 166.1 + 30 =
+745.1 ps of the partition and a response 699.9 ps. Timed alone, the
+partition's requests pass by 230.7 ps at 530 ps and its responses by
+214.5 ps, so they allow 760.7 and 744.5 ps, and the ECO fits without a new
+partition layout. Under the ECO's top the partition is timed with
+``R`` = 175 ps, the measured share and 5%: 754 ps in and 707 ps out
+(``constraints/lfu_port_1ghz_eco``), which it passes by 6.7 and 37.5 ps at
+SS. An earlier estimate of 798 ps on the request inputs took the 850 MHz
+plan's ``R`` of 220 ps, which no route measured.
 
 .. list-table::
    :header-rows: 1
