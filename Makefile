@@ -38,11 +38,14 @@ function-port:
 	$(SIGNOFF) run signoff/lfu_port.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/function_port
 
 # Run the lock, design and bench checks of the 1 GHz grade's two levels,
-# which share the frozen RTL and bench
+# which share the frozen RTL and bench, and of its late change on the
+# patched copies
 .PHONY: function-grade
 function-grade:
 	$(SIGNOFF) run signoff/lfu_port_1ghz.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_port_1ghz
 	$(SIGNOFF) run signoff/lfu_top_1ghz.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_top_1ghz
+	$(MAKE) --no-print-directory grade-run GRADE_GOALS=fix-design
+	$(SIGNOFF) run signoff/lfu_top_1ghz_fix.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_fix_1ghz
 
 # Run the changed revision's bench on its patched copies
 .PHONY: function-fix
