@@ -1154,3 +1154,178 @@ sign-off figures come from its timing and drop checks, which had passed
 while its whole run was still going. Flat figures rest on the flow's
 parasitics and every SRAM path on the macros' typical views, so they are
 estimates.
+
+Review of the 1 GHz grade's ECO and late change plan
+----------------------------------------------------
+
+The plan of the grade's interface ECO and late change (run
+``grade_1ghz_eco_plan``) was reviewed on the ECO's final layout and both
+late change layouts by working six cases through it: ``u_port0``'s
+westmost request from the east edge at SS with 549 ps, its response back
+at 502 ps, hold at FF on the moved pins, the ECO's added cells and the drop
+at the 64x28, the ``ID`` read and the floor's compare through the spares,
+and the cell bound and the clock tree. Each case was timed again in the
+router's timer or read from the sign-off runs, and every figure that was
+timed again agreed with the plan. The decision holds: the frozen
+``lfu_port_1ghz`` takes the ECO's budgets, by 6.7 ps alone at 754 ps and
+by 54.8 ps flat on the worst request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan gave no drop. The ECO reads 1.4739% on VSS at the 64x28
+       against 1.5%, 0.18 mV of margin, which 0.07 mW more in the SRAM's
+       4.00 mW would use.
+     - Medium
+     - The plan gives the drop at the 64x28 of each configuration, what
+       sets it and why the repeaters and fill cannot move it. The figure is
+       read by ``scripts/macro_drop.py`` from every revision's sign-off
+       run. The top is not laid again, so the margin stays.
+     - Sign-off's ``ir`` check of ``lfu_top_1ghz_eco``,
+       ``lfu_top_1ghz_fix`` and ``lfu_top_1ghz_eco_fix``, and
+       ``scripts/macro_drop.py`` on each, seen failing on a missing
+       instance
+   * - E2
+     - The east-edge pins changed electrically, and nothing said so. A
+       request pin loads your driver with 11 to 27 fF of wire to its first
+       repeater (under 1 fF on the base's north pins), and a response
+       reaches its pin with up to 100 ps of slew at SS (47 ps on the base).
+     - Medium
+     - The integration notes give both, and say that the budgets assume a
+       ``BUFx4_ASAP7_75t_R`` driving each input, which your driver must
+       match or better. A repeater at each east pin would take the load
+       off your driver at the cost of up to 168 more cells; it is not made,
+       since the budgets are met with the assumed driver.
+     - Load and slew report of the review's session on the ECO's final
+       layout
+   * - E3
+     - The plan said that each route holds at least one repeater and
+       150 um of wire. The 14 request routes of ``u_port2`` and
+       ``u_port3`` have no repeater.
+     - Low
+     - The plan now says so, and that the worst hold path
+       (``sch3_req_voq[0]``, +45.0 ps) takes most of its margin from the
+       partition's hold buffers.
+     - ``make eco-1ghz-bus-paths``, flat FF
+   * - E4
+     - Flat and alone figures count from different references. The flat
+       sessions take a register of ``u_port0`` as the budgets' reference,
+       which gives ``u_port0``'s responses 23.5 ps of reconvergence
+       credit.
+     - Low
+     - The plan gives ``u_port0``'s worst response without that credit,
+       +86.5 ps.
+     - The review's flat session with the credit off
+   * - E5
+     - The alone figures read 17 to 20 ps better than flat on every
+       partition's requests. The views' constraints carry no derate, and
+       the 5% derate of the data and clock paths accounts for about 16 ps.
+       The cause is inferred, and no view was written with the derate.
+     - Medium
+     - The plan names flat timing as the binding check of the scheduler
+       paths, and ``make eco-1ghz-flat`` passes it. Writing the views with
+       the derate would change every top's timing inputs, and is left
+       open.
+     - ``make eco-1ghz-bus-paths``, alone against flat
+   * - E6
+     - The frozen partition's request and response slack at 530 ps stands
+       in two records with two values (+230.7 and +214.5 ps here, +236.1
+       and +240.2 ps in run ``grade_1ghz_review``).
+     - Low
+     - The plan names both timers: its figures are the router's timer's,
+       the earlier ones sign-off's.
+     - ``flow/lfu_top_1ghz_eco/port_slack.tcl`` at 530 ps
+   * - E7
+     - Wording: the response share of 167.9 ps is below release 1.2's
+       169.0 ps, not above it, and the changed registers' setup went from
+       290.4 to 290.3 ps. The timing script's worst changed register,
+       ``holdoff_cycles[15]``, is not one of the 14 compare points.
+     - Low
+     - The plan is corrected. The script times the 22 registers of
+       ``HOLDOFF`` and the two response bits, whose next state takes the
+       write select that the change reroutes, a superset of the compare
+       points, and keeps that set.
+     - ``make fix-1ghz-timing``
+   * - E8
+     - The plan said that the wire, not the buffer, sets the top's share.
+       Of the westmost request's 166 ps, 123 ps is cell delay, 48.9 ps of
+       it in the top's input buffer ``input359``.
+     - Low
+     - The claim is replaced by the path's split. Resizing the input
+       buffer is a change of the base's cells, which the ECO may not make.
+     - The review's path report of ``sch0_req_voq[0]``
+   * - E9
+     - The plan counted 2,195 fill cells apart without saying that 1,936
+       of them are decaps.
+     - Low
+     - The plan says so.
+     - ``make eco-1ghz-targets``, physical cells
+
+The review ran no DRC, LVS or testbench of its own. Its timing rests on the
+flow's parasitics and the SRAMs' typical views, so its figures are
+estimates.
+
+Review of release 1.3
+---------------------
+
+A review of release 1.3, commit ``cc92d57``, found four cases in its
+documents. Each is answered on the layouts of release 1.4, and no layout
+of release 1.3 changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - The specification and the README stated that an ECO at 1 GHz needs
+       a new partition layout, from the plan's ``R`` of 220 ps rather than
+       a measured route.
+     - Medium
+     - The ECO's routes were measured on the grade's final top (166.1 and
+       167.9 ps), the frozen partition takes them, and the specification
+       and README give the measured figures. The partition was not laid
+       out again.
+     - Run ``grade_1ghz_eco_plan``, ``make grade-eco-port-slack``
+   * - Z2
+     - The integration notes did not say that ``HOLDOFF`` and the event
+       log's time field count core cycles, so their times differ by grade
+       (review case G3).
+     - Low
+     - The integration notes give the ``ID``, the ``HOLDOFF`` floor and
+       reset value of all eight top configurations in cycles and time, and
+       the time field's wrap of each grade (2.47 and 2.10 ms).
+     - Section Register values by configuration of the integration notes
+   * - Z3
+     - The grade's partition hand-off constraints take ``S`` = 165 ps,
+       where the top takes up to 222 ps to ``u_port3`` and 198 ps to
+       ``u_port0``'s reset, so a partition timed alone from its views sees
+       budgets that the top does not keep.
+     - Medium
+     - The integration notes name those inputs, their budgets, the top's
+       measured routes and the flat slack that covers them, and give the
+       ECO revision's partition budgets. The partition was not laid out
+       again, so ``S`` stays in its constraints.
+     - Section Partition budgets of the 1 GHz grade of the integration
+       notes, ``make top-1ghz-flat``
+   * - Z4
+     - The top's drop at the 64x28 has 0.03 points of margin on an assumed
+       macro power, and nothing said what sets it.
+     - Medium
+     - Run ``grade_1ghz_eco_plan`` gives what sets it (the SRAM's 4.00 mW
+       over 88 um2 through its own pins and grid, two thirds of the drop
+       between the top's grid and its pins) and the figure of each new
+       revision. The grade's top is not laid again, so its margin stays
+       0.18 mV.
+     - ``scripts/macro_drop.py`` on each revision's sign-off run

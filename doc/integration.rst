@@ -392,6 +392,15 @@ scheduler pins of the LEF, in those pins' arcs in the timing models and in
 their budgets in the constraints. The partition's views serve both
 revisions.
 
+The east-edge pins are not electrically the base's north pins. A request
+pin carries the wire to its first repeater, up to about 133 um inside the
+block, so your driver sees 11 to 27 fF where a north pin of the base shows
+under 1 fF, and a response reaches its pin with up to 100 ps of slew at SS
+into 5 fF (47 ps on the base). These figures were read on the 1 GHz
+revision. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input,
+so drive the requests at least as strongly, and check the pins' capacitance
+in the Liberty view against your driver.
+
 The 1 GHz grade's ECO revision, ``lfu_top_1ghz_eco``, moves the same pins
 to the same layers and places, and its budgets are input 549 ps and
 output 502 ps, the 850 MHz revision's share of the period. Its views are in

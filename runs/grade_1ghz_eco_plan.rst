@@ -58,9 +58,12 @@ partition pin to the port with its load (response):
      - 105.5 ps
      - 88.1 ps
 
-The final share is 166.1 ps for a request and 167.9 ps for a response, a
-little above release 1.2's 159.6 and 169.0 ps on the 850 MHz base. The
-plan's R = 220 ps overstated it by 52 ps.
+The final share is 166.1 ps for a request and 167.9 ps for a response,
+against release 1.2's 159.6 and 169.0 ps on the 850 MHz base. The plan's
+R = 220 ps overstated it by 52 ps. These figures are the router's timer's.
+Sign-off's timer gave the partition's request and response slack at 530 ps
+as 236.1 and 240.2 ps (run ``grade_1ghz_review``), 5.4 and 25.7 ps more
+than the router's 230.7 and 214.5 ps used below.
 
 Does the frozen partition take it
 ---------------------------------
@@ -165,8 +168,21 @@ The westmost request, ``sch0_req_voq[0]`` into ``u_port0``'s
 ``u_dequeue.request_voq[0]``, is the worst scheduler path at 54.8 ps
 flat. The whole top's worst setup stays the base's 38.4 ps flat (47.2 ps
 in sign-off), which is not on the bus. Hold on the moved pins is 45.0 ps
-or more at FF, since each route holds at least one repeater and 150 um of
-wire.
+or more at FF. The 14 request routes of ``u_port2`` and ``u_port3`` are
+short enough to have no repeater, and the worst of them,
+``sch3_req_voq[0]``, gets most of its hold margin from the partition's
+own hold buffers behind its pin.
+
+Two readings of this table need care. The flat sessions count the budgets
+from a register of ``u_port0``, so that partition's responses get 23.5 ps
+of clock reconvergence credit: without it ``u_port0``'s worst response is
++86.5 ps flat rather than +110.1 ps. The alone figures time the partition
+through its Liberty view, and on the requests they read 17 to 20 ps better
+than flat on every partition. The view's arcs were written without the
+5% derate of the data and clock paths, which accounts for about 16 ps of
+it; that cause is inferred and was not confirmed by a view written with
+the derate. Flat timing is therefore the binding check of the scheduler
+paths, and ``make eco-1ghz-flat`` passes it.
 
 Repeaters
 ---------
@@ -204,15 +220,18 @@ trial folders from the same start to detailed route:
 
 SLVT gained 3.5 ps on the request and lost 13 ps on the response, and a
 100 um pitch added 98 cells and was slower at global route, so neither
-was taken further. The wire, not the buffer, sets the share: the
-westmost route runs about 270 um from the east edge to ``u_port0``'s
-pins.
+was taken further. Of the westmost request's 166 ps, 123 ps is cell
+delay, 48.9 ps of it in the top's own input buffer ``input359`` (a
+``BUFx2``) driven by the last repeater at 63.8 ps of slew, and 43 ps is
+wire.
 
 ECO counts and clock
 --------------------
 
 ``make eco-1ghz-targets`` on the final layout: 231 cells added, none
-resized, moved or removed (bar 1,500), 2,195 fill cells added apart, the
+resized, moved or removed (bar 1,500), 2,195 physical cells added apart
+(1,936 decaps and 259 fillers, which carry the repeaters' n-wells to the
+rows' taps), the
 420 spare cells unchanged, the clock tree equal to the base's cell by
 cell, sink by sink and in the wiring of all 299 clock nets, every pin but
 the scheduler's equal to the base's, and all 660 signal pins equal to
@@ -272,11 +291,53 @@ trial database made the same edits. On the base the result was proved
 equivalent to the patched RTL's synthesis, and the compare points that
 differ from the start are exactly the 14 of the late change's list.
 Setup at SS and hold at FF of the whole top stayed +38.4 and +12.1 ps
-(+12.2 ps after), the changed registers stayed at +290.4 ps of setup and
-+44.5 ps of hold, and the paths through the new nets pass by 293.6 ps
+(+12.2 ps after), the changed registers went from +290.4 to +290.3 ps of
+setup and stayed at +44.5 ps of hold, and the paths through the new nets pass by 293.6 ps
 (``fix_response_0``, from the phase register through the ID select) or
 more. ``fix_holdoff_11`` has no hold check, since its only paths are the
 APB crossing.
+
+Drop at the 64x28
+-----------------
+
+The top's worst drop is at the event log's ``fakeram7_64x28``
+(``u_event_log.u_log_ram.u_macro``). ``scripts/macro_drop.py`` on the
+sign-off runs' voltage tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - VDD
+     - VSS
+   * - ``lfu_top_1ghz``
+     - 10.24 mV, 1.463%
+     - 10.32 mV, 1.474%
+   * - ``lfu_top_1ghz_eco``
+     - 10.24 mV, 1.463%
+     - 10.32 mV, 1.474%
+
+The ECO leaves it to the microvolt. Its 231 repeaters draw 0.129 mW in
+all, in the north rows 130 um away, and its fill cells carry no current in
+the static run; the largest change anywhere on the die is 0.40 mV, at tap
+cells of the north rows. What sets the figure is the SRAM itself: the run
+gives it 4.00 mW (2.82 mW from its Liberty view at the workload's activity
+and the 1.18 mW of ``macro_mw``) over 14.63 by 6 um, about nine times the
+die's mean power density, fed through its thin M4 supply pins and its own
+M5 and M6 grid at 1.35 um. The nearest supply points stand 2.3 to 2.5 um
+from its south and north edges, and the event log's registers beside it
+read 3.2 mV, so about two thirds of the drop lies between the top's grid
+and the SRAM's pins. The margin is 0.18 mV on VSS, which 0.07 mW more in
+the SRAM would use. Neither revision lays the top again, so the margin is
+not changed here.
+
+Review
+------
+
+An independent review worked six cases through this plan on the layouts
+and found nine faults, E1 to E9, which stand with their fixes in the
+design review (Review of the 1 GHz grade's ECO and late change plan).
+Every timing figure that it timed again agreed.
 
 Left open
 ---------

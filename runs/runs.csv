@@ -91,3 +91,7 @@ release_1_3_clean,lfu_top_eco,signoff,101.4,0,9.1,,0,3591,cc92d57,make signoff f
 release_1_3_clean,lfu_top_fix,signoff,101.4,0,7.5,,0,3530,cc92d57,make signoff from a clean clone of release 1.3 in 4843 s; SIGNOFF PASS with the recorded figures; own checks passed
 release_1_3_clean,lfu_top_eco_fix,signoff,101.4,0,8.4,,0,3591,cc92d57,make signoff from a clean clone of release 1.3 in 4843 s; SIGNOFF PASS with the recorded figures; own checks passed
 release_1_3_clean,lfu_top_1ghz,signoff,47.2,0,7.6,18,0,3511,cc92d57,make signoff from a clean clone of release 1.3 in 4843 s; SIGNOFF PASS with the recorded figures; own checks passed
+grade_1ghz_eco_plan,lfu_top_1ghz_eco,detailed route,38.4,0,22.7,,0,,36b4a5c,ECO script on the grade's final base in a trial folder at 549/502 ps; top share 166.1 and 167.9 ps; the frozen partition takes it (R = 175 ps)
+grade_1ghz_eco_plan,lfu_top_1ghz_eco,detailed route,38.4,0,22.7,,0,,36b4a5c,trial with SLVT repeaters at 150 um: request 162.6 ps and response 181.2 ps; not taken
+grade_1ghz_eco_plan,lfu_top_1ghz_eco,global route,28.2,0,30.5,,,,36b4a5c,trial with LVT repeaters every 100 um: 329 repeaters and request 177.2 ps at global route; not taken
+grade_1ghz_eco_plan,lfu_top_1ghz_fix,detailed route,38.4,0,12.2,,0,,36b4a5c,release 1.2's late change script stopped on the grade's netlist; the grade's script uses four spares and moves six pins; equivalent; 14 compare points
