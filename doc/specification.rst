@@ -3265,3 +3265,55 @@ the credit merges, whose worst endpoint (``u_credit2.pending_tc1[14]``,
 38.4 ps) allows 2.9 um. A change there must use a cluster next to the
 flop or be made in all layers. The clusters serve the changes named in the
 section "Changes that the clusters serve", each within the shorter reach.
+
+Revisions of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has the same four top configurations as 850 MHz. The interface
+ECO (``lfu_top_1ghz_eco``) runs release 1.2's ECO script unchanged on the
+grade's final routed top, with the budgets of `Targets of the grade`_ for
+the scheduler bus on the east edge: 549 ps in and 502 ps out. Its pins take
+exactly the layers and places of ``lfu_top_eco``, so either grade fits the
+chip floorplan that moves the scheduler east, and the target check holds
+all 660 signal pins to ``lfu_top_eco``'s final layout. ``make eco-1ghz-final``
+builds it, and ``make eco-1ghz-targets``, ``eco-1ghz-flat``,
+``eco-1ghz-equiv`` and ``eco-1ghz-bus-paths`` check it.
+
+The late change is made in metal on the final layouts of both the grade's
+revisions (``lfu_top_1ghz_fix`` and ``lfu_top_1ghz_eco_fix``), from the same
+patches. The grade's synthesis built the floor's logic otherwise than
+release 1.2's, so ``flow/lfu_top_1ghz_fix/fix.tcl`` finds it by function
+and connection on the grade's netlist. The zero test over bits 19 to 10 is
+a chain of AND gates on the inverted bits that starts at an AND3 taking
+bits 10 and 11 and ends in an AND5, and the AND3's input from
+``request_data[10]`` moves to bit 11's net. Bit 10's
+next state comes from an AO221 whose reset input takes an AO21 spare, so
+that a write with bits 19 to 11 clear also clears it. Bit 11's AO32 takes
+an OR2 spare of its data and the zero test. The two response bits are
+changed as on release 1.2, with a NAND2 and an AND2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Spare
+     - Place (um)
+   * - ``holdoff_cycles[10]``
+     - ``spare_c12_AO21x1_0``
+     - 263.36, 13.77
+   * - ``holdoff_cycles[11]``
+     - ``spare_c12_OR2x2_0``
+     - 263.03, 13.77
+   * - ``response_data[0]``
+     - ``spare_c14_NAND2x1_0``
+     - 276.59, 30.24
+   * - ``response_data[1]``
+     - ``spare_c14_AND2x2_1``
+     - 276.59, 29.97
+
+Each spare stands within 15.6 um of the gates it joins, against a reach of
+89 um or more from the changed registers' own slack. The change moves six
+pins of the logic's cells, uses no tie cell and reroutes 16 nets on M2 to
+M7, with the same edits on both revisions. Run ``grade_1ghz_eco_plan``
+gives the plan and its review, and run ``lfu_top_1ghz_revisions`` the
+final figures.

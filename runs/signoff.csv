@@ -69,6 +69,24 @@ lfu_top_1ghz,setup_slack_ns,0.047164
 lfu_top_1ghz,synth_cells,20185
 lfu_top_1ghz,timed_endpoints,20224
 lfu_top_1ghz,wire_length_um,270579
+lfu_top_1ghz_eco,bench_dequeue_rate,1
+lfu_top_1ghz_eco,bench_enqueue_rate,1
+lfu_top_1ghz_eco,bench_fence_cycles,4
+lfu_top_1ghz_eco,bench_purge_cycles,514
+lfu_top_1ghz_eco,bench_response_cycles,3
+lfu_top_1ghz_eco,cell_area_um2,3571.27
+lfu_top_1ghz_eco,core_area_um2,42512.9
+lfu_top_1ghz_eco,die_area_um2,44425.8
+lfu_top_1ghz_eco,excepted_endpoints,444
+lfu_top_1ghz_eco,exceptions,18
+lfu_top_1ghz_eco,hold_slack_ns,0.007569
+lfu_top_1ghz_eco,max_delays_ns,11
+lfu_top_1ghz_eco,period_ns,1
+lfu_top_1ghz_eco,power_mw,216.328
+lfu_top_1ghz_eco,setup_slack_ns,0.047164
+lfu_top_1ghz_eco,synth_cells,20185
+lfu_top_1ghz_eco,timed_endpoints,20224
+lfu_top_1ghz_eco,wire_length_um,298982
 lfu_top_eco,bench_dequeue_rate,1
 lfu_top_eco,bench_enqueue_rate,1
 lfu_top_eco,bench_fence_cycles,4
