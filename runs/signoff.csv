@@ -87,6 +87,42 @@ lfu_top_1ghz_eco,setup_slack_ns,0.047164
 lfu_top_1ghz_eco,synth_cells,20185
 lfu_top_1ghz_eco,timed_endpoints,20224
 lfu_top_1ghz_eco,wire_length_um,298982
+lfu_top_1ghz_eco_fix,bench_dequeue_rate,1
+lfu_top_1ghz_eco_fix,bench_enqueue_rate,1
+lfu_top_1ghz_eco_fix,bench_fence_cycles,4
+lfu_top_1ghz_eco_fix,bench_purge_cycles,514
+lfu_top_1ghz_eco_fix,bench_response_cycles,3
+lfu_top_1ghz_eco_fix,cell_area_um2,3571.27
+lfu_top_1ghz_eco_fix,core_area_um2,42512.9
+lfu_top_1ghz_eco_fix,die_area_um2,44425.8
+lfu_top_1ghz_eco_fix,excepted_endpoints,444
+lfu_top_1ghz_eco_fix,exceptions,18
+lfu_top_1ghz_eco_fix,hold_slack_ns,0.006994
+lfu_top_1ghz_eco_fix,max_delays_ns,11
+lfu_top_1ghz_eco_fix,period_ns,1
+lfu_top_1ghz_eco_fix,power_mw,216.321
+lfu_top_1ghz_eco_fix,setup_slack_ns,0.047164
+lfu_top_1ghz_eco_fix,synth_cells,20151
+lfu_top_1ghz_eco_fix,timed_endpoints,20224
+lfu_top_1ghz_eco_fix,wire_length_um,299043
+lfu_top_1ghz_fix,bench_dequeue_rate,1
+lfu_top_1ghz_fix,bench_enqueue_rate,1
+lfu_top_1ghz_fix,bench_fence_cycles,4
+lfu_top_1ghz_fix,bench_purge_cycles,514
+lfu_top_1ghz_fix,bench_response_cycles,3
+lfu_top_1ghz_fix,cell_area_um2,3510.65
+lfu_top_1ghz_fix,core_area_um2,42512.9
+lfu_top_1ghz_fix,die_area_um2,44425.8
+lfu_top_1ghz_fix,excepted_endpoints,444
+lfu_top_1ghz_fix,exceptions,18
+lfu_top_1ghz_fix,hold_slack_ns,0.007617
+lfu_top_1ghz_fix,max_delays_ns,11
+lfu_top_1ghz_fix,period_ns,1
+lfu_top_1ghz_fix,power_mw,216.2
+lfu_top_1ghz_fix,setup_slack_ns,0.047164
+lfu_top_1ghz_fix,synth_cells,20151
+lfu_top_1ghz_fix,timed_endpoints,20224
+lfu_top_1ghz_fix,wire_length_um,270640
 lfu_top_eco,bench_dequeue_rate,1
 lfu_top_eco,bench_enqueue_rate,1
 lfu_top_eco,bench_fence_cycles,4
