@@ -95,3 +95,6 @@ grade_1ghz_eco_plan,lfu_top_1ghz_eco,detailed route,38.4,0,22.7,,0,,36b4a5c,ECO 
 grade_1ghz_eco_plan,lfu_top_1ghz_eco,detailed route,38.4,0,22.7,,0,,36b4a5c,trial with SLVT repeaters at 150 um: request 162.6 ps and response 181.2 ps; not taken
 grade_1ghz_eco_plan,lfu_top_1ghz_eco,global route,28.2,0,30.5,,,,36b4a5c,trial with LVT repeaters every 100 um: 329 repeaters and request 177.2 ps at global route; not taken
 grade_1ghz_eco_plan,lfu_top_1ghz_fix,detailed route,38.4,0,12.2,,0,,36b4a5c,release 1.2's late change script stopped on the grade's netlist; the grade's script uses four spares and moves six pins; equivalent; 14 compare points
+lfu_top_1ghz_revisions,lfu_top_1ghz_eco,signoff,47.2,0,7.6,,0,3571,49f4fe7,interface ECO on the grade's final top: 231 cells added; SIGNOFF PASS with --record
+lfu_top_1ghz_revisions,lfu_top_1ghz_fix,signoff,47.2,0,7.6,,0,3511,83b0478,late change in metal on the grade's base: 4 spares; SIGNOFF PASS with --record
+lfu_top_1ghz_revisions,lfu_top_1ghz_eco_fix,signoff,47.2,0,7.0,,0,3571,83b0478,late change in metal on the grade's interface revision: 4 spares; SIGNOFF PASS with --record
