@@ -24,22 +24,54 @@ on the base and `lfu_top_eco_fix` on the interface revision.
 
 Release 1.3 builds both levels of the base again at 1.000 ns, from the
 same frozen RTL, as a new implementation with spare cells at both levels
-(see The 1 GHz grade). The interface ECO and the late change in metal are
-not built at this grade.
+(see The 1 GHz grade).
 
-All seven configurations pass sign-off: `signoff` gives SIGNOFF PASS for
+Release 1.4 brings the grade up to the four top configurations of 850 MHz:
+the interface ECO on the grade's final top (`lfu_top_1ghz_eco`, with
+exactly the east-edge pins of `lfu_top_eco`, so the revised chip floorplan
+takes either grade) and the late change in metal on both of the grade's
+revisions (`lfu_top_1ghz_fix` and `lfu_top_1ghz_eco_fix`). The ECO's routes
+were measured before any layout changed (166.1 ps to the partition, 167.9
+ps back), and the frozen `lfu_port_1ghz` takes its budgets, so the grade's
+partition and base top stay those of release 1.3 (see The interface ECO).
+
+All ten configurations pass sign-off: `signoff` gives SIGNOFF PASS for
 `lfu_port`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix`,
-`lfu_port_1ghz` and `lfu_top_1ghz`. The grade's two levels passed whole
-runs with `--record` and release runs (`signoff run --release`) in the
-project's workspace, whose verdict lines are kept in `signoff/reports/`
-with release 1.2's, each excerpt naming the commit that it ran at. Release
-1.3 is commit `cc92d57`: a clean clone of it built all seven configurations
-with `make signoff`, gave SIGNOFF PASS for each with the recorded figures
-(those of the 850 MHz configurations unchanged) and passed every own check
-(see Releases). The 850 MHz figures below are those of
-release 1.2, commit `effcefa`, beside release 1.1, commit `a0ca88c`. The
-project's own checks on every final layout pass, but for the targets that
-stay missed and are listed in `signoff/pending` (see Closed and open).
+`lfu_port_1ghz`, `lfu_top_1ghz`, `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix`
+and `lfu_top_1ghz_eco_fix`. Each level passed whole runs with `--record`
+and release runs (`signoff run --release`) in the project's workspace,
+whose verdict lines are kept in `signoff/reports/`, each excerpt naming
+the commit that it ran at. The matrix below gives each configuration's
+figures (see Configurations), and Releases gives the clean clone that
+built all ten with `make signoff`. The project's own checks on every final
+layout pass, but for the targets that stay missed and are listed in
+`signoff/pending` (see Closed and open).
+
+## Configurations
+
+Every configuration's figures, from its whole sign-off run with `--record`
+(slack at each corner, drop, and the frozen check's counts; excerpts in
+`signoff/reports/`, each naming its commit) and from flat timing of both
+levels (`make top-flat` and the revisions' `-flat` rules). Setup is at SS
+0.63 V 100 C and hold at FF unless a corner is named. The partitions have
+no flat figure and no ECO count.
+
+| Configuration | Grade | Revision | Late change | Verdict | Setup SS, FF | Hold FF, SS | Flat setup SS, hold FF | Cells added, resized, moved; nets rerouted | Drop VDD, VSS | Runs at |
+|---|---|---|---|---|---|---|---|---|---|---|
+| `lfu_port` | 850 MHz | partition | | PASS, 28 checks | +51.7, +127.4 ps | +8.7, +30.9 ps | | | 0.43%, 0.33% | `a22ba79`, on `effcefa`'s build |
+| `lfu_top` | 850 MHz | base | | PASS, 29 checks | +101.4, +344.1 ps | +8.8, +17.2 ps | +86.2, +11.6 ps | | 1.26%, 1.34% | `a22ba79`, on `effcefa`'s build |
+| `lfu_top_eco` | 850 MHz | interface ECO | | PASS, 30 checks | +101.4, +294.6 ps | +9.1, +17.2 ps | +86.2, +11.6 ps | 232, 0, 0; 400 | 1.26%, 1.34% | `a22ba79`, on `effcefa`'s build |
+| `lfu_top_fix` | 850 MHz | base | in metal | PASS, 30 checks | +101.4, +342.8 ps | +7.5, +17.1 ps | +86.2, +11.5 ps | 0, 0, 0; 17 | 1.26%, 1.34% | `a22ba79`, on `effcefa`'s build |
+| `lfu_top_eco_fix` | 850 MHz | interface ECO | in metal | PASS, 30 checks | +101.4, +293.9 ps | +8.4, +17.1 ps | +86.2, +11.5 ps | 0, 0, 0; 17 | 1.26%, 1.34% | `a22ba79`, on `effcefa`'s build |
+| `lfu_port_1ghz` | 1 GHz | partition | | PASS, 28 checks | +50.8, +76.3 ps | +10.9, +30.0 ps | | | 0.29%, 0.39% | `3639366` |
+| `lfu_top_1ghz` | 1 GHz | base | | PASS, 29 checks | +47.2, +283.1 ps | +7.6, +9.8 ps | +38.4, +12.1 ps | | 1.46%, 1.47% | `54e5220` |
+| `lfu_top_1ghz_eco` | 1 GHz | interface ECO | | PASS, 30 checks | +47.2, +213.4 ps | +7.6, +9.6 ps | +38.4, +12.1 ps | 231, 0, 0; 399 | 1.46%, 1.47% | `49f4fe7` |
+| `lfu_top_1ghz_fix` | 1 GHz | base | in metal | PASS, 30 checks | +47.2, +283.1 ps | +7.6, +11.4 ps | +38.4, +12.2 ps | 0, 0, 0; 16 | 1.46%, 1.47% | `83b0478` |
+| `lfu_top_1ghz_eco_fix` | 1 GHz | interface ECO | in metal | PASS, 30 checks | +47.2, +212.9 ps | +7.0, +11.4 ps | +38.4, +12.2 ps | 0, 0, 0; 16 | 1.46%, 1.47% | `83b0478` |
+
+The ECO's counts are against its base's routed layout, and the late
+change's against its start's final layout. Both grades' interface
+revisions have the same 168 scheduler pins on the east edge.
 
 ## The 1 GHz grade
 
@@ -105,6 +137,9 @@ path passes by 112.5 ps or more.
 
 ## Targets and results
 
+The 850 MHz figures of this section are those of release 1.2, commit
+`effcefa`, beside release 1.1, commit `a0ca88c`; the clean clones of
+releases 1.3 and 1.4 gave them again (see Releases).
 The figures come from the whole sign-off runs of each level (`signoff run
 --record`, kept in `runs/signoff.csv` and `signoff/reports/`), from the
 project's own checks on the same layouts (flat timing, target checks), and
@@ -186,6 +221,33 @@ both revisions:
 | Worst path through the changed logic, setup at SS | 328.3 ps, the ID's read select through the spare `AND2x2` into `response_data[1]` | 328.3 ps, the same |
 | Static IR drop, VDD and VSS | 1.26% and 1.34%, unchanged | 1.26% and 1.34%, unchanged |
 
+On the 1 GHz grade the same patches were made in metal on both revisions
+(`make grade-run GRADE_GOALS="fix-final eco-fix-final"`). The grade's
+synthesis built the floor's logic otherwise, so release 1.2's script
+stopped on it, and `flow/lfu_top_1ghz_fix/fix.tcl` finds the grade's gates
+by function and connection (run records `grade_1ghz_eco_plan` and
+`lfu_top_1ghz_revisions`):
+
+| Item | `lfu_top_1ghz_fix` (on the grade's base) | `lfu_top_1ghz_eco_fix` (on its interface revision) |
+|---|---|---|
+| Spare cells used | `AO21x1` and `OR2x2` of cluster c12, `NAND2x1` and `AND2x2` of cluster c14, each within 15.6 um of its gates (reach 89 um or more) | the same |
+| Tie cells used | none | none |
+| Cell pins moved | 6 of the logic, and the spares' inputs | the same |
+| Nets rerouted | 16 (10 of the logic, 4 new, 2 spare tie nets); no other net | the same |
+| Layers whose wires changed | M2 to M7 and their vias; no M1 or base layer | the same |
+| Frozen against the start's final layout | ports, pins, pin order, outline, clock tree, placement and base layers: 0 changes; 0 cells added, removed, resized or moved | the same, against the grade's interface revision |
+| Equivalence to the changed RTL's synthesis | proved, by sign-off and `make fix-1ghz-equiv` | proved, by sign-off and `make eco-fix-1ghz-equiv` |
+| Compare points that differ from the start | exactly the 14 of `eco/changed_points.txt` | the same 14 |
+| Setup at SS, before and after | +47.2 ps, +47.2 ps | +47.2 ps, +47.2 ps |
+| Hold at FF, before and after | +7.6 ps, +7.6 ps | +7.6 ps, +7.0 ps (on `link_up[26]`, a path that the change does not touch) |
+| Setup at FF and hold at SS, before and after | +283.1 ps, +283.1 ps; +9.8 ps, +11.4 ps | +213.4 ps, +212.9 ps; +9.6 ps, +11.4 ps |
+| Worst path through the changed logic, setup at SS | +293.6 ps, the ID's read through the spare `NAND2x1` into `response_data[0]` | the same |
+| Static IR drop, VDD and VSS | 1.46% and 1.47%, unchanged | the same |
+
+The patched bench passes on both changed netlists in sign-off, and on the
+base RTL at 1.000 ns it fails `registers`, `core_reset` and `apb_reset`
+on the floor and the identifier, as at 850 MHz.
+
 The patched bench keeps the base's twelve runs: the floor's checks (writes
 of 0, 1,023, 1,024, 2,047, 2,048, 2,049 and the largest value, and a link
 held off for exactly 2,048 cycles from its link-up to its return) run
@@ -222,6 +284,28 @@ check (`make eco-targets`, and `make eco-fix-targets` for the changed
 interface revision), which failed on the 600 ps copy with 28 scheduler
 inputs short of 645 ps.
 
+The same script made the 1 GHz grade's interface revision on release 1.3's
+final top of the grade (`make eco-1ghz-final`), with the budgets scaled to
+1.000 ns: 549 ps in and 502 ps out. The plan measured its routes on that
+top before any layout changed, and the frozen `lfu_port_1ghz` takes them,
+so the grade's partition was not laid out again (run record
+`grade_1ghz_eco_plan`, reviewed in cases E1 to E9):
+
+| Check | `lfu_top_1ghz_eco` |
+|---|---|
+| Top's share of the longest scheduler path | request 166.1 ps, response 167.9 ps; the partition allows 760.7 and 744.5 ps outside, the ECO needs 745.1 and 699.9 ps |
+| Frozen partition at the ECO's budgets (`R` = 175 ps: 754 ps in, 707 ps out) | passes by 6.7 ps and 37.5 ps at SS (`make grade-eco-port-slack`) |
+| Scheduler paths in flat timing, 549 ps in and 502 ps out | setup +54.8 ps (requests) and +110.1 ps (responses) at SS, hold +45.0 ps and +71.4 ps at FF (`make eco-1ghz-bus-flat`) |
+| Disturbed cells, bound 1,500 | 231 added, 0 resized, 0 moved, 0 removed (399 nets rerouted); 2,195 physical cells added apart; the 420 spare cells unchanged |
+| Clock tree against the grade's base | 297 buffers, inverters and gates, 4,605 sinks and the wiring of all 299 clock nets unchanged |
+| Pins | all 660 signal pins equal to `lfu_top_eco`'s in name, layer, place and shape; the 494 other pins unchanged against the grade's base |
+| Equivalence to the grade base's final netlist | proved (`make eco-1ghz-equiv`) |
+| Repeaters | `BUFx12f_ASAP7_75t_L` (LVT) every 150 um or less, on M4 and M6; SLVT repeaters and a 100 um pitch were tried and not taken |
+
+The locked limits of the grade bind the scheduler ports at 400 ps, so
+sign-off's sdc check holds the ECO's constraints to 400 ps, and the
+target check (`make eco-1ghz-targets`) holds them to 549 and 502 ps.
+
 ## Closed and open
 
 Closed: the specification and interface specification, the two protocol
@@ -235,7 +319,12 @@ timing across the hierarchy, and the whole sign-off of every level. Release
 laid out again with their spares, flat timing, scan shift, the four-state
 run and the target checks on its final layouts, its hand-off views, and
 the whole sign-off of both levels. The missed targets below stand in
-`signoff/pending`, the project's one list of open items.
+`signoff/pending`, the project's one list of open items. Release 1.4 closes the grade's
+interface ECO and its late change on both revisions: the measured plan
+and its review, the three layouts on the frozen partition, flat timing,
+scan shift, the four-state run, the target checks with the ECO's budgets
+and pins, equivalence, the compare points, the hand-off views and the
+whole sign-off of all three.
 
 Open, or met with a weakness that is written down:
 
@@ -272,12 +361,30 @@ Open, or met with a weakness that is written down:
   `S` = 165 ps, and the final top measures 222 ps to `u_port3`'s ingress
   pins. Flat timing passes (+92.9 ps), since each input is registered next
   to its partition pin, and a larger `S` is for the partition's next layout
-  (case G9). An interface ECO at 1 GHz would need 798 ps on the request
-  inputs, where this partition allows 766 ps (case G2).
+  (case G9). The integration notes name these inputs, their budgets, the
+  top's routes and the flat slack that covers them (case Z3).
 - The 1 GHz grade's tree has 259 buffers on `clk` with its spares and
   without them (run record `lfu_top_1ghz_cts_spares`), so its spares don't
   grow it. Why the builder makes one tree or another on a placement is not
   explained.
+- The 64x28 SRAM of the event log sets the 1 GHz top's drop, 1.474% on
+  VSS against 1.5% in all four of the grade's top configurations (0.18 mV
+  of margin, on an assumed macro power). The top was not laid again, so
+  the margin stays (cases G7, Z4 and E1).
+- The partition's Liberty views read the scheduler requests 17 to 20 ps
+  better than flat timing on the grade's interface revision, likely since
+  they were written without the 5% derate. Flat timing, which passes, is
+  the binding check of paths across the levels, and views with the derate
+  were not tried (case E5).
+- On both grades' interface revisions a request pin carries the wire to
+  its first repeater, up to 27 fF for the chip's driver, and a response
+  leaves with up to 100 ps of slew; the integration notes give both
+  (case E2).
+- The late change's timing script reported the first path group's path
+  rather than the worst of all groups, so release 1.2's figure of the
+  worst path through the change (328.3 ps) came from one group. The
+  script now takes the worst; release 1.4's clean clone gives the figures
+  again (see Releases).
 - The worst-path lists are timed by OpenSTA rather than laypnr, which put
   a path first that sign-off times 8.4 ps better (`tools/README.rst`).
 - The target check fails on any miss that `signoff/pending` does not list.
