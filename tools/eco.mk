@@ -241,3 +241,12 @@ $(ECO_BUS_PATHS)/bus.log: $(ECO_STAMPS)/bus_paths.sha
 .PHONY: eco-bus-paths
 eco-bus-paths: $(ECO_BUS_PATHS)/bus.log
 	cat $<
+
+# Picture of the ECO's routed top
+ECO_IMAGE_NAME ?= lfu_top_eco
+.PHONY: eco-routed-image
+eco-routed-image: $(ECO_FINAL_DB)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_DEF=$(ECO_FINAL).def \
+		IMAGE_PNG=$(ECO_BUILD)/routed_full.png IMAGE_WIDTH=2400 openroad -threads $(ECO_THREADS) -exit -no_init flow/common/placed_image.tcl
+	convert $(ECO_BUILD)/routed_full.png -resize 800x doc/images/$(ECO_IMAGE_NAME)_routed.png

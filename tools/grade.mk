@@ -30,7 +30,7 @@ GRADE_ECO_FIX_BUILD := build/top_1ghz_eco_fix
 GRADE_ECO_VARS := ECO_BUILD=$(GRADE_ECO_BUILD) ECO_CONSTRAINTS=constraints/lfu_top_1ghz_eco \
 	ECO_SIGNOFF_CONFIG=signoff/lfu_top_1ghz_eco.toml ECO_PORT_SDC=constraints/lfu_port_1ghz_eco/func.sdc \
 	"ECO_VTS=LVT RVT SLVT" "ECO_BUDGET_ARGS=--eco-budgets 549 502" \
-	"ECO_TARGET_ARGS=--level lfu_top_1ghz_eco --same-pins build/top_eco/final/lfu_top.def"
+	"ECO_TARGET_ARGS=--level lfu_top_1ghz_eco --same-pins build/top_eco/final/lfu_top.def" ECO_IMAGE_NAME=lfu_top_1ghz_eco
 GRADE_FIX_VARS := FIX_BUILD=$(GRADE_FIX_BUILD) ECO_FIX_OUT=$(GRADE_ECO_FIX_BUILD) \
 	FIX_SIGNOFF_CONFIG=signoff/lfu_top_1ghz_fix.toml ECO_FIX_SIGNOFF_CONFIG=signoff/lfu_top_1ghz_eco_fix.toml \
 	FIX_BASE_DESIGN=designs/lfu_top_1ghz.json FIX_SCRIPT=flow/lfu_top_1ghz_fix/fix.tcl \
