@@ -284,6 +284,8 @@ check (`make eco-targets`, and `make eco-fix-targets` for the changed
 interface revision), which failed on the 600 ps copy with 28 scheduler
 inputs short of 645 ps.
 
+![Routed 1 GHz interface revision: the scheduler bus along the north rows to the east edge](doc/images/lfu_top_1ghz_eco_routed.png)
+
 The same script made the 1 GHz grade's interface revision on release 1.3's
 final top of the grade (`make eco-1ghz-final`), with the budgets scaled to
 1.000 ns: 549 ps in and 502 ps out. The plan measured its routes on that
