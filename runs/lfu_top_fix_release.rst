@@ -147,6 +147,40 @@ one-period bound of 1,176 ps:
                           1142.7   data required time
                            328.3   slack (MET)
 
+Correction of release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The timing script took the first path that each search returned, and the
+search returns one path for each path group. The crossing group of the
+APB paths came first, so the figures above are that group's. The script
+now takes the worst of every group (release 1.4), and the clean clone of
+release 1.4 (``make fix-timing`` and ``make eco-fix-timing`` inside ``make
+final-checks``) gives, on both revisions alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Setup into ``holdoff_cycles[19:0]`` and ``response_data[1:0]``
+     - +236.5 ps, into ``holdoff_cycles[5]``
+     - +195.3 ps, into ``holdoff_cycles[5]``
+   * - Setup through ``fix_holdoff_10`` and ``fix_holdoff_11``
+     -
+     - +219.0 and +219.5 ps, from ``u_core_reset.stage2``
+   * - Setup through ``fix_response_0`` and ``fix_response_1``
+     -
+     - +344.9 and +328.3 ps, from ``request_address[9]``
+   * - Hold through the four new nets
+     -
+     - +130.0 to +180.8 ps
+
+The worst path through the changed logic is therefore the core reset's
+synchronizer through the floor's select and the spare ``NOR2x1`` into
+``HOLDOFF``, on the core clock, with 195.3 ps to spare at the register.
+No figure of sign-off changes, since sign-off times every group.
+
 Hold on the link-up inputs
 --------------------------
 

@@ -98,3 +98,13 @@ grade_1ghz_eco_plan,lfu_top_1ghz_fix,detailed route,38.4,0,12.2,,0,,36b4a5c,rele
 lfu_top_1ghz_revisions,lfu_top_1ghz_eco,signoff,47.2,0,7.6,,0,3571,49f4fe7,interface ECO on the grade's final top: 231 cells added; SIGNOFF PASS with --record
 lfu_top_1ghz_revisions,lfu_top_1ghz_fix,signoff,47.2,0,7.6,,0,3511,83b0478,late change in metal on the grade's base: 4 spares; SIGNOFF PASS with --record
 lfu_top_1ghz_revisions,lfu_top_1ghz_eco_fix,signoff,47.2,0,7.0,,0,3571,83b0478,late change in metal on the grade's interface revision: 4 spares; SIGNOFF PASS with --record
+release_1_4_clean,lfu_port,signoff,51.7,0,8.7,0,0,2771,f3caf86,make signoff from a clean clone in two parts (7206 s at 8530615 and 2190 s at f3caf86); SIGNOFF PASS with the recorded figures; own checks passed
+release_1_4_clean,lfu_top,signoff,101.4,0,8.8,30,0,3530,f3caf86,make signoff from a clean clone in two parts (7206 s at 8530615 and 2190 s at f3caf86); SIGNOFF PASS with the recorded figures; own checks passed
+release_1_4_clean,lfu_top_eco,signoff,101.4,0,9.1,,0,3591,f3caf86,make signoff from a clean clone in two parts (7206 s at 8530615 and 2190 s at f3caf86); SIGNOFF PASS with the recorded figures; own checks passed
+release_1_4_clean,lfu_top_fix,signoff,101.4,0,7.5,,0,3530,f3caf86,make signoff from a clean clone in two parts (7206 s at 8530615 and 2190 s at f3caf86); SIGNOFF PASS with the recorded figures; own checks passed
+release_1_4_clean,lfu_top_eco_fix,signoff,101.4,0,8.4,,0,3591,f3caf86,make signoff from a clean clone in two parts (7206 s at 8530615 and 2190 s at f3caf86); SIGNOFF PASS with the recorded figures; own checks passed
+release_1_4_clean,lfu_port_1ghz,signoff,50.8,0,10.9,0,0,2782,f3caf86,make signoff from a clean clone in two parts (7206 s at 8530615 and 2190 s at f3caf86); SIGNOFF PASS with the recorded figures; own checks passed
+release_1_4_clean,lfu_top_1ghz,signoff,47.2,0,7.6,18,0,3511,f3caf86,make signoff from a clean clone in two parts (7206 s at 8530615 and 2190 s at f3caf86); SIGNOFF PASS with the recorded figures; own checks passed
+release_1_4_clean,lfu_top_1ghz_eco,signoff,47.2,0,7.6,,0,3571,f3caf86,make signoff from a clean clone in two parts (7206 s at 8530615 and 2190 s at f3caf86); SIGNOFF PASS with the recorded figures; own checks passed
+release_1_4_clean,lfu_top_1ghz_fix,signoff,47.2,0,7.6,,0,3511,f3caf86,make signoff from a clean clone in two parts (7206 s at 8530615 and 2190 s at f3caf86); SIGNOFF PASS with the recorded figures; own checks passed
+release_1_4_clean,lfu_top_1ghz_eco_fix,signoff,47.2,0,7.0,,0,3571,f3caf86,make signoff from a clean clone in two parts (7206 s at 8530615 and 2190 s at f3caf86); SIGNOFF PASS with the recorded figures; own checks passed

@@ -218,7 +218,7 @@ both revisions:
 | Setup at SS, before and after | +101.4 ps, +101.4 ps | +101.4 ps, +101.4 ps |
 | Hold at FF, before and after | +8.8 ps, +7.5 ps (on `link_up[10]`, a path that the change does not touch; its input budget counts from another reference register after the change, see run record `lfu_top_fix_release`) | +9.1 ps, +8.4 ps |
 | Setup at FF and hold at SS, before and after | +344.1 ps, +342.8 ps; +17.2 ps, +17.1 ps | +294.6 ps, +293.9 ps; +17.2 ps, +17.1 ps |
-| Worst path through the changed logic, setup at SS | 328.3 ps, the ID's read select through the spare `AND2x2` into `response_data[1]` | 328.3 ps, the same |
+| Worst path through the changed logic, setup at SS | +195.3 ps into `holdoff_cycles[5]`, from the core reset's synchronizer through the floor's select (+219.0 ps through the spare `NOR2x1`'s net); 236.5 ps before the change | the same |
 | Static IR drop, VDD and VSS | 1.26% and 1.34%, unchanged | 1.26% and 1.34%, unchanged |
 
 On the 1 GHz grade the same patches were made in metal on both revisions
@@ -384,9 +384,11 @@ Open, or met with a weakness that is written down:
   (case E2).
 - The late change's timing script reported the first path group's path
   rather than the worst of all groups, so release 1.2's figure of the
-  worst path through the change (328.3 ps) came from one group. The
-  script now takes the worst; release 1.4's clean clone gives the figures
-  again (see Releases).
+  worst path through the change (328.3 ps, an APB crossing) came from one
+  group. The script now takes the worst of every group: on release 1.2's
+  layouts the changed registers pass by 195.3 ps (236.5 ps before the
+  change), from the release 1.4 clean clone. Sign-off timed every group
+  throughout, so no sign-off figure changes.
 - The worst-path lists are timed by OpenSTA rather than laypnr, which put
   a path first that sign-off times 8.4 ps better (`tools/README.rst`).
 - The target check fails on any miss that `signoff/pending` does not list.
@@ -482,6 +484,20 @@ make
 | 1.1 | `a0ca88c` | exit 2 after 104 minutes, with other runs sharing the machine: SIGNOFF PASS for `lfu_port`, `lfu_top` and `lfu_top_eco` (28, 29 and 30 checks, the lock check not applicable outside the project's workspace) with the recorded figures, and every own check passing but the top's target check. That check failed on the last global route's 46 edges and, since the commit did not yet write the class report before it (fixed in `e406139`), on the missing report. Run again on the clone after that fix, it failed on the two listed misses alone (46 edges, 1,039 buffers against 450). |
 | 1.2 | `effcefa` | exit 0 after 45 minutes, with the four top revisions side by side: SIGNOFF PASS for `lfu_port`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix` and `lfu_top_eco_fix` (28, 29, 30, 30 and 30 checks, the lock check not applicable outside the project's workspace), every own check of `make final-checks` passing, and the two listed misses printed as open with the figures of the tables above (30 edges, 853 buffers). The whole runs with `--record` on that build wrote the figures of `runs/signoff.csv` unchanged. At `eda0aaa` the same command stopped in the top's floorplan: the layout flow's own makefile ran under make's parallel jobs and its rules raced; `effcefa` runs it one job at a time and changes no layout. |
 | 1.3 | `cc92d57` | exit 0 after 81 minutes (4,843 s), with the five top configurations four at a time: SIGNOFF PASS for `lfu_port`, `lfu_port_1ghz`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix` and `lfu_top_1ghz` (28, 28, 29, 30, 30, 30 and 29 checks, the lock check not applicable outside the project's workspace), their slacks at each corner, cells, cell area, power, drop and wire length equal to those of the workspace's runs with `--record`, every own check of `make final-checks` and `make grade-final-checks` passing, and the four listed misses printed as open (30 and 18 edges, 853 and 830 buffers). An earlier clone, of `a2c63cd`, stopped at the late change's synthesis, which did not yet pass the top's constraints to the synthesis script; `cc92d57` mends it and changes no layout. |
+| 1.4 | `f3caf86` | in two parts on one clean clone, with the machine shared by other sign-off runs. `make signoff` on the clone at `8530615` exited 2 after 120 minutes (7,206 s): SIGNOFF PASS for the seven configurations of release 1.3 with their recorded figures, and 29 of 30 checks passed for each of `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix` and `lfu_top_1ghz_eco_fix`, whose record check failed because their rows of `runs/signoff.csv` were committed after that commit, so the own checks did not run. The clone was then brought to `f3caf86`, which adds those rows and changes no input of a layout (every stamp held), and the rest of `make signoff` ran in 37 minutes (2,190 s): the three sign-offs gave SIGNOFF PASS with 30 checks each and the recorded figures, `make final-checks grade-final-checks` exited 0 with every own check passing, and `make open-items` printed the four listed misses as open (30 and 18 edges, 853 and 830 buffers) and SIGNOFF PASS for all ten configurations. The figures of the matrix above are those of both parts. Commits after `f3caf86` change documents and report excerpts only. |
+
+Releases 1.3 and 1.4 side by side:
+
+| | Release 1.3 | Release 1.4 |
+|---|---|---|
+| Commit | `cc92d57` | `f3caf86` |
+| Configurations | 7: the partition and four tops at 850 MHz, the partition and base top at 1 GHz | 10: release 1.3's seven, and the 1 GHz grade's interface ECO and late change on both of its revisions |
+| Layouts of release 1.3 | | all kept: no partition or base top was laid out again, and every figure of release 1.3 stands |
+| 1 GHz interface revision | not built; a new partition was said to be needed, from the plan's `R` of 220 ps | built on the frozen partition: measured share 166.1 and 167.9 ps, worst scheduler path +54.8 ps flat |
+| 1 GHz late change | not built (`ID` 0x4C465501, floor 1,024 cycles, 1.02 us) | in metal on both revisions with four spares (`ID` 0x4C465502, floor 2,048 cycles, 2.05 us) |
+| Drop at the 64x28, 1 GHz | 1.463%, 1.474% | the same on all four of the grade's tops |
+| Listed misses | 4 | the same 4 |
+| Clean clone | exit 0 after 81 minutes | two parts, 120 and 37 minutes (see above) |
 
 ## Documents
 
