@@ -2447,8 +2447,8 @@ ceilings, the die area goals, the workload's goals and the locked
 testbench.
 
 The partition's budgets follow the rule of `Timing budgets`_, with the top's
-budgets of the grade. The grade has only the base revision, so the
-scheduler route ``R`` is the base's: a port buffer, under 20 um of wire
+budgets of the grade. The partition was laid out for the base revision,
+so the scheduler route ``R`` is the base's: a port buffer, under 20 um of wire
 across the north channel and the partition pin, taken as 100 ps. On the
 grade's final top a request takes 35 ps from its pin to the partition's
 input buffer, and a response 48 ps from the partition's output buffer to
