@@ -389,7 +389,7 @@ Open, or met with a weakness that is written down:
   layouts the changed registers pass by 195.3 ps (236.5 ps before the
   change), from the release 1.4 clean clone. Sign-off timed every group
   throughout, so no sign-off figure changes.
-- The worst-path lists are timed by OpenSTA rather than laypnr, which put
+- The worst-path lists are timed by OpenSTA rather than the router's timer, which put
   a path first that sign-off times 8.4 ps better (`tools/README.rst`).
 - The target check fails on any miss that `signoff/pending` does not list.
   `make signoff` ends by listing the open items and each level's sign-off
