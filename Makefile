@@ -17,6 +17,7 @@ all: handoff
 -include tools/views.mk
 -include tools/grade.mk
 -include tools/grade_plan.mk
+-include tools/lp.mk
 
 .PHONY: ci model function-top function-port signoff clean
 
