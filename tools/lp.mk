@@ -1,0 +1,29 @@
+# Low-power revision: the partition and top rules of tools/common.mk and
+# tools/top.mk, run again on the low-power partition's RTL, settings and
+# folders, with the base's constraints and the top's own RTL and settings
+
+LP_PORT_BUILD := build/lfu_port_lp
+LP_TOP_BUILD := build/top_lp_flow
+LP_PORT_VARS := PORT_BUILD=$(LP_PORT_BUILD) \
+	"PORT_RTL=rtl/lp/lfu_port.v $(sort $(wildcard rtl/port_*.v)) rtl/lp/ram_2p_128x64_gated.v rtl/clock_gate.v" \
+	PORT_CONFIG=flow/lfu_port_lp/config.mk "PORT_CONFIG_FILES=flow/lfu_port/config.mk flow/lfu_port_lp/config.mk" \
+	"PORT_CTS_FILES=flow/lfu_port/config.mk flow/lfu_port_lp/config.mk flow/lfu_port/cts_wires.tcl flow/lfu_port_lp/cts.tcl" \
+	PORT_SIGNOFF_CONFIG=signoff/lfu_port_lp.toml PORT_SIGNOFF_OUT=build/port_lp_flow/signoff \
+	PORT_SOURCES=signoff/lfu_port_lp_sources.toml \
+	"PORT_TARGET_ARGS=--level lfu_port_lp --same-pins build/lfu_port/orfs/results/asap7/lfu_port/base/6_final.def" \
+	"PORT_PLACE_MORE=flow/lfu_port_1ghz/detail_place.tcl flow/lfu_port_1ghz/spares.tcl flow/common/spare_cells.tcl"
+LP_TOP_VARS := $(LP_PORT_VARS) TOP_BUILD=$(LP_TOP_BUILD) \
+	TOP_PORT_VIEWS=$(LP_PORT_BUILD)/views TOP_PORT_GDS=$(LP_PORT_BUILD)/orfs/results/asap7/lfu_port/base/6_final.gds \
+	TOP_PORT_REPORT=build/port_lp_flow/signoff/report.json \
+	TOP_SIGNOFF_CONFIG=signoff/lfu_top_lp.toml TOP_SOURCES=signoff/lfu_top_lp_sources.toml \
+	"TOP_TARGET_ARGS=--level lfu_top_lp --overflow-aim 30 --repair-aim 853 --same-pins build/top_flow/final/lfu_top.def" \
+	TOP_IMAGE_NAME=lfu_top_lp
+
+# Any partition or top rule of the low-power revision, such as port-lp-final
+# or top-lp-signoff
+.PHONY: port-lp-% top-lp-%
+port-lp-%:
+	$(MAKE) --no-print-directory $(LP_PORT_VARS) port-$*
+
+top-lp-%:
+	$(MAKE) --no-print-directory $(LP_TOP_VARS) top-$*
