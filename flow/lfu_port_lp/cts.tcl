@@ -94,6 +94,41 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $moved register file clock gates moved up one level"
 
+# Match the base partition's clock insertion, so that the top's tree, which
+# is balanced to the base's views, clocks these registers when it clocked
+# the base's. A buffer ahead of the root makes up the shortfall: each
+# candidate is tried in turn and the nearest kept.
+if {[info exists ::env(REGISTER_MEAN_PS)]} {
+    set target $::env(REGISTER_MEAN_PS)
+    set mean [register_mean $registers]
+    puts [format "cts: registers' mean %.1f ps, %+.1f ps from the base's %.1f ps" $mean [expr {$mean - $target}] $target]
+    set roots {}
+    foreach iterm [[$block findNet clk] getITerms] {
+        lappend roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    if {$target - $mean > 2.5} {
+        set best ""
+        foreach cell $::env(REGISTER_MEAN_BUFFERS) {
+            set trial [insert_buffer -buffer_cell $cell -load_pins [lmap pin $roots {get_pins $pin}] \
+                -buffer_name clock_match -net_name clock_match]
+            estimate_parasitics -placement
+            set offset [expr {[register_mean $registers] - $target}]
+            puts [format "cts: %s ahead of the root, registers %+.1f ps from the base's" $cell $offset]
+            remove_buffers $trial
+            if {$best eq "" || abs($offset) < abs($best_offset)} {
+                set best $cell
+                set best_offset $offset
+            }
+        }
+        if {abs($best_offset) > 5.0} {
+            error "cts: no buffer brings the registers within 5 ps of the base's mean (best $best, [format %+.1f $best_offset] ps)"
+        }
+        insert_buffer -buffer_cell $best -load_pins [lmap pin $roots {get_pins $pin}] -buffer_name clock_match -net_name clock_match
+        estimate_parasitics -placement
+        puts [format "cts: %s kept ahead of the root, registers' mean %.1f ps" $best [register_mean $registers]]
+    }
+}
+
 # Read the constraints again, so that port budgets count from the mean
 # arrival at the registers through the built tree
 set ::clock_tree_built 1
