@@ -12,7 +12,7 @@ LP_PORT_VARS := PORT_BUILD=$(LP_PORT_BUILD) \
 	PORT_SOURCES=signoff/lfu_port_lp_sources.toml \
 	"PORT_TARGET_ARGS=--level lfu_port_lp --same-pins build/lfu_port/orfs/results/asap7/lfu_port/base/6_final.def" \
 	"PORT_PLACE_MORE=flow/lfu_port_1ghz/detail_place.tcl flow/lfu_port_1ghz/spares.tcl flow/common/spare_cells.tcl"
-LP_TOP_VARS := $(LP_PORT_VARS) TOP_BUILD=$(LP_TOP_BUILD) \
+LP_TOP_VARS := $(LP_PORT_VARS) TOP_BUILD=$(LP_TOP_BUILD) TOP_LAYOUT_FROM=build/top_flow \
 	TOP_PORT_VIEWS=$(LP_PORT_BUILD)/views TOP_PORT_GDS=$(LP_PORT_BUILD)/orfs/results/asap7/lfu_port/base/6_final.gds \
 	TOP_PORT_REPORT=build/port_lp_flow/signoff/report.json \
 	TOP_SIGNOFF_CONFIG=signoff/lfu_top_lp.toml TOP_SOURCES=signoff/lfu_top_lp_sources.toml \
@@ -20,10 +20,12 @@ LP_TOP_VARS := $(LP_PORT_VARS) TOP_BUILD=$(LP_TOP_BUILD) \
 	TOP_IMAGE_NAME=lfu_top_lp
 
 # Any partition or top rule of the low-power revision, such as port-lp-final
-# or top-lp-signoff
+# or top-lp-signoff. The top keeps the base top's layout through the
+# detailed route, which is brought up to date first.
 .PHONY: port-lp-% top-lp-%
 port-lp-%:
 	$(MAKE) --no-print-directory $(LP_PORT_VARS) port-$*
 
 top-lp-%:
+	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory $(LP_TOP_VARS) top-$*

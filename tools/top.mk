@@ -86,6 +86,32 @@ top_save = mkdir -p $(dir $(2)) && cp $(TOP_RESULTS)/$(1).odb $(2) && cp $(TOP_R
 .PHONY: top-synth top-place top-cts top-grt top-route top-final top-flat top-sources top-signoff
 .PHONY: top-defs top-image top-routed-image top-early top-timing top-check top-equiv top-classes
 
+# A revision that keeps another top build's layout through the detailed
+# route names that build's folder in TOP_LAYOUT_FROM: its netlist, placement,
+# routed database and global route verdict are copied from there, and only
+# its final stage, with the GDS merged with its own partition's, and the
+# later checks run on its own partition views and folders
+TOP_LAYOUT_FROM ?=
+ifneq ($(TOP_LAYOUT_FROM),)
+TOP_FROM_FILES := synth/lfu_top.v place/placed.odb place/placed.sdc place/placed.def \
+	route/grt.log route/judge.log route/routed.odb route/routed.sdc
+$(eval $(call top_stamp,$(TOP_STAMPS)/from.sha,$(addprefix $(TOP_LAYOUT_FROM)/,$(TOP_FROM_FILES)),))
+
+$(TOP_ROUTED_DB): $(TOP_STAMPS)/from.sha
+	rm -rf $(TOP_WORK)
+	@echo "layout: netlist, placement and route of $(TOP_LAYOUT_FROM)"
+	for file in $(TOP_FROM_FILES); do \
+		mkdir -p $(TOP_BUILD)/$$(dirname $$file) && cp $(TOP_LAYOUT_FROM)/$$file $(TOP_BUILD)/$$file || exit 1; \
+	done
+	grep -v " edge (" $(TOP_BUILD)/route/judge.log
+
+$(TOP_NETLIST) $(TOP_PLACED_DB): $(TOP_ROUTED_DB)
+
+top-synth: $(TOP_NETLIST)
+top-place: $(TOP_PLACED_DB)
+top-route: $(TOP_ROUTED_DB)
+
+else
 # Synthesize the top's own logic, with lfu_port as its Liberty view
 $(eval $(call top_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_PORT_LIB) $(TOP_SDC) tools/top_synth.tcl,$(TOP_SYNTH_THREADS)))
 
@@ -166,6 +192,8 @@ $(TOP_ROUTED_DB): $(TOP_STAMPS)/route.sha
 	$(call top_save,5_route,$@)
 
 top-route: $(TOP_ROUTED_DB)
+
+endif
 
 # Final database, DEF, netlist, parasitics and the GDS merged with the
 # partition's
