@@ -1329,3 +1329,172 @@ of release 1.3 changed.
        revision. The grade's top is not laid again, so its margin stays
        0.18 mV.
      - ``scripts/macro_drop.py`` on each revision's sign-off run
+
+Review of the low-power revision's plan
+---------------------------------------
+
+The low-power revision's plan (run ``lfu_lp_plan``) was reviewed on the
+partition built from commit ``a120a6d`` and on that layout's sign-off run,
+which passed every check but the run record and measured 21.65 mW against
+the goal of 38.3 mW. Six cases were worked through it: one partition's steady
+phase at each memory port, scan shift through the new gates, hold at the fast
+corner, the enqueue-ready decision, a purge that meets a dequeue, and core
+reset and ``scan_en`` changes in mid-traffic. For most of them the simulator
+ran the testbench on the base RTL and on the low-power RTL and wrote, for the
+five memories of all four partitions, every read and write (address, masked
+data and mask) and every change of read data, and for each partition its free
+count, prefetch count, stored words and ready in every cycle. The two traces
+are identical in nine tests (``workload``, ``pool``, ``races``,
+``core_reset``, ``dead_destination``, ``all_links``, ``flaps``, ``thaw`` and
+``random``), so the plan's equivalence argument holds on the bench. The
+faults below are in the plan's figures, its scope and its checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP1
+     - The plan's 20.7 mW a partition holds for the workload's mix alone,
+       and the partition is idle for most of that run: cycles 4,169 to
+       18,780 of its 19,413 (the drain and the register reads that end the
+       test) enable 0.1 of the ten memory ports a cycle. In the workload's
+       measuring window (cycles 524 to 2,524, one enqueue and one dequeue a
+       cycle on every port) a partition enables 4.65 to 4.77 ports a cycle,
+       so the gated clock pins take 10.6 to 10.9 mW and rank 1 recovers
+       12.0 to 12.2 mW. While full pools are purged with traffic going on
+       (cycles 3,380 to 3,894) it recovers 13.0 to 13.1 mW. The four
+       partitions are alike within 0.12 ports a cycle, so the top's 82.8 mW
+       rests on the same mix.
+     - Medium
+     - The plan needs the recovery at the rated load beside the
+       workload's, and must say that the power goal is judged on the
+       workload's mix. This is left to the team. The goal itself stands,
+       because sign-off measures it on that run as the locked limits
+       state.
+     - The review's simulation of the memory ports, counted by window (not
+       kept in the repository), and the partition's sign-off power check
+       (21.65 mW on ``test=workload``)
+   * - LP2
+     - Nothing checks the low-power revision on a landing, and nothing holds
+       its copy of the partition to the frozen file. The landing checks
+       (``scripts/ci_steps.txt``) run the bench, equivalence and early
+       sign-off on the base configurations alone, and ``make signoff`` and
+       ``final-checks`` hold no low-power level and none of its scan shift,
+       four-state or flat runs. The plan names the cost that
+       ``rtl/lp/lfu_port.v`` repeats the frozen file, yet a fix landed in
+       ``rtl/lfu_port.v`` alone passes every landing check while the
+       low-power partition keeps the old logic. The project's own
+       equivalence run of the low-power netlist, which the plan cites, has
+       no result.
+     - Medium
+     - The landing checks need a bench run of the low-power configuration
+       and its equivalence run. ``make signoff`` needs both low-power levels
+       and ``final-checks`` their own checks. A check that the two files differ
+       only in the five memory instances and their ``scan_en`` connections,
+       seen failing once on a changed copy, is needed too. All of this is
+       left to the team.
+     - The review's scan shift and four-state runs on the low-power netlist
+       (both pass), which no make rule runs
+   * - LP3
+     - The partition's clock insertion moved, and the plan does not say so.
+       Its registers' mean arrival is 202.4 ps at the slow corner against
+       the base's 221.4 ps, 19.0 ps earlier, and 12.0 ps earlier at the
+       typical and 8.1 ps at the fast corner, from a tree of 269 buffers
+       against 323. The plan offers the partition as a drop-in under the base
+       top's constraints and scripts, whose budgets rest on the top clocking
+       each partition's registers within 30 ps of its own register mean, but
+       it plans no flat timing of the low-power top.
+     - Medium
+     - The plan must give the insertion of the low-power views, and flat
+       timing of the low-power top (``make top-lp-flat``) must hold the
+       30 ps at both corners, or the partition's insertion must be brought
+       to the base's. This is left to the team.
+     - The partition's sign-off clock figures. Flat timing of the
+       low-power top was not run.
+   * - LP4
+     - Rank 2's 3.6 mW scales each SRAM's whole view power by its idle
+       fraction, leakage included. The clock pins alone give 2.27 mW at the
+       event log (chip enable high 0.74% of the time) and 1.14 mW at the
+       purge counters (50.3%), 3.41 mW in all, and no gate removes the
+       0.13 mW of leakage of each.
+     - Low
+     - Rank 2 is not taken, so no decision changes. The figure is left to
+       the team.
+     - The top's sign-off power check of release 1.4, instances and
+       activity
+   * - LP5
+     - The plan sends you to the specification's section Power for the
+       breakdown by class, unit and cell kind. The specification has no such
+       section.
+     - Low
+     - The breakdown goes into the specification, or the reference goes.
+       This is left to the team.
+     - Reading
+   * - LP6
+     - The plan says that the tree builder balances the gate delay. It
+       balances the gates' clock inputs, and the register file pins stand
+       4.9 to 10.8 ps after the registers' mean (the base's stand from
+       3.4 ps before to 1.1 ps after it). The latest, the write clock of
+       ``u_desc_lo``, is 1.7 ps inside the 12.5 ps window beyond which the
+       tree script moves a gate up one level or stops the flow, and no
+       layout has taken that move.
+     - Low
+     - The plan should state the offset, and the move up one level should
+       be exercised once. This is left to the team. Hold and setup are met
+       (see the hold case below).
+     - The tree script's lines in the log of the partition's clock tree
+       stage
+
+The cases worked without a fault:
+
+- Steady phase. In the workload's measuring window each gated clock rises in
+  exactly the cycles whose enable is high, and every memory reads, writes and
+  returns what the base's does at every edge. Over the whole run each gate
+  gives one edge per enabled cycle, plus two at power-up while its enable is
+  unknown, at which the model does nothing.
+- Scan. With ``scan_en`` high every gate passes every edge. The scan shift
+  simulation of the low-power partition's netlist passes through its four
+  chains of 830 flops. Capture was not simulated with the scan flops, and
+  the equivalence check holds ``scan_en`` low.
+- Hold at the fast corner. The worst hold at a register file input is
+  +19.0 ps (``u_free`` write data) against the base's +14.0 ps, the gates'
+  enables hold by +121.9 ps or more, and their setup at the slow corner is
+  +177.2 ps or more. The layout has 866 hold buffers against 894, and 76 on
+  buffer chains into the register file inputs against 125, because it pads
+  the descriptor write data once ahead of the split to both memories (61
+  buffers shared) where the base padded each branch.
+- Enqueue-ready decision. The free count, ready, prefetch count, stored words
+  and read pending are the base's in every cycle of ``workload``, ``pool``,
+  ``races`` and ``core_reset``. Gating ``u_free`` hides nothing from the
+  count or the prefetch, which takes read data only in the cycle after an
+  enabled read. At the slow corner the free count passes by +194.7 ps (base
+  +161.5 ps), the stored words by +107.1 ps (+93.0 ps) and ready by
+  +631.6 ps (+560.0 ps).
+- A purge that meets a dequeue. Dequeue and purge never work on one VOQ, so
+  the nearest case is a read and a write of one word at the same edge, which
+  now come from two gates. It occurs at each memory but ``u_free``, 63 times
+  at ``u_link_pg`` in ``races`` and 522 times in ``dead_destination``, and
+  each read returns the old word, as in the base.
+- Reset and ``scan_en`` in mid-traffic. ``core_reset`` gives the base's
+  traces. With ``scan_en`` raised for three cycles in every hundred, in the
+  clock's high phase, and lowered in its low phase, the gates give extra
+  edges (2,391 read edges for 1,859 reads at ``u_port0.u_desc_lo`` in
+  ``workload``), the memories act exactly as in the base and the bench
+  passes. The four-state check passes on the low-power RTL, and on the base
+  top's final netlist with the low-power partition's.
+- Figures. The enables' duties, the 1.345 pJ on each rise and each fall of a
+  register file clock pin (2.29 mW a pin), the 22.9 mW of clock pin power
+  and the 20.7 mW of rank 1 agree with the base's activity and power
+  reports. The low-power sign-off measures 17.82 mW in the register files
+  against 38.53 mW.
+
+The review ran no DRC, LVS or drop check of its own and did not time the
+layouts again. Its timing and power figures are read from sign-off's
+reports. Timing through the SRAMs rests on their typical views, so those
+figures are estimates. The layouts reviewed are those of commit ``a120a6d``,
+and a later rebuild of the partition was not reviewed.
