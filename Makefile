@@ -48,6 +48,18 @@ function-grade:
 	$(MAKE) --no-print-directory grade-run GRADE_GOALS=fix-design
 	$(SIGNOFF) run signoff/lfu_top_1ghz_fix.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_fix_1ghz
 
+# Run the lock, design and bench checks of the low-power revision's two
+# levels on its own RTL
+.PHONY: function-lp
+function-lp:
+	$(SIGNOFF) run signoff/lfu_port_lp.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_port_lp
+	$(SIGNOFF) run signoff/lfu_top_lp.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_top_lp
+
+# Hold the low-power partition's RTL to the frozen partition's
+.PHONY: check-lp-rtl
+check-lp-rtl:
+	python3 scripts/check_lp_rtl.py
+
 # Run the changed revision's bench on its patched copies
 .PHONY: function-fix
 function-fix: fix-design
@@ -78,6 +90,7 @@ top-targets: $(TOP_PLACED_DB)
 # Show the target check failing on each bad layout
 check-tests:
 	scripts/test_check_targets.sh
+	scripts/test_check_lp_rtl.sh
 
 # Four-state run of the top: no control output unknown after reset
 four-state:
@@ -145,28 +158,42 @@ GRADE_REVISION_CHECKS = eco-targets eco-flat eco-bus-flat eco-equiv eco-scan-shi
 grade-revision-checks: grade-eco-port-slack
 	$(MAKE) --no-print-directory -k $(GRADE_TOP_VARS) $(GRADE_ECO_VARS) $(GRADE_FIX_VARS) $(GRADE_REVISION_CHECKS)
 
-# Rebuild every level of both grades to GDS, sign it off, then run the own
-# checks. The partitions' sign-off runs first and alone, since the tops' read
-# their reports. The five top configurations of release 1.3 then build and
-# sign off side by side, each start before the revisions made from it, and
-# the grade's three revisions follow in one make of their own, so that no two
-# makes bring the grade's top up to date at once. The open items are listed
-# last, whether the own checks passed or not.
+# Own checks on the low-power revision's final layouts: targets with its
+# pins held to the base's, flat timing, scan shift, the four-state run, the
+# partition's spares and equivalence, and its RTL held to the frozen RTL
+LP_FINAL_CHECKS = port-final-targets top-final-targets top-flat scan-shift-port scan-shift-top four-state-netlist \
+	port-spares port-equiv
+.PHONY: lp-final-checks
+lp-final-checks: check-lp-rtl
+	$(MAKE) --no-print-directory -k $(LP_TOP_VARS) $(LP_FINAL_CHECKS)
+
+# Rebuild every level of both grades and of the low-power revision to GDS,
+# sign it off, then run the own checks. The partitions' sign-off runs first
+# and alone, since the tops' read their reports. The five top configurations
+# of release 1.3 then build and sign off side by side, each start before the
+# revisions made from it. The grade's three revisions follow in one make of
+# their own, so that no two makes bring the grade's top up to date at once,
+# and beside them the low-power top, which keeps the base top's layout. The
+# open items are listed last, whether the own checks passed or not.
 SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) --no-print-directory port-signoff
 	$(MAKE) --no-print-directory port-1ghz-signoff
+	$(MAKE) --no-print-directory port-lp-signoff
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) top-signoff eco-signoff fix-signoff eco-fix-signoff top-1ghz-signoff
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(GRADE_TOP_VARS) $(GRADE_ECO_VARS) $(GRADE_FIX_VARS) \
-		eco-signoff fix-signoff eco-fix-signoff
-	$(MAKE) --no-print-directory -k final-checks grade-final-checks; status=$$?; \
+		eco-signoff fix-signoff eco-fix-signoff & grade=$$!; \
+		$(MAKE) --no-print-directory top-lp-signoff & lp=$$!; \
+		status=0; wait $$grade || status=1; wait $$lp || status=1; exit $$status
+	$(MAKE) --no-print-directory -k final-checks grade-final-checks lp-final-checks; status=$$?; \
 		$(MAKE) --no-print-directory open-items || status=1; exit $$status
 
 # List the misses in signoff/pending and each level's sign-off verdict
 SIGNOFF_REPORTS += $(PORT_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_OUT)/report.json \
 	build/top_fix/signoff/report.json build/top_eco_fix/signoff/report.json \
 	build/port_1ghz_flow/signoff/report.json build/top_1ghz_flow/signoff/report.json \
-	build/top_1ghz_eco/signoff/report.json build/top_1ghz_fix/signoff/report.json build/top_1ghz_eco_fix/signoff/report.json
+	build/top_1ghz_eco/signoff/report.json build/top_1ghz_fix/signoff/report.json build/top_1ghz_eco_fix/signoff/report.json \
+	build/port_lp_flow/signoff/report.json build/top_lp_flow/signoff/report.json
 
 .PHONY: open-items
 open-items:
