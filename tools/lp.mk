@@ -29,3 +29,33 @@ port-lp-%:
 top-lp-%:
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory $(LP_TOP_VARS) top-$*
+
+# Hand-off views of the revision's two levels, named after them, made only
+# where the 850 MHz folders are in use
+ifeq ($(PORT_BUILD)$(TOP_BUILD),build/lfu_portbuild/top_flow)
+
+.PHONY: lp-force
+lp-force:
+
+$(LP_PORT_BUILD)/final/final.odb: lp-force
+	$(MAKE) --no-print-directory port-lp-final
+
+$(LP_TOP_BUILD)/final/lfu_top.odb: lp-force
+	$(MAKE) --no-print-directory top-lp-final
+
+$(LP_PORT_BUILD)/orfs/results/asap7/lfu_port/base/6_final.gds: $(LP_PORT_BUILD)/final/final.odb
+$(LP_TOP_BUILD)/final/lfu_top.gds: $(LP_TOP_BUILD)/final/lfu_top.odb
+
+lp_top_libs = $(call top_flat_libs,$(1)) $(LP_PORT_BUILD)/views/lfu_port_$(2).lib
+
+$(eval $(call handoff_level,lfu_port_lp,lfu_port,$(LP_PORT_BUILD)/final/final.odb,\
+  $(LP_PORT_BUILD)/orfs/results/asap7/lfu_port/base/6_final.gds,constraints/lfu_port,$(HANDOFF)/lfu_port_lp,\
+  $(call port_libs,SS),$(call port_libs,FF)))
+
+$(eval $(call handoff_level,lfu_top_lp,lfu_top,$(LP_TOP_BUILD)/final/lfu_top.odb,\
+  $(LP_TOP_BUILD)/final/lfu_top.gds,constraints/lfu_top,$(HANDOFF)/lfu_top_lp,\
+  $(call lp_top_libs,SS,slow),$(call lp_top_libs,FF,fast)))
+
+handoff: handoff-lfu_port_lp handoff-lfu_top_lp
+
+endif
