@@ -36,7 +36,7 @@ mW, which is 5.0 mW of ``macro_mw`` and 4.85 mW from their views. The top's
 own cells take 4.2 mW.
 
 The full breakdown by class, unit and cell kind is in the specification,
-section Power.
+section Power at the workload.
 
 Enables against clock edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -97,16 +97,19 @@ The savings below are estimates at 850 MHz, from the base's figures.
      - A clock gate (the project's ``clock_gate``, test enable on
        ``scan_en``) on each port's clock, enabled by the port's own enable.
        There are ten gates a partition.
-     - The enables gain a clock-gating setup check at the gate. The macro
-       clock comes one gate delay later, which the tree builder balances.
+     - The enables gain a clock-gating setup check at the gate. The tree
+       builder takes each gate's clock input as a sink, so the macro pin
+       comes one gate delay after it. On the first layout the pins stood 4.9
+       to 10.8 ps after the registers' mean, inside the tree script's
+       12.5 ps window.
        Hold on the macro inputs is no worse. Scan: with ``scan_en`` high the
        gate passes every edge, as the base clocks the macros in shift. The
        RTL is not combinationally equivalent to the frozen RTL, because the
        macros' clock pins change; see below. The drop falls with the current.
    * - 2
      - The top's two SRAMs clocked in idle cycles
-     - 3.6 mW at the top (2.4 mW of the event log, 1.2 mW of the purge
-       counters)
+     - 3.41 mW at the top in the clock pins (2.27 mW of the event log,
+       1.14 mW of the purge counters); each SRAM's 0.13 mW of leakage stays
      - The same gate on each SRAM's clock, enabled by its chip enable
      - The top's RTL (``lfu_top``, purge counters, event log and both
        wrappers) and its tree script need low-power copies, and the SRAM
@@ -156,7 +159,17 @@ The savings below are estimates at 850 MHz, from the base's figures.
      - Hold at FF, which sign-off holds to 0 ps. **Not taken.**
 
 Rank 1 alone takes the partition from 42.6 to about 22 mW and the top from
-184.4 to about 102 mW. Both goals are met with margin. The other ranks total
+184.4 to about 102 mW. These figures hold for the workload's mix, on which
+sign-off judges the goal. In that run a partition is idle for most cycles:
+from cycle 4,169 to 18,780 of 19,413 it enables 0.1 of its ten memory ports a
+cycle. At the rated load (the workload's measuring window, cycles 524 to
+2,524, with one enqueue and one dequeue a cycle) it enables 4.65 to 4.77 ports
+a cycle, and rank 1 recovers 12.0 to 12.2 mW a partition. While full pools are
+purged under traffic (cycles 3,380 to 3,894) it recovers 13.0 to 13.1 mW.
+The goals still hold at the rated load: 42.6 - 12.0 = 30.6 mW against
+38.3 mW a partition, if the base's figure at that load is no higher than its
+workload figure. That bound is an estimate from the port counts, and no
+power run was made at the rated load alone. Both goals are met with margin. The other ranks total
 under 2 mW a partition and carry timing or hold risk, so this revision takes
 rank 1 only.
 

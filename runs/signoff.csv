@@ -33,6 +33,23 @@ lfu_port_1ghz,setup_slack_ns,0.050831
 lfu_port_1ghz,synth_cells,16068
 lfu_port_1ghz,timed_endpoints,14808
 lfu_port_1ghz,wire_length_um,123837
+lfu_port_lp,bench_dequeue_rate,1
+lfu_port_lp,bench_enqueue_rate,1
+lfu_port_lp,bench_fence_cycles,4
+lfu_port_lp,bench_purge_cycles,514
+lfu_port_lp,bench_response_cycles,3
+lfu_port_lp,cell_area_um2,2790.71
+lfu_port_lp,core_area_um2,7364.96
+lfu_port_lp,die_area_um2,7559.63
+lfu_port_lp,excepted_endpoints,0
+lfu_port_lp,exceptions,2
+lfu_port_lp,hold_slack_ns,0.013935
+lfu_port_lp,period_ns,1.176
+lfu_port_lp,power_mw,21.6563
+lfu_port_lp,setup_slack_ns,0.046439
+lfu_port_lp,synth_cells,16050
+lfu_port_lp,timed_endpoints,14828
+lfu_port_lp,wire_length_um,126189
 lfu_top,bench_dequeue_rate,1
 lfu_top,bench_enqueue_rate,1
 lfu_top,bench_fence_cycles,4

@@ -48,9 +48,10 @@ foreach inst [$block getInsts] {
 # Check that each register file clock pin is clocked with the registers.
 # Each pin has a clock gate of its own, which the tree builder takes as a
 # sink at the registers' arrival, so the pin comes one gate delay later. A
-# pin beyond half the skew bound from the registers' mean has its gate moved
-# one level up the tree, to the input of its leaf buffer, which takes a
-# leaf buffer's delay back; a pin still beyond the bound stops the flow.
+# pin beyond half the skew bound from the registers' mean stops the flow.
+# Moving such a gate one level up the tree, to its leaf buffer's input, was
+# tried once with the bound at 5 ps: it took the pin from +9.1 to -34.4 ps,
+# so it is no remedy.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc register_mean {registers} {
@@ -61,7 +62,6 @@ proc pin_offset {pin mean} {
 }
 set mean [register_mean $registers]
 set window [expr {[info exists ::env(REGFILE_CLOCK_WINDOW)] ? $::env(REGFILE_CLOCK_WINDOW) : 12.5}]
-set moved 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -73,26 +73,14 @@ foreach inst [$block getInsts] {
         }
         set clock_pin [$gate findITerm CLK]
         set leaf [net_driver [$clock_pin getNet]]
-        set branch [[$leaf findITerm A] getNet]
         set offset [pin_offset [$inst getName]/$pin $mean]
         puts [format "cts: %s/%s behind %s on %s, %+.1f ps from the registers' mean of %.1f ps" \
             [$inst getName] $pin [$gate getName] [$leaf getName] $offset $mean]
-        if {abs($offset) > $window && $offset > 0} {
-            $clock_pin disconnect
-            $clock_pin connect $branch
-            incr moved
-            estimate_parasitics -placement
-            set mean [register_mean $registers]
-            set offset [pin_offset [$inst getName]/$pin $mean]
-            puts [format "cts: %s moved to %s, %s/%s now %+.1f ps from the registers' mean of %.1f ps" \
-                [$gate getName] [$branch getName] [$inst getName] $pin $offset $mean]
-        }
         if {abs($offset) > $window} {
             error "cts: [$inst getName]/$pin is clocked [format %+.1f $offset] ps from the registers' mean, beyond $window ps"
         }
     }
 }
-puts "cts: $moved register file clock gates moved up one level"
 
 # Match the base partition's clock insertion, so that the top's tree, which
 # is balanced to the base's views, clocks these registers when it clocked
