@@ -1371,14 +1371,14 @@ faults below are in the plan's figures, its scope and its checks.
        partitions are alike within 0.12 ports a cycle, so the top's 82.8 mW
        rests on the same mix.
      - Medium
-     - The plan needs the recovery at the rated load beside the
-       workload's, and must say that the power goal is judged on the
-       workload's mix. This is left to the team. The goal itself stands,
-       because sign-off measures it on that run as the locked limits
-       state.
-     - The review's simulation of the memory ports, counted by window (not
-       kept in the repository), and the partition's sign-off power check
-       (21.65 mW on ``test=workload``)
+     - The plan now gives the recovery at the rated load (12.0 to 12.2 mW a
+       partition) and under purges (13.0 to 13.1 mW) beside the workload's,
+       and says that the goal is judged on the workload's mix, as the locked
+       limits state. The specification's power section gives the figure of
+       each of the workload's phases.
+     - Run record ``lfu_lp_plan``; the power breakdown's phases
+       (``make power-breakdown``); the partition's sign-off power check
+       (21.66 mW on ``test=workload``)
    * - LP2
      - Nothing checks the low-power revision on a landing, and nothing holds
        its copy of the partition to the frozen file. The landing checks
@@ -1392,14 +1392,16 @@ faults below are in the plan's figures, its scope and its checks.
        equivalence run of the low-power netlist, which the plan cites, has
        no result.
      - Medium
-     - The landing checks need a bench run of the low-power configuration
-       and its equivalence run. ``make signoff`` needs both low-power levels
-       and ``final-checks`` their own checks. A check that the two files differ
-       only in the five memory instances and their ``scan_en`` connections,
-       seen failing once on a changed copy, is needed too. All of this is
-       left to the team.
-     - The review's scan shift and four-state runs on the low-power netlist
-       (both pass), which no make rule runs
+     - The landing checks run the bench of both low-power levels
+       (``make function-lp``), the placed partition's equivalence to its RTL
+       (``make port-lp-equiv``) and ``scripts/check_lp_rtl.py``, which makes
+       the low-power copy again from the frozen file by its five memory
+       changes and fails on any other difference. ``make signoff`` signs off
+       both low-power levels and runs ``make lp-final-checks``: targets,
+       flat timing, scan shift, four-state, spares and equivalence.
+     - ``scripts/test_check_lp_rtl.sh`` (fails on a frozen file changed
+       alone, a memory left ungated, a test enable tied off and a missing
+       file); ``make lp-final-checks``, all passing on the final layouts
    * - LP3
      - The partition's clock insertion moved, and the plan does not say so.
        Its registers' mean arrival is 202.4 ps at the slow corner against
@@ -1410,12 +1412,14 @@ faults below are in the plan's figures, its scope and its checks.
        each partition's registers within 30 ps of its own register mean, but
        it plans no flat timing of the low-power top.
      - Medium
-     - The plan must give the insertion of the low-power views, and flat
-       timing of the low-power top (``make top-lp-flat``) must hold the
-       30 ps at both corners, or the partition's insertion must be brought
-       to the base's. This is left to the team.
-     - The partition's sign-off clock figures. Flat timing of the
-       low-power top was not run.
+     - The partition's tree script now puts one buffer ahead of the root,
+       chosen among eight by the registers' mean (``BUFx4f`` RVT, 250.7 ps
+       against the base's 250.9 ps on the placement's estimates). On the
+       final views the base top's tree clocks the low-power partitions'
+       registers -3.3 to +10.3 ps from its own mean at SS and -2.0 to
+       +13.1 ps at FF, against -6.0 to +7.5 and -4.3 to +10.8 ps with the
+       base's partitions.
+     - ``make top-lp-flat`` (run record ``lfu_lp_release``)
    * - LP4
      - Rank 2's 3.6 mW scales each SRAM's whole view power by its idle
        fraction, leakage included. The clock pins alone give 2.27 mW at the
@@ -1423,8 +1427,8 @@ faults below are in the plan's figures, its scope and its checks.
        purge counters (50.3%), 3.41 mW in all, and no gate removes the
        0.13 mW of leakage of each.
      - Low
-     - Rank 2 is not taken, so no decision changes. The figure is left to
-       the team.
+     - The plan gives 3.41 mW in the clock pins and says that the leakage
+       stays. Rank 2 is not taken, so no decision changes.
      - The top's sign-off power check of release 1.4, instances and
        activity
    * - LP5
@@ -1432,9 +1436,10 @@ faults below are in the plan's figures, its scope and its checks.
        breakdown by class, unit and cell kind. The specification has no such
        section.
      - Low
-     - The breakdown goes into the specification, or the reference goes.
-       This is left to the team.
-     - Reading
+     - The specification has a section Power at the workload, with the
+       breakdown of every level of both grades and of the low-power
+       revision.
+     - ``make power-breakdown``
    * - LP6
      - The plan says that the tree builder balances the gate delay. It
        balances the gates' clock inputs, and the register file pins stand
@@ -1444,9 +1449,11 @@ faults below are in the plan's figures, its scope and its checks.
        tree script moves a gate up one level or stops the flow, and no
        layout has taken that move.
      - Low
-     - The plan should state the offset, and the move up one level should
-       be exercised once. This is left to the team. Hold and setup are met
-       (see the hold case below).
+     - The plan states the offset. The move up one level was run once, with
+       the window at 5 ps: it took ``u_desc_hi``'s read clock from +9.1 to
+       -34.4 ps, so the script no longer moves a gate and stops the flow on
+       a pin outside the window. The layout did not change (same DEF).
+       Hold and setup are met (see the hold case below).
      - The tree script's lines in the log of the partition's clock tree
        stage
 
@@ -1497,4 +1504,5 @@ The review ran no DRC, LVS or drop check of its own and did not time the
 layouts again. Its timing and power figures are read from sign-off's
 reports. Timing through the SRAMs rests on their typical views, so those
 figures are estimates. The layouts reviewed are those of commit ``a120a6d``,
-and a later rebuild of the partition was not reviewed.
+and a later rebuild of the partition was not reviewed. It adds the
+buffer ahead of the clock root (LP3), and its layout follows from that.
