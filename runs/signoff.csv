@@ -194,3 +194,21 @@ lfu_top_fix,setup_slack_ns,0.101369
 lfu_top_fix,synth_cells,20197
 lfu_top_fix,timed_endpoints,20224
 lfu_top_fix,wire_length_um,270330
+lfu_top_lp,bench_dequeue_rate,1
+lfu_top_lp,bench_enqueue_rate,1
+lfu_top_lp,bench_fence_cycles,4
+lfu_top_lp,bench_purge_cycles,514
+lfu_top_lp,bench_response_cycles,3
+lfu_top_lp,cell_area_um2,3530.1
+lfu_top_lp,core_area_um2,42512.9
+lfu_top_lp,die_area_um2,44425.8
+lfu_top_lp,excepted_endpoints,444
+lfu_top_lp,exceptions,18
+lfu_top_lp,hold_slack_ns,0.008796
+lfu_top_lp,max_delays_ns,11.176
+lfu_top_lp,period_ns,1.176
+lfu_top_lp,power_mw,100.661
+lfu_top_lp,setup_slack_ns,0.100784
+lfu_top_lp,synth_cells,20152
+lfu_top_lp,timed_endpoints,20224
+lfu_top_lp,wire_length_um,270197
