@@ -35,15 +35,21 @@ were measured before any layout changed (166.1 ps to the partition, 167.9
 ps back), and the frozen `lfu_port_1ghz` takes its budgets, so the grade's
 partition and base top stay those of release 1.3 (see The interface ECO).
 
-All ten configurations pass sign-off: `signoff` gives SIGNOFF PASS for
+Release 1.5 adds a low-power revision of the 850 MHz base (`lfu_port_lp`
+and `lfu_top_lp`), with the base's function, cycles, register map, outline
+and pins. Each register file port is clocked only in the cycles its enable
+is high, which takes the partition from 42.6 to 21.7 mW and the top from
+184.4 to 100.7 mW at the workload (see The low-power revision).
+
+All twelve configurations pass sign-off: `signoff` gives SIGNOFF PASS for
 `lfu_port`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix`,
-`lfu_port_1ghz`, `lfu_top_1ghz`, `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix`
-and `lfu_top_1ghz_eco_fix`. Each level passed whole runs with `--record`
+`lfu_port_1ghz`, `lfu_top_1ghz`, `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix`,
+`lfu_top_1ghz_eco_fix`, `lfu_port_lp` and `lfu_top_lp`. Each level passed whole runs with `--record`
 and release runs (`signoff run --release`) in the project's workspace,
 whose verdict lines are kept in `signoff/reports/`, each excerpt naming
 the commit that it ran at. The matrix below gives each configuration's
 figures (see Configurations), and Releases gives the clean clone that
-built all ten with `make signoff`. The project's own checks on every final
+built all twelve with `make signoff`. The project's own checks on every final
 layout pass, but for the targets that stay missed and are listed in
 `signoff/pending` (see Closed and open).
 
@@ -68,6 +74,8 @@ no flat figure and no ECO count.
 | `lfu_top_1ghz_eco` | 1 GHz | interface ECO | | PASS, 30 checks | +47.2, +213.4 ps | +7.6, +9.6 ps | +38.4, +12.1 ps | 231, 0, 0; 399 | 1.46%, 1.47% | `49f4fe7` |
 | `lfu_top_1ghz_fix` | 1 GHz | base | in metal | PASS, 30 checks | +47.2, +283.1 ps | +7.6, +11.4 ps | +38.4, +12.2 ps | 0, 0, 0; 16 | 1.46%, 1.47% | `83b0478` |
 | `lfu_top_1ghz_eco_fix` | 1 GHz | interface ECO | in metal | PASS, 30 checks | +47.2, +212.9 ps | +7.0, +11.4 ps | +38.4, +12.2 ps | 0, 0, 0; 16 | 1.46%, 1.47% | `83b0478` |
+| `lfu_port_lp` | 850 MHz | partition, low power | | PASS, 28 checks | +46.4, +125.3 ps | +13.9, +38.6 ps | | | 0.21%, 0.18% | `eec88bf` |
+| `lfu_top_lp` | 850 MHz | base, low power | | PASS, 29 checks | +100.8, +336.5 ps | +8.8, +17.2 ps | +66.6, +11.6 ps | | 1.26%, 1.26% | `b429300` |
 
 The ECO's counts are against its base's routed layout, and the late
 change's against its start's final layout. Both grades' interface
@@ -308,6 +316,57 @@ The locked limits of the grade bind the scheduler ports at 400 ps, so
 sign-off's sdc check holds the ECO's constraints to 400 ps, and the
 target check (`make eco-1ghz-targets`) holds them to 549 and 502 ps.
 
+## The low-power revision
+
+The base's power at the workload goes mostly into the register files' clock
+pins. Each macro's view charges 1.345 pJ on every edge of `rclk` and `wclk`,
+whatever the enables do, which is 22.9 mW of the partition's 42.6 mW. The
+ports act in one cycle of ten on average. The revision puts the project's
+`clock_gate` on each port's clock, enabled by that port's own enable, with
+its test enable on `scan_en`. It lives in files of its own (`rtl/lp/`), so
+the frozen RTL and the ten released configurations are unchanged. The
+partition's tree takes one buffer ahead of its root, so that its insertion
+delay is the base's and the base top's tree serves it. The top is the base
+top's layout through the detailed route, with the new partitions (run
+records `lfu_lp_plan` and `lfu_lp_release`). The specification's section
+Power at the workload breaks every level down by class, unit and cell kind.
+
+Power at the workload, in mW, from the whole sign-off runs with `--record`
+(`lfu_port` and `lfu_top` from release 1.4's clean clone at `f3caf86`, the
+low-power levels at `eec88bf` and `b429300`):
+
+| Class | `lfu_port` | `lfu_port_lp` | `lfu_top` | `lfu_top_lp` |
+|---|---|---|---|---|
+| Total (goal) | 42.598 | 21.656 (38.3) | 184.418 | 100.661 (166.0) |
+| Clock network | 1.345 | 1.085 | 1.340 | 1.339 |
+| Sequential | 1.920 | 1.916 | 1.854 | 1.854 |
+| Combinational | 0.804 | 0.832 | 0.978 | 0.988 |
+| Macro (the top's: its two SRAMs and four partitions) | 38.529 | 17.824 | 180.245 | 96.480 |
+| of it, fixed by the statement of work | 15.000 | 15.000 | 5.000 + 4 x 42.598 | 5.000 + 4 x 21.656 |
+| Internal, switching, leakage | 25.507, 1.439, 0.651 | 4.656, 1.349, 0.650 | 7.177, 1.588, 0.262 | 7.177, 1.596, 0.262 |
+
+The goals are judged on the workload, as sign-off measures them. That run is
+idle for most of its length. At the rated load, with an enqueue and a dequeue
+every cycle, a partition enables 4.7 of its 10 ports a cycle, and the gates
+recover 12.0 to 12.2 mW a partition rather than 20.9 mW (review case LP1).
+
+| Figure | `lfu_port` | `lfu_port_lp` | `lfu_top` | `lfu_top_lp` |
+|---|---|---|---|---|
+| Setup at SS, FF | +51.7, +127.4 ps | +46.4, +125.3 ps | +101.4, +344.1 ps | +100.8, +336.5 ps |
+| Hold at FF, SS | +8.7, +30.9 ps | +13.9, +38.6 ps | +8.8, +17.2 ps | +8.8, +17.2 ps |
+| Flat setup at SS, hold at FF and SS | | | +86.2, +11.6, +24.5 ps | +66.6, +11.6, +25.6 ps |
+| Partition registers to the top's mean, flat | | | -6.0 to +10.8 ps | -3.3 to +13.1 ps |
+| Static IR drop, worst rail | 0.43% | 0.21% | 1.34% | 1.26% |
+| Clock tree buffers, hold buffers | 323, 894 | 270, 875 | 367, 473 | 367, 473 |
+| Last global route, edges over; load, slew and repair buffers | 0 | 0 | 30; 853 | 30; 853 |
+| Signal pins | 240 | the same, checked pin by pin | 660 | the same, checked pin by pin |
+| Spares | none | 13 clusters, the 1 GHz plan | 11 clusters | the same |
+
+The power cost 5.3 ps of the partition's setup at SS and 19.6 ps of the top's
+flat setup. Three other top layouts on the new views were tried and missed
+release 1.2's 30 edges or 853 buffers (44 and 1,020; 61 and 828; 35 and 851),
+so the top keeps the base's layout and the base's two listed misses.
+
 ## Closed and open
 
 Closed: the specification and interface specification, the two protocol
@@ -326,9 +385,41 @@ interface ECO and its late change on both revisions: the measured plan
 and its review, the three layouts on the frozen partition, flat timing,
 scan shift, the four-state run, the target checks with the ECO's budgets
 and pins, equivalence, the compare points, the hand-off views and the
-whole sign-off of all three.
+whole sign-off of all three. Release 1.5 closes the low-power revision of
+the 850 MHz base: the power breakdown of every level, the plan and its
+review, the partition laid out again with its clock gates and spares, the
+top on the base's layout, flat timing, scan shift, the four-state run, the
+target checks with the base's pins, equivalence, the RTL held to the frozen
+RTL, the hand-off views and the whole sign-off of both levels.
 
 Open, or met with a weakness that is written down:
+
+- Missed targets of the low-power top, open: it keeps the base top's
+  layout, so its last global route leaves the base's 30 gcell edges over the
+  adjusted capacity and it carries the base's 853 load, slew and repair
+  buffers, against none and 450. Release 1.2's bars (30 and 853) are met.
+  Three layouts of its own were tried and missed them (run record
+  `lfu_lp_release`). Listed as `targets.lfu_top_lp.global_route` and
+  `.repair_buffers`.
+- The low-power goals are met on the workload, which is idle for most of
+  its length. At the rated load the gates recover about 12 mW a partition
+  rather than 20.9 mW, estimated from the memory ports' enables (review case
+  LP1). No power run was made at the rated load alone.
+- `rtl/lp/lfu_port.v` repeats the frozen partition but for its five memory
+  instances. `make check-lp-rtl` makes it again from the frozen file and
+  fails on any other difference, so a fix landed in one file alone fails.
+- The low-power top's mutant run left a clock gate's enable stuck at 1,
+  which no output shows, since the memory ignores an edge with its enable
+  low. Only power shows it.
+- Proving the low-power RTL equivalent to the frozen RTL takes a
+  sequential argument, which the low-power plan gives. No tool here decides
+  it, because the combinational check holds the memories as boxes whose
+  clock pins now have other drivers. The evidence is the bench, coverage and
+  mutants on the low-power RTL and netlists, a trace of every memory port
+  that matched the base's in nine tests (review), and each netlist's proof
+  against its own RTL.
+- The low-power partition's spares leave 3 of its 3,327 register endpoints
+  beyond their reach (`u_dequeue.request_voq`), as on the 1 GHz partition.
 
 - Missed target of release 1.1, still open: the top's last global route
   leaves 30 gcell edges over the router's adjusted capacity (46 on 1.1),
@@ -350,9 +441,12 @@ Open, or met with a weakness that is written down:
   (release 1.2's base carries 853). Listed as
   `targets.lfu_top_1ghz.global_route` and `.repair_buffers`. The grade's
   four top layouts read 1 to 19 edges with no change aimed at them.
-- The 1 GHz top's drop is 1.47% on VSS and 1.46% on VDD against 1.5%, worst
-  at the 64x28 SRAM, whose 1.18 mW the straps over the partitions don't
-  serve (review case G7). It passes with 0.03 points to spare.
+- The 1 GHz top's drop is 1.474% on VSS and 1.463% on VDD against 1.5% in
+  all four of the grade's top configurations, worst at the event log's
+  64x28 SRAM, whose 1.18 mW the straps over the partitions don't serve:
+  0.026 points, or 0.18 mV, to spare, on an assumed macro power. The top
+  was not laid again, so the margin stays (cases G7, Z4 and E1). Gating
+  that SRAM's clock, ranked second in the low-power plan, would lower it.
 - The grade's spares' reach rests on endpoint slack that moved between 68
   and 123 ps at the 1% point over the top's four layouts. On the final
   layouts 3 of the top's 4,597 register endpoints and 2 of the partition's
@@ -369,10 +463,6 @@ Open, or met with a weakness that is written down:
   without them (run record `lfu_top_1ghz_cts_spares`), so its spares don't
   grow it. Why the builder makes one tree or another on a placement is not
   explained.
-- The 64x28 SRAM of the event log sets the 1 GHz top's drop, 1.474% on
-  VSS against 1.5% in all four of the grade's top configurations (0.18 mV
-  of margin, on an assumed macro power). The top was not laid again, so
-  the margin stays (cases G7, Z4 and E1).
 - The partition's Liberty views read the scheduler requests 17 to 20 ps
   better than flat timing on the grade's interface revision, likely since
   they were written without the 5% derate. Flat timing, which passes, is
@@ -434,15 +524,18 @@ Open, or met with a weakness that is written down:
 | Command | What it does |
 |---|---|
 | `make` | every level and revision to its hand-off views in `build/handoff/` |
-| `make ci` | the landing checks: testbench, coverage and mutants of both levels under sign-off, the changed revision's patched bench, the lock, design and bench checks of the 1 GHz grade's levels, the partition's flow through placement with its layout check, target check, equivalence proof and early sign-off, the top's early sign-off on its netlist, the target check's own tests and the four-state run |
-| `make signoff` | every level of both grades from a clean checkout to GDS, the ECO and both metal-only changes included, the sign-off of `lfu_port` and `lfu_port_1ghz`, then of `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix` and `lfu_top_1ghz` side by side, then the project's own checks on the final layouts of all five top configurations and the list of open items |
+| `make ci` | the landing checks (`scripts/ci_steps.txt`): testbench, coverage and mutants of both base levels under sign-off, the changed revision's patched bench, the lock, design and bench checks of the 1 GHz grade's levels and of the low-power levels, the partition's flow through placement with its layout check, target check, equivalence proof and early sign-off, the low-power partition's equivalence proof and its RTL held to the frozen RTL, the top's early sign-off on its netlist, the own checks' tests and the four-state run |
+| `make signoff` | all twelve configurations from a clean checkout to GDS: the sign-off of `lfu_port`, `lfu_port_1ghz` and `lfu_port_lp` one after another, then of `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix` and `lfu_top_1ghz` side by side, then of `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix` and `lfu_top_1ghz_eco_fix` beside `lfu_top_lp`; then `make final-checks grade-final-checks lp-final-checks` and the list of open items |
 | `make handoff` | the hand-off views of every level and revision: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at both corners and the SDC of each mode, each SDC read back alone and checked against the original constraints |
 | `make eco-final` | the interface ECO on the base top's routed database, to GDS |
 | `make fix-final`, `make eco-fix-final` | the late change in metal on the base's and on the interface revision's final database, to GDS |
 | `make fix-points`, `make fix-points-eco` | the compare points at which each changed netlist differs from its start, held to `eco/changed_points.txt` |
 | `make top-spares` | the spare clusters' reach, endpoint slack by unit and free tracks by cluster on the final top |
-| `make final-checks` | the project's own checks on the final layouts of all four 850 MHz top revisions |
-| `make grade-final-checks` | the same checks on the 1 GHz grade's final layouts, its signal pins held to the 850 MHz base's, and the reach of its spares at both levels |
+| `make final-checks` | the project's own checks on the final layouts of the 850 MHz partition and its four top revisions: target checks, flat timing, scan shift, four-state runs, the ECO's and late change's equivalence, compare points and scheduler paths, and the own checks' tests |
+| `make grade-final-checks` | the same checks on the 1 GHz grade's partition, base top and its three revisions (`lfu_top_1ghz_eco`, `lfu_top_1ghz_fix`, `lfu_top_1ghz_eco_fix`), its signal pins held to the 850 MHz layouts', the reach of its spares at both levels, and the frozen partition timed against the ECO's budgets |
+| `make lp-final-checks` | the low-power revision's own checks: target checks with its pins held to the base's, flat timing, scan shift, the four-state run, the partition's spares and equivalence, and its RTL held to the frozen RTL |
+| `make port-lp-RULE`, `make top-lp-RULE` | any rule of the partition or the top on the low-power revision's RTL, settings and folders (`port-lp-final`, `top-lp-flat`, `top-lp-signoff` and the rest) |
+| `make power-breakdown` | the power of every signed-off level by class, unit and cell kind, with the workload's phases, into `doc/power/` |
 | `make port-1ghz-RULE`, `make top-1ghz-RULE` | any rule of the partition or the top (`port-final`, `top-flat`, `top-signoff` and the rest) on the 1 GHz grade's constraints, settings and folders |
 | `make grade-plan` | release 1.2's layouts timed at the grade's constraints, alone and flat, with the failing endpoints by unit and class |
 | `make port-worst-paths`, `make top-worst-paths` | the five worst setup paths at SS and hold paths at FF of a final layout, with unit and limit, after its sign-off run (`port-1ghz-` and `top-1ghz-` for the grade) |
@@ -452,9 +545,10 @@ Open, or met with a weakness that is written down:
 `make ci` is the test command that CI runs. The project needs the installed
 sign-off command `signoff`, which judges each level from its configuration
 in `signoff/`; only its `SIGNOFF PASS` counts as signed off. The hand-off
-views land in `build/handoff/LEVEL/` for `lfu_port`, `lfu_top`,
-`lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix`, `lfu_port_1ghz` and
-`lfu_top_1ghz`, each file named after its level (for example
+views land in `build/handoff/LEVEL/` for all twelve: `lfu_port`, `lfu_top`,
+`lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix`, `lfu_port_1ghz`,
+`lfu_top_1ghz`, `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix`,
+`lfu_top_1ghz_eco_fix`, `lfu_port_lp` and `lfu_top_lp`, each file named after its level (for example
 `lfu_top_slow.lib`), and `doc/integration.rst` says what each holds. The
 synthesis, layout, simulation and equivalence tools, and which step each
 runs, are described in `tools/README.rst`. Make `build/` a link to a folder
