@@ -1,0 +1,86 @@
+#!/usr/bin/env bash
+# Power breakdown against a small good run and broken copies of it
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+good=tests/cases/power/good
+config=tests/cases/power/tiny.toml
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+passed=0
+failed=0
+
+# Run one folder; expect "pass" or a part of the failure message
+expect() {
+    local outcome=$1 name=$2 folder=$3
+    local log status verdict
+    log=$(python3 scripts/power_breakdown.py "$folder" tiny --config "$config" --output "$work/$name.rst" \
+        --run "test case" --threads 1 2>&1)
+    status=$?
+    verdict=$(grep -h '^power-breakdown: \(PASS\|FAIL\)' <<<"$log" | tail -1)
+    if { [ "$outcome" = pass ] && [ $status -eq 0 ] && [[ $verdict == *PASS* ]]; } ||
+       { [ "$outcome" != pass ] && [ $status -ne 0 ] && [[ $verdict == *"$outcome"* ]]; }; then
+        passed=$((passed + 1))
+        echo "pass  $name: ${verdict#power-breakdown: }"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name: exit $status, '${verdict#power-breakdown: }', expected '$outcome'"
+        tail -n 5 <<<"$log" | sed 's/^/      /'
+    fi
+}
+
+# Copy the good run to break one thing in it
+copy() {
+    rm -rf "${work:?}/$1"
+    cp -r "$good" "$work/$1"
+    echo "$work/$1"
+}
+
+echo "good run"
+expect pass good "$good"
+
+echo "broken runs"
+folder=$(copy no_table)
+rm "$folder/power/instances.tsv"
+expect "no file" no_table "$folder"
+
+folder=$(copy no_figure)
+sed -i '/"clock_power_mw"/d' "$folder/report.json"
+expect "no figure clock_power_mw" no_figure "$folder"
+
+folder=$(copy short_row)
+sed -i '3s/\t[^\t]*$//' "$folder/power/instances.tsv"
+expect "unparsed line" short_row "$folder"
+
+folder=$(copy sum)
+python3 - "$folder/report.json" <<'EOF'
+import json, sys
+report = json.load(open(sys.argv[1]))
+report["figures"]["power_mw"] *= 1.01
+json.dump(report, open(sys.argv[1], "w"))
+EOF
+expect "classes add up to" sum "$folder"
+
+folder=$(copy activity_line)
+echo 'set ::so::activity(clk) 1' >>"$folder/activity/activity.tcl"
+expect "unparsed activity line" activity_line "$folder"
+
+folder=$(copy netlist_line)
+sed -i 's/^endmodule$/ garbage here;\nendmodule/' "$folder/layout/final.v"
+expect "unparsed statement" netlist_line "$folder"
+
+folder=$(copy stray)
+printf 'ghost\tBUFx2_ASAP7_75t_R\t0.0\t0.0\t0.0\t0.0\n' >>"$folder/power/instances.tsv"
+expect "neither in the netlist nor fill cells" stray "$folder"
+
+folder=$(copy counts)
+sed -i '7s/^150 /160 /' "$folder/activity/counts.txt"
+expect "the windows give" counts "$folder"
+
+folder=$(copy bench)
+printf '#!/bin/sh\necho "BENCH FAIL"\nexit 1\n' >"$folder/activity/obj/bench"
+expect "run failed" bench "$folder"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
