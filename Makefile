@@ -74,9 +74,27 @@ top-targets: $(TOP_PLACED_DB)
 	python3 scripts/check_targets.py $(basename $(TOP_PLACED_DB)).def \
 		--lef $(TARGET_LEFS) $(PORT_VIEWS)/lfu_port.lef --config flow/lfu_top/config.mk
 
-# Show the target check failing on each bad layout
+# Show the target check failing on each bad layout, and the power breakdown
+# on each broken run
 check-tests:
 	scripts/test_check_targets.sh
+	scripts/test_power_breakdown.sh
+
+# Power breakdown of each level's sign-off run into doc/power. A level's run
+# is read from build/NAME_flow/signoff, NAME being the level without its
+# lfu_ prefix, unless POWER_FOLDER_<level> names another folder. Add a level
+# to POWER_LEVELS once its sign-off run exists, such as lfu_port_lp and
+# lfu_top_lp, or run power-breakdown-<level> alone.
+POWER_LEVELS ?= lfu_port lfu_top lfu_port_1ghz lfu_top_1ghz
+POWER_RUN ?= build folder of commit $(shell git rev-parse --short HEAD)
+
+.PHONY: power-breakdown
+power-breakdown: $(addprefix power-breakdown-,$(POWER_LEVELS))
+
+power-breakdown-%:
+	@mkdir -p doc/power
+	python3 scripts/power_breakdown.py $(or $(POWER_FOLDER_$*),build/$(patsubst lfu_%,%,$*)_flow/signoff) $* \
+		--output doc/power/$*.rst --run "$(POWER_RUN)" --threads $(THREADS)
 
 # Four-state run of the top: no control output unknown after reset
 four-state:
