@@ -108,7 +108,7 @@ power-breakdown: $(addprefix power-breakdown-,$(POWER_LEVELS))
 power-breakdown-%:
 	@mkdir -p doc/power
 	python3 scripts/power_breakdown.py $(or $(POWER_FOLDER_$*),build/$(patsubst lfu_%,%,$*)_flow/signoff) $* \
-		--output doc/power/$*.rst --run "$(POWER_RUN)" --threads $(THREADS)
+		--output doc/power/$*.rst --run "$(POWER_RUN)"
 
 # Four-state run of the top: no control output unknown after reset
 four-state:

@@ -2,7 +2,6 @@
 # Power breakdown of a sign-off run
 
 import argparse
-import concurrent.futures
 import csv
 import gzip
 import hashlib
@@ -19,6 +18,9 @@ from collections import Counter, defaultdict
 import numpy
 
 TOLERANCE = 0.005
+
+# Whole-run figure of the phase estimate against the power check's
+ESTIMATE_TOLERANCE = 0.01
 
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw", "workload_ns",
@@ -61,7 +63,7 @@ NAME_KINDS = [
     (r"^(input|output)[0-9]+$|^scan_(in|out)_[0-9]+_buffer$", "port buffers"),
     (r"^scan_en_(trunk|leaf)_", "scan enable tree"),
 ]
-KIND_ORDER = ["clock tree buffers", "clock gates", "gated flops", "ungated flops", "hold buffers",
+KIND_ORDER = ["clock tree buffers", "register clock gates", "memory clock gates", "gated flops", "ungated flops", "hold buffers",
               "load, slew and repair buffers", "gates rebuilt by repair", "port buffers", "scan enable tree",
               "logic", "tie cells", "spares", "fill, decap and tap", "memories", "partitions"]
 
@@ -99,6 +101,8 @@ def share(value, total):
 def read_config(path, root):
     macro_mw = {}
     reports = {}
+    models = []
+    settings = {"design": None, "power": {}}
     seen = set()
 
     def visit(name):
@@ -114,13 +118,21 @@ def read_config(path, root):
         includes = data.get("include", [])
         for include in [includes] if isinstance(includes, str) else includes:
             visit(include)
-        macro_mw.update(data.get("power", {}).get("macro_mw", {}))
+        power = data.get("power", {})
+        macro_mw.update(power.get("macro_mw", {}))
+        settings["power"].update({key: value for key, value in power.items() if key != "macro_mw"})
+        if "design" in data:
+            settings["design"] = data["design"]
         for macro in data.get("macro", []):
             if "report" in macro:
                 reports[macro["name"]] = macro["report"]
+            model = macro.get("model", [])
+            models.extend([model] if isinstance(model, str) else model)
 
     visit(path)
-    return macro_mw, reports
+    if not settings["design"]:
+        fail(f"{path}: no design file")
+    return macro_mw, reports, models, settings
 
 
 # Liberty: pin directions, clock pins, leakage and clock pin energy
@@ -502,141 +514,207 @@ def read_instances(path):
     return rows
 
 
-# Simulation model of the activity run and its windows
+# Workload run of the level's own testbench, with a probe bound into it
 
-class Model:
-    def __init__(self, folder, netlist):
-        self.folder = folder
-        path = need(os.path.join(folder, "activity", "flat.sv"))
-        self.sampled = {}
-        self.words = 0
-        self.commented = {}
-        self.port_nets = {}
-        self.macro_pins = {}
-        widths = {}
-        module = None
-        sample = re.compile(r"so_sample\((\d+), 64'\(\{([^}]*)\}\)\)")
-        port_in = re.compile(r"^assign (n_so\d+) = ~?\\(\S+) \[(\d+)\];")
-        port_out = re.compile(r"^assign \\(\S+) \[(\d+)\] = ~?(n_so\d+);")
-        target = re.compile(r"assign (n_so\w+) =")
-        with open(path) as handle:
-            for line in handle:
-                if module is None and line.startswith("module "):
-                    module = line
-                    for direction, high, low, name in re.findall(
-                            r"(input|output) wire \[(\d+):(\d+)\] \\(\S+) ", line):
-                        widths[name] = int(high) - int(low) + 1
+def read_design(path, config_power):
+    try:
+        design = json.load(open(need(path)))
+    except json.JSONDecodeError as error:
+        fail(f"{path}: {error}")
+    bench = design.get("bench")
+    if not isinstance(bench, dict) or not bench.get("top") or not bench.get("plusargs"):
+        fail(f"{path}: no bench with a top and its plusargs")
+    clocks = design.get("clocks") or []
+    if not clocks or "port" not in clocks[0]:
+        fail(f"{path}: no clock")
+    if "from_ns" in config_power or "to_ns" in config_power:
+        fail("the power run has a window of its own, which the phase estimate does not follow")
+
+    # Pick the workload run: the configured one, else the one named workload, else the first
+    runs = bench["plusargs"]
+    wanted = config_power.get("workload")
+    if wanted:
+        chosen = [run for run in runs if run == wanted or run.replace(" ", ",").lstrip("+") == wanted
+                  or wanted in run]
+    else:
+        chosen = [run for run in runs if "workload" in run] or runs[:1]
+    if not chosen:
+        fail(f"{path}: no bench run {wanted}")
+    return design, chosen[0].split()
+
+
+class Probe:
+    def __init__(self, breakdown, scope, clock):
+        netlist = breakdown.netlist
+        self.scope = scope
+        self.clock = clock
+
+        # Register bits of each unit, named as the RTL names them
+        self.units = defaultdict(list)
+        for name in sorted(breakdown.sequential):
+            self.units[breakdown.unit_of_name(name)].append(name.split("$")[0])
+        self.unit_names = sorted(self.units)
+
+        # Clock sources: the level's clock ports and every clock gate
+        self.sources = sorted({root for root in breakdown.clock_root.values() if root[0] in ("port", "gate")})
+        for root in self.sources:
+            if root[0] == "port" and "[" in root[1]:
+                fail(f"clock port {root[1]} is a bus bit, which the probe does not follow")
+
+        # Memory clock pins with their enables
+        self.memory_pins = []
+        for name in sorted(breakdown.memories):
+            cell = netlist.cells[name]
+            for pin in sorted(netlist.instances[name]):
+                if breakdown.liberty.is_clock(cell, pin):
+                    enable = MEMORY_ENABLES.get(pin)
+                    if enable is None or enable not in netlist.instances[name]:
+                        fail(f"no enable known for clock pin {pin} of {cell}")
+                    self.memory_pins.append((name, pin, enable))
+
+        # Input buses that have a valid
+        self.buses = []
+        for port, (direction, width) in sorted(netlist.ports.items()):
+            valid = port.rsplit("_", 1)[0] + "_valid"
+            if direction == "input" and width and valid in netlist.ports and valid != port:
+                self.buses.append((port, abs(width[0] - width[1]) + 1, valid))
+        self.scan = "scan_en" if "scan_en" in netlist.ports else None
+
+        self.columns = (["cycle", "scan"] + [f"toggles {unit}" for unit in self.unit_names]
+                        + [f"edges {kind} {name}" for kind, name in self.sources]
+                        + [f"enabled {name}.{enable}" for name, _, enable in self.memory_pins]
+                        + [f"bus {bus}" for bus, _, _ in self.buses]
+                        + [f"valid {valid}" for _, _, valid in self.buses])
+
+    def reference(self, name):
+        return f"{self.scope}.{name}"
+
+    def write(self, path, bench_top, level):
+        clock = self.reference(self.clock)
+        lines = ["`timescale 1ns / 1ps", "", f"// Power probe of {level}, written by scripts/power_breakdown.py",
+                 "", "module power_probe;", "", "  integer file;", "  longint cycle = 0;", "  int scan = 0;"]
+        for index, unit in enumerate(self.unit_names):
+            width = len(self.units[unit])
+            lines += [f"  logic [{width - 1}:0] unit{index}_last;", f"  int toggles{index} = 0;"]
+        for index in range(len(self.sources)):
+            lines.append(f"  int edges{index} = 0;")
+        for index in range(len(self.memory_pins)):
+            lines.append(f"  int enabled{index} = 0;")
+        for index, (_, width, _) in enumerate(self.buses):
+            lines += [f"  logic [{width - 1}:0] bus{index}_last;", f"  int bus_toggles{index} = 0;",
+                      f"  int valid{index} = 0;"]
+        lines += ["", "  // Open the counts file", "  initial begin", "    string path;",
+                  '    if (!$value$plusargs("power_counts=%s", path))', '      path = "power_counts.txt";',
+                  '    file = $fopen(path, "w");', "  end", ""]
+
+        lines.append("  // Count the rising edges of each clock source, leaving out edges into an unknown")
+        for index, (kind, name) in enumerate(self.sources):
+            source = self.reference(name) if kind == "port" else self.reference(f"{name}.GCLK")
+            lines.append(f"  always @(posedge {source}) if ({source} === 1'b1) edges{index}++;")
+        lines.append("")
+
+        lines += ["  // Sample enables, valids and scan enable at each edge", f"  always @(posedge {clock}) begin",
+                  "    cycle++;"]
+        if self.scan:
+            lines.append(f"    scan += {self.reference(self.scan)} === 1'b1;")
+        for index, (name, _, enable) in enumerate(self.memory_pins):
+            lines.append(f"    enabled{index} += {self.reference(f'{name}.{enable}')} === 1'b1;")
+        for index, (_, _, valid) in enumerate(self.buses):
+            lines.append(f"    valid{index} += {self.reference(valid)} === 1'b1;")
+        lines += ["  end", ""]
+
+        lines += ["  // Count register and bus toggles once the edge has settled, and write the cycle",
+                  f"  always @(negedge {clock}) begin"]
+        for index, unit in enumerate(self.unit_names):
+            width = len(self.units[unit])
+            bits = ",\n      ".join(self.reference(bit) for bit in self.units[unit])
+            lines += [f"    begin : sample{index}", f"      logic [{width - 1}:0] now;",
+                      f"      now = {{{bits}}};", f"      toggles{index} = $countones(now ^ unit{index}_last);",
+                      f"      unit{index}_last = now;", "    end"]
+        for index, (bus, width, _) in enumerate(self.buses):
+            lines += [f"    bus_toggles{index} = $countones({self.reference(bus)} ^ bus{index}_last);",
+                      f"    bus{index}_last = {self.reference(bus)};"]
+        values = (["cycle", "scan"] + [f"toggles{index}" for index in range(len(self.unit_names))]
+                  + [f"edges{index}" for index in range(len(self.sources))]
+                  + [f"enabled{index}" for index in range(len(self.memory_pins))]
+                  + [f"bus_toggles{index}" for index in range(len(self.buses))]
+                  + [f"valid{index}" for index in range(len(self.buses))])
+        lines.append(f'    $fwrite(file, "{" ".join(["%0d"] * len(values))}\\n",')
+        lines.append("      " + ",\n      ".join(values) + ");")
+        resets = (["scan"] + [f"edges{index}" for index in range(len(self.sources))]
+                  + [f"enabled{index}" for index in range(len(self.memory_pins))]
+                  + [f"valid{index}" for index in range(len(self.buses))])
+        lines.append("    " + " ".join(f"{name} = 0;" for name in resets))
+        lines += ["  end", "", "  // Close with the end time",
+                  "  final begin", '    $fwrite(file, "end %.4f\\n", $realtime);', "    $fclose(file);", "  end",
+                  "", "endmodule", "", f"bind {bench_top} power_probe u_power_probe ();", ""]
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines))
+
+    def read(self, path):
+        rows = []
+        finish = None
+        with open(need(path)) as handle:
+            for number, line in enumerate(handle, 1):
+                items = line.split()
+                if items and items[0] == "end" and len(items) == 2:
+                    try:
+                        finish = float(items[1])
+                    except ValueError:
+                        fail(f"{path}:{number}: unparsed end time")
                     continue
-                found = sample.search(line)
-                if found:
-                    index = int(found.group(1))
-                    names = [name.strip() for name in found.group(2).split(",")]
-                    for bit, name in enumerate(reversed(names)):
-                        if not re.fullmatch(r"n_so\w+", name):
-                            fail(f"{path}: unparsed sampled net {name}")
-                        self.sampled[name] = (index, bit)
-                    self.words = max(self.words, index + 1)
-                    continue
-                found = port_in.match(line) or port_out.match(line)
-                if found:
-                    if found.re is port_in:
-                        net, name, bit = found.group(1), found.group(2), int(found.group(3))
-                    else:
-                        name, bit, net = found.group(1), int(found.group(2)), found.group(3)
-                    port = name if widths.get(name) == 1 else f"{name}[{bit}]"
-                    self.port_nets[port] = net
-                    continue
-                found = re.search(r"//\s*(\S+)\s*$", line)
-                if found:
-                    nets = target.findall(line)
-                    if not nets:
-                        fail(f"{path}: no net on the line of {found.group(1)}")
-                    self.commented[found.group(1)] = nets
-                    continue
-                found = re.match(r"^(\S+) \\(u_\S+) \((.*)\);$", line)
-                if found:
-                    instance = found.group(2)[2:]
-                    if instance not in netlist.instances:
-                        fail(f"{path}: macro {instance} is not in the netlist")
-                    pins = {}
-                    for pin, expression in re.findall(r"\.\\(\w+) \(([^()]*)\)", found.group(3)):
-                        items = [item.strip() for item in expression.strip("{} ").split(",")]
-                        nets = [re.sub(r"^~", "", item) for item in items]
-                        if len(nets) == 1:
-                            pins[pin] = nets[0]
-                        else:
-                            for bit, net in enumerate(reversed(nets)):
-                                pins[f"{pin}[{bit}]"] = net
-                    self.macro_pins[instance] = pins
-        if module is None or not self.sampled:
-            fail(f"{path}: no module or no sampled nets")
-        command = open(need(os.path.join(folder, "activity", "run.log.cmd"))).read().split()
-        self.plusargs = [arg for arg in command if arg.startswith("+") and not arg.startswith("+so_")]
-        self.bench = os.path.abspath(need(os.path.join(folder, "activity", "obj", "bench")))
-
-    def count_line(self, net):
-        index, bit = self.sampled[net]
-        return 1 + index * 64 + bit
-
-    def run(self, work, windows, threads):
-        def one(number, start, end):
-            counts = os.path.join(work, f"window{number}.txt")
-            log = os.path.join(work, f"window{number}.log")
-            arguments = [self.bench] + self.plusargs + [f"+so_counts={counts}", f"+so_from_ns={start:.4f}",
-                                                        f"+so_to_ns={end:.4f}"]
-            with open(log, "w") as output:
-                status = subprocess.run(arguments, cwd=work, stdout=output, stderr=subprocess.STDOUT).returncode
-            text = open(log).read()
-            if status != 0 or "BENCH PASS" not in text:
-                last = text.strip().split("\n")[-1] if text.strip() else "no output"
-                fail(f"window {number} run failed (exit {status}): {last}")
-            return self.read_counts(counts)
-
-        with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
-            jobs = [pool.submit(one, number, start, end) for number, (start, end) in enumerate(windows)]
-            return [job.result() for job in jobs]
-
-    def read_counts(self, path):
-        lines = open(need(path)).read().split("\n")
-        if lines and lines[-1] == "":
-            lines.pop()
-        if len(lines) != 1 + 64 * self.words:
-            fail(f"{path}: {len(lines)} lines, expected {1 + 64 * self.words}")
-        toggles = []
-        high = []
-        try:
-            end = float(lines[0])
-            for line in lines[1:]:
-                count, time = line.split()
-                toggles.append(int(count))
-                high.append(float(time))
-        except ValueError:
-            fail(f"{path}: unparsed counts")
-        return end, toggles, high
+                if len(items) != len(self.columns):
+                    fail(f"{path}:{number}: {len(items)} counts, expected {len(self.columns)}")
+                try:
+                    rows.append([int(item) for item in items])
+                except ValueError:
+                    fail(f"{path}:{number}: unparsed counts")
+        if finish is None or not rows:
+            fail(f"{path}: no counts or no end time")
+        return numpy.array(rows, dtype=numpy.int64), finish
 
 
-def read_phases(folder):
-    path = need(os.path.join(folder, "activity", "run.log"))
-    marks = []
-    period = None
-    edges = 0
-    for line in open(path):
+def simulation_files(root, design, models, probe_path):
+    cells = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
+    found = sorted(path for path in os.listdir(cells) if "_RVT_" in path and path.endswith(".v")) \
+        if os.path.isdir(cells) else []
+    if not found:
+        fail(f"no cell models in {cells}")
+    files = [os.path.join(cells, name) for name in found]
+    files += design["files"] + design["bench"]["files"] + models + [probe_path]
+    for path in files:
+        need(os.path.join(root, path))
+    return files
+
+
+def source_label(root, files):
+    def git(*arguments):
+        result = subprocess.run(["git", "-C", root] + list(arguments), capture_output=True, text=True)
+        return result.stdout.strip() if result.returncode == 0 else None
+
+    commit = git("rev-parse", "--short", "HEAD")
+    if not commit:
+        return "of the checkout that generated this page"
+    inside = [path for path in files if not os.path.isabs(path)]
+    changed = git("status", "--porcelain", "--", *inside)
+    return f"of commit {commit}" + (" with local changes" if changed else "")
+
+
+def read_steps(path):
+    steps = []
+    for line in open(need(path)):
         found = re.match(r"^\[(\d+)\] (\S+): (.*)$", line)
-        if found:
-            cycle = int(found.group(1))
-            if marks and marks[-1][0] == cycle:
-                marks[-1][1] = found.group(3).strip()
-                marks[-1][2] += 1
-            else:
-                marks.append([cycle, found.group(3).strip(), 1])
+        if not found:
             continue
-        found = re.match(r"^SIGNOFF clock (\S+) (\S+) (\d+)$", line.strip())
-        if found and int(found.group(3)) > edges:
-            period = float(found.group(2))
-            edges = int(found.group(3))
-    if not marks or period is None:
-        fail(f"{path}: no progress lines or no clock line")
-    return marks, period
+        cycle = int(found.group(1))
+        if steps and steps[-1][0] == cycle:
+            steps[-1][1] = found.group(3).strip()
+            steps[-1][2] += 1
+        else:
+            steps.append([cycle, found.group(3).strip(), 1])
+    if not steps:
+        fail(f"{path}: the bench printed no step lines")
+    return steps
 
 
 # Breakdown of one level
@@ -662,7 +740,10 @@ class Breakdown:
         progress(f"{self.level}: {figures['power_mw']:.3f} mW over {figures['workload_ns']:.1f} ns")
 
         config = arguments.config or os.path.join("signoff", f"{self.level}.toml")
-        self.macro_mw, macro_reports = read_config(config, arguments.root)
+        self.macro_mw, macro_reports, self.models, settings = read_config(config, arguments.root)
+        self.design, self.plusargs = read_design(os.path.join(arguments.root, settings["design"]),
+                                                 settings["power"])
+        self.bench_top = self.design["bench"]["top"]
         self.partition_mw = {}
         for name, relative in macro_reports.items():
             path = arguments.partition.get(name) or os.path.join(arguments.root, relative)
@@ -798,6 +879,9 @@ class Breakdown:
             return root[1]
 
         self.port_of = port_of
+        memory_gates = {root[1] for (instance, pin), root in self.clock_root.items()
+                        if instance in self.memories and root[0] == "gate"}
+        self.root_of = root_of
         self.kinds = {}
         for name, cell in netlist.cells.items():
             kind = None
@@ -810,7 +894,7 @@ class Breakdown:
             elif name in self.memories:
                 kind = "memories"
             elif name in self.gates:
-                kind = "clock gates"
+                kind = "memory clock gates" if name in memory_gates else "register clock gates"
             elif name in self.sequential:
                 roots = [root for (instance, pin), root in self.clock_root.items() if instance == name]
                 kind = "gated flops" if any(root[0] == "gate" for root in roots) else "ungated flops"
@@ -879,6 +963,8 @@ class Breakdown:
         if "." not in base:
             return LEVEL_REGISTERS
         prefix = base.split(".")[0]
+        if f"{prefix}.u_macro" in self.memories:
+            return f"memory {prefix}"
         return UNIT_NAMES.get(prefix, prefix)
 
     def attribute(self):
@@ -888,6 +974,7 @@ class Breakdown:
                        "fill, decap and tap": OTHER}
         named = self.sequential | self.gates | self.macros
         self.units = {}
+        self.feeders = {}
         outputs = {}
         inputs = {}
         for name, pins in netlist.instances.items():
@@ -984,10 +1071,11 @@ class Breakdown:
                 for net in outputs[name]:
                     settle(net, forward, forward_children, forward_compute, "net")
                 result = merge(forward[net] for net in outputs[name])
+                settle(name, backward, backward_children, backward_compute, "cell")
                 if not result:
-                    settle(name, backward, backward_children, backward_compute, "cell")
                     result = backward[name]
                 self.units[name] = result or {fallback: 1.0}
+                self.feeders[name] = backward[name] or self.units[name]
 
     # Clock pin energy of each register cell, fitted on the power table
 
@@ -1060,7 +1148,7 @@ class Breakdown:
         for pin in self.netlist.instances[name]:
             if not self.liberty.is_clock(cell, pin):
                 continue
-            value = rates[(name, pin)] if rates is not None else self.rate(name, pin)
+            value = rates.get((name, pin), 0.0) if rates is not None else self.rate(name, pin)
             if name in self.memories:
                 total += value * self.liberty.energy(cell, pin)
             elif name in self.sequential or name in self.gates:
@@ -1082,191 +1170,193 @@ class Breakdown:
         return result
 
     def window_power(self):
-        marks, period = read_phases(self.folder)
-        if not math.isclose(period, self.period, rel_tol=0.01):
-            fail(f"the activity run's clock period {period} ns is not the report's {self.period} ns")
-        end = self.figures["workload_ns"]
-        model = Model(self.folder, self.netlist)
-
-        # A window starts just after the edge at which its line is printed
-        if marks[0][0] != 0:
-            marks.insert(0, [0, "reset and start", 1])
-        bounds = [0.0] + [(cycle - 0.5 + 0.05) * period for cycle, _, _ in marks[1:]] + [end]
-        windows = list(zip(bounds[:-1], bounds[1:]))
-        threads = self.arguments.threads
-        progress(f"rerunning the activity run for each of its {len(windows)} windows on {threads} threads")
-        with tempfile.TemporaryDirectory(prefix="power_windows_") as work:
-            results = model.run(work, windows, threads)
-        for number, (finish, _, _) in enumerate(results):
-            if not math.isclose(finish, end, rel_tol=1e-6):
-                fail(f"window {number} run ended at {finish} ns, the power check's at {end} ns")
-
-        # Map every net of the netlist to a sampled net
         netlist = self.netlist
         liberty = self.liberty
-        whole = [sum(column) for column in zip(*(toggles for _, toggles, _ in results))]
-        high = [sum(column) for column in zip(*(times for _, _, times in results))]
-        cache = {}
+        end = self.figures["workload_ns"]
+        period = self.period
+        frequency = 1e9 / period
 
-        def sampled_count(net, counts):
-            if net not in model.sampled:
-                return 0
-            return counts[model.count_line(net) - 1]
+        # Run the workload with the probe
+        scope = f"{self.bench_top}.{self.design['bench'].get('instance', 'dut')}"
+        probe = Probe(self, scope, self.design["clocks"][0]["port"])
+        with tempfile.TemporaryDirectory(prefix="power_workload_") as temporary:
+            work = self.arguments.work or temporary
+            os.makedirs(work, exist_ok=True)
+            probe_path = os.path.join(work, "power_probe.sv")
+            probe.write(probe_path, self.bench_top, self.level)
+            files = simulation_files(self.arguments.root, self.design, self.models, probe_path)
+            listing = os.path.join(work, "files.f")
+            with open(listing, "w") as handle:
+                handle.write("\n".join(files) + "\n")
+            counts_path = os.path.join(work, "counts.txt")
+            log = os.path.join(work, "workload.log")
+            arguments = [os.path.join(self.arguments.root, "tools", "workload_sim.sh"), listing, self.bench_top] \
+                + self.plusargs + [f"+period_ns={period:g}", f"+power_counts={counts_path}"]
+            progress(f"running the workload ({' '.join(self.plusargs)}) on the RTL with a probe of "
+                     f"{sum(len(bits) for bits in probe.units.values())} register bits, {len(probe.sources)} clock "
+                     f"sources and {len(probe.memory_pins)} memory clock pins")
+            try:
+                with open(log, "w") as output:
+                    status = subprocess.run(arguments, cwd=self.arguments.root, stdout=output,
+                                            stderr=subprocess.STDOUT, timeout=600).returncode
+            except subprocess.TimeoutExpired:
+                fail("the workload run timed out after 600 s")
+            text = open(log).read()
+            lines = [line for line in text.strip().split("\n") if line.strip()]
+            if status != 0 or not lines or lines[-1].strip() != "BENCH PASS" and "BENCH PASS" not in lines[-3:] \
+                    or "BENCH FAIL" in text:
+                fail(f"the workload run failed (exit {status}): {lines[-1] if lines else 'no output'}")
+            steps = read_steps(log)
+            counts, finish = probe.read(counts_path)
+        self.source = source_label(self.arguments.root, files)
+        if abs(finish - end) > period:
+            fail(f"the workload run ended at {finish:.1f} ns, the power check's at {end:.1f} ns")
+        cycles = counts[:, 0]
+        if list(cycles) != list(range(1, len(cycles) + 1)):
+            fail("the probe's cycle count is not continuous")
+        column = {name: index for index, name in enumerate(probe.columns)}
+        progress(f"the workload ran {len(cycles)} cycles, {len(steps)} bench steps, ended at {finish:.1f} ns")
 
-        def expected(instance, pin):
-            key = f"{instance}.{pin}" if instance != "port" else pin
+        # Reference rates of the sign-off activity, in events a nanosecond
+        def edges_reference(root):
+            key = root[1] if root[0] == "port" else f"{root[1]}.GCLK"
             if key not in self.activity:
-                return None
-            return self.activity[key][0] * end * 1e-9
+                fail(f"no activity for the clock source {key}")
+            return self.activity[key][0] / 2.0 * 1e-9
 
-        def resolve(net):
-            trail = []
-            while net not in cache:
-                trail.append(net)
-                driver = netlist.driver.get(net)
-                if driver is None:
-                    cache[net] = None
-                    break
-                instance, pin = driver
-                if instance == "port":
-                    cache[net] = model.port_nets.get(pin)
-                    break
-                if instance in model.commented:
-                    candidates = model.commented[instance]
-                    if len(candidates) > 1:
-                        target = expected(instance, pin)
-                        if target is None:
-                            fail(f"no activity to tell the outputs of {instance} apart")
-                        candidates = sorted(candidates, key=lambda item: abs(sampled_count(item, whole) - target))
-                    cache[net] = candidates[0]
-                    break
-                if instance in model.macro_pins:
-                    cache[net] = model.macro_pins[instance].get(pin)
-                    break
-                cell = netlist.cells[instance]
-                if cell.startswith("TIE"):
-                    cache[net] = None
-                    break
-                inputs = [n for p, n in netlist.instances[instance].items()
-                          if liberty.direction(cell, p) != "output" and not n.startswith("'")]
-                if len(inputs) != 1:
-                    fail(f"net {net} is driven by {instance} ({cell}), which the activity model does not name")
-                net = netlist.canonical(inputs[0])
-            result = cache.get(net)
-            for item in trail:
-                cache[item] = result
-            return result
-
-        # Toggles of every pin in every window, checked against the whole run
-        pin_counts = {}
-        worst = 0.0
-        checked = 0
-        for instance, pins in netlist.instances.items():
-            for pin, net in pins.items():
-                if net.startswith("'"):
-                    pin_counts[(instance, pin)] = None
+        unit_reference = {}
+        for unit in probe.unit_names:
+            toggles = 0.0
+            for name in self.sequential:
+                if self.unit_of_name(name) != unit:
                     continue
-                sampled = resolve(netlist.canonical(net))
-                pin_counts[(instance, pin)] = sampled
-                target = expected(instance, pin)
-                if target is None:
-                    continue
-                count = sampled_count(sampled, whole) if sampled else 0
-                checked += 1
-                if abs(count - target) > max(1.0, 2e-4 * target):
-                    fail(f"{instance}.{pin}: the windows give {count} toggles, the power check's activity "
-                         f"{target:.1f}")
-                if target:
-                    worst = max(worst, abs(count - target) / target)
-        progress(f"the windows reproduce the activity of {checked} pins (worst {100 * worst:.3f}%)")
+                outputs = [pin for pin in ("Q", "QN") if pin in netlist.instances[name]]
+                toggles += sum(self.rate(name, pin) for pin in outputs) / max(1, len(outputs))
+            unit_reference[unit] = toggles * 1e-9
+        all_reference = sum(unit_reference.values())
 
-        # Estimate each window's power instance by instance: leakage and fixed
-        # power stay, clock pin power follows the clock pins' toggles and the
-        # rest follows the toggles of the other pins
+        # Root of every clock tree buffer, from its input net
+        tree_root = {}
+        for name in self.kinds:
+            if self.kinds[name] != "clock tree buffers" or name in self.physical:
+                continue
+            cell = netlist.cells[name]
+            inputs = [net for pin, net in netlist.instances[name].items()
+                      if liberty.direction(cell, pin) != "output" and not net.startswith("'")]
+            tree_root[name] = self.root_of(netlist.canonical(inputs[0])) if inputs else ("none", name)
+
+        # Windows between the bench's step lines
+        if steps[0][0] != 0:
+            steps.insert(0, [0, "reset and start", 1])
+        bounds = [cycle for cycle, _, _ in steps] + [len(cycles)]
+        whole = {"edges": {}, "toggles": {}, "access": 0.0}
         self.windows = []
-        for number, ((start, stop), (cycle, message, lines)) in enumerate(zip(windows, marks)):
-            toggles = results[number][1]
-            highs = results[number][2]
-            length = stop - start
-            per_second = 1e9 / length
+        for number, (cycle, message, repeats) in enumerate(steps):
+            first, last = bounds[number], bounds[number + 1]
+            rows = counts[first:last]
+            length = (last - first) * period if number + 1 < len(steps) else end - first * period
+            if length <= 0:
+                fail(f"window {number} after cycle {cycle} is empty")
+            sums = rows.sum(axis=0)
+            window_edges = {root: sums[column[f"edges {root[0]} {root[1]}"]] / length for root in probe.sources}
+            window_toggles = {unit: sums[column[f"toggles {unit}"]] / length for unit in probe.unit_names}
+            window_all = sum(window_toggles.values())
+
+            def ratio(now, reference):
+                return now / reference if reference > 0 else 1.0
+
+            unit_ratio = {unit: ratio(window_toggles[unit], unit_reference[unit]) for unit in probe.unit_names}
+            rest_ratio = ratio(window_all, all_reference)
+
+            def root_ratio(root):
+                if root not in window_edges:
+                    return 1.0
+                return ratio(window_edges[root], edges_reference(root))
+
+            # Clock pin toggles of every clocked instance in this window
             rates = {}
+            for (instance, pin), root in self.clock_root.items():
+                rates[(instance, pin)] = 2.0 * window_edges.get(root, edges_reference(root) if root[0] != "none"
+                                                                else 0.0) * 1e9
+
+            # Memory accesses of this window against the whole run
+            access = {}
+            for index, (name, pin, enable) in enumerate(probe.memory_pins):
+                enabled = sums[column[f"enabled {name}.{enable}"]]
+                access.setdefault(name, [0.0, 0.0])
+                access[name][0] += enabled / (last - first)
+                access[name][1] += self.duty(name, enable)
+            memory_edges = [sums[column[f"edges {self.clock_root[(name, pin)][0]} {self.clock_root[(name, pin)][1]}"]]
+                            for name, pin, _ in probe.memory_pins]
+            memory_enabled = [sums[column[f"enabled {name}.{enable}"]] for name, _, enable in probe.memory_pins]
+
             totals = defaultdict(float)
             unit_data = defaultdict(float)
             for instance, (cell, internal, switching, leakage) in self.rows.items():
                 dynamic = internal + switching
-                if not dynamic:
-                    totals["leakage"] += leakage
-                    continue
-                whole_toggles = {"output": 0, "input": 0}
-                now_toggles = {"output": 0, "input": 0}
-                for pin in netlist.instances[instance]:
-                    sampled = pin_counts[(instance, pin)]
-                    now = sampled_count(sampled, toggles) if sampled else 0
-                    if liberty.is_clock(cell, pin):
-                        rates[(instance, pin)] = now * per_second
-                        continue
-                    side = "output" if liberty.direction(cell, pin) == "output" else "input"
-                    whole_toggles[side] += sampled_count(sampled, whole) if sampled else 0
-                    now_toggles[side] += now
-                clock_whole = self.clock_power(instance)
-                clock_now = self.clock_power(instance, rates) if clock_whole else 0.0
-                rest = dynamic - clock_whole
-                side = "output" if whole_toggles["output"] else "input"
-                if whole_toggles[side]:
-                    rest_now = rest * (now_toggles[side] * per_second) / (whole_toggles[side] * 1e9 / end)
-                else:
-                    rest_now = rest
-                kind = self.kinds[instance]
-                if kind == "memories":
-                    totals["memories clock"] += clock_now
-                    totals["memories other"] += rest_now
-                elif kind in ("clock tree buffers", "clock gates"):
-                    totals["cells clock"] += clock_now + rest_now
-                else:
-                    totals["cells clock"] += clock_now
-                    totals["cells other"] += rest_now
-                    for unit, weight in self.units[instance].items():
-                        unit_data[unit] += weight * rest_now * 1e3
                 totals["leakage"] += leakage
-            accesses = []
-            for name in sorted(self.memories):
-                cell = netlist.cells[name]
-                for pin in netlist.instances[name]:
-                    if liberty.is_clock(cell, pin):
-                        enable = MEMORY_ENABLES.get(pin)
-                        sampled = pin_counts.get((name, enable))
-                        if sampled is None or sampled not in model.sampled:
-                            accesses.append(0.0)
-                            continue
-                        line = model.count_line(sampled) - 1
-                        # The model may hold the enable's complement
-                        duty = self.duty(name, enable)
-                        if abs(high[line] / end - duty) <= 1e-3:
-                            accesses.append(highs[line] / length)
-                        elif abs(1 - high[line] / end - duty) <= 1e-3:
-                            accesses.append(1 - highs[line] / length)
-                        else:
-                            fail(f"{name}.{enable}: the windows give a duty of {high[line] / end:.4f}, "
-                                 f"the power check's activity {duty:.4f}")
+                if not dynamic:
+                    continue
+                kind = self.kinds[instance]
+                clocked = self.clock_power(instance) if instance in netlist.instances else 0.0
+                clocked_now = self.clock_power(instance, rates) if clocked else 0.0
+                rest = dynamic - clocked
+                if kind == "memories":
+                    now, reference = access.get(instance, (0.0, 0.0))
+                    totals["memories clock"] += clocked_now
+                    totals["memories other"] += rest * ratio(now, reference)
+                elif kind == "partitions":
+                    totals["partitions"] += dynamic
+                elif kind == "clock tree buffers":
+                    totals["cells clock"] += dynamic * root_ratio(tree_root.get(instance, ("none", instance)))
+                elif instance in self.gates:
+                    totals["cells clock"] += clocked_now + rest * root_ratio(("gate", instance))
+                else:
+                    totals["cells clock"] += clocked_now
+                    now = 0.0
+                    feeders = self.feeders.get(instance, self.units[instance])
+                    scale = sum(weight * unit_ratio.get(unit, rest_ratio) for unit, weight in feeders.items())
+                    for unit, weight in self.units[instance].items():
+                        value = weight * rest * scale
+                        unit_data[unit] += value * 1e3
+                        now += value
+                    totals["cells other"] += now
             self.windows.append({
-                "first": cycle, "message": message, "lines": lines, "start": start, "stop": stop,
+                "first": first, "last": last, "message": message, "lines": repeats, "length": length,
                 "cells clock": totals["cells clock"] * 1e3, "cells other": totals["cells other"] * 1e3,
                 "memories clock": totals["memories clock"] * 1e3, "memories other": totals["memories other"] * 1e3,
-                "leakage": totals["leakage"] * 1e3, "fixed": sum(self.fixed.values()),
-                "access": max(0.0, 100.0 * sum(accesses) / len(accesses)) if accesses else 0.0,
+                "leakage": totals["leakage"] * 1e3, "partitions": totals["partitions"] * 1e3,
+                "fixed": sum(self.fixed.values()),
+                "edges": 100.0 * sum(memory_edges) / len(memory_edges) / (last - first) if memory_edges else 0.0,
+                "access": 100.0 * sum(memory_enabled) / len(memory_enabled) / (last - first)
+                if memory_enabled else 0.0,
+                "scan": int(sums[column["scan"]]),
                 "units": unit_data,
-                "ports": {port: (sampled_count(net, toggles), highs[model.count_line(net) - 1]
-                                 if net in model.sampled else 0.0) for port, net in model.port_nets.items()},
+                "buses": {bus: (sums[column[f"bus {bus}"]] / width / (last - first),
+                                sums[column[f"valid {valid}"]] / (last - first)) for bus, width, valid in probe.buses},
             })
-        last_cycle = int(round(end / period))
-        for number, window in enumerate(self.windows):
-            window["last"] = self.windows[number + 1]["first"] if number + 1 < len(self.windows) else last_cycle
+            for root in probe.sources:
+                whole["edges"][root] = whole["edges"].get(root, 0.0) + window_edges[root] * length
+            for unit in probe.unit_names:
+                whole["toggles"][unit] = whole["toggles"].get(unit, 0.0) + window_toggles[unit] * length
+
+        for window in self.windows:
             window["total"] = sum(window[key] for key in ("cells clock", "cells other", "memories clock",
-                                                           "memories other", "leakage", "fixed"))
-        mean = sum(window["total"] * (window["stop"] - window["start"]) for window in self.windows) / end
-        if not close(mean, self.figures["power_mw"]):
-            fail(f"the windows average {mean:.4f} mW against power_mw {self.figures['power_mw']:.4f} mW")
-        progress(f"windows average {mean:.3f} mW")
+                                                           "memories other", "leakage", "partitions", "fixed"))
+
+        # Compare the run's counts and the estimate's whole-run figure with the power check
+        for root, count in sorted(whole["edges"].items()):
+            progress(f"clock source {root[1]}: {count:.0f} edges, the power check's activity "
+                     f"{edges_reference(root) * end:.0f}")
+        for unit, count in sorted(whole["toggles"].items()):
+            progress(f"{unit}: {count:.0f} register toggles, the power check's activity "
+                     f"{unit_reference[unit] * end:.0f}")
+        mean = sum(window["total"] * window["length"] for window in self.windows) / end
+        self.estimate_mean = mean
+        if not close(mean, self.figures["power_mw"], ESTIMATE_TOLERANCE):
+            fail(f"the phase estimate averages {mean:.4f} mW over the run against power_mw "
+                 f"{self.figures['power_mw']:.4f} mW, more than {100 * ESTIMATE_TOLERANCE:.0f}% apart")
+        progress(f"the phase estimate averages {mean:.3f} mW, power_mw {self.figures['power_mw']:.3f} mW")
 
 
 # reStructuredText output
@@ -1497,6 +1587,8 @@ def write(breakdown, path, run):
     if breakdown.memories:
         heading(lines, "Memories", "^")
         rows = []
+        frequency = 1e9 / breakdown.period
+        gated = False
         for name in sorted(breakdown.memories):
             cell = netlist.cells[name]
             liberty_mw = sum(breakdown.rows[name][1:4]) * 1e3
@@ -1507,16 +1599,27 @@ def write(breakdown, path, run):
                 if enable is None or enable not in netlist.instances[name]:
                     fail(f"no enable known for clock pin {pin} of {cell}")
                 clock_mw = breakdown.rate(name, pin) * breakdown.liberty.energy(cell, pin) * 1e3
+                edges = breakdown.rate(name, pin) / 2.0 / frequency
                 duty = breakdown.duty(name, enable)
+                root = breakdown.clock_root.get((name, pin), ("none", ""))
+                gate = "none"
+                if root[0] == "gate":
+                    gated = True
+                    gate_mw = sum(breakdown.rows[root[1]][1:4]) * 1e3
+                    gate = f"{netlist.cells[root[1]]}, {gate_mw:.3f} mW"
+                idle = clock_mw * max(0.0, 1.0 - duty / edges) if edges else 0.0
                 rows.append([name.removesuffix(".u_macro"), cell, f"{breakdown.fixed.get(name, 0.0):.3f}",
-                             f"{liberty_mw:.3f}", pin, f"{clock_mw:.3f}", f"{100 * duty:.1f}",
-                             f"{clock_mw * (1 - duty):.3f}"])
-        table(lines, ["Memory", "Cell", "Fixed mW", "Liberty mW", "Clock pin", "Clock pin mW",
-                      "Access, % of cycles", "Clock pin mW in idle cycles"], rows)
+                             f"{liberty_mw:.3f}", pin, gate, f"{100 * edges:.1f}", f"{100 * duty:.1f}",
+                             f"{clock_mw:.3f}", f"{idle:.3f}"])
+        table(lines, ["Memory", "Cell", "Fixed mW", "Liberty mW", "Clock pin", "Clock gate", "Clock edges, % of cycles",
+                      "Enabled, % of cycles", "Clock pin mW", "Clock pin mW at edges without access"], rows)
         lines.append("The fixed figure is the configuration's and does not change with activity. The Liberty "
                      "figure is the power check's for the instance, and its clock pins take the same energy on "
-                     "every edge, whether the enable is asserted or not. The access share is the time that the "
-                     "enable of that port is high.")
+                     "every edge, whether the enable is asserted or not. Clock edges and enabled cycles are the "
+                     "power check's activity at the pin and at the port's enable, in cycles of the level's clock, "
+                     "and the last column is the clock pin power of the edges in excess of the enabled cycles."
+                     + (" A gated pin gets an edge only in a cycle whose enable the gate has latched, or while "
+                        "scan enable is high, and the gate's own power stands beside it." if gated else ""))
         lines.append("")
 
     # Flop groups
@@ -1579,32 +1682,43 @@ def write(breakdown, path, run):
     end = figures["workload_ns"]
     rows = []
     for window in breakdown.windows:
-        length = window["stop"] - window["start"]
-        message = window["message"]
-        rows.append([f"{window['first']} to {window['last']}", message, f"{share(length, end):.1f}",
-                     f"{window['cells clock']:.3f}", f"{window['cells other']:.3f}",
-                     f"{window['memories clock'] + window['memories other']:.3f}", f"{window['access']:.1f}",
-                     f"{window['total']:.3f}", f"{share(window['total'] * length, total * end):.1f}"])
-    table(lines, ["Cycles", "Last bench line before the window", "Time %", "Clock network mW", "Cell data mW",
-                  "Memory Liberty mW", "Memory access %", "Total mW", "Energy %"], rows)
-    lines.append("The windows run between the progress lines that the bench prints. The clock network is the "
-                 "clock tree, the clock gates and the clock pins of cells, and memories are apart. Each "
-                 "window's activity "
-                 "comes from a rerun of the power check's simulation, counting toggles only inside the window, "
-                 "and these runs together give the activity of the whole run again. Window power is an "
-                 "estimate: each instance keeps its leakage and fixed power, its clock pin power follows its "
-                 "clock pins' toggles, and the rest of its dynamic power follows the toggles of its other pins. "
-                 "The total includes leakage and fixed power"
-                 + (", and every partition at its own sign-off figure in each window." if breakdown.partitions
-                    else "."))
+        rows.append([f"{window['first']} to {window['last']}", window["message"],
+                     f"{share(window['length'], end):.1f}", f"{window['edges']:.1f}", f"{window['access']:.1f}",
+                     f"{window['memories clock']:.3f}", f"{window['cells clock']:.3f}",
+                     f"{window['cells other']:.3f}", f"{window['total']:.3f}",
+                     f"{share(window['total'] * window['length'], breakdown.estimate_mean * end):.1f}"])
+    table(lines, ["Cycles", "Last bench line before the window", "Time %", "Memory clock edges, % of cycles",
+                  "Memory enabled, % of cycles", "Memory clock pins mW", "Clock network mW", "Cell data mW",
+                  "Total mW", "Energy %"], rows)
+    lines.append(f"This table is an estimate. The windows run between the step lines that the testbench prints, "
+                 f"and their counts come from a run of the same workload test on the RTL and testbench "
+                 f"{breakdown.source} with the project's simulator, not from the power check's own simulation. "
+                 f"A probe bound into the testbench counts, cycle by cycle, the rising edges of the level's clock "
+                 f"and of every clock gate, the cycles in which each memory port is enabled, and the toggles of "
+                 f"each unit's registers, which it finds by the names of the netlist's flops.")
     lines.append("")
-    longest = max(breakdown.windows, key=lambda window: window["stop"] - window["start"])
+    lines.append("Each window's power is then built from the power check's instance table. "
+                 + ("Leakage, the fixed memory power and the partitions' own sign-off figures stay as they are. "
+                    if breakdown.partitions else "Leakage and the fixed memory power stay as they are. ")
+                 + "The clock pins of memories and registers take their energy a toggle (from Liberty for the "
+                 "memories, fitted below for the registers) times the edges of the clock source that drives them "
+                 "in the window, and the clock tree and the clock gates follow the edges of their source. The rest "
+                 "of a register's dynamic power is scaled by the toggles of its unit's registers, and the rest of "
+                 "any other cell's by the toggles of the units whose registers feed it through logic, each against "
+                 "the same units' toggles in the power check's activity. The rest of a memory's power follows its "
+                 "enabled cycles. The memory columns are means over the memories' clock pins, and the clock "
+                 "network column leaves those pins out.")
+    lines.append("")
+    lines.append(f"Over the whole run the estimate averages {breakdown.estimate_mean:.2f} mW against the power "
+                 f"check's {total:.2f} mW, and the script fails when the two are more than "
+                 f"{100 * ESTIMATE_TOLERANCE:.0f}% apart. Energy shares are of the estimate's total.")
+    lines.append("")
+    longest = max(breakdown.windows, key=lambda window: window["length"])
     busiest = max(breakdown.windows, key=lambda window: window["cells other"])
     whole_units = defaultdict(float)
     for window in breakdown.windows:
-        length = window["stop"] - window["start"]
         for unit, value in window["units"].items():
-            whole_units[unit] += value * length / end
+            whole_units[unit] += value * window["length"] / end
     columns = [longest] if busiest is longest else [longest, busiest]
     rows = []
     for unit in sorted(whole_units, key=lambda unit: -whole_units[unit]):
@@ -1616,40 +1730,29 @@ def write(breakdown, path, run):
         rows.append(["none above 0.0005 mW", ""] + ["" for window in columns])
     table(lines, ["Unit", "Whole run mW"] + [f"Cycles {window['first']} to {window['last']} mW"
                                              for window in columns], rows)
-    lines.append("This is the cell data power of each unit, which leaves out clock pins, clock gates and "
+    lines.append("This is the estimated cell data power of each unit, which leaves out clock pins, clock gates and "
                  "the clock tree, over the whole run, in the longest window and in the window with the most of it.")
     lines.append("")
 
     # Input buses against their valid
     rows = []
-    buses = defaultdict(list)
-    for port, (direction, width) in netlist.ports.items():
-        if direction == "input" and width:
-            buses[port] = Netlist.bits(port, width)
-    for bus in sorted(buses):
+    for bus in sorted(longest["buses"]):
+        width = len([port for port in breakdown.activity if port.startswith(bus + "[")]) or 1
+        bits = [f"{bus}[{bit}]" for bit in range(width)] if width > 1 else [bus]
         valid = bus.rsplit("_", 1)[0] + "_valid"
-        if valid not in netlist.ports or valid not in breakdown.activity:
-            continue
-        frequency = 1e9 / breakdown.period
-        rate = sum(breakdown.activity.get(bit, (0.0, 0.0))[0] for bit in buses[bus]) / len(buses[bus])
-        duty = breakdown.activity[valid][1]
-        quiet = []
-        for window in (longest,):
-            cycles = (window["stop"] - window["start"]) / breakdown.period
-            toggles = sum(window["ports"].get(bit, (0, 0.0))[0] for bit in buses[bus]) / len(buses[bus])
-            high = sum(item["ports"].get(valid, (0, 0.0))[1] for item in breakdown.windows)
-            valid_high = window["ports"].get(valid, (0, 0.0))[1]
-            if abs(high / end - duty) > 1e-3:
-                valid_high = (window["stop"] - window["start"]) - valid_high
-            quiet += [f"{toggles / cycles:.3f}", f"{100 * valid_high / (window['stop'] - window['start']):.1f}"]
-        rows.append([bus, f"{len(buses[bus])}", f"{rate / frequency:.3f}", f"{100 * duty:.1f}"] + quiet)
+        rate = sum(breakdown.activity.get(bit, (0.0, 0.0))[0] for bit in bits) / len(bits)
+        duty = breakdown.activity.get(valid, (0.0, 0.0))[1]
+        toggles, valid_high = longest["buses"][bus]
+        rows.append([bus, f"{len(bits)}", f"{rate * breakdown.period * 1e-9:.3f}", f"{100 * duty:.1f}",
+                     f"{toggles:.3f}", f"{100 * valid_high:.1f}"])
     if rows:
         table(lines, ["Input bus", "Bits", "Toggles a cycle per bit", "Valid high %",
                       f"Toggles a cycle per bit, cycles {longest['first']} to {longest['last']}",
                       f"Valid high %, cycles {longest['first']} to {longest['last']}"], rows)
-        lines.append("The testbench drives random values on a bus while its valid is low, so its toggles in cycles "
-                     "without a transfer are the testbench's choice. What the unit does with them is the "
-                     "design's.")
+        lines.append("The whole-run columns are the power check's activity and the window's columns the "
+                     "probe's counts. The testbench drives random values on a bus while its valid is low, so its "
+                     "toggles in cycles without a transfer are the testbench's choice. What the unit does with "
+                     "them is the design's.")
         lines.append("")
 
     with open(path, "w") as handle:
@@ -1667,7 +1770,7 @@ def main():
     parser.add_argument("--root", default=".", help="folder that the configuration's paths start from")
     parser.add_argument("--partition", action="append", default=[], metavar="CELL=REPORT",
                         help="report.json of a hardened partition, in place of the configuration's")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--work", help="folder that keeps the workload run's files (default: a temporary one)")
     arguments = parser.parse_args()
     partitions = {}
     for item in arguments.partition:

@@ -16,7 +16,7 @@ expect() {
     local outcome=$1 name=$2 folder=$3
     local log status verdict
     log=$(python3 scripts/power_breakdown.py "$folder" tiny --config "$config" --output "$work/$name.rst" \
-        --run "test case" --threads 1 2>&1)
+        --run "test case" 2>&1)
     status=$?
     verdict=$(grep -h '^power-breakdown: \(PASS\|FAIL\)' <<<"$log" | tail -1)
     if { [ "$outcome" = pass ] && [ $status -eq 0 ] && [[ $verdict == *PASS* ]]; } ||
@@ -74,13 +74,29 @@ folder=$(copy stray)
 printf 'ghost\tBUFx2_ASAP7_75t_R\t0.0\t0.0\t0.0\t0.0\n' >>"$folder/power/instances.tsv"
 expect "neither in the netlist nor fill cells" stray "$folder"
 
-folder=$(copy counts)
-sed -i '7s/^150 /160 /' "$folder/activity/counts.txt"
-expect "the windows give" counts "$folder"
+folder=$(copy memory_clock)
+sed -i 's/^\(set "::so::activity(u_mem.u_macro.clk)"\) {2e+09 /\1 {1e+09 /' "$folder/activity/activity.tcl"
+expect "the phase estimate averages" memory_clock "$folder"
 
-folder=$(copy bench)
-printf '#!/bin/sh\necho "BENCH FAIL"\nexit 1\n' >"$folder/activity/obj/bench"
-expect "run failed" bench "$folder"
+folder=$(copy ghost)
+sed -i 's/u_other\.hold/u_other.ghost/' "$folder/layout/final.v" "$folder/power/instances.tsv" \
+    "$folder/activity/activity.tcl"
+expect "the workload run failed" ghost "$folder"
+
+# Point the configuration at another run of the testbench
+bench() {
+    sed "s|tests/cases/power/tiny.json|$work/$1.json|" "$config" >"$work/$1.toml"
+    python3 - "$2" "$work/$1.json" <<'EOF2'
+import json, sys
+design = json.load(open("tests/cases/power/tiny.json"))
+design["bench"]["plusargs"] = [sys.argv[1]]
+json.dump(design, open(sys.argv[2], "w"))
+EOF2
+    echo "$work/$1.toml"
+}
+
+config=$(bench failing +test=fail) expect "the workload run failed" failing "$good"
+config=$(bench silent +test=silent) expect "printed no step lines" silent "$good"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
