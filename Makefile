@@ -96,10 +96,11 @@ check-tests:
 
 # Power breakdown of each level's sign-off run into doc/power. A level's run
 # is read from build/NAME_flow/signoff, NAME being the level without its
-# lfu_ prefix, unless POWER_FOLDER_<level> names another folder. Add a level
-# to POWER_LEVELS once its sign-off run exists, such as lfu_port_lp and
-# lfu_top_lp, or run power-breakdown-<level> alone.
-POWER_LEVELS ?= lfu_port lfu_top lfu_port_1ghz lfu_top_1ghz
+# lfu_ prefix, unless POWER_FOLDER_<level> names another folder, and the page
+# names its run by POWER_RUN_<level>, else POWER_RUN. Add a level to
+# POWER_LEVELS once its sign-off run exists, such as lfu_top_lp, or run
+# power-breakdown-<level> alone.
+POWER_LEVELS ?= lfu_port lfu_top lfu_port_1ghz lfu_top_1ghz lfu_port_lp
 POWER_RUN ?= build folder of commit $(shell git rev-parse --short HEAD)
 
 .PHONY: power-breakdown
@@ -108,7 +109,7 @@ power-breakdown: $(addprefix power-breakdown-,$(POWER_LEVELS))
 power-breakdown-%:
 	@mkdir -p doc/power
 	python3 scripts/power_breakdown.py $(or $(POWER_FOLDER_$*),build/$(patsubst lfu_%,%,$*)_flow/signoff) $* \
-		--output doc/power/$*.rst --run "$(POWER_RUN)"
+		--output doc/power/$*.rst --run "$(or $(POWER_RUN_$*),$(POWER_RUN))"
 
 # Four-state run of the top: no control output unknown after reset
 four-state:

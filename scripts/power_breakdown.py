@@ -1709,8 +1709,8 @@ def write(breakdown, path, run):
                  "enabled cycles. The memory columns are means over the memories' clock pins, and the clock "
                  "network column leaves those pins out.")
     lines.append("")
-    lines.append(f"Over the whole run the estimate averages {breakdown.estimate_mean:.2f} mW against the power "
-                 f"check's {total:.2f} mW, and the script fails when the two are more than "
+    lines.append(f"Over the whole run the estimate averages {breakdown.estimate_mean:.3f} mW against the power "
+                 f"check's {total:.3f} mW, and the script fails when the two are more than "
                  f"{100 * ESTIMATE_TOLERANCE:.0f}% apart. Energy shares are of the estimate's total.")
     lines.append("")
     longest = max(breakdown.windows, key=lambda window: window["length"])
