@@ -98,9 +98,9 @@ check-tests:
 # is read from build/NAME_flow/signoff, NAME being the level without its
 # lfu_ prefix, unless POWER_FOLDER_<level> names another folder, and the page
 # names its run by POWER_RUN_<level>, else POWER_RUN. Add a level to
-# POWER_LEVELS once its sign-off run exists, such as lfu_top_lp, or run
+# POWER_LEVELS once its sign-off run exists, or run
 # power-breakdown-<level> alone.
-POWER_LEVELS ?= lfu_port lfu_top lfu_port_1ghz lfu_top_1ghz lfu_port_lp
+POWER_LEVELS ?= lfu_port lfu_top lfu_port_1ghz lfu_top_1ghz lfu_port_lp lfu_top_lp
 POWER_RUN ?= build folder of commit $(shell git rev-parse --short HEAD)
 
 .PHONY: power-breakdown
