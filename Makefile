@@ -106,9 +106,23 @@ POWER_RUN ?= build folder of commit $(shell git rev-parse --short HEAD)
 .PHONY: power-breakdown
 power-breakdown: $(addprefix power-breakdown-,$(POWER_LEVELS))
 
+# Each level's final netlist and the partition's typical view at the tops,
+# from the level's own build folders
+POWER_NETLIST_lfu_port = build/lfu_port/views/lfu_port.v
+POWER_NETLIST_lfu_port_1ghz = build/lfu_port_1ghz/views/lfu_port.v
+POWER_NETLIST_lfu_port_lp = build/lfu_port_lp/views/lfu_port.v
+POWER_NETLIST_lfu_top = build/top_flow/final/lfu_top.v
+POWER_NETLIST_lfu_top_1ghz = build/top_1ghz_flow/final/lfu_top.v
+POWER_NETLIST_lfu_top_lp = build/top_lp_flow/final/lfu_top.v
+POWER_VIEW_lfu_top = build/lfu_port/views/lfu_port_typical.lib
+POWER_VIEW_lfu_top_1ghz = build/lfu_port_1ghz/views/lfu_port_typical.lib
+POWER_VIEW_lfu_top_lp = build/lfu_port_lp/views/lfu_port_typical.lib
+power_libs = $(if $(filter lfu_top%,$(1)),$(call top_flat_libs,TT) $(POWER_VIEW_$(1)),$(call port_libs,TT))
+
 power-breakdown-%:
 	@mkdir -p doc/power
 	python3 scripts/power_breakdown.py $(or $(POWER_FOLDER_$*),build/$(patsubst lfu_%,%,$*)_flow/signoff) $* \
+		--libs $(call power_libs,$*) --netlist $(or $(POWER_NETLIST_FILE_$*),$(POWER_NETLIST_$*)) \
 		--output doc/power/$*.rst --run "$(or $(POWER_RUN_$*),$(POWER_RUN))"
 
 # Four-state run of the top: no control output unknown after reset

@@ -248,22 +248,6 @@ class Liberty:
         return (sum(rise) / len(rise) + sum(fall) / len(fall)) / 2.0
 
 
-def library_list(folder):
-    script = need(os.path.join(folder, "power", "power.tcl"))
-    text = open(script).read()
-    found = re.search(r"set ::so::libs \[list (.*?)\]\n", text)
-    if not found:
-        fail(f"{script}: no library list")
-    paths = []
-    for path in re.findall(r'"([^"]+)"', found.group(1)):
-        path = os.path.expandvars(path)
-        local = os.path.join(folder, "power", os.path.basename(path))
-        if "/signoff/power/" in path and os.path.isfile(local):
-            path = local
-        paths.append(need(path))
-    return paths
-
-
 # Netlist of the final layout
 
 class Netlist:
@@ -757,7 +741,9 @@ class Breakdown:
             self.partition_mw[name] = figure
 
         self.liberty = Liberty()
-        libraries = library_list(folder)
+        libraries = [need(path) for path in arguments.libs]
+        if not libraries:
+            fail("no Liberty file given")
         progress(f"reading {len(libraries)} Liberty files")
         for path in libraries:
             self.liberty.read(path)
@@ -766,7 +752,7 @@ class Breakdown:
         progress(f"{len(self.rows)} instances in the power table")
         self.activity = read_activity(os.path.join(folder, "activity", "activity.tcl"))
         progress(f"{len(self.activity)} pins and ports with activity")
-        self.netlist = Netlist(os.path.join(folder, "layout", "final.v"), self.liberty)
+        self.netlist = Netlist(need(arguments.netlist), self.liberty)
         progress(f"{len(self.netlist.instances)} instances in the netlist")
         missing = set(self.netlist.instances) - set(self.rows)
         if missing:
@@ -1765,6 +1751,9 @@ def main():
     parser.add_argument("folder", help="the sign-off run's output folder")
     parser.add_argument("level", help="the configuration's name, such as lfu_port")
     parser.add_argument("--output", required=True, help="reStructuredText file to write")
+    parser.add_argument("--libs", nargs="+", required=True, metavar="LIB",
+                        help="Liberty files of the typical corner: cells, macros and the partition's view")
+    parser.add_argument("--netlist", required=True, help="the level's final netlist")
     parser.add_argument("--run", required=True, help="where the sign-off run comes from, for the page")
     parser.add_argument("--config", help="sign-off configuration (default signoff/LEVEL.toml)")
     parser.add_argument("--root", default=".", help="folder that the configuration's paths start from")

@@ -6,6 +6,9 @@ cd "$(dirname "$0")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 good=tests/cases/power/good
 config=tests/cases/power/tiny.toml
+libs=("$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz"
+      "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib"
+      "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz")
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0
@@ -16,7 +19,7 @@ expect() {
     local outcome=$1 name=$2 folder=$3
     local log status verdict
     log=$(python3 scripts/power_breakdown.py "$folder" tiny --config "$config" --output "$work/$name.rst" \
-        --run "test case" 2>&1)
+        --libs "${libs[@]}" "$folder/power/macro0.lib" --netlist "$folder/layout/final.v" --run "test case" 2>&1)
     status=$?
     verdict=$(grep -h '^power-breakdown: \(PASS\|FAIL\)' <<<"$log" | tail -1)
     if { [ "$outcome" = pass ] && [ $status -eq 0 ] && [[ $verdict == *PASS* ]]; } ||
