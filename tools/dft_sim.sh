@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Simulator call for the four-state and scan shift checks
+# Simulator call for the four-state, scan shift and gated clock checks
 set -euo pipefail
 
 mode=$1
@@ -9,5 +9,8 @@ options=()
 
 # Gate netlists run from X without cell timing
 [ "$mode" = netlist ] && options+=(-nospecify)
+
+# Cap the threads where the caller gives a number
+[ -n "${SIM_THREADS:-}" ] && options+=(--threads "$SIM_THREADS" --build-threads "$SIM_THREADS")
 
 exec poppy sim -f "$list" --top "$top" "${options[@]}"
