@@ -60,6 +60,13 @@ function-lp:
 check-lp-rtl:
 	python3 scripts/check_lp_rtl.py
 
+# Check that every gated register file clock of the low-power revision
+# rises only with its port's enable or scan_en, in the workload and core
+# reset tests
+.PHONY: lp-gate-edges
+lp-gate-edges:
+	THREADS=$(THREADS) scripts/lp_gate_edges.sh workload core_reset
+
 # Run the changed revision's bench on its patched copies
 .PHONY: function-fix
 function-fix: fix-design
@@ -87,10 +94,11 @@ top-targets: $(TOP_PLACED_DB)
 	python3 scripts/check_targets.py $(basename $(TOP_PLACED_DB)).def \
 		--lef $(TARGET_LEFS) $(PORT_VIEWS)/lfu_port.lef --config flow/lfu_top/config.mk
 
-# Show the target check failing on each bad layout
+# Show the target, low-power RTL and gated clock checks failing on bad inputs
 check-tests:
 	scripts/test_check_targets.sh
 	scripts/test_check_lp_rtl.sh
+	scripts/test_lp_gate_edges.sh
 
 # Four-state run of the top: no control output unknown after reset
 four-state:
