@@ -64,9 +64,8 @@ partition layout as their base.
      - 242 to 814 ps
      - 223 to 540 ps
    * - Power at the workload, sign-off's figure
-     - see the README
-     - see the README; the macro powers are the 850 MHz figures times
-       1.176
+     - 184.4 mW (see Power)
+     - 216.2 mW; the macro powers are the 850 MHz figures times 1.176
 
 Each arc's figures come from the grade's own layout, with its own clock
 tree, so the two grades' models differ in every arc and you should time the
@@ -114,6 +113,23 @@ The largest ``HOLDOFF``, 2^20 - 1 cycles, is 1.23 ms at 850 MHz and
 wraps every 2^21 cycles: every 2.47 ms at 850 MHz and every 2.10 ms at
 1 GHz. Software that turns these values into time must know the grade, and
 the ``ID`` does not tell it.
+
+Low-power revision
+------------------
+
+The 850 MHz base is also delivered as a low-power revision, ``lfu_top_lp``
+with four placements of ``lfu_port_lp``. It has the base's function, cycles,
+register map and ``ID``, and its cells keep the names ``lfu_top`` and
+``lfu_port``, so it fits the same instance as the base. Its top is the base
+top's layout, so its LEF, signal pins, supply pins, constraints and port
+budgets are the base's. Its partition has the base's outline and pins, checked
+pin by pin. Each register file port is clocked only in the cycles its enable
+is high, which takes the block from 184.4 to 100.7 mW at the workload (see
+Power). Its timing models differ from the base's in every arc, because the
+partition was laid out again. Time the chip with the views of the revision
+that you place. Its partition's clock insertion was matched to the base's
+within 0.2 ps (placement estimate at SS), so the top's tree clocks it as it
+clocked the base.
 
 Views
 -----
@@ -363,6 +379,92 @@ limit is shared out between them.
 The macro powers are assumed values, not characterized ones, so every drop
 figure of the block is an estimate. The drop in your own M8 and above comes
 on top of the block's 2%.
+
+
+Power for your budget
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power at the workload, in mW, with the statement of work's fixed
+macro powers included. At the top, each partition counts at its own figure.
+Eight copies of the block take 1.48 W at 850 MHz, 1.73 W at 1 GHz and 0.81 W
+in the low-power revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Clock network
+     - Sequential
+     - Combinational
+     - Macro
+     - Leakage
+   * - ``lfu_port``
+     - 42.598
+     - 1.345
+     - 1.920
+     - 0.804
+     - 38.529
+     - 0.651
+   * - ``lfu_top`` (all 850 MHz revisions within 0.1 mW)
+     - 184.418
+     - 1.340
+     - 1.854
+     - 0.978
+     - 180.245
+     - 0.262
+   * - ``lfu_port_1ghz``
+     - 49.961
+     - 1.573
+     - 2.263
+     - 0.919
+     - 45.206
+     - 0.657
+   * - ``lfu_top_1ghz``
+     - 216.20
+     - 1.434
+     - 2.177
+     - 1.195
+     - 211.397
+     - 0.283
+   * - ``lfu_port_lp``
+     - 21.656
+     - 1.085
+     - 1.916
+     - 0.832
+     - 17.824
+     - 0.650
+   * - ``lfu_top_lp``
+     - 100.661
+     - 1.339
+     - 1.854
+     - 0.988
+     - 96.480
+     - 0.262
+
+The workload is idle for most of its length. At the rated load, with an
+enqueue and a dequeue every cycle on all four ports, the base's figure
+changes little (43.0 mW a partition in the steady phase), because its
+memories are clocked every cycle anyway. The low-power partition rises to
+about 30.9 mW in the steady phase, so its top is about 138 mW with four
+partitions at that load. Those are estimates from the breakdown's phases,
+not a power run. Budget the low-power block at its rated-load figure.
+
+The pages below break each level down by class, unit and cell kind, with
+the workload's phases. ``make power-breakdown`` generates them from each
+sign-off run.
+
+.. include:: power/lfu_port.rst
+
+.. include:: power/lfu_top.rst
+
+.. include:: power/lfu_port_1ghz.rst
+
+.. include:: power/lfu_top_1ghz.rst
+
+.. include:: power/lfu_port_lp.rst
+
+.. include:: power/lfu_top_lp.rst
 
 Scan
 ----

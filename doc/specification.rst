@@ -1612,6 +1612,98 @@ VDD and 1.34% on VSS, worst at the 64x28, an *estimate* for the same reason
 (1.26% and 1.34% on release 1.0's base). The spare cells leak 226 nW and
 change neither figure.
 
+Power at the workload
+---------------------
+
+Sign-off's power check takes each level's final netlist with its extracted
+wires at the typical corner and the activity of the workload test run on that
+netlist, and adds the fixed power that the statement of work sets for each
+macro (3 mW a 128x64, 4 mW the 256x64, 1 mW the 64x28) to what the macro's
+Liberty view gives. At the top each partition counts as a macro at its own
+sign-off figure.
+
+.. list-table:: Power at the workload by class, in mW (whole sign-off runs)
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Clock network
+     - Sequential
+     - Combinational
+     - Macro
+     - Leakage
+   * - ``lfu_port``
+     - 42.598
+     - 1.345
+     - 1.920
+     - 0.804
+     - 38.529
+     - 0.651
+   * - ``lfu_top``
+     - 184.418
+     - 1.340
+     - 1.854
+     - 0.978
+     - 180.245
+     - 0.262
+   * - ``lfu_port_1ghz``
+     - 49.961
+     - 1.573
+     - 2.263
+     - 0.919
+     - 45.206
+     - 0.657
+   * - ``lfu_top_1ghz``
+     - 216.20
+     - 1.434
+     - 2.177
+     - 1.195
+     - 211.397
+     - 0.283
+   * - ``lfu_port_lp``
+     - 21.656
+     - 1.085
+     - 1.916
+     - 0.832
+     - 17.824
+     - 0.650
+   * - ``lfu_top_lp``
+     - 100.661
+     - 1.339
+     - 1.854
+     - 0.988
+     - 96.480
+     - 0.262
+
+The base and grade figures come from release 1.4's clean clone (commit
+``f3caf86``). The low-power figures come from the runs with ``--record``
+at ``eec88bf`` and ``b429300``. The register files dominate the partition. Of
+each one's 7.71 mW at 850 MHz, 3.0 mW is the fixed figure and 4.58 mW is the
+view's clock pin power. The view charges 1.345 pJ on every edge of ``rclk``
+and ``wclk`` whatever the enables do, and the ports act in 2.6% to 14.9% of
+the cycles. The low-power revision gates those clocks (see Low-power
+revision). A chip with eight copies budgets 1.48 W for the base at 850 MHz,
+1.73 W at 1 GHz and 0.81 W for the low-power revision.
+
+``make power-breakdown`` writes the pages below from each level's sign-off
+folder (``scripts/power_breakdown.py``). They break each level down by unit
+and by cell kind, split each memory into its fixed and Liberty power against
+its accesses, and give each group of flops clocked against changed. They
+also weigh the workload's phases, an estimate from the project's own
+workload run by window.
+
+.. include:: power/lfu_port.rst
+
+.. include:: power/lfu_top.rst
+
+.. include:: power/lfu_port_1ghz.rst
+
+.. include:: power/lfu_top_1ghz.rst
+
+.. include:: power/lfu_port_lp.rst
+
+.. include:: power/lfu_top_lp.rst
+
 Timing budgets
 --------------
 
@@ -3317,3 +3409,72 @@ pins of the logic's cells, uses no tie cell and reroutes 16 nets on M2 to
 M7, with the same edits on both revisions. Run ``grade_1ghz_eco_plan``
 gives the plan and its review, and run ``lfu_top_1ghz_revisions`` the
 final figures.
+
+Low-power revision
+------------------
+
+The low-power revision (``lfu_port_lp``, ``lfu_top_lp``) keeps the 850 MHz
+base's function, cycles, register map (``ID`` included), outline, pins,
+constraints and port budgets, so the chip takes it in place of the base. The
+plan (run ``lfu_lp_plan``) ranks the recoverable power by cause and takes
+one: the register file ports clocked in cycles whose enable is low.
+
+RTL
+~~~
+
+Each memory wrapper of the partition is replaced by
+``ram_2p_128x64_gated``. It clocks the macro's ``rclk`` through one
+``clock_gate`` enabled by ``read_enable``, and ``wclk`` through another
+enabled by ``write_enable``. Both gates take ``scan_en`` as their test
+enable, so scan shift passes every edge as the base does. The macro acts at
+an edge only when that port's enable is high and holds its output and
+content otherwise. The removed edges are therefore exactly those at which it
+did nothing. The files stand in ``rtl/lp/``, beside the frozen RTL, which
+stays as released. ``rtl/lp/lfu_port.v`` is the frozen partition with its
+five memory instances changed, and ``make check-lp-rtl`` holds it to that.
+The top's RTL is the base's.
+
+No tool here proves the low-power RTL equivalent to the frozen RTL. The
+combinational check holds the memories as boxes whose clock pins now have
+other drivers. The argument above is the proof, and the evidence is the
+bench, coverage and mutants on the low-power RTL and netlists, and each
+netlist's equivalence to its own RTL.
+
+Layout
+~~~~~~
+
+The partition is laid out again from its own synthesis, with the base's
+floorplan, pins and strap plan and with spares by the 1 GHz partition's
+plan. The tree builder takes each gate's clock input as a sink, and the tree
+script stops the flow if a gated memory clock pin lies more than 12.5 ps
+from the registers' mean. The pins stand 4.9 to 10.8 ps after it.
+
+The tree's insertion came out 23 ps shorter than the base's, with 269
+buffers against 323. The spares and the gates change both the placement and
+the sinks, and which of them sets the difference was not isolated. The tree script therefore puts one buffer ahead of
+the root (``BUFx4f_ASAP7_75t_R``) and brings the registers' mean to the
+base's 250.9 ps. The base top's tree, balanced to the base's views, then
+clocks the new partitions -3.3 to +13.1 ps from its own registers' mean in
+flat timing.
+
+The top keeps the base top's netlist, placement, tree and route. Only its
+final stage (fill, final report and GDS merge) is run again, on the new
+partition's views and GDS. Three layouts of its own on the new views missed
+release 1.2's 30 edges or 853 buffers (run ``lfu_lp_release``). The top
+therefore keeps the base's spares, free north rows and routes, and the
+interface ECO and the late change can follow on it unchanged.
+
+Figures
+~~~~~~~
+
+The partition's power at the workload is 21.656 mW against 42.598 mW, of
+which 17.824 mW is macro power against 38.529 mW. The top's is 100.661 mW
+against 184.418 mW. Setup at SS is +46.4 ps in the partition (base +51.7 ps)
+and +100.8 ps at the top (+101.4 ps). Hold at FF is +13.9 ps and +8.8 ps
+(+8.7 ps and +8.8 ps). Flat setup at SS across both levels is +66.6 ps
+against +86.2 ps, and flat hold at FF is +11.6 ps, as on the base. The drop
+falls to 0.21% in the partition and 1.26% at the top.
+
+The workload is idle for most of its length. At the rated load (an enqueue
+and a dequeue every cycle) a partition enables about 4.7 of its ten ports a
+cycle, and the gates recover about 12 mW a partition rather than 20.9 mW.
