@@ -228,6 +228,10 @@ and the top 83.76 mW at the workload.
 
 The top's mutant run left one mutant that the base's runs never drew: a
 clock gate's enable stuck at 1 (``u_port2.u_desc_hi.u_read_gate``). The
-memory model ignores an edge whose enable is low, so no output shows it; only
-power does. The project's own gated-edge check covers it (see the
-specification's section on the low-power revision).
+memory model ignores an edge whose enable is low, so no output of the locked
+bench shows it. The project's own check ``make lp-gate-edges`` was added for
+it. It runs the bench on the low-power RTL with a probe that fails on any
+gated memory clock edge whose port was not enabled. On the workload it
+counted 74,461 edges and none without its enable, and with that gate's
+enable tied to 1 it failed (17,679 edges without enable at
+``u_port2.u_desc_hi``'s read port).

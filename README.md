@@ -409,8 +409,12 @@ Open, or met with a weakness that is written down:
   instances. `make check-lp-rtl` makes it again from the frozen file and
   fails on any other difference, so a fix landed in one file alone fails.
 - The low-power top's mutant run left a clock gate's enable stuck at 1,
-  which no output shows, since the memory ignores an edge with its enable
-  low. Only power shows it.
+  which no output of the locked bench shows, since the memory ignores an
+  edge with its enable low. The project's own check `make lp-gate-edges`
+  catches it: it runs the bench on the low-power RTL and fails on any gated
+  memory clock edge whose port was not enabled, and it is seen failing on
+  that mutant. It checks no edge with `scan_en` high, since the bench never
+  raises it.
 - Proving the low-power RTL equivalent to the frozen RTL takes a
   sequential argument, which the low-power plan gives. No tool here decides
   it, because the combinational check holds the memories as boxes whose
@@ -533,6 +537,7 @@ Open, or met with a weakness that is written down:
 | `make top-spares` | the spare clusters' reach, endpoint slack by unit and free tracks by cluster on the final top |
 | `make final-checks` | the project's own checks on the final layouts of the 850 MHz partition and its four top revisions: target checks, flat timing, scan shift, four-state runs, the ECO's and late change's equivalence, compare points and scheduler paths, and the own checks' tests |
 | `make grade-final-checks` | the same checks on the 1 GHz grade's partition, base top and its three revisions (`lfu_top_1ghz_eco`, `lfu_top_1ghz_fix`, `lfu_top_1ghz_eco_fix`), its signal pins held to the 850 MHz layouts', the reach of its spares at both levels, and the frozen partition timed against the ECO's budgets |
+| `make lp-gate-edges` | the low-power RTL's gated memory clocks against their ports' enables, edge by edge, through the workload and core reset tests |
 | `make lp-final-checks` | the low-power revision's own checks: target checks with its pins held to the base's, flat timing, scan shift, the four-state run, the partition's spares and equivalence, and its RTL held to the frozen RTL |
 | `make port-lp-RULE`, `make top-lp-RULE` | any rule of the partition or the top on the low-power revision's RTL, settings and folders (`port-lp-final`, `top-lp-flat`, `top-lp-signoff` and the rest) |
 | `make power-breakdown` | the power of every signed-off level by class, unit and cell kind, with the workload's phases, into `doc/power/` |
