@@ -3432,7 +3432,9 @@ content otherwise. The removed edges are therefore exactly those at which it
 did nothing. The files stand in ``rtl/lp/``, beside the frozen RTL, which
 stays as released. ``rtl/lp/lfu_port.v`` is the frozen partition with its
 five memory instances changed, and ``make check-lp-rtl`` holds it to that.
-The top's RTL is the base's.
+``make lp-gate-edges`` runs the bench on the low-power RTL and fails on any
+gated memory clock edge whose port was not enabled. The top's RTL is the
+base's.
 
 No tool here proves the low-power RTL equivalent to the frozen RTL. The
 combinational check holds the memories as boxes whose clock pins now have

@@ -528,7 +528,7 @@ Open, or met with a weakness that is written down:
 | Command | What it does |
 |---|---|
 | `make` | every level and revision to its hand-off views in `build/handoff/` |
-| `make ci` | the landing checks (`scripts/ci_steps.txt`): testbench, coverage and mutants of both base levels under sign-off, the changed revision's patched bench, the lock, design and bench checks of the 1 GHz grade's levels and of the low-power levels, the partition's flow through placement with its layout check, target check, equivalence proof and early sign-off, the low-power partition's equivalence proof and its RTL held to the frozen RTL, the top's early sign-off on its netlist, the own checks' tests and the four-state run |
+| `make ci` | the landing checks (`scripts/ci_steps.txt`): testbench, coverage and mutants of both base levels under sign-off, the changed revision's patched bench, the lock, design and bench checks of the 1 GHz grade's levels and of the low-power levels, the partition's flow through placement with its layout check, target check, equivalence proof and early sign-off, the low-power partition's equivalence proof, its RTL held to the frozen RTL and its gated memory clocks checked against their enables, the top's early sign-off on its netlist, the own checks' tests and the four-state run |
 | `make signoff` | all twelve configurations from a clean checkout to GDS: the sign-off of `lfu_port`, `lfu_port_1ghz` and `lfu_port_lp` one after another, then of `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix` and `lfu_top_1ghz` side by side, then of `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix` and `lfu_top_1ghz_eco_fix` beside `lfu_top_lp`; then `make final-checks grade-final-checks lp-final-checks` and the list of open items |
 | `make handoff` | the hand-off views of every level and revision: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at both corners and the SDC of each mode, each SDC read back alone and checked against the original constraints |
 | `make eco-final` | the interface ECO on the base top's routed database, to GDS |
