@@ -70,6 +70,77 @@ grep -h "^handoff-check: \(setup,\|hold,\|PASS\)" $(4)/work/$(7)_$(6)_check.log;
 grep -q "^handoff-check: PASS" $(4)/work/$(7)_$(6)_check.log
 endef
 
+# Port paths of one level timed flat and through its timing models, each
+# at the slow corner for setup and the fast one for hold. A top is timed flat
+# with its partitions' netlists and parasitics, from the folder of the
+# partition's model that its libraries name.
+HANDOFF_CORRELATION := $(HANDOFF)/correlation
+HANDOFF_CORRELATION_LIMIT ?= 5
+HANDOFF_CORRELATION_DOC ?= doc/handoff_correlation.rst
+HANDOFF_CORRELATION_BEFORE ?=
+HANDOFF_CORRELATION_SOURCE ?= the final layouts of this build
+correlation_port_views = $(patsubst %/,%,$(dir $(filter %/lfu_port_slow.lib,$(1))))
+correlation_port_files = $(if $(1),$(addprefix $(1)/,lfu_port.v lfu_port_slow.spef lfu_port_fast.spef))
+# $(1) level, $(2) design, $(3) constraints folder, $(4) output folder,
+# $(5) corner, $(6) role, $(7) libraries
+correlation_env = env -u SCAN_ENABLE_FREE CORR_ROLE=$(6) CORR_LEVEL=$(1) CORR_DESIGN=$(2) CORR_CORNER=$(5) \
+  CORR_SDC=$(3)/func.sdc CORR_LIBS="$(7)" CORR_TABLE=$(HANDOFF_CORRELATION)/$(1)/$(6)_$(5).tsv \
+  CORR_NETLIST=$(4)/$(1).v CORR_SPEF=$(4)/$(1)_$(5).spef CORR_MODEL=$(4)/$(1)_$(5).lib CORR_WORK=$(HANDOFF_CORRELATION)/$(1)
+# $(1) level, $(2) design, $(3) constraints folder, $(4) output folder,
+# $(5) corner, $(6) libraries, $(7) partition views folder
+define correlation_sessions
+	@$$(call handoff_session,$$(call correlation_env,$(1),$(2),$(3),$(4),$(5),flat,$$(filter-out %/lfu_port_$(5).lib,$(6))) \
+	  $(if $(7),CORR_PORT_NETLIST=$(7)/lfu_port.v CORR_PORT_SPEF=$(7)/lfu_port_$(5).spef),scripts/handoff_correlation.tcl,$(HANDOFF_CORRELATION)/$(1)/flat_$(5).log)
+	@$$(call handoff_session,$$(call correlation_env,$(1),$(2),$(3),$(4),$(5),model,$(6)) \
+	  CORR_REFERENCES=$(HANDOFF_CORRELATION)/$(1)/flat_$(5).tsv,scripts/handoff_correlation.tcl,$(HANDOFF_CORRELATION)/$(1)/model_$(5).log)
+endef
+# Whether a top's timing derates its partitions' model arcs, in the layout's
+# timer and in sign-off's, which reads the abstracts first
+# $(1) level, $(2) constraints folder, $(3) output folder, $(4) slow
+# libraries, $(5) partition views folder, $(6) timer's role
+correlation_arc_env = ARC_LABEL="$(1) $(6)" ARC_LIBS="$(4)" ARC_NETLIST=$(3)/$(1).v ARC_SPEF=$(3)/$(1)_slow.spef \
+  ARC_SDC=$(2)/func.sdc ARC_INSTANCE=u_port0 ARC_OUTPUT="sch_rsp_data[19]" ARC_INPUT="sch_req_voq[4]" \
+  ARC_LEFS="$(TOP_FLAT_LEFS) $(5)/lfu_port.lef"
+define correlation_arcs
+	@$(call correlation_arc_env,$(1),$(2),$(3),$(4),$(5),layout) $(HANDOFF_TIMER) -threads 1 -exit \
+	  scripts/model_arc_derate.tcl > $(HANDOFF_CORRELATION)/$(1)/arcs_layout.log 2>&1 || { tail -3 $(HANDOFF_CORRELATION)/$(1)/arcs_layout.log; exit 1; }
+	@$(call correlation_arc_env,$(1),$(2),$(3),$(4),$(5),sign-off) $(OPENROAD) -no_init -threads 1 -exit \
+	  scripts/model_arc_derate.tcl > $(HANDOFF_CORRELATION)/$(1)/arcs_signoff.log 2>&1 || { tail -3 $(HANDOFF_CORRELATION)/$(1)/arcs_signoff.log; exit 1; }
+	@grep -h "^arc-derate:" $(HANDOFF_CORRELATION)/$(1)/arcs_layout.log $(HANDOFF_CORRELATION)/$(1)/arcs_signoff.log
+endef
+
+# $(1) level, $(2) design, $(3) constraints folder, $(4) output folder,
+# $(5) slow libraries, $(6) fast libraries
+define handoff_correlation
+$(HANDOFF_CORRELATION)/$(1)/model_fast.tsv: $(4)/$(1).lef $(3)/func.sdc scripts/handoff_correlation.tcl scripts/model_arc_derate.tcl \
+  $(call correlation_port_files,$(call correlation_port_views,$(5)))
+	@mkdir -p $$(@D)
+	@echo "correlation: $(1), logs in $$(@D)"
+$(call correlation_sessions,$(1),$(2),$(3),$(4),slow,$(5),$(call correlation_port_views,$(5)))
+$(call correlation_sessions,$(1),$(2),$(3),$(4),fast,$(6),$(call correlation_port_views,$(5)))
+$(if $(call correlation_port_views,$(5)),$(call correlation_arcs,$(1),$(3),$(4),$(5),$(call correlation_port_views,$(5))))
+
+.PHONY: handoff-correlation-$(1)
+handoff-correlation-$(1): $(HANDOFF_CORRELATION)/$(1)/model_fast.tsv
+handoff-correlation: handoff-correlation-$(1)
+endef
+
+# Table the port paths of every level, flat against the models, into the
+# integration notes' fragment, and fail on a group whose model reads more
+# than the limit above flat timing. HANDOFF_CORRELATION_BEFORE may name the
+# folder of an earlier run to set beside this one.
+.PHONY: handoff-correlation
+handoff-correlation:
+	@python3 scripts/handoff_correlation.py --limit $(HANDOFF_CORRELATION_LIMIT) --results $(HANDOFF_CORRELATION) \
+	  --views $(HANDOFF) --rst $(HANDOFF_CORRELATION_DOC) --source "$(HANDOFF_CORRELATION_SOURCE)" $(if $(HANDOFF_CORRELATION_BEFORE),--before $(HANDOFF_CORRELATION_BEFORE)) \
+	  $(HANDOFF_LEVELS)
+
+# Show the correlation table failing on bad timer tables, made from the
+# partition's good ones
+.PHONY: handoff-correlation-tests
+handoff-correlation-tests: $(HANDOFF_CORRELATION)/lfu_port/model_fast.tsv
+	@scripts/test_handoff_correlation.sh $(HANDOFF_CORRELATION) $(HANDOFF) lfu_port $(HANDOFF_CORRELATION_LIMIT)
+
 # Views of one level: GDS, abstract, timing models and parasitics at the
 # slow and fast corners, netlist, and the constraints of each mode. The
 # timing models are written one corner a session, from the functional
@@ -108,6 +179,8 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(1),$(2),$(3),$(4),$
 
 .PHONY: handoff-$(1)
 handoff-$(1): $(6)/$(1).gds $(6)/$(1).lef $(foreach mode,$(HANDOFF_MODES),$(6)/$(1)_$(mode).sdc)
+
+$(eval $(call handoff_correlation,$(1),$(2),$(5),$(6),$(7),$(8)))
 endef
 
 # The partition, the base top and, once its constraints are there, the
