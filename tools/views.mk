@@ -141,11 +141,21 @@ handoff-correlation:
 handoff-correlation-tests: $(HANDOFF_CORRELATION)/lfu_port/model_fast.tsv
 	@scripts/test_handoff_correlation.sh $(HANDOFF_CORRELATION) $(HANDOFF) lfu_port $(HANDOFF_CORRELATION_LIMIT)
 
+# Libraries that write a level's models: a partition's view, made for the
+# top's layout without derates, gives way to the partition's hand-off model
+# of the same corner, whose checks hold the partition's own derates. The
+# view build/NAME/views/lfu_port_slow.lib stands for the hand-off level NAME.
+# $(1) libraries, $(2) corner
+handoff_port_model = $(HANDOFF)/$(notdir $(patsubst %/views/lfu_port_$(2).lib,%,$(1)))/$(notdir $(patsubst %/views/lfu_port_$(2).lib,%,$(1)))_$(2).lib
+handoff_model_libs = $(foreach lib,$(1),$(if $(filter %/views/lfu_port_$(2).lib,$(lib)),$(call handoff_port_model,$(lib),$(2)),$(lib)))
+
 # Views of one level: GDS, abstract, timing models and parasitics at the
 # slow and fast corners, netlist, and the constraints of each mode. The
 # timing models are written one corner a session, from the functional
-# constraints without port drivers and derates, with scan enable free so
-# that they time the chains too.
+# constraints without port drivers, with scan enable free so that they time
+# the chains too. The constraints' derates stay in, so that the models'
+# setup and hold checks hold the derated clock insertion and data paths
+# inside the level, which the chip's own derates can't reach.
 # $(1) level, $(2) design, $(3) final database, $(4) GDS, $(5) constraints
 # folder, $(6) output folder, $(7) slow libraries, $(8) fast libraries
 define handoff_level
@@ -159,17 +169,18 @@ $(6)/$(1).gds: $(6)/stamps/gds.sha
 	@cp $(4) $$@
 	@echo "handoff: wrote $$@"
 
-$(eval $(call handoff_stamp,$(6)/stamps/views.sha,$(3) $(5)/func.sdc flow/common/write_views.tcl flow/common/flatten_sdc.tcl $(7) $(8),))
+$(eval $(call handoff_stamp,$(6)/stamps/views.sha,$(3) $(5)/func.sdc flow/common/write_handoff_views.tcl flow/common/write_views.tcl \
+  flow/common/flatten_sdc.tcl $(call handoff_model_libs,$(7),slow) $(call handoff_model_libs,$(8),fast),))
 
 $(6)/$(1).lef: $(6)/stamps/views.sha
 	@mkdir -p $(6)/work
-	@$(TCLSH) flow/common/flatten_sdc.tcl $(5)/func.sdc | grep -v "^set_driving_cell\|^set_timing_derate" > $(6)/work/views.sdc
+	@$(TCLSH) flow/common/flatten_sdc.tcl $(5)/func.sdc | grep -v "^set_driving_cell" > $(6)/work/views.sdc
 	@echo "handoff: $(1) views, logs in $(6)/work"
 	@$(call handoff_session,SCAN_ENABLE_FREE=1 VIEW_DB=$(3) VIEW_SDC=$(6)/work/views.sdc VIEW_RCX=$(HANDOFF_RCX) \
-	  VIEW_LIBS="$(7)" VIEW_LIB=$(6)/$(1)_slow.lib VIEW_SPEF=$(6)/$(1)_slow.spef VIEW_LEF=$$@.new \
-	  VIEW_NETLIST=$(6)/$(1).v,flow/common/write_views.tcl,$(6)/work/views_slow.log)
+	  VIEW_LIBS="$(call handoff_model_libs,$(7),slow)" VIEW_LIB=$(6)/$(1)_slow.lib VIEW_SPEF=$(6)/$(1)_slow.spef VIEW_LEF=$$@.new \
+	  VIEW_NETLIST=$(6)/$(1).v,flow/common/write_handoff_views.tcl,$(6)/work/views_slow.log)
 	@$(call handoff_session,SCAN_ENABLE_FREE=1 VIEW_DB=$(3) VIEW_SDC=$(6)/work/views.sdc VIEW_RCX=$(HANDOFF_RCX) \
-	  VIEW_LIBS="$(8)" VIEW_LIB=$(6)/$(1)_fast.lib VIEW_SPEF=$(6)/$(1)_fast.spef,flow/common/write_views.tcl,$(6)/work/views_fast.log)
+	  VIEW_LIBS="$(call handoff_model_libs,$(8),fast)" VIEW_LIB=$(6)/$(1)_fast.lib VIEW_SPEF=$(6)/$(1)_fast.spef,flow/common/write_handoff_views.tcl,$(6)/work/views_fast.log)
 	@grep -h "^views:" $(6)/work/views_slow.log $(6)/work/views_fast.log | sed 's/\.new$$$$//'
 	@mv $$@.new $$@
 
