@@ -370,15 +370,16 @@ def main():
         body = []
         for level, entries in arcs.items():
             for role, arc, check in entries:
-                body.append([f"``{level}``", {"layout": "layout", "sign-off": "sign-off"}.get(role, role),
-                             f"{arc[2]}/clk to {arc[3]}", arc[5], arc[4], arc[6], check[5], check[4]])
+                body.append([f"``{level}``", role,
+                             f"{arc[2]}/clk to {arc[3]}", arc[5], arc[4], arc[6], f"{check[2]}/{check[3]}",
+                             check[5], check[4]])
         lines += ["Partition models in the top's timing", "~" * 36, "",
                   "A top's layout and sign-off time its partitions as their timing models. The top's derates",
                   "scale a partition model's delay arcs by 1.05 in both timers, and leave its setup and hold",
                   "checks as they are, so those checks lack the derate inside the partition. Flat timing of the",
                   "top covers it.", ""]
         table(lines, ["Level", "Timer", "Arc", "No derate (ps)", "Top's derates (ps)", "Ratio",
-                      "Setup check, no derate (ps)", "Setup check, top's derates (ps)"], body)
+                      "Setup check", "No derate (ps)", "Top's derates (ps)"], body)
 
     with open(arguments.rst, "w") as file:
         file.write("\n".join(lines))
