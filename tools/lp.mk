@@ -58,4 +58,13 @@ $(eval $(call handoff_level,lfu_top_lp,lfu_top,$(LP_TOP_BUILD)/final/lfu_top.odb
 
 handoff: handoff-lfu_port_lp handoff-lfu_top_lp
 
+# Correlation of the revision's hand-off models with flat timing, in a
+# fragment of its own, since the revision has no released models to set
+# beside them
+.PHONY: handoff-correlation-lp
+handoff-correlation-lp: handoff-correlation-lfu_port_lp handoff-correlation-lfu_top_lp
+	python3 scripts/handoff_correlation.py --limit $(HANDOFF_CORRELATION_LIMIT) --results $(HANDOFF_CORRELATION) \
+	  --views $(HANDOFF) --rst doc/handoff_correlation_lp.rst --source "$(HANDOFF_CORRELATION_SOURCE)" \
+	  lfu_port_lp lfu_top_lp
+
 endif
