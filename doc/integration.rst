@@ -188,9 +188,14 @@ Timing models
 
 Each timing model is written in a session of its own corner, from the
 routed layout with its clock tree and extracted wires. The functional
-constraints are used without their port drivers and without their on-chip
-variation derates, because a driving cell would count into every arc and the
-derates are yours to apply to the block as to any hard macro. Scan enable is
+constraints are used without their port drivers, because a driving cell
+would count into every arc. The models' setup and hold checks include the
+block's own on-chip variation derates (5% on cells and wires, 10% on the
+SRAMs), and each model says so in a note. Apply your ``-cell_delay``
+derates to the model as to any hard macro. They scale its clock-to-output
+and clock tree arcs. Apply no ``-cell_check`` derate to it. A top's model is
+written with its partitions' hand-off models, so the partitions' derates
+reach it too. Scan enable is
 left free, so the model holds the arcs of both modes, and you choose the
 mode with your own case analysis on ``scan_en``. The clock insertion delay
 to the registers is given as clock tree path arcs of ``clk`` and ``pclk``.
@@ -200,6 +205,36 @@ hold. In the constraints its path to the APB reset synchronizer is bounded
 by one ``pclk`` period with no hold check, an exception that a timing model
 can't carry, so the model is tighter than the block needs. ``presetn`` may
 be asserted at any time.
+
+The models of release 1.4 and earlier left the block's derates out of
+their checks. A derate applied by the chip reaches only a model's delay
+arcs, so those models read the input groups up to 22.0 ps more optimistic
+than flat timing at the partition and up to 54.0 ps at a top (run record
+``handoff_model_correlation``). The tables below time every port group
+flat at sign-off's derates and through the model as these notes tell you
+to use it. No group of the models as now written reads more than 3.2 ps
+above flat timing, against a limit of 5 ps. Output groups read less slack
+through the model, by up to 12.6 ps, because flat timing removes the clock
+reconvergence pessimism between launching and reference registers, which a
+model can't. The reset groups of a top (``rst_n``, ``presetn``) are tabled
+only. Their constraints bound them with ``set_max_delay
+-ignore_clock_latency`` and cut their hold, which no model carries. Through
+the model, ``rst_n`` reads 321 ps optimistic at SS, so time it from the
+constraints, not from the model.
+
+The block's own sign-off reads the partitions through their layout views,
+which carry no derate in their checks, and it applies the top's derates
+to those views' delay arcs only: ``u_port0`` clock to ``sch_rsp_data[19]``
+goes from 350.04 to 367.54 ps under them, while the setup check of
+``sch_req_voq[4]`` stays at 42.99 ps. The same holds on every top, in the
+layout's timer and in sign-off's. Each top's sign-off therefore times paths
+into a partition without the partition's inner derate, about 18 to 22 ps of
+setup at SS. Flat timing across both levels (``make top-flat`` and the
+revisions' ``-flat`` rules), which passes on every top, covers it.
+
+.. include:: handoff_correlation.rst
+
+.. include:: handoff_correlation_lp.rst
 
 Constraints
 ~~~~~~~~~~~

@@ -467,11 +467,17 @@ Open, or met with a weakness that is written down:
   without them (run record `lfu_top_1ghz_cts_spares`), so its spares don't
   grow it. Why the builder makes one tree or another on a placement is not
   explained.
-- The partition's Liberty views read the scheduler requests 17 to 20 ps
-  better than flat timing on the grade's interface revision, likely since
-  they were written without the 5% derate. Flat timing, which passes, is
-  the binding check of paths across the levels, and views with the derate
-  were not tried (case E5).
+- The hand-off timing models of release 1.4 and earlier left the block's
+  derates out of their setup and hold checks, and read input groups up to
+  22.0 ps (partition) and 54.0 ps (top) more optimistic than flat timing;
+  the scheduler requests' 17 to 20 ps of case E5 is that derate (18.6 ps).
+  The hand-off models are now written with the derates in their checks, and
+  no port group of the twelve levels reads more than 3.2 ps above flat
+  timing (run record `handoff_model_correlation`, integration notes). The
+  partition views that the tops' layouts and sign-off read are unchanged,
+  so each top's sign-off times paths into a partition without the
+  partition's inner derate (about 18 to 22 ps of setup at SS); flat timing,
+  which passes on every top, is the check that covers it.
 - On both grades' interface revisions a request pin carries the wire to
   its first repeater, up to 27 fF for the chip's driver, and a response
   leaves with up to 100 ps of slew; the integration notes give both
