@@ -1230,10 +1230,15 @@ by 54.8 ps flat on the worst request.
        The cause is inferred, and no view was written with the derate.
      - Medium
      - The plan names flat timing as the binding check of the scheduler
-       paths, and ``make eco-1ghz-flat`` passes it. Writing the views with
-       the derate would change every top's timing inputs, and is left
-       open.
-     - ``make eco-1ghz-bus-paths``, alone against flat
+       paths, and ``make eco-1ghz-flat`` passes it. Release 1.5 confirmed
+       the cause: the derate inside the partition takes 17.1 ps of the
+       requests' 18.6 ps (run ``handoff_model_correlation``). The hand-off
+       models are now written with the derates in their checks and read no
+       group more than 3.2 ps above flat timing. The layout views that the
+       tops read are unchanged, so that no released layout moves, and flat
+       timing stays the binding check across the levels.
+     - ``make eco-1ghz-bus-paths``, alone against flat;
+       ``make handoff-correlation``
    * - E6
      - The frozen partition's request and response slack at 530 ps stands
        in two records with two values (+230.7 and +214.5 ps here, +236.1
