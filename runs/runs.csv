@@ -111,3 +111,5 @@ release_1_4_clean,lfu_top_1ghz_eco_fix,signoff,47.2,0,7.0,,0,3571,f3caf86,make s
 lfu_lp_plan,lfu_port,signoff,51.7,0,8.7,0,0,2771,a120a6d,base power ranked by cause; memory port clocks in idle cycles 20.7 mW of 42.6 a partition taken; the rest under 2 mW left
 lfu_lp_release,lfu_port_lp,signoff,46.4,0,13.9,0,0,2791,b429300,ten memory clock gates; one BUFx4f RVT ahead of the clock root matches the base's insertion; 21.656 mW against 42.598
 lfu_lp_release,lfu_top_lp,signoff,100.8,0,8.8,30,0,3530,b429300,base top's layout kept (own flow 44 edges and 1020 buffers; base placement 35 and 851); 100.661 mW against 184.418
+release_1_5_clean,lfu_port_lp,signoff,46.4,0,13.9,0,0,2791,8d939ce,make signoff from a clean clone in one run (8387 s); SIGNOFF PASS for all twelve with the recorded figures; own checks passed
+release_1_5_clean,lfu_top_lp,signoff,100.8,0,8.8,30,0,3530,8d939ce,make signoff from a clean clone in one run (8387 s); SIGNOFF PASS for all twelve with the recorded figures; own checks passed

@@ -590,19 +590,19 @@ make
 | 1.2 | `effcefa` | exit 0 after 45 minutes, with the four top revisions side by side: SIGNOFF PASS for `lfu_port`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix` and `lfu_top_eco_fix` (28, 29, 30, 30 and 30 checks, the lock check not applicable outside the project's workspace), every own check of `make final-checks` passing, and the two listed misses printed as open with the figures of the tables above (30 edges, 853 buffers). The whole runs with `--record` on that build wrote the figures of `runs/signoff.csv` unchanged. At `eda0aaa` the same command stopped in the top's floorplan: the layout flow's own makefile ran under make's parallel jobs and its rules raced; `effcefa` runs it one job at a time and changes no layout. |
 | 1.3 | `cc92d57` | exit 0 after 81 minutes (4,843 s), with the five top configurations four at a time: SIGNOFF PASS for `lfu_port`, `lfu_port_1ghz`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix` and `lfu_top_1ghz` (28, 28, 29, 30, 30, 30 and 29 checks, the lock check not applicable outside the project's workspace), their slacks at each corner, cells, cell area, power, drop and wire length equal to those of the workspace's runs with `--record`, every own check of `make final-checks` and `make grade-final-checks` passing, and the four listed misses printed as open (30 and 18 edges, 853 and 830 buffers). An earlier clone, of `a2c63cd`, stopped at the late change's synthesis, which did not yet pass the top's constraints to the synthesis script; `cc92d57` mends it and changes no layout. |
 | 1.4 | `f3caf86` | in two parts on one clean clone, with the machine shared by other sign-off runs. `make signoff` on the clone at `8530615` exited 2 after 120 minutes (7,206 s): SIGNOFF PASS for the seven configurations of release 1.3 with their recorded figures, and 29 of 30 checks passed for each of `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix` and `lfu_top_1ghz_eco_fix`, whose record check failed because their rows of `runs/signoff.csv` were committed after that commit, so the own checks did not run. The clone was then brought to `f3caf86`, which adds those rows and changes no input of a layout (every stamp held), and the rest of `make signoff` ran in 37 minutes (2,190 s): the three sign-offs gave SIGNOFF PASS with 30 checks each and the recorded figures, `make final-checks grade-final-checks` exited 0 with every own check passing, and `make open-items` printed the four listed misses as open (30 and 18 edges, 853 and 830 buffers) and SIGNOFF PASS for all ten configurations. The figures of the matrix above are those of both parts. Commits after `f3caf86` change documents and report excerpts only. |
+| 1.5 | `8d939ce` | exit 0 after 140 minutes (8,387 s) in one uninterrupted `make signoff` on a clean clone, with the Makefile's defaults and a CI run sharing the machine for its first 20 minutes: SIGNOFF PASS for all twelve configurations (28 checks for each partition, 29 for `lfu_top`, `lfu_top_1ghz` and `lfu_top_lp`, 30 for each ECO and late change; the lock check not applicable outside the project's workspace), each with its recorded figures; `make final-checks grade-final-checks lp-final-checks` passing every own check; and `make open-items` printing the six listed misses as open (30, 18 and 30 edges; 853, 830 and 853 buffers). Commits after `8d939ce` change documents only. |
 
-Releases 1.3 and 1.4 side by side:
+Releases 1.4 and 1.5 side by side:
 
-| | Release 1.3 | Release 1.4 |
+| | Release 1.4 | Release 1.5 |
 |---|---|---|
-| Commit | `cc92d57` | `f3caf86` |
-| Configurations | 7: the partition and four tops at 850 MHz, the partition and base top at 1 GHz | 10: release 1.3's seven, and the 1 GHz grade's interface ECO and late change on both of its revisions |
-| Layouts of release 1.3 | | all kept: no partition or base top was laid out again, and every figure of release 1.3 stands |
-| 1 GHz interface revision | not built; a new partition was said to be needed, from the plan's `R` of 220 ps | built on the frozen partition: measured share 166.1 and 167.9 ps, worst scheduler path +54.8 ps flat |
-| 1 GHz late change | not built (`ID` 0x4C465501, floor 1,024 cycles, 1.02 us) | in metal on both revisions with four spares (`ID` 0x4C465502, floor 2,048 cycles, 2.05 us) |
-| Drop at the 64x28, 1 GHz | 1.463%, 1.474% | the same on all four of the grade's tops |
-| Listed misses | 4 | the same 4 |
-| Clean clone | exit 0 after 81 minutes | two parts, 120 and 37 minutes (see above) |
+| Commit | `f3caf86` | `8d939ce` |
+| Configurations | 10 | 12: release 1.4's ten, and the low-power revision's partition and top |
+| Layouts of release 1.4 | | all kept, with their recorded figures |
+| Power at the workload, 850 MHz | partition 42.6 mW, top 184.4 mW | low-power partition 21.7 mW, top 100.7 mW (base unchanged) |
+| Hand-off timing models | checks without the block's derates, up to 54.0 ps optimistic against flat timing | checks with the block's derates, within 3.2 ps of flat timing on every port group |
+| Listed misses | 4 | 6: release 1.4's four, and the low-power top's two, with the base's figures |
+| Clean clone | two parts, 120 and 37 minutes | one run, 140 minutes |
 
 ## Documents
 
