@@ -322,7 +322,8 @@ nothing.
      - ``ID``
      - RO
      - 0x4C465501 or 0x4C465502
-     - Block identifier of the revision (see `Revisions`_).
+     - Block identifier of the revision (see `Revisions`_). The one-class
+       derivative reads 0x4C465512 (see `One-class derivative`_).
    * - 0x004
      - ``HOLDOFF``
      - RW
@@ -370,8 +371,8 @@ nothing.
      - ``PCOUNT_LO[c]``
      - RO
      - 0
-     - Low half of purge counter ``c``, 0 to 255. Reading it latches the
-       high half.
+     - Low half of purge counter ``c``, 0 to 255 (0 to 127 in the one-class
+       derivative). Reading it latches the high half.
    * - 0x804 + 8c
      - ``PCOUNT_HI[c]``
      - RO
@@ -540,3 +541,67 @@ Requests that meet
      - All events are logged, one per cycle, in the stated order.
    * - APB write of ``HOLDOFF`` during a hold-off
      - The new time applies to hold-offs that start after the write.
+
+One-class derivative
+--------------------
+
+The one-class derivative (``lfu_top_1tc``, with four placements of
+``lfu_port_1tc``) is built with ``NUM_TC = 1`` for a switch that carries one
+traffic class on each egress port. Its ports, widths, clocks, resets, budgets
+and cycles are those of the base, and the rest of this page holds for it,
+but for the items below. Its interface ECO (``lfu_top_1tc_eco``) moves the
+scheduler pins to the east edge as the base's does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Two classes
+     - One class
+   * - VOQs per partition
+     - 64, ``voq = {p[4:0], tc}``
+     - 32, ``voq = p[4:0]``
+   * - ``ingN_data[39]`` (``tc``)
+     - Selects the VOQ's class
+     - Ignored, and every packet is class 0
+   * - ``schN_req_voq[0]``
+     - Selects the VOQ's class
+     - Ignored, so requests ``{p, 0}`` and ``{p, 1}`` both dequeue from VOQ
+       ``p``
+   * - ``units_tc1`` of ``crdN_data``
+     - Credits of class 1
+     - Always zero, and every credit comes in ``units_tc0``
+   * - Purge counters
+     - 256, ``c = {N[1:0], p[4:0], tc}``
+     - 128, ``c = {N[1:0], p[4:0]}``
+   * - ``PCOUNT_LO[c]``, ``PCOUNT_HI[c]``
+     - 0x800 + 8c and 0x804 + 8c, ``c`` from 0 to 255
+     - The same addresses, ``c`` from 0 to 127
+   * - ``ID``
+     - 0x4C465501, or 0x4C465502 after the late change
+     - 0x4C465512
+   * - ``HOLDOFF`` floor
+     - 1,024, or 2,048 after the late change
+     - 2,048
+
+``fence_walked`` and the fence sequence work per egress port as in the base,
+with one VOQ to walk for each port in place of two.
+
+Counters outside the map
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Addresses 0xC00 to 0xFFF, which hold ``PCOUNT_LO[c]`` and ``PCOUNT_HI[c]``
+for ``c`` from 128 to 255 in the base, are not in the derivative's map. A
+read there ends with ``apb_slverr`` and ``apb_rdata`` zero, like any address
+outside the map, and leaves the latched high half unchanged, so a following
+read of ``PCOUNT_HI`` still returns the half latched by the last read of a
+``PCOUNT_LO`` inside the map.
+
+Telling one class from two
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 7:4 of ``ID`` give the build's traffic classes: 0 for two classes and 1
+for one class. Bits 3:0 count the metal revisions as before, and the
+derivative carries the late change in its RTL, so its ``ID`` is 0x4C465512.
+Software reads ``ID`` once after reset and indexes the purge counters by
+``{N, p, tc}`` or by ``{N, p}`` accordingly.

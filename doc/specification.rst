@@ -3480,3 +3480,74 @@ falls to 0.21% in the partition and 1.26% at the top.
 The workload is idle for most of its length. At the rated load (an enqueue
 and a dequeue every cycle) a partition enables about 4.7 of its ten ports a
 cycle, and the gates recover about 12 mW a partition rather than 20.9 mW.
+
+One-class derivative
+--------------------
+
+The one-class derivative (``lfu_port_1tc``, ``lfu_top_1tc`` and its
+interface ECO ``lfu_top_1tc_eco``) serves a switch that carries one traffic
+class per egress port. It is the design at ``NUM_TC = 1``, the other end of
+the parameter's range, with the base's signal ports, widths, clocks, port
+budgets and cycles. The interface specification's One-class derivative
+section gives what changes at the ports and registers.
+
+Function
+~~~~~~~~
+
+A partition holds 32 VOQs, one per egress port, so the VOQ number is the
+egress port itself. The ingress class bit and the class bit of a scheduler
+request are ignored, every packet is class 0, and the class 1 credit field
+stays zero. The purge walker, the freeze rules, the count-1 rule and the
+free FIFO are those of the base with half the VOQs. A partition's purge
+event carries ``{p, 0}`` on ``pcnt_voq``.
+
+The top keeps 128 purge counters, ``c = {N[1:0], p[4:0]}``, in one
+``fakeram7_128x64`` behind the wrapper ``ram_1p_128x64``. The flush works as
+in the base (see Purge counters). The sweep now visits every counter in 128
+read slots, or 256 cycles, and with APB reads taking at most one slot in 21
+each counter is flushed at least every 256 / (1 - 2/42), or about 269
+cycles, far below the 1,024 events that a pending count holds. The counters
+are clock-gated in 16 groups of 8. A read of a counter index from 128 to 255
+ends with ``apb_slverr``.
+
+The derivative carries release 1.2's late change in its RTL: ``HOLDOFF`` is
+floored at 2,048 cycles, and ``ID`` reads 0x4C465512. Bits 7:4 of ``ID``
+give the traffic classes (0 for two, 1 for one) and bits 3:0 the metal
+revision.
+
+RTL
+~~~
+
+The derivative's files stand in ``rtl/tc1/``, beside the frozen RTL and the
+low-power RTL, which stay as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``rtl/tc1/lfu_port.v``
+     - The low-power partition with ``NUM_TC`` defaulting to 1
+   * - ``rtl/tc1/purge_counters.v``
+     - 128 counters, 16 clock-gated groups, 7-bit flush index
+   * - ``rtl/tc1/ram_1p_128x64.v``
+     - Wrapper of the ``fakeram7_128x64``
+   * - ``rtl/tc1/core_regs.v``
+     - The late change's register file, the derivative's ``ID``, and
+       counter indexes 128 to 255 refused
+
+The top's other files (``rtl/lfu_top.v`` included) and the partition's
+units are the frozen ones. ``rtl/lfu_top.v`` instantiates ``lfu_port`` with
+no parameter override, and the derivative's partition module keeps the name
+``lfu_port``, so the top's RTL, the flows, the checks and the hand-off views
+use it unchanged.
+
+The class count is set as the partition's parameter default, in a copy of
+the low-power partition, and not by a thin wrapper. A hardened block is
+instantiated with no override, and sign-off reads a design's RTL without
+parameters, so the value must be the module's own. A wrapper would need a
+module name of its own, since it can't share ``lfu_port`` with the module it
+wraps, and would add a level of hierarchy to every instance path that the
+constraints, the layout scripts and the checks use. ``make check-lp-rtl``
+holds the copy to the low-power file, which it may differ from only in its
+opening comment and that default.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The low-power RTL check against the project's files and against copies
+# The low-power and one-class RTL check against the project's files and against copies
 # changed in ways it must refuse
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -38,8 +38,17 @@ expect fail "memory left ungated" --copy "$work/ungated.v"
 sed '0,/\.test_enable   (scan_en)/s//.test_enable   (1'"'"'b0)/' rtl/lp/lfu_port.v >"$work/tied.v"
 expect fail "test enable tied off" --copy "$work/tied.v"
 
+# A one-class copy left at two classes
+sed 's/parameter NUM_TC = 1/parameter NUM_TC = 2/' rtl/tc1/lfu_port.v >"$work/two_classes.v"
+expect fail "one-class copy at two classes" --one-class "$work/two_classes.v"
+
+# A one-class copy whose memory is ungated
+sed '0,/ram_2p_128x64_gated u_/s/ram_2p_128x64_gated u_/ram_2p_128x64 u_/' rtl/tc1/lfu_port.v >"$work/one_class_ungated.v"
+expect fail "one-class copy ungated" --one-class "$work/one_class_ungated.v"
+
 # A missing file
 expect fail "missing copy" --copy "$work/none.v"
+expect fail "missing one-class copy" --one-class "$work/none.v"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
