@@ -18,6 +18,7 @@ all: handoff
 -include tools/grade.mk
 -include tools/grade_plan.mk
 -include tools/lp.mk
+-include tools/tc1.mk
 
 .PHONY: ci model function-top function-port signoff clean
 
