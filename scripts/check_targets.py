@@ -1071,6 +1071,14 @@ def main():
         unplaced = [name for name, c in design["components"].items() if c["location"] is None]
         if unplaced:
             raise InputError(f"{len(unplaced)} components unplaced, {unplaced[0]} first")
+
+        # Take the core as the rows and the macros that stand in it. A macro
+        # column as tall as the core leaves no row reaching that edge.
+        for c in design["components"].values():
+            if masters[c["master"]]["class"].startswith("BLOCK"):
+                x0, y0, x1, y1 = box(c, masters)
+                core = design["core"]
+                design["core"] = (min(core[0], x0), min(core[1], y0), max(core[2], x1), max(core[3], y1))
         base = read_def(args.eco, sites) if args.eco else None
         other = read_def(args.same_pins, sites) if args.same_pins else None
         for path in [args.budgets] + (args.bus or []):

@@ -1,5 +1,5 @@
 # Port partition, one-class derivative
-include = ["signoff/lfu_port_1tc.limits.toml", "signoff/lfu_port_1tc_impl.toml"]
+include = ["signoff/lfu_port_1tc.limits.toml", "signoff/lfu_port_1tc_impl.toml", "signoff/lfu_port_1tc_sources.toml"]
 design = "designs/lfu_port_1tc.json"
 
 # Memory models for simulation, the top's two for the bench around the partition

@@ -13,33 +13,33 @@ synth = "build/lfu_port_1tc/synth/lfu_port.v"
 def = "build/lfu_port_1tc/orfs/results/asap7/lfu_port/base/6_final.def"
 gds = "build/lfu_port_1tc/orfs/results/asap7/lfu_port/base/6_final.gds"
 
-# Port budgets: the top's, its longest route to the partition, and 30 ps of
-# clock skew between the levels
+# Port budgets: the top's, its longest route to the partition as measured on
+# the derivative's own top, and 30 ps of clock skew between the levels
 [[timing.port]]
 name = ["sch_req*"]
 modes = ["func"]
-input_ns = [0.0, 0.895]
+input_ns = [0.0, 0.890]
 
 [[timing.port]]
 name = ["sch_rsp*"]
 modes = ["func"]
-output_ns = [0.0, 0.840]
+output_ns = [0.0, 0.835]
 
 [[timing.port]]
 name = ["ing_valid", "ing_data*", "fence_freeze*", "fence_live*"]
 modes = ["func"]
-input_ns = [0.0, 0.725]
+input_ns = [0.0, 0.830]
 
 [[timing.port]]
 name = ["ing_ready", "crd_*", "fence_walked*", "pcnt_*"]
 modes = ["func"]
-output_ns = [0.0, 0.665]
+output_ns = [0.0, 0.660]
 
-# Reset from the top's synchronizer in the south strip
+# Reset from the top's synchronizer, as measured on the derivative's top
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.370]
 
 # Scan ports, and every port in scan shift: tester budget, driver and load
 [[timing.port]]

@@ -1,4 +1,4 @@
-# Port partition, functional mode
+# Port partition, one-class derivative, functional mode
 
 # Core clock, 850 MHz
 create_clock -name clk -period 1176 [get_ports clk]
@@ -29,43 +29,43 @@ set_load 5 [all_outputs]
 # Port budgets
 #
 # The top's budgets, plus the top's share of the longest path to the
-# partition and 30 ps of clock skew between the levels. In the ECO the
-# longest is u_port0's westmost response: about 300 um from the partition's
-# pin to the north end of the east edge, 163 ps with a repeater at the slow
-# corner on M4 (flow/common/route_delay.tcl), and the base's port and hold
-# buffers ahead of it, about 217 ps in all by the ECO revision's plan. R is
-# taken as 220 ps. The south strip's route from the west edge to u_port3's
-# last south pin, 267 um east and the strip's 24 um, takes 156 ps over
-# 291 um, taken as S = 165 ps.
+# partition and 30 ps of clock skew between the levels, measured on the
+# derivative's own top at the slow corner: S on its first final layout
+# with extracted wires (flow/lfu_top_1tc/port_routes.tcl), 261.5 ps from
+# the west edge into u_port3 and 157.8 ps from u_port3's ready to the west
+# edge, and R on the interface ECO's global route of that layout, 211.2 ps
+# for u_port0's westmost response. Each is rounded up to 5 or 10 ps.
 #
-#   scheduler in    645 + 220 + 30 = 895
-#   scheduler out   590 + 220 + 30 = 840
-#   south in        530 + 165 + 30 = 725
-#   south out       470 + 165 + 30 = 665
+#   scheduler in    645 + 215 + 30 = 890
+#   scheduler out   590 + 215 + 30 = 835
+#   south in        530 + 270 + 30 = 830
+#   south out       470 + 160 + 30 = 660
 #
-# Reset comes from the top's synchronizer in the south strip: 60 ps from its
-# clock to its output, the 165 ps route and the 30 ps of skew, taken as
-# 300 ps. Scan takes 40% of the period, like the top's other ports.
+# Reset comes from the top's synchronizer and reaches u_port0 340.0 ps
+# after the registers' mean, taken with the 30 ps of skew as 370 ps. It also
+# forces ing_ready low through one gate, which leaves that path
+# 1,176 - 35 - 370 - 660 = 111 ps. Scan takes 40% of the period, like the
+# top's other ports.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scheduler request and response
-set_input_delay {*}$outside -max 895 [get_ports {sch_req_valid sch_req_voq[*]}]
+set_input_delay {*}$outside -max 890 [get_ports {sch_req_valid sch_req_voq[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {sch_req_valid sch_req_voq[*]}]
-set_output_delay {*}$outside -max 840 [get_ports {sch_rsp_valid sch_rsp_data[*]}]
+set_output_delay {*}$outside -max 835 [get_ports {sch_rsp_valid sch_rsp_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {sch_rsp_valid sch_rsp_data[*]}]
 
 # Ingress and fence masks
-set_input_delay {*}$outside -max 725 [get_ports {ing_valid ing_data[*] fence_freeze[*] fence_live[*]}]
+set_input_delay {*}$outside -max 830 [get_ports {ing_valid ing_data[*] fence_freeze[*] fence_live[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {ing_valid ing_data[*] fence_freeze[*] fence_live[*]}]
 
 # Ingress ready, credits, walk reports and purge events
 set south_out [get_ports {ing_ready crd_* fence_walked[*] pcnt_valid pcnt_voq[*]}]
-set_output_delay {*}$outside -max 665 $south_out
+set_output_delay {*}$outside -max 660 $south_out
 set_output_delay {*}$outside -min 0 $south_out
 
 # Reset
-set_input_delay {*}$outside -max 300 [get_ports rst_n]
+set_input_delay {*}$outside -max 370 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan

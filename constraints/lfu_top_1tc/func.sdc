@@ -13,7 +13,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAMs have a typical view only, so their delays take 10% either way.
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x28}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 

@@ -30,6 +30,13 @@ proc report_bus_delay {stage} {
         if {[get_pins -quiet $inner] eq ""} {
             error "bus: no partition pin $inner for $name"
         }
+        # Skip a request bit that the partition doesn't read, such as the
+        # class bit of a one-class partition: its view has no check there
+        set checks [get_timing_edges -from [get_pins u_port$number/clk] -to [get_pins $inner]]
+        if {$kind eq "req" && ![llength $checks]} {
+            puts "bus: $inner has no check in the partition's view and is not timed"
+            continue
+        }
         if {$kind eq "req"} {
             with_output_to_variable report {report_checks -from $port -to [get_pins $inner] -digits 2}
             set delay [expr {[path_time $report $inner] - [path_time $report input]}]
