@@ -241,20 +241,24 @@ port-routed-image: $(PORT_ROUTED_IMAGE)
 # every arc of the model. Scan enable is left free, so that the views time
 # the chains for the top's shift mode too.
 PORT_RCX := $(ASAP7_DIR)/rcx_patterns.rules
+# A level whose top reads checks with the partition's derates names the
+# hand-off script here, and keeps the derates in the views' constraints.
+PORT_VIEW_SCRIPT ?= flow/common/write_views.tcl
+PORT_VIEW_DROP ?= ^set_driving_cell\|^set_timing_derate
 PORT_VIEW_ENV = SCAN_ENABLE_FREE=1 VIEW_DB=$(PORT_FINAL_DB) VIEW_SDC=$(PORT_VIEWS)/views.sdc VIEW_RCX=$(PORT_RCX) FLOW_HOME=$(FLOW_HOME)
-$(eval $(call port_stamp,$(PORT_STAMPS)/views.sha,$(PORT_FINAL_DB) $(PORT_SDC) flow/common/write_views.tcl,))
+$(eval $(call port_stamp,$(PORT_STAMPS)/views.sha,$(PORT_FINAL_DB) $(PORT_SDC) $(sort flow/common/write_views.tcl $(PORT_VIEW_SCRIPT)),$(filter-out ^set_driving_cell\|^set_timing_derate,$(PORT_VIEW_DROP))))
 
 # $(1) corner, $(2) its Liberty suffix
 define port_view
 	@$(PORT_VIEW_ENV) VIEW_LIBS="$(call port_libs,$(2))" VIEW_LIB=$(PORT_VIEWS)/lfu_port_$(1).lib \
 	  VIEW_SPEF=$(PORT_VIEWS)/lfu_port_$(1).spef $(3) \
-	  $(LAYPNR) -exit flow/common/write_views.tcl > $(PORT_VIEWS)/$(1).log 2>&1 || { tail -5 $(PORT_VIEWS)/$(1).log; exit 1; }
+	  $(LAYPNR) -exit $(PORT_VIEW_SCRIPT) > $(PORT_VIEWS)/$(1).log 2>&1 || { tail -5 $(PORT_VIEWS)/$(1).log; exit 1; }
 	@grep -h "^views:" $(PORT_VIEWS)/$(1).log
 endef
 
 $(PORT_VIEWS)/lfu_port.lef: $(PORT_STAMPS)/views.sha
 	@mkdir -p $(@D)
-	@grep -v "^set_driving_cell\|^set_timing_derate" $(PORT_SDC) > $(PORT_VIEWS)/views.sdc
+	@grep -v "$(PORT_VIEW_DROP)" $(PORT_SDC) > $(PORT_VIEWS)/views.sdc
 	$(call port_view,slow,SS,VIEW_LEF=$@.new VIEW_NETLIST=$(PORT_VIEWS)/lfu_port.v)
 	$(call port_view,typical,TT,)
 	$(call port_view,fast,FF,)

@@ -39,7 +39,7 @@ ECO_RESULTS := $(ECO_WORK)/results/asap7/lfu_top/eco
 ECO_LIBS = $(foreach vt,$(ECO_VTS),$(addprefix $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
 	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
-	$(TOP_PORT_LIB) $(ECO_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(ECO_PLATFORM)/lib/NLDM/fakeram7_64x28.lib
+	$(TOP_PORT_LIB) $(addprefix $(ECO_PLATFORM)/lib/NLDM/,$(addsuffix .lib,$(TOP_SRAMS)))
 
 ECO_ENV = ECO_LIBS="$(ECO_LIBS)" ECO_SDC=$(ECO_SDC) PLATFORM_DIR=$(ECO_PLATFORM) ECO_RCX_RULES=$(ECO_PLATFORM)/rcx_patterns.rules
 

@@ -11,6 +11,9 @@ TOP_THREADS ?= 4
 # don't follow the layout's thread count
 TOP_SYNTH_THREADS := 8
 TOP_LAYPNR ?= /usr/local/bin/laypnr
+TOP_SYNTH_SCRIPT ?= tools/top_synth.tcl
+# The top's two SRAMs, the purge counters' and the event log's
+TOP_SRAMS ?= fakeram_256x64 fakeram7_64x28
 TOP_RTL := $(addprefix rtl/,lfu_top.v fence_sequencer.v credit_merge.v purge_counters.v event_log.v \
 	apb_regs.v core_regs.v ram_1p_256x64.v ram_1p_64x28.v sync_2ff.v reset_sync.v clock_gate.v)
 TOP_SDC := constraints/lfu_top/func.sdc
@@ -113,11 +116,11 @@ top-route: $(TOP_ROUTED_DB)
 
 else
 # Synthesize the top's own logic, with lfu_port as its Liberty view
-$(eval $(call top_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_PORT_LIB) $(TOP_SDC) tools/top_synth.tcl,$(TOP_SYNTH_THREADS)))
+$(eval $(call top_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_PORT_LIB) $(TOP_SDC) $(TOP_SYNTH_SCRIPT),$(TOP_SYNTH_THREADS)))
 
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 	mkdir -p $(TOP_SYNTH)
-	THREADS=$(TOP_SYNTH_THREADS) TOP_SDC=$(TOP_SDC) gatesyn tools/top_synth.tcl $(TOP_SYNTH) $(TOP_PORT_LIB) $(TOP_RTL) \
+	THREADS=$(TOP_SYNTH_THREADS) TOP_SDC=$(TOP_SDC) gatesyn $(TOP_SYNTH_SCRIPT) $(TOP_SYNTH) $(TOP_PORT_LIB) $(TOP_RTL) \
 		> $(TOP_SYNTH)/synth.log 2>&1 || (tail -30 $(TOP_SYNTH)/synth.log; exit 1)
 	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(TOP_SYNTH)/synth.log
 
@@ -218,10 +221,10 @@ TOP_FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 top_flat_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(TOP_FLAT_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
 	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
-	$(addprefix $(TOP_FLAT_LIB_DIR)/,fakeregfile_128x64.lib fakeram_256x64.lib fakeram7_64x28.lib)
+	$(addprefix $(TOP_FLAT_LIB_DIR)/,fakeregfile_128x64.lib $(addsuffix .lib,$(TOP_SRAMS)))
 TOP_FLAT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_128x64.lef fakeram_256x64.lef fakeram7_64x28.lef)
+	$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_128x64.lef $(addsuffix .lef,$(TOP_SRAMS)))
 TOP_FLAT_RUNS := func.slow func.fast shift.slow shift.fast
 $(eval $(call top_stamp,$(TOP_STAMPS)/flat.sha,$(TOP_FINAL_DB) $(TOP_PORT_FILES) $(TOP_SDC) $(TOP_SHIFT_SDC) \
 	scripts/flat_timing.tcl,))
@@ -271,7 +274,7 @@ TOP_SPARE_REACH ?= 35.0
 top-spares:
 	mkdir -p $(TOP_SPARES)
 	SLACK_ODB=$(TOP_SPARES_FINAL).odb SLACK_SPEF=$(TOP_SPARES_FINAL).spef SLACK_SDC=$(TOP_SDC) \
-		SLACK_LIBS="$(TOP_PORT_LIB) $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_64x28.lib" \
+		SLACK_LIBS="$(TOP_PORT_LIB) $(addprefix $(ASAP7_LIB)/,$(addsuffix .lib,$(TOP_SRAMS)))" \
 		$(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init flow/common/endpoint_slack.tcl \
 		> $(TOP_SPARES)/endpoint_slack.log 2>&1 || (tail -5 $(TOP_SPARES)/endpoint_slack.log; exit 1)
 	grep "^slack:" $(TOP_SPARES)/endpoint_slack.log
@@ -333,7 +336,7 @@ TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
+	$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(TOP_SRAMS))) \
 	$(TOP_PORT_LEF)
 top-image: $(TOP_PLACED_DB)
 	mkdir -p doc/images
@@ -363,8 +366,7 @@ top-timing: $(TOP_PLACED_DB)
 
 # Check the placed top in both modes with the shared layout check
 TOP_CHECK_LIBS = $(foreach vt,LVT RVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
-	$(TOP_PORT_LIB) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
-	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x28.lib
+	$(TOP_PORT_LIB) $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,$(addsuffix .lib,$(TOP_SRAMS)))
 top-check: $(TOP_PLACED_DB)
 	for mode in func shift; do \
 		CHECK_LEFS="$(TOP_IMAGE_LEFS)" CHECK_LIBS="$(TOP_CHECK_LIBS)" CHECK_DEF=$(basename $(TOP_PLACED_DB)).def \
