@@ -83,6 +83,7 @@ TARGET_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef
 
 .PHONY: port-targets top-targets check-tests four-state
@@ -208,6 +209,20 @@ LP_FINAL_CHECKS = port-final-targets top-final-targets top-flat scan-shift-port 
 .PHONY: lp-final-checks
 lp-final-checks: check-lp-rtl
 	$(MAKE) --no-print-directory -k $(LP_TOP_VARS) $(LP_FINAL_CHECKS)
+
+# Own checks on the one-class derivative's final layouts: targets, flat
+# timing, scan shift, the four-state run, the spares' reach at both levels,
+# the partition's equivalence, the top's routes against the partition's
+# budgets, and the interface ECO's budgets, pins, count, tree and
+# equivalence
+TC1_FINAL_CHECKS = port-final-targets top-final-targets top-flat scan-shift-port scan-shift-top four-state-netlist \
+	port-spares top-spares port-equiv
+TC1_ECO_CHECKS = eco-targets eco-flat eco-bus-flat eco-equiv eco-scan-shift eco-four-state
+.PHONY: tc1-final-checks
+tc1-final-checks: check-lp-rtl
+	$(MAKE) --no-print-directory -k $(TC1_TOP_VARS) $(TC1_FINAL_CHECKS)
+	$(MAKE) --no-print-directory -k $(TC1_TOP_VARS) $(TC1_ECO_VARS) $(TC1_ECO_CHECKS)
+	$(MAKE) --no-print-directory tc1-port-routes
 
 # Rebuild every level of both grades and of the low-power revision to GDS,
 # sign it off, then run the own checks. The partitions' sign-off runs first

@@ -28,7 +28,7 @@ output_ns = [0.0, 0.835]
 [[timing.port]]
 name = ["ing_valid", "ing_data*", "fence_freeze*", "fence_live*"]
 modes = ["func"]
-input_ns = [0.0, 0.830]
+input_ns = [0.0, 0.860]
 
 [[timing.port]]
 name = ["ing_ready", "crd_*", "fence_walked*", "pcnt_*"]
@@ -39,7 +39,7 @@ output_ns = [0.0, 0.660]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.370]
+input_ns = [0.0, 0.300]
 
 # Scan ports, and every port in scan shift: tester budget, driver and load
 [[timing.port]]
@@ -63,3 +63,9 @@ what = "unread_input"
 names = ["ing_data[51]", "ing_data[52]", "ing_data[53]", "ing_data[54]", "ing_data[55]", "ing_data[56]", "ing_data[57]",
          "ing_data[58]", "ing_data[59]", "ing_data[60]", "ing_data[61]", "ing_data[62]", "ing_data[63]"]
 reason = "the interface reserves ingress bits 63 to 51 and the partition ignores them"
+
+# The class bits of the ingress word and the request, which one class ignores
+[[allow]]
+what = "unread_input"
+names = ["ing_data[39]", "sch_req_voq[0]"]
+reason = "with one traffic class every packet is class 0 and a request's class bit is ignored, as the interface specification's One-class derivative section gives"

@@ -29,22 +29,31 @@ set_load 5 [all_outputs]
 # Port budgets
 #
 # The top's budgets, plus the top's share of the longest path to the
-# partition and 30 ps of clock skew between the levels, measured on the
-# derivative's own top at the slow corner: S on its first final layout
-# with extracted wires (flow/lfu_top_1tc/port_routes.tcl), 261.5 ps from
-# the west edge into u_port3 and 157.8 ps from u_port3's ready to the west
-# edge, and R on the interface ECO's global route of that layout, 211.2 ps
-# for u_port0's westmost response. Each is rounded up to 5 or 10 ps.
+# partition and 30 ps of clock skew between the levels. The shares were
+# measured on the derivative's own top at the slow corner, on two final
+# layouts with extracted wires (flow/lfu_top_1tc/port_routes.tcl), and R on
+# the interface ECO's global route. The routes into a partition vary by
+# some 20 ps from one layout to the next, since the top's own checks leave
+# them slack, so each share is taken above the larger of the two.
+#
+#   route                            measured          taken
+#   west edge into u_port3, S        261.5, 278.6 ps   300 ps
+#   u_port3's ready to the west edge 157.8, 103.9 ps   160 ps
+#   u_port0's westmost response, R   211.2 ps          215 ps
 #
 #   scheduler in    645 + 215 + 30 = 890
 #   scheduler out   590 + 215 + 30 = 835
-#   south in        530 + 270 + 30 = 830
+#   south in        530 + 300 + 30 = 860
 #   south out       470 + 160 + 30 = 660
 #
-# Reset comes from the top's synchronizer and reaches u_port0 340.0 ps
-# after the registers' mean, taken with the 30 ps of skew as 370 ps. It also
-# forces ing_ready low through one gate, which leaves that path
-# 1,176 - 35 - 370 - 660 = 111 ps. Scan takes 40% of the period, like the
+# Reset comes from the top's synchronizer. On those layouts it reached
+# u_port0 340 to 366 ps after the registers' mean, as a leaf of the top's
+# reset tree, and the reset also forces ing_ready low through one gate, so a
+# budget taken from it left that path too little of the period. The top
+# gives the partitions' reset pins a buffer of their own, and the budget
+# takes a share of 270 ps, held on the final top (make tc1-port-routes), and
+# the 30 ps of skew, 300 ps. The reset gate's path keeps
+# 1,176 - 35 - 300 - 660 = 181 ps. Scan takes 40% of the period, like the
 # top's other ports.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -56,7 +65,7 @@ set_output_delay {*}$outside -max 835 [get_ports {sch_rsp_valid sch_rsp_data[*]}
 set_output_delay {*}$outside -min 0 [get_ports {sch_rsp_valid sch_rsp_data[*]}]
 
 # Ingress and fence masks
-set_input_delay {*}$outside -max 830 [get_ports {ing_valid ing_data[*] fence_freeze[*] fence_live[*]}]
+set_input_delay {*}$outside -max 860 [get_ports {ing_valid ing_data[*] fence_freeze[*] fence_live[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {ing_valid ing_data[*] fence_freeze[*] fence_live[*]}]
 
 # Ingress ready, credits, walk reports and purge events
@@ -65,7 +74,7 @@ set_output_delay {*}$outside -max 660 $south_out
 set_output_delay {*}$outside -min 0 $south_out
 
 # Reset
-set_input_delay {*}$outside -max 370 [get_ports rst_n]
+set_input_delay {*}$outside -max 300 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan

@@ -18,3 +18,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PORT_FAST_LIB) $(SRAM_LIBS)
 # Macros and the power grid of the derivative
 export FOOTPRINT_TCL = $(TC1_FLOW_DIR)/macros.tcl
 export PDN_TCL = $(TC1_FLOW_DIR)/pdn.tcl
+
+# Scan chains, then the core reset synchronizer between the partitions
+export POST_GLOBAL_PLACE_TCL = $(TC1_FLOW_DIR)/global_place.tcl

@@ -50,7 +50,10 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_128x64"} { set memory_width [ord::dbu_to_microns [[$inst getMaster] getWidth]] }
 }
 set east_strap_gap [east_strap_start $east $core_x1 $memory_width $east_strap_gap $east_strap_pitch]
-set straps [expr {int(($core_x1 - $east - $east_strap_gap) / $east_strap_pitch)}]
+# Run every pair whose VDD strap stays inside the core. The 128x64 takes
+# its 3 mW with its own clock pin's power, about 5.4 mW at 850 MHz, over
+# 361 um2, so the pair nearest the east edge crosses it too.
+set straps [expr {int(($core_x1 - $east - $east_strap_gap - $east_strap_pair - $m7_strap_width / 2.0) / $east_strap_pitch) + 1}]
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing [expr {$east_strap_pair - $m7_strap_width}] \
     -pitch $east_strap_pitch -offset [expr {$east + $east_strap_gap - $core_x}] -number_of_straps $straps
 
