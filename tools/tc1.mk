@@ -3,7 +3,8 @@
 # folders
 
 TC1_PORT_BUILD := build/lfu_port_1tc
-TC1_TOP_BUILD := build/top_1tc_flow
+TC1_TOP_BUILD ?= build/top_1tc_flow
+TC1_TOP_PORT_VIEWS ?= $(TC1_PORT_BUILD)/views
 TC1_PORT_RTL := rtl/tc1/lfu_port.v $(sort $(wildcard rtl/port_*.v)) rtl/lp/ram_2p_128x64_gated.v rtl/clock_gate.v
 TC1_TOP_RTL := $(addprefix rtl/,lfu_top.v fence_sequencer.v credit_merge.v tc1/purge_counters.v event_log.v \
 	apb_regs.v tc1/core_regs.v tc1/ram_1p_128x64.v ram_1p_64x28.v sync_2ff.v reset_sync.v clock_gate.v)
@@ -25,11 +26,11 @@ TC1_TOP_VARS := $(TC1_PORT_VARS) TOP_BUILD=$(TC1_TOP_BUILD) "TOP_RTL=$(TC1_TOP_R
 	TOP_SDC=constraints/lfu_top_1tc/func.sdc TOP_SHIFT_SDC=constraints/lfu_top_1tc/shift.sdc \
 	TOP_FLOW_SDC=constraints/lfu_top_1tc/flow.sdc TOP_CONSTRAINTS=constraints/lfu_top_1tc \
 	TOP_CONFIG=flow/lfu_top_1tc/config.mk "TOP_CONFIG_FILES=flow/lfu_top/config.mk flow/lfu_top_1tc/config.mk" \
-	TOP_PORT_VIEWS=$(TC1_PORT_BUILD)/views TOP_PORT_GDS=$(TC1_PORT_BUILD)/orfs/results/asap7/lfu_port/base/6_final.gds \
+	TOP_PORT_VIEWS=$(TC1_TOP_PORT_VIEWS) TOP_PORT_GDS=$(TC1_PORT_BUILD)/orfs/results/asap7/lfu_port/base/6_final.gds \
 	TOP_PORT_REPORT=build/port_1tc_flow/signoff/report.json \
 	TOP_SIGNOFF_CONFIG=signoff/lfu_top_1tc.toml TOP_SOURCES=signoff/lfu_top_1tc_sources.toml \
-	"TOP_TARGET_ARGS=--level lfu_top_1tc" \
-	"TOP_PLACE_MORE=flow/lfu_top_1tc/macros.tcl flow/lfu_top_1tc/pdn.tcl flow/lfu_top_1tc/straps.tcl" TOP_IMAGE_NAME=lfu_top_1tc
+	"TOP_TARGET_ARGS=--level lfu_top_1tc --overflow-aim 30 --repair-floor classes --repair-aim none" \
+	"TOP_PLACE_MORE=flow/lfu_top_1tc/macros.tcl flow/lfu_top_1tc/pdn.tcl flow/lfu_top_1tc/straps.tcl flow/lfu_top_1tc/global_place.tcl" TOP_IMAGE_NAME=lfu_top_1tc
 
 # The interface ECO on the derivative's final top, with the base's
 # scheduler budgets
@@ -41,7 +42,7 @@ TC1_ECO_VARS := ECO_BUILD=build/top_1tc_eco ECO_CONSTRAINTS=constraints/lfu_top_
 # derivative top, held to the shares that the partition's budgets take (the
 # partition's constraints give them)
 TC1_TOP_FINAL := $(TC1_TOP_BUILD)/final/lfu_top
-TC1_ROUTE_SHARES ?= ROUTES_MAX_IN=270 ROUTES_MAX_OUT=160 ROUTES_MAX_RESET=340
+TC1_ROUTE_SHARES ?= ROUTES_MAX_IN=300 ROUTES_MAX_OUT=160 ROUTES_MAX_RESET=270
 .PHONY: tc1-port-routes
 tc1-port-routes:
 	$(MAKE) --no-print-directory top-1tc-final
