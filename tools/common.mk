@@ -267,6 +267,42 @@ $(PORT_VIEWS)/lfu_port.lef: $(PORT_STAMPS)/views.sha
 .PHONY: port-views
 port-views: $(PORT_VIEWS)/lfu_port.lef
 
+# Timing views of the routed partition for the tops' sign-off, written like
+# the views above but with the partition's derates kept, so that their setup
+# and hold checks hold the derated clock and data paths inside the
+# partition. Their delay and clock tree arcs hold no derate, which the top's
+# own derates then scale, as the layout views' arcs.
+PORT_SIGNOFF_VIEWS ?= $(PORT_BUILD)/signoff_views
+$(eval $(call port_stamp,$(PORT_SIGNOFF_VIEWS)/views.sha,$(PORT_FINAL_DB) $(PORT_SDC) \
+  flow/common/write_handoff_views.tcl flow/common/write_views.tcl,))
+
+# $(1) corner, $(2) its Liberty suffix
+define port_signoff_view
+	@$(PORT_VIEW_ENV) VIEW_SDC=$(PORT_SIGNOFF_VIEWS)/views.sdc VIEW_LIBS="$(call port_libs,$(2))" \
+	  VIEW_LIB=$(PORT_SIGNOFF_VIEWS)/lfu_port_$(1).lib VIEW_SPEF=$(PORT_SIGNOFF_VIEWS)/lfu_port_$(1).spef \
+	  $(LAYPNR) -threads $(PORT_THREADS) -exit flow/common/write_handoff_views.tcl \
+	  > $(PORT_SIGNOFF_VIEWS)/$(1).log 2>&1 || { tail -5 $(PORT_SIGNOFF_VIEWS)/$(1).log; exit 1; }
+	@grep -h "^views: wrote.*lib\|^views: noted" $(PORT_SIGNOFF_VIEWS)/$(1).log
+endef
+
+$(PORT_SIGNOFF_VIEWS)/lfu_port_fast.lib: $(PORT_SIGNOFF_VIEWS)/views.sha
+	@grep -v "^set_driving_cell" $(PORT_SDC) > $(PORT_SIGNOFF_VIEWS)/views.sdc
+	$(call port_signoff_view,slow,SS)
+	$(call port_signoff_view,typical,TT)
+	$(call port_signoff_view,fast,FF)
+
+$(PORT_SIGNOFF_VIEWS)/lfu_port_slow.lib $(PORT_SIGNOFF_VIEWS)/lfu_port_typical.lib: $(PORT_SIGNOFF_VIEWS)/lfu_port_fast.lib
+
+# Check that each corner's view differs from the layout view in its check
+# arcs alone
+$(PORT_SIGNOFF_VIEWS)/arcs.log: $(PORT_SIGNOFF_VIEWS)/lfu_port_fast.lib $(PORT_VIEWS)/lfu_port.lef scripts/compare_view_arcs.py
+	@status=0; for corner in slow typical fast; do \
+	  python3 scripts/compare_view_arcs.py $(PORT_VIEWS)/lfu_port_$$corner.lib $(PORT_SIGNOFF_VIEWS)/lfu_port_$$corner.lib || status=1; \
+	done > $@.new; grep -h "against\|setup checks\|hold checks\|FAIL\|PASS" $@.new; test $$status = 0 && mv $@.new $@
+
+.PHONY: port-signoff-views
+port-signoff-views: $(PORT_SIGNOFF_VIEWS)/arcs.log
+
 # Equivalence of the placed netlist to the RTL. The checker refuses paths
 # through links, so it runs in the build folder's real path.
 PORT_EQUIV := $(PORT_BUILD)/eqcheck

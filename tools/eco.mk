@@ -209,7 +209,7 @@ eco-four-state: $(ECO_FINAL_DB)
 # Whole sign-off of the ECO revision, after the partition's own run. The
 # ECO keeps the base's grid, so the base's IR sources serve it.
 ECO_SIGNOFF_OUT := $(ECO_BUILD)/signoff
-eco-signoff: $(ECO_FINAL_DB) $(ECO_FLAT)/flat.log $(ECO_EQUIV)/run.log \
+eco-signoff: $(ECO_FINAL_DB) $(ECO_FLAT)/flat.log $(ECO_EQUIV)/run.log $(TOP_PORT_SIGNOFF_VIEWS) \
 	$(if $(ECO_BASE_RULES),$(TOP_PORT_REPORT) $(TOP_NETLIST) $(TOP_BUILD)/final/sources.log)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(TOP_SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT)
 

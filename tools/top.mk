@@ -46,6 +46,12 @@ ifneq ($(strip $(TOP_PORT_RULES)),)
 $(TOP_PORT_FILES) $(TOP_PORT_GDS): $(TOP_PORT_RULES)
 endif
 
+# The partition's timing views whose checks hold its derates, which the
+# tops' sign-off reads in place of the layout's views
+ifneq ($(strip $(TOP_PORT_RULES)),)
+TOP_PORT_SIGNOFF_VIEWS = $(PORT_SIGNOFF_VIEWS)/arcs.log
+endif
+
 # Stage outputs
 TOP_NETLIST := $(TOP_SYNTH)/lfu_top.v
 TOP_PLACED_DB := $(TOP_BUILD)/place/placed.odb
@@ -327,7 +333,8 @@ ifneq ($(strip $(TOP_PORT_RULES)),)
 $(TOP_PORT_REPORT): $(PORT_FINAL_DB)
 	$(MAKE) --no-print-directory port-signoff
 endif
-top-signoff: $(TOP_FINAL_DB) $(TOP_NETLIST) $(TOP_BUILD)/final/sources.log $(TOP_FLAT)/flat.log $(TOP_PORT_REPORT)
+top-signoff: $(TOP_FINAL_DB) $(TOP_NETLIST) $(TOP_BUILD)/final/sources.log $(TOP_FLAT)/flat.log $(TOP_PORT_REPORT) \
+	$(TOP_PORT_SIGNOFF_VIEWS)
 	signoff run $(TOP_SIGNOFF_CONFIG) -j $(TOP_SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)
 
 # Draw the placed and the routed top, fine enough to show cells, then shrink
