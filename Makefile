@@ -104,6 +104,12 @@ check-tests:
 	scripts/test_check_lp_rtl.sh
 	scripts/test_lp_gate_edges.sh
 
+# Show the comparison of the partition's two kinds of timing view failing on
+# bad views, made from its own
+.PHONY: signoff-views-tests
+signoff-views-tests: $(PORT_SIGNOFF_VIEWS)/arcs.log
+	scripts/test_compare_view_arcs.sh $(PORT_VIEWS)/lfu_port_slow.lib $(PORT_SIGNOFF_VIEWS)/lfu_port_slow.lib
+
 # Power breakdown of each level's sign-off run into doc/power. A level's run
 # is read from build/NAME_flow/signoff, NAME being the level without its
 # lfu_ prefix, unless POWER_FOLDER_<level> names another folder, and the page
@@ -179,7 +185,7 @@ eco-fix-targets: $(ECO_FIX_OUT)/final/lfu_top.odb
 		--config $(TOP_CONFIG_FILES) --eco $(ECO_BASE_DEF) --budgets $(ECO_FIX_OUT)/final/lfu_top.sdc \
 		$(ECO_BUDGET_ARGS) $(ECO_FIX_TARGET_ARGS)
 
-final-checks: check-tests four-state four-state-netlist scan-shift-port scan-shift-top port-final-targets top-final-targets top-flat \
+final-checks: check-tests signoff-views-tests four-state four-state-netlist scan-shift-port scan-shift-top port-final-targets top-final-targets top-flat \
 	eco-targets eco-flat eco-bus-flat eco-equiv eco-scan-shift eco-four-state \
 	fix-targets fix-flat fix-equiv fix-points fix-timing fix-scan-shift fix-four-state \
 	eco-fix-targets eco-fix-flat eco-fix-equiv fix-points-eco eco-fix-timing eco-fix-scan-shift eco-fix-four-state
