@@ -148,7 +148,7 @@ four-state:
 # Check the top's constraints on its synthesized netlist
 .PHONY: top-early-synth
 top-early-synth:
-	$(MAKE) --no-print-directory port-views
+	$(MAKE) --no-print-directory port-signoff-views
 	$(MAKE) --no-print-directory top-synth
 	$(MAKE) --no-print-directory top-early TOP_EARLY_INPUT=$(TOP_SYNTH)/lfu_top.v
 

@@ -62,10 +62,16 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside reset pins"
 
+# Timing views of the partition, whose setup and hold checks hold its own
+# derates. The layout's views in build/lfu_port_1ghz/views hold none in
+# their checks.
+[vars]
+port_timing = "build/lfu_port_1ghz/signoff_views"
+
 # The port partition, hardened by its own flow
 [[macro]]
 name = "lfu_port"
 lef = "build/lfu_port_1ghz/views/lfu_port.lef"
 gds = "build/lfu_port_1ghz/orfs/results/asap7/lfu_port/base/6_final.gds"
-lib = { slow = "build/lfu_port_1ghz/views/lfu_port_slow.lib", typical = "build/lfu_port_1ghz/views/lfu_port_typical.lib", fast = "build/lfu_port_1ghz/views/lfu_port_fast.lib" }
+lib = { slow = "$port_timing/lfu_port_slow.lib", typical = "$port_timing/lfu_port_typical.lib", fast = "$port_timing/lfu_port_fast.lib" }
 report = "build/port_1ghz_flow/signoff/report.json"
