@@ -222,15 +222,20 @@ only. Their constraints bound them with ``set_max_delay
 the model, ``rst_n`` reads 321 ps optimistic at SS, so time it from the
 constraints, not from the model.
 
-The block's own sign-off reads the partitions through their layout views,
-which carry no derate in their checks, and it applies the top's derates
-to those views' delay arcs only: ``u_port0`` clock to ``sch_rsp_data[19]``
-goes from 350.04 to 367.54 ps under them, while the setup check of
-``sch_req_voq[4]`` stays at 42.99 ps. The same holds on every top, in the
-layout's timer and in sign-off's. Each top's sign-off therefore times paths
-into a partition without the partition's inner derate, about 18 to 22 ps of
-setup at SS. Flat timing across both levels (``make top-flat`` and the
-revisions' ``-flat`` rules), which passes on every top, covers it.
+The block's own sign-off reads each partition through timing views written
+as these models are, with the partition's derates in their setup and hold
+checks and none in their delay and clock tree arcs (``make
+port-signoff-views``, into the partition's ``signoff_views`` folder). The
+top's derates scale only the delay arcs: ``u_port0`` clock to
+``sch_rsp_data[19]`` goes from 350.04 to 367.54 ps under them. These views
+differ from the partition views that the top's layout reads in their check
+arcs alone, which the rule checks arc by arc, and every top passes its
+sign-off timing on them. Paths into a partition read 14.6 to 16.5 ps less
+setup at SS and 7.5 to 8.7 ps less hold at FF than on the layout's views,
+which leave the partition's inner derate out (run record
+``q1_partition_check_derates``). Flat timing across both levels (``make
+top-flat`` and the revisions' ``-flat`` rules), which passes on every top,
+times the same paths through the partition's netlist.
 
 .. include:: handoff_correlation.rst
 

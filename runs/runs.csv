@@ -113,3 +113,12 @@ lfu_lp_release,lfu_port_lp,signoff,46.4,0,13.9,0,0,2791,b429300,ten memory clock
 lfu_lp_release,lfu_top_lp,signoff,100.8,0,8.8,30,0,3530,b429300,base top's layout kept (own flow 44 edges and 1020 buffers; base placement 35 and 851); 100.661 mW against 184.418
 release_1_5_clean,lfu_port_lp,signoff,46.4,0,13.9,0,0,2791,8d939ce,make signoff from a clean clone in one run (8387 s); SIGNOFF PASS for all twelve with the recorded figures; own checks passed
 release_1_5_clean,lfu_top_lp,signoff,100.8,0,8.8,30,0,3530,8d939ce,make signoff from a clean clone in one run (8387 s); SIGNOFF PASS for all twelve with the recorded figures; own checks passed
+q1_partition_check_derates,lfu_top,signoff timing,101.4,0,8.8,,,,afc6fe5,timing groups on partition views with derated checks; into a partition setup at SS +116.1 to +101.5 ps and hold at FF +19.4 to +11.9 ps
+q1_partition_check_derates,lfu_top_eco,signoff timing,101.4,0,9.1,,,,afc6fe5,timing groups on partition views with derated checks; into a partition setup at SS +116.1 to +101.5 ps and hold at FF +19.7 to +12.2 ps
+q1_partition_check_derates,lfu_top_fix,signoff timing,101.4,0,7.5,,,,afc6fe5,timing groups on partition views with derated checks; into a partition setup at SS +116.1 to +101.5 ps and hold at FF +18.0 to +10.5 ps
+q1_partition_check_derates,lfu_top_eco_fix,signoff timing,101.4,0,8.4,,,,afc6fe5,timing groups on partition views with derated checks; into a partition setup at SS +116.1 to +101.5 ps and hold at FF +19.0 to +11.5 ps
+q1_partition_check_derates,lfu_top_1ghz,signoff timing,47.2,0,7.6,,,,afc6fe5,timing groups on partition views with derated checks; into a partition setup at SS +101.2 to +84.7 ps and hold at FF +25.4 to +17.1 ps
+q1_partition_check_derates,lfu_top_1ghz_eco,signoff timing,35.3,0,7.6,,,,afc6fe5,timing groups on partition views with derated checks; into a partition setup at SS +51.2 to +35.3 ps and hold at FF +25.4 to +17.1 ps
+q1_partition_check_derates,lfu_top_1ghz_fix,signoff timing,47.2,0,7.6,,,,afc6fe5,timing groups on partition views with derated checks; into a partition setup at SS +102.8 to +86.3 ps and hold at FF +25.4 to +17.1 ps
+q1_partition_check_derates,lfu_top_1ghz_eco_fix,signoff timing,37.2,0,7.0,,,,afc6fe5,timing groups on partition views with derated checks; into a partition setup at SS +53.0 to +37.2 ps and hold at FF +24.8 to +16.5 ps
+q1_partition_check_derates,lfu_top_lp,signoff timing,95.2,0,8.8,,,,afc6fe5,timing groups on partition views with derated checks; into a partition setup at SS +111.2 to +95.2 ps and hold at FF +19.7 to +11.0 ps

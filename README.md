@@ -474,10 +474,12 @@ Open, or met with a weakness that is written down:
   The hand-off models are now written with the derates in their checks, and
   no port group of the twelve levels reads more than 3.2 ps above flat
   timing (run record `handoff_model_correlation`, integration notes). The
-  partition views that the tops' layouts and sign-off read are unchanged,
-  so each top's sign-off times paths into a partition without the
-  partition's inner derate (about 18 to 22 ps of setup at SS); flat timing,
-  which passes on every top, is the check that covers it.
+  tops' sign-off now reads partition views written the same way
+  (`make port-signoff-views`), which differ from the views of the tops'
+  layouts only in their checks. Every top passes its sign-off timing on
+  them, with 14.6 to 16.5 ps less setup at SS into a partition (run record
+  `q1_partition_check_derates`). The matrix above gives the figures
+  recorded on the layout's views until the next recorded run.
 - On both grades' interface revisions a request pin carries the wire to
   its first repeater, up to 27 fF for the chip's driver, and a response
   leaves with up to 100 ps of slew; the integration notes give both
