@@ -47,9 +47,13 @@ $(TOP_PORT_FILES) $(TOP_PORT_GDS): $(TOP_PORT_RULES)
 endif
 
 # The partition's timing views whose checks hold its derates, which the
-# tops' sign-off reads in place of the layout's views
+# tops' sign-off reads in place of the layout's views. A partition whose
+# layout views are written by the hand-off script holds the derates there
+# already, and its tops' sign-off reads those.
 ifneq ($(strip $(TOP_PORT_RULES)),)
+ifeq ($(filter %write_handoff_views.tcl,$(PORT_VIEW_SCRIPT)),)
 TOP_PORT_SIGNOFF_VIEWS = $(PORT_SIGNOFF_VIEWS)/arcs.log
+endif
 endif
 
 # Stage outputs
