@@ -1511,3 +1511,221 @@ reports. Timing through the SRAMs rests on their typical views, so those
 figures are estimates. The layouts reviewed are those of commit ``a120a6d``,
 and a later rebuild of the partition was not reviewed. It adds the
 buffer ahead of the clock root (LP3), and its layout follows from that.
+
+Review of the one-class derivative's plan
+-----------------------------------------
+
+The derivative's plan (run ``lfu_1tc_plan``) was reviewed with the
+specification's and the interface specification's One-class derivative
+sections on commit ``e571ba8``. The review read the RTL in ``rtl/tc1/`` with
+the frozen units it reuses, the partition's final layout and views, the
+final top built on that partition, and the global route of the interface
+ECO on that top. Six cases were worked through it: a link drop with all 32
+VOQs frozen and purged, an APB read outside the derivative's counter map,
+the enqueue-ready decision on the new partition, scan shift through the
+memory clock gates and the new top SRAM, the ECO's scheduler routes against
+``R``, and the drop at the top's two SRAMs. The derivative has no testbench
+of its own yet, so the first two cases ran in the simulator on a directed
+bench of the top's RTL, which is not in the repository. Timing was read with
+OpenSTA on the partition's views and with the router's timer on the top, at
+the slow corner unless a row says otherwise. The drop was estimated with
+OpenROAD's grid analysis. The function, the counter map and the budgets'
+sums hold. The faults below are in the plan's margins, its checks and its
+drop plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan rounds every measured share up, but it takes the reset's
+       340.0 ps as 340 ps, with nothing in hand where the other shares keep
+       2.2 to 8.5 ps. Its own repeat check then fails on the layouts it was
+       measured on. The route shares script of ``make tc1-port-routes``,
+       run on the final top with the partition's current views, reads
+       340.2 ps to ``u_port0`` and ends with ``reset 340.2 ps over 340 ps``.
+       The core reset synchronizer stands at x = 195.5 um under
+       ``u_port3``, so its output reaches ``u_port3`` in 190.5 ps and
+       ``u_port0`` in 340.2 ps.
+     - Low
+     - Take 350 ps, a reset budget of 380 ps, which leaves the reset gate
+       101 ps. It uses 59.0 ps, and the flow's own report would read
+       +6.0 ps. Placing ``u_core_reset`` midway between the partitions'
+       reset pins (x about 125 um) would shorten the longest branch
+       instead. Both are constraint or layout changes, left to the team.
+     - ``make tc1-port-routes`` on the final top
+   * - D2
+     - Every partition budget keeps 30 ps for the clock skew between the
+       levels, which only flat timing checks. The plan unexports the
+       partition's insertion target (``REGISTER_MEAN_PS``) and names no
+       flat run. The project's flat timing script, run with the variables
+       of the rule ``top-1tc-flat`` on the final top and the partition's
+       current netlist and parasitics, fails. At SS the partitions'
+       registers stand 34.3 to 40.1 ps before the top's register mean, and
+       at FF 19.5 to 26.0 ps. The flat session's hold at FF misses by
+       4.7 ps at ``link_up[16]``, because its port budgets count from the
+       mean of both levels, which the early partitions pull 16.4 ps
+       forward. The top's clock stage had read the
+       partitions at -0.7 to +5.2 ps with views that gave the partition
+       about 191 ps of insertion at SS (332.8 - 0.7 - 141.0 ps on its
+       global route). The partition now in the build gives 152.9 ps at the
+       same pin slew, and the older view script gives the same figure on
+       it, so the partition's tree changed between two builds of the
+       commit while the top kept the older balance.
+     - Medium
+     - Rebuild the top on the current views, which its stamps already
+       require, and run ``make top-1tc-flat`` with the route shares before
+       the base is frozen, since the ECO can't touch the tree. An
+       insertion target of the partition's own would keep a later rebuild
+       of the partition from moving the premise of every budget. Left to
+       the team.
+     - ``make top-1tc-flat`` (flat timing script, four runs)
+   * - D3
+     - The partition takes the low-power revision's ten gated memory ports.
+       On the low-power top a gate's enable stuck at 1 survived every
+       mutant run, and only ``make lp-gate-edges`` caught it. That script
+       reads ``designs/lfu_top_lp.json`` and ``macros/fakeram_256x64.v``,
+       so it can't run the derivative, and ``tools/tc1.mk`` holds no gate
+       edge, scan shift or four-state rule. The directed bench of this
+       review passes unchanged with the read enable of all 20 read gates
+       tied to 1.
+     - Medium
+     - Give the gate edge script the design file and the macro models as
+       arguments, and add the derivative's gate edge, scan shift and
+       four-state runs to its final checks once its bench (``tb/tc1``)
+       exists. Left to the team.
+     - The derivative's gate edge run, when written
+   * - D4
+     - The plan gives the 128x64 3 mW over 361 um2. Sign-off adds those
+       3 mW to the macro's own Liberty power, and the wrapper has no clock
+       gate, so the clock pin alone takes 1.345 pJ at each edge, 2.29 mW
+       at 850 MHz, and leakage adds 0.13 mW. The memory draws about
+       5.4 mW, or 15 uW/um2. Only the east column's third M7 pair crosses
+       it, 1.3 and 2.8 um inside its west edge, and its east 13.9 um reach
+       M7 through its own M6 straps. An estimate on the final top (typical
+       corner, activity 0.2, 20 mW a partition, sources at every crossing
+       of an M7 strap with the chip's M8 straps) makes the 128x64 the
+       top's worst point at 1.245% on VDD and 1.105% on VSS, against the
+       top's share of 1.5%. With 3 mW alone it reads 0.690% and 0.621%.
+       The same kind of estimate read the base's kept layout 0.29 points
+       under sign-off (0.94% against 1.23% at the 64x28).
+     - Medium
+     - A fourth pair fits 12.1 um inside the memory (VSS at 265.380 um,
+       VDD at 266.924 um). The strap count in ``flow/lfu_top_1tc/pdn.tcl``
+       leaves it out only by rounding 3.43 pitches down. With it the same
+       estimate reads 0.590% and 0.478% at the 128x64, and the worst point
+       moves to the 64x28 at 0.983% and 0.996%. The plan should give the
+       memory's whole load. The grid change is left to the team.
+     - The top's sign-off drop check, once D5 is fixed
+   * - D5
+     - The plan says that sign-off's drop check judges the 128x64 with the
+       top's share, but ``signoff/lfu_top_1tc_impl.toml`` has the include
+       of its sources commented out, and ``signoff/lfu_top_1tc_sources.toml``
+       is not in the repository. The check would then feed each net over
+       its block pins, which are the M7 straps along their whole length.
+       The estimate of D4 fed that way reads 0.421% and 0.498% at the
+       128x64, a third to a half of the drop with the chip's M8 crossings
+       as sources, so the check could pass without judging the drop that
+       the plan names. The ECO's configuration includes the missing file,
+       and ``signoff validate`` stops on it with ``SIGNOFF ERROR``.
+     - Serious
+     - Write the file with ``make top-1tc-sources``, commit it as the other
+       levels' files are, and include it in the top's configuration.
+     - ``signoff validate`` of both configurations, and the top's drop
+       check
+   * - D6
+     - The plan judges the top's repair buffers against the floor that the
+       specification's rule gives on the derivative's own routes, but the
+       derivative's target rule passes only ``--level lfu_top_1tc``. The
+       check therefore takes the base's floor of 375 (bar 450) and release
+       1.2's bars. On the final top it fails both aims. It holds 527 load,
+       slew and repair buffers, against a bar of 139.2 on its own floor of
+       116, and its last global route leaves 23 gcell edges over the
+       adjusted capacity. 11 of the 19 edges that the router lists lie in
+       a gcell that holds a pair of the 10.8 um M5 straps (x 121, 132, 154
+       and 164 um), where about one in 19 would by chance, so halving the
+       via stacks did not clear them. Neither miss stands in
+       ``signoff/pending``, and the run record ``lfu_top_1tc_aims`` that the
+       plan cites is not in ``runs/``.
+     - Low
+     - Pass ``--repair-floor classes`` and the plan's aims to the
+       derivative's target check, list both misses with their figures
+       until they are met, and commit the record. Left to the team.
+     - ``make top-1tc-final-targets``
+   * - D7
+     - The class bits that one class ignores are not listed as unread
+       inputs. The partition's sign-off run on this commit fails its
+       structure check with ``2 unread inputs not listed under [[allow]]
+       what = "unread_input": ing_data[39], sch_req_voq[0]``.
+     - Low
+     - List both under ``[[allow]]`` in
+       ``signoff/lfu_port_1tc_impl.toml``, with the reason that the
+       derivative has one traffic class.
+     - The partition's sign-off structure check
+   * - D8
+     - The plan's width rule, w = (25.2 + sqrt(635 + 32 C)) / 8, gives
+       55.05 um and a height of 97.5 um for C = 5,367 um2, not 54.7 and
+       98.1 um, which follow from C = 5,295 um2. The 984 sites round 984.2
+       down, so the core of 5,365.7 um2 lies under the plan's own 5,367.
+       Neither changes the outline, since the east column sets the height,
+       and the final partition measures 56.74% against the bar of 56%.
+     - Low
+     - Correct the figures in the plan.
+     - ``make port-1tc-final-targets``
+
+The cases worked without a fault:
+
+- Link drop. All 32 links of the directed bench drop at once with 1 to 5
+  packets in every VOQ of every partition (93 a partition). Each walker
+  visits the egress ports in rising order and posts 93 purge events with
+  ``pcnt_voq`` = ``{p, 0}``. Each ``fence_walked[p]`` rises in the cycle in
+  which its port's last purge event leaves the partition, ``DOWN`` reads
+  all ones, every free count returns to 512, and each of the 128 counters
+  ``c = {N, p}`` reads its port's packets. No credit word carries class 1
+  units. A second phase sends random traffic and scheduler requests with
+  random class bits, drops link 5 and destination 3 and restores them. In
+  three seeds every descriptor of every partition is delivered or purged
+  exactly once (2,004 to 2,068 sent), each response matches its request's
+  destination, and the counters equal the purge events. The bench fails
+  with the base's counter decode in ``core_regs`` and with the class bit
+  set in the walker's events.
+- Counters outside the map. Reads of 0xC00, 0xC04, 0xE40, 0xFF8 and 0xFFC
+  end with ``apb_slverr`` and zero data. With 0xA5A55A5A written into the
+  high half of counter 5's memory word, ``PCOUNT_HI[5]`` returns it after
+  ``PCOUNT_LO[5]`` and again after the read of 0xC00, and ``PCOUNT_HI[9]``
+  returns it after the other refused reads, so the latch holds. Counter 127
+  (0xBF8 and 0xBFC) is served. ``ID`` reads 0x4C465512, and a ``HOLDOFF``
+  write of 0 reads 2,048.
+- Enqueue-ready decision. On the final partition the reset gate path uses
+  59.0 ps of its 111 ps (+52.0 ps, the partition's worst setup, which the
+  flow's own report reads as +16.0 ps). Ready to ``ing_ready`` passes by
+  306.8 ps, the free count by 236.8 ps (its worst path is the dequeue's
+  return through eight full-adder carries), and ready itself by 440.8 ps.
+  At FF the reset gate keeps 21.1 ps of hold. At the top the reset through
+  each partition's view to ``ingN_ready`` passes by 190.0 ps or more.
+- Scan shift. The project's scan shift simulation passes through all 19
+  chains of the final top with its partitions (484 or 485 flops in each
+  partition chain, and 1,552, 1,553 and 69 in the top's). The memory gates
+  pass every edge while ``scan_en`` is high. The 128x64 has no gate, and in
+  shift its enable and write come from shifting flops, so it writes at
+  random, as the base's 256x64 did. Both modes' constraints derate it, and
+  the top's hold at FF is +9.7 ps in both modes on the partitions' views.
+- ECO routes. The ECO's global route of the final top reads the requests at
+  91.4 to 189.5 ps and the responses at 116.5 to 211.2 ps, under ``R`` of
+  215 ps, with setup +22.3 ps and hold +38.0 ps. The four class bits have
+  no check in the partition and are left out of the bus report. With the
+  partitions 40.1 ps early (D2) the longest request still fits its budget,
+  since 645 + 189.5 + 40.1 = 874.6 ps against 890 ps.
+
+The review ran no sign-off of its own, no DRC or LVS, no typical corner and
+no four-state run. The drop figures are estimates with an assumed activity
+and partition power, and timing through the SRAMs rests on their typical
+views, so those figures are estimates too. The partition's layout and views
+were written again after the final top was built, so the top's figures
+above are those of the top as built (D2). The directed bench is not in the
+repository, and the derivative's own bench must carry its cases.
