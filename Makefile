@@ -68,6 +68,12 @@ check-lp-rtl:
 lp-gate-edges:
 	THREADS=$(THREADS) scripts/lp_gate_edges.sh workload core_reset
 
+# The same for the one-class derivative, whose partition has the same gates
+.PHONY: tc1-gate-edges
+tc1-gate-edges:
+	THREADS=$(THREADS) GATE_EDGES_OUT=build/tc1_gate_edges scripts/lp_gate_edges.sh --design designs/lfu_top_1tc.json \
+		workload core_reset
+
 # Run the changed revision's bench on its patched copies
 .PHONY: function-fix
 function-fix: fix-design

@@ -57,11 +57,12 @@ Its shape is chosen for the smallest top. The top is twice as wide as
 tall, its height is the partition's plus the north channel and the south
 strip (at least 32.64 um), and its width is four partitions with their
 channels and an east column. The width that equal demands on both sides
-give is w = (25.2 + sqrt(635 + 32 C)) / 8 = 54.7 um for C = 5,367 um2, with
-a height of 98.1 um. The east column's three register files stand 100.8 um
+give is w = (25.2 + sqrt(635 + 32 C)) / 8 = 55.05 um for C = 5,367 um2, with
+a height of 97.5 um. The east column's three register files stand 100.8 um
 tall, so the height is bound by them and not by the top: the core takes
 374 rows (100.98 um), the least that holds the column on the M4 track
-grid, and 984 sites (53.136 um) for its area. The die adds 0.54 um on every
+grid, and 984 sites (53.136 um) for its area, which rounds 984.2 sites down
+to a core of 5,366 um2. The die adds 0.54 um on every
 side, for 54.216 by 102.06 um (5,533 um2), under the ceiling of 6,800 um2.
 A taller partition would not lower the top, since its height is already
 the least, and a shorter one can't hold the column.
@@ -147,10 +148,12 @@ Partition budgets
 The base's partition took ``S`` and ``R`` as estimates, and the 1 GHz
 grade's top then measured 222 ps where its partition had taken 165 ps
 (review case Z3). The derivative's are measured on its own top at the slow
-corner: ``S`` and the reset on the extracted wires of its first final
-layout (``flow/lfu_top_1tc/port_routes.tcl``), ``R`` by the interface ECO's
-bus report on the global route of the ECO run on that layout. Each is
-rounded up.
+corner, with extracted wires on its final layouts
+(``flow/lfu_top_1tc/port_routes.tcl``), and ``R`` by the interface ECO's
+bus report on the global route of the ECO run on the first of them. The
+top's own checks leave these routes slack, since each partition input is
+registered at its pin, so they moved by some 20 ps from one layout to the
+next, and each share is taken above the larger measure.
 
 .. list-table::
    :header-rows: 1
@@ -160,36 +163,40 @@ rounded up.
      - Taken
      - Partition budget
    * - West edge into ``u_port3``, ``S``
-     - 261.5 ps
-     - 270 ps
-     - 530 + 270 + 30 = 830 ps in
+     - 261.5 and 278.6 ps
+     - 300 ps
+     - 530 + 300 + 30 = 860 ps in
    * - ``u_port3``'s ready to the west edge
-     - 157.8 ps
+     - 157.8 and 103.9 ps
      - 160 ps
      - 470 + 160 + 30 = 660 ps out
    * - ECO, ``u_port0``'s westmost response, ``R``
      - 211.2 ps
      - 215 ps
      - 645 + 215 + 30 = 890 ps in, 590 + 215 + 30 = 835 ps out
-   * - Reset to ``u_port0``, from the registers' mean
-     - 340.0 ps
-     - 340 ps
-     - 370 ps with the 30 ps of skew
+   * - Reset to a partition, from the registers' mean
+     - 340.0 and 365.8 ps to ``u_port0``
+     - 270 ps, with the top's fix below
+     - 270 + 30 = 300 ps
 
-``S`` is larger than the base's estimate of 165 ps. The top's repair
-leaves the ingress routes slow, since each partition input is registered at
-its pin and the route has slack at the top. The larger budgets cost the
-partition nothing on those inputs. The reset also forces ``ing_ready`` low
-through one gate, and that path takes both a reset and an output budget:
-1,176 - 35 - 370 - 660 = 111 ps are left for it. The global route's
-estimates read higher (306.9 ps for ``S``, 219.9 ps for the ready and
-397.1 ps for the reset), and budgets taken from them left that path -9 ps,
-so the partition's first relayout missed setup by 91 ps at its clock tree
-stage. The base's ECO read 219.5 ps at global route and 169.0 ps after its
-detailed route, so ``R`` keeps a margin for the final routes. The
-partition was laid out again with these budgets, and the measure is
-repeated on the final top (``make tc1-port-routes``), which must not
-exceed them.
+``S`` is larger than the base's estimate of 165 ps, and the larger input
+budgets cost the partition nothing. The reset is the exception. On the
+first layouts the partitions' reset pins hung at the leaves of the top's
+reset tree, whose synchronizer the placer put under ``u_port3`` beside the
+sequencer, so the reset reached ``u_port0`` 120 ps later than ``u_port3``.
+The reset also forces ``ing_ready`` low through one gate, and that path
+takes both the reset's and the output's budget. Budgets of 410 and 660 ps
+left it 71 ps, and the partition's layout missed setup there by 21 ps at
+its clock tree stage. The top therefore moves the synchronizer between the
+partitions' reset pins after global placement and drives those four pins
+from one buffer of their own, which the repairs leave alone
+(``flow/lfu_top_1tc/global_place.tcl``). Moving the synchronizer alone gave
+460 ps at global route, and the buffer without protection was rebuilt into
+the reset tree (326 ps). The budget keeps the base's 300 ps, which leaves
+the reset gate's path 1,176 - 35 - 300 - 660 = 181 ps, and
+``make tc1-port-routes`` holds the final top to the shares of 300, 160 and
+270 ps. The base's ECO read 219.5 ps at global route and 169.0 ps after its
+detailed route, so ``R`` keeps a margin for the final routes.
 
 The top's memory
 ----------------

@@ -4,11 +4,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 gated=rtl/lp/ram_2p_128x64_gated.v
-if [ "${1:-}" = --gated ]; then
-    [ $# -ge 2 ] || { echo "usage: scripts/lp_gate_edges.sh [--gated FILE] [TEST...]"; exit 2; }
-    gated=$2
+design=designs/lfu_top_lp.json
+while [ "${1:-}" = --gated ] || [ "${1:-}" = --design ]; do
+    [ $# -ge 2 ] || { echo "usage: scripts/lp_gate_edges.sh [--gated FILE] [--design FILE] [TEST...]"; exit 2; }
+    if [ "$1" = --gated ]; then gated=$2; else design=$2; fi
     shift 2
-fi
+done
 tests=("$@")
 [ ${#tests[@]} -gt 0 ] || tests=(workload core_reset)
 out=${GATE_EDGES_OUT:-build/lp_gate_edges}
@@ -20,11 +21,11 @@ models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 cat "$models"/asap7sc7p5t_*_RVT_*.v "$models"/empty.v >"$out/cells_R.v" || { echo "gate-edges: FAIL: no cell models"; exit 2; }
 echo "$out/cells_R.v" >"$out/files.f"
 
-# Add the revision's RTL and bench, with the memory wrapper given
-files=$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + design["bench"]["files"]))' \
-    designs/lfu_top_lp.json) || { echo "gate-edges: FAIL: no file list"; exit 2; }
+# Add the design's RTL, bench and memory models, with the memory wrapper given
+files=$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + design["bench"]["files"] + ["macros/%s.v" % name for name in design["macros"] if name != "lfu_port"]))' \
+    "$design") || { echo "gate-edges: FAIL: no file list in $design"; exit 2; }
 wrappers=0
-for file in $files macros/fakeregfile_128x64.v macros/fakeram_256x64.v macros/fakeram7_64x28.v tests/cases/lp_gate_edges_tb.sv; do
+for file in $files tests/cases/lp_gate_edges_tb.sv; do
     if [ "$file" = rtl/lp/ram_2p_128x64_gated.v ]; then
         file=$gated
         wrappers=$((wrappers + 1))
@@ -33,7 +34,7 @@ for file in $files macros/fakeregfile_128x64.v macros/fakeram_256x64.v macros/fa
     echo "$file" >>"$out/files.f"
 done
 [ $wrappers -eq 1 ] || { echo "gate-edges: FAIL: the design lists the gated memory wrapper $wrappers times"; exit 2; }
-echo "gate-edges: $(wc -l <"$out/files.f") files, memory wrapper $gated"
+echo "gate-edges: $(wc -l <"$out/files.f") files of $design, memory wrapper $gated"
 
 # Run each test, and pass only on the bench's and the probe's verdicts with
 # every port reported
