@@ -30,6 +30,24 @@ top-lp-%:
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory $(LP_TOP_VARS) top-$*
 
+# The late change of release 1.2 on the low-power top's final layout, by the
+# base's script, from the patched copies of the top's RTL and bench with the
+# low-power partition
+LP_FIX_BUILD := build/top_lp_fix
+LP_FIX_VARS := FIX_BUILD=$(LP_FIX_BUILD) FIX_BASE_DESIGN=designs/lfu_top_lp.json \
+	FIX_SIGNOFF_CONFIG=signoff/lfu_top_lp_fix.toml \
+	"FIX_TARGET_ARGS=--level lfu_top_lp_fix --same-pins build/top_flow/final/lfu_top.def"
+
+# Any late change rule of the revision, such as fix-lp-final, fix-lp-equiv
+# or fix-lp-signoff. A rule that reads the start's layout brings the base
+# top's route up to date first, unless FIX_START_RULES is empty; the rules
+# of the patched copies alone don't.
+LP_FIX_COPY_RULES := rtl tb synth design
+.PHONY: fix-lp-%
+fix-lp-%:
+	$(if $(and $(FIX_START_RULES),$(filter-out $(LP_FIX_COPY_RULES),$*)),$(MAKE) --no-print-directory top-route)
+	$(MAKE) --no-print-directory $(LP_TOP_VARS) $(LP_FIX_VARS) fix-$*
+
 # Hand-off views of the revision's two levels, named after them, made only
 # where the 850 MHz folders are in use
 ifeq ($(PORT_BUILD)$(TOP_BUILD),build/lfu_portbuild/top_flow)
@@ -42,6 +60,9 @@ $(LP_PORT_BUILD)/final/final.odb: lp-force
 
 $(LP_TOP_BUILD)/final/lfu_top.odb: lp-force
 	$(MAKE) --no-print-directory top-lp-final
+
+$(LP_FIX_BUILD)/final/lfu_top.odb: lp-force
+	$(MAKE) --no-print-directory fix-lp-final
 
 $(LP_PORT_BUILD)/orfs/results/asap7/lfu_port/base/6_final.gds: $(LP_PORT_BUILD)/final/final.odb
 $(LP_TOP_BUILD)/final/lfu_top.gds: $(LP_TOP_BUILD)/final/lfu_top.odb
@@ -56,7 +77,11 @@ $(eval $(call handoff_level,lfu_top_lp,lfu_top,$(LP_TOP_BUILD)/final/lfu_top.odb
   $(LP_TOP_BUILD)/final/lfu_top.gds,constraints/lfu_top,$(HANDOFF)/lfu_top_lp,\
   $(call lp_top_libs,SS,slow),$(call lp_top_libs,FF,fast)))
 
-handoff: handoff-lfu_port_lp handoff-lfu_top_lp
+$(eval $(call handoff_level,lfu_top_lp_fix,lfu_top,$(LP_FIX_BUILD)/final/lfu_top.odb,\
+  $(LP_FIX_BUILD)/final/lfu_top.gds,constraints/lfu_top,$(HANDOFF)/lfu_top_lp_fix,\
+  $(call lp_top_libs,SS,slow),$(call lp_top_libs,FF,fast)))
+
+handoff: handoff-lfu_port_lp handoff-lfu_top_lp handoff-lfu_top_lp_fix
 
 # Correlation of the revision's hand-off models with flat timing, in a
 # fragment of its own, since the revision has no released models to set
