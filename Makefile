@@ -79,6 +79,13 @@ tc1-gate-edges:
 function-fix: fix-design
 	$(SIGNOFF) run signoff/lfu_top_fix.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_fix
 
+# Run the bench of the late change on the low-power revision, on its patched
+# copies with the low-power partition's RTL
+.PHONY: function-fix-lp
+function-fix-lp:
+	$(MAKE) --no-print-directory fix-lp-design
+	$(SIGNOFF) run signoff/lfu_top_lp_fix.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_fix_lp
+
 clean:
 	rm -rf build/*
 
@@ -215,12 +222,14 @@ grade-revision-checks: grade-eco-port-slack
 
 # Own checks on the low-power revision's final layouts: targets with its
 # pins held to the base's, flat timing, scan shift, the four-state run, the
-# partition's spares and equivalence, and its RTL held to the frozen RTL
+# partition's spares and equivalence, and its RTL held to the frozen RTL.
+# The late change on its top gets the checks of the other late changes.
 LP_FINAL_CHECKS = port-final-targets top-final-targets top-flat scan-shift-port scan-shift-top four-state-netlist \
 	port-spares port-equiv
+LP_FIX_CHECKS = fix-targets fix-flat fix-equiv fix-points fix-timing fix-scan-shift fix-four-state
 .PHONY: lp-final-checks
 lp-final-checks: check-lp-rtl
-	$(MAKE) --no-print-directory -k $(LP_TOP_VARS) $(LP_FINAL_CHECKS)
+	$(MAKE) --no-print-directory -k $(LP_TOP_VARS) $(LP_FIX_VARS) $(LP_FINAL_CHECKS) $(LP_FIX_CHECKS)
 
 # Own checks on the one-class derivative's final layouts: targets, flat
 # timing, scan shift, the four-state run, the spares' reach at both levels,
@@ -242,8 +251,9 @@ tc1-final-checks: check-lp-rtl
 # of release 1.3 then build and sign off side by side, each start before the
 # revisions made from it. The grade's three revisions follow in one make of
 # their own, so that no two makes bring the grade's top up to date at once,
-# and beside them the low-power top, which keeps the base top's layout. The
-# open items are listed last, whether the own checks passed or not.
+# and beside them the low-power top, which keeps the base top's layout, and
+# then the late change on it. The open items are listed last, whether the
+# own checks passed or not.
 SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) --no-print-directory port-signoff
@@ -252,7 +262,8 @@ signoff:
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) top-signoff eco-signoff fix-signoff eco-fix-signoff top-1ghz-signoff
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(GRADE_TOP_VARS) $(GRADE_ECO_VARS) $(GRADE_FIX_VARS) \
 		eco-signoff fix-signoff eco-fix-signoff & grade=$$!; \
-		$(MAKE) --no-print-directory top-lp-signoff & lp=$$!; \
+		{ $(MAKE) --no-print-directory top-lp-signoff; status=$$?; \
+		  $(MAKE) --no-print-directory fix-lp-signoff || status=1; exit $$status; } & lp=$$!; \
 		status=0; wait $$grade || status=1; wait $$lp || status=1; exit $$status
 	$(MAKE) --no-print-directory -k final-checks grade-final-checks lp-final-checks; status=$$?; \
 		$(MAKE) --no-print-directory open-items || status=1; exit $$status
@@ -262,7 +273,7 @@ SIGNOFF_REPORTS += $(PORT_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/report.jso
 	build/top_fix/signoff/report.json build/top_eco_fix/signoff/report.json \
 	build/port_1ghz_flow/signoff/report.json build/top_1ghz_flow/signoff/report.json \
 	build/top_1ghz_eco/signoff/report.json build/top_1ghz_fix/signoff/report.json build/top_1ghz_eco_fix/signoff/report.json \
-	build/port_lp_flow/signoff/report.json build/top_lp_flow/signoff/report.json
+	build/port_lp_flow/signoff/report.json build/top_lp_flow/signoff/report.json build/top_lp_fix/signoff/report.json
 
 .PHONY: open-items
 open-items:
