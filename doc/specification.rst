@@ -2465,6 +2465,15 @@ synthesis, and freezes ports, pins, pin order, outline, clock tree, placement
 and base layers against the final DEF of the revision that it starts from.
 The interface revision's configuration also has its east-edge budgets.
 
+The low-power top takes the same change as ``lfu_top_lp_fix``. Its final
+layout is the base top's with the low-power partition's GDS merged in, so
+``make fix-lp-final`` runs the same script and makes the same edits with
+the same spares, and the routed database equals the changed base's.
+``signoff/lfu_top_lp_fix.toml`` includes the low-power top's limits, reads
+the patched copies beside the low-power partition's RTL, and freezes the
+same items against ``lfu_top_lp``'s final DEF. The run record
+``lfu_top_lp_fix`` gives its checks and figures.
+
 Speed grade
 -----------
 

@@ -122,3 +122,4 @@ q1_partition_check_derates,lfu_top_1ghz_eco,signoff timing,35.3,0,7.6,,,,afc6fe5
 q1_partition_check_derates,lfu_top_1ghz_fix,signoff timing,47.2,0,7.6,,,,afc6fe5,timing groups on partition views with derated checks; into a partition setup at SS +102.8 to +86.3 ps and hold at FF +25.4 to +17.1 ps
 q1_partition_check_derates,lfu_top_1ghz_eco_fix,signoff timing,37.2,0,7.0,,,,afc6fe5,timing groups on partition views with derated checks; into a partition setup at SS +53.0 to +37.2 ps and hold at FF +24.8 to +16.5 ps
 q1_partition_check_derates,lfu_top_lp,signoff timing,95.2,0,8.8,,,,afc6fe5,timing groups on partition views with derated checks; into a partition setup at SS +111.2 to +95.2 ps and hold at FF +19.7 to +11.0 ps
+lfu_top_lp_fix,lfu_top_lp_fix,signoff,100.8,0,7.5,,0,3530,8b5f649,late change by the base's script on lfu_top_lp's final layout; same 4 spares and 17 rerouted nets as lfu_top_fix; 29 checks pass and record has no row yet
