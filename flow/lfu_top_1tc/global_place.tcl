@@ -49,4 +49,9 @@ if {$buffer eq "" || [[$buffer getMaster] getName] ne "BUFx4f_ASAP7_75t_R"} {
 }
 $buffer setLocation $x [expr {$y - [ord::microns_to_dbu 1.0]}]
 $buffer setPlacementStatus PLACED
+
+# Keep the buffer and its net from the repairs. With slack to spare they
+# rebuilt it into the top's reset tree, which took u_port0's reset back to
+# 326 ps after the mean.
+set_dont_touch [list [get_cells [$buffer getName]] [get_nets [[[$buffer findITerm Y] getNet] getName]]]
 puts "reset: the partitions' reset pins on their own buffer"
