@@ -241,9 +241,12 @@ TC1_FINAL_CHECKS = port-final-targets top-final-targets top-flat scan-shift-port
 TC1_ECO_CHECKS = eco-targets eco-flat eco-bus-flat eco-equiv eco-scan-shift eco-four-state
 .PHONY: tc1-final-checks
 tc1-final-checks: check-lp-rtl
-	$(MAKE) --no-print-directory -k $(TC1_TOP_VARS) $(TC1_FINAL_CHECKS)
-	$(MAKE) --no-print-directory -k $(TC1_TOP_VARS) $(TC1_ECO_VARS) $(TC1_ECO_CHECKS)
-	$(MAKE) --no-print-directory tc1-port-routes
+	status=0; \
+	$(MAKE) --no-print-directory -k $(TC1_TOP_VARS) $(TC1_FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(TC1_TOP_VARS) $(TC1_ECO_VARS) $(TC1_ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory tc1-port-routes || status=1; \
+	$(MAKE) --no-print-directory tc1-gate-edges || status=1; \
+	exit $$status
 
 # Rebuild every level of both grades and of the low-power revision to GDS,
 # sign it off, then run the own checks. The partitions' sign-off runs first
