@@ -61,6 +61,11 @@ function-lp:
 check-lp-rtl:
 	python3 scripts/check_lp_rtl.py
 
+# Hold the one-class bench to the locked bench with the late change's patch
+.PHONY: check-tc1-bench
+check-tc1-bench:
+	python3 scripts/check_tc1_bench.py
+
 # Check that every gated register file clock of the low-power revision
 # rises only with its port's enable or scan_en, in the workload and core
 # reset tests
@@ -109,13 +114,14 @@ top-targets: $(TOP_PLACED_DB)
 	python3 scripts/check_targets.py $(basename $(TOP_PLACED_DB)).def \
 		--lef $(TARGET_LEFS) $(PORT_VIEWS)/lfu_port.lef --config flow/lfu_top/config.mk
 
-# Show the target, power breakdown, low-power RTL and gated clock checks
-# failing on bad inputs
+# Show the target, power breakdown, low-power RTL, gated clock and one-class
+# bench checks failing on bad inputs
 check-tests:
 	scripts/test_check_targets.sh
 	scripts/test_power_breakdown.sh
 	scripts/test_check_lp_rtl.sh
 	scripts/test_lp_gate_edges.sh
+	scripts/test_check_tc1_bench.sh
 
 # Show the comparison of the partition's two kinds of timing view failing on
 # bad views, made from its own
