@@ -61,6 +61,13 @@ function-lp:
 check-lp-rtl:
 	python3 scripts/check_lp_rtl.py
 
+# Run the testbench, its coverage and its mutants on the one-class
+# derivative's two levels, as for the base
+.PHONY: function-1tc
+function-1tc:
+	$(SIGNOFF) run signoff/lfu_port_1tc.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/function_port_1tc
+	$(SIGNOFF) run signoff/lfu_top_1tc.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/ci/function_top_1tc
+
 # Hold the one-class bench to the locked bench with the late change's patch
 .PHONY: check-tc1-bench
 check-tc1-bench:
