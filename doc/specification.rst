@@ -2053,6 +2053,113 @@ stated clocks, so no run can catch them:
   core cycles, while such a read keeps the core side busy for at most 7
   cycles. That idle cycle therefore always sees the request low.
 
+One-class bench
+^^^^^^^^^^^^^^^
+
+Both levels of the one-class derivative run their own bench,
+``tb/tc1/lfu_tb.sv`` with the model ``tb/tc1/lfu_model.sv``, with the twelve
+runs above. It is the locked bench with the late change's bench patch and
+then ``tb/tc1/one_class.patch`` applied, so the floor checks run inside
+``registers`` as on the changed revision. ``make check-tc1-bench`` applies
+both patches to the locked files and fails unless the result equals the
+derivative's files, so a fix to the locked bench must be carried over. After
+you change the derivative's bench, ``scripts/check_tc1_bench.py
+--write-patch`` writes its patch again.
+
+A request is driven as the code ``{p, tc}`` and a descriptor with its class
+bit, and the model takes both to VOQ ``p``. The bench's scheduler sets the
+class bit of each request at random, and the directed tests keep the codes
+of the locked bench, so every VOQ is requested with both class bits and
+holds descriptors of both. A run fails unless it drove both values of both
+bits. A design that used either bit would answer from the wrong queue, send
+a packet out of order or return credits in ``units_tc1``.
+
+.. list-table:: Checks that change with one class
+   :header-rows: 1
+
+   * - Check
+     - Two classes
+     - One class
+   * - VOQ of a response
+     - ``{p, tc}`` of the request, holding packets of that class
+     - ``p`` for both class bits, with one order over the packets of both
+   * - Credit word
+     - Units of each class against the packets of that class
+     - Every unit in ``units_tc0``, and ``units_tc1`` zero in every word
+       offered
+   * - Purge counters
+     - 256, ``c = {N, p, tc}``
+     - 128, ``c = {N, p}``. A read at 0xC00 to 0xFFF ends with
+       ``apb_slverr`` and zero data, and ``PCOUNT_HI`` still reads the half
+       latched before it.
+   * - Reads outside the map
+     - ``apb_slverr``
+     - ``apb_slverr`` and zero data
+   * - Purge of a full pool (``workload``)
+     - Class 1 fills the pool while class 0 traffic goes on, and the
+       class 1 credits time the purge
+     - Packets of 127 units fill the pool while traffic of 1 to 16 units
+       goes on, and the purged units are told from the dequeued ones by
+       their sum
+   * - Pending counts past 1,023 (``all_links``)
+     - One counter in each of 32 groups, flushed every 512 cycles
+     - One counter in each of 16 groups, flushed every 256 cycles
+   * - Late appends (``dead_destination``)
+     - Until the flow's class 1 credits are back
+     - Until every credit of the port is back
+   * - ``ID`` and ``HOLDOFF``
+     - 0x4C465501, floor 1,024
+     - 0x4C465512, floor 2,048, 4,096 after a core reset
+
+None of these is weaker than the check it replaces. Where the two builds
+behave alike, each gives the locked check's outcome, and the checks of the
+credit fields, of the counter map and of the driven class bits are new. The
+purge time stays exact, because the dequeues of the last 6 cycles, whose
+credits may still be in flight, carry at most 96 units, less than one
+packet of the fill. The late appends wait for more credits than before,
+which can only make their bound harder to meet. Every group of counters
+still has one counter driven past 1,023.
+
+``thaw`` also runs a sweep that the locked bench lacks. Links 1 to 30 end
+their hold-offs at one edge while each walker is held on a visit of VOQ 0,
+and VOQs 1 to 30 join its sweep with two packets each while every
+destination is dead. The walker must pass them by once their links are up,
+and every packet must leave by a request.
+
+The bench of commit 29ff905 gave these results with ``signoff run CONFIG
+--only lock,design,bench,coverage,mutants -j 4`` on each level's
+configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs
+     - Lines
+     - Branches
+     - Mutants
+     - Control mutants
+   * - ``lfu_port_1tc``
+     - 12 of 12
+     - 100%
+     - 100%
+     - 30 of 30
+     - 20 of 20
+   * - ``lfu_top_1tc``
+     - 12 of 12
+     - 100%
+     - 99.1%
+     - 27 of 30
+     - 20 of 20
+
+Both levels print ``enqueue_rate`` 1.000, ``dequeue_rate`` 1.000,
+``purge_cycles`` 514, ``response_cycles`` 3 and ``fence_cycles`` 4. The top's
+survivors are the two mutants above and the read clock gate's enable of
+``u_desc_hi`` stuck at 1, which changes only power. The run record
+``lfu_top_1tc_bench`` gives the runs on two-class RTL and on a faulty
+decode, which fail. Gate-level simulation has not been run on the
+derivative.
+
 Checks
 ~~~~~~
 
