@@ -178,6 +178,18 @@ the four that alias counters with purges returned their counts:
    ERROR cycle 8727: read of ef0, outside the map, ended with 00000005 and slverr 0
    ERROR cycle 9144: read of f08, outside the map, ended with 0000001f and slverr 0
 
+Each check that the derivative's bench adds was seen to fail. The two-class
+top failed the credit field check (``credit word ... offered with class 1
+units``), and its workload found the full pools not purged and printed
+``FIGURE purge_cycles 99999``, because the purged units came back in two
+fields. The decode fault failed the reads outside the map. A copy of the
+model that counted every request as class bit 0 failed ``pool`` with
+
+.. code-block:: text
+
+   model: class bit 0 and 1 on 6651 and 6570 descriptors, 12469 and 0 requests
+   ERROR cycle 9296: the run did not drive the class bits of descriptors and requests both ways
+
 What was not run
 ----------------
 
