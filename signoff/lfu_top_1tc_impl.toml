@@ -1,5 +1,5 @@
 # Top implementation settings, one-class derivative
-# include = "signoff/lfu_top_1tc_sources.toml"
+include = "signoff/lfu_top_1tc_sources.toml"
 
 [[mode]]
 name = "func"
