@@ -353,7 +353,7 @@ top-image: $(TOP_PLACED_DB)
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_DEF=$(basename $(TOP_PLACED_DB)).def \
 		IMAGE_PNG=$(TOP_BUILD)/placed_full.png IMAGE_WIDTH=2400 openroad -threads $(TOP_THREADS) -exit -no_init flow/common/placed_image.tcl
-	convert $(TOP_BUILD)/placed_full.png -resize 800x doc/images/lfu_top_placed.png
+	convert $(TOP_BUILD)/placed_full.png -resize 800x doc/images/$(TOP_IMAGE_NAME)_placed.png
 
 top-routed-image: $(TOP_FINAL_DB)
 	mkdir -p doc/images
