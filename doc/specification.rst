@@ -3667,3 +3667,140 @@ wraps, and would add a level of hierarchy to every instance path that the
 constraints, the layout scripts and the checks use. ``make check-lp-rtl``
 holds the copy to the low-power file, which it may differ from only in its
 opening comment and that default.
+
+Sizes
+~~~~~
+
+The derivative's planned sizes are corrected from its first synthesis, as
+the base's were. The figures of the final layouts come from the target
+check (``make port-1tc-final-targets``, ``make top-1tc-final-targets``) on
+commit ``6a53f63``'s build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - One class
+     - Low-power revision, two classes
+   * - Partition cells, planned
+     - 11,000, corrected from an estimate of 14,000
+     - 18,500
+   * - Partition cells, synthesized
+     - 9,471 (1,945 registers)
+     - 16,055 (3,327 registers)
+   * - Partition cells, placed
+     - 10,564 and 176 spares, 1,616 um2
+     - 18,440 and 286 spares, 2,797 um2
+   * - Partition die and utilization
+     - 54.216 by 102.06 um (5,533 um2), 56.64%
+     - 64.962 by 116.37 um (7,560 um2), 57.43%
+   * - Top's own cells, planned
+     - 16,000, corrected from an estimate of 14,000
+     - 22,600
+   * - Top's own cells, synthesized
+     - 14,244 (3,181 registers)
+     - 20,152 (4,599 registers)
+   * - Top's own cells, placed
+     - 16,473 and 220 spares, 2,520 um2
+     - 22,636 and 220 spares
+   * - Top die
+     - 272.16 by 136.08 um (37,036 um2)
+     - 298.08 by 149.04 um (44,426 um2)
+   * - Unit, placed
+     - 58,729 cells
+     - 96,396 cells
+
+Both levels stand under the ceiling of 28,000 cells. One class halves the
+VOQ table, whose head, tail, count and head length are flops, and halves
+the top's pending purge counts, so both levels shrink by about 40%. No
+logic is added to reach a size.
+
+Floorplan
+~~~~~~~~~
+
+The outline is designed for the derivative (run ``lfu_1tc_plan`` gives the
+arithmetic). The partition's core is sized by the 56% rule on its own cell
+area with half a point in hand, (1,600 + 28 + 1,405) / 0.565 = 5,367 um2.
+The east column's three register files (100.8 um) are taller than the
+height that would make the top smallest, so they set the core's height at
+374 rows (100.98 um), and its width is 984 sites (53.136 um). The macros
+and pins stand as in the base. The register files' east column keeps M5 off
+the first track past its pins, where a via's M4 enclosure would reach the
+ends of the memories' M4 supply straps (``flow/lfu_port_1tc/macros.tcl``).
+
+The top is the smallest 2:1 outline for four such partitions in one row:
+the partition's 102.06 um with the north channel (8.64 um) and a south
+strip of at least 24 um, rounded up to whole 2.16 um steps, gives a height
+of 136.08 um and a width of 272.16 um. The channels are 1.848 um, the south
+strip 25.38 um and the east column 47.45 um. The ``fakeram7_128x64`` stands
+against the east edge level with the partitions' south edge, and the
+``fakeram7_64x28`` in the strip at the west end of the east column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid element
+     - Derivative
+     - Base
+   * - M5 in the top's own areas
+     - 10.8 um pitch
+     - 5.4 um pitch
+   * - M7 over a partition
+     - the 1 GHz grade's dense plan, 10 VDD and 9 VSS straps inside the
+       partition
+     - 6 pairs
+   * - M7 over the east column
+     - 4 pairs from 8.268 um east of the partitions, the third 1.3 um inside
+       the 128x64 and the fourth over it
+     - 2 pairs from 4.0 um
+   * - Core reset
+     - synchronizer between the partitions' reset pins, which have a
+       buffer of their own
+     - placed by the placer
+
+The M5 pitch halves the via stacks that took M4 tracks in the base's strip,
+and the east column's pairs keep clear of the memory's west edge, where
+the memory's own M6 straps drop vias (70 cut spacing faults on the first
+route).
+
+Budgets
+~~~~~~~
+
+The partition's budgets come from its own top. The top's shares of the
+routes were measured with extracted wires on the derivative's final layouts
+(``flow/lfu_top_1tc/port_routes.tcl``), and ``R`` on the interface ECO's
+global route. ``make tc1-port-routes`` holds the final top to the shares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Share taken
+     - Partition budget
+     - Final top
+   * - West edge into a partition, ``S``
+     - 300 ps
+     - 860 ps in
+     - 236.0 ps (``u_port3``)
+   * - A partition's ready to the west edge
+     - 160 ps
+     - 660 ps out
+     - 98.7 ps (``u_port3``)
+   * - Reset to a partition, from the registers' mean
+     - 270 ps
+     - 300 ps
+     - 250.5 ps (``u_port3``)
+   * - ECO, ``u_port0``'s westmost response, ``R``
+     - 215 ps
+     - 890 ps in, 835 ps out
+     - 164.2 ps after the ECO's detailed route
+
+Each share adds 30 ps of clock skew between the levels to the top's own
+budget. The partitions' reset pins hung at the leaves of the top's reset
+tree on the first layouts (340 to 366 ps at ``u_port0``), and the reset
+also forces ``ing_ready`` low through one gate, so a budget taken from them
+left that path 71 ps and the partition missed setup there. The top now
+drives the four reset pins from one buffer beside a synchronizer placed
+between them (``flow/lfu_top_1tc/global_place.tcl``), and the reset gate's
+path keeps 1,176 - 35 - 300 - 660 = 181 ps.
