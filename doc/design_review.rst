@@ -1512,6 +1512,57 @@ figures are estimates. The layouts reviewed are those of commit ``a120a6d``,
 and a later rebuild of the partition was not reviewed. It adds the
 buffer ahead of the clock root (LP3), and its layout follows from that.
 
+Review of release 1.5
+---------------------
+
+A review of release 1.5, commit ``8d939ce``, found the four cases below in
+the released tops' timing, the low-power top's function, the pictures and
+the hand-off models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Each top's sign-off read its partitions through layout views whose
+       setup and hold checks carry no derate, so it timed paths into a
+       partition 18 to 22 ps optimistic at SS, which flat timing alone
+       covered.
+     - Medium
+     - Every released top's sign-off reads partition views written with
+       the partition's derates kept (``make port-signoff-views``), checked
+       arc by arc against the layout views. All nine tops pass on them:
+       paths into a partition lose 14.6 to 16.5 ps of setup at SS, and the
+       figures are recorded again. The derivative's partition views carry
+       the derates from its first layout.
+     - Run ``q1_partition_check_derates``, ``make signoff-views-tests``,
+       each top's sign-off
+   * - Q2
+     - ``lfu_top_lp`` reads ``ID`` 0x4C465501 and floors ``HOLDOFF`` at
+       1,024, the function before release 1.2's late change, which every
+       other shipped top has a revision with.
+     - Medium
+     - The late change is made in metal on the low-power top as
+       ``lfu_top_lp_fix`` by release 1.2's script, and the README gives
+       each configuration's ``ID`` and floor.
+     - Run ``lfu_top_lp_fix``, ``make lp-final-checks``, its sign-off
+   * - Q3
+     - The low-power partition had no layout picture in ``doc/images``.
+     - Low
+     - Its routed picture is committed, with the derivative's placed and
+       routed pictures at both levels and its ECO's.
+     - ``make port-lp-routed-image``
+   * - Q4
+     - The hand-off model correlation left out the shift mode.
+     - Low
+     - The correlation covers the shift mode for every new level's models.
+     - ``make handoff-correlation-1tc``
+
 Review of the one-class derivative's plan
 -----------------------------------------
 
@@ -1553,11 +1604,11 @@ drop plan.
        ``u_port3``, so its output reaches ``u_port3`` in 190.5 ps and
        ``u_port0`` in 340.2 ps.
      - Low
-     - Take 350 ps, a reset budget of 380 ps, which leaves the reset gate
-       101 ps. It uses 59.0 ps, and the flow's own report would read
-       +6.0 ps. Placing ``u_core_reset`` midway between the partitions'
-       reset pins (x about 125 um) would shorten the longest branch
-       instead. Both are constraint or layout changes, left to the team.
+     - The top moves ``u_core_reset`` between the partitions' reset pins
+       and drives the four pins from one buffer of their own, kept from the
+       repairs (run ``lfu_1tc_layout``). The reset budget is 300 ps on a
+       share of 270 ps, and the final top reads 244.5 to 250.5 ps. Moving
+       the synchronizer alone made it worse (459.5 ps at global route).
      - ``make tc1-port-routes`` on the final top
    * - D2
      - Every partition budget keeps 30 ps for the clock skew between the
@@ -1578,12 +1629,13 @@ drop plan.
        it, so the partition's tree changed between two builds of the
        commit while the top kept the older balance.
      - Medium
-     - Rebuild the top on the current views, which its stamps already
-       require, and run ``make top-1tc-flat`` with the route shares before
-       the base is frozen, since the ECO can't touch the tree. An
-       insertion target of the partition's own would keep a later rebuild
-       of the partition from moving the premise of every budget. Left to
-       the team.
+     - The top was built again on the final partition's views. Flat
+       timing puts the partitions' registers -12.7 to +2.0 ps from the
+       top's mean, with setup +77.9 ps at SS and hold +11.0 ps at FF, and
+       ``make top-1tc-flat`` is in the derivative's final checks, which run
+       before its ECO. No insertion target was given to the partition:
+       its top is built on its views after it in every run of
+       ``make signoff``.
      - ``make top-1tc-flat`` (flat timing script, four runs)
    * - D3
      - The partition takes the low-power revision's ten gated memory ports.
@@ -1595,11 +1647,11 @@ drop plan.
        review passes unchanged with the read enable of all 20 read gates
        tied to 1.
      - Medium
-     - Give the gate edge script the design file and the macro models as
-       arguments, and add the derivative's gate edge, scan shift and
-       four-state runs to its final checks once its bench (``tb/tc1``)
-       exists. Left to the team.
-     - The derivative's gate edge run, when written
+     - The gate edge script takes the design file and reads the macro
+       models that it names (``--design``). ``make tc1-gate-edges`` runs
+       it on the derivative, and the derivative's final checks hold it
+       with the scan shift and four-state runs of both levels and the ECO.
+     - ``make tc1-gate-edges``, ``make tc1-final-checks``
    * - D4
      - The plan gives the 128x64 3 mW over 361 um2. Sign-off adds those
        3 mW to the macro's own Liberty power, and the wrapper has no clock
@@ -1615,13 +1667,10 @@ drop plan.
        The same kind of estimate read the base's kept layout 0.29 points
        under sign-off (0.94% against 1.23% at the 64x28).
      - Medium
-     - A fourth pair fits 12.1 um inside the memory (VSS at 265.380 um,
-       VDD at 266.924 um). The strap count in ``flow/lfu_top_1tc/pdn.tcl``
-       leaves it out only by rounding 3.43 pitches down. With it the same
-       estimate reads 0.590% and 0.478% at the 128x64, and the worst point
-       moves to the 64x28 at 0.983% and 0.996%. The plan should give the
-       memory's whole load. The grid change is left to the team.
-     - The top's sign-off drop check, once D5 is fixed
+     - The east column runs every pair whose VDD strap stays in the core,
+       so a fourth pair stands 12.1 um inside the memory. The plan gives
+       the memory's whole load.
+     - The top's sign-off drop check
    * - D5
      - The plan says that sign-off's drop check judges the 128x64 with the
        top's share, but ``signoff/lfu_top_1tc_impl.toml`` has the include
@@ -1634,8 +1683,8 @@ drop plan.
        the plan names. The ECO's configuration includes the missing file,
        and ``signoff validate`` stops on it with ``SIGNOFF ERROR``.
      - Serious
-     - Write the file with ``make top-1tc-sources``, commit it as the other
-       levels' files are, and include it in the top's configuration.
+     - The file is written by ``make top-1tc-sources``, committed and
+       included in the top's configuration.
      - ``signoff validate`` of both configurations, and the top's drop
        check
    * - D6
@@ -1653,9 +1702,9 @@ drop plan.
        ``signoff/pending``, and the run record ``lfu_top_1tc_aims`` that the
        plan cites is not in ``runs/``.
      - Low
-     - Pass ``--repair-floor classes`` and the plan's aims to the
-       derivative's target check, list both misses with their figures
-       until they are met, and commit the record. Left to the team.
+     - The derivative's target check takes ``--repair-floor classes`` and
+       the aim of no overflow. Both aims are judged in run
+       ``lfu_top_1tc_aims``, and a miss stands in ``signoff/pending``.
      - ``make top-1tc-final-targets``
    * - D7
      - The class bits that one class ignores are not listed as unread
@@ -1663,7 +1712,7 @@ drop plan.
        structure check with ``2 unread inputs not listed under [[allow]]
        what = "unread_input": ing_data[39], sch_req_voq[0]``.
      - Low
-     - List both under ``[[allow]]`` in
+     - Both are listed under ``[[allow]]`` in
        ``signoff/lfu_port_1tc_impl.toml``, with the reason that the
        derivative has one traffic class.
      - The partition's sign-off structure check
@@ -1675,7 +1724,7 @@ drop plan.
        Neither changes the outline, since the east column sets the height,
        and the final partition measures 56.74% against the bar of 56%.
      - Low
-     - Correct the figures in the plan.
+     - The plan's figures are corrected.
      - ``make port-1tc-final-targets``
 
 The cases worked without a fault:

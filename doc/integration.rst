@@ -107,6 +107,21 @@ the ``ID`` in both grades and both revisions alike.
      - 0x4C465502
      - 2,048 cycles, 2.05 us
      - 4,096 cycles, 4.10 us
+   * - ``lfu_top_lp``
+     - 1.176 ns
+     - 0x4C465501
+     - 1,024 cycles, 1.20 us
+     - 4,096 cycles, 4.82 us
+   * - ``lfu_top_lp_fix``
+     - 1.176 ns
+     - 0x4C465502
+     - 2,048 cycles, 2.41 us
+     - 4,096 cycles, 4.82 us
+   * - ``lfu_top_1tc``, ``lfu_top_1tc_eco``
+     - 1.176 ns
+     - 0x4C465512
+     - 2,048 cycles, 2.41 us
+     - 4,096 cycles, 4.82 us
 
 The largest ``HOLDOFF``, 2^20 - 1 cycles, is 1.23 ms at 850 MHz and
 1.05 ms at 1 GHz. The log's time field is the 21-bit cycle counter, so it
@@ -130,6 +145,37 @@ partition was laid out again. Time the chip with the views of the revision
 that you place. Its partition's clock insertion was matched to the base's
 within 0.2 ps (placement estimate at SS), so the top's tree clocks it as it
 clocked the base.
+
+The late change is also made in metal on the low-power top, as
+``lfu_top_lp_fix``, by the base's own script on the low-power top's final
+layout. It reads ``ID`` 0x4C465502 and floors ``HOLDOFF`` at 2,048 cycles,
+and its layers, placement, tree and pins are the low-power top's.
+
+One-class derivative
+--------------------
+
+``lfu_top_1tc`` is a block of its own for a switch with one traffic class
+per egress port: four placements of ``lfu_port_1tc`` with the low-power
+revision's memory clock gates, 32 VOQs a partition, 128 purge counters, and
+the late change in its RTL. Its signal ports, their widths, clocks, resets,
+budgets and cycles are the base's, and its register map and behaviour differ
+only as the interface specification's One-class derivative section gives.
+Read ``ID`` to tell it apart: 0x4C465512, bits 7:4 one class.
+
+Its outline is its own, 272.16 by 136.08 um (the base's is 298.08 by
+149.04 um), with the same pin edges and pin order. Its partition is 54.216
+by 102.06 um. The chip floorplan must therefore give it a site of its own:
+the pins stand at other coordinates than the base's, and the chip's M8
+straps cross its M7 straps at the same pitch and offsets from the die's
+south edge as the base's (21.6 um for each rail, VDD from 5.4 um and VSS
+from 16.2 um). Its interface ECO, ``lfu_top_1tc_eco``, moves the 168
+scheduler pins to the north end of the east edge in the same order, with
+the ECO's budgets of 645 ps in and 590 ps out.
+
+The derivative's partition views carry the partition's derates in their
+setup and hold checks from its first layout on, and its top's sign-off
+reads them (see Timing models). The partition's budgets come from its own
+top (see Budgets).
 
 Views
 -----
