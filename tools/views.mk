@@ -71,28 +71,35 @@ grep -q "^handoff-check: PASS" $(4)/work/$(7)_$(6)_check.log
 endef
 
 # Port paths of one level timed flat and through its timing models, each
-# at the slow corner for setup and the fast one for hold. A top is timed flat
-# with its partitions' netlists and parasitics, from the folder of the
-# partition's model that its libraries name.
+# at the slow corner for setup and the fast one for hold, under the
+# functional constraints (handoff-correlation-LEVEL) or the shift ones
+# (handoff-correlation-shift-LEVEL). A top is timed flat with its
+# partitions' netlists and parasitics, from the folder of the partition's
+# model that its libraries name.
 HANDOFF_CORRELATION := $(HANDOFF)/correlation
 HANDOFF_CORRELATION_LIMIT ?= 5
 HANDOFF_CORRELATION_DOC ?= doc/handoff_correlation.rst
 HANDOFF_CORRELATION_BEFORE ?=
 HANDOFF_CORRELATION_SOURCE ?= the final layouts of this build
+HANDOFF_CORRELATION_APART ?=
 correlation_port_views = $(patsubst %/,%,$(dir $(filter %/lfu_port_slow.lib,$(1))))
 correlation_port_files = $(if $(1),$(addprefix $(1)/,lfu_port.v lfu_port_slow.spef lfu_port_fast.spef))
+# Tables of one level and mode: the functional mode's in the level's
+# folder, the shift mode's in a folder below it
+# $(1) level, $(2) mode
+correlation_folder = $(HANDOFF_CORRELATION)/$(1)$(if $(filter-out func,$(2)),/$(2))
 # $(1) level, $(2) design, $(3) constraints folder, $(4) output folder,
-# $(5) corner, $(6) role, $(7) libraries
-correlation_env = env -u SCAN_ENABLE_FREE CORR_ROLE=$(6) CORR_LEVEL=$(1) CORR_DESIGN=$(2) CORR_CORNER=$(5) \
-  CORR_SDC=$(3)/func.sdc CORR_LIBS="$(7)" CORR_TABLE=$(HANDOFF_CORRELATION)/$(1)/$(6)_$(5).tsv \
-  CORR_NETLIST=$(4)/$(1).v CORR_SPEF=$(4)/$(1)_$(5).spef CORR_MODEL=$(4)/$(1)_$(5).lib CORR_WORK=$(HANDOFF_CORRELATION)/$(1)
+# $(5) corner, $(6) role, $(7) libraries, $(8) mode
+correlation_env = env -u SCAN_ENABLE_FREE CORR_ROLE=$(6) CORR_LEVEL=$(1) CORR_DESIGN=$(2) CORR_CORNER=$(5) CORR_MODE=$(8) \
+  CORR_SDC=$(3)/$(8).sdc CORR_LIBS="$(7)" CORR_TABLE=$(call correlation_folder,$(1),$(8))/$(6)_$(5).tsv \
+  CORR_NETLIST=$(4)/$(1).v CORR_SPEF=$(4)/$(1)_$(5).spef CORR_MODEL=$(4)/$(1)_$(5).lib CORR_WORK=$(call correlation_folder,$(1),$(8))
 # $(1) level, $(2) design, $(3) constraints folder, $(4) output folder,
-# $(5) corner, $(6) libraries, $(7) partition views folder
+# $(5) corner, $(6) libraries, $(7) partition views folder, $(8) mode
 define correlation_sessions
-	@$$(call handoff_session,$$(call correlation_env,$(1),$(2),$(3),$(4),$(5),flat,$$(filter-out %/lfu_port_$(5).lib,$(6))) \
-	  $(if $(7),CORR_PORT_NETLIST=$(7)/lfu_port.v CORR_PORT_SPEF=$(7)/lfu_port_$(5).spef),scripts/handoff_correlation.tcl,$(HANDOFF_CORRELATION)/$(1)/flat_$(5).log)
-	@$$(call handoff_session,$$(call correlation_env,$(1),$(2),$(3),$(4),$(5),model,$(6)) \
-	  CORR_REFERENCES=$(HANDOFF_CORRELATION)/$(1)/flat_$(5).tsv,scripts/handoff_correlation.tcl,$(HANDOFF_CORRELATION)/$(1)/model_$(5).log)
+	@$$(call handoff_session,$$(call correlation_env,$(1),$(2),$(3),$(4),$(5),flat,$$(filter-out %/lfu_port_$(5).lib,$(6)),$(8)) \
+	  $(if $(7),CORR_PORT_NETLIST=$(7)/lfu_port.v CORR_PORT_SPEF=$(7)/lfu_port_$(5).spef),scripts/handoff_correlation.tcl,$(call correlation_folder,$(1),$(8))/flat_$(5).log)
+	@$$(call handoff_session,$$(call correlation_env,$(1),$(2),$(3),$(4),$(5),model,$(6),$(8)) \
+	  CORR_REFERENCES=$(call correlation_folder,$(1),$(8))/flat_$(5).tsv,scripts/handoff_correlation.tcl,$(call correlation_folder,$(1),$(8))/model_$(5).log)
 endef
 # Whether a top's timing derates its partitions' model arcs, in the layout's
 # timer and in sign-off's, which reads the abstracts first
@@ -100,7 +107,9 @@ endef
 # libraries, $(5) partition views folder, $(6) timer's role
 correlation_arc_env = ARC_LABEL="$(1) $(6)" ARC_LIBS="$(4)" ARC_NETLIST=$(3)/$(1).v ARC_SPEF=$(3)/$(1)_slow.spef \
   ARC_SDC=$(2)/func.sdc ARC_INSTANCE=u_port0 ARC_OUTPUT="sch_rsp_data[19]" ARC_INPUT="sch_req_voq[4]" \
-  ARC_LEFS="$(TOP_FLAT_LEFS) $(5)/lfu_port.lef"
+  ARC_LEFS="$(filter-out $(FLOW_HOME)/platforms/asap7/lef/fake%,$(TOP_FLAT_LEFS)) $(call correlation_macro_lefs,$(4)) $(5)/lfu_port.lef"
+# Abstracts of the macros whose libraries a level's timing reads
+correlation_macro_lefs = $(patsubst %.lib,$(FLOW_HOME)/platforms/asap7/lef/%.lef,$(notdir $(filter $(TOP_FLAT_LIB_DIR)/fake%.lib,$(1))))
 define correlation_arcs
 	@$(call correlation_arc_env,$(1),$(2),$(3),$(4),$(5),layout) $(HANDOFF_TIMER) -threads 1 -exit \
 	  scripts/model_arc_derate.tcl > $(HANDOFF_CORRELATION)/$(1)/arcs_layout.log 2>&1 || { tail -3 $(HANDOFF_CORRELATION)/$(1)/arcs_layout.log; exit 1; }
@@ -116,30 +125,46 @@ $(HANDOFF_CORRELATION)/$(1)/model_fast.tsv: $(4)/$(1).lef $(3)/func.sdc scripts/
   $(call correlation_port_files,$(call correlation_port_views,$(5)))
 	@mkdir -p $$(@D)
 	@echo "correlation: $(1), logs in $$(@D)"
-$(call correlation_sessions,$(1),$(2),$(3),$(4),slow,$(5),$(call correlation_port_views,$(5)))
-$(call correlation_sessions,$(1),$(2),$(3),$(4),fast,$(6),$(call correlation_port_views,$(5)))
+$(call correlation_sessions,$(1),$(2),$(3),$(4),slow,$(5),$(call correlation_port_views,$(5)),func)
+$(call correlation_sessions,$(1),$(2),$(3),$(4),fast,$(6),$(call correlation_port_views,$(5)),func)
 $(if $(call correlation_port_views,$(5)),$(call correlation_arcs,$(1),$(3),$(4),$(5),$(call correlation_port_views,$(5))))
 
 .PHONY: handoff-correlation-$(1)
 handoff-correlation-$(1): $(HANDOFF_CORRELATION)/$(1)/model_fast.tsv
-handoff-correlation: handoff-correlation-$(1)
+$(if $(filter $(1),$(HANDOFF_CORRELATION_APART)),,handoff-correlation: handoff-correlation-$(1))
+
+$(call correlation_folder,$(1),shift)/model_fast.tsv: $(4)/$(1).lef $(3)/shift.sdc scripts/handoff_correlation.tcl \
+  $(call correlation_port_files,$(call correlation_port_views,$(5)))
+	@mkdir -p $$(@D)
+	@echo "correlation: $(1) shift, logs in $$(@D)"
+$(call correlation_sessions,$(1),$(2),$(3),$(4),slow,$(5),$(call correlation_port_views,$(5)),shift)
+$(call correlation_sessions,$(1),$(2),$(3),$(4),fast,$(6),$(call correlation_port_views,$(5)),shift)
+
+.PHONY: handoff-correlation-shift-$(1)
+handoff-correlation-shift-$(1): $(call correlation_folder,$(1),shift)/model_fast.tsv
 endef
 
 # Table the port paths of every level, flat against the models, into the
 # integration notes' fragment, and fail on a group whose model reads more
 # than the limit above flat timing. HANDOFF_CORRELATION_BEFORE may name the
-# folder of an earlier run to set beside this one.
+# folder of an earlier run to set beside this one. A level named in
+# HANDOFF_CORRELATION_APART before its hand-off level is defined is tabled
+# in a fragment of its own instead.
 .PHONY: handoff-correlation
 handoff-correlation:
 	@python3 scripts/handoff_correlation.py --limit $(HANDOFF_CORRELATION_LIMIT) --results $(HANDOFF_CORRELATION) \
 	  --views $(HANDOFF) --rst $(HANDOFF_CORRELATION_DOC) --source "$(HANDOFF_CORRELATION_SOURCE)" $(if $(HANDOFF_CORRELATION_BEFORE),--before $(HANDOFF_CORRELATION_BEFORE)) \
-	  $(HANDOFF_LEVELS)
+	  $(filter-out $(HANDOFF_CORRELATION_APART),$(HANDOFF_LEVELS))
 
-# Show the correlation table failing on bad timer tables, made from the
-# partition's good ones
+# Show the correlation table failing on bad timer tables of both modes,
+# made from the partition's good ones, and the timer sessions on a mode that
+# doesn't fit. HANDOFF_CORRELATION_TEST_LEVEL names another partition level.
+HANDOFF_CORRELATION_TEST_LEVEL ?= lfu_port
 .PHONY: handoff-correlation-tests
-handoff-correlation-tests: $(HANDOFF_CORRELATION)/lfu_port/model_fast.tsv
-	@scripts/test_handoff_correlation.sh $(HANDOFF_CORRELATION) $(HANDOFF) lfu_port $(HANDOFF_CORRELATION_LIMIT)
+handoff-correlation-tests: $(HANDOFF_CORRELATION)/$(HANDOFF_CORRELATION_TEST_LEVEL)/model_fast.tsv \
+  $(HANDOFF_CORRELATION)/$(HANDOFF_CORRELATION_TEST_LEVEL)/shift/model_fast.tsv
+	@TIMER="$(HANDOFF_TIMER) -threads 1" scripts/test_handoff_correlation.sh $(HANDOFF_CORRELATION) $(HANDOFF) \
+	  $(HANDOFF_CORRELATION_TEST_LEVEL) $(HANDOFF_CORRELATION_LIMIT)
 
 # Libraries that write a level's models: a partition's view, made for the
 # top's layout without derates, gives way to the partition's hand-off model
