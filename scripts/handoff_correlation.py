@@ -12,16 +12,19 @@ import sys
 EXCEPTIONS = {
     "core reset": "the constraints bound it with set_max_delay -ignore_clock_latency and no hold",
     "APB reset": "the constraints bound its synchronizer path with set_max_delay -ignore_clock_latency and no hold",
+    "scan enable to pclk": "the constraints bound the crossing from clk with set_max_delay -ignore_clock_latency and no hold",
 }
 
 CHECKS = (("slow", "setup at SS"), ("fast", "hold at FF"))
+
+MODES = {"func": "functional", "shift": "shift"}
 
 
 class Failure(Exception):
     pass
 
 
-def read_table(path, role, corner):
+def read_table(path, role, corner, mode):
     """Read one session's table: header, references, groups and port owners."""
     if not os.path.isfile(path):
         raise Failure(f"no file {path}")
@@ -37,10 +40,10 @@ def read_table(path, role, corner):
             if ended:
                 raise Failure(f"{where}: line after the end")
             kind = fields[0]
-            if kind == "level" and len(fields) == 6:
+            if kind == "level" and len(fields) in (6, 7):
                 header = fields
             elif kind == "port" and len(fields) == 3:
-                owners[fields[1]] = fields[2]
+                owners.setdefault(fields[1], []).append(fields[2])
             elif kind == "reference" and len(fields) == 6:
                 if fields[3] != "-":
                     references[(fields[1], fields[2])] = (float(fields[4]), float(fields[5]))
@@ -66,6 +69,10 @@ def read_table(path, role, corner):
                 raise Failure(f"{where}: unreadable line: {line.strip()[:80]}")
     if header is None or header[2] != role or header[3] != corner:
         raise Failure(f"{path}: not a {role} table of the {corner} corner")
+    # A functional table names no mode
+    found = header[6] if len(header) == 7 else "func"
+    if found != mode:
+        raise Failure(f"{path}: a table of the {MODES.get(found, found)} mode, not of the {MODES[mode]} mode")
     if not ended:
         raise Failure(f"{path}: cut short, no end line")
     return {"level": header[1], "side": header[4], "design": header[5]}, references, groups, owners
@@ -141,17 +148,17 @@ def cause(row, carried):
     return ", ".join(parts) if parts else "none"
 
 
-def compare(level, results, views):
+def compare(level, results, views, mode="func"):
     """Compare flat timing with the model, group by group, at both corners."""
-    folder = os.path.join(results, level)
+    folder = os.path.join(results, level) if mode == "func" else os.path.join(results, level, mode)
     edges = lef_edges(os.path.join(views, level, f"{level}.lef"))
     rows = {}
     owners = None
     design = None
     for corner, _ in CHECKS:
         carried = carries_derates(os.path.join(views, level, f"{level}_{corner}.lib"))
-        flat_header, flat_refs, flat, flat_owners = read_table(os.path.join(folder, f"flat_{corner}.tsv"), "flat", corner)
-        model_header, _, model, model_owners = read_table(os.path.join(folder, f"model_{corner}.tsv"), "model", corner)
+        flat_header, flat_refs, flat, flat_owners = read_table(os.path.join(folder, f"flat_{corner}.tsv"), "flat", corner, mode)
+        model_header, _, model, model_owners = read_table(os.path.join(folder, f"model_{corner}.tsv"), "model", corner, mode)
         if flat_header["level"] != level or model_header["level"] != level or flat_header["side"] != model_header["side"]:
             raise Failure(f"{folder}: tables of another level or side")
         if flat_owners != model_owners:
@@ -160,7 +167,7 @@ def compare(level, results, views):
         design = flat_header["design"]
         side = flat_header["side"]
         derated = {clock: value for (pass_name, clock), value in flat_refs.items() if pass_name == "derated"}
-        for group in sorted(set(owners.values())):
+        for group in sorted({group for groups in owners.values() for group in groups}):
             lines = {}
             for table, key in ((flat, "derated"), (flat, "underated"), (model, "derated"), (model, "bare")):
                 if (key, group) not in table:
@@ -196,11 +203,12 @@ def compare(level, results, views):
                 row["cause"] = cause(row, carried)
             rows[(group, corner)] = row
     group_edges = {}
-    for port, group in owners.items():
+    for port, groups in owners.items():
         edge = edges.get(port)
         if edge is None:
             raise Failure(f"{level}: port {port} is not in the abstract")
-        group_edges.setdefault(group, set()).add(edge)
+        for group in groups:
+            group_edges.setdefault(group, set()).add(edge)
     return rows, group_edges, design
 
 
@@ -260,6 +268,17 @@ def worst(rows, corner):
     return found
 
 
+def port_view_derates(level, results):
+    """Whether the partition view that a top's layout timer read holds its derates, or None."""
+    path = os.path.join(results, level, "arcs_layout.log")
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"read (\S+/lfu_port_slow\.lib) ", line)
+            if match:
+                return carries_derates(match.group(1))
+    raise Failure(f"{path}: no partition view read")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--limit", type=float, required=True, help="most that a model may read above flat, in ps")
@@ -268,41 +287,83 @@ def main():
     parser.add_argument("--rst", required=True, help="fragment to write")
     parser.add_argument("--source", default="this build", help="what the timed layouts are, for the fragment")
     parser.add_argument("--before", help="folder of an earlier run's tables, set beside this one")
+    parser.add_argument("--modes", default="func",
+                        help="modes to table, by commas; a mode other than func has its tables in a folder of that name "
+                             "below the level's")
+    parser.add_argument("--rule", default="handoff-correlation", help="make rule that writes the fragment")
     parser.add_argument("levels", nargs="+")
     arguments = parser.parse_args()
+    modes = arguments.modes.split(",")
+    for mode in modes:
+        if mode not in MODES:
+            parser.error(f"mode {mode} is none of {', '.join(MODES)}")
+    # The functional mode alone keeps the fragment as it was before the shift
+    # mode was added
+    named = modes != ["func"]
 
     failures = []
     compared = {}
     before = {}
     arcs = {}
+    held_views = {}
     for level in arguments.levels:
-        try:
-            compared[level] = compare(level, arguments.results, arguments.views)
-            if compared[level][2] == "lfu_top":
-                arcs[level] = read_arcs(level, arguments.results)
-            if arguments.before:
-                before[level] = compare(level, arguments.before, arguments.views)[0]
-        except (Failure, ValueError, KeyError, IndexError) as error:
-            failures.append(f"{level}: {error}")
-            print(f"correlation: FAIL, {level}: {error}")
+        for mode in modes:
+            name = level if mode == "func" else f"{level} {mode}"
+            try:
+                compared[(level, mode)] = compare(level, arguments.results, arguments.views, mode)
+                if mode == "func" and compared[(level, mode)][2] == "lfu_top":
+                    arcs[level] = read_arcs(level, arguments.results)
+                    held_views[level] = port_view_derates(level, arguments.results)
+                if arguments.before:
+                    before[(level, mode)] = compare(level, arguments.before, arguments.views, mode)[0]
+            except (Failure, ValueError, KeyError, IndexError) as error:
+                failures.append(f"{name}: {error}")
+                print(f"correlation: FAIL, {name}: {error}")
 
     lines = [
-        ".. Generated by make handoff-correlation (scripts/handoff_correlation.py) from the timer sessions of",
+        f".. Generated by make {arguments.rule} (scripts/handoff_correlation.py) from the timer sessions of",
         f".. scripts/handoff_correlation.tcl on {arguments.source}. Don't edit: run the rule again.",
         "",
-        f"These tables were generated by ``make handoff-correlation`` from {arguments.source}.",
-        "Each port group of a level is timed twice, with setup at SS and hold at FF. Flat timing reads the",
-        "level's netlist and extracted parasitics, and for a top the partitions' under each instance, with",
-        "the level's functional constraints and their derates, as sign-off does. Model timing reads the",
-        "level's timing model as one instance in a wrapper whose ports reach its pins without wire, under",
-        "the same constraints, so that their derates scale the model's delay arcs as they would any macro's.",
-        "Both count every budget from the same instant, the clock arrival that flat timing gives the",
-        "reference register. The scan groups are timed with scan enable free, as the models are written,",
-        "and the other groups with it held low.",
-        "",
+        f"These tables were generated by ``make {arguments.rule}`` from {arguments.source}.",
+    ]
+    if named:
+        lines += [
+            "Each port group of a level is timed twice in each mode, with setup at SS and hold at FF. Flat",
+            "timing reads the level's netlist and extracted parasitics, and for a top the partitions' under",
+            "each instance, with the level's constraints of the mode and their derates, as sign-off does.",
+            "Model timing reads the level's timing model as one instance in a wrapper whose ports reach its",
+            "pins without wire, under the same constraints, so that their derates scale the model's delay arcs",
+            "as they would any macro's. Both count every budget from the same instant, the clock arrival that",
+            "flat timing gives the reference register.",
+            "",
+            "The model is written with scan enable free and its arcs don't follow a case on it. In the",
+            "functional mode the scan groups are therefore timed with scan enable free, and the other groups",
+            "with it held low. In the shift mode every group is timed with scan enable held high, as the shift",
+            "constraints hold it, except scan enable itself, which is timed free at the shift clock. A top's",
+            "chain 18 shifts on ``pclk`` and is tabled apart from the core's chains in the shift mode, as the",
+            "APB scan groups.",
+            "",
+        ]
+    else:
+        lines += [
+            "Each port group of a level is timed twice, with setup at SS and hold at FF. Flat timing reads the",
+            "level's netlist and extracted parasitics, and for a top the partitions' under each instance, with",
+            "the level's functional constraints and their derates, as sign-off does. Model timing reads the",
+            "level's timing model as one instance in a wrapper whose ports reach its pins without wire, under",
+            "the same constraints, so that their derates scale the model's delay arcs as they would any macro's.",
+            "Both count every budget from the same instant, the clock arrival that flat timing gives the",
+            "reference register. The scan groups are timed with scan enable free, as the models are written,",
+            "and the other groups with it held low.",
+            "",
+        ]
+    exempt = ["The reset groups of a", "top are tabled only, since their constraints bound them with"]
+    if "shift" in modes:
+        exempt = ["The reset groups of a", "top, and its scan enable to pclk group in the shift mode, are tabled only, since their",
+                  "constraints bound them with"]
+    lines += [
         "A positive difference means that the model reads more slack than flat timing. The rule fails where",
-        f"a group's model reads more than {arguments.limit:g} ps above flat timing. The reset groups of a",
-        "top are tabled only, since their constraints bound them with",
+        f"a group's model reads more than {arguments.limit:g} ps above flat timing. {exempt[0]}",
+        *exempt[1:],
         "``set_max_delay -ignore_clock_latency`` and cut their hold, which no timing model can carry. The last column",
         "splits the difference: the derates that flat timing applies inside the level, the clock",
         "reconvergence pessimism that flat timing takes off between a launching register and the",
@@ -312,57 +373,72 @@ def main():
     summary = []
     sections = []
     for level in arguments.levels:
-        if level not in compared:
-            continue
-        rows, group_edges, _ = compared[level]
-        body = []
-        for group in sorted({group for group, _ in rows}, key=lambda group: (sorted(group_edges[group]), group)):
-            for corner, check in CHECKS:
-                row = rows[(group, corner)]
-                verdict = held(group, row, arguments.limit)
-                if verdict:
-                    failures.append(f"{level} {group} {check}: {verdict}")
-                    print(f"correlation: FAIL, {level} {group} {check}: {verdict}")
-                edge = " and ".join(sorted(group_edges[group])).capitalize()
-                earlier = before.get(level, {}).get((group, corner))
-                if row["state"] == "timed":
-                    note = row["cause"]
-                    if group in EXCEPTIONS:
-                        note = f"not held to the limit: {EXCEPTIONS[group]}"
-                    cells = [edge, group, check, f"{row['flat_slack']:.1f}", f"{row['model_slack']:.1f}",
-                             f"{row['difference']:+.1f}"]
-                else:
-                    note = {"untimed": "no path in either, hold is cut by the constraints",
-                            "model only": "timed by the model only",
-                            "flat only": "no path in the model"}[row["state"]]
-                    cells = [edge, group, check, "" if row["state"] == "model only" else "none",
-                             "" if row["state"] == "flat only" else "none", ""]
-                if arguments.before:
-                    cells.append(f"{earlier['difference']:+.1f}" if earlier and earlier["state"] == "timed" else "")
-                cells.append(note)
-                body.append(cells)
-        header = ["Edge", "Group", "Check", "Flat (ps)", "Model (ps)", "Model minus flat (ps)"]
-        if arguments.before:
-            header.append("Released model minus flat (ps)")
-        header.append("Parts of the difference (ps)")
-        section = [f"``{level}``", "~" * (len(level) + 4), ""]
-        table(section, header, body)
-        sections.extend(section)
-
         cells = [f"``{level}``"]
-        for corner, _ in CHECKS:
-            entry = worst(rows, corner)
-            cells.append("" if entry is None else f"{entry[1]:+.1f} ({entry[0]})")
-        if arguments.before:
-            for corner, _ in CHECKS:
-                entry = worst(before.get(level, {}), corner)
-                cells.append("" if entry is None else f"{entry[1]:+.1f} ({entry[0]})")
-        summary.append(cells)
-        print(f"correlation: {level}, most optimistic group: setup {cells[1]}, hold {cells[2]}")
+        earlier_cells = []
+        for mode in modes:
+            if (level, mode) not in compared:
+                cells += ["", ""]
+                continue
+            name = level if mode == "func" else f"{level} {mode}"
+            rows, group_edges, _ = compared[(level, mode)]
+            body = []
+            for group in sorted({group for group, _ in rows}, key=lambda group: (sorted(group_edges[group]), group)):
+                for corner, check in CHECKS:
+                    row = rows[(group, corner)]
+                    verdict = held(group, row, arguments.limit)
+                    if verdict:
+                        failures.append(f"{name} {group} {check}: {verdict}")
+                        print(f"correlation: FAIL, {name} {group} {check}: {verdict}")
+                    edge = " and ".join(sorted(group_edges[group])).capitalize()
+                    earlier = before.get((level, mode), {}).get((group, corner))
+                    if row["state"] == "timed":
+                        note = row["cause"]
+                        if group in EXCEPTIONS:
+                            note = f"not held to the limit: {EXCEPTIONS[group]}"
+                        cells_row = [edge, group, check, f"{row['flat_slack']:.1f}", f"{row['model_slack']:.1f}",
+                                     f"{row['difference']:+.1f}"]
+                    else:
+                        note = {"untimed": "no path in either, hold is cut by the constraints",
+                                "model only": "timed by the model only",
+                                "flat only": "no path in the model"}[row["state"]]
+                        cells_row = [edge, group, check, "" if row["state"] == "model only" else "none",
+                                     "" if row["state"] == "flat only" else "none", ""]
+                    if arguments.before:
+                        cells_row.append(f"{earlier['difference']:+.1f}" if earlier and earlier["state"] == "timed" else "")
+                    cells_row.append(note)
+                    body.append(cells_row)
+            header = ["Edge", "Group", "Check", "Flat (ps)", "Model (ps)", "Model minus flat (ps)"]
+            if arguments.before:
+                header.append("Released model minus flat (ps)")
+            header.append("Parts of the difference (ps)")
+            title = f"``{level}``" if not named else f"``{level}``, {MODES[mode]} mode"
+            section = [title, "~" * len(title), ""]
+            table(section, header, body)
+            sections.extend(section)
 
-    header = ["Level", "Setup at SS, most optimistic group (ps)", "Hold at FF, most optimistic group (ps)"]
+            found = []
+            for corner, _ in CHECKS:
+                entry = worst(rows, corner)
+                found.append("" if entry is None else f"{entry[1]:+.1f} ({entry[0]})")
+            cells += found
+            if arguments.before:
+                for corner, _ in CHECKS:
+                    entry = worst(before.get((level, mode), {}), corner)
+                    earlier_cells.append("" if entry is None else f"{entry[1]:+.1f} ({entry[0]})")
+            print(f"correlation: {name}, most optimistic group: setup {found[0]}, hold {found[1]}")
+        summary.append(cells + earlier_cells)
+
+    if named:
+        header = ["Level"]
+        for mode in modes:
+            header += [f"Setup at SS, {MODES[mode]} mode, most optimistic group (ps)",
+                       f"Hold at FF, {MODES[mode]} mode, most optimistic group (ps)"]
+    else:
+        header = ["Level", "Setup at SS, most optimistic group (ps)", "Hold at FF, most optimistic group (ps)"]
     if arguments.before:
-        header += ["Setup at SS, released models (ps)", "Hold at FF, released models (ps)"]
+        for mode in modes:
+            suffix = f", {MODES[mode]} mode" if named else ""
+            header += [f"Setup at SS, released models{suffix} (ps)", f"Hold at FF, released models{suffix} (ps)"]
     table(lines, header, summary)
     lines.extend(sections)
 
@@ -375,9 +451,18 @@ def main():
                              check[5], check[4]])
         lines += ["Partition models in the top's timing", "~" * 36, "",
                   "A top's layout and sign-off time its partitions as their timing models. The top's derates",
-                  "scale a partition model's delay arcs by 1.05 in both timers, and leave its setup and hold",
-                  "checks as they are, so those checks lack the derate inside the partition. Flat timing of the",
-                  "top covers it.", ""]
+                  "scale a partition model's delay arcs by 1.05 in both timers, and leave its setup and hold"]
+        holding = [level for level in arcs if held_views[level]]
+        if not holding:
+            lines += ["checks as they are, so those checks lack the derate inside the partition. Flat timing of the",
+                      "top covers it.", ""]
+        elif len(holding) == len(arcs):
+            lines += ["checks as they are. The partition views that these tops read hold the partition's own",
+                      "derates in those checks, as the views' notes say, so the setup check above includes them.", ""]
+        else:
+            lines += ["checks as they are. The partition views of " + ", ".join(f"``{level}``" for level in holding),
+                      "hold the partition's own derates in those checks. The other tops' views lack them, and flat",
+                      "timing of those tops covers it.", ""]
         table(lines, ["Level", "Timer", "Arc", "No derate (ps)", "Top's derates (ps)", "Ratio",
                       "Setup check", "No derate (ps)", "Top's derates (ps)"], body)
 

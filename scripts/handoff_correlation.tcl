@@ -6,7 +6,7 @@ proc fail {message} {
 }
 
 # Check that every input is given and readable
-foreach name {CORR_ROLE CORR_LEVEL CORR_DESIGN CORR_CORNER CORR_LIBS CORR_SDC CORR_TABLE} {
+foreach name {CORR_ROLE CORR_LEVEL CORR_DESIGN CORR_CORNER CORR_MODE CORR_LIBS CORR_SDC CORR_TABLE} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         fail "$name is not given"
     }
@@ -14,9 +14,20 @@ foreach name {CORR_ROLE CORR_LEVEL CORR_DESIGN CORR_CORNER CORR_LIBS CORR_SDC CO
 set role $::env(CORR_ROLE)
 set design $::env(CORR_DESIGN)
 set corner $::env(CORR_CORNER)
-set label "$::env(CORR_LEVEL) $role $corner"
+set mode $::env(CORR_MODE)
+set label "$::env(CORR_LEVEL) $mode $role $corner"
 if {[info exists ::env(SCAN_ENABLE_FREE)]} {
-    fail "$label: SCAN_ENABLE_FREE is set, so the functional constraints would leave scan enable free"
+    fail "$label: SCAN_ENABLE_FREE is set, so the constraints would leave scan enable free"
+}
+
+# Scan enable as each mode's constraints hold it
+set modes {func 0 shift 1}
+if {![dict exists $modes $mode]} {
+    fail "$label: mode $mode is neither func nor shift"
+}
+set scan_value [dict get $modes $mode]
+if {[file rootname [file tail $::env(CORR_SDC)]] ne $mode} {
+    fail "$label: $::env(CORR_SDC) is not the constraints of mode $mode"
 }
 set sides {slow max fast min}
 if {![dict exists $sides $corner]} {
@@ -54,39 +65,70 @@ foreach path $inputs {
 puts "correlation: $label, [expr {$side eq "max" ? "setup" : "hold"}] paths of the ports"
 
 # Port groups by interface, as the constraints and the integration notes
-# group them: name, direction, ports, and whether the group is a scan group
+# group them: name, direction, ports, the group's part in scan (none, chain
+# or enable) and, for an input group that takes a port's paths into one
+# clock only, that clock
 set groups(lfu_port) {
-    {"scheduler requests" in {sch_req_valid sch_req_voq[*]} 0}
-    {"scheduler responses" out {sch_rsp_valid sch_rsp_data[*]} 0}
-    {"ingress" in {ing_valid ing_data[*]} 0}
-    {"ingress ready" out {ing_ready} 0}
-    {"fence masks" in {fence_freeze[*] fence_live[*]} 0}
-    {"walk reports" out {fence_walked[*]} 0}
-    {"credits" out {crd_*} 0}
-    {"purge events" out {pcnt_valid pcnt_voq[*]} 0}
-    {"reset" in {rst_n} 0}
-    {"scan enable" in {scan_en} 1}
-    {"scan in" in {scan_in[*]} 1}
-    {"scan out" out {scan_out[*]} 1}
+    {"scheduler requests" in {sch_req_valid sch_req_voq[*]} none}
+    {"scheduler responses" out {sch_rsp_valid sch_rsp_data[*]} none}
+    {"ingress" in {ing_valid ing_data[*]} none}
+    {"ingress ready" out {ing_ready} none}
+    {"fence masks" in {fence_freeze[*] fence_live[*]} none}
+    {"walk reports" out {fence_walked[*]} none}
+    {"credits" out {crd_*} none}
+    {"purge events" out {pcnt_valid pcnt_voq[*]} none}
+    {"reset" in {rst_n} none}
+    {"scan enable" in {scan_en} enable}
+    {"scan in" in {scan_in[*]} chain}
+    {"scan out" out {scan_out[*]} chain}
 }
 set groups(lfu_top) {
-    {"scheduler requests" in {sch*_req_valid sch*_req_voq*} 0}
-    {"scheduler responses" out {sch*_rsp_valid sch*_rsp_data*} 0}
-    {"ingress" in {ing*_valid ing*_data*} 0}
-    {"ingress ready" out {ing*_ready} 0}
-    {"credits" out {crd*_valid crd*_data*} 0}
-    {"credit ready" in {crd*_ready} 0}
-    {"link-up" in {link_up*} 0}
-    {"APB requests" in {apb_sel apb_enable apb_write apb_addr* apb_wdata*} 0}
-    {"APB responses" out {apb_rdata* apb_ready apb_slverr} 0}
-    {"core reset" in {rst_n} 0}
-    {"APB reset" in {presetn} 0}
-    {"scan enable" in {scan_en} 1}
-    {"scan in" in {scan_in*} 1}
-    {"scan out" out {scan_out*} 1}
+    {"scheduler requests" in {sch*_req_valid sch*_req_voq*} none}
+    {"scheduler responses" out {sch*_rsp_valid sch*_rsp_data*} none}
+    {"ingress" in {ing*_valid ing*_data*} none}
+    {"ingress ready" out {ing*_ready} none}
+    {"credits" out {crd*_valid crd*_data*} none}
+    {"credit ready" in {crd*_ready} none}
+    {"link-up" in {link_up*} none}
+    {"APB requests" in {apb_sel apb_enable apb_write apb_addr* apb_wdata*} none}
+    {"APB responses" out {apb_rdata* apb_ready apb_slverr} none}
+    {"core reset" in {rst_n} none}
+    {"APB reset" in {presetn} none}
+    {"scan enable" in {scan_en} enable}
+    {"scan in" in {scan_in*} chain}
+    {"scan out" out {scan_out*} chain}
+}
+
+# Split the top's scan ports by clock in shift. The tester drives chain 18
+# on pclk beside the 18 core chains, and scan enable, a core input, reaches
+# the pclk registers only through the crossing that the constraints bound
+# with set_max_delay -ignore_clock_latency, which a model can't carry.
+if {$mode eq "shift"} {
+    set core_in {}
+    set core_out {}
+    for {set bit 0} {$bit < 18} {incr bit} {
+        lappend core_in "scan_in\[$bit\]"
+        lappend core_out "scan_out\[$bit\]"
+    }
+    set groups(lfu_top) [lrange $groups(lfu_top) 0 end-3]
+    lappend groups(lfu_top) {"scan enable" in {scan_en} enable clk} {"scan enable to pclk" in {scan_en} enable pclk} \
+        [list "scan in" in $core_in chain] [list "scan out" out $core_out chain] \
+        {"APB scan in" in {scan_in[18]} chain} {"APB scan out" out {scan_out[18]} chain}
 }
 if {![info exists groups($design)]} {
     fail "$label: no port groups for design $design"
+}
+
+# Whether a group is timed with scan enable free. The model is written with
+# it free and its arcs can't see a case on it, so the functional mode times
+# the chains free as well, and the shift mode frees only scan enable, which
+# its constraints hold high.
+proc timed_free {scan} {
+    global mode
+    if {$mode eq "func"} {
+        return [expr {$scan ne "none"}]
+    }
+    return [expr {$scan eq "enable"}]
 }
 
 # Read the corner's libraries
@@ -160,7 +202,7 @@ if {$role eq "model"} {
     link_design ${design}_wrapper
 }
 
-# Read the functional constraints after the tree, as sign-off does
+# Read the mode's constraints after the tree, as sign-off does
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(CORR_SDC)} message]} {
     fail "$label: $::env(CORR_SDC) not read: $message"
@@ -186,35 +228,51 @@ if {$role eq "flat" && $design eq "lfu_top" && [llength $register_files]} {
     set_timing_derate -late 1.10 -cell_delay $register_files
 }
 
-# Check that every port but the clocks' falls in exactly one group
+# Check that every port but the clocks' falls in exactly one group, or in
+# one group for each clock where groups split a port's paths by clock
 set clock_ports {}
+set clock_names {}
 foreach clock [all_clocks] {
+    lappend clock_names [get_name $clock]
     foreach source [get_property $clock sources] {
         lappend clock_ports [get_full_name $source]
     }
 }
 set owner {}
 foreach group $groups($design) {
-    lassign $group name direction patterns
+    lassign $group name direction patterns scan into
     set ports [get_ports -quiet $patterns]
     if {![llength $ports]} {
         fail "$label: group $name matches no port"
     }
+    if {$into ne "" && ($direction ne "in" || $into ni $clock_names)} {
+        fail "$label: group $name takes clock $into, which is no clock of an input group"
+    }
     foreach port $ports {
         set port_name [get_full_name $port]
         if {[dict exists $owner $port_name]} {
-            fail "$label: $port_name is in groups [dict get $owner $port_name] and $name"
+            foreach {other other_into} [dict get $owner $port_name] {
+                if {$into eq "" || $other_into eq "" || $into eq $other_into} {
+                    fail "$label: $port_name is in groups $other and $name"
+                }
+            }
         }
         if {[get_property $port direction] ne "${direction}put"} {
             fail "$label: $port_name of group $name is not an ${direction}put"
         }
-        dict set owner $port_name $name
+        dict lappend owner $port_name $name $into
     }
 }
 foreach port [get_ports *] {
     set port_name [get_full_name $port]
     if {$port_name ni $clock_ports && ![dict exists $owner $port_name]} {
         fail "$label: $port_name is in no group"
+    }
+}
+dict for {port_name claims} $owner {
+    set clocks [lsort [dict values $claims]]
+    if {[lindex $clocks 0] ne "" && $clocks ne [lsort $clock_names]} {
+        fail "$label: the groups of $port_name take clocks $clocks, not every clock"
     }
 }
 
@@ -271,16 +329,16 @@ proc external {end references} {
 # level the data delay from the port or the launching register's clock pin,
 # and the clock arrival at the register from the clock's edge at its
 # source, the port's driving cell included.
-proc write_groups {file pass scan own wanted} {
+proc write_groups {file pass free own wanted} {
     global groups design side label
     set capture [expr {$side eq "max" ? "min" : "max"}]
     foreach group $groups($design) {
-        lassign $group name direction patterns is_scan
-        if {$is_scan != $scan} continue
+        lassign $group name direction patterns scan into
+        if {[timed_free $scan] != $free} continue
         set ports [get_ports $patterns]
         set counts [expr {$own eq $wanted ? {-group_path_count 1} : {-group_path_count 2000 -endpoint_path_count 4}}]
         set ends [find_timing_paths -[expr {$direction eq "in" ? "from" : "to"}] $ports \
-            -path_delay $side {*}$counts -sort_by_slack]
+            {*}[expr {$into eq "" ? {} : [list -to [get_clocks $into]]}] -path_delay $side {*}$counts -sort_by_slack]
         set worst ""
         foreach end $ends {
             set raw [get_property $end slack]
@@ -386,13 +444,21 @@ proc read_references {path} {
     return $references
 }
 
-# Time the functional groups with scan enable held low, as sign-off does,
-# and the scan groups with it free, as the model was written; each with the
-# derates of the constraints, then without any
+# Time each group with scan enable as the mode's constraints hold it, or
+# free where the model's arcs can't follow the constraints, each with the
+# derates of the constraints, then without any. The functional tables keep
+# a header without the mode, so that those written before the shift mode
+# was added still read.
 set file [open $::env(CORR_TABLE) w]
-puts $file [join [list level $::env(CORR_LEVEL) $role $corner $side $design] \t]
-dict for {port_name name} $owner {
-    puts $file [join [list port $port_name $name] \t]
+set header [list level $::env(CORR_LEVEL) $role $corner $side $design]
+if {$mode ne "func"} {
+    lappend header $mode
+}
+puts $file [join $header \t]
+dict for {port_name claims} $owner {
+    foreach name [dict keys $claims] {
+        puts $file [join [list port $port_name $name] \t]
+    }
 }
 set scan_enable [get_ports -quiet scan_en]
 if {![llength $scan_enable]} {
@@ -412,7 +478,7 @@ unset_timing_derate
 set pass [expr {$role eq "flat" ? "underated" : "bare"}]
 set own [write_references $file $pass]
 write_groups $file $pass 1 $own $wanted
-set_case_analysis 0 $scan_enable
+set_case_analysis $scan_value $scan_enable
 write_groups $file $pass 0 $own $wanted
 puts $file end
 close $file
