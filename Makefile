@@ -19,6 +19,7 @@ all: handoff
 -include tools/grade_plan.mk
 -include tools/lp.mk
 -include tools/tc1.mk
+-include tools/tc1_views.mk
 
 .PHONY: ci model function-top function-port signoff clean
 
