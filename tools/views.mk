@@ -132,6 +132,7 @@ $(if $(call correlation_port_views,$(5)),$(call correlation_arcs,$(1),$(3),$(4),
 .PHONY: handoff-correlation-$(1)
 handoff-correlation-$(1): $(HANDOFF_CORRELATION)/$(1)/model_fast.tsv
 $(if $(filter $(1),$(HANDOFF_CORRELATION_APART)),,handoff-correlation: handoff-correlation-$(1))
+$(if $(filter $(1),$(HANDOFF_CORRELATION_APART)),,handoff-correlation-shift: handoff-correlation-shift-$(1))
 
 $(call correlation_folder,$(1),shift)/model_fast.tsv: $(4)/$(1).lef $(3)/shift.sdc scripts/handoff_correlation.tcl \
   $(call correlation_port_files,$(call correlation_port_views,$(5)))
@@ -155,6 +156,14 @@ handoff-correlation:
 	@python3 scripts/handoff_correlation.py --limit $(HANDOFF_CORRELATION_LIMIT) --results $(HANDOFF_CORRELATION) \
 	  --views $(HANDOFF) --rst $(HANDOFF_CORRELATION_DOC) --source "$(HANDOFF_CORRELATION_SOURCE)" $(if $(HANDOFF_CORRELATION_BEFORE),--before $(HANDOFF_CORRELATION_BEFORE)) \
 	  $(filter-out $(HANDOFF_CORRELATION_APART),$(HANDOFF_LEVELS))
+
+# The same levels in the shift mode, into a fragment of their own
+HANDOFF_CORRELATION_SHIFT_DOC ?= doc/handoff_correlation_shift.rst
+.PHONY: handoff-correlation-shift
+handoff-correlation-shift:
+	@python3 scripts/handoff_correlation.py --limit $(HANDOFF_CORRELATION_LIMIT) --results $(HANDOFF_CORRELATION) \
+	  --views $(HANDOFF) --rst $(HANDOFF_CORRELATION_SHIFT_DOC) --source "$(HANDOFF_CORRELATION_SOURCE)" \
+	  --modes shift --rule handoff-correlation-shift $(filter-out $(HANDOFF_CORRELATION_APART),$(HANDOFF_LEVELS))
 
 # Show the correlation table failing on bad timer tables of both modes,
 # made from the partition's good ones, and the timer sessions on a mode that
