@@ -268,6 +268,20 @@ only. Their constraints bound them with ``set_max_delay
 the model, ``rst_n`` reads 321 ps optimistic at SS, so time it from the
 constraints, not from the model.
 
+The same correlation is run in the shift mode under each level's shift
+constraints (``make handoff-correlation-shift``, and for the derivative
+``make handoff-correlation-1tc`` in both modes). Scan enable is held high
+there, as the shift constraints hold it, and only the scan enable group is
+timed with it free. A top's chain 18 shifts on ``pclk``, so ``scan_in[18]``
+and ``scan_out[18]`` are tabled as the APB scan groups. No group of the
+levels above reads more than 3.2 ps above flat timing in the shift mode
+either, and no group of the derivative's levels more than 3.5 ps in
+either mode (run record ``handoff_model_correlation_shift``). Scan enable
+reaches a top's ``pclk`` registers only through the clock crossing, which
+the constraints bound with ``set_max_delay -ignore_clock_latency``, and
+through the model those paths read 73 to 119 ps optimistic at SS. Time
+them from the constraints, not from the model.
+
 The block's own sign-off reads each partition through timing views written
 as these models are, with the partition's derates in their setup and hold
 checks and none in their delay and clock tree arcs (``make
@@ -286,6 +300,10 @@ times the same paths through the partition's netlist.
 .. include:: handoff_correlation.rst
 
 .. include:: handoff_correlation_lp.rst
+
+.. include:: handoff_correlation_shift.rst
+
+.. include:: handoff_correlation_1tc.rst
 
 Constraints
 ~~~~~~~~~~~
