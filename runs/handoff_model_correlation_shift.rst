@@ -66,9 +66,12 @@ of their own, from the workspace's final layouts, and timed there:
 
    make HANDOFF=build/handoff_released -o build/lfu_port/final/final.odb -o build/lfu_port/views/lfu_port.lef \
      -o build/top_flow/final/lfu_top.odb ... handoff-correlation-shift-LEVEL handoff-correlation-LEVEL
+   make HANDOFF=build/handoff_released HANDOFF_CORRELATION_APART="lfu_top_lp_fix lfu_port_1tc lfu_top_1tc lfu_top_1tc_eco" \
+     -o ... handoff-correlation-shift
 
 The ``-o`` options keep the final layouts and the partition views as they
-are. Every level passes in both modes:
+are, and ``lfu_top_lp_fix``, which has no final layout in the workspace, is
+left out of the fragment. Every level passes in both modes:
 
 .. list-table::
    :header-rows: 1
