@@ -180,8 +180,9 @@ Not covered
 - The ``scan enable to pclk`` group and the reset groups are tabled only.
 - The rules were run with ``-o`` on the final layouts of other folders, so
   the rules that bring those layouts up to date did not run here. The
-  derivative's partition was being signed off again during the run, and
-  its sign-off report was not there yet. If its layouts change, run ``make
+  derivative's partition was being signed off again during the run. Its
+  report (verdict PASS) came after the run, and the three final databases
+  were still the ones timed. If they change, run ``make
   handoff-correlation-1tc`` again.
 - A failed arc check leaves the level's functional table in place, so the
   next make skips the sessions. The table writer still fails then, on the
