@@ -1560,8 +1560,12 @@ the hand-off models.
    * - Q4
      - The hand-off model correlation left out the shift mode.
      - Low
-     - The correlation covers the shift mode for every new level's models.
-     - ``make handoff-correlation-1tc``
+     - The correlation covers the shift mode for every new level's models,
+       and for the released levels' models. Every group held to the 5 ps
+       limit passes in both modes. ``lfu_top_lp_fix`` has its rule but
+       was not timed, having no final layout yet.
+     - ``make handoff-correlation-1tc``, ``make handoff-correlation-shift``
+       (run ``handoff_model_correlation_shift``)
 
 Review of the one-class derivative's plan
 -----------------------------------------
