@@ -262,27 +262,31 @@ tc1-final-checks: check-lp-rtl
 	$(MAKE) --no-print-directory tc1-gate-edges || status=1; \
 	exit $$status
 
-# Rebuild every level of both grades and of the low-power revision to GDS,
-# sign it off, then run the own checks. The partitions' sign-off runs first
-# and alone, since the tops' read their reports. The five top configurations
-# of release 1.3 then build and sign off side by side, each start before the
-# revisions made from it. The grade's three revisions follow in one make of
-# their own, so that no two makes bring the grade's top up to date at once,
-# and beside them the low-power top, which keeps the base top's layout, and
-# then the late change on it. The open items are listed last, whether the
-# own checks passed or not.
+# Rebuild every level of both grades, the low-power revision and the
+# one-class derivative to GDS, sign it off, then run the own checks. The
+# partitions' sign-off runs first and alone, since the tops' read their
+# reports. The five top configurations of release 1.3 then build and sign
+# off side by side, each start before the revisions made from it. The
+# grade's three revisions follow in one make of their own, so that no two
+# makes bring the grade's top up to date at once, and beside them the
+# low-power top, which keeps the base top's layout, then the late change on
+# it, and the derivative's top, then its interface ECO. The open items are
+# listed last, whether the own checks passed or not.
 SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) --no-print-directory port-signoff
 	$(MAKE) --no-print-directory port-1ghz-signoff
 	$(MAKE) --no-print-directory port-lp-signoff
+	$(MAKE) --no-print-directory port-1tc-signoff
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) top-signoff eco-signoff fix-signoff eco-fix-signoff top-1ghz-signoff
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(GRADE_TOP_VARS) $(GRADE_ECO_VARS) $(GRADE_FIX_VARS) \
 		eco-signoff fix-signoff eco-fix-signoff & grade=$$!; \
 		{ $(MAKE) --no-print-directory top-lp-signoff; status=$$?; \
 		  $(MAKE) --no-print-directory fix-lp-signoff || status=1; exit $$status; } & lp=$$!; \
-		status=0; wait $$grade || status=1; wait $$lp || status=1; exit $$status
-	$(MAKE) --no-print-directory -k final-checks grade-final-checks lp-final-checks; status=$$?; \
+		{ $(MAKE) --no-print-directory top-1tc-signoff; status=$$?; \
+		  $(MAKE) --no-print-directory eco-1tc-signoff || status=1; exit $$status; } & tc1=$$!; \
+		status=0; wait $$grade || status=1; wait $$lp || status=1; wait $$tc1 || status=1; exit $$status
+	$(MAKE) --no-print-directory -k final-checks grade-final-checks lp-final-checks tc1-final-checks; status=$$?; \
 		$(MAKE) --no-print-directory open-items || status=1; exit $$status
 
 # List the misses in signoff/pending and each level's sign-off verdict
@@ -290,7 +294,8 @@ SIGNOFF_REPORTS += $(PORT_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/report.jso
 	build/top_fix/signoff/report.json build/top_eco_fix/signoff/report.json \
 	build/port_1ghz_flow/signoff/report.json build/top_1ghz_flow/signoff/report.json \
 	build/top_1ghz_eco/signoff/report.json build/top_1ghz_fix/signoff/report.json build/top_1ghz_eco_fix/signoff/report.json \
-	build/port_lp_flow/signoff/report.json build/top_lp_flow/signoff/report.json build/top_lp_fix/signoff/report.json
+	build/port_lp_flow/signoff/report.json build/top_lp_flow/signoff/report.json build/top_lp_fix/signoff/report.json \
+	build/port_1tc_flow/signoff/report.json build/top_1tc_flow/signoff/report.json build/top_1tc_eco/signoff/report.json
 
 .PHONY: open-items
 open-items:
