@@ -33,6 +33,23 @@ lfu_port_1ghz,setup_slack_ns,0.050831
 lfu_port_1ghz,synth_cells,16068
 lfu_port_1ghz,timed_endpoints,14808
 lfu_port_1ghz,wire_length_um,123837
+lfu_port_1tc,bench_dequeue_rate,1
+lfu_port_1tc,bench_enqueue_rate,1
+lfu_port_1tc,bench_fence_cycles,4
+lfu_port_1tc,bench_purge_cycles,514
+lfu_port_1tc,bench_response_cycles,3
+lfu_port_1tc,cell_area_um2,1605.46
+lfu_port_1tc,core_area_um2,4405.96
+lfu_port_1tc,die_area_um2,5533.28
+lfu_port_1tc,excepted_endpoints,0
+lfu_port_1tc,exceptions,2
+lfu_port_1tc,hold_slack_ns,0.01219
+lfu_port_1tc,period_ns,1.176
+lfu_port_1tc,power_mw,20.6011
+lfu_port_1tc,setup_slack_ns,0.058984
+lfu_port_1tc,synth_cells,9187
+lfu_port_1tc,timed_endpoints,9294
+lfu_port_1tc,wire_length_um,66933.5
 lfu_port_lp,bench_dequeue_rate,1
 lfu_port_lp,bench_enqueue_rate,1
 lfu_port_lp,bench_fence_cycles,4
@@ -208,7 +225,7 @@ lfu_top_lp,hold_slack_ns,0.008796
 lfu_top_lp,max_delays_ns,11.176
 lfu_top_lp,period_ns,1.176
 lfu_top_lp,power_mw,100.661
-lfu_top_lp,setup_slack_ns,0.100784
+lfu_top_lp,setup_slack_ns,0.095175
 lfu_top_lp,synth_cells,20152
 lfu_top_lp,timed_endpoints,20224
 lfu_top_lp,wire_length_um,270197
