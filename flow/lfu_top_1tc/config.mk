@@ -21,3 +21,6 @@ export PDN_TCL = $(TC1_FLOW_DIR)/pdn.tcl
 
 # Scan chains, then the core reset synchronizer between the partitions
 export POST_GLOBAL_PLACE_TCL = $(TC1_FLOW_DIR)/global_place.tcl
+
+# Size drivers up before the repair after global placement
+export PRE_RESIZE_TCL = $(TC1_FLOW_DIR)/presize.tcl
