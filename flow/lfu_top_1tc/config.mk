@@ -19,8 +19,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PORT_FAST_LIB) $(SRAM_LIBS)
 export FOOTPRINT_TCL = $(TC1_FLOW_DIR)/macros.tcl
 export PDN_TCL = $(TC1_FLOW_DIR)/pdn.tcl
 
-# Scan chains, then the core reset synchronizer between the partitions
+# Placement: the purge counters held in the top of the east column during
+# global placement; after it the scan chains and the core reset
+# synchronizer between the partitions; drivers sized up before the repair
+export PRE_GLOBAL_PLACE_TCL = $(TC1_FLOW_DIR)/counter_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(TC1_FLOW_DIR)/global_place.tcl
-
-# Size drivers up before the repair after global placement
 export PRE_RESIZE_TCL = $(TC1_FLOW_DIR)/presize.tcl

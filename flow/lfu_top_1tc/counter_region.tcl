@@ -40,6 +40,7 @@ proc feeds_counters_only {inst depth} {
     return $::counter_logic($key)
 }
 
+# Collect the counters and their gates
 set members {}
 set area 0
 foreach inst [$block getInsts] {
@@ -62,7 +63,14 @@ set x0 [expr {$east + [ord::microns_to_dbu 1.0]}]
 set x1 [$core xMax]
 set fill 0.40
 set height [expr {int(ceil($area / $fill / ($x1 - $x0) / $row_height)) * $row_height}]
+
+# Stand the box under the free rows that the north channel keeps for the
+# interface ECO's repeaters
 set y1 [$core yMax]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [$box xMax] > $x0 && [$box xMin] < $x1} { set y1 [expr {min($y1, [$box yMin])}] }
+}
 set y0 [expr {$y1 - $height}]
 
 # Hold the counters in the box
