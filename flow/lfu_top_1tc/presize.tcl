@@ -1,11 +1,11 @@
 # Driver sizing before design repair
 
 # Design repair after global placement buffers every net that breaks a slew
-# or load limit, or meets it too narrowly for what routing may add, also
-# where the driver one size up would carry the net. Size each such driver up
-# one step first, and keep the larger cell only where the net then keeps 20%
-# of its limit in hand, so that repair leaves it alone. Repair had buffered
-# nets for a narrow margin at slews down to 200 ps against the 320 ps limit.
+# or load limit, or meets it with little margin, also where the driver one
+# size up would carry the net. Size each such driver up one step first, and
+# keep the larger cell only where the net then keeps 20% of its limit in
+# hand, so that repair leaves it alone. Repair had buffered nets with slews
+# down to 200 ps against the 320 ps limit.
 set presize_margin 0.2
 estimate_parasitics -placement
 
