@@ -117,7 +117,7 @@ lfu_top_1ghz_eco,hold_slack_ns,0.007569
 lfu_top_1ghz_eco,max_delays_ns,11
 lfu_top_1ghz_eco,period_ns,1
 lfu_top_1ghz_eco,power_mw,216.328
-lfu_top_1ghz_eco,setup_slack_ns,0.047164
+lfu_top_1ghz_eco,setup_slack_ns,0.035328
 lfu_top_1ghz_eco,synth_cells,20185
 lfu_top_1ghz_eco,timed_endpoints,20224
 lfu_top_1ghz_eco,wire_length_um,298982
@@ -135,7 +135,7 @@ lfu_top_1ghz_eco_fix,hold_slack_ns,0.006994
 lfu_top_1ghz_eco_fix,max_delays_ns,11
 lfu_top_1ghz_eco_fix,period_ns,1
 lfu_top_1ghz_eco_fix,power_mw,216.321
-lfu_top_1ghz_eco_fix,setup_slack_ns,0.047164
+lfu_top_1ghz_eco_fix,setup_slack_ns,0.037174
 lfu_top_1ghz_eco_fix,synth_cells,20151
 lfu_top_1ghz_eco_fix,timed_endpoints,20224
 lfu_top_1ghz_eco_fix,wire_length_um,299043
@@ -157,6 +157,42 @@ lfu_top_1ghz_fix,setup_slack_ns,0.047164
 lfu_top_1ghz_fix,synth_cells,20151
 lfu_top_1ghz_fix,timed_endpoints,20224
 lfu_top_1ghz_fix,wire_length_um,270640
+lfu_top_1tc,bench_dequeue_rate,1
+lfu_top_1tc,bench_enqueue_rate,1
+lfu_top_1tc,bench_fence_cycles,4
+lfu_top_1tc,bench_purge_cycles,514
+lfu_top_1tc,bench_response_cycles,3
+lfu_top_1tc,cell_area_um2,2490.53
+lfu_top_1tc,core_area_um2,35290.6
+lfu_top_1tc,die_area_um2,37035.5
+lfu_top_1tc,excepted_endpoints,440
+lfu_top_1tc,exceptions,18
+lfu_top_1tc,hold_slack_ns,0.010591
+lfu_top_1tc,max_delays_ns,11.176
+lfu_top_1tc,period_ns,1.176
+lfu_top_1tc,power_mw,94.956
+lfu_top_1tc,setup_slack_ns,0.081444
+lfu_top_1tc,synth_cells,14657
+lfu_top_1tc,timed_endpoints,14502
+lfu_top_1tc,wire_length_um,171891
+lfu_top_1tc_eco,bench_dequeue_rate,1
+lfu_top_1tc_eco,bench_enqueue_rate,1
+lfu_top_1tc_eco,bench_fence_cycles,4
+lfu_top_1tc_eco,bench_purge_cycles,514
+lfu_top_1tc_eco,bench_response_cycles,3
+lfu_top_1tc_eco,cell_area_um2,2550.1
+lfu_top_1tc_eco,core_area_um2,35290.6
+lfu_top_1tc_eco,die_area_um2,37035.5
+lfu_top_1tc_eco,excepted_endpoints,440
+lfu_top_1tc_eco,exceptions,18
+lfu_top_1tc_eco,hold_slack_ns,0.01059
+lfu_top_1tc_eco,max_delays_ns,11.176
+lfu_top_1tc_eco,period_ns,1.176
+lfu_top_1tc_eco,power_mw,95.0591
+lfu_top_1tc_eco,setup_slack_ns,0.081444
+lfu_top_1tc_eco,synth_cells,14657
+lfu_top_1tc_eco,timed_endpoints,14502
+lfu_top_1tc_eco,wire_length_um,199660
 lfu_top_eco,bench_dequeue_rate,1
 lfu_top_eco,bench_enqueue_rate,1
 lfu_top_eco,bench_fence_cycles,4

@@ -41,6 +41,25 @@ foreach inst [$block getInsts] {
 if {$moved != 2} {
     error "reset: $moved synchronizer registers found, 2 expected"
 }
+
+# Take the gates that the synchronizer's output drives along. Left where
+# the placer put them, its output inverter stood 52 um east of it, and the
+# reset went there and back before the partitions' buffer.
+set stage2 ""
+foreach inst [$block getInsts] {
+    if {[string match {u_core_reset.stage2*} [$inst getName]] && [[$inst getMaster] isSequential]} { set stage2 $inst }
+}
+foreach iterm [$stage2 getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set gate [$load getInst]
+        if {[[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} continue
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        puts "reset: [$gate getName] moved with the synchronizer"
+    }
+}
 puts "reset: synchronizer moved to [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
 
 # Drive the four reset pins from one buffer beside the synchronizer
