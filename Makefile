@@ -143,7 +143,7 @@ signoff-views-tests: $(PORT_SIGNOFF_VIEWS)/arcs.log
 # names its run by POWER_RUN_<level>, else POWER_RUN. Add a level to
 # POWER_LEVELS once its sign-off run exists, or run
 # power-breakdown-<level> alone.
-POWER_LEVELS ?= lfu_port lfu_top lfu_port_1ghz lfu_top_1ghz lfu_port_lp lfu_top_lp
+POWER_LEVELS ?= lfu_port lfu_top lfu_port_1ghz lfu_top_1ghz lfu_port_lp lfu_top_lp lfu_port_1tc lfu_top_1tc
 POWER_RUN ?= build folder of commit $(shell git rev-parse --short HEAD)
 
 .PHONY: power-breakdown
@@ -160,7 +160,15 @@ POWER_NETLIST_lfu_top_lp = build/top_lp_flow/final/lfu_top.v
 POWER_VIEW_lfu_top = build/lfu_port/views/lfu_port_typical.lib
 POWER_VIEW_lfu_top_1ghz = build/lfu_port_1ghz/views/lfu_port_typical.lib
 POWER_VIEW_lfu_top_lp = build/lfu_port_lp/views/lfu_port_typical.lib
-power_libs = $(if $(filter lfu_top%,$(1)),$(call top_flat_libs,TT) $(POWER_VIEW_$(1)),$(call port_libs,TT))
+POWER_NETLIST_lfu_port_1tc = build/lfu_port_1tc/views/lfu_port.v
+POWER_NETLIST_lfu_top_1tc = build/top_1tc_flow/final/lfu_top.v
+POWER_VIEW_lfu_top_1tc = build/lfu_port_1tc/views/lfu_port_typical.lib
+POWER_SRAMS_lfu_top_1tc = fakeram7_128x64 fakeram7_64x28
+
+# A top's cells and its own SRAMs, then the partition's view
+power_srams = $(addprefix $(TOP_FLAT_LIB_DIR)/,$(addsuffix .lib,$(1)))
+power_libs = $(if $(filter lfu_top%,$(1)),$(filter-out $(call power_srams,$(TOP_SRAMS)),$(call top_flat_libs,TT)) \
+  $(call power_srams,$(or $(POWER_SRAMS_$(1)),$(TOP_SRAMS))) $(POWER_VIEW_$(1)),$(call port_libs,TT))
 
 power-breakdown-%:
 	@mkdir -p doc/power
