@@ -183,7 +183,8 @@ eco-bus-flat: $(ECO_FLAT)/bus.log
 # Prove the ECO's final netlist equal to the base's, register by register,
 # in the build folder's real path
 ECO_EQUIV := $(ECO_BUILD)/eqcheck
-$(eval $(call eco_stamp,$(ECO_STAMPS)/equiv.sha,$(ECO_FINAL_DB) $(ECO_BASE_NETLIST) $(TOP_PORT_LIB) tools/eco_eqcheck.yaml))
+ECO_EQCHECK_JOB ?= tools/eco_eqcheck.yaml
+$(eval $(call eco_stamp,$(ECO_STAMPS)/equiv.sha,$(ECO_FINAL_DB) $(ECO_BASE_NETLIST) $(TOP_PORT_LIB) $(ECO_EQCHECK_JOB)))
 
 $(ECO_EQUIV)/run.log: $(ECO_STAMPS)/equiv.sha
 	rm -rf $(ECO_EQUIV)
@@ -191,7 +192,7 @@ $(ECO_EQUIV)/run.log: $(ECO_STAMPS)/equiv.sha
 	cp $(ECO_BASE_NETLIST) $(ECO_EQUIV)/in/base.v
 	cp $(ECO_FINAL).v $(ECO_EQUIV)/in/eco.v
 	cp $(TOP_PORT_LIB) $(ECO_EQUIV)/in/lfu_port.lib
-	cp tools/eco_eqcheck.yaml $(ECO_EQUIV)/job.yaml
+	cp $(ECO_EQCHECK_JOB) $(ECO_EQUIV)/job.yaml
 	cd $$(realpath $(ECO_EQUIV)) && eqcheck --config job.yaml > run.log.new 2>&1 || (tail -20 run.log.new; exit 1)
 	mv $@.new $@
 	grep -h "Verdict" $@

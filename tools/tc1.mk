@@ -30,13 +30,13 @@ TC1_TOP_VARS := $(TC1_PORT_VARS) TOP_BUILD=$(TC1_TOP_BUILD) "TOP_RTL=$(TC1_TOP_R
 	TOP_PORT_REPORT=build/port_1tc_flow/signoff/report.json \
 	TOP_SIGNOFF_CONFIG=signoff/lfu_top_1tc.toml TOP_SOURCES=signoff/lfu_top_1tc_sources.toml \
 	"TOP_TARGET_ARGS=--level lfu_top_1tc --overflow-aim 30 --repair-floor classes --repair-aim none" \
-	"TOP_PLACE_MORE=flow/lfu_top_1tc/macros.tcl flow/lfu_top_1tc/pdn.tcl flow/lfu_top_1tc/straps.tcl flow/lfu_top_1tc/global_place.tcl flow/lfu_top_1tc/presize.tcl flow/lfu_top_1tc/counter_region.tcl" TOP_IMAGE_NAME=lfu_top_1tc
+	"TOP_PLACE_MORE=flow/lfu_top_1tc/macros.tcl flow/lfu_top_1tc/pdn.tcl flow/lfu_top_1tc/straps.tcl flow/lfu_top_1tc/global_place.tcl flow/lfu_top_1tc/presize.tcl" TOP_IMAGE_NAME=lfu_top_1tc
 
 # The interface ECO on the derivative's final top, with the base's
 # scheduler budgets
 TC1_ECO_VARS := ECO_BUILD=build/top_1tc_eco ECO_CONSTRAINTS=constraints/lfu_top_1tc_eco \
 	ECO_SIGNOFF_CONFIG=signoff/lfu_top_1tc_eco.toml ECO_PORT_SDC=constraints/lfu_port_1tc/func.sdc \
-	"ECO_TARGET_ARGS=--level lfu_top_1tc_eco" ECO_IMAGE_NAME=lfu_top_1tc_eco
+	"ECO_TARGET_ARGS=--level lfu_top_1tc_eco" ECO_IMAGE_NAME=lfu_top_1tc_eco ECO_EQCHECK_JOB=tools/eco_eqcheck_1tc.yaml
 
 # The top's share of the routes into and out of each partition on the final
 # derivative top, held to the shares that the partition's budgets take (the
