@@ -19,9 +19,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PORT_FAST_LIB) $(SRAM_LIBS)
 export FOOTPRINT_TCL = $(TC1_FLOW_DIR)/macros.tcl
 export PDN_TCL = $(TC1_FLOW_DIR)/pdn.tcl
 
-# Placement: the purge counters held in the top of the east column during
-# global placement; after it the scan chains and the core reset
-# synchronizer between the partitions; drivers sized up before the repair
-export PRE_GLOBAL_PLACE_TCL = $(TC1_FLOW_DIR)/counter_region.tcl
+# Placement: after it the scan chains and the core reset synchronizer
+# between the partitions; drivers sized up before the repair
 export POST_GLOBAL_PLACE_TCL = $(TC1_FLOW_DIR)/global_place.tcl
 export PRE_RESIZE_TCL = $(TC1_FLOW_DIR)/presize.tcl

@@ -1,11 +1,5 @@
 # After global placement, one-class derivative
 
-# Drop the counter region, so that repair and legalization place freely
-foreach region [[ord::get_db_block] getRegions] {
-    puts "counter region: [llength [$region getRegionInsts]] cells released from [$region getName]"
-    odb::dbRegion_destroy $region
-}
-
 source [file join [file dirname [info script]] ../lfu_top/scan_stitch.tcl]
 
 # Move the core reset synchronizer to the middle of the partitions' reset
