@@ -265,3 +265,21 @@ lfu_top_lp,setup_slack_ns,0.095175
 lfu_top_lp,synth_cells,20152
 lfu_top_lp,timed_endpoints,20224
 lfu_top_lp,wire_length_um,270197
+lfu_top_lp_fix,bench_dequeue_rate,1
+lfu_top_lp_fix,bench_enqueue_rate,1
+lfu_top_lp_fix,bench_fence_cycles,4
+lfu_top_lp_fix,bench_purge_cycles,514
+lfu_top_lp_fix,bench_response_cycles,3
+lfu_top_lp_fix,cell_area_um2,3530.1
+lfu_top_lp_fix,core_area_um2,42512.9
+lfu_top_lp_fix,die_area_um2,44425.8
+lfu_top_lp_fix,excepted_endpoints,444
+lfu_top_lp_fix,exceptions,18
+lfu_top_lp_fix,hold_slack_ns,0.007471
+lfu_top_lp_fix,max_delays_ns,11.176
+lfu_top_lp_fix,period_ns,1.176
+lfu_top_lp_fix,power_mw,100.657
+lfu_top_lp_fix,setup_slack_ns,0.100784
+lfu_top_lp_fix,synth_cells,20138
+lfu_top_lp_fix,timed_endpoints,20224
+lfu_top_lp_fix,wire_length_um,270330
