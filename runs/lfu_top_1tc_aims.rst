@@ -245,14 +245,44 @@ order of their pin names rather than by slack, which gave 4, 2, 8, 6, 2 and
 What is kept
 ------------
 
-Attempts 2 and 3 are kept together: driver sizing and the counter region,
-both set in ``flow/lfu_top_1tc/config.mk``. Over six draws they bring the
-edges from a mean of 13.7 to 2.2 and the buffers from 5.1 to 2.8 times the
-floor. They cost 13% more wire at global route and 17% after the detailed
-route, a floor higher by a quarter, and timing repair buffers on one draw in
-six. The flush logic also spreads into the north channel over ``u_port3``
-(73 cells on draw 1, under the free rows). Driver sizing alone (attempt 2)
-is the smaller change if the region is not wanted.
+Attempts 2 and 3 together brought the edges from a mean of 13.7 to 2.2 and
+the buffers from 5.1 to 2.8 times the floor over six draws, at 13% more wire
+at global route and 17% after the detailed route. The region also spread
+the flush logic into the north channel over ``u_port3`` (73 cells on draw 1,
+under the free rows). On the derivative's final layout with both, the
+interface ECO's detailed route then moved the wiring of a clock leaf that
+stood there (``clknet_leaf_63_clk``), and the ECO's target check failed:
+
+.. code-block:: text
+
+   FAIL  clock tree: 153 buffers, inverters and gates, 3187 sinks (3181 in
+         cells), 155 nets, 0 cells, 0 sinks and 1 nets' wiring differ from
+         the base: clknet_leaf_63_clk
+
+The ECO must leave the clock tree as it is, so the region was dropped, and
+the kept layout has driver sizing alone (``flow/lfu_top_1tc/presize.tcl``),
+with the core reset synchronizer placed between the partitions (run
+``lfu_1tc_layout``). Its final figures (``make top-1tc-final-targets``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Edges over, last global route
+     - Load, slew and repair buffers
+     - Floor, bar
+   * - The plan's settings, first final layout
+     - 9
+     - 453 + 19 = 472
+     - 82, 98.4
+   * - Driver sizing and the counter region
+     - 8
+     - 284 + 18 = 302
+     - 108, 129.6
+   * - Driver sizing (kept)
+     - 4
+     - 295 + 38 = 333
+     - 82, 98.4
 
 Misses and what was not run
 ---------------------------
