@@ -3674,7 +3674,7 @@ Sizes
 The derivative's planned sizes are corrected from its first synthesis, as
 the base's were. The figures of the final layouts come from the target
 check (``make port-1tc-final-targets``, ``make top-1tc-final-targets``) on
-commit ``6a53f63``'s build.
+the build of the kept layouts (run ``lfu_1tc_layout``).
 
 .. list-table::
    :header-rows: 1
@@ -3702,13 +3702,13 @@ commit ``6a53f63``'s build.
      - 14,244 (3,181 registers)
      - 20,152 (4,599 registers)
    * - Top's own cells, placed
-     - 16,473 and 220 spares, 2,520 um2
+     - 16,226 and 240 spares, 2,507 um2
      - 22,636 and 220 spares
    * - Top die
      - 272.16 by 136.08 um (37,036 um2)
      - 298.08 by 149.04 um (44,426 um2)
    * - Unit, placed
-     - 58,729 cells
+     - 58,482 cells
      - 96,396 cells
 
 Both levels stand under the ceiling of 28,000 cells. One class halves the
@@ -3755,9 +3755,14 @@ against the east edge level with the partitions' south edge, and the
        the 128x64 and the fourth over it
      - 2 pairs from 4.0 um
    * - Core reset
-     - synchronizer between the partitions' reset pins, which have a
-       buffer of their own
+     - synchronizer and its output inverter between the partitions' reset
+       pins, which have a buffer of their own
      - placed by the placer
+   * - Repair after global placement
+     - each driver of a net under 20% of its slew or load limit first sized
+       up one step where that alone clears the net
+       (``flow/lfu_top_1tc/presize.tcl``)
+     - the repair alone
 
 The M5 pitch halves the via stacks that took M4 tracks in the base's strip,
 and the east column's pairs keep clear of the memory's west edge, where
@@ -3782,19 +3787,19 @@ global route. ``make tc1-port-routes`` holds the final top to the shares.
    * - West edge into a partition, ``S``
      - 300 ps
      - 860 ps in
-     - 236.0 ps (``u_port3``)
+     - 225.2 ps (``u_port3``)
    * - A partition's ready to the west edge
      - 160 ps
      - 660 ps out
-     - 98.7 ps (``u_port3``)
+     - 92.9 ps (``u_port3``)
    * - Reset to a partition, from the registers' mean
      - 270 ps
      - 300 ps
-     - 250.5 ps (``u_port3``)
+     - 178.9 ps (``u_port3``)
    * - ECO, ``u_port0``'s westmost response, ``R``
      - 215 ps
      - 890 ps in, 835 ps out
-     - 164.2 ps after the ECO's detailed route
+     - 170.0 ps after the ECO's detailed route
 
 Each share adds 30 ps of clock skew between the levels to the top's own
 budget. The partitions' reset pins hung at the leaves of the top's reset

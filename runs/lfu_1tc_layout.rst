@@ -94,11 +94,16 @@ were then measured on the derivative's own tops at the slow corner
      - 278.6 ps
      - 103.9 ps
      - 365.8 ps
-   * - Final, reset on its own buffer
+   * - Reset on its own buffer
      - extracted
      - 236.0 ps
      - 98.7 ps
      - 250.5 ps (``u_port3``; ``u_port0`` 244.5 ps)
+   * - Kept: driver sizing, the synchronizer's inverter moved with it
+     - extracted
+     - 225.2 ps
+     - 92.9 ps
+     - 178.9 ps (``u_port3``; ``u_port0`` 177.7 ps)
 
 The global route's estimates read 40 to 60 ps higher than extraction.
 Budgets taken from them (870, 720 and 430 ps) left the path from ``rst_n``
@@ -119,25 +124,33 @@ synchronizer between the partitions alone made ``u_port0``'s reset 459.5 ps
 at global route. A buffer of their own for the four pins was rebuilt into
 the reset tree by the repairs (326.3 ps), and kept from them with
 ``set_dont_touch`` it holds every partition within 244 to 251 ps of the
-registers' mean (``flow/lfu_top_1tc/global_place.tcl``). The budgets are
-now 860 ps in, 660 ps out and 300 ps for the reset, and
-``make tc1-port-routes`` holds the final top to shares of 300, 160 and
-270 ps: it passes with 236.0, 98.7 and 250.5 ps.
+registers' mean (``flow/lfu_top_1tc/global_place.tcl``). With the driver
+sizing of run ``lfu_top_1tc_aims`` the reset rose again to 326 ps: the
+synchronizer's output inverter stood 52 um east of it, and the reset went
+there and back before the partitions' buffer. The inverter now moves with
+the synchronizer. The budgets are 860 ps in, 660 ps out and 300 ps for the
+reset, and ``make tc1-port-routes`` holds the final top to shares of 300,
+160 and 270 ps: the kept layout passes with 225.2, 92.9 and 178.9 ps.
 
 Flat timing of the final top
 ----------------------------
 
-``make top-1tc-flat`` on the final layouts:
+``make top-1tc-flat`` on the kept layouts:
 
 .. code-block:: text
 
-   flat: func setup worst slack 77.9 ps, total negative slack 0.0 ps
-   flat: u_port0 registers 1945, clock mean 288.6 ps, -12.7 ps from the top's
-   flat: u_port2 registers 1945, clock mean 299.0 ps, -2.3 ps from the top's
-   flat: func hold worst slack 11.0 ps, total negative slack 0.0 ps
+   flat: func setup worst slack 77.7 ps, total negative slack 0.0 ps
+   flat: func hold worst slack 32.4 ps, total negative slack 0.0 ps
+   flat: u_port0 registers 1945, clock mean 278.6 ps, -10.1 ps from the top's
+   flat: func hold worst slack 12.7 ps, total negative slack 0.0 ps
 
-The partitions' registers stand -12.7 to +2.0 ps from the top's register
-mean at both corners, within the 30 ps that the budgets allow. The review
+The first line pair is the slow corner and the last line the fast one. The
+partitions' registers stand -10.1 to +2.0 ps from the top's register mean at
+both corners, within the 30 ps that the budgets allow. The interface ECO on
+this top adds 227 cells, keeps the clock tree's cells, sinks and wiring, and
+reads the scheduler routes at 150.6 ps (request) and 170.0 ps (response)
+against ``R`` of 215 ps; flat timing of the ECO gives the scheduler bus
++152.9 ps (requests) and +214.6 ps (responses) of setup at SS. The review
 (case D2) had found them 34.3 to 40.1 ps early on a top built before the
 partition's last layout, whose tree had been balanced to older views.
 
