@@ -62,10 +62,16 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside reset pins"
 
+# Timing views of the partition, whose setup and hold checks hold its own
+# derates. The layout's views in build/lfu_port_lp/views hold none in their
+# checks.
+[vars]
+port_timing = "build/lfu_port_lp/signoff_views"
+
 # The low-power port partition, hardened by its own flow and unchanged by the late change
 [[macro]]
 name = "lfu_port"
 lef = "build/lfu_port_lp/views/lfu_port.lef"
 gds = "build/lfu_port_lp/orfs/results/asap7/lfu_port/base/6_final.gds"
-lib = { slow = "build/lfu_port_lp/views/lfu_port_slow.lib", typical = "build/lfu_port_lp/views/lfu_port_typical.lib", fast = "build/lfu_port_lp/views/lfu_port_fast.lib" }
+lib = { slow = "$port_timing/lfu_port_slow.lib", typical = "$port_timing/lfu_port_typical.lib", fast = "$port_timing/lfu_port_fast.lib" }
 report = "build/port_lp_flow/signoff/report.json"
