@@ -126,3 +126,10 @@ lfu_top_lp_fix,lfu_top_lp_fix,signoff,100.8,0,7.5,,0,3530,8b5f649,late change by
 lfu_top_1tc_aims,lfu_top_1tc,detailed route,53.9,0,,4,0,2492,e571ba8,first layout's settings on the present partition views; 521 load and slew buffers against a floor of 98; six placement draws 4 to 21 edges
 lfu_top_1tc_aims,lfu_top_1tc,detailed route,80.1,0,,6,0,2489,b21e0d6,drivers sized up one step before the repair after placement; 321 buffers against a floor of 95; six draws 1 to 12 edges
 lfu_top_1tc_aims,lfu_top_1tc,detailed route,113.6,0,,1,0,2489,98641dc,purge counters held in the top of the east column in global placement and driver sizing; 340 buffers against 125; six draws 1 to 4 edges; wire +17%
+lfu_1tc_layout,lfu_port_1tc,detailed route,20.7,0,,0,9,1655,2e9125b,first layout at 54.216 x 102.06 um; 9 faults at the east column's pins
+lfu_1tc_layout,lfu_port_1tc,detailed route,20.7,0,,0,0,1655,7bc1b97,M5 kept off the track past the east column's pins
+lfu_1tc_layout,lfu_top_1tc,detailed route,69.1,0,,11,70,2450,7bc1b97,first top; 70 V6 cut spacing faults at a VDD strap beside the 128x64
+lfu_1tc_layout,lfu_port_1tc,clock tree,-91.0,,,,,1650,7bc1b97,budgets from global route estimates (870 720 430 ps); rst_n to ing_ready over the period
+lfu_1tc_layout,lfu_port_1tc,clock tree,-21.1,,,,,1650,fa513af,reset budget 410 ps; rst_n to ing_ready 71 ps left
+lfu_1tc_layout,lfu_port_1tc,signoff,59.0,0,12.2,0,0,1605,7fe5645,budgets 860 660 300 ps; SIGNOFF PASS; drop 0.49% on VDD
+lfu_1tc_layout,lfu_top_1tc,detailed route,73.9,0,,4,0,2507,d7b4958,kept: driver sizing and the reset synchronizer with its inverter between the partitions; route shares 225.2 92.9 178.9 ps

@@ -41,17 +41,31 @@ and pins. Each register file port is clocked only in the cycles its enable
 is high, which takes the partition from 42.6 to 21.7 mW and the top from
 184.4 to 100.7 mW at the workload (see The low-power revision).
 
-All twelve configurations pass sign-off: `signoff` gives SIGNOFF PASS for
+Release 1.6 adds a one-class derivative for a switch that carries one
+traffic class per egress port (`lfu_port_1tc`, `lfu_top_1tc` and its
+interface ECO `lfu_top_1tc_eco`): 32 VOQs a partition, 128 purge counters
+in a 128x64, the low-power revision's memory clock gates and the late
+change in its RTL, on an outline of its own of 272.16 by 136.08 um (see
+The one-class derivative). It also makes the late change in metal on the
+low-power top (`lfu_top_lp_fix`), and every top's sign-off now reads its
+partitions through views whose setup and hold checks hold the partition's
+derates (run record `q1_partition_check_derates`).
+
+All sixteen configurations pass sign-off: `signoff` gives SIGNOFF PASS for
 `lfu_port`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix`,
 `lfu_port_1ghz`, `lfu_top_1ghz`, `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix`,
-`lfu_top_1ghz_eco_fix`, `lfu_port_lp` and `lfu_top_lp`. Each level passed whole runs with `--record`
-and release runs (`signoff run --release`) in the project's workspace,
-whose verdict lines are kept in `signoff/reports/`, each excerpt naming
-the commit that it ran at. The matrix below gives each configuration's
-figures (see Configurations), and Releases gives the clean clone that
-built all twelve with `make signoff`. The project's own checks on every final
-layout pass, but for the targets that stay missed and are listed in
-`signoff/pending` (see Closed and open).
+`lfu_top_1ghz_eco_fix`, `lfu_port_lp`, `lfu_top_lp`, `lfu_top_lp_fix`,
+`lfu_port_1tc`, `lfu_top_1tc` and `lfu_top_1tc_eco`. Each level passed
+whole runs with `--record` in the project's workspace, and the four new
+configurations release runs (`signoff run --release`) as well, whose
+verdict lines are kept in `signoff/reports/`, each excerpt naming the
+commit that it ran at. The nine released tops were recorded again on the
+derated partition views, and the three partitions of releases 1.0 to 1.5
+keep their records. The matrix below gives each configuration's figures
+(see Configurations). Releases gives the clean clones of earlier releases;
+release 1.6 has not yet been built from a clean clone (see Closed and
+open). The project's own checks on every final layout pass, but for the
+targets that stay missed and are listed in `signoff/pending`.
 
 ## Configurations
 
@@ -367,6 +381,56 @@ flat setup. Three other top layouts on the new views were tried and missed
 release 1.2's 30 edges or 853 buffers (44 and 1,020; 61 and 828; 35 and 851),
 so the top keeps the base's layout and the base's two listed misses.
 
+## The one-class derivative
+
+![Routed top of the one-class derivative](doc/images/lfu_top_1tc_routed.png)
+
+The derivative is the design at `NUM_TC = 1`, the other end of the
+parameter's range: a partition holds 32 VOQs, one per egress port, the
+class bits of the ingress word and the request are ignored, and the top
+keeps 128 purge counters in one `fakeram7_128x64`. It carries the
+low-power revision's memory clock gates, and the late change in its RTL
+(`ID` 0x4C465512, bits 7:4 one class; `HOLDOFF` floored at 2,048). Its RTL
+stands in `rtl/tc1/` beside the frozen and low-power RTL, and the
+partition's class count is its parameter's default in a copy that `make
+check-lp-rtl` holds to the low-power file (see the specification's
+One-class derivative). It has a bench of its own (`tb/tc1/`), held to the
+locked bench by `make check-tc1-bench`, with the locked bench's runs and
+`FIGURE` lines. The interface specification gives its register map.
+
+Its outline is designed for it (run records `lfu_1tc_plan` and
+`lfu_1tc_layout`, review cases D1 to D8): the partition's core is sized by
+the 56% rule, and the east column's three register files set its height.
+The top is the smallest 2:1 outline for four of them in one row. Against
+the base's two layout causes the top has M5 at twice the base's pitch, a
+taller strip and a wider east column, and its repair sizes a driver up
+once before it buffers (run record `lfu_top_1tc_aims`). The partition's
+budgets come from the derivative's own top, measured with extracted wires,
+and `make tc1-port-routes` holds the final top to them.
+
+| Figure | `lfu_port_1tc` | `lfu_port_lp` | `lfu_top_1tc` | `lfu_top_lp` |
+|---|---|---|---|---|
+| Die | 54.216 x 102.06 um (5,533 um2) | 64.962 x 116.37 um (7,560 um2) | 272.16 x 136.08 um (37,036 um2) | 298.08 x 149.04 um (44,426 um2) |
+| Cells placed, spares apart; cell area | 10,564 and 176 spares; 1,616 um2 | 18,440 and 286; 2,797 um2 | 16,226 and 240 spares; 2,507 um2 | 22,636 and 220; 3,563 um2 |
+| Utilization of the partition | 56.64% | 57.43% | | |
+| Setup at SS, FF | +59.0, +118.6 ps | +46.4, +125.3 ps | @T1SETUP@ | +95.2, +326.2 ps |
+| Hold at FF, SS | +12.2, +45.4 ps | +13.9, +38.6 ps | @T1HOLD@ | +8.8, +17.2 ps |
+| Flat setup at SS, hold at FF | | | +77.7, +12.7 ps | +66.6, +11.6 ps |
+| Partition registers to the top's mean, flat | | | -10.1 to +2.0 ps | -3.3 to +13.1 ps |
+| Static IR drop, VDD and VSS | 0.49%, 0.16% (share 0.5%) | 0.21%, 0.18% | @T1DROP@ | 1.26%, 1.26% |
+| Power at the workload (goal) | 20.601 mW (38.3) | 21.656 mW | @T1POWER@ (166.0) | 100.661 mW |
+| Last global route, edges over; load, slew and repair buffers | 0 | 0 | 4; 333 against a bar of 98.4 | 30; 853 |
+
+Its interface ECO (`lfu_top_1tc_eco`, `make eco-1tc-final`) moves the 168
+scheduler pins to the north end of the east edge in the same order with
+the base's script. It adds 227 top cells and resizes and moves none, keeps
+the partitions, the other pins and the clock tree's cells, sinks and
+wiring, and is proved equivalent to the derivative's frozen netlist. Its
+scheduler routes take 150.6 ps for `u_port0`'s request and 170.0 ps for
+its response, against the partition's `R` of 215 ps, and flat timing gives
+the bus +152.9 ps (requests) and +214.6 ps (responses) of setup at SS. Its
+budgets of 645 and 590 ps are held by `make eco-1tc-targets`.
+
 ## Closed and open
 
 Closed: the specification and interface specification, the two protocol
@@ -390,9 +454,50 @@ the 850 MHz base: the power breakdown of every level, the plan and its
 review, the partition laid out again with its clock gates and spares, the
 top on the base's layout, flat timing, scan shift, the four-state run, the
 target checks with the base's pins, equivalence, the RTL held to the frozen
-RTL, the hand-off views and the whole sign-off of both levels.
+RTL, the hand-off views and the whole sign-off of both levels. Release
+1.6 closes the one-class derivative at both levels and its interface ECO:
+the plan and its review, the RTL and its own bench with coverage and
+mutants, both outlines, the layouts with their spares, the budgets measured
+on its own top and held on the final top, flat timing, scan shift, the
+four-state run, the gated clock edges, the target checks, the ECO's pins,
+count, tree, budgets and equivalence, the hand-off views with their
+correlation in both modes, and the whole sign-off of all three. It also
+closes the late change on the low-power top with its checks, the shift mode
+in the hand-off model correlation, and the tops' sign-off on partition
+views whose checks hold the partition's derates.
 
 Open, or met with a weakness that is written down:
+
+- Release 1.6 has not been built from a clean clone: its sixteen
+  configurations were signed off in the project's workspace, each on the
+  build of the commit its excerpt names, and `make signoff` was not run in
+  one uninterrupted run on a clean clone of a release commit.
+- Missed targets of the one-class top, open: its last global route leaves
+  4 gcell edges over the adjusted capacity against none, and it carries 333
+  load, slew and repair buffers against a bar of 98.4, 1.2 times the floor
+  of 82 on its own routes. Three attempts each, judged over six placement
+  draws, are in run record `lfu_top_1tc_aims`; the kept layout sizes
+  drivers up once before the repair. Listed as
+  `targets.lfu_top_1tc.global_route` and `.repair_buffers`.
+- The one-class partition's drop is 0.493% on VDD against its share of
+  0.5%, at the rows beside the east register file column, with the top's
+  dense M7 plan over it. The figure rests on the statement of work's
+  3 mW a register file and typical-only views, so it is an estimate.
+- The one-class top holds the partitions' reset buffer with
+  `set_dont_touch`, so the repairs leave it as placed; the top's share of the
+  reset (178.9 ps at `u_port3`) is held by `make tc1-port-routes`, not by a
+  constraint of the layout flow.
+- The tops of releases 1.0 to 1.5 keep their layouts, which were built on
+  the partitions' layout views, whose checks carry no derate. Only their
+  sign-off reads the derated views, which take 14.6 to 16.5 ps of setup at
+  SS off the paths into a partition; every top passes on them, and the
+  matrix gives the figures recorded again.
+- The one-class bench's counters never reach a high half above zero in runs
+  this short, so a refused read that latched a zero would pass; its
+  purge-time check holds while `crdN_ready` stays high (run record
+  `lfu_top_1tc_bench`).
+- CI now runs the derivative's bench, coverage and mutants and its gate-edge
+  check as well, and takes longer than the 20 minutes it aims at.
 
 - Missed targets of the low-power top, open: it keeps the base top's
   layout, so its last global route leaves the base's 30 gcell edges over the
@@ -593,6 +698,7 @@ make
 | 1.3 | `cc92d57` | exit 0 after 81 minutes (4,843 s), with the five top configurations four at a time: SIGNOFF PASS for `lfu_port`, `lfu_port_1ghz`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix` and `lfu_top_1ghz` (28, 28, 29, 30, 30, 30 and 29 checks, the lock check not applicable outside the project's workspace), their slacks at each corner, cells, cell area, power, drop and wire length equal to those of the workspace's runs with `--record`, every own check of `make final-checks` and `make grade-final-checks` passing, and the four listed misses printed as open (30 and 18 edges, 853 and 830 buffers). An earlier clone, of `a2c63cd`, stopped at the late change's synthesis, which did not yet pass the top's constraints to the synthesis script; `cc92d57` mends it and changes no layout. |
 | 1.4 | `f3caf86` | in two parts on one clean clone, with the machine shared by other sign-off runs. `make signoff` on the clone at `8530615` exited 2 after 120 minutes (7,206 s): SIGNOFF PASS for the seven configurations of release 1.3 with their recorded figures, and 29 of 30 checks passed for each of `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix` and `lfu_top_1ghz_eco_fix`, whose record check failed because their rows of `runs/signoff.csv` were committed after that commit, so the own checks did not run. The clone was then brought to `f3caf86`, which adds those rows and changes no input of a layout (every stamp held), and the rest of `make signoff` ran in 37 minutes (2,190 s): the three sign-offs gave SIGNOFF PASS with 30 checks each and the recorded figures, `make final-checks grade-final-checks` exited 0 with every own check passing, and `make open-items` printed the four listed misses as open (30 and 18 edges, 853 and 830 buffers) and SIGNOFF PASS for all ten configurations. The figures of the matrix above are those of both parts. Commits after `f3caf86` change documents and report excerpts only. |
 | 1.5 | `8d939ce` | exit 0 after 140 minutes (8,387 s) in one uninterrupted `make signoff` on a clean clone, with the Makefile's defaults and a CI run sharing the machine for its first 20 minutes: SIGNOFF PASS for all twelve configurations (28 checks for each partition, 29 for `lfu_top`, `lfu_top_1ghz` and `lfu_top_lp`, 30 for each ECO and late change; the lock check not applicable outside the project's workspace), each with its recorded figures; `make final-checks grade-final-checks lp-final-checks` passing every own check; and `make open-items` printing the six listed misses as open (30, 18 and 30 edges; 853, 830 and 853 buffers). Commits after `8d939ce` change documents only. |
+| 1.6 | not built from a clean clone yet | the sixteen configurations signed off in the project's workspace, each excerpt in `signoff/reports/` naming its commit; `make signoff` on a clean clone of a release commit has not been run |
 
 Releases 1.4 and 1.5 side by side:
 
