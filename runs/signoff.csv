@@ -162,37 +162,37 @@ lfu_top_1tc,bench_enqueue_rate,1
 lfu_top_1tc,bench_fence_cycles,4
 lfu_top_1tc,bench_purge_cycles,514
 lfu_top_1tc,bench_response_cycles,3
-lfu_top_1tc,cell_area_um2,2490.53
+lfu_top_1tc,cell_area_um2,2479.23
 lfu_top_1tc,core_area_um2,35290.6
 lfu_top_1tc,die_area_um2,37035.5
 lfu_top_1tc,excepted_endpoints,440
 lfu_top_1tc,exceptions,18
-lfu_top_1tc,hold_slack_ns,0.010591
+lfu_top_1tc,hold_slack_ns,0.011915
 lfu_top_1tc,max_delays_ns,11.176
 lfu_top_1tc,period_ns,1.176
-lfu_top_1tc,power_mw,94.956
-lfu_top_1tc,setup_slack_ns,0.081444
+lfu_top_1tc,power_mw,94.907
+lfu_top_1tc,setup_slack_ns,0.08651
 lfu_top_1tc,synth_cells,14657
 lfu_top_1tc,timed_endpoints,14502
-lfu_top_1tc,wire_length_um,171891
+lfu_top_1tc,wire_length_um,170984
 lfu_top_1tc_eco,bench_dequeue_rate,1
 lfu_top_1tc_eco,bench_enqueue_rate,1
 lfu_top_1tc_eco,bench_fence_cycles,4
 lfu_top_1tc_eco,bench_purge_cycles,514
 lfu_top_1tc_eco,bench_response_cycles,3
-lfu_top_1tc_eco,cell_area_um2,2550.1
+lfu_top_1tc_eco,cell_area_um2,2538.8
 lfu_top_1tc_eco,core_area_um2,35290.6
 lfu_top_1tc_eco,die_area_um2,37035.5
 lfu_top_1tc_eco,excepted_endpoints,440
 lfu_top_1tc_eco,exceptions,18
-lfu_top_1tc_eco,hold_slack_ns,0.01059
+lfu_top_1tc_eco,hold_slack_ns,0.011913
 lfu_top_1tc_eco,max_delays_ns,11.176
 lfu_top_1tc_eco,period_ns,1.176
-lfu_top_1tc_eco,power_mw,95.0591
-lfu_top_1tc_eco,setup_slack_ns,0.081444
+lfu_top_1tc_eco,power_mw,95.0086
+lfu_top_1tc_eco,setup_slack_ns,0.086513
 lfu_top_1tc_eco,synth_cells,14657
 lfu_top_1tc_eco,timed_endpoints,14502
-lfu_top_1tc_eco,wire_length_um,199660
+lfu_top_1tc_eco,wire_length_um,198772
 lfu_top_eco,bench_dequeue_rate,1
 lfu_top_eco,bench_enqueue_rate,1
 lfu_top_eco,bench_fence_cycles,4
