@@ -279,7 +279,7 @@ lfu_top_lp_fix,hold_slack_ns,0.007471
 lfu_top_lp_fix,max_delays_ns,11.176
 lfu_top_lp_fix,period_ns,1.176
 lfu_top_lp_fix,power_mw,100.657
-lfu_top_lp_fix,setup_slack_ns,0.100784
+lfu_top_lp_fix,setup_slack_ns,0.095175
 lfu_top_lp_fix,synth_cells,20138
 lfu_top_lp_fix,timed_endpoints,20224
 lfu_top_lp_fix,wire_length_um,270330
