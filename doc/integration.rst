@@ -175,7 +175,11 @@ the ECO's budgets of 645 ps in and 590 ps out.
 The derivative's partition views carry the partition's derates in their
 setup and hold checks from its first layout on, and its top's sign-off
 reads them (see Timing models). The partition's budgets come from its own
-top (see Budgets).
+top, with the top's routes measured on its final layout. Its power at the
+workload is 94.9 mW for the block and 20.6 mW a partition, against the
+low-power revision's 100.7 and 21.7 mW, and its static drop is 1.27% in the
+block's own share; the specification's One-class derivative section gives
+power by class.
 
 Views
 -----

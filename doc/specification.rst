@@ -3809,3 +3809,69 @@ left that path 71 ps and the partition missed setup there. The top now
 drives the four reset pins from one buffer beside a synchronizer placed
 between them (``flow/lfu_top_1tc/global_place.tcl``), and the reset gate's
 path keeps 1,176 - 35 - 300 - 660 = 181 ps.
+
+Power
+~~~~~
+
+The derivative's power at the workload, by class, from the whole sign-off
+runs with ``--record`` (the pages ``doc/power/lfu_port_1tc.rst`` and
+``doc/power/lfu_top_1tc.rst`` break it down by unit and cell kind), beside
+the low-power revision's. Figures are in mW and rest on typical-only memory
+views and the statement of work's macro powers, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``lfu_port_1tc``
+     - ``lfu_port_lp``
+     - ``lfu_top_1tc``
+     - ``lfu_top_lp``
+   * - Total (goal)
+     - 20.601 (38.3)
+     - 21.656 (38.3)
+     - 94.907 (166.0)
+     - 100.661 (166.0)
+   * - Clock network
+     - 0.816
+     - 1.085
+     - 1.170
+     - 1.339
+   * - Sequential
+     - 1.323
+     - 1.916
+     - 1.822
+     - 1.854
+   * - Combinational
+     - 0.602
+     - 0.832
+     - 0.655
+     - 0.988
+   * - Macro (a top's: its SRAMs and four partitions)
+     - 17.860
+     - 17.824
+     - 91.260
+     - 96.480
+   * - Internal, switching, leakage
+     - 3.933, 1.018, 0.650
+     - 4.656, 1.349, 0.650
+     - 7.003, 1.238, 0.261
+     - 7.177, 1.596, 0.262
+
+Half the VOQs take 0.6 mW of flops and 0.3 mW of the clock tree from each
+partition. The register files' power is the same, since the gates clock
+them in the cycles their ports work and the traffic is the workload's. The
+128x64 takes about 1 mW less than the 256x64 at the top.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` writes the derivative's three levels' views as it does the
+other levels' (``tools/tc1_views.mk``): GDS, LEF, Liberty at each corner,
+netlist, parasitics and constraints of both modes. The partition's timing
+views hold its derates in their setup and hold checks from its first
+layout, and its top's layout and sign-off read them. ``make
+handoff-correlation-1tc`` times every port group of the three levels through
+their models and flat in both modes (``doc/handoff_correlation_1tc.rst``):
+no group held to the limit reads more than 4.4 ps above flat timing, against
+5 ps.

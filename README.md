@@ -76,23 +76,33 @@ levels (`make top-flat` and the revisions' `-flat` rules). Setup is at SS
 0.63 V 100 C and hold at FF unless a corner is named. The partitions have
 no flat figure and no ECO count.
 
-| Configuration | Grade | Revision | Late change | Verdict | Setup SS, FF | Hold FF, SS | Flat setup SS, hold FF | Cells added, resized, moved; nets rerouted | Drop VDD, VSS | Runs at |
+| Configuration | Grade | Revision | Function: `ID`, `HOLDOFF` floor | Verdict | Setup SS, FF | Hold FF, SS | Flat setup SS, hold FF | Cells added, resized, moved; nets rerouted | Drop VDD, VSS | Runs at |
 |---|---|---|---|---|---|---|---|---|---|---|
-| `lfu_port` | 850 MHz | partition | | PASS, 28 checks | +51.7, +127.4 ps | +8.7, +30.9 ps | | | 0.43%, 0.33% | `a22ba79`, on `effcefa`'s build |
-| `lfu_top` | 850 MHz | base | | PASS, 29 checks | +101.4, +344.1 ps | +8.8, +17.2 ps | +86.2, +11.6 ps | | 1.26%, 1.34% | `a22ba79`, on `effcefa`'s build |
-| `lfu_top_eco` | 850 MHz | interface ECO | | PASS, 30 checks | +101.4, +294.6 ps | +9.1, +17.2 ps | +86.2, +11.6 ps | 232, 0, 0; 400 | 1.26%, 1.34% | `a22ba79`, on `effcefa`'s build |
-| `lfu_top_fix` | 850 MHz | base | in metal | PASS, 30 checks | +101.4, +342.8 ps | +7.5, +17.1 ps | +86.2, +11.5 ps | 0, 0, 0; 17 | 1.26%, 1.34% | `a22ba79`, on `effcefa`'s build |
-| `lfu_top_eco_fix` | 850 MHz | interface ECO | in metal | PASS, 30 checks | +101.4, +293.9 ps | +8.4, +17.1 ps | +86.2, +11.5 ps | 0, 0, 0; 17 | 1.26%, 1.34% | `a22ba79`, on `effcefa`'s build |
-| `lfu_port_1ghz` | 1 GHz | partition | | PASS, 28 checks | +50.8, +76.3 ps | +10.9, +30.0 ps | | | 0.29%, 0.39% | `3639366` |
-| `lfu_top_1ghz` | 1 GHz | base | | PASS, 29 checks | +47.2, +283.1 ps | +7.6, +9.8 ps | +38.4, +12.1 ps | | 1.46%, 1.47% | `54e5220` |
-| `lfu_top_1ghz_eco` | 1 GHz | interface ECO | | PASS, 30 checks | +47.2, +213.4 ps | +7.6, +9.6 ps | +38.4, +12.1 ps | 231, 0, 0; 399 | 1.46%, 1.47% | `49f4fe7` |
-| `lfu_top_1ghz_fix` | 1 GHz | base | in metal | PASS, 30 checks | +47.2, +283.1 ps | +7.6, +11.4 ps | +38.4, +12.2 ps | 0, 0, 0; 16 | 1.46%, 1.47% | `83b0478` |
-| `lfu_top_1ghz_eco_fix` | 1 GHz | interface ECO | in metal | PASS, 30 checks | +47.2, +212.9 ps | +7.0, +11.4 ps | +38.4, +12.2 ps | 0, 0, 0; 16 | 1.46%, 1.47% | `83b0478` |
-| `lfu_port_lp` | 850 MHz | partition, low power | | PASS, 28 checks | +46.4, +125.3 ps | +13.9, +38.6 ps | | | 0.21%, 0.18% | `eec88bf` |
-| `lfu_top_lp` | 850 MHz | base, low power | | PASS, 29 checks | +100.8, +336.5 ps | +8.8, +17.2 ps | +66.6, +11.6 ps | | 1.26%, 1.26% | `b429300` |
+| `lfu_port` | 850 MHz | partition | two classes | PASS, 28 checks | +51.7, +127.4 ps | +8.7, +30.9 ps |  |  | 0.43%, 0.33% | `a22ba79`, on `effcefa`'s build |
+| `lfu_top` | 850 MHz | base | 0x4C465501, 1,024 | PASS, 29 checks | +101.4, +334.2 ps | +8.8, +17.2 ps | +86.2, +11.6 ps |  | 1.26%, 1.34% | `8f78584` |
+| `lfu_top_eco` | 850 MHz | interface ECO | 0x4C465501, 1,024 | PASS, 30 checks | +101.4, +286.0 ps | +9.1, +17.2 ps | +86.2, +11.6 ps | 232, 0, 0; 400 | 1.26%, 1.34% | `3f1d979` |
+| `lfu_top_fix` | 850 MHz | base | 0x4C465502, 2,048 | PASS, 30 checks | +101.4, +332.9 ps | +7.5, +17.1 ps | +86.2, +11.5 ps | 0, 0, 0; 17 | 1.26%, 1.34% | `d36f6de` |
+| `lfu_top_eco_fix` | 850 MHz | interface ECO | 0x4C465502, 2,048 | PASS, 30 checks | +101.4, +285.3 ps | +8.4, +17.1 ps | +86.2, +11.5 ps | 0, 0, 0; 17 | 1.26%, 1.34% | `ce41055` |
+| `lfu_port_1ghz` | 1 GHz | partition | two classes | PASS, 28 checks | +50.8, +76.3 ps | +10.9, +30.0 ps |  |  | 0.29%, 0.39% | `3639366` |
+| `lfu_top_1ghz` | 1 GHz | base | 0x4C465501, 1,024 | PASS, 29 checks | +47.2, +276.2 ps | +7.6, +9.8 ps | +38.4, +12.1 ps |  | 1.46%, 1.47% | `ce41055` |
+| `lfu_top_1ghz_eco` | 1 GHz | interface ECO | 0x4C465501, 1,024 | PASS, 30 checks | +35.3, +205.1 ps | +7.6, +9.6 ps | +38.4, +12.1 ps | 231, 0, 0; 399 | 1.46%, 1.47% | `7fe5645` |
+| `lfu_top_1ghz_fix` | 1 GHz | base | 0x4C465502, 2,048 | PASS, 30 checks | +47.2, +276.3 ps | +7.6, +11.4 ps | +38.4, +12.2 ps | 0, 0, 0; 16 | 1.46%, 1.47% | `1d8e623` |
+| `lfu_top_1ghz_eco_fix` | 1 GHz | interface ECO | 0x4C465502, 2,048 | PASS, 30 checks | +37.2, +204.5 ps | +7.0, +11.4 ps | +38.4, +12.2 ps | 0, 0, 0; 16 | 1.46%, 1.47% | `7fe5645` |
+| `lfu_port_lp` | 850 MHz | partition, low power | two classes | PASS, 28 checks | +46.4, +125.3 ps | +13.9, +38.6 ps |  |  | 0.21%, 0.18% | `eec88bf` |
+| `lfu_top_lp` | 850 MHz | base, low power | 0x4C465501, 1,024 | PASS, 29 checks | +95.2, +326.2 ps | +8.8, +17.2 ps | +66.6, +11.6 ps |  | 1.26%, 1.26% | `7fe5645` |
+| `lfu_top_lp_fix` | 850 MHz | base, low power | 0x4C465502, 2,048 | PASS, 30 checks | +95.2, +324.9 ps | +7.5, +17.1 ps | +65.4, +11.5 ps | 0, 0, 0; 17 | 1.26%, 1.26% | `29ac2e5` |
+| `lfu_port_1tc` | 850 MHz | partition, one class | one class | PASS, 28 checks | +59.0, +118.6 ps | +12.2, +45.4 ps |  |  | 0.49%, 0.16% | `7fe5645` |
+| `lfu_top_1tc` | 850 MHz | base, one class | 0x4C465512, 2,048 | PASS, 29 checks | +86.5, +386.9 ps | +11.9, +36.6 ps | +77.7, +12.7 ps |  | 1.24%, 1.27% | `d7b4958` |
+| `lfu_top_1tc_eco` | 850 MHz | interface ECO, one class | 0x4C465512, 2,048 | PASS, 30 checks | +86.5, +298.8 ps | +11.9, +36.6 ps | +77.7, +12.7 ps | 227, 0, 0; 395 | 1.24%, 1.27% | `d7b4958` |
 
-The ECO's counts are against its base's routed layout, and the late
-change's against its start's final layout. Both grades' interface
+The function column gives the block identifier and the `HOLDOFF` floor in
+cycles; the partitions have no register file and carry the traffic classes
+of their tops. The nine tops of earlier releases were recorded again in
+this release on partition views whose checks hold the partition's derates,
+so their setup figures at FF, and at SS where a path into a partition binds,
+are lower than their earlier records. The ECO's counts are against its
+base's routed layout, and the late change's against its start's final
+layout. Both grades' interface
 revisions have the same 168 scheduler pins on the east edge.
 
 ## The 1 GHz grade
@@ -413,12 +423,12 @@ and `make tc1-port-routes` holds the final top to them.
 | Die | 54.216 x 102.06 um (5,533 um2) | 64.962 x 116.37 um (7,560 um2) | 272.16 x 136.08 um (37,036 um2) | 298.08 x 149.04 um (44,426 um2) |
 | Cells placed, spares apart; cell area | 10,564 and 176 spares; 1,616 um2 | 18,440 and 286; 2,797 um2 | 16,226 and 240 spares; 2,507 um2 | 22,636 and 220; 3,563 um2 |
 | Utilization of the partition | 56.64% | 57.43% | | |
-| Setup at SS, FF | +59.0, +118.6 ps | +46.4, +125.3 ps | @T1SETUP@ | +95.2, +326.2 ps |
-| Hold at FF, SS | +12.2, +45.4 ps | +13.9, +38.6 ps | @T1HOLD@ | +8.8, +17.2 ps |
+| Setup at SS, FF | +59.0, +118.6 ps | +46.4, +125.3 ps | +86.5, +386.9 ps | +95.2, +326.2 ps |
+| Hold at FF, SS | +12.2, +45.4 ps | +13.9, +38.6 ps | +11.9, +36.6 ps | +8.8, +17.2 ps |
 | Flat setup at SS, hold at FF | | | +77.7, +12.7 ps | +66.6, +11.6 ps |
 | Partition registers to the top's mean, flat | | | -10.1 to +2.0 ps | -3.3 to +13.1 ps |
-| Static IR drop, VDD and VSS | 0.49%, 0.16% (share 0.5%) | 0.21%, 0.18% | @T1DROP@ | 1.26%, 1.26% |
-| Power at the workload (goal) | 20.601 mW (38.3) | 21.656 mW | @T1POWER@ (166.0) | 100.661 mW |
+| Static IR drop, VDD and VSS | 0.49%, 0.16% (share 0.5%) | 0.21%, 0.18% | 1.24%, 1.27% (share 1.5%) | 1.26%, 1.26% |
+| Power at the workload (goal) | 20.601 mW (38.3) | 21.656 mW | 94.907 mW (166.0) | 100.661 mW |
 | Last global route, edges over; load, slew and repair buffers | 0 | 0 | 4; 333 against a bar of 98.4 | 30; 853 |
 
 Its interface ECO (`lfu_top_1tc_eco`, `make eco-1tc-final`) moves the 168
