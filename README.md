@@ -588,13 +588,19 @@ Open, or met with a weakness that is written down:
   the scheduler requests' 17 to 20 ps of case E5 is that derate (18.6 ps).
   The hand-off models are now written with the derates in their checks, and
   no port group of the twelve levels reads more than 3.2 ps above flat
-  timing (run record `handoff_model_correlation`, integration notes). The
-  tops' sign-off now reads partition views written the same way
-  (`make port-signoff-views`), which differ from the views of the tops'
-  layouts only in their checks. Every top passes its sign-off timing on
-  them, with 14.6 to 16.5 ps less setup at SS into a partition (run record
-  `q1_partition_check_derates`). The matrix above gives the figures
-  recorded on the layout's views until the next recorded run.
+  timing (run record `handoff_model_correlation`, integration notes). In
+  the shift mode no group held to the limit reads more than 3.2 ps above
+  flat on the released levels, and the derivative's three levels stay
+  within 4.4 ps in both modes (run record
+  `handoff_model_correlation_shift`); scan enable into the APB clock's
+  registers, which a crossing bound times, is tabled only (73 to 119 ps).
+  The late change on the low-power top has its shift rule but was not
+  correlated. The tops' sign-off now reads partition views written the
+  same way (`make port-signoff-views`), which differ from the views of the
+  tops' layouts only in their checks. Every top passes its whole sign-off
+  on them, with 14.6 to 16.5 ps less setup at SS into a partition (run
+  record `q1_partition_check_derates`), and the matrix above gives the
+  figures recorded again on them.
 - On both grades' interface revisions a request pin carries the wire to
   its first repeater, up to 27 fF for the chip's driver, and a response
   leaves with up to 100 ps of slew; the integration notes give both
