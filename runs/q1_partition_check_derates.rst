@@ -163,17 +163,25 @@ ones):
 Hold at either corner, the worst of which lies in the top's own logic
 (``link_up``), did not move on any top.
 
+Recorded again
+--------------
+
+Each of the nine tops was then signed off whole with ``--record`` on these
+views, in the project's workspace, and each gave SIGNOFF PASS with the
+figures of the timing runs above (excerpts in ``signoff/reports/``, each
+naming its commit). Power and drop came out as recorded before, since the
+views differ only in their check tables. The late change on the low-power
+top, added in this release, reads the same views, and its record gives
++95.2 ps of setup at SS against +100.8 ps on the layout's views.
+
 Not run
 -------
 
-- Only the timing groups were run. The whole sign-off of each top, with
-  ``record``, was not run here. ``setup_slack_ns`` moves by more than the
-  record's 2% on ``lfu_top_1ghz_eco`` (+47.2 to +35.3 ps),
-  ``lfu_top_1ghz_eco_fix`` (+47.2 to +37.2 ps) and ``lfu_top_lp``
-  (+100.8 to +95.2 ps), so those three need a recorded run before
-  ``record`` passes. The README's matrix still gives the recorded figures.
-- Power and drop were not run again. The comparison shows that the new
-  views equal the old ones in every group but the check tables.
+- The timing runs above were of the timing groups alone. ``setup_slack_ns``
+  moved by more than the record's 2% on ``lfu_top_1ghz_eco`` (+47.2 to
+  +35.3 ps), ``lfu_top_1ghz_eco_fix`` (+47.2 to +37.2 ps) and
+  ``lfu_top_lp`` (+100.8 to +95.2 ps), which the whole runs recorded again.
+- No top was built from a clean clone on these views.
 - The layouts were not changed. Each top's layout was built and repaired
   against the layout's views, and keeps them.
 - The partitions' own sign-off is unchanged, since it times the partition's
