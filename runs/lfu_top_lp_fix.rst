@@ -165,13 +165,20 @@ registers stand -3.3 to +13.0 ps from the top's mean, against -3.3 to
 and +130.0 to +180.8 ps of hold, and hold into the changed registers at FF
 stays +48.8 ps.
 
+Recorded run
+------------
+
+The trial's record check failed only because ``lfu_top_lp_fix`` had no row
+in ``runs/signoff.csv``. The stage was then built in the project's
+workspace (``make fix-lp-final``, which brought the start up to date), and
+the configuration was changed to read the partition views whose checks hold
+the partition's derates, as every top's sign-off now does. Its whole run
+with ``--record`` gave SIGNOFF PASS with 30 checks: setup +95.2 ps at SS and
++324.9 ps at FF, hold +7.5 ps at FF and +17.1 ps at SS, drop 1.26% on both
+rails (excerpt ``signoff/reports/lfu_top_lp_fix.txt``).
+
 Not run
 -------
 
-The whole run's record check failed only because ``lfu_top_lp_fix`` has no
-row in ``runs/signoff.csv``. Its verdict was therefore SIGNOFF FAIL with 29
-checks passed, and a run with ``--record`` is needed to write the row. The
-drc check ran its deck on 90 of the die's 450 windows. The chain of rules
-that brings the start up to date (``make top-route`` and the low-power top's
-final stage) and ``make signoff`` and ``make lp-final-checks`` as a whole
-were not run.
+The drc check ran its deck on 90 of the die's 450 windows in the trial.
+``make signoff`` and ``make lp-final-checks`` as a whole were not run.

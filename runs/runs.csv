@@ -123,6 +123,7 @@ q1_partition_check_derates,lfu_top_1ghz_fix,signoff timing,47.2,0,7.6,,,,afc6fe5
 q1_partition_check_derates,lfu_top_1ghz_eco_fix,signoff timing,37.2,0,7.0,,,,afc6fe5,timing groups on partition views with derated checks; into a partition setup at SS +53.0 to +37.2 ps and hold at FF +24.8 to +16.5 ps
 q1_partition_check_derates,lfu_top_lp,signoff timing,95.2,0,8.8,,,,afc6fe5,timing groups on partition views with derated checks; into a partition setup at SS +111.2 to +95.2 ps and hold at FF +19.7 to +11.0 ps
 lfu_top_lp_fix,lfu_top_lp_fix,signoff,100.8,0,7.5,,0,3530,8b5f649,late change by the base's script on lfu_top_lp's final layout; same 4 spares and 17 rerouted nets as lfu_top_fix; 29 checks pass and record has no row yet
+lfu_top_lp_fix,lfu_top_lp_fix,signoff,95.2,0,7.5,,0,3530,29ac2e5,whole run with --record on the derated partition views; SIGNOFF PASS 30 checks
 lfu_top_1tc_aims,lfu_top_1tc,detailed route,53.9,0,,4,0,2492,e571ba8,first layout's settings on the present partition views; 521 load and slew buffers against a floor of 98; six placement draws 4 to 21 edges
 lfu_top_1tc_aims,lfu_top_1tc,detailed route,80.1,0,,6,0,2489,b21e0d6,drivers sized up one step before the repair after placement; 321 buffers against a floor of 95; six draws 1 to 12 edges
 lfu_top_1tc_aims,lfu_top_1tc,detailed route,113.6,0,,1,0,2489,98641dc,purge counters held in the top of the east column in global placement and driver sizing; 340 buffers against 125; six draws 1 to 4 edges; wire +17%
