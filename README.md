@@ -657,8 +657,8 @@ Open, or met with a weakness that is written down:
 | Command | What it does |
 |---|---|
 | `make` | every level and revision to its hand-off views in `build/handoff/` |
-| `make ci` | the landing checks (`scripts/ci_steps.txt`): testbench, coverage and mutants of both base levels under sign-off, the changed revision's patched bench, the lock, design and bench checks of the 1 GHz grade's levels and of the low-power levels, the partition's flow through placement with its layout check, target check, equivalence proof and early sign-off, the low-power partition's equivalence proof, its RTL held to the frozen RTL and its gated memory clocks checked against their enables, the top's early sign-off on its netlist, the own checks' tests and the four-state run |
-| `make signoff` | all twelve configurations from a clean checkout to GDS: the sign-off of `lfu_port`, `lfu_port_1ghz` and `lfu_port_lp` one after another, then of `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix` and `lfu_top_1ghz` side by side, then of `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix` and `lfu_top_1ghz_eco_fix` beside `lfu_top_lp`; then `make final-checks grade-final-checks lp-final-checks` and the list of open items |
+| `make ci` | the landing checks (`scripts/ci_steps.txt`): testbench, coverage and mutants of both base levels under sign-off, the changed revision's patched bench, the lock, design and bench checks of the 1 GHz grade's levels and of the low-power levels, the partition's flow through placement with its layout check, target check, equivalence proof and early sign-off, the low-power partition's equivalence proof, its RTL held to the frozen RTL and its gated memory clocks checked against their enables, the late change's patched bench on the low-power top, the one-class derivative's bench, coverage and mutants at both levels with its bench held to the locked bench and its gated clocks checked, the top's early sign-off on its netlist, the own checks' tests and the four-state run |
+| `make signoff` | all sixteen configurations from a clean checkout to GDS: the sign-off of `lfu_port`, `lfu_port_1ghz`, `lfu_port_lp` and `lfu_port_1tc` one after another, then of `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix` and `lfu_top_1ghz` side by side, then of `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix` and `lfu_top_1ghz_eco_fix` beside `lfu_top_lp` then `lfu_top_lp_fix`, and `lfu_top_1tc` then `lfu_top_1tc_eco`; then `make final-checks grade-final-checks lp-final-checks tc1-final-checks` and the list of open items |
 | `make handoff` | the hand-off views of every level and revision: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at both corners and the SDC of each mode, each SDC read back alone and checked against the original constraints |
 | `make eco-final` | the interface ECO on the base top's routed database, to GDS |
 | `make fix-final`, `make eco-fix-final` | the late change in metal on the base's and on the interface revision's final database, to GDS |
@@ -669,6 +669,8 @@ Open, or met with a weakness that is written down:
 | `make lp-gate-edges` | the low-power RTL's gated memory clocks against their ports' enables, edge by edge, through the workload and core reset tests |
 | `make lp-final-checks` | the low-power revision's own checks: target checks with its pins held to the base's, flat timing, scan shift, the four-state run, the partition's spares and equivalence, and its RTL held to the frozen RTL |
 | `make port-lp-RULE`, `make top-lp-RULE` | any rule of the partition or the top on the low-power revision's RTL, settings and folders (`port-lp-final`, `top-lp-flat`, `top-lp-signoff` and the rest) |
+| `make port-1tc-RULE`, `make top-1tc-RULE`, `make eco-1tc-RULE`, `make fix-lp-RULE` | any rule of the one-class derivative's partition, top or interface ECO, or of the late change on the low-power top (`port-1tc-final`, `top-1tc-flat`, `eco-1tc-targets`, `fix-lp-signoff` and the rest) |
+| `make tc1-final-checks` | the derivative's own checks: target checks, flat timing, scan shift, four-state runs, the spares' reach, equivalence, the ECO's pins, count, tree, budgets and equivalence, the top's routes held to the partition's budgets (`make tc1-port-routes`) and the gated memory clocks (`make tc1-gate-edges`) |
 | `make power-breakdown` | the power of every signed-off level by class, unit and cell kind, with the workload's phases, into `doc/power/` |
 | `make port-1ghz-RULE`, `make top-1ghz-RULE` | any rule of the partition or the top (`port-final`, `top-flat`, `top-signoff` and the rest) on the 1 GHz grade's constraints, settings and folders |
 | `make grade-plan` | release 1.2's layouts timed at the grade's constraints, alone and flat, with the failing endpoints by unit and class |
@@ -679,10 +681,11 @@ Open, or met with a weakness that is written down:
 `make ci` is the test command that CI runs. The project needs the installed
 sign-off command `signoff`, which judges each level from its configuration
 in `signoff/`; only its `SIGNOFF PASS` counts as signed off. The hand-off
-views land in `build/handoff/LEVEL/` for all twelve: `lfu_port`, `lfu_top`,
+views land in `build/handoff/LEVEL/` for all sixteen: `lfu_port`, `lfu_top`,
 `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix`, `lfu_port_1ghz`,
 `lfu_top_1ghz`, `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix`,
-`lfu_top_1ghz_eco_fix`, `lfu_port_lp` and `lfu_top_lp`, each file named after its level (for example
+`lfu_top_1ghz_eco_fix`, `lfu_port_lp`, `lfu_top_lp`, `lfu_top_lp_fix`,
+`lfu_port_1tc`, `lfu_top_1tc` and `lfu_top_1tc_eco`, each file named after its level (for example
 `lfu_top_slow.lib`), and `doc/integration.rst` says what each holds. The
 synthesis, layout, simulation and equivalence tools, and which step each
 runs, are described in `tools/README.rst`. Make `build/` a link to a folder
