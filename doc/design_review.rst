@@ -1562,8 +1562,8 @@ the hand-off models.
      - Low
      - The correlation covers the shift mode for every new level's models,
        and for the released levels' models. Every group held to the 5 ps
-       limit passes in both modes. ``lfu_top_lp_fix`` has its rule but
-       was not timed, having no final layout yet.
+       limit passes in both modes. ``lfu_top_lp_fix`` reads +3.2 ps of
+       setup (scan in) and +2.1 ps of hold (link-up) in the shift mode.
      - ``make handoff-correlation-1tc``, ``make handoff-correlation-shift``
        (run ``handoff_model_correlation_shift``)
 

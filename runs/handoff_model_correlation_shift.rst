@@ -169,9 +169,10 @@ Not covered
 
 - The released levels' common fragment was not regenerated. Its figures
   are those of the release and are matched above.
-- ``lfu_top_lp_fix`` has its shift rule (``make
-  handoff-correlation-shift-lfu_top_lp_fix``) but no final layout in the
-  workspace, so it was not timed.
+- ``lfu_top_lp_fix`` was timed later, once its final layout was built in
+  the workspace (``make handoff-correlation-shift-lfu_top_lp_fix``): setup
+  +3.2 ps (scan in) and hold +2.1 ps (link-up), within the limit. Its table
+  is not in a committed fragment.
 - Scan enable's change between shift and capture is timed free at the
   shift period only. At the functional period it is timed by the
   functional tables, where a top's scan enable misses by 264 to 369 ps

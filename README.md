@@ -594,8 +594,9 @@ Open, or met with a weakness that is written down:
   within 4.4 ps in both modes (run record
   `handoff_model_correlation_shift`); scan enable into the APB clock's
   registers, which a crossing bound times, is tabled only (73 to 119 ps).
-  The late change on the low-power top has its shift rule but was not
-  correlated. The tops' sign-off now reads partition views written the
+  The late change on the low-power top reads +3.2 ps (scan in) and
+  +2.1 ps (link-up) in the shift mode
+  (`make handoff-correlation-shift-lfu_top_lp_fix`). The tops' sign-off now reads partition views written the
   same way (`make port-signoff-views`), which differ from the views of the
   tops' layouts only in their checks. Every top passes its whole sign-off
   on them, with 14.6 to 16.5 ps less setup at SS into a partition (run
