@@ -732,6 +732,18 @@ Releases 1.4 and 1.5 side by side:
 | Listed misses | 4 | 6: release 1.4's four, and the low-power top's two, with the base's figures |
 | Clean clone | two parts, 120 and 37 minutes | one run, 140 minutes |
 
+Releases 1.5 and 1.6 side by side:
+
+| | Release 1.5 | Release 1.6 |
+|---|---|---|
+| Configurations | 12 | 16: release 1.5's twelve, the late change on the low-power top, and the one-class derivative's partition, top and interface ECO |
+| Layouts of release 1.5 | | all kept |
+| Tops' sign-off reads the partitions' | layout views, checks without derates | views whose checks hold the partition's derates; every top recorded again (setup at SS lower by up to 11.9 ps where a path into a partition binds) |
+| Functions shipped (`ID`) | 0x4C465501 and 0x4C465502; the low-power top only 0x4C465501 | every two-class top in both; the derivative 0x4C465512 |
+| Hand-off model correlation | functional mode | functional and shift modes |
+| Listed misses | 6 | 8: release 1.5's six, and the derivative top's two |
+| Clean clone | one run, 140 minutes | not run |
+
 ## Documents
 
 - `doc/specification.rst`: the design, floorplan, clocking, power, budgets, spare cells, the ECO revision and the late change
