@@ -134,3 +134,4 @@ lfu_1tc_layout,lfu_port_1tc,clock tree,-91.0,,,,,1650,7bc1b97,budgets from globa
 lfu_1tc_layout,lfu_port_1tc,clock tree,-21.1,,,,,1650,fa513af,reset budget 410 ps; rst_n to ing_ready 71 ps left
 lfu_1tc_layout,lfu_port_1tc,signoff,59.0,0,12.2,0,0,1605,7fe5645,budgets 860 660 300 ps; SIGNOFF PASS; drop 0.49% on VDD
 lfu_1tc_layout,lfu_top_1tc,detailed route,73.9,0,,4,0,2507,d7b4958,kept: driver sizing and the reset synchronizer with its inverter between the partitions; route shares 225.2 92.9 178.9 ps
+release_1_6_clean,lfu_top_1tc_eco,signoff,86.5,0,11.9,,0,,2530aa0,make signoff from a clean clone exited 2 after 18439 s; SIGNOFF PASS for fourteen of sixteen with the recorded figures; lfu_top_lp and lfu_top_1ghz_fix sign-offs killed when memory ran out (a CI run shared the machine); own checks not run

@@ -62,9 +62,9 @@ verdict lines are kept in `signoff/reports/`, each excerpt naming the
 commit that it ran at. The nine released tops were recorded again on the
 derated partition views, and the three partitions of releases 1.0 to 1.5
 keep their records. The matrix below gives each configuration's figures
-(see Configurations). Releases gives the clean clones of earlier releases;
-release 1.6 has not yet been built from a clean clone (see Closed and
-open). The project's own checks on every final layout pass, but for the
+(see Configurations). Releases gives each release's clean clone; release
+1.6's `make signoff` on a clean clone signed off fourteen of the sixteen
+and was then cut short (see Closed and open). The project's own checks on every final layout pass, but for the
 targets that stay missed and are listed in `signoff/pending`.
 
 ## Configurations
@@ -478,10 +478,17 @@ views whose checks hold the partition's derates.
 
 Open, or met with a weakness that is written down:
 
-- Release 1.6 has not been built from a clean clone: its sixteen
-  configurations were signed off in the project's workspace, each on the
-  build of the commit its excerpt names, and `make signoff` was not run in
-  one uninterrupted run on a clean clone of a release commit.
+- Release 1.6's clean clone is incomplete. `make signoff` on a clean
+  clone of `2530aa0` rebuilt every level and gave SIGNOFF PASS for
+  fourteen of the sixteen configurations, each with its recorded figures.
+  The sign-off runs of `lfu_top_lp` and `lfu_top_1ghz_fix` were then killed
+  by the kernel for want of memory, while a CI run shared the machine
+  with seven top sign-offs, and the run exited 2 after 307 minutes without
+  reaching the own checks of its last step. Those two configurations and
+  those own checks have no clean-clone result at this release. Their
+  results are the workspace's whole runs with `--record` (see Releases).
+  Fourteen of sixteen is not the one uninterrupted pass that a release
+  needs.
 - Missed targets of the one-class top, open: its last global route leaves
   4 gcell edges over the adjusted capacity against none, and it carries 333
   load, slew and repair buffers against a bar of 98.4, 1.2 times the floor
@@ -718,7 +725,7 @@ make
 | 1.3 | `cc92d57` | exit 0 after 81 minutes (4,843 s), with the five top configurations four at a time: SIGNOFF PASS for `lfu_port`, `lfu_port_1ghz`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix` and `lfu_top_1ghz` (28, 28, 29, 30, 30, 30 and 29 checks, the lock check not applicable outside the project's workspace), their slacks at each corner, cells, cell area, power, drop and wire length equal to those of the workspace's runs with `--record`, every own check of `make final-checks` and `make grade-final-checks` passing, and the four listed misses printed as open (30 and 18 edges, 853 and 830 buffers). An earlier clone, of `a2c63cd`, stopped at the late change's synthesis, which did not yet pass the top's constraints to the synthesis script; `cc92d57` mends it and changes no layout. |
 | 1.4 | `f3caf86` | in two parts on one clean clone, with the machine shared by other sign-off runs. `make signoff` on the clone at `8530615` exited 2 after 120 minutes (7,206 s): SIGNOFF PASS for the seven configurations of release 1.3 with their recorded figures, and 29 of 30 checks passed for each of `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix` and `lfu_top_1ghz_eco_fix`, whose record check failed because their rows of `runs/signoff.csv` were committed after that commit, so the own checks did not run. The clone was then brought to `f3caf86`, which adds those rows and changes no input of a layout (every stamp held), and the rest of `make signoff` ran in 37 minutes (2,190 s): the three sign-offs gave SIGNOFF PASS with 30 checks each and the recorded figures, `make final-checks grade-final-checks` exited 0 with every own check passing, and `make open-items` printed the four listed misses as open (30 and 18 edges, 853 and 830 buffers) and SIGNOFF PASS for all ten configurations. The figures of the matrix above are those of both parts. Commits after `f3caf86` change documents and report excerpts only. |
 | 1.5 | `8d939ce` | exit 0 after 140 minutes (8,387 s) in one uninterrupted `make signoff` on a clean clone, with the Makefile's defaults and a CI run sharing the machine for its first 20 minutes: SIGNOFF PASS for all twelve configurations (28 checks for each partition, 29 for `lfu_top`, `lfu_top_1ghz` and `lfu_top_lp`, 30 for each ECO and late change; the lock check not applicable outside the project's workspace), each with its recorded figures; `make final-checks grade-final-checks lp-final-checks` passing every own check; and `make open-items` printing the six listed misses as open (30, 18 and 30 edges; 853, 830 and 853 buffers). Commits after `8d939ce` change documents only. |
-| 1.6 | not built from a clean clone yet | the sixteen configurations signed off in the project's workspace, each excerpt in `signoff/reports/` naming its commit; `make signoff` on a clean clone of a release commit has not been run |
+| 1.6 | `2530aa0`, incomplete | exit 2 after 307 minutes (18,439 s) in one `make signoff` on a clean clone, with the Makefile's defaults. A CI run (69 minutes) shared the machine for the last two and a half hours. Every level was rebuilt to GDS. SIGNOFF PASS for fourteen configurations, each with its recorded figures and the lock check not applicable outside the project's workspace: the four partitions with 28 checks each, `lfu_top`, `lfu_top_1ghz` and `lfu_top_1tc` with 29, and `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix`, `lfu_top_1ghz_eco`, `lfu_top_1ghz_eco_fix`, `lfu_top_lp_fix` and `lfu_top_1tc_eco` with 30; the slacks of each at every corner equal the matrix above. The sign-off runs of `lfu_top_lp` and `lfu_top_1ghz_fix` were killed when memory ran out, with seven top sign-offs and the CI run side by side on 47 GB. The own checks of the last step (`make final-checks grade-final-checks lp-final-checks tc1-final-checks` and `make open-items`) did not run. Those two configurations keep their workspace records. |
 
 Releases 1.4 and 1.5 side by side:
 
@@ -742,7 +749,7 @@ Releases 1.5 and 1.6 side by side:
 | Functions shipped (`ID`) | 0x4C465501 and 0x4C465502; the low-power top only 0x4C465501 | every two-class top in both; the derivative 0x4C465512 |
 | Hand-off model correlation | functional mode | functional and shift modes |
 | Listed misses | 6 | 8: release 1.5's six, and the derivative top's two |
-| Clean clone | one run, 140 minutes | not run |
+| Clean clone | one run, 140 minutes | one run cut short after 307 minutes: fourteen of sixteen signed off, two sign-offs killed when memory ran out, own checks not run |
 
 ## Documents
 
