@@ -7,6 +7,8 @@ EQCHECK ?= eqcheck
 OPENROAD ?= openroad
 STA ?= sta
 SIGNOFF ?= signoff
+# Extra options of every whole sign-off run, such as --record
+SIGNOFF_ARGS ?=
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
@@ -350,7 +352,7 @@ port-final-targets: $(PORT_FINAL_DB)
 PORT_SIGNOFF_OUT := build/port_flow/signoff
 .PHONY: port-signoff
 port-signoff: $(PORT_FINAL_DB) $(PORT_NETLIST) $(PORT_BUILD)/final/sources.log port-final-targets
-	$(SIGNOFF) run $(PORT_SIGNOFF_CONFIG) -j $(PORT_THREADS) --out $(PORT_SIGNOFF_OUT)
+	$(SIGNOFF) run $(PORT_SIGNOFF_CONFIG) -j $(PORT_THREADS) --out $(PORT_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Five worst setup paths at the slow corner and hold paths at the fast
 # corner of the final partition, timed by OpenSTA on the parasitics of its

@@ -212,7 +212,7 @@ eco-four-state: $(ECO_FINAL_DB)
 ECO_SIGNOFF_OUT := $(ECO_BUILD)/signoff
 eco-signoff: $(ECO_FINAL_DB) $(ECO_FLAT)/flat.log $(ECO_EQUIV)/run.log $(TOP_PORT_SIGNOFF_VIEWS) \
 	$(if $(ECO_BASE_RULES),$(TOP_PORT_REPORT) $(TOP_NETLIST) $(TOP_BUILD)/final/sources.log)
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(TOP_SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(TOP_SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Slack of every scheduler port, the top alone with the partitions' views
 # and both levels flat, setup and hold at both corners, with each

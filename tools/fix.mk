@@ -163,7 +163,7 @@ $(1)-four-state: $(2)/final/lfu_top.odb
 # keeps the start's grid, so the base's IR sources serve it.
 $(1)-signoff: $(2)/final/lfu_top.odb $(2)/flat/flat.log $(2)/eqcheck/run.log $(FIX_NETLIST) $(FIX_DESIGN) \
 	$(TOP_PORT_SIGNOFF_VIEWS) $(if $(FIX_START_RULES),$(TOP_PORT_REPORT) $(TOP_BUILD)/final/sources.log)
-	$(SIGNOFF) run $(6) -j $(TOP_SIGNOFF_THREADS) --out $(2)/signoff
+	$(SIGNOFF) run $(6) -j $(TOP_SIGNOFF_THREADS) --out $(2)/signoff $(SIGNOFF_ARGS)
 endef
 
 # The base revision and the interface revision, in folders and sign-off

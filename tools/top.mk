@@ -339,7 +339,7 @@ $(TOP_PORT_REPORT): $(PORT_FINAL_DB)
 endif
 top-signoff: $(TOP_FINAL_DB) $(TOP_NETLIST) $(TOP_BUILD)/final/sources.log $(TOP_FLAT)/flat.log $(TOP_PORT_REPORT) \
 	$(TOP_PORT_SIGNOFF_VIEWS)
-	signoff run $(TOP_SIGNOFF_CONFIG) -j $(TOP_SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(TOP_SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Draw the placed and the routed top, fine enough to show cells, then shrink
 TOP_IMAGE_NAME := lfu_top
