@@ -9,7 +9,7 @@
  
      localparam [1:0] STALE = 2'd0;
      localparam [1:0] IDLE  = 2'd1;
-@@ -63,7 +63,7 @@
+@@ -64,7 +64,7 @@
      wire        bad_read     = !request_write & !(in_registers | in_log | in_pcount);
      wire        refused      = bad_write | bad_read;
      wire        slow_read    = !request_write & (in_log | pcount_low);

@@ -26,13 +26,15 @@ module apb_regs (
     input             response_error
 );
 
-    reg         ready;
-    reg         error;
+    reg         open;
+    reg         answered;
+    reg         aborted;
     reg  [31:0] read_data;
-    reg         core_was_running;
+    reg         read_error;
+    reg         core_was_up;
 
     wire        acknowledge_seen;
-    wire        core_running;
+    wire        core_up;
 
     sync_2ff u_acknowledge_sync (
         .clk (pclk),
@@ -40,60 +42,67 @@ module apb_regs (
         .q   (acknowledge_seen)
     );
 
-    sync_2ff u_core_reset_sync (
-        .clk (pclk),
-        .d   (core_reset_n),
-        .q   (core_running)
+    // Core reset status, low at once and high on the second edge after release
+    reset_sync u_core_reset_sync (
+        .clk         (pclk),
+        .reset_in_n  (core_reset_n),
+        .reset_out_n (core_up)
     );
 
-    // Launch once the last handshake has closed
-    // The core-reset status lags a release by two edges, so a launch is not
-    // refused on it. A core that stays in reset for two samples ends the
-    // access with an error instead.
-    wire launch  = apb_sel & !ready & !request & !acknowledge_seen;
-    wire answer  = request & acknowledge_seen;
-    wire abort   = request & !acknowledge_seen & !core_running & !core_was_running;
-    wire finish  = ready & apb_sel & apb_enable;
-
+    // The status falls between edges, so it is sampled directly only by the
+    // request and the answered flag, one flop each. Every other decision
+    // takes it one edge later, from this register.
     always @(posedge pclk) begin
-        core_was_running <= core_running;
+        core_was_up <= core_up;
     end
 
+    // An access is open from the edge that samples its setup phase
+    wire ready   = answered | aborted;
+    wire start   = apb_sel & !ready & !open;
+    wire waiting = (start | (open & !request & !ready)) & !acknowledge_seen;
+    wire stop    = open & !core_was_up & !ready;
+    wire launch  = waiting & core_up & !stop;
+    wire taken   = open & request & acknowledge_seen & !ready;
+    wire finish  = ready & apb_sel & apb_enable;
+
+    // End with the core's answer, or with an error once a core reset is seen
     always @(posedge pclk) begin
         if (!reset_n) begin
-            request <= 1'b0;
-            ready   <= 1'b0;
-            error   <= 1'b0;
+            open     <= 1'b0;
+            request  <= 1'b0;
+            answered <= 1'b0;
+            aborted  <= 1'b0;
         end else begin
-            request <= launch | (request & !answer & !abort);
-            ready   <= answer | abort | (ready & !finish);
-            error   <= abort | (answer & response_error) | (error & !finish);
+            open     <= start | (open & !ready);
+            request  <= launch | (request & !ready);
+            answered <= (taken & core_up & core_was_up) | (answered & !finish);
+            aborted  <= stop | (aborted & !finish);
         end
     end
 
-    // Load the crossing only at a launch; it has no reset
+    // Load the crossing while an access waits to launch; it has no reset
     always @(posedge pclk) begin
-        if (launch) begin
+        if (waiting) begin
             request_address <= apb_addr[11:2];
             request_data    <= apb_wdata;
             request_write   <= apb_write;
         end
     end
 
-    // Take the core's response with the acknowledge
+    // Take the core's response while its acknowledge is seen
     always @(posedge pclk) begin
         if (!reset_n) begin
-            read_data <= 32'd0;
-        end else if (answer) begin
-            read_data <= response_data;
-        end else if (abort) begin
-            read_data <= 32'd0;
+            read_data  <= 32'd0;
+            read_error <= 1'b0;
+        end else if (taken) begin
+            read_data  <= response_data;
+            read_error <= response_error;
         end
     end
 
     // Hold ready low by the reset pin itself, before any clock edge
     assign apb_ready  = ready & presetn;
-    assign apb_slverr = error;
-    assign apb_rdata  = read_data;
+    assign apb_slverr = aborted | (answered & read_error);
+    assign apb_rdata  = read_data & {32{answered}};
 
 endmodule

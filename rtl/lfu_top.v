@@ -361,7 +361,7 @@ module lfu_top (
         .apb_rdata       (apb_rdata),
         .apb_ready       (apb_ready),
         .apb_slverr      (apb_slverr),
-        .core_reset_n    (core_rst_n),
+        .core_reset_n    (rst_n),
         .request         (request),
         .request_address (request_address),
         .request_data    (request_data),

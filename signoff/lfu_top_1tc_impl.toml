@@ -33,17 +33,12 @@ reason = "registers are word aligned, so address bits 1:0 are ignored, and HOLDO
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.request$*"]
-reason = "APB request, held until the core's acknowledge is seen"
+reason = "APB request, held until the core's acknowledge is seen or the APB side sees a core reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_regs.acknowledge$*"]
 reason = "core acknowledge of the APB request"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.stage2$*"]
-reason = "core reset state, so that the APB side refuses core registers in reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -53,7 +48,7 @@ reason = "address, data and direction are held while the request is open and rea
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.response_data*", "u_core_regs.response_error*"]
-reason = "response is held while the acknowledge is high and read after the acknowledge's synchronizer"
+reason = "response is loaded only while the acknowledge is low, is left unchanged by a core reset, and is read after the acknowledge's synchronizer"
 
 # Resets assert asynchronously and release through their synchronizers
 [[crossing]]

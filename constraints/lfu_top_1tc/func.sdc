@@ -77,17 +77,21 @@ set_input_delay {*}$apb -min 0 [get_ports {presetn scan_in[18]}]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[18]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[18]}]
 
-# Core and APB clocks are asynchronous. Every crossing goes through a two-flop
-# synchronizer or is held stable by the request and acknowledge handshake, so
-# each is bounded to one core period to keep the bits together, without hold.
+# Core and APB clocks are asynchronous. The request and acknowledge cross
+# through two-flop synchronizers. The address, data and direction are held
+# while the request is high, and the response while the acknowledge is high and
+# through a core reset, so each crossing is bounded to one core period to keep
+# the bits together, without hold.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # The resets assert asynchronously at their synchronizers, so those paths
-# are bounded to one period of their own clock, without hold. presetn also
-# forces apb_ready low through a gate, a path that its port budgets time.
+# are bounded without hold. rst_n reaches the core's synchronizer and the APB
+# side's copy of the core reset status, both within one core period. presetn
+# is bounded to one APB period, and also forces apb_ready low through a gate,
+# a path that its port budgets time.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_pins u_apb_reset.stage*/RESETN]

@@ -41,6 +41,7 @@ module core_regs (
     localparam [1:0] CLOSE = 2'd3;
 
     reg  [1:0]  phase;
+    reg  [1:0]  settle;
     reg         abandoned;
     reg  [31:0] count_high;
     reg  [31:0] register_value;
@@ -95,11 +96,14 @@ module core_regs (
     wire [31:0] slow_value  = log_read_done ? {4'd0, log_read_data} : pcount_read_value[31:0];
 
     // Serve one request per handshake
-    // After a core reset a request that is still high was opened before the
-    // reset, so it is answered with an error and not performed.
+    // A request launched before the APB side saw a core reset reaches the
+    // synchronizer by the second cycle out of reset. The core therefore waits
+    // two cycles, then until the request is low, and neither performs nor
+    // acknowledges that request; the APB side ends it with an error.
     always @(posedge clk) begin
         if (!rst_n) begin
             phase               <= STALE;
+            settle              <= 2'd2;
             acknowledge         <= 1'b0;
             abandoned           <= 1'b0;
             log_read_request    <= 1'b0;
@@ -109,8 +113,11 @@ module core_regs (
             pcount_read_request <= 1'b0;
             case (phase)
                 STALE: begin
-                    acknowledge <= request_seen;
-                    phase       <= request_seen ? CLOSE : IDLE;
+                    if (settle != 2'd0) begin
+                        settle <= settle - 2'd1;
+                    end else if (!request_seen) begin
+                        phase <= IDLE;
+                    end
                 end
                 IDLE: begin
                     if (request_seen) begin
@@ -138,12 +145,10 @@ module core_regs (
         end
     end
 
-    // Load the response with the acknowledge; it has no reset
+    // Load the response only while the acknowledge is low; it has no reset,
+    // so a core reset leaves an answer that the APB side may still take
     always @(posedge clk) begin
-        if (phase == STALE) begin
-            response_data  <= 32'd0;
-            response_error <= 1'b1;
-        end else if (phase == IDLE) begin
+        if (phase == IDLE) begin
             response_data  <= (refused | request_write) ? 32'd0 : quick_value;
             response_error <= refused;
         end else if (phase == BUSY) begin
