@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Simulator call for the four-state, scan shift and gated clock checks
+# Simulator call for the four-state, scan shift, gated clock and core reset checks
 set -euo pipefail
 
 mode=$1
