@@ -20,6 +20,7 @@ all: handoff
 -include tools/lp.mk
 -include tools/tc1.mk
 -include tools/tc1_views.mk
+-include tools/apb_core_reset.mk
 
 .PHONY: ci model function-top function-port signoff clean
 
