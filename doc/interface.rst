@@ -38,9 +38,9 @@ Clocks and resets
        to it.
    * - ``rst_n``
      - Core reset, active low, asynchronous assertion. It is synchronized
-       inside the block, so the core leaves reset on the second rising edge
-       of ``clk`` after ``rst_n`` rises, and the logic behind the ports is
-       ready a few cycles later (``ingN_ready`` rises).
+       inside the block, so the core leaves reset at edge ``R``, the second
+       rising edge of ``clk`` after ``rst_n`` rises. Edges ``R+k`` below
+       count from it. ``ingN_ready`` is high from edge ``R+3``.
    * - ``pclk``
      - APB clock, 100 MHz, asynchronous to ``clk``.
    * - ``presetn``
@@ -55,7 +55,9 @@ Ingress descriptor streams
 Each ingress port ``N`` (0 to 3) has a valid/ready stream. A descriptor is
 transferred at a rising edge of ``clk`` where ``ingN_valid`` and
 ``ingN_ready`` are both high. ``ingN_ready`` doesn't depend on
-``ingN_valid``, and a partition takes one descriptor every cycle.
+``ingN_valid``, and a partition takes one descriptor every cycle. While
+``ingN_ready`` is low, the source may change or withdraw ``ingN_valid`` and
+``ingN_data``.
 
 .. list-table:: Ingress word ``ingN_data[63:0]``
    :header-rows: 1
@@ -173,13 +175,14 @@ Fenced requests
 A request gets ``FENCED`` while its VOQ is frozen. If ``link_up[p]`` is
 first registered low at edge ``f``, every request to a VOQ of ``p`` taken at
 edge ``f+1`` or later gets ``FENCED`` (see the fence sequence), until the
-top unfreezes the link and the purge walker has left the VOQ. A VOQ stays
-fenced for at most 5 cycles after the unfreeze reaches the partition, plus
-the rest of a walker visit that was running then. In the cycles
-around an unfreeze, when the walker finishes its current visit, the order
-between the walker's last purges and the first ``DESC`` responses is free,
-but each packet leaves exactly once, either by a ``DESC`` response or by a
-purge, and the VOQ keeps its order.
+link returns to up at edge ``u``. A request taken at edge ``u`` still gets
+``FENCED``, because the walker's copy of the mask changes one cycle later.
+A request taken at edge ``u+1`` or later gets ``FENCED`` only while a walker
+visit of that VOQ that began by edge ``u+1`` still purges it, one cycle for
+each packet of the visit. While that visit ends, the order between the
+walker's last purges and the first ``DESC`` responses is free, but each
+packet leaves exactly once, either by a ``DESC`` response or by a purge, and
+the VOQ keeps its order.
 
 The scheduler
 ~~~~~~~~~~~~~
@@ -194,8 +197,10 @@ arrival became visible.
 Requests during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A request taken while the core is in reset is dropped, and gets no response.
-Responses due for requests taken before the reset are lost with it.
+A request taken while the core is in reset, at edge ``R`` or earlier, is
+dropped and gets no response. One taken at edge ``R+1`` or later is
+answered. A request taken in the last cycles before ``rst_n`` falls can lose
+its response (see `Resets of one domain alone`_).
 
 Credit-return streams
 ---------------------
@@ -222,18 +227,21 @@ that arrive meanwhile are kept and sent in later words.
 A word carries at most 255 units of each class, and the rest waits for the
 next word, so a packet's credits may be split between words. A packet's
 credits (its ``length``) are returned exactly once, whether it was dequeued
-or purged, and no later than 4 cycles after its response or purge when
-``crdN_ready`` stays high. The sum over all words equals the sum of the
-lengths of the packets dequeued and purged. Each port holds up to 65,535
-units of each class while ``crdN_ready`` is low, so the sender upstream must
-never have more credits than that outstanding per class.
+or purged. While ``crdN_ready`` stays high, the credits of a packet taken
+by a request at edge ``r`` are transferred by edge ``r+7``, and those of a
+packet purged at edge ``m`` (see the fence sequence) by edge ``m+5``. The
+sum over all words equals the sum of the lengths of the packets dequeued
+and purged. Each port holds up to 65,535 units of each class while
+``crdN_ready`` is low, so the sender upstream must never have more credits
+than that outstanding per class.
 
 Link-up bits
 ------------
 
 ``link_up[31:0]`` is synchronous to ``clk``. Bit ``p`` high means the egress
 link of port ``p`` is up. After a core reset every link starts in the up
-state, and a link whose bit is low is fenced in the first cycles.
+state. A link whose bit is low when the core leaves reset is fenced from
+edge ``R+1``, so a request to it taken at ``R+1`` or later gets ``FENCED``.
 
 Fence sequence
 --------------
@@ -274,26 +282,32 @@ pin. The bound is 6 cycles.
 
 A link stays fenced for at least 7 cycles, so that a walk report left
 over from an earlier fence can't end a new one. A walk is complete for a
-partition when every packet that it accepted for
-egress port ``p`` while ``p`` was live has been purged. Packets that reach
-the frozen VOQ later because their destination has no live plane don't hold
-the walk. Such packets, and any others left in the VOQ, are dequeued
-normally after the unfreeze.
+partition when every packet that it accepted for egress port ``p`` while
+``p`` was live has been purged. Packets that reach the frozen VOQ later
+because their destination has no live plane don't hold the walk. Such
+packets, and any others left in the VOQ, are dequeued normally after the
+unfreeze.
+
+A link reaches down, and a packet queued when its link froze is purged,
+within 64,004 cycles of edge ``f+1``. The bound holds while packets keep
+entering frozen VOQs of destinations with no live plane. Without such
+packets a full pool is purged in under 600 cycles.
 
 The hold-off time is the register ``HOLDOFF``, in core cycles. Its minimum
 is the floor of the revision (see `Revisions`_), 1,024 or 2,048 cycles.
-Either covers the purge of a full pool (under 600 cycles) and the pipeline,
-so that a link can't return before its walk is over.
+Either covers the purge of a full pool with no such packets, and the
+pipeline, so that a link can't return before its walk is over.
 
 A down link whose ``link_up[p]`` is first registered high at edge ``a``
 enters hold-off at edge ``a+1`` and returns to up at edge ``a+1+HOLDOFF``,
-unless a low is registered before then. A request taken at the edge where
-the link returns to up still gets ``FENCED``, because the walker's copy of
-the mask changes one cycle later.
+unless a low is registered before then. A link whose bit is high when it
+reaches down at edge ``d`` enters hold-off at edge ``d+1`` and returns to up
+at edge ``d+1+HOLDOFF``, on the same condition.
 
 While a link is frozen the purge walker empties both of its VOQs one packet
-a cycle in each partition. Each purged packet returns its credits and posts
-one purge event to the purge counters.
+a cycle in each partition. A packet is purged at the edge ``m`` where the
+walker removes it from its VOQ. Each purged packet returns its credits and
+posts one purge event to the purge counters.
 
 APB slave
 ---------
@@ -307,8 +321,10 @@ request/acknowledge crossing, so an access takes several ``pclk`` cycles.
 While the core is in reset, every access ends with ``apb_slverr`` and
 ``apb_rdata`` zero within 4 ``pclk`` cycles. An access that starts 3 ``pclk``
 cycles or more after ``rst_n`` rises is served normally. An access to an address not in the map, and a write
-to any register except ``HOLDOFF``, ends with ``apb_slverr`` and changes
-nothing.
+to any register except ``HOLDOFF``, ends with ``apb_slverr`` and
+``apb_rdata`` zero and changes nothing.
+
+Bits that a register's description does not name read as zero.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -457,10 +473,10 @@ Every change of a link's state is an event. Events of one cycle (up to 32
 links at once) are held as pending bits per link and kind and written into
 the log one per cycle, lowest link first and, for one link, in the order of
 the kind codes. The log is circular, 64 entries deep, and an entry overwrites
-the oldest once the log has wrapped. An entry is written within 129 cycles of
-its event, plus one cycle for each APB read of the log in that time, while
-no link changes state more often than once in 128 cycles.
-A link that toggles faster can hold back the events of higher links.
+the oldest once the log has wrapped. An entry is written within 129 cycles
+of its event, plus one cycle for each APB read of the log in that time,
+while no link has two events of the same kind within 128 cycles. A link
+that toggles faster can hold back the events of higher links.
 
 .. list-table:: Log entry ``LOG[i][27:0]``
    :header-rows: 1
@@ -476,10 +492,10 @@ A link that toggles faster can hold back the events of higher links.
      - 0 fenced, 1 down, 2 hold-off, 3 up.
    * - 27:7
      - ``time``
-     - Low 21 bits of a free-running core cycle counter when the entry is
-       chosen for writing, one cycle after the state change at the
-       earliest. The counter is 0 at the first edge after the core leaves
-       reset.
+     - A free-running 21-bit core cycle counter. The entry of a change at
+       edge ``k`` is chosen at edge ``k+1`` at the earliest. Its time ``T``
+       is the counter at that edge, which reads ``T`` at edge ``R+1+T``
+       (modulo 2^21).
 
 If one link changes state twice before the first event is written, the
 second event of the same kind is merged with the first.
@@ -489,9 +505,9 @@ Purge counters
 
 Counter ``c = {N[1:0], voq[5:0]}`` counts the packets purged from VOQ ``voq``
 of port ``N``. It is 64 bits wide, cleared by a core reset and never
-wraps in practice. A read returns every purge counted up to a few cycles
-before the read. The low and high halves of one counter are read as a pair:
-read ``PCOUNT_LO[c]`` first.
+wraps in practice. A read of ``PCOUNT_LO`` includes every purge made at or
+before the ``pclk`` edge that samples its setup phase. The low and high
+halves of one counter are read as a pair: read ``PCOUNT_LO[c]`` first.
 
 Resets of one domain alone
 --------------------------
@@ -503,16 +519,20 @@ Resets of one domain alone
      - Effect
    * - Core (``rst_n``)
      - Every VOQ is emptied, every slot is free, every link is up with
-       nothing frozen, pending credits and responses are lost, the event
-       log is emptied, purge counters read zero and ``HOLDOFF`` returns to
-       4096. ``ingN_ready`` is low at once. APB accesses end with
-       ``apb_slverr`` until the core is out of reset; an access that was
-       open when the reset came also ends with ``apb_slverr``.
+       nothing frozen, the event log is emptied, purge counters read zero
+       and ``HOLDOFF`` returns to 4096. ``ingN_ready`` is low at once.
+       Credits and responses not yet given are lost. A response or a
+       credit word can still appear at the first two rising edges of
+       ``clk`` after ``rst_n`` falls, and none after that. APB accesses
+       end with ``apb_slverr`` until the core is out of reset; an access
+       that was open when the reset came also ends with ``apb_slverr``.
    * - APB (``presetn``)
      - The APB slave returns to idle, and an open access is abandoned.
        Core state is untouched. A write that the reset cuts short either
        takes effect with its own address and data or not at all. The
-       first access after the reset is served normally.
+       first access after the reset is served normally, even one whose
+       setup phase is sampled at the first rising edge of ``pclk`` after
+       ``presetn`` rises.
 
 Requests that meet
 ------------------
@@ -535,12 +555,14 @@ Requests that meet
    * - Four purge events in one cycle (one per partition)
      - All are counted.
    * - APB read of a counter while purges of it are counted
-     - The read returns a count that includes every purge posted up to a
-       few cycles before, and no purge is lost.
+     - The read includes the purges given under `Purge counters`_, and no
+       purge is lost.
    * - Several links change state in one cycle
      - All events are logged, one per cycle, in the stated order.
    * - APB write of ``HOLDOFF`` during a hold-off
-     - The new time applies to hold-offs that start after the write.
+     - A running hold-off keeps the time it started with. A hold-off that
+       starts before the write completes takes the old value or the new
+       one, and one that starts later takes the new one.
 
 One-class derivative
 --------------------
@@ -583,6 +605,9 @@ scheduler pins to the east edge as the base's does.
    * - ``HOLDOFF`` floor
      - 1,024, or 2,048 after the late change
      - 2,048
+   * - Cycles from edge ``f+1`` within which a link reaches down
+     - 64,004
+     - 31,748
 
 ``fence_walked`` and the fence sequence work per egress port as in the base,
 with one VOQ to walk for each port in place of two.

@@ -302,9 +302,11 @@ unfreeze D1 stays fenced for one more cycle, and while the walker finishes a
 visit each of its steps keeps the VOQ fenced until its head write has landed.
 Dequeue and purge therefore never work on one VOQ at the same time, and the
 RTL asserts it. Enqueue can meet either of them on one VOQ in the same cycle,
-and the count-1 rule covers that meeting. A VOQ stays fenced after its
-unfreeze for at most one cycle for each packet left in the walker's visit,
-and one more.
+and the count-1 rule covers that meeting. The walker can still begin a
+visit of a VOQ of the link at edge ``u+1``, one edge after the sequencer
+unfreezes the link at edge ``u``, because its copy of the mask lags. The
+outcome at the port is given in the interface specification's Fenced
+requests.
 
 Hazards
 ~~~~~~~
@@ -485,6 +487,25 @@ cycles and the pipeline adds a few, so the base's floor covers a walk with a
 margin of about 400 cycles, and the changed revision's with about 1,400. The
 walk itself needs no more than the base's floor, so the higher floor only
 widens the margin. The sequencer is the same in both revisions.
+
+These figures hold while no packet enters a frozen VOQ. While packets of
+destinations with no live plane keep entering their frozen VOQs, a visit
+can find up to a full pool of 512 packets in every VOQ that it takes,
+because the slots that one visit frees are refilled in the VOQs that later
+visits take. A visit lasts one cycle for each packet, and at least one, so
+a sweep lasts up to 512 cycles for each of its VOQs. The walker can first
+choose the link's VOQs at edge ``f+4``, after its copy of the freeze mask
+has changed at ``f+3``. The sweep that is running then began without them,
+so it holds at most the 62 other VOQs, and the next sweep holds both of
+them among at most 63, all but the VOQ just visited. No enqueue steered
+while the link was live is in flight from edge ``f+4`` on, so their first
+visits are complete walks. They end by edge ``f+3`` plus 125 x 512 cycles,
+the partition's walked report is registered one edge later, and the
+sequencer moves to down at the next edge, ``f+64,005``. A link therefore
+reaches down, and every packet queued when it froze is purged, within
+2 + 125 x 512 + 2 = 64,004 cycles of ``f+1``. With one class a partition
+has 32 VOQs, the sweeps hold at most 31 each, and the bound is
+2 + 62 x 512 + 2 = 31,748 cycles.
 
 Credit merge
 ~~~~~~~~~~~~
@@ -2093,8 +2114,9 @@ a packet out of order or return credits in ``units_tc1``.
        ``apb_slverr`` and zero data, and ``PCOUNT_HI`` still reads the half
        latched before it.
    * - Reads outside the map
-     - ``apb_slverr``
-     - ``apb_slverr`` and zero data
+     - ``apb_slverr``, and the data is not checked
+     - ``apb_slverr`` and zero data, the outcome that the interface
+       specification gives for every build
    * - Purge of a full pool (``workload``)
      - Class 1 fills the pool while class 0 traffic goes on, and the
        class 1 credits time the purge
@@ -3624,7 +3646,8 @@ read slots, or 256 cycles, and with APB reads taking at most one slot in 21
 each counter is flushed at least every 256 / (1 - 2/42), or about 269
 cycles, far below the 1,024 events that a pending count holds. The counters
 are clock-gated in 16 groups of 8. A read of a counter index from 128 to 255
-ends with ``apb_slverr``.
+ends with ``apb_slverr`` and zero data, as a read outside the map does in
+every build.
 
 The derivative carries release 1.2's late change in its RTL: ``HOLDOFF`` is
 floored at 2,048 cycles, and ``ID`` reads 0x4C465512. Bits 7:4 of ``ID``
