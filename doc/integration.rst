@@ -352,9 +352,11 @@ Clocks and resets
    * - ``clk``
      - 850 MHz (1.176 ns). In scan shift, 100 MHz.
    * - ``pclk``
-     - 100 MHz, asynchronous to ``clk``.
+     - 100 MHz, asynchronous to ``clk``, with a period of more than 5
+       ``clk`` periods.
    * - ``rst_n``
-     - Active low, asserted at any time. It is synchronized inside.
+     - Active low, asserted at any time and for any length. It is
+       synchronized inside.
    * - ``presetn``
      - Active low, asserted at any time. It is synchronized inside.
 

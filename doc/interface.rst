@@ -42,7 +42,8 @@ Clocks and resets
        rising edge of ``clk`` after ``rst_n`` rises. Edges ``R+k`` below
        count from it. ``ingN_ready`` is high from edge ``R+3``.
    * - ``pclk``
-     - APB clock, 100 MHz, asynchronous to ``clk``.
+     - APB clock, 100 MHz, asynchronous to ``clk``. Its period must be
+       more than 5 ``clk`` periods.
    * - ``presetn``
      - APB reset, active low, asynchronous assertion, synchronized to
        ``pclk`` inside the block.
@@ -318,11 +319,10 @@ Address bits 1:0 are ignored. ``apb_ready`` is low while ``presetn`` is low.
 
 Every register lies in the core domain and is reached through a
 request/acknowledge crossing, so an access takes several ``pclk`` cycles.
-While the core is in reset, every access ends with ``apb_slverr`` and
-``apb_rdata`` zero within 4 ``pclk`` cycles. An access that starts 3 ``pclk``
-cycles or more after ``rst_n`` rises is served normally. An access to an address not in the map, and a write
-to any register except ``HOLDOFF``, ends with ``apb_slverr`` and
-``apb_rdata`` zero and changes nothing.
+An access to an address not in the map, and a write to any register except
+``HOLDOFF``, ends with ``apb_slverr`` and ``apb_rdata`` zero and changes
+nothing. Accesses during a core reset are given under `Accesses around a
+core reset`_.
 
 Bits that a register's description does not name read as zero.
 
@@ -509,6 +509,31 @@ wraps in practice. A read of ``PCOUNT_LO`` includes every purge made at or
 before the ``pclk`` edge that samples its setup phase. The low and high
 halves of one counter are read as a pair: read ``PCOUNT_LO[c]`` first.
 
+Accesses around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access is open from the ``pclk`` edge that samples its setup phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+   * - Setup phase sampled while ``rst_n`` is low
+     - Ends with ``apb_slverr`` and ``apb_rdata`` zero 2 ``pclk`` cycles
+       later, and changes nothing.
+   * - Setup phase sampled at the first or second rising edge of ``pclk``
+       after ``rst_n`` rises
+     - Served normally, or ends with ``apb_slverr`` and ``apb_rdata`` zero
+       and changes nothing.
+   * - Setup phase sampled at the third rising edge of ``pclk`` after
+       ``rst_n`` rises, or later
+     - Served normally.
+   * - Open when ``rst_n`` falls
+     - Completes normally within 2 ``pclk`` cycles of the fall, or ends
+       with ``apb_slverr`` and ``apb_rdata`` zero within 4 ``pclk`` cycles
+       of the fall and has no effect after the reset.
+
 Resets of one domain alone
 --------------------------
 
@@ -524,8 +549,7 @@ Resets of one domain alone
        Credits and responses not yet given are lost. A response or a
        credit word can still appear at the first two rising edges of
        ``clk`` after ``rst_n`` falls, and none after that. APB accesses
-       end with ``apb_slverr`` until the core is out of reset; an access
-       that was open when the reset came also ends with ``apb_slverr``.
+       end as given under `Accesses around a core reset`_.
    * - APB (``presetn``)
      - The APB slave returns to idle, and an open access is abandoned.
        Core state is untouched. A write that the reset cuts short either

@@ -588,8 +588,13 @@ APB crossing
 
 The APB slave runs on ``pclk``. It reaches the core registers, the counters
 and the log through a four-phase request and acknowledge handshake with
-two-flop synchronizers in both directions. The core's reset is also
-synchronized into ``pclk``.
+two-flop synchronizers in both directions. The APB side also takes
+``rst_n`` through a reset synchronizer of its own (``u_core_reset_sync``),
+whose output is the core status. The status falls at once when ``rst_n``
+falls, with no clock, and rises on the second ``pclk`` edge after ``rst_n``
+rises. It falls between edges, so only the request flop and the answered
+flag sample it directly, and every other decision takes it from a register
+one edge later.
 
 .. list-table::
    :header-rows: 1
@@ -601,12 +606,36 @@ synchronized into ``pclk``.
    * - Request
      - ``pclk``
      - ``presetn``
-     - Launched when an access starts, once the synchronized acknowledge is
-       low.
+     - Launched for an open access once the synchronized acknowledge is low,
+       and only while the status is high. Held until the access ends.
    * - Address, write data, direction
      - ``pclk``
      - None
-     - Loaded only at a launch.
+     - Loaded while an access waits to launch, held while the request is
+       high.
+   * - Core status
+     - ``pclk``
+     - ``rst_n``, asynchronous
+     - Low at once, high on the second ``pclk`` edge after ``rst_n`` rises.
+   * - Registered status
+     - ``pclk``
+     - None
+     - The status one edge later.
+   * - Answered
+     - ``pclk``
+     - ``presetn``
+     - Set when the synchronized acknowledge arrives, only at an edge where
+       the status and the registered status are both high.
+   * - Aborted
+     - ``pclk``
+     - ``presetn``
+     - Set while an open access is not answered and the registered status
+       is low.
+   * - Read data
+     - ``pclk``
+     - ``presetn``
+     - Loaded when the synchronized acknowledge arrives. ``apb_rdata``
+       shows it only for an answered access.
    * - Acknowledge
      - ``clk``
      - ``rst_n``
@@ -614,33 +643,73 @@ synchronized into ``pclk``.
    * - Response data and error
      - ``clk``
      - None
-     - Loaded with the acknowledge, which alone qualifies them.
-   * - Read data
-     - ``pclk``
-     - ``presetn``
-     - Loaded when the synchronized acknowledge arrives.
-   * - Core running
-     - ``pclk``
-     - None
-     - The core reset through a two-flop synchronizer, and one more flop.
+     - Loaded only while the acknowledge is low, and held while it is high
+       and through a core reset.
+
+An access is open from the ``pclk`` edge that samples its setup phase. It
+ends with the core's answer, or with an error once the registered status is
+low. No request is launched after ``rst_n`` falls, and an open access that
+has not been answered by then ends with an error. The error is set at the
+second ``pclk`` edge after the fall, or at the third when the fall comes
+close to the first, and an access answered at an edge before the fall
+completes normally. While the core is in reset an access ends with an error
+2 ``pclk`` cycles after its setup phase is sampled. The first access served
+after the reset is one whose setup phase is sampled at the third ``pclk``
+edge after ``rst_n`` rises. Where ``rst_n`` rises within the synchronizer's
+recovery window of an edge, an access set up at the second edge may also be
+served.
 
 The core side serves one access per handshake. A register read is answered in
 the cycle the request is seen. A read of the log or of a ``PCOUNT_LO`` waits
 for the memory. A ``HOLDOFF`` write whose bits 19:0 are below the floor
 writes the floor, and a write anywhere else, or a read outside the map, is
-answered with an error and changes nothing.
+answered with an error and zero data and changes nothing.
+
+Out of reset the core side stays in a stale state for two cycles, then until
+its synchronized request is low, and only then goes idle. With ``R`` the
+``clk`` edge at which the core leaves reset, a request launched before the APB
+side saw the reset is in the core's synchronizer by edge ``R+1``, which the
+core side's first decision at edge ``R+3`` reads. The request is then either
+still high, and the core side waits for it to fall, or already low. The core
+side neither performs nor acknowledges such a request, and the APB side ends
+its access with an error, so a write refused by the APB side is never
+performed after the reset. A write that the core performed before the reset is
+undone by it. After the old request falls, the master's next access is set up
+at least one ``pclk`` period later, long enough for the core side to see the
+request low.
+
+The response registers are loaded only in the idle and busy states, while
+the acknowledge is low, and have no reset. A core reset therefore never
+rewrites a response that the APB side may still take through an
+acknowledge already in its synchronizer.
+
+The argument relies on a ``pclk`` period of more than about 5 ``clk``
+periods. A request is launched only after the status has risen, more than
+one ``pclk`` period after ``rst_n`` rises, and the core side's first
+decision at edge ``R+3`` comes at most 5 ``clk`` periods after ``rst_n``
+rises. A fresh request therefore can't be seen at that
+decision and taken for one from before the reset, which the core side would
+hold forever. The block's 10 ns ``pclk`` meets this against a ``clk`` of
+1.176 ns, and of 1.000 ns in the 1 GHz grade.
 
 The address, write data and direction have no reset (second review, case 6),
 because an APB reset alone can come while the core still sees an open request.
 Were they reset, the core could take a zero address or data, or a read turned
-into a write, and write a wrong value into a core register. After a core reset
-the core side starts in a state that answers a request still high, opened
-before the reset, with an error and doesn't perform it. The APB side ends an
-open access with an error once two successive samples show the core in reset.
-It does not test the core's reset before a launch, because that status lags
-the core's release by two ``pclk`` edges and would refuse an access in the
-first cycle after the reset. A request launched while the core is in reset is
-either answered with an error by the core side or ended by the APB side.
+into a write, and write a wrong value into a core register.
+
+The APB core reset test (``make apb-core-reset``) exercises the crossing at
+the block's ports on the two-class RTL, the late change's register file and
+the one-class derivative. With ``clk`` at 1.176 ns and ``pclk`` at 10 ns,
+started off any simple ratio, a read of ``ID`` is followed at once by a
+write of 5,000 to ``HOLDOFF``. ``rst_n`` falls either while the write is
+open or before its setup phase is sampled, at 97 phases each, with 10 pulse
+widths from 0.1 to 40 ns. ``HOLDOFF`` is read back afterwards. A write open
+at the fall or set up in reset must end with ``apb_slverr`` and zero data
+and leave 4,096, a served write must set 5,000, the read must end without
+an error, and every access must end. The test is a zero-delay simulation,
+so it can't show metastability in the synchronizers, and it doesn't reach
+phases within a flop's setup or recovery window of a clock edge, where the
+interface specification allows either outcome.
 
 Clocks, resets and modes
 ------------------------
@@ -747,7 +816,9 @@ Each domain has its own active-low reset, ``rst_n`` and ``presetn``. Each is
 synchronized in its own domain by ``reset_sync``, asserted at once and
 released on the second clock edge. Every other flop resets synchronously.
 ASAP7 has no scan flop with an asynchronous reset, so this keeps every
-functional flop scannable.
+functional flop scannable. The APB side also takes ``rst_n`` through a
+``reset_sync`` of its own on ``pclk``, whose output is the core status of
+the APB crossing.
 
 The top's core synchronizer drives the reset pins of all four partitions, so
 they leave reset in the same cycle. Each partition registers its reset once
@@ -767,9 +838,13 @@ pin itself.
      - The VOQ table, the pipelines, the free pool and its hand-out counter,
        the sequencer, the credit accumulators, the pending purge counts and
        written bits, the log's pending bits and index, and the core side of
-       the crossing return to their reset values. The memories keep their
-       contents, which are unused until written again. The APB side sees the
-       core's reset through its synchronizer and answers with an error.
+       the crossing but its response registers return to their reset
+       values. The memories keep their contents, which are unused until
+       written again. The APB side's core status falls at once, so no
+       request is launched, and an open access that the core has not
+       answered ends with an error. Out of reset the core side waits for a
+       request from before the reset to fall and doesn't perform it (see
+       `APB crossing`_).
    * - APB
      - The APB slave and its request return to idle. The address, write data
        and direction keep their values, and a new request waits for the
