@@ -607,7 +607,8 @@ one edge later.
      - ``pclk``
      - ``presetn``
      - Launched for an open access once the synchronized acknowledge is low,
-       and only while the status is high. Held until the access ends.
+       and only while the status is high. Lowered at the edge that takes the
+       answer, or once the access has ended with an error.
    * - Address, write data, direction
      - ``pclk``
      - None

@@ -74,7 +74,7 @@ module apb_regs (
             aborted  <= 1'b0;
         end else begin
             open     <= start | (open & !ready);
-            request  <= launch | (request & !ready);
+            request  <= launch | (request & !ready & !taken);
             answered <= (taken & core_up & core_was_up) | (answered & !finish);
             aborted  <= stop | (aborted & !finish);
         end
