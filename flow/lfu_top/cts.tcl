@@ -2,8 +2,9 @@
 
 source [file join [file dirname [info script]] clock_levels.tcl]
 
-# Tell whether a clock net is driven from a port through buffers and
-# inverters alone
+# Tell whether a clock net is driven from the clk port through buffers and
+# inverters alone. The pclk tree's leaves are left out, since an SRAM moved
+# onto one would be clocked by pclk.
 proc buffered_from_port {net} {
     while {![llength [$net getBTerms]]} {
         set driver [net_driver $net]
@@ -12,7 +13,7 @@ proc buffered_from_port {net} {
         }
         set net [[$driver findITerm A] getNet]
     }
-    return 1
+    return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
 }
 
 set block [ord::get_db_block]
