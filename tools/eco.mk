@@ -50,8 +50,8 @@ ECO_ENV = ECO_LIBS="$(ECO_LIBS)" ECO_SDC=$(ECO_SDC) PLATFORM_DIR=$(ECO_PLATFORM)
 define eco_stamp
 $(1): top-force $(filter-out $(ECO_BASE_FILES),$(2)) $(if $(filter $(ECO_BASE_FILES),$(2)),$(ECO_BASE_RULES))
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $$@ changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && sha256sum $(2) > $$$$new && \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp: $$@ changed"; fi
 endef
 
 .PHONY: eco-grt eco-route eco-final eco-bus eco-flat eco-bus-flat eco-equiv eco-targets eco-scan-shift

@@ -26,15 +26,19 @@ GRADE_TOP_VARS := $(GRADE_PORT_VARS) TOP_BUILD=$(GRADE_TOP_BUILD) \
 # 850 MHz interface revision
 GRADE_ECO_BUILD := build/top_1ghz_eco
 GRADE_FIX_BUILD := build/top_1ghz_fix
+GRADE_FIX_TOP_BUILD := build/top_1ghz_fix_flow
 GRADE_ECO_FIX_BUILD := build/top_1ghz_eco_fix
 GRADE_ECO_VARS := ECO_BUILD=$(GRADE_ECO_BUILD) ECO_CONSTRAINTS=constraints/lfu_top_1ghz_eco \
 	ECO_SIGNOFF_CONFIG=signoff/lfu_top_1ghz_eco.toml ECO_PORT_SDC=constraints/lfu_port_1ghz_eco/func.sdc \
 	"ECO_VTS=LVT RVT SLVT" "ECO_BUDGET_ARGS=--eco-budgets 549 502" \
 	"ECO_TARGET_ARGS=--level lfu_top_1ghz_eco --same-pins build/top_eco/final/lfu_top.def" ECO_IMAGE_NAME=lfu_top_1ghz_eco
-GRADE_FIX_VARS := FIX_BUILD=$(GRADE_FIX_BUILD) ECO_FIX_OUT=$(GRADE_ECO_FIX_BUILD) \
+GRADE_FIX_VARS := FIX_BUILD=$(GRADE_FIX_BUILD) FIX_TOP_BUILD=$(GRADE_FIX_TOP_BUILD) ECO_FIX_OUT=$(GRADE_ECO_FIX_BUILD) \
 	FIX_SIGNOFF_CONFIG=signoff/lfu_top_1ghz_fix.toml ECO_FIX_SIGNOFF_CONFIG=signoff/lfu_top_1ghz_eco_fix.toml \
-	FIX_BASE_DESIGN=designs/lfu_top_1ghz.json FIX_SCRIPT=flow/lfu_top_1ghz_fix/fix.tcl \
-	"FIX_TARGET_ARGS=--level lfu_top_1ghz_fix" "ECO_FIX_TARGET_ARGS=--level lfu_top_1ghz_eco_fix"
+	FIX_BASE_DESIGN=designs/lfu_top_1ghz.json FIX_SOURCES=signoff/lfu_top_1ghz_fix_sources.toml \
+	"FIX_TARGET_ARGS=--level lfu_top_1ghz_fix --overflow-aim 30 --repair-floor classes --repair-aim none \
+	--same-pins build/top_flow/final/lfu_top.def" \
+	"ECO_FIX_TARGET_ARGS=--level lfu_top_1ghz_eco_fix --same-pins build/top_eco/final/lfu_top.def" \
+	FIX_IMAGE_NAME=lfu_top_1ghz_fix ECO_FIX_IMAGE_NAME=lfu_top_1ghz_eco_fix
 
 # Any partition, top, ECO or late change rule of the grade, such as
 # port-1ghz-final, top-1ghz-signoff, eco-1ghz-targets or eco-fix-1ghz-flat
@@ -87,7 +91,7 @@ $(GRADE_TOP_BUILD)/final/lfu_top.odb: grade-force
 $(GRADE_ECO_BUILD)/final/lfu_top.odb: grade-force
 	$(MAKE) --no-print-directory eco-1ghz-final
 
-$(GRADE_FIX_BUILD)/final/lfu_top.odb: grade-force
+$(GRADE_FIX_TOP_BUILD)/final/lfu_top.odb: grade-force
 	$(MAKE) --no-print-directory fix-1ghz-final
 
 $(GRADE_ECO_FIX_BUILD)/final/lfu_top.odb: grade-force
@@ -110,8 +114,8 @@ $(eval $(call handoff_level,lfu_top_1ghz_eco,lfu_top,$(GRADE_ECO_BUILD)/final/lf
   $(GRADE_ECO_BUILD)/final/lfu_top.gds,constraints/lfu_top_1ghz_eco,$(HANDOFF)/lfu_top_1ghz_eco,\
   $(call grade_top_libs,SS,slow),$(call grade_top_libs,FF,fast)))
 
-$(eval $(call handoff_level,lfu_top_1ghz_fix,lfu_top,$(GRADE_FIX_BUILD)/final/lfu_top.odb,\
-  $(GRADE_FIX_BUILD)/final/lfu_top.gds,constraints/lfu_top_1ghz,$(HANDOFF)/lfu_top_1ghz_fix,\
+$(eval $(call handoff_level,lfu_top_1ghz_fix,lfu_top,$(GRADE_FIX_TOP_BUILD)/final/lfu_top.odb,\
+  $(GRADE_FIX_TOP_BUILD)/final/lfu_top.gds,constraints/lfu_top_1ghz,$(HANDOFF)/lfu_top_1ghz_fix,\
   $(call grade_top_libs,SS,slow),$(call grade_top_libs,FF,fast)))
 
 $(eval $(call handoff_level,lfu_top_1ghz_eco_fix,lfu_top,$(GRADE_ECO_FIX_BUILD)/final/lfu_top.odb,\
@@ -124,7 +128,7 @@ handoff: handoff-lfu_port_1ghz handoff-lfu_top_1ghz handoff-lfu_top_1ghz_eco han
 endif
 
 # Any goals of the grade's revisions in one make, such as
-# make grade-run GRADE_GOALS="-j 2 fix-signoff eco-fix-signoff"
+# make grade-run GRADE_GOALS="fix-final eco-fix-final"
 .PHONY: grade-run
 grade-run:
 	$(MAKE) --no-print-directory $(GRADE_TOP_VARS) $(GRADE_ECO_VARS) $(GRADE_FIX_VARS) $(GRADE_GOALS)

@@ -30,22 +30,24 @@ top-lp-%:
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory $(LP_TOP_VARS) top-$*
 
-# The late change of release 1.2 on the low-power top's final layout, by the
-# base's script, from the patched copies of the top's RTL and bench with the
-# low-power partition
+# The late change on the low-power revision: the layout of the late
+# change's base top through the detailed route, with the low-power
+# partition, and the patched copies of the top's RTL and bench
 LP_FIX_BUILD := build/top_lp_fix
-LP_FIX_VARS := FIX_BUILD=$(LP_FIX_BUILD) FIX_BASE_DESIGN=designs/lfu_top_lp.json \
-	FIX_SIGNOFF_CONFIG=signoff/lfu_top_lp_fix.toml \
-	"FIX_TARGET_ARGS=--level lfu_top_lp_fix --same-pins build/top_flow/final/lfu_top.def"
+LP_FIX_TOP_BUILD := build/top_lp_fix_flow
+LP_FIX_VARS := FIX_BUILD=$(LP_FIX_BUILD) FIX_TOP_BUILD=$(LP_FIX_TOP_BUILD) FIX_LAYOUT_FROM=$(FIX_TOP_BUILD) \
+	FIX_BASE_DESIGN=designs/lfu_top_lp.json FIX_SIGNOFF_CONFIG=signoff/lfu_top_lp_fix.toml \
+	FIX_SOURCES=signoff/lfu_top_lp_fix_sources.toml FIX_IMAGE_NAME=lfu_top_lp_fix \
+	"FIX_TARGET_ARGS=--level lfu_top_lp_fix --overflow-aim 30 --repair-aim 853 --same-pins build/top_flow/final/lfu_top.def"
 
-# Any late change rule of the revision, such as fix-lp-final, fix-lp-equiv
-# or fix-lp-signoff. A rule that reads the start's layout brings the base
-# top's route up to date first, unless FIX_START_RULES is empty; the rules
-# of the patched copies alone don't.
+# Any late change rule of the revision, such as fix-lp-final, fix-lp-checks
+# or fix-lp-signoff. A rule that reads the layout brings the late change's
+# base top through the route first; the rules of the patched copies alone
+# don't.
 LP_FIX_COPY_RULES := rtl tb synth design
 .PHONY: fix-lp-%
 fix-lp-%:
-	$(if $(and $(FIX_START_RULES),$(filter-out $(LP_FIX_COPY_RULES),$*)),$(MAKE) --no-print-directory top-route)
+	$(if $(filter-out $(LP_FIX_COPY_RULES),$*),$(MAKE) --no-print-directory fix-route)
 	$(MAKE) --no-print-directory $(LP_TOP_VARS) $(LP_FIX_VARS) fix-$*
 
 # Hand-off views of the revision's two levels, named after them, made only
@@ -61,7 +63,7 @@ $(LP_PORT_BUILD)/final/final.odb: lp-force
 $(LP_TOP_BUILD)/final/lfu_top.odb: lp-force
 	$(MAKE) --no-print-directory top-lp-final
 
-$(LP_FIX_BUILD)/final/lfu_top.odb: lp-force
+$(LP_FIX_TOP_BUILD)/final/lfu_top.odb: lp-force
 	$(MAKE) --no-print-directory fix-lp-final
 
 $(LP_PORT_BUILD)/orfs/results/asap7/lfu_port/base/6_final.gds: $(LP_PORT_BUILD)/final/final.odb
@@ -77,8 +79,8 @@ $(eval $(call handoff_level,lfu_top_lp,lfu_top,$(LP_TOP_BUILD)/final/lfu_top.odb
   $(LP_TOP_BUILD)/final/lfu_top.gds,constraints/lfu_top,$(HANDOFF)/lfu_top_lp,\
   $(call lp_top_libs,SS,slow),$(call lp_top_libs,FF,fast)))
 
-$(eval $(call handoff_level,lfu_top_lp_fix,lfu_top,$(LP_FIX_BUILD)/final/lfu_top.odb,\
-  $(LP_FIX_BUILD)/final/lfu_top.gds,constraints/lfu_top,$(HANDOFF)/lfu_top_lp_fix,\
+$(eval $(call handoff_level,lfu_top_lp_fix,lfu_top,$(LP_FIX_TOP_BUILD)/final/lfu_top.odb,\
+  $(LP_FIX_TOP_BUILD)/final/lfu_top.gds,constraints/lfu_top,$(HANDOFF)/lfu_top_lp_fix,\
   $(call lp_top_libs,SS,slow),$(call lp_top_libs,FF,fast)))
 
 handoff: handoff-lfu_port_lp handoff-lfu_top_lp handoff-lfu_top_lp_fix

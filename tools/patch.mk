@@ -8,7 +8,10 @@ FIX_TB_DIR := $(FIX_BUILD)/tb
 FIX_SYNTH := $(FIX_BUILD)/synth
 FIX_NETLIST := $(FIX_SYNTH)/lfu_top.v
 FIX_DESIGN := $(FIX_BUILD)/lfu_top.json
-FIX_RTL := $(addprefix $(FIX_RTL_DIR)/,$(notdir $(TOP_RTL)))
+# The RTL that is copied, which a layout of the patched copies passes on
+# from its parent make, since its own TOP_RTL names the copies
+FIX_FROM_RTL ?= $(TOP_RTL)
+FIX_RTL := $(addprefix $(FIX_RTL_DIR)/,$(notdir $(FIX_FROM_RTL)))
 FIX_TB_FILES := tb/lfu_model.sv tb/lfu_tb.sv
 FIX_TB := $(addprefix $(FIX_BUILD)/,$(FIX_TB_FILES))
 FIX_RTL_PATCH := eco/core_regs.patch
@@ -43,13 +46,13 @@ define fix_apply
 endef
 
 # Copy the top's RTL and patch core_regs.v
-$(eval $(call top_stamp,$(FIX_STAMPS)/rtl.sha,$(TOP_RTL) $(FIX_RTL_PATCH),))
+$(eval $(call top_stamp,$(FIX_STAMPS)/rtl.sha,$(FIX_FROM_RTL) $(FIX_RTL_PATCH),))
 
 $(FIX_RTL_DIR)/patch.log: $(FIX_STAMPS)/rtl.sha
-	@$(call fix_apply,$(TOP_RTL),$(FIX_RTL_PATCH),$(FIX_BUILD)/rtl_patch.log,rtl/core_regs.v)
+	@$(call fix_apply,$(FIX_FROM_RTL),$(FIX_RTL_PATCH),$(FIX_BUILD)/rtl_patch.log,rtl/core_regs.v)
 	@mv $(FIX_BUILD)/rtl_patch.log $@
 	@mv $(FIX_BUILD)/rtl_patch.log.files $@.files
-	@echo "patch: copied $(words $(TOP_RTL)) RTL files to $(FIX_RTL_DIR) and applied $(FIX_RTL_PATCH) to $$(paste -sd' ' $@.files)"
+	@echo "patch: copied $(words $(FIX_FROM_RTL)) RTL files to $(FIX_RTL_DIR) and applied $(FIX_RTL_PATCH) to $$(paste -sd' ' $@.files)"
 
 $(FIX_RTL): $(FIX_RTL_DIR)/patch.log
 
@@ -94,7 +97,7 @@ fix-design: $(FIX_DESIGN)
 # can't prove equal; the list must be exactly POINTS_EXPECTED. Each run
 # works in its own real folder, since eqcheck refuses paths through links.
 POINTS_START ?= $(TOP_FINAL).v
-POINTS_CHANGED ?= $(FIX_BUILD)/final/lfu_top.v
+POINTS_CHANGED ?= $(FIX_TOP_BUILD)/final/lfu_top.v
 POINTS_EXPECTED ?= eco/changed_points.txt
 POINTS_OUT ?= $(FIX_BUILD)/points/final
 

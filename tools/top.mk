@@ -25,7 +25,7 @@ TOP_CONFIG_FILES := $(TOP_CONFIG)
 TOP_CONSTRAINTS := constraints/lfu_top
 TOP_SIGNOFF_CONFIG := signoff/lfu_top.toml
 TOP_PLACE_FILES = $(TOP_CONFIG_FILES) $(addprefix $(TOP_FLOW)/,outline.tcl straps.tcl macros.tcl floorplan.tcl free_rows.tcl pdn.tcl pins.tcl \
-	scan_common.tcl scan_swap.tcl scan_stitch.tcl spares.tcl) flow/common/m7_straps.tcl flow/common/scan_enable_tree.tcl \
+	scan_common.tcl scan_swap.tcl scan_stitch.tcl spares.tcl) flow/common/spare_cells.tcl flow/common/m7_straps.tcl flow/common/scan_enable_tree.tcl \
 	tools/top_router.tcl $(TOP_PLACE_MORE)
 TOP_CTS_FILES = $(TOP_CONFIG_FILES) $(TOP_FLOW)/cts_wires.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_levels.tcl
 TOP_GRT_FILES = $(TOP_CONFIG_FILES) $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/clock_levels.tcl $(TOP_FLOW_SDC)
@@ -80,8 +80,8 @@ TOP_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 define top_stamp
 $(1): top-force $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $$@ changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && { sha256sum $(2); echo '$(3)'; } > $$$$new && \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp: $$@ changed"; fi
 endef
 
 .PHONY: top-force

@@ -13,8 +13,8 @@ TCLSH ?= tclsh
 define handoff_stamp
 $(1): handoff-force $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $$@ changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && { sha256sum $(2); echo '$(3)'; } > $$$$new && \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp: $$@ changed"; fi
 endef
 
 .PHONY: handoff handoff-force handoff-tests
@@ -242,13 +242,12 @@ $(eval $(call handoff_level,lfu_top_eco,lfu_top,$(HANDOFF_ECO_FINAL).odb,$(HANDO
   $(call handoff_top_libs,SS,slow),$(call handoff_top_libs,FF,fast)))
 endif
 
-# The metal-only change of release 1.2 on the base top and on the interface
-# ECO's top
-HANDOFF_FIX_FINAL ?= build/top_fix/final/lfu_top
+# The late change's top and its interface ECO
+HANDOFF_FIX_FINAL ?= $(FIX_TOP_BUILD)/final/lfu_top
 $(eval $(call handoff_level,lfu_top_fix,lfu_top,$(HANDOFF_FIX_FINAL).odb,$(HANDOFF_FIX_FINAL).gds,constraints/lfu_top,$(HANDOFF)/lfu_top_fix,\
   $(call handoff_top_libs,SS,slow),$(call handoff_top_libs,FF,fast)))
 
-HANDOFF_ECO_FIX_FINAL ?= build/top_eco_fix/final/lfu_top
+HANDOFF_ECO_FIX_FINAL ?= $(ECO_FIX_OUT)/final/lfu_top
 ifneq ($(wildcard constraints/lfu_top_eco/func.sdc),)
 $(eval $(call handoff_level,lfu_top_eco_fix,lfu_top,$(HANDOFF_ECO_FIX_FINAL).odb,$(HANDOFF_ECO_FIX_FINAL).gds,constraints/lfu_top_eco,$(HANDOFF)/lfu_top_eco_fix,\
   $(call handoff_top_libs,SS,slow),$(call handoff_top_libs,FF,fast)))
