@@ -77,7 +77,10 @@ Register values by configuration
 
 ``HOLDOFF`` and the event log's time field count core cycles, so their
 times differ by grade. The late change raises the ``HOLDOFF`` floor and
-the ``ID`` in both grades and both revisions alike.
+the ``ID`` in both grades and both revisions alike. Each top with the late
+change is built from the patched RTL and keeps the outline, pins and pin
+order of the same top without it, so it fits the same instance. Its layout
+and timing models are its own.
 
 .. list-table::
    :header-rows: 1
@@ -146,10 +149,11 @@ that you place. Its partition's clock insertion was matched to the base's
 within 0.2 ps (placement estimate at SS), so the top's tree clocks it as it
 clocked the base.
 
-The late change is also made in metal on the low-power top, as
-``lfu_top_lp_fix``, by the base's own script on the low-power top's final
-layout. It reads ``ID`` 0x4C465502 and floors ``HOLDOFF`` at 2,048 cycles,
-and its layers, placement, tree and pins are the low-power top's.
+The late change on the low-power top, ``lfu_top_lp_fix``, reads ``ID``
+0x4C465502 and floors ``HOLDOFF`` at 2,048 cycles. It keeps the netlist,
+placement, clock tree and routes of ``lfu_top_fix`` with the low-power
+partition, as ``lfu_top_lp`` keeps the base's, and its pins and outline are
+the base's.
 
 One-class derivative
 --------------------
@@ -187,7 +191,7 @@ Views
 ``make handoff`` writes the views of each level from its final routed
 database into ``build/handoff/LEVEL/``, where ``LEVEL`` is ``lfu_port``,
 ``lfu_top`` (the base revision), ``lfu_top_eco`` (the ECO revision),
-``lfu_top_fix`` and ``lfu_top_eco_fix`` (their metal-only changes), or
+``lfu_top_fix`` and ``lfu_top_eco_fix`` (the late change on each), or
 ``lfu_port_1ghz`` and ``lfu_top_1ghz`` (the 1 GHz grade). Every file is
 named after its level.
 

@@ -400,11 +400,10 @@ Revisions
 ~~~~~~~~~
 
 The block has two revisions, which differ only in the ``HOLDOFF`` floor and
-in ``ID``. The changed revision is made in metal on both layouts of the
-block, with the scheduler pins on the north edge and on the east edge. Every
-other port and register behaves the same in both. The low byte of ``ID``
-counts the block's metal revisions, so a read of ``ID`` tells you which
-revision you have.
+in ``ID``. Both are delivered with the scheduler pins on the north edge and
+on the east edge. Every other port and register behaves the same in both.
+Bits 3:0 of ``ID`` count the block's revisions (1 for the base, 2 for the
+changed revision), so a read of ``ID`` tells you which revision you have.
 
 .. list-table::
    :header-rows: 1
@@ -650,7 +649,8 @@ Telling one class from two
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Bits 7:4 of ``ID`` give the build's traffic classes: 0 for two classes and 1
-for one class. Bits 3:0 count the metal revisions as before, and the
-derivative carries the late change in its RTL, so its ``ID`` is 0x4C465512.
+for one class. Bits 3:0 count the block's revisions, as in the two-class
+build, and the derivative carries the late change in its RTL, so its ``ID``
+is 0x4C465512.
 Software reads ``ID`` once after reset and indexes the purge counters by
 ``{N, p, tc}`` or by ``{N, p}`` accordingly.

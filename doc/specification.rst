@@ -1322,19 +1322,20 @@ trial.
 Spare cells
 ~~~~~~~~~~~
 
-The top carries spare gates, so that a late change of its logic can be made
-in the metal layers alone. They are 198 gates in 11 clusters, each cluster
-with its own ``TIEHIx1`` and ``TIELOx1``, 220 cells in all. They are added
-after detailed placement (``flow/lfu_top/spares.tcl``), each cluster in
-free sites, so that no placed cell moves. Every input is tied to its own
-cluster's tie cells, every output is left unconnected, and the gates, the
-ties and the tie nets are dont_touch, so that repair neither sizes, buffers
-nor removes them. A spare instance is named ``spare_c07_NAND2x1_0``
-(cluster, cell, index), its ties ``spare_c07_tiehi`` and
-``spare_c07_tielo`` and their nets ``spare_c07_high`` and
-``spare_c07_low``. The report of the top's added cells by class
-(``flow/lfu_top/buffer_classes.tcl``) counts the ``spare_`` instances apart
-from the added cells and leaves their tie nets out of the repeater floor.
+The top carries spare gates, so that a later change of its logic can be made
+in the metal layers alone. A cluster holds 18 gates with its own ``TIEHIx1``
+and ``TIELOx1``, and the base has 11 clusters, 198 gates and 22 tie cells,
+220 cells in all. They are added after detailed placement
+(``flow/lfu_top/spares.tcl``), each cluster in free sites, so that no placed
+cell moves. Every input is tied to its own cluster's tie cells, every output
+is left unconnected, and the gates, the ties and the tie nets are
+dont_touch, so that repair neither sizes, buffers nor removes them. A spare
+instance is named ``spare_c07_NAND2x1_0`` (cluster, cell, index), its ties
+``spare_c07_tiehi`` and ``spare_c07_tielo`` and their nets
+``spare_c07_high`` and ``spare_c07_low``. The report of the top's added
+cells by class (``flow/lfu_top/buffer_classes.tcl``) counts the ``spare_``
+instances apart from the added cells and leaves their tie nets out of the
+repeater floor.
 
 The mix follows the top's own logic on the final netlist of release 1.1,
 which has 15,519 combinational cells besides its flops, clock gates and ties,
@@ -1387,50 +1388,47 @@ All inputs of a gate are tied to one level, the one at which the kit's
 Liberty gives the lower leakage at the slow corner. A cluster of 18 gates
 then leaks 20.5 nW, against 25.2 nW with every input low (the
 ``AO332x1`` alone 1,060 pW with its inputs high and 1,374 pW with them low).
-A cluster ties 55 inputs, 40 high and 15 low, is 1.82 um2, and stands on
-one to four adjacent rows, whichever fits in free sites nearest its place.
+A cluster ties 55 inputs, 40 high and 15 low, and is 1.82 um2.
 
-Spare flops are left out of this release. A flop needs a clock. Hung on the
-clock net before the tree is built, it becomes a sink of the tree, and the
-tree builder stops on a dont_touch flop. Left unclocked, it could later be
-used only by joining its clock pin to a leaf net of the tree. The statement
-of work freezes the clock tree for the interface ECO, and the sign-off
-configurations of this release's metal-only changes freeze it too (their
-frozen tables keep the clock tree's cells, places and sinks), so a spare
-flop joined to a clock net would change the tree's sinks and fail that
-check. A new sink also loads its leaf net and moves the skew of every flop
-on it, which would then have to be signed off again. The late changes that
-this block expects are in decode, compare and constant logic, which the
-gates cover.
+Spare flops are left out. A flop needs a clock. Hung on the clock net
+before the tree is built, it becomes a sink of the tree, and the tree
+builder stops on a dont_touch flop. Left unclocked, it could later be used
+only by joining its clock pin to a leaf net of the tree. The statement of
+work freezes the clock tree for the interface ECO, and the ECO's sign-off
+configurations keep the tree's cells, places and sinks, so a spare flop
+joined to a clock net there would fail that check. A new sink also loads
+its leaf net and moves the skew of every flop on it, which would then have
+to be signed off again. The changes that this block expects are in decode,
+compare and constant logic, which the gates cover.
 
 Reach of a spare
 ^^^^^^^^^^^^^^^^
 
-The pitch of the clusters follows from how far a spare can stand from the
-logic it joins at the slow corner. An x1 gate pays about 1.2 ps per um of
-M2 that it drives and 1.0 ps per um of M3. An ``INVx1`` into a flop arrives
-at 45.7 ps over 25 um and 80.9 ps over 50 um of M2, and at 40.1 and 68.5 ps
-on M3, about 14 ps of it the gates (``flow/common/route_reach.tcl`` with
-``REACH_LAYER`` set to M2 and M3 and ``REACH_DRIVERS`` to ``INVx1``). A
-spare joins a path by two such wires, from the driver to the spare and from
-the spare to the load, and adds its own delay, about 20 ps for an
-``AO32x1`` at a light load (*estimate*). A wire of length ``d`` on M2
-costs ``w(d) = 1.22 d + 0.0026 d^2`` ps. Sign-off times every late delay 5%
-slower, and 10 ps is kept for repair, so a spare at ``d`` fits on a path of
-setup slack ``s`` when
+The reach for which the clusters are planned follows from how far a spare
+can stand from the logic it joins at the slow corner. An x1 gate pays about
+1.2 ps per um of M2 that it drives and 1.0 ps per um of M3. An ``INVx1``
+into a flop arrives at 45.7 ps over 25 um and 80.9 ps over 50 um of M2, and
+at 40.1 and 68.5 ps on M3, about 14 ps of it the gates
+(``flow/common/route_reach.tcl`` with ``REACH_LAYER`` set to M2 and M3 and
+``REACH_DRIVERS`` to ``INVx1``). A spare joins a path by two such wires,
+from the driver to the spare and from the spare to the load, and adds its
+own delay, about 20 ps for an ``AO32x1`` at a light load (*estimate*). A
+wire of length ``d`` on M2 costs ``w(d) = 1.22 d + 0.0026 d^2`` ps. Sign-off
+times every late delay 5% slower, and 10 ps is kept for repair, so a spare
+at ``d`` fits on a path of setup slack ``s`` when
 
 .. code-block:: text
 
    1.05 (2 w(d) + 20) <= s - 10
 
-The slack is that of the new base with spares at the slow corner, from
-``flow/common/endpoint_slack.tcl`` on its final layout and parasitics
-(``make top-spares``, run record ``lfu_top_place_spares``). Its 4,597
-register endpoints have at least 91.6 ps, 1% of them 120.4 ps or less and
-half of them more than 266.6 ps. At 120.4 ps the sum allows 32.6 um, where
-the slew stays under 120 ps against the limit of 320 ps. The clusters are
-pitched for a reach of 35 um, so the reach at the 1% slack is 2.4 um short
-of it, and the units whose worst endpoint has less slack allow less.
+The slack below is that of release 1.2's base with spares at the slow
+corner, from ``flow/common/endpoint_slack.tcl`` on its final layout and
+parasitics (``make top-spares``, run record ``lfu_top_place_spares``). Its
+4,597 register endpoints have at least 91.6 ps, 1% of them 120.4 ps or less
+and half of them more than 266.6 ps. At 120.4 ps the sum allows 32.6 um,
+where the slew stays under 120 ps against the limit of 320 ps. The clusters
+are planned for a reach of 35 um, so the reach at the 1% slack is 2.4 um
+short of it, and the units whose worst endpoint has less slack allow less.
 
 .. list-table:: Reach at each unit's worst register endpoint
    :header-rows: 1
@@ -1464,106 +1462,82 @@ of it, and the units whose worst endpoint has less slack allow less.
      - 60.1 um
      - ``c07``, 12.0 um
 
-The same script compares every register endpoint with its nearest cluster.
-None of the 4,597 lies farther from it than its own slack allows, with the
-flop's place standing in for both ends of the change, so the clusters cover
-every endpoint and no re-pitch is needed. Coverage is thinnest in the
-fence sequencer, the purge counters and the credit merges, where the reach
-at the worst endpoint is 22.6 to 27.9 um against the strip's and column's
-farthest points of 33.9 and 34.8 um. A one-gate change at such an endpoint
-must take its spare from the nearest cluster. Where that cluster's gate of
-the kind is already used and the next cluster is out of reach, the change
-needs a nearer cluster, which only an all-layer change can add. A change of two gates in series needs its
-spares within about half the reach, 11.3 um at the fence sequencer's worst
-endpoint. Sign-off's worst setup slack was 122.6 ps on release 1.1, and 80.7
-and 88.9 ps on the two trials of the run record ``lfu_top_place_spares``.
-The new base reads 91.4 ps in the flow's final report, and has no sign-off
-run of its own yet.
+The same script compares every register endpoint with its nearest cluster,
+with the flop's place standing in for both ends of the change. On release
+1.2's base none of the 4,597 lies farther from it than its own slack allows,
+so the clusters cover every endpoint. Coverage is thinnest in the fence
+sequencer, the purge counters and the credit merges, where the reach at the
+worst endpoint is 22.6 to 27.9 um against the strip's and column's farthest
+points of 33.9 and 34.8 um. A one-gate change at such an endpoint must take
+its spare from the nearest cluster. Where that cluster's gate of the kind is
+already used and the next cluster is out of reach, the change needs a nearer
+cluster, which only an all-layer change can add. A change of two gates in
+series needs its spares within about half the reach, 11.3 um at the fence
+sequencer's worst endpoint. The slack moves by tens of ps from one layout to
+the next (sign-off's worst setup slack was 122.6 ps on release 1.1, and 80.7
+and 88.9 ps on the two trials of the run record ``lfu_top_place_spares``),
+so the comparison holds only for the layout that it was run on, and ``make
+top-spares`` runs it on any final top.
 
 Placement of the clusters
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The clusters stand on the middle of the top's two standard-cell areas, so
-that every cell of the top's logic has a cluster within 35 um. The north
-channel holds only the scheduler bus's port buffers and, in its top 8 rows,
-the interface ECO's repeaters, and the channels between partitions hold no
-cells, so neither gets spares.
+The clusters stand in the top's two standard-cell areas, so that every cell
+of the top's logic has a cluster within 35 um. The north channel holds only
+the scheduler bus's port buffers and, in its top 8 rows, the interface
+ECO's repeaters, and the channels between partitions hold no cells, so
+neither gets spares.
 
 .. list-table::
    :header-rows: 1
 
    * - Area
      - Rows
-     - Clusters
-     - Farthest point of the rows
    * - South strip
      - 293.76 um wide, 20.79 um high (y 2.16 to 22.95 um)
-     - 8 about the middle row, 36.72 um apart, the first 18.36 um from the
-       west end of the core
-     - 33.9 um
    * - East column
      - 26.03 um wide (x 269.89 to 295.92 um), 118.53 um high (y 22.95 to
        141.48 um)
-     - 3 about the middle line, 39.51 um apart. The southern one stands in
-       the rows west of the ``fakeram_256x64``.
-     - 34.8 um
 
-Along the strip the pitch can be at most 2 (35 - 20.79 / 2) = 49.2 um,
-which 6 clusters (48.96 um) would meet on the middle row. In free sites,
-however, a cluster stands up to 14 um from its place, and the last one moves
-off the ``fakeram7_64x28``, so 6 clusters leave a point of the strip 42.8 um
-from the nearest and 7 leave one 37.3 um away. The strip therefore takes 8.
-In the column the pitch can be at most 2 (35 - 26.03 / 2) = 44 um, and 3
-clusters meet it. ``flow/lfu_top/spares.tcl`` finds the rows of both areas
-from the core and the partitions, puts each cluster in the free sites
-nearest its place, and adds a cluster to an area while any point of its rows
-lies farther than the reach. The clusters are numbered ``c00`` to ``c07``
-from west to east along the strip and ``c08`` to ``c10`` from south to north
-in the column.
+``flow/lfu_top/spares.tcl`` finds the rows of both areas from the core and
+the partitions and plans each area with the procedures of
+``flow/common/spare_cells.tcl``, which the 1 GHz grade's levels use too
+(see `Cluster layout at the grade's reach`_). The clusters are spread
+evenly along each area. A cluster stands as a block of adjacent rows in
+the free sites near its place, and where no such block fits, its cells are
+spread over the free gaps nearby. While a point of the rows lies beyond the
+reach, a cluster is added at the farthest point, and a point whose nearest
+free sites lie beyond the reach makes the stage fail. The count follows the
+placement, and the base's final layout holds 11. The clusters are numbered
+from ``c00``, first along the strip and then up the column.
 
-The clusters were first added after global placement and legalized with the
-other cells. That moved enough flops for the clock tree builder to make 389
-buffers where it had made 277, and the repair that followed left 1,043
-load, slew and repair buffers, over the bar of 1,039, with setup at 80.7 ps
-at sign-off's slow corner. The same placement without the spares gave the
-same larger tree, so the tree follows the moved cells and not the spares.
-Added in free sites after detailed placement, the spares leave every other
-cell where it was, and on the second trial the tree was again the base's
-277 buffers. On the new base with the present mix the tree builder made 378
-from the same placement of the other cells. Its leaves met their slew aim of
-37.5 ps at the registers there (37.6 ps), where on the trial they had ended
-at 45.1 ps. The tree built on the new base's placement with its spares
-removed had 277 buffers and ended at 45.1 ps again, so the present mix's
-spares cause the larger tree. With them the leaves drive fewer sinks all
-over the strip and column, which room taken from the leaves would not
-explain, and what the builder follows in the spares is not isolated.
-The run records ``lfu_top_place_spares`` and ``lfu_top_cts_spares`` give
-every build.
+The clusters are added after detailed placement, in free sites, so that
+every other cell stays where it was. Added after global placement and
+legalized with the other cells, they moved enough flops for the clock tree
+builder to make 389 buffers where it had made 277, and the repair that
+followed left 1,043 load, slew and repair buffers, over the bar of 1,039.
+Spares added in free sites still change the tree. On release 1.2's base
+the builder made 378 buffers with them and 277 without, from the same
+placement of the other cells, and with them the leaves drive fewer sinks
+all over the strip and column. What the builder follows in the spares is
+not isolated. The run records ``lfu_top_place_spares`` and
+``lfu_top_cts_spares`` give every build.
 
 Changes that the clusters serve
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The late change of this release (the HOLDOFF floor and the identifier)
-takes four gates, a ``NOR2x1``, an ``OR2x2``, a ``NAND2x1`` and an
-``AND2x2``, and moves one pin. On the new base the four gates it drives
-(into HOLDOFF bits 10 and 11 and response bits 0 and 1 of the core
-registers) lie at most 23.8 um from ``c07``, which serves the change, and at
-most 24.3 um from ``c08``, which holds the same gates. Those paths have
-204.8 ps or more, a reach of 60.1 um, so a second change of the same kind
-there finds its gates in ``c08``, and ``c06`` (54.5 um) is the third.
-
-A change in the fence sequencer's per-link logic is repeated for each of
-the 32 links, so it comes 32 gates at a time. A cluster can make 11
-two-input ANDs: two ``AND2x2``, the ``AND3x1``, ``AO21x1``, both
-``AO32x1``, ``AO332x1``, ``OA211x2`` and ``OA332x1`` with spare inputs
-tied, a ``NAND2x1`` with an inverter and a ``NOR2x1`` with two. The 64
-``link_state`` flops (x 270.8 to 285.3 um, y 18.0 to 93.6 um) have
-``c07`` (11 of them), ``c08`` (32), ``c09`` (38) and ``c10`` (4) within
-35 um. Matched flop by flop, these clusters give one AND to 37 links, or to
-34 once the late change has taken three of ``c07``'s, so the column's
-clusters serve a change of one gate on every link. Their paths have at
-least 280.6 ps, so timing does not limit it. A change of more than one gate
-repeated over all 32 links is an all-layer change.
+A change in the fence sequencer's per-link logic is repeated for each of the
+32 links, so it comes 32 gates at a time. A cluster can make 11 two-input
+ANDs: two ``AND2x2``, the ``AND3x1``, ``AO21x1``, both ``AO32x1``,
+``AO332x1``, ``OA211x2`` and ``OA332x1`` with spare inputs tied, a
+``NAND2x1`` with an inverter and a ``NOR2x1`` with two. On release 1.2's
+base the 64 ``link_state`` flops stand at x 270.8 to 285.3 um and y 18.0 to
+93.6 um, and the strip's easternmost cluster and the column's three have 11,
+32, 38 and 4 of them within 35 um. Matched flop by flop, these clusters give
+one AND to 37 links, so the clusters by the column serve a change of one
+gate on every link. Their paths have at least 280.6 ps, so timing does not
+limit it. A change of more than one gate repeated over all 32 links is an
+all-layer change.
 
 Tracks for a change
 ^^^^^^^^^^^^^^^^^^^
@@ -1576,7 +1550,7 @@ core) that no wire, strap, via or blocking macro uses from the cluster to
 the window's west edge, to its east edge, and across. It fails on a layout
 without spares or without routing.
 
-.. list-table:: Free tracks over the whole 35 um on the new base
+.. list-table:: Free tracks over the whole 35 um on release 1.2's base
    :header-rows: 1
 
    * - Cluster
@@ -1604,13 +1578,14 @@ without spares or without routing.
 In the strip M4 has 9 free tracks or fewer over a whole 35 um run on either
 side of ``c01`` to ``c06``, and M6 has 24 or more, so a change's longer
 horizontal routes take M6. The delay of the via stacks to M6 is not in the
-reach and must be timed with the change. West of the column clusters lie
-the partitions and the ``fakeram_256x64``, which is why ``c08`` and ``c09``
-have few or no tracks that way. On the new base's last global route, 30
-gcell edges are over the adjusted capacity by 30 tracks in all, each with
+reach and must be timed with the change. West of the column clusters lie the
+partitions and the ``fakeram_256x64``, which is why ``c08`` and ``c09`` have
+few or no tracks that way. On the last global route of release 1.2's base,
+30 gcell edges are over the adjusted capacity by 30 tracks in all, each with
 free tracks. Those listed are horizontal, at x 55.9 to 57.0, 77.5 to 78.1,
-120.8 to 121.4, 126.5 to 127.1 and 191.0 to 191.5 um. No cluster stands on one. ``c01``, ``c02``, ``c03`` and ``c05``
-have one within 16 um, which a route on M4 from them toward it must cross.
+120.8 to 121.4, 126.5 to 127.1 and 191.0 to 191.5 um. No cluster stands on
+one. ``c01``, ``c02``, ``c03`` and ``c05`` have one within 16 um, which a
+route on M4 from them toward it must cross.
 
 .. list-table::
    :header-rows: 1
@@ -1625,7 +1600,7 @@ have one within 16 um, which a route on M4 from them toward it must cross.
    * - Utilization of the rows, as ``spares.tcl`` splits them
      - South strip 43.5% to 43.8% (14.6 um2 on 5,948 um2), east column
        42.6% to 42.9% (5.5 um2 on 2,248 um2), ``flow/lfu_top/row_use.tcl``
-       on the new base
+       on release 1.2's base
    * - Leakage and IR drop
      - 226 nW at the slow corner, against 184 mW in release 1.1's sign-off
        power figure, so the drop is unchanged
@@ -2533,16 +2508,53 @@ Late change
 -----------
 
 The late change raises the floor of ``HOLDOFF`` from 1,024 to 2,048 cycles
-and makes ``ID`` read 0x4C465502, whose low byte counts the block's metal
+and makes ``ID`` read 0x4C465502, whose bits 3:0 count the block's
 revisions. Both are constants of ``core_regs``, the floor's compare and value
 in ``holdoff_new`` and ``BLOCK_ID``, and nothing else at a port or register
-changes. The partitions are not touched. The change is made in metal on the
-final layouts of both revisions, so the same RTL serves the base and the
-interface revision.
+changes. The partitions are not touched.
 
 The frozen design's RTL and bench stay as they are. The RTL change is
 ``eco/core_regs.patch`` and the bench's is ``eco/testbench.patch``, and make
-applies them to copies.
+applies them to copies. Each top with the change is then laid out from the
+patched copies beside the same top without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Layout
+     - Target and folder
+   * - ``lfu_top_fix``
+     - The top's own flow (synthesis, floorplan, placement, clock tree and
+       route) on the patched copies, with the base's floorplan, settings and
+       constraints
+     - ``fix-final``, ``build/top_fix_flow/``
+   * - ``lfu_top_eco_fix``
+     - The interface ECO's script on ``lfu_top_fix``'s routed layout, as
+       ``lfu_top_eco`` is made on ``lfu_top``'s
+     - ``eco-fix-final``, ``build/top_eco_fix/``
+   * - ``lfu_top_lp_fix``
+     - ``lfu_top_fix``'s netlist, placement, clock tree and routes with the
+       low-power partition, as ``lfu_top_lp`` keeps ``lfu_top``'s. Only
+       the final stage (fill, final report and GDS merge) runs again.
+     - ``fix-lp-final``, ``build/top_lp_fix_flow/``
+
+The 1 GHz grade's two tops with the change are built the same way (see
+`Revisions of the grade`_). Each top plans its spare cells on its own
+placement (see `Placement of the clusters`_). ``make fix-checks`` runs the
+top's own checks on ``lfu_top_fix`` (targets, flat timing, scan shift and
+the four-state run), and ``make eco-fix-checks`` the ECO's on
+``lfu_top_eco_fix``, each with the compare points against the revision
+without the change.
+
+``flow/lfu_top_fix/fix.tcl`` and ``flow/lfu_top_1ghz_fix/fix.tcl`` make
+the same change in metal alone, by rewiring spare gates of a routed top,
+with ``flow/lfu_top_fix/timing.tcl`` for the timing before and after. They
+find the logic by nets that the present synthesis does not make, so they
+are not part of the build or of CI. They run with the build of commit
+``2530aa0``, as the Tools document's section Late change layouts describes.
+
+The rules below make the patched copies and their compare points.
 
 .. list-table::
    :header-rows: 1
@@ -2567,7 +2579,8 @@ applies them to copies.
        one
    * - ``fix-points``, ``fix-points-eco``
      - Compare points of each revision's final netlist against the same
-       revision with the change
+       revision with the change (``lfu_top`` against ``lfu_top_fix``, and
+       ``lfu_top_eco`` against ``lfu_top_eco_fix``)
 
 A missing patch, or one that does not apply exactly, fails its rule.
 
@@ -2601,83 +2614,25 @@ unchanged RTL synthesized again in the same tree gave the base's netlist byte
 for byte. Between the two synthesized netlists the check found exactly the
 14 listed points, none undecided (``make fix-points-synth``). The base's final
 netlist against itself gave no point (``make fix-points-same``), and a list
-without ``response_data[1]`` was refused (``make fix-points-bad``). On
-release 1.2, each changed revision's final netlist against its start's
-differs at exactly the same 14 points (``make fix-points`` and ``make
-fix-points-eco``).
-
-Metal-only implementation
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``flow/lfu_top_fix/fix.tcl`` makes the change on a revision's final routed
-database. It finds the logic by the registers' names and by pin
-connectivity, takes the nearest free spares of the kinds it needs, moves cell
-pins between nets, destroys the wires of the touched nets alone and routes
-them by an incremental global route and a detailed route. It fails if any
-cell is added, removed, moved or resized, fill included, and it prints the
-spares used, the nets rerouted and the layers whose wires changed against
-the start.
-
-The request data reaches the core registers from flops with inverted
-outputs, so the floor's zero test over bits 19 to 10 is a tree of AND gates
-on the inverted bits. Bits 9 to 0 of ``HOLDOFF`` follow the zero test and
-need no other edit.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Logic
-     - Change
-     - Spare
-   * - Zero test
-     - The AND gate's input from ``request_data[10]`` moves to the net of its
-       ``request_data[11]`` input, so that the test covers bits 19 to 11.
-     - none
-   * - ``holdoff_cycles[10]``
-     - The next-state gate loads the data bit gated by the floor's select
-       on a write, and holds the bit otherwise.
-     - ``NOR2x1``
-   * - ``holdoff_cycles[11]``
-     - The next-state gate's data input takes the data bit or the floor's
-       select.
-     - ``OR2x2``
-   * - ``response_data[0]``
-     - The inverted read value takes the ID's read select, so that bit 0
-       reads low for ``ID``.
-     - ``NAND2x1``
-   * - ``response_data[1]``
-     - One inverted read term takes the ID's read select, so that bit 1
-       reads high for ``ID``.
-     - ``AND2x2``
-
-On release 1.2 the change takes ``spare_c07_NOR2x1_0``, ``spare_c07_OR2x2_0``
-and ``spare_c07_NAND2x1_0`` from the cluster beside the core registers and
-``spare_c08_AND2x2_0`` from the next cluster north, and no tie cell. It
-moves 7 pins of the logic's cells and the 8 inputs of the spares off their
-tie nets, and reroutes 17 nets: 10 of the logic, 4 new ones and 3
-tie nets of the spares whose inputs it frees, with wires on M2 to M7 and
-their vias, and no net that it did not touch. The base and the interface
-revision get the same edits. The run record ``lfu_top_fix_release`` gives
-the timing before and after.
+without ``response_data[1]`` was refused (``make fix-points-bad``). ``make
+fix-points`` and ``make fix-points-eco`` hold each changed top's final
+netlist to the same 14 points against the final netlist of the top without
+the change.
 
 Sign-off
 ~~~~~~~~
 
-``signoff/lfu_top_fix.toml`` signs off the change on the base and
-``signoff/lfu_top_eco_fix.toml`` on the interface revision. Each includes the
-top's limits, reads the generated design description and the patched
-synthesis, and freezes ports, pins, pin order, outline, clock tree, placement
-and base layers against the final DEF of the revision that it starts from.
-The interface revision's configuration also has its east-edge budgets.
-
-The low-power top takes the same change as ``lfu_top_lp_fix``. Its final
-layout is the base top's with the low-power partition's GDS merged in, so
-``make fix-lp-final`` runs the same script and makes the same edits with
-the same spares, and the routed database equals the changed base's.
+``signoff/lfu_top_fix.toml`` signs off ``lfu_top_fix`` with the top's
+limits, the generated design description and the synthesis of the patched
+copies. Its frozen table holds ports, pins, pin order and outline to
+``lfu_top``'s final DEF, so the changed top is a drop-in for the base.
+``signoff/lfu_top_eco_fix.toml`` signs off ``lfu_top_eco_fix`` with the
+ECO's east-edge budgets, and freezes what the interface ECO's configuration
+freezes (ports, logic, clock tree, placement, outline, pins and pin order,
+the scheduler pins excepted) against ``lfu_top_fix``'s routed layout.
 ``signoff/lfu_top_lp_fix.toml`` includes the low-power top's limits, reads
-the patched copies beside the low-power partition's RTL, and freezes the
-same items against ``lfu_top_lp``'s final DEF. The run record
-``lfu_top_lp_fix`` gives its checks and figures.
+the patched copies beside the low-power partition's RTL, and freezes ports,
+pins, pin order and outline against ``lfu_top_lp``'s final DEF.
 
 Speed grade
 -----------
@@ -3269,25 +3224,23 @@ sign-off, 953 ps) and the VOQ count update in the partition (+62.2 ps,
 Spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both levels of the 1 GHz grade carry spare gates, so that a late change of
-their logic can be made in the metal layers alone. The partition gets its
-own with this rebuild, and the top's clusters are pitched again for
-1.000 ns. They are built as the release 1.2 top's are. Each cluster has its
-own ``TIEHIx1`` and ``TIELOx1``, every input is tied to one of them, every
-output is left unconnected, and the gates, ties and tie nets are
-dont_touch. The spares are added after detailed placement in free sites,
-so no placed cell moves. Their names follow the top's
-(``spare_c04_FAx1_0``, ``spare_c04_tiehi``, ``spare_c04_high``), and the
-target check counts them apart.
+Both levels of the 1 GHz grade carry spare gates, so that a later change of
+their logic can be made in the metal layers alone. The partition has its
+own, and the top's clusters are pitched for 1.000 ns. They are built as the
+850 MHz top's are. Each cluster has its own ``TIEHIx1`` and ``TIELOx1``,
+every input is tied to one of them, every output is left unconnected, and
+the gates, ties and tie nets are dont_touch. The spares are added after
+detailed placement in free sites, so no placed cell moves. Their names
+follow the top's (``spare_c04_FAx1_0``, ``spare_c04_tiehi``,
+``spare_c04_high``), and the target check counts them apart.
 
 ``flow/lfu_port_1ghz/detail_place.tcl`` adds the partition's spares
 (``flow/lfu_port_1ghz/spares.tcl``) before it writes the placement's DEF,
 so ``3_5_place_dp.def`` and every later view hold them.
 ``flow/lfu_top_1ghz/spares.tcl`` adds the top's. Both take their reach from
 ``SPARE_REACH_UM`` in their level's ``config.mk`` and share the procedures
-of ``flow/common/spare_cells.tcl``. Release 1.2's top keeps
-``flow/lfu_top/spares.tcl`` as it is, so its netlist and placement do not
-change.
+of ``flow/common/spare_cells.tcl`` with the 850 MHz top's
+``flow/lfu_top/spares.tcl``, which plans for 35 um.
 
 Reach at 1.000 ns
 ^^^^^^^^^^^^^^^^^
@@ -3360,7 +3313,7 @@ applied to release 1.2's top, would have pitched the clusters for 15 um
 Cluster layout at the grade's reach
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-At the grade's reach, one line of clusters no longer serves every area, so
+At the grade's reach one line of clusters does not serve every area, so
 the script lays out each area in one to four lines of clusters along its
 long side, straight or staggered by half a pitch. Each layout starts at the
 fewest clusters a line that meet the reach at their exact places and is
@@ -3541,7 +3494,7 @@ reasons given for the top.
 Spares of the top
 ^^^^^^^^^^^^^^^^^
 
-The top keeps release 1.2's cluster of 18 gates and two ties and its two
+The top has the 850 MHz top's cluster of 18 gates and two ties and its two
 areas, the south strip and the east column, and is pitched for 24.5 um
 (``SPARE_REACH_UM`` in ``flow/lfu_top_1ghz/config.mk``). On the final
 layout the hook placed 21 clusters: 14 in one line along the strip,
@@ -3585,44 +3538,18 @@ all 660 signal pins to ``lfu_top_eco``'s final layout. ``make eco-1ghz-final``
 builds it, and ``make eco-1ghz-targets``, ``eco-1ghz-flat``,
 ``eco-1ghz-equiv`` and ``eco-1ghz-bus-paths`` check it.
 
-The late change is made in metal on the final layouts of both the grade's
-revisions (``lfu_top_1ghz_fix`` and ``lfu_top_1ghz_eco_fix``), from the same
-patches. The grade's synthesis built the floor's logic otherwise than
-release 1.2's, so ``flow/lfu_top_1ghz_fix/fix.tcl`` finds it by function
-and connection on the grade's netlist. The zero test over bits 19 to 10 is
-a chain of AND gates on the inverted bits that starts at an AND3 taking
-bits 10 and 11 and ends in an AND5, and the AND3's input from
-``request_data[10]`` moves to bit 11's net. Bit 10's
-next state comes from an AO221 whose reset input takes an AO21 spare, so
-that a write with bits 19 to 11 clear also clears it. Bit 11's AO32 takes
-an OR2 spare of its data and the zero test. The two response bits are
-changed as on release 1.2, with a NAND2 and an AND2.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Logic
-     - Spare
-     - Place (um)
-   * - ``holdoff_cycles[10]``
-     - ``spare_c12_AO21x1_0``
-     - 263.36, 13.77
-   * - ``holdoff_cycles[11]``
-     - ``spare_c12_OR2x2_0``
-     - 263.03, 13.77
-   * - ``response_data[0]``
-     - ``spare_c14_NAND2x1_0``
-     - 276.59, 30.24
-   * - ``response_data[1]``
-     - ``spare_c14_AND2x2_1``
-     - 276.59, 29.97
-
-Each spare stands within 15.6 um of the gates it joins, against a reach of
-89 um or more from the changed registers' own slack. The change moves six
-pins of the logic's cells, uses no tie cell and reroutes 16 nets on M2 to
-M7, with the same edits on both revisions. Run ``grade_1ghz_eco_plan``
-gives the plan and its review, and run ``lfu_top_1ghz_revisions`` the
-final figures.
+The late change is laid out on the grade as on 850 MHz (see `Late
+change`_). ``lfu_top_1ghz_fix`` is the grade's top flow on the patched
+copies, with the grade's floorplan, settings and constraints (``make
+fix-1ghz-final``, ``build/top_1ghz_fix_flow/``), and
+``lfu_top_1ghz_eco_fix`` is the interface ECO's script on its routed layout
+(``make eco-fix-1ghz-final``, ``build/top_1ghz_eco_fix/``).
+``signoff/lfu_top_1ghz_fix.toml`` freezes ports, pins, pin order and outline
+against ``lfu_top_1ghz``'s final DEF, and
+``signoff/lfu_top_1ghz_eco_fix.toml`` freezes what the grade's interface
+ECO freezes, against ``lfu_top_1ghz_fix``'s routed layout. Run
+``grade_1ghz_eco_plan`` gives the plan of the grade's interface ECO and its
+review.
 
 Low-power revision
 ------------------
@@ -3678,7 +3605,9 @@ final stage (fill, final report and GDS merge) is run again, on the new
 partition's views and GDS. Three layouts of its own on the new views missed
 release 1.2's 30 edges or 853 buffers (run ``lfu_lp_release``). The top
 therefore keeps the base's spares, free north rows and routes, and the
-interface ECO and the late change can follow on it unchanged.
+interface ECO can follow on it unchanged. Its late change,
+``lfu_top_lp_fix``, keeps ``lfu_top_fix``'s layout in the same way (see
+`Late change`_).
 
 Figures
 ~~~~~~~
@@ -3725,9 +3654,9 @@ are clock-gated in 16 groups of 8. A read of a counter index from 128 to 255
 ends with ``apb_slverr`` and zero data, as a read outside the map does in
 every build.
 
-The derivative carries release 1.2's late change in its RTL: ``HOLDOFF`` is
+The derivative carries the late change in its RTL: ``HOLDOFF`` is
 floored at 2,048 cycles, and ``ID`` reads 0x4C465512. Bits 7:4 of ``ID``
-give the traffic classes (0 for two, 1 for one) and bits 3:0 the metal
+give the traffic classes (0 for two, 1 for one) and bits 3:0 the block's
 revision.
 
 RTL
