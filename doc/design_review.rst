@@ -1257,7 +1257,7 @@ by 54.8 ps flat on the worst request.
        ``HOLDOFF`` and the two response bits, whose next state takes the
        write select that the change reroutes, a superset of the compare
        points, and keeps that set.
-     - ``make fix-1ghz-timing``
+     - ``make fix-1ghz-timing`` at commit ``2530aa0``
    * - E8
      - The plan said that the wire, not the buffer, sets the top's share.
        Of the westmost request's 166 ps, 123 ps is cell delay, 48.9 ps of
@@ -1547,7 +1547,7 @@ the hand-off models.
        1,024, the function before release 1.2's late change, which every
        other shipped top has a revision with.
      - Medium
-     - The late change is made in metal on the low-power top as
+     - The late change was made in metal on the low-power top as
        ``lfu_top_lp_fix`` by release 1.2's script, and the README gives
        each configuration's ``ID`` and floor.
      - Run ``lfu_top_lp_fix``, ``make lp-final-checks``, its sign-off
