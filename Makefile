@@ -205,26 +205,8 @@ top-final-targets: $(TOP_FINAL_DB) $(TOP_CLASSES)
 		--config $(TOP_CONFIG_FILES) --grt-verdict $(TOP_BUILD)/route/judge.log \
 		--buffer-classes $(TOP_BUILD)/final/buffer_classes.txt $(TOP_TARGET_ARGS)
 
-# Hold each metal-only change's final layout to the floorplan and scan
-# targets, and the interface revision's to its pins, disturbed cells and
-# scheduler budgets as well. The change adds no cell, so the base's global
-# route and buffer counts stand for both.
-.PHONY: fix-targets eco-fix-targets
-FIX_TARGET_ARGS ?=
-ECO_FIX_TARGET_ARGS ?=
-fix-targets: $(FIX_OUT)/final/lfu_top.odb
-	python3 scripts/check_targets.py $(FIX_OUT)/final/lfu_top.def --lef $(TARGET_LEFS) $(TOP_PORT_LEF) \
-		--config $(TOP_CONFIG_FILES) $(FIX_TARGET_ARGS)
-
-eco-fix-targets: $(ECO_FIX_OUT)/final/lfu_top.odb
-	python3 scripts/check_targets.py $(ECO_FIX_OUT)/final/lfu_top.def --lef $(TARGET_LEFS) $(TOP_PORT_LEF) \
-		--config $(TOP_CONFIG_FILES) --eco $(ECO_BASE_DEF) --budgets $(ECO_FIX_OUT)/final/lfu_top.sdc \
-		$(ECO_BUDGET_ARGS) $(ECO_FIX_TARGET_ARGS)
-
 final-checks: check-tests signoff-views-tests four-state four-state-netlist scan-shift-port scan-shift-top port-final-targets top-final-targets top-flat \
-	eco-targets eco-flat eco-bus-flat eco-equiv eco-scan-shift eco-four-state \
-	fix-targets fix-flat fix-equiv fix-points fix-timing fix-scan-shift fix-four-state \
-	eco-fix-targets eco-fix-flat eco-fix-equiv fix-points-eco eco-fix-timing eco-fix-scan-shift eco-fix-four-state
+	eco-targets eco-flat eco-bus-flat eco-equiv eco-scan-shift eco-four-state fix-checks eco-fix-checks
 
 # Own checks on the final layouts of the 1 GHz grade, with its pins held to
 # the 850 MHz base's and the spares' reach reported
@@ -237,8 +219,7 @@ grade-final-checks:
 # Own checks on the grade's interface revision and late change, the frozen
 # partition timed against the ECO's budgets among them
 GRADE_REVISION_CHECKS = eco-targets eco-flat eco-bus-flat eco-equiv eco-scan-shift eco-four-state \
-	fix-targets fix-flat fix-equiv fix-points fix-timing fix-scan-shift fix-four-state \
-	eco-fix-targets eco-fix-flat eco-fix-equiv fix-points-eco eco-fix-timing eco-fix-scan-shift eco-fix-four-state
+	fix-checks eco-fix-checks
 .PHONY: grade-revision-checks
 grade-revision-checks: grade-eco-port-slack
 	$(MAKE) --no-print-directory -k $(GRADE_TOP_VARS) $(GRADE_ECO_VARS) $(GRADE_FIX_VARS) $(GRADE_REVISION_CHECKS)
@@ -249,7 +230,7 @@ grade-revision-checks: grade-eco-port-slack
 # The late change on its top gets the checks of the other late changes.
 LP_FINAL_CHECKS = port-final-targets top-final-targets top-flat scan-shift-port scan-shift-top four-state-netlist \
 	port-spares port-equiv
-LP_FIX_CHECKS = fix-targets fix-flat fix-equiv fix-points fix-timing fix-scan-shift fix-four-state
+LP_FIX_CHECKS = fix-checks
 .PHONY: lp-final-checks
 lp-final-checks: check-lp-rtl
 	$(MAKE) --no-print-directory -k $(LP_TOP_VARS) $(LP_FIX_VARS) $(LP_FINAL_CHECKS) $(LP_FIX_CHECKS)
@@ -300,10 +281,10 @@ signoff:
 
 # List the misses in signoff/pending and each level's sign-off verdict
 SIGNOFF_REPORTS += $(PORT_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_OUT)/report.json \
-	build/top_fix/signoff/report.json build/top_eco_fix/signoff/report.json \
+	build/top_fix_flow/signoff/report.json build/top_eco_fix/signoff/report.json \
 	build/port_1ghz_flow/signoff/report.json build/top_1ghz_flow/signoff/report.json \
-	build/top_1ghz_eco/signoff/report.json build/top_1ghz_fix/signoff/report.json build/top_1ghz_eco_fix/signoff/report.json \
-	build/port_lp_flow/signoff/report.json build/top_lp_flow/signoff/report.json build/top_lp_fix/signoff/report.json \
+	build/top_1ghz_eco/signoff/report.json build/top_1ghz_fix_flow/signoff/report.json build/top_1ghz_eco_fix/signoff/report.json \
+	build/port_lp_flow/signoff/report.json build/top_lp_flow/signoff/report.json build/top_lp_fix_flow/signoff/report.json \
 	build/port_1tc_flow/signoff/report.json build/top_1tc_flow/signoff/report.json build/top_1tc_eco/signoff/report.json
 
 .PHONY: open-items

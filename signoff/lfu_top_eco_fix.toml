@@ -26,9 +26,11 @@ modes = ["func"]
 input_ns = [0.0, 0.645]
 output_ns = [0.0, 0.590]
 
-# What the change must not touch, against the interface revision's final
-# layout
+# What the ECO must not change, against the routed layout of the late
+# change's base top. The repeaters are added cells, which neither logic nor
+# placement counts as a change, so only the scheduler pins are excepted.
 [frozen]
-start = "build/top_eco/final/lfu_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-reason = "the late change is made in metal alone, by rewiring spare gates that the interface revision already holds, so every port, pin, clock tree cell, placed cell and base layer stays as that revision has it"
+start = "build/top_fix_flow/route/routed.def"
+keep = ["ports", "logic", "clock_tree", "placement", "outline", "pins", "pin_order"]
+except = ["sch*"]
+reason = "sch* are the 168 scheduler pins, which the ECO moves from the north edge to the north end of the east edge in the same order; every other pin keeps its shape, edge and order"

@@ -1,5 +1,5 @@
 # Top implementation settings of the late change on the interface revision
-include = "signoff/lfu_top_sources.toml"
+include = "signoff/lfu_top_fix_sources.toml"
 
 [[mode]]
 name = "func"
@@ -10,7 +10,7 @@ name = "shift"
 sdc = ["constraints/lfu_top_eco/shift.sdc"]
 
 [files]
-synth = "build/top_fix/synth/lfu_top.v"
+synth = "build/top_fix_flow/synth/lfu_top.v"
 def = "build/top_eco_fix/final/lfu_top.def"
 gds = "build/top_eco_fix/final/lfu_top.gds"
 

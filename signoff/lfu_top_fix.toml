@@ -15,8 +15,9 @@ model = ["macros/fakeram_256x64.v"]
 name = "fakeram7_64x28"
 model = ["macros/fakeram7_64x28.v"]
 
-# What the change must not touch, against the base's final layout
+# What the change keeps of the base's final layout, which is laid out
+# again from the patched RTL with the same floorplan
 [frozen]
 start = "build/top_flow/final/lfu_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-reason = "the late change is made in metal alone, by rewiring spare gates that the base already holds, so every port, pin, clock tree cell, placed cell and base layer stays as the base has it"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the late change is a drop-in for the base, so every port and pin keeps its shape, edge and order, and the die and core keep their outline"

@@ -1,5 +1,5 @@
 # Top implementation settings of the late change on the base
-include = "signoff/lfu_top_sources.toml"
+include = "signoff/lfu_top_fix_sources.toml"
 
 [[mode]]
 name = "func"
@@ -10,9 +10,9 @@ name = "shift"
 sdc = ["constraints/lfu_top/shift.sdc"]
 
 [files]
-synth = "build/top_fix/synth/lfu_top.v"
-def = "build/top_fix/final/lfu_top.def"
-gds = "build/top_fix/final/lfu_top.gds"
+synth = "build/top_fix_flow/synth/lfu_top.v"
+def = "build/top_fix_flow/final/lfu_top.def"
+gds = "build/top_fix_flow/final/lfu_top.gds"
 
 # The top's own chains are stitched after global placement. The RTL leaves
 # scan_in[18:16] unread and ties scan_out[18:16] low; the partitions' chains
