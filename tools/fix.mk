@@ -10,6 +10,9 @@ FIX_SOURCES ?= signoff/lfu_top_fix_sources.toml
 FIX_TARGET_ARGS ?= --level lfu_top_fix --same-pins build/top_flow/final/lfu_top.def
 ECO_FIX_TARGET_ARGS ?= --level lfu_top_eco_fix --same-pins build/top_eco/final/lfu_top.def
 FIX_IMAGE_NAME ?= lfu_top_fix
+# Hold repair at the end of the route stage: the late change's first route
+# left a scan input 1.2 ps short of hold at the slow corner
+FIX_HOLD_ECO ?= flow/lfu_top/hold_eco.tcl
 ECO_FIX_IMAGE_NAME ?= lfu_top_eco_fix
 # A revision that keeps another late change's layout names its build folder
 FIX_LAYOUT_FROM ?=
@@ -18,7 +21,7 @@ FIX_LAYOUT_FROM ?=
 # own rule takes the RTL that it copies from this make.
 FIX_TOP_VARS = TOP_BUILD=$(FIX_TOP_BUILD) "FIX_FROM_RTL=$(FIX_FROM_RTL)" "TOP_RTL=$(FIX_RTL)" \
 	TOP_SIGNOFF_CONFIG=$(FIX_SIGNOFF_CONFIG) TOP_SOURCES=$(FIX_SOURCES) "TOP_TARGET_ARGS=$(FIX_TARGET_ARGS)" \
-	TOP_IMAGE_NAME=$(FIX_IMAGE_NAME) $(if $(FIX_LAYOUT_FROM),TOP_LAYOUT_FROM=$(FIX_LAYOUT_FROM))
+	TOP_IMAGE_NAME=$(FIX_IMAGE_NAME) TOP_HOLD_ECO=$(FIX_HOLD_ECO) $(if $(FIX_LAYOUT_FROM),TOP_LAYOUT_FROM=$(FIX_LAYOUT_FROM))
 ECO_FIX_VARS = ECO_BUILD=$(ECO_FIX_OUT) ECO_SIGNOFF_CONFIG=$(ECO_FIX_SIGNOFF_CONFIG) \
 	"ECO_TARGET_ARGS=$(ECO_FIX_TARGET_ARGS)" ECO_IMAGE_NAME=$(ECO_FIX_IMAGE_NAME)
 

@@ -29,7 +29,10 @@ TOP_PLACE_FILES = $(TOP_CONFIG_FILES) $(addprefix $(TOP_FLOW)/,outline.tcl strap
 	tools/top_router.tcl $(TOP_PLACE_MORE)
 TOP_CTS_FILES = $(TOP_CONFIG_FILES) $(TOP_FLOW)/cts_wires.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_levels.tcl
 TOP_GRT_FILES = $(TOP_CONFIG_FILES) $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/clock_levels.tcl $(TOP_FLOW_SDC)
-TOP_ROUTE_FILES = $(TOP_CONFIG_FILES)
+# A top that names a hold repair script in TOP_HOLD_ECO runs it on its
+# detailed route, as the last step of the route stage
+TOP_HOLD_ECO ?=
+TOP_ROUTE_FILES = $(TOP_CONFIG_FILES) $(TOP_HOLD_ECO)
 
 # The partition's views, netlist, parasitics and GDS, made by its own rules.
 # Give TOP_PORT_RULES empty to take them as they stand.
@@ -95,6 +98,21 @@ top_restore = mkdir -p $(TOP_RESULTS) && cp $(1) $(TOP_RESULTS)/$(2).odb && cp $
 top_save = mkdir -p $(dir $(2)) && cp $(TOP_RESULTS)/$(1).odb $(2) && cp $(TOP_RESULTS)/$(1).sdc $(basename $(2)).sdc && \
 	STAGE_ODB=$(2) STAGE_DEF=$(basename $(2)).def $(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init tools/top_def.tcl \
 	> $(basename $(2)).def.log 2>&1
+
+# Repair hold on the routed database in place, both corners on the
+# extracted wires, and fail on any router violation that it leaves.
+# $(1) folder of its log, parasitics and violation report
+TOP_FILL_CELLS = $(foreach vt,L R,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+top_hold_eco = echo "layout: hold repair on the route, log in $(1)/hold_eco.log" && \
+	HOLD_SLOW_LIBS="$(call top_flat_libs,SS) $(TOP_PORT_LIB)" HOLD_FAST_LIBS="$(call top_flat_libs,FF) $(TOP_PORT_FAST_LIB)" \
+	HOLD_ODB=$(TOP_RESULTS)/5_route.odb HOLD_OUT_ODB=$(TOP_RESULTS)/5_route.odb HOLD_SDC=$(TOP_FLOW_SDC) \
+	LFU_TOP_CONSTRAINTS=$(CURDIR)/$(TOP_CONSTRAINTS) SCAN_ENABLE_FREE=1 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	HOLD_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules HOLD_SPEF=$(1)/hold_eco.spef \
+	HOLD_FILL_CELLS="$(TOP_FILL_CELLS)" HOLD_DRC_REPORT=$(1)/hold_eco_drc.rpt \
+	$(TOP_LAYPNR) -threads $(TOP_THREADS) -exit -no_init $(TOP_HOLD_ECO) > $(1)/hold_eco.log 2>&1 \
+	|| (tail -30 $(1)/hold_eco.log; exit 1); \
+	grep -h "^hold:" $(1)/hold_eco.log; \
+	test -f $(1)/hold_eco_drc.rpt && test ! -s $(1)/hold_eco_drc.rpt || (echo "route: hold repair left violations in $(1)/hold_eco_drc.rpt"; exit 1)
 
 .PHONY: top-synth top-place top-cts top-grt top-route top-final top-flat top-sources top-signoff
 .PHONY: top-defs top-image top-routed-image top-early top-timing top-check top-equiv top-classes
@@ -202,6 +220,7 @@ $(TOP_ROUTED_DB): $(TOP_STAMPS)/route.sha
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/route.log 2>&1 || (tail -40 $(@D)/route.log; exit 1)
 	grep -h "DRT-0199" $(@D)/route.log | tail -1
 	test -f $(TOP_DRC_REPORT) && test ! -s $(TOP_DRC_REPORT) || (echo "route: violations left in $(TOP_DRC_REPORT)"; exit 1)
+	$(if $(TOP_HOLD_ECO),$(call top_hold_eco,$(@D)))
 	$(call top_save,5_route,$@)
 
 top-route: $(TOP_ROUTED_DB)
