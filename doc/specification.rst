@@ -2527,7 +2527,8 @@ patched copies beside the same top without it.
    * - ``lfu_top_fix``
      - The top's own flow (synthesis, floorplan, placement, clock tree and
        route) on the patched copies, with the base's floorplan, settings and
-       constraints
+       constraints, and a hold repair at the end of the route
+       (``flow/lfu_top/hold_eco.tcl``)
      - ``fix-final``, ``build/top_fix_flow/``
    * - ``lfu_top_eco_fix``
      - The interface ECO's script on ``lfu_top_fix``'s routed layout, as
@@ -2539,8 +2540,13 @@ patched copies beside the same top without it.
        the final stage (fill, final report and GDS merge) runs again.
      - ``fix-lp-final``, ``build/top_lp_fix_flow/``
 
-The 1 GHz grade's two tops with the change are built the same way (see
-`Revisions of the grade`_). Each top plans its spare cells on its own
+The hold repair times both corners on the extracted wires, puts a
+``BUFx2`` before each register or macro pin whose hold slack lies under
+5 ps, the most by which flat timing has read hold below the top's own
+timing, routes the touched nets again and fails on any end still short. On
+``lfu_top_fix`` it buffers two ends: a scan chain's head, clocked from a
+late leaf, and a link-up input's register. The 1 GHz grade's two tops with the change are built the same
+way (see `Revisions of the grade`_). Each top plans its spare cells on its own
 placement (see `Placement of the clusters`_). ``make fix-checks`` runs the
 top's own checks on ``lfu_top_fix`` (targets, flat timing, scan shift and
 the four-state run), and ``make eco-fix-checks`` the ECO's on
