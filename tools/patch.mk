@@ -1,6 +1,8 @@
 # Late change: patched copies of the top's RTL and bench, their synthesis with gatesyn and the compare points with eqcheck
 
 FIX_BUILD ?= build/top_fix
+# The late change's top, laid out by the rules of tools/fix.mk
+FIX_TOP_BUILD ?= build/top_fix_flow
 FIX_BASE_DESIGN ?= designs/lfu_top.json
 FIX_STAMPS := $(FIX_BUILD)/stamps
 FIX_RTL_DIR := $(FIX_BUILD)/rtl
@@ -94,7 +96,9 @@ fix-design: $(FIX_DESIGN)
 
 # Compare points at which a changed netlist differs from its start. eqcheck
 # pairs the registers by name and sweeps once, listing every point that it
-# can't prove equal; the list must be exactly POINTS_EXPECTED. Each run
+# can't prove equal; the list must be exactly POINTS_EXPECTED. Scan enable is
+# held low and the scan outputs are left out, since two layouts stitch their
+# chains in their own orders. Each run
 # works in its own real folder, since eqcheck refuses paths through links.
 POINTS_START ?= $(TOP_FINAL).v
 POINTS_CHANGED ?= $(FIX_TOP_BUILD)/final/lfu_top.v
@@ -104,8 +108,10 @@ POINTS_OUT ?= $(FIX_BUILD)/points/final
 fix-points: $(POINTS_START) $(POINTS_CHANGED) $(POINTS_EXPECTED) $(TOP_PORT_LIB) tools/fix_points.yaml tools/fix_points.py
 	rm -rf $(POINTS_OUT)
 	mkdir -p $(POINTS_OUT)/in
-	cp $(POINTS_START) $(POINTS_OUT)/in/start.v
-	cp $(POINTS_CHANGED) $(POINTS_OUT)/in/changed.v
+	for design in start:$(POINTS_START) changed:$(POINTS_CHANGED); do \
+		sed -e 's/^\(\s*\)output \[18:0\] scan_out;/\1wire [18:0] scan_out;/' -e '/^module lfu_top/,/);/s/\bscan_out,\s*//' \
+			$${design#*:} > $(POINTS_OUT)/in/$${design%%:*}.v || exit 1; \
+	done
 	cp $(TOP_PORT_LIB) $(POINTS_OUT)/in/lfu_port.lib
 	cp tools/fix_points.yaml $(POINTS_OUT)/job.yaml
 	@echo "points: $(POINTS_CHANGED) against $(POINTS_START), log in $(POINTS_OUT)/run.log"
