@@ -1782,3 +1782,148 @@ views, so those figures are estimates too. The partition's layout and views
 were written again after the final top was built, so the top's figures
 above are those of the top as built (D2). The directed bench is not in the
 repository, and the derivative's own bench must carry its cases.
+
+Review of the APB crossing repair
+---------------------------------
+
+The repaired APB crossing was reviewed on commit ``03f6dce`` by reviewers
+who had no part in it. They worked from the statement of work and the plan
+alone: the specification's APB crossing section and reset tables, the
+interface specification's APB slave section and Clocks and resets table, and
+the integration notes' rows for ``rst_n`` and ``pclk``. Each case below was
+found from those documents, and only then checked against ``apb_regs`` and
+``core_regs``. ``make apb-core-reset`` passes on all three configurations. A
+directed bench of the top's RTL, which is not in the repository, ran the
+cases marked as simulated. It is a zero-delay simulation like the project's
+own, with ``clk`` at 1.176 ns and ``pclk`` at 10 ns. Edges ``E1``, ``E2``
+and ``E3`` are the first three rising edges of ``pclk`` after the named
+reset rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan lets a request launch at the same edge that aborts its
+       access, because the launch rule asks only for a high status.
+       ``rst_n`` rises between ``P0`` and ``E1``, and a write of 5,000 to
+       ``HOLDOFF`` has its setup phase sampled at ``E2``. The status rises
+       at ``E2`` and the registered status at ``E3``. At ``E3`` the access
+       is open, the synchronized acknowledge is low and the status is high,
+       so the request launches, while the registered status is still low,
+       so the access is aborted. The master gets ``apb_slverr`` at ``E4``.
+       The core side has been idle since about 5 ns after the rise, so it
+       performs the write about 3.5 ns after ``E3``. The interface
+       specification allows only service or an error that changes nothing
+       for a setup at ``E2``. The RTL avoids it, because its launch also
+       requires that the access is not being aborted at that edge. A copy
+       of ``apb_regs`` with that term removed, which follows the plan's rule
+       as written, ends the write with ``apb_slverr`` and leaves
+       ``HOLDOFF`` at 5,000 at every one of ten rise phases (simulated).
+     - Medium
+     - Open
+     - None
+   * - C2
+     - The core reset test never sets up an access at ``E2`` or ``E3`` after
+       ``rst_n`` rises. A write set up at ``P1`` after a fall up to 9.5 ns
+       before ``P1`` is always set up at ``E1`` or in reset, and its own
+       summary reads ``0 writes served`` in 1,940 cases. The check that a
+       served write sets 5,000, which the specification describes, never
+       fires, and the rule for the first served access is not exercised.
+       The copy of C1 passes ``make apb-core-reset`` with no failed case.
+     - Medium
+     - Open
+     - None
+   * - C3
+     - ``rst_n`` is promised to work for any length, but the core and the
+       APB side take it through separate synchronizers, ``u_core_reset``
+       and ``u_core_reset_sync``, on separate branches of the net. Their
+       flops (``DFFASRHQNx1``) need a low pulse of about 35 to 81 ps on the reset
+       pin at the slow corner, for input slews of 5 to 80 ps. A write of
+       ``HOLDOFF`` launches at ``P0``, and ``rst_n`` is low for 30 ps at
+       ``P0`` + 1 ns. The pulse clears ``u_core_reset`` but not
+       ``u_core_reset_sync``. The core leaves reset at ``R`` within 2.4 ns,
+       reads the request high at ``R+3`` and waits for it to fall. The APB
+       status never falls, so the access is neither answered nor aborted,
+       the request stays high, and ``apb_ready`` stays low until
+       ``presetn``. Where the pulse clears only the APB side, the write ends
+       with ``apb_slverr`` but takes effect and is not undone. The test's
+       shortest pulse is 100 ps. Found by reading the RTL and the
+       synthesized top, and not simulated, since a zero-delay simulation
+       can't show it.
+     - Medium
+     - Open
+     - None
+   * - C4
+     - An access set up while ``rst_n`` is low is said to end with
+       ``apb_slverr`` 2 ``pclk`` cycles after its setup phase, but the APB
+       slave can't open an access while its own synchronizer holds it.
+       Both resets are low, ``presetn`` rises 5 ns after ``P0``, and
+       ``rst_n`` stays low. The slave resets at ``E1`` and ``E2`` and opens
+       the access at ``E3``, aborts it at ``E4``, and the master gets
+       ``apb_slverr`` at ``E5``. A write set up at ``E1`` ends 4 cycles
+       after its setup phase, one set up at ``E2`` after 3 (simulated).
+       The plan's own words give a second case. A fall close to the next
+       edge sets the error at the third edge after the fall, so an access
+       set up at that edge ends 3 cycles later.
+     - Low
+     - Open
+     - None
+   * - C5
+     - ``apb_ready`` is gated by the ``presetn`` pin, which can rise again
+       before the first edge at which the slave resets. A read of ``ID``
+       is answered at ``P0``, and ``presetn`` is low from ``P0`` + 2 ns to
+       ``P0`` + 4 ns. At ``P1`` the slave's synchronizer output is low and
+       every flop of the slave resets, while ``apb_ready`` is high and the
+       master completes the read with 0x4C465501 (simulated). The data is
+       right, but the port accepts a transfer at an edge where the logic
+       behind it is in reset, and the reset section's statement that the
+       ready output falls before that edge doesn't hold for this pulse.
+     - Low
+     - Open
+     - None
+
+The cases worked without a fault:
+
+- Core reset pulses from 0.1 to 40 ns, falling between edges or across
+  them, while a request is in flight, while the acknowledge is in the APB
+  synchronizer, and after the answer but before the access ends. The
+  status falls at once and rises at ``E2``. An open access that is not
+  answered ends with an error set at the second edge after the fall, and
+  within 4 ``pclk`` cycles of it. An answered access completes normally,
+  and a write it made is undone by the reset as the reset table says.
+  ``make apb-core-reset`` covers these.
+- A core reset of 0.3 ns at 60 offsets across a read of ``PCOUNT_LO[3]``,
+  followed at once by a read of ``ID`` (simulated). Every access ends. The
+  counter read ends with zero data when refused, and the ``ID`` read is
+  served unless it is set up at ``E1`` or ``E2``, which the interface
+  allows. Read in the RTL, the core side's response registers hold while
+  the acknowledge is high, and a slow read abandoned by an APB reset is
+  not acknowledged.
+- The first access after each reset. After ``rst_n``, a write set up at
+  ``E1`` or ``E2`` ends with an error and changes nothing, and one set up
+  at ``E3`` is served in 4 cycles, at ten rise phases. After ``presetn``
+  alone, a write set up at ``E1``, ``E2`` or ``E3`` is served and reads
+  back 5,000 (simulated). The acknowledge synchronizer has no reset, so a
+  new request waits for an old acknowledge to fall.
+- Back-to-back accesses. A launched access ends 4 cycles after its setup
+  phase, and one set up behind it waits a cycle for the acknowledge to
+  fall and ends after 5. Setup phases are therefore at least 5 ``pclk``
+  cycles apart, as the specification's counter sweep assumes (42 core
+  cycles).
+- The clock ratio. A fresh request launches at ``E3`` at the earliest,
+  more than 2 ``pclk`` periods after ``rst_n`` rises, and must reach the
+  core's synchronizer by ``R+1``, at most 3 ``clk`` periods after the rise
+  to be taken for an old one. The stated ratio of more than 5 ``clk``
+  periods is therefore sufficient with margin, at 1.176 ns and at
+  1.000 ns. The figures ``R+3``, "at most 5 ``clk`` periods" and the
+  status edges agree with the worked cases.
+
+The review ran no metastability, gate-level or timed simulation, so phases
+within a flop's setup or recovery window were worked by hand only. The
+directed bench and the copy of C1 are not in the repository.
