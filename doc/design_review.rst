@@ -1826,7 +1826,9 @@ reset rises.
        as written, ends the write with ``apb_slverr`` and leaves
        ``HOLDOFF`` at 5,000 at every one of ten rise phases (simulated).
      - Medium
-     - Open
+     - The specification's launch rule names the term that the RTL has: no
+       launch at an edge where the registered status ends the access. No
+       design change.
      - None
    * - C2
      - The core reset test never sets up an access at ``E2`` or ``E3`` after
@@ -1857,7 +1859,10 @@ reset rises.
        synthesized top, and not simulated, since a zero-delay simulation
        can't show it.
      - Medium
-     - Open
+     - The interface specification and the integration notes ask for a
+       pulse of 100 ps or more, above the flops' 40 ps at the 12 ps slew
+       that the base top's final layout gives their reset pins at SS. No
+       design change.
      - None
    * - C4
      - An access set up while ``rst_n`` is low is said to end with
@@ -1872,7 +1877,9 @@ reset rises.
        edge sets the error at the third edge after the fall, so an access
        set up at that edge ends 3 cycles later.
      - Low
-     - Open
+     - The interface specification and the specification give 2 cycles
+       once ``rst_n`` has been low for a ``pclk`` period and the APB side
+       is out of its own reset, and at most 4 otherwise.
      - None
    * - C5
      - ``apb_ready`` is gated by the ``presetn`` pin, which can rise again

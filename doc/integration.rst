@@ -359,8 +359,11 @@ Clocks and resets
      - 100 MHz, asynchronous to ``clk``, with a period of more than 5
        ``clk`` periods.
    * - ``rst_n``
-     - Active low, asserted at any time and for any length. It is
-       synchronized inside.
+     - Active low, asserted at any time and for any length of 100 ps or
+       more. It is synchronized inside, by one synchronizer for the core and
+       one for the APB slave. Their reset flops need about 40 ps low at the
+       slow corner, so a shorter pulse can reset one and not the other and
+       leave an APB access hanging until ``presetn``.
    * - ``presetn``
      - Active low, asserted at any time. It is synchronized inside.
 

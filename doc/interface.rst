@@ -37,8 +37,9 @@ Clocks and resets
      - Core clock, 850 MHz. Every port except the APB ports is synchronous
        to it.
    * - ``rst_n``
-     - Core reset, active low, asynchronous assertion. It is synchronized
-       inside the block, so the core leaves reset at edge ``R``, the second
+     - Core reset, active low, asynchronous assertion, held low for at
+       least 100 ps. It is synchronized inside the block, so the core leaves
+       reset at edge ``R``, the second
        rising edge of ``clk`` after ``rst_n`` rises. Edges ``R+k`` below
        count from it. ``ingN_ready`` is high from edge ``R+3``.
    * - ``pclk``
@@ -519,8 +520,10 @@ An access is open from the ``pclk`` edge that samples its setup phase.
    * - Access
      - Outcome
    * - Setup phase sampled while ``rst_n`` is low
-     - Ends with ``apb_slverr`` and ``apb_rdata`` zero 2 ``pclk`` cycles
-       later, and changes nothing.
+     - Ends with ``apb_slverr`` and ``apb_rdata`` zero, and changes
+       nothing: 2 ``pclk`` cycles later once ``rst_n`` has been low for a
+       ``pclk`` period and ``presetn`` high for two rising edges of
+       ``pclk``, and within 4 cycles otherwise.
    * - Setup phase sampled at the first or second rising edge of ``pclk``
        after ``rst_n`` rises
      - Served normally, or ends with ``apb_slverr`` and ``apb_rdata`` zero

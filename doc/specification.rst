@@ -607,7 +607,8 @@ one edge later.
      - ``pclk``
      - ``presetn``
      - Launched for an open access once the synchronized acknowledge is low,
-       and only while the status is high. Lowered at the edge that takes the
+       and only while the status is high and the registered status does not
+       end the access at that edge. Lowered at the edge that takes the
        answer, or once the access has ended with an error.
    * - Address, write data, direction
      - ``pclk``
@@ -654,7 +655,9 @@ has not been answered by then ends with an error. The error is set at the
 second ``pclk`` edge after the fall, or at the third when the fall comes
 close to the first, and an access answered at an edge before the fall
 completes normally. While the core is in reset an access ends with an error
-2 ``pclk`` cycles after its setup phase is sampled. The first access served
+2 ``pclk`` cycles after its setup phase is sampled, once ``rst_n`` has been
+low for a ``pclk`` period and the APB side is out of its own reset, and
+within 4 cycles otherwise. The first access served
 after the reset is one whose setup phase is sampled at the third ``pclk``
 edge after ``rst_n`` rises. Where ``rst_n`` rises within the synchronizer's
 recovery window of an edge, an access set up at the second edge may also be
