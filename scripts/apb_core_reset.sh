@@ -61,8 +61,9 @@ start=$SECONDS
 timeout 900 tools/dft_sim.sh rtl apb_core_reset_tb "$list" >"$log" 2>&1
 status=$?
 grep -E '^apb-core-reset: FAIL' "$log" | head -n 20
-grep -E '^apb-core-reset: (case [12]:|control|[0-9]+ writes)|APB-CORE-RESET' "$log"
-if [ $status -eq 0 ] && grep -q '^apb-core-reset: case 1: .*; case 2: ' "$log" && grep -q '^APB-CORE-RESET PASS' "$log"; then
+grep -E '^apb-core-reset: (case [123]:|control|[0-9]+ writes|edge [0-9]+ after the rise)|APB-CORE-RESET' "$log"
+if [ $status -eq 0 ] && grep -q '^apb-core-reset: case 1: .*; case 2: ' "$log" && grep -q '^apb-core-reset: case 3: ' "$log" \
+    && grep -q '^APB-CORE-RESET PASS' "$log"; then
     echo "apb-core-reset: $name: PASS in $((SECONDS - start)) s"
     exit 0
 fi

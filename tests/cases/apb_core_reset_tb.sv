@@ -5,6 +5,7 @@ module apb_core_reset_tb;
 
     localparam real CLK_NS  = 1.176;
     localparam real PCLK_NS = 10.0;
+    localparam int  PCLK_PS = 10000;
 
     // Start pclk off any simple ratio of the core clock
     localparam real PCLK_START_NS = 3.719;
@@ -19,6 +20,13 @@ module apb_core_reset_tb;
 
     // Pulse widths in ps, from one clk edge pair up to several pclk cycles
     localparam int WIDTH_PS [WIDTHS] = '{100, 300, 866, 1500, 2500, 5000, 7500, 12000, 25000, 40000};
+
+    // Pulses and edges for the accesses set up after a rise
+    localparam int RISE_PHASES = 25;
+    localparam int RISE_WIDTHS = 4;
+    localparam int RISE_WIDTH_PS [RISE_WIDTHS] = '{100, 1000, 15000, 35000};
+    localparam int EDGES = 5;
+    localparam int FIRST_SERVED_EDGE = 3;
 
     logic         clk = 1'b0;
     logic         pclk = 1'b0;
@@ -238,8 +246,8 @@ module apb_core_reset_tb;
 
     logic [31:0] expected_id;
     bit          check_id = 1'b0;
-    int          failed [1:2] = '{0, 0};
-    int          cases [1:2] = '{0, 0};
+    int          failed [1:3] = '{0, 0, 0};
+    int          cases [1:3] = '{0, 0, 0};
     int          served_writes = 0;
     int          free_outcomes = 0;
     int          timeouts = 0;
@@ -321,6 +329,89 @@ module apb_core_reset_tb;
         end
     endtask
 
+    int writes_served [1:EDGES] = '{default: 0};
+    int writes_refused [1:EDGES] = '{default: 0};
+    int reads_served [1:EDGES] = '{default: 0};
+    int reads_refused [1:EDGES] = '{default: 0};
+    int rise_timeouts = 0;
+
+    // One case 3 access: with the slave idle, rst_n pulses low for width_ps
+    // and rises rise_ps after a pclk edge. The write of HOLDOFF or the read
+    // of ID is set up at edge edge_count after the rise, and HOLDOFF is read
+    // back once rst_n has been high for 4 pclk cycles.
+    task automatic run_after_rise(input bit write, input int edge_count, input int rise_ps, input int width_ps);
+        access_t access;
+        access_t holdoff_read;
+        string   name = write ? "write" : "ID read";
+        string   seen = "";
+        bit      must_serve = edge_count >= FIRST_SERVED_EDGE;
+        int      lead_ps = (width_ps / PCLK_PS + 1) * PCLK_PS + rise_ps - width_ps;
+
+        long_reset();
+        settle_after_rise();
+
+        // Pulse rst_n from a pclk edge
+        #(lead_ps * 1ps);
+        rst_n = 1'b0;
+        #(width_ps * 1ps);
+        rst_n = 1'b1;
+
+        // Set up the access at the chosen edge
+        repeat (edge_count - 1) @(posedge pclk);
+        if (write) begin
+            apb_access(1'b1, HOLDOFF_ADDRESS, HOLDOFF_WRITTEN, access);
+        end else begin
+            apb_access(1'b0, ID_ADDRESS, '0, access);
+        end
+        apb_idle();
+
+        settle_after_rise();
+        apb_access(1'b0, HOLDOFF_ADDRESS, '0, holdoff_read);
+        apb_idle();
+
+        // Check the access: served from edge 3 on, either outcome before
+        if (!access.ended) begin
+            seen = {seen, describe(name, access), "; "};
+        end else if (access.error && access.data !== '0) begin
+            seen = {seen, name, " ended with apb_slverr and data nonzero; "};
+        end else if (access.error && must_serve) begin
+            seen = {seen, name, " ended with apb_slverr (expected served); "};
+        end else if (!write && !access.error && check_id && access.data !== expected_id) begin
+            seen = {seen, $sformatf("ID read served with 0x%h; ", access.data)};
+        end
+
+        // Check HOLDOFF: reset by the pulse, then written by a served write alone
+        if (!holdoff_read.ended || holdoff_read.error) begin
+            seen = {seen, describe("HOLDOFF read", holdoff_read), "; "};
+        end else if (access.ended && holdoff_read.data !== (write && !access.error ? HOLDOFF_WRITTEN : HOLDOFF_RESET)) begin
+            seen = {seen, $sformatf("HOLDOFF reads %0d after the %s ended with apb_slverr %b; ",
+                                    holdoff_read.data, name, access.error)};
+        end
+
+        if (access.ended && write) begin
+            writes_served[edge_count] += int'(!access.error);
+            writes_refused[edge_count] += int'(access.error);
+        end else if (access.ended) begin
+            reads_served[edge_count] += int'(!access.error);
+            reads_refused[edge_count] += int'(access.error);
+        end
+        rise_timeouts += int'(!access.ended) + int'(!holdoff_read.ended);
+        cases[3]++;
+        if (seen != "") begin
+            failed[3]++;
+            $display("apb-core-reset: FAIL case 3, %s at edge %0d, rise %.3f ns after a pclk edge, width %.3f ns, set up %.3f ns after the rise: %s",
+                     name, edge_count, rise_ps / 1000.0, width_ps / 1000.0, access.setup_ns - rise_ns,
+                     seen.substr(0, seen.len() - 3));
+        end
+
+        // Return a slave stuck in an access to idle
+        if (!access.ended || !holdoff_read.ended) begin
+            presetn = 1'b0;
+            repeat (3) @(posedge pclk);
+            presetn = 1'b1;
+        end
+    endtask
+
     // The write and read back with no reset between them, so that a write
     // refused for another cause is not taken for the expected error
     bit control_failed = 1'b0;
@@ -378,14 +469,34 @@ module apb_core_reset_tb;
                      offset_ps / 1000.0, $realtime, failed[2]);
         end
 
+        // Case 3: the write or the ID read set up at edges 1 to 5 after the rise
+        for (int phase = 0; phase < RISE_PHASES; phase++) begin
+            offset_ps = 1 + phase * (PCLK_PS - 2) / (RISE_PHASES - 1);
+            for (int width = 0; width < RISE_WIDTHS; width++) begin
+                for (int edge_count = 1; edge_count <= EDGES; edge_count++) begin
+                    run_after_rise(1'b1, edge_count, offset_ps, RISE_WIDTH_PS[width]);
+                    run_after_rise(1'b0, edge_count, offset_ps, RISE_WIDTH_PS[width]);
+                end
+            end
+            $display("apb-core-reset: case 3, rise %.3f ns after a pclk edge done at %t, %0d failed so far",
+                     offset_ps / 1000.0, $realtime, failed[3]);
+        end
+
         $display("apb-core-reset: case 1: %0d of %0d failed; case 2: %0d of %0d failed; %0d accesses timed out, %0d writes served",
                  failed[1], cases[1], failed[2], cases[2], timeouts, served_writes);
         $display("apb-core-reset: %0d writes set up after the core left reset, where either outcome may be right",
                  free_outcomes);
+        $display("apb-core-reset: case 3: %0d of %0d failed; %0d accesses timed out", failed[3], cases[3], rise_timeouts);
+        for (int edge_count = 1; edge_count <= EDGES; edge_count++) begin
+            $display("apb-core-reset: edge %0d after the rise: writes %0d served, %0d refused; ID reads %0d served, %0d refused",
+                     edge_count, writes_served[edge_count], writes_refused[edge_count],
+                     reads_served[edge_count], reads_refused[edge_count]);
+        end
         if (control_failed) begin
             $error("APB-CORE-RESET FAIL: the write without a reset was not served");
-        end else if (failed[1] + failed[2] > 0) begin
-            $error("APB-CORE-RESET FAIL: %0d of %0d cases", failed[1] + failed[2], cases[1] + cases[2]);
+        end else if (failed[1] + failed[2] + failed[3] > 0) begin
+            $error("APB-CORE-RESET FAIL: %0d of %0d cases", failed[1] + failed[2] + failed[3],
+                   cases[1] + cases[2] + cases[3]);
         end else begin
             $display("APB-CORE-RESET PASS");
         end
