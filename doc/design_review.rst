@@ -1829,7 +1829,7 @@ reset rises.
      - The specification's launch rule names the term that the RTL has: no
        launch at an edge where the registered status ends the access. No
        design change.
-     - None
+     - ``make apb-core-reset``, case 3
    * - C2
      - The core reset test never sets up an access at ``E2`` or ``E3`` after
        ``rst_n`` rises. A write set up at ``P1`` after a fall up to 9.5 ns
@@ -1839,8 +1839,12 @@ reset rises.
        fires, and the rule for the first served access is not exercised.
        The copy of C1 passes ``make apb-core-reset`` with no failed case.
      - Medium
-     - Open
-     - None
+     - The test's case 3 sets up a write of 5,000 to ``HOLDOFF``, or a
+       read of ``ID``, at edges 1 to 5 after the rise, over 4 pulse widths
+       and 25 rise phases, and fails on an error with 5,000 or a served
+       access with 4,096; the copy of C1 fails it on all 100 writes at
+       ``E2``.
+     - ``make apb-core-reset``, case 3
    * - C3
      - ``rst_n`` is promised to work for any length, but the core and the
        APB side take it through separate synchronizers, ``u_core_reset``
