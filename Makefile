@@ -254,29 +254,24 @@ tc1-final-checks: check-lp-rtl
 
 # Rebuild every level of both grades, the low-power revision and the
 # one-class derivative to GDS, sign it off, then run the own checks. The
-# partitions' sign-off runs first and alone, since the tops' read their
-# reports. The five top configurations of release 1.3 then build and sign
-# off side by side, each start before the revisions made from it. The
-# grade's three revisions follow in one make of their own, so that no two
-# makes bring the grade's top up to date at once, and beside them the
-# low-power top, which keeps the base top's layout, then the late change on
-# it, and the derivative's top, then its interface ECO. The open items are
-# listed last, whether the own checks passed or not.
+# partitions sign off first, since the tops' runs read their reports. The
+# tops are then laid out in three makes side by side, one for each
+# partition, each start before the revisions made from it, so that no two
+# makes build one layout at once. Their sign-off runs follow, SIGNOFF_JOBS
+# at a time, and the own checks after them, whether every run passed or not.
+# The open items are listed last.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_TOPS := top-signoff eco-signoff fix-signoff eco-fix-signoff top-lp-signoff fix-lp-signoff \
+	top-1ghz-signoff eco-1ghz-signoff fix-1ghz-signoff eco-fix-1ghz-signoff top-1tc-signoff eco-1tc-signoff
 signoff:
-	$(MAKE) --no-print-directory port-signoff
-	$(MAKE) --no-print-directory port-1ghz-signoff
-	$(MAKE) --no-print-directory port-lp-signoff
-	$(MAKE) --no-print-directory port-1tc-signoff
-	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) top-signoff eco-signoff fix-signoff eco-fix-signoff top-1ghz-signoff
-	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(GRADE_TOP_VARS) $(GRADE_ECO_VARS) $(GRADE_FIX_VARS) \
-		eco-signoff fix-signoff eco-fix-signoff & grade=$$!; \
-		{ $(MAKE) --no-print-directory top-lp-signoff; status=$$?; \
-		  $(MAKE) --no-print-directory fix-lp-signoff || status=1; exit $$status; } & lp=$$!; \
-		{ $(MAKE) --no-print-directory top-1tc-signoff; status=$$?; \
-		  $(MAKE) --no-print-directory eco-1tc-signoff || status=1; exit $$status; } & tc1=$$!; \
-		status=0; wait $$grade || status=1; wait $$lp || status=1; wait $$tc1 || status=1; exit $$status
-	$(MAKE) --no-print-directory -k final-checks grade-final-checks lp-final-checks tc1-final-checks; status=$$?; \
+	$(MAKE) --no-print-directory -j 4 port-signoff port-1ghz-signoff port-lp-signoff port-1tc-signoff
+	{ $(MAKE) --no-print-directory top-final eco-final fix-final eco-fix-final top-lp-final fix-lp-final; } & base=$$!; \
+		{ $(MAKE) --no-print-directory grade-run GRADE_GOALS="top-final eco-final fix-final eco-fix-final"; } & grade=$$!; \
+		{ $(MAKE) --no-print-directory top-1tc-final eco-1tc-final; } & tc1=$$!; \
+		status=0; wait $$base || status=1; wait $$grade || status=1; wait $$tc1 || status=1; exit $$status
+	status=0; \
+		$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_TOPS) || status=1; \
+		$(MAKE) --no-print-directory -k final-checks grade-final-checks lp-final-checks tc1-final-checks || status=1; \
 		$(MAKE) --no-print-directory open-items || status=1; exit $$status
 
 # List the misses in signoff/pending and each level's sign-off verdict
