@@ -135,3 +135,19 @@ lfu_1tc_layout,lfu_port_1tc,clock tree,-21.1,,,,,1650,fa513af,reset budget 410 p
 lfu_1tc_layout,lfu_port_1tc,signoff,59.0,0,12.2,0,0,1605,7fe5645,budgets 860 660 300 ps; SIGNOFF PASS; drop 0.49% on VDD
 lfu_1tc_layout,lfu_top_1tc,detailed route,73.9,0,,4,0,2507,d7b4958,kept: driver sizing and the reset synchronizer with its inverter between the partitions; route shares 225.2 92.9 178.9 ps
 release_1_6_clean,lfu_top_1tc_eco,signoff,86.5,0,11.9,,0,,2530aa0,make signoff from a clean clone exited 2 after 18439 s; SIGNOFF PASS for fourteen of sixteen with the recorded figures; lfu_top_lp and lfu_top_1ghz_fix sign-offs killed when memory ran out (a CI run shared the machine); own checks not run
+apb_crossing_reset,lfu_port,signoff,51.7,0,8.7,,0,2771,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 28 checks; power 42.6 mW
+apb_crossing_reset,lfu_top,signoff,111.1,0,7.9,30,0,3525,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 29 checks; power 184.5 mW
+apb_crossing_reset,lfu_top_eco,signoff,104.0,0,8.4,,0,3586,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 30 checks; power 184.6 mW
+apb_crossing_reset,lfu_top_fix,signoff,71.2,0,5.4,20,0,3511,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 30 checks; power 184.4 mW
+apb_crossing_reset,lfu_top_eco_fix,signoff,71.1,0,5.6,,0,3571,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 30 checks; power 184.5 mW
+apb_crossing_reset,lfu_port_1ghz,signoff,50.8,0,10.9,,0,2782,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 28 checks; power 50.0 mW
+apb_crossing_reset,lfu_top_1ghz,signoff,110.8,0,9.8,15,0,3531,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 29 checks; power 216.3 mW
+apb_crossing_reset,lfu_top_1ghz_eco,signoff,1.9,0,9.8,,0,3592,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 30 checks; power 216.4 mW
+apb_crossing_reset,lfu_top_1ghz_fix,signoff,79.4,0,8.8,40,0,3543,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 30 checks; power 216.3 mW
+apb_crossing_reset,lfu_top_1ghz_eco_fix,signoff,40.3,0,8.8,,0,3603,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 30 checks; power 216.4 mW
+apb_crossing_reset,lfu_port_lp,signoff,46.4,0,13.9,,0,2791,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 28 checks; power 21.7 mW
+apb_crossing_reset,lfu_top_lp,signoff,104.5,0,7.9,30,0,3525,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 29 checks; power 100.8 mW
+apb_crossing_reset,lfu_top_lp_fix,signoff,71.2,0,5.4,20,0,3511,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 30 checks; power 100.6 mW
+apb_crossing_reset,lfu_port_1tc,signoff,59.0,0,12.2,,0,1605,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 28 checks; power 20.6 mW
+apb_crossing_reset,lfu_top_1tc,signoff,90.0,0,9.3,19,0,2476,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 29 checks; power 94.9 mW
+apb_crossing_reset,lfu_top_1tc_eco,signoff,90.0,0,9.3,,0,2536,0eac293,whole run with --record on the layout of the repaired APB crossing; SIGNOFF PASS 30 checks; power 95.0 mW

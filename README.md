@@ -13,7 +13,7 @@ which moves that bus to the east edge. Release 1.3 adds a 1 GHz speed
 grade of the base (`lfu_top_1ghz` with four placements of `lfu_port_1ghz`),
 a drop-in part with the same function, cycles, outline and pins.
 
-![Routed top of release 1.2, four partitions in a row](doc/images/lfu_top_routed.png)
+![Routed base top of release 1.7, four partitions in a row](doc/images/lfu_top_routed.png)
 
 Release 1.2 adds a fourth and fifth configuration. The top is built again
 as a new base with 220 spare cells in 11 clusters (the last change of the
@@ -51,21 +51,32 @@ low-power top (`lfu_top_lp_fix`), and every top's sign-off now reads its
 partitions through views whose setup and hold checks hold the partition's
 derates (run record `q1_partition_check_derates`).
 
-All sixteen configurations pass sign-off: `signoff` gives SIGNOFF PASS for
-`lfu_port`, `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix`,
-`lfu_port_1ghz`, `lfu_top_1ghz`, `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix`,
-`lfu_top_1ghz_eco_fix`, `lfu_port_lp`, `lfu_top_lp`, `lfu_top_lp_fix`,
-`lfu_port_1tc`, `lfu_top_1tc` and `lfu_top_1tc_eco`. Each level passed
-whole runs with `--record` in the project's workspace, and the four new
-configurations release runs (`signoff run --release`) as well, whose
-verdict lines are kept in `signoff/reports/`, each excerpt naming the
-commit that it ran at. The nine released tops were recorded again on the
-derated partition views, and the three partitions of releases 1.0 to 1.5
-keep their records. The matrix below gives each configuration's figures
-(see Configurations). Releases gives each release's clean clone; release
-1.6's `make signoff` on a clean clone signed off fourteen of the sixteen
-and was then cut short (see Closed and open). The project's own checks on every final layout pass, but for the
-targets that stay missed and are listed in `signoff/pending`.
+Release 1.7 repairs the APB crossing under a core reset in every top's
+RTL. The APB side now learns of every core reset of 100 ps or more, through
+a synchronizer whose status falls at once, launches no request while it is
+low and ends an open access with `apb_slverr`; the core side neither
+performs nor acknowledges a request from before its reset and holds its
+response while the APB side may take it (run record `apb_crossing_reset`,
+specification's APB crossing section). The project's own test `make
+apb-core-reset` sweeps a core reset across queued and fresh writes on the
+base, the late change and the one-class derivative, and fails on the RTL
+before the repair. Every top was laid out again from the repaired RTL, the
+partitions keep their layouts, and the late change's tops are now laid out
+from their patched RTL instead of in metal (see Late change).
+
+All sixteen configurations pass sign-off on the layouts of release 1.7:
+`signoff` gives SIGNOFF PASS for `lfu_port`, `lfu_top`, `lfu_top_eco`,
+`lfu_top_fix`, `lfu_top_eco_fix`, `lfu_port_1ghz`, `lfu_top_1ghz`,
+`lfu_top_1ghz_eco`, `lfu_top_1ghz_fix`, `lfu_top_1ghz_eco_fix`,
+`lfu_port_lp`, `lfu_top_lp`, `lfu_top_lp_fix`, `lfu_port_1tc`,
+`lfu_top_1tc` and `lfu_top_1tc_eco`. Each ran whole with `--record` in the
+project's workspace with the inputs of `0eac293`, whose excerpts in
+`signoff/reports/` name it, and the matrix below gives each configuration's
+figures. The project's own checks on every final layout pass (`make
+final-checks grade-final-checks lp-final-checks tc1-final-checks`), but for
+the targets that stay missed and are listed in `signoff/pending`. Release
+1.7 has no clean-clone `make signoff` run, and no `signoff run --release`
+(see Closed and open).
 
 ## Configurations
 
@@ -76,34 +87,36 @@ levels (`make top-flat` and the revisions' `-flat` rules). Setup is at SS
 0.63 V 100 C and hold at FF unless a corner is named. The partitions have
 no flat figure and no ECO count.
 
-| Configuration | Grade | Revision | Function: `ID`, `HOLDOFF` floor | Verdict | Setup SS, FF | Hold FF, SS | Flat setup SS, hold FF | Cells added, resized, moved; nets rerouted | Drop VDD, VSS | Runs at |
+| Configuration | Grade | Revision | Function: `ID`, `HOLDOFF` floor | Verdict | Setup SS, FF | Hold FF, SS | Flat setup SS, hold FF | Cells added, resized, moved; nets rerouted | Drop VDD, VSS | Inputs of |
 |---|---|---|---|---|---|---|---|---|---|---|
-| `lfu_port` | 850 MHz | partition | two classes | PASS, 28 checks | +51.7, +127.4 ps | +8.7, +30.9 ps |  |  | 0.43%, 0.33% | `a22ba79`, on `effcefa`'s build |
-| `lfu_top` | 850 MHz | base | 0x4C465501, 1,024 | PASS, 29 checks | +101.4, +334.2 ps | +8.8, +17.2 ps | +86.2, +11.6 ps |  | 1.26%, 1.34% | `8f78584` |
-| `lfu_top_eco` | 850 MHz | interface ECO | 0x4C465501, 1,024 | PASS, 30 checks | +101.4, +286.0 ps | +9.1, +17.2 ps | +86.2, +11.6 ps | 232, 0, 0; 400 | 1.26%, 1.34% | `3f1d979` |
-| `lfu_top_fix` | 850 MHz | base | 0x4C465502, 2,048 | PASS, 30 checks | +101.4, +332.9 ps | +7.5, +17.1 ps | +86.2, +11.5 ps | 0, 0, 0; 17 | 1.26%, 1.34% | `d36f6de` |
-| `lfu_top_eco_fix` | 850 MHz | interface ECO | 0x4C465502, 2,048 | PASS, 30 checks | +101.4, +285.3 ps | +8.4, +17.1 ps | +86.2, +11.5 ps | 0, 0, 0; 17 | 1.26%, 1.34% | `ce41055` |
-| `lfu_port_1ghz` | 1 GHz | partition | two classes | PASS, 28 checks | +50.8, +76.3 ps | +10.9, +30.0 ps |  |  | 0.29%, 0.39% | `3639366` |
-| `lfu_top_1ghz` | 1 GHz | base | 0x4C465501, 1,024 | PASS, 29 checks | +47.2, +276.2 ps | +7.6, +9.8 ps | +38.4, +12.1 ps |  | 1.46%, 1.47% | `ce41055` |
-| `lfu_top_1ghz_eco` | 1 GHz | interface ECO | 0x4C465501, 1,024 | PASS, 30 checks | +35.3, +205.1 ps | +7.6, +9.6 ps | +38.4, +12.1 ps | 231, 0, 0; 399 | 1.46%, 1.47% | `7fe5645` |
-| `lfu_top_1ghz_fix` | 1 GHz | base | 0x4C465502, 2,048 | PASS, 30 checks | +47.2, +276.3 ps | +7.6, +11.4 ps | +38.4, +12.2 ps | 0, 0, 0; 16 | 1.46%, 1.47% | `1d8e623` |
-| `lfu_top_1ghz_eco_fix` | 1 GHz | interface ECO | 0x4C465502, 2,048 | PASS, 30 checks | +37.2, +204.5 ps | +7.0, +11.4 ps | +38.4, +12.2 ps | 0, 0, 0; 16 | 1.46%, 1.47% | `7fe5645` |
-| `lfu_port_lp` | 850 MHz | partition, low power | two classes | PASS, 28 checks | +46.4, +125.3 ps | +13.9, +38.6 ps |  |  | 0.21%, 0.18% | `eec88bf` |
-| `lfu_top_lp` | 850 MHz | base, low power | 0x4C465501, 1,024 | PASS, 29 checks | +95.2, +326.2 ps | +8.8, +17.2 ps | +66.6, +11.6 ps |  | 1.26%, 1.26% | `7fe5645` |
-| `lfu_top_lp_fix` | 850 MHz | base, low power | 0x4C465502, 2,048 | PASS, 30 checks | +95.2, +324.9 ps | +7.5, +17.1 ps | +65.4, +11.5 ps | 0, 0, 0; 17 | 1.26%, 1.26% | `29ac2e5` |
-| `lfu_port_1tc` | 850 MHz | partition, one class | one class | PASS, 28 checks | +59.0, +118.6 ps | +12.2, +45.4 ps |  |  | 0.49%, 0.16% | `7fe5645` |
-| `lfu_top_1tc` | 850 MHz | base, one class | 0x4C465512, 2,048 | PASS, 29 checks | +86.5, +386.9 ps | +11.9, +36.6 ps | +77.7, +12.7 ps |  | 1.24%, 1.27% | `d7b4958` |
-| `lfu_top_1tc_eco` | 850 MHz | interface ECO, one class | 0x4C465512, 2,048 | PASS, 30 checks | +86.5, +298.8 ps | +11.9, +36.6 ps | +77.7, +12.7 ps | 227, 0, 0; 395 | 1.24%, 1.27% | `d7b4958` |
+| `lfu_port` | 850 MHz | partition | two classes | PASS, 28 checks | +51.7, +127.4 ps | +8.7, +30.9 ps |  |  | 0.43%, 0.33% | `0eac293` |
+| `lfu_top` | 850 MHz | base | 0x4C465501, 1,024 | PASS, 29 checks | +111.1, +330.4 ps | +7.9, +28.6 ps | +86.2, +1.0 ps |  | 1.26%, 1.34% | `0eac293` |
+| `lfu_top_eco` | 850 MHz | interface ECO | 0x4C465501, 1,024 | PASS, 30 checks | +104.0, +280.7 ps | +8.4, +28.5 ps | +86.2, +1.0 ps | 232, 0, 0; 400 | 1.26%, 1.34% | `0eac293` |
+| `lfu_top_fix` | 850 MHz | base | 0x4C465502, 2,048 | PASS, 30 checks | +71.2, +342.8 ps | +5.4, +21.8 ps | +63.1, +6.4 ps | new layout | 1.26%, 1.34% | `0eac293` |
+| `lfu_top_eco_fix` | 850 MHz | interface ECO | 0x4C465502, 2,048 | PASS, 30 checks | +71.1, +286.4 ps | +5.6, +21.8 ps | +63.1, +6.4 ps | 231, 0, 0; 399 | 1.26%, 1.34% | `0eac293` |
+| `lfu_port_1ghz` | 1 GHz | partition | two classes | PASS, 28 checks | +50.8, +76.3 ps | +10.9, +30.0 ps |  |  | 0.29%, 0.39% | `0eac293` |
+| `lfu_top_1ghz` | 1 GHz | base | 0x4C465501, 1,024 | PASS, 29 checks | +110.8, +283.0 ps | +9.8, +29.9 ps | +53.0, +11.6 ps |  | 1.46%, 1.47% | `0eac293` |
+| `lfu_top_1ghz_eco` | 1 GHz | interface ECO | 0x4C465501, 1,024 | PASS, 30 checks | +1.9, +186.0 ps | +9.8, +29.9 ps | +29.4, +11.6 ps | 231, 0, 0; 399 | 1.46%, 1.47% | `0eac293` |
+| `lfu_top_1ghz_fix` | 1 GHz | base | 0x4C465502, 2,048 | PASS, 30 checks | +79.4, +275.2 ps | +8.8, +8.3 ps | +53.0, +9.6 ps | new layout | 1.46%, 1.48% | `0eac293` |
+| `lfu_top_1ghz_eco_fix` | 1 GHz | interface ECO | 0x4C465502, 2,048 | PASS, 30 checks | +40.3, +212.3 ps | +8.8, +8.3 ps | +53.0, +9.6 ps | 231, 0, 0; 399 | 1.46%, 1.48% | `0eac293` |
+| `lfu_port_lp` | 850 MHz | partition, low power | two classes | PASS, 28 checks | +46.4, +125.3 ps | +13.9, +38.6 ps |  |  | 0.21%, 0.18% | `0eac293` |
+| `lfu_top_lp` | 850 MHz | base, low power | 0x4C465501, 1,024 | PASS, 29 checks | +104.5, +322.5 ps | +7.9, +28.6 ps | +76.2, +2.4 ps |  | 1.26%, 1.26% | `0eac293` |
+| `lfu_top_lp_fix` | 850 MHz | base, low power | 0x4C465502, 2,048 | PASS, 30 checks | +71.2, +327.1 ps | +5.4, +21.8 ps | +63.1, +7.3 ps | new layout | 1.26%, 1.26% | `0eac293` |
+| `lfu_port_1tc` | 850 MHz | partition, one class | one class | PASS, 28 checks | +59.0, +118.6 ps | +12.2, +45.4 ps |  |  | 0.49%, 0.16% | `0eac293` |
+| `lfu_top_1tc` | 850 MHz | base, one class | 0x4C465512, 2,048 | PASS, 29 checks | +90.0, +380.9 ps | +9.3, +23.2 ps | +79.5, +14.2 ps |  | 1.25%, 1.27% | `0eac293` |
+| `lfu_top_1tc_eco` | 850 MHz | interface ECO, one class | 0x4C465512, 2,048 | PASS, 30 checks | +90.0, +310.7 ps | +9.3, +23.2 ps | +79.5, +14.2 ps | 228, 0, 0; 396 | 1.25%, 1.27% | `0eac293` |
 
 The function column gives the block identifier and the `HOLDOFF` floor in
 cycles; the partitions have no register file and carry the traffic classes
-of their tops. The nine tops of earlier releases were recorded again in
-this release on partition views whose checks hold the partition's derates,
-so their setup figures at FF, and at SS where a path into a partition binds,
-are lower than their earlier records. The ECO's counts are against its
-base's routed layout, and the late change's against its start's final
-layout. Both grades' interface
-revisions have the same 168 scheduler pins on the east edge.
+of their tops. Release 1.7 laid every top out again from the repaired APB
+crossing and signed every level off again with `--record`; the partitions'
+layouts are unchanged, and their figures equal their earlier records. The
+ECO's counts are against its base's routed layout. A late change's top is a
+new layout, whose frozen check keeps the base's ports, pins, pin order and
+outline. Both grades' interface revisions have the same 168 scheduler pins
+on the east edge. The sections below describe each revision as it was
+introduced, with the figures of the release that they name; this matrix
+holds the present figures of every configuration.
 
 ## The 1 GHz grade
 
@@ -211,74 +224,57 @@ top's own cells apart from the partitions' and from the spare cells.
 
 ## Spare cells
 
-The new base carries 11 clusters of 18 gates and their own `TIEHIx1` and
-`TIELOx1`: eight along the south strip and three in the east column, each
+The 850 MHz base carries 11 clusters of 18 gates and their own `TIEHIx1`
+and `TIELOx1`: seven along the south strip and four in the east column, each
 added after detailed placement in free sites, so that no placed cell moves.
+The planner is the one the 1 GHz grade uses (`flow/common/spare_cells.tcl`):
+it spreads the clusters evenly along each area, spreads a cluster's cells
+over the free gaps nearby where no block of rows fits, and fails when a
+point of the rows stays beyond the reach.
 Their mix follows the top's own logic (inverters, AND-OR and OR-AND gates,
 AND, OR, NAND, NOR and XOR gates), their inputs are tied to the level of
 lower leakage, their outputs are left open, and they are dont_touch. Every
 point of the two areas has a cluster within 35 um, the reach of a spare at
 the slow corner derived in the specification's Spare cells section. They
-cost 20 um2 (0.6% of the top's cell area), 226 nW of leakage and no M4 or
-M6 track. The partitions get no spares in this release, since a partition
-is hardened once for all four placements and was not rebuilt: its spares
-come with its next rebuild, which changes its layout, its views and the
-top that reads them. An independent review of the plan (cases S1 to S6 in
+cost 20 um2 (0.6% of the top's cell area). The 850 MHz partition has no
+spares; the 1 GHz, low-power and one-class partitions have their own. An
+independent review of the plan (cases S1 to S6 in
 `doc/design_review.rst`) led to the derated reach per unit, a second
 `AND2x2` and an `AO332x1` in each cluster, and a count of free tracks by
 cluster (`make top-spares`).
 
-## Late change in metal
+## Late change
 
-The RTL and bench changes are patches in `eco/` that make applies to copies
-(`make fix-rtl fix-tb fix-synth fix-design`); `rtl/` and `tb/` stay those of
-the frozen design, so that make rebuilds both base revisions. The change is
-a stage on each revision's final routed database (`make fix-final` and `make
-eco-fix-final`, `flow/lfu_top_fix/fix.tcl`). The same edits were made on
-both revisions:
+The late change raises the `HOLDOFF` floor from 1,024 to 2,048 cycles and
+makes `ID` read 0x4C465502. Its RTL and bench changes are patches in `eco/`
+that make applies to copies (`make fix-rtl fix-tb fix-design`), so `rtl/`
+and `tb/` stay those of the base. Each late-change top is laid out from the
+patched copies by the top's own flow, with the base's floorplan, settings
+and constraints, and is a drop-in for the top without the change: its
+frozen table keeps that top's ports, pins, pin order and outline.
 
-| Item | `lfu_top_fix` (on the base) | `lfu_top_eco_fix` (on the interface revision) |
+| Configuration | Built by | Folder |
 |---|---|---|
-| Spare cells used | `NOR2x1`, `OR2x2`, `NAND2x1` of cluster c07, `AND2x2` of cluster c08 | the same |
-| Tie cells used | none | none |
-| Cell pins moved | 7 of the logic, and the 8 inputs of the spares | the same |
-| Nets rerouted | 17 (10 of the logic, 4 new, 3 spare tie nets); no other net | the same |
-| Layers whose wires changed | M2 to M7 and their vias; no M1 or base layer | the same |
-| Frozen against the start's final layout | ports, pins, pin order, outline, clock tree, placement and base layers: 0 changes each; 0 cells added, removed, resized or moved, fill included; 17 nets rerouted | the same, against the interface revision's final layout |
-| Equivalence to the changed RTL's synthesis | proved, by sign-off and `make fix-equiv` | proved, by sign-off and `make eco-fix-equiv` |
-| Compare points that differ from the start | exactly the 14 listed in `eco/changed_points.txt`: `holdoff_cycles[11:0]`, `response_data[1:0]` | the same 14 |
-| Setup at SS, before and after | +101.4 ps, +101.4 ps | +101.4 ps, +101.4 ps |
-| Hold at FF, before and after | +8.8 ps, +7.5 ps (on `link_up[10]`, a path that the change does not touch; its input budget counts from another reference register after the change, see run record `lfu_top_fix_release`) | +9.1 ps, +8.4 ps |
-| Setup at FF and hold at SS, before and after | +344.1 ps, +342.8 ps; +17.2 ps, +17.1 ps | +294.6 ps, +293.9 ps; +17.2 ps, +17.1 ps |
-| Worst path through the changed logic, setup at SS | +195.3 ps into `holdoff_cycles[5]`, from the core reset's synchronizer through the floor's select (+219.0 ps through the spare `NOR2x1`'s net); 236.5 ps before the change | the same |
-| Static IR drop, VDD and VSS | 1.26% and 1.34%, unchanged | 1.26% and 1.34%, unchanged |
+| `lfu_top_fix` | the top's flow on the patched RTL (`make fix-final`), with a hold repair at the end of its route (`flow/lfu_top/hold_eco.tcl`) | `build/top_fix_flow/` |
+| `lfu_top_eco_fix` | the interface ECO on `lfu_top_fix`'s routed layout (`make eco-fix-final`) | `build/top_eco_fix/` |
+| `lfu_top_1ghz_fix`, `lfu_top_1ghz_eco_fix` | the same on the 1 GHz grade (`make fix-1ghz-final`, `make eco-fix-1ghz-final`) | `build/top_1ghz_fix_flow/`, `build/top_1ghz_eco_fix/` |
+| `lfu_top_lp_fix` | `lfu_top_fix`'s netlist, placement, tree and route with the low-power partition (`make fix-lp-final`) | `build/top_lp_fix_flow/` |
 
-On the 1 GHz grade the same patches were made in metal on both revisions
-(`make grade-run GRADE_GOALS="fix-final eco-fix-final"`). The grade's
-synthesis built the floor's logic otherwise, so release 1.2's script
-stopped on it, and `flow/lfu_top_1ghz_fix/fix.tcl` finds the grade's gates
-by function and connection (run records `grade_1ghz_eco_plan` and
-`lfu_top_1ghz_revisions`):
+`make fix-checks` and `make eco-fix-checks` run the top's and the ECO's own
+checks on them, and the compare points of each against the same top without
+the change, which must be exactly the 14 of `eco/changed_points.txt`
+(`holdoff_cycles[11:0]`, `response_data[1:0]`).
 
-| Item | `lfu_top_1ghz_fix` (on the grade's base) | `lfu_top_1ghz_eco_fix` (on its interface revision) |
-|---|---|---|
-| Spare cells used | `AO21x1` and `OR2x2` of cluster c12, `NAND2x1` and `AND2x2` of cluster c14, each within 15.6 um of its gates (reach 89 um or more) | the same |
-| Tie cells used | none | none |
-| Cell pins moved | 6 of the logic, and the spares' inputs | the same |
-| Nets rerouted | 16 (10 of the logic, 4 new, 2 spare tie nets); no other net | the same |
-| Layers whose wires changed | M2 to M7 and their vias; no M1 or base layer | the same |
-| Frozen against the start's final layout | ports, pins, pin order, outline, clock tree, placement and base layers: 0 changes; 0 cells added, removed, resized or moved | the same, against the grade's interface revision |
-| Equivalence to the changed RTL's synthesis | proved, by sign-off and `make fix-1ghz-equiv` | proved, by sign-off and `make eco-fix-1ghz-equiv` |
-| Compare points that differ from the start | exactly the 14 of `eco/changed_points.txt` | the same 14 |
-| Setup at SS, before and after | +47.2 ps, +47.2 ps | +47.2 ps, +47.2 ps |
-| Hold at FF, before and after | +7.6 ps, +7.6 ps | +7.6 ps, +7.0 ps (on `link_up[26]`, a path that the change does not touch) |
-| Setup at FF and hold at SS, before and after | +283.1 ps, +283.1 ps; +9.8 ps, +11.4 ps | +213.4 ps, +212.9 ps; +9.6 ps, +11.4 ps |
-| Worst path through the changed logic, setup at SS | +293.6 ps, the ID's read through the spare `NAND2x1` into `response_data[0]` | the same |
-| Static IR drop, VDD and VSS | 1.46% and 1.47%, unchanged | the same |
-
-The patched bench passes on both changed netlists in sign-off, and on the
-base RTL at 1.000 ns it fails `registers`, `core_reset` and `apb_reset`
-on the floor and the identifier, as at 850 MHz.
+Releases 1.2 to 1.6 made the change in metal alone on the final tops, by
+reconnecting spare gates, and kept every base layer (run records
+`lfu_top_fix_release`, `lfu_top_1ghz_revisions` and `lfu_top_lp_fix`). The
+repaired APB crossing gave every top a new synthesis, which has none of the
+nets that those scripts look for, so the late change is now laid out from
+its RTL. The scripts stay in the tree, out of the build and CI:
+`flow/lfu_top_fix/fix.tcl`, `flow/lfu_top_1ghz_fix/fix.tcl`,
+`flow/lfu_top_fix/timing.tcl` and `tools/fix_eqcheck.yaml`, which run with
+the rules of `tools/fix.mk` at commit `2530aa0`. The tops keep their spare
+cells for a later change in metal.
 
 The patched bench keeps the base's twelve runs: the floor's checks (writes
 of 0, 1,023, 1,024, 2,047, 2,048, 2,049 and the largest value, and a link
@@ -444,11 +440,12 @@ budgets of 645 and 590 ps are held by `make eco-1tc-targets`.
 ## Closed and open
 
 Closed: the specification and interface specification, the two protocol
-models, the RTL (frozen at `43ff817`), the reference model and testbench,
+models, the RTL (frozen at `43ff817`, with the APB crossing repaired at
+`aed46f9`), the reference model and testbench,
 constraints of both modes for both revisions, scan chains with their shift
 simulation, the clock trees, routing and GDS of every level, the interface
-ECO with its proofs, the spare cells of the top, the late change in metal
-on both revisions with its proofs, the hand-off views of every level, flat
+ECO with its proofs, the spare cells of the top, the late change on both
+revisions with its proofs, the hand-off views of every level, flat
 timing across the hierarchy, and the whole sign-off of every level. Release
 1.3 closes the 1 GHz grade of the base: its plan and review, both levels
 laid out again with their spares, flat timing, scan shift, the four-state
@@ -478,6 +475,56 @@ views whose checks hold the partition's derates.
 
 Open, or met with a weakness that is written down:
 
+- Release 1.7 has no clean-clone run of `make signoff`. Its figures come
+  from whole runs with `--record` in the project's workspace, each named
+  in the matrix with its commit, on layouts that the same rules built
+  there; `make signoff` was changed to lay every top out before the first
+  top sign-off and to run at most `SIGNOFF_JOBS` sign-offs at once, and has
+  not run whole since.
+- The APB core reset test is a zero-delay simulation: it shows no
+  metastability, reaches no phase inside a flop's setup or recovery window
+  and sweeps the pulse against `pclk` only, not against `clk`. Every access
+  set up at the first or second `pclk` edge after `rst_n` rises is refused
+  there, so the served outcome that the interface also allows at those
+  edges is never seen; a read refused there has no visible effect, so only
+  the write shows a refused access that was performed. It has no slow read
+  (log or counter) across a reset and no APB reset together with a core
+  reset. The response held through a reset rests on the RTL's structure;
+  no test shows a response changing under the APB side.
+- An independent review of the repaired crossing (cases C1 to C5 in
+  `doc/design_review.rst`) changed the documents: the launch rule as the
+  RTL has it, a minimum `rst_n` pulse of 100 ps, since the core's and the
+  APB side's reset flops need about 40 ps low at SS and a shorter pulse can
+  reset one and not the other, and the error figures of an access set up
+  in reset. Open from it: `apb_ready` is gated by the `presetn` pin, so a
+  `presetn` pulse of about 2 ns after an answered read leaves it high at
+  the edge where the slave resets (the read completes with the right
+  data), case C5.
+- The late change's tops are new layouts, so their own checks now include
+  the top's global route and repair buffer targets, which they miss like
+  the bases: 20 edges and 827 buffers at 850 MHz, and 40 edges (against
+  release 1.2's 30 as well) and 883 buffers on the 1 GHz grade. Listed as
+  `targets.lfu_top_fix.*`, `targets.lfu_top_lp_fix.*` and
+  `targets.lfu_top_1ghz_fix.*`.
+- Flat timing reads hold at FF on the base top and its interface ECO at
+  +1.0 ps, and on the low-power top at +2.4 ps (release 1.2's base read
+  +11.6 ps); sign-off on the partition views reads +7.9 and +8.4 ps.
+- The hold repair on the routed database runs on the late change's tops
+  alone, where the route had left a scan input 1.2 ps short of hold at SS.
+  The other tops' routes leave no end under 0 ps in the flow's final
+  report and were not run through it.
+- On the 1 GHz interface ECO, u_port0's response route reads 175.6 ps
+  against the 175 ps that the frozen partition's budgets leave the top; it
+  read 167.9 ps on release 1.4's base. One attempt with shorter repeater
+  spacing made it slower. Listed as `targets.lfu_top_1ghz_eco.route`.
+- The interface specification's bound on how long a link stays fenced
+  (64,004 cycles of walker sweeps, 31,748 with one class) is derived by
+  hand, and the testbench checks the walk at 800 cycles only; the event
+  log's latency of 129 cycles under its stated condition has no
+  derivation, and the rule that only a walker visit fences a request from
+  edge u+1 after a link returns is not tested, since the testbench's model
+  accepts `FENCED` within a cycle of any frozen edge.
+
 - Release 1.6's clean clone is incomplete. `make signoff` on a clean
   clone of `2530aa0` rebuilt every level and gave SIGNOFF PASS for
   fourteen of the sixteen configurations, each with its recorded figures.
@@ -490,11 +537,12 @@ Open, or met with a weakness that is written down:
   Fourteen of sixteen is not the one uninterrupted pass that a release
   needs.
 - Missed targets of the one-class top, open: its last global route leaves
-  4 gcell edges over the adjusted capacity against none, and it carries 333
-  load, slew and repair buffers against a bar of 98.4, 1.2 times the floor
-  of 82 on its own routes. Three attempts each, judged over six placement
-  draws, are in run record `lfu_top_1tc_aims`; the kept layout sizes
-  drivers up once before the repair. Listed as
+  19 gcell edges over the adjusted capacity against none (4 on release
+  1.6's layout), and it carries 347 load, slew and repair buffers against a
+  bar of 127.2, 1.2 times the floor of 106 on its own routes. Three
+  attempts each, judged over six placement draws, are in run record
+  `lfu_top_1tc_aims`; the kept settings size drivers up once before the
+  repair. Listed as
   `targets.lfu_top_1tc.global_route` and `.repair_buffers`.
 - The one-class partition's drop is 0.493% on VDD against its share of
   0.5%, at the rows beside the east register file column, with the top's
@@ -504,11 +552,10 @@ Open, or met with a weakness that is written down:
   `set_dont_touch`, so the repairs leave it as placed; the top's share of the
   reset (178.9 ps at `u_port3`) is held by `make tc1-port-routes`, not by a
   constraint of the layout flow.
-- The tops of releases 1.0 to 1.5 keep their layouts, which were built on
-  the partitions' layout views, whose checks carry no derate. Only their
-  sign-off reads the derated views, which take 14.6 to 16.5 ps of setup at
-  SS off the paths into a partition; every top passes on them, and the
-  matrix gives the figures recorded again.
+- The two-class tops are laid out on the partitions' layout views, whose
+  checks carry no derate. Only their sign-off reads the derated views,
+  which took 14.6 to 16.5 ps of setup at SS off the paths into a partition
+  on release 1.6's layouts (run record `q1_partition_check_derates`).
 - The one-class bench's counters never reach a high half above zero in runs
   this short, so a refused read that latched a zero would pass; its
   purge-time check holds while `crdN_ready` stays high (run record
@@ -518,11 +565,13 @@ Open, or met with a weakness that is written down:
 
 - Missed targets of the low-power top, open: it keeps the base top's
   layout, so its last global route leaves the base's 30 gcell edges over the
-  adjusted capacity and it carries the base's 853 load, slew and repair
-  buffers, against none and 450. Release 1.2's bars (30 and 853) are met.
-  Three layouts of its own were tried and missed them (run record
-  `lfu_lp_release`). Listed as `targets.lfu_top_lp.global_route` and
-  `.repair_buffers`.
+  adjusted capacity and it carries the base's 898 load, slew and repair
+  buffers, against none and 450. Release 1.2's 30 edges are met, and its
+  853 buffers are missed, since the base laid out again carries 45 more.
+  Three layouts of its own were tried in release 1.5 and missed the first
+  two (run record `lfu_lp_release`). Listed as
+  `targets.lfu_top_lp.global_route`, `.repair_buffers` and
+  `.repair_buffers_1.2`.
 - The low-power goals are met on the workload, which is idle for most of
   its length. At the rated load the gates recover about 12 mW a partition
   rather than 20.9 mW, estimated from the memory ports' enables (review case
@@ -555,18 +604,18 @@ Open, or met with a weakness that is written down:
   take M4 tracks. The detailed route has no violation. The target check
   prints it as open, listed as `targets.lfu_top.global_route`, and holds
   the base to release 1.1's 46 edges, which it meets.
-- Missed target of release 1.1, still open: the top carries 853 load, slew
-  and repair buffers (1,039 on 1.1) against a bar of 450, 1.2 times the
+- Missed target of release 1.1, still open: the top carries 898 load, slew
+  and repair buffers (853 on release 1.2's base, 1,039 on 1.1) against a bar of 450, 1.2 times the
   floor of 375. Most of those above the floor stand on routes that their
   driver, sized up once, would reach. Listed as
   `targets.lfu_top.repair_buffers`; release 1.1's 1,039 is met.
 - Missed targets of the 1 GHz top, carried from 850 MHz and open: its
-  last global route leaves 18 gcell edges over the adjusted capacity
-  against none (release 1.2's 30 met), and it carries 830 load, slew and
-  repair buffers against 386, 1.2 times the floor of 322 on its own routes
-  (release 1.2's base carries 853). Listed as
-  `targets.lfu_top_1ghz.global_route` and `.repair_buffers`. The grade's
-  four top layouts read 1 to 19 edges with no change aimed at them.
+  last global route leaves 15 gcell edges over the adjusted capacity
+  against none (release 1.2's 30 met), and it carries 821 load, slew and
+  repair buffers against 369.6, 1.2 times the floor of 308 on its own
+  routes. Listed as `targets.lfu_top_1ghz.global_route` and
+  `.repair_buffers`. The grade's top layouts have read 1 to 19 edges, and
+  its late change 40, with no change aimed at them.
 - The 1 GHz top's drop is 1.474% on VSS and 1.463% on VDD against 1.5% in
   all four of the grade's top configurations, worst at the event log's
   64x28 SRAM, whose 1.18 mW the straps over the partitions don't serve:
@@ -613,19 +662,12 @@ Open, or met with a weakness that is written down:
   its first repeater, up to 27 fF for the chip's driver, and a response
   leaves with up to 100 ps of slew; the integration notes give both
   (case E2).
-- The late change's timing script reported the first path group's path
-  rather than the worst of all groups, so release 1.2's figure of the
-  worst path through the change (328.3 ps, an APB crossing) came from one
-  group. The script now takes the worst of every group: on release 1.2's
-  layouts the changed registers pass by 195.3 ps (236.5 ps before the
-  change), from the release 1.4 clean clone. Sign-off timed every group
-  throughout, so no sign-off figure changes.
 - The worst-path lists are timed by OpenSTA rather than the router's timer, which put
   a path first that sign-off times 8.4 ps better (`tools/README.rst`).
 - The target check fails on any miss that `signoff/pending` does not list.
   `make signoff` ends by listing the open items and each level's sign-off
   verdict (`make open-items`).
-- The new base's clock tree has 367 buffers on `clk` where release 1.1's
+- Release 1.2's base had 367 clock tree buffers on `clk` where release 1.1's
   had 266, with the same sinks. The spare cells cause it. One clock tree
   run of the new base's placement with the spares removed made 266 buffers,
   with a largest slew at a register of 45.1 ps against the new tree's
@@ -639,7 +681,7 @@ Open, or met with a weakness that is written down:
   sequencer's worst endpoint allows 22.6 um, so a change there needs a
   nearer cluster or stays in one gate. A change repeated on all 32 links
   beyond one gate a link is an all-layer change.
-- Setup at SS on the new base is +101.4 ps against 1.1's +122.6 ps; hold
+- Setup at SS on release 1.2's base was +101.4 ps against 1.1's +122.6 ps; hold
   at SS is +17.2 ps against 1.1's +13.4 ps, where 1.1 had lost the link-up
   inputs' buffers (run record `lfu_top_hold_margin_1_1`).
 - The top's crosstalk repair is off, so no buffers stand against crosstalk,
@@ -651,8 +693,9 @@ Open, or met with a weakness that is written down:
 - The ECO adds 2,194 fill cells in the free rows beside its 232 repeaters,
   which the repeaters' wells need to reach the rows' taps. They are
   physical cells outside the netlist and are counted apart from the bound.
-- Flat timing reports 370 drivers without parasitics on the new base, none
-  of them with loads: the 198 spare gates' open outputs and 172 as before.
+- Flat timing reports drivers without parasitics, none of them with
+  loads: the spare gates' open outputs and 172 others, 370 on the base
+  (198 spare gates) and 388 on the late change's top (216).
 - The changed bench runs inside sign-off's limit of twelve runs only by
   folding the floor's checks into `registers`; the patched bench doubles
   the hold-off values of the other runs that lay between the two floors,
@@ -665,14 +708,15 @@ Open, or met with a weakness that is written down:
 | Command | What it does |
 |---|---|
 | `make` | every level and revision to its hand-off views in `build/handoff/` |
-| `make ci` | the landing checks (`scripts/ci_steps.txt`): testbench, coverage and mutants of both base levels under sign-off, the changed revision's patched bench, the lock, design and bench checks of the 1 GHz grade's levels and of the low-power levels, the partition's flow through placement with its layout check, target check, equivalence proof and early sign-off, the low-power partition's equivalence proof, its RTL held to the frozen RTL and its gated memory clocks checked against their enables, the late change's patched bench on the low-power top, the one-class derivative's bench, coverage and mutants at both levels with its bench held to the locked bench and its gated clocks checked, the top's early sign-off on its netlist, the own checks' tests and the four-state run |
-| `make signoff` | all sixteen configurations from a clean checkout to GDS: the sign-off of `lfu_port`, `lfu_port_1ghz`, `lfu_port_lp` and `lfu_port_1tc` one after another, then of `lfu_top`, `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix` and `lfu_top_1ghz` side by side, then of `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix` and `lfu_top_1ghz_eco_fix` beside `lfu_top_lp` then `lfu_top_lp_fix`, and `lfu_top_1tc` then `lfu_top_1tc_eco`; then `make final-checks grade-final-checks lp-final-checks tc1-final-checks` and the list of open items |
+| `make ci` | the landing checks (`scripts/ci_steps.txt`): testbench, coverage and mutants of both base levels under sign-off, the changed revision's patched bench, the lock, design and bench checks of the 1 GHz grade's levels and of the low-power levels, the partition's flow through placement with its layout check, target check, equivalence proof and early sign-off, the low-power partition's equivalence proof, its RTL held to the frozen RTL and its gated memory clocks checked against their enables, the late change's patched bench on the low-power top, the one-class derivative's bench, coverage and mutants at both levels with its bench held to the locked bench and its gated clocks checked, the top's early sign-off on its netlist, the own checks' tests, the four-state run and the APB core reset test |
+| `make signoff` | all sixteen configurations from a clean checkout to GDS: the sign-off of the four partitions side by side, then every top laid out in three makes side by side (850 MHz with its revisions and the low-power tops, the 1 GHz grade, the one-class derivative), then the twelve top sign-offs `SIGNOFF_JOBS` (4) at a time; then `make final-checks grade-final-checks lp-final-checks tc1-final-checks` and the list of open items |
 | `make handoff` | the hand-off views of every level and revision: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at both corners and the SDC of each mode, each SDC read back alone and checked against the original constraints |
 | `make eco-final` | the interface ECO on the base top's routed database, to GDS |
-| `make fix-final`, `make eco-fix-final` | the late change in metal on the base's and on the interface revision's final database, to GDS |
+| `make fix-final`, `make eco-fix-final` | the late change's top laid out from its patched RTL, and the interface ECO on it, to GDS (`make fix-RULE` and `make eco-fix-RULE` run any rule of the top or the ECO on them) |
+| `make apb-core-reset` | the APB core reset test on the base RTL, the late change's patched copies and the one-class derivative |
 | `make fix-points`, `make fix-points-eco` | the compare points at which each changed netlist differs from its start, held to `eco/changed_points.txt` |
 | `make top-spares` | the spare clusters' reach, endpoint slack by unit and free tracks by cluster on the final top |
-| `make final-checks` | the project's own checks on the final layouts of the 850 MHz partition and its four top revisions: target checks, flat timing, scan shift, four-state runs, the ECO's and late change's equivalence, compare points and scheduler paths, and the own checks' tests |
+| `make final-checks` | the project's own checks on the final layouts of the 850 MHz partition and its four top revisions: target checks, flat timing, scan shift, four-state runs, the ECO's equivalence and scheduler paths, the late change's checks (`make fix-checks`, `make eco-fix-checks`) with its compare points, and the own checks' tests |
 | `make grade-final-checks` | the same checks on the 1 GHz grade's partition, base top and its three revisions (`lfu_top_1ghz_eco`, `lfu_top_1ghz_fix`, `lfu_top_1ghz_eco_fix`), its signal pins held to the 850 MHz layouts', the reach of its spares at both levels, and the frozen partition timed against the ECO's budgets |
 | `make lp-gate-edges` | the low-power RTL's gated memory clocks against their ports' enables, edge by edge, through the workload and core reset tests |
 | `make lp-final-checks` | the low-power revision's own checks: target checks with its pins held to the base's, flat timing, scan shift, the four-state run, the partition's spares and equivalence, and its RTL held to the frozen RTL |
@@ -726,6 +770,7 @@ make
 | 1.4 | `f3caf86` | in two parts on one clean clone, with the machine shared by other sign-off runs. `make signoff` on the clone at `8530615` exited 2 after 120 minutes (7,206 s): SIGNOFF PASS for the seven configurations of release 1.3 with their recorded figures, and 29 of 30 checks passed for each of `lfu_top_1ghz_eco`, `lfu_top_1ghz_fix` and `lfu_top_1ghz_eco_fix`, whose record check failed because their rows of `runs/signoff.csv` were committed after that commit, so the own checks did not run. The clone was then brought to `f3caf86`, which adds those rows and changes no input of a layout (every stamp held), and the rest of `make signoff` ran in 37 minutes (2,190 s): the three sign-offs gave SIGNOFF PASS with 30 checks each and the recorded figures, `make final-checks grade-final-checks` exited 0 with every own check passing, and `make open-items` printed the four listed misses as open (30 and 18 edges, 853 and 830 buffers) and SIGNOFF PASS for all ten configurations. The figures of the matrix above are those of both parts. Commits after `f3caf86` change documents and report excerpts only. |
 | 1.5 | `8d939ce` | exit 0 after 140 minutes (8,387 s) in one uninterrupted `make signoff` on a clean clone, with the Makefile's defaults and a CI run sharing the machine for its first 20 minutes: SIGNOFF PASS for all twelve configurations (28 checks for each partition, 29 for `lfu_top`, `lfu_top_1ghz` and `lfu_top_lp`, 30 for each ECO and late change; the lock check not applicable outside the project's workspace), each with its recorded figures; `make final-checks grade-final-checks lp-final-checks` passing every own check; and `make open-items` printing the six listed misses as open (30, 18 and 30 edges; 853, 830 and 853 buffers). Commits after `8d939ce` change documents only. |
 | 1.6 | `2530aa0`, incomplete | exit 2 after 307 minutes (18,439 s) in one `make signoff` on a clean clone, with the Makefile's defaults. A CI run (69 minutes) shared the machine for the last two and a half hours. Every level was rebuilt to GDS. SIGNOFF PASS for fourteen configurations, each with its recorded figures and the lock check not applicable outside the project's workspace: the four partitions with 28 checks each, `lfu_top`, `lfu_top_1ghz` and `lfu_top_1tc` with 29, and `lfu_top_eco`, `lfu_top_fix`, `lfu_top_eco_fix`, `lfu_top_1ghz_eco`, `lfu_top_1ghz_eco_fix`, `lfu_top_lp_fix` and `lfu_top_1tc_eco` with 30; the slacks of each at every corner equal the matrix above. The sign-off runs of `lfu_top_lp` and `lfu_top_1ghz_fix` were killed when memory ran out, with seven top sign-offs and the CI run side by side on 47 GB. The own checks of the last step (`make final-checks grade-final-checks lp-final-checks tc1-final-checks` and `make open-items`) did not run. Those two configurations keep their workspace records. |
+| 1.7 | `0eac293` for its layouts | not run: no `make signoff` from a clean clone. Every level was rebuilt and signed off in the project's workspace with the inputs of `0eac293` (see Configurations and Closed and open). |
 
 Releases 1.4 and 1.5 side by side:
 
