@@ -286,11 +286,16 @@ Not checked
   (``lfu_top``, ``lfu_top_eco``) ran twice, since their first runs were
   killed when memory ran out with six top sign-offs side by side.
 - No ``signoff run --release`` ran on the new layouts.
-- ``make handoff`` was not run, so the hand-off views and their
-  correlation records (``handoff_model_correlation``) are those of
-  release 1.6's layouts; ``make power-breakdown`` was not run either.
+- ``make handoff`` wrote the views of all sixteen levels from the new
+  layouts, and each SDC read back alone matched the original constraints
+  (64 checks). The correlation of the hand-off models with flat timing
+  (record ``handoff_model_correlation``) and ``make power-breakdown`` were
+  not run again, so those records are release 1.6's layouts'.
 - ``make top-spares`` ran on the 1 GHz and one-class tops (their own
   checks) and not on the 850 MHz base, whose spare reach figures in the
   specification are release 1.2's.
 - The layout pictures of the 1 GHz, low-power, one-class and ECO tops were
   not drawn again; the base top's was.
+
+CI (``.ci/run`` on a clean clone of ``5f2e0a2``, alone on the machine)
+passed its 20 steps in 23.7 minutes, the APB core reset test among them.

@@ -480,7 +480,10 @@ Open, or met with a weakness that is written down:
   in the matrix with its commit, on layouts that the same rules built
   there; `make signoff` was changed to lay every top out before the first
   top sign-off and to run at most `SIGNOFF_JOBS` sign-offs at once, and has
-  not run whole since.
+  not run whole since. `make handoff` wrote every level's views from the
+  new layouts with its SDC checks passing; the hand-off model correlation
+  and the power breakdown (`doc/power`) were not run again and are release
+  1.6's.
 - The APB core reset test is a zero-delay simulation: it shows no
   metastability, reaches no phase inside a flop's setup or recovery window
   and sweeps the pulse against `pclk` only, not against `clk`. Every access
@@ -560,8 +563,9 @@ Open, or met with a weakness that is written down:
   this short, so a refused read that latched a zero would pass; its
   purge-time check holds while `crdN_ready` stays high (run record
   `lfu_top_1tc_bench`).
-- CI now runs the derivative's bench, coverage and mutants and its gate-edge
-  check as well, and takes longer than the 20 minutes it aims at.
+- CI runs the derivative's bench, coverage and mutants, its gate-edge
+  check and the APB core reset test as well, and takes longer than the 20
+  minutes it aims at (23.7 minutes alone on the machine for `5f2e0a2`).
 
 - Missed targets of the low-power top, open: it keeps the base top's
   layout, so its last global route leaves the base's 30 gcell edges over the
