@@ -288,9 +288,10 @@ Not checked
 - No ``signoff run --release`` ran on the new layouts.
 - ``make handoff`` wrote the views of all sixteen levels from the new
   layouts, and each SDC read back alone matched the original constraints
-  (64 checks). The correlation of the hand-off models with flat timing
-  (record ``handoff_model_correlation``) and ``make power-breakdown`` were
-  not run again, so those records are release 1.6's layouts'.
+  (64 checks), and ``make power-breakdown`` wrote ``doc/power`` from the
+  new runs. The correlation of the hand-off models with flat timing
+  (record ``handoff_model_correlation``) was not run again, so that record
+  is release 1.6's layouts'.
 - ``make top-spares`` ran on the 1 GHz and one-class tops (their own
   checks) and not on the 850 MHz base, whose spare reach figures in the
   specification are release 1.2's.

@@ -481,9 +481,9 @@ Open, or met with a weakness that is written down:
   there; `make signoff` was changed to lay every top out before the first
   top sign-off and to run at most `SIGNOFF_JOBS` sign-offs at once, and has
   not run whole since. `make handoff` wrote every level's views from the
-  new layouts with its SDC checks passing; the hand-off model correlation
-  and the power breakdown (`doc/power`) were not run again and are release
-  1.6's.
+  new layouts with its SDC checks passing, and `make power-breakdown` wrote
+  `doc/power` from the new runs; the hand-off model correlation was not run
+  again and is release 1.6's.
 - The APB core reset test is a zero-delay simulation: it shows no
   metastability, reaches no phase inside a flop's setup or recovery window
   and sweeps the pulse against `pclk` only, not against `clk`. Every access
