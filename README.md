@@ -272,7 +272,7 @@ repaired APB crossing gave every top a new synthesis, which has none of the
 nets that those scripts look for, so the late change is now laid out from
 its RTL. The scripts stay in the tree, out of the build and CI:
 `flow/lfu_top_fix/fix.tcl`, `flow/lfu_top_1ghz_fix/fix.tcl`,
-`flow/lfu_top_fix/timing.tcl` and `tools/fix_eqcheck.yaml`, which run with
+`flow/lfu_top_fix/timing.tcl` and the equivalence job in `tools/`, which run with
 the rules of `tools/fix.mk` at commit `2530aa0`. The tops keep their spare
 cells for a later change in metal.
 
